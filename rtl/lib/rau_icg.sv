@@ -1,0 +1,16 @@
+// Integrated clock gate with test enable.
+module rau_icg (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
