@@ -374,8 +374,9 @@ Hole skip
 A hole is a head entry that is empty in both streams while some other entry of
 the context is present in either stream. When a hole has lasted HOLE_TIMEOUT
 core cycles, the head advances by one and SKIP_COUNT is incremented. The skip
-takes effect between HOLE_TIMEOUT and HOLE_TIMEOUT + 4 cycles after the hole
-began. An arrival for the head entry ends the hole, and the timer starts again
+takes effect at least HOLE_TIMEOUT cycles after the hole began. It comes at
+most 8 cycles later when no arrival waits at the release engine, and later
+again by one cycle for each arrival that is served first. An arrival for the head entry ends the hole, and the timer starts again
 at the next hole, so every skip moves the head by exactly one entry. A cell that
 arrives after its entry was skipped is STALE. HOLE_TIMEOUT = 0 turns the skip
 off.
@@ -388,7 +389,7 @@ header followed by a hole skip while the window was full. Its head then lies
 behind every cell that the source still sends, so every cell is BEYOND and no
 hole ever forms. The unit therefore clears the head-valid bit of a context
 whose windows are empty in both streams, from the first BEYOND drop on, for
-HOLE_TIMEOUT core cycles, within the same 4-cycle tolerance as the skip. Any
+HOLE_TIMEOUT core cycles, with the same timing as the skip. Any
 accepted arrival in that time cancels the re-arm. Clearing the bit is not
 broadcast. The next accepted arrival sets the head, and the context resumes
 from there. HOLE_TIMEOUT = 0 also turns the re-arm off.
@@ -597,9 +598,11 @@ be used at the first edge at which it is out of reset:
   start word arrives 8 ``lclkP`` edges after it, or later. Earlier words may be
   ignored without a count.
 
-A core reset alone also ends the core side of a register access. An access whose
-acknowledge has already reached ``reg_ack`` finishes as a normal four-phase
-access.
+A core reset alone also clears the core side of a register access in progress,
+and the outcome of that access is free. The access may be carried out once or
+twice, and ``reg_ack`` may fall while ``reg_req`` is still high. Software lets an
+access complete before it asserts ``crst_n``, and reads back a register that it
+wrote during a core reset.
 
 Rate switch
 -----------
@@ -625,18 +628,18 @@ resource in one cycle, or states that the order is free.
    * - Requests
      - Outcome
    * - An arrival and a head advance or hole skip of one context
-     - The advance or skip of the same cycle takes effect first. The arrival is
-       judged against the new head and against the present bits as the advance
-       left them, so an entry that the advance clears is free. With head 100
-       present, cell 132 arriving in the cycle of 100's grant is accepted, and
-       one judged a cycle earlier is BEYOND. A checker that does not control the
-       cycle must accept either. An arrival for the entry that a pending advance
-       will read is applied to the advance's copy, so it is released by the
-       next advance.
+     - The release engine takes them one at a time, and the second reads the
+       head and both windows only after the first has written them. An entry
+       that an advance clears is therefore free for the arrival that follows.
+       Arrivals are taken before advances and skips that wait in the same
+       cycle, so the order is free from the ports. With head 100 present and
+       granted, cell 132 is BEYOND if it is taken before the advance and
+       accepted after it, and a checker that does not control the order must
+       accept either.
    * - Two arrivals of one context and stream whose slot entries share one word
-     - Both entries are written, each once. The arrival stage merges each write
-       into any write to the same word still in flight. The order among
-       partitions is free.
+     - Both entries are written, each once. The second arrival reads the word
+       only after the first has written it, so neither entry is lost. The
+       order among partitions is free.
    * - Two arrivals of one context from both streams in one cycle
      - The fabric arrival is judged and applied first, and the hairpin arrival
        is judged against the result. With the head-valid bit clear, the fabric
