@@ -1,0 +1,180 @@
+Nabarlek-RAU design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through it:
+ordinary traffic, limits and mode changes, and the budgets. Only faults that
+could be shown with a failing case were kept. A second review of the plan added
+six cases, DR-16 to DR-21. Every fix below is now a rule of the plan or of the
+interface specification. A covering test marked open has no named test or run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - DR-1
+     - Consecutive grants in one single-port bank stall a read lane. With cells
+       spread evenly, one grant in eight meets a busy bank and the egress gives
+       0.89 words a cycle, so the backlog grows until slots run out.
+     - serious
+     - Each context's head bank and slot are kept in flops, and a context whose
+       head bank is being read or whose writer is urgent is masked before the
+       arbiter. Full rate needs ready cells in two free banks, and a one-bank
+       backlog drains at half rate.
+     - open
+   * - DR-2
+     - Two staging rows per lane cannot give four consecutive 512-bit words or
+       absorb a fall of ``eg_ready``, with about seven rows in flight per lane.
+     - serious
+     - Staging rows issued against credits. The depth is now 16 rows per lane
+       (DR-21).
+     - open
+   * - DR-3
+     - A cell arriving at the new head while the head advances is judged on a
+       stale window word, and the context stops.
+     - serious
+     - Every operation on a context passes one at a time through the release
+       engine's pipeline, and the next one reads the window only after the
+       previous one has written it.
+     - open
+   * - DR-4
+     - Read-modify-write of a slot-entry word without a write mask loses an
+       entry when neighbouring sequences of one context arrive back to back.
+     - serious
+     - Only the release engine writes slot entries, one operation at a time,
+       and two operations on one context are never in its pipeline together.
+       The window bit is set in the same cycle as the slot entry is written.
+     - open
+   * - DR-5
+     - Blind window writes let a duplicate overwrite a slot entry and leak a
+       slot, and a late cell written in the cycle of a hole skip appears later
+       as a cell 32 ahead.
+     - serious
+     - Each arrival is checked against the head and both windows after every
+       earlier operation on its context. Duplicates and late cells are dropped
+       and their slots freed, and an arrival at the head ends a pending hole.
+     - open
+   * - DR-6
+     - A core reset alone leaves heads at 0 while sources continue, so every
+       later cell is beyond the window until the sequence wraps.
+     - serious
+     - A head-valid bit per context, cleared by the core reset. The first
+       accepted arrival sets the head and broadcasts it.
+     - open
+   * - DR-7
+     - The partition filter drops a cell inside the window against its lagging
+       copy of the head, and the head then waits out the timeout.
+     - serious
+     - The filter drops only cells behind its copy. The beyond-window check is
+       made at the top.
+     - open
+   * - DR-8
+     - The 470 ps pulse limit leaves 0.59 ps against ``cclk_a``'s 470.59 ps
+       phase, and the tree's rise and fall mismatch can exceed it.
+     - serious
+     - Matched stages in the core tree, and the switch simulation on the routed
+       netlist with SDF at SS and FF, reporting steady-state phases at every
+       core register clock pin. A miss is listed with its figure and cause.
+     - open
+   * - DR-9
+     - The core clock insertion budget does not close with 150 to 200 ps inside
+       the partition and 335 to 440 ps of trunk.
+     - serious
+     - A budget table in the plan (mux 100 ps, trunk 330 ps, partition 100 ps,
+       margin 70 ps at SS) and a double-width trunk on M6.
+     - open
+   * - DR-10
+     - The 54.6 um gaps between bank pairs break "top channels at most 12 um"
+       unless the term is defined.
+     - serious
+     - The plan defines a channel, and the bank-row gaps and south strip are
+       the top's placement areas.
+     - open
+   * - DR-11
+     - Port budgets checked against the full clock insertion, and the egress
+       drawn away from its pins.
+     - partly confirmed
+     - Budgets count from the mean clock arrival. The hairpin and egress port
+       registers sit beside their pins at the south centre.
+     - open
+   * - DR-12
+     - A bank row write in flight is lost when a read takes the bank, because
+       the writer sees ``bw_ready`` two cycles late.
+     - minor
+     - A holding FIFO of three rows per bank, written oldest first in cycles
+       with no read.
+     - open
+   * - DR-13
+     - ``rrst_n`` alone can still change a register.
+     - minor
+     - The interface specification states that a write already passed to the
+       core completes without an acknowledge.
+     - open
+   * - DR-14
+     - ``hp_ready`` stays high for one edge into a core reset.
+     - minor
+     - Every valid and ready output is gated by its domain's asynchronous
+       reset.
+     - open
+   * - DR-15
+     - Context numbers of ``N_CTX`` and above alias onto lower contexts.
+     - minor
+     - Dropped and counted as HDR_BAD at the partitions and the hairpin input.
+     - open
+   * - DR-16
+     - One lost cell, or a lane outage of 32 cells, can leave a context's head
+       behind every cell that its source still sends. After the skip, the
+       windows are empty, every cell is beyond the window and no hole forms, so
+       the context is blocked until the sequence wraps.
+     - serious
+     - Re-arm. A context whose windows stay empty for HOLE_TIMEOUT cycles after
+       a beyond-window drop loses its head-valid bit, and the next accepted
+       arrival sets a new head.
+     - open
+   * - DR-17
+     - A cell's last row can wait in the bank's holding FIFO while reads have
+       the bank, and the cell is granted and read before the row is written,
+       so the egress sends an old row that no check detects.
+     - serious
+     - The bank holds each arrival descriptor until nothing of its cell is left
+       in the holding FIFO, for port and hairpin banks alike.
+     - open
+   * - DR-18
+     - With head 100 present, cell 132 is judged against a window word read
+       before the advance cleared entry 4, and is dropped as a duplicate
+       although the advance has put it inside the window.
+     - serious
+     - Operations on one context are serialized, so the arrival reads the
+       present bits after the advance has cleared them. No forwarding path is
+       needed.
+     - open
+   * - DR-19
+     - Both arrival paths start one context in the same cycle after a core
+       reset, and the later head value wins. An old cell then stands for a
+       sequence 32 ahead, and one sequence number arriving on both streams at
+       once passes both duplicate checks.
+     - serious
+     - The hairpin arrival waits while any fabric queue offers the same
+       context, and is judged against the fabric arrival's result.
+     - open
+   * - DR-20
+     - A core reset alone in low rate returns the rate mode to high, so the unit
+       moves to ``cclk_a`` while its neighbours stay at 750 MHz and valid/ready
+       words are lost or taken twice.
+     - serious
+     - RATE and the mux selection are reset only when ``crst_n`` and ``rrst_n``
+       are low together.
+     - open
+   * - DR-21
+     - Eight staging rows per lane cannot keep one word a cycle, because a row
+       holds its credit for 11 cycles from issue to leave, and the egress gives
+       about 0.73 words a cycle.
+     - serious
+     - 16 staging rows per lane, derived in the plan, section Egress staging,
+       with the added flops in the top's cell estimate.
+     - open
