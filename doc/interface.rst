@@ -261,17 +261,22 @@ byte after the old cell's last byte. Bytes before a start offset that belong to
 no cell are ignored, as are words outside a cell.
 
 A start while a cell is incomplete drops the incomplete cell and starts the new
-one. The partition checks each lane cell and acts as follows.
+one. A cell that loses a word to a full lane FIFO is dropped and counted as
+OVERFLOW, and a cell cut short by a new start is dropped and counted as CRC.
+Every other cell is judged at its end, in this order, and counted in the first
+class that applies:
 
-- A cell with a lane error, or cut short by a new start, is dropped and counted
-  as CRC.
-- A cell whose header is uncorrectable, or whose context is ``N_CTX`` or more
-  after correction, is dropped and counted as HDR_BAD.
-- A cell whose header is good but whose CRC fails is counted as CRC and passed
-  to the top as lost. A lost cell holds its place in its context's sequence and
-  advances the head with no output.
-- A cell whose header was corrected is counted as HDR_CORR, whatever happens to
-  it later, unless it is dropped as HDR_BAD.
+1. An uncorrectable header, or a context of ``N_CTX`` or more after correction,
+   is HDR_BAD.
+2. A lane error on any of its words is CRC.
+3. A sequence behind the partition's copy of the head is STALE.
+4. A CRC failure is CRC, and the cell is passed to the top as lost, with or
+   without a slot. A lost cell holds its place in its context's sequence and
+   advances the head with no output.
+5. No free slot in the partition's bank is FULL.
+
+A cell that passes all five goes to the top. A corrected header with a context
+below ``N_CTX`` is also counted as HDR_CORR, whatever happens to the cell later.
 
 Hairpin input
 -------------
@@ -570,10 +575,12 @@ slower clock of each domain:
   reset takes 4 more core cycles to spread through the top's and the
   partitions' pipelines (5.3 ns). That is 16.5 ns, and 64 ns leaves a factor of
   almost four.
-- ``lrstP_n`` must reach the core side through a synchronizer (4.0 ns), and the
-  cleared read pointer must come back to the lane side (7.2 ns). The lane
-  side's reset synchronizer and its four pipeline stages need six lane cycles
-  under reset (14.5 ns). That is 25.7 ns against 64 ns.
+- ``lrstP_n`` stops the FIFO's writer. The core side must see this through its
+  synchronizer (3 core cycles at 750 MHz, 4.0 ns) and then move its read pointer
+  to the writer's last word, which comes through the write-pointer synchronizer
+  (another 4.0 ns). The lane side's reset synchronizer and its four pipeline
+  stages need six lane cycles under reset (14.5 ns). That is 22.5 ns against
+  64 ns.
 - ``rrst_n`` clears the front end's request at once. The core sees the request
   fall within 3 core cycles (4.0 ns) and drops its acknowledge, which must then
   read low through the front end's synchronizer (3 ``rclk`` cycles, 30 ns)
