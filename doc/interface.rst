@@ -291,7 +291,11 @@ flop output and can fall in any cycle. The words of one cell may have gaps.
 The header is checked as on a lane and the CRC is not. A word with ``hp_sop``
 set while a cell is incomplete drops the incomplete cell, counted as HDR_BAD,
 and starts the new one. A word with ``hp_sop`` low and no cell open is taken and
-ignored.
+ignored. Every other hairpin cell is counted in the first class that applies:
+HDR_BAD for an uncorrectable header or a context of ``N_CTX`` or more, STALE for
+a sequence behind the hairpin filter's copy of the head, and FULL when neither
+hairpin bank has a free slot. The cells that pass are written to banks 8 and 9
+in turn, and to the other bank when the next one in turn is full.
 
 Egress output
 -------------
