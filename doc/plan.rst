@@ -114,8 +114,8 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released through a
 two-flop synchronizer in its own domain: ``crst_n`` for the core, ``lrst0_n`` to
-``lrst7_n`` for the lanes and ``rrst_n`` for the register front end. Every other
-flop has a synchronous reset, so every other flop can be a scan flop.
+``lrst7_n`` for the lanes and ``rrst_n`` for the register front end. All other
+flops have synchronous resets, so all of them can be scan flops.
 ``test_mode`` holds the synchronized resets inactive in ``shift``. The valid and
 ready outputs (``hp_ready``, ``eg_valid``, ``reg_ack``) are gated by the
 asynchronous reset of their domain, so they fall as the reset is asserted.
@@ -287,21 +287,6 @@ a free to the writer and of the next cell's rows back to the bank is longer
 than the path of a read request to the macro, so every read of the old cell
 reaches the macro first.
 
-Second review
-^^^^^^^^^^^^^
-
-Six cases from a second review of the plan are rules of this design:
-
-- A context whose windows stay empty for HOLE_TIMEOUT cycles after a
-  beyond-window drop loses its head-valid bit (re-arm), so one lost header or a
-  long outage cannot block it.
-- A descriptor waits in its bank until the cell's last row is in the macro.
-- An arrival reads the present bits after the advance before it has cleared
-  them, because operations on one context are serialized.
-- A hairpin arrival waits behind a fabric arrival of the same context.
-- A core reset alone keeps the rate mode and the clock selection.
-- Each read lane has 16 staging rows, derived under Budgets.
-
 Memories
 --------
 
@@ -352,14 +337,14 @@ Floorplan
    +----+-------+-------+-------+-------+-------+-------+-------+-------+
    |    |  P0   |  P1   |  P2   |  P3   |  P4   |  P5   |  P6   |  P7   |  49 um
    |    +-------+-------+-------+-------+-------+-------+-------+-------+
-   |    |                 channel 10 um, core clock trunk                 |
+   |    |               channel 10 um, core clock trunk                 |  10 um
    |    +-------+-------+-------+-------+-------+-------+-------+-------+
    | W  | B0    | B1    | B2 S0 | B3 H8 | H9 B4 | S1 B5 | B6    | B7    |  84 um
    |    |       |       |       |  W0   |  W1   |       |       |       |
    |    +-------+-------+-------+-------+-------+-------+-------+-------+
-   |    | read lanes A and B -->  | release, egress |  <-- read lanes    |  28 um
-   +----+-----------------------------------------------------------------+
-   west: clock mux, register port, scan        south centre: hp_* and eg_*
+   |    | read lanes A and B -->  |  release, egress  |  <-- read lanes |  28 um
+   +----+---------------------------------------------------------------+
+   west: clock mux, register port, scan      south centre: hp_* and eg_*
 
 - Partition p sits in one row at a pitch of 117 um, with its lane pins on its
   north edge and its bank write pins on its south edge, straight above its bank
@@ -506,10 +491,10 @@ Egress staging
 ^^^^^^^^^^^^^^
 
 A staging row holds a credit from its issue until its word leaves. At full
-rate the egress takes one word a cycle, and a cell's four words must leave
-back to back, two rows a cycle, while its lane brings only one row a cycle. So
-word k of a cell can leave only once row 2k + 1 is staged, and the first word
-must wait until five rows are staged. Row 0 is issued in cycle 0, returns in
+rate the egress takes one word a cycle and the lanes take turns, so a cell's
+four words leave back to back, two rows a cycle, while its lane brings only
+one row a cycle. Word k can leave only once row 2k + 1 is staged, so the first
+word leaves only when five rows are staged. Row 0 is issued in cycle 0, returns in
 cycle 6 and leaves in cycle 11, when row 4 has been staged. The credits needed
 are the issue-to-leave time multiplied by one row a cycle:
 
@@ -531,9 +516,9 @@ are the issue-to-leave time multiplied by one row a cycle:
 
 With eight rows, as first planned, a lane stalls about three cycles in every
 eight and the egress gives about 0.73 words a cycle (eight credits over an
-11-cycle turn). The 16 rows of two lanes
-are 8,192 flops, with their write enables and word select, about 16,000 cells
-in the south strip at the centre. The top's estimate above includes them.
+11-cycle turn). The 16 rows of two lanes are 8,192 flops, and with their write
+enables and word select about 16,000 cells in the south strip at the centre.
+The top's estimate above includes them.
 
 Throughput
 ^^^^^^^^^^
