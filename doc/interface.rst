@@ -385,10 +385,11 @@ the context is present in either stream. When a hole has lasted HOLE_TIMEOUT
 core cycles, the head advances by one and SKIP_COUNT is incremented. The skip
 takes effect at least HOLE_TIMEOUT cycles after the hole began. It comes at
 most 8 cycles later when no arrival waits at the release engine, and later
-again by one cycle for each arrival that is served first. An arrival for the head entry ends the hole, and the timer starts again
-at the next hole, so every skip moves the head by exactly one entry. A cell that
-arrives after its entry was skipped is STALE. HOLE_TIMEOUT = 0 turns the skip
-off.
+again by one cycle for each arrival that is served first. Further arrivals at
+other entries do not restart the hole. An arrival for the head entry ends it,
+and the timer starts again at the next hole, so every skip moves the head by
+exactly one entry. A cell that arrives after its entry was skipped is STALE.
+HOLE_TIMEOUT = 0 turns the skip off.
 
 Re-arm
 ^^^^^^
@@ -398,9 +399,8 @@ header followed by a hole skip while the window was full. Its head then lies
 behind every cell that the source still sends, so every cell is BEYOND and no
 hole ever forms. The unit therefore clears the head-valid bit of a context
 whose windows are empty in both streams, from the first BEYOND drop on, for
-HOLE_TIMEOUT core cycles, with the same timing as the skip. Any
-accepted arrival in that time cancels the re-arm. Clearing the bit is not
-broadcast. The next accepted arrival sets the head, and the context resumes
+HOLE_TIMEOUT core cycles, with the same timing as the skip. Any accepted
+arrival in that time cancels the re-arm. Clearing the bit is not broadcast. The next accepted arrival sets the head, and the context resumes
 from there. HOLE_TIMEOUT = 0 also turns the re-arm off.
 
 Interleaving
