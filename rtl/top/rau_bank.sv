@@ -1,0 +1,96 @@
+// Cell buffer bank of two 256x128 macros, with the read lookahead that holds off its writer.
+module rau_bank #(
+  parameter int DESC_W = 28
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // Row writes
+  input  logic              bw_valid,
+  input  logic [7:0]        bw_addr,
+  input  logic [255:0]      bw_data,
+  output logic              bw_ready,
+
+  // Arrival descriptors
+  input  logic              arr_in_valid,
+  input  logic [DESC_W-1:0] arr_in_desc,
+  output logic              arr_out_valid,
+  output logic [DESC_W-1:0] arr_out_desc,
+
+  // Row reads
+  input  logic              rd_ahead,          // a read reaches the macro two or three cycles on
+  input  logic              rd_en,
+  input  logic [7:0]        rd_addr,
+  output logic [255:0]      rd_data
+);
+
+  logic         write_go;
+  logic         ram_ce;
+  logic [7:0]   ram_addr;
+  logic [255:0] ram_rdata;
+
+  // WRITE ADMISSION
+  // The writer may still send two rows after it sees bw_ready low. bw_ready is therefore
+  // dropped for every cycle that has a read one or two cycles later, and no row ever meets
+  // a read at the macro or needs holding.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bw_ready <= 1'b0;
+    end else begin
+      bw_ready <= !rd_ahead;
+    end
+  end
+
+  assign write_go = bw_valid && !rd_en;
+
+  // MACROS
+  assign ram_ce   = rd_en || write_go;
+  assign ram_addr = rd_en ? rd_addr : bw_addr;
+
+  rau_mem_bank u_ram_lo (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (write_go),
+    .addr  (ram_addr),
+    .wdata (bw_data[127:0]),
+    .rdata (ram_rdata[127:0])
+  );
+
+  rau_mem_bank u_ram_hi (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (write_go),
+    .addr  (ram_addr),
+    .wdata (bw_data[255:128]),
+    .rdata (ram_rdata[255:128])
+  );
+
+  // Read data register beside the macros
+  always_ff @(posedge clk) begin
+    rd_data <= ram_rdata;
+  end
+
+  // DESCRIPTOR STAGE
+  // A cell's last row is in the macro at the end of its own cycle, and the descriptor
+  // comes with it or later, so one register is enough to keep the descriptor behind it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arr_out_valid <= 1'b0;
+    end else begin
+      arr_out_valid <= arr_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arr_out_desc <= arr_in_desc;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(bw_valid && rd_en))
+        else $error("rau_bank: row write met a read");
+    end
+  end
+
+endmodule

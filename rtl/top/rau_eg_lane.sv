@@ -1,0 +1,198 @@
+// One egress read lane: granted cells, row issue against staging credits, and the staging rows.
+module rau_eg_lane
+  import rau_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // Grant for this lane
+  input  logic              take,
+  input  logic [BANK_W-1:0] take_bank,
+  input  logic [SLOT_W-1:0] take_slot,
+  output logic              lane_free,
+
+  // Row issue
+  output logic              rq_valid,
+  output logic [BANK_W-1:0] rq_bank,
+  output logic [7:0]        rq_addr,
+  output logic              issue_last,         // last row of a cell issued in this cycle
+  output logic [BANK_W-1:0] issue_bank,
+  output logic              done_valid,
+  output logic [BANK_W-1:0] done_bank,
+  output logic [SLOT_W-1:0] done_slot,
+
+  // Returned rows
+  input  logic              rt_valid,
+  input  logic [255:0]      rt_data,
+
+  // Staged words
+  input  logic              word_pop,
+  output logic              word_ready,
+  output logic              word_first,
+  output logic              word_last,
+  output logic [511:0]      word_data
+);
+
+  localparam int STAGE_ROWS = 16;
+
+  // PENDING GRANTS
+  // Two entries, so a grant in the cycle after lane_free falls still finds room.
+  logic [BANK_W-1:0] pending_bank [2];
+  logic [SLOT_W-1:0] pending_slot [2];
+  logic              pending_head;
+  logic              pending_tail;
+  logic [1:0]        pending_count;
+  logic [1:0]        pending_count_next;
+  logic              pending_push;
+  logic              pending_pop;
+
+  // Cell in issue
+  logic              current_valid;
+  logic [BANK_W-1:0] current_bank;
+  logic [SLOT_W-1:0] current_slot;
+  logic [ROW_W-1:0]  current_row;
+
+  // Issue source
+  logic              source_valid;
+  logic [BANK_W-1:0] source_bank;
+  logic [SLOT_W-1:0] source_slot;
+  logic [ROW_W-1:0]  source_row;
+  logic              issue;
+
+  // Credits and staging pointers
+  logic [4:0]        issue_count;
+  logic [4:0]        write_count;
+  logic [4:0]        read_count;
+  logic [4:0]        outstanding;
+  logic [4:0]        staged;
+  logic              credit;
+  logic [255:0]      stage_row [STAGE_ROWS];
+
+  // ISSUE SOURCE
+  // The cell in issue goes first, then the oldest pending grant, then a grant of this cycle.
+  always_comb begin
+    source_valid = 1'b1;
+    source_bank  = current_bank;
+    source_slot  = current_slot;
+    source_row   = current_row;
+    if (!current_valid) begin
+      source_row = '0;
+      if (pending_count != 2'd0) begin
+        source_bank = pending_bank[pending_head];
+        source_slot = pending_slot[pending_head];
+      end else begin
+        source_valid = take;
+        source_bank  = take_bank;
+        source_slot  = take_slot;
+      end
+    end
+  end
+
+  assign outstanding = issue_count - read_count;
+  assign credit      = (outstanding != 5'(STAGE_ROWS));
+  assign issue       = source_valid && credit;
+  assign issue_last  = issue && (source_row == '1);
+  assign issue_bank  = source_bank;
+
+  assign pending_pop  = !current_valid && (pending_count != 2'd0);
+  assign pending_push = take && (current_valid || (pending_count != 2'd0));
+
+  always_comb begin
+    pending_count_next = pending_count;
+    if (pending_push && !pending_pop) begin
+      pending_count_next = pending_count + 1'b1;
+    end else if (pending_pop && !pending_push) begin
+      pending_count_next = pending_count - 1'b1;
+    end
+  end
+
+  // LANE STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_head  <= 1'b0;
+      pending_tail  <= 1'b0;
+      pending_count <= 2'd0;
+      lane_free     <= 1'b0;
+      current_valid <= 1'b0;
+      current_row   <= '0;
+      issue_count   <= '0;
+      rq_valid      <= 1'b0;
+      done_valid    <= 1'b0;
+    end else begin
+      if (pending_push) begin
+        pending_tail <= !pending_tail;
+      end
+      if (pending_pop) begin
+        pending_head <= !pending_head;
+      end
+      pending_count <= pending_count_next;
+      lane_free     <= (pending_count_next == 2'd0);
+      current_valid <= source_valid && !issue_last;
+      if (issue) begin
+        current_row <= source_row + 1'b1;
+        issue_count <= issue_count + 1'b1;
+      end else begin
+        current_row <= source_row;
+      end
+      rq_valid   <= issue;
+      done_valid <= issue_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_push) begin
+      pending_bank[pending_tail] <= take_bank;
+      pending_slot[pending_tail] <= take_slot;
+    end
+    current_bank <= source_bank;
+    current_slot <= source_slot;
+    rq_bank      <= source_bank;
+    rq_addr      <= {source_slot, source_row};
+    done_bank    <= source_bank;
+    done_slot    <= source_slot;
+  end
+
+  // STAGING
+  // Rows return in issue order, and every cell has eight, so a cell fills one half of the
+  // staging and its word k is the row pair 2k, 2k+1 of that half.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_count <= '0;
+      read_count  <= '0;
+    end else begin
+      if (rt_valid) begin
+        write_count <= write_count + 1'b1;
+      end
+      if (word_pop) begin
+        read_count <= read_count + 5'd2;
+      end
+    end
+  end
+
+  // Each staging row has its own clock gate in place of 256 enable muxes.
+  for (genvar row = 0; row < STAGE_ROWS; row++) begin : g_stage
+    logic         row_clk;
+    logic [255:0] row_data;
+
+    rau_icg u_icg (
+      .clk     (clk),
+      .en      (rt_valid && (write_count[3:0] == 4'(row))),
+      .test_en (scan_en),
+      .gclk    (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_data <= rt_data;
+    end
+
+    assign stage_row[row] = row_data;
+  end
+
+  assign staged     = write_count - read_count;
+  assign word_ready = (staged >= 5'd2);
+  assign word_first = (read_count[2:1] == 2'd0);
+  assign word_last  = (read_count[2:1] == 2'd3);
+  assign word_data  = {stage_row[{read_count[3:1], 1'b1}], stage_row[{read_count[3:1], 1'b0}]};
+
+endmodule

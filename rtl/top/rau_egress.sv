@@ -1,0 +1,162 @@
+// Egress: two read lanes, cells in grant order, and the 512-bit output port.
+module rau_egress
+  import rau_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     rst_async_n,   // asynchronously asserted core reset, gates eg_valid only
+  input  logic                     scan_en,
+
+  // Grants
+  input  logic                     gr_valid,
+  input  logic                     gr_lane,
+  input  logic [BANK_W-1:0]        gr_bank,
+  input  logic [SLOT_W-1:0]        gr_slot,
+  output logic [1:0]               lane_free,
+  output logic [N_BANK-1:0]        bank_busy,
+
+  // Cells fully issued
+  output logic [1:0]               done_valid,
+  output logic [1:0][BANK_W-1:0]   done_bank,
+  output logic [1:0][SLOT_W-1:0]   done_slot,
+
+  // Read mux
+  output logic [1:0]               rq_valid,
+  output logic [1:0][BANK_W-1:0]   rq_bank,
+  output logic [1:0][7:0]          rq_addr,
+  input  logic [1:0]               rt_valid,
+  input  logic [1:0][255:0]        rt_data,
+
+  // Egress port
+  output logic [511:0]             eg_data,
+  output logic                     eg_sop,
+  output logic                     eg_valid,
+  input  logic                     eg_ready
+);
+
+  localparam int ORDER_DEPTH = 16;
+
+  // LANES
+  logic [1:0]              take;
+  logic [1:0]              issue_last;
+  logic [1:0][BANK_W-1:0]  issue_bank;
+  logic [1:0]              word_pop;
+  logic [1:0]              word_ready;
+  logic [1:0]              word_first;
+  logic [1:0]              word_last;
+  logic [1:0][511:0]       word_data;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    assign take[lane] = gr_valid && (gr_lane == lane[0]);
+
+    rau_eg_lane u_lane (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .take       (take[lane]),
+      .take_bank  (gr_bank),
+      .take_slot  (gr_slot),
+      .lane_free  (lane_free[lane]),
+      .rq_valid   (rq_valid[lane]),
+      .rq_bank    (rq_bank[lane]),
+      .rq_addr    (rq_addr[lane]),
+      .issue_last (issue_last[lane]),
+      .issue_bank (issue_bank[lane]),
+      .done_valid (done_valid[lane]),
+      .done_bank  (done_bank[lane]),
+      .done_slot  (done_slot[lane]),
+      .rt_valid   (rt_valid[lane]),
+      .rt_data    (rt_data[lane]),
+      .word_pop   (word_pop[lane]),
+      .word_ready (word_ready[lane]),
+      .word_first (word_first[lane]),
+      .word_last  (word_last[lane]),
+      .word_data  (word_data[lane])
+    );
+  end
+
+  // BANK BUSY
+  // A bank is busy from its grant until its last row is issued. The release engine never
+  // grants a busy bank, so a set and a clear of one bank do not meet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_busy <= '0;
+    end else begin
+      for (int bank = 0; bank < N_BANK; bank++) begin
+        logic set;
+        logic clear;
+        set   = gr_valid && (gr_bank == BANK_W'(bank));
+        clear = (issue_last[0] && (issue_bank[0] == BANK_W'(bank)))
+             || (issue_last[1] && (issue_bank[1] == BANK_W'(bank)));
+        bank_busy[bank] <= set || (bank_busy[bank] && !clear);
+      end
+    end
+  end
+
+  // GRANT ORDER
+  logic [ORDER_DEPTH-1:0]         order_lane;
+  logic [$clog2(ORDER_DEPTH)-1:0] order_head;
+  logic [$clog2(ORDER_DEPTH)-1:0] order_tail;
+  logic [$clog2(ORDER_DEPTH):0]   order_count;
+  logic                           head_lane;
+  logic                           order_pop;
+
+  assign head_lane = order_lane[order_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_head  <= '0;
+      order_tail  <= '0;
+      order_count <= '0;
+    end else begin
+      if (gr_valid) begin
+        order_tail <= order_tail + 1'b1;
+      end
+      if (order_pop) begin
+        order_head <= order_head + 1'b1;
+      end
+      if (gr_valid && !order_pop) begin
+        order_count <= order_count + 1'b1;
+      end else if (order_pop && !gr_valid) begin
+        order_count <= order_count - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gr_valid) begin
+      order_lane[order_tail] <= gr_lane;
+    end
+  end
+
+  // WORD SELECT
+  // A word leaves as soon as both of its rows are staged. In steady traffic a cell reaches
+  // the head with five or more rows staged, so its words leave back to back.
+  logic         room;
+  logic         push;
+  logic [511:0] push_data;
+  logic         push_sop;
+
+  assign push      = (order_count != '0) && word_ready[head_lane] && room;
+  assign push_data = word_data[head_lane];
+  assign push_sop  = word_first[head_lane];
+  assign order_pop = push && word_last[head_lane];
+  assign word_pop  = {push && head_lane, push && !head_lane};
+
+  // OUTPUT
+  rau_eg_out u_out (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .rst_async_n (rst_async_n),
+    .scan_en     (scan_en),
+    .push        (push),
+    .push_data   (push_data),
+    .push_sop    (push_sop),
+    .room        (room),
+    .eg_data     (eg_data),
+    .eg_sop      (eg_sop),
+    .eg_valid    (eg_valid),
+    .eg_ready    (eg_ready)
+  );
+
+endmodule
