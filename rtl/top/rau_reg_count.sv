@@ -1,0 +1,28 @@
+// Saturating 16-bit event counter with two increments a cycle and a clear.
+module rau_reg_count (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        inc_a,
+  input  logic        inc_b,
+  output logic [15:0] count
+);
+
+  logic [15:0] base;
+  logic [16:0] sum;
+
+  // A clear takes effect first, so events of the same cycle are still counted.
+  assign base = clear ? 16'd0 : count;
+  assign sum  = {1'b0, base} + {16'd0, inc_a} + {16'd0, inc_b};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (sum[16]) begin
+      count <= 16'hFFFF;
+    end else begin
+      count <= sum[15:0];
+    end
+  end
+
+endmodule
