@@ -22,7 +22,6 @@ module port_alloc
   input  logic [CTX_W-1:0] cell_ctx,
   input  logic [SEQ_W-1:0] cell_seq,
   input  logic             cell_hdr_bad,
-  input  logic             cell_hdr_corr,
   input  logic             cell_end,
   input  logic             cell_crc_ok,
   input  logic             cell_lane_error,
@@ -32,8 +31,7 @@ module port_alloc
   output logic             drop_stale,
   output logic             drop_hdr_bad,
   output logic             drop_crc,
-  output logic             drop_full,
-  output logic             hdr_corrected
+  output logic             drop_full
 );
 
   // INPUT REGISTERS
@@ -109,11 +107,9 @@ module port_alloc
     drop_crc      = 1'b0;
     drop_stale    = 1'b0;
     drop_full     = 1'b0;
-    hdr_corrected = 1'b0;
     post          = 1'b0;
     lost          = 1'b0;
     if (cell_end) begin
-      hdr_corrected = cell_hdr_corr & !header_bad;
       if (header_bad) begin
         drop_hdr_bad = 1'b1;
       end else if (cell_lane_error) begin
@@ -168,8 +164,8 @@ module port_alloc
 
   // ROW WRITE
   // A row that meets a low bw_ready_q waits in one pending register. Reads
-  // stop while it is full, and rows complete only on every other word, so
-  // a second row never arrives behind it.
+  // stop while it is full, and a row completes only on every other word, so
+  // the one read still in flight never brings a second row behind it.
   logic         pend_valid;
   logic [7:0]   pend_addr;
   logic [255:0] pend_data;
@@ -177,7 +173,7 @@ module port_alloc
   logic         launch_row;
   logic         hold_row;
 
-  assign row_ready   = bw_ready_q & !pend_valid;
+  assign row_ready   = !pend_valid;
   assign launch_pend = pend_valid & bw_ready_q;
   assign launch_row  = row_write & bw_ready_q & !pend_valid;
   assign hold_row    = row_write & !launch_row;

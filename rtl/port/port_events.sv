@@ -2,16 +2,16 @@
 module port_events
   import rau_pkg::*;
 (
-  input  logic         cclk,
-  input  logic         rst_n,
-  input  logic         drop_stale,
-  input  logic         drop_hdr_bad,
-  input  logic         drop_crc,
-  input  logic         drop_full,
-  input  logic         hdr_corrected,
-  input  logic [2:0]   overflow_gray,  // lane clock
-  input  logic [2:0]   abort_gray,     // lane clock
-  output logic [7:0]   ev_valid
+  input  logic       cclk,
+  input  logic       rst_n,
+  input  logic       drop_stale,
+  input  logic       drop_hdr_bad,
+  input  logic       drop_crc,
+  input  logic       drop_full,
+  input  logic [2:0] overflow_gray,    // lane clock
+  input  logic [2:0] abort_gray,       // lane clock
+  input  logic [2:0] corrected_gray,   // lane clock
+  output logic [7:0] ev_valid
 );
 
   function automatic logic [2:0] from_gray(logic [2:0] value);
@@ -21,6 +21,7 @@ module port_events
   // LANE COUNTS
   logic [2:0] overflow_sync;
   logic [2:0] abort_sync;
+  logic [2:0] corrected_sync;
 
   rau_sync2 u_sync_overflow_0 (.clk(cclk), .rst_n(1'b1), .d(overflow_gray[0]), .q(overflow_sync[0]));
   rau_sync2 u_sync_overflow_1 (.clk(cclk), .rst_n(1'b1), .d(overflow_gray[1]), .q(overflow_sync[1]));
@@ -28,27 +29,35 @@ module port_events
   rau_sync2 u_sync_abort_0 (.clk(cclk), .rst_n(1'b1), .d(abort_gray[0]), .q(abort_sync[0]));
   rau_sync2 u_sync_abort_1 (.clk(cclk), .rst_n(1'b1), .d(abort_gray[1]), .q(abort_sync[1]));
   rau_sync2 u_sync_abort_2 (.clk(cclk), .rst_n(1'b1), .d(abort_gray[2]), .q(abort_sync[2]));
+  rau_sync2 u_sync_corrected_0 (.clk(cclk), .rst_n(1'b1), .d(corrected_gray[0]), .q(corrected_sync[0]));
+  rau_sync2 u_sync_corrected_1 (.clk(cclk), .rst_n(1'b1), .d(corrected_gray[1]), .q(corrected_sync[1]));
+  rau_sync2 u_sync_corrected_2 (.clk(cclk), .rst_n(1'b1), .d(corrected_gray[2]), .q(corrected_sync[2]));
 
-  // Each difference between the crossed count and the seen count gives one
-  // pulse. A cut cell waits a cycle when the core side reports a CRC drop
-  // in the same cycle.
+  // Each step between a crossed count and its seen count gives one pulse.
+  // A cut cell waits a cycle when the core side drops a cell as CRC in the
+  // same cycle, so that both are counted.
   logic [2:0] overflow_seen;
   logic [2:0] abort_seen;
+  logic [2:0] corrected_seen;
   logic       overflow_due;
   logic       abort_due;
   logic       abort_now;
+  logic       corrected_due;
 
-  assign overflow_due = from_gray(overflow_sync) != overflow_seen;
-  assign abort_due    = from_gray(abort_sync) != abort_seen;
-  assign abort_now    = abort_due & !drop_crc;
+  assign overflow_due  = from_gray(overflow_sync) != overflow_seen;
+  assign abort_due     = from_gray(abort_sync) != abort_seen;
+  assign abort_now     = abort_due & !drop_crc;
+  assign corrected_due = from_gray(corrected_sync) != corrected_seen;
 
   always_ff @(posedge cclk) begin
     if (!rst_n) begin
-      overflow_seen <= 3'd0;
-      abort_seen    <= 3'd0;
+      overflow_seen  <= 3'd0;
+      abort_seen     <= 3'd0;
+      corrected_seen <= 3'd0;
     end else begin
-      overflow_seen <= overflow_seen + {2'b0, overflow_due};
-      abort_seen    <= abort_seen + {2'b0, abort_now};
+      overflow_seen  <= overflow_seen + {2'b0, overflow_due};
+      abort_seen     <= abort_seen + {2'b0, abort_now};
+      corrected_seen <= corrected_seen + {2'b0, corrected_due};
     end
   end
 
@@ -56,13 +65,13 @@ module port_events
   logic [7:0] events;
 
   always_comb begin
-    events               = 8'h00;
-    events[EV_STALE]     = drop_stale;
-    events[EV_HDR_BAD]   = drop_hdr_bad;
-    events[EV_CRC]       = drop_crc | abort_due;
-    events[EV_FULL]      = drop_full;
-    events[EV_OVERFLOW]  = overflow_due;
-    events[EV_HDR_CORR]  = hdr_corrected;
+    events              = 8'h00;
+    events[EV_STALE]    = drop_stale;
+    events[EV_HDR_BAD]  = drop_hdr_bad;
+    events[EV_CRC]      = drop_crc | abort_due;
+    events[EV_FULL]     = drop_full;
+    events[EV_OVERFLOW] = overflow_due;
+    events[EV_HDR_CORR] = corrected_due;
   end
 
   always_ff @(posedge cclk) begin

@@ -34,16 +34,20 @@ module port_fifo (
   // and keeps its pointer, and the reader drains up to it, so that no
   // pointer ever steps back while the other side is reading it.
   logic core_rst_lane_n;
+  logic lane_run;
   logic lane_run_core;
 
   rau_sync2 u_sync_core_rst (.clk(lclk), .rst_n(1'b1), .d(core_rst_n), .q(core_rst_lane_n));
-  rau_sync2 u_sync_lane_run (.clk(cclk), .rst_n(1'b1), .d(wr_rst_n), .q(lane_run_core));
+  rau_sync2 u_sync_lane_run (.clk(cclk), .rst_n(1'b1), .d(lane_run), .q(lane_run_core));
 
   assign wr_clear_n = core_rst_lane_n;
+  assign wr_rst_n   = lane_rst_n & core_rst_lane_n;
   assign rd_rst_n   = core_rst_n & lane_run_core;
 
+  // The writer's first word after a reset is at least three lane cycles
+  // behind this flop, so the reader stops draining before it can see one.
   always_ff @(posedge lclk) begin
-    wr_rst_n <= lane_rst_n & core_rst_lane_n;
+    lane_run <= wr_rst_n;
   end
 
   // WRITE POINTER

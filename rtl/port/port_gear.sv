@@ -6,7 +6,7 @@ module port_gear (
   input  logic         rd_empty,
   output logic         rd_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [137:0] rd_word,        // bits 137:134 are spare
+  input  logic [137:0] rd_word,        // bits 137:133 are spare
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         row_ready,
   output logic         row_valid,
@@ -15,7 +15,6 @@ module port_gear (
   output logic [6:0]   cell_ctx,
   output logic [15:0]  cell_seq,
   output logic         cell_hdr_bad,
-  output logic         cell_hdr_corr,
   output logic         cell_end,
   output logic         cell_crc_ok,
   output logic         cell_lane_error,
@@ -56,8 +55,8 @@ module port_gear (
   assign row_index       = word_index[3:1];
   assign row_data        = {word, half};
   assign cell_end        = take_next & last;
-  assign cell_crc_ok     = rd_word[132];
-  assign cell_lane_error = rd_word[133];
+  assign cell_crc_ok     = rd_word[131];
+  assign cell_lane_error = rd_word[132];
   assign cell_abort      = cell_open & (take_first | !flush_n);
 
   always_ff @(posedge cclk) begin
@@ -87,13 +86,11 @@ module port_gear (
       cell_ctx      <= 7'd0;
       cell_seq      <= 16'd0;
       cell_hdr_bad  <= 1'b0;
-      cell_hdr_corr <= 1'b0;
     end else begin
       if (take_first) begin
         cell_ctx      <= word[6:0];
         cell_seq      <= word[23:8];
-        cell_hdr_corr <= rd_word[130];
-        cell_hdr_bad  <= rd_word[131];
+        cell_hdr_bad  <= rd_word[130];
       end
     end
   end

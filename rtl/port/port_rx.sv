@@ -1,5 +1,7 @@
 // Lane receiver that aligns cells and checks their CRC and header.
-module port_rx (
+module port_rx
+  import rau_pkg::*;
+(
   input  logic         lclk,
   input  logic         rst_n,          // lane flush
   input  logic         clear_n,        // core reset seen on the lane side
@@ -12,7 +14,8 @@ module port_rx (
   output logic         wr_en,
   output logic [137:0] wr_word,
   output logic [2:0]   overflow_gray,
-  output logic [2:0]   abort_gray
+  output logic [2:0]   abort_gray,
+  output logic [2:0]   corrected_gray
 );
 
   // INPUT REGISTER
@@ -240,7 +243,7 @@ module port_rx (
   assign wr_en    = wanted & !wr_full;
   assign overflow = rst_n & wanted & wr_full;
   assign cut      = rst_n & d3_abort & !dropping;
-  assign wr_word  = {4'h0, d3_error, d3_crc_ok, d3_hdr_bad, d3_hdr_corr, d3_last, d3_first, d3_data};
+  assign wr_word  = {5'h00, d3_error, d3_crc_ok, d3_hdr_bad, d3_last, d3_first, d3_data};
 
   always_ff @(posedge lclk) begin
     if (!rst_n) begin
@@ -255,15 +258,20 @@ module port_rx (
   end
 
   // EVENT COUNTERS
-  // Overflow and cut cells are counted here and crossed as Gray counts,
-  // because their cells never reach the core side whole.
+  // Overflows, cut cells and corrected headers are counted here and crossed
+  // as Gray counts, because their cells need not reach the core side whole.
+  logic       keep_corrected;
   logic [2:0] overflow_count;
   logic [2:0] abort_count;
+  logic [2:0] corrected_count;
   logic [2:0] overflow_next;
   logic [2:0] abort_next;
+  logic [2:0] corrected_next;
 
-  assign overflow_next = overflow_count + {2'b0, overflow};
-  assign abort_next    = abort_count + {2'b0, cut};
+  assign keep_corrected  = rst_n && d3_valid && d3_first && d3_hdr_corr && {1'b0, d3_data[6:0]} < 8'(N_CTX);
+  assign overflow_next   = overflow_count + {2'b0, overflow};
+  assign abort_next      = abort_count + {2'b0, cut};
+  assign corrected_next  = corrected_count + {2'b0, keep_corrected};
 
   always_ff @(posedge lclk) begin
     if (!clear_n) begin
@@ -271,11 +279,15 @@ module port_rx (
       overflow_gray  <= 3'd0;
       abort_count    <= 3'd0;
       abort_gray     <= 3'd0;
+      corrected_count <= 3'd0;
+      corrected_gray  <= 3'd0;
     end else begin
       overflow_count <= overflow_next;
       overflow_gray  <= overflow_next ^ (overflow_next >> 1);
       abort_count    <= abort_next;
       abort_gray     <= abort_next ^ (abort_next >> 1);
+      corrected_count <= corrected_next;
+      corrected_gray  <= corrected_next ^ (corrected_next >> 1);
     end
   end
 

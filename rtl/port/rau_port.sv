@@ -53,19 +53,21 @@ module rau_port
   logic         wr_full;
   logic [2:0]   overflow_gray;
   logic [2:0]   abort_gray;
+  logic [2:0]   corrected_gray;
 
   port_rx u_rx (
-    .lclk          (lclk),
-    .rst_n         (wr_rst_n),
-    .clear_n       (wr_clear_n),
-    .ln_data       (ln_data),
-    .ln_sb         (ln_sb),
-    .ln_valid      (ln_valid),
-    .wr_full       (wr_full),
-    .wr_en         (wr_en),
-    .wr_word       (wr_word),
-    .overflow_gray (overflow_gray),
-    .abort_gray    (abort_gray)
+    .lclk           (lclk),
+    .rst_n          (wr_rst_n),
+    .clear_n        (wr_clear_n),
+    .ln_data        (ln_data),
+    .ln_sb          (ln_sb),
+    .ln_valid       (ln_valid),
+    .wr_full        (wr_full),
+    .wr_en          (wr_en),
+    .wr_word        (wr_word),
+    .overflow_gray  (overflow_gray),
+    .abort_gray     (abort_gray),
+    .corrected_gray (corrected_gray)
   );
 
   // LANE FIFO
@@ -99,7 +101,6 @@ module rau_port
   logic [6:0]   cell_ctx;
   logic [15:0]  cell_seq;
   logic         cell_hdr_bad;
-  logic         cell_hdr_corr;
   logic         cell_end;
   logic         cell_crc_ok;
   logic         cell_lane_error;
@@ -119,7 +120,6 @@ module rau_port
     .cell_ctx        (cell_ctx),
     .cell_seq        (cell_seq),
     .cell_hdr_bad    (cell_hdr_bad),
-    .cell_hdr_corr   (cell_hdr_corr),
     .cell_end        (cell_end),
     .cell_crc_ok     (cell_crc_ok),
     .cell_lane_error (cell_lane_error),
@@ -147,7 +147,6 @@ module rau_port
   logic drop_hdr_bad;
   logic drop_crc;
   logic drop_full;
-  logic hdr_corrected;
 
   port_alloc u_alloc (
     .cclk            (cclk),
@@ -170,7 +169,6 @@ module rau_port
     .cell_ctx        (cell_ctx[CTX_W-1:0]),
     .cell_seq        (cell_seq),
     .cell_hdr_bad    (cell_hdr_bad),
-    .cell_hdr_corr   (cell_hdr_corr),
     .cell_end        (cell_end),
     .cell_crc_ok     (cell_crc_ok),
     .cell_lane_error (cell_lane_error),
@@ -180,22 +178,21 @@ module rau_port
     .drop_stale      (drop_stale),
     .drop_hdr_bad    (drop_hdr_bad),
     .drop_crc        (drop_crc),
-    .drop_full       (drop_full),
-    .hdr_corrected   (hdr_corrected)
+    .drop_full       (drop_full)
   );
 
   // EVENTS
   port_events u_events (
-    .cclk          (cclk),
-    .rst_n         (core_rst_n),
-    .drop_stale    (drop_stale),
-    .drop_hdr_bad  (drop_hdr_bad),
-    .drop_crc      (drop_crc),
-    .drop_full     (drop_full),
-    .hdr_corrected (hdr_corrected),
-    .overflow_gray (overflow_gray),
-    .abort_gray    (abort_gray),
-    .ev_valid      (ev_valid)
+    .cclk           (cclk),
+    .rst_n          (core_rst_n),
+    .drop_stale     (drop_stale),
+    .drop_hdr_bad   (drop_hdr_bad),
+    .drop_crc       (drop_crc),
+    .drop_full      (drop_full),
+    .overflow_gray  (overflow_gray),
+    .abort_gray     (abort_gray),
+    .corrected_gray (corrected_gray),
+    .ev_valid       (ev_valid)
   );
 
   // SCAN
