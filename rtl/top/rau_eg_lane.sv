@@ -36,14 +36,13 @@ module rau_eg_lane
 
   localparam int STAGE_ROWS = 16;
 
-  // PENDING GRANTS
-  // Two entries, so a grant in the cycle after lane_free falls still finds room.
-  logic [BANK_W-1:0] pending_bank [2];
-  logic [SLOT_W-1:0] pending_slot [2];
-  logic              pending_head;
-  logic              pending_tail;
-  logic [1:0]        pending_count;
-  logic [1:0]        pending_count_next;
+  // PENDING GRANT
+  // The release engine sees lane_free one cycle late and masks the lane of the grant that it
+  // presents, so one pending entry is enough.
+  logic              pending_valid;
+  logic              pending_valid_next;
+  logic [BANK_W-1:0] pending_bank;
+  logic [SLOT_W-1:0] pending_slot;
   logic              pending_push;
   logic              pending_pop;
 
@@ -70,7 +69,7 @@ module rau_eg_lane
   logic [255:0]      stage_row [STAGE_ROWS];
 
   // ISSUE SOURCE
-  // The cell in issue goes first, then the oldest pending grant, then a grant of this cycle.
+  // The cell in issue goes first, then the pending grant, then a grant of this cycle.
   always_comb begin
     source_valid = 1'b1;
     source_bank  = current_bank;
@@ -78,9 +77,9 @@ module rau_eg_lane
     source_row   = current_row;
     if (!current_valid) begin
       source_row = '0;
-      if (pending_count != 2'd0) begin
-        source_bank = pending_bank[pending_head];
-        source_slot = pending_slot[pending_head];
+      if (pending_valid) begin
+        source_bank = pending_bank;
+        source_slot = pending_slot;
       end else begin
         source_valid = take;
         source_bank  = take_bank;
@@ -95,24 +94,14 @@ module rau_eg_lane
   assign issue_last  = issue && (source_row == '1);
   assign issue_bank  = source_bank;
 
-  assign pending_pop  = !current_valid && (pending_count != 2'd0);
-  assign pending_push = take && (current_valid || (pending_count != 2'd0));
-
-  always_comb begin
-    pending_count_next = pending_count;
-    if (pending_push && !pending_pop) begin
-      pending_count_next = pending_count + 1'b1;
-    end else if (pending_pop && !pending_push) begin
-      pending_count_next = pending_count - 1'b1;
-    end
-  end
+  assign pending_pop        = !current_valid && pending_valid;
+  assign pending_push       = take && (current_valid || pending_valid);
+  assign pending_valid_next = pending_push || (pending_valid && !pending_pop);
 
   // LANE STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_head  <= 1'b0;
-      pending_tail  <= 1'b0;
-      pending_count <= 2'd0;
+      pending_valid <= 1'b0;
       lane_free     <= 1'b0;
       current_valid <= 1'b0;
       current_row   <= '0;
@@ -120,14 +109,8 @@ module rau_eg_lane
       rq_valid      <= 1'b0;
       done_valid    <= 1'b0;
     end else begin
-      if (pending_push) begin
-        pending_tail <= !pending_tail;
-      end
-      if (pending_pop) begin
-        pending_head <= !pending_head;
-      end
-      pending_count <= pending_count_next;
-      lane_free     <= (pending_count_next == 2'd0);
+      pending_valid <= pending_valid_next;
+      lane_free     <= !pending_valid_next;
       current_valid <= source_valid && !issue_last;
       if (issue) begin
         current_row <= source_row + 1'b1;
@@ -142,8 +125,8 @@ module rau_eg_lane
 
   always_ff @(posedge clk) begin
     if (pending_push) begin
-      pending_bank[pending_tail] <= take_bank;
-      pending_slot[pending_tail] <= take_slot;
+      pending_bank <= take_bank;
+      pending_slot <= take_slot;
     end
     current_bank <= source_bank;
     current_slot <= source_slot;
