@@ -67,6 +67,7 @@ module rau_eg_lane
   logic [4:0]        staged;
   logic              credit;
   logic [255:0]      stage_row [STAGE_ROWS];
+  logic [7:0]        pair_select;              // one-hot row pair of the next word
 
   // ISSUE SOURCE
   // The cell in issue goes first, then the pending grant, then a grant of this cycle.
@@ -143,12 +144,14 @@ module rau_eg_lane
     if (!rst_n) begin
       write_count <= '0;
       read_count  <= '0;
+      pair_select <= 8'd1;
     end else begin
       if (rt_valid) begin
         write_count <= write_count + 1'b1;
       end
       if (word_pop) begin
-        read_count <= read_count + 5'd2;
+        read_count  <= read_count + 5'd2;
+        pair_select <= {pair_select[6:0], pair_select[7]};
       end
     end
   end
@@ -176,6 +179,13 @@ module rau_eg_lane
   assign word_ready = (staged >= 5'd2);
   assign word_first = (read_count[2:1] == 2'd0);
   assign word_last  = (read_count[2:1] == 2'd3);
-  assign word_data  = {stage_row[{read_count[3:1], 1'b1}], stage_row[{read_count[3:1], 1'b0}]};
+
+  // The pair select is a one-hot register, so the read is a flat AND-OR.
+  always_comb begin
+    word_data = '0;
+    for (int pair = 0; pair < STAGE_ROWS / 2; pair++) begin
+      word_data = word_data | ({stage_row[2 * pair + 1], stage_row[2 * pair]} & {512{pair_select[pair]}});
+    end
+  end
 
 endmodule
