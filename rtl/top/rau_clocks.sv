@@ -17,7 +17,7 @@ module rau_clocks (
   output logic       core_rst_n,
   output logic [7:0] lane_rst_n,
   output logic       reg_rst_n,
-  output logic       rate_rst_n,   // resets the RATE register at power-up only
+  output logic       core_power_rst_n,  // power-up reset in the core domain
   output logic [1:0] clock_status  // [0] cclk_a selected, [1] cclk_b selected
 );
 
@@ -82,11 +82,11 @@ module rau_clocks (
     .rst_out_n (core_rst_n)
   );
 
-  rau_rst_sync u_rate_rst (
+  rau_rst_sync u_power_rst (
     .clk       (core_clk),
     .rst_in_n  (power_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (rate_rst_n)
+    .rst_out_n (core_power_rst_n)
   );
 
   rau_rst_sync u_reg_rst (

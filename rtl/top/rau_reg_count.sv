@@ -8,15 +8,13 @@ module rau_reg_count (
   output logic [15:0] count
 );
 
-  logic [15:0] base;
   logic [16:0] sum;
 
-  // A clear takes effect first, so events of the same cycle are still counted.
-  assign base = clear ? 16'd0 : count;
-  assign sum  = {1'b0, base} + {16'd0, inc_a} + {16'd0, inc_b};
+  assign sum = {1'b0, count} + {16'd0, inc_a} + {16'd0, inc_b};
 
+  // A clear wins over the events of its own cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       count <= '0;
     end else if (sum[16]) begin
       count <= 16'hFFFF;

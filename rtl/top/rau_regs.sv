@@ -4,7 +4,7 @@ module rau_regs
 (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
-  input  logic                 rate_rst_n,
+  input  logic                 power_rst_n,   // crst_n and rrst_n together, core domain
   input  logic                 reg_clk,
   input  logic                 reg_rst_n,
   input  logic                 reg_req,
@@ -34,6 +34,7 @@ module rau_regs
   logic [31:0] core_rdata;
 
   logic        req_sync;
+  logic        core_run;
   logic        start;
   logic        stage1;
   logic        stage2;
@@ -76,19 +77,27 @@ module rau_regs
   );
 
   // HANDSHAKE IN THE CORE
+  // The handshake is reset only at power-up. A core reset alone neither
+  // repeats nor cuts an access, so reg_ack never pulses without a request.
   rau_sync2 u_req_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (power_rst_n),
     .d     (request),
     .q     (req_sync)
   );
 
-  assign start = req_sync && !core_ack && !stage1 && !stage2;
+  // No access starts in a core reset. The reset is registered once first,
+  // because its assertion is asynchronous and stage1 has no core reset.
+  always_ff @(posedge core_clk) begin
+    core_run <= core_rst_n;
+  end
+
+  assign start = req_sync && !core_ack && !stage1 && !stage2 && core_run;
 
   // Address and data are held by the master until the acknowledge, so they are
   // stable whenever the synchronized request is seen.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!power_rst_n) begin
       stage1   <= 1'b0;
       stage2   <= 1'b0;
       core_ack <= 1'b0;
@@ -118,7 +127,7 @@ module rau_regs
 
   // CONTROL REGISTERS
   always_ff @(posedge core_clk) begin
-    if (!rate_rst_n) begin
+    if (!power_rst_n) begin
       rate_mode <= 1'b0;
     end else if (write_now && op_addr == 10'h001) begin
       rate_mode <= op_wdata[0];
