@@ -91,6 +91,8 @@ module rau_eg_lane
 
   assign outstanding = issue_count - read_count;
   assign credit      = (outstanding != 5'(STAGE_ROWS));
+  // The last row's read reaches its macro at most three cycles after done_valid, and the
+  // slot free takes longer than that through the release engine and the writer.
   assign issue       = source_valid && credit;
   assign issue_last  = issue && (source_row == '1);
   assign issue_bank  = source_bank;
@@ -135,6 +137,14 @@ module rau_eg_lane
     rq_addr      <= {source_slot, source_row};
     done_bank    <= source_bank;
     done_slot    <= source_slot;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(take && current_valid && pending_valid))
+        else $error("rau_eg_lane: grant with no room in the lane");
+    end
   end
 
   // STAGING

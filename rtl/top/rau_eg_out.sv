@@ -76,7 +76,7 @@ module rau_eg_out (
 
   // PORT
   assign eg_data  = slot_data[head];
-  assign eg_sop   = slot_sop[head];
+  assign eg_sop   = slot_sop[head] && (count != 2'd0);
   assign eg_valid = (count != 2'd0) && rst_async_n;
 
 endmodule

@@ -129,6 +129,13 @@ module rau_egress
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(gr_valid && !order_pop && (order_count == ($clog2(ORDER_DEPTH) + 1)'(ORDER_DEPTH))))
+        else $error("rau_egress: grant order queue full");
+    end
+  end
+
   // WORD SELECT
   // A word leaves as soon as both of its rows are staged. In steady traffic a cell reaches
   // the head with five or more rows staged, so its words leave back to back.
