@@ -194,16 +194,18 @@ module port_alloc
     end
   end
 
+  // The data registers load on flop-driven selects only, because the row
+  // arrives straight from the FIFO macro's output late in the cycle.
   always_ff @(posedge cclk) begin
     if (launch_pend) begin
       bw_data <= pend_data;
-    end else if (launch_row) begin
+    end else begin
       bw_data <= row_data;
     end
   end
 
   always_ff @(posedge cclk) begin
-    if (hold_row) begin
+    if (!pend_valid) begin
       pend_addr <= {row_slot, row_index};
       pend_data <= row_data;
     end
