@@ -39,16 +39,18 @@ yet.
        stale window word, and the context stops.
      - serious
      - Every operation on a context passes one at a time through the release
-       engine's pipeline, and the next one reads the window only after the
-       previous one has written it.
+       engine's pipeline. An operation right behind one of its own context
+       takes that one's new head and window write by a forward, and older
+       writes have landed before the next read.
      - open
    * - DR-4
      - Read-modify-write of a slot-entry word without a write mask loses an
        entry when neighbouring sequences of one context arrive back to back.
      - serious
-     - Only the release engine writes slot entries, one operation at a time,
-       and two operations on one context are never in its pipeline together.
-       The window bit is set in the same cycle as the slot entry is written.
+     - Only the release engine writes slot entries, one operation at a time.
+       A read of the word that the execute stage is writing takes the merged
+       word by a forward. The window bit is set in the same cycle as the slot
+       entry is written.
      - open
    * - DR-5
      - Blind window writes let a duplicate overwrite a slot entry and leak a
@@ -106,8 +108,9 @@ yet.
      - A bank row write in flight is lost when a read takes the bank, because
        the writer sees ``bw_ready`` two cycles late.
      - minor
-     - A holding FIFO of three rows per bank, written oldest first in cycles
-       with no read.
+     - Reads and writes never meet. The read mux warns each bank two to three
+       cycles ahead, and the bank lowers ``bw_ready`` early enough that the
+       writer's last two rows land before the read.
      - open
    * - DR-13
      - ``rrst_n`` alone can still change a register.
@@ -141,17 +144,18 @@ yet.
        the bank, and the cell is granted and read before the row is written,
        so the egress sends an old row that no check detects.
      - serious
-     - The bank holds each arrival descriptor until nothing of its cell is left
-       in the holding FIFO, for port and hairpin banks alike.
+     - No row waits at a bank any more (DR-12), and the bank's descriptor stage
+       keeps each descriptor at least one cycle behind its cell's last row,
+       for port and hairpin banks alike.
      - open
    * - DR-18
      - With head 100 present, cell 132 is judged against a window word read
        before the advance cleared entry 4, and is dropped as a duplicate
        although the advance has put it inside the window.
      - serious
-     - Operations on one context are serialized, so the arrival reads the
-       present bits after the advance has cleared them. No forwarding path is
-       needed.
+     - Operations on one context are serialized, and an arrival right behind
+       an advance takes the new head and the cleared present bits together by
+       a forward.
      - open
    * - DR-19
      - Both arrival paths start one context in the same cycle after a core

@@ -96,12 +96,13 @@ of its reset (64 ns for ``crst_n`` and each ``lrstP_n``, 100 ns for
 - Power-up: hold ``crst_n``, every ``lrstP_n`` and ``rrst_n`` low together for at
   least 100 ns with ``cclk_a``, ``cclk_b``, ``rclk`` and the lane clocks running,
   then release them in any order. Only this combination returns RATE to 0 and
-  the mux to ``cclk_a``.
+  the mux to ``cclk_a``. Asserted from low rate, it can let a short core clock
+  pulse through while every flop is being reset, which is harmless.
 - A core reset alone empties the unit and clears every head, but keeps the rate.
   Sources keep their sequence numbering through it. The egress pipe must
   discard a cell of fewer than four words, because ``eg_valid`` falls at once
-  when ``crst_n`` is asserted. Software lets a register access finish before it
-  asserts ``crst_n``.
+  when ``crst_n`` is asserted. A register access in progress completes, and one
+  requested during the core reset is served when it ends.
 - A lane reset alone drops that lane's cell in progress. Cells already taken
   stay and are released.
 - A register reset alone clears the front end of the register port. The

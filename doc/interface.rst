@@ -251,7 +251,8 @@ cells and inside one.
      - Byte offset (0 to 15) of the cell's byte 0 in this word, valid when
        start is set
    * - ``fabP_sb[5]``
-     - Lane error. The cell that owns any byte of this word is dropped.
+     - Lane error. Every cell that owns a byte of this word is dropped, so a
+       word that ends one cell and starts the next drops both.
    * - ``fabP_sb[9:6]``
      - Reserved, ignored
 
@@ -307,8 +308,8 @@ first. A word is transferred at a rising core clock edge where ``eg_valid`` and
 ``crst_n``, which lowers ``eg_valid`` at once. ``eg_ready`` may change in any
 cycle, and ``eg_valid`` does not wait for it. The four words of a cell are sent
 in order and no word of another cell comes between them, but ``eg_valid`` may be
-low between them. ``eg_data`` and ``eg_sop`` carry no meaning while ``eg_valid``
-is low.
+low between them. ``eg_sop`` is low while ``eg_valid`` is low, and ``eg_data``
+then carries no meaning.
 
 Ordering and drops
 ------------------
@@ -384,8 +385,9 @@ A hole is a head entry that is empty in both streams while some other entry of
 the context is present in either stream. When a hole has lasted HOLE_TIMEOUT
 core cycles, the head advances by one and SKIP_COUNT is incremented. The skip
 takes effect at least HOLE_TIMEOUT cycles after the hole began. It comes at
-most 8 cycles later when no arrival waits at the release engine, and later
-again by one cycle for each arrival that is served first. Further arrivals at
+most 8 cycles later when the release engine has nothing else to do, and later
+again by one cycle for each arrival, and each operation of a lower context,
+that it serves first. Further arrivals at
 other entries do not restart the hole. An arrival for the head entry ends it,
 and the timer starts again at the next hole, so every skip moves the head by
 exactly one entry. A cell that arrives after its entry was skipped is STALE.
@@ -555,9 +557,10 @@ have synchronous resets.
        selection and RATE are kept.
    * - ``lrstP_n``
      - 64 ns
-     - Partition p's FIFO is flushed on both sides and its cell in progress is
-       dropped without a count. Cells it has already passed to the top stay
-       valid and are released.
+     - Partition p's FIFO is flushed. Its cell in progress and any cells whose
+       words are still in the FIFO are dropped without a count. A cell whose
+       words have all left the FIFO is still written and posted, and cells
+       already passed to the top stay valid and are released.
    * - ``rrst_n``
      - 100 ns
      - The front end of the register port is cleared and ``reg_ack`` goes low at
@@ -602,18 +605,21 @@ be used at the first edge at which it is out of reset:
   that arrived after the reset.
 - ``reg_ack`` is low from the assertion of ``rrst_n``. A request that is high
   when the reset ends, or rises at the first ``rclk`` edge after it, is served.
-  During a core reset the port acknowledges nothing, and a request that is
-  pending when the core reset ends is served then.
 - A lane takes a cell whose start word arrives at the fourth ``lclkP`` edge after
   ``lrstP_n`` rises, or later. After ``crst_n`` rises, a lane takes a cell whose
   start word arrives 8 ``lclkP`` edges after it, or later. Earlier words may be
   ignored without a count.
 
-A core reset alone also clears the core side of a register access in progress,
-and the outcome of that access is free. The access may be carried out once or
-twice, and ``reg_ack`` may fall while ``reg_req`` is still high. Software lets an
-access complete before it asserts ``crst_n``, and reads back a register that it
-wrote during a core reset.
+The core side of the register handshake is reset only at power-up, so a core
+reset alone leaves the handshake intact:
+
+- no access starts in the core while ``crst_n`` is asserted, and a request that
+  is pending when the core reset ends is served then;
+- an access that has already started in the core completes and is
+  acknowledged, and a write to a register that the core reset clears is
+  overridden by the reset;
+- ``reg_ack`` never falls while ``reg_req`` is high, and never rises without a
+  request.
 
 Rate switch
 -----------
@@ -659,10 +665,10 @@ resource in one cycle, or states that the order is free.
    * - Arrivals of one context from several partitions in one cycle
      - The order is free. Each partition's own cells keep their order.
    * - A read and a write of one bank
-     - The read goes first. The written row waits in the bank's two-row
-       holding register and ``bw_ready`` falls. A cell is not offered to the
-       arbiter until its last row is in the macro, so a read never returns a
-       row older than the cell.
+     - They never meet. The bank lowers ``bw_ready`` two cycles ahead of every
+       read, so the writer has stopped when the read reaches the macro. A cell
+       is not offered to the arbiter until its last row is in the macro, so a
+       read never returns a row older than the cell.
    * - Two lanes and one bank
      - Never. A context whose head bank is being read is not granted.
    * - A register write and traffic
@@ -756,8 +762,8 @@ enters one inside the partition.
      - in
      - 1
      - ``cclk``
-     - Bank holding register empty. After it falls, at most two more rows may
-       be sent.
+     - Low in every cycle that a read of the bank follows within two cycles.
+       After it falls, at most two more rows may be sent.
    * - ``bw_urgent``
      - out
      - 1

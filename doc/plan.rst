@@ -181,8 +181,8 @@ The top ``rau_top`` contains:
 - ``rau_hairpin``: port registers with a registered ``hp_ready``, an eight-row
   buffer, header SEC-DED, the stale filter, the free lists of banks 8 and 9 and
   the writer, which puts cells into the two hairpin banks alternately.
-- ``rau_bank`` (ten): two ``fakeram_256x128``, a holding FIFO for rows that meet
-  a read, and the descriptor hold.
+- ``rau_bank`` (ten): two ``fakeram_256x128``, the write admission that keeps
+  rows clear of reads, and the descriptor stage.
 - ``rau_seq``: the macros of the sequence state.
 - ``rau_release``: the release engine, described below, with the bit-map
   arbiter (``rau_rel_arbiter``), the descriptor queues (``rau_rel_queue``) and
@@ -190,7 +190,8 @@ The top ``rau_top`` contains:
 - ``rau_readmux``: the two-of-ten read mux, two pipelined 256-bit buses along the
   strip with the same latency from every bank.
 - ``rau_egress``: two read lanes (``rau_eg_lane``) with 16 staging rows each,
-  cells in grant order, and the output register pair (``rau_eg_out``).
+  clock-gated by row, cells in grant order, and the output register pair
+  (``rau_eg_out``).
 
 Sequence state and release
 --------------------------
@@ -214,33 +215,54 @@ its read with no slot lookup.
 Release engine
 ^^^^^^^^^^^^^^
 
-All changes of the sequence state pass one at a time through one two-stage
-pipeline. This is what keeps the state exact, so we state its rules here.
+The window macros have one read port each and every arrival reads both
+streams' words, so all changes of the sequence state pass one at a time
+through one pipeline. This is what keeps the state exact, so we state its
+rules here.
 
 - Operations are arrivals (from the eight fabric descriptor queues and the
   hairpin queue), advances after a grant, advances over a lost head entry, and
-  timer events. Arrivals are picked first, round robin over the nine sources.
-  Context operations go when no arrival is waiting, lowest context first.
-- The read stage reads the context's window word in both streams and one slot
-  word. An arrival reads its own slot word. An advance reads the slot word of
-  the next entry, so the new head cell's bank and slot are known when it
-  writes the head.
-- The execute stage takes the words from the macros and, in one cycle, decides,
-  writes the window bits, the slot word and the context's flops. For an advance
-  this is the head advance of the requirements: select the entry from both
-  streams' registered window words, OR, increment and write back.
-- Two operations on one context are never in the pipeline together. An
-  operation whose context is in the execute stage waits in the read stage, and
-  an arrival whose context is in the read stage waits in its queue. The second
-  operation therefore reads the head, the present bits and the slot word only
-  after the first has written them. No bypass is needed, and none exists.
+  timer events. Arrivals are picked first, round robin over the nine sources,
+  preferring those whose slot macro is free in the next cycle. Context
+  operations go when no arrival is waiting, lowest context first.
+- Cycle 1 (read stage) reads the context's window word in both streams and one
+  slot word. An arrival reads its own slot word. An advance reads the slot word
+  of the next entry in both streams, so the new head cell's bank and slot are
+  known when it writes the head.
+- Cycle 2 (execute stage) takes the words from the macros and, in one cycle,
+  decides, writes the window bits and the slot entry together, and updates the
+  context's flops. For an advance this is the head advance of the
+  requirements: select the entry from both streams' registered window words,
+  OR, increment and write back.
+- An operation that directly follows one of its own context takes the leaving
+  operation's new head, head-valid bit and timer state instead of the flops,
+  and its window write is applied to the words just read. An arrival behind an
+  advance therefore sees the new head and the cleared present bits together.
+  Older operations need no forward, because their writes have landed before
+  the next read.
+- When the read stage reads exactly the slot word that the execute stage
+  writes, the merged word is forwarded to the next execute stage. The read
+  stage waits when it needs a slot macro that the execute stage is writing at
+  another word, because the ``fakeram_256x64`` has one port.
+- A context operation is never picked for the context in the read stage.
 - The hairpin queue waits while any fabric queue offers the same context, so of
   two arrivals of one context in one cycle the fabric one goes first and the
   hairpin one is judged against its result.
 - A skip or a lost advance is judged again in the execute stage, since an
   arrival may have filled the head entry after the request was raised.
+- A context whose head is not valid treats its window words as empty, and its
+  first accepted arrival rewrites both streams' words with the full mask.
 - A lost cell dropped at the top is neither counted nor freed again, because its
   partition has done both.
+
+Each context has one timer for the hole skip and the re-arm, a 16-bit stamp
+compared with a free-running count less HOLE_TIMEOUT, so it falls due exactly
+HOLE_TIMEOUT cycles after its condition began. The hole timer starts when the
+head entry is found empty with a later entry present and restarts at every
+head change. The re-arm timer starts at the first beyond-window drop with both
+windows empty and stops at any accepted arrival. A due timer waits for its
+turn among the context operations, so the interface specification allows a few
+cycles more.
 
 The pipeline serves at most one operation a cycle. A cell costs one arrival and
 one advance, so the sustained rate of one cell every four cycles needs 0.5
@@ -257,7 +279,10 @@ Based on bit-map Algorithm (Zhu and Hou), section 1.2 and Table 1, with bit
 class x ``N_CTX`` + (``N_CTX`` - 1 - c) for context c, and grants the highest
 set bit. It takes two cycles: the masked vector in the first, the head lookup
 and the final lane and bank checks in the second. A clash found in the second
-cycle leaves the context ready. Every change of a valid head (advance, skip,
+cycle leaves the context ready. A descriptor that reaches the release engine in
+cycle 0 is granted in cycle 5 at the earliest. A granted context waits for its
+advance before it can be granted again, also 5 cycles, so one context alone
+gets at most 0.8 words a cycle. Every change of a valid head (advance, skip,
 or a head set by an arrival) is broadcast to the partitions and the hairpin
 filter.
 
@@ -273,13 +298,17 @@ reports it and the release engine frees the slot.
 Banks
 ^^^^^
 
-A bank serves reads first. A row write that meets a read waits in the bank's
-holding FIFO of three rows (the row that met the read and the two that the
-writer may still send after ``bw_ready`` falls) and is written, oldest first,
-in a cycle with no read. The bank holds each arrival descriptor until nothing
-of its cell remains in the holding FIFO, so a cell is never offered to the
-arbiter before its last row is in the macro. Without a read in the way this
-adds no cycle. The hairpin banks hold their descriptors the same way.
+A bank's macros have one port, and reads come first. The read mux tells each
+bank two to three cycles ahead that a read will reach it, and the bank lowers
+``bw_ready`` for every cycle that has a read one or two cycles later. A writer
+sends at most two rows after it sees ``bw_ready`` low, so no row ever meets a
+read at the macro, and none needs holding. The bank asserts that a write and a
+read never meet.
+
+A cell's last row is in the macro at the end of the cycle in which the bank
+takes it. The arrival descriptor comes in that cycle or later, and the bank's
+descriptor stage adds one register, so a cell is never offered to the arbiter
+before its last row is written. The hairpin banks work the same way.
 
 A freed slot can be allocated in the cycle after the free reaches its writer.
 The free leaves only after the cell's last row read is issued, and the path of
@@ -471,20 +500,18 @@ cycle is 0.941 ns and a lane cycle 1.205 ns, or 1.28 core cycles.
      - 3
    * - FIFO read, gearbox, bank write of the last row
      - 3
-   * - Descriptor out of the partition, repeater flop, bank descriptor hold
+   * - Descriptor out of the partition, repeater flop, bank descriptor stage
      - 3
-   * - Queue and release engine (pick, read stage, execute stage)
-     - 3
-   * - Arbiter (masked vector, head lookup and checks, grant register)
-     - 2
-   * - Row issue, read request along the strip, macro read, return
-     - 6
-   * - Rows 0 and 1 staged, word select, egress register
-     - 2
+   * - Release engine (pick, read, execute) and arbiter (two stages, grant
+       register), descriptor to grant
+     - 5
+   * - Row issue, read request along the strip, macro read, return, rows 0 and 1
+       staged, word select, egress register, grant to first word
+     - 10
    * - Total
-     - 27.1
+     - 29.1
 
-The budget leaves about 4.9 cycles. The testbench's latency run measures the
+The budget leaves about 2.9 cycles. The testbench's latency run measures the
 figure, and the result is recorded in the verification plan.
 
 Egress staging
@@ -516,9 +543,11 @@ are the issue-to-leave time multiplied by one row a cycle:
 
 With eight rows, as first planned, a lane stalls about three cycles in every
 eight and the egress gives about 0.73 words a cycle (eight credits over an
-11-cycle turn). The 16 rows of two lanes are 8,192 flops, and with their write
-enables and word select about 16,000 cells in the south strip at the centre.
-The top's estimate above includes them.
+11-cycle turn). The 16 rows of two lanes are 8,192 flops in the south strip at
+the centre. Each row is loaded through a clock gate instead of an enable mux,
+and the word select is a flat AND-OR. With the select logic we estimate 12,000
+to 16,000 cells until the first synthesis, and the top's estimate above
+includes them.
 
 Throughput
 ^^^^^^^^^^
@@ -642,8 +671,12 @@ has 2 to 8 ps between its rise and fall delays, and these do not cancel unless
 the stages are matched. We build the core tree from matched stages, pairs of
 inverters of one size, and the switch simulation measures what remains.
 ``cclk_b``'s
-phases are 666.67 ps, a margin of 196.67 ps. The mux itself cuts no pulse,
-because a gate changes only in its clock's low phase. The rate switch
+phases are 666.67 ps, a margin of 196.67 ps. The mux itself cuts no pulse at a
+rate switch or a core reset, because a gate changes only in its clock's low
+phase. The one exception is the assertion of the power-up reset from low rate,
+which returns both gates to their reset state at once, so both can be open for
+up to one ``cclk_b`` cycle and short pulses can occur. Every flop is then being
+reset, so we accept it and do not count it as a miss. The rate switch
 simulation runs on the routed netlist with SDF at SS and FF. It reports the
 shortest steady-state phase at every core register clock pin apart from the
 pulses that the switch itself makes, and a miss is listed with its figure and
