@@ -27,42 +27,43 @@ module port_crc32 (
     return value;
   endfunction
 
-  function automatic logic [31:0][127:0] word_masks();
-    logic [31:0][127:0] masks;
-    logic [31:0]        column;
+  // Masks are flat vectors, one 128-bit or 32-bit row per output bit.
+  function automatic logic [32*128-1:0] word_masks();
+    logic [32*128-1:0] masks;
+    logic [31:0]       column;
     masks = '0;
     for (int i = 0; i < 128; i++) begin
       column = advance(32'h0, 128'h1 << i);
       for (int j = 0; j < 32; j++) begin
-        masks[j][i] = column[j];
+        masks[128*j+i] = column[j];
       end
     end
     return masks;
   endfunction
 
-  function automatic logic [31:0][31:0] state_masks();
-    logic [31:0][31:0] masks;
-    logic [31:0]       column;
+  function automatic logic [32*32-1:0] state_masks();
+    logic [32*32-1:0] masks;
+    logic [31:0]      column;
     masks = '0;
     for (int i = 0; i < 32; i++) begin
       column = advance(32'h1 << i, 128'h0);
       for (int j = 0; j < 32; j++) begin
-        masks[j][i] = column[j];
+        masks[32*j+i] = column[j];
       end
     end
     return masks;
   endfunction
 
-  localparam logic [31:0][127:0] WORD_MASK  = word_masks();
-  localparam logic [31:0][31:0]  STATE_MASK = state_masks();
-  localparam logic [31:0]        START_TERM = advance(32'hFFFFFFFF, 128'h0);
+  localparam logic [32*128-1:0] WORD_MASK  = word_masks();
+  localparam logic [32*32-1:0]  STATE_MASK = state_masks();
+  localparam logic [31:0]       START_TERM = advance(32'hFFFFFFFF, 128'h0);
 
   // LINEAR TERMS
   logic [31:0] state_term;
 
   for (genvar j = 0; j < 32; j++) begin : g_bit
-    assign word_term[j]  = ^(word & WORD_MASK[j]);
-    assign state_term[j] = ^(state & STATE_MASK[j]);
+    assign word_term[j]  = ^(word & WORD_MASK[128*j +: 128]);
+    assign state_term[j] = ^(state & STATE_MASK[32*j +: 32]);
   end
 
   // UPDATE AND CHECK
