@@ -91,8 +91,6 @@ module rau_eg_lane
 
   assign outstanding = issue_count - read_count;
   assign credit      = (outstanding != 5'(STAGE_ROWS));
-  // The last row's read reaches its macro at most three cycles after done_valid, and the
-  // slot free takes longer than that through the release engine and the writer.
   assign issue       = source_valid && credit;
   assign issue_last  = issue && (source_row == '1);
   assign issue_bank  = source_bank;
@@ -102,6 +100,8 @@ module rau_eg_lane
   assign pending_valid_next = pending_push || (pending_valid && !pending_pop);
 
   // LANE STATE
+  // done_valid leaves with the last row's request. That read reaches its macro at most three
+  // cycles later, and the slot free through the release engine and the writer takes longer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;

@@ -77,7 +77,7 @@ module rau_egress
 
   // BANK BUSY
   // A bank is busy from its grant until its last row is issued. The release engine never
-  // grants a busy bank, so a set and a clear of one bank do not meet.
+  // grants a busy bank, so a set and a clear of one bank do not meet; a set would win.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_busy <= '0;
