@@ -20,8 +20,8 @@ module rau_hp_secded #(
 
   // Column of data bit i: the i-th byte of weight 3 for bits 0 to 55, then the
   // first eight bytes of weight 5, in increasing numeric order.
-  function automatic logic [63:0][7:0] make_columns();
-    logic [63:0][7:0] columns;
+  function automatic logic [511:0] make_columns();
+    logic [511:0] columns;
     int               next3;
     int               next5;
     columns = '0;
@@ -29,18 +29,18 @@ module rau_hp_secded #(
     next5   = 56;
     for (int value = 0; value < 256; value++) begin
       if ($countones(8'(value)) == 3 && next3 < 56) begin
-        columns[next3] = 8'(value);
+        columns[8*next3 +: 8] = 8'(value);
         next3++;
       end
       if ($countones(8'(value)) == 5 && next5 < 64) begin
-        columns[next5] = 8'(value);
+        columns[8*next5 +: 8] = 8'(value);
         next5++;
       end
     end
     return columns;
   endfunction
 
-  localparam logic [63:0][7:0] COLUMNS = make_columns();
+  localparam logic [511:0] COLUMNS = make_columns();   // byte i is the column of data bit i
 
   logic             stage_valid;
   logic [TAG_W-1:0] stage_tag;
@@ -57,7 +57,7 @@ module rau_hp_secded #(
     syndrome = in_check;
     for (int i = 0; i < 64; i++) begin
       if (in_header[i]) begin
-        syndrome = syndrome ^ COLUMNS[i];
+        syndrome = syndrome ^ COLUMNS[8*i +: 8];
       end
     end
   end
@@ -81,7 +81,7 @@ module rau_hp_secded #(
   // CORRECTION
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      flip[i] = (stage_syndrome == COLUMNS[i]);
+      flip[i] = (stage_syndrome == COLUMNS[8*i +: 8]);
     end
   end
 
