@@ -16,7 +16,7 @@ module rau_eg_lane
   output logic              rq_valid,
   output logic [BANK_W-1:0] rq_bank,
   output logic [7:0]        rq_addr,
-  output logic              issue_last,         // last row of a cell issued in this cycle
+  output logic              bank_clear,         // the cell's bank may be granted from the next cycle
   output logic [BANK_W-1:0] issue_bank,
   output logic              done_valid,
   output logic [BANK_W-1:0] done_bank,
@@ -58,6 +58,7 @@ module rau_eg_lane
   logic [SLOT_W-1:0] source_slot;
   logic [ROW_W-1:0]  source_row;
   logic              issue;
+  logic              issue_last;
 
   // Credits and staging pointers
   logic [4:0]        issue_count;
@@ -94,6 +95,10 @@ module rau_eg_lane
   assign issue       = source_valid && credit;
   assign issue_last  = issue && (source_row == '1);
   assign issue_bank  = source_bank;
+
+  // A cell issuing row 6 with two credits to spare issues row 7 in the next cycle for sure,
+  // so its bank is freed one cycle early and a new cell of that bank starts with no gap.
+  assign bank_clear  = issue_last || (issue && (source_row == 3'd6) && (outstanding <= 5'(STAGE_ROWS - 2)));
 
   assign pending_pop        = !current_valid && pending_valid;
   assign pending_push       = take && (current_valid || pending_valid);

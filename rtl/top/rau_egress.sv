@@ -38,7 +38,7 @@ module rau_egress
 
   // LANES
   logic [1:0]              take;
-  logic [1:0]              issue_last;
+  logic [1:0]              bank_clear;
   logic [1:0][BANK_W-1:0]  issue_bank;
   logic [1:0]              word_pop;
   logic [1:0]              word_ready;
@@ -60,7 +60,7 @@ module rau_egress
       .rq_valid   (rq_valid[lane]),
       .rq_bank    (rq_bank[lane]),
       .rq_addr    (rq_addr[lane]),
-      .issue_last (issue_last[lane]),
+      .bank_clear (bank_clear[lane]),
       .issue_bank (issue_bank[lane]),
       .done_valid (done_valid[lane]),
       .done_bank  (done_bank[lane]),
@@ -76,8 +76,9 @@ module rau_egress
   end
 
   // BANK BUSY
-  // A bank is busy from its grant until its last row is issued. The release engine never
-  // grants a busy bank, so a set and a clear of one bank do not meet; a set would win.
+  // A bank is busy from its grant until its last row is issued, or one cycle less when the
+  // last row is sure to issue next. The release engine never grants a busy bank, so a set
+  // and a clear of one bank do not meet; a set would win.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_busy <= '0;
@@ -86,8 +87,8 @@ module rau_egress
         logic set;
         logic clear;
         set   = gr_valid && (gr_bank == BANK_W'(bank));
-        clear = (issue_last[0] && (issue_bank[0] == BANK_W'(bank)))
-             || (issue_last[1] && (issue_bank[1] == BANK_W'(bank)));
+        clear = (bank_clear[0] && (issue_bank[0] == BANK_W'(bank)))
+             || (bank_clear[1] && (issue_bank[1] == BANK_W'(bank)));
         bank_busy[bank] <= set || (bank_busy[bank] && !clear);
       end
     end
