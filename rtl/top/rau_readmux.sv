@@ -176,6 +176,16 @@ module rau_readmux
     end
   end
 
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int bank = 0; bank < N_BANK; bank++) begin
+        assert (!(&bank_hit[bank]))
+          else $error("rau_readmux: both lanes read bank %0d in one cycle", bank);
+      end
+    end
+  end
+
   // RETURN VALID
   logic [RD_LAT-1:0][1:0] valid_delay;
 
