@@ -1,0 +1,52 @@
+// Two-entry descriptor queue whose input passes straight through while it is empty.
+module rau_rel_queue #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data,
+  input  logic             out_take,
+  output logic             overflow
+);
+
+  logic [1:0]       count_q;
+  logic [WIDTH-1:0] first_q;
+  logic [WIDTH-1:0] second_q;
+  logic             held;
+  logic             push;
+  logic             pop;
+
+  // OUTPUT
+  assign held      = (count_q != 2'd0);
+  assign out_valid = held | in_valid;
+  assign out_data  = held ? first_q : in_data;
+
+  // OCCUPANCY
+  assign pop      = out_take & held;
+  assign push     = in_valid & ~(out_take & ~held) & ~(count_q == 2'd2 & ~pop);
+  assign overflow = in_valid & (count_q == 2'd2) & ~pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_q <= 2'd0;
+    end else begin
+      count_q <= count_q + {1'b0, push} - {1'b0, pop};
+    end
+  end
+
+  // ENTRIES
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      first_q <= (count_q == 2'd2) ? second_q : in_data;
+    end else if (push && count_q == 2'd0) begin
+      first_q <= in_data;
+    end
+    if (push && ((count_q == 2'd1 && !pop) || (count_q == 2'd2 && pop))) begin
+      second_q <= in_data;
+    end
+  end
+
+endmodule

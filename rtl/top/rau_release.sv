@@ -1,0 +1,798 @@
+// Release engine: arrival checks, context heads, bit-map arbitration and head advance.
+module rau_release
+  import rau_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // FABRIC DESCRIPTORS
+  input  logic [N_PORT-1:0]                 fa_valid,
+  input  logic [N_PORT-1:0][CTX_W-1:0]      fa_ctx,
+  input  logic [N_PORT-1:0][SEQ_W-1:0]      fa_seq,
+  input  logic [N_PORT-1:0][SLOT_W-1:0]     fa_slot,
+  input  logic [N_PORT-1:0]                 fa_lost,
+
+  // HAIRPIN DESCRIPTORS
+  input  logic                              ha_valid,
+  input  logic [CTX_W-1:0]                  ha_ctx,
+  input  logic [SEQ_W-1:0]                  ha_seq,
+  input  logic                              ha_bank,
+  input  logic [SLOT_W-1:0]                 ha_slot,
+
+  // SLOT FREES
+  output logic [N_PORT-1:0]                 fr_valid,
+  output logic [N_PORT-1:0][SLOT_W-1:0]     fr_slot,
+  output logic                              hf_valid,
+  output logic                              hf_bank,
+  output logic [SLOT_W-1:0]                 hf_slot,
+
+  // HEAD BROADCAST
+  output logic                              hd_valid,
+  output logic [CTX_W-1:0]                  hd_ctx,
+  output logic [SEQ_W-1:0]                  hd_seq,
+
+  // REGISTERS AND EVENTS
+  input  logic [N_PORT-1:0]                 bw_urgent,
+  input  logic [2*N_CTX-1:0]                prio,
+  input  logic [15:0]                       hole_timeout,
+  output logic [N_PORT:0]                   rel_ev_stale,
+  output logic [N_PORT:0]                   rel_ev_dup,
+  output logic [N_PORT:0]                   rel_ev_beyond,
+  output logic                              rel_skip,
+
+  // LANES
+  output logic                              gr_valid,
+  output logic                              gr_lane,
+  output logic [BANK_W-1:0]                 gr_bank,
+  output logic [SLOT_W-1:0]                 gr_slot,
+  input  logic [1:0]                        lane_free,
+  input  logic [N_BANK-1:0]                 bank_busy,
+  input  logic [1:0]                        done_valid,
+  input  logic [1:0][BANK_W-1:0]            done_bank,
+  input  logic [1:0][SLOT_W-1:0]            done_slot,
+
+  // ARRIVAL WINDOWS, STREAM 0 FABRIC AND 1 HAIRPIN
+  output logic [1:0]                        win_ren,
+  output logic [1:0][CTX_W-1:0]             win_raddr,
+  input  logic [1:0][2*WIN-1:0]             win_rdata,
+  output logic [1:0]                        win_wen,
+  output logic [1:0][CTX_W-1:0]             win_waddr,
+  output logic [1:0][2*WIN-1:0]             win_wdata,
+  output logic [1:0][2*WIN-1:0]             win_wmask,
+
+  // SLOT ENTRIES, STREAM BY MACRO
+  output logic [1:0][1:0]                   sl_ce,
+  output logic [1:0][1:0]                   sl_we,
+  output logic [1:0][1:0][CTX_W+1:0]        sl_addr,
+  output logic [1:0][1:0][63:0]             sl_wd,
+  input  logic [1:0][1:0][63:0]             sl_rd
+);
+
+  localparam int ENT_W = $clog2(WIN);
+  localparam int N_SRC = N_PORT + 1;
+  localparam int SRC_W = $clog2(N_SRC);
+  localparam int FA_W  = CTX_W + SEQ_W + SLOT_W + 1;
+  localparam int HA_W  = CTX_W + SEQ_W + 1 + SLOT_W;
+  localparam int SLA_W = CTX_W + 2;
+
+  localparam logic [1:0] OP_ARRIVAL = 2'd0;
+  localparam logic [1:0] OP_ADVANCE = 2'd1;
+  localparam logic [1:0] OP_LOST    = 2'd2;
+  localparam logic [1:0] OP_TIMER   = 2'd3;
+
+  // CONTEXT STATE
+  logic [SEQ_W-1:0]   head_q [N_CTX];
+  logic [N_CTX-1:0]   hv_q;                     // head valid
+  logic [N_CTX-1:0]   ready_q;                  // head entry present, waits for a grant
+  logic [N_CTX-1:0]   lost_q;                   // head entry lost, waits for an advance
+  logic [N_CTX-1:0]   advance_q;                // granted, waits for its advance
+  logic [N_CTX-1:0][BANK_W-1:0] head_bank_q;
+  logic [N_CTX-1:0][SLOT_W-1:0] head_slot_q;
+  logic [N_CTX-1:0]   timer_run_q;
+  logic [N_CTX-1:0]   timer_rearm_q;            // running timer is the re-arm timer
+  logic [N_CTX-1:0]   timer_due_q;
+  logic [15:0]        timer_stamp_q [N_CTX];
+  logic [15:0]        now_q;
+  logic [15:0]        expire_q;
+
+  // INTAKE
+  logic [N_SRC-1:0]              src_valid;
+  logic [N_SRC-1:0][CTX_W-1:0]   src_ctx;
+  logic [N_SRC-1:0][SEQ_W-1:0]   src_seq;
+  logic [N_SRC-1:0][BANK_W-1:0]  src_bank;
+  logic [N_SRC-1:0][SLOT_W-1:0]  src_slot;
+  logic [N_SRC-1:0]              src_lost;
+  logic [N_SRC-1:0]              src_take;
+  logic [N_SRC-1:0]              src_overflow;
+  logic [HA_W-1:0]               hairpin_data;
+
+  for (genvar p = 0; p < N_PORT; p++) begin : g_fabric
+    logic [FA_W-1:0] queue_data;
+
+    rau_rel_queue #(.WIDTH(FA_W)) u_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (fa_valid[p]),
+      .in_data   ({fa_ctx[p], fa_seq[p], fa_slot[p], fa_lost[p]}),
+      .out_valid (src_valid[p]),
+      .out_data  (queue_data),
+      .out_take  (src_take[p]),
+      .overflow  (src_overflow[p])
+    );
+
+    assign src_ctx[p]  = queue_data[FA_W-1 -: CTX_W];
+    assign src_seq[p]  = queue_data[SLOT_W+1 +: SEQ_W];
+    assign src_slot[p] = queue_data[1 +: SLOT_W];
+    assign src_lost[p] = queue_data[0];
+    assign src_bank[p] = BANK_W'(p);
+  end
+
+  rau_rel_queue #(.WIDTH(HA_W)) u_hairpin_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (ha_valid),
+    .in_data   ({ha_ctx, ha_seq, ha_bank, ha_slot}),
+    .out_valid (src_valid[N_PORT]),
+    .out_data  (hairpin_data),
+    .out_take  (src_take[N_PORT]),
+    .overflow  (src_overflow[N_PORT])
+  );
+
+  assign src_ctx[N_PORT]  = hairpin_data[HA_W-1 -: CTX_W];
+  assign src_seq[N_PORT]  = hairpin_data[SLOT_W+1 +: SEQ_W];
+  assign src_bank[N_PORT] = BANK_W'(N_PORT) + BANK_W'(hairpin_data[SLOT_W]);
+  assign src_slot[N_PORT] = hairpin_data[SLOT_W-1:0];
+  assign src_lost[N_PORT] = 1'b0;
+
+  // READ STAGE REGISTER
+  logic                 r_valid;
+  logic [1:0]           r_op;
+  logic                 r_stream;
+  logic [CTX_W-1:0]     r_ctx;
+  logic [SEQ_W-1:0]     r_seq;
+  logic [BANK_W-1:0]    r_bank;
+  logic [SLOT_W-1:0]    r_slot;
+  logic                 r_lost;
+  logic                 r_stall;
+  logic                 r_move;
+  logic                 r_load;
+  logic                 r_same_ctx;
+
+  // EXECUTE STAGE REGISTER
+  logic                 e_valid;
+  logic [1:0]           e_op;
+  logic                 e_stream;
+  logic [CTX_W-1:0]     e_ctx;
+  logic [SEQ_W-1:0]     e_seq;
+  logic [BANK_W-1:0]    e_bank;
+  logic [SLOT_W-1:0]    e_slot;
+  logic                 e_lost;
+  logic [SEQ_W-1:0]     e_head;
+  logic                 e_hv;
+  logic                 e_run;
+  logic                 e_rearm;
+
+  // OPERATION PICK
+  // Arrivals go first, round robin over the eight ports and the hairpin, and
+  // one that can use its slot macro next cycle is preferred. The hairpin waits
+  // while any port offers the same context, so a fabric arrival is applied
+  // first and the hairpin cell is checked against its result. A context
+  // operation never follows an operation on its own context directly.
+  logic [N_SRC-1:0]     src_open;
+  logic [N_SRC-1:0]     src_clash;
+  logic [N_SRC-1:0]     src_pool;
+  logic [N_SRC-1:0]     rr_mask_q;
+  logic [N_SRC-1:0]     pick_pool;
+  logic [SRC_W-1:0]     pick_src;
+  logic                 pick_arrival;
+  logic [N_PORT-1:0]    hairpin_clash;
+  logic [N_CTX-1:0]     ctx_request;
+  logic [N_CTX-1:0]     ctx_open;
+  logic [N_CTX-1:0]     ctx_reversed;
+  logic                 ctx_found;
+  logic [CTX_W-1:0]     ctx_reversed_index;
+  logic [CTX_W-1:0]     pick_ctx;
+  logic [N_CTX-1:0]     pick_onehot;
+  logic                 pick_context;
+  logic                 pick_advance;
+  logic                 pick_lost;
+
+  always_comb begin
+    for (int p = 0; p < N_PORT; p++) begin
+      hairpin_clash[p] = src_valid[p] & (src_ctx[p] == src_ctx[N_PORT]);
+    end
+    src_open = src_valid;
+    src_open[N_PORT] = src_valid[N_PORT] & ~(|hairpin_clash);
+    for (int i = 0; i < N_SRC; i++) begin
+      src_clash[i] = r_valid & (r_op == OP_ARRIVAL) & (r_stream == (i == N_PORT)) & (r_seq[2] == src_seq[i][2])
+                     & ({r_ctx, r_seq[4:3]} != {src_ctx[i], src_seq[i][4:3]});
+    end
+    src_pool = src_open & ~src_clash;
+    if (src_pool == '0) begin
+      src_pool = src_open;
+    end
+  end
+
+  always_comb begin
+    pick_pool = src_pool & rr_mask_q;
+    if (pick_pool == '0) begin
+      pick_pool = src_pool;
+    end
+    pick_src = '0;
+    for (int i = N_SRC - 1; i >= 0; i--) begin
+      if (pick_pool[i]) begin
+        pick_src = SRC_W'(i);
+      end
+    end
+  end
+
+  assign pick_arrival = |src_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rr_mask_q <= '1;
+    end else if (r_load && pick_arrival) begin
+      for (int i = 0; i < N_SRC; i++) begin
+        rr_mask_q[i] <= (SRC_W'(i) > pick_src);
+      end
+    end
+  end
+
+  for (genvar i = 0; i < N_SRC; i++) begin : g_take
+    assign src_take[i] = r_load & pick_arrival & (pick_src == SRC_W'(i));
+  end
+
+  // Context operations go lowest context first.
+  assign ctx_request = advance_q | lost_q | timer_due_q;
+
+  always_comb begin
+    ctx_open = ctx_request;
+    if (r_valid) begin
+      ctx_open[r_ctx] = 1'b0;
+    end
+    for (int c = 0; c < N_CTX; c++) begin
+      ctx_reversed[N_CTX-1-c] = ctx_open[c];
+    end
+  end
+
+  rau_rel_ffs #(.WIDTH(N_CTX)) u_ctx_ffs (
+    .request (ctx_reversed),
+    .found   (ctx_found),
+    .winner  (ctx_reversed_index)
+  );
+
+  assign pick_ctx     = CTX_W'(N_CTX - 1) - ctx_reversed_index;
+  assign pick_context = ~pick_arrival & ctx_found;
+
+  always_comb begin
+    pick_onehot = '0;
+    pick_onehot[pick_ctx] = 1'b1;
+  end
+
+  assign pick_advance = |(advance_q & pick_onehot);
+  assign pick_lost    = |(lost_q & pick_onehot);
+
+  // READ STAGE
+  // The window words of both streams and the slot word are read here. An
+  // arrival reads its own slot word for the merge, and an advance reads the
+  // slot word of the next entry in both streams.
+  logic [SEQ_W-1:0]     r_head;
+  logic                 r_next_macro;
+  logic [1:0][1:0]      r_slot_read;
+  logic [SLA_W-1:0]     r_slot_addr;
+  logic [1:0][1:0]      r_slot_same;
+  logic [1:0][1:0]      e_slot_claim;
+  logic [SLA_W-1:0]     e_slot_addr;
+
+  assign r_load = ~r_valid | ~r_stall;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_valid <= 1'b0;
+    end else if (r_load) begin
+      r_valid <= pick_arrival | pick_context;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_load) begin
+      if (pick_arrival) begin
+        r_op     <= OP_ARRIVAL;
+        r_stream <= (pick_src == SRC_W'(N_PORT));
+        r_ctx    <= src_ctx[pick_src];
+        r_seq    <= src_seq[pick_src];
+        r_bank   <= src_bank[pick_src];
+        r_slot   <= src_slot[pick_src];
+        r_lost   <= src_lost[pick_src];
+      end else begin
+        r_op     <= pick_advance ? OP_ADVANCE : (pick_lost ? OP_LOST : OP_TIMER);
+        r_stream <= 1'b0;
+        r_ctx    <= pick_ctx;
+        r_seq    <= '0;
+        r_bank   <= '0;
+        r_slot   <= '0;
+        r_lost   <= 1'b0;
+      end
+    end
+  end
+
+  assign r_head       = head_q[r_ctx];
+  assign r_next_macro = r_head[2] ^ (&r_head[1:0]);
+  assign r_slot_addr  = (r_op == OP_ARRIVAL) ? {r_ctx, r_seq[4:3]} : {r_ctx, r_head[4:3] + {1'b0, &r_head[2:0]}};
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int m = 0; m < 2; m++) begin
+        if (r_op == OP_ARRIVAL) begin
+          r_slot_read[s][m] = r_valid & (r_stream == s[0]) & (r_seq[2] == m[0]);
+        end else begin
+          r_slot_read[s][m] = r_valid & (r_next_macro == m[0]);
+        end
+        r_slot_same[s][m] = r_slot_read[s][m] & e_slot_claim[s][m] & (r_slot_addr == e_slot_addr);
+      end
+    end
+  end
+
+  // An arrival in the execute stage may write its slot word. A read of the
+  // same word takes the written word a cycle later instead; a read of another
+  // word of that macro waits.
+  assign r_same_ctx = e_valid & (e_ctx == r_ctx);
+  assign r_stall    = r_valid & ((|(r_slot_read & e_slot_claim & ~r_slot_same)) | (r_same_ctx & (r_op != OP_ARRIVAL)));
+  assign r_move     = r_valid & ~r_stall;
+
+  assign win_ren[0]   = r_valid;
+  assign win_ren[1]   = r_valid;
+  assign win_raddr[0] = r_ctx;
+  assign win_raddr[1] = r_ctx;
+
+  // EXECUTE STAGE REGISTER LOAD
+  // An operation that follows one on its own context takes the state that the
+  // earlier one is writing now: head, head valid, timer and window words.
+  logic [SEQ_W-1:0]     head_after;
+  logic                 hv_after;
+  logic                 run_after;
+  logic                 rearm_after;
+  logic [1:0]           forward_win_q;
+  logic [1:0][2*WIN-1:0] forward_mask_q;
+  logic [1:0][2*WIN-1:0] forward_data_q;
+  logic [1:0][1:0]      forward_slot_q;
+  logic [63:0]          forward_word_q;
+  logic [63:0]          merge_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e_valid <= 1'b0;
+    end else begin
+      e_valid <= r_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_move) begin
+      e_op     <= r_op;
+      e_stream <= r_stream;
+      e_ctx    <= r_ctx;
+      e_seq    <= r_seq;
+      e_bank   <= r_bank;
+      e_slot   <= r_slot;
+      e_lost   <= r_lost;
+      if (r_same_ctx) begin
+        e_head  <= head_after;
+        e_hv    <= hv_after;
+        e_run   <= run_after;
+        e_rearm <= rearm_after;
+      end else begin
+        e_head  <= r_head;
+        e_hv    <= hv_q[r_ctx];
+        e_run   <= timer_run_q[r_ctx];
+        e_rearm <= timer_rearm_q[r_ctx];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_win_q  <= '0;
+      forward_slot_q <= '0;
+    end else begin
+      forward_win_q  <= win_wen & {2{r_move & r_same_ctx}};
+      forward_slot_q <= sl_we & r_slot_same & {2{{2{r_move}}}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    forward_mask_q <= win_wmask;
+    forward_data_q <= win_wdata;
+    forward_word_q <= merge_word;
+  end
+
+  // EXECUTE STAGE: WINDOW BITS
+  // A context without a valid head has stale window words (after a core reset
+  // or a re-arm); they count as empty and the first arrival rewrites them.
+  logic [1:0][2*WIN-1:0] window;
+  logic [1:0][1:0][63:0] slot_word;
+  logic [SEQ_W-1:0]     distance;
+  logic [SEQ_W-1:0]     head_next;
+  logic                 behind;
+  logic                 beyond;
+  logic                 in_window;
+  logic                 at_head;
+  logic [WIN-1:0]       mask_arrival;
+  logic [WIN-1:0]       mask_head;
+  logic [WIN-1:0]       mask_next;
+  logic [WIN-1:0]       fabric_present;
+  logic [WIN-1:0]       present;
+  logic [WIN-1:0]       lost_entry;
+  logic                 present_arrival;
+  logic                 present_head;
+  logic                 present_next;
+  logic                 lost_head;
+  logic                 lost_next;
+  logic                 fabric_next;
+  logic                 any_present;
+  logic                 others_head;
+  logic                 others_next;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      window[s] = win_rdata[s];
+      if (forward_win_q[s]) begin
+        window[s] = (win_rdata[s] & ~forward_mask_q[s]) | (forward_data_q[s] & forward_mask_q[s]);
+      end
+      for (int m = 0; m < 2; m++) begin
+        slot_word[s][m] = forward_slot_q[s][m] ? forward_word_q : sl_rd[s][m];
+      end
+    end
+  end
+
+  assign distance  = e_seq - e_head;
+  assign head_next = e_head + SEQ_W'(1);
+  assign behind    = distance[SEQ_W-1];
+  assign beyond    = ~distance[SEQ_W-1] & (|distance[SEQ_W-2:ENT_W]);
+  assign in_window    = ~(|distance[SEQ_W-1:ENT_W]);
+  assign at_head   = (distance == '0);
+
+  always_comb begin
+    for (int e = 0; e < WIN; e++) begin
+      mask_arrival[e]   = (e_seq[ENT_W-1:0] == ENT_W'(e));
+      mask_head[e]      = (e_head[ENT_W-1:0] == ENT_W'(e));
+      mask_next[e]      = (head_next[ENT_W-1:0] == ENT_W'(e));
+      fabric_present[e] = window[0][2*e];
+      present[e]        = e_hv & (window[0][2*e] | window[1][2*e]);
+      lost_entry[e]     = e_hv & ((window[0][2*e] & window[0][2*e+1]) | (window[1][2*e] & window[1][2*e+1]));
+    end
+  end
+
+  assign present_arrival = |(present & mask_arrival);
+  assign present_head    = |(present & mask_head);
+  assign present_next    = |(present & mask_next);
+  assign lost_head       = |(lost_entry & mask_head);
+  assign lost_next       = |(lost_entry & mask_next);
+  assign fabric_next     = |(fabric_present & mask_next);
+  assign any_present     = |present;
+  assign others_head     = |(present & ~mask_head);
+  assign others_next     = |(present & ~mask_head & ~mask_next);
+
+  // EXECUTE STAGE: DECISIONS
+  logic                 is_arrival;
+  logic                 accept;
+  logic                 accept_first;
+  logic                 drop;
+  logic                 drop_stale;
+  logic                 drop_dup;
+  logic                 drop_beyond;
+  logic                 advance;
+  logic                 skip;
+  logic                 rearm;
+  logic                 head_write;
+  logic                 state_write;
+  logic [SEQ_W-1:0]     head_value;
+
+  assign is_arrival   = e_valid & (e_op == OP_ARRIVAL);
+  assign drop_stale   = is_arrival & e_hv & behind;
+  assign drop_beyond  = is_arrival & e_hv & beyond;
+  assign drop_dup     = is_arrival & e_hv & in_window & present_arrival;
+  assign drop         = drop_stale | drop_beyond | drop_dup;
+  assign accept       = is_arrival & ~drop;
+  assign accept_first = accept & ~e_hv;
+
+  // A skip or a lost advance is checked again here, since an arrival may have
+  // filled the head entry after the request was raised.
+  assign skip    = e_valid & (e_op == OP_TIMER) & ~e_rearm & e_hv & ~present_head & others_head;
+  assign rearm   = e_valid & (e_op == OP_TIMER) & e_rearm & e_hv & ~any_present;
+  assign advance = (e_valid & (e_op == OP_ADVANCE)) | (e_valid & (e_op == OP_LOST) & lost_head) | skip;
+
+  assign head_write  = accept_first | advance;
+  assign state_write = head_write | (accept & at_head);
+  assign head_value  = is_arrival ? e_seq : head_next;
+
+  // EXECUTE STAGE: NEW HEAD ENTRY
+  logic [BANK_W+SLOT_W-1:0] next_entry_word;
+  logic [BANK_W-1:0]    state_bank;
+  logic [SLOT_W-1:0]    state_slot;
+  logic                 state_ready;
+  logic                 state_lost;
+
+  assign next_entry_word = slot_word[fabric_next ? 0 : 1][head_next[2]][16*head_next[1:0] +: BANK_W+SLOT_W];
+
+  always_comb begin
+    if (is_arrival) begin
+      state_bank  = e_bank;
+      state_slot  = e_slot;
+      state_ready = ~e_lost;
+      state_lost  = e_lost;
+    end else begin
+      state_bank  = next_entry_word[SLOT_W +: BANK_W];
+      state_slot  = next_entry_word[SLOT_W-1:0];
+      state_ready = present_next & ~lost_next;
+      state_lost  = lost_next;
+    end
+  end
+
+  // EXECUTE STAGE: TIMER
+  // One timer a context serves both the hole skip (head empty, a later entry
+  // present) and the re-arm (windows empty after a beyond-window drop).
+  logic                 timer_write;
+  logic                 timer_start;
+  logic                 timer_start_rearm;
+
+  always_comb begin
+    timer_write       = 1'b0;
+    timer_start       = 1'b0;
+    timer_start_rearm = 1'b0;
+    if (accept_first || (accept && at_head)) begin
+      timer_write = 1'b1;
+    end else if (accept) begin
+      timer_write = present_head | ~e_run | e_rearm;
+      timer_start = ~present_head;
+    end else if (drop_beyond && !any_present && !(e_run && e_rearm)) begin
+      timer_write       = 1'b1;
+      timer_start       = 1'b1;
+      timer_start_rearm = 1'b1;
+    end else if (advance) begin
+      timer_write = 1'b1;
+      timer_start = ~present_next & others_next;
+    end else if (rearm) begin
+      timer_write = 1'b1;
+    end
+  end
+
+  assign head_after  = head_write ? head_value : e_head;
+  assign hv_after    = accept_first | (e_hv & ~rearm);
+  assign run_after   = timer_write ? timer_start : e_run;
+  assign rearm_after = timer_write ? timer_start_rearm : e_rearm;
+
+  // EXECUTE STAGE: WINDOW WRITE
+  logic [2*WIN-1:0]     mask_arrival_bits;
+  logic [2*WIN-1:0]     mask_head_bits;
+  logic [2*WIN-1:0]     data_arrival_bits;
+
+  always_comb begin
+    for (int e = 0; e < WIN; e++) begin
+      mask_arrival_bits[2*e]   = mask_arrival[e];
+      mask_arrival_bits[2*e+1] = mask_arrival[e];
+      mask_head_bits[2*e]      = mask_head[e];
+      mask_head_bits[2*e+1]    = mask_head[e];
+      data_arrival_bits[2*e]   = mask_arrival[e];
+      data_arrival_bits[2*e+1] = mask_arrival[e] & e_lost;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      win_waddr[s] = e_ctx;
+      if (e_op == OP_ARRIVAL) begin
+        win_wen[s]   = accept & ((e_stream == s[0]) | ~e_hv);
+        win_wmask[s] = e_hv ? mask_arrival_bits : '1;
+        win_wdata[s] = (e_stream == s[0]) ? data_arrival_bits : '0;
+      end else begin
+        win_wen[s]   = advance;
+        win_wmask[s] = mask_head_bits;
+        win_wdata[s] = '0;
+      end
+    end
+  end
+
+  // SLOT ENTRY ACCESS
+  // Execute-stage writes own the macro. The new entry replaces one of four in
+  // the word read before.
+  logic [63:0]          merge_base;
+
+  assign merge_base  = slot_word[e_stream][e_seq[2]];
+  assign e_slot_addr = {e_ctx, e_seq[4:3]};
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (e_seq[1:0] == 2'(k)) begin
+        merge_word[16*k +: 16] = {{(16-BANK_W-SLOT_W){1'b0}}, e_bank, e_slot};
+      end else begin
+        merge_word[16*k +: 16] = merge_base[16*k +: 16];
+      end
+    end
+  end
+
+  // A claimed macro whose write is not taken still serves a read of the same
+  // word, since the read and write addresses are then equal.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int m = 0; m < 2; m++) begin
+        e_slot_claim[s][m] = is_arrival & (e_stream == s[0]) & (e_seq[2] == m[0]);
+        sl_we[s][m]        = e_slot_claim[s][m] & accept;
+        sl_ce[s][m]        = sl_we[s][m] | r_slot_read[s][m];
+        sl_addr[s][m]      = e_slot_claim[s][m] ? e_slot_addr : r_slot_addr;
+        sl_wd[s][m]        = merge_word;
+      end
+    end
+  end
+
+  // CONTEXT STATE UPDATE
+  logic                 grant_fire;
+  logic [CTX_W-1:0]     grant_ctx;
+  logic [N_CTX-1:0]     timer_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hv_q          <= '0;
+      ready_q       <= '0;
+      lost_q        <= '0;
+      advance_q     <= '0;
+      timer_run_q   <= '0;
+      timer_rearm_q <= '0;
+      timer_due_q   <= '0;
+    end else begin
+      for (int c = 0; c < N_CTX; c++) begin
+        if (accept_first && e_ctx == CTX_W'(c)) begin
+          hv_q[c] <= 1'b1;
+        end else if (rearm && e_ctx == CTX_W'(c)) begin
+          hv_q[c] <= 1'b0;
+        end
+
+        if (state_write && e_ctx == CTX_W'(c)) begin
+          ready_q[c] <= state_ready;
+        end else if (grant_fire && grant_ctx == CTX_W'(c)) begin
+          ready_q[c] <= 1'b0;
+        end
+
+        if (state_write && e_ctx == CTX_W'(c)) begin
+          lost_q[c] <= state_lost;
+        end else if (r_load && pick_context && !pick_advance && pick_ctx == CTX_W'(c)) begin
+          lost_q[c] <= 1'b0;
+        end
+
+        if (grant_fire && grant_ctx == CTX_W'(c)) begin
+          advance_q[c] <= 1'b1;
+        end else if (r_load && pick_context && pick_advance && pick_ctx == CTX_W'(c)) begin
+          advance_q[c] <= 1'b0;
+        end
+
+        if (timer_write && e_ctx == CTX_W'(c)) begin
+          timer_run_q[c]   <= timer_start;
+          timer_rearm_q[c] <= timer_start_rearm;
+          timer_due_q[c]   <= 1'b0;
+        end else if (timer_hit[c]) begin
+          timer_due_q[c] <= 1'b1;
+        end else if (r_load && pick_context && !pick_advance && !pick_lost && pick_ctx == CTX_W'(c)) begin
+          timer_due_q[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CTX; c++) begin
+      if (head_write && e_ctx == CTX_W'(c)) begin
+        head_q[c] <= head_value;
+      end
+      if (state_write && e_ctx == CTX_W'(c)) begin
+        head_bank_q[c] <= state_bank;
+        head_slot_q[c] <= state_slot;
+      end
+      if (timer_write && timer_start && e_ctx == CTX_W'(c)) begin
+        timer_stamp_q[c] <= now_q;
+      end
+    end
+  end
+
+  // TIMER CLOCK
+  // A timer started with the count now_q expires when now_q - stamp reaches
+  // the timeout; expire_q holds now_q - timeout for the current cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now_q    <= '0;
+      expire_q <= '0;
+    end else begin
+      now_q    <= now_q + 16'd1;
+      expire_q <= now_q + 16'd1 - hole_timeout;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < N_CTX; c++) begin
+      timer_hit[c] = timer_run_q[c] & (timer_stamp_q[c] == expire_q) & (hole_timeout != 16'd0);
+    end
+  end
+
+  // ARBITER
+  rau_rel_arbiter u_arbiter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ready      (ready_q),
+    .head_bank  (head_bank_q),
+    .head_slot  (head_slot_q),
+    .prio       (prio),
+    .bw_urgent  (bw_urgent),
+    .bank_busy  (bank_busy),
+    .lane_free  (lane_free),
+    .grant_fire (grant_fire),
+    .grant_ctx  (grant_ctx),
+    .gr_valid   (gr_valid),
+    .gr_lane    (gr_lane),
+    .gr_bank    (gr_bank),
+    .gr_slot    (gr_slot)
+  );
+
+  // SLOT FREES
+  logic                 free_overflow;
+
+  rau_rel_free u_free (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .done_valid (done_valid),
+    .done_bank  (done_bank),
+    .done_slot  (done_slot),
+    .drop_valid (drop & ~e_lost),
+    .drop_bank  (e_bank),
+    .drop_slot  (e_slot),
+    .fr_valid   (fr_valid),
+    .fr_slot    (fr_slot),
+    .hf_valid   (hf_valid),
+    .hf_bank    (hf_bank),
+    .hf_slot    (hf_slot),
+    .overflow   (free_overflow)
+  );
+
+  // BROADCAST AND EVENTS
+  // A lost cell was counted and freed by its partition, so its drop here is
+  // neither counted nor freed again.
+  logic [N_PORT:0]      source_onehot;
+
+  always_comb begin
+    source_onehot = '0;
+    for (int i = 0; i < N_SRC; i++) begin
+      source_onehot[i] = e_stream ? (i == N_PORT) : (e_bank == BANK_W'(i));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hd_valid      <= 1'b0;
+      rel_ev_stale  <= '0;
+      rel_ev_dup    <= '0;
+      rel_ev_beyond <= '0;
+      rel_skip      <= 1'b0;
+    end else begin
+      hd_valid      <= head_write;
+      rel_ev_stale  <= source_onehot & {(N_PORT+1){drop_stale & ~e_lost}};
+      rel_ev_dup    <= source_onehot & {(N_PORT+1){drop_dup & ~e_lost}};
+      rel_ev_beyond <= source_onehot & {(N_PORT+1){drop_beyond & ~e_lost}};
+      rel_skip      <= skip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_write) begin
+      hd_ctx <= e_ctx;
+      hd_seq <= head_value;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (src_overflow == '0);
+      assert (!free_overflow);
+      assert (!(grant_fire && state_write && grant_ctx == e_ctx));
+    end
+  end
+
+endmodule
