@@ -32,23 +32,40 @@ module port_filter
   end
 
   // HEAD COPY
+  // The context is decoded into a registered one-hot write enable, one
+  // cycle later, so that no decoder sits in front of 17 x N_CTX enables.
+  // A later copy is safe because the filter judges only "behind".
+  logic [N_CTX-1:0]            head_write;
+  logic [SEQ_W-1:0]            head_write_seq;
   logic [N_CTX-1:0]            head_valid;
   logic [N_CTX-1:0][SEQ_W-1:0] head_seq;
 
   for (genvar c = 0; c < N_CTX; c++) begin : g_head
     always_ff @(posedge cclk) begin
       if (!rst_n) begin
+        head_write[c] <= 1'b0;
+      end else begin
+        head_write[c] <= hd_valid_q && hd_ctx_q == CTX_W'(c);
+      end
+    end
+
+    always_ff @(posedge cclk) begin
+      if (!rst_n) begin
         head_valid[c] <= 1'b0;
-      end else if (hd_valid_q && hd_ctx_q == CTX_W'(c)) begin
+      end else if (head_write[c]) begin
         head_valid[c] <= 1'b1;
       end
     end
 
     always_ff @(posedge cclk) begin
-      if (hd_valid_q && hd_ctx_q == CTX_W'(c)) begin
-        head_seq[c] <= hd_seq_q;
+      if (head_write[c]) begin
+        head_seq[c] <= head_write_seq;
       end
     end
+  end
+
+  always_ff @(posedge cclk) begin
+    head_write_seq <= hd_seq_q;
   end
 
   // CONTEXT RANGE

@@ -74,8 +74,10 @@ module port_gear (
     end
   end
 
+  // The even word of a row is always the word read just before the odd one,
+  // so the half register simply keeps the last word read.
   always_ff @(posedge cclk) begin
-    if (take_first | (take_next & !word_index[0])) begin
+    if (word_valid) begin
       half <= word;
     end
   end

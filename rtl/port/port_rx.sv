@@ -119,10 +119,10 @@ module port_rx
     end
   end
 
+  // Data registers of the pipeline load every cycle and are qualified by
+  // their stage's valid bit, which keeps enables off the wide buses.
   always_ff @(posedge lclk) begin
-    if (old_out | new_out) begin
-      al_data <= new_out ? in_data : aligned;
-    end
+    al_data <= new_out ? in_data : aligned;
   end
 
   // CRC AND SYNDROME STAGE
@@ -155,11 +155,9 @@ module port_rx
   end
 
   always_ff @(posedge lclk) begin
-    if (al_valid) begin
-      d2_data     <= al_data;
-      d2_crc_term <= crc_term;
-      d2_syndrome <= syndrome;
-    end
+    d2_data     <= al_data;
+    d2_crc_term <= crc_term;
+    d2_syndrome <= syndrome;
   end
 
   // CHECK AND CORRECT STAGE
@@ -212,25 +210,23 @@ module port_rx
       d3_hdr_bad  <= 1'b0;
       crc_state   <= 32'hFFFFFFFF;
     end else begin
-      d3_valid <= d2_valid;
-      d3_abort <= d2_abort;
+      d3_valid    <= d2_valid;
+      d3_abort    <= d2_abort;
+      d3_first    <= d2_first;
+      d3_last     <= d2_last;
+      d3_error    <= d2_error;
+      d3_crc_ok   <= crc_match;
+      d3_hdr_corr <= d2_first & header_corrected;
+      d3_hdr_bad  <= d2_first & header_bad;
       if (d2_valid) begin
-        d3_first    <= d2_first;
-        d3_last     <= d2_last;
-        d3_error    <= d2_error;
-        d3_crc_ok   <= crc_match;
-        d3_hdr_corr <= d2_first & header_corrected;
-        d3_hdr_bad  <= d2_first & header_bad;
-        crc_state   <= crc_next;
+        crc_state <= crc_next;
       end
     end
   end
 
   // The check byte and the CRC bytes stay as received.
   always_ff @(posedge lclk) begin
-    if (d2_valid) begin
-      d3_data <= d2_data ^ {64'h0, d2_first ? header_flip : 64'h0};
-    end
+    d3_data <= d2_data ^ {64'h0, d2_first ? header_flip : 64'h0};
   end
 
   // FIFO WRITE
