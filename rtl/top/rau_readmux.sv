@@ -32,133 +32,137 @@ module rau_readmux
   // REQUEST PIPELINE
   // Stage 0 is the request from the egress. Each side keeps its own copy from stage 1 on,
   // and only the valid bits are reset.
-  logic [1:0]             side_valid_q [2][1:3];   // [west, east][stage]
-  logic [1:0][BANK_W-1:0] side_bank_q  [2][1:3];
-  logic [1:0][7:0]        side_addr_q  [2][1:3];
-  logic [1:0]             side_valid   [2][4];
-  logic [1:0][BANK_W-1:0] side_bank    [2][4];
-  logic [1:0][7:0]        side_addr    [2][4];
+  logic [1:0]                  west_valid0;
+  logic [1:0]                  east_valid0;
+  logic [3:1][1:0]             west_valid_q;
+  logic [3:1][1:0]             east_valid_q;
+  logic [3:1][1:0][BANK_W-1:0] west_bank_q;
+  logic [3:1][1:0][BANK_W-1:0] east_bank_q;
+  logic [3:1][1:0][7:0]        west_addr_q;
+  logic [3:1][1:0][7:0]        east_addr_q;
+  logic [3:0][1:0]             west_valid;
+  logic [3:0][1:0]             east_valid;
+  logic [3:0][1:0][BANK_W-1:0] west_bank;
+  logic [3:0][1:0][BANK_W-1:0] east_bank;
+  logic [3:0][1:0][7:0]        west_addr;
+  logic [3:0][1:0][7:0]        east_addr;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      side_valid[0][0][lane] = rq_valid[lane] && WEST_BANKS[rq_bank[lane]];
-      side_valid[1][0][lane] = rq_valid[lane] && !WEST_BANKS[rq_bank[lane]];
+      west_valid0[lane] = rq_valid[lane] && WEST_BANKS[rq_bank[lane]];
+      east_valid0[lane] = rq_valid[lane] && !WEST_BANKS[rq_bank[lane]];
     end
-    for (int side = 0; side < 2; side++) begin
-      side_bank[side][0] = rq_bank;
-      side_addr[side][0] = rq_addr;
-      for (int stage = 1; stage < 4; stage++) begin
-        side_valid[side][stage] = side_valid_q[side][stage];
-        side_bank[side][stage]  = side_bank_q[side][stage];
-        side_addr[side][stage]  = side_addr_q[side][stage];
-      end
+  end
+
+  assign west_valid = {west_valid_q, west_valid0};
+  assign east_valid = {east_valid_q, east_valid0};
+  assign west_bank  = {west_bank_q, rq_bank};
+  assign east_bank  = {east_bank_q, rq_bank};
+  assign west_addr  = {west_addr_q, rq_addr};
+  assign east_addr  = {east_addr_q, rq_addr};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_valid_q <= '0;
+      east_valid_q <= '0;
+    end else begin
+      west_valid_q <= west_valid[2:0];
+      east_valid_q <= east_valid[2:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int side = 0; side < 2; side++) begin
-      for (int stage = 1; stage < 4; stage++) begin
-        if (!rst_n) begin
-          side_valid_q[side][stage] <= '0;
-        end else begin
-          side_valid_q[side][stage] <= side_valid[side][stage-1];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int side = 0; side < 2; side++) begin
-      for (int stage = 1; stage < 4; stage++) begin
-        side_bank_q[side][stage] <= side_bank[side][stage-1];
-        side_addr_q[side][stage] <= side_addr[side][stage-1];
-      end
-    end
-  end
-
-  // Hits of every bank in every stage
-  logic [N_BANK-1:0][1:0] stage_hit [4];
-
-  always_comb begin
-    for (int stage = 0; stage < 4; stage++) begin
-      for (int bank = 0; bank < N_BANK; bank++) begin
-        for (int lane = 0; lane < 2; lane++) begin
-          logic side;
-          side = !WEST_BANKS[bank];
-          stage_hit[stage][bank][lane] = side_valid[side][stage][lane]
-                                      && (side_bank[side][stage][lane] == BANK_W'(bank));
-        end
-      end
-    end
+    west_bank_q <= west_bank[2:0];
+    east_bank_q <= east_bank[2:0];
+    west_addr_q <= west_addr[2:0];
+    east_addr_q <= east_addr[2:0];
   end
 
   // BANK REQUESTS
   // Far banks take their read from stage 2 and near banks from stage 3, through one register
   // beside the macros. The lookahead covers the two cycles after the next one, which is how
-  // far ahead a writer must see bw_ready fall.
-  logic [N_BANK-1:0][1:0] bank_hit;
-  logic [N_BANK-1:0][7:0] bank_addr;
-  logic [N_BANK-1:0][1:0] bank_lane;
-  logic [N_BANK-1:0][1:0] bank_lane_delay1;
-  logic [N_BANK-1:0][1:0] bank_lane_delay2;
+  // far ahead a writer must see bw_ready fall. The lane of each read follows its data, so
+  // the return buses can pick it up.
+  logic [N_BANK-1:0][1:0]   bank_lane_delay2;
+  logic [N_BANK-1:0][1:0]   bank_hit;
 
-  always_comb begin
-    for (int bank = 0; bank < N_BANK; bank++) begin
-      logic       side;
-      logic [1:0] stage;
-      side  = !WEST_BANKS[bank];
-      stage = FAR_BANKS[bank] ? 2'd2 : 2'd3;
-      bank_hit[bank] = stage_hit[stage][bank];
-      // Lane A wins the address if both lanes ever name one bank.
-      bank_addr[bank] = bank_hit[bank][0] ? side_addr[side][stage][0] : side_addr[side][stage][1];
-      if (FAR_BANKS[bank]) begin
-        bk_rd_ahead[bank] = (|stage_hit[0][bank]) || (|stage_hit[1][bank]);
+  for (genvar bank = 0; bank < N_BANK; bank++) begin : g_bank
+    localparam bit WEST  = WEST_BANKS[bank];
+    localparam int STAGE = FAR_BANKS[bank] ? 2 : 3;
+
+    logic [3:0][1:0]             valid;
+    logic [3:0][1:0][BANK_W-1:0] name;
+    logic [3:0][1:0][7:0]        addr;
+    logic [3:0][1:0]             hit;
+    logic                        read;
+    logic [7:0]                  read_addr;
+    logic [1:0]                  lane;
+    logic [1:0]                  lane_delay1;
+    logic [1:0]                  lane_delay2;
+
+    assign valid = WEST ? west_valid : east_valid;
+    assign name  = WEST ? west_bank : east_bank;
+    assign addr  = WEST ? west_addr : east_addr;
+
+    for (genvar stage = 0; stage < 4; stage++) begin : g_stage
+      for (genvar request = 0; request < 2; request++) begin : g_request
+        assign hit[stage][request] = valid[stage][request] && (name[stage][request] == BANK_W'(bank));
+      end
+    end
+
+    assign bank_hit[bank]    = hit[STAGE];
+    assign bk_rd_ahead[bank] = (|hit[STAGE-2]) || (|hit[STAGE-1]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read        <= 1'b0;
+        lane        <= '0;
+        lane_delay1 <= '0;
+        lane_delay2 <= '0;
       end else begin
-        bk_rd_ahead[bank] = (|stage_hit[1][bank]) || (|stage_hit[2][bank]);
+        read        <= |hit[STAGE];
+        lane        <= hit[STAGE];
+        lane_delay1 <= lane;
+        lane_delay2 <= lane_delay1;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bk_rd_en         <= '0;
-      bank_lane        <= '0;
-      bank_lane_delay1 <= '0;
-      bank_lane_delay2 <= '0;
-    end else begin
-      for (int bank = 0; bank < N_BANK; bank++) begin
-        bk_rd_en[bank] <= |bank_hit[bank];
-      end
-      bank_lane        <= bank_hit;
-      bank_lane_delay1 <= bank_lane;
-      bank_lane_delay2 <= bank_lane_delay1;
+    // Lane A wins the address if both lanes ever name one bank.
+    always_ff @(posedge clk) begin
+      read_addr <= hit[STAGE][0] ? addr[STAGE][0] : addr[STAGE][1];
     end
-  end
 
-  always_ff @(posedge clk) begin
-    bk_rd_addr <= bank_addr;
+    assign bk_rd_en[bank]         = read;
+    assign bk_rd_addr[bank]       = read_addr;
+    assign bank_lane_delay2[bank] = lane_delay2;
   end
 
   // RETURN BUSES
-  logic [1:0][255:0] far_west;
-  logic [1:0][255:0] far_east;
-  logic [1:0][255:0] far_west_q;
-  logic [1:0][255:0] far_east_q;
-  logic [1:0][255:0] near_all;
+  // Each lane's bus is an AND-OR of the bank data with the lane of the read.
+  logic [N_BANK-1:0][1:0][255:0] bank_word;
+  logic [1:0][255:0]             far_west;
+  logic [1:0][255:0]             far_east;
+  logic [1:0][255:0]             far_west_q;
+  logic [1:0][255:0]             far_east_q;
+  logic [1:0][255:0]             near_all;
+
+  for (genvar bank = 0; bank < N_BANK; bank++) begin : g_word
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      assign bank_word[bank][lane] = bk_rd_data[bank] & {256{bank_lane_delay2[bank][lane]}};
+    end
+  end
 
   always_comb begin
     far_west = '0;
     far_east = '0;
     near_all = '0;
-    for (int lane = 0; lane < 2; lane++) begin
-      for (int bank = 0; bank < N_BANK; bank++) begin
-        if (FAR_BANKS[bank] && WEST_BANKS[bank]) begin
-          far_west[lane] = far_west[lane] | (bk_rd_data[bank] & {256{bank_lane_delay2[bank][lane]}});
-        end else if (FAR_BANKS[bank]) begin
-          far_east[lane] = far_east[lane] | (bk_rd_data[bank] & {256{bank_lane_delay2[bank][lane]}});
-        end else begin
-          near_all[lane] = near_all[lane] | (bk_rd_data[bank] & {256{bank_lane_delay2[bank][lane]}});
-        end
+    for (int bank = 0; bank < N_BANK; bank++) begin
+      if (FAR_BANKS[bank] && WEST_BANKS[bank]) begin
+        far_west = far_west | bank_word[bank];
+      end else if (FAR_BANKS[bank]) begin
+        far_east = far_east | bank_word[bank];
+      end else begin
+        near_all = near_all | bank_word[bank];
       end
     end
   end
@@ -170,11 +174,7 @@ module rau_readmux
   end
 
   // The centre OR is not registered again: it feeds the staging registers in the egress.
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      rt_data[lane] = far_west_q[lane] | far_east_q[lane] | near_all[lane];
-    end
-  end
+  assign rt_data = far_west_q | far_east_q | near_all;
 
   // CHECKS
   always_ff @(posedge clk) begin
