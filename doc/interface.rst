@@ -645,18 +645,18 @@ resource in one cycle, or states that the order is free.
    * - Requests
      - Outcome
    * - An arrival and a head advance or hole skip of one context
-     - The release engine takes them one at a time, and the second reads the
-       head and both windows only after the first has written them. An entry
-       that an advance clears is therefore free for the arrival that follows.
+     - The release engine takes them one at a time, and the second sees the
+       head and both windows as the first wrote them. An entry that an advance
+       clears is therefore free for the arrival that follows.
        Arrivals are taken before advances and skips that wait in the same
        cycle, so the order is free from the ports. With head 100 present and
        granted, cell 132 is BEYOND if it is taken before the advance and
        accepted after it, and a checker that does not control the order must
        accept either.
    * - Two arrivals of one context and stream whose slot entries share one word
-     - Both entries are written, each once. The second arrival reads the word
-       only after the first has written it, so neither entry is lost. The
-       order among partitions is free.
+     - Both entries are written, each once. The second arrival sees the word
+       as the first wrote it, forwarded when they follow each other directly,
+       so neither entry is lost. The order among partitions is free.
    * - Two arrivals of one context from both streams in one cycle
      - The fabric arrival is judged and applied first, and the hairpin arrival
        is judged against the result. With the head-valid bit clear, the fabric
