@@ -101,6 +101,8 @@ module rau_hairpin
   logic                   stale;
   logic [SEQ_W-1:0]       head_copy [N_CTX];
   logic [N_CTX-1:0]       head_copy_valid;
+  logic [SEQ_W-1:0]       copy_head;
+  logic                   copy_valid;
 
   // writer
   logic                   head_sop;
@@ -272,6 +274,15 @@ module rau_hairpin
   end
 
   // CONTEXT AND HEAD LOOKUP
+  always_comb begin
+    copy_head  = '0;
+    copy_valid = 1'b0;
+    for (int c = 0; c < N_CTX; c++) begin
+      copy_head  = copy_head | (head_copy[c] & {SEQ_W{check_ctx[CTX_W-1:0] == CTX_W'(c)}});
+      copy_valid = copy_valid | (head_copy_valid[c] && check_ctx[CTX_W-1:0] == CTX_W'(c));
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       look_valid      <= 1'b0;
@@ -293,8 +304,8 @@ module rau_hairpin
       look_flip_bit   <= check_flip_bit;
       look_ctx        <= check_ctx[CTX_W-1:0];
       look_seq        <= check_seq;
-      look_head       <= head_copy[check_ctx[CTX_W-1:0]];
-      look_head_valid <= head_copy_valid[check_ctx[CTX_W-1:0]];
+      look_head       <= copy_head;
+      look_head_valid <= copy_valid;
     end
   end
 
@@ -321,7 +332,10 @@ module rau_hairpin
   assign last_row   = pop_body && cell_open && (cell_row == ROW_W'(ROWS - 1));
 
   always_comb begin
-    out_row        = row_data[read_ptr];
+    out_row = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      out_row = out_row | (row_data[i] & {256{read_ptr == PTR_W'(i)}});
+    end
     out_row[63:0]  = out_row[63:0] ^ (64'(row_sop[read_ptr] && row_flip[read_ptr]) << row_flip_bit[read_ptr]);
   end
 
