@@ -55,6 +55,7 @@ module rau_regs
   logic            skip_q;
 
   logic        read_is_drop;
+  logic [15:0] drop_select;
   logic [15:0] drop_read;
   logic [31:0] misc_read;
 
@@ -190,6 +191,13 @@ module rau_regs
   end
 
   // READ PATH
+  always_comb begin
+    drop_select = '0;
+    for (int i = 0; i < N_DROP; i++) begin
+      drop_select = drop_select | (drop_count[i] & {16{hit_drop && drop_index == 7'(i)}});
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       read_is_drop <= 1'b0;
@@ -197,7 +205,7 @@ module rau_regs
       misc_read    <= '0;
     end else if (stage1) begin
       read_is_drop <= hit_drop && !op_we;
-      drop_read    <= hit_drop ? drop_count[drop_index] : 16'd0;
+      drop_read    <= drop_select;
       misc_read    <= '0;
       if (!op_we) begin
         if (op_addr == 10'h000) begin
