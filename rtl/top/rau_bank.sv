@@ -4,6 +4,7 @@ module rau_bank #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Row writes
   input  logic              bw_valid,
@@ -28,6 +29,8 @@ module rau_bank #(
   logic         ram_ce;
   logic [7:0]   ram_addr;
   logic [255:0] ram_rdata;
+  logic         read_q;
+  logic         data_clk;
 
   // WRITE ADMISSION
   // The writer may still send two rows after it sees bw_ready low. bw_ready is therefore
@@ -65,8 +68,23 @@ module rau_bank #(
     .rdata (ram_rdata[255:128])
   );
 
-  // Read data register beside the macros
+  // Read data register beside the macros, clocked only in the cycle after a read
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= rd_en;
+    end
+  end
+
+  rau_icg u_data_icg (
+    .clk     (clk),
+    .en      (read_q),
+    .test_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     rd_data <= ram_rdata;
   end
 

@@ -4,6 +4,7 @@ module rau_readmux
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // Lane requests
   input  logic [1:0]               rq_valid,
@@ -167,10 +168,66 @@ module rau_readmux
     end
   end
 
-  // Halfway registers, two columns from the centre
+  // HALFWAY REGISTERS
+  // Two columns from the centre. Each is clocked when a far bank returns data on its bus, once
+  // more to load zeros, and in reset, because the centre OR takes it without a qualifier.
+  logic [1:0] far_west_read;
+  logic [1:0] far_east_read;
+  logic [1:0] far_west_loaded;
+  logic [1:0] far_east_loaded;
+
+  always_comb begin
+    far_west_read = '0;
+    far_east_read = '0;
+    for (int bank = 0; bank < N_BANK; bank++) begin
+      if (FAR_BANKS[bank] && WEST_BANKS[bank]) begin
+        far_west_read = far_west_read | bank_lane_delay2[bank];
+      end else if (FAR_BANKS[bank]) begin
+        far_east_read = far_east_read | bank_lane_delay2[bank];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    far_west_q <= far_west;
-    far_east_q <= far_east;
+    if (!rst_n) begin
+      far_west_loaded <= '0;
+      far_east_loaded <= '0;
+    end else begin
+      far_west_loaded <= far_west_read;
+      far_east_loaded <= far_east_read;
+    end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_half
+    logic         west_clk;
+    logic         east_clk;
+    logic [255:0] west_word;
+    logic [255:0] east_word;
+
+    rau_icg u_west_icg (
+      .clk     (clk),
+      .en      (far_west_read[lane] || far_west_loaded[lane] || !rst_n),
+      .test_en (scan_en),
+      .gclk    (west_clk)
+    );
+
+    rau_icg u_east_icg (
+      .clk     (clk),
+      .en      (far_east_read[lane] || far_east_loaded[lane] || !rst_n),
+      .test_en (scan_en),
+      .gclk    (east_clk)
+    );
+
+    always_ff @(posedge west_clk) begin
+      west_word <= far_west[lane];
+    end
+
+    always_ff @(posedge east_clk) begin
+      east_word <= far_east[lane];
+    end
+
+    assign far_west_q[lane] = west_word;
+    assign far_east_q[lane] = east_word;
   end
 
   // The centre OR is not registered again: it feeds the staging registers in the egress.
