@@ -73,19 +73,30 @@ module port_filter
 
   // HEAD SELECT
   // The header registers hold from one cell start to the next, so the
-  // select and the compare run every cycle and settle two cycles after a
-  // start, long before the cell's last word.
+  // decode, the select and the compare run every cycle in three stages and
+  // settle three cycles after a start, long before the cell's last word.
+  logic [N_CTX-1:0] pick;
   logic             select_valid;
   logic [SEQ_W-1:0] select_seq;
   logic             pick_valid;
   logic [SEQ_W-1:0] pick_seq;
 
+  always_ff @(posedge cclk) begin
+    if (!rst_n) begin
+      pick <= '0;
+    end else begin
+      for (int c = 0; c < N_CTX; c++) begin
+        pick[c] <= cell_ctx == 7'(c);
+      end
+    end
+  end
+
   always_comb begin
     pick_valid = 1'b0;
     pick_seq   = '0;
     for (int c = 0; c < N_CTX; c++) begin
-      pick_valid = pick_valid | (cell_ctx == 7'(c) && head_valid[c]);
-      pick_seq   = pick_seq | ({SEQ_W{cell_ctx == 7'(c)}} & head_seq[c]);
+      pick_valid = pick_valid | (pick[c] & head_valid[c]);
+      pick_seq   = pick_seq | ({SEQ_W{pick[c]}} & head_seq[c]);
     end
   end
 
