@@ -130,13 +130,19 @@ module rau_hairpin
 
   // free lists
   logic [1:0][N_SLOT-1:0] free_mask;
-  logic [1:0][N_SLOT-1:0] free_next;
-  logic [1:0][SLOT_W-1:0] first_next;
+  logic [1:0][N_SLOT-1:0] free_base;
+  logic [1:0][N_SLOT-1:0] free_taken;
+  logic [1:0][SLOT_W-1:0] first_base;
+  logic [1:0][SLOT_W-1:0] first_taken;
   logic [1:0][SLOT_W-1:0] first_free;
   logic [1:0]             has_free;
+  logic [1:0]             allocate;
   logic                   release_valid;
   logic                   release_bank;
   logic [SLOT_W-1:0]      release_slot;
+  logic                   cut_valid;
+  logic                   cut_bank;
+  logic [SLOT_W-1:0]      cut_slot;
 
   // descriptor posting and merge
   logic                   post_valid;
@@ -153,6 +159,29 @@ module rau_hairpin
   logic [2:0]             merge_count;
   logic [1:0]             merge_second;
   logic                   merge_pop;
+
+  // Lowest set bit of the free mask, as a tree of four-bit encoders so
+  // that the allocation loop does not ripple through all 32 slots.
+  function automatic logic [1:0] nibble_low(input logic [2:0] bits);
+    return {!bits[0] && !bits[1], !bits[0] && (bits[1] || !bits[2])};
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] lowest_slot(input logic [N_SLOT-1:0] mask);
+    logic [6:0]      group_any;
+    logic [7:0][1:0] group_low;
+    logic [2:0]      half;
+    logic [2:0]      group;
+    for (int j = 0; j < 8; j++) begin
+      group_low[j] = nibble_low(mask[4*j +: 3]);
+    end
+    for (int j = 0; j < 7; j++) begin
+      group_any[j] = |mask[4*j +: 4];
+    end
+    group[2]   = !(|group_any[3:0]);
+    half       = group[2] ? group_any[6:4] : group_any[2:0];
+    group[1:0] = nibble_low(half);
+    return {group, group_low[group]};
+  endfunction
 
   // PORT REGISTERS
   assign accept   = hp_valid && hp_ready;
@@ -391,51 +420,57 @@ module rau_hairpin
   end
 
   // FREE LISTS
+  // Frees from the release engine and from a cell cut short are registered
+  // first. Both allocation outcomes are prepared from registers, so the
+  // writer's decision only picks one of them.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       release_valid <= 1'b0;
       release_bank  <= 1'b0;
       release_slot  <= '0;
+      cut_valid     <= 1'b0;
+      cut_bank      <= 1'b0;
+      cut_slot      <= '0;
     end else begin
       release_valid <= hf_valid;
       release_bank  <= hf_bank;
       release_slot  <= hf_slot;
+      cut_valid     <= cut && cell_keep;
+      cut_bank      <= cell_bank;
+      cut_slot      <= cell_slot;
     end
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_free
     always_comb begin
-      free_next[b] = free_mask[b];
+      free_base[b] = free_mask[b];
       if (release_valid && release_bank == 1'(b)) begin
-        free_next[b][release_slot] = 1'b1;
+        free_base[b][release_slot] = 1'b1;
       end
-      // A cell cut short by the next start gives its slot back at once.
-      if (cut && cell_keep && cell_bank == 1'(b)) begin
-        free_next[b][cell_slot] = 1'b1;
+      if (cut_valid && cut_bank == 1'(b)) begin
+        free_base[b][cut_slot] = 1'b1;
       end
-      if (pop_sop && new_keep && pick_bank == 1'(b)) begin
-        free_next[b][first_free[b]] = 1'b0;
-      end
+      free_taken[b] = free_base[b];
+      free_taken[b][first_free[b]] = 1'b0;
     end
 
-    always_comb begin
-      first_next[b] = '0;
-      for (int s = N_SLOT - 1; s >= 0; s--) begin
-        if (free_next[b][s]) begin
-          first_next[b] = SLOT_W'(s);
-        end
-      end
-    end
+    assign first_base[b]  = lowest_slot(free_base[b]);
+    assign first_taken[b] = lowest_slot(free_taken[b]);
+    assign allocate[b]    = pop_sop && new_keep && (pick_bank == 1'(b));
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         free_mask[b]  <= '1;
         first_free[b] <= '0;
         has_free[b]   <= 1'b1;
+      end else if (allocate[b]) begin
+        free_mask[b]  <= free_taken[b];
+        first_free[b] <= first_taken[b];
+        has_free[b]   <= |free_taken[b];
       end else begin
-        free_mask[b]  <= free_next[b];
-        first_free[b] <= first_next[b];
-        has_free[b]   <= |free_next[b];
+        free_mask[b]  <= free_base[b];
+        first_free[b] <= first_base[b];
+        has_free[b]   <= |free_base[b];
       end
     end
   end
