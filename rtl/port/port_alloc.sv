@@ -212,7 +212,9 @@ module port_alloc
   end
 
   // DESCRIPTOR
-  // The descriptor leaves one cycle after the cell's last row.
+  // The descriptor leaves one cycle after the cell's last row. Its fields
+  // load at every cell end, because the next end is always later than the
+  // post: reads stop while the last row waits in the pending register.
   logic post_wait;
 
   always_ff @(posedge cclk) begin
@@ -226,7 +228,7 @@ module port_alloc
     end else begin
       post_wait <= post | (post_wait & pend_valid);
       arr_valid <= post_wait & !pend_valid;
-      if (post) begin
+      if (cell_end) begin
         arr_ctx  <= cell_ctx;
         arr_seq  <= cell_seq;
         arr_slot <= slot;
