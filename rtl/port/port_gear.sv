@@ -85,15 +85,13 @@ module port_gear (
   // HEADER CAPTURE
   always_ff @(posedge cclk) begin
     if (!rst_n) begin
-      cell_ctx      <= 7'd0;
-      cell_seq      <= 16'd0;
-      cell_hdr_bad  <= 1'b0;
-    end else begin
-      if (take_first) begin
-        cell_ctx      <= word[6:0];
-        cell_seq      <= word[23:8];
-        cell_hdr_bad  <= rd_word[130];
-      end
+      cell_ctx     <= 7'd0;
+      cell_seq     <= 16'd0;
+      cell_hdr_bad <= 1'b0;
+    end else if (take_first) begin
+      cell_ctx     <= word[6:0];
+      cell_seq     <= word[23:8];
+      cell_hdr_bad <= rd_word[130];
     end
   end
 

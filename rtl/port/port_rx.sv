@@ -38,7 +38,7 @@ module port_rx
 
   // CELL DELINEATION
   logic         cell_open;
-  logic [4:0]   cell_shift;      // first byte of the word in the two-word window, 1 to 16
+  logic [4:0]   cell_shift;      // byte 0 of the cell in the two-word window, 1 to 16
   logic [3:0]   cell_count;      // aligned words sent
   logic         cell_error;
   logic [127:0] prev_data;
@@ -264,24 +264,24 @@ module port_rx
   logic [2:0] abort_next;
   logic [2:0] corrected_next;
 
-  assign keep_corrected  = rst_n && d3_valid && d3_first && d3_hdr_corr && {1'b0, d3_data[6:0]} < 8'(N_CTX);
-  assign overflow_next   = overflow_count + {2'b0, overflow};
-  assign abort_next      = abort_count + {2'b0, cut};
-  assign corrected_next  = corrected_count + {2'b0, keep_corrected};
+  assign keep_corrected = rst_n && d3_valid && d3_first && d3_hdr_corr && {1'b0, d3_data[6:0]} < 8'(N_CTX);
+  assign overflow_next  = overflow_count + {2'b0, overflow};
+  assign abort_next     = abort_count + {2'b0, cut};
+  assign corrected_next = corrected_count + {2'b0, keep_corrected};
 
   always_ff @(posedge lclk) begin
     if (!clear_n) begin
-      overflow_count <= 3'd0;
-      overflow_gray  <= 3'd0;
-      abort_count    <= 3'd0;
-      abort_gray     <= 3'd0;
+      overflow_count  <= 3'd0;
+      overflow_gray   <= 3'd0;
+      abort_count     <= 3'd0;
+      abort_gray      <= 3'd0;
       corrected_count <= 3'd0;
       corrected_gray  <= 3'd0;
     end else begin
-      overflow_count <= overflow_next;
-      overflow_gray  <= overflow_next ^ (overflow_next >> 1);
-      abort_count    <= abort_next;
-      abort_gray     <= abort_next ^ (abort_next >> 1);
+      overflow_count  <= overflow_next;
+      overflow_gray   <= overflow_next ^ (overflow_next >> 1);
+      abort_count     <= abort_next;
+      abort_gray      <= abort_next ^ (abort_next >> 1);
       corrected_count <= corrected_next;
       corrected_gray  <= corrected_next ^ (corrected_next >> 1);
     end
