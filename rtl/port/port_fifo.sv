@@ -44,8 +44,9 @@ module port_fifo (
   assign wr_rst_n   = lane_rst_n & core_rst_lane_n;
   assign rd_rst_n   = core_rst_n & lane_run_core;
 
-  // The writer's first word after a reset is at least three lane cycles
-  // behind this flop, so the reader stops draining before it can see one.
+  // The writer's first pointer step after a reset comes four lane cycles
+  // after this flop rises, so the reader stops draining before it can see
+  // the new pointer.
   always_ff @(posedge lclk) begin
     lane_run <= wr_rst_n;
   end
