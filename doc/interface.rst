@@ -334,7 +334,10 @@ as follows.
    * - Condition
      - Outcome
      - Counted as
-   * - head-valid clear
+   * - head-valid clear after a re-arm, and d >= 32768 against the kept head
+     - Dropped
+     - STALE
+   * - head-valid clear, otherwise
      - Accepted. The head is set to s and made valid.
      -
    * - d >= 32768 (behind the head)
@@ -375,8 +378,10 @@ granted first. A context of the highest class can hold off every other while it
 stays ready. A checker of priority order must place the competing cells in
 different banks that no lane is reading.
 
-Within a context, cells leave in sequence order, each once. Across contexts the
-order is the arbiter's.
+Within a context, cells leave in sequence order, each once, from the first
+accepted arrival after a core reset on. A core reset forgets every head, so a
+copy of a cell that left before it can leave again after it. Across contexts
+the order is the arbiter's.
 
 Hole skip
 ^^^^^^^^^
@@ -402,8 +407,14 @@ behind every cell that the source still sends, so every cell is BEYOND and no
 hole ever forms. The unit therefore clears the head-valid bit of a context
 whose windows are empty in both streams, from the first BEYOND drop on, for
 HOLE_TIMEOUT core cycles, with the same timing as the skip. Any accepted
-arrival in that time cancels the re-arm. Clearing the bit is not broadcast. The next accepted arrival sets the head, and the context resumes
-from there. HOLE_TIMEOUT = 0 also turns the re-arm off.
+arrival in that time cancels the re-arm. Clearing the bit is not broadcast.
+
+The head value is kept as a floor. While the head-valid bit is clear after a
+re-arm, a cell behind the kept head is STALE, so a late copy of a cell that has
+already left cannot restart the context behind its own releases. The next cell
+at or ahead of the kept head sets the head, and the context resumes from
+there. Only a core reset forgets the floor. HOLE_TIMEOUT = 0 also turns the
+re-arm off.
 
 Interleaving
 ^^^^^^^^^^^^

@@ -252,6 +252,9 @@ rules here.
   arrival may have filled the head entry after the request was raised.
 - A context whose head is not valid treats its window words as empty, and its
   first accepted arrival rewrites both streams' words with the full mask.
+- A re-arm clears the head-valid bit but keeps the head value as a floor,
+  marked by a per-context bit that only a core reset or the next head clears.
+  An arrival behind the floor is STALE.
 - A lost cell dropped at the top is neither counted nor freed again, because its
   partition has done both.
 
@@ -268,6 +271,21 @@ The pipeline serves at most one operation a cycle. A cell costs one arrival and
 one advance, so the sustained rate of one cell every four cycles needs 0.5
 operations a cycle. The peak, with every lane at full speed, is derived under
 Budgets.
+
+Decisions from the protocol models
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The message-level Murphi model of the ordering protocol decided three points,
+and each is a rule of the interface specification:
+
+- The re-arm must keep the head as a floor. With the head forgotten, a context
+  whose head had passed N could be re-armed while a fabric duplicate of N was
+  still on its way from another lane. The late copy then set the head back to
+  N, and N left twice. The model fails on that variant and passes with the
+  floor.
+- Order and uniqueness per context hold between core resets, since a core reset
+  forgets every head while sources keep their numbering.
+- Hairpin cells are never lost cells, because the hairpin's CRC is not checked.
 
 Arbiter and lanes
 ^^^^^^^^^^^^^^^^^
