@@ -4,13 +4,30 @@ Nabarlek-RAU verification plan
 Nabarlek-RAU's main job is ordering: every source context's cells must leave
 in sequence order, once each, with every drop counted in its class. We verify
 it at three levels. Two Murphi models check the ordering protocol and the
-release engine's pipeline before and beside the RTL. A reference model
+release engine's pipeline beside the RTL. A reference model
 (``model/rau_model_pkg.sv``) holds the cell format, the sequence rules, the
 counters and the register map of the interface specification. A self-checking
 top-level testbench (``tb/rau_tb.sv``), written from the specification apart
 from the RTL, drives every port and compares the egress and the registers with
 the reference model. The sign-off command then runs the testbench on RTL and
 netlists, measures coverage and draws mutants.
+
+Testbench
+---------
+
+The testbench drives the eight lanes, the hairpin and the register port with
+their own bus models (``tb/rau_tb_lane.sv``, ``tb/rau_tb_hairpin.sv``,
+``tb/rau_tb_regport.sv``) and takes the egress with ``tb/rau_tb_egress.sv``.
+Every egress cell is checked byte for byte and for per-context order against
+the reference model. Every run ends by reading all 72 DROP counters and
+SKIP_COUNT and comparing them with the model. Each case prints ``CASE name
+PASS`` or ``CASE name FAIL``, and a run passes when its last line is ``BENCH
+PASS``. A watchdog ends a run that hangs.
+
+The testbench clocks its own hairpin source and egress sink from the selected
+rate, not from the unit's core clock, so a unit that moved to the wrong clock
+shows as lost or doubled words. Its scoreboard was seen to fail once with
+``+mutate_expect=1``, which flips one expected bit of the first cell.
 
 Figures
 -------
@@ -26,87 +43,258 @@ The testbench prints two figures that the specification's goals judge.
      - Goal
    * - ``egress_words_per_kcycle``
      - Egress transfers times 1,000, divided by the core cycles of a window of
-       at least 4,000 cycles with ``eg_ready`` high, in the sustained workload
-       run (all lanes and the hairpin, 64 contexts, ``high``)
+       5,000 cycles with ``eg_ready`` high, in the ``workload`` run
      - at least 1,000
    * - ``cell_latency_cycles``
-     - Worst cell of the latency run (``high``, no contention), from the lane
-       clock edge that samples the cell's last word to the core clock edge that
-       presents its first egress word, in core cycles rounded up
+     - Worst cell of the ``latency`` run, from the lane clock edge that samples
+       the cell's last word to the core clock edge that presents its first
+       egress word, in ``cclk_a`` cycles rounded up
      - at most 32
 
-Only the latency run prints ``cell_latency_cycles``. The one-context and
-hairpin-heavy runs print their own throughput figures for DR-1. The sustained
-workload also gives the switching activity for power.
+The ``latency`` run also prints the figure to the last word, on a plain line.
+The ``one_context`` and ``hairpin_heavy`` runs print
+``one_context_words_per_kcycle`` and ``hairpin_heavy_words_per_kcycle``. The
+plan expects at most 800 for one context alone, because a context is granted
+at most once every five cycles. The ``workload`` run gives the switching
+activity for power.
 
-Runs
-----
-
-The testbench has at most twelve runs, together under 40 seconds, each with a
-watchdog. The table is filled from the testbench as its runs are settled.
+Runs and cases
+--------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 14 30 56
 
    * - Run
-     - What it covers
-     - Result
+     - Case
+     - What it checks
    * - ``workload``
-     - Sustained traffic on all lanes and the hairpin over 64 contexts in
-       ``high``, the throughput figure and the power activity
-     - not yet run
+     - ``workload_64_contexts``
+     - Eight lanes (45% idle words) and the hairpin (30% idle), 64 contexts,
+       random offsets and cells sharing a word, with at most 24 cells in flight
+       per source (40 on the hairpin) so that the offered load stays above the
+       egress rate
    * - ``latency``
-     - Single cells with no contention, the latency figure
-     - not yet run
+     - ``latency_single_cells``
+     - 48 single cells, one at a time, on every lane and at all 16 offsets,
+       first cells of contexts and later ones
    * - ``low``
-     - Traffic in ``low``
-     - not yet run
+     - ``low_rate_switch_by_register``
+     - RATE written to 1 with traffic held, CLKSTAT polled, lanes at 415 MHz,
+       then traffic
+   * - ``low``
+     - ``case5_core_reset_keeps_low_rate``
+     - ``crst_n`` alone (64 ns) in mid-traffic at low rate. RATE still reads 1,
+       CLKSTAT reads 2 and traffic continues.
    * - ``errors``
-     - Every drop class and the lost cell, hole skip and re-arm
-     - not yet run
+     - ``err_crc_lost_cell``
+     - Payload corrupted on a lane: CRC counted, the head advances with no
+       output, later cells leave
+   * - ``errors``
+     - ``err_lane_error_flag``
+     - Lane error on a middle word: CRC counted, hole skipped after
+       HOLE_TIMEOUT (300), SKIP_COUNT
+   * - ``errors``
+     - ``err_truncated_cell``
+     - Cell cut at 100 bytes by the next start: CRC counted, hole skipped
+   * - ``errors``
+     - ``err_header_single_bit``
+     - Single flips of header bits and check bits on lanes and the hairpin:
+       HDR_CORR, the header corrected and the check byte as received
+   * - ``errors``
+     - ``err_header_double_bit``
+     - Double flips on a lane and the hairpin: HDR_BAD, hole skipped
+   * - ``errors``
+     - ``dr15_context_n_ctx_and_127``
+     - Contexts 64 and 127 on a lane and the hairpin, and a corrected header of
+       context 67: HDR_BAD only
+   * - ``errors``
+     - ``err_stale``
+     - Cells behind the head on lanes and the hairpin: STALE
+   * - ``errors``
+     - ``err_duplicate``
+     - Duplicates from another lane, the same stream and the other stream:
+       DUPLICATE per source
+   * - ``errors``
+     - ``err_beyond_window``
+     - 33 and 40 ahead while a hole holds the head: BEYOND, and no re-arm
+       because the window is not empty
+   * - ``errors``
+     - ``err_hole_timeout``
+     - Two holes in a row and two skips
+   * - ``errors``
+     - ``err_hairpin_cut_by_sop``
+     - Hairpin cell cut after three words by ``hp_sop``: HDR_BAD, hole skipped
+   * - ``errors``
+     - ``case1_rearm_after_lost_cells``
+     - Lost header at H, H+1 to H+31 stored, H+32 to H+35 BEYOND, skip, H+280
+       BEYOND with empty windows, re-arm after HOLE_TIMEOUT, and H+281 sets a
+       new head and leaves
    * - ``resets``
-     - Each reset alone in mid-traffic and at its minimum length, resets
-       together, and an access in the first cycle after each reset
-     - not yet run
+     - ``dr6_core_reset_mid_traffic``
+     - ``crst_n`` alone (64 ns) in mid-traffic with sources keeping their
+       numbering. ``eg_valid`` and ``hp_ready`` low at once, a hairpin cell held
+       through the reset and taken at the first ready, a register write at the
+       first ``rclk`` edge after release, lane cells from the eighth lane edge.
+   * - ``resets``
+     - ``rst_lane_alone_mid_traffic``
+     - Lane resets of lanes 0, 3 and 6 alone (64 ns) in mid-traffic. Cells that
+       never arrived are sent again with their numbers, and everything else
+       leaves.
+   * - ``resets``
+     - ``rst_lane_first_cell_after_release``
+     - A cell whose start word is sampled at the fourth lane edge after the
+       lane reset ends
+   * - ``resets``
+     - ``dr13_register_reset_during_write``
+     - ``rrst_n`` (100 ns) at each of eight ``rclk`` offsets of a PRIO write:
+       ``reg_ack`` low at once, the old or the new value, and the next access
+       at the first edge after release
+   * - ``resets``
+     - ``dr14_core_reset_in_each_hairpin_word``
+     - ``crst_n`` asserted after each of the eight words of a hairpin cell:
+       ``hp_ready`` low at once, no count
+   * - ``resets``
+     - ``rst_all_together``
+     - All resets together (100 ns) in mid-traffic: RATE 0, CLKSTAT 1, and
+       accesses right after
    * - ``rateswitch``
-     - The rate switch both ways with traffic held and cells buffered
-     - not yet run
+     - ``rateswitch_high_to_low_buffered``
+     - Cells held in the unit by the egress, traffic held, RATE written to 1,
+       CLKSTAT polled, lanes to 415 MHz, traffic resumed: no cell lost or
+       reordered
+   * - ``rateswitch``
+     - ``rateswitch_low_to_high_buffered``
+     - The same back to high rate
    * - ``backpressure``
-     - ``eg_ready`` random and held low for long stretches
-     - not yet run
+     - ``dr2_backpressure_random_and_held``
+     - ``eg_ready`` random at 50%, held low 3,000 cycles, random at 10%, held
+       low 1,500 cycles, random at 80%. ``eg_valid`` and the word are held until
+       taken, and no row is lost.
    * - ``regport``
-     - The four-phase handshake, reset values, counters and priority order
-     - not yet run
+     - ``regport_reset_values``
+     - Every register after power-up
+   * - ``regport``
+     - ``regport_write_read``
+     - Read-only writes ignored, unlisted bits 0, PRIO patterns, unmapped
+       addresses, and ``reg_ack`` rising and falling within 8 ``rclk`` cycles
+   * - ``regport``
+     - ``regport_counters_clear_on_write``
+     - A HDR_BAD on every source, then each counter and SKIP_COUNT cleared by a
+       write
+   * - ``regport``
+     - ``regport_prio_bitmap_order``
+     - Ten contexts in classes 0 to 3, one cell each in ten different banks
+       behind a held egress. After the first five, the rest leave in class
+       order, lowest context first.
    * - ``ordering``
-     - Races on one context: arrivals against advances, both streams, duplicates
-       and late cells
-     - not yet run
+     - ``case4_both_streams_first_arrival``
+     - 30 fresh contexts with fabric cell h and hairpin cell h+1, the hairpin
+       start swept over 30 cycles: h leaves first or is STALE. Then 16 pairs
+       with one number on both streams: exactly one copy leaves and the other
+       is counted once.
+   * - ``ordering``
+     - ``dr3_arrival_during_advance``
+     - Cell h+1 on lane 1 started 0 to 11 lane cycles after cell h on lane 0,
+       on 12 contexts: both leave in order
+   * - ``ordering``
+     - ``dr4_neighbour_slot_entries``
+     - 16 neighbouring numbers of 4 contexts from all lanes at once, sharing
+       slot words, with the data checked
+   * - ``ordering``
+     - ``dr5_duplicates_from_other_lanes``
+     - Duplicates from a second and a third lane while the head waits, then 40
+       new cells on that lane with no FULL, so no slot leaks
+   * - ``ordering``
+     - ``dr5_late_cell_racing_skip``
+     - With HOLE_TIMEOUT at 64, the head cell sent 58 to 73 cycles after the
+       next one: taken, or STALE with a skip. Then 32 more cells, which all
+       leave.
+   * - ``ordering``
+     - ``case3_full_window_at_grant``
+     - Head 100 missing and 101 to 131 present, then 100, and 132 started 0 to
+       7 lane cycles later: 132 leaves after 131 or is BEYOND, never DUPLICATE
+   * - ``ordering``
+     - ``case2_read_before_last_row``
+     - 60 cells on one lane at full rate with ``eg_ready`` at 70%, so one bank
+       is read back to back while it is written, then 60 hairpin cells, every
+       byte checked
    * - ``one_context``
-     - One context sprayed over all lanes (DR-1)
-     - not yet run
+     - ``dr1_dr7_one_context_window_edge``
+     - One context from all lanes and the hairpin, each cell sent at the edge
+       of the window, with no BEYOND
    * - ``hairpin_heavy``
-     - Hairpin-heavy traffic (DR-1)
-     - not yet run
+     - ``dr1_hairpin_heavy``
+     - The hairpin at full rate and the lanes 85% idle
 
-Directed cases
---------------
-
-Open until the testbench's case list is settled.
+The case ``rearm_late_duplicate`` from the models' first finding (a late copy
+after a re-arm is STALE, and the next cell sets the head) is not in the
+testbench yet.
 
 Models
 ------
 
-Open until the models' findings are recorded.
+``make model`` runs the Murphi models outside CI with Rumur. A model that runs
+past five minutes is cut down, and each broken variant in ``model/murphi/bad``
+must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Model
+     - What it holds
+   * - ``release_messages.m``
+     - The ordering protocol at message level: two contexts, sequence numbers
+       mod 16, windows of four entries, two slots per bank, two partitions and
+       the hairpin, lanes and descriptor queues of two. It has arrivals on both
+       streams with duplicates, late and lost cells, the lagging filter copies,
+       hole skips, the re-arm, head advances, slot frees and a core reset with
+       the head-valid bits. It checks that every slot has exactly one owner,
+       that every window entry names its own cell, that an entry is present in
+       one stream only, the release order per context, and that every source
+       can send again.
+   * - ``release_pipeline.m``
+     - The release engine's read and execute stages cycle by cycle, with the
+       window, slot and head tables and only the stalls and forwards that the
+       plan states. In progress.
+
+The message model's checks each fail on a broken variant: the re-arm without
+the floor releases a cell twice (DR-22), a unit without the re-arm or without
+the hole skip loses liveness, and a duplicate check that reads one stream only
+leaves an entry in one stream. Its findings are rules of the specification,
+listed in the plan, section Decisions from the protocol models.
+
+The message model leaves out the cycle timing, the arbiter's priority, the
+register port and the clocks. The sequence numbers are reduced to mod 16 with
+sources kept within seven numbers of every live number, which keeps the compares
+free of aliasing as the 16-bit numbers are.
 
 Mutants and coverage
 --------------------
 
 Mutants run in CI from the first landing whose testbench passes, and a
 survivor is answered with a better test. Coverage of 90% of lines and branches
-joins CI at RTL freeze. Neither has run yet.
+joins CI at RTL freeze.
 
-Left out
---------
+Other checks
+------------
 
-Open.
+Some targets are checked outside the testbench:
+
+- the rate switch simulation on the routed netlist with SDF at SS and FF, both
+  directions, for the 470 ps pulse limit and for cells (DR-8);
+- the clock script on the routed levels for insertion and skew (DR-9);
+- the floorplan check in CI for channels, utilization, pin sides and layers
+  (DR-10);
+- sign-off timing of the port budgets (DR-11);
+- a scan shift simulation through every chain;
+- a short four-state simulation in Icarus in which no control output is unknown
+  after reset (DR-14).
+
+Results
+-------
+
+No run of the testbench, the models or the checks above is recorded yet. The
+results go into ``runs/``, and this plan names each figure with the run that
+made it.
