@@ -501,6 +501,7 @@ module rau_top
   ) u_bank0 (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .bw_valid      (bank_bw_valid[0]),
     .bw_addr       (bank_bw_addr[0]),
     .bw_data       (bank_bw_data[0]),
@@ -520,6 +521,7 @@ module rau_top
   ) u_bank1 (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .bw_valid      (bank_bw_valid[1]),
     .bw_addr       (bank_bw_addr[1]),
     .bw_data       (bank_bw_data[1]),
@@ -539,6 +541,7 @@ module rau_top
   ) u_bank2 (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .bw_valid      (bank_bw_valid[2]),
     .bw_addr       (bank_bw_addr[2]),
     .bw_data       (bank_bw_data[2]),
@@ -558,6 +561,7 @@ module rau_top
   ) u_bank3 (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .bw_valid      (bank_bw_valid[3]),
     .bw_addr       (bank_bw_addr[3]),
     .bw_data       (bank_bw_data[3]),
@@ -577,6 +581,7 @@ module rau_top
   ) u_bank4 (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .bw_valid      (bank_bw_valid[4]),
     .bw_addr       (bank_bw_addr[4]),
     .bw_data       (bank_bw_data[4]),
@@ -596,6 +601,7 @@ module rau_top
   ) u_bank5 (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .bw_valid      (bank_bw_valid[5]),
     .bw_addr       (bank_bw_addr[5]),
     .bw_data       (bank_bw_data[5]),
@@ -615,6 +621,7 @@ module rau_top
   ) u_bank6 (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .bw_valid      (bank_bw_valid[6]),
     .bw_addr       (bank_bw_addr[6]),
     .bw_data       (bank_bw_data[6]),
@@ -634,6 +641,7 @@ module rau_top
   ) u_bank7 (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .bw_valid      (bank_bw_valid[7]),
     .bw_addr       (bank_bw_addr[7]),
     .bw_data       (bank_bw_data[7]),
@@ -653,6 +661,7 @@ module rau_top
   ) u_bank8 (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .bw_valid      (bank_bw_valid[8]),
     .bw_addr       (bank_bw_addr[8]),
     .bw_data       (bank_bw_data[8]),
@@ -672,6 +681,7 @@ module rau_top
   ) u_bank9 (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .bw_valid      (bank_bw_valid[9]),
     .bw_addr       (bank_bw_addr[9]),
     .bw_data       (bank_bw_data[9]),
@@ -835,6 +845,7 @@ module rau_top
   rau_readmux u_readmux (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .rq_valid    (rq_valid),
     .rq_bank     (rq_bank),
     .rq_addr     (rq_addr),
