@@ -9,7 +9,7 @@ module port_fifo (
   output logic         wr_full,
   input  logic         cclk,
   input  logic         core_rst_n,
-  output logic         rd_rst_n,       // core side runs
+  output logic         rd_rst_n,       // core side runs, one cycle late
   input  logic         rd_en,
   output logic         rd_empty,
   output logic [137:0] rd_word,
@@ -42,7 +42,12 @@ module port_fifo (
 
   assign wr_clear_n = core_rst_lane_n;
   assign wr_rst_n   = lane_rst_n & core_rst_lane_n;
-  assign rd_rst_n   = core_rst_n & lane_run_core;
+
+  // The reader's run flag is a flop, so that the core reset's fanout tree
+  // is not followed by logic on its way into the gearbox and allocator.
+  always_ff @(posedge cclk) begin
+    rd_rst_n <= core_rst_n & lane_run_core;
+  end
 
   // The writer's first pointer step after a reset comes four lane cycles
   // after this flop rises, so the reader stops draining before it can see
