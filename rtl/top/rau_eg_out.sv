@@ -1,4 +1,4 @@
-// Egress output pair of word registers with a registered eg_ready.
+// Egress output register and skid register, with eg_ready taken only at clock gates and flops.
 module rau_eg_out (
   input  logic         clk,
   input  logic         rst_n,
@@ -18,65 +18,70 @@ module rau_eg_out (
   input  logic         eg_ready
 );
 
-  logic [511:0] slot_data [2];
-  logic         slot_sop  [2];
-  logic         head_q;
-  logic [1:0]   count_q;
-  logic         ready_q;
-  logic         shown_q;
+  logic         main_valid;
+  logic [511:0] main_data;
+  logic         main_sop;
+  logic         skid_valid;
+  logic [511:0] skid_data;
+  logic         skid_sop;
 
-  logic         taken;
-  logic         head;
-  logic [1:0]   count;
-  logic         write_slot;
+  logic         main_free;
+  logic         main_load;
+  logic         skid_load;
+  logic         main_clk;
+  logic         skid_clk;
 
-  // SETTLE LAST TRANSFER
-  // eg_ready enters a flop first, so the transfer made at the last edge is applied one
-  // cycle late. The second register holds the word pushed while that was unknown.
-  assign taken      = ready_q && shown_q;
-  assign head       = head_q ^ taken;
-  assign count      = count_q - {1'b0, taken};
-  assign room       = (count != 2'd2);
-  assign write_slot = head ^ count[0];
+  // CONTROL
+  // The staging sees only room, a flop. A word pushed in the cycle that eg_ready falls goes to
+  // the skid register. eg_ready reaches the two clock gates and the valid flops, so its
+  // fanout stays small; the output register drives the pins directly.
+  assign room      = !skid_valid;
+  assign main_free = !main_valid || eg_ready;
+  assign main_load = main_free && (skid_valid || push);
+  assign skid_load = push && !main_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_q  <= 1'b0;
-      count_q <= 2'd0;
-      ready_q <= 1'b0;
-      shown_q <= 1'b0;
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      head_q  <= head;
-      count_q <= count + {1'b0, push};
-      ready_q <= eg_ready;
-      shown_q <= (count != 2'd0);
+      if (main_free) begin
+        main_valid <= skid_valid || push;
+        skid_valid <= 1'b0;
+      end else if (push) begin
+        skid_valid <= 1'b1;
+      end
     end
   end
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    logic         slot_clk;
-    logic [511:0] word_data;
-    logic         word_sop;
+  // REGISTERS
+  rau_icg u_main_icg (
+    .clk     (clk),
+    .en      (main_load),
+    .test_en (scan_en),
+    .gclk    (main_clk)
+  );
 
-    rau_icg u_icg (
-      .clk     (clk),
-      .en      (push && (write_slot == slot[0])),
-      .test_en (scan_en),
-      .gclk    (slot_clk)
-    );
+  rau_icg u_skid_icg (
+    .clk     (clk),
+    .en      (skid_load),
+    .test_en (scan_en),
+    .gclk    (skid_clk)
+  );
 
-    always_ff @(posedge slot_clk) begin
-      word_data <= push_data;
-      word_sop  <= push_sop;
-    end
+  always_ff @(posedge main_clk) begin
+    main_data <= skid_valid ? skid_data : push_data;
+    main_sop  <= skid_valid ? skid_sop : push_sop;
+  end
 
-    assign slot_data[slot] = word_data;
-    assign slot_sop[slot]  = word_sop;
+  always_ff @(posedge skid_clk) begin
+    skid_data <= push_data;
+    skid_sop  <= push_sop;
   end
 
   // PORT
-  assign eg_data  = slot_data[head];
-  assign eg_sop   = slot_sop[head] && (count != 2'd0);
-  assign eg_valid = (count != 2'd0) && rst_async_n;
+  assign eg_data  = main_data;
+  assign eg_sop   = main_sop && main_valid;
+  assign eg_valid = main_valid && rst_async_n;
 
 endmodule
