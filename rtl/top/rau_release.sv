@@ -176,8 +176,8 @@ module rau_release
   // Arrivals go first, round robin over the eight ports and the hairpin, and
   // one that can use its slot macro next cycle is preferred. The hairpin waits
   // while any port offers the same context, so a fabric arrival is applied
-  // first and the hairpin cell is checked against its result. A context
-  // operation never follows an operation on its own context directly.
+  // first and the hairpin cell is checked against its result. Two context
+  // operations of one context are never adjacent.
   logic [N_SRC-1:0]     src_open;
   logic [N_SRC-1:0]     src_clash;
   logic [N_SRC-1:0]     src_pool;
@@ -242,13 +242,33 @@ module rau_release
     assign src_take[i] = r_load & pick_arrival & (pick_src == SRC_W'(i));
   end
 
-  // Context operations go lowest context first.
+  // Context operations go lowest context first. The choice is registered as
+  // a candidate and issued a cycle later if its request still stands and no
+  // other context operation of its context is in either stage, so the wide
+  // search stays off the issue path. Its head cannot change meanwhile, since
+  // an arrival with a valid head never moves the head, and no context
+  // operation is raised for a context without one.
+  logic                 grant_fire;
+  logic [CTX_W-1:0]     grant_ctx;
+  logic                 cand_valid_q;
+  logic [CTX_W-1:0]     cand_ctx_q;
+  logic [N_CTX-1:0]     cand_onehot_q;
+  logic [1:0]           cand_op_q;
+  logic [2:0]           cand_next_high_q;
+  logic                 cand_ok;
+  logic                 cand_issue;
+  logic [N_CTX-1:0][2:0] next_high;
+  logic [2:0]           pick_next_high;
+
   assign ctx_request = advance_q | lost_q | timer_due_q;
 
   always_comb begin
-    ctx_open = ctx_request;
-    if (r_valid) begin
+    ctx_open = ctx_request & ~cand_onehot_q;
+    if (r_valid && r_op != OP_ARRIVAL) begin
       ctx_open[r_ctx] = 1'b0;
+    end
+    if (e_valid && e_op != OP_ARRIVAL) begin
+      ctx_open[e_ctx] = 1'b0;
     end
     for (int c = 0; c < N_CTX; c++) begin
       ctx_reversed[N_CTX-1-c] = ctx_open[c];
@@ -261,8 +281,7 @@ module rau_release
     .winner  (ctx_reversed_index)
   );
 
-  assign pick_ctx     = CTX_W'(N_CTX - 1) - ctx_reversed_index;
-  assign pick_context = ~pick_arrival & ctx_found;
+  assign pick_ctx = CTX_W'(N_CTX - 1) - ctx_reversed_index;
 
   always_comb begin
     pick_onehot = '0;
@@ -272,12 +291,77 @@ module rau_release
   assign pick_advance = |(advance_q & pick_onehot);
   assign pick_lost    = |(lost_q & pick_onehot);
 
+  // Bits 4:2 of head + 1, the slot word and macro of the next entry.
+  always_comb begin
+    pick_next_high = '0;
+    for (int c = 0; c < N_CTX; c++) begin
+      next_high[c] = head_q[c][4:2] + {2'b00, &head_q[c][1:0]};
+      pick_next_high = pick_next_high | (next_high[c] & {3{pick_onehot[c]}});
+    end
+  end
+
+  always_comb begin
+    case (cand_op_q)
+      OP_ADVANCE: cand_ok = |(advance_q & cand_onehot_q);
+      OP_LOST:    cand_ok = |(lost_q & cand_onehot_q);
+      default:    cand_ok = |(timer_due_q & cand_onehot_q);
+    endcase
+    cand_ok = cand_ok & cand_valid_q;
+    if (r_valid && r_op != OP_ARRIVAL && r_ctx == cand_ctx_q) begin
+      cand_ok = 1'b0;
+    end
+    if (e_valid && e_op != OP_ARRIVAL && e_ctx == cand_ctx_q) begin
+      cand_ok = 1'b0;
+    end
+  end
+
+  assign pick_context = ~pick_arrival & cand_ok;
+  assign cand_issue   = r_load & pick_context;
+
+  // A grant confirmed now becomes the next candidate directly, which saves
+  // the search cycle in the loop from one grant of a context to its next.
+  logic [N_CTX-1:0]     grant_onehot;
+  logic [2:0]           grant_next_high;
+
+  always_comb begin
+    grant_onehot = '0;
+    grant_onehot[grant_ctx] = 1'b1;
+    grant_next_high = '0;
+    for (int c = 0; c < N_CTX; c++) begin
+      grant_next_high = grant_next_high | (next_high[c] & {3{grant_onehot[c]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_valid_q  <= 1'b0;
+      cand_onehot_q <= '0;
+    end else if (!cand_ok || cand_issue) begin
+      cand_valid_q  <= grant_fire | ctx_found;
+      cand_onehot_q <= grant_fire ? grant_onehot : (pick_onehot & {N_CTX{ctx_found}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!cand_ok || cand_issue) begin
+      if (grant_fire) begin
+        cand_ctx_q       <= grant_ctx;
+        cand_op_q        <= OP_ADVANCE;
+        cand_next_high_q <= grant_next_high;
+      end else begin
+        cand_ctx_q       <= pick_ctx;
+        cand_op_q        <= pick_advance ? OP_ADVANCE : (pick_lost ? OP_LOST : OP_TIMER);
+        cand_next_high_q <= pick_next_high;
+      end
+    end
+  end
+
   // READ STAGE
   // The window words of both streams and the slot word are read here. An
   // arrival reads its own slot word for the merge, and an advance reads the
   // slot word of the next entry in both streams.
   logic [SEQ_W-1:0]     r_head;
-  logic                 r_next_macro;
+  logic [2:0]           r_next_high;
   logic [1:0][1:0]      r_slot_read;
   logic [SLA_W-1:0]     r_slot_addr;
   logic [1:0][1:0]      r_slot_same;
@@ -304,21 +388,22 @@ module rau_release
         r_bank   <= src_bank[pick_src];
         r_slot   <= src_slot[pick_src];
         r_lost   <= src_lost[pick_src];
+        r_next_high <= '0;
       end else begin
-        r_op     <= pick_advance ? OP_ADVANCE : (pick_lost ? OP_LOST : OP_TIMER);
+        r_op     <= cand_op_q;
         r_stream <= 1'b0;
-        r_ctx    <= pick_ctx;
+        r_ctx    <= cand_ctx_q;
         r_seq    <= '0;
         r_bank   <= '0;
         r_slot   <= '0;
         r_lost   <= 1'b0;
+        r_next_high <= cand_next_high_q;
       end
     end
   end
 
   assign r_head       = head_q[r_ctx];
-  assign r_next_macro = r_head[2] ^ (&r_head[1:0]);
-  assign r_slot_addr  = (r_op == OP_ARRIVAL) ? {r_ctx, r_seq[4:3]} : {r_ctx, r_head[4:3] + {1'b0, &r_head[2:0]}};
+  assign r_slot_addr  = (r_op == OP_ARRIVAL) ? {r_ctx, r_seq[4:3]} : {r_ctx, r_next_high[2:1]};
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -326,7 +411,7 @@ module rau_release
         if (r_op == OP_ARRIVAL) begin
           r_slot_read[s][m] = r_valid & (r_stream == s[0]) & (r_seq[2] == m[0]);
         end else begin
-          r_slot_read[s][m] = r_valid & (r_next_macro == m[0]);
+          r_slot_read[s][m] = r_valid & (r_next_high[0] == m[0]);
         end
         r_slot_same[s][m] = r_slot_read[s][m] & e_slot_claim[s][m] & (r_slot_addr == e_slot_addr);
       end
@@ -337,7 +422,7 @@ module rau_release
   // same word takes the written word a cycle later instead; a read of another
   // word of that macro waits.
   assign r_same_ctx = e_valid & (e_ctx == r_ctx);
-  assign r_stall    = r_valid & ((|(r_slot_read & e_slot_claim & ~r_slot_same)) | (r_same_ctx & (r_op != OP_ARRIVAL)));
+  assign r_stall    = r_valid & ((|(r_slot_read & e_slot_claim & ~r_slot_same)) | (r_same_ctx & (r_op != OP_ARRIVAL) & (e_op != OP_ARRIVAL)));
   assign r_move     = r_valid & ~r_stall;
 
   assign win_ren[0]   = r_valid;
@@ -353,8 +438,13 @@ module rau_release
   logic                 run_after;
   logic                 rearm_after;
   logic [1:0]           forward_win_q;
-  logic [1:0][2*WIN-1:0] forward_mask_q;
-  logic [1:0][2*WIN-1:0] forward_data_q;
+  logic                 forward_first_q;
+  logic                 forward_arrival_q;
+  logic                 forward_stream_q;
+  logic                 forward_lost_q;
+  logic [ENT_W-1:0]     forward_entry_q;
+  logic [1:0][2*WIN-1:0] forward_mask;
+  logic [1:0][2*WIN-1:0] forward_data;
   logic [1:0][1:0]      forward_slot_q;
   logic [63:0]          forward_word_q;
   logic [63:0]          merge_word;
@@ -400,10 +490,25 @@ module rau_release
     end
   end
 
+  // The window write is kept in short form and expanded again next cycle.
   always_ff @(posedge clk) begin
-    forward_mask_q <= win_wmask;
-    forward_data_q <= win_wdata;
-    forward_word_q <= merge_word;
+    forward_first_q   <= ~e_hv;
+    forward_arrival_q <= (e_op == OP_ARRIVAL);
+    forward_stream_q  <= e_stream;
+    forward_lost_q    <= e_lost;
+    forward_entry_q   <= (e_op == OP_ARRIVAL) ? e_seq[ENT_W-1:0] : e_head[ENT_W-1:0];
+    forward_word_q    <= merge_word;
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int e = 0; e < WIN; e++) begin
+        forward_mask[s][2*e]   = (forward_arrival_q & forward_first_q) | (forward_entry_q == ENT_W'(e));
+        forward_mask[s][2*e+1] = forward_mask[s][2*e];
+        forward_data[s][2*e]   = forward_arrival_q & (forward_stream_q == s[0]) & (forward_entry_q == ENT_W'(e));
+        forward_data[s][2*e+1] = forward_data[s][2*e] & forward_lost_q;
+      end
+    end
   end
 
   // EXECUTE STAGE: WINDOW BITS
@@ -437,7 +542,7 @@ module rau_release
     for (int s = 0; s < 2; s++) begin
       window[s] = win_rdata[s];
       if (forward_win_q[s]) begin
-        window[s] = (win_rdata[s] & ~forward_mask_q[s]) | (forward_data_q[s] & forward_mask_q[s]);
+        window[s] = (win_rdata[s] & ~forward_mask[s]) | forward_data[s];
       end
       for (int m = 0; m < 2; m++) begin
         slot_word[s][m] = forward_slot_q[s][m] ? forward_word_q : sl_rd[s][m];
@@ -626,8 +731,6 @@ module rau_release
   end
 
   // CONTEXT STATE UPDATE
-  logic                 grant_fire;
-  logic [CTX_W-1:0]     grant_ctx;
   logic [N_CTX-1:0]     timer_hit;
 
   always_ff @(posedge clk) begin
@@ -655,13 +758,13 @@ module rau_release
 
         if (state_write && e_ctx == CTX_W'(c)) begin
           lost_q[c] <= state_lost;
-        end else if (r_load && pick_context && !pick_advance && pick_ctx == CTX_W'(c)) begin
+        end else if (cand_issue && cand_op_q == OP_LOST && cand_onehot_q[c]) begin
           lost_q[c] <= 1'b0;
         end
 
         if (grant_fire && grant_ctx == CTX_W'(c)) begin
           advance_q[c] <= 1'b1;
-        end else if (r_load && pick_context && pick_advance && pick_ctx == CTX_W'(c)) begin
+        end else if (cand_issue && cand_op_q == OP_ADVANCE && cand_onehot_q[c]) begin
           advance_q[c] <= 1'b0;
         end
 
@@ -671,7 +774,7 @@ module rau_release
           timer_due_q[c]   <= 1'b0;
         end else if (timer_hit[c]) begin
           timer_due_q[c] <= 1'b1;
-        end else if (r_load && pick_context && !pick_advance && !pick_lost && pick_ctx == CTX_W'(c)) begin
+        end else if (cand_issue && cand_op_q == OP_TIMER && cand_onehot_q[c]) begin
           timer_due_q[c] <= 1'b0;
         end
       end
