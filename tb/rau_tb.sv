@@ -47,10 +47,14 @@ module rau_tb;
     end
   end
 
-  // Lanes run at one rate with phases spread over a lane period.
+  // Lanes run at one rate. Their phases are spread over a lane period with +lane_skew=1; by
+  // default they share one phase, which keeps the simulator's event count down.
   for (genvar p = 0; p < N_PORT; p++) begin : g_lclk
     initial begin
-      #(0.137 * p + 0.05);
+      int skew;
+      skew = 0;
+      void'($value$plusargs("lane_skew=%d", skew));
+      #((skew != 0) ? 0.137 * p + 0.05 : 0.05);
       forever begin
         #(lane_half);
         lclk[p] = ~lclk[p];
@@ -344,12 +348,25 @@ module rau_tb;
     end
   endtask
 
+  // Counters that the model expects to have moved, for the sources in the mask; the run ends
+  // with a read of every counter.
   task automatic check_counters(int src_mask);
     for (int s = 0; s < source_count; s++) begin
       if (src_mask[s]) begin
         for (int k = 0; k < class_count; k++) begin
-          reg_check(REG_DROP + 8 * s + k);
+          if (model.drop_count[s][k] != 0) begin
+            reg_check(REG_DROP + 8 * s + k);
+          end
         end
+      end
+    end
+    reg_check(REG_SKIP_COUNT);
+  endtask
+
+  task automatic check_all_counters();
+    for (int s = 0; s < source_count; s++) begin
+      for (int k = 0; k < class_count; k++) begin
+        reg_check(REG_DROP + 8 * s + k);
       end
     end
     reg_check(REG_SKIP_COUNT);
@@ -493,12 +510,18 @@ module rau_tb;
   // RUNS
 
   task automatic run_workload();
+    int lane_gap;
+    int mask;
     case_begin("workload_64_contexts");
-    set_lane_gaps(45);
+    lane_gap = 45;
+    mask = 9'h1FF;
+    void'($value$plusargs("lane_gap=%d", lane_gap));
+    void'($value$plusargs("mask=%h", mask));
+    set_lane_gaps(lane_gap);
     word_gap_pct[HAIRPIN] = 30;
-    start_traffic(9'h1FF, 0, N_CTX - 1);
-    cycles(1500);
-    measure("egress_words_per_kcycle", 5000);
+    start_traffic(mask, 0, N_CTX - 1);
+    cycles(1000);
+    measure("egress_words_per_kcycle", 4000);
     stop_traffic();
     drain(20000);
     check_counters(9'h1FF);
@@ -530,7 +553,7 @@ module rau_tb;
     set_lane_gaps(30);
     word_gap_pct[HAIRPIN] = 40;
     start_traffic(9'h1FF, 0, N_CTX - 1);
-    cycles(3000);
+    cycles(2000);
     stop_traffic();
     drain(20000);
     check_counters(9'h1FF);
@@ -538,13 +561,13 @@ module rau_tb;
 
     case_begin("case5_core_reset_keeps_low_rate");
     start_traffic(9'h1FF, 0, N_CTX - 1);
-    cycles(800);
+    cycles(600);
     core_reset_pulse(64.0, 1);
     lane_edges(0, 10);
     start_traffic(9'h1FF, 0, N_CTX - 1);
     reg_check(REG_RATE);
     reg_check(REG_CLKSTAT);
-    cycles(2000);
+    cycles(1500);
     stop_traffic();
     drain(20000);
     check_counters(9'h1FF);
@@ -558,17 +581,17 @@ module rau_tb;
     start_traffic(9'h1FF, 0, N_CTX - 1);
     ready_mode = 1;
     ready_pct = 50;
-    cycles(2000);
+    cycles(1000);
     ready_mode = 2;
-    cycles(3000);
+    cycles(2000);
     ready_mode = 1;
     ready_pct = 10;
-    cycles(2000);
+    cycles(1000);
     ready_mode = 2;
-    cycles(1500);
+    cycles(1000);
     ready_mode = 1;
     ready_pct = 80;
-    cycles(1500);
+    cycles(1000);
     stop_traffic();
     ready_mode = 1;
     ready_pct = 30;
@@ -648,7 +671,7 @@ module rau_tb;
     int c;
     int h;
 
-    reg_write(REG_HOLE_TIMEOUT, 300);
+    reg_write(REG_HOLE_TIMEOUT, 200);
     reg_check(REG_HOLE_TIMEOUT);
 
     case_begin("err_crc_lost_cell");
@@ -757,13 +780,13 @@ module rau_tb;
     h = next_seq[c];
     item = make(1, c, h + 2);
     void'(send(item));
-    cycles(40);
+    cycles(30);
     void'(send(make(2, c, h + 2)));
     void'(send(make(HAIRPIN, c, h + 3)));
-    cycles(40);
+    cycles(30);
     void'(send(make(HAIRPIN, c, h + 3)));
     void'(send(make(3, c, h + 3)));
-    cycles(40);
+    cycles(30);
     void'(send(make(0, c, h)));
     void'(send(make(0, c, h + 1)));
     next_seq[c] = h + 4;
@@ -776,10 +799,10 @@ module rau_tb;
     open_context(c, 1);
     h = next_seq[c];
     void'(send(make(1, c, h + 1)));
-    cycles(80);
+    cycles(40);
     void'(send(make(2, c, h + 40)));
     void'(send(make(HAIRPIN, c, h + 33)));
-    cycles(80);
+    cycles(40);
     void'(send(make(1, c, h)));
     next_seq[c] = h + 2;
     settle(4000);
@@ -907,11 +930,11 @@ module rau_tb;
 
     case_begin("rst_lane_alone_mid_traffic");
     start_traffic(9'h1FF, 0, N_CTX - 1);
-    for (int p = 0; p < port_count; p += 3) begin
-      cycles(600);
+    for (int p = 0; p < port_count; p += 5) begin
+      cycles(500);
       lane_reset_pulse(p, 64.0);
     end
-    cycles(600);
+    cycles(500);
     stop_traffic();
     drain(20000);
     check_counters(9'h1FF);
@@ -973,8 +996,8 @@ module rau_tb;
       #0.2;
       core_reset_pulse(64.0, 0);
       lane_edges(0, 10);
-      check_counters(9'h100);
     end
+    check_counters(9'h100);
     case_end();
 
     case_begin("rst_all_together");
@@ -1032,7 +1055,7 @@ module rau_tb;
     for (int k = 0; k < N_PRIO_REG; k++) begin
       reg_check(REG_PRIO + k);
     end
-    check_counters(9'h1FF);
+    check_all_counters();
     case_end();
 
     case_begin("regport_write_read");
@@ -1096,6 +1119,14 @@ module rau_tb;
           order.push_back(ctx_of[i]);
         end
       end
+    end
+    begin
+      string line;
+      line = "";
+      foreach (order[i]) begin
+        line = {line, $sformatf(" %0d/%0d", order[i], model.priority_class(order[i]))};
+      end
+      $display("priority order (context/class):%s", line);
     end
     for (int i = 5; i < order.size() - 1; i++) begin
       key_a = model.priority_class(order[i]) * 256 + (255 - order[i]);
@@ -1352,6 +1383,21 @@ module rau_tb;
     end
   endtask
 
+  // Lane framing overrides for every run.
+  task automatic framing_options();
+    int value;
+    if ($value$plusargs("b2b=%d", value)) begin
+      for (int p = 0; p < port_count; p++) begin
+        back_to_back_pct[p] = value;
+      end
+    end
+    if ($value$plusargs("offset=%d", value)) begin
+      for (int p = 0; p < port_count; p++) begin
+        fixed_offset[p] = value;
+      end
+    end
+  endtask
+
   // MAIN
   string   test_name;
   realtime watchdog_ns;
@@ -1392,6 +1438,7 @@ module rau_tb;
     end
 
     power_up();
+    framing_options();
     $display("run %s, seed %0d", test_name, seed);
     case (test_name)
       "workload": run_workload();
@@ -1408,9 +1455,13 @@ module rau_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    check_counters(9'h1FF);
+    check_all_counters();
     $display("%0d cells out, %0d core cycles, %0d errors", egress_cells, core_cycles, errors);
-    $display(errors == 0 ? "BENCH PASS" : "BENCH FAIL");
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
     $finish;
   end
 

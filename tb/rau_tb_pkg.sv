@@ -54,6 +54,8 @@ package rau_tb_pkg;
   int  class_count;
   int  port_count;
 
+  bit  released_id[int];
+
   // RESULT
   int  errors;
   int  mutate_expect;
@@ -61,7 +63,7 @@ package rau_tb_pkg;
 
   function automatic void fail(string message);
     errors++;
-    $display("ERROR %0t ns: %s", $realtime, message);
+    $display("ERROR %0.3f ns: %s", $realtime, message);
   endfunction
 
   function automatic void init();
@@ -77,6 +79,7 @@ package rau_tb_pkg;
       source_busy[s] = 0;
     end
     reg_queue.delete();
+    released_id.delete();
     for (int p = 0; p < port_count; p++) begin
       back_to_back_pct[p] = 50;
       fixed_offset[p] = -1;
@@ -146,7 +149,9 @@ package rau_tb_pkg;
       end
     end
     if (found < 0) begin
-      if (model.release_queue[ctx].size() == 0) begin
+      if (released_id.exists(id)) begin
+        fail($sformatf("cell ctx %0d seq %0d id %0d released a second time", ctx, seq, id));
+      end else if (model.release_queue[ctx].size() == 0) begin
         fail($sformatf("unexpected cell ctx %0d seq %0d id %0d, nothing expected", ctx, seq, id));
       end else begin
         fail($sformatf("cell ctx %0d seq %0d id %0d out of order, expected seq %0d id %0d", ctx, seq, id,
@@ -174,6 +179,7 @@ package rau_tb_pkg;
     end
 
     item.released = 1;
+    released_id[id] = 1;
     item.t_first_out = t_first;
     item.t_last_out = t_last;
     outstanding[item.src]--;
