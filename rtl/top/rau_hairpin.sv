@@ -160,8 +160,9 @@ module rau_hairpin
   logic [1:0]             merge_second;
   logic                   merge_pop;
 
-  // Lowest set bit of the free mask, as a tree of four-bit encoders so
-  // that the allocation loop does not ripple through all 32 slots.
+  // SLOT ENCODER
+  // The lowest free slot is found by a tree of four-bit encoders, so the
+  // allocation loop does not ripple through all 32 slots.
   function automatic logic [1:0] nibble_low(input logic [2:0] bits);
     return {!bits[0] && !bits[1], !bits[0] && (bits[1] || !bits[2])};
   endfunction
@@ -508,9 +509,8 @@ module rau_hairpin
   end
 
   // DESCRIPTOR MERGE
-  // Both hold stages can release in one cycle. Each holds at most two
-  // descriptors and the writer posts at most one every eight cycles, so no
-  // more than three wait here.
+  // Both hold stages could release in one cycle. The writer posts at most
+  // one descriptor every eight cycles, so four entries never fill.
   assign merge_pop    = (merge_count != '0);
   assign merge_second = hold_valid[0] ? merge_tail + 1'b1 : merge_tail;
 
