@@ -99,10 +99,11 @@ module rau_egress
   logic [$clog2(ORDER_DEPTH)-1:0] order_head;
   logic [$clog2(ORDER_DEPTH)-1:0] order_tail;
   logic [$clog2(ORDER_DEPTH):0]   order_count;
-  logic                           head_lane;
+  logic                           head_lane;       // lane of the oldest cell, a flop
   logic                           order_pop;
+  logic [$clog2(ORDER_DEPTH)-1:0] order_next;
 
-  assign head_lane = order_lane[order_head];
+  assign order_next = order_head + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,6 +122,17 @@ module rau_egress
       end else if (order_pop && !gr_valid) begin
         order_count <= order_count - 1'b1;
       end
+    end
+  end
+
+  // The head lane is kept in a flop because it selects 512 bits of staging.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_lane <= 1'b0;
+    end else if (order_pop) begin
+      head_lane <= (order_count == 1) ? gr_lane : order_lane[order_next];
+    end else if (order_count == '0) begin
+      head_lane <= gr_lane;
     end
   end
 
