@@ -1,0 +1,2 @@
+source $::env(RAU_FLOW)/scan_stitch.tcl
+source $::env(RAU_FLOW)/lib/connect_supplies.tcl

@@ -1,0 +1,63 @@
+RAU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export RAU_FLOW := $(RAU_ROOT)/flow
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = rau_port
+export DESIGN_NICKNAME = rau_port
+export VERILOG_FILES = $(shell python3 $(RAU_ROOT)/scripts/design_files.py $(RAU_ROOT)/designs/rau_port.json)
+export SDC_FILE = $(RAU_ROOT)/constraints/rau_port.sdc
+export RAU_SDC = $(SDC_FILE)
+export SIGNOFF_MODE ?= high
+
+# LIBRARIES
+# Flops and clock buffers come from the first Vt; the FIFO macro has a
+# typical view only, so it stands in every corner with the SDC's 10% derate.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export GDS_ALLOW_EMPTY = fake.*
+export LAYER_PARASITICS_FILE = $(RAU_FLOW)/rau_port/setup.tcl
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(RAU_FLOW)/synth.tcl
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export RAU_CLOCK_GATE_MIN_FLOPS = 8
+# ABC maps to LVT and RVT only; placement repair may swap critical cells to
+# SLVT, which keeps SLVT under the specification's 32% of cells.
+export RAU_ABC_DONT_USE = *_ASAP7_75t_SL
+
+# FLOORPLAN
+# The outline holds the synthesized cells and the three FIFO macros at the
+# specification's 54% starting utilization. The aspect ratio keeps the
+# partition about 107 um wide, so that it sits over its bank pair.
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.30
+export CORE_MARGIN = 0
+export FOOTPRINT_TCL = $(RAU_FLOW)/rau_port/pins.tcl
+export MACRO_PLACEMENT_TCL = $(RAU_FLOW)/rau_port/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(RAU_FLOW)/scan_swap.tcl
+export PDN_TCL = $(RAU_FLOW)/rau_port/pdn.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# PLACEMENT
+export RAU_SCAN_CHAINS = cclk 0 lclk 1
+export POST_GLOBAL_PLACE_TCL = $(RAU_FLOW)/lib/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(RAU_FLOW)/lib/connect_supplies.tcl
+export PLACE_DENSITY = 0.62
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,27 @@
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock-to-output.
+set corner $::env(VIEW_CORNER)
+set libraries [dict get [list \
+    slow $::env(WC_NLDM_LIB_FILES) \
+    typical $::env(TC_NLDM_LIB_FILES) \
+    fast $::env(BC_NLDM_LIB_FILES)] $corner]
+
+foreach library [concat $libraries $::env(ADDITIONAL_LIBS)] {
+    read_liberty $library
+}
+read_db $::env(VIEW_DB)
+
+# Without port drivers, which write_timing_model would count into every arc.
+set ::env(SDC_NO_DRIVER) 1
+read_sdc $::env(RAU_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+write_timing_model -library_name rau_port_$corner $::env(VIEW_DIR)/rau_port_$corner.lib
+
+# ABSTRACT
+# Every layer that the block uses is blocked whole, so the top routes over
+# the partition on M7 alone.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/rau_port.lef
+}

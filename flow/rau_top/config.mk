@@ -1,0 +1,74 @@
+RAU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export RAU_FLOW := $(RAU_ROOT)/flow
+RAU_PORT_VIEWS := $(RAU_ROOT)/build/flow/rau_port/views
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = rau_top
+export DESIGN_NICKNAME = rau_top
+export VERILOG_FILES = $(shell python3 $(RAU_ROOT)/scripts/design_files.py $(RAU_ROOT)/design.json)
+export SDC_FILE = $(RAU_ROOT)/constraints/rau_top.sdc
+export RAU_SDC = $(SDC_FILE)
+export SIGNOFF_MODE ?= high
+
+# LIBRARIES
+# The memories have a typical view only and stand in every corner with the
+# SDC's 10% derate. The hardened partition brings a view for each corner.
+# The FIFO register file is read only because the partition's RTL, which
+# synthesis parses before it sets the partition aside, names it.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+RAU_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach macro,$(RAU_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(RAU_PORT_VIEWS)/rau_port.lef
+export ADDITIONAL_LIBS = $(foreach macro,$(RAU_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(RAU_PORT_VIEWS)/rau_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(RAU_PORT_VIEWS)/rau_port_fast.lib
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export GDS_ALLOW_EMPTY = fake.* rau_port
+export LAYER_PARASITICS_FILE = $(RAU_FLOW)/rau_top/setup.tcl
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(RAU_FLOW)/synth.tcl
+export SYNTH_BLACKBOXES = rau_port
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export RAU_CLOCK_GATE_MIN_FLOPS = 8
+export RAU_ABC_DONT_USE = *_ASAP7_75t_SL
+
+# FLOORPLAN
+# The die follows the partition's abstract: eight partitions at its width
+# plus a 10 um channel, a west strip for the clock mux, register port and
+# scan, the bank row of 84 um memories and the south strip.
+export RAU_WEST_STRIP = 20.0
+export RAU_CHANNEL = 10.0
+export RAU_MARGIN = 2.0
+export RAU_SOUTH_STRIP = 28.0
+RAU_PORT_SIZE = $(shell awk '$$1 == "SIZE" { print $$2, $$4 }' $(RAU_PORT_VIEWS)/rau_port.lef 2>/dev/null)
+RAU_DIE = $(shell echo $(RAU_PORT_SIZE) | awk '{ printf "%.3f %.3f", $(RAU_WEST_STRIP) + 8 * $$1 + 7 * $(RAU_CHANNEL) + 5.0, 2 * $(RAU_MARGIN) + $$2 + $(RAU_CHANNEL) + 84.0 + $(RAU_SOUTH_STRIP) }')
+export DIE_AREA = 0 0 $(RAU_DIE)
+export CORE_AREA = 0 0 $(RAU_DIE)
+export FOOTPRINT_TCL = $(RAU_FLOW)/rau_top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(RAU_FLOW)/rau_top/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(RAU_FLOW)/scan_swap.tcl
+export PDN_TCL = $(RAU_FLOW)/rau_top/pdn.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# PLACEMENT
+# Three chains on the core tree and one on the register tree; the sixteen
+# partition chains pass straight through the top.
+export RAU_SCAN_CHAINS = u_clocks.u_core_test_mux.u_nand_out {16 17 18} u_clocks.u_reg_test_mux.u_nand_out 19
+export RAU_SCAN_BLOCKS = u_port0 0 u_port1 2 u_port2 4 u_port3 6 u_port4 8 u_port5 10 u_port6 12 u_port7 14
+export POST_GLOBAL_PLACE_TCL = $(RAU_FLOW)/lib/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(RAU_FLOW)/lib/connect_supplies.tcl
+export PLACE_DENSITY = 0.55
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4

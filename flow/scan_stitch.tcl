@@ -1,0 +1,124 @@
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set band [expr {round(2.16 * $dbu)}]
+
+# The port or named instance at the root of the clock that reaches a pin.
+proc clock_root {iterm roots} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[$driver getName] in $roots} {
+            return [$driver getName]
+        }
+        set next "NULL"
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] ni {ENA SE}} {
+                set next [$input getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# RAU_SCAN_CHAINS pairs a clock root (a port, or the instance that drives
+# the tree) with the scan port indices of its chains, so that no chain
+# crosses trees.
+set roots [dict keys $::env(RAU_SCAN_CHAINS)]
+set flops [dict create]
+foreach root $roots {
+    dict set flops $root {}
+}
+set orphans 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set root [clock_root [$inst findITerm CLK] $roots]
+    if {$root eq ""} {
+        incr orphans
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    dict lappend flops $root [list $row $key $inst]
+}
+if {$orphans} {
+    error "scan stitch: $orphans scan flops reach none of the roots $roots"
+}
+
+# CHAINS
+# Serpentine order in bands of eight rows, cut into equal runs, one run a chain.
+foreach root $roots {
+    set ordered [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $root]]]
+    set indices [dict get $::env(RAU_SCAN_CHAINS) $root]
+    set count [llength $ordered]
+    set runs [llength $indices]
+    for {set run 0} {$run < $runs} {incr run} {
+        set index [lindex $indices $run]
+        set first [expr {$run * $count / $runs}]
+        set last [expr {($run + 1) * $count / $runs - 1}]
+        set source [[$block findBTerm "scan_in\[$index\]"] getNet]
+        if {$source eq "NULL"} {
+            set source [odb::dbNet_create $block "scan_in_$index"]
+            [$block findBTerm "scan_in\[$index\]"] connect $source
+        }
+        foreach entry [lrange $ordered $first $last] {
+            set inst [lindex $entry 2]
+            set shift_in [$inst findITerm SI]
+            if {[$shift_in getNet] ne "NULL"} {
+                $shift_in disconnect
+            }
+            $shift_in connect $source
+            set source [[$inst findITerm QN] getNet]
+        }
+        set output [$block findBTerm "scan_out\[$index\]"]
+        $output disconnect
+        $output connect $source
+        puts "scan stitch: chain $index on $root, [expr {$last - $first + 1}] flops"
+    }
+}
+
+# PARTITION CHAINS
+# A hardened partition's own chains leave by its scan outputs, which go
+# straight to the top's; RAU_SCAN_BLOCKS pairs each instance with the
+# index of its first top scan output.
+if {[info exists ::env(RAU_SCAN_BLOCKS)]} {
+    dict for {name first} $::env(RAU_SCAN_BLOCKS) {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "scan stitch: no instance $name"
+        }
+        foreach iterm [$inst getITerms] {
+            if {![regexp {^scan_out\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "${name}_scan_out_$bit"]
+                $iterm connect $net
+            }
+            set output [$block findBTerm "scan_out\[[expr {$first + $bit}]\]"]
+            $output disconnect
+            $output connect $net
+        }
+    }
+}

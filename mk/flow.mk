@@ -1,0 +1,164 @@
+FLOW_CORES ?= 8
+FLOW_BUILD := $(BUILD)/flow
+FLOW_ROOT := $(CURDIR)
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_ROOT)/$(FLOW_BUILD)/$(1) \
+  NUM_CORES=$(FLOW_CORES)
+
+# CONTENT STAMPS
+# A stamp holds the hash of a stage's scripts and of its own section of
+# config.mk, and is rewritten only when that hash changes. A stage's
+# database depends on the stamp, so make restarts from the first stage
+# whose inputs' content changed, however the files' times moved.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ cat $(2) ; awk '/^# [A-Z][A-Z ]*$$/ { on = index(" $(3) ", " " substr($$0, 3) " ") > 0 } on' $(1) ; } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+FORCE:
+
+.PHONY: FORCE
+
+# PARTITION
+PORT_CONFIG := flow/rau_port/config.mk
+PORT_WORK := $(FLOW_BUILD)/rau_port
+PORT_RESULTS := $(PORT_WORK)/results/asap7/rau_port/base
+PORT_STAMPS := $(PORT_WORK)/stamps
+PORT_RTL = $(shell python3 scripts/design_files.py designs/rau_port.json)
+
+$(PORT_STAMPS)/synth.sha: FORCE
+	$(call stamp,$(PORT_CONFIG),$(PORT_RTL) flow/synth.tcl flow/rau_port/setup.tcl,DESIGN LIBRARIES SYNTHESIS)
+
+$(PORT_STAMPS)/constraints.sha: FORCE
+	$(call stamp,$(PORT_CONFIG),constraints/rau_port.sdc,CONSTRAINTS)
+
+$(PORT_STAMPS)/floorplan.sha: FORCE
+	$(call stamp,$(PORT_CONFIG),flow/lib/pins.tcl flow/rau_port/pins.tcl flow/rau_port/floorplan.tcl flow/rau_port/pdn.tcl flow/scan_swap.tcl,FLOORPLAN)
+
+$(PORT_STAMPS)/place.sha: FORCE
+	$(call stamp,$(PORT_CONFIG),flow/scan_stitch.tcl flow/lib/post_global_place.tcl flow/lib/connect_supplies.tcl,PLACEMENT)
+
+$(PORT_RESULTS)/1_2_yosys.v: $(PORT_STAMPS)/synth.sha
+	$(call orfs,rau_port) do-yosys-canonicalize do-yosys
+
+# Yosys reads no SDC, so a new SDC restarts the flow from the database.
+$(PORT_RESULTS)/1_synth.odb: $(PORT_RESULTS)/1_2_yosys.v $(PORT_STAMPS)/constraints.sha
+	cp constraints/rau_port.sdc $(PORT_RESULTS)/1_2_yosys.sdc
+	$(call orfs,rau_port) do-1_synth
+
+$(PORT_RESULTS)/2_floorplan.odb: $(PORT_RESULTS)/1_synth.odb $(PORT_STAMPS)/floorplan.sha
+	$(call orfs,rau_port) do-floorplan
+
+$(PORT_RESULTS)/3_3_place_gp.odb: $(PORT_RESULTS)/2_floorplan.odb $(PORT_STAMPS)/place.sha
+	$(call orfs,rau_port) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(PORT_RESULTS)/3_place.odb: $(PORT_RESULTS)/3_3_place_gp.odb
+	$(call orfs,rau_port) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+synth-port: $(PORT_RESULTS)/1_synth.odb
+floorplan-port: $(PORT_RESULTS)/2_floorplan.odb
+place-port: $(PORT_RESULTS)/3_place.odb
+
+# PARTITION VIEWS FOR THE TOP
+PORT_VIEWS := $(PORT_WORK)/views
+
+$(PORT_VIEWS)/rau_port.lef: $(PORT_RESULTS)/3_place.odb flow/rau_port/views.tcl constraints/rau_port.sdc
+	@mkdir -p $(PORT_VIEWS)
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEW_DB=$(FLOW_ROOT)/$(PORT_RESULTS)/3_place.odb VIEW_DIR=$(FLOW_ROOT)/$(PORT_VIEWS) SIGNOFF_MODE=shift \
+	  $(call orfs,rau_port) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rau_port/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  || exit 1 ; \
+	done
+
+views-port: $(PORT_VIEWS)/rau_port.lef
+
+# TOP
+TOP_CONFIG := flow/rau_top/config.mk
+TOP_WORK := $(FLOW_BUILD)/rau_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/rau_top/base
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_RTL = $(shell python3 scripts/design_files.py design.json)
+
+$(TOP_STAMPS)/synth.sha: FORCE
+	$(call stamp,$(TOP_CONFIG),$(TOP_RTL) flow/synth.tcl flow/rau_top/setup.tcl,DESIGN LIBRARIES SYNTHESIS)
+
+$(TOP_STAMPS)/constraints.sha: FORCE
+	$(call stamp,$(TOP_CONFIG),constraints/rau_top.sdc,CONSTRAINTS)
+
+$(TOP_STAMPS)/floorplan.sha: FORCE
+	$(call stamp,$(TOP_CONFIG),flow/lib/pins.tcl flow/lib/outline.tcl flow/rau_top/pins.tcl flow/rau_top/floorplan.tcl flow/rau_top/pdn.tcl flow/scan_swap.tcl,FLOORPLAN)
+
+$(TOP_STAMPS)/place.sha: FORCE
+	$(call stamp,$(TOP_CONFIG),flow/scan_stitch.tcl flow/lib/post_global_place.tcl flow/lib/connect_supplies.tcl,PLACEMENT)
+
+# The top's netlist needs no view of the partition, which synthesis keeps
+# as a black box; its database does.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha
+	$(call orfs,rau_top) do-yosys-canonicalize do-yosys
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAMPS)/constraints.sha $(PORT_VIEWS)/rau_port.lef
+	cp constraints/rau_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call orfs,rau_top) do-1_synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.sha
+	$(call orfs,rau_top) do-floorplan
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sha
+	$(call orfs,rau_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(call orfs,rau_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+synth-top: $(TOP_RESULTS)/1_2_yosys.v
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+place-top: $(TOP_RESULTS)/3_place.odb
+
+# CONTINUOUS INTEGRATION
+# The partition through global placement, then the gate on that database.
+flow-ci: $(PORT_RESULTS)/3_3_place_gp.odb
+	for mode in high low shift; do \
+	  FLOW_DB=$(FLOW_ROOT)/$(PORT_RESULTS)/3_3_place_gp.odb SIGNOFF_MODE=$$mode \
+	  $(call orfs,rau_port) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow_gate.tcl RUN_LOG_NAME_STEM=flow_gate_$$mode \
+	  || exit 1 ; \
+	done
+
+early-port: $(PORT_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/rau_port.toml --early $(PORT_RESULTS)/3_3_place_gp.odb
+
+early-top: $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/rau_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+.PHONY: synth-port floorplan-port place-port views-port synth-top floorplan-top place-top flow-ci early-port early-top
+
+# TIMING REPORTS
+# make timing-port STAGE=3_place MODE=high
+STAGE ?= 3_place
+MODE ?= high
+timing-port:
+	FLOW_DB=$(FLOW_ROOT)/$(PORT_RESULTS)/$(STAGE).odb SIGNOFF_MODE=$(MODE) \
+	  $(call orfs,rau_port) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(STAGE)_$(MODE)
+
+timing-top:
+	FLOW_DB=$(FLOW_ROOT)/$(TOP_RESULTS)/$(STAGE).odb SIGNOFF_MODE=$(MODE) \
+	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(STAGE)_$(MODE)
+
+.PHONY: timing-port timing-top
+
+# PICTURES
+# make picture BLOCK=rau_port STAGE=3_place PICTURE=runs/rau_port_place.png
+BLOCK ?= rau_port
+PICTURE ?= $(FLOW_BUILD)/$(BLOCK)_$(STAGE).png
+picture:
+	@mkdir -p $(FLOW_BUILD)/pictures
+	FLOW_DB=$(FLOW_ROOT)/$(FLOW_BUILD)/$(BLOCK)/results/asap7/$(BLOCK)/base/$(STAGE).odb \
+	  PICTURE_DEF=$(FLOW_ROOT)/$(FLOW_BUILD)/pictures/$(BLOCK)_$(STAGE).def \
+	  $(call orfs,$(BLOCK)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/picture.tcl RUN_LOG_NAME_STEM=picture
+	PICTURE_DEF=$(FLOW_ROOT)/$(FLOW_BUILD)/pictures/$(BLOCK)_$(STAGE).def PICTURE=$(PICTURE) \
+	  PICTURE_LEFS="$$($(call orfs,$(BLOCK)) --eval='print-lefs: ; @echo $$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' print-lefs)" \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -r flow/lib/picture.py
+
+.PHONY: picture
