@@ -6,7 +6,7 @@ pipe. It takes cells from eight fabric lanes and from the hairpin stream, holds
 them in ten SRAM banks and releases every source context's cells in sequence
 order on one 512-bit egress port, one word per core cycle. We build it on ASAP7
 as eight copies of one hardened port partition under a top level, in a strip of
-about 950 x 180 um between the fabric receive block to the north and the egress
+about 950 x 175 um between the fabric receive block to the north and the egress
 pipe to the south.
 
 This plan is the specification. What is seen at the ports and registers, the
@@ -395,7 +395,9 @@ Floorplan
 
 - Partition p sits in one row at a pitch of 117 um, with its lane pins on its
   north edge and its bank write pins on its south edge, straight above its bank
-  pair Bp.
+  pair Bp. Inside it the three FIFO macros sit in one row across the middle,
+  between the lane logic under the north pins and the core logic above the
+  bank pins.
 - Each bank pair is two ``fakeram_256x128`` mirrored so that their pin edges
   face the 10 um channel between them. The hairpin pairs H8 and H9, the slot
   stacks S0 and S1 (two ``fakeram_256x64`` each, one stack per stream) and the
@@ -436,6 +438,9 @@ is set again from the first synthesis area and fixed at RTL freeze.
 Die
 ^^^
 
+The die follows from the partition outline (w x h), the bank row and the
+strips:
+
 .. list-table::
    :header-rows: 1
    :widths: 60 20
@@ -443,15 +448,13 @@ Die
    * - Width
      - um
    * - West strip (clock mux, register port, scan pins)
-     - 14
-   * - Eight partitions of 107 um
-     - 856
+     - 20
+   * - Eight partitions
+     - 8 w
    * - Seven channels of 10 um
      - 70
    * - East margin
-     - 10
-   * - Total
-     - 950
+     - 5
 
 .. list-table::
    :header-rows: 1
@@ -460,9 +463,9 @@ Die
    * - Height
      - um
    * - North margin
-     - 4
+     - 2
    * - Partition row
-     - 49
+     - h
    * - Channel
      - 10
    * - Bank row (height of a ``fakeram_256x128``)
@@ -470,16 +473,15 @@ Die
    * - South strip
      - 28
    * - South margin
-     - 5
-   * - Total
-     - 180
+     - 2
 
-The die is therefore about 950 x 180 um, 5.3:1. Under each 117 um column a bank
-pair takes 2 x 16.72 + 10 = 43.4 um. The bank row holds 434 um of bank pairs,
-33 um of slot stacks and 17 um of window macros, which leaves about 440 um x 84
-um of placement area. With the south strip (926 x 28 um) the top has about
-63,000 um2 for its own cells. At 32,000 cells of 0.126 um2 it is only about 6%
-full, so the top's size is set by the partitions, the macros and the wiring,
+With the planned 107 x 49 um partition the die is 951 x 175 um, 5.4:1. Under
+each 117 um column a bank pair takes 2 x 16.72 + 10 = 43.4 um, and the two
+columns next to the centre hold two pairs and a window macro, 6 um apart, in
+about 107 um. The bank row holds 434 um of bank pairs, 33 um of slot stacks and
+17 um of window macros, which leaves about 440 um x 84 um of placement area.
+With the south strip (926 x 28 um) the top has about 63,000 um2 for its own
+cells, so the top's size is set by the partitions, the macros and the wiring,
 not by its cells.
 
 Channels and strip
