@@ -109,6 +109,7 @@ package rau_model_pkg;
     int          alt_outcome;        // for an optional item: its class if it never leaves
     int          alt_skips;          // hole skips that its absence implies
     bit          released;
+    realtime     t_sent;             // handed to its source
     realtime     t_last;             // lane edge that samples the last word
     realtime     t_first_out;
     realtime     t_last_out;
@@ -349,6 +350,33 @@ package rau_model_pkg;
           advance(c);
         end
       end
+      return skips;
+    endfunction
+
+    // Skips the holes in front of an accepted cell that the unit has released; returns the
+    // number of skips, or -1 when the cell is not waiting behind holes.
+    function int skip_to(int c, int id);
+      int skips;
+      int entry;
+      entry = -1;
+      for (int e = 0; e < WIN; e++) begin
+        if (window_used[c][e] && window[c][e] != null && window[c][e].id == id) begin
+          entry = e;
+        end
+      end
+      if (entry < 0 || !head_valid[c] || hole_timeout == 0) begin
+        return -1;
+      end
+      skips = 0;
+      while ((head[c] + skips) % WIN != entry) begin
+        if (window_used[c][(head[c] + skips) % WIN]) begin
+          return -1;
+        end
+        skips++;
+      end
+      head[c] = (head[c] + skips) & 16'hFFFF;
+      skip_count += skips;
+      advance(c);
       return skips;
     endfunction
 

@@ -222,6 +222,7 @@ module rau_tb;
 
   function automatic int send(rau_cell item);
     int result;
+    item.t_sent = $realtime;
     result = model.arrive(item);
     if (result == OUT_ACCEPT) begin
       outstanding[item.src]++;
@@ -1346,6 +1347,7 @@ module rau_tb;
       late.optional = 1;
       late.alt_outcome = EV_BEYOND;
       outstanding[1]++;
+      late.t_sent = $realtime;
       model.release_queue[c].push_back(late);
       source_queue[1].push_back(late);
       drain(4000);

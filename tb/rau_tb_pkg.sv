@@ -126,6 +126,7 @@ package rau_tb_pkg;
     int seq;
     int id;
     int found;
+    int skipped;
     rau_cell item;
     logic [2047:0] expected;
 
@@ -148,11 +149,30 @@ package rau_tb_pkg;
         break;
       end
     end
+    // A cell behind holes may leave once the unit has skipped them, which it may do no
+    // earlier than one hole timeout per skip after the cell was handed to its source.
+    if (found < 0 && !released_id.exists(id)) begin
+      foreach (model.window[ctx][e]) begin
+        if (model.window[ctx][e] != null && model.window[ctx][e].id == id) begin
+          item = model.window[ctx][e];
+        end
+      end
+      if (item != null) begin
+        skipped = model.skip_to(ctx, id);
+        if (skipped > 0 && t_first - item.t_sent < skipped * model.hole_timeout * core_period) begin
+          fail($sformatf("ctx %0d skipped %0d holes to seq %0d within %0.1f ns of its send", ctx, skipped, seq,
+                         t_first - item.t_sent));
+        end
+        if (skipped > 0 && model.release_queue[ctx].size() != 0 && model.release_queue[ctx][0].id == id) begin
+          found = 0;
+        end
+      end
+    end
     if (found < 0) begin
       if (released_id.exists(id)) begin
         fail($sformatf("cell ctx %0d seq %0d id %0d released a second time", ctx, seq, id));
       end else if (model.release_queue[ctx].size() == 0) begin
-        fail($sformatf("unexpected cell ctx %0d seq %0d id %0d, nothing expected", ctx, seq, id));
+        fail($sformatf("unexpected cell ctx %0d seq %0d id %0d, nothing expected before it", ctx, seq, id));
       end else begin
         fail($sformatf("cell ctx %0d seq %0d id %0d out of order, expected seq %0d id %0d", ctx, seq, id,
                        model.release_queue[ctx][0].seq, model.release_queue[ctx][0].id));
