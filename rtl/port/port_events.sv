@@ -62,21 +62,24 @@ module port_events
   end
 
   // EVENT REGISTER
-  logic [7:0] events;
+  logic [N_CLASS-1:0] events;
 
+  // Duplicates and cells beyond the window are judged at the top only.
   always_comb begin
-    events              = 8'h00;
-    events[EV_STALE]    = drop_stale;
-    events[EV_HDR_BAD]  = drop_hdr_bad;
-    events[EV_CRC]      = drop_crc | abort_due;
-    events[EV_FULL]     = drop_full;
-    events[EV_OVERFLOW] = overflow_due;
-    events[EV_HDR_CORR] = corrected_due;
+    events               = '0;
+    events[EV_STALE]     = drop_stale;
+    events[EV_DUPLICATE] = 1'b0;
+    events[EV_BEYOND]    = 1'b0;
+    events[EV_HDR_BAD]   = drop_hdr_bad;
+    events[EV_CRC]       = drop_crc | abort_due;
+    events[EV_FULL]      = drop_full;
+    events[EV_OVERFLOW]  = overflow_due;
+    events[EV_HDR_CORR]  = corrected_due;
   end
 
   always_ff @(posedge cclk) begin
     if (!rst_n) begin
-      ev_valid <= 8'h00;
+      ev_valid <= '0;
     end else begin
       ev_valid <= events;
     end
