@@ -15,6 +15,7 @@ module rau_clocks (
   output logic [7:0] lane_clk,
   output logic       reg_clk,
   output logic       core_rst_n,
+  output logic       port_rst_n,        // same reset, only for the hp_ready and eg_valid gates
   output logic [7:0] lane_rst_n,
   output logic       reg_rst_n,
   output logic       core_power_rst_n,  // power-up reset in the core domain
@@ -80,6 +81,17 @@ module rau_clocks (
     .rst_in_n  (crst_n),
     .test_mode (test_mode),
     .rst_out_n (core_rst_n)
+  );
+
+  // A second synchronizer of the core reset sits beside the hairpin and
+  // egress pins and drives only their valid and ready gates, so those output
+  // paths do not wait for the core reset tree. The two may release one cycle
+  // apart, which is safe because the gated flops are themselves in reset.
+  rau_rst_sync u_port_rst (
+    .clk       (core_clk),
+    .rst_in_n  (crst_n),
+    .test_mode (test_mode),
+    .rst_out_n (port_rst_n)
   );
 
   rau_rst_sync u_power_rst (

@@ -4,6 +4,7 @@ module rau_hairpin
 (
   input  logic                        core_clk,
   input  logic                        core_rst_n,
+  input  logic                        port_rst_n,    // core reset for the hp_ready gate, asserted without a clock
 
   // Hairpin port
   input  logic [255:0]                hp_data,
@@ -186,7 +187,7 @@ module rau_hairpin
 
   // PORT REGISTERS
   assign accept   = hp_valid && hp_ready;
-  assign hp_ready = ready_q && core_rst_n;
+  assign hp_ready = ready_q && port_rst_n;
 
   // The data register loads every cycle: a held word has already moved on to the buffer.
   always_ff @(posedge core_clk) begin

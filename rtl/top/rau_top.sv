@@ -78,6 +78,7 @@ module rau_top
   logic [N_PORT-1:0]                   lane_clk;
   logic                                reg_clk;
   logic                                core_rst_n;
+  logic                                port_rst_n;
   logic [N_PORT-1:0]                   lane_rst_n;
   logic                                reg_rst_n;
   logic                                core_power_rst_n;
@@ -229,6 +230,7 @@ module rau_top
     .lane_clk         (lane_clk),
     .reg_clk          (reg_clk),
     .core_rst_n       (core_rst_n),
+    .port_rst_n       (port_rst_n),
     .lane_rst_n       (lane_rst_n),
     .reg_rst_n        (reg_rst_n),
     .core_power_rst_n (core_power_rst_n),
@@ -742,6 +744,7 @@ module rau_top
   rau_hairpin u_hairpin (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
+    .port_rst_n (port_rst_n),
     .hp_data    (hp_data),
     .hp_sop     (hp_sop),
     .hp_valid   (hp_valid),
@@ -857,12 +860,12 @@ module rau_top
     .rt_data     (rt_data)
   );
 
-  // The synchronized core reset is asserted without a clock, so it also
-  // serves as the egress port's immediate valid gate.
+  // The port copy of the synchronized core reset is asserted without a
+  // clock, so it gates eg_valid at once.
   rau_egress u_egress (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .rst_async_n (core_rst_n),
+    .rst_async_n (port_rst_n),
     .scan_en     (scan_en),
     .gr_valid    (gr_valid),
     .gr_lane     (gr_lane),
