@@ -45,18 +45,27 @@ module rau_rel_arbiter
   logic [1:0]             lane_open;
 
   // FIRST CYCLE: MASKED BIT-MAP VECTOR
-  // The bank of the grant in the second cycle is not known here, so a clash
-  // with it is caught there and the context simply stays ready.
+  // Banks are masked from a registered copy of the busy vector that already
+  // holds the bank of the grant presented now. The bank of the grant in the
+  // second cycle is not known here, so a clash with it is caught there and the
+  // context simply stays ready.
   always_comb begin
     busy = '0;
     busy[N_BANK-1:0] = bank_busy;
   end
 
-  always_comb begin
-    blocked = busy;
-    blocked[N_PORT-1:0] = bank_busy[N_PORT-1:0] | bw_urgent;
-    if (gr_valid) begin
-      blocked[gr_bank] = 1'b1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blocked <= '0;
+    end else begin
+      blocked <= busy;
+      blocked[N_PORT-1:0] <= bank_busy[N_PORT-1:0] | bw_urgent;
+      if (gr_valid) begin
+        blocked[gr_bank] <= 1'b1;
+      end
+      if (grant_fire) begin
+        blocked[pick_bank] <= 1'b1;
+      end
     end
   end
 

@@ -70,7 +70,6 @@ module rau_release
 
   localparam int ENT_W = $clog2(WIN);
   localparam int N_SRC = N_PORT + 1;
-  localparam int SRC_W = $clog2(N_SRC);
   localparam int FA_W  = CTX_W + SEQ_W + SLOT_W + 1;
   localparam int HA_W  = CTX_W + SEQ_W + 1 + SLOT_W;
   localparam int SLA_W = CTX_W + 2;
@@ -173,19 +172,19 @@ module rau_release
   logic                 e_rearm;
 
   // OPERATION PICK
-  // Arrivals go first, round robin over the eight ports and the hairpin, and
-  // one that can use its slot macro next cycle is preferred. The hairpin waits
-  // while any port offers the same context, so a fabric arrival is applied
-  // first and the hairpin cell is checked against its result. Two context
-  // operations of one context are never adjacent.
+  // Arrivals go first, round robin over the eight ports and the hairpin. The
+  // hairpin waits while any port offers the same context, so a fabric arrival
+  // is applied first and the hairpin cell is checked against its result. Two
+  // context operations of one context are never adjacent.
   logic [N_SRC-1:0]     src_open;
-  logic [N_SRC-1:0]     src_clash;
-  logic [N_SRC-1:0]     src_pool;
   logic [N_SRC-1:0]     rr_mask_q;
   logic [N_SRC-1:0]     pick_pool;
-  logic [SRC_W-1:0]     pick_src;
+  logic [N_SRC-1:0]     pick_src;               // one-hot
   logic                 pick_arrival;
   logic [N_PORT-1:0]    hairpin_clash;
+  logic [N_SRC-1:0]     src_same_ctx;
+  logic [N_SRC-1:0]     src_same_word;
+  logic [N_SRC-1:0]     src_conflict;
   logic [N_CTX-1:0]     ctx_request;
   logic [N_CTX-1:0]     ctx_open;
   logic [N_CTX-1:0]     ctx_reversed;
@@ -203,26 +202,15 @@ module rau_release
     end
     src_open = src_valid;
     src_open[N_PORT] = src_valid[N_PORT] & ~(|hairpin_clash);
-    for (int i = 0; i < N_SRC; i++) begin
-      src_clash[i] = r_valid & (r_op == OP_ARRIVAL) & (r_stream == (i == N_PORT)) & (r_seq[2] == src_seq[i][2])
-                     & ({r_ctx, r_seq[4:3]} != {src_ctx[i], src_seq[i][4:3]});
-    end
-    src_pool = src_open & ~src_clash;
-    if (src_pool == '0) begin
-      src_pool = src_open;
-    end
   end
 
   always_comb begin
-    pick_pool = src_pool & rr_mask_q;
+    pick_pool = src_open & rr_mask_q;
     if (pick_pool == '0) begin
-      pick_pool = src_pool;
+      pick_pool = src_open;
     end
-    pick_src = '0;
-    for (int i = N_SRC - 1; i >= 0; i--) begin
-      if (pick_pool[i]) begin
-        pick_src = SRC_W'(i);
-      end
+    for (int i = 0; i < N_SRC; i++) begin
+      pick_src[i] = pick_pool[i] & ~(|(pick_pool & ((N_SRC'(1) << i) - N_SRC'(1))));
     end
   end
 
@@ -233,14 +221,12 @@ module rau_release
       rr_mask_q <= '1;
     end else if (r_load && pick_arrival) begin
       for (int i = 0; i < N_SRC; i++) begin
-        rr_mask_q[i] <= (SRC_W'(i) > pick_src);
+        rr_mask_q[i] <= |(pick_src & ((N_SRC'(1) << i) - N_SRC'(1)));
       end
     end
   end
 
-  for (genvar i = 0; i < N_SRC; i++) begin : g_take
-    assign src_take[i] = r_load & pick_arrival & (pick_src == SRC_W'(i));
-  end
+  assign src_take = pick_src & {N_SRC{r_load}};
 
   // Context operations go lowest context first. The choice is registered as
   // a candidate and issued a cycle later if its request still stands and no
@@ -370,6 +356,34 @@ module rau_release
 
   assign r_load = ~r_valid | ~r_stall;
 
+  // Relation of the operation loaded now to the one moving on to execute,
+  // registered so that the stall needs no compare.
+  logic                 cand_same_ctx;
+  logic                 cand_same_word;
+  logic                 cand_conflict;
+  logic                 r_same_ctx_q;
+  logic                 r_same_word_q;
+  logic                 r_conflict_q;
+  logic [SLA_W-1:0]     r_claim_addr;
+
+  assign r_claim_addr = {r_ctx, r_seq[4:3]};
+
+  always_comb begin
+    for (int i = 0; i < N_SRC; i++) begin
+      src_same_ctx[i]  = r_valid & (src_ctx[i] == r_ctx);
+      src_same_word[i] = r_valid & (r_op == OP_ARRIVAL) & (r_stream == (i == N_PORT)) & (r_seq[2] == src_seq[i][2])
+                         & ({src_ctx[i], src_seq[i][4:3]} == r_claim_addr);
+      src_conflict[i]  = r_valid & (r_op == OP_ARRIVAL) & (r_stream == (i == N_PORT)) & (r_seq[2] == src_seq[i][2])
+                         & ({src_ctx[i], src_seq[i][4:3]} != r_claim_addr);
+    end
+  end
+
+  assign cand_same_ctx  = r_valid & (cand_ctx_q == r_ctx);
+  assign cand_same_word = r_valid & (r_op == OP_ARRIVAL) & (r_seq[2] == cand_next_high_q[0])
+                          & ({cand_ctx_q, cand_next_high_q[2:1]} == r_claim_addr);
+  assign cand_conflict  = r_valid & (r_op == OP_ARRIVAL) & (r_seq[2] == cand_next_high_q[0])
+                          & ({cand_ctx_q, cand_next_high_q[2:1]} != r_claim_addr);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
@@ -381,23 +395,38 @@ module rau_release
   always_ff @(posedge clk) begin
     if (r_load) begin
       if (pick_arrival) begin
-        r_op     <= OP_ARRIVAL;
-        r_stream <= (pick_src == SRC_W'(N_PORT));
-        r_ctx    <= src_ctx[pick_src];
-        r_seq    <= src_seq[pick_src];
-        r_bank   <= src_bank[pick_src];
-        r_slot   <= src_slot[pick_src];
-        r_lost   <= src_lost[pick_src];
+        r_op          <= OP_ARRIVAL;
+        r_stream      <= pick_src[N_PORT];
+        r_ctx         <= '0;
+        r_seq         <= '0;
+        r_bank        <= '0;
+        r_slot        <= '0;
+        r_lost        <= 1'b0;
+        r_same_ctx_q  <= |(pick_src & src_same_ctx);
+        r_same_word_q <= |(pick_src & src_same_word);
+        r_conflict_q  <= |(pick_src & src_conflict);
+        for (int i = 0; i < N_SRC; i++) begin
+          if (pick_src[i]) begin
+            r_ctx  <= src_ctx[i];
+            r_seq  <= src_seq[i];
+            r_bank <= src_bank[i];
+            r_slot <= src_slot[i];
+            r_lost <= src_lost[i];
+          end
+        end
         r_next_high <= '0;
       end else begin
-        r_op     <= cand_op_q;
-        r_stream <= 1'b0;
-        r_ctx    <= cand_ctx_q;
-        r_seq    <= '0;
-        r_bank   <= '0;
-        r_slot   <= '0;
-        r_lost   <= 1'b0;
-        r_next_high <= cand_next_high_q;
+        r_op          <= cand_op_q;
+        r_stream      <= 1'b0;
+        r_ctx         <= cand_ctx_q;
+        r_seq         <= '0;
+        r_bank        <= '0;
+        r_slot        <= '0;
+        r_lost        <= 1'b0;
+        r_same_ctx_q  <= cand_same_ctx;
+        r_same_word_q <= cand_same_word;
+        r_conflict_q  <= cand_conflict;
+        r_next_high   <= cand_next_high_q;
       end
     end
   end
@@ -413,7 +442,7 @@ module rau_release
         end else begin
           r_slot_read[s][m] = r_valid & (r_next_high[0] == m[0]);
         end
-        r_slot_same[s][m] = r_slot_read[s][m] & e_slot_claim[s][m] & (r_slot_addr == e_slot_addr);
+        r_slot_same[s][m] = r_slot_read[s][m] & e_slot_claim[s][m] & r_same_word_q;
       end
     end
   end
@@ -421,8 +450,8 @@ module rau_release
   // An arrival in the execute stage may write its slot word. A read of the
   // same word takes the written word a cycle later instead; a read of another
   // word of that macro waits.
-  assign r_same_ctx = e_valid & (e_ctx == r_ctx);
-  assign r_stall    = r_valid & ((|(r_slot_read & e_slot_claim & ~r_slot_same)) | (r_same_ctx & (r_op != OP_ARRIVAL) & (e_op != OP_ARRIVAL)));
+  assign r_same_ctx = e_valid & r_same_ctx_q;
+  assign r_stall    = r_valid & e_valid & (r_conflict_q | (r_same_ctx_q & (r_op != OP_ARRIVAL) & (e_op != OP_ARRIVAL)));
   assign r_move     = r_valid & ~r_stall;
 
   assign win_ren[0]   = r_valid;
