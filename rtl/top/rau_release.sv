@@ -231,9 +231,10 @@ module rau_release
   // Context operations go lowest context first. The choice is registered as
   // a candidate and issued a cycle later if its request still stands and no
   // other context operation of its context is in either stage, so the wide
-  // search stays off the issue path. Its head cannot change meanwhile, since
-  // an arrival with a valid head never moves the head, and no context
-  // operation is raised for a context without one.
+  // search stays off the issue path. A candidate turned back is searched
+  // again. Its head cannot change meanwhile: a context has at most one context
+  // operation raised or in flight, and an arrival with a valid head never
+  // moves the head.
   logic                 grant_fire;
   logic [CTX_W-1:0]     grant_ctx;
   logic                 cand_valid_q;
@@ -250,12 +251,6 @@ module rau_release
 
   always_comb begin
     ctx_open = ctx_request & ~cand_onehot_q;
-    if (r_valid && r_op != OP_ARRIVAL) begin
-      ctx_open[r_ctx] = 1'b0;
-    end
-    if (e_valid && e_op != OP_ARRIVAL) begin
-      ctx_open[e_ctx] = 1'b0;
-    end
     for (int c = 0; c < N_CTX; c++) begin
       ctx_reversed[N_CTX-1-c] = ctx_open[c];
     end
