@@ -24,12 +24,13 @@ Clocks
    * - ``cclk_a``
      - core PLL A
      - 1.0625 GHz
-     - Running whenever it may be selected, and during any rate switch.
-       50% duty cycle at the pin (see below).
+     - Running whenever it is selected, during a power-up reset and during
+       any rate switch. 50% duty cycle at the pin (see below).
    * - ``cclk_b``
      - core PLL B
      - 750 MHz
-     - Running whenever it may be selected, and during any rate switch
+     - Running whenever it is selected, during a power-up reset and during
+       any rate switch
    * - ``lclk0`` to ``lclk7``
      - lane SerDes word clock
      - 830 MHz or 415 MHz
