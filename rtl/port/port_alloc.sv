@@ -130,6 +130,23 @@ module port_alloc
 
   assign release_slot = has_slot & (cell_abort | (cell_end & (lost | !post)));
 
+  // A local free reaches the mask one cycle later, which keeps the outcome
+  // logic, fed from the FIFO macro's output, off the mask's enables.
+  logic       release_q;
+  logic [4:0] release_slot_q;
+
+  always_ff @(posedge cclk) begin
+    if (!rst_n) begin
+      release_q <= 1'b0;
+    end else begin
+      release_q <= release_slot;
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    release_slot_q <= slot;
+  end
+
   always_ff @(posedge cclk) begin
     if (!rst_n) begin
       took     <= 1'b0;
@@ -153,8 +170,8 @@ module port_alloc
       if (take) begin
         free_mask[free_slot] <= 1'b0;
       end
-      if (release_slot) begin
-        free_mask[slot] <= 1'b1;
+      if (release_q) begin
+        free_mask[release_slot_q] <= 1'b1;
       end
       if (fr_valid_q) begin
         free_mask[fr_slot_q] <= 1'b1;
