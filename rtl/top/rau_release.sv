@@ -82,6 +82,7 @@ module rau_release
   // CONTEXT STATE
   logic [SEQ_W-1:0]   head_q [N_CTX];
   logic [N_CTX-1:0]   hv_q;                     // head valid
+  logic [N_CTX-1:0]   floor_q;                  // re-armed, old head kept as a floor
   logic [N_CTX-1:0]   ready_q;                  // head entry present, waits for a grant
   logic [N_CTX-1:0]   lost_q;                   // head entry lost, waits for an advance
   logic [N_CTX-1:0]   advance_q;                // granted, waits for its advance
@@ -170,6 +171,7 @@ module rau_release
   logic                 e_hv;
   logic                 e_run;
   logic                 e_rearm;
+  logic                 e_floor;
 
   // OPERATION PICK
   // Arrivals go first, round robin over the eight ports and the hairpin. The
@@ -459,6 +461,7 @@ module rau_release
   // earlier one is writing now: head, head valid, timer and window words.
   logic [SEQ_W-1:0]     head_after;
   logic                 hv_after;
+  logic                 floor_after;
   logic                 run_after;
   logic                 rearm_after;
   logic [1:0]           forward_win_q;
@@ -493,11 +496,13 @@ module rau_release
       if (r_same_ctx) begin
         e_head  <= head_after;
         e_hv    <= hv_after;
+        e_floor <= floor_after;
         e_run   <= run_after;
         e_rearm <= rearm_after;
       end else begin
         e_head  <= r_head;
         e_hv    <= hv_q[r_ctx];
+        e_floor <= floor_q[r_ctx];
         e_run   <= timer_run_q[r_ctx];
         e_rearm <= timer_rearm_q[r_ctx];
       end
@@ -617,8 +622,10 @@ module rau_release
   logic                 state_write;
   logic [SEQ_W-1:0]     head_value;
 
+  // A re-armed context keeps its old head as a floor, so a late copy of a
+  // cell it already released is still stale while no head is valid.
   assign is_arrival   = e_valid & (e_op == OP_ARRIVAL);
-  assign drop_stale   = is_arrival & e_hv & behind;
+  assign drop_stale   = is_arrival & (e_hv | e_floor) & behind;
   assign drop_beyond  = is_arrival & e_hv & beyond;
   assign drop_dup     = is_arrival & e_hv & in_window & present_arrival;
   assign drop         = drop_stale | drop_beyond | drop_dup;
@@ -688,6 +695,7 @@ module rau_release
 
   assign head_after  = head_write ? head_value : e_head;
   assign hv_after    = accept_first | (e_hv & ~rearm);
+  assign floor_after = rearm | (e_floor & ~accept_first);
   assign run_after   = timer_write ? timer_start : e_run;
   assign rearm_after = timer_write ? timer_start_rearm : e_rearm;
 
@@ -760,6 +768,7 @@ module rau_release
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hv_q          <= '0;
+      floor_q       <= '0;
       ready_q       <= '0;
       lost_q        <= '0;
       advance_q     <= '0;
@@ -769,9 +778,11 @@ module rau_release
     end else begin
       for (int c = 0; c < N_CTX; c++) begin
         if (accept_first && e_ctx == CTX_W'(c)) begin
-          hv_q[c] <= 1'b1;
+          hv_q[c]    <= 1'b1;
+          floor_q[c] <= 1'b0;
         end else if (rearm && e_ctx == CTX_W'(c)) begin
-          hv_q[c] <= 1'b0;
+          hv_q[c]    <= 1'b0;
+          floor_q[c] <= 1'b1;
         end
 
         if (state_write && e_ctx == CTX_W'(c)) begin
