@@ -79,6 +79,19 @@ module rau_release
   localparam logic [1:0] OP_LOST    = 2'd2;
   localparam logic [1:0] OP_TIMER   = 2'd3;
 
+  // Distance (seq - head) mod 2^16 as behind, beyond, in window, at head.
+  function automatic logic [3:0] classify(input logic [SEQ_W-1:0] distance);
+    classify[3] = distance[SEQ_W-1];
+    classify[2] = ~distance[SEQ_W-1] & (|distance[SEQ_W-2:ENT_W]);
+    classify[1] = ~(|distance[SEQ_W-1:ENT_W]);
+    classify[0] = (distance == '0);
+  endfunction
+
+  function automatic logic [WIN-1:0] entry_onehot(input logic [ENT_W-1:0] entry);
+    entry_onehot = '0;
+    entry_onehot[entry] = 1'b1;
+  endfunction
+
   // CONTEXT STATE
   logic [SEQ_W-1:0]   head_q [N_CTX];
   logic [N_CTX-1:0]   hv_q;                     // head valid
@@ -172,6 +185,9 @@ module rau_release
   logic                 e_run;
   logic                 e_rearm;
   logic                 e_floor;
+  logic [3:0]           e_class;                // behind, beyond, in window, at head
+  logic [WIN-1:0]       e_mask_arrival;
+  logic [WIN-1:0]       e_mask_head;
 
   // OPERATION PICK
   // Arrivals go first, round robin over the eight ports and the hairpin. The
@@ -493,6 +509,17 @@ module rau_release
       e_bank   <= r_bank;
       e_slot   <= r_slot;
       e_lost   <= r_lost;
+      e_mask_arrival <= entry_onehot(r_seq[ENT_W-1:0]);
+      if (r_same_ctx && head_write) begin
+        e_class     <= is_arrival ? classify(r_seq - e_seq) : classify(r_seq - head_next);
+        e_mask_head <= is_arrival ? mask_arrival : mask_next;
+      end else if (r_same_ctx) begin
+        e_class     <= classify(r_seq - r_head);
+        e_mask_head <= mask_head;
+      end else begin
+        e_class     <= classify(r_seq - r_head);
+        e_mask_head <= entry_onehot(r_head[ENT_W-1:0]);
+      end
       if (r_same_ctx) begin
         e_head  <= head_after;
         e_hv    <= hv_after;
@@ -545,7 +572,6 @@ module rau_release
   // or a re-arm); they count as empty and the first arrival rewrites them.
   logic [1:0][2*WIN-1:0] window;
   logic [1:0][1:0][63:0] slot_word;
-  logic [SEQ_W-1:0]     distance;
   logic [SEQ_W-1:0]     head_next;
   logic                 behind;
   logic                 beyond;
@@ -579,18 +605,19 @@ module rau_release
     end
   end
 
-  assign distance  = e_seq - e_head;
-  assign head_next = e_head + SEQ_W'(1);
-  assign behind    = distance[SEQ_W-1];
-  assign beyond    = ~distance[SEQ_W-1] & (|distance[SEQ_W-2:ENT_W]);
-  assign in_window    = ~(|distance[SEQ_W-1:ENT_W]);
-  assign at_head   = (distance == '0);
+  // The distance to the head is classified in the read stage, against the
+  // head that an operation of the same context now in execute writes.
+  assign head_next    = e_head + SEQ_W'(1);
+  assign behind       = e_class[3];
+  assign beyond       = e_class[2];
+  assign in_window    = e_class[1];
+  assign at_head      = e_class[0];
+  assign mask_arrival = e_mask_arrival;
+  assign mask_head    = e_mask_head;
+  assign mask_next    = {e_mask_head[WIN-2:0], e_mask_head[WIN-1]};
 
   always_comb begin
     for (int e = 0; e < WIN; e++) begin
-      mask_arrival[e]   = (e_seq[ENT_W-1:0] == ENT_W'(e));
-      mask_head[e]      = (e_head[ENT_W-1:0] == ENT_W'(e));
-      mask_next[e]      = (head_next[ENT_W-1:0] == ENT_W'(e));
       fabric_present[e] = window[0][2*e];
       present[e]        = e_hv & (window[0][2*e] | window[1][2*e]);
       lost_entry[e]     = e_hv & ((window[0][2*e] & window[0][2*e+1]) | (window[1][2*e] & window[1][2*e+1]));
