@@ -69,10 +69,13 @@ module rau_rel_arbiter
     end
   end
 
+  // The context in the second cycle is left out only when a lane is open for
+  // it; while both lanes are taken it stays the choice, so a lower context of
+  // its class cannot overtake it when a lane frees.
   always_comb begin
     for (int c = 0; c < N_CTX; c++) begin
       candidate[c] = ready[c] & ~blocked[head_bank[c]];
-      if (pick_valid_q && pick_ctx_q == CTX_W'(c)) begin
+      if (pick_valid_q && pick_ctx_q == CTX_W'(c) && (|lane_open)) begin
         candidate[c] = 1'b0;
       end
     end
@@ -113,7 +116,7 @@ module rau_rel_arbiter
   assign lane_open[0] = lane_free[0] & ~(gr_valid & ~gr_lane);
   assign lane_open[1] = lane_free[1] & ~(gr_valid & gr_lane);
 
-  assign grant_fire = pick_valid_q & ~bank_taken & (|lane_open);
+  assign grant_fire = pick_valid_q & ready[pick_ctx_q] & ~bank_taken & (|lane_open);
   assign grant_ctx  = pick_ctx_q;
 
   // GRANT REGISTER
