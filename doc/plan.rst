@@ -731,8 +731,9 @@ DFT
 Scan flops are swapped in by our own script on the database, because the kit
 has no scan twin of its default flop and no scan flop with an asynchronous
 reset. Each partition has two chains, one on each tree (``scan_in`` and
-``scan_out`` bit 0 on the core tree, bit 1 on the lane tree). The top has four
-chains of its own. Chains never cross trees without a lockup latch, never end
+``scan_out`` bit 0 on the core tree, bit 1 on the lane tree), and partition p
+uses bits 2p and 2p + 1 of the top's pins. The top has four chains of its own,
+bits 16 to 18 on the core tree and bit 19 on the register tree. Chains never cross trees without a lockup latch, never end
 on a synchronizer's first stage, and are stitched by placement. Clock gates are
 ICG cells with ``SE`` on ``scan_en``. The 20 scan pins are on the west edge.
 
