@@ -475,6 +475,12 @@ module rau_release
   // EXECUTE STAGE REGISTER LOAD
   // An operation that follows one on its own context takes the state that the
   // earlier one is writing now: head, head valid, timer and window words.
+  logic                 head_write;
+  logic                 is_arrival;
+  logic [SEQ_W-1:0]     head_next;
+  logic [WIN-1:0]       mask_arrival;
+  logic [WIN-1:0]       mask_next;
+  logic [WIN-1:0]       mask_head;
   logic [SEQ_W-1:0]     head_after;
   logic                 hv_after;
   logic                 floor_after;
@@ -572,14 +578,10 @@ module rau_release
   // or a re-arm); they count as empty and the first arrival rewrites them.
   logic [1:0][2*WIN-1:0] window;
   logic [1:0][1:0][63:0] slot_word;
-  logic [SEQ_W-1:0]     head_next;
   logic                 behind;
   logic                 beyond;
   logic                 in_window;
   logic                 at_head;
-  logic [WIN-1:0]       mask_arrival;
-  logic [WIN-1:0]       mask_head;
-  logic [WIN-1:0]       mask_next;
   logic [WIN-1:0]       fabric_present;
   logic [WIN-1:0]       present;
   logic [WIN-1:0]       lost_entry;
@@ -635,7 +637,6 @@ module rau_release
   assign others_next     = |(present & ~mask_head & ~mask_next);
 
   // EXECUTE STAGE: DECISIONS
-  logic                 is_arrival;
   logic                 accept;
   logic                 accept_first;
   logic                 drop;
@@ -645,7 +646,6 @@ module rau_release
   logic                 advance;
   logic                 skip;
   logic                 rearm;
-  logic                 head_write;
   logic                 state_write;
   logic [SEQ_W-1:0]     head_value;
 
