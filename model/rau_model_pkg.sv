@@ -190,6 +190,7 @@ package rau_model_pkg;
     bit       window_lost[N_CTX][WIN];
     bit       window_used[N_CTX][WIN];
     bit       rearm_armed[N_CTX];
+    bit       floor_valid[N_CTX];       // head kept as a floor by a re-arm
     rau_cell  release_queue[N_CTX][$];  // expected egress order per context
     int       drop_count[N_SRC][N_CLASS];
     int       skip_count;
@@ -208,6 +209,7 @@ package rau_model_pkg;
         head[c] = 0;
         head_valid[c] = 0;
         rearm_armed[c] = 0;
+        floor_valid[c] = 0;
         for (int e = 0; e < WIN; e++) begin
           window[c][e] = null;
           window_lost[c][e] = 0;
@@ -280,8 +282,14 @@ package rau_model_pkg;
         return result;
       end
       entry = seq_read % WIN;
+      if (!head_valid[ctx_read] && floor_valid[ctx_read] && ((seq_read - head[ctx_read]) & 16'hFFFF) >= 32768) begin
+        count(item.src, EV_STALE);
+        item.outcome = EV_STALE;
+        return EV_STALE;
+      end
       if (!head_valid[ctx_read]) begin
         head[ctx_read] = seq_read;
+        floor_valid[ctx_read] = 0;
         head_valid[ctx_read] = 1;
         rearm_armed[ctx_read] = 0;
       end
@@ -341,6 +349,7 @@ package rau_model_pkg;
       for (int c = 0; c < N_CTX; c++) begin
         if (head_valid[c] && window_empty(c) && rearm_armed[c]) begin
           head_valid[c] = 0;
+          floor_valid[c] = 1;
           rearm_armed[c] = 0;
         end
         while (head_valid[c] && !window_empty(c)) begin

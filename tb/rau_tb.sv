@@ -207,6 +207,7 @@ module rau_tb;
   rau_cell epoch_cell[N_CTX];    // first item after a head became invalid
   int      source_limit[N_SRC];
   bit      source_hold[N_SRC];
+  bit      source_stalled[N_SRC];  // gave up waiting for this source's cells
   bit      traffic_on = 0;
   int      traffic_mask = 0;
   int      ctx_first = 0;
@@ -315,8 +316,18 @@ module rau_tb;
     case_errors = errors;
   endtask
 
+  // After a failed case a core reset clears the unit and the model, so that the next case
+  // starts clean and gets its own verdict.
   task automatic case_end();
+    logic [31:0] timeout;
     $display("CASE %s %s", case_name, (errors == case_errors) ? "PASS" : "FAIL");
+    if (errors != case_errors) begin
+      timeout = model.hole_timeout;
+      stop_traffic();
+      core_reset_pulse(64.0, 0);
+      lane_edges(0, 10);
+      reg_write(REG_HOLE_TIMEOUT, timeout);
+    end
   endtask
 
   task automatic reg_access(bit write, int unsigned address, logic [31:0] data, output logic [31:0] rdata);
@@ -397,7 +408,7 @@ module rau_tb;
   task automatic settle(int limit);
     int worst;
     bit armed;
-    for (int round = 0; round < 40; round++) begin
+    for (int round = 0; round < 6; round++) begin
       drain(limit);
       worst = 0;
       armed = 0;
@@ -412,6 +423,31 @@ module rau_tb;
       end
       cycles((worst + 1) * (model.hole_timeout + 8) + 40);
       void'(model.settle());
+    end
+  endtask
+
+  task automatic wait_released(rau_cell item);
+    int waited;
+    waited = 0;
+    while (!item.released && waited < 4000) begin
+      @(posedge bclk);
+      waited++;
+    end
+    if (!item.released) begin
+      fail($sformatf("cell ctx %0d seq %0d id %0d not out after 4000 cycles", item.ctx, item.seq, item.id));
+    end
+  endtask
+
+  task automatic wait_outstanding(int src, int level);
+    int waited;
+    waited = 0;
+    while (outstanding[src] > level && waited < 4000 && !source_stalled[src]) begin
+      @(posedge bclk);
+      waited++;
+    end
+    if (outstanding[src] > level && !source_stalled[src]) begin
+      fail($sformatf("source %0d still has %0d cells in the unit after 4000 cycles", src, outstanding[src]));
+      source_stalled[src] = 1;
     end
   endtask
 
@@ -491,6 +527,7 @@ module rau_tb;
       outstanding[s] = 0;
     end
     hairpin_flush = 1;
+    source_stalled = '{default: 0};
     crst_n = 1'b0;
     #0.01;
     if (eg_valid !== 1'b0 || hp_ready !== 1'b0) begin
@@ -536,9 +573,7 @@ module rau_tb;
     for (int i = 0; i < 48; i++) begin
       fixed_offset[i % N_PORT] = (i * 5) % 16;
       item = send_next(i % N_PORT, i % 24);
-      while (!item.released) begin
-        @(posedge bclk);
-      end
+      wait_released(item);
       cycles(20 + (i % 7));
     end
     drain(2000);
@@ -662,9 +697,7 @@ module rau_tb;
   task automatic open_context(int ctx, int src);
     rau_cell item;
     item = send_next(src, ctx);
-    while (!item.released) begin
-      @(posedge bclk);
-    end
+    wait_released(item);
   endtask
 
   task automatic run_errors();
@@ -819,7 +852,7 @@ module rau_tb;
     end
     void'(send(make(HAIRPIN, c, h + 6)));
     next_seq[c] = h + 7;
-    settle(8000);
+    settle(4000);
     check_counters(9'h11E);
     case_end();
 
@@ -849,14 +882,34 @@ module rau_tb;
     for (int k = 1; k < 36; k++) begin
       void'(send(make(k % N_PORT, c, h + k)));
     end
-    settle(8000);
+    settle(4000);
     void'(send(make(2, c, h + 280)));
-    settle(8000);
+    settle(4000);
     void'(send(make(3, c, h + 281)));
     void'(send(make(3, c, h + 282)));
     next_seq[c] = h + 283;
-    settle(8000);
+    settle(4000);
     check_counters(9'h1FF);
+    case_end();
+
+    // A late copy of a released cell after a re-arm is behind the kept head.
+    case_begin("m1_rearm_late_duplicate");
+    c = 12;
+    open_context(c, 1);
+    h = next_seq[c];
+    void'(send(make(1, c, h)));
+    void'(send(make(1, c, h + 1)));
+    drain(4000);
+    void'(send(make(2, c, h + 40)));
+    settle(4000);
+    item = make(5, c, h + 1);
+    void'(send(item));
+    cycles(60);
+    void'(send(make(6, c, h + 42)));
+    void'(send(make(6, c, h + 43)));
+    next_seq[c] = h + 44;
+    settle(4000);
+    check_counters(9'h066);
     case_end();
 
     reg_write(REG_HOLE_TIMEOUT, 1024);
@@ -1155,9 +1208,7 @@ module rau_tb;
     rau_cell item;
     item = send_next(src, ctx);
     ready_mode = 0;
-    while (!item.released) begin
-      @(posedge bclk);
-    end
+    wait_released(item);
     ready_mode = 2;
   endtask
 
@@ -1292,11 +1343,9 @@ module rau_tb;
     reg_write(REG_HOLE_TIMEOUT, 1024);
     for (int k = 0; k < 40; k++) begin
       void'(send_next(4, 25 + (k % 4)));
-      while (outstanding[4] > 20) begin
-        @(posedge bclk);
-      end
+      wait_outstanding(4, 20);
     end
-    drain(8000);
+    drain(4000);
     check_counters(9'h1FF);
     case_end();
 
@@ -1363,18 +1412,14 @@ module rau_tb;
     ready_pct = 70;
     for (int k = 0; k < 60; k++) begin
       void'(send_next(0, 48 + (k % 16)));
-      while (outstanding[0] > 20) begin
-        @(posedge bclk);
-      end
+      wait_outstanding(0, 20);
     end
-    drain(8000);
+    drain(4000);
     for (int k = 0; k < 60; k++) begin
       void'(send_next(HAIRPIN, 48 + (k % 16)));
-      while (outstanding[HAIRPIN] > 40) begin
-        @(posedge bclk);
-      end
+      wait_outstanding(HAIRPIN, 40);
     end
-    drain(8000);
+    drain(4000);
     ready_mode = 0;
     check_counters(9'h1FF);
     case_end();
@@ -1414,7 +1459,7 @@ module rau_tb;
       void'($urandom(seed));
     end
     void'($value$plusargs("mutate_expect=%d", mutate_expect));
-    watchdog_ns = 200000.0;
+    watchdog_ns = 100000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #0.001;
     core_period = period_a;
