@@ -1,0 +1,8 @@
+run,level,stage,mode,setup_wns_ps_ss,setup_tns_ps_ss,hold_wns_ps_ff,overflow,area_um2,cells,record
+port-synth-1,rau_port,synthesis,,,,,,1870,10741,rau_port_place.rst
+port-place-1,rau_port,detailed placement,high,162.0,0.0,-12.6,,1828,10861,rau_port_place.rst
+port-place-1,rau_port,detailed placement,shift,-6043.6,-9416105.1,-12.9,,1878,10945,rau_port_place.rst
+port-place-2,rau_port,detailed placement,high,178.6,0.0,-12.4,0.192,1920,11076,rau_port_place.rst
+port-place-2,rau_port,detailed placement,low,323.8,0.0,-12.4,0.192,1920,11076,rau_port_place.rst
+port-place-2,rau_port,detailed placement,shift,3396.6,0.0,-12.4,0.192,1920,11076,rau_port_place.rst
+top-synth-1,rau_top,synthesis,,,,,,42495,69615,rau_top_place.rst
