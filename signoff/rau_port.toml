@@ -22,9 +22,55 @@ sdc = ["constraints/rau_port.sdc"]
 name = "shift"
 sdc = ["constraints/rau_port.sdc"]
 
+# Boundary budgets of the partition: the top keeps 60% of the core period
+# for its wire and repeaters, the lane inputs carry the fabric's 45% and
+# 10% of top wire, and in shift the top's 4 ns and 1 ns of wire.
+[[timing.port]]
+name = ["ln_*", "lrst_n"]
+modes = ["high", "low"]
+input_pct = [0.0, 55.0]
+
+[[timing.port]]
+name = ["crst_n", "bw_ready", "fr_*", "hd_*"]
+modes = ["high", "low"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["bw_*", "arr_*", "ev_valid"]
+modes = ["high", "low"]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/macros/fakeregfile_32x46.v"]
+
+# Netlist names: synthesis names each source register after the
+# synchronizer input that it drives.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_sync_wptr_*.d", "u_fifo.u_sync_rptr_*.d"]
+reason = "Gray-coded write and read pointers of the lane FIFO, one two-flop synchronizer a bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_events.u_sync_overflow_*.d", "u_events.u_sync_abort_*.d", "u_events.u_sync_corrected_*.d"]
+reason = "Gray-coded lane event counters for overflow, aborted and corrected cells, one two-flop synchronizer a bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_fifo.lane_run"]
+reason = "core reset and lane-running flag, each through a two-flop synchronizer, flush the FIFO on the other side"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
