@@ -18,32 +18,38 @@ Levels and names
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 26 22 18
+   :widths: 14 12 20 20 16 18
 
    * - Level
      - Module
      - Instances
      - Sign-off configuration
-     - Cells (estimate)
+     - Cells planned
+     - Cells, first synthesis
    * - Top
      - ``rau_top``
      - 1
      - ``signoff/rau_top.toml``
      - 32,000 own
+     - 69,615 own (run ``top-synth-1``)
    * - Port partition
      - ``rau_port``
      - ``u_port0`` to ``u_port7``
      - ``signoff/rau_port.toml``
      - 20,000 each
+     - 10,741 each (run ``port-synth-1``)
 
 The package ``rau_pkg`` holds the sizes. ``N_CTX`` is planned at 64 and may lie
 between 32 and 128. It is set once, after the first synthesis, to the value
 whose cell counts lie nearest the estimates, and ``rau_port`` reads it from the
 package with no parameter override. ``N_CTX`` changes the window and slot-entry
 macros and each partition's stale-cell filter, never the bank count or the
-throughput. The top's estimate includes the egress staging derived under
-Budgets. All counts are estimates until the first synthesis, whose figures are
-recorded with the runs.
+throughput. The first synthesis, at ``N_CTX`` = 64, came out far from both
+estimates in opposite directions: the partition at about half, the top at more
+than four times its own share. Of the top's 24,108 flops, 8,192 are the egress
+staging derived under Budgets. A larger ``N_CTX`` would grow the partition's
+filter and the top's context flops together, so it cannot bring both nearer,
+and ``N_CTX`` stays at 64 for now. The runs record the counts.
 
 Clocks and modes
 ----------------
@@ -428,12 +434,12 @@ utilization of 54%:
 
   A = (A_cells + 3 x 102.1 um2) / 0.54
 
-Each ``fakeregfile_32x46`` is 6.08 x 16.80 um (102.1 um2). Until the first
-synthesis we take an average ASAP7 cell of 0.126 um2, between a NAND2 (0.058
-um2) and a flip-flop (0.292 um2), weighted by the partition's many flops. At
-20,000 cells that gives A_cells = 2,520 um2 and A = 5,230 um2, which we lay out
-as 107 x 49 um. The height follows from the die height below, and the outline
-is set again from the first synthesis area and fixed at RTL freeze.
+Each ``fakeregfile_32x46`` is 6.08 x 16.80 um (102.1 um2). The plan assumed
+20,000 cells of 0.126 um2 on average, which gave A = 5,230 um2 and an outline
+of 107 x 49 um. The first synthesis (run ``port-synth-1``) has 10,741 cells and
+1,965 um2 of instances with the macros, so A = 3,639 um2. We keep the width
+near the column pitch, with an aspect ratio of 0.30, and the floorplan gives
+110.1 x 33.0 um. The outline is fixed at RTL freeze.
 
 Die
 ^^^
@@ -475,14 +481,18 @@ strips:
    * - South margin
      - 2
 
-With the planned 107 x 49 um partition the die is 951 x 175 um, 5.4:1. Under
-each 117 um column a bank pair takes 2 x 16.72 + 10 = 43.4 um, and the two
-columns next to the centre hold two pairs and a window macro, 6 um apart, in
-about 107 um. The bank row holds 434 um of bank pairs, 33 um of slot stacks and
-17 um of window macros, which leaves about 440 um x 84 um of placement area.
-With the south strip (926 x 28 um) the top has about 63,000 um2 for its own
-cells, so the top's size is set by the partitions, the macros and the wiring,
-not by its cells.
+With the planned 107 x 49 um partition the die would be 951 x 175 um, 5.4:1.
+With the outline of the first synthesis it is 976 x 159 um, 6.1:1. The
+partition row is then thinner than the bank row, whose 84 um macros set most of
+the height, so the strip is longer than the requirements' 5:1 but no wider.
+Under each 120 um column a bank pair takes 2 x 16.72 + 10 = 43.4 um, and the
+two columns next to the centre hold two pairs and a window macro, 6 um apart,
+in about 107 um. The bank row holds 434 um of bank pairs, 33 um of slot stacks
+and 17 um of window macros, which leaves about 466 um x 84 um of placement
+area. With the south strip (951 x 28 um) the top has about 65,000 um2 for its
+own cells. Its first synthesis has about 11,800 um2 of standard cells, which
+need about 20,000 um2 at 60% density, so the top's size is set by the
+partitions, the macros and the wiring, not by its cells.
 
 Channels and strip
 ^^^^^^^^^^^^^^^^^^
