@@ -2,7 +2,7 @@ Nabarlek-RAU integration notes
 ==============================
 
 Nabarlek-RAU is one of the four reassembly and ordering units of the egress
-pipe. It is a hard block of about 950 x 175 um between the fabric receive block
+pipe. It is a hard block of about 980 x 160 um between the fabric receive block
 on its north edge and the egress pipe on its south edge. Each of its eight
 partitions takes one fabric lane from directly above, and the hairpin input and
 egress output leave the south edge at the centre. The register port, the scan

@@ -6,7 +6,7 @@ pipe. It takes cells from eight fabric lanes and from the hairpin stream, holds
 them in ten SRAM banks and releases every source context's cells in sequence
 order on one 512-bit egress port, one word per core cycle. We build it on ASAP7
 as eight copies of one hardened port partition under a top level, in a strip of
-about 950 x 175 um between the fabric receive block to the north and the egress
+about 980 x 160 um between the fabric receive block to the north and the egress
 pipe to the south.
 
 This plan is the specification. What is seen at the ports and registers, the
@@ -388,7 +388,7 @@ Floorplan
 
    north: fab0 ... fab7, each lane above its partition
    +----+-------+-------+-------+-------+-------+-------+-------+-------+
-   |    |  P0   |  P1   |  P2   |  P3   |  P4   |  P5   |  P6   |  P7   |  49 um
+   |    |  P0   |  P1   |  P2   |  P3   |  P4   |  P5   |  P6   |  P7   |  33 um
    |    +-------+-------+-------+-------+-------+-------+-------+-------+
    |    |               channel 10 um, core clock trunk                 |  10 um
    |    +-------+-------+-------+-------+-------+-------+-------+-------+
@@ -399,7 +399,7 @@ Floorplan
    +----+---------------------------------------------------------------+
    west: clock mux, register port, scan      south centre: hp_* and eg_*
 
-- Partition p sits in one row at a pitch of 117 um, with its lane pins on its
+- Partition p sits in one row at a pitch of about 120 um, with its lane pins on its
   north edge and its bank write pins on its south edge, straight above its bank
   pair Bp. Inside it the three FIFO macros sit in one row across the middle,
   between the lane logic under the north pins and the core logic above the
