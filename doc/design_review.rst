@@ -200,5 +200,5 @@ test or run yet.
      - serious
      - The re-arm keeps the head as a floor, and while the head is not valid
        a cell behind the floor is STALE. Only a core reset forgets it.
-     - Message model, which fails on the variant without the floor. Bench case
-       open.
+     - Run ``errors`` (``m1_rearm_late_duplicate``). Message model, which
+       fails on the variant without the floor.

@@ -130,6 +130,10 @@ Runs and cases
      - Lost header at H, H+1 to H+31 stored, H+32 to H+35 BEYOND, skip, H+280
        BEYOND with empty windows, re-arm after HOLE_TIMEOUT, and H+281 sets a
        new head and leaves
+   * - ``errors``
+     - ``m1_rearm_late_duplicate``
+     - After a re-arm, a late copy of a cell that has already left is STALE,
+       and the next cells set the head and leave (DR-22)
    * - ``resets``
      - ``dr6_core_reset_mid_traffic``
      - ``crst_n`` alone (64 ns) in mid-traffic with sources keeping their
@@ -227,9 +231,6 @@ Runs and cases
      - ``dr1_hairpin_heavy``
      - The hairpin at full rate and the lanes 85% idle
 
-The case ``rearm_late_duplicate`` from the models' first finding (a late copy
-after a re-arm is STALE, and the next cell sets the head) is not in the
-testbench yet.
 
 Models
 ------
