@@ -3,7 +3,7 @@
 
 SIM_DIR      ?= $(BUILD)/sim
 SIM_THREADS  ?= 4
-SIM_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELLS    := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
 SIM_RUNS     := workload latency low errors resets rateswitch backpressure regport ordering one_context hairpin_heavy
 SIM_PERIOD   := 0.94118
 
@@ -44,7 +44,9 @@ sim: $(SIM_BIN)
 	@test -n "$(RUN)" || { echo "usage: make sim RUN=<$(SIM_RUNS)>"; exit 1; }
 	$(SIM_BIN) +test=$(RUN) $(PLUSARGS) +period_ns=$(SIM_PERIOD)
 
-# Every run; a failure listed in tb/pending is reported but does not fail the target.
+# Every run. A failure listed in tb/pending is reported but does not fail the target, and a
+# listed run that passes does, so that its row is removed. The simulator's own closing
+# report lines start with "- " and are skipped.
 test: $(SIM_BIN)
 	@passed=0; failed=0; unlisted=0; \
 	for run in $(SIM_RUNS); do \
@@ -52,8 +54,11 @@ test: $(SIM_BIN)
 	  start=$$(date +%s.%N); \
 	  timeout 120 $(SIM_BIN) +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    passed=$$((passed + 1)); verdict=PASS; \
+	    if grep -q "^rau_top:bench:test=$$run " tb/pending 2>/dev/null; then \
+	      verdict="PASS (still pending)"; unlisted=$$((unlisted + 1)); \
+	    fi; \
 	  else \
 	    failed=$$((failed + 1)); verdict=FAIL; \
 	    if grep -q "^rau_top:bench:test=$$run " tb/pending 2>/dev/null; then \
@@ -62,7 +67,7 @@ test: $(SIM_BIN)
 	      unlisted=$$((unlisted + 1)); \
 	    fi; \
 	  fi; \
-	  printf "%-14s %-15s %5.1f s  %s\n" $$run "$$verdict" $$seconds "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	  printf "%-14s %-20s %5.1f s  %s\n" $$run "$$verdict" $$seconds "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$unlisted -eq 0
