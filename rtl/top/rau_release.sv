@@ -491,7 +491,7 @@ module rau_release
   logic                 forward_arrival_q;
   logic                 forward_stream_q;
   logic                 forward_lost_q;
-  logic [ENT_W-1:0]     forward_entry_q;
+  logic [WIN-1:0]       forward_entry_q;        // one-hot
   logic [1:0][2*WIN-1:0] forward_mask;
   logic [1:0][2*WIN-1:0] forward_data;
   logic [1:0][1:0]      forward_slot_q;
@@ -558,16 +558,16 @@ module rau_release
     forward_arrival_q <= (e_op == OP_ARRIVAL);
     forward_stream_q  <= e_stream;
     forward_lost_q    <= e_lost;
-    forward_entry_q   <= (e_op == OP_ARRIVAL) ? e_seq[ENT_W-1:0] : e_head[ENT_W-1:0];
+    forward_entry_q   <= (e_op == OP_ARRIVAL) ? mask_arrival : mask_head;
     forward_word_q    <= merge_word;
   end
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int e = 0; e < WIN; e++) begin
-        forward_mask[s][2*e]   = (forward_arrival_q & forward_first_q) | (forward_entry_q == ENT_W'(e));
+        forward_mask[s][2*e]   = (forward_arrival_q & forward_first_q) | forward_entry_q[e];
         forward_mask[s][2*e+1] = forward_mask[s][2*e];
-        forward_data[s][2*e]   = forward_arrival_q & (forward_stream_q == s[0]) & (forward_entry_q == ENT_W'(e));
+        forward_data[s][2*e]   = forward_arrival_q & (forward_stream_q == s[0]) & forward_entry_q[e];
         forward_data[s][2*e+1] = forward_data[s][2*e] & forward_lost_q;
       end
     end
