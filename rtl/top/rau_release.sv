@@ -573,7 +573,7 @@ module rau_release
     end
   end
 
-  // EXECUTE STAGE: WINDOW BITS
+  // EXECUTE STAGE WINDOW BITS
   // A context without a valid head has stale window words (after a core reset
   // or a re-arm); they count as empty and the first arrival rewrites them.
   logic [1:0][2*WIN-1:0] window;
@@ -636,7 +636,7 @@ module rau_release
   assign others_head     = |(present & ~mask_head);
   assign others_next     = |(present & ~mask_head & ~mask_next);
 
-  // EXECUTE STAGE: DECISIONS
+  // EXECUTE STAGE DECISIONS
   logic                 accept;
   logic                 accept_first;
   logic                 drop;
@@ -669,7 +669,7 @@ module rau_release
   assign state_write = head_write | (accept & at_head);
   assign head_value  = is_arrival ? e_seq : head_next;
 
-  // EXECUTE STAGE: NEW HEAD ENTRY
+  // EXECUTE STAGE NEW HEAD ENTRY
   logic [BANK_W+SLOT_W-1:0] next_entry_word;
   logic [BANK_W-1:0]    state_bank;
   logic [SLOT_W-1:0]    state_slot;
@@ -692,7 +692,7 @@ module rau_release
     end
   end
 
-  // EXECUTE STAGE: TIMER
+  // EXECUTE STAGE TIMER
   // One timer a context serves both the hole skip (head empty, a later entry
   // present) and the re-arm (windows empty after a beyond-window drop).
   logic                 timer_write;
@@ -726,7 +726,7 @@ module rau_release
   assign run_after   = timer_write ? timer_start : e_run;
   assign rearm_after = timer_write ? timer_start_rearm : e_rearm;
 
-  // EXECUTE STAGE: WINDOW WRITE
+  // EXECUTE STAGE WINDOW WRITE
   logic [2*WIN-1:0]     mask_arrival_bits;
   logic [2*WIN-1:0]     mask_head_bits;
   logic [2*WIN-1:0]     data_arrival_bits;
