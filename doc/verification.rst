@@ -296,6 +296,58 @@ Some targets are checked outside the testbench:
 Results
 -------
 
-No run of the testbench, the models or the checks above is recorded yet. The
-results go into ``runs/``, and this plan names each figure with the run that
-made it.
+We ran every testbench run on a clean export of commit 15ac3e5. The design
+faults that the testbench found are listed in ``tb/pending`` and are being
+fixed, so this table is a snapshot, not a verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Run
+     - Result
+     - Cases passed, and figures
+   * - ``workload``
+     - fail
+     - none; ``egress_words_per_kcycle`` 8, because cells from several lanes
+       are lost
+   * - ``latency``
+     - pass
+     - ``latency_single_cells``; ``cell_latency_cycles`` 28 (limit 32), and 34
+       cycles to the last word
+   * - ``low``
+     - fail
+     - none
+   * - ``errors``
+     - fail
+     - ``err_stale``, ``err_beyond_window``, ``err_hole_timeout``
+   * - ``resets``
+     - fail
+     - ``rst_lane_first_cell_after_release``,
+       ``dr13_register_reset_during_write``,
+       ``dr14_core_reset_in_each_hairpin_word``
+   * - ``rateswitch``
+     - fail
+     - none
+   * - ``backpressure``
+     - fail
+     - none
+   * - ``regport``
+     - fail
+     - ``regport_reset_values``, ``regport_write_read``,
+       ``regport_counters_clear_on_write``
+   * - ``ordering``
+     - fail
+     - ``case4_both_streams_first_arrival``, ``dr3_arrival_during_advance``,
+       ``dr4_neighbour_slot_entries``
+   * - ``one_context``
+     - fail
+     - none; ``one_context_words_per_kcycle`` 0
+   * - ``hairpin_heavy``
+     - fail
+     - none; ``hairpin_heavy_words_per_kcycle`` 7
+
+The latency run ends its log with ``BENCH PASS``, but ``make test`` reads the
+last line of the log, which Verilator fills with its own report, so it lists
+that run as failed too. The models, mutants, coverage and the checks outside
+the testbench have not run yet. Flow results are in ``runs/``.
