@@ -103,10 +103,10 @@ package rau_model_pkg;
     int          header_flips[$];    // header bit positions 0..71 flipped on the wire
     bit          crc_bad;
     bit          lane_error;
-    int          truncate_bytes;     // nonzero: the item stops after this many bytes
+    int          truncate_bytes;     // nonzero: the cell stops after this many bytes
     int          outcome;
     bit          optional;           // may or may not leave the egress
-    int          alt_outcome;        // for an optional item: its class if it never leaves
+    int          alt_outcome;        // for an optional cell: its class if it never leaves
     int          alt_skips;          // hole skips that its absence implies
     bit          released;
     realtime     t_sent;             // handed to its source

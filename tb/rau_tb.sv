@@ -204,7 +204,7 @@ module rau_tb;
 
   // TRAFFIC GENERATOR
   int      next_seq[N_CTX];
-  rau_cell epoch_cell[N_CTX];    // first item after a head became invalid
+  rau_cell epoch_cell[N_CTX];    // first cell after a head became invalid
   int      source_limit[N_SRC];
   bit      source_hold[N_SRC];
   bit      source_stalled[N_SRC];  // gave up waiting for this source's cells
@@ -394,6 +394,11 @@ module rau_tb;
     end
     cycles(150);
     if (waited >= limit) begin
+      for (int s = 0; s < source_count; s++) begin
+        if (source_busy[s] || source_queue[s].size() != 0) begin
+          fail($sformatf("source %0d still sending, %0d cells queued", s, source_queue[s].size()));
+        end
+      end
       for (int c = 0; c < context_count; c++) begin
         if (model.release_queue[c].size() != 0) begin
           fail($sformatf("context %0d stuck: %0d cells left, next seq %0d id %0d", c, model.release_queue[c].size(),
@@ -528,6 +533,9 @@ module rau_tb;
     end
     hairpin_flush = 1;
     source_stalled = '{default: 0};
+
+    // Assert away from the core edge, so that the edge checks see a settled reset.
+    #0.3;
     crst_n = 1'b0;
     #0.01;
     if (eg_valid !== 1'b0 || hp_ready !== 1'b0) begin
@@ -1063,6 +1071,7 @@ module rau_tb;
       outstanding[s] = 0;
     end
     hairpin_flush = 1;
+    #0.3;
     crst_n = 1'b0;
     rrst_n = 1'b0;
     lrst_n = '0;

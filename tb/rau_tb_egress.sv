@@ -21,6 +21,7 @@ module rau_tb_egress (
   bit            waiting;         // a word was offered and not taken at the last edge
   logic [512:0]  held;
   logic          next_ready;
+  bit            reset_before;    // crst_n was low at the edge before
 
   initial begin
     eg_ready = 1'b0;
@@ -31,7 +32,7 @@ module rau_tb_egress (
 
   always @(posedge clk) begin
     if (!crst_n) begin
-      if (eg_valid) begin
+      if (eg_valid && reset_before) begin
         fail("eg_valid high during core reset");
       end
       words = 0;
@@ -69,6 +70,7 @@ module rau_tb_egress (
       end
     end
     last_edge = $realtime;
+    reset_before = !crst_n;
 
     case (ready_mode)
       0: next_ready = 1'b1;

@@ -15,7 +15,8 @@ module rau_tb_hairpin (
 
   rau_cell current;
   int      word;                  // word on the bus
-  int      words;                 // words of the current item
+  int      words;                 // words of the current cell
+  bit      reset_before;          // crst_n was low at the edge before
 
   logic [255:0] next_data;
   logic         next_sop;
@@ -34,9 +35,10 @@ module rau_tb_hairpin (
     next_data = hp_data;
     next_sop = hp_sop;
 
-    if (!crst_n && hp_ready) begin
+    if (!crst_n && reset_before && hp_ready) begin
       fail("hp_ready high during core reset");
     end
+    reset_before = !crst_n;
 
     if (hp_valid && hp_ready) begin
       word++;

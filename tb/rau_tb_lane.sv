@@ -14,9 +14,9 @@ module rau_tb_lane #(
   localparam realtime DRIVE_DELAY = 0.05;
 
   rau_cell current;
-  rau_cell sampled;               // item whose last word goes out in this cycle
-  int      position;              // next byte of the current item
-  int      limit;                 // bytes of the current item on the wire
+  rau_cell sampled;               // cell whose last word goes out in this cycle
+  int      position;              // next byte of the current cell
+  int      limit;                 // bytes of the current cell on the wire
   bit      error_sent;
 
   logic [127:0] next_data;

@@ -8,9 +8,9 @@ package rau_tb_pkg;
 
   // SOURCE CONTROL
   int  word_gap_pct[N_SRC];           // chance of an idle word or cycle
-  int  back_to_back_pct[N_PORT];      // chance that a item starts in the last word of the one before
+  int  back_to_back_pct[N_PORT];      // chance that a cell starts in the last word of the one before
   int  fixed_offset[N_PORT];          // -1: random start offset
-  bit  lane_flush[N_PORT];            // abandon the item in progress and stay idle
+  bit  lane_flush[N_PORT];            // abandon the cell in progress and stay idle
   bit  hairpin_flush;
   int  outstanding[N_SRC];            // accepted cells not yet seen at the egress
   bit  source_busy[N_SRC];
