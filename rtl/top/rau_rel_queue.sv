@@ -1,6 +1,7 @@
 // Two-entry descriptor queue whose input passes straight through while it is empty.
 module rau_rel_queue #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int KEY_W = 1                    // top bits shown from the held entry
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -9,13 +10,14 @@ module rau_rel_queue #(
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
   input  logic             out_take,
+  output logic             held,
+  output logic [KEY_W-1:0] held_key,
   output logic             overflow
 );
 
   logic [1:0]       count_q;
   logic [WIDTH-1:0] first_q;
   logic [WIDTH-1:0] second_q;
-  logic             held;
   logic             push;
   logic             pop;
 
@@ -23,6 +25,7 @@ module rau_rel_queue #(
   assign held      = (count_q != 2'd0);
   assign out_valid = held | in_valid;
   assign out_data  = held ? first_q : in_data;
+  assign held_key  = first_q[WIDTH-1 -: KEY_W];
 
   // OCCUPANCY
   assign pop      = out_take & held;

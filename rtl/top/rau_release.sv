@@ -118,11 +118,13 @@ module rau_release
   logic [N_SRC-1:0]              src_take;
   logic [N_SRC-1:0]              src_overflow;
   logic [HA_W-1:0]               hairpin_data;
+  logic [N_SRC-1:0]              src_held;
+  logic [N_SRC-1:0][CTX_W-1:0]   src_held_ctx;
 
   for (genvar p = 0; p < N_PORT; p++) begin : g_fabric
     logic [FA_W-1:0] queue_data;
 
-    rau_rel_queue #(.WIDTH(FA_W)) u_queue (
+    rau_rel_queue #(.WIDTH(FA_W), .KEY_W(CTX_W)) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
       .in_valid  (fa_valid[p]),
@@ -130,6 +132,8 @@ module rau_release
       .out_valid (src_valid[p]),
       .out_data  (queue_data),
       .out_take  (src_take[p]),
+      .held      (src_held[p]),
+      .held_key  (src_held_ctx[p]),
       .overflow  (src_overflow[p])
     );
 
@@ -140,7 +144,7 @@ module rau_release
     assign src_bank[p] = BANK_W'(p);
   end
 
-  rau_rel_queue #(.WIDTH(HA_W)) u_hairpin_queue (
+  rau_rel_queue #(.WIDTH(HA_W), .KEY_W(CTX_W)) u_hairpin_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (ha_valid),
@@ -148,6 +152,8 @@ module rau_release
     .out_valid (src_valid[N_PORT]),
     .out_data  (hairpin_data),
     .out_take  (src_take[N_PORT]),
+    .held      (src_held[N_PORT]),
+    .held_key  (src_held_ctx[N_PORT]),
     .overflow  (src_overflow[N_PORT])
   );
 
@@ -214,9 +220,21 @@ module rau_release
   logic                 pick_advance;
   logic                 pick_lost;
 
+  // The compares are made on held entries and inputs separately and chosen
+  // afterwards, which keeps the queue output muxes off this path.
+  logic [N_PORT-1:0]    clash_held;
+  logic [N_PORT-1:0]    clash_input;
+
   always_comb begin
     for (int p = 0; p < N_PORT; p++) begin
-      hairpin_clash[p] = src_valid[p] & (src_ctx[p] == src_ctx[N_PORT]);
+      if (src_held[p]) begin
+        clash_held[p]  = src_held_ctx[p] == src_held_ctx[N_PORT];
+        clash_input[p] = src_held_ctx[p] == ha_ctx;
+      end else begin
+        clash_held[p]  = fa_valid[p] & (fa_ctx[p] == src_held_ctx[N_PORT]);
+        clash_input[p] = fa_valid[p] & (fa_ctx[p] == ha_ctx);
+      end
+      hairpin_clash[p] = src_held[N_PORT] ? clash_held[p] : clash_input[p];
     end
     src_open = src_valid;
     src_open[N_PORT] = src_valid[N_PORT] & ~(|hairpin_clash);
