@@ -15,17 +15,20 @@ module rau_rel_queue #(
   output logic             overflow
 );
 
+  // Entries are written in place and read through a pointer, so a pop only
+  // moves the pointer and the data registers never wait for the pick.
   logic [1:0]       count_q;
-  logic [WIDTH-1:0] first_q;
-  logic [WIDTH-1:0] second_q;
+  logic             read_q;
+  logic             write_q;
+  logic [WIDTH-1:0] entry_q [2];
   logic             push;
   logic             pop;
 
   // OUTPUT
   assign held      = (count_q != 2'd0);
   assign out_valid = held | in_valid;
-  assign out_data  = held ? first_q : in_data;
-  assign held_key  = first_q[WIDTH-1 -: KEY_W];
+  assign out_data  = held ? entry_q[read_q] : in_data;
+  assign held_key  = entry_q[read_q][WIDTH-1 -: KEY_W];
 
   // OCCUPANCY
   assign pop      = out_take & held;
@@ -35,20 +38,19 @@ module rau_rel_queue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= 2'd0;
+      read_q  <= 1'b0;
+      write_q <= 1'b0;
     end else begin
       count_q <= count_q + {1'b0, push} - {1'b0, pop};
+      read_q  <= read_q ^ pop;
+      write_q <= write_q ^ push;
     end
   end
 
   // ENTRIES
   always_ff @(posedge clk) begin
-    if (pop) begin
-      first_q <= (count_q == 2'd2) ? second_q : in_data;
-    end else if (push && count_q == 2'd0) begin
-      first_q <= in_data;
-    end
-    if (push && ((count_q == 2'd1 && !pop) || (count_q == 2'd2 && pop))) begin
-      second_q <= in_data;
+    if (push) begin
+      entry_q[write_q] <= in_data;
     end
   end
 
