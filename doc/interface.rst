@@ -389,10 +389,10 @@ Hole skip
 A hole is a head entry that is empty in both streams while some other entry of
 the context is present in either stream. When a hole has lasted HOLE_TIMEOUT
 core cycles, the head advances by one and SKIP_COUNT is incremented. The skip
-takes effect at least HOLE_TIMEOUT cycles after the hole began. It comes at
-most 8 cycles later when the release engine has nothing else to do, and later
-again by one cycle for each arrival, and each operation of a lower context,
-that it serves first. Further arrivals at
+takes effect at least HOLE_TIMEOUT cycles after the hole began, and at most
+HOLE_TIMEOUT + ceil(HOLE_TIMEOUT / 8) + 8 cycles after it when the release
+engine has nothing else to do. It comes later by one cycle for each arrival,
+and each operation of a lower context, that the engine serves first. Further arrivals at
 other entries do not restart the hole. An arrival for the head entry ends it,
 and the timer starts again at the next hole, so every skip moves the head by
 exactly one entry. A cell that arrives after its entry was skipped is STALE.
@@ -684,8 +684,9 @@ resource in one cycle, or states that the order is free.
      - Never. A context whose head bank is being read is not granted.
    * - A register write and traffic
      - A PRIO write applies from the next grant after the write reaches the
-       core. A HOLE_TIMEOUT write applies from the next core cycle, and a timer
-       already past the new value fires then. A write to a counter clears it,
+       core. A HOLE_TIMEOUT write applies to the timers that start after it. A
+       timer already running may fire late, by up to 65,536 core cycles, so
+       software changes HOLE_TIMEOUT with traffic held. A write to a counter clears it,
        and an event in the same core cycle is lost. A read returns the value of
        the core cycle in which the request is sampled. A RATE write is only
        defined with traffic held.
