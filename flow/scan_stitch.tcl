@@ -3,31 +3,40 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set band [expr {round(2.16 * $dbu)}]
 
 # The port or named instance at the root of the clock that reaches a pin.
+# Roots are remembered by net, since thousands of flops share each one.
+set root_of [dict create]
 proc clock_root {iterm roots} {
+    global root_of
     set net [$iterm getNet]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        if {$net eq "NULL"} {
-            return ""
+    set path {}
+    set root ""
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[dict exists $root_of $net]} {
+            set root [dict get $root_of $net]
+            break
         }
+        lappend path $net
+        set input_port ""
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
+                set input_port [$bterm getName]
             }
         }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
+        if {$input_port ne ""} {
+            set root $input_port
+            break
         }
-        if {$driver eq ""} {
-            return ""
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            break
         }
-        if {[$driver getName] in $roots} {
-            return [$driver getName]
+        set inst [$driver getInst]
+        if {[$inst getName] in $roots} {
+            set root [$inst getName]
+            break
         }
         set next "NULL"
-        foreach input [$driver getITerms] {
+        foreach input [$inst getITerms] {
             if {[$input isInputSignal] && [[$input getMTerm] getName] ni {ENA SE}} {
                 set next [$input getNet]
                 break
@@ -35,12 +44,12 @@ proc clock_root {iterm roots} {
         }
         set net $next
     }
-    return ""
+    foreach seen $path {
+        dict set root_of $seen $root
+    }
+    return $root
 }
 
-# RAU_SCAN_CHAINS pairs a clock root (a port, or the instance that drives
-# the tree) with the scan port indices of its chains, so that no chain
-# crosses trees.
 set roots [dict keys $::env(RAU_SCAN_CHAINS)]
 set flops [dict create]
 foreach root $roots {
