@@ -281,17 +281,41 @@ Budgets.
 Decisions from the protocol models
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The message-level Murphi model of the ordering protocol decided three points,
-and each is a rule of the interface specification:
+Two Murphi models check the ordering protocol, one at message level and one
+cycle by cycle in the shape of the release engine. They decided the following
+rules, each shown failing without it:
 
-- The re-arm must keep the head as a floor. With the head forgotten, a context
+- The re-arm keeps the head as a floor. With the head forgotten, a context
   whose head had passed N could be re-armed while a fabric duplicate of N was
   still on its way from another lane. The late copy then set the head back to
-  N, and N left twice. The model fails on that variant and passes with the
-  floor.
+  N, and N left twice.
+- An operation right behind one of its own context takes that one's head,
+  head-valid bit and window write by the forward. Without it a duplicate right
+  behind the first copy is accepted again and leaks a slot, and an arrival
+  right behind an advance is judged against the old head.
+- Two arrivals in consecutive cycles that share a slot word need the slot word
+  forward, or the second overwrites the first's entry with the old value.
+- The arbiter's second stage confirms a grant only while the context is still
+  ready. Without the check one head cell is read twice and its slot freed
+  twice.
+- A skip checks the head entry again when it executes, so an arrival at the
+  head that went first cancels it.
+- The window bit and the slot entry are written in the same cycle, so the bit
+  is never visible first.
 - Order and uniqueness per context hold between core resets, since a core reset
-  forgets every head while sources keep their numbering.
+  forgets every head and floor while sources keep their numbering.
 - Hairpin cells are never lost cells, because the hairpin's CRC is not checked.
+
+A first cycle model of this plan's earlier shape, with one arrival stage per
+stream beside a separate advance path, needed four forwards and a stall
+whenever both check stages held one context. The single pipeline meets all of
+them by construction, which is why the engine is built that way.
+
+Four rules of the engine proved unnecessary for safety in the cycle model: the
+hairpin hold, the second check of a lost advance, the full-mask rewrite at a
+first arrival and keeping context operations from directly following their own
+context. We keep them, because each makes the order at the ports easier to
+state or to check.
 
 Arbiter and lanes
 ^^^^^^^^^^^^^^^^^

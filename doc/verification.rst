@@ -4,7 +4,7 @@ Nabarlek-RAU verification plan
 Nabarlek-RAU's main job is ordering: every source context's cells must leave
 in sequence order, once each, with every drop counted in its class. We verify
 it at three levels. Two Murphi models check the ordering protocol and the
-release engine's pipeline beside the RTL. A reference model
+release engine's pipeline. A reference model
 (``model/rau_model_pkg.sv``) holds the cell format, the sequence rules, the
 counters and the register map of the interface specification. A self-checking
 top-level testbench (``tb/rau_tb.sv``), written from the specification apart
@@ -235,41 +235,87 @@ Runs and cases
 Models
 ------
 
-``make model`` runs the Murphi models outside CI with Rumur. A model that runs
-past five minutes is cut down, and each broken variant in ``model/murphi/bad``
-must fail.
+``make model`` runs the two Murphi models outside CI with Rumur on 4 threads,
+and ``make model-selftest`` runs six broken variants (``model/murphi/bad``), each
+of which must fail with the error that its patch names. A model that runs past
+five minutes is cut down.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 22 78
 
    * - Model
      - What it holds
    * - ``release_messages.m``
-     - The ordering protocol at message level: two contexts, sequence numbers
-       mod 16, windows of four entries, two slots per bank, two partitions and
-       the hairpin, lanes and descriptor queues of two. It has arrivals on both
-       streams with duplicates, late and lost cells, the lagging filter copies,
-       hole skips, the re-arm, head advances, slot frees and a core reset with
-       the head-valid bits. It checks that every slot has exactly one owner,
-       that every window entry names its own cell, that an entry is present in
-       one stream only, the release order per context, and that every source
-       can send again.
+     - The ordering protocol at message level. Arrivals on both streams with
+       duplicates, late and lost cells, lagging filter copies, hole skips, the
+       re-arm with its floor, head advances, slot frees and a core reset with
+       the head-valid bits.
    * - ``release_pipeline.m``
-     - The release engine's read and execute stages cycle by cycle, with the
-       window, slot and head tables and only the stalls and forwards that the
-       plan states. In progress.
+     - The release engine cycle by cycle: one pick, read and execute pipeline
+       for both streams and the context operations, the forward of head,
+       head-valid bit and window write to the next operation of a context, the
+       slot word forward, the two-stage grant with its ready check, the lost,
+       advance and timer requests and the hairpin hold. It also compares every
+       arrival's judgement on its pipelined copy with one on the tables as
+       they stand.
 
-The message model's checks each fail on a broken variant: the re-arm without
-the floor releases a cell twice (DR-22), a unit without the re-arm or without
-the hole skip loses liveness, and a duplicate check that reads one stream only
-leaves an entry in one stream. Its findings are rules of the specification,
-listed in the plan, section Decisions from the protocol models.
+Both models check that every slot is referenced exactly once, that every
+present window entry names its own cell, that the released cell is the stored
+one, that release order per context rises strictly between core resets, that
+no entry is present in both streams, that a context without a valid head has
+empty windows, and that every source can always send a new number again.
 
-The message model leaves out the cycle timing, the arbiter's priority, the
-register port and the clocks. The sequence numbers are reduced to mod 16 with
-sources kept within seven numbers of every live number, which keeps the compares
-free of aliasing as the 16-bit numbers are.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run on a clean export of d402f7f
+     - Result
+   * - ``release_messages``
+     - pass, 999,708 states, 57 s
+   * - ``release_pipeline``
+     - pass, 1,727,692 states, 19 s
+   * - ``release_messages-no-floor``
+     - fails as intended, "context released out of order" (DR-22)
+   * - ``release_messages-no-rearm``
+     - fails as intended, liveness "every source can send again" (DR-16)
+   * - ``release_messages-own-stream-duplicate``
+     - fails as intended, "entry in one stream only" (DR-5)
+   * - ``release_pipeline-no-context-forward``
+     - fails as intended, "arrival judged on a stale copy" (DR-3, DR-18)
+   * - ``release_pipeline-no-ready-recheck``
+     - fails as intended, "read of a free slot"
+   * - ``release_pipeline-no-word-forward``
+     - fails as intended, "slot owned exactly once" (DR-4)
+
+What the models decided is written into the plan, section Decisions from the
+protocol models. They leave out the following:
+
+- Both models hold one context. With two, neither finished in five minutes on
+  4 threads, and neither found an error before it stopped. Contexts share only
+  slots, read lanes and the arbiter, and that sharing is left to the
+  testbench's 64-context workload.
+- Sequence numbers are ages behind the source, with a window of four entries
+  and six live numbers in the message model and two and three in the cycle
+  model. The wrap of the 16-bit number and cells delayed by half the sequence
+  space are not modelled.
+- The message model has one descriptor in flight per partition, two
+  partitions and the hairpin, two slots per bank and one read lane. A filter
+  copy may drop any cell behind the last broadcast head, or not. Lane resets,
+  FIFOs, bank writes and egress staging are absent.
+- The cycle model has one fabric queue head and one hairpin queue head instead
+  of nine queues, two slots per bank, one slot word per stream and context and
+  one read lane. The arbiter is a free choice among ready contexts, and the
+  timers fire at any point once their condition holds. Macro port conflicts,
+  the read stage's stall on a claimed slot macro, the head broadcast and the
+  filters are left out, since they only delay an operation.
+- Each run has one core reset, and liveness is checked once it is spent.
+
+The models propose two testbench cases that the bench does not have yet: the
+same cell from two ports with descriptors one cycle apart (one leaves, one is
+DUPLICATE, and no slot leaks later), and one context with 16 cells ready at once
+and the egress open (each cell leaves exactly once).
 
 Mutants and coverage
 --------------------
@@ -349,5 +395,5 @@ fixed, so this table is a snapshot, not a verdict.
 
 The latency run ends its log with ``BENCH PASS``, but ``make test`` reads the
 last line of the log, which Verilator fills with its own report, so it lists
-that run as failed too. The models, mutants, coverage and the checks outside
-the testbench have not run yet. Flow results are in ``runs/``.
+that run as failed too. The models' results are given above. Mutants,
+coverage and the checks outside the testbench have not run yet. Flow results are in ``runs/``.
