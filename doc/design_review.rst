@@ -47,7 +47,8 @@ test or run yet.
        engine's pipeline. An operation right behind one of its own context
        takes that one's new head and window write by a forward, and older
        writes have landed before the next read.
-     - Run ``ordering`` (``dr3_arrival_during_advance``). Pipeline model open.
+     - Run ``ordering`` (``dr3_arrival_during_advance``). Cycle model, which
+       fails without the context forward.
    * - DR-4
      - Read-modify-write of a slot-entry word without a write mask loses an
        entry when neighbouring sequences of one context arrive back to back.
@@ -56,7 +57,8 @@ test or run yet.
        A read of the word that the execute stage is writing takes the merged
        word by a forward. The window bit is set in the same cycle as the slot
        entry is written.
-     - Run ``ordering`` (``dr4_neighbour_slot_entries``). Pipeline model open.
+     - Run ``ordering`` (``dr4_neighbour_slot_entries``). Cycle model, which
+       fails without the slot word forward.
    * - DR-5
      - Blind window writes let a duplicate overwrite a slot entry and leak a
        slot, and a late cell written in the cycle of a hole skip appears later
@@ -166,7 +168,8 @@ test or run yet.
      - Operations on one context are serialized, and an arrival right behind
        an advance takes the new head and the cleared present bits together by
        a forward.
-     - Run ``ordering`` (``case3_full_window_at_grant``)
+     - Run ``ordering`` (``case3_full_window_at_grant``). Cycle model, which
+       fails without the context forward.
    * - DR-19
      - Both arrival paths start one context in the same cycle after a core
        reset, and the later head value wins. An old cell then stands for a
