@@ -407,21 +407,9 @@ package rau_model_pkg;
       return count_holes;
     endfunction
 
-    // Removes a cell that never reached the unit (lost to a lane reset) from the model.
-    function void retract(rau_cell item);
-      int entry;
-      entry = item.seq % WIN;
-      foreach (release_queue[item.ctx][i]) begin
-        if (release_queue[item.ctx][i] == item) begin
-          release_queue[item.ctx].delete(i);
-          head[item.ctx] = item.seq;
-          return;
-        end
-      end
-      if (window_used[item.ctx][entry] && window[item.ctx][entry] == item) begin
-        window_used[item.ctx][entry] = 0;
-        window[item.ctx][entry] = null;
-      end
+    // Expects a cell at the end of its context's release order without judging it.
+    function void expect_cell(rau_cell item);
+      release_queue[item.ctx].push_back(item);
     endfunction
 
     // REGISTERS

@@ -228,7 +228,7 @@ module rau_tb;
     if (result == OUT_ACCEPT) begin
       outstanding[item.src]++;
     end
-    source_queue[item.src].push_back(item);
+    queue_cell(item.src, item);
     return result;
   endfunction
 
@@ -528,7 +528,7 @@ module rau_tb;
   task automatic core_reset_pulse(realtime length, bit hairpin_first);
     traffic_on = 0;
     for (int s = 0; s < source_count; s++) begin
-      source_queue[s].delete();
+      clear_queue(s);
       outstanding[s] = 0;
     end
     hairpin_flush = 1;
@@ -871,7 +871,7 @@ module rau_tb;
     item.truncate_bytes = 96;
     item.outcome = EV_HDR_BAD;
     model.count(HAIRPIN, EV_HDR_BAD);
-    source_queue[HAIRPIN].push_back(item);
+    queue_cell(HAIRPIN, item);
     next_seq[c]++;
     void'(send_next(HAIRPIN, c));
     settle(4000);
@@ -924,42 +924,31 @@ module rau_tb;
   endtask
 
   // RESETS
+  // Cells of the lane already on their way may be lost to the flush. Each lost one leaves a
+  // hole that the next cell of its context gets past with a skip, so they are optional.
   task automatic lane_reset_pulse(int lane, realtime length);
-    int first_ctx;
-    source_hold[lane] = 1;
-    for (int i = source_queue[lane].size() - 1; i >= 0; i--) begin
-      model.retract(source_queue[lane][i]);
-      if (source_queue[lane][i].outcome == OUT_ACCEPT) begin
-        outstanding[lane]--;
-      end
-      next_seq[source_queue[lane][i].ctx] = source_queue[lane][i].seq;
+    bit queued[int];
+    foreach (source_queue[lane][i]) begin
+      queued[source_queue[lane][i].id] = 1;
     end
-    source_queue[lane].delete();
     for (int c = lane; c < context_count; c += N_SRC) begin
       foreach (model.release_queue[c][i]) begin
-        model.release_queue[c][i].optional = 1;
+        if (model.release_queue[c][i].src == lane && !queued.exists(model.release_queue[c][i].id)) begin
+          model.release_queue[c][i].optional = 1;
+          model.release_queue[c][i].alt_outcome = OUT_NONE;
+          model.release_queue[c][i].alt_skips = 1;
+        end
       end
     end
+    source_hold[lane] = 1;
+    lane_flush[lane] = 1;
+    #0.3;
     lrst_n[lane] = 1'b0;
     #(length);
     lrst_n[lane] = 1'b1;
-    lane_edges(lane, 3);
-
-    // Cells of this lane that did not get through are taken back and sent again.
-    cycles(400);
-    for (int c = lane; c < context_count; c += N_SRC) begin
-      for (int i = model.release_queue[c].size() - 1; i >= 0; i--) begin
-        if (model.release_queue[c][i].optional && !model.release_queue[c][i].released) begin
-          outstanding[lane]--;
-          next_seq[c] = model.release_queue[c][i].seq;
-          model.retract(model.release_queue[c][i]);
-        end
-      end
-      if (epoch_cell[c] != null && !epoch_cell[c].released) begin
-        epoch_cell[c] = null;
-        model.head_valid[c] = 0;
-      end
-    end
+    lane_edges(lane, 2);
+    #0.1;
+    lane_flush[lane] = 0;
     source_hold[lane] = 0;
   endtask
 
@@ -972,6 +961,7 @@ module rau_tb;
     map_by_source = 1;
     set_lane_gaps(30);
     word_gap_pct[HAIRPIN] = 30;
+    reg_write(REG_HOLE_TIMEOUT, 120);
 
     case_begin("dr6_core_reset_mid_traffic");
     start_traffic(9'h1FF, 0, N_CTX - 1);
@@ -980,7 +970,7 @@ module rau_tb;
       core_reset_pulse(64.0, 1);
     join_none
     @(posedge crst_n);
-    reg_write(REG_HOLE_TIMEOUT, 777);
+    reg_write(REG_HOLE_TIMEOUT, 120);
     reg_check(REG_HOLE_TIMEOUT);
     lane_edges(0, 10);
     start_traffic(9'h1FF, 0, N_CTX - 1);
@@ -1067,7 +1057,7 @@ module rau_tb;
     cycles(800);
     traffic_on = 0;
     for (int s = 0; s < source_count; s++) begin
-      source_queue[s].delete();
+      clear_queue(s);
       outstanding[s] = 0;
     end
     hairpin_flush = 1;
@@ -1253,9 +1243,9 @@ module rau_tb;
       void'(send(late));
       item.optional = 1;
       item.alt_outcome = EV_STALE;
-      source_queue[HAIRPIN].delete();
+      clear_queue(HAIRPIN);
       cycles(k);
-      source_queue[HAIRPIN].push_back(late);
+      queue_cell(HAIRPIN, late);
       cycles(60);
     end
     drain(4000);
@@ -1272,9 +1262,9 @@ module rau_tb;
       next_seq[c] = h + 1;
       void'(send(item));
       void'(send(late));
-      source_queue[HAIRPIN].delete();
+      clear_queue(HAIRPIN);
       cycles(k + 8);
-      source_queue[HAIRPIN].push_back(late);
+      queue_cell(HAIRPIN, late);
       cycles(60);
     end
     drain(4000);
@@ -1406,8 +1396,8 @@ module rau_tb;
       late.alt_outcome = EV_BEYOND;
       outstanding[1]++;
       late.t_sent = $realtime;
-      model.release_queue[c].push_back(late);
-      source_queue[1].push_back(late);
+      model.expect_cell(late);
+      queue_cell(1, late);
       drain(4000);
       next_seq[c] = late.released ? h + WIN + 1 : h + WIN;
       model.head[c] = next_seq[c];

@@ -73,7 +73,7 @@ package rau_tb_pkg;
     port_count = N_PORT;
     model = new();
     for (int s = 0; s < source_count; s++) begin
-      source_queue[s].delete();
+      clear_queue(s);
       word_gap_pct[s] = 0;
       outstanding[s] = 0;
       source_busy[s] = 0;
@@ -98,6 +98,16 @@ package rau_tb_pkg;
     next_id = 1;
   endfunction
 
+  // Whole-element assignments: the simulator loses a push_back to an element of an array of
+  // queues picked by a variable index inside nested functions.
+  function automatic void queue_cell(int src, rau_cell item);
+    source_queue[src] = {source_queue[src], item};
+  endfunction
+
+  function automatic void clear_queue(int src);
+    source_queue[src] = {};
+  endfunction
+
   function automatic int ceil_cycles(realtime span);
     int cycles;
     cycles = int'(span / core_period);
@@ -107,13 +117,15 @@ package rau_tb_pkg;
     return cycles;
   endfunction
 
-  // An optional cell passed over by a later one of its context did not leave, so its
-  // alternative outcome is counted.
-  function automatic void give_up(rau_cell item);
+  // An optional cell that did not leave counts its alternative outcome, and the skips that its
+  // absence implies once a later cell of its context has left.
+  function automatic void give_up(rau_cell item, bit passed_over);
     if (item.alt_outcome < N_CLASS) begin
       model.count(item.src, item.alt_outcome);
     end
-    model.skip_count += item.alt_skips;
+    if (passed_over) begin
+      model.skip_count += item.alt_skips;
+    end
     if (item.outcome == OUT_ACCEPT) begin
       outstanding[item.src]--;
     end
@@ -180,7 +192,7 @@ package rau_tb_pkg;
       return;
     end
     for (int i = 0; i < found; i++) begin
-      give_up(model.release_queue[ctx].pop_front());
+      give_up(model.release_queue[ctx].pop_front(), 1);
     end
     item = model.release_queue[ctx].pop_front();
 
@@ -240,7 +252,7 @@ package rau_tb_pkg;
   function automatic void give_up_all();
     for (int c = 0; c < context_count; c++) begin
       while (model.release_queue[c].size() != 0 && model.release_queue[c][0].optional) begin
-        give_up(model.release_queue[c].pop_front());
+        give_up(model.release_queue[c].pop_front(), 0);
       end
     end
   endfunction
