@@ -1219,6 +1219,8 @@ module rau_tb;
     logic [31:0] fabric_dup;
     logic [31:0] hairpin_dup;
     logic [31:0] fabric_stale;
+    logic [31:0] first_dup;
+    logic [31:0] second_dup;
     logic [31:0] hairpin_stale;
     int h;
     int c;
@@ -1402,6 +1404,57 @@ module rau_tb;
       next_seq[c] = late.released ? h + WIN + 1 : h + WIN;
       model.head[c] = next_seq[c];
     end
+    check_counters(9'h1FF);
+    case_end();
+
+    // One cell from two lanes whose descriptors meet the arrival stage in the same or the next
+    // cycles: one copy leaves and the other is counted once, on either lane.
+    case_begin("p2_dup_next_cycle");
+    for (int d = 0; d < 4; d++) begin
+      c = 14 + d;
+      open_context(c, 0);
+      h = next_seq[c];
+      item = make(1, c, h + 1);
+      copy = new(item.id, 2, c, h + 1);
+      void'(send(item));
+      void'(send(copy));
+      clear_queue(2);
+      lane_edges(2, d);
+      queue_cell(2, copy);
+      cycles(60);
+      void'(send(make(0, c, h)));
+      next_seq[c] = h + 2;
+    end
+    drain(4000);
+    expected_dup = model.drop_count[1][EV_DUPLICATE] + model.drop_count[2][EV_DUPLICATE];
+    reg_read(REG_DROP + 8 + EV_DUPLICATE, first_dup);
+    reg_read(REG_DROP + 16 + EV_DUPLICATE, second_dup);
+    if (first_dup + second_dup != expected_dup) begin
+      fail($sformatf("one cell from two lanes: %0d + %0d duplicates, expected %0d", first_dup, second_dup,
+                     expected_dup));
+    end
+    model.drop_count[1][EV_DUPLICATE] = first_dup;
+    model.drop_count[2][EV_DUPLICATE] = second_dup;
+    for (int k = 0; k < 40; k++) begin
+      void'(send_next(1 + (k % 2), 14 + (k % 4)));
+      wait_outstanding(1 + (k % 2), 20);
+    end
+    drain(4000);
+    check_counters(9'h1FF);
+    case_end();
+
+    // Seventeen cells of one context become ready at once and are granted back to back.
+    case_begin("p3_one_context_back_to_back_grants");
+    c = 18;
+    open_context(c, 0);
+    h = next_seq[c];
+    for (int k = 1; k <= 16; k++) begin
+      void'(send(make(k % N_PORT, c, h + k)));
+    end
+    cycles(120);
+    void'(send(make(0, c, h)));
+    next_seq[c] = h + 17;
+    drain(4000);
     check_counters(9'h1FF);
     case_end();
 
