@@ -34,8 +34,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
 
 # TEST CONTROLS
 if {$mode eq "shift"} {
+    # test_mode selects tclk at every tree root while shifting; scan_en
+    # stays free so that shift paths are timed and repaired for hold.
     set_case_analysis 1 [get_ports test_mode]
 } else {
+    # Functional modes hold test_mode, scan_en and the scan inputs at 0,
+    # which selects the functional clocks and every flop's D input.
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports {scan_in[*]}]
@@ -98,8 +102,17 @@ if {$mode eq "shift"} {
     # SCAN
     # The chains carry data only while scan_en is high, which the shift
     # mode times. Here the last flop of each chain still drives scan_out,
-    # and one scan period bounds it.
-    set_max_delay 10000.0 -to [get_ports {scan_out[*]}]
+    # and one scan period bounds it. The synthesized netlist ties the
+    # outputs low until the flow stitches the chains.
+    set chain_outputs {}
+    foreach port [get_ports {scan_out[*]}] {
+        if {[llength [all_fanin -to $port -startpoints_only]]} {
+            lappend chain_outputs $port
+        }
+    }
+    if {[llength $chain_outputs]} {
+        set_max_delay 10000.0 -to $chain_outputs
+    }
 
     # LANE TO CORE CROSSINGS
     # Gray pointers and the flush handshake of the lane FIFO pass through

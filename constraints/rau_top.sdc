@@ -5,15 +5,17 @@ if {$mode ni {high low shift}} {
 }
 
 # CORE CLOCKS
+# Both sources run in every mode. In shift they clock only the glitch-free
+# mux's own synchronizers, and the test mux gives the core tree tclk.
+create_clock -name cclk_a -period 941.18 [get_ports cclk_a]
+set_clock_uncertainty -setup 28.3 [get_clocks cclk_a]
+set_clock_uncertainty -hold 8.0 [get_clocks cclk_a]
+
+create_clock -name cclk_b -period 1333.33 [get_ports cclk_b]
+set_clock_uncertainty -setup 40.0 [get_clocks cclk_b]
+set_clock_uncertainty -hold 8.0 [get_clocks cclk_b]
+
 if {$mode ne "shift"} {
-    create_clock -name cclk_a -period 941.18 [get_ports cclk_a]
-    set_clock_uncertainty -setup 28.3 [get_clocks cclk_a]
-    set_clock_uncertainty -hold 8.0 [get_clocks cclk_a]
-
-    create_clock -name cclk_b -period 1333.33 [get_ports cclk_b]
-    set_clock_uncertainty -setup 40.0 [get_clocks cclk_b]
-    set_clock_uncertainty -hold 8.0 [get_clocks cclk_b]
-
     # The glitch-free mux passes one core clock at a time. Holding the
     # deselected branch's clock gate enable at 0 removes that clock from
     # the tree, so each mode times one core clock.
@@ -63,8 +65,12 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 
 # TEST CONTROLS
 if {$mode eq "shift"} {
+    # test_mode selects tclk at every tree root while shifting; scan_en
+    # stays free so that shift paths are timed and repaired for hold.
     set_case_analysis 1 [get_ports test_mode]
 } else {
+    # Functional modes hold test_mode, scan_en and the scan inputs at 0,
+    # which selects the functional clocks and every flop's D input.
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports {scan_in[*]}]
@@ -103,6 +109,13 @@ if {$mode eq "shift"} {
     # resets inactive while shifting.
     set_max_delay 10000.0 -ignore_clock_latency -from [get_ports {crst_n lrst*_n rrst_n}]
     set_false_path -hold -from [get_ports {crst_n lrst*_n rrst_n}]
+
+    # SOURCE CLOCK GATES
+    # scan_en also opens the two source gates of the glitch-free mux, whose
+    # output the test mux ignores while shifting. It settles before the
+    # first shift edge, so one scan period bounds it.
+    set_max_delay 10000.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins {u_clocks.u_switch.u_gate_*.u_icg/SE}]
+    set_false_path -hold -from [get_ports scan_en] -to [get_pins {u_clocks.u_switch.u_gate_*.u_icg/SE}]
 } else {
     set core_clock [at_mean_arrival $core_clock_name]
 
@@ -136,8 +149,17 @@ if {$mode eq "shift"} {
     # SCAN
     # The chains carry data only while scan_en is high, which the shift
     # mode times. Here the last flop of each chain still drives scan_out,
-    # and one scan period bounds it.
-    set_max_delay 10000.0 -to [get_ports {scan_out[*]}]
+    # and one scan period bounds it. The synthesized netlist ties the
+    # outputs low until the flow stitches the chains.
+    set chain_outputs {}
+    foreach port [get_ports {scan_out[*]}] {
+        if {[llength [all_fanin -to $port -startpoints_only]]} {
+            lappend chain_outputs $port
+        }
+    }
+    if {[llength $chain_outputs]} {
+        set_max_delay 10000.0 -to $chain_outputs
+    }
 
     # RESETS
     # Each reset is asserted asynchronously and released through a
@@ -149,14 +171,6 @@ if {$mode eq "shift"} {
     set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rrst_n]
     set_false_path -hold -from [get_ports rrst_n]
 
-    # CORE CLOCK MUX ENABLES
-    # Each source domain synchronizes the other's enable in two flops
-    # before its clock gate opens; one core period bounds the crossing.
-    set_max_delay 941.18 -ignore_clock_latency -from [get_clocks cclk_a] -to [get_clocks cclk_b]
-    set_false_path -hold -from [get_clocks cclk_a] -to [get_clocks cclk_b]
-    set_max_delay 941.18 -ignore_clock_latency -from [get_clocks cclk_b] -to [get_clocks cclk_a]
-    set_false_path -hold -from [get_clocks cclk_b] -to [get_clocks cclk_a]
-
     # REGISTER PORT TO CORE
     # Request and acknowledge cross in two-flop synchronizers, and address
     # and data are held stable while the request is high.
@@ -164,4 +178,18 @@ if {$mode eq "shift"} {
     set_false_path -hold -from [get_clocks rclk] -to [get_clocks $core_clock_name]
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks $core_clock_name] -to [get_clocks rclk]
     set_false_path -hold -from [get_clocks $core_clock_name] -to [get_clocks rclk]
+}
+
+# CORE CLOCK MUX ENABLES
+# Each source domain synchronizes the other's enable and the rate select in
+# two flops before its clock gate opens, and the core domain synchronizes
+# both enables for CLKSTAT. One core period bounds each crossing.
+set switch_clocks [list cclk_a cclk_b [expr {$mode eq "shift" ? "tclk" : $core_clock_name}]]
+foreach from [lsort -unique $switch_clocks] {
+    foreach to [lsort -unique $switch_clocks] {
+        if {$from ne $to} {
+            set_max_delay 941.18 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+            set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+        }
+    }
 }

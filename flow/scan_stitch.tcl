@@ -4,15 +4,16 @@ set band [expr {round(2.16 * $dbu)}]
 
 # The port or named instance at the root of the clock that reaches a pin.
 # Roots are remembered by net, since thousands of flops share each one.
-set root_of [dict create]
+# The flow sources this file inside a procedure, hence the global name.
+set ::scan_root_of [dict create]
 proc clock_root {iterm roots} {
-    global root_of
+    global scan_root_of
     set net [$iterm getNet]
     set path {}
     set root ""
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        if {[dict exists $root_of $net]} {
-            set root [dict get $root_of $net]
+        if {[dict exists $scan_root_of $net]} {
+            set root [dict get $scan_root_of $net]
             break
         }
         lappend path $net
@@ -45,7 +46,7 @@ proc clock_root {iterm roots} {
         set net $next
     }
     foreach seen $path {
-        dict set root_of $seen $root
+        dict set scan_root_of $seen $root
     }
     return $root
 }
