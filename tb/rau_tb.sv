@@ -1225,6 +1225,8 @@ module rau_tb;
     int h;
     int c;
     int expected_dup;
+    int taken;
+    rau_cell racers[$];
 
     set_lane_gaps(0);
     word_gap_pct[HAIRPIN] = 0;
@@ -1245,12 +1247,19 @@ module rau_tb;
       void'(send(late));
       item.optional = 1;
       item.alt_outcome = EV_STALE;
+      racers.push_back(item);
       clear_queue(HAIRPIN);
       cycles(k);
       queue_cell(HAIRPIN, late);
       cycles(60);
     end
     drain(4000);
+    taken = 0;
+    foreach (racers[i]) begin
+      taken += racers[i].released;
+    end
+    racers.delete();
+    $display("case4: the fabric cell was released first in %0d of 30 trials and STALE in the rest", taken);
     check_counters(9'h1FF);
 
     // The same sequence number on both streams: one copy leaves and the other is counted once,
@@ -1363,10 +1372,17 @@ module rau_tb;
       late.optional = 1;
       late.alt_outcome = EV_STALE;
       late.alt_skips = 1;
+      racers.push_back(late);
       next_seq[c] = h + 2;
       cycles(120);
     end
     drain(4000);
+    taken = 0;
+    foreach (racers[i]) begin
+      taken += racers[i].released;
+    end
+    racers.delete();
+    $display("dr5 race: the late head cell was taken in %0d of 16 trials and STALE in the rest", taken);
     reg_write(REG_HOLE_TIMEOUT, 1024);
     for (int k = 0; k < 16; k++) begin
       c = (k < 12) ? 2 + k : 8 + k;
@@ -1383,6 +1399,7 @@ module rau_tb;
 
     // Cell 132 reaches a full window in the cycles around the grant of head 100.
     case_begin("case3_full_window_at_grant");
+    taken = 0;
     for (int d = 0; d < 8; d++) begin
       c = 40 + d;
       open_context(c, 0);
@@ -1403,7 +1420,9 @@ module rau_tb;
       drain(4000);
       next_seq[c] = late.released ? h + WIN + 1 : h + WIN;
       model.head[c] = next_seq[c];
+      taken += late.released;
     end
+    $display("case3: the cell 32 ahead was taken in %0d of 8 trials and BEYOND in the rest", taken);
     check_counters(9'h1FF);
     case_end();
 
