@@ -68,7 +68,8 @@ test or run yet.
        earlier operation on its context. Duplicates and late cells are dropped
        and their slots freed, and an arrival at the head ends a pending hole.
      - Runs ``errors`` (``err_duplicate``) and ``ordering``
-       (``dr5_duplicates_from_other_lanes``, ``dr5_late_cell_racing_skip``).
+       (``dr5_duplicates_from_other_lanes``, ``dr5_late_cell_racing_skip``,
+       ``p2_dup_next_cycle``).
        Message model, which fails when the duplicate check reads one stream
        only.
    * - DR-6

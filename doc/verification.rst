@@ -223,6 +223,15 @@ Runs and cases
      - 60 cells on one lane at full rate with ``eg_ready`` at 70%, so one bank
        is read back to back while it is written, then 60 hairpin cells, every
        byte checked
+   * - ``ordering``
+     - ``p2_dup_next_cycle``
+     - One cell from two lanes whose copies reach the release engine in
+       consecutive cycles, on four contexts: one copy leaves, the other is
+       DUPLICATE, and no slot leaks
+   * - ``ordering``
+     - ``p3_one_context_back_to_back_grants``
+     - 16 cells of one context held behind a missing head cell, then the head
+       cell, so 17 cells are granted back to back: each leaves exactly once
    * - ``one_context``
      - ``dr1_dr7_one_context_window_edge``
      - One context from all lanes and the hairpin, each cell sent at the edge
@@ -312,10 +321,9 @@ protocol models. They leave out the following:
   filters are left out, since they only delay an operation.
 - Each run has one core reset, and liveness is checked once it is spent.
 
-The models propose two testbench cases that the bench does not have yet: the
-same cell from two ports with descriptors one cycle apart (one leaves, one is
-DUPLICATE, and no slot leaks later), and one context with 16 cells ready at once
-and the egress open (each cell leaves exactly once).
+The cycle model's two counterexample shapes are testbench cases of the
+``ordering`` run, ``p2_dup_next_cycle`` and
+``p3_one_context_back_to_back_grants``.
 
 Mutants and coverage
 --------------------
@@ -342,58 +350,57 @@ Some targets are checked outside the testbench:
 Results
 -------
 
-We ran every testbench run on a clean export of commit 15ac3e5. The design
-faults that the testbench found are listed in ``tb/pending`` and are being
-fixed, so this table is a snapshot, not a verdict.
+We ran every testbench run on a clean export of commit aef01eb, with seed 0.
+All 11 runs and all 41 cases pass, and ``tb/pending`` is empty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 70
+   :widths: 18 12 70
 
    * - Run
      - Result
-     - Cases passed, and figures
+     - Figures
    * - ``workload``
-     - fail
-     - none; ``egress_words_per_kcycle`` 8, because cells from several lanes
-       are lost
+     - pass
+     - ``egress_words_per_kcycle`` 941, against a goal of at least 1,000
+       (1,351 cells out in 16,344 core cycles)
    * - ``latency``
      - pass
-     - ``latency_single_cells``; ``cell_latency_cycles`` 28 (limit 32), and 34
-       cycles to the last word
+     - ``cell_latency_cycles`` 28, against a limit of 32, and 34 cycles to the
+       last word
    * - ``low``
-     - fail
-     - none
+     - pass
+     -
    * - ``errors``
-     - fail
-     - ``err_stale``, ``err_beyond_window``, ``err_hole_timeout``
+     - pass
+     -
    * - ``resets``
-     - fail
-     - ``rst_lane_first_cell_after_release``,
-       ``dr13_register_reset_during_write``,
-       ``dr14_core_reset_in_each_hairpin_word``
+     - pass
+     -
    * - ``rateswitch``
-     - fail
-     - none
+     - pass
+     -
    * - ``backpressure``
-     - fail
-     - none
+     - pass
+     -
    * - ``regport``
-     - fail
-     - ``regport_reset_values``, ``regport_write_read``,
-       ``regport_counters_clear_on_write``
+     - pass
+     -
    * - ``ordering``
-     - fail
-     - ``case4_both_streams_first_arrival``, ``dr3_arrival_during_advance``,
-       ``dr4_neighbour_slot_entries``
+     - pass
+     -
    * - ``one_context``
-     - fail
-     - none; ``one_context_words_per_kcycle`` 0
+     - pass
+     - ``one_context_words_per_kcycle`` 220
    * - ``hairpin_heavy``
-     - fail
-     - none; ``hairpin_heavy_words_per_kcycle`` 7
+     - pass
+     - ``hairpin_heavy_words_per_kcycle`` 505
 
-The latency run ends its log with ``BENCH PASS``, but ``make test`` reads the
-last line of the log, which Verilator fills with its own report, so it lists
-that run as failed too. The models' results are given above. Mutants,
-coverage and the checks outside the testbench have not run yet. Flow results are in ``runs/``.
+The throughput goal is missed: the sustained workload gives 941 words per
+1,000 cycles, not 1,000. Whether the unit or the workload's offered load
+limits it is not known yet, and the miss stays listed until a run shows the
+cause. One context alone reaches 220, well below the 800 that the grant
+spacing allows, and the hairpin-heavy run 505, about the half rate of a
+backlog held in one bank. The models' results are given above. Mutants,
+coverage and the checks outside the testbench have not run yet. Flow results
+are in ``runs/``.
