@@ -400,7 +400,7 @@ The throughput goal is missed: the sustained workload gives 941 words per
 1,000 cycles, not 1,000. Whether the unit or the workload's offered load
 limits it is not known yet, and the miss stays listed until a run shows the
 cause. One context alone reaches 220, well below the 800 that the grant
-spacing allows, and the hairpin-heavy run 505, about the half rate of a
-backlog held in one bank. The models' results are given above. Mutants,
+spacing allows. The hairpin-heavy run gives 505, close to the hairpin's own
+input rate of one cell every eight cycles (500) plus the light lane traffic. The models' results are given above. Mutants,
 coverage and the checks outside the testbench have not run yet. Flow results
 are in ``runs/``.
