@@ -153,7 +153,7 @@ if {$mode eq "shift"} {
     # outputs low until the flow stitches the chains.
     set chain_outputs {}
     foreach port [get_ports {scan_out[*]}] {
-        if {[llength [all_fanin -to $port -startpoints_only]]} {
+        if {[llength [get_fanin -to $port -flat -startpoints_only]]} {
             lappend chain_outputs $port
         }
     }
