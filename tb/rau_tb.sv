@@ -47,12 +47,12 @@ module rau_tb;
     end
   end
 
-  // Lanes run at one rate. Their phases are spread over a lane period with +lane_skew=1; by
-  // default they share one phase, which keeps the simulator's event count down.
+  // Lanes run at one rate with their phases spread over a lane period; +lane_skew=0 gives
+  // them one phase.
   for (genvar p = 0; p < N_PORT; p++) begin : g_lclk
     initial begin
       int skew;
-      skew = 0;
+      skew = 1;
       void'($value$plusargs("lane_skew=%d", skew));
       #((skew != 0) ? 0.137 * p + 0.05 : 0.05);
       forever begin
@@ -1095,7 +1095,9 @@ module rau_tb;
   task automatic run_regport();
     logic [31:0] value;
     int unsigned unmapped[6] = '{10'h005, 10'h00F, 10'h014, 10'h0FF, 10'h148, 10'h3FF};
-    int ctx_of[10] = '{3, 17, 20, 33, 40, 49, 58, 63, 8, 30};
+    int ctx_of[15] = '{3, 20, 33, 17, 49, 54, 55, 56, 57, 58, 59, 60, 61, 62, 63};
+    int src_of[15] = '{5, 6, 7, HAIRPIN, HAIRPIN, 0, 1, 2, 3, 4, 0, 1, 2, 3, 4};
+    int first;
     int order[$];
     int key_a;
     int key_b;
@@ -1148,26 +1150,30 @@ module rau_tb;
     check_counters(9'h1FF);
     case_end();
 
-    // Ten cells in ten banks wait behind a held egress, and all but the ones already staged
-    // must leave in class order, lowest context first.
+    // Five cells in five banks wait behind a held egress whose staging is already full of
+    // filler cells from five other banks. Once the egress opens they must leave in class order,
+    // lowest context first; the fillers have class 0 and the highest context numbers.
     case_begin("regport_prio_bitmap_order");
     for (int k = 0; k < N_PRIO_REG; k++) begin
-      reg_write(REG_PRIO + k, $urandom());
+      reg_write(REG_PRIO + k, (k == N_PRIO_REG - 1) ? ($urandom() & 32'h0000_0FFF) : $urandom());
     end
     ready_mode = 2;
-    for (int i = 0; i < 10; i++) begin
-      open_context_held(ctx_of[i], (i < N_PORT) ? i : HAIRPIN);
+    for (int i = 0; i < 15; i++) begin
+      open_context_held(ctx_of[i], src_of[i]);
     end
-    for (int i = 0; i < 10; i++) begin
-      void'(send_next((i < N_PORT) ? i : HAIRPIN, ctx_of[i]));
+    for (int i = 5; i < 15; i++) begin
+      void'(send_next(src_of[i], ctx_of[i]));
     end
-    cycles(600);
-    egress_cells = 0;
+    cycles(300);
+    for (int i = 0; i < 5; i++) begin
+      void'(send_next(src_of[i], ctx_of[i]));
+    end
+    cycles(300);
     order.delete();
     ready_mode = 0;
-    for (int n = 0; n < 2000 && order.size() < 10; n++) begin
+    for (int n = 0; n < 2000 && order.size() < 15; n++) begin
       @(posedge bclk);
-      for (int i = 0; i < 10; i++) begin
+      for (int i = 0; i < 15; i++) begin
         if (model.release_queue[ctx_of[i]].size() == 0 && !listed(order, ctx_of[i])) begin
           order.push_back(ctx_of[i]);
         end
@@ -1181,7 +1187,11 @@ module rau_tb;
       end
       $display("priority order (context/class):%s", line);
     end
-    for (int i = 5; i < order.size() - 1; i++) begin
+    first = 0;
+    while (first < order.size() && order[first] >= 54) begin
+      first++;
+    end
+    for (int i = first; i < order.size() - 1; i++) begin
       key_a = model.priority_class(order[i]) * 256 + (255 - order[i]);
       key_b = model.priority_class(order[i + 1]) * 256 + (255 - order[i + 1]);
       if (key_a < key_b) begin
