@@ -33,10 +33,15 @@ module rau_rel_arbiter
 
   logic [BANK_N-1:0]      busy;
   logic [BANK_N-1:0]      blocked;
-  logic [N_CTX-1:0]       candidate;
+  logic [N_CTX-1:0]       eligible_q;
+  logic [2*N_CTX-1:0]     prio_q;
   logic [N_REQ-1:0]       request;
+  logic                   other_found;
+  logic [REQ_W-1:0]       other_index;
+  logic [REQ_W-1:0]       held_index;
+  logic                   held_wins;
   logic                   pick_found;
-  logic [REQ_W-1:0]       pick_index;
+  logic [CTX_W-1:0]       pick_next;
   logic                   pick_valid_q;
   logic [CTX_W-1:0]       pick_ctx_q;
   logic [BANK_W-1:0]      pick_bank;
@@ -44,11 +49,11 @@ module rau_rel_arbiter
   logic                   bank_taken;
   logic [1:0]             lane_open;
 
-  // FIRST CYCLE: MASKED BIT-MAP VECTOR
+  // FIRST CYCLE: BLOCKED BANKS AND ELIGIBLE CONTEXTS
   // Banks are masked from a registered copy of the busy vector that already
-  // holds the bank of the grant presented now. The bank of the grant in the
-  // second cycle is not known here, so a clash with it is caught there and the
-  // context simply stays ready.
+  // holds the bank of the grant presented now. The eligible vector is one
+  // cycle older than the grant stage, so a clash with a later grant is caught
+  // there and the context simply stays ready.
   always_comb begin
     busy = '0;
     busy[N_BANK-1:0] = bank_busy;
@@ -69,33 +74,55 @@ module rau_rel_arbiter
     end
   end
 
-  // The context in the second cycle is left out only when a lane is open for
-  // it; while both lanes are taken it stays the choice, so a lower context of
-  // its class cannot overtake it when a lane frees.
-  always_comb begin
-    for (int c = 0; c < N_CTX; c++) begin
-      candidate[c] = ready[c] & ~blocked[head_bank[c]];
-      if (pick_valid_q && pick_ctx_q == CTX_W'(c) && (|lane_open)) begin
-        candidate[c] = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible_q <= '0;
+    end else begin
+      for (int c = 0; c < N_CTX; c++) begin
+        eligible_q[c] <= ready[c] & ~blocked[head_bank[c]] & ~(grant_fire && pick_ctx_q == CTX_W'(c));
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    prio_q <= prio;
+  end
+
+  // SECOND CYCLE: BIT-MAP SEARCH
   // Bit class * N_CTX + (N_CTX - 1 - ctx): the highest set bit is the highest
-  // class, and within a class the lowest context.
+  // class, and within a class the lowest context. The context held in the
+  // grant stage is searched apart and compared with the winner of the rest at
+  // the end, so the lane state only steers the last mux.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int c = 0; c < N_CTX; c++) begin
-        request[k*N_CTX + N_CTX - 1 - c] = candidate[c] & (prio[2*c +: 2] == 2'(k));
+        request[k*N_CTX + N_CTX - 1 - c] = eligible_q[c] & (prio_q[2*c +: 2] == 2'(k))
+                                           & ~(pick_valid_q && pick_ctx_q == CTX_W'(c));
       end
     end
   end
 
   rau_rel_ffs #(.WIDTH(N_REQ)) u_ffs (
     .request (request),
-    .found   (pick_found),
-    .winner  (pick_index)
+    .found   (other_found),
+    .winner  (other_index)
   );
+
+  // While both lanes are taken the held context stays the choice unless a
+  // better one is found, so a lower context of its class cannot overtake it
+  // when a lane frees.
+  assign held_index = {prio_q[2*pick_ctx_q +: 2], ~pick_ctx_q};
+  assign held_wins  = pick_valid_q & eligible_q[pick_ctx_q] & (~other_found | (held_index > other_index));
+
+  always_comb begin
+    if (held_wins && !(|lane_open)) begin
+      pick_found = 1'b1;
+      pick_next  = pick_ctx_q;
+    end else begin
+      pick_found = other_found;
+      pick_next  = CTX_W'(N_CTX - 1) - other_index[CTX_W-1:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,10 +133,10 @@ module rau_rel_arbiter
   end
 
   always_ff @(posedge clk) begin
-    pick_ctx_q <= CTX_W'(N_CTX - 1) - pick_index[CTX_W-1:0];
+    pick_ctx_q <= pick_next;
   end
 
-  // SECOND CYCLE: HEAD LOOKUP AND FINAL CHECKS
+  // THIRD CYCLE: HEAD LOOKUP AND FINAL CHECKS
   assign pick_bank  = head_bank[pick_ctx_q];
   assign pick_slot  = head_slot[pick_ctx_q];
   assign bank_taken = busy[pick_bank] | (gr_valid & (gr_bank == pick_bank));

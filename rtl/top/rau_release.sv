@@ -87,6 +87,11 @@ module rau_release
     classify[0] = (distance == '0);
   endfunction
 
+  function automatic logic [N_CTX-1:0] ctx_onehot(input logic [CTX_W-1:0] ctx);
+    ctx_onehot = '0;
+    ctx_onehot[ctx] = 1'b1;
+  endfunction
+
   function automatic logic [WIN-1:0] entry_onehot(input logic [ENT_W-1:0] entry);
     entry_onehot = '0;
     entry_onehot[entry] = 1'b1;
@@ -104,9 +109,7 @@ module rau_release
   logic [N_CTX-1:0]   timer_run_q;
   logic [N_CTX-1:0]   timer_rearm_q;            // running timer is the re-arm timer
   logic [N_CTX-1:0]   timer_due_q;
-  logic [15:0]        timer_stamp_q [N_CTX];
-  logic [15:0]        now_q;
-  logic [15:0]        expire_q;
+  logic [4:0]         timer_count_q [N_CTX];    // prescaler ticks, due at all ones
 
   // INTAKE
   logic [N_SRC-1:0]              src_valid;
@@ -118,13 +121,11 @@ module rau_release
   logic [N_SRC-1:0]              src_take;
   logic [N_SRC-1:0]              src_overflow;
   logic [HA_W-1:0]               hairpin_data;
-  logic [N_SRC-1:0]              src_held;
-  logic [N_SRC-1:0][CTX_W-1:0]   src_held_ctx;
 
   for (genvar p = 0; p < N_PORT; p++) begin : g_fabric
     logic [FA_W-1:0] queue_data;
 
-    rau_rel_queue #(.WIDTH(FA_W), .KEY_W(CTX_W)) u_queue (
+    rau_rel_queue #(.WIDTH(FA_W)) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
       .in_valid  (fa_valid[p]),
@@ -132,8 +133,6 @@ module rau_release
       .out_valid (src_valid[p]),
       .out_data  (queue_data),
       .out_take  (src_take[p]),
-      .held      (src_held[p]),
-      .held_key  (src_held_ctx[p]),
       .overflow  (src_overflow[p])
     );
 
@@ -144,7 +143,7 @@ module rau_release
     assign src_bank[p] = BANK_W'(p);
   end
 
-  rau_rel_queue #(.WIDTH(HA_W), .KEY_W(CTX_W)) u_hairpin_queue (
+  rau_rel_queue #(.WIDTH(HA_W)) u_hairpin_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (ha_valid),
@@ -152,8 +151,6 @@ module rau_release
     .out_valid (src_valid[N_PORT]),
     .out_data  (hairpin_data),
     .out_take  (src_take[N_PORT]),
-    .held      (src_held[N_PORT]),
-    .held_key  (src_held_ctx[N_PORT]),
     .overflow  (src_overflow[N_PORT])
   );
 
@@ -182,6 +179,7 @@ module rau_release
   logic [1:0]           e_op;
   logic                 e_stream;
   logic [CTX_W-1:0]     e_ctx;
+  logic [N_CTX-1:0]     e_onehot;               // e_ctx decoded for the state enables
   logic [SEQ_W-1:0]     e_seq;
   logic [BANK_W-1:0]    e_bank;
   logic [SLOT_W-1:0]    e_slot;
@@ -220,21 +218,9 @@ module rau_release
   logic                 pick_advance;
   logic                 pick_lost;
 
-  // The compares are made on held entries and inputs separately and chosen
-  // afterwards, which keeps the queue output muxes off this path.
-  logic [N_PORT-1:0]    clash_held;
-  logic [N_PORT-1:0]    clash_input;
-
   always_comb begin
     for (int p = 0; p < N_PORT; p++) begin
-      if (src_held[p]) begin
-        clash_held[p]  = src_held_ctx[p] == src_held_ctx[N_PORT];
-        clash_input[p] = src_held_ctx[p] == ha_ctx;
-      end else begin
-        clash_held[p]  = fa_valid[p] & (fa_ctx[p] == src_held_ctx[N_PORT]);
-        clash_input[p] = fa_valid[p] & (fa_ctx[p] == ha_ctx);
-      end
-      hairpin_clash[p] = src_held[N_PORT] ? clash_held[p] : clash_input[p];
+      hairpin_clash[p] = src_valid[p] & (src_ctx[p] == src_ctx[N_PORT]);
     end
     src_open = src_valid;
     src_open[N_PORT] = src_valid[N_PORT] & ~(|hairpin_clash);
@@ -529,6 +515,7 @@ module rau_release
       e_op     <= r_op;
       e_stream <= r_stream;
       e_ctx    <= r_ctx;
+      e_onehot <= ctx_onehot(r_ctx);
       e_seq    <= r_seq;
       e_bank   <= r_bank;
       e_slot   <= r_slot;
@@ -600,9 +587,7 @@ module rau_release
   logic                 beyond;
   logic                 in_window;
   logic                 at_head;
-  logic [WIN-1:0]       fabric_present;
   logic [WIN-1:0]       present;
-  logic [WIN-1:0]       lost_entry;
   logic                 present_arrival;
   logic                 present_head;
   logic                 present_next;
@@ -638,18 +623,64 @@ module rau_release
 
   always_comb begin
     for (int e = 0; e < WIN; e++) begin
-      fabric_present[e] = window[0][2*e];
-      present[e]        = e_hv & (window[0][2*e] | window[1][2*e]);
-      lost_entry[e]     = e_hv & ((window[0][2*e] & window[0][2*e+1]) | (window[1][2*e] & window[1][2*e+1]));
+      present[e] = e_hv & (window[0][2*e] | window[1][2*e]);
     end
   end
 
-  assign present_arrival = |(present & mask_arrival);
-  assign present_head    = |(present & mask_head);
-  assign present_next    = |(present & mask_next);
-  assign lost_head       = |(lost_entry & mask_head);
-  assign lost_next       = |(lost_entry & mask_next);
-  assign fabric_next     = |(fabric_present & mask_next);
+  // The single entries that decide an arrival or an advance are taken from
+  // the macro words first and corrected for the forwarded write afterwards,
+  // which keeps the forward merge off the path to the write enables.
+  logic [1:0][WIN-1:0]  read_present;
+  logic [1:0][WIN-1:0]  read_lost;
+  logic                 forward_arrival_hit;
+  logic                 forward_head_hit;
+  logic                 forward_next_hit;
+  logic [1:0]           arrival_set;
+  logic [1:0]           arrival_kept;
+  logic [1:0]           head_set;
+  logic [1:0]           head_kept;
+  logic [1:0]           next_set;
+  logic [1:0]           next_kept;
+  logic [1:0]           head_present;
+  logic [1:0]           head_lost;
+  logic [1:0]           next_present;
+  logic [1:0]           next_lost;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int e = 0; e < WIN; e++) begin
+        read_present[s][e] = win_rdata[s][2*e];
+        read_lost[s][e]    = win_rdata[s][2*e] & win_rdata[s][2*e+1];
+      end
+    end
+  end
+
+  assign forward_arrival_hit = |(forward_entry_q & mask_arrival);
+  assign forward_head_hit    = |(forward_entry_q & mask_head);
+  assign forward_next_hit    = |(forward_entry_q & mask_next);
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      arrival_kept[s] = ~(forward_win_q[s] & ((forward_arrival_q & forward_first_q) | forward_arrival_hit));
+      head_kept[s]    = ~(forward_win_q[s] & ((forward_arrival_q & forward_first_q) | forward_head_hit));
+      next_kept[s]    = ~(forward_win_q[s] & ((forward_arrival_q & forward_first_q) | forward_next_hit));
+      arrival_set[s]  = forward_win_q[s] & forward_arrival_q & (forward_stream_q == s[0]) & forward_arrival_hit;
+      head_set[s]     = forward_win_q[s] & forward_arrival_q & (forward_stream_q == s[0]) & forward_head_hit;
+      next_set[s]     = forward_win_q[s] & forward_arrival_q & (forward_stream_q == s[0]) & forward_next_hit;
+      head_present[s] = (|(read_present[s] & mask_head) & head_kept[s]) | head_set[s];
+      head_lost[s]    = (|(read_lost[s] & mask_head) & head_kept[s]) | (head_set[s] & forward_lost_q);
+      next_present[s] = (|(read_present[s] & mask_next) & next_kept[s]) | next_set[s];
+      next_lost[s]    = (|(read_lost[s] & mask_next) & next_kept[s]) | (next_set[s] & forward_lost_q);
+    end
+  end
+
+  assign present_arrival = e_hv & (((|(read_present[0] & mask_arrival) & arrival_kept[0]) | arrival_set[0])
+                                 | ((|(read_present[1] & mask_arrival) & arrival_kept[1]) | arrival_set[1]));
+  assign present_head    = e_hv & (|head_present);
+  assign present_next    = e_hv & (|next_present);
+  assign lost_head       = e_hv & (|head_lost);
+  assign lost_next       = e_hv & (|next_lost);
+  assign fabric_next     = next_present[0];
   assign any_present     = |present;
   assign others_head     = |(present & ~mask_head);
   assign others_next     = |(present & ~mask_head & ~mask_next);
@@ -807,9 +838,61 @@ module rau_release
     end
   end
 
-  // CONTEXT STATE UPDATE
+  // TIMER CLOCK
+  // A prescaler ticks every ceil(T/16) cycles for HOLE_TIMEOUT = T, and a
+  // timer expires on its n-th tick, n = 17 - floor((r + 1) / period) with
+  // r = 16 * period - T. That is at least T and below T + ceil(T/8) cycles
+  // after its start. The count is loaded with 32 - n and expires at all ones.
+  logic [12:0]          tick_period;
+  logic [12:0]          tick_period_q;
+  logic [4:0]           spare_q;                // r + 1
+  logic                 short_period_q;         // period of 16 or less
+  logic [4:0]           tick_divisor;
+  logic [4:0]           timer_load_q;
+  logic                 timer_enable_q;
+  logic [12:0]          prescale_q;
+  logic                 tick;
   logic [N_CTX-1:0]     timer_hit;
 
+  assign tick_period = 13'((17'(hole_timeout) + 17'd15) >> 4);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_period_q  <= '0;
+      spare_q        <= '0;
+      short_period_q <= 1'b0;
+      timer_load_q   <= '0;
+      timer_enable_q <= 1'b0;
+    end else begin
+      tick_period_q  <= tick_period;
+      spare_q        <= {1'b0, 4'd0 - hole_timeout[3:0]} + 5'd1;
+      short_period_q <= (tick_period <= 13'd16);
+      timer_load_q   <= short_period_q ? 5'd15 + (spare_q / tick_divisor) : 5'd15;
+      timer_enable_q <= (hole_timeout != 16'd0);
+    end
+  end
+
+  assign tick_divisor = (tick_period_q[4:0] == 5'd0) ? 5'd1 : tick_period_q[4:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prescale_q <= '0;
+    end else if (tick) begin
+      prescale_q <= '0;
+    end else begin
+      prescale_q <= prescale_q + 13'd1;
+    end
+  end
+
+  assign tick = timer_enable_q & (prescale_q >= tick_period_q - 13'd1);
+
+  always_comb begin
+    for (int c = 0; c < N_CTX; c++) begin
+      timer_hit[c] = timer_run_q[c] & tick & (timer_count_q[c] == 5'h1f);
+    end
+  end
+
+  // CONTEXT STATE UPDATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hv_q          <= '0;
@@ -822,33 +905,33 @@ module rau_release
       timer_due_q   <= '0;
     end else begin
       for (int c = 0; c < N_CTX; c++) begin
-        if (accept_first && e_ctx == CTX_W'(c)) begin
+        if (accept_first && e_onehot[c]) begin
           hv_q[c]    <= 1'b1;
           floor_q[c] <= 1'b0;
-        end else if (rearm && e_ctx == CTX_W'(c)) begin
+        end else if (rearm && e_onehot[c]) begin
           hv_q[c]    <= 1'b0;
           floor_q[c] <= 1'b1;
         end
 
-        if (state_write && e_ctx == CTX_W'(c)) begin
+        if (state_write && e_onehot[c]) begin
           ready_q[c] <= state_ready;
-        end else if (grant_fire && grant_ctx == CTX_W'(c)) begin
+        end else if (grant_fire && grant_onehot[c]) begin
           ready_q[c] <= 1'b0;
         end
 
-        if (state_write && e_ctx == CTX_W'(c)) begin
+        if (state_write && e_onehot[c]) begin
           lost_q[c] <= state_lost;
         end else if (cand_issue && cand_op_q == OP_LOST && cand_onehot_q[c]) begin
           lost_q[c] <= 1'b0;
         end
 
-        if (grant_fire && grant_ctx == CTX_W'(c)) begin
+        if (grant_fire && grant_onehot[c]) begin
           advance_q[c] <= 1'b1;
         end else if (cand_issue && cand_op_q == OP_ADVANCE && cand_onehot_q[c]) begin
           advance_q[c] <= 1'b0;
         end
 
-        if (timer_write && e_ctx == CTX_W'(c)) begin
+        if (timer_write && e_onehot[c]) begin
           timer_run_q[c]   <= timer_start;
           timer_rearm_q[c] <= timer_start_rearm;
           timer_due_q[c]   <= 1'b0;
@@ -863,35 +946,18 @@ module rau_release
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CTX; c++) begin
-      if (head_write && e_ctx == CTX_W'(c)) begin
+      if (head_write && e_onehot[c]) begin
         head_q[c] <= head_value;
       end
-      if (state_write && e_ctx == CTX_W'(c)) begin
+      if (state_write && e_onehot[c]) begin
         head_bank_q[c] <= state_bank;
         head_slot_q[c] <= state_slot;
       end
-      if (timer_write && timer_start && e_ctx == CTX_W'(c)) begin
-        timer_stamp_q[c] <= now_q;
+      if (timer_write && timer_start && e_onehot[c]) begin
+        timer_count_q[c] <= timer_load_q;
+      end else if (tick && timer_count_q[c] != 5'h1f) begin
+        timer_count_q[c] <= timer_count_q[c] + 5'd1;
       end
-    end
-  end
-
-  // TIMER CLOCK
-  // A timer started with the count now_q expires when now_q - stamp reaches
-  // the timeout; expire_q holds now_q - timeout for the current cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      now_q    <= '0;
-      expire_q <= '0;
-    end else begin
-      now_q    <= now_q + 16'd1;
-      expire_q <= now_q + 16'd1 - hole_timeout;
-    end
-  end
-
-  always_comb begin
-    for (int c = 0; c < N_CTX; c++) begin
-      timer_hit[c] = timer_run_q[c] & (timer_stamp_q[c] == expire_q) & (hole_timeout != 16'd0);
     end
   end
 
