@@ -350,8 +350,10 @@ Some targets are checked outside the testbench:
 Results
 -------
 
-We ran every testbench run on a clean export of commit aef01eb, with seed 0.
-All 11 runs and all 41 cases pass, and ``tb/pending`` is empty.
+We ran every testbench run with ``make test`` on clean exports of commits
+aef01eb and 423b124, with seed 0. All 11 runs and all 41 cases pass at both,
+and ``tb/pending`` is empty. The figures below are those of 423b124, and where
+aef01eb differs it is given in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +365,6 @@ All 11 runs and all 41 cases pass, and ``tb/pending`` is empty.
    * - ``workload``
      - pass
      - ``egress_words_per_kcycle`` 941, against a goal of at least 1,000
-       (1,351 cells out in 16,344 core cycles)
    * - ``latency``
      - pass
      - ``cell_latency_cycles`` 28, against a limit of 32, and 34 cycles to the
@@ -391,16 +392,16 @@ All 11 runs and all 41 cases pass, and ``tb/pending`` is empty.
      -
    * - ``one_context``
      - pass
-     - ``one_context_words_per_kcycle`` 220
+     - ``one_context_words_per_kcycle`` 223 (220)
    * - ``hairpin_heavy``
      - pass
-     - ``hairpin_heavy_words_per_kcycle`` 505
+     - ``hairpin_heavy_words_per_kcycle`` 511 (505)
 
 The throughput goal is missed: the sustained workload gives 941 words per
 1,000 cycles, not 1,000. Whether the unit or the workload's offered load
 limits it is not known yet, and the miss stays listed until a run shows the
-cause. One context alone reaches 220, well below the 800 that the grant
-spacing allows. The hairpin-heavy run gives 505, close to the hairpin's own
+cause. One context alone reaches 223, well below the 800 that the grant
+spacing allows. The hairpin-heavy run gives 511, close to the hairpin's own
 input rate of one cell every eight cycles (500) plus the light lane traffic. The models' results are given above. Mutants,
 coverage and the checks outside the testbench have not run yet. Flow results
 are in ``runs/``.
