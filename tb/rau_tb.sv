@@ -47,12 +47,17 @@ module rau_tb;
     end
   end
 
-  // Lanes run at one rate with their phases spread over a lane period; +lane_skew=0 gives
-  // them one phase.
+  // Lanes run at one rate. In the traffic, reset and rate runs their phases are spread over a
+  // lane period; the directed runs give them one phase, which halves the simulator's events.
+  // +lane_skew overrides either.
   for (genvar p = 0; p < N_PORT; p++) begin : g_lclk
     initial begin
       int skew;
-      skew = 1;
+      string name;
+      skew = 0;
+      if ($value$plusargs("test=%s", name)) begin
+        skew = (name inside {"workload", "latency", "low", "resets", "rateswitch", "backpressure"});
+      end
       void'($value$plusargs("lane_skew=%d", skew));
       #((skew != 0) ? 0.137 * p + 0.05 : 0.05);
       forever begin
