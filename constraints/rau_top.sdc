@@ -150,11 +150,16 @@ if {$mode eq "shift"} {
     # The chains carry data only while scan_en is high, which the shift
     # mode times. Here the last flop of each chain still drives scan_out,
     # and one scan period bounds it. The synthesized netlist ties the
-    # outputs low until the flow stitches the chains.
+    # outputs low until the flow stitches the chains, so only outputs whose
+    # fanin starts at a flop's clock or at a partition count.
     set chain_outputs {}
     foreach port [get_ports {scan_out[*]}] {
-        if {[llength [get_fanin -to $port -flat -startpoints_only]]} {
-            lappend chain_outputs $port
+        foreach start [get_fanin -to $port -flat -startpoints_only] {
+            set cell [get_cells -quiet -of_objects $start]
+            if {[string match */CLK [get_full_name $start]] || ([llength $cell] && [get_property $cell ref_name] eq "rau_port")} {
+                lappend chain_outputs $port
+                break
+            }
         }
     }
     if {[llength $chain_outputs]} {
