@@ -264,9 +264,11 @@ rules here.
 - A lost cell dropped at the top is neither counted nor freed again, because its
   partition has done both.
 
-Each context has one timer for the hole skip and the re-arm, a 16-bit stamp
-compared with a free-running count less HOLE_TIMEOUT, so it falls due exactly
-HOLE_TIMEOUT cycles after its condition began. The hole timer starts when the
+Each context has one timer for the hole skip and the re-arm, a 5-bit count of
+the ticks of one shared prescaler. For HOLE_TIMEOUT = T the prescaler ticks
+every ceil(T / 16) cycles, and a timer falls due on a tick chosen from T, at
+least T and less than T + ceil(T / 8) cycles after its condition began. An
+exact timer would need a 16-bit stamp and a compare per context. The hole timer starts when the
 head entry is found empty with a later entry present and restarts at every
 head change. The re-arm timer starts at the first beyond-window drop with both
 windows empty and stops at any accepted arrival. A due timer waits for its
