@@ -11,6 +11,11 @@ module rau_rel_arbiter
   input  logic [N_CTX-1:0][SLOT_W-1:0]      head_slot,
   input  logic [2*N_CTX-1:0]                prio,
 
+  // CONTEXT HEAD WRITTEN THIS CYCLE
+  input  logic [N_CTX-1:0]                  fresh_onehot,
+  input  logic                              fresh_ready,
+  input  logic [BANK_W-1:0]                 fresh_bank,
+
   // BANK AND LANE STATE
   input  logic [N_PORT-1:0]                 bw_urgent,
   input  logic [N_BANK-1:0]                 bank_busy,
@@ -19,6 +24,7 @@ module rau_rel_arbiter
   // CONFIRMED GRANT, SAME CYCLE
   output logic                              grant_fire,
   output logic [CTX_W-1:0]                  grant_ctx,
+  output logic [N_CTX-1:0]                  grant_onehot,
 
   // GRANT TO THE EGRESS
   output logic                              gr_valid,
@@ -34,6 +40,8 @@ module rau_rel_arbiter
   logic [BANK_N-1:0]      busy;
   logic [BANK_N-1:0]      blocked;
   logic [N_CTX-1:0]       eligible_q;
+  logic                   fresh_open;
+  logic [N_CTX-1:0]       candidate;
   logic [2*N_CTX-1:0]     prio_q;
   logic [N_REQ-1:0]       request;
   logic                   other_found;
@@ -42,18 +50,22 @@ module rau_rel_arbiter
   logic                   held_wins;
   logic                   pick_found;
   logic [CTX_W-1:0]       pick_next;
+  logic [N_CTX-1:0]       pick_next_onehot;
   logic                   pick_valid_q;
   logic [CTX_W-1:0]       pick_ctx_q;
+  logic [N_CTX-1:0]       pick_onehot_q;
+  logic [1:0]             held_class;
   logic [BANK_W-1:0]      pick_bank;
   logic [SLOT_W-1:0]      pick_slot;
   logic                   bank_taken;
   logic [1:0]             lane_open;
 
-  // FIRST CYCLE: BLOCKED BANKS AND ELIGIBLE CONTEXTS
+  // FIRST CYCLE, BLOCKED BANKS AND ELIGIBLE CONTEXTS
   // Banks are masked from a registered copy of the busy vector that already
-  // holds the bank of the grant presented now. The eligible vector is one
-  // cycle older than the grant stage, so a clash with a later grant is caught
-  // there and the context simply stays ready.
+  // holds the bank of the grant presented now. The eligible vector lags the
+  // search by a cycle, so a clash with a grant made meanwhile is caught in the
+  // grant stage and the context simply stays ready. A head written this cycle
+  // is taken from the write-back register.
   always_comb begin
     busy = '0;
     busy[N_BANK-1:0] = bank_busy;
@@ -79,7 +91,11 @@ module rau_rel_arbiter
       eligible_q <= '0;
     end else begin
       for (int c = 0; c < N_CTX; c++) begin
-        eligible_q[c] <= ready[c] & ~blocked[head_bank[c]] & ~(grant_fire && pick_ctx_q == CTX_W'(c));
+        if (fresh_onehot[c]) begin
+          eligible_q[c] <= fresh_open;
+        end else begin
+          eligible_q[c] <= ready[c] & ~blocked[head_bank[c]] & ~(grant_fire & pick_onehot_q[c]);
+        end
       end
     end
   end
@@ -88,7 +104,17 @@ module rau_rel_arbiter
     prio_q <= prio;
   end
 
-  // SECOND CYCLE: BIT-MAP SEARCH
+  // SECOND CYCLE, BIT-MAP SEARCH
+  // A head written this cycle joins the search at once, which keeps one
+  // context's grants five cycles apart.
+  assign fresh_open = fresh_ready & ~blocked[fresh_bank];
+
+  always_comb begin
+    for (int c = 0; c < N_CTX; c++) begin
+      candidate[c] = fresh_onehot[c] ? fresh_open : eligible_q[c];
+    end
+  end
+
   // Bit class * N_CTX + (N_CTX - 1 - ctx): the highest set bit is the highest
   // class, and within a class the lowest context. The context held in the
   // grant stage is searched apart and compared with the winner of the rest at
@@ -96,8 +122,8 @@ module rau_rel_arbiter
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int c = 0; c < N_CTX; c++) begin
-        request[k*N_CTX + N_CTX - 1 - c] = eligible_q[c] & (prio_q[2*c +: 2] == 2'(k))
-                                           & ~(pick_valid_q && pick_ctx_q == CTX_W'(c));
+        request[k*N_CTX + N_CTX - 1 - c] = candidate[c] & (prio_q[2*c +: 2] == 2'(k))
+                                           & ~(pick_valid_q & pick_onehot_q[c]);
       end
     end
   end
@@ -111,16 +137,26 @@ module rau_rel_arbiter
   // While both lanes are taken the held context stays the choice unless a
   // better one is found, so a lower context of its class cannot overtake it
   // when a lane frees.
-  assign held_index = {prio_q[2*pick_ctx_q +: 2], ~pick_ctx_q};
-  assign held_wins  = pick_valid_q & eligible_q[pick_ctx_q] & (~other_found | (held_index > other_index));
+  always_comb begin
+    held_class = '0;
+    for (int c = 0; c < N_CTX; c++) begin
+      held_class = held_class | (prio_q[2*c +: 2] & {2{pick_onehot_q[c]}});
+    end
+  end
+
+  assign held_index = {held_class, ~pick_ctx_q};
+  assign held_wins  = pick_valid_q & (|(candidate & pick_onehot_q)) & (~other_found | (held_index > other_index));
 
   always_comb begin
     if (held_wins && !(|lane_open)) begin
-      pick_found = 1'b1;
-      pick_next  = pick_ctx_q;
+      pick_found       = 1'b1;
+      pick_next        = pick_ctx_q;
+      pick_next_onehot = pick_onehot_q;
     end else begin
-      pick_found = other_found;
-      pick_next  = CTX_W'(N_CTX - 1) - other_index[CTX_W-1:0];
+      pick_found       = other_found;
+      pick_next        = CTX_W'(N_CTX - 1) - other_index[CTX_W-1:0];
+      pick_next_onehot = '0;
+      pick_next_onehot[CTX_W'(N_CTX - 1) - other_index[CTX_W-1:0]] = 1'b1;
     end
   end
 
@@ -133,18 +169,30 @@ module rau_rel_arbiter
   end
 
   always_ff @(posedge clk) begin
-    pick_ctx_q <= pick_next;
+    pick_ctx_q    <= pick_next;
+    pick_onehot_q <= pick_next_onehot;
   end
 
-  // THIRD CYCLE: HEAD LOOKUP AND FINAL CHECKS
-  assign pick_bank  = head_bank[pick_ctx_q];
-  assign pick_slot  = head_slot[pick_ctx_q];
+  // THIRD CYCLE, HEAD LOOKUP AND FINAL CHECKS
+  logic                   pick_ready;
+
+  always_comb begin
+    pick_bank = '0;
+    pick_slot = '0;
+    for (int c = 0; c < N_CTX; c++) begin
+      pick_bank = pick_bank | (head_bank[c] & {BANK_W{pick_onehot_q[c]}});
+      pick_slot = pick_slot | (head_slot[c] & {SLOT_W{pick_onehot_q[c]}});
+    end
+  end
+
   assign bank_taken = busy[pick_bank] | (gr_valid & (gr_bank == pick_bank));
   assign lane_open[0] = lane_free[0] & ~(gr_valid & ~gr_lane);
   assign lane_open[1] = lane_free[1] & ~(gr_valid & gr_lane);
 
-  assign grant_fire = pick_valid_q & ready[pick_ctx_q] & ~bank_taken & (|lane_open);
-  assign grant_ctx  = pick_ctx_q;
+  assign pick_ready   = |(ready & pick_onehot_q);
+  assign grant_fire   = pick_valid_q & pick_ready & ~bank_taken & (|lane_open);
+  assign grant_ctx    = pick_ctx_q;
+  assign grant_onehot = pick_onehot_q;
 
   // GRANT REGISTER
   always_ff @(posedge clk) begin

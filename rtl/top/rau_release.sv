@@ -109,7 +109,7 @@ module rau_release
   logic [N_CTX-1:0]   timer_run_q;
   logic [N_CTX-1:0]   timer_rearm_q;            // running timer is the re-arm timer
   logic [N_CTX-1:0]   timer_due_q;
-  logic [4:0]         timer_count_q [N_CTX];    // prescaler ticks, due at all ones
+  logic [4:0]         timer_count_q [N_CTX];    // prescaler ticks, due on reaching all ones
 
   // INTAKE
   logic [N_SRC-1:0]              src_valid;
@@ -179,7 +179,6 @@ module rau_release
   logic [1:0]           e_op;
   logic                 e_stream;
   logic [CTX_W-1:0]     e_ctx;
-  logic [N_CTX-1:0]     e_onehot;               // e_ctx decoded for the state enables
   logic [SEQ_W-1:0]     e_seq;
   logic [BANK_W-1:0]    e_bank;
   logic [SLOT_W-1:0]    e_slot;
@@ -192,6 +191,26 @@ module rau_release
   logic [3:0]           e_class;                // behind, beyond, in window, at head
   logic [WIN-1:0]       e_mask_arrival;
   logic [WIN-1:0]       e_mask_head;
+
+  // WRITE-BACK REGISTER
+  logic                 w_valid;
+  logic [1:0]           w_op;
+  logic                 w_head_write;
+  logic                 w_hv_write;
+  logic                 w_state_write;
+  logic                 w_timer_write;
+  logic [CTX_W-1:0]     w_ctx;
+  logic [N_CTX-1:0]     w_onehot;
+  logic [SEQ_W-1:0]     w_head;
+  logic                 w_hv;
+  logic                 w_floor;
+  logic                 w_run;
+  logic                 w_rearm;
+  logic                 w_timer_start;
+  logic                 w_ready;
+  logic                 w_lost;
+  logic [BANK_W-1:0]    w_bank;
+  logic [SLOT_W-1:0]    w_slot;
 
   // OPERATION PICK
   // Arrivals go first, round robin over the eight ports and the hairpin. The
@@ -252,11 +271,11 @@ module rau_release
 
   // Context operations go lowest context first. The choice is registered as
   // a candidate and issued a cycle later if its request still stands and no
-  // other context operation of its context is in either stage, so the wide
-  // search stays off the issue path. A candidate turned back is searched
-  // again. Its head cannot change meanwhile: a context has at most one context
-  // operation raised or in flight, and an arrival with a valid head never
-  // moves the head.
+  // other context operation of its context is in read, execute or write-back,
+  // so the wide search stays off the issue path. A candidate turned back is
+  // searched again. Its head cannot change meanwhile: a context has at most
+  // one context operation raised or in flight, and an arrival with a valid
+  // head never moves the head.
   logic                 grant_fire;
   logic [CTX_W-1:0]     grant_ctx;
   logic                 cand_valid_q;
@@ -316,6 +335,9 @@ module rau_release
     if (e_valid && e_op != OP_ARRIVAL && e_ctx == cand_ctx_q) begin
       cand_ok = 1'b0;
     end
+    if (w_valid && w_op != OP_ARRIVAL && w_ctx == cand_ctx_q) begin
+      cand_ok = 1'b0;
+    end
   end
 
   assign pick_context = ~pick_arrival & cand_ok;
@@ -327,8 +349,6 @@ module rau_release
   logic [2:0]           grant_next_high;
 
   always_comb begin
-    grant_onehot = '0;
-    grant_onehot[grant_ctx] = 1'b1;
     grant_next_high = '0;
     for (int c = 0; c < N_CTX; c++) begin
       grant_next_high = grant_next_high | (next_high[c] & {3{grant_onehot[c]}});
@@ -448,7 +468,20 @@ module rau_release
     end
   end
 
-  assign r_head       = head_q[r_ctx];
+  // The context state written back this cycle is taken from the write-back
+  // register, one operation older than the execute stage.
+  logic                 r_same_write;
+  logic                 r_hv;
+  logic                 r_floor;
+  logic                 r_run;
+  logic                 r_rearm;
+
+  assign r_same_write = w_valid & (r_ctx == w_ctx);
+  assign r_head       = r_same_write ? w_head : head_q[r_ctx];
+  assign r_hv         = r_same_write ? w_hv : hv_q[r_ctx];
+  assign r_floor      = r_same_write ? w_floor : floor_q[r_ctx];
+  assign r_run        = r_same_write ? w_run : timer_run_q[r_ctx];
+  assign r_rearm      = r_same_write ? w_rearm : timer_rearm_q[r_ctx];
   assign r_slot_addr  = (r_op == OP_ARRIVAL) ? {r_ctx, r_seq[4:3]} : {r_ctx, r_next_high[2:1]};
 
   always_comb begin
@@ -515,7 +548,6 @@ module rau_release
       e_op     <= r_op;
       e_stream <= r_stream;
       e_ctx    <= r_ctx;
-      e_onehot <= ctx_onehot(r_ctx);
       e_seq    <= r_seq;
       e_bank   <= r_bank;
       e_slot   <= r_slot;
@@ -539,10 +571,10 @@ module rau_release
         e_rearm <= rearm_after;
       end else begin
         e_head  <= r_head;
-        e_hv    <= hv_q[r_ctx];
-        e_floor <= floor_q[r_ctx];
-        e_run   <= timer_run_q[r_ctx];
-        e_rearm <= timer_rearm_q[r_ctx];
+        e_hv    <= r_hv;
+        e_floor <= r_floor;
+        e_run   <= r_run;
+        e_rearm <= r_rearm;
       end
     end
   end
@@ -842,7 +874,8 @@ module rau_release
   // A prescaler ticks every ceil(T/16) cycles for HOLE_TIMEOUT = T, and a
   // timer expires on its n-th tick, n = 17 - floor((r + 1) / period) with
   // r = 16 * period - T. That is at least T and below T + ceil(T/8) cycles
-  // after its start. The count is loaded with 32 - n and expires at all ones.
+  // after its start. The count is loaded with 31 - n and expires once, as it
+  // steps to all ones, so a timer never fires twice.
   logic [12:0]          tick_period;
   logic [12:0]          tick_period_q;
   logic [4:0]           spare_q;                // r + 1
@@ -867,7 +900,7 @@ module rau_release
       tick_period_q  <= tick_period;
       spare_q        <= {1'b0, 4'd0 - hole_timeout[3:0]} + 5'd1;
       short_period_q <= (tick_period <= 13'd16);
-      timer_load_q   <= short_period_q ? 5'd15 + (spare_q / tick_divisor) : 5'd15;
+      timer_load_q   <= short_period_q ? 5'd14 + (spare_q / tick_divisor) : 5'd14;
       timer_enable_q <= (hole_timeout != 16'd0);
     end
   end
@@ -888,9 +921,48 @@ module rau_release
 
   always_comb begin
     for (int c = 0; c < N_CTX; c++) begin
-      timer_hit[c] = timer_run_q[c] & tick & (timer_count_q[c] == 5'h1f);
+      timer_hit[c] = timer_run_q[c] & tick & (timer_count_q[c] == 5'h1e);
     end
   end
+
+  // WRITE-BACK REGISTER
+  // The per-context state is written a cycle after execute, so the decision
+  // drives a few registers here instead of the enables of every context.
+  logic [N_CTX-1:0]     w_state_onehot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_valid       <= 1'b0;
+      w_head_write  <= 1'b0;
+      w_hv_write    <= 1'b0;
+      w_state_write <= 1'b0;
+      w_timer_write <= 1'b0;
+    end else begin
+      w_valid       <= e_valid;
+      w_head_write  <= head_write;
+      w_hv_write    <= accept_first | rearm;
+      w_state_write <= state_write;
+      w_timer_write <= timer_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_op          <= e_op;
+    w_ctx         <= e_ctx;
+    w_onehot      <= ctx_onehot(e_ctx);
+    w_head        <= head_after;
+    w_hv          <= hv_after;
+    w_floor       <= floor_after;
+    w_run         <= run_after;
+    w_rearm       <= rearm_after;
+    w_timer_start <= timer_start;
+    w_ready       <= state_ready;
+    w_lost        <= state_lost;
+    w_bank        <= state_bank;
+    w_slot        <= state_slot;
+  end
+
+  assign w_state_onehot = w_onehot & {N_CTX{w_state_write}};
 
   // CONTEXT STATE UPDATE
   always_ff @(posedge clk) begin
@@ -905,22 +977,19 @@ module rau_release
       timer_due_q   <= '0;
     end else begin
       for (int c = 0; c < N_CTX; c++) begin
-        if (accept_first && e_onehot[c]) begin
-          hv_q[c]    <= 1'b1;
-          floor_q[c] <= 1'b0;
-        end else if (rearm && e_onehot[c]) begin
-          hv_q[c]    <= 1'b0;
-          floor_q[c] <= 1'b1;
+        if (w_hv_write && w_onehot[c]) begin
+          hv_q[c]    <= w_hv;
+          floor_q[c] <= w_floor;
         end
 
-        if (state_write && e_onehot[c]) begin
-          ready_q[c] <= state_ready;
+        if (w_state_write && w_onehot[c]) begin
+          ready_q[c] <= w_ready;
         end else if (grant_fire && grant_onehot[c]) begin
           ready_q[c] <= 1'b0;
         end
 
-        if (state_write && e_onehot[c]) begin
-          lost_q[c] <= state_lost;
+        if (w_state_write && w_onehot[c]) begin
+          lost_q[c] <= w_lost;
         end else if (cand_issue && cand_op_q == OP_LOST && cand_onehot_q[c]) begin
           lost_q[c] <= 1'b0;
         end
@@ -931,9 +1000,9 @@ module rau_release
           advance_q[c] <= 1'b0;
         end
 
-        if (timer_write && e_onehot[c]) begin
-          timer_run_q[c]   <= timer_start;
-          timer_rearm_q[c] <= timer_start_rearm;
+        if (w_timer_write && w_onehot[c]) begin
+          timer_run_q[c]   <= w_run;
+          timer_rearm_q[c] <= w_rearm;
           timer_due_q[c]   <= 1'b0;
         end else if (timer_hit[c]) begin
           timer_due_q[c] <= 1'b1;
@@ -946,14 +1015,14 @@ module rau_release
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CTX; c++) begin
-      if (head_write && e_onehot[c]) begin
-        head_q[c] <= head_value;
+      if (w_head_write && w_onehot[c]) begin
+        head_q[c] <= w_head;
       end
-      if (state_write && e_onehot[c]) begin
-        head_bank_q[c] <= state_bank;
-        head_slot_q[c] <= state_slot;
+      if (w_state_write && w_onehot[c]) begin
+        head_bank_q[c] <= w_bank;
+        head_slot_q[c] <= w_slot;
       end
-      if (timer_write && timer_start && e_onehot[c]) begin
+      if (w_timer_write && w_timer_start && w_onehot[c]) begin
         timer_count_q[c] <= timer_load_q;
       end else if (tick && timer_count_q[c] != 5'h1f) begin
         timer_count_q[c] <= timer_count_q[c] + 5'd1;
@@ -963,21 +1032,25 @@ module rau_release
 
   // ARBITER
   rau_rel_arbiter u_arbiter (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .ready      (ready_q),
-    .head_bank  (head_bank_q),
-    .head_slot  (head_slot_q),
-    .prio       (prio),
-    .bw_urgent  (bw_urgent),
-    .bank_busy  (bank_busy),
-    .lane_free  (lane_free),
-    .grant_fire (grant_fire),
-    .grant_ctx  (grant_ctx),
-    .gr_valid   (gr_valid),
-    .gr_lane    (gr_lane),
-    .gr_bank    (gr_bank),
-    .gr_slot    (gr_slot)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ready        (ready_q),
+    .head_bank    (head_bank_q),
+    .head_slot    (head_slot_q),
+    .prio         (prio),
+    .bw_urgent    (bw_urgent),
+    .bank_busy    (bank_busy),
+    .lane_free    (lane_free),
+    .grant_fire   (grant_fire),
+    .grant_ctx    (grant_ctx),
+    .grant_onehot (grant_onehot),
+    .fresh_onehot (w_state_onehot),
+    .fresh_ready  (w_ready),
+    .fresh_bank   (w_bank),
+    .gr_valid     (gr_valid),
+    .gr_lane      (gr_lane),
+    .gr_bank      (gr_bank),
+    .gr_slot      (gr_slot)
   );
 
   // SLOT FREES
@@ -1040,7 +1113,7 @@ module rau_release
     if (rst_n) begin
       assert (src_overflow == '0);
       assert (!free_overflow);
-      assert (!(grant_fire && state_write && grant_ctx == e_ctx));
+      assert (!(grant_fire && w_state_write && grant_ctx == w_ctx));
     end
   end
 
