@@ -330,7 +330,8 @@ class x ``N_CTX`` + (``N_CTX`` - 1 - c) for context c, and grants the highest
 set bit. It takes two cycles: the masked vector in the first, the head lookup
 and the final lane and bank checks in the second. A clash found in the second
 cycle leaves the context ready. A descriptor that reaches the release engine in
-cycle 0 is granted in cycle 5 at the earliest. A granted context waits for its
+cycle 0 is granted in cycle 7 at the earliest, after its queue register and the
+registered eligible vector. A granted context waits for its
 advance before it can be granted again, also 5 cycles, so one context alone
 gets at most 0.8 words a cycle. Every change of a valid head (advance, skip,
 or a head set by an arrival) is broadcast to the partitions and the hairpin
@@ -558,17 +559,19 @@ cycle is 0.941 ns and a lane cycle 1.205 ns, or 1.28 core cycles.
      - 3
    * - Descriptor out of the partition, repeater flop, bank descriptor stage
      - 3
-   * - Release engine (pick, read, execute) and arbiter (two stages, grant
-       register), descriptor to grant
-     - 5
+   * - Descriptor queue register, release engine (pick, read, execute),
+       eligible vector register, arbiter (two stages, grant register),
+       descriptor to grant
+     - 7
    * - Row issue, read request along the strip, macro read, return, rows 0 and 1
        staged, word select, egress register, grant to first word
      - 10
    * - Total
-     - 29.1
+     - 31.1
 
-The budget leaves about 2.9 cycles. The testbench's latency run measures the
-figure, and the result is recorded in the verification plan.
+The budget leaves less than one cycle, so no stage may be added on this path.
+The testbench's latency run measures the figure, and the verification plan
+records it.
 
 Egress staging
 ^^^^^^^^^^^^^^

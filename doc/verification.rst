@@ -351,9 +351,9 @@ Results
 -------
 
 We ran every testbench run with ``make test`` on clean exports of commits
-aef01eb and 423b124, with seed 0. All 11 runs and all 41 cases pass at both,
-and ``tb/pending`` is empty. The figures below are those of 423b124, and where
-aef01eb differs it is given in parentheses.
+aef01eb, 423b124 and fc20544, with seed 0. All 11 runs and all 41 cases pass at
+each, and ``tb/pending`` is empty. The figures below are those of fc20544, and
+where 423b124 differs it is given in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -367,8 +367,8 @@ aef01eb differs it is given in parentheses.
      - ``egress_words_per_kcycle`` 941, against a goal of at least 1,000
    * - ``latency``
      - pass
-     - ``cell_latency_cycles`` 28, against a limit of 32, and 34 cycles to the
-       last word
+     - ``cell_latency_cycles`` 30 (28), against a limit of 32, and 36 (34)
+       cycles to the last word
    * - ``low``
      - pass
      -
@@ -392,16 +392,19 @@ aef01eb differs it is given in parentheses.
      -
    * - ``one_context``
      - pass
-     - ``one_context_words_per_kcycle`` 223 (220)
+     - ``one_context_words_per_kcycle`` 217 (223)
    * - ``hairpin_heavy``
      - pass
-     - ``hairpin_heavy_words_per_kcycle`` 511 (505)
+     - ``hairpin_heavy_words_per_kcycle`` 505 (511)
 
 The throughput goal is missed: the sustained workload gives 941 words per
 1,000 cycles, not 1,000. Whether the unit or the workload's offered load
 limits it is not known yet, and the miss stays listed until a run shows the
-cause. One context alone reaches 223, well below the 800 that the grant
-spacing allows. The hairpin-heavy run gives 511, close to the hairpin's own
-input rate of one cell every eight cycles (500) plus the light lane traffic. The models' results are given above. Mutants,
-coverage and the checks outside the testbench have not run yet. Flow results
-are in ``runs/``.
+cause. One context alone reaches 217, well below the 800 that the grant
+spacing allows. The hairpin-heavy run gives 505, close to the hairpin's own
+input rate of one cell every eight cycles (500) plus the light lane traffic.
+The latency grew by two cycles at fc20544, when the release engine registered
+its descriptor queues and its eligible vector, and it now has two cycles to
+spare. The models' results are given above. Mutants, coverage and the checks
+outside the testbench have not run yet in a recorded run. Flow results are in
+``runs/``.
