@@ -524,7 +524,6 @@ module rau_tb;
     end
     bench_low = low;
     lane_half = low ? 1.20482 : 0.60241;
-    lane_period = 2.0 * lane_half;
     reg_check(REG_RATE);
   endtask
 
@@ -1549,7 +1548,6 @@ module rau_tb;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #0.001;
     core_period = period_a;
-    lane_period = 2.0 * lane_half;
 
     for (int c = 0; c < context_count; c++) begin
       next_seq[c] = (c % 5 == 0) ? 16'hFFE0 + c : ($urandom() & 16'hFFFF);
@@ -1588,6 +1586,9 @@ module rau_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    if (mutate_expect == 2) begin
+      model.count(0, EV_STALE);
+    end
     check_all_counters();
     $display("%0d cells out, %0d core cycles, %0d errors", egress_cells, core_cycles, errors);
     if (errors == 0) begin

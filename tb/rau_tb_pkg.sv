@@ -24,7 +24,6 @@ package rau_tb_pkg;
   int      worst_first_cycles;
   int      worst_last_cycles;
   realtime core_period;
-  realtime lane_period;
 
   // REGISTER REQUESTS
   // The register port master serves these one at a time.
@@ -58,7 +57,7 @@ package rau_tb_pkg;
 
   // RESULT
   int  errors;
-  int  mutate_expect;
+  int  mutate_expect;                // 1: one expected bit wrong, 2: one expected drop too many
   int  next_id;
 
   function automatic void fail(string message);
@@ -197,7 +196,7 @@ package rau_tb_pkg;
     item = model.release_queue[ctx].pop_front();
 
     expected = item.expect_data;
-    if (mutate_expect != 0 && egress_cells == 1) begin
+    if (mutate_expect == 1 && egress_cells == 1) begin
       expected[300] = ~expected[300];
     end
     if (data !== expected) begin

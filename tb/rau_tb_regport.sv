@@ -17,7 +17,6 @@ module rau_tb_regport (
   localparam int      ACK_CYCLES = 8;
 
   bit  busy;
-  int  accesses;
 
   initial begin
     reg_req = 1'b0;
@@ -25,7 +24,6 @@ module rau_tb_regport (
     reg_addr = '0;
     reg_wdata = '0;
     busy = 0;
-    accesses = 0;
   end
 
   // HANDSHAKE CHECKS
@@ -101,7 +99,6 @@ module rau_tb_regport (
         end
       end
       busy = 0;
-      accesses++;
       request.done = 1;
     end
   end
