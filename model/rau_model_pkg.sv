@@ -1,6 +1,21 @@
 package rau_model_pkg;
 
-  import rau_pkg::*;
+  // SIZES AND CLASSES
+  // Set from the specification and not taken from the design's package, so that the bench also
+  // runs on a netlist; the register INFO read at power-up confirms N_CTX and N_PORT.
+  localparam int N_CTX   = 64;
+  localparam int N_PORT  = 8;
+  localparam int WIN     = 32;
+  localparam int N_CLASS = 8;
+
+  localparam int EV_STALE     = 0;
+  localparam int EV_DUPLICATE = 1;
+  localparam int EV_BEYOND    = 2;
+  localparam int EV_HDR_BAD   = 3;
+  localparam int EV_CRC       = 4;
+  localparam int EV_FULL      = 5;
+  localparam int EV_OVERFLOW  = 6;
+  localparam int EV_HDR_CORR  = 7;
 
   // OUTCOMES
   // A drop outcome is the class number of the counter that it increments.

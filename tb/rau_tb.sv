@@ -1,6 +1,5 @@
 module rau_tb;
 
-  import rau_pkg::*;
   import rau_model_pkg::*;
   import rau_tb_pkg::*;
 
@@ -1569,6 +1568,7 @@ module rau_tb;
     end
 
     power_up();
+    reg_check(REG_INFO);
     framing_options();
     $display("run %s, seed %0d", test_name, seed);
     case (test_name)

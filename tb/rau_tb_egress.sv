@@ -7,7 +7,6 @@ module rau_tb_egress (
   output logic         eg_ready
 );
 
-  import rau_pkg::*;
   import rau_model_pkg::*;
   import rau_tb_pkg::*;
 

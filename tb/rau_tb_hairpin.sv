@@ -7,7 +7,6 @@ module rau_tb_hairpin (
   output logic         hp_valid
 );
 
-  import rau_pkg::*;
   import rau_model_pkg::*;
   import rau_tb_pkg::*;
 

@@ -7,7 +7,6 @@ module rau_tb_lane #(
   output logic         valid
 );
 
-  import rau_pkg::*;
   import rau_model_pkg::*;
   import rau_tb_pkg::*;
 

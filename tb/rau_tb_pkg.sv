@@ -1,6 +1,5 @@
 package rau_tb_pkg;
 
-  import rau_pkg::*;
   import rau_model_pkg::*;
 
   rau_model model;

@@ -51,7 +51,7 @@ module rau_tb_directed;
   end
 
   // Lane phases spread over one lane period
-  for (genvar p = 0; p < N_PORT; p++) begin : g_lclk
+  for (genvar p = 0; p < port_count; p++) begin : g_lclk
     initial begin
       #(0.137 * p + 0.05);
       forever begin
@@ -152,7 +152,7 @@ module rau_tb_directed;
   );
 
   // SOURCES AND SINK
-  for (genvar p = 0; p < N_PORT; p++) begin : g_lane
+  for (genvar p = 0; p < port_count; p++) begin : g_lane
     rau_tb_directed_lane #(
       .LANE (p)
     ) u_lane (
@@ -279,33 +279,33 @@ module rau_tb_directed;
 
     reg_write(REG_HOLE_TIMEOUT, 32'd0);
 
-    for (int c = 0; c < N_CTX; c++) begin
+    for (int c = 0; c < context_count; c++) begin
       void'(send(HAIRPIN, c, head_base(c)));
     end
     wait_drained(4000);
 
-    for (int p = 0; p < N_PORT; p++) begin
-      for (int k = 2; k <= WIN; k++) begin
+    for (int p = 0; p < port_count; p++) begin
+      for (int k = 2; k <= window_count; k++) begin
         void'(send(p, p, head_base(p) + k));
       end
       void'(send(p, N_PORT + p, head_base(N_PORT + p) + 2));
     end
     wait_sent(300);
 
-    for (int p = 0; p < N_PORT; p++) begin
-      for (int c = 0; c < N_CTX; c++) begin
+    for (int p = 0; p < port_count; p++) begin
+      for (int c = 0; c < context_count; c++) begin
         void'(send_dropped(p, c, head_base(c)));
       end
       void'(send_dropped(p, 2 * N_PORT + p, head_base(2 * N_PORT + p) + 1));
     end
     wait_sent(300);
 
-    for (int p = 0; p < N_PORT; p++) begin
+    for (int p = 0; p < port_count; p++) begin
       drop_check(p, 0, N_CTX);
       drop_check(p, 5, 1);
     end
 
-    for (int p = 0; p < N_PORT; p++) begin
+    for (int p = 0; p < port_count; p++) begin
       void'(send(HAIRPIN, p, head_base(p) + 1));
       void'(send(HAIRPIN, N_PORT + p, head_base(N_PORT + p) + 1));
     end
@@ -325,7 +325,7 @@ module rau_tb_directed;
 
     reg_write(REG_HOLE_TIMEOUT, 32'd1024);
 
-    for (int p = 0; p < N_PORT; p++) begin
+    for (int p = 0; p < port_count; p++) begin
       s = 1000 * p + 7;
       void'(send(p, p, s));
       void'(send_crc_bad(p, p, s + 1));
@@ -355,25 +355,25 @@ module rau_tb_directed;
     end
 
     // Lost cell between a hairpin cell and a good cell from the next lane
-    for (int p = 0; p < N_PORT; p++) begin
+    for (int p = 0; p < port_count; p++) begin
       s = 1000 * p + 900;
       void'(send(HAIRPIN, 40 + p, s));
     end
     wait_sent(100);
-    for (int p = 0; p < N_PORT; p++) begin
+    for (int p = 0; p < port_count; p++) begin
       s = 1000 * p + 900;
       void'(send_crc_bad(p, 40 + p, s + 1));
       void'(send((p + 1) % N_PORT, 40 + p, s + 2));
     end
 
     // Hole at the head, later filled by a lost cell at staggered delays
-    for (int p = 0; p < N_PORT; p++) begin
+    for (int p = 0; p < port_count; p++) begin
       s = 1000 * p + 950;
       void'(send(p, 48 + p, s));
       void'(send(p, 48 + p, s + 2));
     end
     wait_sent(0);
-    for (int p = 0; p < N_PORT; p++) begin
+    for (int p = 0; p < port_count; p++) begin
       cycles(60);
       s = 1000 * p + 950;
       void'(send_crc_bad((p + 3) % N_PORT, 48 + p, s + 1));
@@ -382,7 +382,7 @@ module rau_tb_directed;
     wait_drained(1000);
     cycles(1200);
     reg_check(REG_SKIP_COUNT, 0, "SKIP_COUNT");
-    for (int p = 0; p < N_PORT; p++) begin
+    for (int p = 0; p < port_count; p++) begin
       drop_check(p, 3, 1);
       drop_check(p, 4, 8);
       drop_check(p, 7, 2);
@@ -391,11 +391,11 @@ module rau_tb_directed;
 
   // EVERY CONTEXT AT EVERY CLASS
   task automatic test_classes();
-    for (int k = 0; k < 4; k++) begin
-      for (int r = 0; r < N_CTX / 16; r++) begin
+    for (int k = 0; k < class_count; k++) begin
+      for (int r = 0; r < context_count / 16; r++) begin
         reg_write(REG_PRIO + r, 32'h5555_5555 * k);
       end
-      for (int c = 0; c < N_CTX; c++) begin
+      for (int c = 0; c < context_count; c++) begin
         void'(send(c % N_SRC, c, next_seq[c]));
         next_seq[c]++;
       end
@@ -411,7 +411,7 @@ module rau_tb_directed;
     logic [31:0] value;
 
     init();
-    for (int c = 0; c < N_CTX; c++) begin
+    for (int c = 0; c < context_count; c++) begin
       next_seq[c] = 16'h4000 + 37 * c;
     end
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -436,6 +436,7 @@ module rau_tb_directed;
 
     cycles(64);
     check_all_left();
+    $display("%0d cells left the egress", log_count);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -35,6 +35,14 @@ package rau_tb_directed_pkg;
   int            last_seq [N_CTX];
   bit            last_valid [N_CTX];
 
+  // Loop bounds held in variables keep the simulator from unrolling the loops.
+  int            context_count;
+  int            source_count;
+  int            port_count;
+  int            window_count;
+  int            class_count;
+  int            payload_end;
+
   bit            egress_hold;
   longint        core_cycle;
   int            errors;
@@ -45,12 +53,18 @@ package rau_tb_directed_pkg;
   endfunction
 
   function automatic void init();
-    for (int s = 0; s < N_SRC; s++) begin
+    context_count = N_CTX;
+    source_count = N_SRC;
+    port_count = N_PORT;
+    window_count = WIN;
+    class_count = 4;
+    payload_end = 252;
+    for (int s = 0; s < source_count; s++) begin
       queue_in[s] = 0;
       queue_out[s] = 0;
       source_busy[s] = 0;
     end
-    for (int c = 0; c < N_CTX; c++) begin
+    for (int c = 0; c < context_count; c++) begin
       last_valid[c] = 0;
       last_seq[c] = 0;
     end
@@ -74,7 +88,7 @@ package rau_tb_directed_pkg;
     data = '0;
     data[63:0] = header;
     data[71:64] = secded_check(header);
-    for (int i = 9; i < 252; i++) begin
+    for (int i = 9; i < payload_end; i++) begin
       word = mix32(tag * 263 + i);
       data[8*i +: 8] = word[7:0];
     end
@@ -185,7 +199,7 @@ package rau_tb_directed_pkg;
   endfunction
 
   function automatic bit sources_idle();
-    for (int s = 0; s < N_SRC; s++) begin
+    for (int s = 0; s < source_count; s++) begin
       if (queue_in[s] != queue_out[s] || source_busy[s]) begin
         return 0;
       end
