@@ -12,6 +12,8 @@ module rau_rel_arbiter
   input  logic [2*N_CTX-1:0]                prio,
 
   // CONTEXT HEAD WRITTEN THIS CYCLE
+  input  logic                              fresh_valid,
+  input  logic [CTX_W-1:0]                  fresh_ctx,
   input  logic [N_CTX-1:0]                  fresh_onehot,
   input  logic                              fresh_ready,
   input  logic [BANK_W-1:0]                 fresh_bank,
@@ -41,13 +43,19 @@ module rau_rel_arbiter
   logic [BANK_N-1:0]      blocked;
   logic [N_CTX-1:0]       eligible_q;
   logic                   fresh_open;
-  logic [N_CTX-1:0]       candidate;
+  logic [1:0]             fresh_class;
+  logic [REQ_W-1:0]       fresh_index;
+  logic                   held_open;
+  logic                   held_beats_other;
+  logic                   fresh_beats_other;
+  logic                   fresh_beats_held;
+  logic                   held_choice;
+  logic                   fresh_choice;
   logic [2*N_CTX-1:0]     prio_q;
   logic [N_REQ-1:0]       request;
   logic                   other_found;
   logic [REQ_W-1:0]       other_index;
   logic [REQ_W-1:0]       held_index;
-  logic                   held_wins;
   logic                   pick_found;
   logic [CTX_W-1:0]       pick_next;
   logic [N_CTX-1:0]       pick_next_onehot;
@@ -91,7 +99,7 @@ module rau_rel_arbiter
       eligible_q <= '0;
     end else begin
       for (int c = 0; c < N_CTX; c++) begin
-        if (fresh_onehot[c]) begin
+        if (fresh_valid && fresh_onehot[c]) begin
           eligible_q[c] <= fresh_open;
         end else begin
           eligible_q[c] <= ready[c] & ~blocked[head_bank[c]] & ~(grant_fire & pick_onehot_q[c]);
@@ -105,24 +113,15 @@ module rau_rel_arbiter
   end
 
   // SECOND CYCLE, BIT-MAP SEARCH
-  // A head written this cycle joins the search at once, which keeps one
-  // context's grants five cycles apart.
-  assign fresh_open = fresh_ready & ~blocked[fresh_bank];
-
-  always_comb begin
-    for (int c = 0; c < N_CTX; c++) begin
-      candidate[c] = fresh_onehot[c] ? fresh_open : eligible_q[c];
-    end
-  end
-
   // Bit class * N_CTX + (N_CTX - 1 - ctx): the highest set bit is the highest
   // class, and within a class the lowest context. The context held in the
-  // grant stage is searched apart and compared with the winner of the rest at
-  // the end, so the lane state only steers the last mux.
+  // grant stage and the head written back this cycle are not in the searched
+  // vector. They are compared with its winner at the end, so the lane state
+  // and the write-back only steer the last mux.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int c = 0; c < N_CTX; c++) begin
-        request[k*N_CTX + N_CTX - 1 - c] = candidate[c] & (prio_q[2*c +: 2] == 2'(k))
+        request[k*N_CTX + N_CTX - 1 - c] = eligible_q[c] & (prio_q[2*c +: 2] == 2'(k))
                                            & ~(pick_valid_q & pick_onehot_q[c]);
       end
     end
@@ -136,27 +135,39 @@ module rau_rel_arbiter
 
   // While both lanes are taken the held context stays the choice unless a
   // better one is found, so a lower context of its class cannot overtake it
-  // when a lane frees.
+  // when a lane frees. A head written back joins the search at once, which
+  // keeps one context's grants five cycles apart.
   always_comb begin
-    held_class = '0;
+    held_class  = '0;
+    fresh_class = '0;
     for (int c = 0; c < N_CTX; c++) begin
-      held_class = held_class | (prio_q[2*c +: 2] & {2{pick_onehot_q[c]}});
+      held_class  = held_class | (prio_q[2*c +: 2] & {2{pick_onehot_q[c]}});
+      fresh_class = fresh_class | (prio_q[2*c +: 2] & {2{fresh_onehot[c]}});
     end
   end
 
-  assign held_index = {held_class, ~pick_ctx_q};
-  assign held_wins  = pick_valid_q & (|(candidate & pick_onehot_q)) & (~other_found | (held_index > other_index));
+  assign held_index  = {held_class, ~pick_ctx_q};
+  assign fresh_index = {fresh_class, ~fresh_ctx};
+  assign held_open   = pick_valid_q & (|(eligible_q & pick_onehot_q)) & ~(|lane_open);
+  assign fresh_open  = fresh_valid & fresh_ready & ~blocked[fresh_bank];
+
+  assign held_beats_other  = ~other_found | (held_index > other_index);
+  assign fresh_beats_other = ~other_found | (fresh_index > other_index);
+  assign fresh_beats_held  = fresh_index > held_index;
+  assign held_choice       = held_open & held_beats_other & ~(fresh_open & fresh_beats_held);
+  assign fresh_choice      = fresh_open & fresh_beats_other & (~held_open | fresh_beats_held);
 
   always_comb begin
-    if (held_wins && !(|lane_open)) begin
-      pick_found       = 1'b1;
+    pick_found       = other_found | held_open | fresh_open;
+    pick_next        = CTX_W'(N_CTX - 1) - other_index[CTX_W-1:0];
+    pick_next_onehot = '0;
+    pick_next_onehot[CTX_W'(N_CTX - 1) - other_index[CTX_W-1:0]] = 1'b1;
+    if (fresh_choice) begin
+      pick_next        = fresh_ctx;
+      pick_next_onehot = fresh_onehot;
+    end else if (held_choice) begin
       pick_next        = pick_ctx_q;
       pick_next_onehot = pick_onehot_q;
-    end else begin
-      pick_found       = other_found;
-      pick_next        = CTX_W'(N_CTX - 1) - other_index[CTX_W-1:0];
-      pick_next_onehot = '0;
-      pick_next_onehot[CTX_W'(N_CTX - 1) - other_index[CTX_W-1:0]] = 1'b1;
     end
   end
 

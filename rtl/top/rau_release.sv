@@ -738,7 +738,7 @@ module rau_release
   assign drop_dup     = is_arrival & e_hv & in_window & present_arrival;
   assign drop         = drop_stale | drop_beyond | drop_dup;
   assign accept       = is_arrival & ~drop;
-  assign accept_first = accept & ~e_hv;
+  assign accept_first = is_arrival & ~e_hv & ~(e_floor & behind);
 
   // A skip or a lost advance is checked again here, since an arrival may have
   // filled the head entry after the request was raised.
@@ -856,14 +856,16 @@ module rau_release
     end
   end
 
-  // A claimed macro whose write is not taken still serves a read of the same
-  // word, since the read and write addresses are then equal.
+  // A claimed macro is enabled whether or not its write is taken, which keeps
+  // the drop decision off the enable. A read of the same word is served
+  // either way, since the read and write addresses are then equal, and a read
+  // that nobody asked for is never used.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int m = 0; m < 2; m++) begin
         e_slot_claim[s][m] = is_arrival & (e_stream == s[0]) & (e_seq[2] == m[0]);
         sl_we[s][m]        = e_slot_claim[s][m] & accept;
-        sl_ce[s][m]        = sl_we[s][m] | r_slot_read[s][m];
+        sl_ce[s][m]        = e_slot_claim[s][m] | r_slot_read[s][m];
         sl_addr[s][m]      = e_slot_claim[s][m] ? e_slot_addr : r_slot_addr;
         sl_wd[s][m]        = merge_word;
       end
@@ -907,17 +909,17 @@ module rau_release
 
   assign tick_divisor = (tick_period_q[4:0] == 5'd0) ? 5'd1 : tick_period_q[4:0];
 
+  // The prescaler counts down. Its tick is registered because every timer
+  // count of every context depends on it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prescale_q <= '0;
-    end else if (tick) begin
-      prescale_q <= '0;
+      tick       <= 1'b0;
     end else begin
-      prescale_q <= prescale_q + 13'd1;
+      prescale_q <= (prescale_q == 13'd0) ? tick_period_q - 13'd1 : prescale_q - 13'd1;
+      tick       <= timer_enable_q & (prescale_q == 13'd0);
     end
   end
-
-  assign tick = timer_enable_q & (prescale_q >= tick_period_q - 13'd1);
 
   always_comb begin
     for (int c = 0; c < N_CTX; c++) begin
@@ -928,7 +930,6 @@ module rau_release
   // WRITE-BACK REGISTER
   // The per-context state is written a cycle after execute, so the decision
   // drives a few registers here instead of the enables of every context.
-  logic [N_CTX-1:0]     w_state_onehot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -961,8 +962,6 @@ module rau_release
     w_bank        <= state_bank;
     w_slot        <= state_slot;
   end
-
-  assign w_state_onehot = w_onehot & {N_CTX{w_state_write}};
 
   // CONTEXT STATE UPDATE
   always_ff @(posedge clk) begin
@@ -1044,7 +1043,9 @@ module rau_release
     .grant_fire   (grant_fire),
     .grant_ctx    (grant_ctx),
     .grant_onehot (grant_onehot),
-    .fresh_onehot (w_state_onehot),
+    .fresh_valid  (w_state_write),
+    .fresh_ctx    (w_ctx),
+    .fresh_onehot (w_onehot),
     .fresh_ready  (w_ready),
     .fresh_bank   (w_bank),
     .gr_valid     (gr_valid),
