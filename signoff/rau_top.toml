@@ -44,6 +44,53 @@ lef = "build/flow/rau_port/views/rau_port.lef"
 gds = "build/flow/rau_port/results/asap7/rau_port/base/6_final.gds"
 lib = { slow = "build/flow/rau_port/views/rau_port_slow.lib", typical = "build/flow/rau_port/views/rau_port_typical.lib", fast = "build/flow/rau_port/views/rau_port_fast.lib" }
 
+[[crossing]]
+scheme = "reset"
+from = ["crst_n", "rrst_n", "lrst*_n"]
+reason = "resets are asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.core_ack"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_we", "u_regs.access_addr", "u_regs.access_wdata", "u_regs.core_rdata"]
+reason = "address, data and read data are held while the request or acknowledge that qualifies them is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.enable_a", "u_clocks.enable_b"]
+gated_by = ["rate_mode"]
+reason = "glitch-free mux: each source synchronizes the other source's enable, gated by the rate select, and the core domain synchronizes both enables for CLKSTAT"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_mode"]
+gated_by = ["u_clocks.enable_a", "u_clocks.enable_b"]
+reason = "glitch-free mux: the rate select reaches each source's enable synchronizer, gated by the other source's enable; software changes it only with traffic held"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "scan_en opens the mux's source clock gates; it settles before the first shift edge, and the test mux ignores their output while shifting"
+
+# The partition takes both its core and its lane clock, so the check sees
+# every pin of it in a mixed domain. Its Liberty relates each pin to one
+# clock pin, and its own crossings are judged at the partition level.
+[[crossing]]
+scheme = "other"
+from = ["hd_*", "fr_*", "u_bank*.bw_ready", "u_clocks.u_core_rst.rst_sync", "u_clocks.g_lane[*].u_lane_rst.rst_sync"]
+to = ["u_port*.*"]
+reason = "partition inputs, each timed against the partition clock pin that its Liberty relates it to"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port*.*"]
+reason = "partition outputs leave a flop on the partition's core clock pin, as its Liberty relates them"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
