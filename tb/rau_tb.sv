@@ -299,7 +299,7 @@ module rau_tb;
     end
   end
 
-  // HELPERS
+  // COMMON TASKS
   int    case_errors;
   string case_name;
 

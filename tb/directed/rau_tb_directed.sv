@@ -51,7 +51,7 @@ module rau_tb_directed;
   end
 
   // Lane phases spread over one lane period
-  for (genvar p = 0; p < port_count; p++) begin : g_lclk
+  for (genvar p = 0; p < N_PORT; p++) begin : g_lclk
     initial begin
       #(0.137 * p + 0.05);
       forever begin
@@ -152,7 +152,7 @@ module rau_tb_directed;
   );
 
   // SOURCES AND SINK
-  for (genvar p = 0; p < port_count; p++) begin : g_lane
+  for (genvar p = 0; p < N_PORT; p++) begin : g_lane
     rau_tb_directed_lane #(
       .LANE (p)
     ) u_lane (
