@@ -188,9 +188,10 @@ Runs and cases
        write
    * - ``regport``
      - ``regport_prio_bitmap_order``
-     - Ten contexts in classes 0 to 3, one cell each in ten different banks
-       behind a held egress. After the first five, the rest leave in class
-       order, lowest context first.
+     - Ten class-0 filler cells fill the staging behind a held egress, then
+       five competitors of random classes wait in the other five banks. Once
+       ``eg_ready`` rises they leave in class order, lowest context first,
+       ahead of the remaining fillers.
    * - ``ordering``
      - ``case4_both_streams_first_arrival``
      - 30 fresh contexts with fabric cell h and hairpin cell h+1, the hairpin
@@ -332,6 +333,23 @@ Mutants run in CI from the first landing whose testbench passes, and a
 survivor is answered with a better test. Coverage of 90% of lines and branches
 joins CI at RTL freeze.
 
+Left out of the testbench
+-------------------------
+
+- Order per context across a core reset is not checked, because the reference
+  model forgets the context at the reset.
+- FULL and OVERFLOW are never provoked. The testbench keeps at most 24 cells per
+  lane and 40 for the hairpin in the unit, so both counters must read 0.
+- A cell is sent only when it lies within 32 of the oldest cell of its context
+  not yet seen at the egress, which assumes the slowest head.
+- A hole skip is accepted no earlier than one HOLE_TIMEOUT per skip after the
+  later cell was handed to its source, since the arrival time inside the unit
+  is not visible.
+- The latency is measured with ``eg_ready`` high and one cell in the unit at a
+  time.
+- The workload, latency, low, resets, rate switch and backpressure runs spread
+  the lane clocks over a lane period, and the directed runs use one phase.
+
 Other checks
 ------------
 
@@ -351,9 +369,13 @@ Results
 -------
 
 We ran every testbench run with ``make test`` on clean exports of commits
-aef01eb, 423b124 and fc20544, with seed 0. All 11 runs and all 41 cases pass at
-each, and ``tb/pending`` is empty. The figures below are those of fc20544, and
-where 423b124 differs it is given in parentheses.
+aef01eb, 423b124, fc20544 and f400ced, with seed 0. All 11 runs passed at the
+first three. At f400ced, the latest, ten runs pass and ``errors`` fails, as
+``tb/pending`` lists: a hole behind a cell dropped at its lane is never skipped,
+so ``err_lane_error_flag``, ``err_truncated_cell`` and ``err_header_double_bit``
+fail. The pending entry ties it to the release engine from ac6d0b5 on. The
+figures below are those of f400ced, and where fc20544 differs it is given in
+parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -364,17 +386,18 @@ where 423b124 differs it is given in parentheses.
      - Figures
    * - ``workload``
      - pass
-     - ``egress_words_per_kcycle`` 941, against a goal of at least 1,000
+     - ``egress_words_per_kcycle`` 941, against a goal of at least 1,000. With
+       ``+seed`` 1, 2 and 3 the run gives 941, 1,000 and 1,000.
    * - ``latency``
      - pass
-     - ``cell_latency_cycles`` 30 (28), against a limit of 32, and 36 (34)
+     - ``cell_latency_cycles`` 29 (30), against a limit of 32, and 35 (36)
        cycles to the last word
    * - ``low``
      - pass
      -
    * - ``errors``
-     - pass
-     -
+     - fail
+     - 10 of 13 cases pass
    * - ``resets``
      - pass
      -
@@ -392,19 +415,19 @@ where 423b124 differs it is given in parentheses.
      -
    * - ``one_context``
      - pass
-     - ``one_context_words_per_kcycle`` 217 (223)
+     - ``one_context_words_per_kcycle`` 215 (217)
    * - ``hairpin_heavy``
      - pass
-     - ``hairpin_heavy_words_per_kcycle`` 505 (511)
+     - ``hairpin_heavy_words_per_kcycle`` 499 (505)
 
-The throughput goal is missed: the sustained workload gives 941 words per
-1,000 cycles, not 1,000. Whether the unit or the workload's offered load
-limits it is not known yet, and the miss stays listed until a run shows the
-cause. One context alone reaches 217, well below the 800 that the grant
-spacing allows. The hairpin-heavy run gives 505, close to the hairpin's own
-input rate of one cell every eight cycles (500) plus the light lane traffic.
-The latency grew by two cycles at fc20544, when the release engine registered
-its descriptor queues and its eligible vector, and it now has two cycles to
-spare. The models' results are given above. Mutants, coverage and the checks
-outside the testbench have not run yet in a recorded run. Flow results are in
-``runs/``.
+The throughput goal is missed on the default seed: the sustained workload gives
+941 words per 1,000 cycles on seeds 0 and 1 and 1,000 on seeds 2 and 3. The
+testbench keeps 14 to 20 cells per lane in the unit, so the offered load is not
+the limit, and the cause in the unit is still open. The miss stays listed until
+a run shows it closed. One context alone reaches 215, well below the 800 that
+the grant spacing allows. The hairpin-heavy run gives 499, close to the
+hairpin's own input rate of one cell every eight cycles (500) plus the light
+lane traffic. The latency depends on the lane phases, which the latency run
+spreads over a lane period. The models' results are given above. Mutants,
+coverage and the checks outside the testbench have not run yet in a recorded
+run. Flow results are in ``runs/``.
