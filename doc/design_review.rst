@@ -35,7 +35,7 @@ test or run yet.
      - Two staging rows per lane cannot give four consecutive 512-bit words or
        absorb a fall of ``eg_ready``, with about seven rows in flight per lane.
      - serious
-     - Staging rows issued against credits. The depth is now 16 rows per lane
+     - Staging rows requested against credits. The depth is now 16 rows per lane
        (DR-21).
      - Runs ``workload`` (``workload_64_contexts``) and ``backpressure``
        (``dr2_backpressure_random_and_held``)
@@ -190,7 +190,7 @@ test or run yet.
      - Run ``low`` (``case5_core_reset_keeps_low_rate``)
    * - DR-21
      - Eight staging rows per lane cannot keep one word a cycle, because a row
-       holds its credit for 11 cycles from issue to leave, and the egress gives
+       holds its credit for 11 cycles from request to leave, and the egress gives
        about 0.73 words a cycle.
      - serious
      - 16 staging rows per lane, derived in the plan, section Egress staging,

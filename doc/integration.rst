@@ -211,7 +211,7 @@ Power
 -----
 
 The unit takes power from bumps on M9 through its own M8 and M9 mesh. The
-static IR drop limit of 3% per rail is shared, 2.0% in the top and 1.0% in each
+static IR drop limit of 3% per rail is split, 2.0% in the top and 1.0% in each
 partition (the plan, section IR drop), so the chip's grid above the bumps is
 not part of the unit's budget.
 

@@ -215,7 +215,7 @@ writes it back with its own entry replaced.
 
 For every context the release engine keeps in flops the head (16 bits), the
 head-valid bit, a ready bit, the head cell's bank and slot (9 bits), and a
-timer that serves both the hole skip and the re-arm. A grant therefore issues
+timer that serves both the hole skip and the re-arm. A grant therefore starts
 its read with no slot lookup.
 
 Release engine
@@ -265,7 +265,7 @@ rules here.
   partition has done both.
 
 Each context has one timer for the hole skip and the re-arm, a 5-bit count of
-the ticks of one shared prescaler. For HOLE_TIMEOUT = T the prescaler ticks
+the ticks of one common prescaler. For HOLE_TIMEOUT = T the prescaler ticks
 every ceil(T / 16) cycles, and a timer falls due on a tick chosen from T, at
 least T and less than T + ceil(T / 8) cycles after its condition began. An
 exact timer would need a 16-bit stamp and a compare per context. The hole timer starts when the
@@ -339,11 +339,11 @@ filter.
 
 A cell is eight rows of one bank. Lane A and lane B each read one bank at a
 time, one row a cycle, so the two lanes give one 512-bit word a cycle. A lane
-issues rows against credits for its 16 staging rows. The egress takes cells in
+requests rows against credits for its 16 staging rows. The egress takes cells in
 grant order, so order within a context holds when both lanes carry the same
 context. A word leaves as soon as both of its rows are staged. In steady traffic
 a cell reaches the head of the order with five or more rows staged, so its four
-words leave back to back. When the last row of a cell is issued, the lane
+words leave back to back. When the last row of a cell is requested, the lane
 reports it and the release engine frees the slot.
 
 Banks
@@ -362,7 +362,7 @@ descriptor stage adds one register, so a cell is never offered to the arbiter
 before its last row is written. The hairpin banks work the same way.
 
 A freed slot can be allocated in the cycle after the free reaches its writer.
-The free leaves only after the cell's last row read is issued, and the path of
+The free leaves only after the cell's last row read is requested, and the path of
 a free to the writer and of the next cell's rows back to the bank is longer
 than the path of a read request to the macro, so every read of the old cell
 reaches the macro first.
@@ -563,7 +563,7 @@ cycle is 0.941 ns and a lane cycle 1.205 ns, or 1.28 core cycles.
        eligible vector register, arbiter (two stages, grant register),
        descriptor to grant
      - 7
-   * - Row issue, read request along the strip, macro read, return, rows 0 and 1
+   * - Row request along the strip, macro read, return, rows 0 and 1
        staged, word select, egress register, grant to first word
      - 10
    * - Total
@@ -576,13 +576,13 @@ records it.
 Egress staging
 ^^^^^^^^^^^^^^
 
-A staging row holds a credit from its issue until its word leaves. At full
+A staging row holds a credit from its request until its word leaves. At full
 rate the egress takes one word a cycle and the lanes take turns, so a cell's
 four words leave back to back, two rows a cycle, while its lane brings only
 one row a cycle. Word k can leave only once row 2k + 1 is staged, so the first
-word leaves only when five rows are staged. Row 0 is issued in cycle 0, returns in
+word leaves only when five rows are staged. Row 0 is requested in cycle 0, returns in
 cycle 6 and leaves in cycle 11, when row 4 has been staged. The credits needed
-are the issue-to-leave time multiplied by one row a cycle:
+are the request-to-leave time multiplied by one row a cycle:
 
 .. list-table::
    :header-rows: 1
@@ -590,10 +590,10 @@ are the issue-to-leave time multiplied by one row a cycle:
 
    * - Part
      - Rows
-   * - Issue to leave of row 0 (6 cycles of read, 4 more rows staged, egress
+   * - Request to leave of row 0 (6 cycles of read, 4 more rows staged, egress
        register), at one row a cycle
      - 11
-   * - Credit return to the issue logic
+   * - Credit return to the request logic
      - 1
    * - A cell waiting while the other lane's cell sends its four words
      - 4
@@ -661,7 +661,7 @@ Reads take the bank first, so a bank that is read continuously starves its
 writer. The writer raises ``bw_urgent`` at 16 words and the arbiter stops
 granting that bank. After the level reaches 16, the bank can still be read for
 at most 18 cycles: 3 cycles for ``bw_urgent`` to reach the arbiter, the rest of
-the cell in issue and one cell granted in those cycles. The lane adds at most
+the cell being read and one cell granted in those cycles. The lane adds at most
 830 / 1062.5 = 0.78 words a cycle, 14 words, so the FIFO holds at most 30 of
 its 32 words in ``high``, and 26 in ``low`` (0.55 words a cycle).
 
