@@ -94,8 +94,8 @@ synchronously inside the unit. Each clock must run for the whole minimum length
 of its reset (64 ns for ``crst_n`` and each ``lrstP_n``, 100 ns for
 ``rrst_n``), because most flops have synchronous resets.
 
-- Power-up: hold ``crst_n``, every ``lrstP_n`` and ``rrst_n`` low together for at
-  least 100 ns with ``cclk_a``, ``cclk_b``, ``rclk`` and the lane clocks running,
+- At power-up, hold ``crst_n``, every ``lrstP_n`` and ``rrst_n`` low together
+  for at least 100 ns with ``cclk_a``, ``cclk_b``, ``rclk`` and the lane clocks running,
   then release them in any order. Only this combination returns RATE to 0 and
   the mux to ``cclk_a``. Asserted from low rate, it can let a short core clock
   pulse through while every flop is being reset, which is harmless.

@@ -45,8 +45,8 @@ whose cell counts lie nearest the estimates, and ``rau_port`` reads it from the
 package with no parameter override. ``N_CTX`` changes the window and slot-entry
 macros and each partition's stale-cell filter, never the bank count or the
 throughput. The first synthesis, at ``N_CTX`` = 64, came out far from both
-estimates in opposite directions: the partition at about half, the top at more
-than four times its own share. Of the top's 24,108 flops, 8,192 are the egress
+estimates in opposite directions. The partition is about half its estimate,
+and the top more than four times its own share. Of the top's 24,108 flops, 8,192 are the egress
 staging derived under Budgets. A larger ``N_CTX`` would grow the partition's
 filter and the top's context flops together, so it cannot bring both nearer,
 and ``N_CTX`` stays at 64 for now. The runs record the counts.
@@ -238,8 +238,8 @@ rules here.
 - Cycle 2 (execute stage) takes the words from the macros and, in one cycle,
   decides, writes the window bits and the slot entry together, and updates the
   context's flops. For an advance this is the head advance of the
-  requirements: select the entry from both streams' registered window words,
-  OR, increment and write back.
+  requirements, which selects the entry from both streams' registered window
+  words, ORs them, increments and writes back.
 - An operation that directly follows one of its own context takes the leaving
   operation's new head, head-valid bit and timer state instead of the flops,
   and its window write is applied to the words just read. An arrival behind an
@@ -327,8 +327,8 @@ reading its head bank, and that bank's writer has not raised ``bw_urgent``. The
 arbiter builds the 4 x ``N_CTX`` vector of Design of DMA Data Stream Arbiter
 Based on bit-map Algorithm (Zhu and Hou), section 1.2 and Table 1, with bit
 class x ``N_CTX`` + (``N_CTX`` - 1 - c) for context c, and grants the highest
-set bit. It takes two cycles: the masked vector in the first, the head lookup
-and the final lane and bank checks in the second. A clash found in the second
+set bit. It takes two cycles, with the masked vector in the first and the head
+lookup and the final lane and bank checks in the second. A clash found in the second
 cycle leaves the context ready. A descriptor that reaches the release engine in
 cycle 0 is granted in cycle 7 at the earliest, after its queue register and the
 registered eligible vector. A granted context waits for its
@@ -624,7 +624,7 @@ drains at half rate, one row a cycle, which is still 2.6 times one lane's input
    * - Load, per core cycle
      - ``high``
      - ``low``
-   * - Port bank writes (lane rows: lane rate / 2 / core rate)
+   * - Port bank writes (lane rate / 2 / core rate)
      - 0.39
      - 0.28
    * - Fabric arrivals at peak (8 lanes, 16 words a cell)
@@ -779,7 +779,7 @@ ICG cells with ``SE`` on ``scan_en``. The 20 scan pins are on the west edge.
 Timing risks
 ------------
 
-- The execute stage of the release engine: the head entry select from two
+- The release engine's execute stage, with the head entry select from two
   64-bit words, OR, 16-bit increment and write-back in one cycle.
 - The 256-bit arbiter vector. The grant is pipelined over two cycles, the head
   advance is not.

@@ -1,7 +1,7 @@
 Nabarlek-RAU verification plan
 ==============================
 
-Nabarlek-RAU's main job is ordering: every source context's cells must leave
+Nabarlek-RAU's main job is ordering. Every source context's cells must leave
 in sequence order, once each, with every drop counted in its class. We verify
 it at three levels. Two Murphi models check the ordering protocol and the
 release engine's pipeline. A reference model
@@ -165,8 +165,8 @@ Runs and cases
    * - ``rateswitch``
      - ``rateswitch_high_to_low_buffered``
      - Cells held in the unit by the egress, traffic held, RATE written to 1,
-       CLKSTAT polled, lanes to 415 MHz, traffic resumed: no cell lost or
-       reordered
+       CLKSTAT polled, lanes to 415 MHz and traffic resumed, with no cell lost
+       or reordered
    * - ``rateswitch``
      - ``rateswitch_low_to_high_buffered``
      - The same back to high rate
@@ -195,13 +195,13 @@ Runs and cases
    * - ``ordering``
      - ``case4_both_streams_first_arrival``
      - 30 fresh contexts with fabric cell h and hairpin cell h+1, the hairpin
-       start swept over 30 cycles: h leaves first or is STALE. Then 16 pairs
-       with one number on both streams: exactly one copy leaves and the other
-       is counted once.
+       start swept over 30 cycles. Cell h leaves first or is STALE. Then 16
+       pairs with one number on both streams, of which exactly one copy leaves
+       and the other is counted once.
    * - ``ordering``
      - ``dr3_arrival_during_advance``
      - Cell h+1 on lane 1 started 0 to 11 lane cycles after cell h on lane 0,
-       on 12 contexts: both leave in order
+       on 12 contexts. Both leave in order.
    * - ``ordering``
      - ``dr4_neighbour_slot_entries``
      - 16 neighbouring numbers of 4 contexts from all lanes at once, sharing
@@ -213,12 +213,13 @@ Runs and cases
    * - ``ordering``
      - ``dr5_late_cell_racing_skip``
      - With HOLE_TIMEOUT at 64, the head cell sent 58 to 73 cycles after the
-       next one: taken, or STALE with a skip. Then 32 more cells, which all
-       leave.
+       next one. It is taken, or STALE with a skip. Then 32 more cells, which
+       all leave.
    * - ``ordering``
      - ``case3_full_window_at_grant``
      - Head 100 missing and 101 to 131 present, then 100, and 132 started 0 to
-       7 lane cycles later: 132 leaves after 131 or is BEYOND, never DUPLICATE
+       7 lane cycles later. Cell 132 leaves after 131 or is BEYOND, never
+       DUPLICATE.
    * - ``ordering``
      - ``case2_read_before_last_row``
      - 60 cells on one lane at full rate with ``eg_ready`` at 70%, so one bank
@@ -227,12 +228,12 @@ Runs and cases
    * - ``ordering``
      - ``p2_dup_next_cycle``
      - One cell from two lanes whose copies reach the release engine in
-       consecutive cycles, on four contexts: one copy leaves, the other is
-       DUPLICATE, and no slot leaks
+       consecutive cycles, on four contexts. One copy leaves, the other is
+       DUPLICATE, and no slot leaks.
    * - ``ordering``
      - ``p3_one_context_back_to_back_grants``
      - 16 cells of one context held behind a missing head cell, then the head
-       cell, so 17 cells are granted back to back: each leaves exactly once
+       cell, so 17 cells are granted back to back and each leaves exactly once
    * - ``one_context``
      - ``dr1_dr7_one_context_window_edge``
      - One context from all lanes and the hairpin, each cell sent at the edge
@@ -262,7 +263,7 @@ five minutes is cut down.
        re-arm with its floor, head advances, slot frees and a core reset with
        the head-valid bits.
    * - ``release_pipeline.m``
-     - The release engine cycle by cycle: one pick, read and execute pipeline
+     - The release engine cycle by cycle, with one pick, read and execute pipeline
        for both streams and the context operations, the forward of head,
        head-valid bit and window write to the next operation of a context, the
        slot word forward, the two-stage grant with its ready check, the lost,
@@ -370,8 +371,8 @@ Results
 
 We ran every testbench run with ``make test`` on clean exports of commits
 aef01eb, 423b124, fc20544 and f400ced, with seed 0. All 11 runs passed at the
-first three. At f400ced, the latest, ten runs pass and ``errors`` fails, as
-``tb/pending`` lists: a hole behind a cell dropped at its lane is never skipped,
+first three. At f400ced, the latest, ten runs pass and ``errors`` fails. As
+``tb/pending`` lists, a hole behind a cell dropped at its lane is never skipped,
 so ``err_lane_error_flag``, ``err_truncated_cell`` and ``err_header_double_bit``
 fail. The pending entry ties it to the release engine from ac6d0b5 on. The
 figures below are those of f400ced, and where fc20544 differs it is given in
@@ -420,7 +421,7 @@ parentheses.
      - pass
      - ``hairpin_heavy_words_per_kcycle`` 499 (505)
 
-The throughput goal is missed on the default seed: the sustained workload gives
+The throughput goal is missed on the default seed. The sustained workload gives
 941 words per 1,000 cycles on seeds 0 and 1 and 1,000 on seeds 2 and 3. The
 testbench keeps 14 to 20 cells per lane in the unit, so the offered load is not
 the limit, and the cause in the unit is still open. The miss stays listed until
