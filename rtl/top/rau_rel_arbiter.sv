@@ -61,7 +61,7 @@ module rau_rel_arbiter
   logic [N_CTX-1:0]       pick_next_onehot;
   logic                   pick_valid_q;
   logic [CTX_W-1:0]       pick_ctx_q;
-  logic [N_CTX-1:0]       pick_onehot_q;
+  logic [N_CTX-1:0]       pick_onehot_q;          // zero while nothing is picked
   logic [1:0]             held_class;
   logic [BANK_W-1:0]      pick_bank;
   logic [SLOT_W-1:0]      pick_slot;
@@ -122,7 +122,7 @@ module rau_rel_arbiter
     for (int k = 0; k < 4; k++) begin
       for (int c = 0; c < N_CTX; c++) begin
         request[k*N_CTX + N_CTX - 1 - c] = eligible_q[c] & (prio_q[2*c +: 2] == 2'(k))
-                                           & ~(pick_valid_q & pick_onehot_q[c]);
+                                           & ~pick_onehot_q[c];
       end
     end
   end
@@ -148,7 +148,7 @@ module rau_rel_arbiter
 
   assign held_index  = {held_class, ~pick_ctx_q};
   assign fresh_index = {fresh_class, ~fresh_ctx};
-  assign held_open   = pick_valid_q & (|(eligible_q & pick_onehot_q)) & ~(|lane_open);
+  assign held_open   = |(eligible_q & pick_onehot_q) & ~(|lane_open);
   assign fresh_open  = fresh_valid & fresh_ready & ~blocked[fresh_bank];
 
   assign held_beats_other  = ~other_found | (held_index > other_index);
@@ -161,7 +161,7 @@ module rau_rel_arbiter
     pick_found       = other_found | held_open | fresh_open;
     pick_next        = CTX_W'(N_CTX - 1) - other_index[CTX_W-1:0];
     pick_next_onehot = '0;
-    pick_next_onehot[CTX_W'(N_CTX - 1) - other_index[CTX_W-1:0]] = 1'b1;
+    pick_next_onehot[CTX_W'(N_CTX - 1) - other_index[CTX_W-1:0]] = other_found;
     if (fresh_choice) begin
       pick_next        = fresh_ctx;
       pick_next_onehot = fresh_onehot;

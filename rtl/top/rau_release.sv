@@ -554,7 +554,7 @@ module rau_release
       e_lost   <= r_lost;
       e_mask_arrival <= entry_onehot(r_seq[ENT_W-1:0]);
       if (r_same_ctx && head_write) begin
-        e_class     <= is_arrival ? classify(r_seq - e_seq) : classify(r_seq - head_next);
+        e_class     <= is_arrival ? classify(r_seq - e_seq) : classify(r_seq + ~e_head);
         e_mask_head <= is_arrival ? mask_arrival : mask_next;
       end else if (r_same_ctx) begin
         e_class     <= classify(r_seq - r_head);
@@ -909,15 +909,20 @@ module rau_release
 
   assign tick_divisor = (tick_period_q[4:0] == 5'd0) ? 5'd1 : tick_period_q[4:0];
 
-  // The prescaler counts down. Its tick is registered because every timer
-  // count of every context depends on it.
+  // The prescaler counts down and reloads at zero, or at once when a new
+  // period is shorter than its count. Its tick is registered because every
+  // timer count of every context depends on it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prescale_q <= '0;
       tick       <= 1'b0;
     end else begin
-      prescale_q <= (prescale_q == 13'd0) ? tick_period_q - 13'd1 : prescale_q - 13'd1;
-      tick       <= timer_enable_q & (prescale_q == 13'd0);
+      if (prescale_q == 13'd0 || prescale_q >= tick_period_q) begin
+        prescale_q <= tick_period_q - 13'd1;
+      end else begin
+        prescale_q <= prescale_q - 13'd1;
+      end
+      tick <= timer_enable_q & (prescale_q == 13'd0);
     end
   end
 
