@@ -935,7 +935,6 @@ module rau_release
   // WRITE-BACK REGISTER
   // The per-context state is written a cycle after execute, so the decision
   // drives a few registers here instead of the enables of every context.
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_valid       <= 1'b0;
