@@ -685,9 +685,9 @@ resource in one cycle, or states that the order is free.
    * - A register write and traffic
      - A PRIO write applies from the next grant after the write reaches the
        core. A HOLE_TIMEOUT write applies to the timers that start after it. A
-       timer already running fires somewhere between the times that the old
-       and the new value give, so software changes HOLE_TIMEOUT with traffic
-       held. A write to a counter clears it,
+       timer already running fires within 31 x ceil(HOLE_TIMEOUT / 16) cycles
+       of the write, counted with the new value, so software changes
+       HOLE_TIMEOUT with traffic held. A write to a counter clears it,
        and an event in the same core cycle is lost. A read returns the value of
        the core cycle in which the request is sampled. A RATE write is only
        defined with traffic held.

@@ -231,15 +231,17 @@ rules here.
   timer events. Arrivals are picked first, round robin over the nine sources,
   preferring those whose slot macro is free in the next cycle. Context
   operations go when no arrival is waiting, lowest context first.
-- Cycle 1 (read stage) reads the context's window word in both streams and one
-  slot word. An arrival reads its own slot word. An advance reads the slot word
-  of the next entry in both streams, so the new head cell's bank and slot are
+- The read stage reads the context's window word in both streams and one slot
+  word. An arrival reads its own slot word. An advance reads the slot word of
+  the next entry in both streams, so the new head cell's bank and slot are
   known when it writes the head.
-- Cycle 2 (execute stage) takes the words from the macros and, in one cycle,
-  decides, writes the window bits and the slot entry together, and updates the
-  context's flops. For an advance this is the head advance of the
-  requirements, which selects the entry from both streams' registered window
-  words, ORs them, increments and writes back.
+- The execute stage takes the words from the macros and, in one cycle,
+  decides and writes the window bits and the slot entry together. For an
+  advance this is the head advance of the requirements, which selects the
+  entry from both streams' registered window words, ORs them, increments and
+  writes back. The context's new state goes to a write-back register, which
+  updates the context's flops a cycle later and forwards the state to the read
+  stage meanwhile.
 - An operation that directly follows one of its own context takes the leaving
   operation's new head, head-valid bit and timer state instead of the flops,
   and its window write is applied to the words just read. An arrival behind an
@@ -267,8 +269,9 @@ rules here.
 Each context has one timer for the hole skip and the re-arm, a 5-bit count of
 the ticks of one common prescaler. For HOLE_TIMEOUT = T the prescaler ticks
 every ceil(T / 16) cycles, and a timer falls due on a tick chosen from T, at
-least T and less than T + ceil(T / 8) cycles after its condition began. An
-exact timer would need a 16-bit stamp and a compare per context. The hole timer starts when the
+least T and at most T + ceil(T / 8) cycles after its condition began. For T up
+to 16 the period is one cycle and the timer is exact. A timer fires once. An
+exact timer for every T would need a 16-bit stamp and a compare per context. The hole timer starts when the
 head entry is found empty with a later entry present and restarts at every
 head change. The re-arm timer starts at the first beyond-window drop with both
 windows empty and stops at any accepted arrival. A due timer waits for its
@@ -327,13 +330,16 @@ reading its head bank, and that bank's writer has not raised ``bw_urgent``. The
 arbiter builds the 4 x ``N_CTX`` vector of Design of DMA Data Stream Arbiter
 Based on bit-map Algorithm (Zhu and Hou), section 1.2 and Table 1, with bit
 class x ``N_CTX`` + (``N_CTX`` - 1 - c) for context c, and grants the highest
-set bit. It takes two cycles, with the masked vector in the first and the head
-lookup and the final lane and bank checks in the second. A clash found in the second
-cycle leaves the context ready. A descriptor that reaches the release engine in
-cycle 0 is granted in cycle 7 at the earliest, after its queue register and the
-registered eligible vector. A granted context waits for its
-advance before it can be granted again, also 5 cycles, so one context alone
-gets at most 0.8 words a cycle. Every change of a valid head (advance, skip,
+set bit. It takes three cycles. The first registers the eligible vector (ready,
+and the head bank neither read nor urgent), the second runs the bit-map search,
+and the third looks up the head bank and slot and makes the final lane and bank
+checks. A clash found in the third cycle leaves the context ready. A
+descriptor that reaches the release engine in cycle 0 waits a cycle in its
+queue register, is picked in cycle 1, read in 2, executed in 3 and written
+back in 4. A head written back joins the search at once, so the grant comes in
+cycle 6 at the earliest. A granted context waits for its advance before it can
+be granted again, 5 cycles, so one context alone gets at most 0.8 words a
+cycle. Every change of a valid head (advance, skip,
 or a head set by an arrival) is broadcast to the partitions and the hairpin
 filter.
 
@@ -559,17 +565,18 @@ cycle is 0.941 ns and a lane cycle 1.205 ns, or 1.28 core cycles.
      - 3
    * - Descriptor out of the partition, repeater flop, bank descriptor stage
      - 3
-   * - Descriptor queue register, release engine (pick, read, execute),
-       eligible vector register, arbiter (two stages, grant register),
-       descriptor to grant
-     - 7
+   * - Descriptor queue register, release engine (pick, read, execute,
+       write-back), bit-map search, head lookup and grant register, descriptor
+       to grant
+     - 6
    * - Row request along the strip, macro read, return, rows 0 and 1
        staged, word select, egress register, grant to first word
      - 10
    * - Total
-     - 31.1
+     - 30.1
 
-The budget leaves less than one cycle, so no stage may be added on this path.
+The budget leaves about two cycles, so no stage may be added on this path
+without taking one away elsewhere.
 The testbench's latency run measures the figure, and the verification plan
 records it.
 
@@ -781,8 +788,8 @@ Timing risks
 
 - The release engine's execute stage, with the head entry select from two
   64-bit words, OR, 16-bit increment and write-back in one cycle.
-- The 256-bit arbiter vector. The grant is pipelined over two cycles, the head
-  advance is not.
+- The 256-bit arbiter vector. The grant is pipelined over three cycles, the
+  head advance is not.
 - The read buses, about 450 um on each side, after the macros' 218 ps read plus
   the 10% derate. Far banks read a cycle earlier and pass a register halfway,
   so every bank returns in the same cycle.
