@@ -282,34 +282,42 @@ module rau_tb_directed;
   endfunction
 
   int next_seq [N_CTX];
+  int old_head [N_CTX];
 
   // STALE FILTER AT FULL BANKS
   // Every port bank is filled with cells held behind a hole (HOLE_TIMEOUT 0
   // never skips), and then every lane sends one cell behind the head of each
   // context. The partition must count each as STALE, never as FULL, because
-  // the stale check comes before the slot check. Heads rise with the context
-  // number, so a copy of a lower context misjudges the cell as not behind.
-  task automatic test_filter();
-    reg_write(REG_HOLE_TIMEOUT, 32'd0);
+  // the stale check comes before the slot check. A copy read from the wrong
+  // context, or with a bit of its head lost, misjudges the cell as not behind.
+  // The first round has heads rising with the context number and the second,
+  // after a core reset, falling, with complementary bits.
+  function automatic int filter_head(int round, int ctx);
+    return (round == 0) ? 16'h80FF + 256 * ctx : 16'h40FF + 256 * (63 - ctx);
+  endfunction
+
+  task automatic filter_round(int round);
+    int head;
 
     for (int c = 0; c < context_count; c++) begin
-      void'(send(HAIRPIN, c, head_base(c)));
+      void'(send(HAIRPIN, c, filter_head(round, c) - 1));
     end
     wait_drained(4000);
 
     for (int p = 0; p < port_count; p++) begin
-      for (int k = 2; k <= window_count; k++) begin
-        void'(send(p, p, head_base(p) + k));
+      head = filter_head(round, p);
+      for (int k = 1; k < window_count; k++) begin
+        void'(send(p, p, head + k));
       end
-      void'(send(p, N_PORT + p, head_base(N_PORT + p) + 2));
+      void'(send(p, N_PORT + p, filter_head(round, N_PORT + p) + 1));
     end
     wait_sent(300);
 
     for (int p = 0; p < port_count; p++) begin
       for (int c = 0; c < context_count; c++) begin
-        void'(send_dropped(p, c, head_base(c)));
+        void'(send_dropped(p, c, filter_head(round, c) - 1));
       end
-      void'(send_dropped(p, 2 * N_PORT + p, head_base(2 * N_PORT + p) + 1));
+      void'(send_dropped(p, 2 * N_PORT + p, filter_head(round, 2 * N_PORT + p)));
     end
     wait_sent(300);
 
@@ -319,13 +327,22 @@ module rau_tb_directed;
     end
 
     for (int p = 0; p < port_count; p++) begin
-      void'(send(HAIRPIN, p, head_base(p) + 1));
-      void'(send(HAIRPIN, N_PORT + p, head_base(N_PORT + p) + 1));
+      void'(send(HAIRPIN, p, filter_head(round, p)));
+      void'(send(HAIRPIN, N_PORT + p, filter_head(round, N_PORT + p)));
     end
     wait_drained(6000);
 
     reg_check(REG_SKIP_COUNT, 0, "SKIP_COUNT");
     drop_check(HAIRPIN, 0, 0);
+  endtask
+
+  task automatic test_filter();
+    reg_write(REG_HOLE_TIMEOUT, 32'd0);
+    filter_round(0);
+    core_reset();
+    forget_heads();
+    reg_write(REG_HOLE_TIMEOUT, 32'd0);
+    filter_round(1);
   endtask
 
   // LANE ERRORS AND LOST CELLS
@@ -403,35 +420,55 @@ module rau_tb_directed;
 
     // A core reset clears every counter, and events counted before it on the
     // lane side must not be counted again after it.
+    for (int c = 0; c < context_count; c++) begin
+      old_head[c] = last_seq[c];
+    end
     core_reset();
+    forget_heads();
     for (int p = 0; p < port_count; p++) begin
       drop_check(p, 4, 0);
       drop_check(p, 7, 0);
     end
 
-    // Each lane works again with new heads after the reset
+    // Each partition's head copies start invalid after the reset, so a copy
+    // of the last cell released before it is a first arrival and leaves again.
+    for (int c = 0; c < 7 * port_count; c++) begin
+      void'(send(c % N_PORT, c, old_head[c]));
+    end
     for (int p = 0; p < port_count; p++) begin
       void'(send_flipped(p, 56 + p, 1000 * p + 20, 64 + (p + 1) % 8, -1));
       void'(send(p, 56 + p, 1000 * p + 21));
     end
-    wait_drained(1000);
+    wait_drained(2000);
     for (int p = 0; p < port_count; p++) begin
+      drop_check(p, 0, 0);
       drop_check(p, 4, 0);
       drop_check(p, 7, 1);
     end
   endtask
 
   // EVERY CONTEXT AT EVERY CLASS
+  // The egress is held while one cell of every context arrives, so all but the
+  // few that the read lanes take at once must win the bit-map search. The
+  // arrival order is reversed in the second pass, so every context waits in
+  // one of the two.
   task automatic test_classes();
+    int ctx;
     for (int k = 0; k < class_count; k++) begin
       for (int r = 0; r < context_count / 16; r++) begin
         reg_write(REG_PRIO + r, 32'h5555_5555 * k);
       end
-      for (int c = 0; c < context_count; c++) begin
-        void'(send(c % N_SRC, c, next_seq[c]));
-        next_seq[c]++;
+      for (int pass = 0; pass < 2; pass++) begin
+        egress_hold = 1;
+        for (int i = 0; i < context_count; i++) begin
+          ctx = (pass == 0) ? i : context_count - 1 - i;
+          void'(send(ctx % N_SRC, ctx, next_seq[ctx]));
+          next_seq[ctx]++;
+        end
+        wait_sent(200);
+        egress_hold = 0;
+        wait_drained(3000);
       end
-      wait_drained(3000);
     end
   endtask
 
@@ -439,7 +476,9 @@ module rau_tb_directed;
   // At low rate the core side drains a lane FIFO at 750 MHz, so back-to-back
   // cells on an 830 MHz lane fill it and cells lose words. Which cells are
   // lost is a matter of timing, but every cell sent must either leave or be
-  // counted exactly once on its lane.
+  // counted exactly once on its lane, as OVERFLOW or FULL. Each context uses
+  // one lane, so a hole is always a dropped cell and a skip never makes a
+  // later cell stale.
   task automatic test_overflow();
     int ctx;
     int total;
@@ -479,6 +518,9 @@ module rau_tb_directed;
         total += value;
         if (c == 6) begin
           overflow = value;
+        end
+        if (c < 5 && value != 0) begin
+          fail($sformatf("lane %0d: DROP %0d,%0d reads %0d, expected 0", p, p, c, value));
         end
       end
       if (total != cells_per_lane) begin

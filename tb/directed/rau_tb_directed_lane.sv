@@ -16,11 +16,18 @@ module rau_tb_directed_lane #(
   int  words;
   bit  active;
 
+  logic [127:0] word_data;
+  logic [9:0]   word_sb;
+  logic         word_valid;
+
   initial begin
     data = '0;
     sb = '0;
     valid = 1'b0;
     active = 0;
+    word_data = '0;
+    word_sb = '0;
+    word_valid = 1'b0;
   end
 
   // Cells start at byte 0 of a word and follow each other with no idle word.
@@ -52,11 +59,23 @@ module rau_tb_directed_lane #(
       end
     end
     source_busy[LANE] = active;
+    word_data = next_data;
+    word_sb = next_sb;
+    word_valid = next_valid;
 
     #(DRIVE_DELAY);
-    data <= next_data;
-    sb <= next_sb;
-    valid <= next_valid;
+    data <= {$urandom(), $urandom(), $urandom(), $urandom()};
+    sb <= 10'($urandom());
+    valid <= 1'($urandom());
+  end
+
+  // The word is on the pins only from the falling edge to just after the
+  // rising edge, so a lane sampled on the wrong edge takes noise.
+  always @(negedge lclk) begin
+    #(DRIVE_DELAY);
+    data <= word_data;
+    sb <= word_sb;
+    valid <= word_valid;
   end
 
 endmodule

@@ -284,6 +284,13 @@ package rau_tb_directed_pkg;
     end
   endfunction
 
+  // A core reset forgets every head, so numbering may restart anywhere
+  function automatic void forget_heads();
+    for (int c = 0; c < context_count; c++) begin
+      last_valid[c] = 0;
+    end
+  endfunction
+
   function automatic void check_all_left();
     foreach (expect_kind[tag]) begin
       if (expect_kind[tag] == MUST_LEAVE && left_count[tag] == 0) begin
