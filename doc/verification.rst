@@ -370,13 +370,12 @@ Results
 -------
 
 We ran every testbench run with ``make test`` on clean exports of commits
-aef01eb, 423b124, fc20544 and f400ced, with seed 0. All 11 runs passed at the
-first three. At f400ced, the latest, ten runs pass and ``errors`` fails. As
-``tb/pending`` lists, a hole behind a cell dropped at its lane is never skipped,
-so ``err_lane_error_flag``, ``err_truncated_cell`` and ``err_header_double_bit``
-fail. The pending entry ties it to the release engine from ac6d0b5 on. The
-figures below are those of f400ced, and where fc20544 differs it is given in
-parentheses.
+aef01eb, 423b124, fc20544, f400ced and 93ecb38, with seed 0. At 93ecb38, the
+latest, all 11 runs and all 41 cases pass. ``make test`` still fails there,
+because ``tb/pending`` lists the ``errors`` run, which failed at f400ced on
+holes behind cells dropped at their lane and passes again since the release
+engine's prescaler fix. The entry is to be removed. The figures are those of
+93ecb38, and where fc20544 differs it is given in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -397,8 +396,8 @@ parentheses.
      - pass
      -
    * - ``errors``
-     - fail
-     - 10 of 13 cases pass
+     - pass
+     -
    * - ``resets``
      - pass
      -
