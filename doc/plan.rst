@@ -271,9 +271,9 @@ the ticks of one common prescaler. For HOLE_TIMEOUT = T the prescaler ticks
 every ceil(T / 16) cycles, and a timer falls due on a tick chosen from T, at
 least T and at most T + ceil(T / 8) cycles after its condition began. For T up
 to 16 the period is one cycle and the timer is exact. A timer fires once. An
-exact timer for every T would need a 16-bit stamp and a compare per context. The hole timer starts when the
-head entry is found empty with a later entry present and restarts at every
-head change. The re-arm timer starts at the first beyond-window drop with both
+exact timer for every T would need a 16-bit stamp and a compare per context.
+The hole timer starts when the head entry is found empty with a later entry
+present and restarts at every head change. The re-arm timer starts at the first beyond-window drop with both
 windows empty and stops at any accepted arrival. A due timer waits for its
 turn among the context operations, so the interface specification allows a few
 cycles more.
