@@ -41,14 +41,20 @@ if {$mode eq "shift"} {
     # Functional modes hold test_mode, scan_en and the scan inputs at 0,
     # which selects the functional clocks and every flop's D input.
     set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports {scan_in[*]}]
+    if {![info exists ::env(SDC_VIEW)]} {
+        # The timing view for the top leaves scan_en and the scan inputs
+        # free, so that its arcs cover the shift paths too.
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports {scan_in[*]}]
+    }
 }
 
 # PORT ELECTRICAL
 set inputs [all_inputs]
 set outputs [all_outputs]
-if {![info exists ::env(SDC_NO_DRIVER)]} {
+# The timing view for the top is written without port drivers, which
+# write_timing_model would count into every arc.
+if {![info exists ::env(SDC_VIEW)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
 }
 set_load 10.0 $outputs

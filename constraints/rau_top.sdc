@@ -77,7 +77,7 @@ if {$mode eq "shift"} {
 }
 
 # PORT ELECTRICAL
-if {![info exists ::env(SDC_NO_DRIVER)]} {
+if {![info exists ::env(SDC_VIEW)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10.0 [all_outputs]

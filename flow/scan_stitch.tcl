@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set root [clock_root [$inst findITerm CLK] $roots]
-    if {$root eq ""} {
+    if {$root ni $roots} {
         incr orphans
         continue
     }

@@ -8,8 +8,8 @@ if {$scan_enable eq "NULL"} {
 
 # FLOPS
 # The kit has no scan flop with an asynchronous reset, so those stay, and
-# so do the stages of rau_sync2, so that no chain passes through a
-# synchronizer.
+# so do the stages of rau_sync2, which synthesis marked, so that no chain
+# passes through a synchronizer.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
-    if {[string match *sync_meta* $name] || [string match *sync_out* $name]} {
+    if {[string match *_sync2 $name]} {
         incr kept
         continue
     }

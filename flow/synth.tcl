@@ -31,6 +31,16 @@ dfflibmap -liberty [lindex $::env(WC_NLDM_DFF_LIB_FILE) 0] {*}$lib_dont_use_args
 opt
 setundef -zero
 
+# SYNCHRONIZER STAGES
+# A stage takes the name of whatever wire it drives, so mark every flop of
+# rau_sync2 by its source line; the scan swap leaves the marked flops plain.
+foreach entry [tee -q -s result.string select -list t:DFFHQN* a:src=*rau_sync2.sv* %i] {
+  lassign [split $entry /] module cell
+  yosys cd $module
+  yosys rename $cell ${cell}_sync2
+  yosys cd ..
+}
+
 # GATES
 foreach pattern [env_var_or_empty RAU_ABC_DONT_USE] {
   lappend abc_args -dont_use $pattern

@@ -69,7 +69,7 @@ PORT_VIEWS := $(PORT_WORK)/views
 $(PORT_VIEWS)/rau_port.lef: $(PORT_RESULTS)/3_place.odb flow/rau_port/views.tcl constraints/rau_port.sdc
 	@mkdir -p $(PORT_VIEWS)
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner VIEW_DB=$(FLOW_ROOT)/$(PORT_RESULTS)/3_place.odb VIEW_DIR=$(FLOW_ROOT)/$(PORT_VIEWS) SIGNOFF_MODE=shift \
+	  VIEW_CORNER=$$corner VIEW_DB=$(FLOW_ROOT)/$(PORT_RESULTS)/3_place.odb VIEW_DIR=$(FLOW_ROOT)/$(PORT_VIEWS) \
 	  $(call orfs,rau_port) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rau_port/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	  || exit 1 ; \
 	done

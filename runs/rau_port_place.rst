@@ -44,8 +44,11 @@ scan swap, placement buffers and taps the design is at 62%::
 Scan
 ----
 
-2,811 flops were swapped for SDFH; the 23 synchronizer stages of ``rau_sync2``
-stayed plain. Placement stitched one chain on each tree::
+2,811 flops were swapped for SDFH and 23 synchronizer first stages stayed
+plain. The 23 second stages were swapped too, because synthesis names them
+after the wire they drive (``u_fifo.u_sync_wptr_5.q``), which the swap did not
+recognize; synthesis now marks every ``rau_sync2`` flop, which takes effect at
+the next run. Placement stitched one chain on each tree::
 
   scan stitch: chain 0 on cclk, 2088 flops
   scan stitch: chain 1 on lclk, 784 flops

@@ -6,3 +6,6 @@ port-place-2,rau_port,detailed placement,high,178.6,0.0,-12.4,0.192,1920,11076,r
 port-place-2,rau_port,detailed placement,low,323.8,0.0,-12.4,0.192,1920,11076,rau_port_place.rst
 port-place-2,rau_port,detailed placement,shift,3396.6,0.0,-12.4,0.192,1920,11076,rau_port_place.rst
 top-synth-1,rau_top,synthesis,,,,,,42495,69615,rau_top_place.rst
+top-place-1,rau_top,detailed placement,high,-679.7,-1007276.5,-0.5,0.193,14838,79509,rau_top_place.rst
+top-place-1v,rau_top,detailed placement,high,-240.2,-231003.4,-0.5,0.193,14838,79509,rau_top_place.rst
+top-place-1v,rau_top,detailed placement,low,140.2,0.0,-0.5,0.193,14838,79509,rau_top_place.rst

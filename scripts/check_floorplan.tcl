@@ -167,19 +167,21 @@ if {$design eq "rau_top"} {
                 lappend under $bank
             }
         }
-        if {[llength $under] != 2} {
+        # Its own bank pair, and next to the centre a hairpin pair as well.
+        if {[llength $under] ni {2 4}} {
             fail "partition at x [expr {[lindex $partition 0] / $dbu}] has [llength $under] bank macros under it"
             continue
         }
-        lassign $under left right
-        set pair [expr {([lindex $right 0] - [lindex $left 2]) / $dbu}]
-        set row [expr {([lindex $partition 1] - max([lindex $left 3], [lindex $right 3])) / $dbu}]
-        set widest [expr {max($widest, $pair, $row)}]
-        if {$pair > 12.0} {
-            fail [format "channel of %.2f um inside a bank pair" $pair]
-        }
-        if {$row > 12.0 || $row < 0.0} {
-            fail [format "channel of %.2f um between partition and bank row" $row]
+        foreach {left right} $under {
+            set pair [expr {([lindex $right 0] - [lindex $left 2]) / $dbu}]
+            set row [expr {([lindex $partition 1] - max([lindex $left 3], [lindex $right 3])) / $dbu}]
+            set widest [expr {max($widest, $pair, $row)}]
+            if {$pair > 12.0} {
+                fail [format "channel of %.2f um inside a bank pair" $pair]
+            }
+            if {$row > 12.0 || $row < 0.0} {
+                fail [format "channel of %.2f um between partition and bank row" $row]
+            }
         }
     }
     puts [format "channels: widest %.2f um" $widest]
@@ -211,6 +213,15 @@ foreach bterm [$block getBTerms] {
         set master [[$inst getMaster] getName]
         if {$master eq "rau_port"} {
             break
+        }
+        # Buffers and inverters that placement put on the chain.
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+            continue
         }
         if {![string match SDFH* $master]} {
             break

@@ -11,8 +11,11 @@ foreach library [concat $libraries $::env(ADDITIONAL_LIBS)] {
 }
 read_db $::env(VIEW_DB)
 
-# Without port drivers, which write_timing_model would count into every arc.
-set ::env(SDC_NO_DRIVER) 1
+# In a functional mode, so that each pin's arcs relate to its own clock pin
+# (in shift one clock reaches both), without port drivers and with the
+# scan paths left free.
+set ::env(SIGNOFF_MODE) high
+set ::env(SDC_VIEW) 1
 read_sdc $::env(RAU_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement

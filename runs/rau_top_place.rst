@@ -1,0 +1,107 @@
+rau_top: first synthesis and placement
+======================================
+
+The top was synthesized with the partition as a black box and placed on the
+floorplan of the plan: eight partitions under the north edge at their
+abstract's width plus 10 um, each bank pair centred under its partition with
+its pin edges facing, the hairpin pairs, slot stacks and window macros in the
+four centre columns, and the south strip for the release engine and egress.
+Timing below is the project's own report (``make timing-top STAGE=3_place``)
+with ideal clocks, placement parasitics and the partition's timing view from
+its placed database.
+
+.. image:: rau_top_place.png
+
+Synthesis
+---------
+
+The first synthesis gave 69,615 cells, the latest 70,884, against 16,000
+planned and 48,000 allowed by the size check (1.5 times the specification's
+32,000). Of 24,108 flops, the egress holds 8,817 (16 staging rows of 256 bits
+a lane), the hairpin writer 4,057 and the release engine 4,019. The memories
+are 20 ``fakeram_256x128``, 4 ``fakeram_256x64`` and 2 ``fakeregfile_64x64``.
+
+Floorplan
+---------
+
+From the partition's abstract (110.139 x 33.042 um)::
+
+  [INFO IFP-0100] Die BBox:  (  0.000  0.000 ) ( 976.112 159.042 ) um
+
+The floorplan check passes on pin sides (2,027 ports), macro orientations
+(34) and channels, the widest being 10.01 um. Placement leaves the design at
+49% of the core::
+
+  Design area 75925 um^2 49% utilization.
+
+The top's logic crowds the four centre columns and the south strip under
+them, and the global placer's routing estimate is poor there::
+
+  [INFO GPL-0042] Number of overflowed tiles: 112732 (23.70%)
+
+Timing view of the partition
+----------------------------
+
+The first top timing used partition views written in ``shift``, where one
+clock reaches both partition clock pins. ``write_timing_model`` then related
+lane inputs to the core clock pin and core inputs to the lane clock pin::
+
+  cclk_a -679.7 fab7_data[74] -> u_port7
+  lclk0  -457.0 hd_seq[11]$_DFF_P_ -> u_port0
+
+The views are now written in ``high`` with the scan paths left free
+(``SDC_VIEW``), and the same placement reads:
+
+=====================  ======  ==========  ============  =========
+views                  mode    setup WNS   setup TNS     hold WNS
+                               SS (ps)     SS (ps)       FF (ps)
+=====================  ======  ==========  ============  =========
+written in shift       high    -679.7      -1,007,277    -0.5
+written in high        high    -240.2      -231,003      -0.5
+written in high        low     +140.2      0             -0.5
+=====================  ======  ==========  ============  =========
+
+The placement itself was optimized against the wrong views, so a run from
+synthesis with the corrected views will differ.
+
+Release engine
+--------------
+
+In ``high`` 1,702 endpoints fail, with a median of -146 ps, nearly all in
+``u_release``. The worst path starts at the registered grant context and ends
+at a context's ready flag::
+
+  u_release.grant_ctx[0]$_DFFE_PN_/QN (SDFHx1_ASAP7_75t_L)   112.0
+  place29707/Y (BUFx5_ASAP7_75t_L)                  33 loads  302.4
+  _081227_/Y (XNOR2x2_ASAP7_75t_R)                            733.1
+  place23985/Y (BUFx6f_ASAP7_75t_L)                 19 loads  961.7
+  u_release.ready_q[30]$_SDFFE_PN0P_/D                       1124.6
+                                                   -240.2   slack (VIOLATED)
+
+The grant context is decoded and compared with all 64 contexts and then
+updates every context's ready, arbiter-eligible, candidate and head state in
+one cycle, about 25 levels with two high-fanout nets. That is an RTL matter
+and has been reported to the RTL authors with the list of failing registers;
+the hairpin free-list search misses by up to 93 ps for the same reason. The
+placed top is therefore about 25% over the core period in ``high``, well short
+of the 5% aimed for at this stage, and meets ``low``.
+
+Not checked
+-----------
+
+- ``shift`` was not timed on this placement.
+- The scan swap took ``u_clocks.enable_a`` and ``enable_b``, the second stages
+  of the glitch-free mux's synchronizers, for plain flops, because synthesis
+  names a stage after the wire it drives. They are on no chain and the
+  floorplan check fails on them::
+
+    FLOORPLAN CHECK FAIL rau_top: scan flop u_clocks.enable_a$_SDFF_PN1_ is on no chain
+
+  Synthesis now marks every ``rau_sync2`` flop by its source line and the
+  swap keeps the marked ones, and the stitcher stops on any scan flop outside
+  its clock roots; neither has run through the top yet. The partition's
+  second stages (named after their output ``q``) were swapped and stitched
+  the same way in its runs so far.
+- No clock tree; hold figures are with ideal clocks.
+- Memory and partition timing rests on typical-only memory views and an
+  abstract of the placed partition, so every figure here is an estimate.
