@@ -477,14 +477,14 @@ module rau_tb_directed;
   // cells on an 830 MHz lane fill it and cells lose words. Which cells are
   // lost is a matter of timing, but every cell sent must either leave or be
   // counted exactly once on its lane, as OVERFLOW or FULL. Each context uses
-  // one lane, so a hole is always a dropped cell and a skip never makes a
-  // later cell stale.
+  // one source, so a skip never makes a later cell stale.
   task automatic test_overflow();
     int ctx;
     int total;
     int overflow;
     int cells_per_lane;
     int drop_classes;
+    int step;
     logic [31:0] value;
 
     cells_per_lane = 40;
@@ -502,34 +502,42 @@ module rau_tb_directed;
     bench_low = 1;
     cycles(32);
 
-    for (int p = 0; p < port_count; p++) begin
-      for (int i = 0; i < cells_per_lane; i++) begin
-        ctx = 8 * (i % 8) + p;
-        void'(send_maybe(p, ctx, head_base(ctx) + i / 8));
+    // Every arrival uses the first slot macro of its context (sequence bit 2
+    // clear), so each one waits for the slot write of the one before, and the
+    // hairpin adds its own arrivals. Entries 4 to 7 are never sent and are skipped.
+    for (int i = 0; i < cells_per_lane; i++) begin
+      step = (i / 7 < 4) ? i / 7 : i / 7 + 4;
+      for (int p = 0; p < port_count; p++) begin
+        ctx = 8 * (i % 7) + p;
+        void'(send_maybe(p, ctx, head_base(ctx) + step));
       end
+      step = (i / 8 < 4) ? i / 8 : i / 8 + 4;
+      ctx = 56 + i % 8;
+      void'(send_maybe(HAIRPIN, ctx, head_base(ctx) + step));
     end
     wait_sent(2000);
 
-    for (int p = 0; p < port_count; p++) begin
-      total = cells_left_from(p);
+    for (int source = 0; source < source_count; source++) begin
+      total = cells_left_from(source);
       overflow = 0;
       for (int c = 0; c < drop_classes; c++) begin
-        reg_access(0, REG_DROP + 8 * p + c, '0, value);
+        reg_access(0, REG_DROP + 8 * source + c, '0, value);
         total += value;
         if (c == 6) begin
           overflow = value;
         end
         if (c < 5 && value != 0) begin
-          fail($sformatf("lane %0d: DROP %0d,%0d reads %0d, expected 0", p, p, c, value));
+          fail($sformatf("DROP %0d,%0d reads %0d, expected 0", source, c, value));
         end
       end
       if (total != cells_per_lane) begin
-        fail($sformatf("lane %0d: %0d cells left or counted as dropped, %0d sent", p, total, cells_per_lane));
+        fail($sformatf("source %0d: %0d cells left or counted as dropped, %0d sent", source, total, cells_per_lane));
       end
-      if (overflow == 0) begin
-        fail($sformatf("lane %0d: no OVERFLOW drop, so the case did not run", p));
+      if (source < port_count && overflow == 0) begin
+        fail($sformatf("lane %0d: no OVERFLOW drop, so the case did not run", source));
       end
-      $display("lane %0d: %0d of %0d cells left, %0d counted as OVERFLOW", p, cells_left_from(p), cells_per_lane, overflow);
+      $display("source %0d: %0d of %0d cells left, %0d counted as OVERFLOW", source, cells_left_from(source),
+               cells_per_lane, overflow);
     end
   endtask
 
