@@ -47,9 +47,12 @@ macros and each partition's stale-cell filter, never the bank count or the
 throughput. The first synthesis, at ``N_CTX`` = 64, came out far from both
 estimates in opposite directions. The partition is about half its estimate,
 and the top more than four times its own share. Of the top's 24,108 flops, 8,192 are the egress
-staging derived under Budgets. A larger ``N_CTX`` would grow the partition's
-filter and the top's context flops together, so it cannot bring both nearer,
-and ``N_CTX`` stays at 64 for now. The runs record the counts.
+staging derived under Budgets. We synthesized both levels at 32, 64 and 128
+contexts (the runs' record of the choice of ``N_CTX``). A larger ``N_CTX``
+grows the partition toward its estimate (13,157 cells at 128) but the top
+further from its own (89,448), because the filter and the top's context flops
+grow together, and 32 moves both away (9,554 and 61,557). No value brings both
+nearer, so ``N_CTX`` is 64, which also keeps the 50 macros.
 
 Clocks and modes
 ----------------
@@ -515,7 +518,9 @@ strips:
      - 2
 
 With the planned 107 x 49 um partition the die would be 951 x 175 um, 5.4:1.
-With the outline of the first synthesis it is 976 x 159 um, 6.1:1. The
+With the outline of the first synthesis it is 976.1 x 159.0 um, 6.1:1, as the
+top's first placement (run ``top-place-1``) shows, with its widest channel at
+10.01 um. The
 partition row is then thinner than the bank row, whose 84 um macros set most of
 the height, so the strip is longer than the requirements' 5:1 but no wider.
 Under each 120 um column a bank pair takes 2 x 16.72 + 10 = 43.4 um, and the
