@@ -107,7 +107,9 @@ test or run yet.
      - serious
      - The plan defines a channel, and the bank-row gaps and south strip are
        the top's placement areas.
-     - Floorplan check in CI, open
+     - Floorplan check in CI (``scripts/check_floorplan.tcl``), which passes on
+       the top's first placement (run ``top-place-1``) with the widest channel
+       at 10.01 um
    * - DR-11
      - Port budgets checked against the full clock insertion, and the egress
        drawn away from its pins.
