@@ -360,7 +360,7 @@ Some targets are checked outside the testbench:
   directions, for the 470 ps pulse limit and for cells (DR-8);
 - the clock script on the routed levels for insertion and skew (DR-9);
 - the floorplan check in CI for channels, utilization, pin sides and layers
-  (DR-10);
+  (DR-10), which passes on the top's first placement (run ``top-place-1``);
 - sign-off timing of the port budgets (DR-11);
 - a scan shift simulation through every chain;
 - a short four-state simulation in Icarus in which no control output is unknown
@@ -371,10 +371,10 @@ Results
 
 We ran every testbench run with ``make test`` on clean exports of commits
 aef01eb, 423b124, fc20544, f400ced and 93ecb38, with seed 0. At 93ecb38, the
-latest, all 11 runs and all 41 cases pass. ``make test`` still fails there,
-because ``tb/pending`` lists the ``errors`` run, which failed at f400ced on
+latest, all 11 runs and all 41 cases pass. ``make test`` still failed there,
+because ``tb/pending`` listed the ``errors`` run, which failed at f400ced on
 holes behind cells dropped at their lane and passes again since the release
-engine's prescaler fix. The entry is to be removed. The figures are those of
+engine's prescaler fix. Commit 4251e1c removed that row. The figures are those of
 93ecb38, and where fc20544 differs it is given in parentheses.
 
 .. list-table::
