@@ -795,6 +795,9 @@ Timing risks
   64-bit words, OR, 16-bit increment and write-back in one cycle.
 - The 256-bit arbiter vector. The grant is pipelined over three cycles, the
   head advance is not.
+- The confirmed grant's decode and fan-out to every context's ready, eligible,
+  candidate and head state. It is the worst path of the top's first placement
+  (run ``top-place-1v``, -240 ps at SS in ``high`` with ideal clocks).
 - The read buses, about 450 um on each side, after the macros' 218 ps read plus
   the 10% derate. Far banks read a cycle earlier and pass a register halfway,
   so every bank returns in the same cycle.
