@@ -347,7 +347,9 @@ or a head set by an arrival) is broadcast to the partitions and the hairpin
 filter.
 
 A cell is eight rows of one bank. Lane A and lane B each read one bank at a
-time, one row a cycle, so the two lanes give one 512-bit word a cycle. A lane
+time, one row a cycle, so the two lanes give one 512-bit word a cycle. The
+egress holds up to two granted cells, and the oldest starts on the first read
+lane to go idle, one start a cycle, so cells start in grant order. A lane
 requests rows against credits for its 16 staging rows. The egress takes cells in
 grant order, so order within a context holds when both lanes carry the same
 context. A word leaves as soon as both of its rows are staged. In steady traffic
@@ -611,6 +613,12 @@ are the request-to-leave time multiplied by one row a cycle:
      - 4
    * - Staging rows per lane
      - 16
+
+The derivation holds only while cells start on the lanes in grant order. When
+each lane owned its own grant, a lane slowed by one credit stall let the other
+lane start a later cell first. That cell then waited for the earlier one, its
+lane needed 18 credits, and the egress locked at 16 words in 17 cycles. Cells
+therefore start in grant order on whichever lane is free.
 
 With eight rows, as first planned, a lane stalls about three cycles in every
 eight and the egress gives about 0.73 words a cycle (eight credits over an

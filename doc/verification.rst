@@ -423,8 +423,12 @@ engine's prescaler fix. Commit 4251e1c removed that row. The figures are those o
 The throughput goal is missed on the default seed. The sustained workload gives
 941 words per 1,000 cycles on seeds 0 and 1 and 1,000 on seeds 2 and 3. The
 testbench keeps 14 to 20 cells per lane in the unit, so the offered load is not
-the limit, and the cause in the unit is still open. The miss stays listed until
-a run shows it closed. One context alone reaches 215, well below the 800 that
+the limit. The cause is in the egress. Each read lane owned its own grant, so a
+lane slowed by a credit stall let the other lane start a later cell first, and
+the egress locked at 16 words in 17 cycles. Starting cells in grant order on
+whichever lane is free, as the plan now states, is the fix. It is not in a
+commit that we have run, so the miss stays listed until a run shows it
+closed. One context alone reaches 215, well below the 800 that
 the grant spacing allows. The hairpin-heavy run gives 499, close to the
 hairpin's own input rate of one cell every eight cycles (500) plus the light
 lane traffic. The latency depends on the lane phases, which the latency run
