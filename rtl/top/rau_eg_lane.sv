@@ -1,4 +1,4 @@
-// One egress read lane: granted cells, row issue against staging credits, and the staging rows.
+// One egress read lane: row issue against staging credits, and the staging rows.
 module rau_eg_lane
   import rau_pkg::*;
 (
@@ -6,11 +6,11 @@ module rau_eg_lane
   input  logic              rst_n,
   input  logic              scan_en,
 
-  // Grant for this lane
-  input  logic              take,
-  input  logic [BANK_W-1:0] take_bank,
-  input  logic [SLOT_W-1:0] take_slot,
-  output logic              lane_free,
+  // Next cell
+  input  logic              start,
+  input  logic [BANK_W-1:0] start_bank,
+  input  logic [SLOT_W-1:0] start_slot,
+  output logic              idle,               // no cell in issue, so a start is taken now
 
   // Row issue
   output logic              rq_valid,
@@ -35,16 +35,6 @@ module rau_eg_lane
 );
 
   localparam int STAGE_ROWS = 16;
-
-  // PENDING GRANT
-  // The release engine sees lane_free one cycle late and masks the lane of the grant that it
-  // presents, so one pending entry is enough.
-  logic              pending_valid;
-  logic              pending_valid_next;
-  logic [BANK_W-1:0] pending_bank;
-  logic [SLOT_W-1:0] pending_slot;
-  logic              pending_push;
-  logic              pending_pop;
 
   // Cell in issue
   logic              current_valid;
@@ -71,24 +61,20 @@ module rau_eg_lane
   logic [7:0]        pair_select;              // one-hot row pair of the next word
 
   // ISSUE SOURCE
-  // The cell in issue goes first, then the pending grant, then a grant of this cycle.
   always_comb begin
     source_valid = 1'b1;
     source_bank  = current_bank;
     source_slot  = current_slot;
     source_row   = current_row;
     if (!current_valid) begin
-      source_row = '0;
-      if (pending_valid) begin
-        source_bank = pending_bank;
-        source_slot = pending_slot;
-      end else begin
-        source_valid = take;
-        source_bank  = take_bank;
-        source_slot  = take_slot;
-      end
+      source_valid = start;
+      source_bank  = start_bank;
+      source_slot  = start_slot;
+      source_row   = '0;
     end
   end
+
+  assign idle = !current_valid;
 
   assign outstanding = issue_count - read_count;
   assign credit      = (outstanding != 5'(STAGE_ROWS));
@@ -100,25 +86,17 @@ module rau_eg_lane
   // so its bank is freed one cycle early and a new cell of that bank starts with no gap.
   assign bank_clear  = issue_last || (issue && (source_row == 3'd6) && (outstanding <= 5'(STAGE_ROWS - 2)));
 
-  assign pending_pop        = !current_valid && pending_valid;
-  assign pending_push       = take && (current_valid || pending_valid);
-  assign pending_valid_next = pending_push || (pending_valid && !pending_pop);
-
   // LANE STATE
   // done_valid leaves with the last row's request. That read reaches its macro at most three
   // cycles later, and the slot free through the release engine and the writer takes longer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_valid <= 1'b0;
-      lane_free     <= 1'b0;
       current_valid <= 1'b0;
       current_row   <= '0;
       issue_count   <= '0;
       rq_valid      <= 1'b0;
       done_valid    <= 1'b0;
     end else begin
-      pending_valid <= pending_valid_next;
-      lane_free     <= !pending_valid_next;
       current_valid <= source_valid && !issue_last;
       if (issue) begin
         current_row <= source_row + 1'b1;
@@ -132,24 +110,12 @@ module rau_eg_lane
   end
 
   always_ff @(posedge clk) begin
-    if (pending_push) begin
-      pending_bank <= take_bank;
-      pending_slot <= take_slot;
-    end
     current_bank <= source_bank;
     current_slot <= source_slot;
     rq_bank      <= source_bank;
     rq_addr      <= {source_slot, source_row};
     done_bank    <= source_bank;
     done_slot    <= source_slot;
-  end
-
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(take && current_valid && pending_valid))
-        else $error("rau_eg_lane: grant with no room in the lane");
-    end
   end
 
   // STAGING

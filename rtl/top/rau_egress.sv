@@ -36,8 +36,71 @@ module rau_egress
 
   localparam int ORDER_DEPTH = 16;
 
+  // PENDING GRANTS
+  // gr_lane names one of two held entries, not a read lane. The oldest entry starts on the
+  // first lane to go idle, so cells start in grant order. A younger cell that started first
+  // would wait behind the older one at the egress and starve its lane of credits.
+  logic [1:0]              held_valid;
+  logic [1:0]              held_valid_next;
+  logic [1:0][BANK_W-1:0]  held_bank;
+  logic [1:0][SLOT_W-1:0]  held_slot;
+  logic                    held_older;     // entry granted first while both are held
+  logic                    oldest;
+  logic                    store;
+  logic [1:0]              idle;
+  logic                    start;
+  logic                    start_lane;
+  logic [BANK_W-1:0]       start_bank;
+  logic [SLOT_W-1:0]       start_slot;
+  logic                    start_held;
+
+  // One start a cycle keeps the order queue to one write a cycle.
+  always_comb begin
+    oldest     = (&held_valid) ? held_older : held_valid[1];
+    start_held = |held_valid;
+    start      = (|idle) && (start_held || gr_valid);
+    start_lane = !idle[0];
+    start_bank = start_held ? held_bank[oldest] : gr_bank;
+    start_slot = start_held ? held_slot[oldest] : gr_slot;
+    store      = gr_valid && !(start && !start_held);
+    held_valid_next = held_valid;
+    if (start && start_held) begin
+      held_valid_next[oldest] = 1'b0;
+    end
+    if (store) begin
+      held_valid_next[gr_lane] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+      held_older <= 1'b0;
+      lane_free  <= '0;
+    end else begin
+      held_valid <= held_valid_next;
+      lane_free  <= ~held_valid_next;
+      if (store) begin
+        held_older <= !gr_lane;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      held_bank[gr_lane] <= gr_bank;
+      held_slot[gr_lane] <= gr_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(gr_valid && held_valid[gr_lane]))
+        else $error("rau_egress: grant to an entry that is still held");
+    end
+  end
+
   // LANES
-  logic [1:0]              take;
   logic [1:0]              bank_clear;
   logic [1:0][BANK_W-1:0]  issue_bank;
   logic [1:0]              word_pop;
@@ -47,16 +110,14 @@ module rau_egress
   logic [1:0][511:0]       word_data;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    assign take[lane] = gr_valid && (gr_lane == lane[0]);
-
     rau_eg_lane u_lane (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
-      .take       (take[lane]),
-      .take_bank  (gr_bank),
-      .take_slot  (gr_slot),
-      .lane_free  (lane_free[lane]),
+      .start      (start && (start_lane == lane[0])),
+      .start_bank (start_bank),
+      .start_slot (start_slot),
+      .idle       (idle[lane]),
       .rq_valid   (rq_valid[lane]),
       .rq_bank    (rq_bank[lane]),
       .rq_addr    (rq_addr[lane]),
@@ -111,15 +172,15 @@ module rau_egress
       order_tail  <= '0;
       order_count <= '0;
     end else begin
-      if (gr_valid) begin
+      if (start) begin
         order_tail <= order_tail + 1'b1;
       end
       if (order_pop) begin
         order_head <= order_head + 1'b1;
       end
-      if (gr_valid && !order_pop) begin
+      if (start && !order_pop) begin
         order_count <= order_count + 1'b1;
-      end else if (order_pop && !gr_valid) begin
+      end else if (order_pop && !start) begin
         order_count <= order_count - 1'b1;
       end
     end
@@ -130,21 +191,21 @@ module rau_egress
     if (!rst_n) begin
       head_lane <= 1'b0;
     end else if (order_pop) begin
-      head_lane <= (order_count == 1) ? gr_lane : order_lane[order_next];
+      head_lane <= (order_count == 1) ? start_lane : order_lane[order_next];
     end else if (order_count == '0) begin
-      head_lane <= gr_lane;
+      head_lane <= start_lane;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (gr_valid) begin
-      order_lane[order_tail] <= gr_lane;
+    if (start) begin
+      order_lane[order_tail] <= start_lane;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(gr_valid && !order_pop && (order_count == ($clog2(ORDER_DEPTH) + 1)'(ORDER_DEPTH))))
+      assert (!(start && !order_pop && (order_count == ($clog2(ORDER_DEPTH) + 1)'(ORDER_DEPTH))))
         else $error("rau_egress: grant order queue full");
     end
   end
