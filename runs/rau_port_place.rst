@@ -77,7 +77,14 @@ first placement       shift       -6043.6     -9,416,105    -12.9
 second placement      high        +178.6      0             -12.4
 second placement      low         +323.8      0             -12.4
 second placement      shift       +3396.6     0             -12.4
+third placement       high        +193.0      0             -12.4
+third placement       shift       +3292.8     0             -12.4
 ====================  ==========  ==========  ============  =========
+
+The third placement is the first with all 46 synchronizer stages plain
+(``scan swap: 2855 flops swapped, 46 synchronizer flops kept``); its chains
+hold 2,078 and 777 flops, and the CI gate, the floorplan check with its
+planted bad case, ``signoff --early`` and the crossings check all pass on it.
 
 The worst setup path in ``high`` is a partition output against its boundary
 budget (60% of the period outside)::

@@ -5,6 +5,8 @@ port-place-1,rau_port,detailed placement,shift,-6043.6,-9416105.1,-12.9,,1878,10
 port-place-2,rau_port,detailed placement,high,178.6,0.0,-12.4,0.192,1920,11076,rau_port_place.rst
 port-place-2,rau_port,detailed placement,low,323.8,0.0,-12.4,0.192,1920,11076,rau_port_place.rst
 port-place-2,rau_port,detailed placement,shift,3396.6,0.0,-12.4,0.192,1920,11076,rau_port_place.rst
+port-place-3,rau_port,detailed placement,high,193.0,0.0,-12.4,,1919,11075,rau_port_place.rst
+port-place-3,rau_port,detailed placement,shift,3292.8,0.0,-12.4,,1919,11075,rau_port_place.rst
 top-synth-1,rau_top,synthesis,,,,,,42495,69615,rau_top_place.rst
 top-place-1,rau_top,detailed placement,high,-679.7,-1007276.5,-0.5,0.193,14838,79509,rau_top_place.rst
 top-place-1v,rau_top,detailed placement,high,-240.2,-231003.4,-0.5,0.193,14838,79509,rau_top_place.rst
