@@ -370,12 +370,10 @@ Results
 -------
 
 We ran every testbench run with ``make test`` on clean exports of commits
-aef01eb, 423b124, fc20544, f400ced and 93ecb38, with seed 0. At 93ecb38, the
-latest, all 11 runs and all 41 cases pass. ``make test`` still failed there,
-because ``tb/pending`` listed the ``errors`` run, which failed at f400ced on
-holes behind cells dropped at their lane and passes again since the release
-engine's prescaler fix. Commit 4251e1c removed that row. The figures are those of
-93ecb38, and where fc20544 differs it is given in parentheses.
+aef01eb, 423b124, fc20544, f400ced, 93ecb38 and b9390f2, with seed 0. At
+b9390f2, the latest, all 11 runs and all 41 cases pass and ``make test`` passes.
+The figures are those of b9390f2, and where 93ecb38 differs it is given in
+parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -386,12 +384,12 @@ engine's prescaler fix. Commit 4251e1c removed that row. The figures are those o
      - Figures
    * - ``workload``
      - pass
-     - ``egress_words_per_kcycle`` 941, against a goal of at least 1,000. With
-       ``+seed`` 1, 2 and 3 the run gives 941, 1,000 and 1,000.
+     - ``egress_words_per_kcycle`` 1,000 (941), against a goal of at least
+       1,000. With ``+seed`` 1, 2 and 3 the run also gives 1,000.
    * - ``latency``
      - pass
-     - ``cell_latency_cycles`` 29 (30), against a limit of 32, and 35 (36)
-       cycles to the last word
+     - ``cell_latency_cycles`` 29, against a limit of 32, and 35 cycles to the
+       last word
    * - ``low``
      - pass
      -
@@ -415,23 +413,20 @@ engine's prescaler fix. Commit 4251e1c removed that row. The figures are those o
      -
    * - ``one_context``
      - pass
-     - ``one_context_words_per_kcycle`` 215 (217)
+     - ``one_context_words_per_kcycle`` 221 (215)
    * - ``hairpin_heavy``
      - pass
-     - ``hairpin_heavy_words_per_kcycle`` 499 (505)
+     - ``hairpin_heavy_words_per_kcycle`` 512 (499)
 
-The throughput goal is missed on the default seed. The sustained workload gives
-941 words per 1,000 cycles on seeds 0 and 1 and 1,000 on seeds 2 and 3. The
-testbench keeps 14 to 20 cells per lane in the unit, so the offered load is not
-the limit. The cause is in the egress. Each read lane owned its own grant, so a
-lane slowed by a credit stall let the other lane start a later cell first, and
-the egress locked at 16 words in 17 cycles. Starting cells in grant order on
-whichever lane is free, as the plan now states, is the fix. It is not in a
-commit that we have run, so the miss stays listed until a run shows it
-closed. One context alone reaches 215, well below the 800 that
-the grant spacing allows. The hairpin-heavy run gives 499, close to the
-hairpin's own input rate of one cell every eight cycles (500) plus the light
-lane traffic. The latency depends on the lane phases, which the latency run
-spreads over a lane period. The models' results are given above. Mutants,
-coverage and the checks outside the testbench have not run yet in a recorded
-run. Flow results are in ``runs/``.
+Up to 93ecb38 the sustained workload gave 941 words per 1,000 cycles on seeds
+0 and 1, although the testbench keeps 14 to 20 cells per lane in the unit. Each
+read lane owned its own grant, so a lane slowed by a credit stall let the other
+lane start a later cell first, and the egress locked at 16 words in 17 cycles.
+Since b9390f2 cells start in grant order on whichever lane is free, and the
+goal is met on seeds 0 to 3. One context alone reaches 221, well below the 800
+that the grant spacing allows, and the cause is not known. The hairpin-heavy
+run gives 512, close to the hairpin's own input rate of one cell every eight
+cycles (500) plus the light lane traffic. The latency depends on the lane
+phases, which the latency run spreads over a lane period. The models' results
+are given above. Mutants, coverage and the checks outside the testbench have
+not run yet in a recorded run. Flow results are in ``runs/``.
