@@ -77,3 +77,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the placed database, so the synthesized netlist has neither"
+
+# Directed bench for cases that the sustained runs reach too rarely: stale
+# filter at full banks, lane error classes, every context at every class,
+# lane FIFO overflow.
+[[extra_bench]]
+top = "rau_tb_directed"
+files = ["rtl/top/*.sv", "sim/macros/*.v", "model/rau_model_pkg.sv", "tb/directed/rau_tb_directed_pkg.sv", "tb/directed/rau_tb_directed_lane.sv", "tb/directed/rau_tb_directed_hairpin.sv", "tb/directed/rau_tb_directed_egress.sv", "tb/directed/rau_tb_directed.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=filter", "+test=lanes", "+test=classes", "+test=overflow"]

@@ -101,3 +101,12 @@ reason = "scan flops are swapped in and chains stitched on the placed database, 
 fakeram_256x128 = 1.5
 fakeram_256x64 = 1.0
 fakeregfile_64x64 = 0.6
+
+# Directed bench for cases that the sustained runs reach too rarely: stale
+# filter at full banks, lane error classes, every context at every class,
+# lane FIFO overflow.
+[[extra_bench]]
+top = "rau_tb_directed"
+files = ["sim/macros/*.v", "model/rau_model_pkg.sv", "tb/directed/rau_tb_directed_pkg.sv", "tb/directed/rau_tb_directed_lane.sv", "tb/directed/rau_tb_directed_hairpin.sv", "tb/directed/rau_tb_directed_egress.sv", "tb/directed/rau_tb_directed.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=filter", "+test=lanes", "+test=classes", "+test=overflow"]
