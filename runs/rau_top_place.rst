@@ -86,22 +86,37 @@ the hairpin free-list search misses by up to 93 ps for the same reason. The
 placed top is therefore about 25% over the core period in ``high``, well short
 of the 5% aimed for at this stage, and meets ``low``.
 
+Second placement
+----------------
+
+A second run from synthesis (RTL of 00:10 UTC, in which the release engine
+registers a one-hot grant) used the corrected views and the synchronizer
+marking. The floorplan check now passes, chains included::
+
+  scan swap: 23944 flops swapped, 12 synchronizer flops kept
+  scan: scan_out[16] has 7955 flops
+  scan: scan_out[19] has 78 flops
+  FLOORPLAN CHECK PASS rau_top
+
+In ``high`` at SS the worst slack is -259.8 ps and the total -57,147 ps (from
+-231,003 ps), with FF hold at -0.5 ps. The worst path now runs from
+``u_release.grant_onehot[42]`` to ``u_release.cand_onehot_q[62]``, still in the
+grant-to-candidate update, so the release engine stays about 28% over the
+core period. The routing estimate is unchanged (23.65% of tiles overflowed).
+
 Not checked
 -----------
 
-- ``shift`` was not timed on this placement.
-- The scan swap took ``u_clocks.enable_a`` and ``enable_b``, the second stages
-  of the glitch-free mux's synchronizers, for plain flops, because synthesis
-  names a stage after the wire it drives. They are on no chain and the
-  floorplan check fails on them::
+- ``shift`` was not timed on either placement, nor ``low`` on the second.
+- In the first placement the scan swap took ``u_clocks.enable_a`` and
+  ``enable_b``, second stages of the glitch-free mux's synchronizers, for
+  plain flops, because synthesis names a stage after the wire it drives::
 
     FLOORPLAN CHECK FAIL rau_top: scan flop u_clocks.enable_a$_SDFF_PN1_ is on no chain
 
-  Synthesis now marks every ``rau_sync2`` flop by its source line and the
-  swap keeps the marked ones, and the stitcher stops on any scan flop outside
-  its clock roots; neither has run through the top yet. The partition's
-  second stages (named after their output ``q``) were swapped and stitched
-  the same way in its runs so far.
+  Synthesis now marks every ``rau_sync2`` flop by its source line, the swap
+  keeps the marked ones, and the stitcher stops on any scan flop outside its
+  clock roots; the second placement passes.
 - No clock tree; hold figures are with ideal clocks.
 - Memory and partition timing rests on typical-only memory views and an
   abstract of the placed partition, so every figure here is an estimate.
