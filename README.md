@@ -9,10 +9,12 @@ core clock (750 MHz in the low-rate variant). It is built as eight hardened
 port partitions (`rau_port`, `u_port0` to `u_port7`) under a top level
 (`rau_top`) with 50 SRAM macros, in three modes (`high`, `low`, `shift`).
 
-![rau_port after detailed placement](runs/rau_port_place.png)
+![rau_top after detailed placement](runs/rau_top_place.png)
 
-The partition after detailed placement (run `port-place-2`): three lane FIFO
-macros in the middle, lane side north, core side south.
+The top after its first detailed placement (run `top-place-1`): the eight
+partitions along the north edge, each bank pair under its partition, the slot
+stacks and window macros in the centre columns, and the release engine and
+egress crowding the centre of the south strip.
 
 ## Status
 
@@ -30,7 +32,7 @@ run; `runs/` holds the record of each run.
 | egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 (seeds 0 to 7) | bench `workload` at b9390f2 |
 | cell latency, no contention, `high` | at most 32 core cycles | 29 | bench `latency` at b9390f2 |
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +193.0 / +323.8 / +3292.8 ps after placement, ideal clocks | `port-place-3`, `port-place-2` |
-| setup at SS with OCV, `rau_top`, `high` / `low` | slack at least 0 | **-240.2** / +140.2 ps after placement, ideal clocks, RTL before fc1d6f3 | `top-place-1v` |
+| setup at SS with OCV, `rau_top`, `high` / `low` | slack at least 0 | **-259.8** ps (TNS -57.1 ns) / +140.2 ps after placement, ideal clocks | `top-place-2` / `top-place-1v` |
 | hold at FF | slack at least 0 | -12.4 ps (partition), -0.5 ps (top), before any clock tree or hold repair | `port-place-3`, `top-place-1v` |
 | core clock insertion and skew, both rates | 600 ps and 100 ps | not measured, no clock tree yet | none |
 | lane clock insertion and skew | 350 ps and 80 ps | not measured, no clock tree yet | none |
@@ -40,7 +42,7 @@ run; `runs/` holds the record of each run.
 | static IR drop per rail (2.0% top, 1.0% partition) | 3% | not run | none |
 | rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | RTL only: bench `rateswitch` passes; the routed-netlist SDF simulation is not run | bench `rateswitch` |
 | synthesized cells, `rau_port` | at most 60,000 (1.5 x 40,000) | 10,756 | `port-synth-1` |
-| synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **70,884** | `top-place-1` |
+| synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **70,884** | `top-place-2` |
 | mutants, `rau_top` (all / control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (main bench alone 80% and 75%) | `signoff --only mutants` at 57040ef |
 | mutants, `rau_port` (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (main bench alone 86.7% and 75%) | `signoff --only mutants` at 57040ef |
 
@@ -65,10 +67,12 @@ Closed:
 Open (each row in `signoff/pending` where it is a signoff item or one of the
 project's own checks):
 
-- Top timing: the first placed top misses setup in `high` by 240 ps in the
-  release engine's grant-to-ready fan-out. The RTL has since been pipelined
-  (commits fc1d6f3 to faeaff3, about -115 ps before placement on its own), but
-  no placement of the top on the new RTL is recorded yet.
+- Top timing: the placed top misses setup in `high` by 260 ps at SS (run
+  `top-place-2`), in the release engine's path from the registered grant to
+  the next candidate and ready flags. Pipelining the engine (commits fc1d6f3
+  to faeaff3) cut the total negative slack from -231 ns to -57 ns but not the
+  worst path, so the 5% aim of the trial netlist is not met at the top. The
+  partition meets it.
 - The top's own cell count is 70,884 against the size check's 48,000.
 - Clock trees, routing, GDS, abstracts and timing views, IR drop, the rate
   switch on the routed netlist, scan shift simulation, flat timing and the full
