@@ -9,6 +9,8 @@ BUILD ?= build
 -include mk/model.mk
 -include mk/flow.mk
 -include mk/checks.mk
+-include mk/scan.mk
+-include mk/coverage.mk
 
 help:
 	@echo "targets: test model flow signoff (see mk/*.mk)"
