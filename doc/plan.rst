@@ -340,9 +340,11 @@ checks. A clash found in the third cycle leaves the context ready. A
 descriptor that reaches the release engine in cycle 0 waits a cycle in its
 queue register, is picked in cycle 1, read in 2, executed in 3 and written
 back in 4. A head written back joins the search at once, so the grant comes in
-cycle 6 at the earliest. A granted context waits for its advance before it can
-be granted again, 5 cycles, so one context alone gets at most 0.8 words a
-cycle. Every change of a valid head (advance, skip,
+cycle 6 at the earliest. The grant updates its context's ready, advance and
+candidate state from a registered copy, a cycle after it leaves, so that the
+grant decision drives only the grant register. A granted context therefore
+waits 6 cycles before it can be granted again, so one context alone gets at
+most 0.67 words a cycle. Every change of a valid head (advance, skip,
 or a head set by an arrival) is broadcast to the partitions and the hairpin
 filter.
 
@@ -804,8 +806,11 @@ Timing risks
 - The 256-bit arbiter vector. The grant is pipelined over three cycles, the
   head advance is not.
 - The confirmed grant's decode and fan-out to every context's ready, eligible,
-  candidate and head state. It is the worst path of the top's first placement
-  (run ``top-place-1v``, -240 ps at SS in ``high`` with ideal clocks).
+  candidate and head state. It was the worst path of the top's first two
+  placements (run ``top-place-2``, -260 ps at SS in ``high`` with ideal clocks).
+  The grant now drives only the grant register, the bank mask and eligible
+  vector take the pick that could fire, and the other updates follow from the
+  registered grant.
 - The read buses, about 450 um on each side, after the macros' 218 ps read plus
   the 10% derate. Far banks read a cycle earlier and pass a register halfway,
   so every bank returns in the same cycle.

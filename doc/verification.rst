@@ -54,8 +54,8 @@ The testbench prints two figures that the specification's goals judge.
 The ``latency`` run also prints the figure to the last word, on a plain line.
 The ``one_context`` and ``hairpin_heavy`` runs print
 ``one_context_words_per_kcycle`` and ``hairpin_heavy_words_per_kcycle``. The
-plan expects at most 800 for one context alone, because a context is granted
-at most once every five cycles. The ``workload`` run gives the switching
+plan expects at most 667 for one context alone, because a context is granted
+at most once every six cycles. The ``workload`` run gives the switching
 activity for power.
 
 Runs and cases
@@ -424,7 +424,8 @@ read lane owned its own grant, so a lane slowed by a credit stall let the other
 lane start a later cell first, and the egress locked at 16 words in 17 cycles.
 Since b9390f2 cells start in grant order on whichever lane is free, and the
 goal is met on seeds 0 to 3. One context alone reaches 221, well below the 800
-that the grant spacing allows, and the cause is not known. The hairpin-heavy
+that the grant spacing allowed then (667 since the grant's updates were
+registered), and the cause is not known. The hairpin-heavy
 run gives 512, close to the hairpin's own input rate of one cell every eight
 cycles (500) plus the light lane traffic. The latency depends on the lane
 phases, which the latency run spreads over a lane period. The models' results

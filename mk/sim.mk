@@ -30,7 +30,7 @@ SIM_BIN := $(SIM_DIR)/obj/Vrau_tb
 $(SIM_BIN): $(SIM_RTL) $(SIM_TB) mk/sim.mk
 	@test -d "$(SIM_CELLS)" || { echo "sim: no standard cell models in $(SIM_CELLS)"; exit 1; }
 	@mkdir -p $(SIM_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps --top-module rau_tb \
 	  -j $(SIM_THREADS) --threads 1 \
 	  -Mdir $(SIM_DIR)/obj -o Vrau_tb \

@@ -206,15 +206,19 @@ module rau_hairpin
 
   // BUFFER OCCUPANCY
   // Ready is a flop, so it may only rise when the buffer can take the word in
-  // the port register and one more.
-  always_comb begin
-    count_next = count;
-    if (in_valid && !pop) begin
-      count_next = count + 1'b1;
-    end else if (pop && !in_valid) begin
-      count_next = count - 1'b1;
-    end
-  end
+  // the port register and one more. Both outcomes of the pop are worked out
+  // ahead and the late pop only selects one, which keeps the adder and the
+  // compare off the writer's path.
+  logic [PTR_W:0]         count_in;
+  logic [PTR_W:0]         count_in_popped;
+  logic                   ready_kept;
+  logic                   ready_popped;
+
+  assign count_in        = count + {{PTR_W{1'b0}}, in_valid};
+  assign count_in_popped = count_in - 1'b1;
+  assign ready_kept      = (count_in + {{PTR_W{1'b0}}, accept}) <= (PTR_W + 1)'(DEPTH - 1);
+  assign ready_popped    = (count_in_popped + {{PTR_W{1'b0}}, accept}) <= (PTR_W + 1)'(DEPTH - 1);
+  assign count_next      = pop ? count_in_popped : count_in;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -230,7 +234,7 @@ module rau_hairpin
         read_ptr <= read_ptr + 1'b1;
       end
       count   <= count_next;
-      ready_q <= (count_next + {3'd0, accept}) <= (PTR_W + 1)'(DEPTH - 1);
+      ready_q <= pop ? ready_popped : ready_kept;
     end
   end
 

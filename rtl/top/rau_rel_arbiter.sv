@@ -23,10 +23,10 @@ module rau_rel_arbiter
   input  logic [N_BANK-1:0]                 bank_busy,
   input  logic [1:0]                        lane_free,
 
-  // CONFIRMED GRANT, SAME CYCLE
-  output logic                              grant_fire,
-  output logic [CTX_W-1:0]                  grant_ctx,
-  output logic [N_CTX-1:0]                  grant_onehot,
+  // CONFIRMED GRANT, A CYCLE LATER
+  output logic                              granted_valid,
+  output logic [CTX_W-1:0]                  granted_ctx,
+  output logic [N_CTX-1:0]                  granted_onehot,
 
   // GRANT TO THE EGRESS
   output logic                              gr_valid,
@@ -51,7 +51,7 @@ module rau_rel_arbiter
   logic                   fresh_beats_held;
   logic                   held_choice;
   logic                   fresh_choice;
-  logic [2*N_CTX-1:0]     prio_q;
+  logic [N_CTX-1:0][3:0]  class_q;                // priority class, one-hot
   logic [N_REQ-1:0]       request;
   logic                   other_found;
   logic [REQ_W-1:0]       other_index;
@@ -63,10 +63,13 @@ module rau_rel_arbiter
   logic [CTX_W-1:0]       pick_ctx_q;
   logic [N_CTX-1:0]       pick_onehot_q;          // zero while nothing is picked
   logic [1:0]             held_class;
+  logic [1:0]             context_class;
   logic [BANK_W-1:0]      pick_bank;
   logic [SLOT_W-1:0]      pick_slot;
   logic                   bank_taken;
   logic [1:0]             lane_open;
+  logic                   pick_try;               // could fire, bank not yet checked
+  logic                   grant_fire;
 
   // FIRST CYCLE, BLOCKED BANKS AND ELIGIBLE CONTEXTS
   // Banks are masked from a registered copy of the busy vector that already
@@ -74,6 +77,12 @@ module rau_rel_arbiter
   // search by a cycle, so a clash with a grant made meanwhile is caught in the
   // grant stage and the context simply stays ready. A head written this cycle
   // is taken from the write-back register.
+  //
+  // The bank mask and the eligible vector take the pick that could fire
+  // rather than the confirmed grant, which keeps the bank check off these
+  // paths. A pick turned back for its bank meets a bank that is busy anyway,
+  // and is only searched again a cycle later. A confirmed grant clears its
+  // context's ready flag a cycle late, so it stays masked here meanwhile.
   always_comb begin
     busy = '0;
     busy[N_BANK-1:0] = bank_busy;
@@ -88,7 +97,7 @@ module rau_rel_arbiter
       if (gr_valid) begin
         blocked[gr_bank] <= 1'b1;
       end
-      if (grant_fire) begin
+      if (pick_try) begin
         blocked[pick_bank] <= 1'b1;
       end
     end
@@ -102,14 +111,18 @@ module rau_rel_arbiter
         if (fresh_valid && fresh_onehot[c]) begin
           eligible_q[c] <= fresh_open;
         end else begin
-          eligible_q[c] <= ready[c] & ~blocked[head_bank[c]] & ~(grant_fire & pick_onehot_q[c]);
+          eligible_q[c] <= ready[c] & ~blocked[head_bank[c]] & ~(pick_try & pick_onehot_q[c])
+                           & ~(granted_valid & granted_onehot[c]);
         end
       end
     end
   end
 
+  // The class is kept one-hot so that the search starts from a single AND.
   always_ff @(posedge clk) begin
-    prio_q <= prio;
+    for (int c = 0; c < N_CTX; c++) begin
+      class_q[c] <= 4'b0001 << prio[2*c +: 2];
+    end
   end
 
   // SECOND CYCLE, BIT-MAP SEARCH
@@ -121,8 +134,7 @@ module rau_rel_arbiter
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int c = 0; c < N_CTX; c++) begin
-        request[k*N_CTX + N_CTX - 1 - c] = eligible_q[c] & (prio_q[2*c +: 2] == 2'(k))
-                                           & ~pick_onehot_q[c];
+        request[k*N_CTX + N_CTX - 1 - c] = eligible_q[c] & class_q[c][k] & ~pick_onehot_q[c];
       end
     end
   end
@@ -136,13 +148,14 @@ module rau_rel_arbiter
   // While both lanes are taken the held context stays the choice unless a
   // better one is found, so a lower context of its class cannot overtake it
   // when a lane frees. A head written back joins the search at once, which
-  // keeps one context's grants five cycles apart.
+  // keeps one context's grants six cycles apart.
   always_comb begin
     held_class  = '0;
     fresh_class = '0;
     for (int c = 0; c < N_CTX; c++) begin
-      held_class  = held_class | (prio_q[2*c +: 2] & {2{pick_onehot_q[c]}});
-      fresh_class = fresh_class | (prio_q[2*c +: 2] & {2{fresh_onehot[c]}});
+      context_class = {class_q[c][3] | class_q[c][2], class_q[c][3] | class_q[c][1]};
+      held_class    = held_class | (context_class & {2{pick_onehot_q[c]}});
+      fresh_class   = fresh_class | (context_class & {2{fresh_onehot[c]}});
     end
   end
 
@@ -200,12 +213,13 @@ module rau_rel_arbiter
   assign lane_open[0] = lane_free[0] & ~(gr_valid & ~gr_lane);
   assign lane_open[1] = lane_free[1] & ~(gr_valid & gr_lane);
 
-  assign pick_ready   = |(ready & pick_onehot_q);
-  assign grant_fire   = pick_valid_q & pick_ready & ~bank_taken & (|lane_open);
-  assign grant_ctx    = pick_ctx_q;
-  assign grant_onehot = pick_onehot_q;
+  assign pick_ready = |(ready & pick_onehot_q);
+  assign pick_try   = pick_valid_q & pick_ready & (|lane_open);
+  assign grant_fire = pick_try & ~bank_taken;
 
   // GRANT REGISTER
+  // The grant drives only these registers. Its context's ready, advance and
+  // candidate updates follow from the registered copy.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gr_valid <= 1'b0;
@@ -215,11 +229,15 @@ module rau_rel_arbiter
   end
 
   always_ff @(posedge clk) begin
-    if (grant_fire) begin
+    if (pick_try) begin
       gr_lane <= ~lane_open[0];
       gr_bank <= pick_bank;
       gr_slot <= pick_slot;
     end
+    granted_ctx    <= pick_ctx_q;
+    granted_onehot <= pick_onehot_q;
   end
+
+  assign granted_valid = gr_valid;
 
 endmodule

@@ -165,6 +165,7 @@ module rau_release
   logic [1:0]           r_op;
   logic                 r_stream;
   logic [CTX_W-1:0]     r_ctx;
+  logic [N_CTX-1:0]     r_onehot;
   logic [SEQ_W-1:0]     r_seq;
   logic [BANK_W-1:0]    r_bank;
   logic [SLOT_W-1:0]    r_slot;
@@ -276,8 +277,8 @@ module rau_release
   // searched again. Its head cannot change meanwhile: a context has at most
   // one context operation raised or in flight, and an arrival with a valid
   // head never moves the head.
-  logic                 grant_fire;
-  logic [CTX_W-1:0]     grant_ctx;
+  logic                 granted_valid;
+  logic [CTX_W-1:0]     granted_ctx;
   logic                 cand_valid_q;
   logic [CTX_W-1:0]     cand_ctx_q;
   logic [N_CTX-1:0]     cand_onehot_q;
@@ -343,15 +344,16 @@ module rau_release
   assign pick_context = ~pick_arrival & cand_ok;
   assign cand_issue   = r_load & pick_context;
 
-  // A grant confirmed now becomes the next candidate directly, which saves
-  // the search cycle in the loop from one grant of a context to its next.
-  logic [N_CTX-1:0]     grant_onehot;
-  logic [2:0]           grant_next_high;
+  // A grant confirmed in the previous cycle becomes the next candidate
+  // directly, which saves the search cycle in the loop from one grant of a
+  // context to its next.
+  logic [N_CTX-1:0]     granted_onehot;
+  logic [2:0]           granted_next_high;
 
   always_comb begin
-    grant_next_high = '0;
+    granted_next_high = '0;
     for (int c = 0; c < N_CTX; c++) begin
-      grant_next_high = grant_next_high | (next_high[c] & {3{grant_onehot[c]}});
+      granted_next_high = granted_next_high | (next_high[c] & {3{granted_onehot[c]}});
     end
   end
 
@@ -360,17 +362,17 @@ module rau_release
       cand_valid_q  <= 1'b0;
       cand_onehot_q <= '0;
     end else if (!cand_ok || cand_issue) begin
-      cand_valid_q  <= grant_fire | ctx_found;
-      cand_onehot_q <= grant_fire ? grant_onehot : (pick_onehot & {N_CTX{ctx_found}});
+      cand_valid_q  <= granted_valid | ctx_found;
+      cand_onehot_q <= granted_valid ? granted_onehot : (pick_onehot & {N_CTX{ctx_found}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (!cand_ok || cand_issue) begin
-      if (grant_fire) begin
-        cand_ctx_q       <= grant_ctx;
+      if (granted_valid) begin
+        cand_ctx_q       <= granted_ctx;
         cand_op_q        <= OP_ADVANCE;
-        cand_next_high_q <= grant_next_high;
+        cand_next_high_q <= granted_next_high;
       end else begin
         cand_ctx_q       <= pick_ctx;
         cand_op_q        <= pick_advance ? OP_ADVANCE : (pick_lost ? OP_LOST : OP_TIMER);
@@ -429,6 +431,23 @@ module rau_release
     end
   end
 
+  // The context is also kept one-hot, so that the state lookups in the read
+  // stage need no decoder.
+  logic [CTX_W-1:0]     pick_src_ctx;
+
+  always_comb begin
+    pick_src_ctx = '0;
+    for (int i = 0; i < N_SRC; i++) begin
+      pick_src_ctx = pick_src_ctx | (src_ctx[i] & {CTX_W{pick_src[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_load) begin
+      r_onehot <= pick_arrival ? ctx_onehot(pick_src_ctx) : cand_onehot_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (r_load) begin
       if (pick_arrival) begin
@@ -476,12 +495,33 @@ module rau_release
   logic                 r_run;
   logic                 r_rearm;
 
+  logic [SEQ_W-1:0]     r_head_stored;
+  logic                 r_hv_stored;
+  logic                 r_floor_stored;
+  logic                 r_run_stored;
+  logic                 r_rearm_stored;
+
+  always_comb begin
+    r_head_stored  = '0;
+    r_hv_stored    = 1'b0;
+    r_floor_stored = 1'b0;
+    r_run_stored   = 1'b0;
+    r_rearm_stored = 1'b0;
+    for (int c = 0; c < N_CTX; c++) begin
+      r_head_stored  = r_head_stored | (head_q[c] & {SEQ_W{r_onehot[c]}});
+      r_hv_stored    = r_hv_stored | (hv_q[c] & r_onehot[c]);
+      r_floor_stored = r_floor_stored | (floor_q[c] & r_onehot[c]);
+      r_run_stored   = r_run_stored | (timer_run_q[c] & r_onehot[c]);
+      r_rearm_stored = r_rearm_stored | (timer_rearm_q[c] & r_onehot[c]);
+    end
+  end
+
   assign r_same_write = w_valid & (r_ctx == w_ctx);
-  assign r_head       = r_same_write ? w_head : head_q[r_ctx];
-  assign r_hv         = r_same_write ? w_hv : hv_q[r_ctx];
-  assign r_floor      = r_same_write ? w_floor : floor_q[r_ctx];
-  assign r_run        = r_same_write ? w_run : timer_run_q[r_ctx];
-  assign r_rearm      = r_same_write ? w_rearm : timer_rearm_q[r_ctx];
+  assign r_head       = r_same_write ? w_head : r_head_stored;
+  assign r_hv         = r_same_write ? w_hv : r_hv_stored;
+  assign r_floor      = r_same_write ? w_floor : r_floor_stored;
+  assign r_run        = r_same_write ? w_run : r_run_stored;
+  assign r_rearm      = r_same_write ? w_rearm : r_rearm_stored;
   assign r_slot_addr  = (r_op == OP_ARRIVAL) ? {r_ctx, r_seq[4:3]} : {r_ctx, r_next_high[2:1]};
 
   always_comb begin
@@ -987,7 +1027,7 @@ module rau_release
 
         if (w_state_write && w_onehot[c]) begin
           ready_q[c] <= w_ready;
-        end else if (grant_fire && grant_onehot[c]) begin
+        end else if (granted_valid && granted_onehot[c]) begin
           ready_q[c] <= 1'b0;
         end
 
@@ -997,7 +1037,7 @@ module rau_release
           lost_q[c] <= 1'b0;
         end
 
-        if (grant_fire && grant_onehot[c]) begin
+        if (granted_valid && granted_onehot[c]) begin
           advance_q[c] <= 1'b1;
         end else if (cand_issue && cand_op_q == OP_ADVANCE && cand_onehot_q[c]) begin
           advance_q[c] <= 1'b0;
@@ -1035,27 +1075,27 @@ module rau_release
 
   // ARBITER
   rau_rel_arbiter u_arbiter (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .ready        (ready_q),
-    .head_bank    (head_bank_q),
-    .head_slot    (head_slot_q),
-    .prio         (prio),
-    .bw_urgent    (bw_urgent),
-    .bank_busy    (bank_busy),
-    .lane_free    (lane_free),
-    .grant_fire   (grant_fire),
-    .grant_ctx    (grant_ctx),
-    .grant_onehot (grant_onehot),
-    .fresh_valid  (w_state_write),
-    .fresh_ctx    (w_ctx),
-    .fresh_onehot (w_onehot),
-    .fresh_ready  (w_ready),
-    .fresh_bank   (w_bank),
-    .gr_valid     (gr_valid),
-    .gr_lane      (gr_lane),
-    .gr_bank      (gr_bank),
-    .gr_slot      (gr_slot)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ready          (ready_q),
+    .head_bank      (head_bank_q),
+    .head_slot      (head_slot_q),
+    .prio           (prio),
+    .bw_urgent      (bw_urgent),
+    .bank_busy      (bank_busy),
+    .lane_free      (lane_free),
+    .granted_valid  (granted_valid),
+    .granted_ctx    (granted_ctx),
+    .granted_onehot (granted_onehot),
+    .fresh_valid    (w_state_write),
+    .fresh_ctx      (w_ctx),
+    .fresh_onehot   (w_onehot),
+    .fresh_ready    (w_ready),
+    .fresh_bank     (w_bank),
+    .gr_valid       (gr_valid),
+    .gr_lane        (gr_lane),
+    .gr_bank        (gr_bank),
+    .gr_slot        (gr_slot)
   );
 
   // SLOT FREES
@@ -1118,7 +1158,8 @@ module rau_release
     if (rst_n) begin
       assert (src_overflow == '0);
       assert (!free_overflow);
-      assert (!(grant_fire && w_state_write && grant_ctx == w_ctx));
+      assert (!(granted_valid && w_state_write && granted_ctx == w_ctx));
+      assert (!r_valid || r_onehot == ctx_onehot(r_ctx));
     end
   end
 
