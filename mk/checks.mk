@@ -23,3 +23,182 @@ check-floorplan-bad: $(PORT_RESULTS)/$(CHECK_STAGE).odb
 check-floorplan: check-floorplan-port check-floorplan-bad
 
 .PHONY: check-floorplan check-floorplan-port check-floorplan-top check-floorplan-bad
+
+# OWN LAYOUT CHECKS
+# make -j4 own-checks PORT_STAGE=6_final TOP_STAGE=6_final
+CHECKS_BUILD := $(BUILD)/checks
+CHECKS_ROOT := $(FLOW_ROOT)/$(CHECKS_BUILD)
+CHECK_CORES ?= 4
+PORT_STAGE ?= 6_final
+TOP_STAGE ?= 6_final
+BAD_STAGE ?= 3_place
+
+check_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_ROOT)/$(FLOW_BUILD)/$(1) \
+  LOG_DIR=$(CHECKS_ROOT)/logs/$(1) \
+  NUM_CORES=$(CHECK_CORES)
+
+# Liberty files of a level at a corner (SLOW or FAST), as its flow reads them.
+check_libs = $(shell $(call check_orfs,$(1)) --eval='print-libs: ; @echo $$($(2)_LIB_FILES)' print-libs)
+flat_libs = $(filter-out %/rau_port_slow.lib %/rau_port_fast.lib,$(call check_libs,$(1),$(2)))
+
+# Databases are named by their absolute path, so that make judges them by
+# date alone and never restarts the flow from a check. A missing database
+# stops the check.
+PORT_DB := $(FLOW_ROOT)/$(PORT_RESULTS)
+TOP_DB := $(FLOW_ROOT)/$(TOP_RESULTS)
+
+# A final database comes with its netlist and extraction. For an earlier
+# stage the check writes the netlist and a placement estimate of the wires.
+stem = $(if $(filter 6_final,$(2)),$(FLOW_ROOT)/$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/6_final,$(CHECKS_ROOT)/$(1)/$(2))
+tree = $(if $(filter 4_% 5_% 6_%,$(1)),1,0)
+PORT_STEM = $(call stem,rau_port,$(PORT_STAGE))
+TOP_STEM = $(call stem,rau_top,$(TOP_STAGE))
+
+$(CHECKS_ROOT)/rau_port/%.v: $(PORT_DB)/%.odb scripts/netlist_snapshot.tcl
+	FLOW_DB=$< SNAPSHOT_STEM=$(basename $@) \
+	  $(call check_orfs,rau_port) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/netlist_snapshot.tcl RUN_LOG_NAME_STEM=snapshot_$* \
+	  > $(basename $@).log 2>&1
+
+$(CHECKS_ROOT)/rau_top/%.v: $(TOP_DB)/%.odb scripts/netlist_snapshot.tcl
+	FLOW_DB=$< SNAPSHOT_STEM=$(basename $@) \
+	  $(call check_orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/netlist_snapshot.tcl RUN_LOG_NAME_STEM=snapshot_$* \
+	  > $(basename $@).log 2>&1
+
+# One sta session for each level, view, mode and corner, named
+# LEVEL_VIEW_MODE_CORNER. A report is kept only when its session ends well.
+session_word = $(word $(1),$(subst _, ,$(2)))
+sta_session = CHECK_LEVEL=$(1) CHECK_VIEW=$(call session_word,3,$(2)) \
+  CHECK_MODE=$(call session_word,4,$(2)) CHECK_CORNER=$(call session_word,5,$(2)) \
+  CHECK_TREE=$(call tree,$(if $(filter rau_top,$(1)),$(TOP_STAGE),$(PORT_STAGE))) \
+  PORT_STEM=$(PORT_STEM) TOP_STEM=$(TOP_STEM) RAU_ROOT=$(FLOW_ROOT) CHECK_REPORT=$@.new \
+  $(if $(BAD_CHANGE),CHECK_CHANGE=$(BAD_CHANGE)) \
+  CHECK_LIBS="$(if $(filter hier,$(call session_word,3,$(2))),$(call check_libs,$(1),$(call corner_key,$(2))),$(call flat_libs,$(1),$(call corner_key,$(2))))"
+corner_key = $(if $(filter slow,$(call session_word,5,$(1))),SLOW,FAST)
+
+# CLOCK TREE
+# Core clock insertion and skew from the mux output, lane clocks from their
+# pins, over every register and macro clock pin of both levels.
+CLOCK_DIR := $(CHECKS_BUILD)/clock_tree/$(TOP_STAGE)-$(PORT_STAGE)
+CLOCK_SESSIONS := $(foreach mode,high low,$(foreach corner,slow fast,$(CLOCK_DIR)/rau_top_flat_$(mode)_$(corner).txt))
+PORT_CLOCK_SESSIONS := $(foreach mode,high low,$(foreach corner,slow fast,$(CLOCK_DIR)/rau_port_flat_$(mode)_$(corner).txt))
+
+$(CLOCK_DIR)/rau_top_%.txt: $(TOP_STEM).v $(PORT_STEM).v scripts/clock_tree.tcl scripts/flat_read.tcl
+	@mkdir -p $(dir $@)
+	$(call sta_session,rau_top,rau_top_$*) \
+	  sta -no_init -no_splash -exit -threads 1 scripts/clock_tree.tcl > $(basename $@).log 2>&1
+	mv $@.new $@
+
+$(CLOCK_DIR)/rau_port_%.txt: $(PORT_STEM).v scripts/clock_tree.tcl scripts/flat_read.tcl
+	@mkdir -p $(dir $@)
+	$(call sta_session,rau_port,rau_port_$*) \
+	  sta -no_init -no_splash -exit -threads 1 scripts/clock_tree.tcl > $(basename $@).log 2>&1
+	mv $@.new $@
+
+check-clock-tree: $(CLOCK_SESSIONS)
+	python3 scripts/own_checks.py clock $^ > $(CLOCK_DIR)/summary.txt; status=$$?; cat $(CLOCK_DIR)/summary.txt; exit $$status
+
+check-clock-tree-port: $(PORT_CLOCK_SESSIONS)
+	python3 scripts/own_checks.py clock $^ > $(CLOCK_DIR)/summary_port.txt; status=$$?; cat $(CLOCK_DIR)/summary_port.txt; exit $$status
+
+# The planted case lengthens one register's clock wire by 5 ns. The check
+# must fail on the core clock and name that register as the latest sink.
+check-clock-tree-bad: $(CHECKS_ROOT)/rau_port/$(BAD_STAGE).v
+	rm -f $(CHECKS_BUILD)/bad/clock_tree/rau_port_flat_high_slow.txt
+	$(MAKE) --no-print-directory PORT_STAGE=$(BAD_STAGE) \
+	  CLOCK_DIR=$(CHECKS_BUILD)/bad/clock_tree BAD_CHANGE=$(FLOW_ROOT)/tests/cases/clock_tree_bad.tcl \
+	  $(CHECKS_BUILD)/bad/clock_tree/rau_port_flat_high_slow.txt
+	! python3 scripts/own_checks.py clock $(CHECKS_BUILD)/bad/clock_tree/rau_port_flat_high_slow.txt \
+	  > $(CHECKS_BUILD)/bad/clock_tree.log
+	planted=$$(sed -n 's/^planted: //p' $(CHECKS_BUILD)/bad/clock_tree/rau_port_flat_high_slow.log) && \
+	  grep -qF "  core latest $$planted " $(CHECKS_BUILD)/bad/clock_tree/rau_port_flat_high_slow.txt
+	grep -q "CHECK MISS: rau_port core high slow" $(CHECKS_BUILD)/bad/clock_tree.log
+	@echo "check-clock-tree-bad: the bad case failed as planted"
+
+.PHONY: check-clock-tree check-clock-tree-port check-clock-tree-bad
+
+# FLAT TIMING
+# Both levels' netlists and parasitics read flat, against the top read with
+# the partition's timing views.
+TIMING_DIR := $(CHECKS_BUILD)/flat_timing/$(TOP_STAGE)-$(PORT_STAGE)
+TIMING_SESSIONS := $(foreach view,flat hier,$(foreach mode,high low shift,$(foreach corner,slow fast,$(TIMING_DIR)/rau_top_$(view)_$(mode)_$(corner).txt)))
+PORT_TIMING_SESSIONS := $(foreach mode,high low shift,$(foreach corner,slow fast,$(TIMING_DIR)/rau_port_flat_$(mode)_$(corner).txt))
+
+$(TIMING_DIR)/rau_top_%.txt: $(TOP_STEM).v $(PORT_STEM).v scripts/flat_timing.tcl scripts/flat_read.tcl
+	@mkdir -p $(dir $@)
+	$(call sta_session,rau_top,rau_top_$*) \
+	  sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > $(basename $@).log 2>&1
+	mv $@.new $@
+
+$(TIMING_DIR)/rau_port_%.txt: $(PORT_STEM).v scripts/flat_timing.tcl scripts/flat_read.tcl
+	@mkdir -p $(dir $@)
+	$(call sta_session,rau_port,rau_port_$*) \
+	  sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > $(basename $@).log 2>&1
+	mv $@.new $@
+
+check-flat-timing: $(TIMING_SESSIONS)
+	python3 scripts/own_checks.py timing $^ > $(TIMING_DIR)/summary.txt; status=$$?; cat $(TIMING_DIR)/summary.txt; exit $$status
+
+check-flat-timing-port: $(PORT_TIMING_SESSIONS)
+	python3 scripts/own_checks.py timing $^ > $(TIMING_DIR)/summary_port.txt; status=$$?; cat $(TIMING_DIR)/summary_port.txt; exit $$status
+
+# The planted case lengthens one core register's data wire by 1.5 ns. The
+# check must fail on setup of cclk, with that register as the worst endpoint.
+check-flat-timing-bad: $(CHECKS_ROOT)/rau_port/$(BAD_STAGE).v
+	rm -f $(CHECKS_BUILD)/bad/flat_timing/rau_port_flat_high_slow.txt
+	$(MAKE) --no-print-directory PORT_STAGE=$(BAD_STAGE) \
+	  TIMING_DIR=$(CHECKS_BUILD)/bad/flat_timing BAD_CHANGE=$(FLOW_ROOT)/tests/cases/flat_timing_bad.tcl \
+	  $(CHECKS_BUILD)/bad/flat_timing/rau_port_flat_high_slow.txt
+	! python3 scripts/own_checks.py timing $(CHECKS_BUILD)/bad/flat_timing/rau_port_flat_high_slow.txt \
+	  > $(CHECKS_BUILD)/bad/flat_timing.log
+	grep -q "CHECK MISS: rau_port high slow setup cclk" $(CHECKS_BUILD)/bad/flat_timing.log
+	planted=$$(sed -n 's/^planted: //p' $(CHECKS_BUILD)/bad/flat_timing/rau_port_flat_high_slow.log) && \
+	  grep -A1 "^Endpoint" $(CHECKS_BUILD)/bad/flat_timing/rau_port_flat_high_slow.log | grep -qF "$${planted%/D}"
+	@echo "check-flat-timing-bad: the bad case failed as planted"
+
+.PHONY: check-flat-timing check-flat-timing-port check-flat-timing-bad
+
+# SLVT SHARE
+SLVT_DIR := $(CHECKS_BUILD)/slvt/$(TOP_STAGE)-$(PORT_STAGE)
+
+$(SLVT_DIR)/rau_port.txt: $(PORT_DB)/$(PORT_STAGE).odb scripts/slvt_share.tcl
+	@mkdir -p $(dir $@)
+	FLOW_DB=$< CHECK_REPORT=$(FLOW_ROOT)/$@.new \
+	  $(call check_orfs,rau_port) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/slvt_share.tcl RUN_LOG_NAME_STEM=slvt_share \
+	  > $(basename $@).log 2>&1
+	mv $@.new $@
+
+$(SLVT_DIR)/rau_top.txt: $(TOP_DB)/$(TOP_STAGE).odb scripts/slvt_share.tcl
+	@mkdir -p $(dir $@)
+	FLOW_DB=$< CHECK_REPORT=$(FLOW_ROOT)/$@.new \
+	  $(call check_orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/slvt_share.tcl RUN_LOG_NAME_STEM=slvt_share \
+	  > $(basename $@).log 2>&1
+	mv $@.new $@
+
+check-slvt: $(SLVT_DIR)/rau_port.txt $(SLVT_DIR)/rau_top.txt
+	python3 scripts/own_checks.py slvt $^ > $(SLVT_DIR)/summary.txt; status=$$?; cat $(SLVT_DIR)/summary.txt; exit $$status
+
+# The planted case swaps every RVT cell of the partition to SLVT.
+check-slvt-bad: $(PORT_DB)/$(BAD_STAGE).odb
+	@mkdir -p $(CHECKS_BUILD)/bad
+	rm -f $(CHECKS_BUILD)/bad/slvt.txt
+	FLOW_DB=$< CHECK_REPORT=$(CHECKS_ROOT)/bad/slvt.txt CHECK_CHANGE=$(FLOW_ROOT)/tests/cases/slvt_bad.tcl \
+	  $(call check_orfs,rau_port) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/slvt_share.tcl RUN_LOG_NAME_STEM=slvt_share_bad \
+	  > $(CHECKS_BUILD)/bad/slvt.log 2>&1
+	! python3 scripts/own_checks.py slvt $(CHECKS_BUILD)/bad/slvt.txt > $(CHECKS_BUILD)/bad/slvt_summary.log
+	grep -q "slvt_bad: [1-9][0-9]* cells swapped" $(CHECKS_BUILD)/bad/slvt.log
+	grep -q "CHECK MISS: rau_port" $(CHECKS_BUILD)/bad/slvt_summary.log
+	@echo "check-slvt-bad: the bad case failed as planted"
+
+.PHONY: check-slvt check-slvt-bad
+
+# ALL OWN CHECKS
+# Utilization and channels come from the floorplan check on the final
+# databases.
+own-checks: check-clock-tree check-flat-timing check-slvt
+	$(MAKE) --no-print-directory check-floorplan-port check-floorplan-top CHECK_STAGE=$(TOP_STAGE)
+
+own-checks-bad: check-clock-tree-bad check-flat-timing-bad check-slvt-bad check-floorplan-bad
+
+.PHONY: own-checks own-checks-bad

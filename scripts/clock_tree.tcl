@@ -1,0 +1,158 @@
+source $::env(RAU_ROOT)/scripts/flat_read.tcl
+
+# Arrivals are kept only once timing has been found. A database without a
+# tree is measured too, on its unbuffered clock nets.
+set_propagated_clock [all_clocks]
+sta::find_timing 1
+
+# CLOCK NETWORK WALK
+# Follow wires and combinational arcs that case analysis leaves on from the
+# root. A pin with a clock-to-output arc or a timing check and no way on is
+# a sink: a register, a latch or a macro clock pin.
+proc sinks_from {root} {
+    set found {}
+    set visited [dict create]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set vertex [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set onward {}
+        set checked 0
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            switch [$edge role] {
+                wire - combinational {
+                    if {![$edge is_disabled_constant]} {
+                        lappend onward [$edge to]
+                    }
+                }
+                "Reg Clk to Q" - "Latch En to Q" - setup - hold {
+                    set checked 1
+                }
+            }
+        }
+        $edges finish
+        if {[llength $onward] == 0} {
+            if {$checked} {
+                lappend found $vertex
+            }
+            continue
+        }
+        foreach next $onward {
+            set name [sta::get_full_name [$next pin]]
+            if {![dict exists $visited $name]} {
+                dict set visited $name 1
+                lappend queue $next
+            }
+        }
+    }
+    return $found
+}
+
+# Clock pins that also drive a clock onward, such as a clock gate's, are
+# part of the tree and not sinks. The active edge of a sink is the one on
+# its clock-to-output arc or, for a macro without one, the rising edge.
+proc active_transition {vertex} {
+    set edges [$vertex out_edge_iterator]
+    set transition rise
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+            set transition [[lindex [$edge timing_arcs] 0] from_edge_name]
+        }
+    }
+    $edges finish
+    return $transition
+}
+
+# Arrival of a transition at a vertex, keyed by the source clock edge, as
+# the mean of the early and the late arrival, so that the derates cancel.
+proc clock_arrivals {vertex transition} {
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator $transition $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {\S+ ([v^]) \(clock prop} [$path tag] -> mark]} {
+                continue
+            }
+            dict lappend times [expr {$mark eq "^" ? "rise" : "fall"}] [$path arrival]
+        }
+        $paths finish
+    }
+    set found {}
+    dict for {edge values} $times {
+        dict set found $edge [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+    }
+    return $found
+}
+
+# Insertion of every sink from the root, in ps: {sink latency} pairs.
+proc insertion {root_pin} {
+    set root [lindex [[sta::get_port_pin_error pin $root_pin] vertices] end]
+    set root_times [dict merge [clock_arrivals $root fall] [clock_arrivals $root rise]]
+    set found {}
+    foreach sink [sinks_from $root] {
+        set transition [active_transition $sink]
+        set times [clock_arrivals $sink $transition]
+        if {![dict size $times]} {
+            error "clock_tree: no propagated clock arrival at [sta::get_full_name [$sink pin]]"
+        }
+        set edge [lindex [dict keys $times] 0]
+        if {![dict exists $root_times $edge]} {
+            error "clock_tree: no $edge arrival at the root [sta::get_full_name [$root pin]]"
+        }
+        set latency [expr {1e12 * ([dict get $times $edge] - [dict get $root_times $edge])}]
+        lappend found [sta::get_full_name [$sink pin]] $latency
+    }
+    return $found
+}
+
+# ROOTS
+# The core clock counts from the glitch-free mux's output, lane clocks from
+# their pins. The partition alone counts from its own clock pins.
+set limits {core {600 100} lane {350 80}}
+if {$level eq "rau_top"} {
+    set roots [list core {u_clocks.u_switch.u_or.u_or/Y}]
+    for {set port 0} {$port < 8} {incr port} {
+        lappend roots lane$port lclk$port
+    }
+} else {
+    set roots {core cclk lane lclk}
+}
+
+# MEASURE
+set report [open $::env(CHECK_REPORT) w]
+foreach {name root_pin} $roots {
+    set latencies [insertion $root_pin]
+    set count [expr {[llength $latencies] / 2}]
+    if {$count == 0} {
+        error "clock_tree: no sinks behind $root_pin"
+    }
+    set values [dict values $latencies]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest [tcl::mathfunc::max {*}$values]
+    set skew [expr {$latest - $earliest}]
+    lassign [dict get $limits [string trimright $name 01234567]] insertion_limit skew_limit
+    set verdict [expr {$latest <= $insertion_limit && $skew <= $skew_limit ? "PASS" : "MISS"}]
+    set line [format "CLOCK %s %s %s %s sinks %d insertion %.1f %.1f skew %.1f limit %d %d %s" \
+        $level $name $mode $corner $count $earliest $latest $skew $insertion_limit $skew_limit $verdict]
+    puts $line
+    puts $report $line
+
+    # Sinks by partition, and the extremes, for the record.
+    set by_scope [dict create]
+    foreach {pin latency} $latencies {
+        set scope [expr {[regexp {^(u_port[0-7])/} $pin -> partition] ? $partition : "own"}]
+        dict lappend by_scope $scope $latency
+    }
+    dict for {scope values} $by_scope {
+        puts $report [format "  %s %s sinks %d insertion %.1f %.1f" $name $scope [llength $values] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    set ordered [lsort -real -stride 2 -index 1 $latencies]
+    puts $report [format "  %s earliest %s %.1f" $name {*}[lrange $ordered 0 1]]
+    puts $report [format "  %s latest %s %.1f" $name {*}[lrange $ordered end-1 end]]
+}
+close $report
