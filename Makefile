@@ -11,6 +11,7 @@ BUILD ?= build
 -include mk/checks.mk
 -include mk/scan.mk
 -include mk/coverage.mk
+-include mk/switch.mk
 
 help:
 	@echo "targets: test model flow signoff (see mk/*.mk)"
