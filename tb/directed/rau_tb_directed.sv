@@ -541,6 +541,79 @@ module rau_tb_directed;
     end
   endtask
 
+  // WORDS OUTSIDE A CELL
+  // Valid words with no start and no cell open are ignored on a lane and on
+  // the hairpin, so no class counts them and the cells around them leave.
+  task automatic test_stray_words();
+    int s;
+
+    for (int source = 0; source < source_count; source++) begin
+      s = head_base(source);
+      send_stray(source, source, s - 1, 2);
+      void'(send(source, source, s));
+      send_stray(source, source, s + 1, 3);
+      void'(send(source, source, s + 1));
+    end
+    wait_drained(3000);
+    for (int source = 0; source < source_count; source++) begin
+      for (int c = 0; c < N_CLASS; c++) begin
+        drop_check(source, c, 0);
+      end
+    end
+  endtask
+
+  // SATURATED COUNTERS
+  // Every lane and the hairpin send 65,535 one-word cells, each cut by the
+  // next start, so each lane's CRC counter and the hairpin's HDR_BAD counter
+  // reach 0xFFFF exactly. Three more cuts must leave them there, a write
+  // clears them, and counting resumes. The run needs about 95 us.
+  localparam int SATURATED = 16'hFFFF;
+
+  function automatic int cut_class(int source);
+    return (source == HAIRPIN) ? 3 : 4;
+  endfunction
+
+  task automatic test_saturation();
+    int ctx;
+    realtime deadline;
+
+    for (int source = 0; source < source_count; source++) begin
+      ctx = 16 + source;
+      send_burst(source, ctx, head_base(ctx), SATURATED);
+      void'(send(source, ctx, head_base(ctx)));
+    end
+    deadline = $realtime + 100000.0;
+    while (!sources_idle() && $realtime < deadline) begin
+      cycles(64);
+    end
+    wait_sent(300);
+    for (int source = 0; source < source_count; source++) begin
+      drop_check(source, cut_class(source), SATURATED);
+    end
+
+    for (int source = 0; source < source_count; source++) begin
+      ctx = 16 + source;
+      send_burst(source, ctx, head_base(ctx) + 1, 3);
+      void'(send(source, ctx, head_base(ctx) + 1));
+    end
+    wait_sent(300);
+    for (int source = 0; source < source_count; source++) begin
+      drop_check(source, cut_class(source), SATURATED);
+      reg_write(REG_DROP + 8 * source + cut_class(source), 32'd0);
+      drop_check(source, cut_class(source), 0);
+    end
+
+    for (int source = 0; source < source_count; source++) begin
+      ctx = 16 + source;
+      send_burst(source, ctx, head_base(ctx) + 2, 2);
+      void'(send(source, ctx, head_base(ctx) + 2));
+    end
+    wait_drained(3000);
+    for (int source = 0; source < source_count; source++) begin
+      drop_check(source, cut_class(source), 2);
+    end
+  endtask
+
   // SEQUENCE
   realtime watchdog_ns;
   string   test_name;
@@ -570,6 +643,8 @@ module rau_tb_directed;
       "lanes": test_lanes();
       "classes": test_classes();
       "overflow": test_overflow();
+      "stray_words": test_stray_words();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -585,7 +660,7 @@ module rau_tb_directed;
   end
 
   initial begin
-    watchdog_ns = 60000.0;
+    watchdog_ns = $test$plusargs("test=saturation") ? 200000.0 : 60000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail("watchdog");

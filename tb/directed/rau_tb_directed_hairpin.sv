@@ -14,6 +14,7 @@ module rau_tb_directed_hairpin (
 
   int  index;
   int  word;
+  int  words;
   bit  active;
 
   initial begin
@@ -34,7 +35,7 @@ module rau_tb_directed_hairpin (
 
     if (hp_valid && hp_ready) begin
       word++;
-      if (word == 8) begin
+      if (word == words) begin
         active = 0;
         queue_out[HAIRPIN]++;
       end
@@ -44,13 +45,26 @@ module rau_tb_directed_hairpin (
     if (!active && queue_out[HAIRPIN] != queue_in[HAIRPIN]) begin
       index = queue_out[HAIRPIN] % QUEUE_DEPTH;
       word = 0;
+      words = (wire_shape[HAIRPIN][index] == SHAPE_CELL) ? 8 : (wire_bytes[HAIRPIN][index] + 31) / 32;
       active = 1;
     end
 
     if (active && !next_valid) begin
       next_valid = 1'b1;
-      next_data = wire_data[HAIRPIN][index][256*word +: 256];
-      next_sop = (word == 0);
+      case (wire_shape[HAIRPIN][index])
+        SHAPE_STRAY: begin
+          next_data = wire_data[HAIRPIN][index][256*(word % 8) +: 256];
+          next_sop = 1'b0;
+        end
+        SHAPE_BURST: begin
+          next_data = wire_data[HAIRPIN][index][255:0];
+          next_sop = 1'b1;
+        end
+        default: begin
+          next_data = wire_data[HAIRPIN][index][256*word +: 256];
+          next_sop = (word == 0);
+        end
+      endcase
     end
     source_busy[HAIRPIN] = active;
 

@@ -49,8 +49,20 @@ module rau_tb_directed_lane #(
 
     if (active) begin
       next_valid = 1'b1;
-      next_data = wire_data[LANE][index][128*word +: 128];
-      next_sb[0] = (word == 0);
+      case (wire_shape[LANE][index])
+        SHAPE_STRAY: begin
+          next_data = wire_data[LANE][index][128*(word % 16) +: 128];
+          next_sb[0] = 1'b0;
+        end
+        SHAPE_BURST: begin
+          next_data = wire_data[LANE][index][127:0];
+          next_sb[0] = 1'b1;
+        end
+        default: begin
+          next_data = wire_data[LANE][index][128*word +: 128];
+          next_sb[0] = (word == 0);
+        end
+      endcase
       next_sb[5] = wire_error[LANE][index] && word == 8;
       word++;
       if (word == words) begin

@@ -11,12 +11,18 @@ package rau_tb_directed_pkg;
   localparam int NEVER      = 1;
   localparam int MAY_LEAVE  = 2;
 
+  // What a queue entry puts on the wire
+  localparam int SHAPE_CELL  = 0;   // one cell, start on its first word
+  localparam int SHAPE_STRAY = 1;   // words with no start, outside any cell
+  localparam int SHAPE_BURST = 2;   // the cell's first word again and again, each with a start
+
   // SOURCE QUEUES
   // Fixed rings with one writer (the test) and one reader (the driver) keep the
   // simulator away from queues of arrays.
   logic [2047:0] wire_data [N_SRC][QUEUE_DEPTH];
   int            wire_bytes [N_SRC][QUEUE_DEPTH];   // bytes on the wire, below 256 for a cut cell
   bit            wire_error [N_SRC][QUEUE_DEPTH];   // lane error flag on the cell's middle word
+  int            wire_shape [N_SRC][QUEUE_DEPTH];
   int            queue_in [N_SRC];
   int            queue_out [N_SRC];
   bit            source_busy [N_SRC];
@@ -104,7 +110,7 @@ package rau_tb_directed_pkg;
   endfunction
 
   // SENDING
-  function automatic void push(int src, logic [2047:0] data, int bytes, bit lane_error);
+  function automatic void push(int src, logic [2047:0] data, int bytes, bit lane_error, int shape = SHAPE_CELL);
     int index;
     cell_source[tag_of(data)] = src;
     if (queue_in[src] - queue_out[src] >= QUEUE_DEPTH) begin
@@ -115,6 +121,7 @@ package rau_tb_directed_pkg;
     wire_data[src][index] = data;
     wire_bytes[src][index] = bytes;
     wire_error[src][index] = lane_error;
+    wire_shape[src][index] = shape;
     queue_in[src]++;
   endfunction
 
@@ -222,6 +229,26 @@ package rau_tb_directed_pkg;
     expect_cell(data, (second_bit >= 0) ? NEVER : MUST_LEAVE);
     push(src, sent, 256, 0);
     return tag;
+  endfunction
+
+  // Words that belong to no cell: the first bytes of a good cell, sent with no start
+  function automatic void send_stray(int src, int ctx, int seq, int words);
+    logic [2047:0] data;
+    int tag;
+    tag = next_tag++;
+    data = make_cell(tag, ctx, seq);
+    expect_cell(data, NEVER);
+    push(src, data, words * ((src == HAIRPIN) ? 32 : 16), 0, SHAPE_STRAY);
+  endfunction
+
+  // Cells of one word each, every one cut by the next start
+  function automatic void send_burst(int src, int ctx, int seq, int words);
+    logic [2047:0] data;
+    int tag;
+    tag = next_tag++;
+    data = make_cell(tag, ctx, seq);
+    expect_cell(data, NEVER);
+    push(src, data, words * ((src == HAIRPIN) ? 32 : 16), 0, SHAPE_BURST);
   endfunction
 
   function automatic bit sources_idle();
