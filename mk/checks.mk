@@ -39,9 +39,13 @@ check_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(CHECKS_ROOT)/logs/$(1) \
   NUM_CORES=$(CHECK_CORES)
 
-# Liberty files of a level at a corner (SLOW or FAST), as its flow reads them.
-check_libs = $(shell $(call check_orfs,$(1)) --eval='print-libs: ; @echo $$($(2)_LIB_FILES)' print-libs)
-flat_libs = $(filter-out %/rau_port_slow.lib %/rau_port_fast.lib,$(call check_libs,$(1),$(2)))
+# Liberty files of a level at a corner, as its flow reads them. Reading the
+# flow's configuration takes about a minute, so the list is kept.
+$(CHECKS_BUILD)/libs/%.txt: flow/rau_port/config.mk flow/rau_top/config.mk
+	@mkdir -p $(dir $@)
+	$(call check_orfs,$(subst _SLOW,,$(subst _FAST,,$*))) \
+	  --eval='print-libs: ; @echo $$($(lastword $(subst _, ,$*))_LIB_FILES)' print-libs > $@.new
+	test -s $@.new && mv $@.new $@
 
 # Databases are named by their absolute path, so that make judges them by
 # date alone and never restarts the flow from a check. A missing database
@@ -72,10 +76,10 @@ session_word = $(word $(1),$(subst _, ,$(2)))
 sta_session = CHECK_LEVEL=$(1) CHECK_VIEW=$(call session_word,3,$(2)) \
   CHECK_MODE=$(call session_word,4,$(2)) CHECK_CORNER=$(call session_word,5,$(2)) \
   CHECK_TREE=$(call tree,$(if $(filter rau_top,$(1)),$(TOP_STAGE),$(PORT_STAGE))) \
+  CHECK_LIBS_FILE=$(FLOW_ROOT)/$(CHECKS_BUILD)/libs/$(1)_$(if $(filter slow,$(call session_word,5,$(2))),SLOW,FAST).txt \
   PORT_STEM=$(PORT_STEM) TOP_STEM=$(TOP_STEM) RAU_ROOT=$(FLOW_ROOT) CHECK_REPORT=$@.new \
-  $(if $(BAD_CHANGE),CHECK_CHANGE=$(BAD_CHANGE)) \
-  CHECK_LIBS="$(if $(filter hier,$(call session_word,3,$(2))),$(call check_libs,$(1),$(call corner_key,$(2))),$(call flat_libs,$(1),$(call corner_key,$(2))))"
-corner_key = $(if $(filter slow,$(call session_word,5,$(1))),SLOW,FAST)
+  $(if $(BAD_CHANGE),CHECK_CHANGE=$(BAD_CHANGE))
+LIB_LISTS := $(foreach level,rau_port rau_top,$(foreach corner,SLOW FAST,$(CHECKS_BUILD)/libs/$(level)_$(corner).txt))
 
 # CLOCK TREE
 # Core clock insertion and skew from the mux output, lane clocks from their
@@ -84,17 +88,19 @@ CLOCK_DIR := $(CHECKS_BUILD)/clock_tree/$(TOP_STAGE)-$(PORT_STAGE)
 CLOCK_SESSIONS := $(foreach mode,high low,$(foreach corner,slow fast,$(CLOCK_DIR)/rau_top_flat_$(mode)_$(corner).txt))
 PORT_CLOCK_SESSIONS := $(foreach mode,high low,$(foreach corner,slow fast,$(CLOCK_DIR)/rau_port_flat_$(mode)_$(corner).txt))
 
-$(CLOCK_DIR)/rau_top_%.txt: $(TOP_STEM).v $(PORT_STEM).v scripts/clock_tree.tcl scripts/flat_read.tcl
+$(CLOCK_DIR)/rau_top_%.txt: $(TOP_STEM).v $(PORT_STEM).v scripts/clock_tree.tcl scripts/flat_read.tcl | $(LIB_LISTS)
 	@mkdir -p $(dir $@)
-	$(call sta_session,rau_top,rau_top_$*) \
+	@echo "sta clock_tree $(notdir $(basename $@))"
+	@$(call sta_session,rau_top,rau_top_$*) \
 	  sta -no_init -no_splash -exit -threads 1 scripts/clock_tree.tcl > $(basename $@).log 2>&1
-	mv $@.new $@
+	@mv $@.new $@
 
-$(CLOCK_DIR)/rau_port_%.txt: $(PORT_STEM).v scripts/clock_tree.tcl scripts/flat_read.tcl
+$(CLOCK_DIR)/rau_port_%.txt: $(PORT_STEM).v scripts/clock_tree.tcl scripts/flat_read.tcl | $(LIB_LISTS)
 	@mkdir -p $(dir $@)
-	$(call sta_session,rau_port,rau_port_$*) \
+	@echo "sta clock_tree $(notdir $(basename $@))"
+	@$(call sta_session,rau_port,rau_port_$*) \
 	  sta -no_init -no_splash -exit -threads 1 scripts/clock_tree.tcl > $(basename $@).log 2>&1
-	mv $@.new $@
+	@mv $@.new $@
 
 check-clock-tree: $(CLOCK_SESSIONS)
 	python3 scripts/own_checks.py clock $^ > $(CLOCK_DIR)/summary.txt; status=$$?; cat $(CLOCK_DIR)/summary.txt; exit $$status
@@ -104,7 +110,7 @@ check-clock-tree-port: $(PORT_CLOCK_SESSIONS)
 
 # The planted case lengthens one register's clock wire by 5 ns. The check
 # must fail on the core clock and name that register as the latest sink.
-check-clock-tree-bad: $(CHECKS_ROOT)/rau_port/$(BAD_STAGE).v
+check-clock-tree-bad: $(CHECKS_ROOT)/rau_port/$(BAD_STAGE).v | $(LIB_LISTS)
 	rm -f $(CHECKS_BUILD)/bad/clock_tree/rau_port_flat_high_slow.txt
 	$(MAKE) --no-print-directory PORT_STAGE=$(BAD_STAGE) \
 	  CLOCK_DIR=$(CHECKS_BUILD)/bad/clock_tree BAD_CHANGE=$(FLOW_ROOT)/tests/cases/clock_tree_bad.tcl \
@@ -125,17 +131,19 @@ TIMING_DIR := $(CHECKS_BUILD)/flat_timing/$(TOP_STAGE)-$(PORT_STAGE)
 TIMING_SESSIONS := $(foreach view,flat hier,$(foreach mode,high low shift,$(foreach corner,slow fast,$(TIMING_DIR)/rau_top_$(view)_$(mode)_$(corner).txt)))
 PORT_TIMING_SESSIONS := $(foreach mode,high low shift,$(foreach corner,slow fast,$(TIMING_DIR)/rau_port_flat_$(mode)_$(corner).txt))
 
-$(TIMING_DIR)/rau_top_%.txt: $(TOP_STEM).v $(PORT_STEM).v scripts/flat_timing.tcl scripts/flat_read.tcl
+$(TIMING_DIR)/rau_top_%.txt: $(TOP_STEM).v $(PORT_STEM).v scripts/flat_timing.tcl scripts/flat_read.tcl | $(LIB_LISTS)
 	@mkdir -p $(dir $@)
-	$(call sta_session,rau_top,rau_top_$*) \
+	@echo "sta flat_timing $(notdir $(basename $@))"
+	@$(call sta_session,rau_top,rau_top_$*) \
 	  sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > $(basename $@).log 2>&1
-	mv $@.new $@
+	@mv $@.new $@
 
-$(TIMING_DIR)/rau_port_%.txt: $(PORT_STEM).v scripts/flat_timing.tcl scripts/flat_read.tcl
+$(TIMING_DIR)/rau_port_%.txt: $(PORT_STEM).v scripts/flat_timing.tcl scripts/flat_read.tcl | $(LIB_LISTS)
 	@mkdir -p $(dir $@)
-	$(call sta_session,rau_port,rau_port_$*) \
+	@echo "sta flat_timing $(notdir $(basename $@))"
+	@$(call sta_session,rau_port,rau_port_$*) \
 	  sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > $(basename $@).log 2>&1
-	mv $@.new $@
+	@mv $@.new $@
 
 check-flat-timing: $(TIMING_SESSIONS)
 	python3 scripts/own_checks.py timing $^ > $(TIMING_DIR)/summary.txt; status=$$?; cat $(TIMING_DIR)/summary.txt; exit $$status
@@ -145,7 +153,7 @@ check-flat-timing-port: $(PORT_TIMING_SESSIONS)
 
 # The planted case lengthens one core register's data wire by 1.5 ns. The
 # check must fail on setup of cclk, with that register as the worst endpoint.
-check-flat-timing-bad: $(CHECKS_ROOT)/rau_port/$(BAD_STAGE).v
+check-flat-timing-bad: $(CHECKS_ROOT)/rau_port/$(BAD_STAGE).v | $(LIB_LISTS)
 	rm -f $(CHECKS_BUILD)/bad/flat_timing/rau_port_flat_high_slow.txt
 	$(MAKE) --no-print-directory PORT_STAGE=$(BAD_STAGE) \
 	  TIMING_DIR=$(CHECKS_BUILD)/bad/flat_timing BAD_CHANGE=$(FLOW_ROOT)/tests/cases/flat_timing_bad.tcl \

@@ -74,6 +74,18 @@ if {[dict exists $target utilization]} {
         fail [format "starting utilization %.1f%%, the specification's is %d%%" $starting $wanted]
     }
     puts [format "utilization: start %.1f%% of %.0f um2 core" $starting $core_area]
+
+    # Growth since synthesis (tree, repair and hold buffers), for the record.
+    set placed_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            continue
+        }
+        set placed_area [expr {$placed_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    }
+    puts [format "utilization: now %.1f%% (%.0f um2, %.1f%% over synthesis)" \
+        [expr {100.0 * $placed_area / $core_area}] $placed_area [expr {100.0 * ($placed_area / $synth_area - 1.0)}]]
 }
 
 # PIN SIDES

@@ -141,11 +141,13 @@ foreach {name root_pin} $roots {
     puts $line
     puts $report $line
 
-    # Sinks by partition, and the extremes, for the record.
+    # Sinks by partition and by kind, and the extremes, for the record.
     set by_scope [dict create]
     foreach {pin latency} $latencies {
         set scope [expr {[regexp {^(u_port[0-7])/} $pin -> partition] ? $partition : "own"}]
         dict lappend by_scope $scope $latency
+        set cell [[[sta::get_port_pin_error pin $pin] instance] cell]
+        dict lappend by_scope [expr {[string match fake* [$cell name]] ? "macros" : "registers"}] $latency
     }
     dict for {scope values} $by_scope {
         puts $report [format "  %s %s sinks %d insertion %.1f %.1f" $name $scope [llength $values] \

@@ -26,7 +26,14 @@ proc spef_of {stem} {
 }
 
 # LIBRARIES
-foreach lib $::env(CHECK_LIBS) {
+# Read flat, the partitions take no timing view.
+set libs_file [open [require_file $::env(CHECK_LIBS_FILE)]]
+set libs [read $libs_file]
+close $libs_file
+foreach lib $libs {
+    if {$view eq "flat" && [string match */rau_port_*.lib $lib]} {
+        continue
+    }
     read_liberty [require_file $lib]
 }
 
