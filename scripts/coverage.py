@@ -86,7 +86,7 @@ def read_points(paths, root):
                 kind = fields["o"]
                 if kind not in BRANCH_KINDS and kind not in LINE_KINDS:
                     raise CoverageError(f"{path}:{number}: unknown point kind '{kind}'")
-                # Instances and runs add up; a module counts once.
+                # Instances and runs add up, so a module counts once.
                 key = (source, int(fields["l"]), int(fields["n"]), kind)
                 entry = points.setdefault(key, {"count": 0, "lines": set()})
                 entry["count"] += int(match.group(2))
@@ -160,7 +160,7 @@ def main():
         return 2
 
     # LINES AND BRANCHES PER FILE
-    # A line is one that some point names in its S field; it is reached when any such point is.
+    # A line is one that some point names in its S field, and it is reached when any such point is.
     files = sorted(glob.glob(os.path.join(root, "**", "*.sv"), recursive=True))
     files = sorted({os.path.normpath(path) for path in files} | {key[0] for key in points})
     table = {path: {"lines": {}, "branch_hit": 0, "branch_total": 0} for path in files}
@@ -191,6 +191,9 @@ def main():
         totals[3] += row["branch_total"]
         report.append(f"{path:36} {line_hit:5}/{line_total:<5} {percent(line_hit, line_total):5.1f}%"
                       f" {row['branch_hit']:5}/{row['branch_total']:<5} {percent(row['branch_hit'], row['branch_total']):5.1f}%")
+    if totals[1] == 0 or totals[3] == 0:
+        print(f"coverage: FAIL, cannot judge: no lines or no branches left under {root}/")
+        return 2
     line_percent = percent(totals[0], totals[1])
     branch_percent = percent(totals[2], totals[3])
     report.append(f"{'total':36} {totals[0]:5}/{totals[1]:<5} {line_percent:5.1f}%"
