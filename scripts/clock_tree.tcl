@@ -1,21 +1,18 @@
 source $::env(RAU_ROOT)/scripts/flat_read.tcl
 
-# Arrivals are kept only once timing has been found. A database without a
-# tree is measured too, on its unbuffered clock nets.
+# A database without a tree is measured on its unbuffered clock nets.
 set_propagated_clock [all_clocks]
 sta::find_timing 1
 
 # CLOCK NETWORK WALK
-# Follow wires and combinational arcs that case analysis leaves on from the
-# root. A pin with a clock-to-output arc or a timing check and no way on is
-# a sink: a register, a latch or a macro clock pin.
+# A pin with a clock-to-output arc or a timing check and no way on is a
+# sink. A clock gate's clock pin leads on, so it is part of the tree.
 proc sinks_from {root} {
     set found {}
     set visited [dict create]
     set queue [list $root]
-    while {[llength $queue]} {
-        set vertex [lindex $queue 0]
-        set queue [lrange $queue 1 end]
+    for {set next_index 0} {$next_index < [llength $queue]} {incr next_index} {
+        set vertex [lindex $queue $next_index]
         set onward {}
         set checked 0
         set edges [$vertex out_edge_iterator]
@@ -50,9 +47,8 @@ proc sinks_from {root} {
     return $found
 }
 
-# Clock pins that also drive a clock onward, such as a clock gate's, are
-# part of the tree and not sinks. The active edge of a sink is the one on
-# its clock-to-output arc or, for a macro without one, the rising edge.
+# SINK ARRIVALS
+# A macro with no clock-to-output arc is taken on the rising edge.
 proc active_transition {vertex} {
     set edges [$vertex out_edge_iterator]
     set transition rise
@@ -66,8 +62,8 @@ proc active_transition {vertex} {
     return $transition
 }
 
-# Arrival of a transition at a vertex, keyed by the source clock edge, as
-# the mean of the early and the late arrival, so that the derates cancel.
+# The mean of the early and late arrival, so that the derates cancel, keyed
+# by the source clock edge.
 proc clock_arrivals {vertex transition} {
     set times {}
     foreach side {min max} {
@@ -88,7 +84,7 @@ proc clock_arrivals {vertex transition} {
     return $found
 }
 
-# Insertion of every sink from the root, in ps: {sink latency} pairs.
+# {sink latency} pairs in ps
 proc insertion {root_pin} {
     set root [lindex [[sta::get_port_pin_error pin $root_pin] vertices] end]
     set root_times [dict merge [clock_arrivals $root fall] [clock_arrivals $root rise]]
@@ -112,7 +108,7 @@ proc insertion {root_pin} {
 # ROOTS
 # The core clock counts from the glitch-free mux's output, lane clocks from
 # their pins. The partition alone counts from its own clock pins.
-set limits {core {600 100} lane {350 80}}
+set limits {core {600 100} lane {350 80}}  ;# insertion and skew in ps
 if {$level eq "rau_top"} {
     set roots [list core {u_clocks.u_switch.u_or.u_or/Y}]
     for {set port 0} {$port < 8} {incr port} {
