@@ -53,12 +53,16 @@ $(CHECKS_BUILD)/libs/%.txt: flow/rau_port/config.mk flow/rau_top/config.mk
 PORT_DB := $(FLOW_ROOT)/$(PORT_RESULTS)
 TOP_DB := $(FLOW_ROOT)/$(TOP_RESULTS)
 
+$(FLOW_ROOT)/$(FLOW_BUILD)/%:
+	@echo "missing flow result $@"
+	@exit 1
+
 # A final database comes with its netlist and extraction. For an earlier
 # stage the check writes the netlist and a placement estimate of the wires.
-stem = $(if $(filter 6_final,$(2)),$(FLOW_ROOT)/$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/6_final,$(CHECKS_ROOT)/$(1)/$(2))
+stem = $(if $(filter 6_final,$(3)),$(FLOW_ROOT)/$(2)/6_final,$(CHECKS_ROOT)/$(1)/$(3))
 tree = $(if $(filter 4_% 5_% 6_%,$(1)),1,0)
-PORT_STEM = $(call stem,rau_port,$(PORT_STAGE))
-TOP_STEM = $(call stem,rau_top,$(TOP_STAGE))
+PORT_STEM = $(call stem,rau_port,$(PORT_RESULTS),$(PORT_STAGE))
+TOP_STEM = $(call stem,rau_top,$(TOP_RESULTS),$(TOP_STAGE))
 
 $(CHECKS_ROOT)/rau_port/%.v: $(PORT_DB)/%.odb scripts/netlist_snapshot.tcl
 	FLOW_DB=$< SNAPSHOT_STEM=$(basename $@) \
