@@ -1,0 +1,80 @@
+Clock tree insertion and skew
+=============================
+
+Sign-off counts only the top's own registers in its clock figures, so the
+core clock limits (600 ps insertion, 100 ps skew, in ``high`` and ``low``)
+and the lane clock limits (350 ps, 80 ps) are measured by
+``make -j4 check-clock-tree``. Both levels are read flat with their
+parasitics. The core clock is followed from the glitch-free mux's output
+(``u_clocks.u_switch.u_or.u_or/Y``) through the test mux, buffers, inverters
+and clock gates to every register and macro clock pin in the top and in the
+eight partitions. Each lane clock is followed from its pin ``lclkP``. The
+latency at a pin is the mean of its early and late arrival, so the 5% derates
+cancel, and skew is the latest less the earliest sink. One line is printed
+per clock, mode and corner::
+
+  CLOCK rau_port core high slow sinks 2113 insertion 233.2 291.0 skew 57.9 limit 600 100 PASS
+
+``make check-clock-tree-port`` runs the same measure on the partition alone,
+from its pins ``cclk`` and ``lclk``.
+
+Partition after its clock tree
+------------------------------
+
+The partition's tree (``PORT_STAGE=4_cts``, wires estimated from placement)
+measured from the partition pins:
+
+=====  ======  =====  ===========  ===========  =====
+clock  corner  sinks  insertion    FIFO macros  skew
+                      (ps)         (ps)         (ps)
+=====  ======  =====  ===========  ===========  =====
+core   SS      2,113  233.2-291.0  270.2-291.0  57.9
+core   FF      2,113  138.2-190.9  169.7-190.9  52.7
+lane   SS      794    227.1-249.3  242.7-249.3  22.2
+lane   FF      794    134.7-150.5  145.9-150.4  15.8
+=====  ======  =====  ===========  ===========  =====
+
+``high`` and ``low`` give the same figures, since one tree carries both.
+Both clocks pass on their own, but the plan gives the core tree 100 ps
+inside a partition with a spread of 20 ps, and the mux and trunk at the top
+330 ps more. At 291 ps in the partition the core clock would reach about
+720 ps. About 105 ps of it is a chain of four ``BUFx24`` at the root of the
+register tree, which the tree builder added to match the three FIFO macros'
+branch::
+
+  [INFO CTS-0033] Balancing latency for clock cclk
+  54.23 ^ delaybuf_7_cclk/Y ... 131.32 ^ delaybuf_10_cclk/Y ... 277.19 ^ u_alloc.fr_slot_q[3]$_DFF_P_/CLK
+
+The lane tree has the same chain (two buffers). Hanging the FIFO clock pins
+on the register tree after the tree is built removes the need for it; this
+was passed to the flow.
+
+Placed top
+----------
+
+With both levels placed and no tree, the measure walks unbuffered clock nets,
+so its times mean nothing, but it shows the sinks that the walk finds:
+
+=======  ===============================================
+clock    sinks
+=======  ===============================================
+core     40,808: 23,904 in the top, 2,113 in each partition
+lane p   796: 794 in partition p and the two flops of its reset synchronizer
+=======  ===============================================
+
+Planted case
+------------
+
+``make check-clock-tree-bad`` lengthens the clock wire of one partition
+register (``u_alloc.bw_ready_q``) by 5 ns. The check fails on the core clock
+and names that register::
+
+  CLOCK rau_port core high slow sinks 2113 insertion 798.6 5000.0 skew 4201.4 limit 600 100 MISS
+    core latest u_alloc.bw_ready_q$_SDFF_PN0_/CLK 5000.0
+
+Not checked
+-----------
+
+- The top has no clock tree yet, so the figure that the limits apply to, from
+  the mux at the top to the partition registers, is still open.
+- The partition figures rest on placement estimates of the wires.
