@@ -63,17 +63,17 @@ proc active_transition {vertex} {
 }
 
 # The mean of the early and late arrival, so that the derates cancel, keyed
-# by the source clock edge.
+# by the source clock and its edge.
 proc clock_arrivals {vertex transition} {
     set times {}
     foreach side {min max} {
         set paths [$vertex path_iterator $transition $side]
         while {[$paths has_next]} {
             set path [$paths next]
-            if {![regexp {\S+ ([v^]) \(clock prop} [$path tag] -> mark]} {
+            if {![regexp {(\S+) ([v^]) \(clock prop} [$path tag] -> clock mark]} {
                 continue
             }
-            dict lappend times [expr {$mark eq "^" ? "rise" : "fall"}] [$path arrival]
+            dict lappend times [list $clock [expr {$mark eq "^" ? "rise" : "fall"}]] [$path arrival]
         }
         $paths finish
     }
@@ -95,9 +95,12 @@ proc insertion {root_pin} {
         if {![dict size $times]} {
             error "clock_tree: no propagated clock arrival at [sta::get_full_name [$sink pin]]"
         }
+        if {[dict size $times] > 1} {
+            error "clock_tree: [sta::get_full_name [$sink pin]] is reached by [join [dict keys $times] {, }]"
+        }
         set edge [lindex [dict keys $times] 0]
         if {![dict exists $root_times $edge]} {
-            error "clock_tree: no $edge arrival at the root [sta::get_full_name [$root pin]]"
+            error "clock_tree: no arrival of [join $edge] at the root [sta::get_full_name [$root pin]]"
         }
         set latency [expr {1e12 * ([dict get $times $edge] - [dict get $root_times $edge])}]
         lappend found [sta::get_full_name [$sink pin]] $latency
