@@ -96,14 +96,16 @@ $(CLOCK_DIR)/rau_top_%.txt: $(TOP_STEM).v $(PORT_STEM).v scripts/clock_tree.tcl 
 	@mkdir -p $(dir $@)
 	@echo "sta clock_tree $(notdir $(basename $@))"
 	@$(call sta_session,rau_top,rau_top_$*) \
-	  sta -no_init -no_splash -exit -threads 1 scripts/clock_tree.tcl > $(basename $@).log 2>&1
+	  sta -no_init -no_splash -exit -threads 1 scripts/clock_tree.tcl > $(basename $@).log 2>&1 \
+	  || { tail -3 $(basename $@).log; exit 1; }
 	@mv $@.new $@
 
 $(CLOCK_DIR)/rau_port_%.txt: $(PORT_STEM).v scripts/clock_tree.tcl scripts/flat_read.tcl | $(LIB_LISTS)
 	@mkdir -p $(dir $@)
 	@echo "sta clock_tree $(notdir $(basename $@))"
 	@$(call sta_session,rau_port,rau_port_$*) \
-	  sta -no_init -no_splash -exit -threads 1 scripts/clock_tree.tcl > $(basename $@).log 2>&1
+	  sta -no_init -no_splash -exit -threads 1 scripts/clock_tree.tcl > $(basename $@).log 2>&1 \
+	  || { tail -3 $(basename $@).log; exit 1; }
 	@mv $@.new $@
 
 check-clock-tree: $(CLOCK_SESSIONS)
@@ -139,14 +141,16 @@ $(TIMING_DIR)/rau_top_%.txt: $(TOP_STEM).v $(PORT_STEM).v scripts/flat_timing.tc
 	@mkdir -p $(dir $@)
 	@echo "sta flat_timing $(notdir $(basename $@))"
 	@$(call sta_session,rau_top,rau_top_$*) \
-	  sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > $(basename $@).log 2>&1
+	  sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > $(basename $@).log 2>&1 \
+	  || { tail -3 $(basename $@).log; exit 1; }
 	@mv $@.new $@
 
 $(TIMING_DIR)/rau_port_%.txt: $(PORT_STEM).v scripts/flat_timing.tcl scripts/flat_read.tcl | $(LIB_LISTS)
 	@mkdir -p $(dir $@)
 	@echo "sta flat_timing $(notdir $(basename $@))"
 	@$(call sta_session,rau_port,rau_port_$*) \
-	  sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > $(basename $@).log 2>&1
+	  sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > $(basename $@).log 2>&1 \
+	  || { tail -3 $(basename $@).log; exit 1; }
 	@mv $@.new $@
 
 check-flat-timing: $(TIMING_SESSIONS)
@@ -205,11 +209,29 @@ check-slvt-bad: $(PORT_DB)/$(BAD_STAGE).odb
 
 .PHONY: check-slvt check-slvt-bad
 
+# FLOORPLAN ON THE CHOSEN STAGES
+# Utilization and channels as the floorplan check measures them.
+FLOORPLAN_DIR := $(CHECKS_BUILD)/floorplan/$(TOP_STAGE)-$(PORT_STAGE)
+
+$(FLOORPLAN_DIR)/rau_port.log: $(PORT_DB)/$(PORT_STAGE).odb scripts/check_floorplan.tcl
+	@mkdir -p $(dir $@)
+	FLOW_DB=$< $(call check_orfs,rau_port) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_$(PORT_STAGE) > $@.new 2>&1 || { grep "CHECK FAIL" $@.new; exit 1; }
+	@mv $@.new $@
+
+$(FLOORPLAN_DIR)/rau_top.log: $(TOP_DB)/$(TOP_STAGE).odb scripts/check_floorplan.tcl
+	@mkdir -p $(dir $@)
+	FLOW_DB=$< $(call check_orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_$(TOP_STAGE) > $@.new 2>&1 || { grep "CHECK FAIL" $@.new; exit 1; }
+	@mv $@.new $@
+
+check-floorplan-stage: $(FLOORPLAN_DIR)/rau_port.log $(FLOORPLAN_DIR)/rau_top.log
+	@grep -h "utilization:\|channels:\|CHECK" $^
+
+.PHONY: check-floorplan-stage
+
 # ALL OWN CHECKS
-# Utilization and channels come from the floorplan check on the final
-# databases.
-own-checks: check-clock-tree check-flat-timing check-slvt
-	$(MAKE) --no-print-directory check-floorplan-port check-floorplan-top CHECK_STAGE=$(TOP_STAGE)
+own-checks: check-clock-tree check-flat-timing check-slvt check-floorplan-stage
 
 own-checks-bad: check-clock-tree-bad check-flat-timing-bad check-slvt-bad check-floorplan-bad
 
