@@ -1,9 +1,7 @@
-# SCAN SHIFT AND FOUR-STATE SIMULATION
-# make scan-shift-port scan-shift-top scan-shift-bad xprop xprop-bad
-# SCAN_STAGE picks the database (3_place now, 6_final once routed).
-
+# BUILD FOLDERS AND DATABASES
 SCAN_DIR      := $(BUILD)/scan
 XPROP_DIR     := $(BUILD)/xprop
+# 6_final once the levels are routed
 SCAN_STAGE    ?= 3_place
 SCAN_THREADS  ?= 3
 SCAN_TIMEOUT  ?= 1800
@@ -114,9 +112,9 @@ scan-shift-bad: $(SCAN_DIR)/bad/obj/Vscan_tb
 .PHONY: scan-shift-port scan-shift-top scan-shift-bad
 
 # FOUR-STATE SIMULATION
-# Icarus 13 cannot elaborate the RTL (variable indices into packed arrays
-# on the left of an assignment), so the synthesized netlists stand in for
-# it, with the same cell models as the shift check.
+# Icarus 13 cannot elaborate the RTL (variable indices into multidimensional
+# packed arrays), so the netlists stand in for it, with the same cell models
+# as the shift check.
 XPROP_TIMEOUT ?= 3000
 
 define xprop_copy
@@ -141,11 +139,22 @@ define xprop_run
 	  || echo "simulation ended with status $$?" >> $(XPROP_DIR)/$(1)/sim.log
 endef
 
-xprop: $(XPROP_DIR)/synth/xprop.vvp
-	$(call xprop_run,synth)
-	@grep -v '^sim/xprop' $(XPROP_DIR)/synth/sim.log
-	grep -qx "XPROP PASS" $(XPROP_DIR)/synth/sim.log
-	! grep -q "XPROP FAIL\|simulation ended" $(XPROP_DIR)/synth/sim.log
+# The placed netlists carry the chains, so only they show scan_out.
+$(XPROP_DIR)/placed/port.v: $(SCAN_DIR)/port/netlist.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(XPROP_DIR)/placed/top.v: $(SCAN_DIR)/top/netlist.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+xprop-synth xprop-placed: xprop-%: $(XPROP_DIR)/%/xprop.vvp
+	$(call xprop_run,$*)
+	@grep -v '^sim/xprop' $(XPROP_DIR)/$*/sim.log
+	grep -qx "XPROP PASS" $(XPROP_DIR)/$*/sim.log
+	! grep -q "XPROP FAIL\|simulation ended" $(XPROP_DIR)/$*/sim.log
+
+xprop: xprop-synth xprop-placed
 
 # PLANTED MISSING RESET
 # The patch takes the reset off the hairpin buffer's occupancy count in a
@@ -175,4 +184,4 @@ xprop-bad: $(XPROP_BAD)/xprop.vvp
 	awk '$$1 == "hp_ready" && $$2 ~ /^[0-9]+$$/ && $$3 > 0 { found = 1 } END { exit !found }' $(XPROP_BAD)/sim.log
 	@echo "xprop-bad: the bad case failed as planted"
 
-.PHONY: xprop xprop-bad
+.PHONY: xprop xprop-synth xprop-placed xprop-bad

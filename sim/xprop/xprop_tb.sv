@@ -307,6 +307,7 @@ module xprop_tb;
       if (unknown[index] != 0 || samples[index] == 0)
         failed++;
     end
+    $display("scan_out at the end %b, partition scan_out %b", scan_out, part_scan_out);
     if (failed == 0)
       $display("XPROP PASS");
     else
