@@ -74,6 +74,26 @@ Three causes, none of which the timing view can show:
   the 4 ns outside the pin, and the top's chain alone takes four times that.
   The resizer strings the buffers along the row instead of building a tree.
 
+Partition with port buffers
+---------------------------
+
+The partition was placed again with a buffer on each ``scan_out`` pin and
+without the RTL's tie cells on those pins, and taken through its clock tree.
+Read flat under the same placed top (``PORT_STAGE=4_cts``, clocks still
+ideal), lane setup no longer depends on the partition's place in the row:
+
+=======  ==============  ==============
+clock    placed (ps)     port buffers
+=======  ==============  ==============
+lclk0    +447.8          +394.5
+lclk4    +187.0          +394.5
+lclk7    -27.0           +394.6
+=======  ==============  ==============
+
+The worst lane path is now a lane input, which passes a hold buffer from
+the partition's repair (``hold1884``, 139 ps), so ``lclk0`` lost 53 ps. ``shift`` at SS is still -142.4 ps flat, the ``scan_en`` chain
+being unchanged at the top.
+
 Not checked
 -----------
 
