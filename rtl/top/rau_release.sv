@@ -1099,7 +1099,25 @@ module rau_release
   );
 
   // SLOT FREES
+  // A dropped arrival's slot is freed a cycle after execute, which keeps the
+  // accept decision off the free merge.
   logic                 free_overflow;
+  logic                 drop_free_valid;
+  logic [BANK_W-1:0]    drop_free_bank;
+  logic [SLOT_W-1:0]    drop_free_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_free_valid <= 1'b0;
+    end else begin
+      drop_free_valid <= drop & ~e_lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_free_bank <= e_bank;
+    drop_free_slot <= e_slot;
+  end
 
   rau_rel_free u_free (
     .clk        (clk),
@@ -1107,9 +1125,9 @@ module rau_release
     .done_valid (done_valid),
     .done_bank  (done_bank),
     .done_slot  (done_slot),
-    .drop_valid (drop & ~e_lost),
-    .drop_bank  (e_bank),
-    .drop_slot  (e_slot),
+    .drop_valid (drop_free_valid),
+    .drop_bank  (drop_free_bank),
+    .drop_slot  (drop_free_slot),
     .fr_valid   (fr_valid),
     .fr_slot    (fr_slot),
     .hf_valid   (hf_valid),
