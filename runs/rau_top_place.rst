@@ -120,3 +120,48 @@ Not checked
 - No clock tree; hold figures are with ideal clocks.
 - Memory and partition timing rests on typical-only memory views and an
   abstract of the placed partition, so every figure here is an estimate.
+
+Third placement
+---------------
+
+The grant now drives only the grant register (commit 1e07357). The bank mask
+and the eligible vector take the pick that could fire, ready, advance and the
+next candidate follow from the registered grant a cycle later, the class is
+kept one-hot so that the search starts from one AND, the read stage looks up
+context state through a one-hot context, and the hairpin's ready and count
+select precomputed outcomes by the late pop. A run from synthesis with the
+same floorplan and partition views as the second placement (variant ``rtl2``,
+69,971 synthesized cells) reads:
+
+=====================  ==========  ============  ==========
+run                    setup WNS   setup TNS     hold WNS
+                       SS (ps)     SS (ps)       FF (ps)
+=====================  ==========  ============  ==========
+top-place-2, high      -259.8      -57,147       -0.5
+top-place-3, high      -62.3       -3,453        -0.3
+top-place-3, low       +318.1      0             -0.3
+=====================  ==========  ============  ==========
+
+The failing flops by register (worst slack, count) are the drop-free
+registers (``u_free.drop_q`` -62.3 ps, 8; ``drop_slot_q`` -52.1 ps, 50), then
+the execute and write-back head registers near -35 ps and a handful above
+-31 ps. The worst path runs from the arrival's entry mask through the
+duplicate check and the accept decision into the drop free::
+
+  u_release.data_arrival_bits[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)   134.9
+  _079607_/Y (OA21x2_ASAP7_75t_L)                                   630.2
+  u_release.u_free.drop_q[5]$_SDFF_PN0_/D                           952.2
+                                                         -62.3   slack (VIOLATED)
+
+The drop free now leaves from a register a cycle after execute (commit
+51caaaf), which removes these 58 endpoints. The same accept decision also
+sets the slot macro's write enable, -59.7 ps against the macro's 50 ps setup,
+through an AND2x2 that drives 25.5 fF of wire (131 ps). Placement does no
+timing repair, so that path is left to the repair after the clock tree. The
+next flop paths are at -35 ps, within 4% of the period.
+
+The placement picture is unchanged in its shape: the release engine, egress
+and hairpin fill the centre of the south strip and the bank-row gaps beside
+the centre columns, and 23.9% of the routing estimate's tiles overflow there.
+
+.. image:: rau_top_place3.png
