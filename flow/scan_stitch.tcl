@@ -75,6 +75,42 @@ if {$orphans} {
     error "scan stitch: $orphans scan flops reach none of the roots $roots"
 }
 
+# Drive a scan output from a chain's last net through a port buffer, so
+# that the wire outside never loads a functional flop. The RTL ties the
+# output low, and that tie cell and its net are removed once the port
+# leaves them.
+proc drive_scan_output {index net} {
+    set block [ord::get_db_block]
+    set output [$block findBTerm "scan_out\[$index\]"]
+    set tied [$output getNet]
+    $output disconnect
+    if {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
+        set loads 0
+        foreach iterm [$tied getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {!$loads} {
+            foreach iterm [$tied getITerms] {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+            odb::dbNet_destroy $tied
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RAU_PORT_BUFFER)] scan_out_buffer_$index]
+    set port_net [odb::dbNet_create $block scan_out_port_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $output connect $port_net
+    set box [$output getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # CHAINS
 # Serpentine order in bands of eight rows, cut into equal runs, one run a chain.
 foreach root $roots {
@@ -100,9 +136,7 @@ foreach root $roots {
             $shift_in connect $source
             set source [[$inst findITerm QN] getNet]
         }
-        set output [$block findBTerm "scan_out\[$index\]"]
-        $output disconnect
-        $output connect $source
+        drive_scan_output $index $source
         puts "scan stitch: chain $index on $root, [expr {$last - $first + 1}] flops"
     }
 }
@@ -126,9 +160,7 @@ if {[info exists ::env(RAU_SCAN_BLOCKS)]} {
                 set net [odb::dbNet_create $block "${name}_scan_out_$bit"]
                 $iterm connect $net
             }
-            set output [$block findBTerm "scan_out\[[expr {$first + $bit}]\]"]
-            $output disconnect
-            $output connect $net
+            drive_scan_output [expr {$first + $bit}] $net
         }
     }
 }

@@ -59,22 +59,60 @@ $(PORT_RESULTS)/3_3_place_gp.odb: $(PORT_RESULTS)/2_floorplan.odb $(PORT_STAMPS)
 $(PORT_RESULTS)/3_place.odb: $(PORT_RESULTS)/3_3_place_gp.odb
 	$(call orfs,rau_port) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(PORT_STAMPS)/cts.sha: FORCE
+	$(call stamp,$(PORT_CONFIG),flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/macro_clocks.tcl flow/lib/connect_supplies.tcl,CLOCK TREE)
+
+$(PORT_STAMPS)/route.sha: FORCE
+	$(call stamp,$(PORT_CONFIG),/dev/null,ROUTING)
+
+$(PORT_STAMPS)/finish.sha: FORCE
+	$(call stamp,$(PORT_CONFIG),flow/lib/final_timing.tcl flow/lib/timing_summary.tcl,FINISH)
+
+$(PORT_RESULTS)/4_cts.odb: $(PORT_RESULTS)/3_place.odb $(PORT_STAMPS)/cts.sha
+	$(call orfs,rau_port) do-cts
+
+$(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_cts.odb $(PORT_STAMPS)/route.sha
+	$(call orfs,rau_port) do-5_1_grt
+
+$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb
+	$(call orfs,rau_port) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(PORT_RESULTS)/6_final.odb: $(PORT_RESULTS)/5_route.odb $(PORT_STAMPS)/finish.sha
+	$(call orfs,rau_port) do-finish
+
+$(PORT_RESULTS)/6_final.gds: $(PORT_RESULTS)/6_final.odb
+	$(call orfs,rau_port) do-gds
+
 synth-port: $(PORT_RESULTS)/1_synth.odb
 floorplan-port: $(PORT_RESULTS)/2_floorplan.odb
 place-port: $(PORT_RESULTS)/3_place.odb
+cts-port: $(PORT_RESULTS)/4_cts.odb
+grt-port: $(PORT_RESULTS)/5_1_grt.odb
+route-port: $(PORT_RESULTS)/5_route.odb
+final-port: $(PORT_RESULTS)/6_final.odb
+gds-port: $(PORT_RESULTS)/6_final.gds
 
 # PARTITION VIEWS FOR THE TOP
 PORT_VIEWS := $(PORT_WORK)/views
 
-$(PORT_VIEWS)/rau_port.lef: $(PORT_RESULTS)/3_place.odb flow/rau_port/views.tcl constraints/rau_port.sdc
+# From the routed and extracted database, so that the top balances its
+# tree against the partition's own clock latency. The abstract is replaced
+# only when its content changes, since the top's database depends on it:
+# new timing views alone leave the top's placement standing.
+$(PORT_VIEWS)/views.done: $(PORT_RESULTS)/6_final.odb flow/rau_port/views.tcl constraints/rau_port.sdc
 	@mkdir -p $(PORT_VIEWS)
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner VIEW_DB=$(FLOW_ROOT)/$(PORT_RESULTS)/3_place.odb VIEW_DIR=$(FLOW_ROOT)/$(PORT_VIEWS) \
+	  VIEW_CORNER=$$corner VIEW_DB=$(FLOW_ROOT)/$(PORT_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_ROOT)/$(PORT_RESULTS)/6_final.spef \
+	  VIEW_DIR=$(FLOW_ROOT)/$(PORT_VIEWS) \
 	  $(call orfs,rau_port) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rau_port/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	  || exit 1 ; \
 	done
+	cmp -s $(PORT_VIEWS)/rau_port.lef.new $(PORT_VIEWS)/rau_port.lef || cp $(PORT_VIEWS)/rau_port.lef.new $(PORT_VIEWS)/rau_port.lef
+	touch $@
 
-views-port: $(PORT_VIEWS)/rau_port.lef
+$(PORT_VIEWS)/rau_port.lef: $(PORT_VIEWS)/views.done
+
+views-port: $(PORT_VIEWS)/views.done
 
 # TOP
 TOP_CONFIG := flow/rau_top/config.mk
@@ -93,7 +131,7 @@ $(TOP_STAMPS)/floorplan.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),flow/lib/pins.tcl flow/lib/outline.tcl flow/rau_top/pins.tcl flow/rau_top/floorplan.tcl flow/rau_top/pdn.tcl flow/scan_swap.tcl,FLOORPLAN)
 
 $(TOP_STAMPS)/place.sha: FORCE
-	$(call stamp,$(TOP_CONFIG),flow/scan_stitch.tcl flow/lib/post_global_place.tcl flow/lib/connect_supplies.tcl,PLACEMENT)
+	$(call stamp,$(TOP_CONFIG),flow/scan_stitch.tcl flow/lib/post_global_place.tcl flow/lib/connect_supplies.tcl flow/rau_top/clock_cells.tcl,PLACEMENT)
 
 # The top's netlist needs no view of the partition, which synthesis keeps
 # as a black box; its database does.
@@ -113,9 +151,38 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/pl
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(call orfs,rau_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(TOP_STAMPS)/cts.sha: FORCE
+	$(call stamp,$(TOP_CONFIG),flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/macro_clocks.tcl flow/lib/connect_supplies.tcl flow/rau_top/clock_balance.tcl,CLOCK TREE)
+
+$(TOP_STAMPS)/route.sha: FORCE
+	$(call stamp,$(TOP_CONFIG),/dev/null,ROUTING)
+
+$(TOP_STAMPS)/finish.sha: FORCE
+	$(call stamp,$(TOP_CONFIG),flow/lib/final_timing.tcl flow/lib/timing_summary.tcl flow/rau_top/final_supplies.tcl,FINISH)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
+	$(call orfs,rau_top) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
+	$(call orfs,rau_top) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call orfs,rau_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish.sha
+	$(call orfs,rau_top) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.gds
+	$(call orfs,rau_top) do-gds
+
 synth-top: $(TOP_RESULTS)/1_2_yosys.v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+final-top: $(TOP_RESULTS)/6_final.odb
+gds-top: $(TOP_RESULTS)/6_final.gds
 
 # CONTINUOUS INTEGRATION
 # The partition through global placement, then the gate on that database.
@@ -132,18 +199,20 @@ early-port: $(PORT_RESULTS)/3_3_place_gp.odb
 early-top: $(TOP_RESULTS)/1_2_yosys.v
 	signoff run signoff/rau_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
-.PHONY: synth-port floorplan-port place-port views-port synth-top floorplan-top place-top flow-ci early-port early-top
+.PHONY: synth-port floorplan-port place-port cts-port grt-port route-port final-port gds-port views-port synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top flow-ci early-port early-top
 
 # TIMING REPORTS
-# make timing-port STAGE=3_place MODE=high
+# make timing-port STAGE=6_final MODE=shift
 STAGE ?= 3_place
 MODE ?= high
 timing-port:
 	FLOW_DB=$(FLOW_ROOT)/$(PORT_RESULTS)/$(STAGE).odb SIGNOFF_MODE=$(MODE) \
+	  FLOW_SPEF=$(if $(filter 6_final,$(STAGE)),$(FLOW_ROOT)/$(PORT_RESULTS)/6_final.spef) \
 	  $(call orfs,rau_port) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(STAGE)_$(MODE)
 
 timing-top:
 	FLOW_DB=$(FLOW_ROOT)/$(TOP_RESULTS)/$(STAGE).odb SIGNOFF_MODE=$(MODE) \
+	  FLOW_SPEF=$(if $(filter 6_final,$(STAGE)),$(FLOW_ROOT)/$(TOP_RESULTS)/6_final.spef) \
 	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(STAGE)_$(MODE)
 
 .PHONY: timing-port timing-top

@@ -1,35 +1,21 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FLOW_DB)
+
+# Clocks are propagated once the tree is built. Routed stages are timed on
+# their extracted parasitics, read for each corner.
+set stage [file rootname [file tail $::env(FLOW_DB)]]
+if {[string index $stage 0] >= 4} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(RAU_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
-
-# Slacks in ps.
-proc slack {corner side} {
-    return [list [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
-}
-foreach corner {slow fast} {
-    puts [format "TIMING %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" \
-        $::env(SIGNOFF_MODE) $corner {*}[slack $corner max] {*}[slack $corner min]]
-}
-report_checks -corner slow -path_delay max -group_path_count 12 -fields {fanout cap slew} -digits 1
-report_checks -corner fast -path_delay min -group_path_count 3 -digits 1
-
-set block [ord::get_db_block]
-set cells 0
-set slvt 0
-set area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-        continue
+if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(FLOW_SPEF)
     }
-    incr cells
-    if {[string match *_SL [$master getName]]} {
-        incr slvt
-    }
-    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+} else {
+    estimate_parasitics -placement
 }
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-puts [format "CELLS %d area %.1f um2 slvt %.1f%%" $cells [expr {$area / $dbu / $dbu}] [expr {100.0 * $slvt / $cells}]]
+
+source $::env(RAU_FLOW)/lib/timing_summary.tcl

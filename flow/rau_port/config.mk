@@ -51,13 +51,25 @@ export MACRO_ROWS_HALO_Y = 1
 
 # PLACEMENT
 export RAU_SCAN_CHAINS = cclk 0 lclk 1
+export RAU_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(RAU_FLOW)/lib/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RAU_FLOW)/lib/connect_supplies.tcl
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
+# CLOCK TREE
+# The tree step's own repair is skipped, and POST_CTS_TCL repairs once the
+# SDC has been read again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export RAU_DETACH_MASTERS = fakeregfile_32x46
+export PRE_CTS_TCL = $(RAU_FLOW)/lib/pre_cts.tcl
+export POST_CTS_TCL = $(RAU_FLOW)/lib/post_cts.tcl
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(RAU_FLOW)/lib/final_timing.tcl

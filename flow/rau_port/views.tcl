@@ -13,12 +13,14 @@ read_db $::env(VIEW_DB)
 
 # In a functional mode, so that each pin's arcs relate to its own clock pin
 # (in shift one clock reaches both), without port drivers and with the
-# scan paths left free.
+# scan paths left free. Clocks are propagated, so every arc carries the
+# routed tree's latency, which the top balances against.
 set ::env(SIGNOFF_MODE) high
 set ::env(SDC_VIEW) 1
+set ::clock_tree_built 1
 read_sdc $::env(RAU_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name rau_port_$corner $::env(VIEW_DIR)/rau_port_$corner.lib
 
@@ -26,5 +28,5 @@ write_timing_model -library_name rau_port_$corner $::env(VIEW_DIR)/rau_port_$cor
 # Every layer that the block uses is blocked whole, so the top routes over
 # the partition on M7 alone.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/rau_port.lef
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/rau_port.lef.new
 }

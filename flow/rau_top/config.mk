@@ -1,6 +1,6 @@
 RAU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export RAU_FLOW := $(RAU_ROOT)/flow
-RAU_PORT_VIEWS := $(RAU_ROOT)/build/flow/rau_port/views
+export RAU_PORT_VIEWS := $(RAU_ROOT)/build/flow/rau_port/views
 
 # DESIGN
 export PLATFORM = asap7
@@ -25,7 +25,6 @@ export ADDITIONAL_LIBS = $(foreach macro,$(RAU_MACROS),$(PLATFORM_DIR)/lib/NLDM/
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(RAU_PORT_VIEWS)/rau_port_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(RAU_PORT_VIEWS)/rau_port_fast.lib
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-export GDS_ALLOW_EMPTY = fake.* rau_port
 export LAYER_PARASITICS_FILE = $(RAU_FLOW)/rau_top/setup.tcl
 
 # SYNTHESIS
@@ -62,13 +61,36 @@ export MACRO_ROWS_HALO_Y = 1
 # partition chains pass straight through the top.
 export RAU_SCAN_CHAINS = u_clocks.u_core_test_mux.u_nand_out {16 17 18} u_clocks.u_reg_test_mux.u_nand_out 19
 export RAU_SCAN_BLOCKS = u_port0 0 u_port1 2 u_port2 4 u_port3 6 u_port4 8 u_port5 10 u_port6 12 u_port7 14
+export RAU_PORT_BUFFER = BUFx4_ASAP7_75t_L
+export RAU_CLOCK_CELLS_TCL = $(RAU_FLOW)/rau_top/clock_cells.tcl
 export POST_GLOBAL_PLACE_TCL = $(RAU_FLOW)/lib/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RAU_FLOW)/lib/connect_supplies.tcl
 export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
+# CLOCK TREE
+# The memories go on the register tree, and each partition clock pin is
+# delayed to the top's registers less the partition's own latency, since
+# the tree builder balances neither. The stock metrics report did not end
+# within ten minutes after the tree, behind the clock mux, so it is off.
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_REPORT_METRICS = 1
+export RAU_DETACH_MASTERS = fakeram_* fakeregfile_*
+export RAU_CLOCK_BALANCE_TCL = $(RAU_FLOW)/rau_top/clock_balance.tcl
+export RAU_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL = $(RAU_FLOW)/lib/pre_cts.tcl
+export POST_CTS_TCL = $(RAU_FLOW)/lib/post_cts.tcl
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# FINISH
+# The partitions' own layout goes into the top's GDS; only the memories,
+# which have no layout, stay empty.
+export ADDITIONAL_GDS = $(RAU_ROOT)/build/flow/rau_port/results/asap7/rau_port/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(RAU_FLOW)/rau_top/final_supplies.tcl
+export POST_FINAL_REPORT_TCL = $(RAU_FLOW)/lib/final_timing.tcl

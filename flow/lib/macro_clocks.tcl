@@ -1,0 +1,101 @@
+# MACRO CLOCK PINS
+# The tree builder gives macros and clock gates a tree of their own beside
+# the registers' and balances the two coarsely. The clock pins of the
+# memories named in RAU_DETACH_MASTERS are therefore taken off their nets
+# before the tree is built and put back afterwards on the leaf net of the
+# nearest register that shared the net. The flow sources its hooks inside
+# a procedure, hence the global name.
+
+# Standard cells mark clock pins in their LEF, macros only in their Liberty.
+proc is_clock_pin {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set mterm [$iterm getMTerm]
+    if {![$master isBlock]} {
+        return [expr {[$mterm getSigType] eq "CLOCK"}]
+    }
+    set lib_pin [get_lib_pins -quiet "[$master getName]/[$mterm getName]"]
+    return [expr {[llength $lib_pin] && [get_property [lindex $lib_pin 0] is_clock]}]
+}
+
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_clock_pin $iterm]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc detached_master {name} {
+    foreach pattern $::env(RAU_DETACH_MASTERS) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc detach_macro_clocks {} {
+    set ::macro_clock_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![detached_master [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || $iterm ni [clock_sinks $net]} {
+                continue
+            }
+            set registers {}
+            foreach sink [clock_sinks $net] {
+                set other [[$sink getInst] getMaster]
+                if {![$other isBlock] && ![string match ICG* [$other getName]]} {
+                    lappend registers [[$sink getInst] getName]
+                }
+            }
+            if {![llength $registers]} {
+                error "macro clocks: no register shares [$net getName] with [$inst getName]"
+            }
+            lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] $registers]
+            $iterm disconnect
+        }
+    }
+    puts "macro clocks: [llength $::macro_clock_pins] macro clock pins detached"
+}
+
+proc attach_macro_clocks {} {
+    set block [ord::get_db_block]
+    foreach entry $::macro_clock_pins {
+        lassign $entry name pin registers
+        set iterm [[$block findInst $name] findITerm $pin]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        foreach register $registers {
+            set inst [$block findInst $register]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            lassign [$inst getLocation] register_x register_y
+            set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $inst
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest eq ""} {
+            error "macro clocks: none of the registers beside $name is left"
+        }
+        set leaf ""
+        foreach register_pin [$nearest getITerms] {
+            set net [$register_pin getNet]
+            if {$net ne "NULL" && $register_pin in [clock_sinks $net]} {
+                set leaf $net
+            }
+        }
+        $iterm connect $leaf
+        puts "macro clocks: $name/$pin on [$leaf getName] beside [$nearest getName]"
+    }
+}

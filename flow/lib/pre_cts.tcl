@@ -1,0 +1,2 @@
+source $::env(RAU_FLOW)/lib/macro_clocks.tcl
+detach_macro_clocks

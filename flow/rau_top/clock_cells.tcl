@@ -1,0 +1,31 @@
+# CORE CLOCK MUX
+# The glitch-free mux and the core test mux are a few gates between the
+# clock pins and the root of the core tree. Global placement spread them,
+# so that three wire buffers came to sit between two NAND gates of the test
+# mux (130 ps at SS). They are pulled together beside the clock pins here
+# and left for detailed placement to legalize.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pin_y 0
+set pins 0
+foreach name {cclk_a cclk_b tclk} {
+    set box [[$block findBTerm $name] getBBox]
+    incr pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr pins
+}
+set y [expr {$pin_y / $pins}]
+set x [expr {[[$block getCoreArea] xMin] + round(4.0 * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^u_clocks\.(u_switch\.u_gate_[ab]\.u_icg|u_switch\.u_or\.u_or|u_core_test_mux\.u_[a-z0-9_]+)$} $name]} {
+        continue
+    }
+    $inst setLocation $x $y
+    set x [expr {$x + [[$inst getMaster] getWidth] + round(0.5 * $dbu)}]
+    incr moved
+}
+if {$moved != 7} {
+    error "clock cells: expected 7 gates of the core clock mux, found $moved"
+}
+puts "clock cells: $moved gates of the core clock mux beside the clock pins"
