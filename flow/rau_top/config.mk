@@ -39,11 +39,13 @@ export RAU_ABC_DONT_USE = *_ASAP7_75t_SL
 # FLOORPLAN
 # The die follows the partition's abstract: eight partitions at its width
 # plus a 10 um channel, a west strip for the clock mux, register port and
-# scan, the bank row of 84 um memories and the south strip.
+# scan, the bank row of 84 um memories and the south strip. A 48 um south
+# strip brings the die to the plan's 180 um, and gave the release engine and
+# egress room enough to place within 5% of the core period (run top-place-3s).
 export RAU_WEST_STRIP = 20.0
 export RAU_CHANNEL = 10.0
 export RAU_MARGIN = 2.0
-export RAU_SOUTH_STRIP = 28.0
+export RAU_SOUTH_STRIP = 48.0
 RAU_PORT_SIZE = $(shell awk '$$1 == "SIZE" { print $$2, $$4 }' $(RAU_PORT_VIEWS)/rau_port.lef 2>/dev/null)
 RAU_DIE = $(shell echo $(RAU_PORT_SIZE) | awk '{ printf "%.3f %.3f", $(RAU_WEST_STRIP) + 8 * $$1 + 7 * $(RAU_CHANNEL) + 5.0, 2 * $(RAU_MARGIN) + $$2 + $(RAU_CHANNEL) + 84.0 + $(RAU_SOUTH_STRIP) }')
 export DIE_AREA = 0 0 $(RAU_DIE)
