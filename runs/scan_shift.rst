@@ -91,7 +91,10 @@ The database itself is connected correctly. Our netlist writer now renames
 such a net in its own copy of the database and says so (2 nets in the
 partition, 20 at the top), and the trace fails any chain net that has other
 than one driver. Deleting the tie cells in the stitch would leave the
-rename with nothing to do.
+rename with nothing to do. The partition database that the flow rebuilt
+during these runs already does so and ends each chain on a ``BUFx4`` port
+buffer. Both partition chains and all 20 top chains pass again on it, with
+the lengths above, while the top database is still the one with the ties.
 
 Planted faults in the shift check
 ---------------------------------

@@ -457,11 +457,13 @@ class Tracer:
 def trace_command(arguments):
     directions = read_liberty(arguments.liberty)
     blocks = {}
+    block_faults = {}
     for entry in arguments.block:
         cell, path = entry.split("=", 1)
         with open(path) as stream:
             block = json.load(stream)
         blocks[cell] = {chain["index"]: chain for chain in block["chains"]}
+        block_faults[cell] = (path, block["faults"])
         directions[cell] = {name: direction for name, direction, width in block["ports"]}
 
     with open(arguments.netlist) as stream:
@@ -471,6 +473,9 @@ def trace_command(arguments):
     module = modules[arguments.top]
     netlist = Netlist(module, directions)
     tracer = Tracer(netlist, blocks, arguments.root_cell)
+    for cell, (path, faults) in block_faults.items():
+        if faults:
+            tracer.faults.append(f"{cell} has {len(faults)} faults of its own, listed in {path}")
 
     # CHAINS
     chains = [tracer.trace(index) for index in range(len(netlist.port_bits("scan_in")))]
