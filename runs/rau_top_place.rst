@@ -165,3 +165,29 @@ and hairpin fill the centre of the south strip and the bank-row gaps beside
 the centre columns, and 23.9% of the routing estimate's tiles overflow there.
 
 .. image:: rau_top_place3.png
+
+Taller south strip
+------------------
+
+The same RTL was placed once more with a 48 um south strip (variant ``s48``),
+which brings the die to 975.3 x 179.0 um, as tall as the plan's 180 um:
+
+=========================  ==========  ============  ==========  ==========
+run                        setup WNS   setup TNS     hold WNS    tiles
+                           SS (ps)     SS (ps)       FF (ps)     overflowed
+=========================  ==========  ============  ==========  ==========
+top-place-3, 28 um strip   -62.3       -3,453        -0.3        23.9%
+top-place-3s, 48 um strip  -46.3       -3,072        -8.4        21.3%
+=========================  ==========  ============  ==========  ==========
+
+The worst flops are now the read stage's one-hot context (-46.3 ps, 64 flops,
+from a fabric queue head through the pick and the context decode) and the
+distance class (-43.6 ps), with the hairpin's ready next at -31.8 ps. Setup is
+within 5% of the core period at SS in ``high``; ``low`` has +334.1 ps. The
+taller strip stays (commit f186c1a): the centre logic spreads down the strip
+and the slot macro's write enable is no longer among the worst paths. The
+routing estimate still overflows about a fifth of its tiles in the centre,
+which the global route after the clock tree must settle. Both variants ran
+before the drop-free change of commit 51caaaf.
+
+.. image:: rau_top_place3s.png

@@ -14,3 +14,5 @@ top-place-1v,rau_top,detailed placement,low,140.2,0.0,-0.5,0.193,14838,79509,rau
 top-place-2,rau_top,detailed placement,high,-259.8,-57146.9,-0.5,0.193,14549,78725,rau_top_place.rst
 top-place-3,rau_top,detailed placement,high,-62.3,-3453.2,-0.3,0.239,14551,77884,rau_top_place.rst
 top-place-3,rau_top,detailed placement,low,318.1,0.0,-0.3,0.239,14551,77884,rau_top_place.rst
+top-place-3s,rau_top,detailed placement,high,-46.3,-3072.2,-8.4,0.213,14511,77117,rau_top_place.rst
+top-place-3s,rau_top,detailed placement,low,334.1,0.0,-8.4,0.213,14511,77117,rau_top_place.rst
