@@ -435,7 +435,7 @@ Floorplan
    | W  | B0    | B1    | B2 S0 | B3 H8 | H9 B4 | S1 B5 | B6    | B7    |  84 um
    |    |       |       |       |  W0   |  W1   |       |       |       |
    |    +-------+-------+-------+-------+-------+-------+-------+-------+
-   |    | read lanes A and B -->  |  release, egress  |  <-- read lanes |  28 um
+   |    | read lanes A and B -->  |  release, egress  |  <-- read lanes |  48 um
    +----+---------------------------------------------------------------+
    west: clock mux, register port, scan      south centre: hp_* and eg_*
 
@@ -517,21 +517,24 @@ strips:
    * - Bank row (height of a ``fakeram_256x128``)
      - 84
    * - South strip
-     - 28
+     - 48
    * - South margin
      - 2
 
-With the planned 107 x 49 um partition the die would be 951 x 175 um, 5.4:1.
-With the outline of the first synthesis it is 976.1 x 159.0 um, 6.1:1, as the
-top's first placement (run ``top-place-1``) shows, with its widest channel at
-10.01 um. The
-partition row is then thinner than the bank row, whose 84 um macros set most of
-the height, so the strip is longer than the requirements' 5:1 but no wider.
+With the planned 107 x 49 um partition and a 28 um south strip the die would
+be 951 x 175 um, 5.4:1. With the outline of the first synthesis and a 28 um
+strip it was 976.1 x 159.0 um, 6.1:1 (run ``top-place-1``), with its widest
+channel at 10.01 um. The release engine, egress and hairpin then crowded the
+centre of that strip, and the placed top missed the core period by 62 ps (run
+``top-place-3``). With a 48 um strip the die is 975.3 x 179.0 um, 5.4:1, and
+the same RTL places within 5% of the period (run ``top-place-3s``). The
+partition row is thinner than the bank row, whose 84 um macros set most of
+the height.
 Under each 120 um column a bank pair takes 2 x 16.72 + 10 = 43.4 um, and the
 two columns next to the centre hold two pairs and a window macro, 6 um apart,
 in about 107 um. The bank row holds 434 um of bank pairs, 33 um of slot stacks
 and 17 um of window macros, which leaves about 466 um x 84 um of placement
-area. With the south strip (951 x 28 um) the top has about 65,000 um2 for its
+area. With the south strip (951 x 48 um) the top has about 84,000 um2 for its
 own cells. Its first synthesis has about 11,800 um2 of standard cells, which
 need about 20,000 um2 at 60% density, so the top's size is set by the
 partitions, the macros and the wiring, not by its cells.
@@ -545,8 +548,8 @@ Channels and strip
   give 208 tracks on M4 and 156 on M6, less the trunk's wide M6 tracks, and M6
   over the bank row adds more, so the wires use about half of what is there.
 - The south strip carries the two read lanes, 2 x 256 return bits and about 24
-  request bits, so about 540 wires. Its 28 um give 583 tracks on M4 and 437 on
-  M6, of which the lanes use about half.
+  request bits, so about 540 wires. Its 48 um give about 1,000 tracks on M4 and
+  750 on M6, of which the lanes use about a third.
 - Inside a bank pair the 10 um channel holds the macros' M4 pins on both sides
   and about five hold buffers for each input pin (138 per macro), about 0.1
   um2 each, so some 140 um2 in 840 um2.
