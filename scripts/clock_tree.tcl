@@ -123,8 +123,12 @@ if {$level eq "rau_top"} {
 
 # MEASURE
 set report [open $::env(CHECK_REPORT) w]
+set measured [dict create]
 foreach {name root_pin} $roots {
     set latencies [insertion $root_pin]
+    foreach {pin latency} $latencies {
+        dict set measured $pin 1
+    }
     set count [expr {[llength $latencies] / 2}]
     if {$count == 0} {
         error "clock_tree: no sinks behind $root_pin"
@@ -155,5 +159,45 @@ foreach {name root_pin} $roots {
     set ordered [lsort -real -stride 2 -index 1 $latencies]
     puts $report [format "  %s earliest %s %.1f" $name {*}[lrange $ordered 0 1]]
     puts $report [format "  %s latest %s %.1f" $name {*}[lrange $ordered end-1 end]]
+}
+
+# SINKS ON NO MEASURED TREE
+# Every register and macro clock pin must be on one of the trees above or
+# on another clock (the register port, the mux's own synchronizers). A pin
+# that no clock reaches, such as a macro left off the tree, is a miss.
+set clock_pins [sta::all_registers -clock_pins]
+foreach macro [get_cells -hierarchical -quiet -filter "ref_name =~ fake*"] {
+    foreach pin [get_pins -of_objects $macro] {
+        if {[get_property $pin is_clock]} {
+            lappend clock_pins $pin
+        }
+    }
+}
+set others [dict create]
+set unclocked {}
+foreach pin $clock_pins {
+    set name [get_full_name $pin]
+    if {[dict exists $measured $name]} {
+        continue
+    }
+    dict set measured $name 1
+    set vertex [lindex [$pin vertices] 0]
+    set clocks [lsort -unique [lmap key [dict keys [dict merge [clock_arrivals $vertex rise] [clock_arrivals $vertex fall]]] {lindex $key 0}]]
+    if {[llength $clocks]} {
+        dict incr others [join $clocks +]
+    } else {
+        lappend unclocked $name
+    }
+}
+set verdict [expr {[llength $unclocked] ? "MISS" : "PASS"}]
+set line [format "SINKS %s %s %s other %d unclocked %d %s" $level $mode $corner \
+    [tcl::mathop::+ 0 {*}[dict values $others]] [llength $unclocked] $verdict]
+puts $line
+puts $report $line
+dict for {clocks count} $others {
+    puts $report "  other $clocks $count"
+}
+foreach name [lrange [lsort $unclocked] 0 19] {
+    puts $report "  unclocked $name"
 }
 close $report

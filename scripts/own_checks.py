@@ -9,6 +9,7 @@ CLOCK = re.compile(
 TIMING = re.compile(
     r"TIMING (\S+) (flat|hier) (high|low|shift) (slow|fast) (setup|hold) (\S+) "
     r"wns (-?[\d.]+) tns (-?[\d.]+) failing (\d+)$")
+SINKS = re.compile(r"SINKS (\S+) (high|low) (slow|fast) other (\d+) unclocked (\d+) (PASS|MISS)$")
 SLVT = re.compile(
     r"SLVT (\S+) cells (\d+) rvt (\d+) lvt (\d+) slvt (\d+) share ([\d.]+) limit (\d+) (PASS|MISS)$")
 DETAIL = re.compile(r"  \S")
@@ -19,7 +20,7 @@ SLVT_LIMIT = 32.0
 
 
 class Reports:
-    def __init__(self, paths, pattern):
+    def __init__(self, paths, *patterns):
         self.problems = []
         self.matches = {}
         for path in paths:
@@ -31,44 +32,62 @@ class Reports:
                 continue
             found = []
             for number, line in enumerate(lines, 1):
-                match = pattern.match(line)
-                if match:
-                    found.append(match.groups())
-                elif not DETAIL.match(line):
-                    self.problems.append(f"{path}:{number}: unparsed line: {line}")
+                for pattern in patterns:
+                    match = pattern.match(line)
+                    if match:
+                        found.append((pattern, match.groups()))
+                        break
+                else:
+                    if not DETAIL.match(line):
+                        self.problems.append(f"{path}:{number}: unparsed line: {line}")
             if not found:
                 self.problems.append(f"{path}: no figures")
             self.matches[path] = found
 
-    def rows(self):
-        return [row for found in self.matches.values() for row in found]
+    def rows(self, pattern):
+        return [row for found in self.matches.values() for kind, row in found if kind is pattern]
+
+    def rows_of(self, path, pattern):
+        return [row for kind, row in self.matches[path] if kind is pattern]
 
 
 def clock(paths):
-    reports = Reports(paths, CLOCK)
+    reports = Reports(paths, CLOCK, SINKS)
     misses = []
+    for path in reports.matches:
+        found = reports.rows_of(path, CLOCK)
+        if not found:
+            continue
+        level = found[0][0]
+        clocks = {row[1] for row in found}
+        wanted = {"core", "lane"} if level == "rau_port" else {"core"} | {f"lane{p}" for p in range(PARTITIONS)}
+        if clocks != wanted:
+            reports.problems.append(f"{path}: clocks {sorted(clocks)}, expected {sorted(wanted)}")
+        if len(reports.rows_of(path, SINKS)) != 1:
+            reports.problems.append(f"{path}: no count of the clock pins off the measured trees")
     print(f"{'level':9} {'clock':6} {'mode':5} {'corner':6} {'sinks':>6} "
           f"{'min ps':>8} {'max ps':>8} {'skew ps':>8} {'limits':>9}  verdict")
-    for path, found in reports.matches.items():
-        clocks = {row[1] for row in found}
-        level = found[0][0] if found else ""
-        wanted = {"core", "lane"} if level == "rau_port" else {"core"} | {f"lane{p}" for p in range(PARTITIONS)}
-        if found and clocks != wanted:
-            reports.problems.append(f"{path}: clocks {sorted(clocks)}, expected {sorted(wanted)}")
-    for row in reports.rows():
+    for row in reports.rows(CLOCK):
         level, name, mode, corner, sinks, low, high, skew, insertion_limit, skew_limit, verdict = row
         print(f"{level:9} {name:6} {mode:5} {corner:6} {sinks:>6} {float(low):8.1f} {float(high):8.1f} "
               f"{float(skew):8.1f} {insertion_limit:>4}/{skew_limit:<4}  {verdict}")
         if verdict != "PASS":
             misses.append(f"{level} {name} {mode} {corner}: insertion {high} ps (limit {insertion_limit}), "
                           f"skew {skew} ps (limit {skew_limit})")
+    for row in reports.rows(SINKS):
+        level, mode, corner, others, unclocked, verdict = row
+        print(f"{level:9} clock pins off the measured trees in {mode} at {corner}: {others} on other clocks, "
+              f"{unclocked} on none  {verdict}")
+        if verdict != "PASS":
+            misses.append(f"{level} {mode} {corner}: {unclocked} register or macro clock pins reached by no clock")
     return finish("clock tree", reports.problems, misses)
 
 
 def timing(paths):
     reports = Reports(paths, TIMING)
     table = {}
-    for path, found in reports.matches.items():
+    for path in reports.matches:
+        found = reports.rows_of(path, TIMING)
         if not found:
             continue
         level, view, mode, corner = found[0][:4]
@@ -102,7 +121,7 @@ def timing(paths):
 
 def slvt(paths):
     reports = Reports(paths, SLVT)
-    levels = {row[0]: row for row in reports.rows()}
+    levels = {row[0]: row for row in reports.rows(SLVT)}
     misses = []
     print(f"{'level':9} {'cells':>8} {'RVT':>8} {'LVT':>8} {'SLVT':>8} {'share':>7}  verdict")
     for level, row in sorted(levels.items()):
