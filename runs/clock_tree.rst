@@ -15,6 +15,13 @@ per clock, mode and corner::
 
   CLOCK rau_port core high slow sinks 2113 insertion 233.2 291.0 skew 57.9 limit 600 100 PASS
 
+Every register and macro clock pin must be on one of these trees or on
+another clock (the register port, the mux's own synchronizers). A pin that
+no clock reaches is a miss of its own, so a macro left off the tree cannot
+drop out of the figures::
+
+  SINKS rau_top high slow other 90 unclocked 28 MISS
+
 ``make check-clock-tree-port`` runs the same measure on the partition alone,
 from its pins ``cclk`` and ``lclk``.
 
@@ -61,6 +68,38 @@ clock    sinks
 core     40,808: 23,904 in the top, 2,113 in each partition
 lane p   796: 794 in partition p and the two flops of its reset synchronizer
 =======  ===============================================
+
+Trial of the top's tree
+-----------------------
+
+The flow's first trial of the top's tree, on an earlier top placement and
+before timing repair, was measured flat with the re-placed partition at its
+clock tree. It is not a result of the design, but it ran the whole check on
+both levels with real trees:
+
+=====  ===========  ======  ================  ===================
+clock  corner       sinks   insertion (ps)    skew (ps)
+=====  ===========  ======  ================  ===================
+core   SS           40,780  910.3-3,750.3     2,840.0
+core   FF           40,780  613.2-2,380.6     1,767.4
+lane0  SS           796     342.8-631.5       288.7
+lane0  FF           796     200.9-374.1       173.3
+=====  ===========  ======  ================  ===================
+
+- The core tree was not balanced to the partitions (``u_port7`` at 910 ps,
+  ``u_port2`` at 2,934 ps), as the flow expected from the old partition view,
+  whose ``cclk`` pin loads 531 fF.
+- Each lane clock reaches the partition's registers at 343 to 364 ps at SS,
+  the partition's own 228 to 249 ps and about 115 ps at the top. That leaves
+  little of the 350 ps limit.
+- The two flops of each lane reset synchronizer at the top
+  (``u_clocks.g_lane[p].u_lane_rst``) are sinks of the lane tree and arrive
+  at 631 ps, which alone gives 289 ps of skew.
+- The 28 clock pins of the top's memories were on no clock, because the flow
+  detaches them for the tree and hangs them on the register tree during
+  repair.
+
+These were passed to the flow for the real run.
 
 Planted case
 ------------
