@@ -774,7 +774,15 @@ along the path from the bumps to a partition's cells. We give the top 2.0% and
 the partition 1.0%. The top carries the whole unit's
 current from the M9 bumps through the M8 and M9 mesh and the M7 straps to the
 partition pins and its own cells. A partition carries only its own current
-from its M6 pins to its M1 rails over at most 33 um. The IR runs use the
+from its M6 pins to its M1 rails over at most 33 um.
+
+The top is fed at its bumps, never over all its straps. We assume a bump
+array on M9 with VDD and VSS bumps alternating along each row 20 um apart,
+so each rail has a bump every 40 um along a row, and rows 40 um apart. Each
+bump is a 16 um pad over one M9 strap of its rail, which the IR run models
+as three feed points 6 um apart along that strap
+(``signoff/rau_top.bumps.toml``, written by ``scripts/bumps.py`` from the
+die size). The partition is fed at its M6 block pins. The IR runs use the
 specification's macro powers: 1.5 mW for each ``fakeram_256x128``, 1.0 mW for
 each ``fakeram_256x64`` and 0.6 mW for each two-port macro, 49.6 mW for the 50
 macros, set as ``power.macro_mw`` in each level's configuration.

@@ -1,4 +1,4 @@
-include = "signoff/rau_top.limits.toml"
+include = ["signoff/rau_top.limits.toml", "signoff/rau_top.bumps.toml"]
 design = "design.json"
 
 [vars]
