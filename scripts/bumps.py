@@ -2,12 +2,11 @@
 """Writes the top's supply feed points at its bumps for signoff's IR check."""
 import argparse
 
-# M9 strap pairs of flow/rau_top/pdn.tcl: VDD then VSS, 1.6 um wide, 0.8 um
-# apart, every 20 um from x = 4 um.
+# M9 straps as pdngen builds flow/rau_top/pdn.tcl, read off the floorplan
+# database: 1.6 um wide, every 20 um, VSS from x = 3.2 um and VDD from 5.6 um.
 STRAP_PITCH = 20.0
-STRAP_OFFSET = 4.0
 STRAP_WIDTH = 1.6
-STRAP_SPACING = 0.8
+STRAP_LEFT = {"VSS": 3.2, "VDD": 5.6}
 
 # Bumps
 ROW_PITCH = 40.0
@@ -16,10 +15,7 @@ PAD_POINTS = (-6.0, 0.0, 6.0)
 
 
 def strap_centre(index, net):
-    x = STRAP_OFFSET + index * STRAP_PITCH + STRAP_WIDTH / 2
-    if net == "VSS":
-        x += STRAP_WIDTH + STRAP_SPACING
-    return x
+    return STRAP_LEFT[net] + index * STRAP_PITCH + STRAP_WIDTH / 2
 
 
 def feed_points(width, height):
@@ -28,7 +24,7 @@ def feed_points(width, height):
     y = FIRST_ROW
     while y < height - FIRST_ROW / 2:
         index = 0
-        while strap_centre(index, "VSS") < width - STRAP_OFFSET:
+        while strap_centre(index, "VDD") < width - STRAP_PITCH / 4:
             net = "VDD" if (index + row) % 2 == 0 else "VSS"
             x = strap_centre(index, net)
             for offset in PAD_POINTS:
