@@ -20,7 +20,13 @@ set ::env(SDC_VIEW) 1
 set ::clock_tree_built 1
 read_sdc $::env(RAU_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-read_spef $::env(VIEW_SPEF)
+# Without an extraction, as for views taken at global route, the routes'
+# estimate stands in.
+if {$::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    estimate_parasitics -global_routing
+}
 
 write_timing_model -library_name rau_port_$corner $::env(VIEW_DIR)/rau_port_$corner.lib
 
