@@ -233,6 +233,6 @@ check-floorplan-stage: $(FLOORPLAN_DIR)/rau_port.log $(FLOORPLAN_DIR)/rau_top.lo
 # ALL OWN CHECKS
 own-checks: check-clock-tree check-flat-timing check-slvt check-floorplan-stage
 
-own-checks-bad: check-clock-tree-bad check-flat-timing-bad check-slvt-bad check-floorplan-bad
+own-checks-bad: check-clock-tree-bad check-flat-timing-bad check-slvt-bad
 
 .PHONY: own-checks own-checks-bad

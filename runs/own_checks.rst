@@ -67,8 +67,9 @@ bank row, and inside each bank pair)::
 Planted cases
 -------------
 
-``make own-checks-bad`` runs each check on a copy of the partition with a
-fault planted (``tests/cases``). Each must fail, and for the planted reason:
+``make own-checks-bad`` runs each new check on the placed partition with a
+fault planted (``tests/cases``), and ``make check-floorplan-bad`` the
+floorplan check. Each must fail, and for the planted reason:
 
 =========================  =====================================  ==========================================
 target                     planted fault                          what the check reports
