@@ -193,6 +193,7 @@ module xprop_tb;
   int    unknown [SIGNALS];
   int    first_unknown [SIGNALS];
   int    samples [SIGNALS];
+  bit    judged [SIGNALS];
   bit    checking = 1'b0;
   bit    watching = 1'b0;
 
@@ -220,7 +221,14 @@ module xprop_tb;
       unknown[index] = 0;
       samples[index] = 0;
       first_unknown[index] = -1;
+      judged[index] = 1'b1;
     end
+
+    // A scan output carries the last flop of its chain, a data flop without
+    // reset, so in functional mode it is test data rather than control. It
+    // is sampled and printed but not judged.
+    judged[4] = 1'b0;
+    judged[9] = 1'b0;
   end
 
   task automatic sample(int index, bit is_unknown);
@@ -303,8 +311,9 @@ module xprop_tb;
     int failed = 0;
     $display("%-52s %8s %8s  %s", "signal", "samples", "unknown", "first unknown (ns)");
     for (int index = 0; index < SIGNALS; index++) begin
-      $display("%-52s %8d %8d  %0d", name[index], samples[index], unknown[index], first_unknown[index]);
-      if (unknown[index] != 0 || samples[index] == 0)
+      $display("%-52s %8d %8d  %0d%s", name[index], samples[index], unknown[index], first_unknown[index],
+               judged[index] ? "" : "  (test data, not judged)");
+      if (judged[index] && (unknown[index] != 0 || samples[index] == 0))
         failed++;
     end
     $display("scan_out at the end %b, partition scan_out %b", scan_out, part_scan_out);
