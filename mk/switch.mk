@@ -34,14 +34,18 @@ switch: $(SWITCH_WORK)/netlist.v scripts/rate_switch.py
 	  --work $(SWITCH_WORK)/sim --threads $(SWITCH_THREADS)
 
 # Both gates tied open must fail on the pulse width and on the overlap
-# check. A sample of the clock pins at one corner is enough to show it.
+# check. The case runs without delays on a sample of the clock pins, beside
+# the same run of the design as it is, which must pass, so that the miss
+# comes from the planted fault and not from the layout.
 switch-bad: $(SWITCH_WORK)/netlist.v scripts/rate_switch.py tests/cases/switch_both_gates.txt
-	! python3 scripts/rate_switch.py --netlist $(SWITCH_WORK)/netlist.v \
-	  --sdf slow=$(SWITCH_WORK)/slow.sdf --work $(SWITCH_WORK)/bad --threads $(SWITCH_THREADS) \
-	  --sample 2000 --edit tests/cases/switch_both_gates.txt > $(SWITCH_WORK)/bad.log 2>&1
-	grep -q "^SWITCH slow a_to_b .* MISS$$" $(SWITCH_WORK)/bad.log
-	grep -q "^miss: slow: both gate enables high" $(SWITCH_WORK)/bad.log
-	grep -q "^SWITCH MISS$$" $(SWITCH_WORK)/bad.log
+	python3 scripts/rate_switch.py --netlist $(SWITCH_WORK)/netlist.v --sdf ideal=none \
+	  --work $(SWITCH_WORK)/control --threads $(SWITCH_THREADS) --sample 2000 > $(SWITCH_WORK)/control.log 2>&1
+	! python3 scripts/rate_switch.py --netlist $(SWITCH_WORK)/netlist.v --sdf ideal=none \
+	  --work $(SWITCH_WORK)/bad --threads $(SWITCH_THREADS) --sample 2000 \
+	  --edit tests/cases/switch_both_gates.txt > $(SWITCH_WORK)/bad.log 2>&1
+	grep -q "^SWITCH ideal a_to_b .* MISS$$" $(SWITCH_WORK)/bad.log
+	grep -q "^miss: ideal a_to_b: shortest pulse" $(SWITCH_WORK)/bad.log
+	grep -q "^miss: ideal: both gate enables high" $(SWITCH_WORK)/bad.log
 	@echo "switch-bad: the bad case failed as planted"
 
 .PHONY: switch switch-bad

@@ -557,7 +557,8 @@ def read_log(log, windows, sinks, status):
         elif fields[0] in ("OVERLAPS", "ERRORS"):
             status[fields[0]] = max(status.get(fields[0], 0), int(fields[1]))
         elif fields[0] == "ERROR":
-            status.setdefault("messages", []).append(line.strip())
+            if line.strip() not in status.setdefault("messages", []):
+                status["messages"].append(line.strip())
         elif fields[0] == "DONE":
             done = True
     if not done:
@@ -568,9 +569,16 @@ def read_log(log, windows, sinks, status):
 
 
 # REPORT
+NO_PULSE = 1.0e8
+
+
+def shown(value):
+    return "none" if value >= NO_PULSE else f"{value:.1f}"
+
+
 def summarize(corner, windows, sinks, status, design, selected):
     core_index = [index for index in selected if design["sinks"][index] in design["core"]]
-    other_index = [index for index in selected if design["sinks"][index] not in design["core"]]
+    source_index = [index for index in selected if design["sinks"][index] not in design["core"]]
     lines = []
     misses = []
     unknown = sum(sinks[index][0] for index in sinks)
@@ -581,68 +589,74 @@ def summarize(corner, windows, sinks, status, design, selected):
     for message in status.get("messages", []):
         misses.append(f"{corner}: {message}")
 
-    def shortest(indices, window_numbers, column):
-        best = (float("inf"), None)
+    def shortest(indices, numbers, column):
+        best = (NO_PULSE, None)
         for index in indices:
-            for number in window_numbers:
+            for number in numbers:
                 value = sinks[index][1][number][column]
                 if value < best[0]:
                     best = (value, index)
         return best
 
-    def silent(indices, window_numbers):
-        return [index for index in indices for number in window_numbers
+    def silent(indices, numbers):
+        return [index for index in indices for number in numbers
                 if sinks[index][1][number][0] == 0 or sinks[index][1][number][1] == 0]
 
-    for direction, before, after in (("a_to_b", "cclk_a", "cclk_b"), ("b_to_a", "cclk_b", "cclk_a")):
-        switch = [number for number, (kind, label) in enumerate(windows) if kind == "switch" and label == direction]
-        steady = [number + offset for number in switch for offset in (-1, 1)]
+    def where(index):
+        return "/".join(design["sinks"][index]) if index is not None else "-"
+
+    for direction in ("a_to_b", "b_to_a"):
+        switch = [number for number, (kind, label) in enumerate(windows)
+                  if kind == "switch" and label == direction]
         if not switch:
             raise Failure(f"{corner}: no {direction} switch in the log")
-        steady_high = shortest(core_index, steady, 2)
-        steady_low = shortest(core_index, steady, 3)
-        switch_high = shortest(core_index, switch, 2)
-        switch_low = shortest(core_index, switch, 3)
+        steady = sorted({number + offset for number in switch for offset in (-1, 1)})
+        figures = [("steady high", shortest(core_index, steady, 2)),
+                   ("steady low", shortest(core_index, steady, 3)),
+                   ("switch high", shortest(core_index, switch, 2)),
+                   ("switch low", shortest(core_index, switch, 3))]
         dead = silent(core_index, steady)
-        worst = min(steady_high[0], steady_low[0], switch_high[0], switch_low[0])
+        worst = min(value for _, (value, _) in figures)
         verdict = "PASS" if worst >= LIMIT_PS and not dead and not misses else "MISS"
         lines.append(f"SWITCH {corner} {direction} sinks {len(core_index)} "
-                     f"steady high {steady_high[0]:.1f} low {steady_low[0]:.1f} "
-                     f"switch high {switch_high[0]:.1f} low {switch_low[0]:.1f} ps {verdict}")
-        for label, (value, index) in (("steady high", steady_high), ("steady low", steady_low),
-                                      ("switch high", switch_high), ("switch low", switch_low)):
-            if index is not None:
-                name, pin = design["sinks"][index]
-                lines.append(f"  {label} {value:.3f} ps at {name}/{pin}")
+                     + " ".join(f"{label} {shown(value)}" for label, (value, _) in figures)
+                     + f" ps {verdict}")
+        lines += [f"  {label} {shown(value)} ps at {where(index)}" for label, (value, index) in figures]
         if dead:
-            name, pin = design["sinks"][dead[0]]
-            misses.append(f"{corner} {direction}: {len(dead)} sink windows without a pulse, first {name}/{pin}")
-        if verdict == "MISS":
-            misses.append(f"{corner} {direction}: shortest pulse {worst:.1f} ps")
+            misses.append(f"{corner} {direction}: {len(dead)} pin windows without a pulse in steady state, "
+                          f"first {where(dead[0])}")
+        if worst < LIMIT_PS:
+            misses.append(f"{corner} {direction}: shortest pulse {shown(worst)} ps")
 
-    # Steady phases of each clock, from every steady window.
     for clock in ("cclk_a", "cclk_b"):
         numbers = [number for number, (kind, label) in enumerate(windows) if kind == "steady" and label == clock]
         high = shortest(core_index, numbers, 2)
         low = shortest(core_index, numbers, 3)
-        lines.append(f"STEADY {corner} {clock} high {high[0]:.3f} low {low[0]:.3f} ps")
+        lines.append(f"STEADY {corner} {clock} high {shown(high[0])} low {shown(low[0])} ps")
 
-    # The switch's own registers run on the sources, before the gates.
-    if other_index:
+    # The switch's own registers run on the sources ahead of the gates.
+    if source_index:
         numbers = list(range(len(windows)))
-        high = shortest(other_index, numbers, 2)
-        low = shortest(other_index, numbers, 3)
-        verdict = "PASS" if min(high[0], low[0]) >= LIMIT_PS else "MISS"
-        lines.append(f"SOURCE {corner} sinks {len(other_index)} high {high[0]:.1f} low {low[0]:.1f} ps {verdict}")
-        if verdict == "MISS":
-            misses.append(f"{corner}: source-side register pulse {min(high[0], low[0]):.1f} ps")
+        high = shortest(source_index, numbers, 2)
+        low = shortest(source_index, numbers, 3)
+        dead = silent(source_index, numbers)
+        verdict = "PASS" if min(high[0], low[0]) >= LIMIT_PS and not dead else "MISS"
+        lines.append(f"SOURCE {corner} sinks {len(source_index)} high {shown(high[0])} "
+                     f"low {shown(low[0])} ps {verdict}")
+        lines += [f"  source high {shown(high[0])} ps at {where(high[1])}",
+                  f"  source low {shown(low[0])} ps at {where(low[1])}"]
+        if dead:
+            misses.append(f"{corner}: {len(dead)} source-side windows without a pulse, first {where(dead[0])}")
+        if verdict == "MISS" and not dead:
+            misses.append(f"{corner}: source-side register pulse {shown(min(high[0], low[0]))} ps")
     return lines, misses
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--sdf", action="append", required=True, metavar="CORNER=FILE")
+    parser.add_argument("--sdf", action="append", required=True, metavar="CORNER=FILE",
+                        help="FILE none runs the corner without delays")
     parser.add_argument("--work", required=True)
     parser.add_argument("--edit", help="pin ties applied to the extracted network")
     parser.add_argument("--sample", type=int, help="simulate only this many clock pins, evenly spread")
@@ -696,13 +710,19 @@ def main():
         for entry in arguments.sdf:
             corner, path = entry.split("=", 1)
             corners.append(corner)
+            if path == "none":
+                for number in range(len(groups)):
+                    jobs.append((os.path.join(arguments.work, f"{corner}_group{number}.log"),
+                                 ["vvp", "-n", binaries[number], "+sdf=none"]))
+                print(f"sdf {corner}: none, zero delay")
+                continue
             wires, cells = read_sdf(path, pins, timed)
             for number, group in enumerate(groups):
                 group_pins = {f"{name}/{pin}" for name in kept for pin in instances[name][1]}
                 group_pins |= {"/".join(design["sinks"][index]) for index in group}
                 group_pins -= {f"{name}/{pin}" for name, pin, _ in edits}
                 sdf = os.path.join(arguments.work, f"{corner}_group{number}.sdf")
-                annotated = write_sdf(sdf, wires, cells, names, timed, group_pins)
+                write_sdf(sdf, wires, cells, names, timed, group_pins)
                 jobs.append((os.path.join(arguments.work, f"{corner}_group{number}.log"),
                              ["vvp", "-n", binaries[number], f"+sdf={sdf}"]))
             print(f"sdf {corner}: {len(cells)} cells, {len(wires)} wires, {len(groups)} groups")

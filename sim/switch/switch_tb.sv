@@ -42,7 +42,7 @@ module switch_tb;
   end
 
   // Both gates open together is the fault that the switch exists to prevent.
-  always @(gate_a_enable or gate_b_enable) begin
+  always @(gate_a_enable or gate_b_enable or window) begin
     if (window >= 0 && gate_a_enable === 1'b1 && gate_b_enable === 1'b1) begin
       overlaps++;
     end
@@ -80,7 +80,10 @@ module switch_tb;
       $display("ERROR no +sdf file");
       $finish;
     end
-    $sdf_annotate(sdf_file, dut);
+    // A run without delays checks the testbench and the planted case alone.
+    if (sdf_file != "none") begin
+      $sdf_annotate(sdf_file, dut);
+    end
 
     // Power-up reset of both the core and the register port selects cclk_a.
     #(RESET_PS);
