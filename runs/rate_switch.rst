@@ -1,0 +1,138 @@
+Rate switch simulation
+======================
+
+The core clock of the top leaves the glitch-free mux in ``rau_clk_switch``
+(two ICG cells and an OR) and the test mux, and reaches every register and
+macro clock pin of the top through one tree. The specification allows no
+pulse shorter than 470 ps at any flop, and ``cclk_a``'s phases are only
+470.59 ps at the pin. We simulate that network on the netlist of a top
+database with SDF delays at the slow and fast corners, switching from
+``cclk_a`` to ``cclk_b`` and back twice, and report the shortest high and low
+pulse at every clock pin, in steady state apart from the pulses made during
+each switch.
+
+How it is run
+-------------
+
+``make switch SWITCH_STAGE=6_final`` copies the database into
+``build/switch``, and ``sim/switch/export.tcl`` writes its netlist and one SDF
+for each corner from the same session. Before routing the wires are estimated
+from placement. ``scripts/rate_switch.py`` then does the rest:
+
+- The network is extracted from the netlist: every cell in the fan-out of
+  ``cclk_a`` and ``cclk_b`` up to register and macro clock pins, and every
+  cell that drives one of its other inputs, back to a top port or a register
+  outside ``u_clocks``. The switch's synchronizers and reset synchronizers are
+  kept with their logic.
+- The RATE register is cut, and the testbench drives ``rate_mode`` directly.
+  The enables of the 291 functional clock gates are cut and held at 1.
+  ``test_mode``, ``scan_en`` and ``tclk`` are held at 0. Any other cut stops
+  the run.
+- Cell models come from the kit's Verilog models, which carry specify blocks.
+  They are renamed for the L and SL flavours and moved to a 1ps/1fs timescale,
+  because Icarus scales a picosecond SDF wrongly against models in
+  nanoseconds. The edge-sensitive ``ifnone`` paths of ``DFFASRHQNx1``, which
+  Icarus rejects, are dropped. They time the asynchronous reset, not a clock
+  edge.
+- The SDF keeps the late delay of each corner. A conditional arc is used only
+  where the cell has no unconditional one.
+- Icarus Verilog 13 runs the testbench (``sim/switch/switch_tb.sv``) with
+  ``-gspecify -ginterconnect``. A monitor on every clock pin records each edge
+  and keeps the shortest high and low pulse of each window. Icarus takes time
+  that grows faster than linearly with the number of annotated wires, so the
+  pins are simulated in groups of 2,000, each with the whole network.
+
+The testbench applies the power-up reset (``crst_n`` and ``rrst_n`` low for
+70 ns), which selects ``cclk_a``, and then moves the select four times at
+different phases of the two sources. A switch window opens when the select
+moves and closes four periods of the new clock and 3 ns after the new gate's
+enable rises. The 20 ns windows between them are steady state. ``cclk_b``
+starts 211.7 ps after ``cclk_a``. Each source is an ideal clock at the port
+with the specification's port driver (``BUFx4_ASAP7_75t_R``) for its slew.
+
+Results
+-------
+
+No top database with a clock tree from the project's flow existed during this
+work. The two databases below are a placement without a tree and a trial clock
+tree (``4_1_pre_repair_hold_setup``, placement parasitics).
+
+=====================  ======  =========  ======  ===========  ===========  ======
+database               corner  direction  pins    steady       switch       result
+                                                  high / low   high / low
+=====================  ======  =========  ======  ===========  ===========  ======
+3_place (no tree)      SS      a to b     23,912  28 / 21      26 / 63      MISS
+3_place (no tree)      SS      b to a     23,912  28 / 21      85 / 56      MISS
+trial tree             SS      a to b     23,884  none         none         MISS
+trial tree             SS      b to a     23,884  none         none         MISS
+trial tree             FF      a to b     23,884  413 / 358    413 / 358    MISS
+trial tree             FF      b to a     23,884  413 / 358    413 / 358    MISS
+=====================  ======  =========  ======  ===========  ===========  ======
+
+Figures are in ps. Without a tree one cell drives every core clock pin, the
+edges take about 15 ns, and the figures only show that the run works end to
+end.
+
+On the trial tree the path from ``cclk_a`` to a core register passes 137
+``BUFx24_ASAP7_75t_L`` delay stages, inserted by the tree builder to balance
+latency. Each stage at SS rises in 23.7 ps and falls in 28.2 ps::
+
+    (IOPATH A Y (23.7199:23.7199:23.7199) (28.1637:28.1637:28.1637))
+
+A high pulse therefore grows by about 4.5 ps per stage, and after about 105
+stages the low phase of ``cclk_a`` is gone. The switch's own registers on
+``cclk_a`` and ``cclk_b`` are balanced by the same chains, so at SS their
+clock stops high, the enable synchronizers are never clocked and the
+testbench reports::
+
+    ERROR enables x 0 after power-up, expected 1 0
+    ERROR the cclk_b gate did not open within 200000 ps
+
+At FF the stages differ by 0.56 ps (14.44 ps against 15.01 ps), the clock
+survives, and the shortest low phase of ``cclk_a`` is 358.3 ps at
+``u_release.timer_count_q[0][50]$_DFFE_PP_/CLK``. The steady phases of
+``cclk_b`` at FF are 694.4 ps high and 551.4 ps low. The switch's own
+registers see 375.5 ps.
+
+The tree must therefore be balanced with matched stages, as the plan asks
+(pairs of inverters of one size), or with far fewer stages. A chain of
+non-inverting buffers adds its rise and fall difference at every stage, and
+470 ps leaves room for almost none of it.
+
+Planted case
+------------
+
+``make switch-bad`` ties the enables of both gates to 1
+(``tests/cases/switch_both_gates.txt``), as if the enable synchronizers were
+bypassed, and runs 2,000 pins without delays. The same run of the design as it
+is passes first, with 470.6 ps and 666.7 ps phases. The planted case fails on
+both checks::
+
+    SWITCH ideal a_to_b sinks 1999 steady high 470.6 steady low 14.6 switch high 470.6 switch low 14.7 ps MISS
+    miss: ideal: both gate enables high 9 times
+
+Traffic
+-------
+
+The traffic part of the target (traffic held during the switch, no cell lost
+or reordered afterwards) was simulated on RTL only, by the testbench's
+``rateswitch`` run, which passes. It switches high to low and back with cells
+buffered in the unit and checks every cell against the model. This run
+simulates the clock network alone. Signoff's gate-level check repeats the
+testbench on the synthesized and final netlists without delays, and had not
+been run on the top during this work.
+
+Not covered
+-----------
+
+- The routed database and its extraction did not exist, so every figure above
+  rests on placement parasitics.
+- Registers inside the partitions are not in the top's netlist. Each
+  partition's ``cclk`` pin is measured as a macro clock pin, and its internal
+  tree, which adds its own rise and fall difference, is not.
+- The ``tclk`` trees of the lanes and the register port are not simulated,
+  since ``test_mode`` is 0 in both functional modes.
+- The assertion of the power-up reset from low rate, which the plan accepts
+  as a source of short pulses, is not simulated.
+- Icarus applies inertial delays, so a pulse shorter than a cell's delay is
+  removed rather than passed on. Such a pulse would be a miss in any case.
