@@ -84,10 +84,11 @@ foreach clock [all_clocks] {
     if {[llength $top_pins] > 64} {
         set target [mean_arrival $top_pins]
     } else {
-        set target [tcl::mathfunc::max {*}$arrivals]
         if {[llength $top_pins]} {
             lappend groups [list ${clock_name}_top $top_pins 0.0]
+            lappend arrivals [mean_arrival $top_pins]
         }
+        set target [tcl::mathfunc::max {*}$arrivals]
     }
     foreach group $groups {
         lassign $group name pins latency
