@@ -16,8 +16,9 @@ How it is run
 
 ``make switch SWITCH_STAGE=6_final`` copies the database into
 ``build/switch``, and ``sim/switch/export.tcl`` writes its netlist and one SDF
-for each corner from the same session. Before routing the wires are estimated
-from placement. ``scripts/rate_switch.py`` then does the rest:
+for each corner from the same session. ``SWITCH_RESULTS`` and
+``SWITCH_VARIANT`` select another results folder. Before routing the wires are
+estimated from placement, and the final database is read with its SPEF. ``scripts/rate_switch.py`` then does the rest:
 
 - The network is extracted from the netlist: every cell in the fan-out of
   ``cclk_a`` and ``cclk_b`` up to register and macro clock pins, and every
@@ -54,50 +55,79 @@ Results
 -------
 
 No top database with a clock tree from the project's flow existed during this
-work. The two databases below are a placement without a tree and a trial clock
-tree (``4_1_pre_repair_hold_setup``, placement parasitics).
+work. We ran three databases, all with placement parasitics: the placement
+without a tree (``3_place``) and two trial trees of the flow's experiments, one
+built without inserted delays (``top_cts_noins``) and one with the tree
+builder's latency balancing (``4_1_pre_repair_hold_setup``). The first trial
+tree is the only one on which the clock runs at both corners:
 
-=====================  ======  =========  ======  ===========  ===========  ======
-database               corner  direction  pins    steady       switch       result
-                                                  high / low   high / low
-=====================  ======  =========  ======  ===========  ===========  ======
-3_place (no tree)      SS      a to b     23,912  28 / 21      26 / 63      MISS
-3_place (no tree)      SS      b to a     23,912  28 / 21      85 / 56      MISS
-trial tree             SS      a to b     23,884  none         none         MISS
-trial tree             SS      b to a     23,884  none         none         MISS
-trial tree             FF      a to b     23,884  413 / 358    413 / 358    MISS
-trial tree             FF      b to a     23,884  413 / 358    413 / 358    MISS
-=====================  ======  =========  ======  ===========  ===========  ======
+===========  ======  =========  ======  ===========  ===========  ======
+tree         corner  direction  pins    steady       switch       result
+                                        high / low   high / low
+===========  ======  =========  ======  ===========  ===========  ======
+no inserts   SS      a to b     23,912  530.3/394.7  530.3/394.7  MISS
+no inserts   SS      b to a     23,912  530.3/394.7  530.3/394.7  MISS
+no inserts   FF      a to b     23,912  490.2/435.0  490.2/435.0  MISS
+no inserts   FF      b to a     23,912  490.2/435.0  490.2/435.0  MISS
+balancing    SS      both       23,884  none         none         MISS
+balancing    FF      both       23,884  412.9/358.3  412.9/358.3  MISS
+no tree      SS      both       23,912  28.0/20.7    26.5/55.9    MISS
+===========  ======  =========  ======  ===========  ===========  ======
 
-Figures are in ps. Without a tree one cell drives every core clock pin, the
-edges take about 15 ns, and the figures only show that the run works end to
-end.
+Figures are the shortest pulses in ps over all core clock pins, that is every
+register, partition and memory clock pin after the switch's OR. Without a tree
+one cell drives every core clock pin and its edges take about 15 ns, so that
+row only shows that the run works end to end.
 
-On the trial tree the path from ``cclk_a`` to a core register passes 137
-``BUFx24_ASAP7_75t_L`` delay stages, inserted by the tree builder to balance
-latency. Each stage at SS rises in 23.7 ps and falls in 28.2 ps::
+On the tree without inserts the steady phases of each clock are:
+
+======  ===========  ===========  ===========  ===========  ================
+corner  ``cclk_a``   ``cclk_a``   ``cclk_b``   ``cclk_b``   switch registers
+        high         low          high         low          high / low
+======  ===========  ===========  ===========  ===========  ================
+SS      530.3        394.7        726.8        590.3        485.7/455.5
+FF      490.2        435.0        686.7        630.6        480.3/460.9
+======  ===========  ===========  ===========  ===========  ================
+
+The switch itself makes no short pulse. In both directions and at both
+corners the shortest pulse of the switch windows is the shortest steady-state
+phase of the same pin, so the gates stop and start each clock as the plan
+intends. In low rate every core clock pin passes. In high rate every one of
+the 23,912 core clock pins misses, because the tree stretches the high phase
+of ``cclk_a`` and takes the same time from its low phase. The worst register
+(``u_egress.g_lane[1].u_lane.g_stage[4].row_data[239]$_DFF_P_``) sits behind
+about 20 non-inverting buffers (``BUFx24_ASAP7_75t_L``, ``BUFx12f`` and
+``BUFx6f`` in SL), each of which falls 1 to 12 ps slower than it rises at SS::
+
+    clkbuf_0_core_clk       BUFx24_ASAP7_75t_L   rise 58.65  fall 67.18
+    clkbuf_1_1_0_core_clk   BUFx24_ASAP7_75t_L   rise 30.61  fall 34.92
+    clkbuf_leaf_226_core_clk BUFx24_ASAP7_75t_L  rise 37.40  fall 41.10
+
+The registers of the switch itself see 455.5 ps, since ``cclk_a`` passes four
+such buffers before it reaches them.
+
+On the tree with latency balancing the path from ``cclk_a`` to a core register
+passes 137 ``BUFx24_ASAP7_75t_L`` delay stages. Each stage at SS rises in
+23.7 ps and falls in 28.2 ps::
 
     (IOPATH A Y (23.7199:23.7199:23.7199) (28.1637:28.1637:28.1637))
 
 A high pulse therefore grows by about 4.5 ps per stage, and after about 105
-stages the low phase of ``cclk_a`` is gone. The switch's own registers on
-``cclk_a`` and ``cclk_b`` are balanced by the same chains, so at SS their
-clock stops high, the enable synchronizers are never clocked and the
-testbench reports::
+stages the low phase of ``cclk_a`` is gone. The switch's own registers are
+balanced by the same chains, so at SS their clock stops high, the enable
+synchronizers are never clocked and the testbench reports::
 
     ERROR enables x 0 after power-up, expected 1 0
     ERROR the cclk_b gate did not open within 200000 ps
 
-At FF the stages differ by 0.56 ps (14.44 ps against 15.01 ps), the clock
-survives, and the shortest low phase of ``cclk_a`` is 358.3 ps at
-``u_release.timer_count_q[0][50]$_DFFE_PP_/CLK``. The steady phases of
-``cclk_b`` at FF are 694.4 ps high and 551.4 ps low. The switch's own
-registers see 375.5 ps.
+At FF the stages differ by 0.56 ps (14.44 ps against 15.01 ps) and the clock
+survives with a 358.3 ps low phase.
 
-The tree must therefore be balanced with matched stages, as the plan asks
-(pairs of inverters of one size), or with far fewer stages. A chain of
-non-inverting buffers adds its rise and fall difference at every stage, and
-470 ps leaves room for almost none of it.
+The core tree must therefore be built from matched stages, as the plan asks
+(pairs of inverters of one size), and without balancing chains of buffers. A
+chain of non-inverting buffers adds its rise and fall difference at every
+stage. With 0.59 ps of margin on ``cclk_a`` even a matched tree will leave a
+steady-state miss in high rate, which is then listed with its figure.
 
 Planted case
 ------------

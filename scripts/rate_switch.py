@@ -602,6 +602,10 @@ def summarize(corner, windows, sinks, status, design, selected):
         return [index for index in indices for number in numbers
                 if sinks[index][1][number][0] == 0 or sinks[index][1][number][1] == 0]
 
+    def under(indices, numbers):
+        return sum(1 for index in indices
+                   if min(min(sinks[index][1][number][2], sinks[index][1][number][3]) for number in numbers) < LIMIT_PS)
+
     def where(index):
         return "/".join(design["sinks"][index]) if index is not None else "-"
 
@@ -620,7 +624,7 @@ def summarize(corner, windows, sinks, status, design, selected):
         verdict = "PASS" if worst >= LIMIT_PS and not dead and not misses else "MISS"
         lines.append(f"SWITCH {corner} {direction} sinks {len(core_index)} "
                      + " ".join(f"{label} {shown(value)}" for label, (value, _) in figures)
-                     + f" ps {verdict}")
+                     + f" ps under {under(core_index, steady + switch)} {verdict}")
         lines += [f"  {label} {shown(value)} ps at {where(index)}" for label, (value, index) in figures]
         if dead:
             misses.append(f"{corner} {direction}: {len(dead)} pin windows without a pulse in steady state, "
@@ -632,7 +636,8 @@ def summarize(corner, windows, sinks, status, design, selected):
         numbers = [number for number, (kind, label) in enumerate(windows) if kind == "steady" and label == clock]
         high = shortest(core_index, numbers, 2)
         low = shortest(core_index, numbers, 3)
-        lines.append(f"STEADY {corner} {clock} high {shown(high[0])} low {shown(low[0])} ps")
+        lines.append(f"STEADY {corner} {clock} high {shown(high[0])} low {shown(low[0])} ps "
+                     f"under {under(core_index, numbers)}")
 
     # The switch's own registers run on the sources ahead of the gates.
     if source_index:
