@@ -657,6 +657,23 @@ def summarize(corner, windows, sinks, status, design, selected):
     return lines, misses
 
 
+# One line for each clock pin: shortest high and low of each steady clock
+# and of the switch windows.
+def write_pins(path, windows, sinks, design, selected):
+    columns = [("cclk_a", "steady", "cclk_a"), ("cclk_b", "steady", "cclk_b"),
+               ("switch", "switch", None)]
+    with open(path, "w") as handle:
+        handle.write("pin core " + " ".join(f"{name}_high {name}_low" for name, _, _ in columns) + "\n")
+        for index in selected:
+            fields = ["/".join(design["sinks"][index]), "1" if design["sinks"][index] in design["core"] else "0"]
+            for _, kind, label in columns:
+                numbers = [number for number, (window_kind, window_label) in enumerate(windows)
+                           if window_kind == kind and (label is None or window_label == label)]
+                fields.append(shown(min(sinks[index][1][number][2] for number in numbers)))
+                fields.append(shown(min(sinks[index][1][number][3] for number in numbers)))
+            handle.write(" ".join(fields) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -742,6 +759,7 @@ def main():
             if len(sinks) != count:
                 raise Failure(f"{corner}: {len(sinks)} clock pins reported, expected {count}")
             lines, corner_misses = summarize(corner, windows, sinks, status, design, selected)
+            write_pins(os.path.join(arguments.work, f"pins_{corner}.txt"), windows, sinks, design, selected)
             report += lines
             misses += corner_misses
     except (Failure, OSError) as error:
