@@ -18,7 +18,8 @@ How it is run
 ``build/switch``, and ``sim/switch/export.tcl`` writes its netlist and one SDF
 for each corner from the same session. ``SWITCH_RESULTS`` and
 ``SWITCH_VARIANT`` select another results folder. Before routing the wires are
-estimated from placement, and the final database is read with its SPEF. ``scripts/rate_switch.py`` then does the rest:
+estimated from placement, and the final database is read with its SPEF.
+``scripts/rate_switch.py`` then does the rest:
 
 - The network is extracted from the netlist: every cell in the fan-out of
   ``cclk_a`` and ``cclk_b`` up to register and macro clock pins, and every
