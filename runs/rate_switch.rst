@@ -135,11 +135,12 @@ Planted case
 
 ``make switch-bad`` ties the enables of both gates to 1
 (``tests/cases/switch_both_gates.txt``), as if the enable synchronizers were
-bypassed, and runs 2,000 pins without delays. The same run of the design as it
-is passes first, with 470.6 ps and 666.7 ps phases. The planted case fails on
+bypassed, and runs 2,000 pins of the tree without inserts with no delays. The
+same run of the design as it is passes first, with 470.6 ps and 666.7 ps
+phases. The planted case fails on
 both checks::
 
-    SWITCH ideal a_to_b sinks 1999 steady high 470.6 steady low 14.6 switch high 470.6 switch low 14.7 ps MISS
+    SWITCH ideal a_to_b sinks 1998 steady high 470.6 steady low 14.6 switch high 470.6 switch low 14.7 ps under 1998 MISS
     miss: ideal: both gate enables high 9 times
 
 Traffic
