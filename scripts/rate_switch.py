@@ -292,7 +292,7 @@ def extract(ports, instances, modules):
 
 
 # Every cut must be the RATE register or the enable of a functional clock
-# gate; anything else would leave the switch undriven.
+# gate. Any other cut would leave the switch undriven.
 def classify_cuts(design):
     network = design["network"]
     rate = [net for net, cut in design["cuts"].items() if cut[0] and RATE_FLOP.match(cut[0])]
@@ -518,7 +518,6 @@ def compile_group(work, group):
 
 
 def run_all(jobs, threads):
-    """Run (log, command) pairs, at most threads at a time."""
     running = []
     pending = list(jobs)
     while pending or running:
