@@ -94,11 +94,53 @@ The worst lane path is now a lane input, which passes a hold buffer from
 the partition's repair (``hold1884``, 139 ps), so ``lclk0`` lost 53 ps. ``shift`` at SS is still -142.4 ps flat, the ``scan_en`` chain
 being unchanged at the top.
 
+Third top placement
+-------------------
+
+The top was synthesized and placed again (48 um south strip, core clock mux
+beside its pins) and read flat with the
+partition after global routing (``TOP_STAGE=3_place PORT_STAGE=5_1_grt``,
+188,184 instances). Clocks are still ideal, because the top has no tree:
+
+=====  ======  =====  ==========  ============  ============  ============
+mode   corner  check  clock       first, flat   third, hier   third, flat
+=====  ======  =====  ==========  ============  ============  ============
+high   SS      setup  ``cclk_a``  -259.8        -258.1        -258.1
+high   SS      setup  ``lclk7``   -27.0         +411.9        +394.6
+high   FF      hold   ``cclk_a``  -3.2          -0.4          -3.3
+high   FF      hold   ``lclk7``   -12.4         +17.2         +14.7
+shift  SS      setup  ``tclk``    -122.6        +553.4        +599.1
+shift  FF      hold   ``tclk``    -12.4         -0.4          -3.3
+=====  ======  =====  ==========  ============  ============  ============
+
+- Setup of the core clock is the top's own (``u_hairpin.read_ptr`` to
+  ``u_hairpin.ready_q``), the same flat and hierarchical, with the total
+  down from -57,146.9 ps to -13,589.7 ps.
+- ``scan_en`` is still a serial chain of ``BUFx16f`` at the top, but it now
+  reaches ``u_port7`` at 7.4 ns instead of 8.4 ns, and ``shift`` setup
+  passes by 599 ps. It still takes 3.4 ns of top wire where the partition's
+  SDC assumes 1 ns.
+- Hold at FF misses by 3.3 ps flat against 0.4 ps with the views, at the
+  top's memories and the mux's synchronizers. Both figures come before the
+  top's tree and hold repair.
+- The whole run took 5.8 minutes, the netlist written from the placed top
+  included, with four sessions at a time.
+
+The flat read found 855 drivers without parasitics in the first run, all of
+them tie cells and unused FIFO read data bits, and the partition and top
+parts of each boundary net add up (``bank_bw_data[0]``: 1.909 fF at the top,
+0.040 fF inside ``u_port0``, 1.95 fF flat).
+
 Not checked
 -----------
 
-- Clocks were ideal, so this run says nothing about the real latency at the
-  boundary. The run on the routed levels with propagated clocks is the one
-  that counts.
-- The placed databases predate the partition's clock tree and routing and
-  the top's third placement.
+- Clocks were ideal in every run with the top, so none says anything about
+  the real latency at the boundary. The run on the routed levels with
+  propagated clocks is the one that counts, and it has not been made: the
+  partition was still in detailed routing and the top had no tree when this
+  record was written.
+- Alone, the partition after global routing passes ``high`` and ``low``
+  (setup ``cclk`` +48.5 ps at SS) and misses hold in ``shift`` by 55.1 ps at
+  SS and 42.7 ps at FF, from ``scan_en`` and ``scan_in`` into flops clocked
+  about 47 ps after the mean arrival. Sign-off's partition check sees the
+  same paths.
