@@ -31,13 +31,16 @@ SLVT share
 Every standard cell counts, with taps, fillers and decaps left out. The
 overall share counts the partition eight times.
 
-=========  ================  =======  ======  ======  =====  =====
-level      database          cells    RVT     LVT     SLVT   share
-=========  ================  =======  ======  ======  =====  =====
-rau_port   clock tree        13,569   7,501   6,049   19     0.1%
-rau_top    placement         78,725   38,910  39,815  0      0.0%
-unit                         187,277                  152    0.1%
-=========  ================  =======  ======  ======  =====  =====
+=========  ===================  =======  ======  ======  =====  =====
+level      database             cells    RVT     LVT     SLVT   share
+=========  ===================  =======  ======  ======  =====  =====
+rau_port   clock tree           13,569   7,501   6,049   19     0.1%
+rau_top    second placement     78,725   38,910  39,815  0      0.0%
+unit                            187,277                  152    0.1%
+rau_port   global route         13,748   7,680   6,046   22     0.2%
+rau_top    third placement      78,142   39,038  39,104  0      0.0%
+unit                            188,126                  176    0.1%
+=========  ===================  =======  ======  ======  =====  =====
 
 Synthesis maps to LVT and RVT only, so SLVT comes only from repair, and the
 share stays far under the limit.
@@ -54,15 +57,22 @@ partition          start     now      growth over synthesis
 =================  ========  =======  ==========================
 placement          52.5%     61.4%    17.0%
 clock tree         52.5%     71.9%    36.9%
+global route       52.5%     72.3%    37.7%
 =================  ========  =======  ==========================
 
 The growth after the tree is mostly its 2,018 hold buffers. At the top the
-widest channel is 10.01 um on the second placement, with every channel of
-the plan measured (between partitions, between the partition row and the
-bank row, and inside each bank pair)::
+widest channel is 10.01 um on the second and on the third placement (48 um
+south strip), with every channel of the plan measured (between partitions,
+between the partition row and the bank row, and inside each bank pair), and
+the chains are whole::
 
   channels: widest 10.01 um
+  scan: scan_out[16] has 8044 flops
+  scan: scan_out[19] has 78 flops
   FLOORPLAN CHECK PASS rau_top
+
+On the floorplan database itself the check fails, because the chains are
+stitched only in global placement, so it is run from placement on.
 
 Planted cases
 -------------
@@ -87,7 +97,7 @@ All four failed as planted on the placed partition.
 Not checked
 -----------
 
-- No level is routed yet, so every figure here is from placement or the
-  partition's clock tree.
+- No level was routed when this record was written, so every figure here is
+  from placement, the partition's clock tree or its global route.
 - The SLVT share of the routed levels, after the last timing repair, is
   still to come.
