@@ -75,6 +75,8 @@ module rau_hairpin
   logic [SEQ_W-1:0]       row_seq [DEPTH];
   logic [PTR_W-1:0]       write_ptr;
   logic [PTR_W-1:0]       read_ptr;
+  logic [DEPTH-1:0]       read_onehot;         // read_ptr, one-hot
+  logic                   not_empty;
   logic [PTR_W:0]         count;
   logic [PTR_W:0]         count_next;
   logic                   pop;
@@ -222,19 +224,23 @@ module rau_hairpin
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      count     <= '0;
-      ready_q   <= 1'b0;
+      write_ptr   <= '0;
+      read_ptr    <= '0;
+      read_onehot <= DEPTH'(1);
+      count       <= '0;
+      not_empty   <= 1'b0;
+      ready_q     <= 1'b0;
     end else begin
       if (in_valid) begin
         write_ptr <= write_ptr + 1'b1;
       end
       if (pop) begin
-        read_ptr <= read_ptr + 1'b1;
+        read_ptr    <= read_ptr + 1'b1;
+        read_onehot <= {read_onehot[DEPTH-2:0], read_onehot[DEPTH-1]};
       end
-      count   <= count_next;
-      ready_q <= pop ? ready_popped : ready_kept;
+      count     <= count_next;
+      not_empty <= count_next != '0;
+      ready_q   <= pop ? ready_popped : ready_kept;
     end
   end
 
@@ -349,16 +355,18 @@ module rau_hairpin
   assign stale  = look_head_valid && behind[SEQ_W-1] && !look_bad;
 
   // WRITER
-  assign head_sop   = (count != '0) && row_sop[read_ptr];
-  assign head_known = row_known[read_ptr];
-  assign head_drop  = row_drop[read_ptr];
+  // The head row's flags come through the one-hot pointer, which keeps the
+  // pointer decode off the pop decision.
+  assign head_sop   = not_empty && |(row_sop & read_onehot);
+  assign head_known = |(row_known & read_onehot);
+  assign head_drop  = |(row_drop & read_onehot);
 
   assign pick_any  = has_free[0] || has_free[1];
   assign pick_bank = has_free[prefer] ? prefer : !prefer;
   assign new_keep  = !head_drop && pick_any;
 
   assign pop_sop  = head_sop && head_known && (!new_keep || ready_bank[pick_bank]);
-  assign pop_body = (count != '0) && !row_sop[read_ptr] && (!(cell_open && cell_keep) || ready_bank[cell_bank]);
+  assign pop_body = not_empty && !(|(row_sop & read_onehot)) && (!(cell_open && cell_keep) || ready_bank[cell_bank]);
   assign pop      = pop_sop || pop_body;
 
   assign write_row  = (pop_sop && new_keep) || (pop_body && cell_open && cell_keep);
@@ -572,6 +580,14 @@ module rau_hairpin
       ev_hp[EV_HDR_CORR]  <= look_valid && look_corrected && !look_bad;
       ev_hp[EV_FULL]      <= pop_sop && !head_drop && !pick_any;
       ev_cut              <= cut && cell_keep;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (read_onehot == DEPTH'(1) << read_ptr);
+      assert (not_empty == (count != '0));
     end
   end
 
