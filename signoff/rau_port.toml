@@ -72,6 +72,22 @@ scheme = "reset"
 from = ["core_rst_n", "u_fifo.lane_run"]
 reason = "core reset and lane-running flag, each through a two-flop synchronizer, flush the FIFO on the other side"
 
+# Boundary bits that the partition never drives or reads.
+[[allow]]
+what = "constant_output"
+names = ["ev_valid[1]", "ev_valid[2]"]
+reason = "duplicate and beyond-window cells are judged only at the top's arrival stage, so the partition holds those two event classes low"
+
+[[allow]]
+what = "unread_input"
+names = ["ln_sb[6]", "ln_sb[7]", "ln_sb[8]", "ln_sb[9]"]
+reason = "reserved sideband bits, which the lane format says are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's resets arrive synchronized from the top, whose test_mode holds them inactive while shifting, so the pin has no use inside"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
