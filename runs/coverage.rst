@@ -78,7 +78,7 @@ Results
 -------
 
 The first row is from an earlier run of the check on the RTL of 1e07357, and
-the others are from a clean export of 2a00469 with ``-j 4``.
+the others are from clean exports with ``-j 4``.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,11 @@ the others are from a clean export of 2a00469 with ``-j 4``.
      - 1,592 of 1,592 (100%)
      - 546 of 547 (99.82%)
      - ``rau_rel_queue.sv:37``
-   * - Main bench alone, 2a00469
+   * - After, fe52add
+     - 1,600 of 1,600 (100%)
+     - 548 of 549 (99.82%)
+     - ``rau_rel_queue.sv:37``
+   * - Main bench alone, fe52add
      - 99.5%
      - 98.7%
      -
@@ -104,7 +108,7 @@ the others are from a clean export of 2a00469 with ``-j 4``.
 The check notes that 28 points in constant functions are not counted, and
 that at a release only the design's own bench binds, which gives the last row.
 The counts of lines and branches grew with the release engine's change in
-51caaaf. The check took 190 s on 4 threads.
+51caaaf and the hairpin's in 9bfba22. The check took 190 s on 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +128,8 @@ The counts of lines and branches grew with the release engine's change in
      -
 
 The partition's check took 165 s and leaves 22 points of constant functions
-uncounted. It was not run before ``stray_words`` joined its directed runs.
+uncounted. It was not run before ``stray_words`` joined its directed runs, and
+no partition RTL changed between 2a00469 and fe52add.
 
 Not checked
 -----------
