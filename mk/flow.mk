@@ -60,7 +60,7 @@ $(PORT_RESULTS)/3_place.odb: $(PORT_RESULTS)/3_3_place_gp.odb
 	$(call orfs,rau_port) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(PORT_STAMPS)/cts.sha: FORCE
-	$(call stamp,$(PORT_CONFIG),flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/macro_clocks.tcl flow/lib/connect_supplies.tcl,CLOCK TREE)
+	$(call stamp,$(PORT_CONFIG),flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/macro_clocks.tcl flow/lib/shift_hold.tcl flow/lib/connect_supplies.tcl,CLOCK TREE)
 
 $(PORT_STAMPS)/route.sha: FORCE
 	$(call stamp,$(PORT_CONFIG),/dev/null,ROUTING)
@@ -69,7 +69,9 @@ $(PORT_STAMPS)/finish.sha: FORCE
 	$(call stamp,$(PORT_CONFIG),flow/lib/final_timing.tcl flow/lib/timing_summary.tcl,FINISH)
 
 $(PORT_RESULTS)/4_cts.odb: $(PORT_RESULTS)/3_place.odb $(PORT_STAMPS)/cts.sha
-	$(call orfs,rau_port) do-cts
+	$(call orfs,rau_port) do-4_1_cts
+	FLOW_DB=$(FLOW_ROOT)/$(PORT_RESULTS)/4_1_cts.odb FLOW_OUT=$(FLOW_ROOT)/$(PORT_RESULTS)/4_cts.odb \
+	  $(call orfs,rau_port) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
 $(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_cts.odb $(PORT_STAMPS)/route.sha
 	$(call orfs,rau_port) do-5_1_grt
@@ -152,7 +154,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(call orfs,rau_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(TOP_STAMPS)/cts.sha: FORCE
-	$(call stamp,$(TOP_CONFIG),flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/macro_clocks.tcl flow/lib/connect_supplies.tcl flow/rau_top/clock_balance.tcl,CLOCK TREE)
+	$(call stamp,$(TOP_CONFIG),flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/macro_clocks.tcl flow/lib/shift_hold.tcl flow/lib/connect_supplies.tcl flow/rau_top/clock_balance.tcl,CLOCK TREE)
 
 $(TOP_STAMPS)/route.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),/dev/null,ROUTING)
@@ -161,7 +163,9 @@ $(TOP_STAMPS)/finish.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),flow/lib/final_timing.tcl flow/lib/timing_summary.tcl flow/rau_top/final_supplies.tcl,FINISH)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
-	$(call orfs,rau_top) do-cts
+	$(call orfs,rau_top) do-4_1_cts
+	FLOW_DB=$(FLOW_ROOT)/$(TOP_RESULTS)/4_1_cts.odb FLOW_OUT=$(FLOW_ROOT)/$(TOP_RESULTS)/4_cts.odb \
+	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
 	$(call orfs,rau_top) do-5_1_grt

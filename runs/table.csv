@@ -16,3 +16,9 @@ top-place-3,rau_top,detailed placement,high,-62.3,-3453.2,-0.3,0.239,14551,77884
 top-place-3,rau_top,detailed placement,low,318.1,0.0,-0.3,0.239,14551,77884,rau_top_place.rst
 top-place-3s,rau_top,detailed placement,high,-46.3,-3072.2,-8.4,0.213,14511,77117,rau_top_place.rst
 top-place-3s,rau_top,detailed placement,low,334.1,0.0,-8.4,0.213,14511,77117,rau_top_place.rst
+port-cts-1,rau_port,clock tree,high,,,-22.5,,,,rau_port_route.rst
+port-cts-2,rau_port,clock tree,high,49.0,0.0,14.7,,2304,13616,rau_port_route.rst
+port-grt-2,rau_port,global route,high,44.9,0.0,14.4,0,2314,13748,rau_port_route.rst
+port-grt-2,rau_port,global route,low,190.1,0.0,14.4,0,2314,13748,rau_port_route.rst
+port-grt-2,rau_port,global route,shift,3011.0,0.0,-52.3,0,2314,13748,rau_port_route.rst
+top-cts-trial,rau_top,clock tree,high,,,,,,,rau_top_route.rst

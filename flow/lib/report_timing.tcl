@@ -2,8 +2,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FLOW_DB)
 
-# Clocks are propagated once the tree is built. Routed stages are timed on
-# their extracted parasitics, read for each corner.
+# Clocks are propagated once the tree is built. The final stage is timed on
+# its extracted parasitics, read for each corner, and the route stages on
+# the global routes.
 set stage [file rootname [file tail $::env(FLOW_DB)]]
 if {[string index $stage 0] >= 4} {
     set ::clock_tree_built 1
@@ -14,6 +15,8 @@ if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(FLOW_SPEF)
     }
+} elseif {[string index $stage 0] == 5} {
+    estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }

@@ -1,0 +1,91 @@
+rau_top: clock tree trial
+=========================
+
+The top was not routed in this round. We took a copy of its second placement
+(run ``top-place-2``, release engine RTL of 00:10 UTC) into a trial folder and
+ran the new clock tree stage on it twice, to prove the hooks and to size the
+core tree before the top is placed again on the current RTL. The stage detaches
+the 28 memory clock pins before the tree, hangs each on the leaf net of its
+nearest register afterwards, delays each partition clock pin until its arrival
+plus the partition's own latency meets the top registers, and then reads the
+SDC again and repairs timing. Timing is the flow's own, with placement
+parasitics, so every figure here is an estimate.
+
+Views of the placed partition
+-----------------------------
+
+The first trial read the partition views written from its placed database,
+where the clocks were ideal. Their ``cclk`` pin carries every register of the
+partition, 531.9 fF, and the tree builder drove four of them from one leaf
+buffer::
+
+     4 1640.4  382.6  151.1  986.0 ^ clkbuf_5_31_1_core_clk/Y (BUFx24_ASAP7_75t_L)
+              6206.7 2071.1 3057.1 ^ u_port7/cclk (rau_port)
+
+Its latency balancer then added 1,384 delay buffers to ``cclk_a`` to meet that
+arrival. A top tree can only be built on views of a partition whose own tree
+exists. The views are now written from the partition's routed tree, where the
+pin is 10 fF and the view carries the internal latency as a clock tree path
+(204 to 222 ps at SS).
+
+Core clock mux
+--------------
+
+The same path shows the gates of the glitch-free mux and the test mux spread
+by global placement, with three wire buffers between the two NAND gates of the
+test mux::
+
+     1   10.5  180.9   34.3  266.1 v u_clocks.u_core_test_mux.u_nand0/Y (NAND2x2_ASAP7_75t_R)
+     1   14.9   25.0   51.4  317.6 v wire35024/Y (BUFx12f_ASAP7_75t_SL)
+     1   14.3   25.4   41.7  359.3 v wire35023/Y (BUFx6f_ASAP7_75t_SL)
+     1   14.4   25.6   40.3  399.6 v wire35022/Y (BUFx6f_ASAP7_75t_SL)
+     1    2.5  229.0   44.0  443.6 ^ u_clocks.u_core_test_mux.u_nand_out/Y (NAND2x2_ASAP7_75t_R)
+
+The tree's root is thus 444 ps from ``cclk_a`` at SS, against the plan's 100 ps
+for mux, test mux and root buffer. The global placement hook of the top now
+pulls the seven gates of both muxes together beside the west clock pins
+(``flow/rau_top/clock_cells.tcl``), and detailed placement legalizes them. The
+next top placement carries the change.
+
+Views of the routed tree
+------------------------
+
+With the new views the latency balancer added 215 delay buffers to ``cclk_a``
+instead of 1,384, and the partition pins were lined up by one to three delay
+cells each::
+
+  clock balance: u_port0_cclk 2 delay cells, 1302.4 ps against 1298.4 ps
+  clock balance: u_port7_cclk 3 delay cells, 1300.2 ps against 1298.4 ps
+
+==========================  ==================  ==================
+figure at SS, late derate   placed views        routed-tree views
+==========================  ==================  ==================
+delay buffers on cclk_a     1,384               215
+top register mean arrival   4,095 ps            1,298 ps
+partition pin + latency     3,495 to 4,696 ps   1,289 to 1,315 ps
+lane pin + latency          705 to 744 ps       413 to 460 ps
+==========================  ==================  ==================
+
+The arrival of about 1.3 ns is more than twice the specification's 600 ps of
+insertion, so the core tree does not meet its target in this form. Most of it
+is the mux path above and the latency balancer, which delays the free
+registers to the deepest clock-gated branch (the top has 356 clock gates). In
+this OpenROAD build ``-balance_levels`` is obsolete, ``-delay_buffer_derate``
+is never read by the command's Tcl wrapper, and ``-no_insertion_delay`` turns
+the balancing off but left the core tree at 827 to 2,085 ps on the placed
+views. The lane clocks reach 413 to 478 ps, over the 350 ps limit, of which
+about 200 ps is inside the partition.
+
+The trial's lane balance kept the partition pins where they were and left the
+top's lane reset registers 20 ps later. The balance script now takes those
+registers into the target, so the partition pins are delayed to them.
+
+Not checked
+-----------
+
+- No global or detailed route, GDS or sign-off run of the top; the top is
+  being placed again on the current RTL.
+- Hold and setup after the tree were not judged: the trial placement carries
+  the old release engine, which misses setup by 608 ps after the tree.
+- The core tree's insertion and skew are estimates from placement parasitics.
+- The top's scan enable still passes a serial chain of slew buffers.
