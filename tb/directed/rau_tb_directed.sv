@@ -614,6 +614,134 @@ module rau_tb_directed;
     end
   endtask
 
+  // PRIORITY ORDER WHILE BOTH LANES ARE TAKEN
+  // The egress is held and class-0 filler cells from the hairpin and lanes 6
+  // and 7 fill both read lanes and both held grants, so the grant stage keeps
+  // its choice while it waits. The fillers must span four banks, because a
+  // started cell keeps its bank busy until its rows are issued. One cell of
+  // each of six other contexts then arrives on lanes 0 to 5, so each waits in
+  // its own bank. Once the egress resumes they must leave in bit-map order,
+  // highest class first and the lowest context within a class, however the
+  // lanes free up. The filler count changes by round to move those moments.
+  localparam int RIVALS = 6;
+
+  function automatic int held_class(int ctx);
+    return (ctx >= 56) ? 0 : (ctx / 3) % 4;
+  endfunction
+
+  function automatic int held_rival(int round, int port);
+    return (8 * round + 5 * port + 3) % 56;
+  endfunction
+
+  function automatic bit held_before(int first, int second);
+    if (held_class(first) != held_class(second)) begin
+      return held_class(first) > held_class(second);
+    end
+    return first < second;
+  endfunction
+
+  task automatic test_held_grant();
+    logic [31:0] prio_word;
+    int          rivals [RIVALS];
+    int          expected [RIVALS];
+    int          rival_count;
+    int          ctx;
+    int          swap;
+    int          first_entry;
+    int          found;
+
+    rival_count = RIVALS;
+    for (int r = 0; r < context_count / 16; r++) begin
+      prio_word = '0;
+      for (int i = 0; i < 16; i++) begin
+        prio_word[2*i +: 2] = 2'(held_class(16 * r + i));
+      end
+      reg_write(REG_PRIO + r, prio_word);
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      egress_hold = 1;
+      for (int i = 0; i < 8 + round; i++) begin
+        ctx = 60 + i % 4;
+        void'(send(HAIRPIN, ctx, next_seq[ctx]));
+        next_seq[ctx]++;
+      end
+      for (int p = 6; p < port_count; p++) begin
+        for (int i = 0; i < 3; i++) begin
+          ctx = 50 + p;
+          void'(send(p, ctx, next_seq[ctx]));
+          next_seq[ctx]++;
+        end
+      end
+      wait_sent(300);
+
+      for (int p = 0; p < rival_count; p++) begin
+        rivals[p] = held_rival(round, p);
+        void'(send(p, rivals[p], next_seq[rivals[p]]));
+        next_seq[rivals[p]]++;
+      end
+      wait_sent(200);
+
+      first_entry = log_count;
+      egress_hold = 0;
+      wait_drained(3000);
+
+      // Expected order
+      for (int p = 0; p < rival_count; p++) begin
+        expected[p] = rivals[p];
+      end
+      for (int i = 0; i < rival_count; i++) begin
+        for (int j = i + 1; j < rival_count; j++) begin
+          if (held_before(expected[j], expected[i])) begin
+            swap = expected[i];
+            expected[i] = expected[j];
+            expected[j] = swap;
+          end
+        end
+      end
+
+      found = 0;
+      for (int i = first_entry; i < log_count; i++) begin
+        if (log_ctx[i] < 56 && found < rival_count) begin
+          if (log_ctx[i] != expected[found]) begin
+            fail($sformatf("round %0d: context %0d (class %0d) left as rival %0d, expected context %0d (class %0d)",
+                           round, log_ctx[i], held_class(log_ctx[i]), found, expected[found],
+                           held_class(expected[found])));
+          end
+          found++;
+        end
+      end
+      if (found != rival_count) begin
+        fail($sformatf("round %0d: %0d of %0d rival cells left", round, found, rival_count));
+      end
+    end
+  endtask
+
+  // HEAD COPIES AFTER A CORE RESET
+  // One cell of every context leaves, so every partition and the hairpin keep
+  // a copy of its head one past that cell. A core reset makes every copy
+  // invalid, so the same cell sent again is a first arrival and must leave.
+  // Nine rounds send it from a different source each time, which reaches
+  // every copy of every context.
+  task automatic test_reset_copies();
+    for (int c = 0; c < context_count; c++) begin
+      void'(send(c % N_SRC, c, head_base(c)));
+    end
+    wait_drained(3000);
+
+    for (int round = 0; round < source_count; round++) begin
+      core_reset();
+      forget_heads();
+      for (int c = 0; c < context_count; c++) begin
+        void'(send((c + round) % N_SRC, c, head_base(c)));
+      end
+      wait_drained(3000);
+      for (int source = 0; source < source_count; source++) begin
+        drop_check(source, 0, 0);
+      end
+    end
+  endtask
+
   // SEQUENCE
   realtime watchdog_ns;
   string   test_name;
@@ -645,6 +773,8 @@ module rau_tb_directed;
       "overflow": test_overflow();
       "stray_words": test_stray_words();
       "saturation": test_saturation();
+      "held_grant": test_held_grant();
+      "reset_copies": test_reset_copies();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
