@@ -29,12 +29,13 @@ proc mean_arrival {pins} {
 }
 
 # Delay the given pins, all on one clock, until their mean arrival plus
-# offset reaches the target, one delay cell at a time at their root.
+# offset reaches the target, one delay cell at a time at their root. A gap
+# under 10 ps, about half a cell, is left alone.
 proc delay_pins {name pins offset target} {
     set cell [lindex [get_lib_cells $::env(RAU_CLOCK_DELAY_CELL)] 0]
     set count 0
     set arrival [expr {[mean_arrival $pins] + $offset}]
-    set step 0.0
+    set step 20.0
     while {$target - $arrival > $step / 2.0 && $count < 40} {
         set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / 1000.0}]
