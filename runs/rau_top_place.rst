@@ -191,3 +191,42 @@ which the global route after the clock tree must settle. Both variants ran
 before the drop-free change of commit 51caaaf.
 
 .. image:: rau_top_place3s.png
+
+Fourth placement
+----------------
+
+The base placement for the full pass (run ``top-place-4``) was built by
+``make place-top`` from synthesis at 51caaaf (drop free a cycle later), with
+the 48 um strip, the flow's new placement steps (port buffers on the scan
+outputs, the clock mux gates pulled beside their pins) and the partition views
+written from its global-routed tree. Its synthesis has 70,333 cells of the
+top's own.
+
+=========================  ==========  ============  ==========  ==========
+run                        setup WNS   setup TNS     hold WNS    tiles
+                           SS (ps)     SS (ps)       FF (ps)     overflowed
+=========================  ==========  ============  ==========  ==========
+top-place-3s, high         -46.3       -3,072        -8.4        21.3%
+top-place-4, high          -258.1      -13,544       -46.3       21.4%
+top-place-4, low           +122.4      0             -46.3       21.4%
+top-place-4, shift         +553.4      0             -46.3       21.4%
+=========================  ==========  ============  ==========  ==========
+
+The release engine's paths stay as in ``top-place-3s``, but the hairpin writer
+came out spread over a longer distance, and its pop decision, from the read
+pointer's decode through four wire buffers, now misses by 258 ps into the
+buffer's ready flag, its count and the cell registers::
+
+  u_hairpin.read_ptr[1]$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)     65.2
+  place29346/Y (BUFx3_ASAP7_75t_L)                  46 loads    154.2
+  wire32073/Y (BUFx4f_ASAP7_75t_L)                              538.7
+  u_hairpin.ready_q$_SDFF_PN0_/D                               1147.6
+                                                     -258.1   slack (VIOLATED)
+
+Commit 9bfba22 reads the head row's flags through a one-hot read pointer and
+a registered not-empty flag, which takes the decode and its 46-load net off
+that path. The hold figure at FF is new with the views of the partition's
+tree, whose boundary arcs now carry its clock latency; the repair after the
+top's tree handles it. The floorplan check passes on this placement (widest
+channel 10.01 um). The clock tree and global route of the full pass run on
+this placement, since the next one was not ready in time.
