@@ -207,9 +207,9 @@ run                        setup WNS   setup TNS     hold WNS    tiles
                            SS (ps)     SS (ps)       FF (ps)     overflowed
 =========================  ==========  ============  ==========  ==========
 top-place-3s, high         -46.3       -3,072        -8.4        21.3%
-top-place-4, high          -258.1      -13,544       -46.3       21.4%
-top-place-4, low           +122.4      0             -46.3       21.4%
-top-place-4, shift         +553.4      0             -46.3       21.4%
+top-place-4, high          -258.1      -13,544       -46.3       21.0%
+top-place-4, low           +122.4      0             -46.3       21.0%
+top-place-4, shift         +553.4      0             -46.3       21.0%
 =========================  ==========  ============  ==========  ==========
 
 The release engine's paths stay as in ``top-place-3s``, but the hairpin writer

@@ -22,6 +22,6 @@ port-grt-2,rau_port,global route,high,44.9,0.0,14.4,0,2314,13748,rau_port_route.
 port-grt-2,rau_port,global route,low,190.1,0.0,14.4,0,2314,13748,rau_port_route.rst
 port-grt-2,rau_port,global route,shift,3011.0,0.0,-52.3,0,2314,13748,rau_port_route.rst
 top-cts-trial,rau_top,clock tree,high,,,,,,,rau_top_route.rst
-top-place-4,rau_top,detailed placement,high,-258.1,-13544.1,-46.3,0.214,14635,78142,rau_top_place.rst
-top-place-4,rau_top,detailed placement,low,122.4,0.0,-46.3,0.214,14635,78142,rau_top_place.rst
-top-place-4,rau_top,detailed placement,shift,553.4,0.0,-46.3,0.214,14635,78142,rau_top_place.rst
+top-place-4,rau_top,detailed placement,high,-258.1,-13544.1,-46.3,0.210,14635,78142,rau_top_place.rst
+top-place-4,rau_top,detailed placement,low,122.4,0.0,-46.3,0.210,14635,78142,rau_top_place.rst
+top-place-4,rau_top,detailed placement,shift,553.4,0.0,-46.3,0.210,14635,78142,rau_top_place.rst
