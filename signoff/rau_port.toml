@@ -96,9 +96,10 @@ reason = "scan flops are swapped in and chains stitched on the placed database, 
 
 # Directed bench for cases that the sustained runs reach too rarely: stale
 # filter at full banks, lane error classes, every context at every class,
-# lane FIFO overflow, words outside a cell.
+# lane FIFO overflow, words outside a cell, head copies after a core
+# reset.
 [[extra_bench]]
 top = "rau_tb_directed"
 files = ["rtl/top/*.sv", "sim/macros/*.v", "model/rau_model_pkg.sv", "tb/directed/rau_tb_directed_pkg.sv", "tb/directed/rau_tb_directed_lane.sv", "tb/directed/rau_tb_directed_hairpin.sv", "tb/directed/rau_tb_directed_egress.sv", "tb/directed/rau_tb_directed.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=filter", "+test=lanes", "+test=classes", "+test=overflow", "+test=stray_words"]
+plusargs = ["+test=filter", "+test=lanes", "+test=classes", "+test=overflow", "+test=stray_words", "+test=reset_copies"]

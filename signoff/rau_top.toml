@@ -105,9 +105,10 @@ fakeregfile_64x64 = 0.6
 # Directed bench for cases that the sustained runs reach too rarely: stale
 # filter at full banks, lane error classes, every context at every class,
 # lane FIFO overflow, words outside a cell, drop counters held
-# at their maximum.
+# at their maximum, priority order while both lanes are taken, head
+# copies after a core reset.
 [[extra_bench]]
 top = "rau_tb_directed"
 files = ["sim/macros/*.v", "model/rau_model_pkg.sv", "tb/directed/rau_tb_directed_pkg.sv", "tb/directed/rau_tb_directed_lane.sv", "tb/directed/rau_tb_directed_hairpin.sv", "tb/directed/rau_tb_directed_egress.sv", "tb/directed/rau_tb_directed.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=filter", "+test=lanes", "+test=classes", "+test=overflow", "+test=stray_words", "+test=saturation"]
+plusargs = ["+test=filter", "+test=lanes", "+test=classes", "+test=overflow", "+test=stray_words", "+test=saturation", "+test=held_grant", "+test=reset_copies"]
