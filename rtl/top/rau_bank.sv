@@ -104,11 +104,23 @@ module rau_bank #(
   end
 
   // CHECKS
+  // Checks start after the first reset, so that a random start state
+  // cannot fire them.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(bw_valid && rd_en))
         else $error("rau_bank: row write met a read");
     end
   end
+`endif
 
 endmodule

@@ -93,12 +93,24 @@ module rau_egress
     end
   end
 
+  // Checks start after the first reset, so that a random start state
+  // cannot fire them.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(gr_valid && held_valid[gr_lane]))
         else $error("rau_egress: grant to an entry that is still held");
     end
   end
+`endif
 
   // LANES
   logic [1:0]              bank_clear;
@@ -203,12 +215,14 @@ module rau_egress
     end
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(start && !order_pop && (order_count == ($clog2(ORDER_DEPTH) + 1)'(ORDER_DEPTH))))
         else $error("rau_egress: grant order queue full");
     end
   end
+`endif
 
   // WORD SELECT
   // A word leaves as soon as both of its rows are staged. In steady traffic a cell reaches

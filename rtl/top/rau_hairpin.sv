@@ -584,11 +584,23 @@ module rau_hairpin
   end
 
   // CHECKS
+  // Checks start after the first reset, so that a random start state
+  // cannot fire them.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && checks_on) begin
       assert (read_onehot == DEPTH'(1) << read_ptr);
       assert (not_empty == (count != '0));
     end
   end
+`endif
 
 endmodule

@@ -234,14 +234,26 @@ module rau_readmux
   assign rt_data = far_west_q | far_east_q | near_all;
 
   // CHECKS
+  // Checks start after the first reset, so that a random start state
+  // cannot fire them.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       for (int bank = 0; bank < N_BANK; bank++) begin
         assert (!(&bank_hit[bank]))
           else $error("rau_readmux: both lanes read bank %0d in one cycle", bank);
       end
     end
   end
+`endif
 
   // RETURN VALID
   logic [RD_LAT-1:0][1:0] valid_delay;

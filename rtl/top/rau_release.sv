@@ -1172,13 +1172,25 @@ module rau_release
   end
 
   // CHECKS
+  // Checks start after the first reset, so that a random start state
+  // cannot fire them.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (src_overflow == '0);
       assert (!free_overflow);
       assert (!(granted_valid && w_state_write && granted_ctx == w_ctx));
       assert (!r_valid || r_onehot == ctx_onehot(r_ctx));
     end
   end
+`endif
 
 endmodule
