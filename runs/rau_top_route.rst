@@ -1,10 +1,11 @@
-rau_top: clock tree trial
-=========================
+rau_top: clock tree trials
+==========================
 
-The top was not routed in this round. We took a copy of its second placement
-(run ``top-place-2``, release engine RTL of 00:10 UTC) into a trial folder and
-ran the new clock tree stage on it twice, to prove the hooks and to size the
-core tree before the top is placed again on the current RTL. The stage detaches
+The top was not routed in this round. We ran the new clock tree stage three
+times: twice on a copy of the second placement (run ``top-place-2``, release
+engine RTL of 00:10 UTC) in a trial folder, and once on the current placement
+in the flow's own folder (RTL 51caaaf, 48 um south strip), which was stopped
+during its timing repair. The stage detaches
 the 28 memory clock pins before the tree, hangs each on the leaf net of its
 nearest register afterwards, delays each partition clock pin until its arrival
 plus the partition's own latency meets the top registers, and then reads the
@@ -80,12 +81,40 @@ The trial's lane balance kept the partition pins where they were and left the
 top's lane reset registers 20 ps later. The balance script now takes those
 registers into the target, so the partition pins are delayed to them.
 
+Current placement
+-----------------
+
+The current placement carries the clock cell move (``clock cells: 7 gates of
+the core clock mux beside the clock pins``). Its tree came out as the trial's,
+with 252 delay buffers on ``cclk_a`` and the top registers at 1,301 ps mean at
+SS, and the repair after the tree started from::
+
+  [INFO RSZ-0099] Repairing 1377 out of 1377 (100.00%) violating endpoints...
+         0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -726.176 |  -151932.0 |  -153661.0 |   1377 | u_clocks.u_switch.u_gate_a.u_icg/ENA
+
+The worst endpoint is the enable of the glitch-free mux's ``cclk_a`` gate. Its
+synchronizer flops sit on ``cclk_a`` ahead of the mux, and the latency balancer
+delays them to the core tree behind the mux, so the enable reaches the gate
+about one tree later than the gate's own clock. Those four flops (and their
+``cclk_b`` twins) must stay at the root of their source clock, out of the
+balancing. The run was stopped there, and no tree database was written.
+
+==========================  ==================  ==================
+figure at SS, late derate   trial copy          current placement
+==========================  ==================  ==================
+delay buffers on cclk_a     215                 252
+top register mean arrival   1,298 ps            1,301 ps
+partition pin + latency     1,289 to 1,315 ps   1,288 to 1,301 ps
+worst setup after the tree  -608 ps             -726 ps
+==========================  ==================  ==================
+
+Moving the mux gates did not shorten the tree, so most of the 1.3 ns lies in
+the tree builder's levels and balancing behind the mux, not in the mux.
+
 Not checked
 -----------
 
-- No global or detailed route, GDS or sign-off run of the top; the top is
-  being placed again on the current RTL.
-- Hold and setup after the tree were not judged: the trial placement carries
-  the old release engine, which misses setup by 608 ps after the tree.
+- No global or detailed route, GDS or sign-off run of the top.
+- Hold after the tree was not judged on either placement.
 - The core tree's insertion and skew are estimates from placement parasitics.
 - The top's scan enable still passes a serial chain of slew buffers.
