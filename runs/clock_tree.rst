@@ -13,7 +13,7 @@ latency at a pin is the mean of its early and late arrival, so the 5% derates
 cancel, and skew is the latest less the earliest sink. One line is printed
 per clock, mode and corner::
 
-  CLOCK rau_port core high slow sinks 2113 insertion 233.2 291.0 skew 57.9 limit 600 100 PASS
+  CLOCK rau_port core high slow sinks 2113 insertion 233.6 291.8 skew 58.2 limit 600 100 PASS
 
 Every register and macro clock pin must be on one of these trees or on
 another clock (the register port, the mux's own synchronizers). A pin that
@@ -28,24 +28,28 @@ from its pins ``cclk`` and ``lclk``.
 Partition after its clock tree
 ------------------------------
 
-The partition's tree (``PORT_STAGE=4_cts``, wires estimated from placement)
-measured from the partition pins:
+The partition's tree after global routing (``PORT_STAGE=5_1_grt``, wires
+estimated from placement), measured from the partition pins. The first
+tree, before the partition was placed again with its port buffers, gave the
+same figures within 1 ps.
 
 =====  ======  =====  ===========  ===========  =====
 clock  corner  sinks  insertion    FIFO macros  skew
                       (ps)         (ps)         (ps)
 =====  ======  =====  ===========  ===========  =====
-core   SS      2,113  233.2-291.0  270.2-291.0  57.9
-core   FF      2,113  138.2-190.9  169.7-190.9  52.7
-lane   SS      794    227.1-249.3  242.7-249.3  22.2
-lane   FF      794    134.7-150.5  145.9-150.4  15.8
+core   SS      2,113  233.6-291.8  267.0-291.8  58.2
+core   FF      2,113  137.0-191.4  166.9-191.4  54.4
+lane   SS      794    228.1-248.9  244.0-248.9  20.9
+lane   FF      794    134.8-150.2  145.6-150.2  15.4
 =====  ======  =====  ===========  ===========  =====
 
 ``high`` and ``low`` give the same figures, since one tree carries both.
 Both clocks pass on their own, but the plan gives the core tree 100 ps
 inside a partition with a spread of 20 ps, and the mux and trunk at the top
-330 ps more. At 291 ps in the partition the core clock would reach about
-720 ps. About 105 ps of it is a chain of four ``BUFx24`` at the root of the
+430 ps more. At 292 ps in the partition the core clock would reach about
+720 ps. The flow's own figure for the same tree, with global-route
+parasitics, is 204 to 222 ps to the registers, so the estimate here is
+about 30 ps high, which does not change the conclusion. About 105 ps of it is a chain of four ``BUFx24`` at the root of the
 register tree, which the tree builder added to match the three FIFO macros'
 branch::
 
@@ -114,6 +118,10 @@ and names that register::
 Not checked
 -----------
 
-- The top has no clock tree yet, so the figure that the limits apply to, from
-  the mux at the top to the partition registers, is still open.
-- The partition figures rest on placement estimates of the wires.
+- The top had no finished clock tree when this record was written (its first
+  tree on the third placement was still in repair), so the figure that the
+  limits apply to, from the mux at the top to the partition registers on
+  the routed levels, is still open. The check has run end to end only on
+  the flow's trial tree above.
+- The partition figures rest on placement estimates of the wires, since the
+  partition's detailed routing had not finished.
