@@ -615,22 +615,30 @@ module rau_tb_directed;
   endtask
 
   // PRIORITY ORDER WHILE BOTH LANES ARE TAKEN
-  // The egress is held and class-0 filler cells from the hairpin and lanes 6
-  // and 7 fill both read lanes and both held grants, so the grant stage keeps
-  // its choice while it waits. The fillers must span four banks, because a
+  // The egress is held and filler cells from the hairpin and lanes 6 and 7
+  // fill both read lanes and both held grants, so the grant stage keeps its
+  // choice while it waits. The fillers must span four banks, because a
   // started cell keeps its bank busy until its rows are issued. One cell of
   // each of six other contexts then arrives on lanes 0 to 5, so each waits in
   // its own bank. Once the egress resumes they must leave in bit-map order,
   // highest class first and the lowest context within a class, however the
-  // lanes free up. The filler count changes by round to move those moments.
+  // lanes free up.
+  //
+  // A fault may touch a single context, and a held context that loses its
+  // place is only seen when a lane frees at the wrong moment. The rounds
+  // therefore rotate the rival and filler contexts, so that every context is
+  // held several times, and vary the filler count, the release time and the
+  // gaps in eg_ready, which set how long each choice is held.
   localparam int RIVALS = 6;
+  localparam int HELD_ROUNDS = 64;
 
   function automatic int held_class(int ctx);
-    return (ctx >= 56) ? 0 : (ctx / 3) % 4;
+    return (ctx / 3 + ctx / 16) % 4;
   endfunction
 
-  function automatic int held_rival(int round, int port);
-    return (8 * round + 5 * port + 3) % 56;
+  // Steps of 11 modulo 64 give ten different contexts in each round
+  function automatic int held_context(int round, int index);
+    return (37 * round + 11 * index + 5) % 64;
   endfunction
 
   function automatic bit held_before(int first, int second);
@@ -644,13 +652,16 @@ module rau_tb_directed;
     logic [31:0] prio_word;
     int          rivals [RIVALS];
     int          expected [RIVALS];
+    bit          rival [N_CTX];
     int          rival_count;
+    int          round_count;
     int          ctx;
     int          swap;
     int          first_entry;
     int          found;
 
     rival_count = RIVALS;
+    round_count = HELD_ROUNDS;
     for (int r = 0; r < context_count / 16; r++) begin
       prio_word = '0;
       for (int i = 0; i < 16; i++) begin
@@ -659,32 +670,38 @@ module rau_tb_directed;
       reg_write(REG_PRIO + r, prio_word);
     end
 
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < round_count; round++) begin
       egress_hold = 1;
-      for (int i = 0; i < 8 + round; i++) begin
-        ctx = 60 + i % 4;
+      for (int i = 0; i < 6 + round % 3; i++) begin
+        ctx = held_context(round, RIVALS + i % 2);
         void'(send(HAIRPIN, ctx, next_seq[ctx]));
         next_seq[ctx]++;
       end
       for (int p = 6; p < port_count; p++) begin
-        for (int i = 0; i < 3; i++) begin
-          ctx = 50 + p;
+        for (int i = 0; i < 2; i++) begin
+          ctx = held_context(round, RIVALS + p - 4);
           void'(send(p, ctx, next_seq[ctx]));
           next_seq[ctx]++;
         end
       end
-      wait_sent(300);
+      wait_sent(100);
 
+      for (int c = 0; c < context_count; c++) begin
+        rival[c] = 0;
+      end
       for (int p = 0; p < rival_count; p++) begin
-        rivals[p] = held_rival(round, p);
+        rivals[p] = held_context(round, p);
+        rival[rivals[p]] = 1;
         void'(send(p, rivals[p], next_seq[rivals[p]]));
         next_seq[rivals[p]]++;
       end
-      wait_sent(200);
+      wait_sent(60 + round % 7);
 
       first_entry = log_count;
+      egress_gap = round % 4;
       egress_hold = 0;
       wait_drained(3000);
+      egress_gap = 0;
 
       // Expected order
       for (int p = 0; p < rival_count; p++) begin
@@ -702,7 +719,7 @@ module rau_tb_directed;
 
       found = 0;
       for (int i = first_entry; i < log_count; i++) begin
-        if (log_ctx[i] < 56 && found < rival_count) begin
+        if (log_ctx[i] < N_CTX && rival[log_ctx[i]] && found < rival_count) begin
           if (log_ctx[i] != expected[found]) begin
             fail($sformatf("round %0d: context %0d (class %0d) left as rival %0d, expected context %0d (class %0d)",
                            round, log_ctx[i], held_class(log_ctx[i]), found, expected[found],

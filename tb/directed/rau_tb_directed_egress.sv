@@ -54,7 +54,7 @@ module rau_tb_directed_egress (
     end
 
     #(DRIVE_DELAY);
-    eg_ready <= !egress_hold;
+    eg_ready <= !egress_hold && core_cycle % (egress_gap + 1) == 0;
   end
 
 endmodule

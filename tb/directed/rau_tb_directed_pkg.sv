@@ -52,6 +52,7 @@ package rau_tb_directed_pkg;
   int            payload_end;
 
   bit            egress_hold;
+  int            egress_gap;                         // cycles with eg_ready low after each high one
   longint        core_cycle;
   int            errors;
 
@@ -83,6 +84,7 @@ package rau_tb_directed_pkg;
     next_tag = 1;
     log_count = 0;
     egress_hold = 0;
+    egress_gap = 0;
     core_cycle = 0;
     errors = 0;
   endfunction
