@@ -73,9 +73,11 @@ module rau_tb;
   end
 
   // RESETS AND PORTS
-  logic         crst_n = 1'b0;
-  logic         rrst_n = 1'b0;
-  logic [7:0]   lrst_n = '0;
+  // The resets start high and fall at power-up, so that every asynchronous
+  // clear sees its edge from any start state.
+  logic         crst_n = 1'b1;
+  logic         rrst_n = 1'b1;
+  logic [7:0]   lrst_n = '1;
 
   logic [127:0] fab_data [N_PORT];
   logic [9:0]   fab_sb [N_PORT];
