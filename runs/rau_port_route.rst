@@ -84,12 +84,20 @@ run restarted from placement.
 Detailed route
 --------------
 
-The second detailed route did not finish within the session. Its passes left
-these markers, at about 30 minutes a pass on six threads::
+The second detailed route had not finished when the session ended. The first
+three passes took about 30 minutes each on six threads, and the later ones a
+few minutes::
 
   [INFO DRT-0199]   Number of violations = 5690.
   [INFO DRT-0199]   Number of violations = 1029.
   [INFO DRT-0199]   Number of violations = 782.
+  [INFO DRT-0199]   Number of violations = 52.
+  [INFO DRT-0199]   Number of violations = 37.
+  [INFO DRT-0199]   Number of violations = 37.
+
+It was then in its stubborn-tile passes. The slow first passes point at the
+density after hold repair (73% of the core, M2 at 57% in global route) more
+than at the wires, but we did not look at where the markers lay.
 
 No final database, extraction, GDS or final report exists yet, so the views
 for the top were written from the global-routed database (tree built, hold
@@ -136,6 +144,30 @@ again against another clock in one session. On a copy of this tree it found
 
 The detailed route that is running predates that pass, so the partition must
 run again from its tree to carry it.
+
+Sign-off on the global-routed database
+--------------------------------------
+
+With no final database, ``signoff run signoff/rau_port.toml -D stage=5_1_grt``
+ran whole on the global-routed one (27 minutes on two threads), to clear what
+does not need a routed layout. It passed lock, design, bench, coverage,
+mutants, size, equiv, rtl, structure, crossings, placement and macros.
+Structure first failed on boundary bits that the partition never drives or
+reads, which are now listed with their reasons::
+
+  fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": ev_valid[1], ev_valid[2]
+  fail unread_input: 5 unread inputs not listed under [[allow]] what = "unread_input": ln_sb[6], ln_sb[7], ln_sb[8], ln_sb[9], test_mode
+
+Gate simulation fails in every run, from the random and all-ones starts, on
+the synthesized netlist inside the top's RTL::
+
+  fail synth/test=workload: fails from seed1, seed2, ones: BENCH FAIL, after: ERROR 6.300 ns: reg_ack high during register reset
+
+``reg_ack`` belongs to the top's register front end, so this is a matter for
+the RTL and the bench, not the partition's layout. Routing, parasitics and
+every timing check after them stop for want of routed nets, power and drop
+likewise, and DRC and LVS for want of a GDS. The grid check fails as described
+below, and ``record`` because no run has written ``runs/signoff.csv`` yet.
 
 Not checked
 -----------
