@@ -208,18 +208,21 @@ module rau_hairpin
 
   // BUFFER OCCUPANCY
   // Ready is a flop, so it may only rise when the buffer can take the word in
-  // the port register and one more. Both outcomes of the pop are worked out
-  // ahead and the late pop only selects one, which keeps the adder and the
-  // compare off the writer's path.
+  // the port register and one more. Every outcome of the pop and of the word
+  // taken at the port is worked out ahead, and the late pop and the port's
+  // valid only select one, which keeps the adder and the compare off both the
+  // writer's path and the port's input budget.
   logic [PTR_W:0]         count_in;
   logic [PTR_W:0]         count_in_popped;
-  logic                   ready_kept;
-  logic                   ready_popped;
+  logic [1:0]             ready_kept;          // by the word taken now
+  logic [1:0]             ready_popped;
 
   assign count_in        = count + {{PTR_W{1'b0}}, in_valid};
   assign count_in_popped = count_in - 1'b1;
-  assign ready_kept      = (count_in + {{PTR_W{1'b0}}, accept}) <= (PTR_W + 1)'(DEPTH - 1);
-  assign ready_popped    = (count_in_popped + {{PTR_W{1'b0}}, accept}) <= (PTR_W + 1)'(DEPTH - 1);
+  assign ready_kept[0]   = count_in <= (PTR_W + 1)'(DEPTH - 1);
+  assign ready_kept[1]   = count_in <= (PTR_W + 1)'(DEPTH - 2);
+  assign ready_popped[0] = count_in_popped <= (PTR_W + 1)'(DEPTH - 1);
+  assign ready_popped[1] = count_in_popped <= (PTR_W + 1)'(DEPTH - 2);
   assign count_next      = pop ? count_in_popped : count_in;
 
   always_ff @(posedge core_clk) begin
@@ -240,7 +243,7 @@ module rau_hairpin
       end
       count     <= count_next;
       not_empty <= count_next != '0;
-      ready_q   <= pop ? ready_popped : ready_kept;
+      ready_q   <= pop ? ready_popped[accept] : ready_kept[accept];
     end
   end
 
