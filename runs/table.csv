@@ -25,3 +25,5 @@ top-cts-trial,rau_top,clock tree,high,,,,,,,rau_top_route.rst
 top-place-4,rau_top,detailed placement,high,-258.1,-13544.1,-46.3,0.210,14635,78142,rau_top_place.rst
 top-place-4,rau_top,detailed placement,low,122.4,0.0,-46.3,0.210,14635,78142,rau_top_place.rst
 top-place-4,rau_top,detailed placement,shift,553.4,0.0,-46.3,0.210,14635,78142,rau_top_place.rst
+top-place-5,rau_top,detailed placement,high,-113.7,-3354.0,-46.3,0.206,14496,76769,rau_top_place.rst
+top-place-5,rau_top,detailed placement,low,266.8,0.0,-46.3,0.206,14496,76769,rau_top_place.rst
