@@ -831,3 +831,21 @@ Timing risks
   registered, ``eg_ready`` through a pair of output registers.
 - Hold at macro pins (50 ps), and in ``shift`` between trees of different
   insertion.
+
+RTL freeze
+----------
+
+The RTL freeze candidate is commit 9244fd9. The changes since the trial
+netlist came from the top's placements (runs ``top-place-3`` to
+``top-place-5``): the grant drives only its register, a dropped arrival's slot
+is freed a cycle after execute, and the hairpin reads its head row through a
+one-hot pointer and selects its ready flag among precomputed outcomes. The
+last of these has not been placed yet. The die and the partition outline
+stay open until both levels are routed:
+
+=========  =============  =============  ================================================
+level      die (um)       core (um)      utilization
+=========  =============  =============  ================================================
+rau_port   110.1 x 33.0   110.1 x 33.0   52.5% at the floorplan, 72.3% after global route
+rau_top    975.3 x 179.0  975.3 x 179.0  41% at the floorplan
+=========  =============  =============  ================================================
