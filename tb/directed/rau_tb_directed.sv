@@ -625,10 +625,12 @@ module rau_tb_directed;
   // lanes free up.
   //
   // A fault may touch a single context, and a held context that loses its
-  // place is only seen when a lane frees at the wrong moment. The rounds
-  // therefore rotate the rival and filler contexts, so that every context is
-  // held several times, and vary the filler count, the release time and the
-  // gaps in eg_ready, which set how long each choice is held.
+  // place is only seen when a lane frees at the wrong moment and a lower
+  // context waits behind it. Round k therefore takes the contexts of ranks k
+  // to k + 5 in bit-map order as rivals and the next four as fillers, so that
+  // every context waits at every place of the order, and the rounds vary the
+  // filler count, the release time and the gaps in eg_ready, which set how
+  // long each choice is held. The lowest context can never be overtaken.
   localparam int RIVALS = 6;
   localparam int HELD_ROUNDS = 64;
 
@@ -636,16 +638,33 @@ module rau_tb_directed;
     return (ctx / 3 + ctx / 16) % 4;
   endfunction
 
-  // Steps of 11 modulo 64 give ten different contexts in each round
-  function automatic int held_context(int round, int index);
-    return (37 * round + 11 * index + 5) % 64;
-  endfunction
-
   function automatic bit held_before(int first, int second);
     if (held_class(first) != held_class(second)) begin
       return held_class(first) > held_class(second);
     end
     return first < second;
+  endfunction
+
+  int held_rank [N_CTX];                  // contexts in bit-map order
+
+  function automatic void rank_contexts();
+    int swap;
+    for (int c = 0; c < context_count; c++) begin
+      held_rank[c] = c;
+    end
+    for (int i = 0; i < context_count; i++) begin
+      for (int j = i + 1; j < context_count; j++) begin
+        if (held_before(held_rank[j], held_rank[i])) begin
+          swap = held_rank[i];
+          held_rank[i] = held_rank[j];
+          held_rank[j] = swap;
+        end
+      end
+    end
+  endfunction
+
+  function automatic int held_context(int round, int index);
+    return held_rank[(round + index) % N_CTX];
   endfunction
 
   task automatic test_held_grant();
@@ -662,6 +681,7 @@ module rau_tb_directed;
 
     rival_count = RIVALS;
     round_count = HELD_ROUNDS;
+    rank_contexts();
     for (int r = 0; r < context_count / 16; r++) begin
       prio_word = '0;
       for (int i = 0; i < 16; i++) begin
