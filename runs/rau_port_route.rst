@@ -188,3 +188,18 @@ Not checked
   total core insertion and skew across the levels are for the project's clock
   script.
 - Every figure rests on the FIFO macros' typical-only view and is an estimate.
+
+Gate-level runs
+---------------
+
+The whole sign-off run on the global-routed database (``-D stage=5_1_grt``)
+failed gatesim in every run from two random starts and from all ones::
+
+  ERROR 6.300 ns: reg_ack high during register reset
+
+The bench declared its resets low at time 0, so no asynchronous clear saw an
+edge, and the register port's reset synchronizer kept its start value until
+its first clock edge. The bench now declares the resets high and drops them at
+power-up (commit 5d9a509). ``signoff run signoff/rau_port.toml -D
+stage=5_1_grt --only gatesim`` then passes, 22 of 22 runs on the synthesized
+and the global-routed netlists, in 535 s.
