@@ -88,8 +88,8 @@ project's own checks):
   clock tree, IR drop, flat timing and the rate switch on routed levels. On
   the partition's global-routed database the whole run passes lock, design,
   bench, coverage, mutants, size, equiv, rtl, structure, crossings, placement
-  and macros; gatesim failed from random starts (bench fixed in 5d9a509) and
-  the grid check found the bottom VSS rail cut off.
+  and macros, gatesim passes since the bench's reset fix of 5d9a509, and the
+  grid check found the bottom VSS rail cut off.
 - The top's clock tree must keep the switch's enable synchronizers out of the
   core tree's balancing (the first run stopped in repair at -726 ps).
 - The core clock tree: the partition's own tree takes 233 to 291 ps at SS
