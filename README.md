@@ -55,8 +55,8 @@ commit that gave them; `runs/` holds the record of each run and
 | synthesized cells, `rau_port` | at most 60,000 (1.5 x 40,000) | 10,732 | partition synthesis of the full pass |
 | synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **70,333** | base synthesis at 51caaaf |
 | coverage, lines and branches | 90% | top 100% and 99.8%, partition 100% and 100% | runs/coverage.rst at fe52add |
-| mutants, `rau_top` (all / control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (main bench alone 76.7% and 75%); two directed runs added since for survivors 4 and 99 | CI trial at 0ecc768 |
-| mutants, `rau_port` (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (main bench alone 86.7% and 75%) | CI trial at 0ecc768 |
+| mutants, `rau_top` (all / control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (main bench alone 76.7% and 75% at 0ecc768); survivors 21 and 22 are equivalent in use | runs/mutants.rst at 874331c |
+| mutants, `rau_port` (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (main bench alone 86.7% and 75%); survivor 4 is equivalent in use | CI trial at 0ecc768 |
 
 ## What is closed and what is open
 
