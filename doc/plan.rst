@@ -839,8 +839,11 @@ The RTL freeze candidate is commit 9244fd9. The changes since the trial
 netlist came from the top's placements (runs ``top-place-3`` to
 ``top-place-5``): the grant drives only its register, a dropped arrival's slot
 is freed a cycle after execute, and the hairpin reads its head row through a
-one-hot pointer and selects its ready flag among precomputed outcomes. The
-last of these has not been placed yet. The die and the partition outline
+one-hot pointer and selects its ready flag among precomputed outcomes. Its
+placement (run ``top-place-6``) misses by 115.5 ps on the head advance forward
+from the window macros, which the same engine met within 35 ps in
+``top-place-3s``, so the window macros' place against the engine is still
+open. The die and the partition outline
 stay open until both levels are routed:
 
 =========  =============  =============  ================================================

@@ -259,3 +259,32 @@ move by about 50 ps from one placement to the next, so this record takes the
 best of the runs as the measure of the RTL and the repair after the tree as
 its margin. A placement of 9244fd9 (variant ``h3``) was started but is not
 recorded here.
+
+Sixth placement
+---------------
+
+The hairpin port fix of 9244fd9 was placed in variant ``h3`` (run
+``top-place-6``, 69,628 synthesized cells), with the same floorplan, flow and
+views:
+
+=========================  ==========  ============  ==========  ==========
+run                        setup WNS   setup TNS     hold WNS    tiles
+                           SS (ps)     SS (ps)       FF (ps)     overflowed
+=========================  ==========  ============  ==========  ==========
+top-place-5, high          -113.7      -3,354        -46.3       20.6%
+top-place-6, high          -115.5      -6,802        -46.3       20.7%
+top-place-6, low           +264.9      0             -46.3       20.7%
+=========================  ==========  ============  ==========  ==========
+
+The hairpin is off the list. The worst paths now run from the second window
+macro's read data into the execute stage's distance class and head entry
+mask (-115.5 ps), the head advance forward that the plan names as the first
+timing risk. In ``top-place-3s`` the same RTL of the release engine read
+-35 ps there, so the window macros' distance to the release engine's read and
+execute registers decides it. These macros sit in the centre columns, 84 um
+tall, while the engine is placed in the strip below them. The next round
+should either register the window words at the macro before the execute
+stage or keep the engine's read and execute registers beside the window
+macros with a region, and judge it again at placement. Hold at FF (-46.3 ps)
+comes from the partition views with their tree latency and is left to the
+repair after the top's tree.

@@ -27,3 +27,5 @@ top-place-4,rau_top,detailed placement,low,122.4,0.0,-46.3,0.210,14635,78142,rau
 top-place-4,rau_top,detailed placement,shift,553.4,0.0,-46.3,0.210,14635,78142,rau_top_place.rst
 top-place-5,rau_top,detailed placement,high,-113.7,-3354.0,-46.3,0.206,14496,76769,rau_top_place.rst
 top-place-5,rau_top,detailed placement,low,266.8,0.0,-46.3,0.206,14496,76769,rau_top_place.rst
+top-place-6,rau_top,detailed placement,high,-115.5,-6802.0,-46.3,0.207,14466,76455,rau_top_place.rst
+top-place-6,rau_top,detailed placement,low,264.9,0.0,-46.3,0.207,14466,76455,rau_top_place.rst

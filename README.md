@@ -29,8 +29,10 @@ clock switch's enable synchronizers. Neither level has GDS, and the whole
 `signoff run` has been run only on the partition's global-routed database.
 
 The RTL freeze candidate is commit 9244fd9, whose last changes (the hairpin's
-ready flag and pointer) came from the top's placements and have not been
-placed yet. Figures below name the run or
+ready flag and pointer) came from the top's placements. Its own placement
+(run `top-place-6`) reads -115.5 ps in `high`, on the head advance forward
+from the window macros, which read -35 ps in `top-place-3s`; the window
+macros' distance to the release engine decides it. Figures below name the run or
 commit that gave them; `runs/` holds the record of each run and
 `runs/table.csv` the table of runs.
 
@@ -41,7 +43,7 @@ commit that gave them; `runs/` holds the record of each run and
 | egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 (seeds 0 to 7) | bench `workload` at 9bfba22 |
 | cell latency, no contention, `high` | at most 32 core cycles | 29 | bench `latency` at 9bfba22 |
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +44.9 / +190.1 / +3011.0 ps after global route, propagated clocks | `port-grt-2` |
-| setup at SS with OCV, `rau_top`, `high` / `low` | slack at least 0, 5% aim after placement | -46.3 ps (TNS -3.1 ns) / +334.1 ps after placement, ideal clocks; -113.7 ps on the newest placed RTL | `top-place-3s` at 1e07357, `top-place-5` at 9bfba22 |
+| setup at SS with OCV, `rau_top`, `high` / `low` | slack at least 0, 5% aim after placement | -46.3 ps (TNS -3.1 ns) / +334.1 ps after placement, ideal clocks; -115.5 ps on the freeze candidate, from the window macros into the execute stage | `top-place-3s` at 1e07357, `top-place-6` at 9244fd9 |
 | hold at FF | slack at least 0 | partition +14.4 ps in `high`, -52.3 ps in `shift` before the shift hold pass; top -46.3 ps after placement | `port-grt-2`, `top-place-5` |
 | core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 233.6 to 291.8 ps at SS, skew 58.2 ps; top tree not built | `port-grt-2` (runs/clock_tree.rst) |
 | lane clock insertion and skew | 350 ps and 80 ps | inside the partition 228.1 to 248.9 ps at SS, skew 20.9 ps; top tree not built | `port-grt-2` |
