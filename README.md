@@ -70,7 +70,7 @@ Closed:
 - Both Murphi models of the ordering protocol pass (`make model`); each of six
   broken variants fails.
 - Full-size RTL at `N_CTX` = 64 with all 50 macros. The release engine's grant
-  now drives only its register, and the top places within 5% of the core
+  now drives only its register, and the top placed once within 5% of the core
   period (`top-place-3s`, from -259.8 ps in `top-place-2`).
 - The top-level testbench (eleven runs) and the directed testbench (six runs)
   pass; `signoff run --only lock,design,bench,coverage,mutants` passes at
@@ -85,6 +85,11 @@ Closed:
 
 Open (each row in `signoff/pending` where it is a signoff item or one of the
 project's own checks):
+
+- The trial netlist's 5% timing aim at the top does not hold from one
+  placement to the next: the freeze candidate reads -115.5 ps in `high`
+  (`top-place-6`), on the head advance forward from the window macros, and
+  earlier placements of the same engine read -62 to -258 ps on other paths.
 
 - Detailed routing, GDS and the whole `signoff run` at both levels, the top's
   clock tree, IR drop, flat timing and the rate switch on routed levels. On
