@@ -69,7 +69,8 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
-    dict lappend flops $root [list $row $key $inst]
+    set gate [[[$inst findITerm CLK] getNet] getName]
+    dict lappend flops $root [list $row $key $inst $gate $x $y]
 }
 if {$orphans} {
     error "scan stitch: $orphans scan flops reach none of the roots $roots"
@@ -111,10 +112,39 @@ proc drive_scan_output {index net} {
     $buffer setPlacementStatus PLACED
 }
 
+# Flops are grouped by the net on their clock pin, so that most links stay
+# on one branch of the tree. In plain serpentine order most links crossed
+# between gated and free branches, and hold repair took over 2,000 buffers.
+proc group_order {entries band} {
+    set groups [dict create]
+    foreach entry $entries {
+        dict lappend groups [lindex $entry 3] $entry
+    }
+    set centres {}
+    dict for {gate members} $groups {
+        set sx 0.0
+        set sy 0.0
+        foreach member $members {
+            set sx [expr {$sx + [lindex $member 4]}]
+            set sy [expr {$sy + [lindex $member 5]}]
+        }
+        set n [llength $members]
+        set row [expr {int($sy / $n) / $band}]
+        set key [expr {$row % 2 ? -$sx / $n : $sx / $n}]
+        lappend centres [list $row $key $gate]
+    }
+    set ordered {}
+    foreach centre [lsort -integer -index 0 [lsort -real -index 1 $centres]] {
+        set members [dict get $groups [lindex $centre 2]]
+        lappend ordered {*}[lsort -integer -index 0 [lsort -integer -index 1 $members]]
+    }
+    return $ordered
+}
+
 # CHAINS
-# Serpentine order in bands of eight rows, cut into equal runs, one run a chain.
+# Groups in serpentine order of their centres, cut into equal runs.
 foreach root $roots {
-    set ordered [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $root]]]
+    set ordered [group_order [dict get $flops $root] $band]
     set indices [dict get $::env(RAU_SCAN_CHAINS) $root]
     set count [llength $ordered]
     set runs [llength $indices]

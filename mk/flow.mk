@@ -96,20 +96,26 @@ gds-port: $(PORT_RESULTS)/6_final.gds
 
 # PARTITION VIEWS FOR THE TOP
 PORT_VIEWS := $(PORT_WORK)/views
+# An earlier stage lets the top start before the partition is routed
+# (make views-port PORT_VIEW_STAGE=5_1_grt), with estimated parasitics.
+PORT_VIEW_STAGE ?= 6_final
 
-# From the routed and extracted database, so that the top balances its
-# tree against the partition's own clock latency. The abstract is replaced
-# only when its content changes, since the top's database depends on it:
-# new timing views alone leave the top's placement standing.
-$(PORT_VIEWS)/views.done: $(PORT_RESULTS)/6_final.odb flow/rau_port/views.tcl constraints/rau_port.sdc
+# The abstract is replaced only when its outline or pins change, so new
+# timing views leave the top's placement standing. Its obstructions grow as
+# the partition is routed, but the top's floorplan blocks M2 to M6 over
+# every partition anyway.
+$(PORT_VIEWS)/views.done: $(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb flow/rau_port/views.tcl constraints/rau_port.sdc
 	@mkdir -p $(PORT_VIEWS)
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner VIEW_DB=$(FLOW_ROOT)/$(PORT_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_ROOT)/$(PORT_RESULTS)/6_final.spef \
+	  VIEW_CORNER=$$corner VIEW_DB=$(FLOW_ROOT)/$(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb \
+	  VIEW_SPEF=$(if $(filter 6_final,$(PORT_VIEW_STAGE)),$(FLOW_ROOT)/$(PORT_RESULTS)/6_final.spef) \
 	  VIEW_DIR=$(FLOW_ROOT)/$(PORT_VIEWS) \
 	  $(call orfs,rau_port) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rau_port/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	  || exit 1 ; \
 	done
-	cmp -s $(PORT_VIEWS)/rau_port.lef.new $(PORT_VIEWS)/rau_port.lef || cp $(PORT_VIEWS)/rau_port.lef.new $(PORT_VIEWS)/rau_port.lef
+	echo "$(PORT_VIEW_STAGE)" > $(PORT_VIEWS)/stage.txt
+	sed '/^ *OBS/,/^ *END *$$/d' $(PORT_VIEWS)/rau_port.lef.new > $(PORT_VIEWS)/outline.new
+	cmp -s $(PORT_VIEWS)/outline.new $(PORT_VIEWS)/outline.txt || { cp $(PORT_VIEWS)/rau_port.lef.new $(PORT_VIEWS)/rau_port.lef ; mv $(PORT_VIEWS)/outline.new $(PORT_VIEWS)/outline.txt ; }
 	touch $@
 
 $(PORT_VIEWS)/rau_port.lef: $(PORT_VIEWS)/views.done

@@ -37,10 +37,12 @@ export RAU_ABC_DONT_USE = *_ASAP7_75t_SL
 # FLOORPLAN
 # The outline holds the synthesized cells and the three FIFO macros at the
 # specification's 54% starting utilization. The aspect ratio keeps the
-# partition about 107 um wide, so that it sits over its bank pair.
+# partition about 107 um wide, so that it sits over its bank pair. The core
+# stands two rows in from the die edge, since on the edge half of the bottom
+# ground rail fell outside the die.
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.30
-export CORE_MARGIN = 0
+export CORE_MARGIN = 0.54
 export FOOTPRINT_TCL = $(RAU_FLOW)/rau_port/pins.tcl
 export MACRO_PLACEMENT_TCL = $(RAU_FLOW)/rau_port/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(RAU_FLOW)/scan_swap.tcl

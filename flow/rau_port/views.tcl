@@ -21,11 +21,13 @@ set ::clock_tree_built 1
 read_sdc $::env(RAU_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 # Without an extraction, as for views taken at global route, the routes'
-# estimate stands in.
+# estimate stands in, and before global route the placement's.
 if {$::env(VIEW_SPEF) ne ""} {
     read_spef $::env(VIEW_SPEF)
-} else {
+} elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
 }
 
 write_timing_model -library_name rau_port_$corner $::env(VIEW_DIR)/rau_port_$corner.lib
