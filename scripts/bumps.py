@@ -3,10 +3,10 @@
 import argparse
 
 # M9 straps as pdngen builds flow/rau_top/pdn.tcl, read off the floorplan
-# database: 1.6 um wide, every 20 um, VSS from x = 3.2 um and VDD from 5.6 um.
+# database: 1.6 um wide, every 20 um, VSS from x = 3.74 um and VDD from 6.14 um.
 STRAP_PITCH = 20.0
 STRAP_WIDTH = 1.6
-STRAP_LEFT = {"VSS": 3.2, "VDD": 5.6}
+STRAP_LEFT = {"VSS": 3.74, "VDD": 6.14}
 
 # Bumps
 ROW_PITCH = 40.0

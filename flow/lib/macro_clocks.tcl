@@ -99,3 +99,57 @@ proc attach_macro_clocks {} {
         puts "macro clocks: $name/$pin on [$leaf getName] beside [$nearest getName]"
     }
 }
+
+# ROOT REGISTERS
+# The clock switch's enable synchronizers sit on a source clock ahead of the
+# switch. Left on the net, the latency balancer delayed them to the depth of
+# the core tree, and the enable missed its gate by 726 ps. They are taken
+# off before the tree and put back on the same net afterwards.
+proc root_register {name} {
+    if {![info exists ::env(RAU_ROOT_REGISTERS)]} {
+        return 0
+    }
+    foreach pattern $::env(RAU_ROOT_REGISTERS) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc detach_root_registers {} {
+    set ::root_register_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || ![root_register [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || ![is_clock_pin $iterm]} {
+                continue
+            }
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend ::root_register_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+            $iterm disconnect
+        }
+    }
+    if {[info exists ::env(RAU_ROOT_REGISTERS)] && ![llength $::root_register_pins]} {
+        error "root registers: no register matches $::env(RAU_ROOT_REGISTERS)"
+    }
+    puts "root registers: [llength $::root_register_pins] clock pins detached"
+}
+
+proc attach_root_registers {} {
+    set block [ord::get_db_block]
+    foreach entry $::root_register_pins {
+        lassign $entry name pin net_name
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            error "root registers: net $net_name of $name/$pin is gone after the tree"
+        }
+        [[$block findInst $name] findITerm $pin] connect $net
+        puts "root registers: $name/$pin on $net_name"
+    }
+}

@@ -1,5 +1,6 @@
 source $::env(RAU_FLOW)/lib/macro_clocks.tcl
 attach_macro_clocks
+attach_root_registers
 
 if {[info exists ::env(RAU_CLOCK_BALANCE_TCL)]} {
     set_propagated_clock [all_clocks]

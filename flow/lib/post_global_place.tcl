@@ -4,11 +4,16 @@ if {[info exists ::env(RAU_CLOCK_CELLS_TCL)]} {
     source $::env(RAU_CLOCK_CELLS_TCL)
 }
 
-# SCAN ENABLE TREE
-# The flow's mode holds scan_en at 0, so the resizer would leave its
-# several thousand loads on the one port net. Free it in this session and
-# let repair_design buffer it by placement.
-unset_case_analysis [get_ports scan_en]
+# TEST CONTROL BUFFERING
+# The flow's mode holds the test controls constant, so the resizer would
+# leave their thousands of loads on the port nets. Free them in this
+# session and buffer them by placement.
+foreach port $::env(RAU_TEST_PORTS) {
+    unset_case_analysis [get_ports $port]
+}
+if {[info exists ::env(RAU_SCAN_ENABLE_TCL)]} {
+    source $::env(RAU_SCAN_ENABLE_TCL)
+}
 estimate_parasitics -placement
 repair_design
 

@@ -48,8 +48,10 @@ export RAU_MARGIN = 2.0
 export RAU_SOUTH_STRIP = 48.0
 RAU_PORT_SIZE = $(shell awk '$$1 == "SIZE" { print $$2, $$4 }' $(RAU_PORT_VIEWS)/rau_port.lef 2>/dev/null)
 RAU_DIE = $(shell echo $(RAU_PORT_SIZE) | awk '{ printf "%.3f %.3f", $(RAU_WEST_STRIP) + 8 * $$1 + 7 * $(RAU_CHANNEL) + 5.0, 2 * $(RAU_MARGIN) + $$2 + $(RAU_CHANNEL) + 84.0 + $(RAU_SOUTH_STRIP) }')
+# The core stands two rows in from the die edge, so that the edge rows'
+# rails lie whole inside the die.
 export DIE_AREA = 0 0 $(RAU_DIE)
-export CORE_AREA = 0 0 $(RAU_DIE)
+export CORE_AREA = 0.54 0.54 $(shell echo $(RAU_DIE) | awk '{ printf "%.3f %.3f", $$1 - 0.54, $$2 - 0.54 }')
 export FOOTPRINT_TCL = $(RAU_FLOW)/rau_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(RAU_FLOW)/rau_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(RAU_FLOW)/scan_swap.tcl
@@ -65,11 +67,17 @@ export RAU_SCAN_CHAINS = u_clocks.u_core_test_mux.u_nand_out {16 17 18} u_clocks
 export RAU_SCAN_BLOCKS = u_port0 0 u_port1 2 u_port2 4 u_port3 6 u_port4 8 u_port5 10 u_port6 12 u_port7 14
 export RAU_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export RAU_CLOCK_CELLS_TCL = $(RAU_FLOW)/rau_top/clock_cells.tcl
+# scan_en is built as a tree by location: repair_design alone chained
+# about 80 buffers and missed setup in shift.
+export RAU_TEST_PORTS = scan_en test_mode
+export RAU_SCAN_ENABLE_TCL = $(RAU_FLOW)/lib/scan_enable.tcl
 export POST_GLOBAL_PLACE_TCL = $(RAU_FLOW)/lib/post_global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(RAU_FLOW)/lib/connect_supplies.tcl
 export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# DETAILED PLACEMENT
+export POST_DETAIL_PLACE_TCL = $(RAU_FLOW)/lib/post_detail_place.tcl
 
 # CLOCK TREE
 # The memories go on the register tree, and each partition clock pin is
@@ -79,6 +87,7 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 export RAU_DETACH_MASTERS = fakeram_* fakeregfile_*
+export RAU_ROOT_REGISTERS = u_clocks.u_switch.u_sync_* u_clocks.u_switch.u_power_rst_* u_clocks.enable_*
 export RAU_CLOCK_BALANCE_TCL = $(RAU_FLOW)/rau_top/clock_balance.tcl
 export RAU_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = $(RAU_FLOW)/lib/pre_cts.tcl

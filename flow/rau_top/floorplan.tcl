@@ -39,7 +39,6 @@ for {set port 0} {$port < 8} {incr port} {
 # two macros are mirrored so that their pin edges face the channel between
 # them, where the partition's write data drops from its south edge.
 set bank_y [on_row [expr {$::env(RAU_MARGIN) + $::env(RAU_SOUTH_STRIP)}]]
-set bank_top [expr {$bank_y + 84.0}]
 set pair_gap 10.0
 set item_gap 6.0
 set ram_width 16.72
@@ -95,7 +94,9 @@ for {set column 0} {$column < 8} {incr column} {
                 place_macro -macro_name $upper -location [list [on_site $x] [on_row [expr {$bank_y + 42.0}]]] -orientation $towards_centre
             }
             window {
-                place_macro -macro_name [lindex $item 1 0] -location [list [on_site $x] [on_row [expr {$bank_top - 28.0}]]] -orientation $towards_centre
+                # Read data pins lie in the lowest 6 um, so the window sits
+                # at the foot of the row, just above the release engine.
+                place_macro -macro_name [lindex $item 1 0] -location [list [on_site $x] $bank_y] -orientation $towards_centre
             }
         }
         set x [expr {$x + [item_width $item] + $item_gap}]
