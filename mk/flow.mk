@@ -60,7 +60,7 @@ $(PORT_RESULTS)/3_place.odb: $(PORT_RESULTS)/3_3_place_gp.odb
 	$(call orfs,rau_port) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(PORT_STAMPS)/cts.sha: FORCE
-	$(call stamp,$(PORT_CONFIG),flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/macro_clocks.tcl flow/lib/shift_hold.tcl flow/lib/connect_supplies.tcl,CLOCK TREE)
+	$(call stamp,$(PORT_CONFIG),flow/rau_port/clock_tree.tcl flow/rau_port/leaf_sizes.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/macro_clocks.tcl flow/lib/shift_hold.tcl flow/lib/connect_supplies.tcl,CLOCK TREE)
 
 $(PORT_STAMPS)/route.sha: FORCE
 	$(call stamp,$(PORT_CONFIG),/dev/null,ROUTING)
@@ -156,7 +156,10 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorpl
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sha
 	$(call orfs,rau_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+$(TOP_STAMPS)/detail.sha: FORCE
+	$(call stamp,$(TOP_CONFIG),flow/lib/post_detail_place.tcl flow/lib/connect_supplies.tcl,DETAILED PLACEMENT)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_STAMPS)/detail.sha
 	$(call orfs,rau_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(TOP_STAMPS)/cts.sha: FORCE

@@ -54,6 +54,7 @@ export MACRO_ROWS_HALO_Y = 1
 # PLACEMENT
 export RAU_SCAN_CHAINS = cclk 0 lclk 1
 export RAU_PORT_BUFFER = BUFx4_ASAP7_75t_L
+export RAU_TEST_PORTS = scan_en
 export POST_GLOBAL_PLACE_TCL = $(RAU_FLOW)/lib/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RAU_FLOW)/lib/connect_supplies.tcl
 export PLACE_DENSITY = 0.62
@@ -61,12 +62,27 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE
-# The tree step's own repair is skipped, and POST_CTS_TCL repairs once the
-# SDC has been read again with the tree built.
+# Both trees are built by hand, each register three cells below its port
+# (root, branch, tap buffer or clock gate). The tree builder gave each
+# clock gate a tree of its own and padded the free registers to match,
+# 208 to 266 ps at SS. Tree buffers and gates are SLVT, about 20 ps
+# faster than LVT. The tree step's own repair is skipped, and POST_CTS_TCL
+# repairs once the SDC has been read again with the tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export RAU_DETACH_MASTERS = fakeregfile_32x46
-export PRE_CTS_TCL = $(RAU_FLOW)/lib/pre_cts.tcl
+export PRE_CTS_TCL = $(RAU_FLOW)/rau_port/clock_tree.tcl
 export POST_CTS_TCL = $(RAU_FLOW)/lib/post_cts.tcl
+export RAU_TREE_CLOCKS = cclk lclk
+export RAU_TREE_BUFFER = BUFx16f_ASAP7_75t_SL
+export RAU_TREE_GATE = ICGx5_ASAP7_75t_SL
+export RAU_TREE_WIDE_GATE = ICGx8DC_ASAP7_75t_SL
+export RAU_TREE_GATE_REGISTERS = 32
+export RAU_TREE_TAP_REGISTERS = 24
+export RAU_TREE_WIDE_TAP_REGISTERS = 40
+export RAU_TREE_BRANCH_LOAD = 30
+export RAU_CLOCK_BALANCE_TCL = $(RAU_FLOW)/rau_port/leaf_sizes.tcl
+export RAU_BALANCE_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+export RAU_BALANCE_GATES = ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

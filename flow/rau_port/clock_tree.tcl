@@ -1,0 +1,165 @@
+source $::env(RAU_FLOW)/lib/pre_cts.tcl
+source $::env(RAU_FLOW)/lib/macro_clocks.tcl
+
+# CLOCK TREES BY HAND
+# The tree builder gives each clock gate a tree of its own and then pads
+# the free registers with delay buffers to match, which cost 250 ps of
+# insertion. Here every register sits three cells below the port:
+# root, branch, then a tap buffer or a clock gate that drives the
+# registers itself. Gates wider than RAU_TREE_GATE_REGISTERS drive taps
+# of their own.
+
+# Weighted bisection along the longer side, to groups of at most limit.
+# A point is {x y iterm weight}.
+proc split_points {points limit} {
+    if {![llength $points]} {
+        return {}
+    }
+    set total 0.0
+    foreach point $points {
+        set total [expr {$total + [lindex $point 3]}]
+    }
+    if {$total <= $limit || [llength $points] < 2} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set sum 0.0
+    set half 1
+    foreach point $sorted {
+        set sum [expr {$sum + [lindex $point 3]}]
+        if {$sum >= $total / 2.0} {
+            break
+        }
+        incr half
+    }
+    set half [expr {min($half, [llength $sorted] - 1)}]
+    return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_points [lrange $sorted $half end] $limit]]
+}
+
+proc centre {points} {
+    set count [llength $points]
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double($count))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($count))}]
+    return [list $x $y]
+}
+
+proc input_load {master pin} {
+    return [get_property [lindex [get_lib_pins */$master/$pin] 0] capacitance]
+}
+
+proc pin_point {iterm weight} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm $weight]
+}
+
+proc place_buffer {name x y} {
+    set master [[ord::get_db] findMaster $::env(RAU_TREE_BUFFER)]
+    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    return $buffer
+}
+
+# One buffer at the centre of each group, driving the group. Returns the
+# buffers' inputs as points.
+proc drive_groups {groups prefix} {
+    set weight [input_load $::env(RAU_TREE_BUFFER) A]
+    set inputs {}
+    foreach group $groups {
+        lassign [centre $group] x y
+        set buffer [place_buffer ${prefix}_[llength $inputs] $x $y]
+        set net [[$buffer findITerm Y] getNet]
+        foreach point $group {
+            [lindex $point 2] disconnect
+            [lindex $point 2] connect $net
+        }
+        lappend inputs [list $x $y [$buffer findITerm A] $weight]
+    }
+    return $inputs
+}
+
+proc build_tree {clock} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $clock] getNet]
+    set gate_load [input_load $::env(RAU_TREE_GATE) CLK]
+
+    # REGISTERS AND GATES
+    set registers {}
+    set gates {}
+    set wide_gates {}
+    foreach iterm [clock_sinks $port_net] {
+        set inst [$iterm getInst]
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            lappend registers [pin_point $iterm 1.0]
+            continue
+        }
+        set gated [[$inst findITerm GCLK] getNet]
+        set loads [lmap load [clock_sinks $gated] {pin_point $load 1.0}]
+        if {[llength $loads] <= $::env(RAU_TREE_GATE_REGISTERS)} {
+            $inst swapMaster [[ord::get_db] findMaster $::env(RAU_TREE_GATE)]
+            lappend gates [pin_point $iterm $gate_load]
+            continue
+        }
+
+        # A wide gate moves to the middle of its registers, since its taps
+        # spread over most of the core.
+        $inst swapMaster [[ord::get_db] findMaster $::env(RAU_TREE_WIDE_GATE)]
+        lassign [centre $loads] x y
+        $inst setLocation $x $y
+        set taps [drive_groups [split_points $loads $::env(RAU_TREE_WIDE_TAP_REGISTERS)] ${clock}_gate_[$inst getName]]
+        foreach tap $taps {
+            [lindex $tap 2] connect $gated
+        }
+        lappend wide_gates [pin_point $iterm [input_load $::env(RAU_TREE_WIDE_GATE) CLK]]
+    }
+
+    # TAPS AND BRANCHES
+    set taps [drive_groups [split_points $registers $::env(RAU_TREE_TAP_REGISTERS)] ${clock}_tap]
+    set branches [drive_groups [split_points [concat $taps $gates] $::env(RAU_TREE_BRANCH_LOAD)] ${clock}_branch]
+
+    # ROOT
+    # The root stands at the centre of its loads, and the port drives
+    # the wire to it.
+    set loads [concat $branches $wide_gates]
+    lassign [centre $loads] x y
+    set root [place_buffer ${clock}_root $x $y]
+    set root_net [[$root findITerm Y] getNet]
+    foreach point $loads {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $root_net
+    }
+    [$root findITerm A] connect $port_net
+
+    puts "clock tree $clock: [llength $registers] registers on [llength $taps] taps,\
+        [llength $gates] gates, [llength $wide_gates] wide gates on the root, [llength $branches] branches"
+}
+
+foreach clock $::env(RAU_TREE_CLOCKS) {
+    build_tree $clock
+}
+
+# KEEP THE TREE BUILDER OFF
+# Every net of these trees, gated nets included, is skipped, so
+# clock_tree_synthesis finds no clock net to build.
+set skipped {}
+foreach net [[ord::get_db_block] getNets] {
+    foreach clock $::env(RAU_TREE_CLOCKS) {
+        if {[$net getName] eq $clock || [string match ${clock}_* [$net getName]]} {
+            lappend skipped [$net getName]
+        }
+    }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[[$inst findITerm CLK] getNet] getName] in $skipped} {
+        lappend skipped [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+set_cts_config -skip_nets $skipped
