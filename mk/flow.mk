@@ -115,7 +115,7 @@ $(PORT_VIEWS)/views.done: $(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb flow/rau_port/v
 	done
 	echo "$(PORT_VIEW_STAGE)" > $(PORT_VIEWS)/stage.txt
 	sed '/^ *OBS/,/^ *END *$$/d' $(PORT_VIEWS)/rau_port.lef.new > $(PORT_VIEWS)/outline.new
-	cmp -s $(PORT_VIEWS)/outline.new $(PORT_VIEWS)/outline.txt || { cp $(PORT_VIEWS)/rau_port.lef.new $(PORT_VIEWS)/rau_port.lef ; mv $(PORT_VIEWS)/outline.new $(PORT_VIEWS)/outline.txt ; }
+	cmp -s $(PORT_VIEWS)/outline.new $(PORT_VIEWS)/outline.txt && rm $(PORT_VIEWS)/outline.new || { cp $(PORT_VIEWS)/rau_port.lef.new $(PORT_VIEWS)/rau_port.lef ; mv $(PORT_VIEWS)/outline.new $(PORT_VIEWS)/outline.txt ; }
 	touch $@
 
 $(PORT_VIEWS)/rau_port.lef: $(PORT_VIEWS)/views.done
@@ -139,7 +139,7 @@ $(TOP_STAMPS)/floorplan.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),flow/lib/pins.tcl flow/lib/outline.tcl flow/rau_top/pins.tcl flow/rau_top/floorplan.tcl flow/rau_top/pdn.tcl flow/scan_swap.tcl,FLOORPLAN)
 
 $(TOP_STAMPS)/place.sha: FORCE
-	$(call stamp,$(TOP_CONFIG),flow/scan_stitch.tcl flow/lib/post_global_place.tcl flow/lib/connect_supplies.tcl flow/rau_top/clock_cells.tcl,PLACEMENT)
+	$(call stamp,$(TOP_CONFIG),flow/scan_stitch.tcl flow/lib/post_global_place.tcl flow/lib/scan_enable.tcl flow/lib/connect_supplies.tcl flow/rau_top/clock_cells.tcl,PLACEMENT)
 
 # The top's netlist needs no view of the partition, which synthesis keeps
 # as a black box; its database does.

@@ -288,3 +288,60 @@ stage or keep the engine's read and execute registers beside the window
 macros with a region, and judge it again at placement. Hold at FF (-46.3 ps)
 comes from the partition views with their tree latency and is left to the
 repair after the top's tree.
+
+Setup repair at placement
+-------------------------
+
+The next placement (``top-place-7``, RTL 14c3133, same release engine as
+9244fd9) moved the two window macros to the foot of the bank row, where their
+read data pins sit just above the release engine, and stood the core 0.54 um
+in from the die edge (die 983.936 x 180.091 um, from the partition's new
+abstract of 111.117 x 34.091 um). It read -204.4 ps, on a path that had not
+been worst before::
+
+     3   22.8  289.8  171.2  171.2 ^ u_release.e_mask_head[18]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    24   22.8  143.8   81.3  892.9 ^ place23040/Y (BUFx2_ASAP7_75t_L)
+                            -204.4   slack (VIOLATED)
+
+An x1 scan flop drives 23 fF with a 290 ps slew, and a BUFx2 drives the 24
+select pins of the next execute registers. The placement stages of the flow
+repair only slew and load; setup repair came first after the tree. Every
+figure of the earlier placements was thus taken before any setup repair,
+which is why they moved by 50 to 200 ps from one placement to the next on
+whichever path the placer left long. A trial of ``repair_timing -setup`` on
+that database took it to -2.1 ps (TNS -9.7 ps) with 227 resized cells (60
+upsized, 166 to a faster threshold) and 5 buffers::
+
+  [INFO RSZ-0094] Found 203 endpoints with setup violations.
+  [INFO RSZ-0051] Resized 227 instances: 60 up, 1 up match, 0 down, 166 VT
+
+The repair now runs after detailed placement (``flow/lib/post_detail_place.tcl``).
+The same placement (``top-place-8``) was then redone from global placement
+with the scan enable tree (``flow/lib/scan_enable.tcl``): ``scan_en`` reaches
+its 24,520 loads through six levels of LVT buffers grouped by location and 25
+repeaters, instead of the chain of about 80 repair buffers, and ``test_mode``
+is buffered by placement as ``scan_en`` was::
+
+  scan enable: 24520 loads, 6 levels, 1135 buffers, 25 repeaters
+
+.. image:: rau_top_place7.png
+
+=========================  ==========  ============  ==========
+run                        setup WNS   setup TNS     hold WNS
+                           SS (ps)     SS (ps)       FF (ps)
+=========================  ==========  ============  ==========
+top-place-7, high          -204.4      -13,177       -48.1
+top-place-7, low           +176.1      0             -48.1
+top-place-7, shift         -79.4       -125          -48.1
+top-place-8, high          -0.1        -0.1          -48.1
+top-place-8, low           +380.4      0             -48.1
+top-place-8, shift         +586.3      0             -48.1
+=========================  ==========  ============  ==========
+
+``top-place-8`` is within the 5% aim in ``high`` (the aim allows about
+-47 ps), with 77,653 cells, 14,443 um2 of cells and 0.2% SLVT. Its worst
+path is a register-port path in ``rclk`` at -0.1 ps. The hold figure comes
+from the partition's views taken at global route, whose clock latency the
+top has not yet matched; it is repaired after the top's tree. Not checked at
+this stage: flat timing and the top's synthesis, which is unchanged at
+69,628 cells.

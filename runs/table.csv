@@ -29,3 +29,9 @@ top-place-5,rau_top,detailed placement,high,-113.7,-3354.0,-46.3,0.206,14496,767
 top-place-5,rau_top,detailed placement,low,266.8,0.0,-46.3,0.206,14496,76769,rau_top_place.rst
 top-place-6,rau_top,detailed placement,high,-115.5,-6802.0,-46.3,0.207,14466,76455,rau_top_place.rst
 top-place-6,rau_top,detailed placement,low,264.9,0.0,-46.3,0.207,14466,76455,rau_top_place.rst
+top-place-7,rau_top,detailed placement,high,-204.4,-13177.5,-48.1,,14620,77631,rau_top_place.rst
+top-place-7,rau_top,detailed placement,low,176.1,0.0,-48.1,,14620,77631,rau_top_place.rst
+top-place-7,rau_top,detailed placement,shift,-79.4,-124.9,-48.1,,14620,77631,rau_top_place.rst
+top-place-8,rau_top,detailed placement,high,-0.1,-0.1,-48.1,,14443,77653,rau_top_place.rst
+top-place-8,rau_top,detailed placement,low,380.4,0.0,-48.1,,14443,77653,rau_top_place.rst
+top-place-8,rau_top,detailed placement,shift,586.3,0.0,-48.1,,14443,77653,rau_top_place.rst

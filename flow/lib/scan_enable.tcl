@@ -86,7 +86,7 @@ while {[llength $pins] > 1} {
 
         set name scan_en_tree_${level}_$index
         set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm Y] connect $net
 
         # Repeaters on long branches
@@ -101,7 +101,7 @@ while {[llength $pins] > 1} {
             for {set step 1} {$step <= $steps} {incr step} {
                 set fraction [expr {double($step) / ($steps + 1)}]
                 set repeater [odb::dbInst_create $block $repeater_master ${name}_${step}_$repeaters]
-                set link [odb::dbNet_create $block ${name}_${step}_$repeaters]
+                set link [odb::dbNet_create $block ${name}_${step}_${repeaters}_net]
                 $iterm connect $link
                 [$repeater findITerm Y] connect $link
                 set rx [expr {round($x + ($sx - $x) * $fraction)}]

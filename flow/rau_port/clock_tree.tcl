@@ -62,7 +62,7 @@ proc place_buffer {name x y} {
     set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     return $buffer

@@ -41,7 +41,7 @@ proc delay_pins {name pins offset target} {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / 1000.0}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / 1000.0}]
         insert_buffer -buffer_cell $cell -load_pins $pins -load_pins_on_diff_nets \
-            -location [list $x $y] -buffer_name clkdelay_${name}_$count -net_name clkdelay_${name}_$count
+            -location [list $x $y] -buffer_name clkdelay_${name}_$count -net_name clkdelay_${name}_${count}_net
         incr count
         set before $arrival
         set arrival [expr {[mean_arrival $pins] + $offset}]
