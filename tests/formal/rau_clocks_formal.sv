@@ -1,0 +1,226 @@
+// Formal harness of the core clock switch and its CLKSTAT synchronizers.
+module rau_clocks_formal #(
+  parameter int HALF_MIN_A = 2,
+  parameter int HALF_MAX_A = 4,
+  parameter int HALF_MIN_B = 3,
+  parameter int HALF_MAX_B = 6,
+  parameter int POWER_EDGES = 3,
+  parameter int LEAVE_EDGES = 4,
+  parameter int START_EDGES = 4,
+  parameter int STATUS_EDGES = 5
+) (
+  (* gclk *) input logic tick,
+  input  logic toggle_a,
+  input  logic toggle_b,
+  input  logic crst_n,
+  input  logic rrst_n,
+  input  logic rate_mode
+);
+
+  localparam int PULSE_MIN = (HALF_MIN_A < HALF_MIN_B) ? HALF_MIN_A : HALF_MIN_B;
+
+  // SOURCE CLOCKS
+  // Each source keeps a level for HALF_MIN to HALF_MAX ticks, chosen afresh
+  // for every phase, so the two sources drift through every relation.
+  logic       cclk_a;
+  logic       cclk_b;
+  logic [3:0] held_a;  // ticks cclk_a has kept its level
+  logic [3:0] held_b;
+
+  wire flip_a = (held_a >= HALF_MAX_A) || (held_a >= HALF_MIN_A && toggle_a);
+  wire flip_b = (held_b >= HALF_MAX_B) || (held_b >= HALF_MIN_B && toggle_b);
+
+  always_ff @(posedge tick) begin
+    cclk_a <= cclk_a ^ flip_a;
+    cclk_b <= cclk_b ^ flip_b;
+    held_a <= flip_a ? 4'd1 : held_a + 4'd1;
+    held_b <= flip_b ? 4'd1 : held_b + 4'd1;
+  end
+
+  logic first_tick = 1'b1;
+
+  always_ff @(posedge tick) begin
+    first_tick <= 1'b0;
+  end
+
+  always_comb begin
+    if (first_tick) begin
+      assume (held_a >= 1 && held_a <= HALF_MAX_A);
+      assume (held_b >= 1 && held_b <= HALF_MAX_B);
+    end
+  end
+
+  // POWER-UP
+  // Both resets are low together only at power-up, which lasts for at least
+  // POWER_EDGES rising edges of each source. After it either reset may be
+  // asserted alone at any time.
+  logic [1:0] edges_a = '0;
+  logic [1:0] edges_b = '0;
+  logic       powered = 1'b0;
+
+  always_ff @(posedge tick) begin
+    if (flip_a && !cclk_a && edges_a != 2'd3)
+      edges_a <= edges_a + 2'd1;
+    if (flip_b && !cclk_b && edges_b != 2'd3)
+      edges_b <= edges_b + 2'd1;
+    if (crst_n || rrst_n)
+      powered <= 1'b1;
+  end
+
+  always_comb begin
+    if (!powered && (edges_a < POWER_EDGES || edges_b < POWER_EDGES))
+      assume (!crst_n && !rrst_n);
+    if (powered)
+      assume (crst_n || rrst_n);
+  end
+
+  // DESIGN
+  logic       core_clk;
+  logic [1:0] clock_status;
+
+  rau_clocks u_clocks (
+    .cclk_a           (cclk_a),
+    .cclk_b           (cclk_b),
+    .lclk             (8'd0),
+    .rclk             (1'b0),
+    .tclk             (1'b0),
+    .crst_n           (crst_n),
+    .lrst_n           (8'hff),
+    .rrst_n           (rrst_n),
+    .test_mode        (1'b0),
+    .scan_en          (1'b0),
+    .rate_mode        (rate_mode),
+    .core_clk         (core_clk),
+    .lane_clk         (),
+    .reg_clk          (),
+    .core_rst_n       (),
+    .port_rst_n       (),
+    .lane_rst_n       (),
+    .reg_rst_n        (),
+    .core_power_rst_n (),
+    .clock_status     (clock_status)
+  );
+
+  wire enable_a = u_clocks.u_switch.enable_a;
+  wire enable_b = u_clocks.u_switch.enable_b;
+  wire gated_a  = u_clocks.u_switch.gated_a;
+  wire gated_b  = u_clocks.u_switch.gated_b;
+
+  // HISTORY
+  logic       gated_a_last;
+  logic       gated_b_last;
+  logic       core_clk_last;
+  logic [4:0] pulse_ticks;             // ticks core_clk has kept its level
+  logic       pulse_checked = 1'b0;  // the level began after power-up
+  logic       select_last;
+
+  always_ff @(posedge tick) begin
+    gated_a_last  <= gated_a;
+    gated_b_last  <= gated_b;
+    core_clk_last <= core_clk;
+    select_last   <= rate_mode;
+
+    if (core_clk != core_clk_last) begin
+      pulse_ticks   <= 5'd1;
+      pulse_checked <= powered;
+    end else if (pulse_ticks != 5'h1f) begin
+      pulse_ticks <= pulse_ticks + 5'd1;
+    end
+  end
+
+  // RATE CHANGES
+  // Software writes RATE only once CLKSTAT shows the previous selection.
+`ifndef SELECT_FREE
+  always_comb begin
+    if (powered && rate_mode != select_last)
+      assume (clock_status == {select_last, !select_last});
+  end
+`endif
+
+  // SAFETY
+  always_comb begin
+    if (powered) begin
+      enables_exclusive : assert (!(enable_a && enable_b));
+      gates_exclusive   : assert (!(gated_a && gated_b));
+      gates_apart       : assert (!(gated_a && gated_b_last) && !(gated_b && gated_a_last));
+    end
+    if (pulse_checked && core_clk != core_clk_last)
+      pulse_width : assert (pulse_ticks >= PULSE_MIN);
+  end
+
+  // REACH
+  logic ran_a = 1'b0;  // cclk_a reached core_clk after power-up
+  logic ran_b = 1'b0;
+
+  always_ff @(posedge tick) begin
+    if (powered && gated_a)
+      ran_a <= 1'b1;
+    if (powered && gated_b)
+      ran_b <= 1'b1;
+  end
+
+  always_comb begin
+    switch_to_b    : cover (ran_a && gated_b);
+    switch_to_a    : cover (ran_b && gated_a);
+    status_shows_b : cover (ran_b && clock_status == 2'b10);
+  end
+
+  // PROGRESS AND CLKSTAT
+  // These need every first stage to settle within the crossing's max delay.
+`ifdef SYNC_WINDOW
+  logic [2:0] leave_a;       // cclk_a edges since rate_mode last changed
+  logic [2:0] leave_b;
+  logic [2:0] start_a;       // cclk_a edges since enable_b was last high
+  logic [2:0] start_b;
+  logic [2:0] status_edges;  // core_clk edges with the selection settled
+
+  wire rise_a      = flip_a && !cclk_a;
+  wire rise_b      = flip_b && !cclk_b;
+  wire rise_core   = core_clk && !core_clk_last;
+  wire select_held = powered && (rate_mode == select_last);
+  wire settled     = select_held && (enable_a == !rate_mode) && (enable_b == rate_mode);
+
+  always_ff @(posedge tick) begin
+    if (!select_held)
+      leave_a <= '0;
+    else if (rise_a && leave_a != 3'd7)
+      leave_a <= leave_a + 3'd1;
+
+    if (!select_held)
+      leave_b <= '0;
+    else if (rise_b && leave_b != 3'd7)
+      leave_b <= leave_b + 3'd1;
+
+    if (!select_held || enable_b)
+      start_a <= '0;
+    else if (rise_a && start_a != 3'd7)
+      start_a <= start_a + 3'd1;
+
+    if (!select_held || enable_a)
+      start_b <= '0;
+    else if (rise_b && start_b != 3'd7)
+      start_b <= start_b + 3'd1;
+
+    if (!settled || !crst_n)
+      status_edges <= '0;
+    else if (rise_core && status_edges != 3'd7)
+      status_edges <= status_edges + 3'd1;
+  end
+
+  always_comb begin
+    if (powered)
+      status_exclusive : assert (clock_status != 2'b11);
+    if (select_held && rate_mode && leave_a >= LEAVE_EDGES)
+      leave_a_done : assert (!enable_a);
+    if (select_held && !rate_mode && leave_b >= LEAVE_EDGES)
+      leave_b_done : assert (!enable_b);
+    if (select_held && !rate_mode && start_a >= START_EDGES)
+      start_a_done : assert (enable_a);
+    if (select_held && rate_mode && start_b >= START_EDGES)
+      start_b_done : assert (enable_b);
+    if (settled && status_edges >= STATUS_EDGES)
+      status_done : assert (clock_status == {rate_mode, !rate_mode});
+  end
+`endif
+
+endmodule
