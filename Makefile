@@ -11,6 +11,7 @@ BUILD ?= build
 -include mk/checks.mk
 -include mk/scan.mk
 -include mk/switch.mk
+-include mk/formal.mk
 
 help:
 	@echo "targets: test model flow signoff (see mk/*.mk)"

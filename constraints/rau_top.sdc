@@ -198,3 +198,13 @@ foreach from [lsort -unique $switch_clocks] {
         }
     }
 }
+
+# The same crossings within the selected source's own clock: the rate
+# select leaves the core tree for a synchronizer at the source's root, and
+# the enables leave the root for the CLKSTAT synchronizers behind the tree.
+# The tree's latency exceeds a period, and the signals are synchronized as
+# for the other source, so the first stages are bounded like the crossings
+# above. The formal proof of the switch holds with these stages free.
+set switch_sync_inputs [get_pins {u_clocks.u_switch.u_sync_*.sync_meta*/D u_clocks.u_status_*.sync_meta*/D}]
+set_max_delay 941.18 -ignore_clock_latency -to $switch_sync_inputs
+set_false_path -hold -to $switch_sync_inputs

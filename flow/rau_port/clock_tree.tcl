@@ -4,10 +4,9 @@ source $::env(RAU_FLOW)/lib/macro_clocks.tcl
 # CLOCK TREES BY HAND
 # The tree builder gives each clock gate a tree of its own and then pads
 # the free registers with delay buffers to match, which cost 250 ps of
-# insertion. Here every register sits three cells below the port:
-# root, branch, then a tap buffer or a clock gate that drives the
-# registers itself. Gates wider than RAU_TREE_GATE_REGISTERS drive taps
-# of their own.
+# insertion. Here every register sits below root, branch and a tap
+# buffer, and gated registers below a clock gate between branch and tap.
+# Gates wider than RAU_TREE_GATE_REGISTERS hang on the root instead.
 
 # Weighted bisection along the longer side, to groups of at most limit.
 # A point is {x y iterm weight}.
@@ -104,7 +103,13 @@ proc build_tree {clock} {
         set gated [[$inst findITerm GCLK] getNet]
         set loads [lmap load [clock_sinks $gated] {pin_point $load 1.0}]
         if {[llength $loads] <= $::env(RAU_TREE_GATE_REGISTERS)} {
+            # Driven straight from the gate, registers spread over 20 um
+            # saw 100 ps of clock slew at SS, so a tap drives them.
             $inst swapMaster [[ord::get_db] findMaster $::env(RAU_TREE_GATE)]
+            set taps [drive_groups [split_points $loads $::env(RAU_TREE_TAP_REGISTERS)] ${clock}_gate_tap_[llength $gates]]
+            foreach tap $taps {
+                [lindex $tap 2] connect $gated
+            }
             lappend gates [pin_point $iterm $gate_load]
             continue
         }

@@ -62,8 +62,8 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE
-# Both trees are built by hand, each register three cells below its port
-# (root, branch, tap buffer or clock gate). The tree builder gave each
+# Both trees are built by hand: root, branch, clock gate where there is
+# one, and a tap buffer over at most 16 registers. The tree builder gave each
 # clock gate a tree of its own and padded the free registers to match,
 # 208 to 266 ps at SS. Tree buffers and gates are SLVT, about 20 ps
 # faster than LVT. The tree step's own repair is skipped, and POST_CTS_TCL
@@ -77,8 +77,8 @@ export RAU_TREE_BUFFER = BUFx16f_ASAP7_75t_SL
 export RAU_TREE_GATE = ICGx5_ASAP7_75t_SL
 export RAU_TREE_WIDE_GATE = ICGx8DC_ASAP7_75t_SL
 export RAU_TREE_GATE_REGISTERS = 32
-export RAU_TREE_TAP_REGISTERS = 24
-export RAU_TREE_WIDE_TAP_REGISTERS = 40
+export RAU_TREE_TAP_REGISTERS = 16
+export RAU_TREE_WIDE_TAP_REGISTERS = 32
 export RAU_TREE_BRANCH_LOAD = 30
 export RAU_CLOCK_BALANCE_TCL = $(RAU_FLOW)/rau_port/leaf_sizes.tcl
 export RAU_BALANCE_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
@@ -88,6 +88,10 @@ export RAU_BALANCE_GATES = ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
+# After extraction the scan output wire read 6% over the slew limit that
+# the repair at global route had met, so that repair keeps a margin.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # FINISH
 export POST_FINAL_REPORT_TCL = $(RAU_FLOW)/lib/final_timing.tcl

@@ -97,6 +97,10 @@ export POST_CTS_TCL = $(RAU_FLOW)/lib/post_cts.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+# After extraction the scan output wire read 6% over the slew limit that
+# the repair at global route had met, so that repair keeps a margin.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # FINISH
 # The partitions' own layout goes into the top's GDS; only the memories,
