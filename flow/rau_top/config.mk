@@ -80,17 +80,36 @@ export SETUP_SLACK_MARGIN = 0
 export POST_DETAIL_PLACE_TCL = $(RAU_FLOW)/lib/post_detail_place.tcl
 
 # CLOCK TREE
-# The memories go on the register tree, and each partition clock pin is
-# delayed to the top's registers less the partition's own latency, since
-# the tree builder balances neither. The stock metrics report did not end
-# within ten minutes after the tree, behind the clock mux, so it is off.
+# The core tree is built by hand from the mux: an H-tree of columns along
+# the foot of the bank row, then branch, clock gate and tap as in the
+# partition, memories on taps of their own, and a chain under the
+# partitions to their clock pins. The tree builder reached 1.2 to 1.4 ns
+# at SS and left clock gate enables 525 ps short. Each partition clock pin
+# is then delayed to the top's registers less the partition's own latency.
+# The lane, register and test clocks keep the tree builder. The stock
+# metrics report did not end within ten minutes behind the clock mux.
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
-export RAU_DETACH_MASTERS = fakeram_* fakeregfile_*
 export RAU_ROOT_REGISTERS = u_clocks.u_switch.u_sync_* u_clocks.u_switch.u_power_rst_* u_clocks.enable_*
-export RAU_CLOCK_BALANCE_TCL = $(RAU_FLOW)/rau_top/clock_balance.tcl
+export RAU_CLOCK_BALANCE_TCL = $(RAU_FLOW)/rau_top/column_balance.tcl
 export RAU_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
-export PRE_CTS_TCL = $(RAU_FLOW)/lib/pre_cts.tcl
+export PRE_CTS_TCL = $(RAU_FLOW)/rau_top/clock_tree.tcl
+export RAU_TREE_DRIVER = u_clocks.u_core_test_mux.u_nand_out
+export RAU_TREE_BUFFER = BUFx16f_ASAP7_75t_SL
+export RAU_TREE_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export RAU_TREE_REPEATER = BUFx24_ASAP7_75t_SL
+export RAU_TREE_GATE = ICGx5_ASAP7_75t_SL
+export RAU_TREE_WIDE_GATE = ICGx8DC_ASAP7_75t_SL
+export RAU_TREE_GATE_REGISTERS = 32
+export RAU_TREE_TAP_REGISTERS = 16
+export RAU_TREE_WIDE_TAP_REGISTERS = 32
+export RAU_TREE_BRANCH_LOAD = 30
+export RAU_TREE_MEMORY_TAP_PINS = 2
+export RAU_TREE_COLUMNS = 16
+export RAU_TREE_COLUMN_LOADS = 12
+export RAU_TREE_TRUNK_DEPTH = 4
+export RAU_TREE_CHANNEL_DEPTH = 5
+export RAU_TREE_REPEATER_DISTANCE = 125
 export POST_CTS_TCL = $(RAU_FLOW)/lib/post_cts.tcl
 
 # ROUTING

@@ -1,0 +1,128 @@
+rau_port: hand-built clock trees, routing and sign-off
+=====================================================
+
+The partition was rebuilt from synthesis with four changes from the first
+pass (``runs/rau_port_route.rst``): the core stands two rows in from the die
+edge, scan chains visit the flops of one clock gate together, both clock
+trees are built by hand, and the FIFO macros get their own M5 straps. It then
+routed clean and passed the whole ``signoff run`` except static IR drop (see
+the end). Run ``port-final-2``, commit 91a28a1 and later.
+
+.. image:: rau_port_final.png
+
+Floorplan
+---------
+
+With the core on the die edge, half of the bottom ground rail lay outside the
+die and the grid check failed. ``CORE_MARGIN = 0.54`` moves it in::
+
+  [INFO IFP-0100] Die BBox:  (  0.000  0.000 ) ( 111.117 34.091 ) um
+  [INFO IFP-0101] Core BBox: (  0.540  0.540 ) ( 110.538 33.480 ) um
+
+The floorplan check reads 52.5% starting utilization of the 3,623 um2 core.
+
+Scan order and hold
+-------------------
+
+In the first pass nearly all 2,060 hold buffers after the tree sat on scan
+inputs, since the serpentine order linked flops on gated and free branches.
+The stitch now groups the flops by the net on their clock pin and orders the
+groups by their centres. With the stock tree the repair then needed 1,045
+buffers, and its worst endpoint was a data pin (``bw_data[232]``), not a
+scan input.
+
+Clock trees
+-----------
+
+The stock tree reached the core registers 238 to 278 ps after the pin at SS.
+Every clock gate got a tree of its own below a tree of the gates, and the
+latency balancer then put four BUFx24 (about 100 ps) at the root of the free
+registers' branch to match::
+
+     1    3.2   13.2   35.4   55.6 ^ delaybuf_6_cclk/Y (BUFx24_ASAP7_75t_L)
+     1    2.8   11.5   26.4   82.0 ^ delaybuf_7_cclk/Y (BUFx24_ASAP7_75t_L)
+     1    2.5   11.2   25.5  107.5 ^ delaybuf_8_cclk/Y (BUFx24_ASAP7_75t_L)
+     1    3.9   12.1   25.6  133.2 ^ delaybuf_9_cclk/Y (BUFx24_ASAP7_75t_L)
+
+The same latency, set against input budgets that count from the mean
+register, put two 106 ps hold cells on most inputs.
+
+``flow/rau_port/clock_tree.tcl`` now builds both trees before the tree step
+and keeps the tree builder off their nets. Each clock has a root buffer at
+the centre of its loads, branch buffers of at most 30 fF of load, a clock
+gate where the RTL has one, and tap buffers over at most 16 registers; the
+three wide gates hang on the root and drive taps of 32. Buffers and gates
+are SLVT. After the FIFO clock pins are put back, ``leaf_sizes.tcl`` gives
+each tap the size whose registers' mean arrival is nearest the clock's
+mean::
+
+  clock tree cclk: 694 registers on 64 taps, 64 gates, 2 wide gates on the root, 16 branches
+  clock tree lclk: 663 registers on 64 taps, 0 gates, 1 wide gates on the root, 8 branches
+  leaf sizes, round 2: 53 resized, targets 141.2 137.1 ps
+
+A first version let each small gate drive its 16 registers itself. Signoff's
+clock check found 123 register clock pins over the 60 ps slew limit at TT
+(94.9 ps at ``u_filter.head_seq[626]``, behind an ICGx8DC). Taps under every
+gate cured it; the worst clock pin slew at SS is now 68.6 ps, at one tap of
+the filter.
+
+The project's clock tree measure on the final database (``make
+check-clock-tree-port PORT_STAGE=6_final``), partition pin to register or
+macro clock pin:
+
+=================  ===========  ===========  ==========  ===========
+tree, corner       stock tree   hand-built   hand-built  limit (both
+                   (first pass) SS (ps)      skew (ps)   levels)
+=================  ===========  ===========  ==========  ===========
+core, SS           233.6-291.8  103.3-152.9  49.6        600 / 100
+core, FF                        65.8-112.0   46.2        600 / 100
+lane, SS           228.1-248.9  122.6-140.4  17.9        350 / 80
+lane, FF                        75.8-89.7    14.0        350 / 80
+=================  ===========  ===========  ==========  ===========
+
+The plan gives the partition 100 ps and a spread of 20 ps of the core tree;
+the hand-built tree is 53 ps longer and 30 ps wider than that, with the FIFO
+read clock pins the latest sinks. Both levels together stay within the
+specification's limits only if the top's part is short enough (see
+``runs/rau_top_route.rst``).
+
+Power grid
+----------
+
+The first routed run passed every check but static IR drop: 2.54% on VDD
+and 2.55% on VSS against 1%, both at the three FIFO macros (the cells'
+worst was 0.55%). Their M4 supply bars were crossed by one M5 strap of each
+net. The macro grid now adds M5 straps at 1.08 um pitch over each FIFO
+macro, joined to the M6 straps above.
+
+Routing and timing
+------------------
+
+Global route: no overflow, 108,585 um of wire, 44 hold buffers more.
+Detailed route ended clean after five passes (4,504, 543, 375, 7, 0
+markers), in a few minutes on six threads; the first pass, with 2,060 hold
+buffers and the stock tree at 73% utilization, took about 30 minutes a pass.
+
+=======================  ============  ============  =============
+figure                   first pass    this run      stage
+=======================  ============  ============  =============
+hold buffers, tree       2,060         778           clock tree
+hold buffers, route      130           44            global route
+utilization              73%           67%           final
+setup high, SS           +44.9 ps      +124.0 ps     GRT / final
+setup low, SS            +190.1 ps     +269.1 ps     GRT / final
+setup shift, SS          +3011.0 ps    +3006.7 ps    GRT / final
+hold, FF                 +14.4 ps      +12.0 ps      GRT / final
+cells                    13,748        12,158        GRT / final
+SLVT share                0.2%         2.5%          final
+=======================  ============  ============  =============
+
+The final figures are the flow's own report on the extracted database
+(``make timing-port STAGE=6_final``), at SS and FF together.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/rau_port.toml`` result and its figures are
+in ``runs/signoff.csv``. Not run on this database: flat timing with the top
+(the top is not yet routed).
