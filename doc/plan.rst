@@ -839,16 +839,18 @@ The RTL freeze candidate is commit 9244fd9. The changes since the trial
 netlist came from the top's placements (runs ``top-place-3`` to
 ``top-place-5``): the grant drives only its register, a dropped arrival's slot
 is freed a cycle after execute, and the hairpin reads its head row through a
-one-hot pointer and selects its ready flag among precomputed outcomes. Its
-placement (run ``top-place-6``) misses by 115.5 ps on the head advance forward
-from the window macros, which the same engine met within 35 ps in
-``top-place-3s``, so the window macros' place against the engine is still
-open. The die and the partition outline
-stay open until both levels are routed:
+one-hot pointer and selects its ready flag among precomputed outcomes. No
+RTL changed in the second pass. Its placements with setup repair after
+detailed placement read -0.1 ps in ``high`` twice in a row (``top-place-8``,
+``top-place-9``); the earlier spread of -35 to -258 ps came from judging
+placements before any setup repair.
 
-=========  =============  =============  ================================================
-level      die (um)       core (um)      utilization
-=========  =============  =============  ================================================
-rau_port   110.1 x 33.0   110.1 x 33.0   52.5% at the floorplan, 72.3% after global route
-rau_top    975.3 x 179.0  975.3 x 179.0  41% at the floorplan
-=========  =============  =============  ================================================
+The die and core of each level from the second pass (runs
+``port-final-3`` and ``top-place-9``):
+
+=========  =================  ==============================  ==========================================
+level      die (um)           core (um)                       utilization
+=========  =================  ==============================  ==========================================
+rau_port   111.117 x 34.091   0.54 in from every die edge     52.5% at the floorplan, 67% after routing
+rau_top    983.936 x 180.091  0.54 in from every die edge     not measured in this pass
+=========  =================  ==============================  ==========================================

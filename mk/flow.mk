@@ -171,10 +171,13 @@ $(TOP_STAMPS)/route.sha: FORCE
 $(TOP_STAMPS)/finish.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),flow/lib/final_timing.tcl flow/lib/timing_summary.tcl flow/rau_top/final_supplies.tcl,FINISH)
 
+# The top has no shift hold pass: in shift every tree takes tclk, and the
+# register port's data into the core tree missed hold by 613 ps at 704
+# endpoints; the pass's 1,969 buffers could not be legalized in the west
+# strip (DPL-0036). Those misses stay open.
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
 	$(call orfs,rau_top) do-4_1_cts
-	FLOW_DB=$(FLOW_ROOT)/$(TOP_RESULTS)/4_1_cts.odb FLOW_OUT=$(FLOW_ROOT)/$(TOP_RESULTS)/4_cts.odb \
-	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	cp $(TOP_RESULTS)/4_1_cts.odb $@
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
 	$(call orfs,rau_top) do-5_1_grt

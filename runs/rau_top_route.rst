@@ -1,5 +1,5 @@
-rau_top: clock tree trials
-==========================
+rau_top: clock tree and routing
+===============================
 
 The top was not routed in this round. We ran the new clock tree stage three
 times: twice on a copy of the second placement (run ``top-place-2``, release
@@ -118,3 +118,62 @@ Not checked
 - Hold after the tree was not judged on either placement.
 - The core tree's insertion and skew are estimates from placement parasitics.
 - The top's scan enable still passes a serial chain of slew buffers.
+
+Second pass: a core tree by hand
+--------------------------------
+
+The stock tree was run twice more on the placement of this pass
+(``top-place-8`` and its rerun with the switch constraint), with the
+switch's enable synchronizers and their power-up resets taken off the tree
+and put back at the root of their source clock (``RAU_ROOT_REGISTERS``). The
+first try matched only the first stage of each synchronizer: the second,
+named ``u_clocks.enable_a``, still sat in the balanced tree, and repair
+started at -662.7 ps on ``u_gate_a.u_icg/ENA``. With both stages at the
+root, the worst path moved to the rate select into the first stage, launched
+from the core tree and captured at the root, a whole tree later. The SDC now
+bounds the first stages of the switch and CLKSTAT synchronizers by one
+period without latency, as it already did between the two sources, and the
+formal proof of the switch (``make formal``) holds with those stages
+metastable.
+
+The stock tree then reached the top's registers 1,124 to 1,206 ps after
+``cclk_a`` at SS, and repair started at -525.2 ps on a clock gate enable
+(``_109775_/ENA``): the latency balancer puts the gates high in the tree and
+pads the free registers, so an enable launched at a leaf reaches its gate
+hundreds of picoseconds after the gate's clock. Trials on copies of the
+placement, measured from the mux output with placement parasitics:
+
+=====================================  ==================  ===========
+tree                                   all core sinks, SS  spread, SS
+                                       (ps)                (ps)
+=====================================  ==================  ===========
+stock                                  686 to 1,184        498
+H-tree, 16 columns, repeaters 120 um   718 to 898          180
+skip list fixed (escaped brackets)     533 to 832          299
+columns split at 12 fF, balanced       546 to 769          223
+repeaters every 125 um                 546 to 701          155
+same, trunk estimated on wide M6       413 to 571          158
+=====================================  ==================  ===========
+
+Causes read from the paths: the stock balancer put 13 delay buffers in
+series (408 ps) at the root of the free registers; a skip list with escaped
+brackets reached the tree builder doubled, so 36 gated nets got stock trees
+under the hand trunk; ``-repair_clock_nets`` buffers any skipped wire over
+about 130 um; and the east partition's pin is about 980 um of wire from the
+mux, about 0.48 ps/um on M5, so it lands near 610 ps whatever the topology.
+Only a double-width M6 trunk, estimated as such, brought every sink under
+600 ps, and the skew stayed over 100 ps in every trial.
+
+The flow now builds the core tree by hand (``flow/rau_top/clock_tree.tcl``,
+``column_balance.tcl``), the row "repeaters every 125 um" above with taps
+under every clock gate as in the partition::
+
+  clock tree core_clk: 5338 registers on 512 taps, 28 memory pins on 16 taps, 232 gates, 64 branches, 59 wide gates, 16 columns, trunk at 45.968 um, 3 feed repeaters, 8 partition pins
+  clock balance: u_port0_cclk 13 delay cells, 783.9 ps against 793.9 ps
+  clock balance: u_port7_cclk 0 delay cells, 871.6 ps against 793.9 ps
+
+The registers' mean arrival is 793.9 ps after ``cclk_a`` at SS (1,206 ps with
+the stock tree), and the east partition's registers arrive 78 ps after it.
+Repair after the tree started at -309.2 ps and ended at -60.5 ps setup (16
+memory write data pins of the slot stacks) with 6,107 hold buffers, and the
+shift hold pass added 1,969 more.

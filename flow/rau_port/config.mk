@@ -63,7 +63,7 @@ export SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE
 # Both trees are built by hand: root, branch, clock gate where there is
-# one, and a tap buffer over at most 16 registers. The tree builder gave each
+# one, and a tap buffer over at most 12 registers. The tree builder gave each
 # clock gate a tree of its own and padded the free registers to match,
 # 208 to 266 ps at SS. Tree buffers and gates are SLVT, about 20 ps
 # faster than LVT. The tree step's own repair is skipped, and POST_CTS_TCL
@@ -77,12 +77,12 @@ export RAU_TREE_BUFFER = BUFx16f_ASAP7_75t_SL
 export RAU_TREE_GATE = ICGx5_ASAP7_75t_SL
 export RAU_TREE_WIDE_GATE = ICGx8DC_ASAP7_75t_SL
 export RAU_TREE_GATE_REGISTERS = 32
-export RAU_TREE_TAP_REGISTERS = 16
+export RAU_TREE_TAP_REGISTERS = 12
 export RAU_TREE_WIDE_TAP_REGISTERS = 32
 export RAU_TREE_BRANCH_LOAD = 30
 export RAU_CLOCK_BALANCE_TCL = $(RAU_FLOW)/rau_port/leaf_sizes.tcl
-# BUFx10 is left out: one tap of it left a register clock pin at 62 ps of
-# slew at TT, over the 60 ps limit.
+# Taps of 16 registers, one of which also takes a FIFO read clock pin after
+# the tree, left a clock pin at 62 ps of slew at TT (limit 60).
 export RAU_BALANCE_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export RAU_BALANCE_GATES = ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
 
