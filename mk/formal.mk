@@ -43,7 +43,8 @@ formal-bad: tests/cases/clk_switch_no_interlock.patch
 	! (cd $(FORMAL_BAD)/tests/formal && sby -f -d $(FORMAL_ROOT)/bad/safety rau_clocks.sby safety) \
 	  > $(FORMAL_BAD)/safety.log 2>&1
 	grep -q "DONE (FAIL" $(FORMAL_BAD)/safety.log
-	grep -q "failed assertion rau_clocks_formal.enables_exclusive" $(FORMAL_BAD)/safety.log
+	# Any of the switch's safety properties may give the first counterexample.
+	grep -qE "failed assertion rau_clocks_formal\.(enables_exclusive|gates_exclusive|gates_apart|pulse_width)" $(FORMAL_BAD)/safety.log
 	@grep "failed assertion" $(FORMAL_BAD)/safety.log
 	@echo "formal-bad: the bad case failed as planted"
 
