@@ -345,3 +345,11 @@ from the partition's views taken at global route, whose clock latency the
 top has not yet matched; it is repaired after the top's tree. Not checked at
 this stage: flat timing and the top's synthesis, which is unchanged at
 69,628 cells.
+
+The top was placed once more (``top-place-9``) after the SDC gained the
+bound on the switch synchronizers and the flow's new nets got names of their
+own, from synthesis with the same RTL. It read the same -0.1 ps in ``high``,
++380.3 ps in ``low`` and +578.1 ps in ``shift``, with 77,679 cells and 0.1%
+SLVT, so the 5% aim now holds from one placement to the next.
+
+.. image:: rau_top_place9.png

@@ -177,3 +177,24 @@ the stock tree), and the east partition's registers arrive 78 ps after it.
 Repair after the tree started at -309.2 ps and ended at -60.5 ps setup (16
 memory write data pins of the slot stacks) with 6,107 hold buffers, and the
 shift hold pass added 1,969 more.
+
+With the shift hold pass, every tree takes ``tclk``, and the register port's
+data into the core tree missed hold by up to 612.8 ps at 704 endpoints (the
+register tree is short, the core tree about 600 ps long). The pass inserted
+1,969 buffers around the register port in the west strip, and detailed
+placement could not legalize them (``DPL-0036``). The top now skips that
+pass, and its shift hold misses stay open.
+
+Global route (``top-grt-2``) started on the tree's database at 10:18 and was
+still running extra iterations to remove overflow at the 17th of 30 an hour
+later, when it was stopped to leave the machine to the partition's sign-off
+and CI. The placement picture (``runs/rau_top_place9.png``) shows why: the
+release engine, egress staging and hairpin crowd the four centre columns
+and the centre of the south strip, while the east and west ends hold little
+but their bank pairs, and the tree's 6,107 hold buffers went mostly into the
+same area. The next placement should spread the egress lanes under their
+banks (a region for each lane's staging) or lower the density in the centre
+before routing is tried again.
+
+Not checked in this pass: routing, extraction, GDS and the whole sign-off
+of the top; the core tree on routed wires; the lane trees at the top.

@@ -35,3 +35,10 @@ top-place-7,rau_top,detailed placement,shift,-79.4,-124.9,-48.1,,14620,77631,rau
 top-place-8,rau_top,detailed placement,high,-0.1,-0.1,-48.1,,14443,77653,rau_top_place.rst
 top-place-8,rau_top,detailed placement,low,380.4,0.0,-48.1,,14443,77653,rau_top_place.rst
 top-place-8,rau_top,detailed placement,shift,586.3,0.0,-48.1,,14443,77653,rau_top_place.rst
+top-place-9,rau_top,detailed placement,high,-0.1,-0.1,-20.8,,14440,77679,rau_top_place.rst
+top-place-9,rau_top,detailed placement,low,380.3,0.0,-20.8,,14440,77679,rau_top_place.rst
+top-place-9,rau_top,detailed placement,shift,578.1,0.0,-20.8,,14440,77679,rau_top_place.rst
+top-cts-2,rau_top,clock tree,high,-60.5,-362.4,,,,,rau_top_route.rst
+port-final-5,rau_port,final,high,122.3,0.0,13.0,0,2113,12225,rau_port_final.rst
+port-final-5,rau_port,final,low,267.5,0.0,13.0,0,2113,12225,rau_port_final.rst
+port-final-5,rau_port,final,shift,2994.1,0.0,13.0,0,2113,12225,rau_port_final.rst

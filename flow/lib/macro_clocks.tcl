@@ -65,6 +65,7 @@ proc detach_macro_clocks {} {
 }
 
 proc attach_macro_clocks {} {
+    set ::macro_taps 0
     set block [ord::get_db_block]
     foreach entry $::macro_clock_pins {
         lassign $entry name pin registers
@@ -94,6 +95,24 @@ proc attach_macro_clocks {} {
             if {$net ne "NULL" && $register_pin in [clock_sinks $net]} {
                 set leaf $net
             }
+        }
+        set driver [$leaf getFirstOutput]
+        if {[info exists ::env(RAU_MACRO_TAP)] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            # A tap of the pin's own beside the macro edge, fed from the
+            # nearest register's branch. Hung on that register's tap, the
+            # pin's wire pushed a register clock pin over the slew limit.
+            set branch [[[$driver getInst] findITerm A] getNet]
+            set master [[ord::get_db] findMaster $::env(RAU_MACRO_TAP)]
+            set tap [odb::dbInst_create [ord::get_db_block] $master macro_tap_[incr ::macro_taps]]
+            set tap_net [odb::dbNet_create [ord::get_db_block] macro_tap_${::macro_taps}_net]
+            $tap_net setSigType CLOCK
+            [$tap findITerm A] connect $branch
+            [$tap findITerm Y] connect $tap_net
+            $tap setLocation [expr {$x - [$master getWidth] - round(1.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}] $y
+            $tap setPlacementStatus PLACED
+            $iterm connect $tap_net
+            puts "macro clocks: $name/$pin on its own tap from [$branch getName]"
+            continue
         }
         $iterm connect $leaf
         puts "macro clocks: $name/$pin on [$leaf getName] beside [$nearest getName]"

@@ -70,6 +70,7 @@ export SETUP_SLACK_MARGIN = 0
 # repairs once the SDC has been read again with the tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export RAU_DETACH_MASTERS = fakeregfile_32x46
+export RAU_MACRO_TAP = BUFx12f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(RAU_FLOW)/rau_port/clock_tree.tcl
 export POST_CTS_TCL = $(RAU_FLOW)/lib/post_cts.tcl
 export RAU_TREE_CLOCKS = cclk lclk
@@ -81,8 +82,6 @@ export RAU_TREE_TAP_REGISTERS = 12
 export RAU_TREE_WIDE_TAP_REGISTERS = 32
 export RAU_TREE_BRANCH_LOAD = 30
 export RAU_CLOCK_BALANCE_TCL = $(RAU_FLOW)/rau_port/leaf_sizes.tcl
-# Taps of 16 registers, one of which also takes a FIFO read clock pin after
-# the tree, left a clock pin at 62 ps of slew at TT (limit 60).
 export RAU_BALANCE_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export RAU_BALANCE_GATES = ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
 
