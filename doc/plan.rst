@@ -846,7 +846,7 @@ detailed placement read -0.1 ps in ``high`` twice in a row (``top-place-8``,
 placements before any setup repair.
 
 The die and core of each level from the second pass (runs
-``port-final-3`` and ``top-place-9``):
+``port-final-5`` and ``top-place-9``):
 
 =========  =================  ==============================  ==========================================
 level      die (um)           core (um)                       utilization

@@ -152,11 +152,22 @@ The final figures are the flow's own report on the extracted database
 Sign-off
 --------
 
-SIGNOFF_RESULT
+The whole ``signoff run signoff/rau_port.toml --record`` on ``port-final-5``
+ends in::
 
-Scan shift on the final netlist of ``port-final-4`` (``make scan-shift-port
-SCAN_STAGE=6_final``) passes both chains (2,078 flops on ``cclk``, 777 on
-``lclk``); it was not run again on ``port-final-5``, whose scan order is the
-same. Not run on
+  SIGNOFF PASS rau_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are in ``runs/signoff.csv``: setup +116.9 ps and hold +13.0 ps
+across the modes and corners, 24.6 mW, 87,158 um of wire, 10,729
+synthesized cells. DRC ran on 36 of the die's 48 windows (signoff's
+default draw), and 14,398 markers in 14 rules that stock blocks break too
+were not judged; mutants 86.7% (all) and 75.0% (control) by the bench
+alone, survivor 4 equivalent in use (``runs/mutants.rst``). Its notes also
+state that the FIFO register files are black boxes taken as their LEF pins
+and have typical timing views only, so paths touching them are estimates.
+
+Scan shift on the final netlist (``make scan-shift-port SCAN_STAGE=6_final``)
+passes both chains (2,078 flops on ``cclk``, 777 on ``lclk``) on
+``port-final-4`` and ``port-final-5``. Not run on
 this database: flat timing with the top, the four-state reset simulation and
 the rate switch, which need the routed top.

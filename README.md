@@ -19,22 +19,26 @@ south strip. The logic crowds the centre columns while the east and west
 ends stay nearly empty, which is where global routing of the top now
 struggles.
 
+![rau_port after routing](runs/rau_port_final.png)
+
+The partition after routing (run `port-final-5`), 111.1 x 34.1 um, with its
+three FIFO register files in the middle row.
+
 ## Status
 
-The design is **not signed off**. Figures below come from commit bc1b38d and
-the runs named beside them; `runs/` holds each run's record and
+The design is **not signed off** as a whole. Figures below come from commit
+ff6c5f0 and the runs named beside them; `runs/` holds each run's record and
 `runs/table.csv` the table of runs.
 
-- The partition `rau_port` is routed and written to GDS. Its whole `signoff
-  run` passes every check but one: a single register clock pin at 61.9 ps of
-  slew at TT against 60 ps (run `port-final-3`). A rebuild with taps of 12
-  registers, meant to cure it, was running when these figures were taken.
+- The partition `rau_port` is signed off: its whole `signoff run` ends in
+  **SIGNOFF PASS** on the routed, extracted database and its GDS (run
+  `port-final-5`, figures in `runs/signoff.csv`).
 - The top `rau_top` is placed within the 5% aim, at -0.1 ps in `high` at SS
   in two placements in a row (`top-place-8`, `top-place-9`), and has its core
   clock tree (built by hand, about 800 ps after `cclk_a` at SS instead of
   1,210 ps with the stock tree). Its global route was still removing overflow
-  at the end of this pass, so it has no detailed route, GDS or whole
-  `signoff run`.
+  when it was stopped in this pass, so it has no detailed route, GDS or whole
+  `signoff run`, and the unit is not signed off.
 - The RTL freeze candidate is commit 9244fd9, unchanged in this pass
   (commit 14c3133 adds only simulation checks).
 
@@ -42,26 +46,26 @@ the runs named beside them; `runs/` holds each run's record and
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-3` (runs/signoff.csv) |
-| cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-3` |
-| setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +129.9 / +269.1 / +3006.7 ps on the extracted final database | `port-final-2`, `port-final-3` (runs/rau_port_final.rst) |
+| egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-5` (runs/signoff.csv) |
+| cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-5` |
+| setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +122.3 / +267.5 / +2994.1 ps on the extracted final database (signoff: +116.9 ps worst over modes and corners) | `port-final-5` (runs/rau_port_final.rst) |
 | setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | -0.1 / +380.3 / +578.1 ps after placement, ideal clocks; -60.5 ps in `high` after the tree's repair | `top-place-9`, `top-cts-2` |
-| hold at FF | slack at least 0 | partition +8.6 ps (final); top not routed, shift hold misses by up to 613 ps on the register port's data (no shift hold pass at the top) | `port-final-3`, `top-cts-2` |
-| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 103.3 to 152.9 ps at SS, skew 49.6 ps; the top's hand tree puts the registers about 620 ps after the mux and the east partition 78 ps later (placement estimate) | `port-final-2`, `top-cts-2` (runs/rau_top_route.rst) |
-| lane clock insertion and skew | 350 ps and 80 ps | inside the partition 122.6 to 140.4 ps at SS, skew 17.9 ps; the top's part not measured on a routed tree | `port-final-2` |
-| partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-2` |
+| hold at FF | slack at least 0 | partition +13.0 ps (final); top not routed, shift hold misses by up to 613 ps on the register port's data (no shift hold pass at the top) | `port-final-5`, `top-cts-2` |
+| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 106.2 to 156.9 ps at SS, skew 50.7 ps; the top's hand tree puts the registers about 620 ps after the mux and the east partition 78 ps later (placement estimate) | `port-final-5`, `top-cts-2` (runs/rau_top_route.rst) |
+| lane clock insertion and skew | 350 ps and 80 ps | inside the partition 125.6 to 141.1 ps at SS, skew 15.5 ps; the top's part not measured on a routed tree | `port-final-5` |
+| partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
 | top channels | at most 12 um | widest 10.01 um | floorplan check of the base placement at 51caaaf |
-| SLVT share | at most 32% of cells | 2.5% (partition, final), 0.1% (top, placement) | `port-final-2`, `top-place-9` |
-| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition passes signoff's 1% (2.5% before the FIFO straps); top not run | `port-final-3` |
+| SLVT share | at most 32% of cells | 3.1% (partition, final), 0.1% (top, placement) | `port-final-5`, `top-place-9` |
+| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition passes signoff's 1% (2.5% before the FIFO straps); top not run | `port-final-5` |
 | rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | 394.7 ps low phase at SS on a trial tree of the first pass; not run on the hand-built trees; traffic on RTL only (bench `rateswitch`) | runs/rate_switch.rst |
 | glitch-free switch | both gates never open together | proven with metastable synchronizer stages (`make formal`), when software changes RATE only after CLKSTAT shows the last selection | `make formal` at 1884b19 |
-| scan shift through every chain | load and unload match | 20 chains at the top and 2 in the partition pass on the placed netlists of the first pass | runs/scan_shift.rst |
+| scan shift through every chain | load and unload match | both partition chains pass on its final netlist; the top's 20 chains on the placed netlists of the first pass only | `port-final-5`, runs/scan_shift.rst |
 | four-state reset, no unknown control output | none unknown | passes on the synthesized and placed netlists of the first pass (scan outputs not judged) | runs/scan_shift.rst |
-| synthesized cells, `rau_port` | at most 60,000 (1.5 x 40,000) | 10,729 | `port-final-3` |
+| synthesized cells, `rau_port` | at most 60,000 (1.5 x 40,000) | 10,729 | `port-final-5` |
 | synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **69,628** | top synthesis of this pass |
 | coverage, lines and branches | 90% | top 100% and 99.8%, partition 100% and 100% | runs/coverage.rst at fe52add |
 | mutants, `rau_top` (all / control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivors 21 and 22 are equivalent in use | runs/mutants.rst at 874331c |
-| mutants, `rau_port` (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; survivor 4 is equivalent in use | `port-final-3` |
+| mutants, `rau_port` (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (bench alone 86.7% and 75.0%); survivor 4 is equivalent in use | `port-final-5` |
 
 ## What is closed and what is open
 
@@ -82,10 +86,10 @@ Closed:
   placements in a row, since setup repair runs after detailed placement.
   Earlier placements were judged before any setup repair, which is why they
   moved by 50 to 200 ps between runs.
-- The partition through GDS: hand-built clock trees (core 103 to 153 ps at
-  SS, against 234 to 292 ps with the stock tree), 778 hold buffers instead of
-  2,060, routing clean in five passes, and every sign-off check passed but
-  one clock pin's slew (see Open).
+- The partition `rau_port`: SIGNOFF PASS on its routed database and GDS
+  (`port-final-5`), with hand-built clock trees (core 106 to 157 ps at SS,
+  against 234 to 292 ps with the stock tree), 770 hold buffers instead of
+  2,060, its own FIFO straps and clock taps, and routing clean in minutes.
 - The flow's stages to GDS at both levels, the partition views written one
   corner a session, the project's own checks, each with a planted bad case
   that fails, and `make signoff`.
@@ -93,13 +97,17 @@ Closed:
 Open (each row in `signoff/pending` where it is a signoff item or one of the
 project's own checks):
 
-- The partition's last sign-off miss: one register clock pin at 61.9 ps of
-  slew at TT (limit 60), on a tap that also drives a FIFO read clock.
 - The top's global route did not end within this pass: the logic crowds the
   centre columns and the centre of the south strip (see the picture), and
   the clock tree added 6,107 hold buffers there. Detailed route, GDS, IR, the
   whole `signoff run`, flat timing, clock measure and rate switch on routed
   levels wait for it.
+- The top's tree (`top-cts-2`) was balanced against the views of an earlier
+  partition build, before the partition's last two tree changes; it is to be
+  built again on the views of `port-final-5`.
+- The partition's own core tree is 57 ps longer and 31 ps wider than the
+  plan's 100 ps and 20 ps, which the top's part must make up.
+- `make signoff` from a clean checkout has not been timed in this pass.
 - The top's core tree: registers about 620 ps after the mux (limit 600), the
   east partition 78 ps after the rest; only a double-width M6 trunk brought
   every sink under 600 ps in trials, and skew stayed over 100 ps.
