@@ -16,8 +16,7 @@ along the north edge, each bank pair under its partition, the slot stacks
 and window macros in the centre columns with the windows at the foot of the
 bank row, and the release engine, egress and hairpin in the centre of the
 south strip. The logic crowds the centre columns while the east and west
-ends stay nearly empty, which is where global routing of the top now
-struggles.
+ends stay nearly empty, and the top's global route overflows in the centre.
 
 ![rau_port after routing](runs/rau_port_final.png)
 
