@@ -432,8 +432,8 @@ Floorplan
    |    +-------+-------+-------+-------+-------+-------+-------+-------+
    |    |               channel 10 um, core clock trunk                 |  10 um
    |    +-------+-------+-------+-------+-------+-------+-------+-------+
-   | W  | B0    | B1    | B2 S0 | B3 H8 | H9 B4 | S1 B5 | B6    | B7    |  84 um
-   |    |       |       |       |  W0   |  W1   |       |       |       |
+   | W  | B0    | B1 H8 | B2 S0 | B3 W0 | W1 B4 | S1 B5 | H9 B6 | B7    |  84 um
+   |    |       |       |       |       |       |       |       |       |
    |    +-------+-------+-------+-------+-------+-------+-------+-------+
    |    | read lanes A and B -->  |  release, egress  |  <-- read lanes |  48 um
    +----+---------------------------------------------------------------+
@@ -445,10 +445,16 @@ Floorplan
   between the lane logic under the north pins and the core logic above the
   bank pins.
 - Each bank pair is two ``fakeram_256x128`` mirrored so that their pin edges
-  face the 10 um channel between them. The hairpin pairs H8 and H9, the slot
-  stacks S0 and S1 (two ``fakeram_256x64`` each, one stack per stream) and the
-  window macros W0 and W1 sit in the bank row next to the centre, beside the
-  release engine and egress.
+  face the 10 um channel between them. The slot stacks S0 and S1 (two
+  ``fakeram_256x64`` each, one stack per stream) and the window macros W0 and
+  W1 sit in the bank row next to the centre, beside the release engine. The
+  hairpin pairs H8 and H9 stand one column further out than the slot stacks,
+  beside B1 and B6, so that the bank row at the centre is free for the
+  release engine, egress and hairpin logic on every routing layer. Over a
+  macro only M6 runs east-west, and with the hairpin pairs at the centre the
+  top's global route could not remove its overflow there (run
+  ``top-grt-2``). The read mux keeps H8 on its west bus and H9 on its east
+  bus, each read as a near bank.
 - The release engine, the egress staging and the hairpin and egress port
   registers sit in the south strip at the centre, next to the ``hp_*`` and
   ``eg_*`` pins.

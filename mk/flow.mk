@@ -163,21 +163,21 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_STAMPS)/detail
 	$(call orfs,rau_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(TOP_STAMPS)/cts.sha: FORCE
-	$(call stamp,$(TOP_CONFIG),flow/rau_top/clock_tree.tcl flow/rau_top/column_balance.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/macro_clocks.tcl flow/lib/shift_hold.tcl flow/lib/connect_supplies.tcl flow/rau_top/clock_balance.tcl,CLOCK TREE)
+	$(call stamp,$(TOP_CONFIG),flow/rau_top/clock_tree.tcl flow/rau_top/column_balance.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/macro_clocks.tcl flow/lib/shift_hold.tcl flow/lib/connect_supplies.tcl flow/rau_top/clock_balance.tcl flow/rau_top/shift_balance.tcl,CLOCK TREE)
 
 $(TOP_STAMPS)/route.sha: FORCE
-	$(call stamp,$(TOP_CONFIG),/dev/null,ROUTING)
+	$(call stamp,$(TOP_CONFIG),flow/rau_top/route_layers.tcl,ROUTING)
 
 $(TOP_STAMPS)/finish.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),flow/lib/final_timing.tcl flow/lib/timing_summary.tcl flow/rau_top/final_supplies.tcl,FINISH)
 
-# The top has no shift hold pass: in shift every tree takes tclk, and the
-# register port's data into the core tree missed hold by 613 ps at 704
-# endpoints; the pass's 1,969 buffers could not be legalized in the west
-# strip (DPL-0036). Those misses stay open.
+# The top's shift step delays the tclk input of the register and lane test
+# muxes to the core tree (flow/rau_top/shift_balance.tcl) and leaves its
+# remaining shift hold misses open (RAU_SHIFT_HOLD_REPAIR = 0).
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
 	$(call orfs,rau_top) do-4_1_cts
-	cp $(TOP_RESULTS)/4_1_cts.odb $@
+	FLOW_DB=$(FLOW_ROOT)/$(TOP_RESULTS)/4_1_cts.odb FLOW_OUT=$(FLOW_ROOT)/$(TOP_RESULTS)/4_cts.odb \
+	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
 	$(call orfs,rau_top) do-5_1_grt

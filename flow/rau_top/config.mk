@@ -42,10 +42,18 @@ export RAU_ABC_DONT_USE = *_ASAP7_75t_SL
 # scan, the bank row of 84 um memories and the south strip. A 48 um south
 # strip brings the die to the plan's 180 um, and gave the release engine and
 # egress room enough to place within 5% of the core period (run top-place-3s).
+# With the bank row kept free of logic, the south strip carries the
+# centre's east-west wiring: about 4,300 nets cross the die's middle, and
+# 48 um gave about 3,600 tracks there with the channel and M6 over the
+# macros (top-place-11). At 64.2 um, 60 rows more than 48, the die is
+# 196.3 um high and the rows keep the partition row where it was against
+# the north edge: at 64.0 the row above the partitions fell inside their
+# halo, and the lane inputs' buffers went under the partitions, whose
+# lane nets then crossed them on M7 alone (top-place-13).
 export RAU_WEST_STRIP = 20.0
 export RAU_CHANNEL = 10.0
 export RAU_MARGIN = 2.0
-export RAU_SOUTH_STRIP = 48.0
+export RAU_SOUTH_STRIP = 64.2
 RAU_PORT_SIZE = $(shell awk '$$1 == "SIZE" { print $$2, $$4 }' $(RAU_PORT_VIEWS)/rau_port.lef 2>/dev/null)
 RAU_DIE = $(shell echo $(RAU_PORT_SIZE) | awk '{ printf "%.3f %.3f", $(RAU_WEST_STRIP) + 8 * $$1 + 7 * $(RAU_CHANNEL) + 5.0, 2 * $(RAU_MARGIN) + $$2 + $(RAU_CHANNEL) + 84.0 + $(RAU_SOUTH_STRIP) }')
 # The core stands two rows in from the die edge, so that the edge rows'
@@ -77,6 +85,9 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # DETAILED PLACEMENT
+# Repair puts a few wire buffers deep inside the bank row's keep-outs, up
+# to 30 um from a legal row (top-place-11); the stock limit is 27 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 export POST_DETAIL_PLACE_TCL = $(RAU_FLOW)/lib/post_detail_place.tcl
 
 # CLOCK TREE
@@ -93,6 +104,11 @@ export SKIP_REPORT_METRICS = 1
 export RAU_ROOT_REGISTERS = u_clocks.u_switch.u_sync_* u_clocks.u_switch.u_power_rst_* u_clocks.enable_*
 export RAU_CLOCK_BALANCE_TCL = $(RAU_FLOW)/rau_top/column_balance.tcl
 export RAU_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+# In shift, the register and lane test muxes' tclk inputs are delayed to
+# the core tree, in the shift hold pass (shift_balance.tcl).
+export RAU_SHIFT_BALANCE_TCL = $(RAU_FLOW)/rau_top/shift_balance.tcl
+export RAU_SHIFT_DELAY_CELL = HB4xp67_ASAP7_75t_R
+export RAU_SHIFT_HOLD_REPAIR = 0
 export PRE_CTS_TCL = $(RAU_FLOW)/rau_top/clock_tree.tcl
 export RAU_TREE_DRIVER = u_clocks.u_core_test_mux.u_nand_out
 export RAU_TREE_BUFFER = BUFx16f_ASAP7_75t_SL
@@ -113,6 +129,8 @@ export RAU_TREE_REPEATER_DISTANCE = 125
 export POST_CTS_TCL = $(RAU_FLOW)/lib/post_cts.tcl
 
 # ROUTING
+# Global route's layer adjustments (flow/rau_top/route_layers.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(RAU_FLOW)/rau_top/route_layers.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
