@@ -435,7 +435,7 @@ Floorplan
    | W  | B0    | B1 H8 | B2 S0 | B3 W0 | W1 B4 | S1 B5 | H9 B6 | B7    |  84 um
    |    |       |       |       |       |       |       |       |       |
    |    +-------+-------+-------+-------+-------+-------+-------+-------+
-   |    | read lanes A and B -->  |  release, egress  |  <-- read lanes |  48 um
+   |    | read lanes A and B -->  |  release, egress  |  <-- read lanes |  64 um
    +----+---------------------------------------------------------------+
    west: clock mux, register port, scan      south centre: hp_* and eg_*
 
@@ -449,20 +449,28 @@ Floorplan
   ``fakeram_256x64`` each, one stack per stream) and the window macros W0 and
   W1 sit in the bank row next to the centre, beside the release engine. The
   hairpin pairs H8 and H9 stand one column further out than the slot stacks,
-  beside B1 and B6, so that the bank row at the centre is free for the
-  release engine, egress and hairpin logic on every routing layer. Over a
-  macro only M6 runs east-west, and with the hairpin pairs at the centre the
-  top's global route could not remove its overflow there (run
-  ``top-grt-2``). The read mux keeps H8 on its west bus and H9 on its east
-  bus, each read as a near bank.
+  beside B1 and B6, which leaves fewer macro columns for the centre's
+  east-west wiring to cross. Over a macro only M6 runs east-west, and with
+  the hairpin pairs at the centre the top's global route could not remove
+  its overflow there (run ``top-grt-2``). The read mux keeps H8 on its west
+  bus and H9 on its east bus, each read as a near bank.
 - The release engine, the egress staging and the hairpin and egress port
   registers sit in the south strip at the centre, next to the ``hp_*`` and
   ``eg_*`` pins.
 - A channel is the space between two partitions, between the partition row and
-  the bank row, or inside a bank pair. Each is at most 12 um. The gaps between
-  pairs in the bank row, and the south strip, are the top's placement areas.
-  They hold the bank control, holding FIFOs, read-lane pipeline registers and
-  hold buffers of their column.
+  the bank row, or inside a bank pair. Each is at most 12 um. The channel
+  under the partitions, the channels inside the bank pairs and the south
+  strip are the top's placement areas. They hold the bank control, holding
+  FIFOs, read-lane pipeline registers and hold buffers of their column.
+- Every other gap between two macros of the bank row is a keep-out (a
+  placement blockage, with the rows cut under it), and a gap wider than
+  40 um keeps a 5.4 um strip at its middle where a repair's buffer can be
+  legalized. Over a macro only M6 runs east-west, so logic in those gaps
+  reached its neighbours on one layer: with it there, about 2,300 nets
+  crossed the B3 column above the south strip against about 1,400 tracks
+  (``top-place-11``). The south strip is 64.2 um high, 60 rows more than the
+  48 um of the first pass, for the east-west wiring of the centre, about
+  4,300 nets across the die's middle.
 - Horizontal traffic (head broadcast, descriptors, frees, events, read lanes)
   runs on M4 and M6 in the channel and the south strip, and on M6 over the
   macros, which block only M1 to M4. M7 is the only top layer over the
@@ -523,7 +531,7 @@ strips:
    * - Bank row (height of a ``fakeram_256x128``)
      - 84
    * - South strip
-     - 48
+     - 64.2
    * - South margin
      - 2
 
@@ -535,7 +543,8 @@ centre of that strip, and the placed top missed the core period by 62 ps (run
 ``top-place-3``). With a 48 um strip the die is 975.3 x 179.0 um, 5.4:1, and
 the same RTL places within 5% of the period (run ``top-place-3s``). The
 partition row is thinner than the bank row, whose 84 um macros set most of
-the height.
+the height. For routing the strip grew to 64.2 um (die 983.936 x 196.291 um,
+5.0:1), with the bank row's gaps kept free of logic (see Floorplan).
 Under each 120 um column a bank pair takes 2 x 16.72 + 10 = 43.4 um, and the
 two columns next to the centre hold two pairs and a window macro, 6 um apart,
 in about 107 um. The bank row holds 434 um of bank pairs, 33 um of slot stacks
@@ -554,8 +563,12 @@ Channels and strip
   give 208 tracks on M4 and 156 on M6, less the trunk's wide M6 tracks, and M6
   over the bank row adds more, so the wires use about half of what is there.
 - The south strip carries the two read lanes, 2 x 256 return bits and about 24
-  request bits, so about 540 wires. Its 48 um give about 1,000 tracks on M4 and
-  750 on M6, of which the lanes use about a third.
+  request bits, so about 540 wires. Its 48 um gave about 1,000 tracks on M4 and
+  750 on M6, of which the lanes use about a third. The placed design, though,
+  has about 4,300 nets across the die's middle, most of them short nets of the
+  release engine, egress and read mux logic (``top-place-11``), which is why
+  the strip grew to 64.2 um and the global route reserves less of each layer
+  than the platform's quarter.
 - Inside a bank pair the 10 um channel holds the macros' M4 pins on both sides
   and about five hold buffers for each input pin (138 per macro), about 0.1
   um2 each, so some 140 um2 in 840 um2.

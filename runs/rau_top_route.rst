@@ -198,3 +198,110 @@ before routing is tried again.
 
 Not checked in this pass: routing, extraction, GDS and the whole sign-off
 of the top; the core tree on routed wires; the lane trees at the top.
+
+Third pass: a floorplan for routing
+-----------------------------------
+
+The second pass's global route (``top-grt-2``) was still removing overflow
+after an hour. Its congestion report, binned at 40 x 20 um, put almost all of
+the 27,000 units of overflow at x = 440 to 600 um, horizontal, over the whole
+height of the bank row. Counted on its placed database, 4,131 nets cross
+x = 470 um; 3,177 of them are under 100 um long, nets of the logic that
+global placement put into the gaps between the centre macros (hairpin pairs,
+window macros, B3 and B4). Those macros block M1 to M4, so over them only M6
+runs east-west, about 900 tracks in the 84 um row against some 2,000 nets
+there. Each step below was judged by global route on a copy of the placed
+database, three rip-up rounds with four or five threads
+(``build/scratch/ana/grt_try.tcl``, not part of the flow), reading the
+overflow that remained:
+
+==========================================  ================  ===========
+floorplan (run)                             horizontal        total
+                                            overflow (M2,     overflow
+                                            M4, M6)
+==========================================  ================  ===========
+second pass, tree built (``top-cts-2``)     140,500           144,314
+hairpin pairs beside B1, B6 (top-place-10)  77,000            81,738
+bank row kept free but a centre opening     67,700            71,822
+  (top-place-11)
+whole bank row kept free, 64 um strip       42,100            102,943
+  (top-place-13)
+same, layer reserves 0.15/0.10/0.05         7,600             66,929
+==========================================  ================  ===========
+
+- ``top-place-10`` moved the hairpin pairs one column out. The logic then
+  filled the centre of the bank row between the window macros and still
+  crossed the B3 and B4 columns beside it.
+- In ``top-place-11`` every gap between bank row macros but the pair channels
+  and a centre opening became a placement blockage. Global placement reads no
+  blockage: about 10,000 cells stood inside them after it. The rows are now cut
+  under each keep-out as well, and a gap wider than 40 um keeps a 5.4 um strip
+  at its middle; even so, one wire buffer of the placement repair sat 30 um
+  from a legal row, past detailed placement's stock 27 um, which is raised in
+  the configuration. The opening at the centre filled with read mux and
+  release logic, and 2,313 nets with every pin above the south strip crossed
+  the B3 column, against about 1,400 tracks there (M6 over the row plus the
+  channel).
+- ``top-place-13`` closed the opening and grew the south strip from 48 to
+  64 um. Its horizontal overflow fell to 42,100, but 58,000 units of vertical
+  overflow appeared over the partitions: at 64.0 um the one row between the
+  partition row and the north edge fell inside the partitions' 1 um halo, so
+  the lane inputs' buffers went under the partitions and each lane net
+  crossed a partition on M7. The strip is now 64.2 um, 60 rows more than 48,
+  which puts the partition row back where it was against the north edge.
+- With the platform's reserve of a quarter of every layer lowered to 0.15
+  on M2 and M3, 0.10 on M4 and M5 and 0.05 on M6 and M7
+  (``flow/rau_top/route_layers.tcl``), the same placement kept 7,600 units of
+  horizontal overflow after three rounds.
+
+.. image:: rau_top_place11.png
+
+Shift
+-----
+
+With every tree on ``tclk`` in shift, the register port's data into the core
+tree missed hold by up to 613 ps (``top-cts-2``). The shift step now delays
+the ``tclk`` input of the register test mux and of each lane test mux by
+``HB4xp67`` cells until its tree's sinks (the lanes: each partition's lane pin
+plus its fast view's 67 ps) meet the core tree's registers at their early
+arrival (``flow/rau_top/shift_balance.tcl``), and keeps the wire from
+``tclk`` to the test muxes from later repair. Two lessons from the trials:
+
+- Balanced in the tree step's session, against a probe clock in the
+  functional SDC, the lane pins read 760 ps there and 892 ps at the fast
+  corner's late arrival in the shift SDC, where hold is judged; the shift
+  hold pass then found 1,574 endpoints (worst -600.7 ps at
+  ``u_port0/ln_data[100]``) and inserted 8,106 buffers, which detailed
+  placement could not all legalize (``top-cts-4``, on ``top-place-11``). The
+  balance therefore runs in the shift hold session, with the shift SDC read.
+- Even balanced at their mean, the trees keep the derate between early and
+  late arrival over some 600 ps of clock path that they do not share, about
+  130 ps at FF, so cross-tree paths in shift still miss hold. The top's shift
+  hold repair is off (``RAU_SHIFT_HOLD_REPAIR = 0``) and those misses stay
+  open in the pending list.
+
+Global route on the new floorplan
+---------------------------------
+
+``top-place-14`` (south strip 64.2 um, bank row kept free, die 983.936 x
+196.291 um) placed at +0.1 ps in ``high`` after setup repair, and its tree
+step (``top-cts-6``) read +0.2 ps setup after repair and -19.3 ps hold at
+the hairpin's input registers (``u_hairpin.in_data``), which the repair
+could not mend. The core tree reaches the top's registers at 806 ps after
+``cclk_a`` at SS on the mean and ``u_port7``'s registers at 904 ps (98 ps
+late; the east partition is the farthest sink); the shift step put 3 to 14
+delay cells on each lane test mux and 12 on the register test mux, and its
+shift hold figures were -460.9 ps at SS and -89.7 ps at FF: balanced at the
+fast corner's early arrival, the delay cells grow more than the core tree's
+wires at SS.
+
+The flow's global route (``top-grt-3``, 14 threads) then ended with no
+overflow after 14 extra rounds, in 1,550 s: 5,161 units of horizontal
+overflow after round 5, 214 after round 10, none at the end. Total wire
+2,857,615 um; usage M2 20.7%, M3 17.3%, M4 24.0%, M5 12.4%, M6 33.3%,
+M7 3.8%::
+
+  [INFO GRT-0096] Final congestion report:
+  Total         24168064       4456212           18.44%             0 /  0 /  0
+
+.. image:: rau_top_place14.png
