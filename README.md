@@ -9,14 +9,15 @@ core clock (750 MHz in the low-rate variant). It is built as eight hardened
 port partitions (`rau_port`, `u_port0` to `u_port7`) under a top level
 (`rau_top`) with 50 SRAM macros, in three modes (`high`, `low`, `shift`).
 
-![rau_top after detailed placement](runs/rau_top_place9.png)
+![rau_top after detailed placement](runs/rau_top_place14.png)
 
-The top after detailed placement (run `top-place-9`): the eight partitions
-along the north edge, each bank pair under its partition, the slot stacks
-and window macros in the centre columns with the windows at the foot of the
-bank row, and the release engine, egress and hairpin in the centre of the
-south strip. The logic crowds the centre columns while the east and west
-ends stay nearly empty, and the top's global route overflows in the centre.
+The top after detailed placement (run `top-place-14`, 983.9 x 196.3 um): the
+eight partitions along the north edge, each bank pair under its partition,
+the hairpin pairs beside B1 and B6, the slot stacks and window macros in the
+centre columns, and the release engine, egress and hairpin in the centre of
+the 64 um south strip. The gaps between the bank row's macros are kept free
+of logic, so that the centre's east-west wiring runs where every layer is
+free; with that, the top's global route ends with no overflow.
 
 ![rau_port after routing](runs/rau_port_final.png)
 
@@ -26,20 +27,19 @@ three FIFO register files in the middle row.
 ## Status
 
 The design is **not signed off** as a whole. Figures below come from commit
-ff6c5f0 and the runs named beside them; `runs/` holds each run's record and
-`runs/table.csv` the table of runs.
+3eb2a8e (the top) and ff6c5f0 (the partition) and the runs named beside
+them; `runs/` holds each run's record and `runs/table.csv` the table of runs.
 
 - The partition `rau_port` is signed off: its whole `signoff run` ends in
   **SIGNOFF PASS** on the routed, extracted database and its GDS (run
   `port-final-5`, figures in `runs/signoff.csv`).
-- The top `rau_top` is placed within the 5% aim, at -0.1 ps in `high` at SS
-  in two placements in a row (`top-place-8`, `top-place-9`), and has its core
-  clock tree (built by hand, about 800 ps after `cclk_a` at SS instead of
-  1,210 ps with the stock tree). Its global route was still removing overflow
-  when it was stopped in this pass, so it has no detailed route, GDS or whole
-  `signoff run`, and the unit is not signed off.
-- The RTL freeze candidate is commit 9244fd9, unchanged in this pass
-  (commit 14c3133 adds only simulation checks).
+- The top `rau_top` has a new floorplan for routing (hairpin pairs one column
+  out, the bank row's gaps kept free of logic, a 64.2 um south strip), is
+  placed at +0.1 ps in `high` (`top-place-14`), has its hand-built core tree
+  on the final partition views (`top-cts-6`, +0.2 ps setup after repair) and
+  its global route ends with no overflow (`top-grt-3`). Its detailed route,
+  GDS and whole `signoff run` are not done, so the unit is not signed off.
+- The RTL freeze candidate is commit 9244fd9, unchanged in this pass.
 
 ## Targets
 
@@ -48,17 +48,17 @@ ff6c5f0 and the runs named beside them; `runs/` holds each run's record and
 | egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-5` (runs/signoff.csv) |
 | cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-5` |
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +122.3 / +267.5 / +2994.1 ps on the extracted final database (signoff: +116.9 ps worst over modes and corners) | `port-final-5` (runs/rau_port_final.rst) |
-| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | -0.1 / +380.3 / +578.1 ps after placement, ideal clocks; -60.5 ps in `high` after the tree's repair | `top-place-9`, `top-cts-2` |
-| hold at FF | slack at least 0 | partition +13.0 ps (final); top not routed, shift hold misses by up to 613 ps on the register port's data (no shift hold pass at the top) | `port-final-5`, `top-cts-2` |
-| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 106.2 to 156.9 ps at SS, skew 50.7 ps; the top's hand tree puts the registers about 620 ps after the mux and the east partition 78 ps later (placement estimate) | `port-final-5`, `top-cts-2` (runs/rau_top_route.rst) |
+| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | -0.5 / +205.2 / +559.1 ps after placement, ideal clocks; +0.2 ps in `high` after the tree's repair (placement parasitics); not detail-routed | `top-place-14`, `top-cts-6` |
+| hold at FF | slack at least 0 | partition +13.0 ps (final); top -19.3 ps in `high` after the tree's repair at the hairpin's input registers; in `shift` -89.7 ps at FF and -460.9 ps at SS after the shift balance, with no shift hold repair at the top | `port-final-5`, `top-cts-6` |
+| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 106.2 to 156.9 ps at SS, skew 50.7 ps; the top's hand tree puts the registers 806 ps after `cclk_a` at SS (about 620 ps after the mux) and `u_port7`'s 98 ps later (placement estimate) | `port-final-5`, `top-cts-6` (runs/rau_top_route.rst) |
 | lane clock insertion and skew | 350 ps and 80 ps | inside the partition 125.6 to 141.1 ps at SS, skew 15.5 ps; the top's part not measured on a routed tree | `port-final-5` |
 | partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
-| top channels | at most 12 um | widest 10.01 um | floorplan check of the base placement at 51caaaf |
-| SLVT share | at most 32% of cells | 3.1% (partition, final), 0.1% (top, placement) | `port-final-5`, `top-place-9` |
+| top channels | at most 12 um | widest 10.04 um | `make check-floorplan-top CHECK_STAGE=3_place` on `top-place-14` |
+| SLVT share | at most 32% of cells | 3.1% (partition, final), 0.1% (top, placement: 81 of 80,540), 1.7% over the unit | `make check-slvt` on `port-final-5` and `top-place-14` |
 | static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition passes signoff's 1% (2.5% before the FIFO straps); top not run | `port-final-5` |
 | rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | 394.7 ps low phase at SS on a trial tree of the first pass; not run on the hand-built trees; traffic on RTL only (bench `rateswitch`) | runs/rate_switch.rst |
 | glitch-free switch | both gates never open together | proven with metastable synchronizer stages (`make formal`), when software changes RATE only after CLKSTAT shows the last selection | `make formal` at 1884b19 |
-| scan shift through every chain | load and unload match | both partition chains pass on its final netlist; the top's 20 chains on the placed netlists of the first pass only | `port-final-5`, runs/scan_shift.rst |
+| scan shift through every chain | load and unload match | both partition chains pass on its final netlist; the top's 20 chains pass on the placed netlist of `top-place-14` (not yet on a routed one) | `port-final-5`, `make scan-shift-top` on `top-place-14` |
 | four-state reset, no unknown control output | none unknown | passes on the synthesized and placed netlists of the first pass (scan outputs not judged) | runs/scan_shift.rst |
 | synthesized cells, `rau_port` | at most 60,000 (1.5 x 40,000) | 10,729 | `port-final-5` |
 | synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **69,628** | top synthesis of this pass |
@@ -89,6 +89,10 @@ Closed:
   (`port-final-5`), with hand-built clock trees (core 106 to 157 ps at SS,
   against 234 to 292 ps with the stock tree), 770 hold buffers instead of
   2,060, its own FIFO straps and clock taps, and routing clean in minutes.
+- The top's floorplan for routing: with the bank row's gaps kept free of
+  logic and a 64.2 um south strip, its global route ends with no overflow
+  (`top-grt-3`), where the second pass's was still removing overflow after
+  an hour. Its 20 scan chains pass the shift simulation on that placement.
 - The flow's stages to GDS at both levels, the partition views written one
   corner a session, the project's own checks, each with a planted bad case
   that fails, and `make signoff`.
@@ -96,24 +100,25 @@ Closed:
 Open (each row in `signoff/pending` where it is a signoff item or one of the
 project's own checks):
 
-- The top's global route did not end within this pass: the logic crowds the
-  centre columns and the centre of the south strip (see the picture), and
-  the clock tree added 6,107 hold buffers there. Detailed route, GDS, IR, the
-  whole `signoff run`, flat timing, clock measure and rate switch on routed
-  levels wait for it.
-- The top's tree (`top-cts-2`) was balanced against the views of an earlier
-  partition build, before the partition's last two tree changes; it is to be
-  built again on the views of `port-final-5`.
+- The top's detailed route, GDS, IR, whole `signoff run`, flat timing,
+  clock measure and rate switch on routed levels: its global route now ends
+  with no overflow (`top-grt-3`), but the detailed route was not run to the
+  end in this pass.
 - The partition's own core tree is 57 ps longer and 31 ps wider than the
   plan's 100 ps and 20 ps, which the top's part must make up.
-- `make signoff` from a clean checkout has not been timed in this pass.
-- The top's core tree: registers about 620 ps after the mux (limit 600), the
-  east partition 78 ps after the rest; only a double-width M6 trunk brought
-  every sink under 600 ps in trials, and skew stayed over 100 ps.
-- Shift mode at the top: with every tree on `tclk`, the register port's data
-  into the core tree misses hold by up to 613 ps at 704 endpoints. The flow's
-  shift hold pass needed 1,969 buffers there that could not be legalized in
-  the west strip, so the top has no shift hold pass.
+- `make signoff` from a clean checkout has not been timed.
+- The top's core tree: registers 806 ps after `cclk_a` at SS, about 620 ps
+  after the mux (limit 600), and `u_port7`'s 98 ps after the rest; only a
+  double-width M6 trunk brought every sink under 600 ps in trials of the
+  second pass, and skew stayed over 100 ps.
+- After the tree the top keeps -19.3 ps of hold at the hairpin's input
+  registers, which the flow's repair could not mend.
+- Shift mode at the top: the shift step delays the register and lane test
+  muxes' `tclk` inputs to the core tree, but delay cells and the tree's wires
+  scale differently between corners, and the two trees share little clock
+  path, so cross-tree paths still miss hold by 89.7 ps at FF and 460.9 ps at
+  SS (`top-cts-6`). The top has no shift hold repair: it needed 8,106 buffers
+  that could not all be legalized.
 - The formal proof of the switch holds only if software changes RATE after
   CLKSTAT shows the previous selection, as the integration notes' rate switch
   procedure says; a RATE reversed in the middle of a switch can open both
