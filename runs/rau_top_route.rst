@@ -254,6 +254,10 @@ same, layer reserves 0.15/0.10/0.05         7,600             66,929
   (``flow/rau_top/route_layers.tcl``), the same placement kept 7,600 units of
   horizontal overflow after three rounds.
 
+The table of runs carries these trial figures, after three rounds, in its
+overflow column for ``top-place-10`` to ``top-place-14``; only
+``top-grt-3`` is the flow's own global route.
+
 .. image:: rau_top_place11.png
 
 Shift
@@ -287,7 +291,10 @@ Global route on the new floorplan
 196.291 um) placed at +0.1 ps in ``high`` after setup repair, and its tree
 step (``top-cts-6``) read +0.2 ps setup after repair and -19.3 ps hold at
 the hairpin's input registers (``u_hairpin.in_data``), which the repair
-could not mend. The core tree reaches the top's registers at 806 ps after
+could not mend. The tree step added 9,344 hold buffers (91,719 cells after
+it, against 80,540 placed; 6,107 in ``top-cts-2``), most of them at the
+memories' write data and the hairpin's inputs, whose repairs started from
+-181.7 ps. The core tree reaches the top's registers at 806 ps after
 ``cclk_a`` at SS on the mean and ``u_port7``'s registers at 904 ps (98 ps
 late; the east partition is the farthest sink); the shift step put 3 to 14
 delay cells on each lane test mux and 12 on the register test mux, and its

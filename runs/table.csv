@@ -42,3 +42,12 @@ top-cts-2,rau_top,clock tree,high,-60.5,-362.4,,,,,rau_top_route.rst
 port-final-5,rau_port,final,high,122.3,0.0,13.0,0,2113,12225,rau_port_final.rst
 port-final-5,rau_port,final,low,267.5,0.0,13.0,0,2113,12225,rau_port_final.rst
 port-final-5,rau_port,final,shift,2994.1,0.0,13.0,0,2113,12225,rau_port_final.rst
+top-place-10,rau_top,detailed placement,high,-23.6,-541.5,,81738,,,rau_top_route.rst
+top-place-11,rau_top,detailed placement,high,4.6,0.0,,71822,,,rau_top_route.rst
+top-cts-4,rau_top,clock tree,high,-3.4,-3.4,-16.9,,,,rau_top_route.rst
+top-place-13,rau_top,detailed placement,high,4.4,0.0,,102943,,,rau_top_route.rst
+top-place-14,rau_top,detailed placement,high,-0.5,-0.5,-22.3,9745,14845,80540,rau_top_route.rst
+top-place-14,rau_top,detailed placement,low,205.2,0.0,-22.3,,14845,80540,rau_top_route.rst
+top-place-14,rau_top,detailed placement,shift,559.1,0.0,-22.3,,14845,80540,rau_top_route.rst
+top-cts-6,rau_top,clock tree,high,0.2,0.0,-19.3,,,,rau_top_route.rst
+top-grt-3,rau_top,global route,high,,,,0,,,rau_top_route.rst
