@@ -292,9 +292,9 @@ Global route on the new floorplan
 step (``top-cts-6``) read +0.2 ps setup after repair and -19.3 ps hold at
 the hairpin's input registers (``u_hairpin.in_data``), which the repair
 could not mend. The tree step added 9,344 hold buffers (91,719 cells after
-it, against 80,540 placed; 6,107 in ``top-cts-2``), most of them at the
-memories' write data and the hairpin's inputs, whose repairs started from
--181.7 ps. The core tree reaches the top's registers at 806 ps after
+it, against 80,540 placed; 6,107 in ``top-cts-2``); its hold repair
+started from -181.7 ps at the hairpin's input registers over 7,069
+endpoints. Where the buffers went was not counted. The core tree reaches the top's registers at 806 ps after
 ``cclk_a`` at SS on the mean and ``u_port7``'s registers at 904 ps (98 ps
 late; the east partition is the farthest sink); the shift step put 3 to 14
 delay cells on each lane test mux and 12 on the register test mux, and its
