@@ -312,3 +312,12 @@ M7 3.8%::
   Total         24168064       4456212           18.44%             0 /  0 /  0
 
 .. image:: rau_top_place14.png
+
+The stage did not end: after the route, its ``repair_design`` on the
+global routes (``-slew_margin 20 -cap_margin 20``) had worked through
+64,000 of 98,562 nets in 45 minutes, 2,109 buffers inserted, with some
+batches of 1,000 nets taking ten minutes, and it was stopped, so no
+``5_1_grt.odb`` was written. The stage now skips that repair
+(``SKIP_INCREMENTAL_REPAIR = 1``); slew and load are left to signoff's
+electrical check and to an ECO on the routed database. The stage was
+started again on the same tree database (``top-grt-4``).

@@ -131,6 +131,10 @@ export POST_CTS_TCL = $(RAU_FLOW)/lib/post_cts.tcl
 # ROUTING
 # Global route's layer adjustments (flow/rau_top/route_layers.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(RAU_FLOW)/rau_top/route_layers.tcl
+# The repair after global route is left to an ECO on the routed database:
+# its repair_design had done 64,000 of 98,562 nets after 45 minutes, and a
+# batch of 1,000 took up to ten (top-grt-3).
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
