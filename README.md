@@ -102,8 +102,10 @@ project's own checks):
 
 - The top's detailed route, GDS, IR, whole `signoff run`, flat timing,
   clock measure and rate switch on routed levels: its global route now ends
-  with no overflow (`top-grt-3`), but the detailed route was not run to the
-  end in this pass.
+  with no overflow (`top-grt-3`), but the stage's repair on the global routes
+  took over 45 minutes for two thirds of the nets and was stopped; the stage
+  now skips it, leaving slew and load to an ECO after routing, and the
+  detailed route was not run to the end in this pass.
 - The partition's own core tree is 57 ps longer and 31 ps wider than the
   plan's 100 ps and 20 ps, which the top's part must make up.
 - `make signoff` from a clean checkout has not been timed.
