@@ -313,6 +313,16 @@ M7 3.8%::
 
 .. image:: rau_top_place14.png
 
+The hold left at the hairpin's inputs after the tree (read again on the
+tree's database with placement parasitics, ``u_hairpin.in_data[45]``):
+``hp_data`` is referred to a register near the core tree's mean arrival,
+``eg_data[10]`` at 467.4 ps at FF, while the hairpin's input registers hang
+on a west column that the column balance delayed by three cells, 559.8 ps
+at FF's late arrival. Two ``HB4xp67`` hold buffers left -15.9 ps, and a
+third would cost about 100 ps at SS against 95.3 ps of setup slack, so the
+repair, which aims 15 ps past zero (``HOLD_SLACK_MARGIN``), stopped. A
+smaller delay cell would meet both at the routed database's ECO.
+
 The stage did not end: after the route, its ``repair_design`` on the
 global routes (``-slew_margin 20 -cap_margin 20``) had worked through
 64,000 of 98,562 nets in 45 minutes, 2,109 buffers inserted, with some
