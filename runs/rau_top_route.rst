@@ -331,3 +331,8 @@ batches of 1,000 nets taking ten minutes, and it was stopped, so no
 (``SKIP_INCREMENTAL_REPAIR = 1``); slew and load are left to signoff's
 electrical check and to an ECO on the routed database. The stage was
 started again on the same tree database (``top-grt-4``).
+
+``top-grt-4`` repeated the route exactly (the same congestion after rounds
+5 and 10, no overflow at the end, 2,857,615 um of wire) and wrote its
+database after 1,654 s in all, 5.9 GB at peak. Detailed route was started
+on it (``top-route-1``, 13 threads) at the end of this pass.
