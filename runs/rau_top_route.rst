@@ -336,3 +336,25 @@ started again on the same tree database (``top-grt-4``).
 5 and 10, no overflow at the end, 2,857,615 um of wire) and wrote its
 database after 1,654 s in all, 5.9 GB at peak. Detailed route was started
 on it (``top-route-1``, 13 threads) at the end of this pass.
+
+Timing on the global routes
+---------------------------
+
+Read on ``top-grt-4``'s database with global-route parasitics in ``high``
+(``make timing-top STAGE=5_1_grt``), with no repair after the route::
+
+  TIMING high slow setup_wns -496.3 setup_tns -132503.0 hold_wns -214.2 hold_tns -20767.6
+  TIMING high fast setup_wns -299.4 setup_tns -1951.5 hold_wns -233.0 hold_tns -138585.4
+
+The worst setup path runs from the release engine to the slot stack S0's
+write data (``u_release.forward_slot_q[1]`` to ``u_seq.u_slot0_1.u_mem``),
+with 563 ps in one buffered wire, and launches 1,003 ps after ``cclk_a``
+where placement parasitics gave about 806 ps for the core tree. The worst
+hold paths (-233.0 ps at FF) are register to register inside the release
+engine. So the tree built against the M5 estimate for clock wires
+(``set_wire_rc -clock -layer M5``) lands elsewhere on the global routes,
+and the skipped repair leaves long data wires unbuffered. The next pass
+must route or estimate the core tree's wires as they will be built
+(layers and rules for the trunk) before it balances the tree, and repair
+on the global routes in a way that ends (the stage's own repair took over
+45 minutes for two thirds of the nets).

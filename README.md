@@ -48,7 +48,7 @@ them; `runs/` holds each run's record and `runs/table.csv` the table of runs.
 | egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-5` (runs/signoff.csv) |
 | cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-5` |
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +122.3 / +267.5 / +2994.1 ps on the extracted final database (signoff: +116.9 ps worst over modes and corners) | `port-final-5` (runs/rau_port_final.rst) |
-| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | -0.5 / +205.2 / +559.1 ps after placement, ideal clocks; +0.2 ps in `high` after the tree's repair (placement parasitics); not detail-routed | `top-place-14`, `top-cts-6` |
+| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | -0.5 / +205.2 / +559.1 ps after placement, ideal clocks; +0.2 ps in `high` after the tree's repair (placement parasitics); -496.3 ps in `high` on the global routes without repair; not detail-routed | `top-place-14`, `top-cts-6`, `top-grt-4` |
 | hold at FF | slack at least 0 | partition +13.0 ps (final); top -19.3 ps in `high` after the tree's repair at the hairpin's input registers; in `shift` -89.7 ps at FF and -460.9 ps at SS after the shift balance, with no shift hold repair at the top | `port-final-5`, `top-cts-6` |
 | core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 106.2 to 156.9 ps at SS, skew 50.7 ps; the top's hand tree puts the registers 806 ps after `cclk_a` at SS (about 620 ps after the mux) and `u_port7`'s 98 ps later (placement estimate) | `port-final-5`, `top-cts-6` (runs/rau_top_route.rst) |
 | lane clock insertion and skew | 350 ps and 80 ps | inside the partition 125.6 to 141.1 ps at SS, skew 15.5 ps; the top's part not measured on a routed tree | `port-final-5` |
@@ -114,7 +114,11 @@ project's own checks):
   double-width M6 trunk brought every sink under 600 ps in trials of the
   second pass, and skew stayed over 100 ps.
 - After the tree the top keeps -19.3 ps of hold at the hairpin's input
-  registers, which the flow's repair could not mend.
+  registers, which the flow's repair could not mend. On the global routes,
+  without repair, the top reads -496.3 ps setup at SS and -233.0 ps hold at
+  FF in `high` (`top-grt-4`): the core tree, balanced against an M5 estimate
+  of its wires, launches about 200 ps later there, and long data wires are
+  unbuffered.
 - Shift mode at the top: the shift step delays the register and lane test
   muxes' `tclk` inputs to the core tree, but delay cells and the tree's wires
   scale differently between corners, and the two trees share little clock
