@@ -51,5 +51,4 @@ top-place-14,rau_top,detailed placement,low,205.2,0.0,-22.3,,14845,80540,rau_top
 top-place-14,rau_top,detailed placement,shift,559.1,0.0,-22.3,,14845,80540,rau_top_route.rst
 top-cts-6,rau_top,clock tree,high,0.2,0.0,-19.3,,,,rau_top_route.rst
 top-grt-3,rau_top,global route,high,,,,0,,,rau_top_route.rst
-top-grt-4,rau_top,global route,high,,,,0,,,rau_top_route.rst
 top-grt-4,rau_top,global route,high,-496.3,-132503.0,-233.0,0,16384,91719,rau_top_route.rst
