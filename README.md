@@ -26,9 +26,11 @@ three FIFO register files in the middle row.
 
 ## Status
 
-The design is **not signed off** as a whole. Figures below come from commit
-3eb2a8e (the top) and ff6c5f0 (the partition) and the runs named beside
-them; `runs/` holds each run's record and `runs/table.csv` the table of runs.
+The design is **not signed off** as a whole. Figures below come from the
+flow at commit 40e4895 (the top's placement, tree and first global route,
+`top-place-14`, `top-cts-6`, `top-grt-3`), 3b8b920 (`top-grt-4`) and ff6c5f0
+(the partition) and the runs named beside them; `runs/` holds each run's
+record and `runs/table.csv` the table of runs.
 
 - The partition `rau_port` is signed off: its whole `signoff run` ends in
   **SIGNOFF PASS** on the routed, extracted database and its GDS (run
