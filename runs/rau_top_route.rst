@@ -358,3 +358,8 @@ must route or estimate the core tree's wires as they will be built
 (layers and rules for the trunk) before it balances the tree, and repair
 on the global routes in a way that ends (the stage's own repair took over
 45 minutes for two thirds of the nets).
+
+Detailed route (``top-route-1``, 13 threads) started on ``top-grt-4``'s
+database at 17:24 UTC. Its first pass had reached 60% with 51,078
+violations at 17:46, when this pass ended and the run was stopped; no
+routed database was written.
