@@ -182,8 +182,33 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
 	$(call orfs,rau_top) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(call orfs,rau_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_STAMPS)/eco.sha: FORCE
+	$(call stamp,$(TOP_CONFIG),flow/lib/route_eco.tcl flow/lib/extract.tcl flow/lib/connect_supplies.tcl,ROUTE ECO)
+
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call orfs,rau_top) do-5_2_route do-5_3_fillcell
+
+# The top's timing is repaired on its detailed routes by a scripted ECO
+# (flow/lib/route_eco.tcl), which writes the routed database that the
+# finish stage reads.
+# Extraction runs in a session of its own (flow/lib/extract.tcl).
+$(TOP_RESULTS)/5_3_fillcell.spef: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
+	FLOW_DB=$(FLOW_ROOT)/$< FLOW_SPEF=$(FLOW_ROOT)/$@ \
+	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_3_extract
+
+# With RAU_ROUTE_ECO = 0 in the top's configuration the routed database is
+# the filled one, as the stock flow has it.
+TOP_ROUTE_ECO := $(shell awk '$$1 == "export" && $$2 == "RAU_ROUTE_ECO" { print $$4 }' $(TOP_CONFIG))
+ifeq ($(TOP_ROUTE_ECO),1)
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_3_fillcell.spef $(TOP_STAMPS)/eco.sha
+	FLOW_DB=$(FLOW_ROOT)/$(TOP_RESULTS)/5_3_fillcell.odb FLOW_SPEF=$(FLOW_ROOT)/$(TOP_RESULTS)/5_3_fillcell.spef \
+	  FLOW_OUT=$(FLOW_ROOT)/$(TOP_RESULTS)/5_route.odb \
+	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call orfs,rau_top) do-5_route.sdc
+else
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
+	$(call orfs,rau_top) do-5_route do-5_route.sdc
+endif
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish.sha
 	$(call orfs,rau_top) do-finish
@@ -247,3 +272,14 @@ picture:
 	  QT_QPA_PLATFORM=offscreen klayout -zz -r flow/lib/picture.py
 
 .PHONY: picture
+
+# CLOCK WIRES
+# make clock-wires-top STAGE=5_1_grt: the core tree's arrivals and wire
+# delays on a stage's own parasitics (flow/lib/clock_wires.tcl).
+clock-wires-top:
+	@mkdir -p $(FLOW_BUILD)/clock_wires
+	FLOW_DB=$(FLOW_ROOT)/$(TOP_RESULTS)/$(STAGE).odb SIGNOFF_MODE=high \
+	  CLOCK_WIRES_OUT=$(FLOW_ROOT)/$(FLOW_BUILD)/clock_wires/rau_top_$(STAGE).txt \
+	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/clock_wires.tcl RUN_LOG_NAME_STEM=clock_wires_$(STAGE)
+
+.PHONY: clock-wires-top

@@ -1,5 +1,7 @@
 include = ["signoff/rau_top.limits.toml", "signoff/rau_top.bumps.toml"]
 design = "design.json"
+# The top is large: every tool's time-out is four times the default.
+patience = 4
 
 [vars]
 # The database to judge; a placed stage such as 3_place serves while the layout is unfinished.

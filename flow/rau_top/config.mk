@@ -143,6 +143,17 @@ export MIN_CLK_ROUTING_LAYER = M4
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# ROUTE ECO
+# The scripted ECO on the routed database (flow/lib/route_eco.tcl) is off
+# for the first pass's final database (top-final-1); it ran as a trial on a
+# copy of it (runs/rau_top_route.rst).
+export RAU_ROUTE_ECO = 0
+# Hold is repaired on the extracted routes to this margin in ps, below the
+# tree step's 15: the tree step's repair stopped at the hairpin's inputs,
+# where a third delay cell would have cost more setup than the path had
+# (top-cts-6).
+export RAU_ECO_HOLD_MARGIN = 5
+
 # FINISH
 # The partitions' own layout goes into the top's GDS; only the memories,
 # which have no layout, stay empty.
