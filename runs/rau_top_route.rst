@@ -363,3 +363,45 @@ Detailed route (``top-route-1``, 13 threads) started on ``top-grt-4``'s
 database at 17:24 UTC. Its first pass had reached 60% with 51,078
 violations at 17:46, when this pass ended and the run was stopped; no
 routed database was written.
+
+Fourth pass
+===========
+
+The core tree on the global routes
+----------------------------------
+
+The tree's cells were read twice with ``flow/lib/clock_wires.tcl`` (late
+arrival at SS in ``high``, in ps; ``make clock-wires-top STAGE=4_cts`` and
+``STAGE=5_1_grt``): on ``top-cts-6``'s database with placement parasitics,
+where the tree was balanced, and on ``top-grt-4``'s with the global routes'
+parasitics. Over the 1,257 clock gates and taps that drive
+more than two pins, the arrival at their loads (output arrival plus the
+largest wire delay to a load):
+
+============================  =====  =====  =====  =====  ======
+parasitics                    min    5%     50%    95%    max
+============================  =====  =====  =====  =====  ======
+placement (``top-cts-6``)     751    786    809    837    923
+global routes (``top-grt-4``) 918    928    976    1081   1319
+============================  =====  =====  =====  =====  ======
+
+So the tree lands about 167 ps later on the global routes and its spread
+from 5% to 95% triples, from 51 to 153 ps. The largest changes are the wires
+of clock gates that drive 32 registers spread along the bank row's foot,
+which had been judged on a Steiner estimate at M5's resistance::
+
+  cell                 wire on placement   wire on global routes  loads
+  core_clk_gate_47_3   33.3                196.6                  32 (bank_rd_data)
+  core_clk_gate_46_3   29.4                188.5                  32 (bank_rd_data)
+  core_clk_branch_54   15.1                163.1                  12 taps
+  core_clk_gate_44_2   33.3                162.8                  32 (bank_rd_data)
+  core_clk_gate_50_3   20.7                120.7                  22 (u_release)
+
+and the trunk and column nets, each a few tens of ps longer. The worst hold
+path on the global routes (-233.0 ps at FF) is the scan link between two
+``u_release.forward_word_q`` registers, one on tap 428 (559 ps at FF) and
+one on tap 423 behind ``core_clk_branch_54`` (877 ps at FF). The next tree
+must balance on wires estimated as the router builds them: taps under each
+clock gate whose registers spread more than a tap's reach, and the branch
+and gate nets judged on the global routes of the clock nets (route them
+first, then balance), or held to higher layers by a rule.
