@@ -405,3 +405,62 @@ must balance on wires estimated as the router builds them: taps under each
 clock gate whose registers spread more than a tap's reach, and the branch
 and gate nets judged on the global routes of the clock nets (route them
 first, then balance), or held to higher layers by a rule.
+
+Detailed route (``top-route-2``)
+--------------------------------
+
+The flow's detailed route (``do-5_2_route``, 12 threads) ran again on
+``top-grt-4``'s database from 18:12 UTC. Violations after each iteration,
+from its log:
+
+=========  ==========  ======================
+iteration  violations  minutes (iteration)
+=========  ==========  ======================
+0          91,591      25
+1          33,702      28
+2          30,982      18
+3          9,237       18
+4          5,305       11
+5          3,892       8
+6          3,232       9
+7          2,806       9
+8          2,438       11
+9          1,800       about 9
+10         1,058       about 9
+11         694         about 10
+12         549         about 14
+=========  ==========  ======================
+
+Its peak memory was 39.9 GB in iteration 1. The report after iteration 5
+(``5_route_drc.rpt-5``) places most of the 3,892 violations in one area,
+x 545 to 565 um and y 35 to 65 um, in the south strip just below bank 4's
+low memory (545.5 to 562.2 um), and a second one below bank 3's pair
+channel (x 435 um); by layer M2 1,234, M4 1,135, M3 963; by kind
+end-of-line keep-out 1,599, short 1,031, metal spacing 492, end-of-line
+spacing 373, cut spacing 264. From iteration 12 on, each iteration spent
+most of its time on the last few workers, at one or two threads.
+
+Route ECO
+---------
+
+Timing after the detailed route is to be repaired by a scripted stage on
+the routed database, ``flow/lib/route_eco.tcl``: read the extracted
+parasitics for each corner, repair slew and load, setup and hold in
+``high``, legalize the new, resized and moved cells with every other cell
+held, remove the wires of their nets and route those again, place the
+fillers and write the routed database that the finish stage reads. It is
+off at the top for now (``RAU_ROUTE_ECO = 0``) since there is no routed top
+database yet. Trials on the partition's routed database (``port-final-5``'s
+``5_3_fillcell.odb``, two threads, a scratch folder):
+
+- With the extraction in the same session, the ECO's detailed route (two
+  nets to route after one slew repair) reported 176,999 violations a third
+  of the way into its first iteration, then "checkConnectivity break" on 642
+  untouched nets, and crashed (exit 139), with and without the incremental
+  global route around the repair. A detailed route of the same database with
+  no extraction before it started with no violation.
+- With the extraction in a session of its own (``flow/lib/extract.tcl``)
+  and the ECO reading its SPEF, the ECO's route went 7, 1, 1, 0 violations
+  over four iterations and the slack stayed where it was (+122.3 ps setup at
+  SS, +13.0 ps hold at FF, before and after). ``make`` now extracts the filled
+  database in its own session before the ECO.
