@@ -185,7 +185,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
 $(TOP_STAMPS)/eco.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),flow/lib/route_eco.tcl flow/lib/extract.tcl flow/lib/connect_supplies.tcl,ROUTE ECO)
 
-$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_STAMPS)/detail_route.sha: FORCE
+	$(call stamp,$(TOP_CONFIG),/dev/null,DETAILED ROUTE)
+
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/detail_route.sha
 	$(call orfs,rau_top) do-5_2_route do-5_3_fillcell
 
 # The top's timing is repaired on its detailed routes by a scripted ECO

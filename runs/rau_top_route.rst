@@ -429,9 +429,16 @@ iteration  violations  minutes (iteration)
 10         1,058       about 9
 11         694         about 10
 12         549         about 14
+13         420         about 12
+14         373         about 12
 =========  ==========  ======================
 
-Its peak memory was 39.9 GB in iteration 1. The report after iteration 5
+It was stopped at 21:39 UTC in its sixteenth iteration, after 3 h 38 min
+(661% of a core on average, 42.2 GB at peak), since at about 11% fewer
+violations an iteration it could not end in this pass; no routed database
+was written. The stage now stops after 16 iterations
+(``DETAILED_ROUTE_END_ITERATION``), so that it always writes a database,
+with any violations left to sign-off's DRC. The report after iteration 5
 (``5_route_drc.rpt-5``) places most of the 3,892 violations in one area,
 x 545 to 565 um and y 35 to 65 um, in the south strip just below bank 4's
 low memory (545.5 to 562.2 um), and a second one below bank 3's pair

@@ -143,6 +143,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# DETAILED ROUTE
+# The first detailed route still had 373 violations after 15 iterations
+# and 3 h 38 min, most in the south strip below bank 4 (top-route-2), and
+# never wrote a database. The cap lets the stage end and write one, with
+# any violations left to sign-off's DRC.
+export DETAILED_ROUTE_END_ITERATION = 16
+
 # ROUTE ECO
 # The scripted ECO on the routed database (flow/lib/route_eco.tcl) is off
 # for the first pass's final database (top-final-1); it ran as a trial on a
