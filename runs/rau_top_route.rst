@@ -447,6 +447,16 @@ end-of-line keep-out 1,599, short 1,031, metal spacing 492, end-of-line
 spacing 373, cut spacing 264. From iteration 12 on, each iteration spent
 most of its time on the last few workers, at one or two threads.
 
+The area is not short of pin room: on ``top-grt-4``'s database it holds 230
+to 310 connected pins per 5 x 5 um, where the south strip's 90th percentile
+is 306, and its cells are both egress lanes (388), hold and repair buffers
+(178), the scan enable tree and the read mux halves. So the violations come
+from the wires that cross it, which global route, at a reserve of 0.15 on
+M2 and M3 (``flow/rau_top/route_layers.tcl``), packed closer than the
+detailed router can use them beside the cells' pins. The next pass needs
+either more reserve there (a region adjustment under the bank row's middle)
+or less traffic through it (the egress lanes' share of the strip).
+
 Route ECO
 ---------
 

@@ -120,6 +120,10 @@ export RAU_TREE_GATE_REGISTERS = 32
 export RAU_TREE_TAP_REGISTERS = 16
 export RAU_TREE_WIDE_TAP_REGISTERS = 32
 export RAU_TREE_BRANCH_LOAD = 30
+# Half-perimeters in um: a tap of 32 registers spread over 158 um had 197 ps
+# of wire on the global routes (top-grt-4).
+export RAU_TREE_TAP_SPAN = 40
+export RAU_TREE_BRANCH_SPAN = 80
 export RAU_TREE_MEMORY_TAP_PINS = 2
 export RAU_TREE_COLUMNS = 16
 export RAU_TREE_COLUMN_LOADS = 12
@@ -151,9 +155,9 @@ export CAP_MARGIN = 20
 export DETAILED_ROUTE_END_ITERATION = 16
 
 # ROUTE ECO
-# The scripted ECO on the routed database (flow/lib/route_eco.tcl) is off
-# for the first pass's final database (top-final-1); it ran as a trial on a
-# copy of it (runs/rau_top_route.rst).
+# The scripted ECO on the routed database (flow/lib/route_eco.tcl) stays
+# off until the top has a routed database; it was tried on the partition's
+# (runs/rau_top_route.rst, Route ECO).
 export RAU_ROUTE_ECO = 0
 # Hold is repaired on the extracted routes to this margin in ps, below the
 # tree step's 15: the tree step's repair stopped at the hairpin's inputs,
