@@ -481,3 +481,39 @@ database yet. Trials on the partition's routed database (``port-final-5``'s
   over four iterations and the slack stayed where it was (+122.3 ps setup at
   SS, +13.0 ps hold at FF, before and after). ``make`` now extracts the filled
   database in its own session before the ECO.
+
+Tree trial with short taps (``top-cts-7``, ``top-grt-5``)
+---------------------------------------------------------
+
+A trial in a scratch folder, on ``top-place-14``'s database (three threads
+for the tree, global route as in ``top-grt-4``): each tap's and each
+branch's loads held to a half-perimeter of 40 and 80 um
+(``RAU_TREE_TAP_SPAN``, ``RAU_TREE_BRANCH_SPAN``), and the tree estimated at
+M3's resistance in its session. The tree then had 554 register taps and 92
+branches, against 512 and 64, and the column balance aimed at 1,018.7 ps at
+SS, against 806. The tree step's repair left -19.3 ps setup and -136.2 ps
+hold (10,656 endpoints, 1,330 hold buffers); shift hold -590.3 ps at SS and
+-141.6 ps at FF. Global route ended with no overflow after 16 extra rounds
+(47 min on three threads, 2,888,110 um). On the global routes, with the
+same measure as above:
+
+==============================  =====  =====  =====  ======  ======
+gates and taps, global routes   5%     50%    95%    max     largest tap wire
+==============================  =====  =====  =====  ======  ======
+``top-grt-4`` (tree as built)   928    976    1081   1,319   196.6
+``top-grt-5`` (short taps)      1071   1147   1299   1,472   26.5
+==============================  =====  =====  =====  ======  ======
+
+and timing in ``high`` (``flow/lib/report_timing.tcl``)::
+
+  TIMING high slow setup_wns -656.4 setup_tns -276761.1 hold_wns -229.2 hold_tns -84374.1
+  TIMING high fast setup_wns -402.2 setup_tns -7342.0 hold_wns -223.7 hold_tns -622233.4
+
+So the taps' own wires are short now, but the nets above them took the
+delay: the wide gates' nets to their taps, which the tree step's clock net
+repair had buffered with wire buffers of 130 to 176 ps on the global
+routes, and the trunk's column nets (``core_clk_trunk_3_10``, 23 loads,
+161 ps). The registers spread 228 ps from 5% to 95% instead of 153. The
+limits stay in the tree script but are off (empty) in the configuration;
+the next tree must rebuild the levels above the taps (a gate's taps on
+their own repeated branches, columns with fewer loads) before they help.

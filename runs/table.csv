@@ -52,3 +52,6 @@ top-place-14,rau_top,detailed placement,shift,559.1,0.0,-22.3,,14845,80540,rau_t
 top-cts-6,rau_top,clock tree,high,0.2,0.0,-19.3,,,,rau_top_route.rst
 top-grt-3,rau_top,global route,high,,,,0,,,rau_top_route.rst
 top-grt-4,rau_top,global route,high,-496.3,-132503.0,-233.0,0,16384,91719,rau_top_route.rst
+top-route-2,rau_top,detailed route,,,,,,,,rau_top_route.rst
+top-cts-7,rau_top,clock tree,high,-19.3,,-136.2,,,,rau_top_route.rst
+top-grt-5,rau_top,global route,high,-656.4,-276761.1,-229.2,0,16952,94425,rau_top_route.rst

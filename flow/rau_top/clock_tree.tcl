@@ -18,9 +18,10 @@ set block [ord::get_db_block]
 set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set dbu $::dbu
 
-# Weighted bisection along the longer side, to groups of at most limit.
-# A point is {x y iterm weight}.
-proc split_points {points limit} {
+# Weighted bisection along the longer side, to groups of at most limit
+# and, when span is given (in um), of at most that half-perimeter. A point
+# is {x y iterm weight}.
+proc split_points {points limit {span {}}} {
     if {![llength $points]} {
         return {}
     }
@@ -28,13 +29,14 @@ proc split_points {points limit} {
     foreach point $points {
         set total [expr {$total + [lindex $point 3]}]
     }
-    if {$total <= $limit || [llength $points] < 2} {
-        return [list $points]
-    }
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wide [expr {$span ne {} && $width + $height > $span * $::dbu}]
+    if {($total <= $limit && !$wide) || [llength $points] < 2} {
+        return [list $points]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
     set sum 0.0
     set half 1
@@ -46,8 +48,8 @@ proc split_points {points limit} {
         incr half
     }
     set half [expr {min($half, [llength $sorted] - 1)}]
-    return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_points [lrange $sorted $half end] $limit]]
+    return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_points [lrange $sorted $half end] $limit $span]]
 }
 
 proc centre {points} {
@@ -178,7 +180,7 @@ foreach iterm [clock_sinks $root_net] {
         $inst swapMaster [[ord::get_db] findMaster $::env(RAU_TREE_GATE)]
         lassign [centre $loads] x y
         $inst setLocation $x $y
-        set taps [drive_groups [split_points $loads $::env(RAU_TREE_TAP_REGISTERS)] \
+        set taps [drive_groups [split_points $loads $::env(RAU_TREE_TAP_REGISTERS) $::env(RAU_TREE_TAP_SPAN)] \
             ${root_name}_gate_tap_[llength $gates] $::env(RAU_TREE_BUFFER)]
         foreach tap $taps {
             [lindex $tap 2] connect $gated
@@ -194,7 +196,7 @@ foreach iterm [clock_sinks $root_net] {
     lassign [centre $loads] x y
     $inst setLocation $x $y
     set prefix ${root_name}_gate_[llength $wide_gates]
-    set taps [drive_groups [split_points $loads $::env(RAU_TREE_WIDE_TAP_REGISTERS)] $prefix $::env(RAU_TREE_BUFFER)]
+    set taps [drive_groups [split_points $loads $::env(RAU_TREE_WIDE_TAP_REGISTERS) $::env(RAU_TREE_TAP_SPAN)] $prefix $::env(RAU_TREE_BUFFER)]
     set index 0
     foreach tap $taps {
         lassign $tap tap_x tap_y tap_input
@@ -205,8 +207,8 @@ foreach iterm [clock_sinks $root_net] {
 }
 
 # TAPS AND BRANCHES
-set taps [drive_groups [split_points $registers $::env(RAU_TREE_TAP_REGISTERS)] ${root_name}_tap $::env(RAU_TREE_BUFFER)]
-set branches [drive_groups [split_points [concat $taps $gates] $::env(RAU_TREE_BRANCH_LOAD)] \
+set taps [drive_groups [split_points $registers $::env(RAU_TREE_TAP_REGISTERS) $::env(RAU_TREE_TAP_SPAN)] ${root_name}_tap $::env(RAU_TREE_BUFFER)]
+set branches [drive_groups [split_points [concat $taps $gates] $::env(RAU_TREE_BRANCH_LOAD) $::env(RAU_TREE_BRANCH_SPAN)] \
     ${root_name}_branch $::env(RAU_TREE_BUFFER)]
 
 # The memories have a tap to each bank pair, one cell above the registers.

@@ -120,10 +120,14 @@ export RAU_TREE_GATE_REGISTERS = 32
 export RAU_TREE_TAP_REGISTERS = 16
 export RAU_TREE_WIDE_TAP_REGISTERS = 32
 export RAU_TREE_BRANCH_LOAD = 30
-# Half-perimeters in um: a tap of 32 registers spread over 158 um had 197 ps
-# of wire on the global routes (top-grt-4).
-export RAU_TREE_TAP_SPAN = 40
-export RAU_TREE_BRANCH_SPAN = 80
+# Largest half-perimeter of a tap's and of a branch's loads in um, empty
+# for none. A tap of 32 registers spread over 158 um had 197 ps of wire on
+# the global routes (top-grt-4); with 40 and 80 um every tap's wire was
+# under 27 ps there, but the gates' and columns' nets above the taps grew
+# and the registers spread wider (trial top-cts-7, runs/rau_top_route.rst),
+# so the limits are off until the levels above the taps are rebuilt.
+export RAU_TREE_TAP_SPAN =
+export RAU_TREE_BRANCH_SPAN =
 export RAU_TREE_MEMORY_TAP_PINS = 2
 export RAU_TREE_COLUMNS = 16
 export RAU_TREE_COLUMN_LOADS = 12

@@ -28,19 +28,27 @@ three FIFO register files in the middle row.
 
 The design is **not signed off** as a whole. Figures below come from the
 flow at commit 40e4895 (the top's placement, tree and first global route,
-`top-place-14`, `top-cts-6`, `top-grt-3`), 3b8b920 (`top-grt-4`) and ff6c5f0
-(the partition) and the runs named beside them; `runs/` holds each run's
-record and `runs/table.csv` the table of runs.
+`top-place-14`, `top-cts-6`, `top-grt-3`), 3b8b920 (`top-grt-4`), 5648836
+(`top-route-2`, the same flow as `top-grt-4`) and ff6c5f0 (the partition)
+and the runs named beside them; `runs/` holds each run's record and
+`runs/table.csv` the table of runs.
 
 - The partition `rau_port` is signed off: its whole `signoff run` ends in
   **SIGNOFF PASS** on the routed, extracted database and its GDS (run
   `port-final-5`, figures in `runs/signoff.csv`).
-- The top `rau_top` has a new floorplan for routing (hairpin pairs one column
-  out, the bank row's gaps kept free of logic, a 64.2 um south strip), is
-  placed at +0.1 ps in `high` (`top-place-14`), has its hand-built core tree
-  on the final partition views (`top-cts-6`, +0.2 ps setup after repair) and
-  its global route ends with no overflow (`top-grt-3`). Its detailed route,
-  GDS and whole `signoff run` are not done, so the unit is not signed off.
+- The top `rau_top` is placed (`top-place-14`), has its hand-built core tree
+  (`top-cts-6`) and a global route with no overflow (`top-grt-4`). Its
+  detailed route (`top-route-2`) went from 91,591 violations to 373 in 15
+  iterations and 3 h 38 min, most of them in one area of the south strip
+  below bank 4, and was stopped without a database; the stage now stops
+  after 16 iterations. The top has no GDS and no whole `signoff run`, so the
+  unit is not signed off.
+- On the global routes the core tree lands 167 ps later than its placement
+  estimate and three times wider, from long tap nets on M2 and M3
+  (runs/rau_top_route.rst, "Fourth pass"). A trial with short taps
+  (`top-cts-7`, `top-grt-5`) cut the taps' wires but moved the delay to the
+  nets above them and spread the registers wider (-656.4 ps setup at SS,
+  -229.2 ps hold at FF on its global routes), so it is off.
 - The RTL freeze candidate is commit 9244fd9, unchanged in this pass.
 
 ## Targets
@@ -52,7 +60,7 @@ record and `runs/table.csv` the table of runs.
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +122.3 / +267.5 / +2994.1 ps on the extracted final database (signoff: +116.9 ps worst over modes and corners) | `port-final-5` (runs/rau_port_final.rst) |
 | setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | -0.5 / +205.2 / +559.1 ps after placement, ideal clocks; +0.2 ps in `high` after the tree's repair (placement parasitics); -496.3 ps in `high` on the global routes without repair; not detail-routed | `top-place-14`, `top-cts-6`, `top-grt-4` |
 | hold at FF | slack at least 0 | partition +13.0 ps (final); top -19.3 ps in `high` after the tree's repair at the hairpin's input registers; in `shift` -89.7 ps at FF and -460.9 ps at SS after the shift balance, with no shift hold repair at the top | `port-final-5`, `top-cts-6` |
-| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 106.2 to 156.9 ps at SS, skew 50.7 ps; the top's hand tree puts the registers 806 ps after `cclk_a` at SS (about 620 ps after the mux) and `u_port7`'s 98 ps later (placement estimate) | `port-final-5`, `top-cts-6` (runs/rau_top_route.rst) |
+| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 106.2 to 156.9 ps at SS, skew 50.7 ps; the top's hand tree puts the registers 806 ps after `cclk_a` at SS (about 620 ps after the mux) and `u_port7`'s 98 ps later (placement estimate); on the global routes its gates and taps reach their loads 918 to 1,319 ps after `cclk_a` (median 976, 5% to 95% 928 to 1,081) | `port-final-5`, `top-cts-6`, `top-grt-4` (runs/rau_top_route.rst) |
 | lane clock insertion and skew | 350 ps and 80 ps | inside the partition 125.6 to 141.1 ps at SS, skew 15.5 ps; the top's part not measured on a routed tree | `port-final-5` |
 | partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
 | top channels | at most 12 um | widest 10.04 um | `make check-floorplan-top CHECK_STAGE=3_place` on `top-place-14` |
@@ -103,11 +111,16 @@ Open (each row in `signoff/pending` where it is a signoff item or one of the
 project's own checks):
 
 - The top's detailed route, GDS, IR, whole `signoff run`, flat timing,
-  clock measure and rate switch on routed levels: its global route now ends
-  with no overflow (`top-grt-3`), but the stage's repair on the global routes
-  took over 45 minutes for two thirds of the nets and was stopped; the stage
-  now skips it, leaving slew and load to an ECO after routing, and the
-  detailed route was not run to the end in this pass.
+  clock measure and rate switch on routed levels: its detailed route
+  (`top-route-2`) still had 373 violations after 15 iterations and 3 h
+  38 min, in the south strip below bank 4, where global route's small
+  reserve on M2 and M3 packed the wires closer than the detailed router can
+  use them, and was stopped without a database. The stage now stops after
+  16 iterations. The route ECO stage (`flow/lib/route_eco.tcl`) is written
+  and tried on the partition only; it is off at the top.
+- The top skips repair on the global routes (it took over 45 minutes for two
+  thirds of the nets), so slew, load and the timing below are left to the
+  route ECO.
 - The partition's own core tree is 57 ps longer and 31 ps wider than the
   plan's 100 ps and 20 ps, which the top's part must make up.
 - `make signoff` from a clean checkout has not been timed.
