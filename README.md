@@ -29,7 +29,10 @@ three FIFO register files in the middle row.
 The design is **not signed off** as a whole. Figures below come from the
 flow at commit 40e4895 (the top's placement, tree and first global route,
 `top-place-14`, `top-cts-6`, `top-grt-3`), 3b8b920 (`top-grt-4`), 5648836
-(`top-route-2`, the same flow as `top-grt-4`) and ff6c5f0 (the partition)
+(`top-route-2`, the same flow as `top-grt-4`), a trial variant of ed5cea9
+with the tree's span limits on and an M3 clock estimate (`top-cts-7`,
+`top-grt-5`, as runs/rau_top_route.rst gives them) and ff6c5f0 (the
+partition)
 and the runs named beside them; `runs/` holds each run's record and
 `runs/table.csv` the table of runs.
 
