@@ -517,3 +517,8 @@ routes, and the trunk's column nets (``core_clk_trunk_3_10``, 23 loads,
 limits stay in the tree script but are off (empty) in the configuration;
 the next tree must rebuild the levels above the taps (a gate's taps on
 their own repeated branches, columns with fewer loads) before they help.
+The tree step of the committed script, with the limits empty, was run once
+more on ``top-place-14``'s database (eight threads, scratch folder): it
+built the same tree as ``top-cts-6`` (512 taps, 64 branches, 59 wide gates)
+and its repair ended on the same lines, +0.207 ps setup and -19.328 ps hold
+at ``u_hairpin.in_data[45]``.
