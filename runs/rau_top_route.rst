@@ -457,6 +457,14 @@ detailed router can use them beside the cells' pins. The next pass needs
 either more reserve there (a region adjustment under the bank row's middle)
 or less traffic through it (the egress lanes' share of the strip).
 
+A global route trial on ``top-cts-6``'s database (six threads, three rip-up
+rounds, the flow's layer reserves, a scratch script) with the reserve on M2
+and M3 raised to 0.4 over x 380 to 620 um and y 30 to 70 um left 14,540
+units of overflow after the three rounds, against 8,725 without it (171
+and 177 s). Its congestion report gave a total capacity of 43.0 million
+against 24.2 million without the region, which was not explained, so the
+figure is a hint only: the area's traffic has little room to move to.
+
 Route ECO
 ---------
 
