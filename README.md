@@ -32,8 +32,7 @@ flow at commit 40e4895 (the top's placement, tree and first global route,
 (`top-route-2`, the same flow as `top-grt-4`), a trial variant of ed5cea9
 with the tree's span limits on and an M3 clock estimate (`top-cts-7`,
 `top-grt-5`, as runs/rau_top_route.rst gives them) and ff6c5f0 (the
-partition)
-and the runs named beside them; `runs/` holds each run's record and
+partition) and the runs named beside them; `runs/` holds each run's record and
 `runs/table.csv` the table of runs.
 
 - The partition `rau_port` is signed off: its whole `signoff run` ends in
