@@ -154,9 +154,12 @@ export CAP_MARGIN = 20
 # DETAILED ROUTE
 # The first detailed route still had 373 violations after 15 iterations
 # and 3 h 38 min, most in the south strip below bank 4 (top-route-2), and
-# never wrote a database. The cap lets the stage end and write one, with
-# any violations left to sign-off's DRC.
-export DETAILED_ROUTE_END_ITERATION = 16
+# never wrote a database. Its iterations 0 to 9 took 2 h 31 min and left
+# 1,800 violations; the later ones ran mostly on one thread in the hot
+# spot, 10 to 16 minutes each for 100 to 700 fewer. The cap ends the stage
+# there and writes a database, with the violations left to sign-off's DRC,
+# until the hot spot's cause is removed from the floorplan.
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # ROUTE ECO
 # The scripted ECO on the routed database (flow/lib/route_eco.tcl) stays
