@@ -219,6 +219,7 @@ module rau_tb;
   int      ctx_first = 0;
   int      ctx_last = N_CTX - 1;
   bit      map_by_source = 0;     // context c only from source c mod 9
+  int      source_next = 0;       // first source of the next visit
 
   function automatic rau_cell make(int src, int ctx, int seq);
     rau_cell item;
@@ -287,14 +288,19 @@ module rau_tb;
     return -1;
   endfunction
 
+  // Sources are visited round robin from the one after the last source served. A fixed order
+  // would give a context held at its window edge almost only to lanes 0 and 1.
   always @(posedge bclk) begin
     int ctx;
+    int s;
     if (traffic_on) begin
-      for (int s = 0; s < source_count; s++) begin
+      for (int i = 0; i < source_count; i++) begin
+        s = (source_next + i) % source_count;
         if (traffic_mask[s] && !source_hold[s] && source_queue[s].size() < 2 && outstanding[s] < source_limit[s]) begin
           ctx = pick_context(s);
           if (ctx >= 0) begin
             void'(send_next(s, ctx));
+            source_next = (s + 1) % source_count;
           end
         end
       end
