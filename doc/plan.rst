@@ -657,9 +657,16 @@ Throughput
 
 One 512-bit word a cycle is one cell every four cycles, 2 rows a cycle, so each
 lane must start a new cell every eight cycles with no gap. This needs ready
-cells in at least two banks that no lane is reading. A backlog held in one bank
-drains at half rate, one row a cycle, which is still 2.6 times one lane's input
-(830 / 2 / 1062.5 = 0.39 rows a cycle).
+cells in at least two banks that no lane is reading. A backlog already stored
+in one bank drains at up to half rate, one row a cycle, which is 2.6 times one
+lane's input (830 / 2 / 1062.5 = 0.39 rows a cycle).
+
+A port bank that its own lane keeps writing gives less. Reads come first, and
+the writer makes one row every two cycles and waits while the bank is read, so
+each cell costs the bank 8 read cycles and 16 writer cycles. Such a bank gives
+at most 8 rows in 24 cycles (0.33 rows a cycle), which is below a lane at full
+rate. Sustained load gives each lane an eighth of the egress, 0.25 rows a
+cycle, and the bank carries that with margin.
 
 .. list-table::
    :header-rows: 1

@@ -18,11 +18,13 @@ Testbench
 The testbench drives the eight lanes, the hairpin and the register port with
 their own bus models (``tb/rau_tb_lane.sv``, ``tb/rau_tb_hairpin.sv``,
 ``tb/rau_tb_regport.sv``) and takes the egress with ``tb/rau_tb_egress.sv``.
-Every egress cell is checked byte for byte and for per-context order against
-the reference model. Every run ends by reading all 72 DROP counters and
-SKIP_COUNT and comparing them with the model. Each case prints ``CASE name
-PASS`` or ``CASE name FAIL``, and a run passes when its last line is ``BENCH
-PASS``. A watchdog ends a run that hangs.
+Its traffic generator visits the sources round robin, starting each cycle at
+the source after the last one served, so that a context spreads over every lane
+and the hairpin. Every egress cell is checked byte for byte and for per-context
+order against the reference model. Every run ends by reading all 72 DROP
+counters and SKIP_COUNT and comparing them with the model. Each case prints
+``CASE name PASS`` or ``CASE name FAIL``, and a run passes when its last line
+is ``BENCH PASS``. A watchdog ends a run that hangs.
 
 The testbench clocks its own hairpin source and egress sink from the selected
 rate, not from the unit's core clock, so a unit that moved to the wrong clock
@@ -54,9 +56,14 @@ The testbench prints two figures that the specification's goals judge.
 The ``latency`` run also prints the figure to the last word, on a plain line.
 The ``one_context`` and ``hairpin_heavy`` runs print
 ``one_context_words_per_kcycle`` and ``hairpin_heavy_words_per_kcycle``. The
-plan expects at most 667 for one context alone, because a context is granted
-at most once every six cycles. The ``workload`` run gives the switching
-activity for power.
+plan expects at most 667 for one context alone, because a context is granted at
+most once every six cycles. Two grants in a row from one bank are 11 cycles
+apart, not 8. A lane releases the bank when it requests the cell's last row, 7
+cycles after the grant, and the bank mask's register and the three-cycle
+arbiter take 4 more cycles before the next grant. A backlog held in one bank
+therefore drains at 4 words in 11 cycles (364 per 1,000), not at half rate
+(500). No run is limited by this, and we record it without a change. The
+``workload`` run gives the switching activity for power.
 
 Runs and cases
 --------------
@@ -370,9 +377,10 @@ Results
 -------
 
 We ran every testbench run with ``make test`` on clean exports of commits
-aef01eb, 423b124, fc20544, f400ced, 93ecb38 and b9390f2, with seed 0. At
-b9390f2, the latest, all 11 runs and all 41 cases pass and ``make test`` passes.
-The figures are those of b9390f2, and where 93ecb38 differs it is given in
+aef01eb, 423b124, fc20544, f400ced, 93ecb38, b9390f2 and 614a796, and on
+9303100, with seed 0. At 9303100, the latest, all 11 runs and all 41 cases pass
+and ``make test`` passes, and every run also passes with ``+seed`` 1 and 2. The
+figures are those of 9303100, and where 614a796 differs it is given in
 parentheses.
 
 .. list-table::
@@ -384,8 +392,8 @@ parentheses.
      - Figures
    * - ``workload``
      - pass
-     - ``egress_words_per_kcycle`` 1,000 (941), against a goal of at least
-       1,000. With ``+seed`` 1, 2 and 3 the run also gives 1,000.
+     - ``egress_words_per_kcycle`` 1,000, against a goal of at least 1,000.
+       With ``+seed`` 1 and 2 the run also gives 1,000.
    * - ``latency``
      - pass
      - ``cell_latency_cycles`` 29, against a limit of 32, and 35 cycles to the
@@ -413,21 +421,50 @@ parentheses.
      -
    * - ``one_context``
      - pass
-     - ``one_context_words_per_kcycle`` 221 (215)
+     - ``one_context_words_per_kcycle`` 642 (218), and 632 and 655 with
+       ``+seed`` 1 and 2 (217 and 216)
    * - ``hairpin_heavy``
      - pass
-     - ``hairpin_heavy_words_per_kcycle`` 512 (499)
+     - ``hairpin_heavy_words_per_kcycle`` 504 (501)
 
 Up to 93ecb38 the sustained workload gave 941 words per 1,000 cycles on seeds
 0 and 1, although the testbench keeps 14 to 20 cells per lane in the unit. Each
 read lane owned its own grant, so a lane slowed by a credit stall let the other
 lane start a later cell first, and the egress locked at 16 words in 17 cycles.
 Since b9390f2 cells start in grant order on whichever lane is free, and the
-goal is met on seeds 0 to 3. One context alone reaches 221, well below the 800
-that the grant spacing allowed then (667 since the grant's updates were
-registered), and the cause is not known. The hairpin-heavy
-run gives 512, close to the hairpin's own input rate of one cell every eight
-cycles (500) plus the light lane traffic. The latency depends on the lane
-phases, which the latency run spreads over a lane period. The models' results
-are given above. Mutants, coverage and the checks outside the testbench have
-not run yet in a recorded run. Flow results are in ``runs/``.
+goal is met on seeds 0 to 3.
+
+Up to 614a796 one context alone reached only 218. The traffic generator then
+visited the sources in a fixed order, 0 to 8, every cycle. A context held at
+the edge of its window lets in one new number for each cell that leaves, and
+that number went to the first source with room, nearly always lane 0. Lanes 0
+and 1 carried almost the whole context and 75% of its cells sat in bank B0, so
+the run measured that bank and not the grant spacing. A port bank that its own
+lane keeps writing spends 8 read cycles and 16 writer cycles on each cell (the
+plan, section Throughput), and its lane FIFO raises ``bw_urgent`` at 16 words,
+which masks the bank at the arbiter (section Lane FIFO depth). B0 therefore
+gave at most one cell in 24 cycles. With 75% of the cells there this bounds the
+run at 222, and a trace showed B0 read or its writer busy on 98% of the cycles.
+The unit follows its plan here. The stimulus did not follow the run's own plan
+of one context from all lanes and the hairpin.
+
+Since 9303100 the generator starts each cycle at the source after the last one
+served, and one context gives 642. That is the plan's six-cycle grant loop
+(section Arbiter and lanes), with some grants one or two cycles later because
+context operations go only when no arrival is waiting (section Release
+engine). In a trace of the same generator the grants came 6.2 cycles apart on
+average, which allows about 645.
+
+The hairpin-heavy run gives 504. The hairpin source is valid on every cycle,
+but a trace at 614a796 showed ``hp_ready`` high on only 56% of the cycles, so
+the hairpin delivered 56% of its rate of one cell every eight cycles, and the
+light lane traffic carried the rest (about 275 and 225 words per 1,000 cycles).
+Banks 8 and 9 were idle 44% of the time, so their capacity is not the limit.
+The writer puts cells into the two hairpin banks alternately and reads come
+first (the plan, sections Units and Banks), so a new cell often waits for its
+bank while a lane reads it, even when the other hairpin bank is free. This
+follows the plan, and the plan sets no required figure for the hairpin's own
+rate. The latency depends on the lane phases, which the latency run spreads
+over a lane period. The models' results are given above. Mutants, coverage and
+the checks outside the testbench have not run yet in a recorded run. Flow
+results are in ``runs/``.

@@ -1,8 +1,8 @@
 name,figure,value
 rau_port,bench_cell_latency_cycles,29
 rau_port,bench_egress_words_per_kcycle,1000
-rau_port,bench_hairpin_heavy_words_per_kcycle,503
-rau_port,bench_one_context_words_per_kcycle,216
+rau_port,bench_hairpin_heavy_words_per_kcycle,491
+rau_port,bench_one_context_words_per_kcycle,645
 rau_port,cell_area_um2,2112.6
 rau_port,core_area_um2,3623.33
 rau_port,die_area_um2,3788.09
