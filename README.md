@@ -149,8 +149,12 @@ project's own checks):
 - The top's own cell count is 69,628 against the size check's 48,000.
 - The main bench alone stays under the mutant bars that bind at a release
   (76.7% and 75% at the top); the directed bench carries the difference.
-- One context sprayed over all sources gives 216 to 218 words per 1000 cycles
-  and the hairpin-heavy case 501 to 503; their cause is not traced.
+- One context spread over all sources gives 632 to 655 words per 1000 cycles
+  (seeds 0 to 2) and the hairpin-heavy case 501 to 504. The hairpin runs at 56%
+  of its own rate there, since its writer alternates banks and waits on the one
+  being read; that is the plan's rule, and no figure is required of it. Two
+  grants in a row from one bank are 11 cycles apart, not the 8 that a half-rate
+  drain implies (doc/verification.rst).
 
 ## Layout of the repository
 
