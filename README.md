@@ -154,7 +154,7 @@ project's own checks):
   of its own rate there, since its writer alternates banks and waits on the one
   being read; that is the plan's rule, and no figure is required of it. Two
   grants in a row from one bank are 11 cycles apart, not the 8 that a half-rate
-  drain implies (doc/verification.rst).
+  drain implies (verification plan, Figures).
 
 ## Layout of the repository
 
