@@ -4,6 +4,30 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# SHORT ROW PIECES
+# The tap cell step cuts the rows under the bank row's halos, which left a
+# piece 3.9 um wide between bank 3 and the first window macro. No ground
+# strap on M5 crosses it, so the cells placed on it had no ground
+# (PSM-0069 in the first routed pass). Pieces shorter than the straps'
+# pitch of 5.4 um go, with their end caps and taps.
+set block [ord::get_db_block]
+set shortest [expr {round(5.4 * [$block getDefUnits])}]
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box dx] >= $shortest} {
+        continue
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax] &&
+            [$box yMin] >= [$row_box yMin] && [$box yMax] <= [$row_box yMax]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    puts "pdn: short row [$row getName] removed, [expr {[$row_box dx] / double([$block getDefUnits])}] um"
+    odb::dbRow_destroy $row
+}
+
 # CORE GRID
 # Rails and M5/M6 straps where the top places cells; M7 straps run over the
 # whole die and cross the partitions' M6 pins; the M8/M9 mesh is fed at the
