@@ -55,3 +55,5 @@ top-grt-4,rau_top,global route,high,-496.3,-132503.0,-233.0,0,16384,91719,rau_to
 top-route-2,rau_top,detailed route,,,,,,,,rau_top_route.rst
 top-cts-7,rau_top,clock tree,high,-19.3,,-136.2,,,,rau_top_route.rst
 top-grt-5,rau_top,global route,high,-656.4,-276761.1,-229.2,0,16952,94425,rau_top_route.rst
+top-route-3,rau_top,detailed route,,,,,,,,rau_top_final.rst
+top-final-1,rau_top,final (routed and extracted),high,-570.6,-282396.9,-259.9,,16384,91753,rau_top_final.rst

@@ -12,14 +12,20 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.load_layout(os.environ["PICTURE_DEF"], options, True)
 view.max_hier()
-view.zoom_fit()
 
-# Cells, macros and pins; the supply straps and rails would cover them.
+# Cells, macros and pins by default; the supply straps and rails would
+# cover them. PICTURE_HIDE names the layers to hide, PICTURE_BOX a window
+# in um (x0 y0 x1 y1).
+hidden = os.environ.get("PICTURE_HIDE", "M1 M2 M3 M6 M7 M8 M9 V").split()
 for layer in view.each_layer():
     name = layer.source_name or ""
-    layer.visible = not any(word in name for word in ("M1", "M2", "M3", "M6", "M7", "M8", "M9", "V"))
+    layer.visible = not any(word in name for word in hidden)
+
+box = view.active_cellview().cell.dbbox()
+if os.environ.get("PICTURE_BOX"):
+    box = db.DBox(*[float(value) for value in os.environ["PICTURE_BOX"].split()])
+view.zoom_box(box)
 
 width = int(os.environ.get("PICTURE_WIDTH", "1600"))
-box = view.active_cellview().cell.dbbox()
 height = max(200, int(width * box.height() / box.width()))
 view.save_image(os.environ["PICTURE"], width, height)

@@ -26,31 +26,30 @@ three FIFO register files in the middle row.
 
 ## Status
 
-The design is **not signed off** as a whole. Figures below come from the
-flow at commit 40e4895 (the top's placement, tree and first global route,
-`top-place-14`, `top-cts-6`, `top-grt-3`), 3b8b920 (`top-grt-4`), 5648836
-(`top-route-2`, the same flow as `top-grt-4`), a trial variant of ed5cea9
-with the tree's span limits on and an M3 clock estimate (`top-cts-7`,
-`top-grt-5`, as runs/rau_top_route.rst gives them) and ff6c5f0 (the
-partition) and the runs named beside them; `runs/` holds each run's record and
-`runs/table.csv` the table of runs.
+The design is **not signed off** as a whole. The top's figures come from its
+first routed pass (`top-route-3`, `top-final-1`, runs/rau_top_final.rst),
+which the flow at commit 614a796 routed and finished on the placement, tree
+and global route that the flow at 40e4895 and 3b8b920 built (`top-place-14`,
+`top-cts-6`, `top-grt-4`). The partition's come from ff6c5f0
+(`port-final-5`), the testbench figures from 9303100. `runs/` holds each
+run's record and `runs/table.csv` the table of runs.
 
 - The partition `rau_port` is signed off: its whole `signoff run` ends in
   **SIGNOFF PASS** on the routed, extracted database and its GDS (run
   `port-final-5`, figures in `runs/signoff.csv`).
-- The top `rau_top` is placed (`top-place-14`), has its hand-built core tree
-  (`top-cts-6`) and a global route with no overflow (`top-grt-4`). Its
-  detailed route (`top-route-2`) went from 91,591 violations to 373 in 15
-  iterations and 3 h 38 min, most of them in one area of the south strip
-  below bank 4, and was stopped without a database; the stage now stops
-  after 16 iterations. The top has no GDS and no whole `signoff run`, so the
-  unit is not signed off.
-- On the global routes the core tree lands 167 ps later than its placement
-  estimate and three times wider, from long tap nets on M2 and M3
-  (runs/rau_top_route.rst, "Fourth pass"). A trial with short taps
-  (`top-cts-7`, `top-grt-5`) cut the taps' wires but moved the delay to the
-  nets above them and spread the registers wider (-656.4 ps setup at SS,
-  -229.2 ps hold at FF on its global routes), so it is off.
+- The top `rau_top` is routed and written to GDS for the first time, and its
+  whole `signoff run` fails (`top-final-1`). Its detailed route stops after
+  11 iterations with 1,058 violations, 798 of them in one corridor of the
+  south strip below bank 4; no repair ran after global route; a 3.9 um row
+  piece had no ground strap. Setup misses by 570.6 ps at SS in `high` and
+  hold by 259.9 ps at FF.
+- The core clock tree is the main miss: read flat from the mux on the routed
+  levels, the registers arrive 554 to 1,102 ps after it at SS (skew 548 ps),
+  against 600 ps and 100 ps, and its long buffer chains cut the low phase to
+  350 ps (limit 470). The lane trees pass.
+- Sign-off's `rtl` check finds 84 registers of the release engine whose next
+  state differs from the RTL on the top's netlist, while the bench passes on
+  that netlist (`gatesim`); the cause is being traced.
 - The RTL freeze candidate is commit 9244fd9, unchanged in this pass.
 
 ## Targets
@@ -60,18 +59,19 @@ partition) and the runs named beside them; `runs/` holds each run's record and
 | egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-5` (runs/signoff.csv) |
 | cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-5` |
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +122.3 / +267.5 / +2994.1 ps on the extracted final database (signoff: +116.9 ps worst over modes and corners) | `port-final-5` (runs/rau_port_final.rst) |
-| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | -0.5 / +205.2 / +559.1 ps after placement, ideal clocks; +0.2 ps in `high` after the tree's repair (placement parasitics); -496.3 ps in `high` on the global routes without repair; not detail-routed | `top-place-14`, `top-cts-6`, `top-grt-4` |
-| hold at FF | slack at least 0 | partition +13.0 ps (final); top -19.3 ps in `high` after the tree's repair at the hairpin's input registers; in `shift` -89.7 ps at FF and -460.9 ps at SS after the shift balance, with no shift hold repair at the top | `port-final-5`, `top-cts-6` |
-| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 106.2 to 156.9 ps at SS, skew 50.7 ps; the top's hand tree puts the registers 806 ps after `cclk_a` at SS (about 620 ps after the mux) and `u_port7`'s 98 ps later (placement estimate); on the global routes its gates and taps reach their loads 918 to 1,319 ps after `cclk_a` (median 976, 5% to 95% 928 to 1,081) | `port-final-5`, `top-cts-6`, `top-grt-4` (runs/rau_top_route.rst) |
-| lane clock insertion and skew | 350 ps and 80 ps | inside the partition 125.6 to 141.1 ps at SS, skew 15.5 ps; the top's part not measured on a routed tree | `port-final-5` |
+| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | -0.5 / +205.2 / +559.1 ps after placement, ideal clocks; routed and extracted, no route ECO: -570.6 / -190.1 ps in `high` / `low`, shift setup met | `top-place-14`, `top-final-1` |
+| hold at FF | slack at least 0 | partition +13.0 ps (final); top -259.9 ps in `high`, `low` and `shift` at FF, routed (4,637 endpoints in `high`) | `port-final-5`, `top-final-1` |
+| flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | routed levels read flat: `high` setup -629.3 ps at SS (hierarchical -570.6), hold -259.9 ps at FF; `shift` hold -555.4 ps at SS (hierarchical -356.7) | `top-final-1` (`make check-flat-timing`) |
+| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 106.2 to 156.9 ps at SS, skew 50.7 ps; read flat on the routed levels from the mux: 554.0 to 1,102.3 ps at SS, skew 548.4 ps, and 345.9 to 876.5 ps at FF, skew 530.5 ps, in both rates | `port-final-5`, `top-final-1` (`make check-clock-tree`) |
+| lane clock insertion and skew | 350 ps and 80 ps | read flat on the routed levels from each lane pin: 212.0 to 247.6 ps at SS, skew at most 17.5 ps; 132.0 to 152.6 ps at FF, skew at most 11.8 ps | `top-final-1` (`make check-clock-tree`) |
 | partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
-| top channels | at most 12 um | widest 10.04 um | `make check-floorplan-top CHECK_STAGE=3_place` on `top-place-14` |
-| SLVT share | at most 32% of cells | 3.1% (partition, final), 0.1% (top, placement: 81 of 80,540), 1.7% over the unit | `make check-slvt` on `port-final-5` and `top-place-14` |
-| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition passes signoff's 1% (2.5% before the FIFO straps); top not run | `port-final-5` |
-| rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | 394.7 ps low phase at SS on a trial tree of the first pass; not run on the hand-built trees; traffic on RTL only (bench `rateswitch`) | runs/rate_switch.rst |
+| top channels | at most 12 um | widest 10.04 um; the floorplan check passes on both routed levels | `top-place-14`, `top-final-1` |
+| SLVT share | at most 32% of cells | 3.1% (partition, final), 2.2% (top, final: 1,981 of 91,719), 2.6% over the unit | `make check-slvt` on `port-final-5` and `top-final-1` |
+| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition passes signoff's 1% (2.5% before the FIFO straps); top VDD 5.74%, VSS not in one piece | `port-final-5`, `top-final-1` |
+| rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF: shortest low phase 350.1 ps at SS and 357.5 ps at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-1` (`make switch`) |
 | glitch-free switch | both gates never open together | proven with metastable synchronizer stages (`make formal`), when software changes RATE only after CLKSTAT shows the last selection | `make formal` at 1884b19 |
-| scan shift through every chain | load and unload match | both partition chains pass on its final netlist; the top's 20 chains pass on the placed netlist of `top-place-14` (not yet on a routed one) | `port-final-5`, `make scan-shift-top` on `top-place-14` |
-| four-state reset, no unknown control output | none unknown | passes on the synthesized and placed netlists of the first pass (scan outputs not judged) | runs/scan_shift.rst |
+| scan shift through every chain | load and unload match | both partition chains and the top's 20 chains pass on the routed netlists | `port-final-5`, `top-final-1` (`make scan-shift-top SCAN_STAGE=6_final`) |
+| four-state reset, no unknown control output | none unknown | passes on the synthesized and the routed netlists (scan outputs not judged) | `top-final-1` (`make xprop SCAN_STAGE=6_final`) |
 | synthesized cells, `rau_port` | at most 60,000 (1.5 x 40,000) | 10,729 | `port-final-5` |
 | synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **69,628** | top synthesis of this pass |
 | coverage, lines and branches | 90% | top 100% and 99.8%, partition 100% and 100% | runs/coverage.rst at fe52add |
@@ -108,40 +108,44 @@ Closed:
 - The flow's stages to GDS at both levels, the partition views written one
   corner a session, the project's own checks, each with a planted bad case
   that fails, and `make signoff`.
+- The top's first routed pass to GDS with a whole `signoff run` and every
+  check of our own on the routed levels (`top-final-1`): scan shift through
+  all chains, the four-state reset run, the lane trees, SLVT share and the
+  floorplan check pass there.
 
 Open (each row in `signoff/pending` where it is a signoff item or one of the
 project's own checks):
 
-- The top's detailed route, GDS, IR, whole `signoff run`, flat timing,
-  clock measure and rate switch on routed levels: its detailed route
-  (`top-route-2`) still had 373 violations after 15 iterations and 3 h
-  38 min, in the south strip below bank 4, where global route's small
-  reserve on M2 and M3 packed the wires closer than the detailed router can
-  use them, and was stopped without a database. The stage now stops after
-  16 iterations. The route ECO stage (`flow/lib/route_eco.tcl`) is written
-  and tried on the partition only; it is off at the top.
-- The top skips repair on the global routes (it took over 45 minutes for two
-  thirds of the nets), so slew, load and the timing below are left to the
-  route ECO.
+- The top's whole `signoff run` fails (`top-final-1`): slack, electrical
+  (no repair after global route), ir, lvs and drc from the router's 1,058
+  violations, grid (a 3.9 um row piece without ground, now removed by the
+  grid step but not yet routed), crossings and rtl. The crossings entries
+  for the clock mux's enables did not match the netlist's register names;
+  the rtl check's 84 differing registers are being traced.
+- The top's detailed route: 1,058 violations after 11 iterations
+  (`top-route-3`), 798 in one east-west corridor of the south strip below
+  bank 4, where 3,104 nets cross 20 x 30 um and placement is densest (55%).
+  The next floorplan must spread that placement east or lift east-west
+  traffic to M6.
+- The route ECO stage (`flow/lib/route_eco.tcl`) is tried on the partition
+  only; the top skips repair on the global routes (over 45 minutes for two
+  thirds of the nets), so slew, load, setup and hold stay as routed.
 - The partition's own core tree is 57 ps longer and 31 ps wider than the
   plan's 100 ps and 20 ps, which the top's part must make up.
 - `make signoff` from a clean checkout has not been timed.
-- The top's core tree: registers 806 ps after `cclk_a` at SS, about 620 ps
-  after the mux (limit 600), and `u_port7`'s 98 ps after the rest; only a
-  double-width M6 trunk brought every sink under 600 ps in trials of the
-  second pass, and skew stayed over 100 ps.
-- After the tree the top keeps -19.3 ps of hold at the hairpin's input
-  registers, which the flow's repair could not mend. On the global routes,
-  without repair, the top reads -496.3 ps setup at SS and -233.0 ps hold at
-  FF in `high` (`top-grt-4`): the core tree, balanced against an M5 estimate
-  of its wires, launches about 200 ps later there, and long data wires are
-  unbuffered.
-- Shift mode at the top: the shift step delays the register and lane test
-  muxes' `tclk` inputs to the core tree, but delay cells and the tree's wires
-  scale differently between corners, and the two trees share little clock
-  path, so cross-tree paths still miss hold by 89.7 ps at FF and 460.9 ps at
-  SS (`top-cts-6`). The top has no shift hold repair: it needed 8,106 buffers
-  that could not all be legalized.
+- The top's core tree, read flat on the routed levels, puts the partitions'
+  registers 554 to 805 ps after the mux at SS in the order of the chain
+  under them, and the top's own 690 to 1,102 ps; balanced on placement
+  estimates, it does not hold on the routed wires, and its buffer chains
+  shorten the low phase to 350 ps. It needs a tree balanced on routed
+  clock nets, with fewer stages.
+- Hold at the top: -259.9 ps at FF in every mode on the routed top, mostly
+  scan links between registers on far apart taps of the core tree, and the
+  flow's hold repair last ran on placement estimates after the tree. In
+  `shift` the register and lane trees share little path with the core tree,
+  so cross-tree paths miss hold by 356.7 ps at SS (555.4 ps read flat); the
+  top has no shift hold repair, which needed 8,106 buffers in an earlier
+  pass that could not all be legalized.
 - The formal proof of the switch holds only if software changes RATE after
   CLKSTAT shows the previous selection, as the integration notes' rate switch
   procedure says; a RATE reversed in the middle of a switch can open both
