@@ -168,3 +168,24 @@ Not covered
   as a source of short pulses, is not simulated.
 - Icarus applies inertial delays, so a pulse shorter than a cell's delay is
   removed rather than passed on. Such a pulse would be a miss in any case.
+
+Routed top (``top-final-1``)
+----------------------------
+
+``make switch`` on the routed top's final database, with SDF written from
+its extraction at SS and FF (2,142 cells and 26,653 wires of the clock
+network)::
+
+  SWITCH slow a_to_b sinks 24187 steady high 528.7 steady low 350.1 switch high 528.7 switch low 350.1 ps under 24187 MISS
+  SWITCH fast a_to_b sinks 24187 steady high 483.3 steady low 357.5 switch high 483.3 switch low 357.5 ps under 24187 MISS
+  SOURCE slow sinks 8 high 460.9 low 480.2 ps MISS
+
+The switch makes no pulse shorter than the steady phases, both ways and at
+both corners, so the mux itself passes what it must. The miss is the tree's:
+half the 941 ps period is 470.6 ps, and the hand-built core tree's chains
+of buffers cut the low phase to 350.1 ps at SS at its latest registers
+(``bank_rd_data``, about 1.1 ns after the mux) and to 357.5 ps at FF, so
+every register sees a steady phase under 470 ps. The mux's own source-side
+registers see 460.9 ps. A tree with fewer stages, or with inverting stages
+in pairs, is needed before this check can pass. Cell order across the
+switch is still checked on the RTL only.

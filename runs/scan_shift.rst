@@ -218,5 +218,15 @@ Not checked
   since the design has no crossing.
 - The four-state run is not on the RTL, for the reason above, and lane-side
   signals inside the partitions are not sampled.
-- All results are on ``3_place``. The routed databases need the same runs
-  with ``SCAN_STAGE=6_final``.
+- The results above are on ``3_place``.
+
+Routed levels (``top-final-1``)
+-------------------------------
+
+``make scan-shift-top xprop SCAN_STAGE=6_final`` on both routed levels (the
+partition's ``port-final-5``, the top's first routed pass) ends in
+``SCAN SHIFT PASS rau_top`` for all 20 chains (16 through the partitions of
+2,078 and 777 flops, three core chains of 8,047 and the register chain of
+78) and ``XPROP PASS`` on the synthesized and the routed netlists. The shift
+run has no delays, so it shows the chains' order, inversions and lockup
+latches, not their hold timing, which sign-off's shift mode judges.
