@@ -86,6 +86,17 @@ The finished top has 91,753 instances besides fill and taps (26 memories, 8
 partitions, 24,257 flops, 23,974 repair buffers), 16,383.5 um2 of standard
 cells, die 983.936 x 196.291 um and core 982.856 x 195.211 um.
 
+Areas of this pass:
+
+==========  ===================  =====================  ============================
+level       die (um)             core (um)              standard cells
+==========  ===================  =====================  ============================
+rau_port    111.117 x 34.091     3,623.33 um2           52.5% of the core at the
+                                                        floorplan, 67% routed
+rau_top     983.936 x 196.291    982.856 x 195.211      16,383.5 um2 besides fill
+                                                        and taps
+==========  ===================  =====================  ============================
+
 Sign-off (``top-final-1``)
 --------------------------
 

@@ -63,14 +63,14 @@ reason = "address, data and read data are held while the request or acknowledge 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clocks.enable_a", "u_clocks.enable_b"]
+from = ["u_clocks.enable_a*", "u_clocks.enable_b*"]
 gated_by = ["rate_mode"]
 reason = "glitch-free mux: each source synchronizes the other source's enable, gated by the rate select, and the core domain synchronizes both enables for CLKSTAT"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rate_mode"]
-gated_by = ["u_clocks.enable_a", "u_clocks.enable_b"]
+gated_by = ["u_clocks.enable_a*", "u_clocks.enable_b*"]
 reason = "glitch-free mux: the rate select reaches each source's enable synchronizer, gated by the other source's enable; software changes it only with traffic held"
 
 [[crossing]]
@@ -78,15 +78,6 @@ scheme = "static"
 from = ["scan_en"]
 modes = ["shift"]
 reason = "scan_en opens the mux's source clock gates; it settles before the first shift edge, and the test mux ignores their output while shifting"
-
-# The partition takes both its core and its lane clock, so the check sees
-# every pin of it in a mixed domain. Its Liberty relates each pin to one
-# clock pin, and its own crossings are judged at the partition level.
-[[crossing]]
-scheme = "other"
-from = ["hd_*", "fr_*", "u_bank*.bw_ready", "u_clocks.u_core_rst.rst_sync", "u_clocks.g_lane[*].u_lane_rst.rst_sync"]
-to = ["u_port*.*"]
-reason = "partition inputs, each timed against the partition clock pin that its Liberty relates it to"
 
 [[crossing]]
 scheme = "other"
