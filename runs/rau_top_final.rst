@@ -140,7 +140,9 @@ marks every synchronizer stage with ``_sync2``), so the entries
 mux's crossings were reported as unlisted; the entry for the partitions'
 inputs also matched nothing, since the partition's Liberty times those
 inputs against its clock pins. This check had not run on a top netlist
-before.
+before. With the enables named by pattern (``u_clocks.enable_a*``) in both
+entries and the partition-input entry removed, ``signoff run --only
+crossings`` on the same netlist passes 13 of 13 items.
 
 Checks of our own
 -----------------

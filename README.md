@@ -120,8 +120,9 @@ project's own checks):
   (no repair after global route), ir, lvs and drc from the router's 1,058
   violations, grid (a 3.9 um row piece without ground, now removed by the
   grid step but not yet routed), crossings and rtl. The crossings entries
-  for the clock mux's enables did not match the netlist's register names;
-  the rtl check's 84 differing registers are being traced.
+  for the clock mux's enables did not match the netlist's register names,
+  and with that mended the check passes on the same netlist; the rtl
+  check's 84 differing registers are being traced.
 - The top's detailed route: 1,058 violations after 11 iterations
   (`top-route-3`), 798 in one east-west corridor of the south strip below
   bank 4, where 3,104 nets cross 20 x 30 um and placement is densest (55%).
