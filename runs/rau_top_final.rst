@@ -192,3 +192,18 @@ Not done in this pass
 - The rate switch simulation checks pulses on the routed clock network; cell
   order and loss across the switch are checked on the RTL only.
 - ``make signoff`` was not run from a clean checkout.
+
+Next pass
+---------
+
+- Floorplan: spread the south strip's placement east of bank 4 (it is 30%
+  full at 600 um) or lift east-west traffic to M6 over the bank row, judged
+  on the detailed router's first iterations in the corridor; the grid step's
+  removal of short row pieces runs from there on.
+- Core tree: route its nets first and balance on those routes rather than on
+  placement estimates, with fewer and stronger stages between the mux and
+  the registers, so that the spread, the insertion and the low phase all
+  move towards their limits together.
+- Repair after global route or on the routed database (the route ECO
+  stage), for slew, load and hold, once the tree holds.
+- Shift hold: a repair that the legalizer can place, after the tree.
