@@ -3,6 +3,16 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # COARSE
+# The coarse step's port sharing merges a memory's constant-address writes
+# into wide ports, so the release engine's per-context heads and counters
+# came out named after 32-word ports, and sign-off's rtl check paired them
+# with the wrong contexts. Mapping memories word by word first keeps each
+# word's name.
+if {[env_var_equals RAU_SYNTH_MEMORY_WORDS 1]} {
+  yosys proc
+  yosys flatten
+  yosys memory -nowiden
+}
 synth -flatten -top $::env(DESIGN_NAME) -run :fine
 
 # FINE

@@ -144,6 +144,24 @@ before. With the enables named by pattern (``u_clocks.enable_a*``) in both
 entries and the partition-input entry removed, ``signoff run --only
 crossings`` on the same netlist passes 13 of 13 items.
 
+The rtl check's 84 registers are a naming fault, not a functional one. The
+release engine's heads and hole counters (``head_q``, ``timer_count_q``, one
+word per context) reach synthesis as memories with 64 writes at constant
+addresses. The coarse step's port sharing merged those writes into two
+32-word ports, and after memory mapping each register took the name of its
+port's word: the netlist's ``head_q[1][b]`` holds context 32's head, bit b.
+The check pairs registers by name, so it compared context 32 with the RTL's
+context 1, and the registers that read context 1's head (``e_head``,
+``cand_next_high_q`` and others) were left unmatched; contexts 2 to 63,
+which have no name on the netlist side, it matched by function and proved.
+A trace of every one of the 1,344 head and counter flops of ``1_2_yosys.v``
+to its context decode agreed. Synthesis now maps memories word by word
+before the coarse step (``RAU_SYNTH_MEMORY_WORDS = 1`` at the top): a scratch
+synthesis of the top keeps ``head_q[0..63][*]`` and ``timer_count_q[0..63][*]``
+and gives 69,448 cells against 69,628. It is not yet laid out, so the check
+cannot pass before the next pass. Listing the registers as retimed would
+have put 1,344 registers on random runs for a move that never happened.
+
 Checks of our own
 -----------------
 

@@ -35,6 +35,7 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 941
 export RAU_CLOCK_GATE_MIN_FLOPS = 8
 export RAU_ABC_DONT_USE = *_ASAP7_75t_SL
+export RAU_SYNTH_MEMORY_WORDS = 1
 
 # FLOORPLAN
 # The die follows the partition's abstract: eight partitions at its width

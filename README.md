@@ -47,9 +47,11 @@ run's record and `runs/table.csv` the table of runs.
   levels, the registers arrive 554 to 1,102 ps after it at SS (skew 548 ps),
   against 600 ps and 100 ps, and its long buffer chains cut the low phase to
   350 ps (limit 470). The lane trees pass.
-- Sign-off's `rtl` check finds 84 registers of the release engine whose next
-  state differs from the RTL on the top's netlist, while the bench passes on
-  that netlist (`gatesim`); the cause is being traced.
+- Sign-off's `rtl` check reported 84 registers of the release engine as
+  differing from the RTL. Synthesis had named the per-context head and
+  counter registers after merged memory ports, so the check compared
+  context 32 with context 1; synthesis now keeps each context's name, which
+  the next layout will carry.
 - The RTL freeze candidate is commit 9244fd9, unchanged in this pass.
 
 ## Targets
@@ -122,7 +124,8 @@ project's own checks):
   grid step but not yet routed), crossings and rtl. The crossings entries
   for the clock mux's enables did not match the netlist's register names,
   and with that mended the check passes on the same netlist; the rtl
-  check's 84 differing registers are being traced.
+  check's 84 registers come from synthesis naming merged memory ports, now
+  mended in synthesis but not yet laid out.
 - The top's detailed route: 1,058 violations after 11 iterations
   (`top-route-3`), 798 in one east-west corridor of the south strip below
   bank 4, where 3,104 nets cross 20 x 30 um and placement is densest (55%).
