@@ -31,8 +31,11 @@ first routed pass (`top-route-3`, `top-final-1`, runs/rau_top_final.rst),
 which the flow at commit 614a796 routed and finished on the placement, tree
 and global route that the flow at 40e4895 and 3b8b920 built (`top-place-14`,
 `top-cts-6`, `top-grt-4`). The partition's come from ff6c5f0
-(`port-final-5`), the testbench figures from 9303100. `runs/` holds each
-run's record and `runs/table.csv` the table of runs.
+(`port-final-5`), the testbench figures from 9303100. Two later commits
+change the top's flow and are not yet laid out: the grid step drops row
+pieces too short for a ground strap (fa83ddb), and synthesis keeps each
+memory word's name (3d2a298). `runs/` holds each run's record and
+`runs/table.csv` the table of runs.
 
 - The partition `rau_port` is signed off: its whole `signoff run` ends in
   **SIGNOFF PASS** on the routed, extracted database and its GDS (run
