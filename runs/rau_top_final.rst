@@ -129,8 +129,18 @@ electrical      FAIL      slew and load at every mode and corner: no repair
 slack           OPEN      setup -570.6 ps at SS in ``high``; hold -259.9 ps
                           at FF
 lvs             OPEN      99 shorts (the router's violations), 1 open (VSS)
-drc             see the table of runs
+drc             OPEN      152 markers in 9 rules on 396 of 1,980 windows
 ==============  ========  ==================================================
+
+Sign-off's deck ran on 396 of the die's 1,980 windows, as it samples a die
+this large, and found 152 markers, all in the two areas where the router
+left its violations::
+
+  fail rule/M4.S.2: 64 of 'Min. horizontal spacing between M4 : 40nm' at (555.36, 56.27) ...
+  fail rule/M4.S.1: 42 of 'Min. vertical spacing between M4 : 24nm' at (551.64, 50.78) ...
+  fail rule/M4.AUX.3: 28 of 'M4 may not bend' at (551.59, 55.63) ... (303.38, 48.86) ...
+
+The run took 99 minutes at six jobs, most of it in the deck.
 
 The crossings check matches ``[[crossing]]`` entries against register
 names. The glitch-free mux's enables are named
