@@ -140,7 +140,7 @@ left its violations::
   fail rule/M4.S.1: 42 of 'Min. vertical spacing between M4 : 24nm' at (551.64, 50.78) ...
   fail rule/M4.AUX.3: 28 of 'M4 may not bend' at (551.59, 55.63) ... (303.38, 48.86) ...
 
-The run took 99 minutes at six jobs, most of it in the deck.
+The deck ended 99 minutes into the run, at six jobs.
 
 The crossings check matches ``[[crossing]]`` entries against register
 names. The glitch-free mux's enables are named
