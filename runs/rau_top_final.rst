@@ -130,6 +130,7 @@ slack           OPEN      setup -570.6 ps at SS in ``high``; hold -259.9 ps
                           at FF
 lvs             OPEN      99 shorts (the router's violations), 1 open (VSS)
 drc             OPEN      152 markers in 9 rules on 396 of 1,980 windows
+routing         OPEN      the router's violations, by rule and layer
 ==============  ========  ==================================================
 
 Sign-off's deck ran on 396 of the die's 1,980 windows, as it samples a die
