@@ -141,7 +141,10 @@ left its violations::
   fail rule/M4.S.1: 42 of 'Min. vertical spacing between M4 : 24nm' at (551.64, 50.78) ...
   fail rule/M4.AUX.3: 28 of 'M4 may not bend' at (551.59, 55.63) ... (303.38, 48.86) ...
 
-The deck ended 99 minutes into the run, at six jobs.
+The deck ended 99 minutes into the run, at six jobs. The run had not ended
+when this record was written: after 1 h 55 min its timing audit in
+``shift`` at SS was still running, so the table above has every check that
+had reported by then, and ``runs/signoff.csv`` has no top figures yet.
 
 The crossings check matches ``[[crossing]]`` entries against register
 names. The glitch-free mux's enables are named
