@@ -139,7 +139,7 @@ $(TOP_STAMPS)/floorplan.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),flow/lib/pins.tcl flow/lib/outline.tcl flow/rau_top/pins.tcl flow/rau_top/floorplan.tcl flow/rau_top/pdn.tcl flow/scan_swap.tcl,FLOORPLAN)
 
 $(TOP_STAMPS)/place.sha: FORCE
-	$(call stamp,$(TOP_CONFIG),flow/scan_stitch.tcl flow/lib/post_global_place.tcl flow/lib/scan_enable.tcl flow/lib/connect_supplies.tcl flow/rau_top/clock_cells.tcl,PLACEMENT)
+	$(call stamp,$(TOP_CONFIG),flow/scan_stitch.tcl flow/lib/post_global_place.tcl flow/lib/scan_enable.tcl flow/lib/connect_supplies.tcl flow/rau_top/clock_cells.tcl flow/rau_top/place_density.tcl,PLACEMENT)
 
 # The top's netlist needs no view of the partition, which synthesis keeps
 # as a black box; its database does.
@@ -163,7 +163,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_STAMPS)/detail
 	$(call orfs,rau_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(TOP_STAMPS)/cts.sha: FORCE
-	$(call stamp,$(TOP_CONFIG),flow/rau_top/clock_tree.tcl flow/rau_top/column_balance.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/macro_clocks.tcl flow/lib/shift_hold.tcl flow/lib/connect_supplies.tcl flow/rau_top/clock_balance.tcl flow/rau_top/shift_balance.tcl,CLOCK TREE)
+	$(call stamp,$(TOP_CONFIG),flow/rau_top/clock_tree.tcl flow/rau_top/column_balance.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/macro_clocks.tcl flow/lib/shift_hold.tcl flow/lib/connect_supplies.tcl flow/rau_top/clock_balance.tcl flow/lib/clock_latency.tcl flow/rau_top/shift_balance.tcl,CLOCK TREE)
 
 $(TOP_STAMPS)/route.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),flow/rau_top/route_layers.tcl,ROUTING)
@@ -179,8 +179,18 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
 	FLOW_DB=$(FLOW_ROOT)/$(TOP_RESULTS)/4_1_cts.odb FLOW_OUT=$(FLOW_ROOT)/$(TOP_RESULTS)/4_cts.odb \
 	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
+$(TOP_STAMPS)/balance.sha: FORCE
+	$(call stamp,$(TOP_CONFIG),flow/rau_top/grt_balance.tcl flow/lib/clock_latency.tcl flow/lib/macro_clocks.tcl flow/lib/timing_summary.tcl flow/lib/connect_supplies.tcl,GLOBAL ROUTE BALANCE)
+
+# The flow's global route is kept as 5_1_grt_route.odb, and the core tree
+# is balanced again on its routes (flow/rau_top/grt_balance.tcl) into the
+# 5_1_grt.odb that detailed routing reads.
+$(TOP_RESULTS)/5_1_grt_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
 	$(call orfs,rau_top) do-5_1_grt
+	mv $(TOP_RESULTS)/5_1_grt.odb $@
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_1_grt_route.odb $(TOP_STAMPS)/balance.sha
+	$(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rau_top/grt_balance.tcl RUN_LOG_NAME_STEM=5_1_balance
 
 $(TOP_STAMPS)/eco.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),flow/lib/route_eco.tcl flow/lib/extract.tcl flow/lib/connect_supplies.tcl,ROUTE ECO)

@@ -1,3 +1,12 @@
+# The partial blockages that cap the placer's density (flow/rau_top/
+# place_density.tcl) serve global placement only: the detailed placer
+# reads them as hard, and failed its row check on the tap cells under them.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 source $::env(RAU_FLOW)/scan_stitch.tcl
 
 if {[info exists ::env(RAU_CLOCK_CELLS_TCL)]} {

@@ -82,6 +82,13 @@ export RAU_TEST_PORTS = scan_en test_mode
 export RAU_SCAN_ENABLE_TCL = $(RAU_FLOW)/lib/scan_enable.tcl
 export POST_GLOBAL_PLACE_TCL = $(RAU_FLOW)/lib/post_global_place.tcl
 export PLACE_DENSITY = 0.55
+# Partial blockages over the router's two hot spots of top-route-3
+# (flow/rau_top/place_density.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(RAU_FLOW)/rau_top/place_density.tcl
+# The placer fills a partial blockage's free share to its own density of
+# 0.55, so caps of 35% and 40% left 19% in both areas; 65% and 70% aim at
+# about 36% and 38%, against 52% and 53% in top-place-14.
+export RAU_DENSITY_AREAS = {525 15 585 66 65} {275 15 325 62 70}
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
@@ -126,8 +133,12 @@ export RAU_TREE_BRANCH_LOAD = 30
 # the global routes (top-grt-4); with 40 and 80 um every tap's wire was
 # under 27 ps there, but the gates' and columns' nets above the taps grew
 # and the registers spread wider (trial top-cts-7, runs/rau_top_route.rst),
-# so the limits are off until the levels above the taps are rebuilt.
-export RAU_TREE_TAP_SPAN =
+# so the limits were off. With the tree balanced again on the global
+# routes (GLOBAL ROUTE BALANCE below), the levels above the taps are lined
+# up there, and what stays is each tap's own spread: balanced on the
+# routes of top-final-1, 7 taps still spread over 100 ps, all of 32
+# bank read registers over about 150 um. Taps are now split at 50 um.
+export RAU_TREE_TAP_SPAN = 50
 export RAU_TREE_BRANCH_SPAN =
 export RAU_TREE_MEMORY_TAP_PINS = 2
 export RAU_TREE_COLUMNS = 16
@@ -151,6 +162,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 # the repair at global route had met, so that repair keeps a margin.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+
+# GLOBAL ROUTE BALANCE
+# The core tree is balanced again on the global routes
+# (flow/rau_top/grt_balance.tcl): subtrees whose latest sink is earlier
+# than this percentile of all sinks' arrivals are delayed towards it, with
+# at most this many delay cells at one input.
+export RAU_GRT_BALANCE_PERCENTILE = 95
+export RAU_GRT_BALANCE_MAX_CELLS = 24
+export RAU_GRT_HOLD_REPAIR = 1
 
 # DETAILED ROUTE
 # The first detailed route still had 373 violations after 15 iterations
