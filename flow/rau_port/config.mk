@@ -90,8 +90,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
 # After extraction the scan output wire read 6% over the slew limit that
-# the repair at global route had met, so that repair keeps a margin.
-export SLEW_MARGIN = 20
+# the repair at global route had met, so that repair keeps a margin. With
+# the FIFO macros' denser straps, 14 nets of one 87-load select read up to
+# 331 ps at FF after extraction (limit 320) with a margin of 20%, so the
+# repair keeps 30%.
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
 # FINISH

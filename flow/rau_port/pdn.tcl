@@ -19,7 +19,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # FIFO MACROS
 # Their supply pins are M4 bars. With only the core's M5 straps, one
 # strap of each net crossed a macro, and static drop reached 2.5% there.
+# At a 1.08 um pitch the drop was 1.06% on VDD at a FIFO macro, against
+# the specification's 1% (signoff on the partition of this pass); the
+# straps now stand at 0.54 um.
 define_pdn_grid -name fifo -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid fifo -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid fifo -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
 add_pdn_connect -grid fifo -layers {M4 M5}
 add_pdn_connect -grid fifo -layers {M5 M6}
