@@ -1,59 +1,61 @@
-run,level,stage,mode,setup_wns_ps_ss,setup_tns_ps_ss,hold_wns_ps_ff,overflow,area_um2,cells,record
-port-synth-1,rau_port,synthesis,,,,,,1870,10741,rau_port_place.rst
-port-place-1,rau_port,detailed placement,high,162.0,0.0,-12.6,,1828,10861,rau_port_place.rst
-port-place-1,rau_port,detailed placement,shift,-6043.6,-9416105.1,-12.9,,1878,10945,rau_port_place.rst
-port-place-2,rau_port,detailed placement,high,178.6,0.0,-12.4,0.192,1920,11076,rau_port_place.rst
-port-place-2,rau_port,detailed placement,low,323.8,0.0,-12.4,0.192,1920,11076,rau_port_place.rst
-port-place-2,rau_port,detailed placement,shift,3396.6,0.0,-12.4,0.192,1920,11076,rau_port_place.rst
-port-place-3,rau_port,detailed placement,high,193.0,0.0,-12.4,,1919,11075,rau_port_place.rst
-port-place-3,rau_port,detailed placement,shift,3292.8,0.0,-12.4,,1919,11075,rau_port_place.rst
-top-synth-1,rau_top,synthesis,,,,,,42495,69615,rau_top_place.rst
-top-place-1,rau_top,detailed placement,high,-679.7,-1007276.5,-0.5,0.193,14838,79509,rau_top_place.rst
-top-place-1v,rau_top,detailed placement,high,-240.2,-231003.4,-0.5,0.193,14838,79509,rau_top_place.rst
-top-place-1v,rau_top,detailed placement,low,140.2,0.0,-0.5,0.193,14838,79509,rau_top_place.rst
-top-place-2,rau_top,detailed placement,high,-259.8,-57146.9,-0.5,0.193,14549,78725,rau_top_place.rst
-top-place-3,rau_top,detailed placement,high,-62.3,-3453.2,-0.3,0.239,14551,77884,rau_top_place.rst
-top-place-3,rau_top,detailed placement,low,318.1,0.0,-0.3,0.239,14551,77884,rau_top_place.rst
-top-place-3s,rau_top,detailed placement,high,-46.3,-3072.2,-8.4,0.213,14511,77117,rau_top_place.rst
-top-place-3s,rau_top,detailed placement,low,334.1,0.0,-8.4,0.213,14511,77117,rau_top_place.rst
-port-cts-1,rau_port,clock tree,high,,,-22.5,,,,rau_port_route.rst
-port-cts-2,rau_port,clock tree,high,49.0,0.0,14.7,,2304,13616,rau_port_route.rst
-port-grt-2,rau_port,global route,high,44.9,0.0,14.4,0,2314,13748,rau_port_route.rst
-port-grt-2,rau_port,global route,low,190.1,0.0,14.4,0,2314,13748,rau_port_route.rst
-port-grt-2,rau_port,global route,shift,3011.0,0.0,-52.3,0,2314,13748,rau_port_route.rst
-top-cts-trial,rau_top,clock tree,high,,,,,,,rau_top_route.rst
-top-place-4,rau_top,detailed placement,high,-258.1,-13544.1,-46.3,0.210,14635,78142,rau_top_place.rst
-top-place-4,rau_top,detailed placement,low,122.4,0.0,-46.3,0.210,14635,78142,rau_top_place.rst
-top-place-4,rau_top,detailed placement,shift,553.4,0.0,-46.3,0.210,14635,78142,rau_top_place.rst
-top-place-5,rau_top,detailed placement,high,-113.7,-3354.0,-46.3,0.206,14496,76769,rau_top_place.rst
-top-place-5,rau_top,detailed placement,low,266.8,0.0,-46.3,0.206,14496,76769,rau_top_place.rst
-top-place-6,rau_top,detailed placement,high,-115.5,-6802.0,-46.3,0.207,14466,76455,rau_top_place.rst
-top-place-6,rau_top,detailed placement,low,264.9,0.0,-46.3,0.207,14466,76455,rau_top_place.rst
-top-place-7,rau_top,detailed placement,high,-204.4,-13177.5,-48.1,,14620,77631,rau_top_place.rst
-top-place-7,rau_top,detailed placement,low,176.1,0.0,-48.1,,14620,77631,rau_top_place.rst
-top-place-7,rau_top,detailed placement,shift,-79.4,-124.9,-48.1,,14620,77631,rau_top_place.rst
-top-place-8,rau_top,detailed placement,high,-0.1,-0.1,-48.1,,14443,77653,rau_top_place.rst
-top-place-8,rau_top,detailed placement,low,380.4,0.0,-48.1,,14443,77653,rau_top_place.rst
-top-place-8,rau_top,detailed placement,shift,586.3,0.0,-48.1,,14443,77653,rau_top_place.rst
-top-place-9,rau_top,detailed placement,high,-0.1,-0.1,-20.8,,14440,77679,rau_top_place.rst
-top-place-9,rau_top,detailed placement,low,380.3,0.0,-20.8,,14440,77679,rau_top_place.rst
-top-place-9,rau_top,detailed placement,shift,578.1,0.0,-20.8,,14440,77679,rau_top_place.rst
-top-cts-2,rau_top,clock tree,high,-60.5,-362.4,,,,,rau_top_route.rst
-port-final-5,rau_port,final,high,122.3,0.0,13.0,0,2113,12225,rau_port_final.rst
-port-final-5,rau_port,final,low,267.5,0.0,13.0,0,2113,12225,rau_port_final.rst
-port-final-5,rau_port,final,shift,2994.1,0.0,13.0,0,2113,12225,rau_port_final.rst
-top-place-10,rau_top,detailed placement,high,-23.6,-541.5,,81738,,,rau_top_route.rst
-top-place-11,rau_top,detailed placement,high,4.6,0.0,,71822,,,rau_top_route.rst
-top-cts-4,rau_top,clock tree,high,-3.4,-3.4,-16.9,,,,rau_top_route.rst
-top-place-13,rau_top,detailed placement,high,4.4,0.0,,102943,,,rau_top_route.rst
-top-place-14,rau_top,detailed placement,high,-0.5,-0.5,-22.3,9745,14845,80540,rau_top_route.rst
-top-place-14,rau_top,detailed placement,low,205.2,0.0,-22.3,,14845,80540,rau_top_route.rst
-top-place-14,rau_top,detailed placement,shift,559.1,0.0,-22.3,,14845,80540,rau_top_route.rst
-top-cts-6,rau_top,clock tree,high,0.2,0.0,-19.3,,,,rau_top_route.rst
-top-grt-3,rau_top,global route,high,,,,0,,,rau_top_route.rst
-top-grt-4,rau_top,global route,high,-496.3,-132503.0,-233.0,0,16384,91719,rau_top_route.rst
-top-route-2,rau_top,detailed route,,,,,,,,rau_top_route.rst
-top-cts-7,rau_top,clock tree,high,-19.3,,-136.2,,,,rau_top_route.rst
-top-grt-5,rau_top,global route,high,-656.4,-276761.1,-229.2,0,16952,94425,rau_top_route.rst
-top-route-3,rau_top,detailed route,,,,,,,,rau_top_final.rst
-top-final-1,rau_top,final (routed and extracted),high,-570.6,-282396.9,-259.9,,16384,91753,rau_top_final.rst
+run,level,stage,mode,setup_wns_ps_ss,setup_tns_ps_ss,hold_wns_ps_ff,overflow,drc_count,area_um2,cells,record
+port-synth-1,rau_port,synthesis,,,,,,,1870,10741,rau_port_place.rst
+port-place-1,rau_port,detailed placement,high,162.0,0.0,-12.6,,,1828,10861,rau_port_place.rst
+port-place-1,rau_port,detailed placement,shift,-6043.6,-9416105.1,-12.9,,,1878,10945,rau_port_place.rst
+port-place-2,rau_port,detailed placement,high,178.6,0.0,-12.4,0.192,,1920,11076,rau_port_place.rst
+port-place-2,rau_port,detailed placement,low,323.8,0.0,-12.4,0.192,,1920,11076,rau_port_place.rst
+port-place-2,rau_port,detailed placement,shift,3396.6,0.0,-12.4,0.192,,1920,11076,rau_port_place.rst
+port-place-3,rau_port,detailed placement,high,193.0,0.0,-12.4,,,1919,11075,rau_port_place.rst
+port-place-3,rau_port,detailed placement,shift,3292.8,0.0,-12.4,,,1919,11075,rau_port_place.rst
+top-synth-1,rau_top,synthesis,,,,,,,42495,69615,rau_top_place.rst
+top-place-1,rau_top,detailed placement,high,-679.7,-1007276.5,-0.5,0.193,,14838,79509,rau_top_place.rst
+top-place-1v,rau_top,detailed placement,high,-240.2,-231003.4,-0.5,0.193,,14838,79509,rau_top_place.rst
+top-place-1v,rau_top,detailed placement,low,140.2,0.0,-0.5,0.193,,14838,79509,rau_top_place.rst
+top-place-2,rau_top,detailed placement,high,-259.8,-57146.9,-0.5,0.193,,14549,78725,rau_top_place.rst
+top-place-3,rau_top,detailed placement,high,-62.3,-3453.2,-0.3,0.239,,14551,77884,rau_top_place.rst
+top-place-3,rau_top,detailed placement,low,318.1,0.0,-0.3,0.239,,14551,77884,rau_top_place.rst
+top-place-3s,rau_top,detailed placement,high,-46.3,-3072.2,-8.4,0.213,,14511,77117,rau_top_place.rst
+top-place-3s,rau_top,detailed placement,low,334.1,0.0,-8.4,0.213,,14511,77117,rau_top_place.rst
+port-cts-1,rau_port,clock tree,high,,,-22.5,,,,,rau_port_route.rst
+port-cts-2,rau_port,clock tree,high,49.0,0.0,14.7,,,2304,13616,rau_port_route.rst
+port-grt-2,rau_port,global route,high,44.9,0.0,14.4,0,,2314,13748,rau_port_route.rst
+port-grt-2,rau_port,global route,low,190.1,0.0,14.4,0,,2314,13748,rau_port_route.rst
+port-grt-2,rau_port,global route,shift,3011.0,0.0,-52.3,0,,2314,13748,rau_port_route.rst
+top-cts-trial,rau_top,clock tree,high,,,,,,,,rau_top_route.rst
+top-place-4,rau_top,detailed placement,high,-258.1,-13544.1,-46.3,0.210,,14635,78142,rau_top_place.rst
+top-place-4,rau_top,detailed placement,low,122.4,0.0,-46.3,0.210,,14635,78142,rau_top_place.rst
+top-place-4,rau_top,detailed placement,shift,553.4,0.0,-46.3,0.210,,14635,78142,rau_top_place.rst
+top-place-5,rau_top,detailed placement,high,-113.7,-3354.0,-46.3,0.206,,14496,76769,rau_top_place.rst
+top-place-5,rau_top,detailed placement,low,266.8,0.0,-46.3,0.206,,14496,76769,rau_top_place.rst
+top-place-6,rau_top,detailed placement,high,-115.5,-6802.0,-46.3,0.207,,14466,76455,rau_top_place.rst
+top-place-6,rau_top,detailed placement,low,264.9,0.0,-46.3,0.207,,14466,76455,rau_top_place.rst
+top-place-7,rau_top,detailed placement,high,-204.4,-13177.5,-48.1,,,14620,77631,rau_top_place.rst
+top-place-7,rau_top,detailed placement,low,176.1,0.0,-48.1,,,14620,77631,rau_top_place.rst
+top-place-7,rau_top,detailed placement,shift,-79.4,-124.9,-48.1,,,14620,77631,rau_top_place.rst
+top-place-8,rau_top,detailed placement,high,-0.1,-0.1,-48.1,,,14443,77653,rau_top_place.rst
+top-place-8,rau_top,detailed placement,low,380.4,0.0,-48.1,,,14443,77653,rau_top_place.rst
+top-place-8,rau_top,detailed placement,shift,586.3,0.0,-48.1,,,14443,77653,rau_top_place.rst
+top-place-9,rau_top,detailed placement,high,-0.1,-0.1,-20.8,,,14440,77679,rau_top_place.rst
+top-place-9,rau_top,detailed placement,low,380.3,0.0,-20.8,,,14440,77679,rau_top_place.rst
+top-place-9,rau_top,detailed placement,shift,578.1,0.0,-20.8,,,14440,77679,rau_top_place.rst
+top-cts-2,rau_top,clock tree,high,-60.5,-362.4,,,,,,rau_top_route.rst
+port-final-5,rau_port,final,high,122.3,0.0,13.0,0,0,2113,12225,rau_port_final.rst
+port-final-5,rau_port,final,low,267.5,0.0,13.0,0,0,2113,12225,rau_port_final.rst
+port-final-5,rau_port,final,shift,2994.1,0.0,13.0,0,0,2113,12225,rau_port_final.rst
+top-place-10,rau_top,detailed placement,high,-23.6,-541.5,,81738,,,,rau_top_route.rst
+top-place-11,rau_top,detailed placement,high,4.6,0.0,,71822,,,,rau_top_route.rst
+top-cts-4,rau_top,clock tree,high,-3.4,-3.4,-16.9,,,,,rau_top_route.rst
+top-place-13,rau_top,detailed placement,high,4.4,0.0,,102943,,,,rau_top_route.rst
+top-place-14,rau_top,detailed placement,high,-0.5,-0.5,-22.3,9745,,14845,80540,rau_top_route.rst
+top-place-14,rau_top,detailed placement,low,205.2,0.0,-22.3,,,14845,80540,rau_top_route.rst
+top-place-14,rau_top,detailed placement,shift,559.1,0.0,-22.3,,,14845,80540,rau_top_route.rst
+top-cts-6,rau_top,clock tree,high,0.2,0.0,-19.3,,,,,rau_top_route.rst
+top-grt-3,rau_top,global route,high,,,,0,,,,rau_top_route.rst
+top-grt-4,rau_top,global route,high,-496.3,-132503.0,-233.0,0,,16384,91719,rau_top_route.rst
+top-route-2,rau_top,detailed route,,,,,,373,,,rau_top_route.rst
+top-cts-7,rau_top,clock tree,high,-19.3,,-136.2,,,,,rau_top_route.rst
+top-grt-5,rau_top,global route,high,-656.4,-276761.1,-229.2,0,,16952,94425,rau_top_route.rst
+top-route-3,rau_top,detailed route,,,,,,1058,,,rau_top_final.rst
+top-final-1,rau_top,final (routed and extracted),high,-570.6,-282396.9,-259.9,,152,16384,91753,rau_top_final.rst
+port-final-6,rau_port,final,high,112.9,0.0,12.4,0,0,2110,,rau_top_pass2.rst
+port-final-7,rau_port,final,high,114.2,0.0,10.6,0,0,2112,,rau_top_pass2.rst
