@@ -58,4 +58,5 @@ top-grt-5,rau_top,global route,high,-656.4,-276761.1,-229.2,0,,16952,94425,rau_t
 top-route-3,rau_top,detailed route,,,,,,1058,,,rau_top_final.rst
 top-final-1,rau_top,final (routed and extracted),high,-570.6,-282396.9,-259.9,,152,16384,91753,rau_top_final.rst
 port-final-6,rau_port,final,high,112.9,0.0,12.4,0,0,2110,,rau_top_pass2.rst
-port-final-7,rau_port,final,high,114.2,0.0,10.6,0,0,2112,,rau_top_pass2.rst
+port-final-7,rau_port,final,high,,,,0,,,,rau_top_pass2.rst
+port-final-8,rau_port,final,high,114.2,0.0,10.6,0,0,2112,12205,rau_top_pass2.rst
