@@ -60,3 +60,7 @@ top-final-1,rau_top,final (routed and extracted),high,-570.6,-282396.9,-259.9,,1
 port-final-6,rau_port,final,high,112.9,0.0,12.4,0,0,2110,,rau_top_pass2.rst
 port-final-7,rau_port,final,high,,,,0,,,,rau_top_pass2.rst
 port-final-8,rau_port,final,high,114.2,0.0,10.6,0,0,2112,12205,rau_top_pass2.rst
+top-place-15,rau_top,detailed placement,high,1.0,0.0,-20.9,,,14913,81004,rau_top_pass2.rst
+top-cts-8,rau_top,clock tree,high,,,-8.2,,,,,rau_top_pass2.rst
+top-grt-6,rau_top,global route,high,,,,4082,,,,rau_top_pass2.rst
+top-grt-7,rau_top,global route and clock balance (scratch session; no slew or hold repair),high,-739.2,-135659.6,-137.9,0,,,,rau_top_pass2.rst

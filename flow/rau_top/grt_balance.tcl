@@ -217,6 +217,21 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 survey $root "after"
 
+# Detailed routing follows the guides in the database: every net with two
+# or more pins must have them after the incremental route.
+set unguided {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+        continue
+    }
+    if {![llength [$net getGuides]]} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided]} {
+    error "balance: [llength $unguided] nets without global route guides, such as [lrange $unguided 0 4]"
+}
+
 source $::env(RAU_FLOW)/lib/timing_summary.tcl
 source $::env(RAU_FLOW)/lib/connect_supplies.tcl
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -1,0 +1,224 @@
+rau_top: second pass up to global route
+=======================================
+
+This pass rebuilt both levels from synthesis with the flow of commits
+e9fcab5 and 738901a, after the first routed pass (``top-final-1``,
+``runs/rau_top_final.rst``). It carries the two fixes that the first pass
+found (synthesis keeps each memory word's name; the grid step removes row
+pieces too short for a ground strap) and three changes aimed at its misses:
+density caps over the detailed router's hot spots, taps of the core tree
+split at 50 um, and a new stage that balances the core tree again on the
+global routes and repairs slew, load and hold there.
+
+.. image:: rau_top_place15.png
+
+The top after detailed placement (``top-place-15``). The release engine,
+egress and hairpin fill the centre of the south strip as before; the two
+capped areas (x 525 to 585 um and 275 to 325 um, y 15 to 66 um) are no
+longer its densest parts.
+
+Partition (``port-final-6`` to ``port-final-8``)
+-----------------------------------------------
+
+The partition was rebuilt from synthesis at the flow of 6f4b745 (its
+synthesis script had changed, though not for the partition's path) and its
+whole ``signoff run`` gave 24 passes and three failures (``port-final-6``):
+``drc`` and ``lvs`` found no GDS, since only the views had been made
+(``make views-port``), and ``ir`` read::
+
+  fail drop/VDD: 1.0631 % (at most 1), 7.44 mV at macro_tap_6 (62.694, 24.57)
+
+``port-final-5`` had passed the same check; the rebuild's power is
+24.81 mW against 24.60, and its worst point is at a FIFO macro. The FIFO
+macros' M5 straps now stand at 0.54 um instead of 1.08 (commit 738901a).
+Rebuilt so (``port-final-7``), the partition passed ``ir`` (2 of 2) but
+failed ``electrical`` at FF::
+
+  fail slew/high/FF: 28 pins over; worst _12630_/B 0.3314 ns (at most 0.32), _12631_/A2 0.3314 ns (at most 0.32)
+
+The 28 pins are the B and A2 inputs of 14 cell pairs on one net,
+``net1174``, which a BUFx10 drives to 87 loads (a select of the FIFO read
+path). The repair at global route, which kept a 20% slew margin, now keeps
+30%, and the partition was routed again from global route
+(``port-final-8``).
+
+``port-final-8``: the whole ``signoff run`` ends in **SIGNOFF PASS** (27
+passed, 15 min on four cores, 2.6 GB): static drop 0.66% (4.6 mV), setup
++118.1 ps and hold +10.5 ps in sign-off's timing, 24.77 mW, and no slew
+over the limit. The flow's final report::
+
+  TIMING high slow setup_wns 114.2 setup_tns 0.0 hold_wns 35.6 hold_tns 0.0
+  TIMING high fast setup_wns 230.9 setup_tns 0.0 hold_wns 10.6 hold_tns 0.0
+
+Each build's timing views were written from its final database, one corner
+a session. The top of this pass read ``port-final-6``'s views in placement
+and the tree step, ``port-final-7``'s in global route and
+``port-final-8``'s from the balance stage on; their clock latencies differ
+by a few picoseconds.
+
+Core tree of the first pass, read stage by stage
+------------------------------------------------
+
+On ``top-final-1``'s extracted routes at SS (a scratch session, arrival
+from the core clock's source, in ps):
+
+===========================  ======  =======  ============================
+cell                         input   output   note
+===========================  ======  =======  ============================
+test mux output              122.1   170.4    the core tree's root
+feed buffer                  170.8   200.5
+feed repeaters 0 to 2        211.5   359.4    about 106 um apart
+trunk level 0 (x 396 um)     426.3   473.2    67 ps of wire from the last
+                                              repeater
+trunk levels 1 to 3          524.0   742.5
+column 13 (two delay cells)  766.3   866.2
+bank 9 data gate (ICGx8DC)   866.9   890.3    159 ps of wire to its
+                                              repeater
+gate's tap                   1,154.6 1,193.5
+latest register              1,299.2          ``bank_rd_data[2358]``
+===========================  ======  =======  ============================
+
+The trunk's hops were routed well beyond their length: the 106 um hop from
+the third feed repeater took 85 um of M5 and 88 um of M6 besides 18 um of
+M4, and the 130 um of trunk level 0 took 240 um, as the router detoured the
+clock round the crowded south strip. The partitions' clock pins hang on a
+chain of stops along the channel, each about 75 ps after the one before:
+``u_port7``'s pin arrived at 826.4 ps and ``u_port1``'s at 346.6 ps, which
+the post-tree balance had padded with ten delay cells to 610.9 ps on the
+placement estimate.
+
+Balance on the global routes, tried on the first pass
+-----------------------------------------------------
+
+The new stage was first run in a scratch session on ``top-final-1``'s
+global routes (``top-grt-4``). Every core sink (a partition's clock pin with
+its view's internal latency) arrived at 822.8 to 1,318.5 ps from the source
+(p1 922.7, p50 986.0, p95 1,112.4, p99 1,219.6). After two passes, the
+second adding 859 delay cells, they arrived at 895.7 to 1,171.8 ps (p1
+937.0, p5 975.5, p50 1,044.2, p95 1,077.0, p99 1,086.2). What stays is each
+tap's own spread: of 1,284 leaf nets, 56 spread over 25 ps, 7 over 100 ps
+and 2 over 150 ps, all taps of 32 bank read registers spread along the read
+path (``core_clk_gate_47_3_net``, 174 ps). Taps are therefore split at
+50 um in this pass.
+
+On those routes, after the balance, setup was -514.6 ps at SS (TNS
+-97,108 ps, against -496.3 and -132,503 in ``top-grt-4``) and hold -117.3 ps
+at FF (TNS -47,765 ps, against -233.0). The worst setup path then ran from
+slot memory ``u_seq.u_slot0_1`` to ``u_seq.u_slot0_0`` through a BUFx6f with
+555 ps of delay behind a long, unrepaired wire. 2,615 pins on 1,254 nets
+were over the slew or load limit on those routes; the resizer's own net
+repair, run on each of them, took 1.1 to 1.7 s a net and left 6 clock nets
+(29 minutes for the 1,156 nets of the second pass). The flow's repair after
+global route, which visits every net, had not ended after 45 minutes on an
+earlier global route (``top-grt-3``).
+
+Placement (``top-place-15``)
+----------------------------
+
+Partial blockages capped the placer's density at 35% and 40% over the two
+hot spots in a first try: the placer fills a blockage's free share to its
+own target density of 0.55, so both areas came out at 19%, and the
+detailed placer, which reads such blockages as hard, failed its row check
+on the 461 tap cells under them::
+
+  [WARNING DPL-0004] Placed in rows check failed (461).
+  [ERROR DPL-0033] detailed placement checks failed.
+
+The blockages are now removed after global placement, and the caps are 65%
+and 70%. Cell area over the window's area, by window of the south strip
+(y 15 to 66 um; a scratch script over the placed database):
+
+=================  ==============  ==============
+x (um)             ``top-place-14``  ``top-place-15``
+=================  ==============  ==============
+275 to 325         53.1%           33.8%
+400 to 460         49.0%           47.6%
+460 to 525         49.4%           46.5%
+525 to 585         52.3%           35.5%
+600 to 660         11.5%           25.9%
+=================  ==============  ==============
+
+Placed timing at SS in ``high`` (``make timing-top STAGE=3_place``)::
+
+  TIMING high slow setup_wns 1.0 setup_tns 0.0 hold_wns 11.6 hold_tns 0.0
+  TIMING high fast setup_wns 182.1 setup_tns 0.0 hold_wns -20.9 hold_tns -7349.2
+
+against -0.5 ps of setup in ``top-place-14``.
+
+Clock tree (``top-cts-8``)
+--------------------------
+
+::
+
+  clock tree core_clk: 5335 registers on 528 taps, 28 memory pins on 16 taps, 232 gates, 66 branches, 59 wide gates, 16 columns, trunk at 62.192 um, 3 feed repeaters, 8 partition pins
+
+The repair after the tree found 287 setup and 8,339 hold endpoints on the
+placement estimate (hold -135.7 ps, TNS -196 ns, at
+``u_bank6.u_ram_hi.u_mem/wd_in[112]``), and ended at -8.2 ps with 446 hold
+buffers (RSZ-0064 on the hairpin's inputs). Shift hold is not repaired at
+the top: -571.4 ps at SS and -128.6 ps at FF.
+
+Global route with the corridor's M2 to M4 reduced (``top-grt-6``)
+------------------------------------------------------------------
+
+The first global route of this pass also cut M2 to M4 by 40 to 45% over
+x 525 to 585 um of the south strip, so that nets passing the corridor would
+move up to M6. It still had overflow after 15 of its 30 extra iterations
+(4,082 edges in the report of iteration 15, 7,526 at iteration 5 and 4,360
+at 10), all horizontal and all in x 540 to 580 um, from the south strip up
+through the bank row::
+
+  violation type: Horizontal congestion
+    comment: capacity:29 usage:31 overflow:2
+    bbox = (547.2000, 151.0500) - (547.7700, 151.6200) on Layer -
+
+The corridor carries the centre's east-west wiring, and the bank row beside
+it offers only M6 for that, so the cut closed the one crossing. The run was
+stopped after 52 minutes and the region adjustment removed (commit
+d92af2c); the density caps stay.
+
+Global route and balance (``top-grt-7``)
+----------------------------------------
+
+Global route without the region adjustment ended with no overflow after 17
+extra iterations, in 38 min 53 s (6.1 GB)::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M4             3939879        959006           24.34%             0 /  0 /  0
+  M6             3402291       1146880           33.71%             0 /  0 /  0
+  Total         24170589       4596431           19.02%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 2932186 um
+
+The balance stage (``5_1_balance.log``) then read::
+
+  clock balance before: 24184 sinks, 847.3 to 1455.4 ps, p1 972.9, p5 997.5, p50 1066.0, p95 1173.5, p99 1284.4
+  clock balance: target 1173.5 ps, the p95 of the sinks
+  clock balance: 1713 delay cells
+  slew repair: 1242 nets over the slew or load limit, 1226 repaired, 16 clock nets left
+  slew repair: 18 nets over the limit after the repair
+  [INFO RSZ-0046] Found 5527 endpoints with hold violations.
+
+The tree of this pass, with taps split at 50 um, arrives about 80 ps later
+at the median than the first pass's did on its global routes (1,066.0
+against 986.0 ps), and its latest sinks later still (p99 1,284.4 against
+1,219.6). The net repair took about 45 minutes. Hold started at -148.2 ps
+(TNS -111,139 ps) on the global routes, at the bank macros' write data
+inputs.
+
+The stage's figures after the balance come at its end, after the hold
+repair. To read the balance alone, the stage's script up to the balance was
+run in a scratch session on the same database (``scratch_bal_only.log``,
+nothing written)::
+
+  clock balance after (scratch, balance only): 24184 sinks, 1000.0 to 1297.6 ps, p1 1061.4, p5 1097.7, p50 1133.9, p95 1168.2, p99 1179.1
+  SCRATCH slow setup_wns -739.2 setup_tns -135659.6 hold_wns -73.0 hold_tns -5253.3
+  SCRATCH fast setup_wns -438.2 setup_tns -16124.1 hold_wns -137.9 hold_tns -84453.9
+
+So the balance takes the spread between the 1st and 99th percentiles of the
+sinks from 311.5 to 117.7 ps, and 5% to 95% lie within 70.5 ps; the rest is
+each tap's own spread and the sinks later than the target, which the stage
+leaves. It adds about 70 ps at the median, so the tree's insertion grows
+further past the limit. Setup in that session is without the slew repair
+that follows, so long unrepaired nets still set it.
+
+TOP_GRT7_STAGE

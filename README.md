@@ -9,15 +9,18 @@ core clock (750 MHz in the low-rate variant). It is built as eight hardened
 port partitions (`rau_port`, `u_port0` to `u_port7`) under a top level
 (`rau_top`) with 50 SRAM macros, in three modes (`high`, `low`, `shift`).
 
-![rau_top after detailed placement](runs/rau_top_place14.png)
+![rau_top after detailed placement](runs/rau_top_place15.png)
 
-The top after detailed placement (run `top-place-14`, 983.9 x 196.3 um): the
+The top after detailed placement (run `top-place-15`, 983.9 x 196.3 um): the
 eight partitions along the north edge, each bank pair under its partition,
 the hairpin pairs beside B1 and B6, the slot stacks and window macros in the
 centre columns, and the release engine, egress and hairpin in the centre of
-the 64 um south strip. The gaps between the bank row's macros are kept free
-of logic, so that the centre's east-west wiring runs where every layer is
-free; with that, the top's global route ends with no overflow.
+the 64 um south strip. The gaps between the bank row's macros hold the
+bank control, write holding registers and hold buffers of their column
+(14,311 cells and 2,340 um2 between y 70 and 150 um in this placement, read
+by a scratch script); the top's global route ends with no overflow. The placer's
+density is capped over the two areas where the first routed pass left its
+detailed-route violations (x 275 to 325 um and 525 to 585 um).
 
 ![rau_port after routing](runs/rau_port_final.png)
 
@@ -26,62 +29,62 @@ three FIFO register files in the middle row.
 
 ## Status
 
-The design is **not signed off** as a whole. The top's figures come from its
-first routed pass (`top-route-3`, `top-final-1`, runs/rau_top_final.rst),
-which the flow at commit 614a796 routed and finished on the placement, tree
-and global route that the flow at 40e4895 and 3b8b920 built (`top-place-14`,
-`top-cts-6`, `top-grt-4`). The partition's come from ff6c5f0
-(`port-final-5`), the testbench figures from 9303100. Two later commits
-change the top's flow and are not yet laid out: the grid step drops row
-pieces too short for a ground strap (fa83ddb), and synthesis keeps each
-memory word's name (3d2a298). `runs/` holds each run's record and
-`runs/table.csv` the table of runs.
+The design is **not signed off** as a whole. `runs/` holds each run's record
+and `runs/table.csv` the table of runs. The figures come from three sources:
 
-- The partition `rau_port` is signed off: its whole `signoff run` ends in
-  **SIGNOFF PASS** on the routed, extracted database and its GDS (run
-  `port-final-5`, figures in `runs/signoff.csv`).
-- The top `rau_top` is routed and written to GDS for the first time, and its
-  whole `signoff run` fails (`top-final-1`). Its detailed route stops after
-  11 iterations with 1,058 violations, 798 of them in one corridor of the
-  south strip below bank 4; no repair ran after global route; a 3.9 um row
-  piece had no ground strap. Setup misses by 570.6 ps at SS in `high` and
-  hold by 259.9 ps at FF.
-- The core clock tree is the main miss: read flat from the mux on the routed
-  levels, the registers arrive 554 to 1,102 ps after it at SS (skew 548 ps),
-  against 600 ps and 100 ps, and its long buffer chains cut the low phase to
-  350 ps (limit 470). The lane trees pass.
-- Sign-off's `rtl` check reported 84 registers of the release engine as
-  differing from the RTL. Synthesis had named the per-context head and
-  counter registers after merged memory ports, so the check compared
-  context 32 with context 1; synthesis now keeps each context's name, which
-  the next layout will carry.
-- The RTL freeze candidate is commit 9244fd9, unchanged in this pass.
+- The partition's from commit 738901a (`port-final-8`,
+  runs/rau_top_pass2.rst): its whole `signoff run` ends in **SIGNOFF PASS** on
+  the routed, extracted database and its GDS (figures in `runs/signoff.csv`).
+  The testbench figures come from 9303100.
+- The top's routed figures still come from its first routed pass
+  (`top-route-3`, `top-final-1`, runs/rau_top_final.rst), which the flow at
+  commit 614a796 routed and finished. Its whole `signoff run` fails: setup
+  misses by 570.6 ps at SS in `high` and hold by 259.9 ps at FF; the detailed
+  route stopped after 11 iterations with 1,058 violations, 798 of them in one
+  corridor of the south strip below bank 4; no repair ran after global
+  route; a 3.9 um row piece had no ground strap; the core tree read flat
+  from the mux spans 554 to 1,102 ps at SS (skew 548 ps, against 600 ps and
+  100 ps) and its buffer chains cut the low phase to 350 ps (limit 470).
+- The top's second pass (runs/rau_top_pass2.rst) was rebuilt from synthesis
+  with the flow of e9fcab5 (global route at d92af2c) and the new balance stage
+  after it (`top-place-15`, `top-cts-8`, `top-grt-7`): synthesis now keeps
+  each memory word's name, which sign-off's `rtl` check needs; the grid step
+  removes row pieces too short for a ground strap; density caps took the
+  router's two hot spots from 52% and 53% of their area to 36% and 34%;
+  taps are split at 50 um; and a new stage after global route balances the
+  core tree again on the global routes, from 847.3 to 1,455.4 ps (p1 972.9,
+  p99 1,284.4) to 1,000.0 to 1,297.6 ps (p1 1,061.4, p99 1,179.1) from the
+  clock source at SS with 1,713 delay cells, then repairs the nets over the
+  slew or load limit there (1,226 of 1,242) and hold (`top-grt-7`).
+  This pass has not been detail-routed, so sign-off has not judged it.
+
+The RTL freeze candidate is commit 9244fd9, unchanged in this pass.
 
 ## Targets
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-5` (runs/signoff.csv) |
-| cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-5` |
-| setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +122.3 / +267.5 / +2994.1 ps on the extracted final database (signoff: +116.9 ps worst over modes and corners) | `port-final-5` (runs/rau_port_final.rst) |
+| egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-8` (runs/signoff.csv) |
+| cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-8` |
+| setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +118.1 / +263.3 / +3,093.1 ps in sign-off's timing of the extracted final database | `port-final-8` (runs/rau_top_pass2.rst) |
 | setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | -0.5 / +205.2 / +559.1 ps after placement, ideal clocks; routed and extracted, no route ECO: -570.6 / -190.1 ps in `high` / `low`, shift setup met | `top-place-14`, `top-final-1` |
-| hold at FF | slack at least 0 | partition +13.0 ps (final); top -259.9 ps in `high`, `low` and `shift` at FF, routed (4,637 endpoints in `high`) | `port-final-5`, `top-final-1` |
+| hold at FF | slack at least 0 | partition +10.5 ps (sign-off, final, `port-final-8`); top -259.9 ps in `high`, `low` and `shift` at FF, routed (4,637 endpoints in `high`) | `port-final-5`, `top-final-1` |
 | flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | routed levels read flat: `high` setup -629.3 ps at SS (hierarchical -570.6), hold -259.9 ps at FF; `shift` hold -555.4 ps at SS (hierarchical -356.7) | `top-final-1` (`make check-flat-timing`) |
-| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 106.2 to 156.9 ps at SS, skew 50.7 ps; read flat on the routed levels from the mux: 554.0 to 1,102.3 ps at SS, skew 548.4 ps, and 345.9 to 876.5 ps at FF, skew 530.5 ps, in both rates | `port-final-5`, `top-final-1` (`make check-clock-tree`) |
+| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 105.5 to 159.4 ps at SS, skew 53.9 ps; read flat on the routed levels from the mux: 554.0 to 1,102.3 ps at SS, skew 548.4 ps, and 345.9 to 876.5 ps at FF, skew 530.5 ps, in both rates; second pass on its global routes (estimates), from the clock source, whose mux output is about 170 ps after it: 847.3 to 1,455.4 ps before the balance stage, 1,000.0 to 1,297.6 ps after it, 5% to 95% within 70.5 ps | `port-final-8` (`make check-clock-tree-port`), `top-final-1` (`make check-clock-tree`), `top-grt-7` (balance stage's log) |
 | lane clock insertion and skew | 350 ps and 80 ps | read flat on the routed levels from each lane pin: 212.0 to 247.6 ps at SS, skew at most 17.5 ps; 132.0 to 152.6 ps at FF, skew at most 11.8 ps | `top-final-1` (`make check-clock-tree`) |
 | partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
 | top channels | at most 12 um | widest 10.04 um; the floorplan check passes on both routed levels | `top-place-14`, `top-final-1` |
 | SLVT share | at most 32% of cells | 3.1% (partition, final), 2.2% (top, final: 1,981 of 91,719), 2.6% over the unit | `make check-slvt` on `port-final-5` and `top-final-1` |
-| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition passes signoff's 1% (2.5% before the FIFO straps); top VDD 5.74%, VSS not in one piece | `port-final-5`, `top-final-1` |
+| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.66% (1.06% with the FIFO straps at 1.08 um, 2.5% before them); top VDD 5.74%, VSS not in one piece | `port-final-8`, `top-final-1` |
 | rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF: shortest low phase 350.1 ps at SS and 357.5 ps at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-1` (`make switch`) |
 | glitch-free switch | both gates never open together | proven with metastable synchronizer stages (`make formal`), when software changes RATE only after CLKSTAT shows the last selection | `make formal` at 1884b19 |
 | scan shift through every chain | load and unload match | both partition chains and the top's 20 chains pass on the routed netlists | `port-final-5`, `top-final-1` (`make scan-shift-top SCAN_STAGE=6_final`) |
 | four-state reset, no unknown control output | none unknown | passes on the synthesized and the routed netlists (scan outputs not judged) | `top-final-1` (`make xprop SCAN_STAGE=6_final`) |
 | synthesized cells, `rau_port` | at most 60,000 (1.5 x 40,000) | 10,729 | `port-final-5` |
-| synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **69,628** | top synthesis of this pass |
+| synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **64,478** in sign-off's size check (69,448 in synthesis's own count) | top synthesis of the second pass |
 | coverage, lines and branches | 90% | top 100% and 99.8%, partition 100% and 100% | runs/coverage.rst at fe52add |
 | mutants, `rau_top` (all / control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivors 21 and 22 are equivalent in use | runs/mutants.rst at 874331c |
-| mutants, `rau_port` (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (bench alone 86.7% and 75.0%); survivor 4 is equivalent in use | `port-final-5` |
+| mutants, `rau_port` (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (bench alone 86.7% and 75.0%); survivor 4 is equivalent in use | `port-final-8` |
 
 ## What is closed and what is open
 
@@ -103,9 +106,10 @@ Closed:
   Earlier placements were judged before any setup repair, which is why they
   moved by 50 to 200 ps between runs.
 - The partition `rau_port`: SIGNOFF PASS on its routed database and GDS
-  (`port-final-5`), with hand-built clock trees (core 106 to 157 ps at SS,
-  against 234 to 292 ps with the stock tree), 770 hold buffers instead of
-  2,060, its own FIFO straps and clock taps, and routing clean in minutes.
+  (`port-final-8`, rebuilt from synthesis at 738901a), with hand-built clock
+  trees (core 105.5 to 159.4 ps at SS, against 234 to 292 ps with the stock
+  tree), its own FIFO straps at 0.54 um (static drop 0.66%) and clock taps,
+  and routing clean in minutes.
 - The top's floorplan for routing: with the bank row's gaps kept free of
   logic and a 64.2 um south strip, its global route ends with no overflow
   (`top-grt-3`), where the second pass's was still removing overflow after
@@ -121,38 +125,45 @@ Closed:
 Open (each row in `signoff/pending` where it is a signoff item or one of the
 project's own checks):
 
-- The top's whole `signoff run` fails (`top-final-1`): slack, electrical
-  (no repair after global route), ir, lvs and drc from the router's 1,058
-  violations, grid (a 3.9 um row piece without ground, now removed by the
-  grid step but not yet routed), crossings and rtl. The crossings entries
-  for the clock mux's enables did not match the netlist's register names,
-  and with that mended the check passes on the same netlist; the rtl
-  check's 84 registers come from synthesis naming merged memory ports, now
-  mended in synthesis but not yet laid out.
+- The top's whole `signoff run` fails on its only routed database
+  (`top-final-1`): slack, electrical (no repair after global route), ir,
+  lvs and drc from the router's 1,058 violations, grid, crossings and rtl.
+  The second pass's placed database passes `grid`, `rtl`, `crossings` and
+  `structure` (`signoff run --only rtl,crossings,grid,structure -D
+  stage=3_place`), since synthesis now keeps each memory word's name and the
+  grid step removes row pieces too short for a ground strap; its routed
+  database does not exist yet.
+- The second pass stops at global route. Its detailed route, finish, GDS,
+  whole `signoff run` and the project's checks on the routed levels are not
+  done; detailed route alone took 2 h 49 min and 43 GB on the first pass.
 - The top's detailed route: 1,058 violations after 11 iterations
   (`top-route-3`), 798 in one east-west corridor of the south strip below
-  bank 4, where 3,104 nets cross 20 x 30 um and placement is densest (55%).
-  The next floorplan must spread that placement east or lift east-west
-  traffic to M6.
-- The route ECO stage (`flow/lib/route_eco.tcl`) is tried on the partition
-  only; the top skips repair on the global routes (over 45 minutes for two
-  thirds of the nets), so slew, load, setup and hold stay as routed.
-- The partition's own core tree is 57 ps longer and 31 ps wider than the
+  bank 4. The second pass caps the placer's density there (36% and 34% of
+  two hot spots, against 52% and 53%); whether the router clears them is not
+  yet known. Cutting M2 to M4 there instead closed the centre's only
+  east-west crossing and left global route with overflow (`top-grt-6`).
+- Repair after global route: the balance stage repairs only the nets over
+  the slew or load limit, each by the resizer's net repair (1,226 of 1,242
+  nets in about 45 minutes, 18 left over, clock nets among them), and then
+  hold; the route ECO stage (`flow/lib/route_eco.tcl`) is tried on the
+  partition only.
+- The partition's own core tree is 59 ps longer and 34 ps wider than the
   plan's 100 ps and 20 ps, which the top's part must make up.
-- `make signoff` from a clean checkout has not been timed.
-- The top's core tree, read flat on the routed levels, puts the partitions'
-  registers 554 to 805 ps after the mux at SS in the order of the chain
-  under them, and the top's own 690 to 1,102 ps; balanced on placement
-  estimates, it does not hold on the routed wires, and its buffer chains
-  shorten the low phase to 350 ps. It needs a tree balanced on routed
-  clock nets, with fewer stages.
-- Hold at the top: -259.9 ps at FF in every mode on the routed top, mostly
-  scan links between registers on far apart taps of the core tree, and the
-  flow's hold repair last ran on placement estimates after the tree. In
+- `make signoff` from a clean checkout has not been run or timed.
+- The top's core tree: on the first pass's routed levels, read flat, the
+  registers arrive 554 to 1,102 ps after the mux at SS (skew 548 ps); its
+  trunk's hops were routed far beyond their length round the crowded south
+  strip, and the partitions' pins hang on a chain of stops about 75 ps
+  apart. The second pass balances it again on the global routes
+  (1,000.0 to 1,297.6 ps from the clock source at SS on the global routes, 5% to 95% of the sinks within 70.5 ps, the rest in each tap's own spread), but its insertion stays near twice the 600 ps limit: the
+  plan's trunk on M6 with a double-width rule needs routes that the flow
+  does not yet force, and fewer stages.
+- Hold at the top: -259.9 ps at FF in every mode on the routed top; the
+  second pass repairs hold on its global routes (TOP_GRT7_HOLD). In
   `shift` the register and lane trees share little path with the core tree,
-  so cross-tree paths miss hold by 356.7 ps at SS (555.4 ps read flat); the
-  top has no shift hold repair, which needed 8,106 buffers in an earlier
-  pass that could not all be legalized.
+  so cross-tree paths miss hold (-571.4 ps at SS after the second pass's
+  tree); the top has no shift hold repair, which needed 8,106 buffers in an
+  earlier pass that could not all be legalized.
 - The formal proof of the switch holds only if software changes RATE after
   CLKSTAT shows the previous selection, as the integration notes' rate switch
   procedure says; a RATE reversed in the middle of a switch can open both
