@@ -18,7 +18,7 @@ capped areas (x 525 to 585 um and 275 to 325 um, y 15 to 66 um) are no
 longer its densest parts.
 
 Partition (``port-final-6`` to ``port-final-8``)
------------------------------------------------
+------------------------------------------------
 
 The partition was rebuilt from synthesis at the flow of 6f4b745 (its
 synthesis script had changed, though not for the partition's path) and its
@@ -56,27 +56,43 @@ and the tree step, ``port-final-7``'s in global route and
 ``port-final-8``'s from the balance stage on; their clock latencies differ
 by a few picoseconds.
 
+Areas of this pass
+------------------
+
+==========  ===================  =====================  ==============================
+level       die (um)             core (um)              cells
+==========  ===================  =====================  ==============================
+rau_port    111.117 x 34.091     3,623.33 um2           52.5% of the core at the
+                                                        floorplan; 2,111.5 um2 of
+                                                        standard cells and 306.4 um2
+                                                        of FIFO macros routed, 66.7%
+                                                        (``port-final-8``)
+rau_top     983.936 x 196.291    982.856 x 195.211      14,912.7 um2 of standard
+                                                        cells, 81,004 cells, placed
+                                                        (``top-place-15``)
+==========  ===================  =====================  ==============================
+
 Core tree of the first pass, read stage by stage
 ------------------------------------------------
 
 On ``top-final-1``'s extracted routes at SS (a scratch session, arrival
 from the core clock's source, in ps):
 
-===========================  ======  =======  ============================
-cell                         input   output   note
-===========================  ======  =======  ============================
-test mux output              122.1   170.4    the core tree's root
-feed buffer                  170.8   200.5
-feed repeaters 0 to 2        211.5   359.4    about 106 um apart
-trunk level 0 (x 396 um)     426.3   473.2    67 ps of wire from the last
-                                              repeater
-trunk levels 1 to 3          524.0   742.5
-column 13 (two delay cells)  766.3   866.2
-bank 9 data gate (ICGx8DC)   866.9   890.3    159 ps of wire to its
-                                              repeater
-gate's tap                   1,154.6 1,193.5
-latest register              1,299.2          ``bank_rd_data[2358]``
-===========================  ======  =======  ============================
+===========================  ========  ========  ============================
+cell                         input     output    note
+===========================  ========  ========  ============================
+test mux output              122.1     170.4     the core tree's root
+feed buffer                  170.8     200.5
+feed repeaters 0 to 2        211.5     359.4     about 106 um apart
+trunk level 0 (x 396 um)     426.3     473.2     67 ps of wire from the last
+                                                 repeater
+trunk levels 1 to 3          524.0     742.5
+column 13 (two delay cells)  766.3     866.2
+bank 9 data gate (ICGx8DC)   866.9     890.3     159 ps of wire to its
+                                                 repeater
+gate's tap                   1,154.6   1,193.5
+latest register              1,299.2             ``bank_rd_data[2358]``
+===========================  ========  ========  ============================
 
 The trunk's hops were routed well beyond their length: the 106 um hop from
 the third feed repeater took 85 um of M5 and 88 um of M6 besides 18 um of
@@ -128,15 +144,15 @@ The blockages are now removed after global placement, and the caps are 65%
 and 70%. Cell area over the window's area, by window of the south strip
 (y 15 to 66 um; a scratch script over the placed database):
 
-=================  ==============  ==============
+=================  ================  ================
 x (um)             ``top-place-14``  ``top-place-15``
-=================  ==============  ==============
-275 to 325         53.1%           33.8%
-400 to 460         49.0%           47.6%
-460 to 525         49.4%           46.5%
-525 to 585         52.3%           35.5%
-600 to 660         11.5%           25.9%
-=================  ==============  ==============
+=================  ================  ================
+275 to 325         53.1%             33.8%
+400 to 460         49.0%             47.6%
+460 to 525         49.4%             46.5%
+525 to 585         52.3%             35.5%
+600 to 660         11.5%             25.9%
+=================  ================  ================
 
 Placed timing at SS in ``high`` (``make timing-top STAGE=3_place``)::
 
