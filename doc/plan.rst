@@ -871,13 +871,14 @@ detailed placement read -0.1 ps in ``high`` twice in a row (``top-place-8``,
 ``top-place-9``); the earlier spread of -35 to -258 ps came from judging
 placements before any setup repair.
 
-The die and core of each level (runs ``port-final-5`` and
-``top-place-14``; the top's die grew from 983.936 x 180.091 um in the second
-pass to 983.936 x 196.291 um in the third, for routing):
+The die and core of each level (runs ``port-final-8`` and
+``top-place-15``; the top's die grew from 983.936 x 180.091 um in the second
+pass to 983.936 x 196.291 um in the third, for routing, and is unchanged
+since):
 
 =========  =================  ==============================  ==========================================
 level      die (um)           core (um)                       utilization
 =========  =================  ==============================  ==========================================
 rau_port   111.117 x 34.091   0.54 in from every die edge     52.5% at the floorplan, 67% after routing
-rau_top    983.936 x 196.291  0.54 in from every die edge     not measured in this pass
+rau_top    983.936 x 196.291  0.54 in from every die edge     14,912.7 um2 of standard cells placed
 =========  =================  ==============================  ==========================================
