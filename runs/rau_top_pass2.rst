@@ -237,4 +237,29 @@ leaves. It adds about 70 ps at the median, so the tree's insertion grows
 further past the limit. Setup in that session is without the slew repair
 that follows, so long unrepaired nets still set it.
 
-TOP_GRT7_STAGE
+The stage itself went on to the hold repair on the global routes, which
+started from -148.2 ps (TNS -111,139 ps) at FF with 5,527 endpoints and was
+still running 57 minutes later, when it was stopped for this pass to land::
+
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+        1710 |      77 |    3248 |            0 |    +0.4% | -130.852 | -19287.051 | u_bank5.u_ram_lo.u_mem/wd_in[71]
+
+So the stage wrote no database, and the second pass has no detailed route.
+Its worst hold endpoints are the bank memories' write data inputs, whose
+memories hang on the core tree's memory taps while their write registers
+sit on register taps; with 50 ps of hold at the macro, a repair there
+costs several delay cells each. The net repair (about 45 minutes) and this
+hold repair are the stage's cost; the next pass should either hang each
+bank memory on its write registers' tap or lead its clock by a delay cell
+at the registers' tap, before the repair.
+
+Not done in this pass
+---------------------
+
+- Detailed route, finish and GDS of the second pass, sign-off on it, and
+  the project's own checks on its routed levels.
+- ``make signoff`` from a clean checkout, with its wall time and peak
+  memory.
+- Shift hold at the top (-571.4 ps at SS after the tree): no repair.
+- The core tree's insertion: about 1.0 to 1.3 ns from the clock source on
+  the global routes, near twice the 600 ps limit from the mux.

@@ -55,8 +55,9 @@ and `runs/table.csv` the table of runs. The figures come from three sources:
   core tree again on the global routes, from 847.3 to 1,455.4 ps (p1 972.9,
   p99 1,284.4) to 1,000.0 to 1,297.6 ps (p1 1,061.4, p99 1,179.1) from the
   clock source at SS with 1,713 delay cells, then repairs the nets over the
-  slew or load limit there (1,226 of 1,242) and hold (`top-grt-7`).
-  This pass has not been detail-routed, so sign-off has not judged it.
+  slew or load limit there (1,226 of 1,242) and hold (`top-grt-7`). The
+  hold repair did not end in time, so the stage wrote no database, and this
+  pass has not been detail-routed: sign-off has not judged it.
 
 The RTL freeze candidate is commit 9244fd9, unchanged in this pass.
 
@@ -67,7 +68,7 @@ The RTL freeze candidate is commit 9244fd9, unchanged in this pass.
 | egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-8` (runs/signoff.csv) |
 | cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-8` |
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +118.1 / +263.3 / +3,093.1 ps in sign-off's timing of the extracted final database | `port-final-8` (runs/rau_top_pass2.rst) |
-| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | -0.5 / +205.2 / +559.1 ps after placement, ideal clocks; routed and extracted, no route ECO: -570.6 / -190.1 ps in `high` / `low`, shift setup met | `top-place-14`, `top-final-1` |
+| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | -0.5 / +205.2 / +559.1 ps after placement, ideal clocks (second pass: +1.0 ps in `high`); routed and extracted, no route ECO: -570.6 / -190.1 ps in `high` / `low`, shift setup met; second pass on its global routes after the clock balance, before its slew repair: -739.2 ps in `high` | `top-place-14`, `top-place-15`, `top-final-1`, `top-grt-7` |
 | hold at FF | slack at least 0 | partition +10.5 ps (sign-off, final, `port-final-8`); top -259.9 ps in `high`, `low` and `shift` at FF, routed (4,637 endpoints in `high`) | `port-final-5`, `top-final-1` |
 | flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | routed levels read flat: `high` setup -629.3 ps at SS (hierarchical -570.6), hold -259.9 ps at FF; `shift` hold -555.4 ps at SS (hierarchical -356.7) | `top-final-1` (`make check-flat-timing`) |
 | core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 105.5 to 159.4 ps at SS, skew 53.9 ps; read flat on the routed levels from the mux: 554.0 to 1,102.3 ps at SS, skew 548.4 ps, and 345.9 to 876.5 ps at FF, skew 530.5 ps, in both rates; second pass on its global routes (estimates), from the clock source, whose mux output is about 170 ps after it: 847.3 to 1,455.4 ps before the balance stage, 1,000.0 to 1,297.6 ps after it, 5% to 95% within 70.5 ps | `port-final-8` (`make check-clock-tree-port`), `top-final-1` (`make check-clock-tree`), `top-grt-7` (balance stage's log) |
@@ -159,7 +160,10 @@ project's own checks):
   plan's trunk on M6 with a double-width rule needs routes that the flow
   does not yet force, and fewer stages.
 - Hold at the top: -259.9 ps at FF in every mode on the routed top; the
-  second pass repairs hold on its global routes (TOP_GRT7_HOLD). In
+  second pass repairs hold on its global routes, from -148.2 ps (TNS
+  -111 ns) at FF; that repair had added 3,248 buffers and reached a TNS of
+  -19.3 ns, the worst endpoint at a bank memory's write data still -130.9
+  ps, when it was stopped for this pass to land (`top-grt-7`). In
   `shift` the register and lane trees share little path with the core tree,
   so cross-tree paths miss hold (-571.4 ps at SS after the second pass's
   tree); the top has no shift hold repair, which needed 8,106 buffers in an
