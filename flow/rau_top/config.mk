@@ -157,7 +157,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(RAU_FLOW)/rau_top/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets on M6 and M7 (flow/rau_top/route_layers.tcl).
+export MIN_CLK_ROUTING_LAYER = M6
+# Without resistance-aware layer assignment, global route left long nets
+# on M2 and M3 (100 um of M2 on the head broadcast to the partitions),
+# with M7 at 5% usage, and setup at SS fell from +1 ps placed to -505 ps
+# (top-grt-7). With it, wire fell 5.6% and the core tree's sinks came
+# 100 to 300 ps earlier (top-grt-9).
+export ENABLE_RESISTANCE_AWARE = 1
 # After extraction the scan output wire read 6% over the slew limit that
 # the repair at global route had met, so that repair keeps a margin.
 export SLEW_MARGIN = 20
@@ -171,6 +178,10 @@ export CAP_MARGIN = 20
 export RAU_GRT_BALANCE_PERCENTILE = 95
 export RAU_GRT_BALANCE_MAX_CELLS = 24
 export RAU_GRT_HOLD_REPAIR = 1
+# Delay cells ahead of the bank memories' inputs, and the FF delay that one
+# is counted at (HB4xp67 gave 45 to 54 ps at FF on the global routes).
+export RAU_GRT_HOLD_CELL = HB4xp67_ASAP7_75t_R
+export RAU_GRT_HOLD_STEP = 40
 
 # DETAILED ROUTE
 # The first detailed route still had 373 violations after 15 iterations

@@ -154,6 +154,7 @@ set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 balance $root 0.0 $target
 puts "clock balance: $::inserted delay cells"
@@ -161,8 +162,8 @@ puts "clock balance: $::inserted delay cells"
 # SLEW AND LOAD ON THE GLOBAL ROUTES
 # The flow's repair after global route visits every net and took over an
 # hour here (top-grt-3). Only the nets whose slew or load is over the
-# limit on the global routes are repaired, each by the resizer's own net
-# repair, with the flow's margins. Clock nets are left to the tree.
+# limit on the global routes are repaired, with the flow's margins. Clock
+# nets are left to the tree.
 proc violating_nets {file} {
     report_check_types -max_slew -max_capacitance -violators -digits 3 > $file
     set nets [dict create]
@@ -192,22 +193,81 @@ set report $::env(OBJECTS_DIR)/5_1_balance_violators.txt
 set nets [violating_nets $report]
 set repaired 0
 set clock_nets 0
+set keep [dict create]
 dict for {name net} $nets {
-    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} {
         incr clock_nets
         continue
     }
-    rsz::repair_net_cmd $net 0 $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
+    dict set keep [$db_net getName] 1
     incr repaired
+}
+
+# repair_design visits every net, and took over an hour for all of them
+# here; rsz::repair_net_cmd on the violators alone took 45 minutes. With
+# every other signal net held untouched, repair_design took 20 (trial on
+# top-grt-8).
+set held {}
+foreach db_net [$block getNets] {
+    if {[$db_net getSigType] eq "SIGNAL" && ![$db_net isDoNotTouch] && ![dict exists $keep [$db_net getName]]} {
+        $db_net setDoNotTouch 1
+        lappend held $db_net
+    }
+}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach db_net $held {
+    $db_net setDoNotTouch 0
 }
 puts "slew repair: [dict size $nets] nets over the slew or load limit, $repaired repaired, $clock_nets clock nets left"
 puts "slew repair: [dict size [violating_nets $report]] nets over the limit after the repair"
+
+# HOLD AT THE BANK MEMORIES
+# The partitions write the bank memories straight from their own
+# registers. Their clock pins hang on a chain of buffers, which speeds up
+# more at FF than the top's tree with its long wires, so these inputs miss
+# hold at FF by up to 150 ps on paths with several hundred ps of setup to
+# spare (top-grt-7, top-grt-8). Each such input gets a chain of delay
+# cells sized from its slacks, which is far quicker than the resizer's
+# hold repair, one buffer at a time, over two thousand pins.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+set hold_cell [lindex [get_lib_cells $::env(RAU_GRT_HOLD_CELL)] 0]
+set hold_step $::env(RAU_GRT_HOLD_STEP)
+set pads {}
+foreach memory [get_cells -filter "ref_name =~ fakeram_256x128"] {
+    foreach pin [get_pins -of_objects $memory -filter "direction == input"] {
+        set hold_slack [get_property $pin slack_min]
+        set setup_slack [get_property $pin slack_max]
+        set needed [expr {int(ceil(($::env(HOLD_SLACK_MARGIN) - $hold_slack) / $hold_step))}]
+        # A delay cell costs up to 2.5 times its FF delay at SS.
+        set allowed [expr {int(floor($setup_slack / (2.5 * $hold_step))) - 1}]
+        set count [expr {min($needed, $allowed)}]
+        if {$count > 0} {
+            lappend pads [list [sta::sta_to_db_pin $pin] $count]
+        }
+    }
+}
+
+# Slacks are read first: a query between insertions updates timing each
+# time.
+set pad_cells 0
+foreach pad $pads {
+    lassign $pad iterm count
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0 - 1.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    for {set index 0} {$index < $count} {incr index} {
+        set name holdpad_[incr pad_cells]
+        insert_buffer -buffer_cell $hold_cell -load_pins [list [sta_pin $iterm]] -location [list $x $y] \
+            -buffer_name $name -net_name ${name}_net
+    }
+}
+puts "memory hold: [llength $pads] bank memory inputs padded with $pad_cells delay cells"
 
 # HOLD
 # With the tree balanced on these routes, hold is repaired to the flow's
 # margin.
 if {$::env(RAU_GRT_HOLD_REPAIR)} {
-    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
 }
 

@@ -11,3 +11,11 @@ set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.05
 
+
+# CLOCK LAYERS
+# On M4 and M5 the core tree's trunk hops were detoured round the south
+# strip (a 106 um hop took 85 um of M5 and 88 um of M6, top-final-1), so
+# that its wires, which do not speed up at FF as cells do, gave the tree
+# 250 ps more skew at FF than at SS. Clock nets are routed on the low
+# resistance pair above (MIN_CLK_ROUTING_LAYER).
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
