@@ -544,7 +544,8 @@ centre of that strip, and the placed top missed the core period by 62 ps (run
 the same RTL places within 5% of the period (run ``top-place-3s``). The
 partition row is thinner than the bank row, whose 84 um macros set most of
 the height. For routing the strip grew to 64.2 um (die 983.936 x 196.291 um,
-5.0:1), with the bank row's gaps kept free of logic (see Floorplan).
+5.0:1), with the gaps between the bank row's columns kept as keep-outs
+(see Floorplan).
 Under each 120 um column a bank pair takes 2 x 16.72 + 10 = 43.4 um, and the
 two columns next to the centre hold two pairs and a window macro, 6 um apart,
 in about 107 um. The bank row holds 434 um of bank pairs, 33 um of slot stacks

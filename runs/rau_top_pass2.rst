@@ -253,6 +253,118 @@ hold repair are the stage's cost; the next pass should either hang each
 bank memory on its write registers' tap or lead its clock by a delay cell
 at the registers' tap, before the repair.
 
+Cause of the hold misses and the slow long nets
+-----------------------------------------------
+
+The balance alone was read again in a scratch session on ``top-grt-7``'s
+routes, with hold endpoints grouped by the kind of their start and end
+point::
+
+   count   worst ps  start -> end
+    1767     -148.1  rau_port -> fakeram_256x128
+     783     -135.4  SDFHx1 -> SDFHx1
+     164     -105.8  rau_port -> SDFHx1
+
+So the bank memories' write data comes straight from the partitions'
+registers, not from top registers, and the worst endpoint reads, at SS
+and FF (ps from the clock source)::
+
+   u_port5/cclk                        940.1 (SS)   533.2 (FF)
+   u_bank5.u_ram_lo.u_mem/clk          982.9 (SS)   787.6 (FF)
+
+The partitions' clock pins hang on a chain of buffers with short wires,
+which speeds up at FF like any cell, while the trunk to the bank row ran
+over long detoured wires, whose delay the corner does not change. The
+balance, done at SS, then leaves the partitions 250 ps early at FF, and
+the reg to reg misses (``bank_rd_data`` into the read mux, 292 ps apart at
+FF) had the same cause. Setup after the slew repair was set by long nets,
+for example the head broadcast to the partitions::
+
+   net        driver       guides (um)
+   net53422   wire53423    M2 83, M3 38
+   net31108   place31109   M2 114, M4 15, M3 7
+
+Global route kept such nets on M2 and M3 (M2 has 46 ohm/um), with M7 at
+4.5% of its capacity.
+
+Global route again: clock layers, then resistance-aware (``top-grt-8``, ``top-grt-9``)
+---------------------------------------------------------------------------------------
+
+Both runs start from ``top-cts-8`` and end with no overflow. ``top-grt-8``
+routes the clock nets on M6 and M7 (MIN_CLK_ROUTING_LAYER and a
+``set_routing_layers -clock`` in flow/rau_top/route_layers.tcl);
+``top-grt-9`` adds the router's resistance-aware layer assignment
+(ENABLE_RESISTANCE_AWARE). The balance and the slew repair were read in
+scratch sessions on each:
+
+=============================  ==============  ==============  ==============
+figure                         ``top-grt-7``   ``top-grt-8``   ``top-grt-9``
+=============================  ==============  ==============  ==============
+global route, wall time        38 min 53 s     39 min 50 s     60 min 53 s
+wirelength (um)                2,932,186       2,937,915       2,774,614
+core sinks before balance      847.3-1,455.4   749.7-1,282.8   679.0-954.4
+(ps at SS, from the source)
+p50 before balance             1,066.0         962.9           819.6
+delay cells of the balance     1,713           1,469           972
+hold endpoints after balance   2,776           2,292           250
+(at FF, scratch)
+hold after balance (FF)        -148.1 ps       -136.6 ps       -34.2 ps
+setup after balance (SS),      -738.1 ps       -842.6 ps       -82.0 ps
+before slew repair
+=============================  ==============  ==============  ==============
+
+With only the clock layers changed, the tree is about 100 ps faster and a
+little better balanced, but the long nets stay slow (setup -180 ps at SS
+from reg to reg and -550 ps at the slot memories after the slew repair).
+With resistance-aware assignment, M3 and M5 carry less and M6 and M7 more::
+
+  M2             4147248        867340           20.91%             0 /  0 /  0
+  M5             4192977        411613            9.82%             0 /  0 /  0
+  M6             3402291       1185332           34.84%             0 /  0 /  0
+  M7             3488774        191310            5.48%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 2774614 um
+
+and the remaining hold misses after the balance are 91 bank memory inputs
+(-34.2 ps) and 154 reg to reg endpoints (-23.9 ps). Both settings are in
+the flow from commit faf0c05; the balance stage ran on ``top-grt-9``.
+
+The slew repair now uses the resizer's repair_design with every other
+signal net held as don't-touch: on ``top-grt-8`` it took 19.5 minutes for
+1,263 nets (2,095 buffers, 26 nets left), against about 45 minutes net by
+net. The bank memory inputs that still miss hold get a chain of HB4xp67
+delay cells, counted from each pin's hold slack at FF at 40 ps a cell and
+capped by its setup slack at 2.5 times that at SS; on ``top-grt-9``, 162
+inputs took 179 cells in 43 s and left none of those misses.
+
+Balance stage on ``top-grt-9`` (``top-bal-9``)
+----------------------------------------------
+
+The stage (commit faf0c05, 70 minutes,
+``5_1_balance.log``)::
+
+  clock balance before: 24184 sinks, 679.0 to 954.4 ps, p1 756.3, p5 782.7, p50 819.6, p95 854.9, p99 885.4
+  clock balance: 972 delay cells
+  slew repair: 784 nets over the slew or load limit, 766 repaired, 18 clock nets left
+  slew repair: 29 nets over the limit after the repair
+  memory hold: 165 bank memory inputs padded with 182 delay cells
+  [INFO RSZ-0046] Found 1102 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 1080 hold buffers.
+  clock balance after: 24184 sinks, 792.6 to 930.9 ps, p1 818.7, p5 829.2, p50 848.7, p95 874.1, p99 883.4
+  TIMING high slow setup_wns -72.3 setup_tns -2082.2 hold_wns 9.0 hold_tns 0.0
+  TIMING high fast setup_wns 150.4 setup_tns 0.0 hold_wns -0.3 hold_tns -0.3
+  CELLS 97624 area 17265.3 um2 slvt 2.9%
+
+Against ``top-grt-7``'s balance, the sinks' spread from the 1st to the 99th
+percentile is 64.7 ps (117.7 before), the median is 285 ps earlier, and
+setup on the global routes went from -739.2 to -72.3 ps. The worst setup
+paths are the head broadcast from ``hd_seq`` and ``hd_valid`` to the far
+partitions (``u_port7``, -72.3 ps, about 660 ps of wire and buffers over
+450 um), drop counters in the register file and a few clock gate enables
+behind the core reset synchronizer. The hold repair took 1,080 buffers,
+against 3,248 that had left -130.9 ps in ``top-grt-7``. The tree's
+insertion is still 793 to 931 ps from the clock source at SS, about 620
+to 760 ps from the mux output, over the 600 ps limit.
+
 Not done in this pass
 ---------------------
 

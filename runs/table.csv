@@ -64,3 +64,6 @@ top-place-15,rau_top,detailed placement,high,1.0,0.0,-20.9,,,14913,81004,rau_top
 top-cts-8,rau_top,clock tree,high,,,-8.2,,,,,rau_top_pass2.rst
 top-grt-6,rau_top,global route,high,,,,4082,,,,rau_top_pass2.rst
 top-grt-7,rau_top,global route and clock balance (scratch session; no slew or hold repair),high,-739.2,-135659.6,-137.9,0,,,,rau_top_pass2.rst
+top-grt-8,rau_top,global route with clock nets on M6-M7 (balance and slew repair in a scratch session; no hold repair),high,-550.0,,-136.6,0,,,,rau_top_pass2.rst
+top-grt-9,rau_top,global route with clock nets on M6-M7 and resistance-aware layers (balance in a scratch session; no repair),high,-82.0,,-34.2,0,,,,rau_top_pass2.rst
+top-bal-9,rau_top,global route balance stage on top-grt-9 (balance; slew; memory hold pads; hold repair),high,-72.3,-2082.2,-0.3,0,,17265,97624,rau_top_pass2.rst

@@ -46,18 +46,21 @@ and `runs/table.csv` the table of runs. The figures come from three sources:
   from the mux spans 554 to 1,102 ps at SS (skew 548 ps, against 600 ps and
   100 ps) and its buffer chains cut the low phase to 350 ps (limit 470).
 - The top's second pass (runs/rau_top_pass2.rst) was rebuilt from synthesis
-  with the flow of e9fcab5 (global route at d92af2c) and the new balance stage
-  after it (`top-place-15`, `top-cts-8`, `top-grt-7`): synthesis now keeps
+  with the flow of e9fcab5 (`top-place-15`, `top-cts-8`): synthesis now keeps
   each memory word's name, which sign-off's `rtl` check needs; the grid step
   removes row pieces too short for a ground strap; density caps took the
-  router's two hot spots from 52% and 53% of their area to 36% and 34%;
-  taps are split at 50 um; and a new stage after global route balances the
-  core tree again on the global routes, from 847.3 to 1,455.4 ps (p1 972.9,
-  p99 1,284.4) to 1,000.0 to 1,297.6 ps (p1 1,061.4, p99 1,179.1) from the
-  clock source at SS with 1,713 delay cells, then repairs the nets over the
-  slew or load limit there (1,226 of 1,242) and hold (`top-grt-7`). The
-  hold repair did not end in time, so the stage wrote no database, and this
-  pass has not been detail-routed: sign-off has not judged it.
+  router's two hot spots from 52% and 53% of their area to 36% and 34%; and
+  taps are split at 50 um. Its global route at commit faf0c05 puts the clock
+  nets on M6 and M7 and uses the router's resistance-aware layer assignment
+  (`top-grt-9`): the core tree's sinks then arrive 679.0 to 954.4 ps from
+  the clock source at SS, against 847.3 to 1,455.4 ps before (`top-grt-7`),
+  and long nets leave M2 and M3. The balance stage after it (`top-bal-9`)
+  balances the tree to 792.6 to 930.9 ps (p1 818.7, p99 883.4), repairs
+  slew and load, pads the bank memories' inputs from the partitions with
+  delay cells and repairs hold, and ends at -72.3 ps of setup at SS and
+  -0.3 ps of hold at FF in `high` on the global routes, against -739.2 and
+  -137.9 ps before. Its detailed route (`top-route-4`) was started in this
+  pass; finish, GDS and sign-off on it are not done.
 
 The RTL freeze candidate is commit 9244fd9, unchanged in this pass.
 
@@ -68,10 +71,10 @@ The RTL freeze candidate is commit 9244fd9, unchanged in this pass.
 | egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-8` (runs/signoff.csv) |
 | cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-8` |
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +118.1 / +263.3 / +3,093.1 ps in sign-off's timing of the extracted final database | `port-final-8` (runs/rau_top_pass2.rst) |
-| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | -0.5 / +205.2 / +559.1 ps after placement, ideal clocks (second pass: +1.0 ps in `high`); routed and extracted, no route ECO: -570.6 / -190.1 ps in `high` / `low`, shift setup met; second pass on its global routes after the clock balance, before its slew repair: -739.2 ps in `high` | `top-place-14`, `top-place-15`, `top-final-1`, `top-grt-7` |
-| hold at FF | slack at least 0 | partition +10.5 ps (sign-off, final, `port-final-8`); top -259.9 ps in `high`, `low` and `shift` at FF, routed (4,637 endpoints in `high`) | `port-final-5`, `top-final-1` |
+| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | -0.5 / +205.2 / +559.1 ps after placement, ideal clocks (second pass: +1.0 ps in `high`); routed and extracted, no route ECO: -570.6 / -190.1 ps in `high` / `low`, shift setup met; second pass on its global routes after the balance stage: -72.3 ps in `high` (-739.2 ps before the clock layers and resistance-aware route) | `top-place-14`, `top-place-15`, `top-final-1`, `top-bal-9` |
+| hold at FF | slack at least 0 | partition +10.5 ps (sign-off, final, `port-final-8`); top -259.9 ps in `high`, `low` and `shift` at FF, routed (4,637 endpoints in `high`); second pass on its global routes after the balance stage: -0.3 ps in `high` | `port-final-5`, `top-final-1`, `top-bal-9` |
 | flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | routed levels read flat: `high` setup -629.3 ps at SS (hierarchical -570.6), hold -259.9 ps at FF; `shift` hold -555.4 ps at SS (hierarchical -356.7) | `top-final-1` (`make check-flat-timing`) |
-| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 105.5 to 159.4 ps at SS, skew 53.9 ps; read flat on the routed levels from the mux: 554.0 to 1,102.3 ps at SS, skew 548.4 ps, and 345.9 to 876.5 ps at FF, skew 530.5 ps, in both rates; second pass on its global routes (estimates), from the clock source, whose mux output is about 170 ps after it: 847.3 to 1,455.4 ps before the balance stage, 1,000.0 to 1,297.6 ps after it, 5% to 95% within 70.5 ps | `port-final-8` (`make check-clock-tree-port`), `top-final-1` (`make check-clock-tree`), `top-grt-7` (balance stage's log) |
+| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 105.5 to 159.4 ps at SS, skew 53.9 ps; read flat on the routed levels from the mux: 554.0 to 1,102.3 ps at SS, skew 548.4 ps, and 345.9 to 876.5 ps at FF, skew 530.5 ps, in both rates; second pass on its global routes (estimates), from the clock source, whose mux output is about 170 ps after it: 679.0 to 954.4 ps before the balance stage, 792.6 to 930.9 ps after it, 1st to 99th percentile within 64.7 ps | `port-final-8` (`make check-clock-tree-port`), `top-final-1` (`make check-clock-tree`), `top-bal-9` (balance stage's log) |
 | lane clock insertion and skew | 350 ps and 80 ps | read flat on the routed levels from each lane pin: 212.0 to 247.6 ps at SS, skew at most 17.5 ps; 132.0 to 152.6 ps at FF, skew at most 11.8 ps | `top-final-1` (`make check-clock-tree`) |
 | partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
 | top channels | at most 12 um | widest 10.04 um; the floorplan check passes on both routed levels | `top-place-14`, `top-final-1` |
@@ -111,10 +114,9 @@ Closed:
   trees (core 105.5 to 159.4 ps at SS, against 234 to 292 ps with the stock
   tree), its own FIFO straps at 0.54 um (static drop 0.66%) and clock taps,
   and routing clean in minutes.
-- The top's floorplan for routing: with the bank row's gaps kept free of
-  logic and a 64.2 um south strip, its global route ends with no overflow
-  (`top-grt-3`), where the second pass's was still removing overflow after
-  an hour. Its 20 scan chains pass the shift simulation on that placement.
+- The top's floorplan for routing: with a 64.2 um south strip, its global
+  route ends with no overflow (`top-grt-3`, and in the second pass
+  `top-grt-7` to `top-grt-9`). Its 20 scan chains pass the shift simulation on that placement.
 - The flow's stages to GDS at both levels, the partition views written one
   corner a session, the project's own checks, each with a planted bad case
   that fails, and `make signoff`.
@@ -134,9 +136,10 @@ project's own checks):
   stage=3_place`), since synthesis now keeps each memory word's name and the
   grid step removes row pieces too short for a ground strap; its routed
   database does not exist yet.
-- The second pass stops at global route. Its detailed route, finish, GDS,
-  whole `signoff run` and the project's checks on the routed levels are not
-  done; detailed route alone took 2 h 49 min and 43 GB on the first pass.
+- The second pass's detailed route (`top-route-4`) started from the balance
+  stage's database; its finish, GDS, whole `signoff run` and the project's
+  checks on the routed levels are not done. Detailed route alone took
+  2 h 49 min and 43 GB on the first pass.
 - The top's detailed route: 1,058 violations after 11 iterations
   (`top-route-3`), 798 in one east-west corridor of the south strip below
   bank 4. The second pass caps the placer's density there (36% and 34% of
@@ -144,9 +147,10 @@ project's own checks):
   yet known. Cutting M2 to M4 there instead closed the centre's only
   east-west crossing and left global route with overflow (`top-grt-6`).
 - Repair after global route: the balance stage repairs only the nets over
-  the slew or load limit, each by the resizer's net repair (1,226 of 1,242
-  nets in about 45 minutes, 18 left over, clock nets among them), and then
-  hold; the route ECO stage (`flow/lib/route_eco.tcl`) is tried on the
+  the slew or load limit (766 of 784 in `top-bal-9`, 29 left over, 18 clock
+  nets among them), pads the bank memories' inputs that miss hold with
+  delay cells (165 inputs, 182 cells) and repairs the rest of hold (1,080
+  buffers); the route ECO stage (`flow/lib/route_eco.tcl`) is tried on the
   partition only.
 - The partition's own core tree is 59 ps longer and 34 ps wider than the
   plan's 100 ps and 20 ps, which the top's part must make up.
@@ -154,25 +158,27 @@ project's own checks):
 - The top's core tree: on the first pass's routed levels, read flat, the
   registers arrive 554 to 1,102 ps after the mux at SS (skew 548 ps); its
   trunk's hops were routed far beyond their length round the crowded south
-  strip, and the partitions' pins hang on a chain of stops about 75 ps
-  apart. The second pass balances it again on the global routes
-  (1,000.0 to 1,297.6 ps from the clock source at SS on the global routes, 5% to 95% of the sinks within 70.5 ps, the rest in each tap's own spread), but its insertion stays near twice the 600 ps limit: the
-  plan's trunk on M6 with a double-width rule needs routes that the flow
-  does not yet force, and fewer stages.
-- Hold at the top: -259.9 ps at FF in every mode on the routed top; the
-  second pass repairs hold on its global routes, from -148.2 ps (TNS
-  -111 ns) at FF; that repair had added 3,248 buffers and reached a TNS of
-  -19.3 ns, the worst endpoint at a bank memory's write data still -130.9
-  ps, when it was stopped for this pass to land (`top-grt-7`). In
-  `shift` the register and lane trees share little path with the core tree,
-  so cross-tree paths miss hold (-571.4 ps at SS after the second pass's
-  tree); the top has no shift hold repair, which needed 8,106 buffers in an
-  earlier pass that could not all be legalized.
+  strip on M4 and M5. The second pass routes clock nets on M6 and M7 and
+  balances the tree again on the global routes: 792.6 to 930.9 ps from the
+  clock source at SS (`top-bal-9`), about 620 to 760 ps from the mux, so
+  insertion is still over the 600 ps limit and needs fewer stages.
+- Hold at the top: -259.9 ps at FF in every mode on the routed top
+  (`top-final-1`); the second pass ends its global route stage at -0.3 ps
+  at FF in `high`, not yet routed. In `shift` the register and lane trees
+  share little path with the core tree, so cross-tree paths miss hold
+  (-571.4 ps at SS after the second pass's tree); the top has no shift
+  hold repair, which needed 8,106 buffers in an earlier pass that could not
+  all be legalized.
+- Setup at the top on the second pass's global routes: -72.3 ps at SS in
+  `high` (TNS -2,082 ps), set by the head broadcast from `hd_seq` and
+  `hd_valid` to the far partitions (about 660 ps of wire and buffers over
+  450 um), drop counters in the register file and clock gate enables
+  behind the core reset synchronizer (`top-bal-9`).
 - The formal proof of the switch holds only if software changes RATE after
   CLKSTAT shows the previous selection, as the integration notes' rate switch
   procedure says; a RATE reversed in the middle of a switch can open both
   gates (`make formal-anyselect` fails). Nothing in the RTL enforces it.
-- The top's own cell count is 69,628 against the size check's 48,000.
+- The top's own cell count is 64,478 in sign-off's size check, against 48,000.
 - The main bench alone stays under the mutant bars that bind at a release
   (76.7% and 75% at the top); the directed bench carries the difference.
 - One context spread over all sources gives 632 to 655 words per 1000 cycles
