@@ -44,7 +44,8 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+source $::env(RAU_FLOW)/lib/violators.tcl
+repair_violators $::env(REPORTS_DIR)/5_4_eco_violators.txt
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(RAU_ECO_HOLD_MARGIN) -max_buffer_percent 20 -verbose
 

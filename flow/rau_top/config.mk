@@ -194,10 +194,11 @@ export RAU_GRT_HOLD_STEP = 40
 export DETAILED_ROUTE_END_ITERATION = 10
 
 # ROUTE ECO
-# The scripted ECO on the routed database (flow/lib/route_eco.tcl) stays
-# off until the top has a routed database; it was tried on the partition's
-# (runs/rau_top_route.rst, Route ECO).
-export RAU_ROUTE_ECO = 0
+# The scripted ECO on the routed database (flow/lib/route_eco.tcl) repairs
+# slew and load on the violators alone, then setup and hold, on the
+# extracted routes. It was tried on the partition's routed database
+# (runs/rau_top_route.rst, Route ECO), not yet on the top's.
+export RAU_ROUTE_ECO = 1
 # Hold is repaired on the extracted routes to this margin in ps, below the
 # tree step's 15: the tree step's repair stopped at the hairpin's inputs,
 # where a third delay cell would have cost more setup than the path had
