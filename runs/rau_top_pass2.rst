@@ -339,6 +339,12 @@ inputs took 179 cells in 43 s and left none of those misses.
 Balance stage on ``top-grt-9`` (``top-bal-9``)
 ----------------------------------------------
 
+.. image:: rau_top_grt9.png
+
+The top after the balance stage (``5_1_grt.odb`` of ``top-bal-9``): the
+stage's delay, repair and hold cells sit with the rest in the south strip's
+centre and the bank pairs' channels.
+
 The stage (commit faf0c05, 70 minutes,
 ``5_1_balance.log``)::
 
