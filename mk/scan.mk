@@ -61,7 +61,7 @@ SCAN_TOP_top  := rau_top
 SCAN_TRACE_top := --block rau_port=$(SCAN_DIR)/port/chains.json --root-cell '*_test_mux.u_nand_out'
 SCAN_CLOCKS_port := --clock cclk --clock lclk
 SCAN_CLOCKS_bad  := --clock cclk --clock lclk
-SCAN_CLOCKS_top  := --clock tclk
+SCAN_CLOCKS_top  := --clock tclk --held 'cclk_*' --held 'lclk*' --held rclk
 SCAN_NETLISTS_port := $(SCAN_DIR)/port/netlist.v
 SCAN_NETLISTS_bad  := $(SCAN_DIR)/bad/netlist.v
 SCAN_NETLISTS_top  := $(SCAN_DIR)/port/netlist.v $(SCAN_DIR)/top/netlist.v
@@ -87,26 +87,34 @@ $(SCAN_DIR)/%/obj/Vscan_tb: $(SCAN_DIR)/%/scan_tb.sv $(SCAN_DIR)/%/netlist.v $(S
 
 # SHIFT
 # A simulation that stops early leaves chains without a result line, which
-# the check reports as a failure.
+# the check reports as a failure. The functional clocks stay low at the top,
+# and every other functional input takes random values on every edge.
 define scan_run
-	timeout $(SCAN_TIMEOUT) $(SCAN_DIR)/$(1)/obj/Vscan_tb > $(SCAN_DIR)/$(1)/sim.log 2>&1 \
-	  || echo "simulation ended with status $$?" >> $(SCAN_DIR)/$(1)/sim.log
+	timeout $(SCAN_TIMEOUT) $(SCAN_DIR)/$(1)/obj/Vscan_tb $(3) > $(SCAN_DIR)/$(1)/$(2).log 2>&1 \
+	  || echo "simulation ended with status $$?" >> $(SCAN_DIR)/$(1)/$(2).log
 endef
 
 scan-shift-port scan-shift-top: scan-shift-%: $(SCAN_DIR)/%/obj/Vscan_tb
-	$(call scan_run,$*)
+	$(call scan_run,$*,sim)
 	$(SCAN_TOOL) check --chains $(SCAN_DIR)/$*/chains.json --log $(SCAN_DIR)/$*/sim.log
 
 # The bad partition must fail for each planted fault, and the tied scan
-# enable must show in the simulation as well as in the trace.
-scan-shift-bad: $(SCAN_DIR)/bad/obj/Vscan_tb
-	$(call scan_run,bad)
+# enable must show in the simulation as well as in the trace. The good
+# partition must fail when scan_en drops for one edge, since its flops then
+# load their functional inputs.
+scan-shift-bad: $(SCAN_DIR)/bad/obj/Vscan_tb $(SCAN_DIR)/port/obj/Vscan_tb
+	$(call scan_run,bad,sim)
 	! $(SCAN_TOOL) check --chains $(SCAN_DIR)/bad/chains.json --log $(SCAN_DIR)/bad/sim.log > $(SCAN_DIR)/bad/check.log
 	grep -q "^FAIL rau_port: [0-9]* scan flops are on no chain" $(SCAN_DIR)/bad/check.log
 	grep -q "^FAIL rau_port: .* takes its scan enable from ?TIELO" $(SCAN_DIR)/bad/check.log
 	grep -q "^FAIL rau_port: chain 1 crosses from lclk to cclk at .* without a lockup latch" $(SCAN_DIR)/bad/check.log
 	grep -q "^FAIL rau_port: chain 0 ends on synchronizer stage" $(SCAN_DIR)/bad/check.log
 	grep -Eq "^ +1 .* FAIL \(.*bits wrong" $(SCAN_DIR)/bad/check.log
+	$(call scan_run,port,sim_enable_drop,+scan_en_drop)
+	! $(SCAN_TOOL) check --chains $(SCAN_DIR)/port/chains.json --log $(SCAN_DIR)/port/sim_enable_drop.log > $(SCAN_DIR)/port/check_enable_drop.log
+	grep -q "^rau_port: scan_en was low at cycle" $(SCAN_DIR)/port/check_enable_drop.log
+	grep -Eq "^ +0 .* FAIL \(.*bits wrong" $(SCAN_DIR)/port/check_enable_drop.log
+	grep -Eq "^ +1 .* FAIL \(.*bits wrong" $(SCAN_DIR)/port/check_enable_drop.log
 	@echo "scan-shift-bad: the bad case failed as planted"
 
 .PHONY: scan-shift-port scan-shift-top scan-shift-bad

@@ -554,18 +554,29 @@ def bench_command(arguments):
     clocks = set(arguments.clock)
 
     connections = []
+    functional = []
     for name, direction, width in design["ports"]:
         if direction == "output":
             value = "scan_out" if name == "scan_out" else ""
         elif name in clocks:
             value = "tclk"
-        elif name == "scan_in":
-            value = "scan_in"
-        elif name in ("test_mode", "scan_en") or fnmatch.fnmatchcase(name, "*rst*_n"):
+        elif name in ("scan_in", "scan_en"):
+            value = name
+        elif name == "test_mode" or fnmatch.fnmatchcase(name, "*rst*_n"):
             value = f"{width}'b" + "1" * width
-        else:
+        elif any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.held):
             value = f"{width}'b0"
+        else:
+            value = name
+            functional.append((name, width))
         connections.append(f"    .{name}({value})")
+
+    declarations = [f"  logic [{width - 1}:0] {name};" for name, width in functional]
+    drives = []
+    for name, width in functional:
+        words = ", ".join(["$urandom"] * ((width + 31) // 32))
+        drives.append(f"    {name} = {width}'({{{words}}});")
+    random_bits = sum(width for _, width in functional)
 
     lines = [
         "`timescale 1ns/1ps",
@@ -577,7 +588,10 @@ def bench_command(arguments):
         f"  localparam logic [{MARKER_BITS - 1}:0] MARKER = {MARKER_BITS}'h{MARKER:08X};",
         "",
         "  logic tclk = 1'b0;",
+        "  logic scan_en = 1'b1;",
         "  logic [CHAINS-1:0] scan_in = '0;",
+        *declarations,
+        "  int enable_drop = -1;",
         "  wire [CHAINS-1:0] scan_out;",
         "  bit sent [CHAINS][CYCLES];",
         "  bit seen [CHAINS][CYCLES];",
@@ -602,7 +616,22 @@ def bench_command(arguments):
         "    return state[chain][0];",
         "  endfunction",
         "",
+        "  // FUNCTIONAL INPUTS",
+        "  // Fresh random values before every shift edge. No flop may load them",
+        "  // while scan_en is high, so the chains must still unload what they",
+        "  // loaded.",
+        "  task automatic drive_functional_inputs();",
+        *drives,
+        "  endtask",
+        "",
         "  initial begin",
+        "    // +scan_en_drop takes scan_en low for one edge halfway through, which",
+        "    // the compare must catch.",
+        "    if ($test$plusargs(\"scan_en_drop\"))",
+        "      enable_drop = CYCLES / 2;",
+        f"    $display(\"SCAN random inputs {len(functional)} ports {random_bits} bits\");",
+        "    if (enable_drop >= 0)",
+        "      $display(\"SCAN scan_en low at cycle %0d\", enable_drop);",
         "    for (int chain = 0; chain < CHAINS; chain++) begin",
         "      state[chain] = 32'h1234_5677 + 32'h0101_0101 * chain;",
         "      errors[chain] = 0;",
@@ -620,6 +649,8 @@ def bench_command(arguments):
         "        sent[chain][cycle] = next_bit(chain, cycle);",
         "        scan_in[chain] = sent[chain][cycle];",
         "      end",
+        "      drive_functional_inputs();",
+        "      scan_en = (cycle != enable_drop);",
         "      #5 tclk = 1'b1;",
         "      #5 tclk = 1'b0;",
         "    end",
@@ -680,6 +711,13 @@ def check_command(arguments):
     failed = 0
     print(f"{design['top']}: {design['scan_flops']} scan flops of its own, "
           f"scan enable through at most {design['enable_depth']} buffers")
+    driven = re.search(r"^SCAN random inputs (\d+) ports (\d+) bits$", log, re.MULTILINE)
+    if driven:
+        print(f"{design['top']}: {driven.group(1)} functional inputs ({driven.group(2)} bits) "
+              f"took random values before every shift edge")
+    dropped = re.search(r"^SCAN scan_en low at cycle (\d+)$", log, re.MULTILINE)
+    if dropped:
+        print(f"{design['top']}: scan_en was low at cycle {dropped.group(1)}")
     print(f"{'chain':>5} {'tree':<36} {'length':>7} {'inverted':>8} {'latches':>7} "
           f"{'measured':>8} {'compared':>8} {'errors':>6}  verdict")
     for chain in design["chains"]:
@@ -738,6 +776,7 @@ def main():
     bench = commands.add_parser("bench")
     bench.add_argument("--chains", required=True)
     bench.add_argument("--clock", action="append", default=[], help="clock port driven by the scan clock")
+    bench.add_argument("--held", action="append", default=[], help="input pattern held at 0, such as a stopped clock")
     bench.add_argument("--out", required=True)
 
     check = commands.add_parser("check")
