@@ -22,7 +22,7 @@ sdc = ["constraints/rau_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rau_top.sdc"]
+sdc = ["constraints/rau_top.sdc", "constraints/rau_top_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,21 @@
+if {$::env(SIGNOFF_MODE) ne "shift"} {
+    error "rau_top_shift.sdc: read in shift only, after rau_top.sdc"
+}
+
+# FLOP DATA INPUTS
+# scan_en stays high through the whole shift, so every scan flop loads SI
+# and never D, and tclk clocks no capture cycle. The D paths within tclk
+# are false here and are timed in high and low. SDFHx1 has no arc
+# conditioned on SE, so case analysis cannot remove them. The plain flops
+# on tclk are synchronizer stages on no chain. The mux's own synchronizers
+# run on cclk_a and cclk_b, so their crossings keep the bound from
+# rau_top.sdc. make scan-shift-top drives every functional input at random
+# on every shift edge, and the chains still unload what they loaded.
+set flop_data [get_pins -of_objects [all_registers -clock tclk -edge_triggered -cells] -filter "lib_pin_name == D"]
+set_false_path -from [get_clocks tclk] -to $flop_data
+
+# PARTITION INPUTS
+# Each of these pins enters the D input of one scan flop inside the
+# partition, so the same holds for them.
+set partition_data [get_pins {u_port*/ln_* u_port*/bw_ready u_port*/fr_* u_port*/hd_*}]
+set_false_path -from [get_clocks tclk] -to $partition_data
