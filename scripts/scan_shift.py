@@ -571,7 +571,7 @@ def bench_command(arguments):
             functional.append((name, width))
         connections.append(f"    .{name}({value})")
 
-    declarations = [f"  logic [{width - 1}:0] {name};" for name, width in functional]
+    declarations = [f"  logic {f'[{width - 1}:0] ' if width > 1 else ''}{name};" for name, width in functional]
     drives = []
     for name, width in functional:
         words = ", ".join(["$urandom"] * ((width + 31) // 32))
