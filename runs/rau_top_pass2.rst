@@ -371,13 +371,44 @@ against 3,248 that had left -130.9 ps in ``top-grt-7``. The tree's
 insertion is still 793 to 931 ps from the clock source at SS, about 620
 to 760 ps from the mux output, over the 600 ps limit.
 
+Detailed route, started (``top-route-4``)
+----------------------------------------
+
+Detailed route of the balance stage's database started at 11 threads,
+with two other jobs sharing the machine (a Verilator build and a supply
+study, load average up to 20 on 15 cores). Its first iteration took
+51 min 44 s and ended with 122,438 violations, against 91,591 after 25 min
+in the first pass (``top-route-2``, a different placement, alone on the
+machine)::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0   2405      0   1477      0    984      0    823      0
+  Short                0  15532    843   5900    128   7186    156    794    231   3487    114    578
+  eolKeepOut           0  21466      0   7391      0  11158      0   1775      0    928      0     87
+  [INFO DRT-0267] cpu time = 08:05:57, elapsed time = 00:51:44, memory = 36499.80 (MB), peak = 39518.11 (MB)
+
+The second iteration had reached 60% with 83,590 violations after 28 min
+(41.8 GB) when the run was stopped for this pass to land; it wrote no
+database. Violations on M6, V5 and V6 are three to nine times the first
+pass's, from the clock nets and the long nets that now use M6 and M7; M2
+and M4 carry about 50% more, with 6% more cells. Whether the router
+converges on this database is not known yet.
+
 Not done in this pass
 ---------------------
 
-- Detailed route, finish and GDS of the second pass, sign-off on it, and
-  the project's own checks on its routed levels.
+- Detailed route of ``top-bal-9`` to the end, the route ECO (switched on
+  for the top, not yet run there), finish and GDS, sign-off on them, and
+  the project's own checks on the routed levels.
 - ``make signoff`` from a clean checkout, with its wall time and peak
   memory.
-- Shift hold at the top (-571.4 ps at SS after the tree): no repair.
-- The core tree's insertion: about 1.0 to 1.3 ns from the clock source on
-  the global routes, near twice the 600 ps limit from the mux.
+- Shift hold at the top: after the functional D paths are cut in
+  sign-off's shift mode (constraints/rau_top_shift.sdc), 5 endpoints from
+  ``scan_in`` still miss hold by up to 691.3 ps at SS on the global routes;
+  no repair.
+- The core tree's insertion: 792.6 to 930.9 ps from the clock source on
+  the global routes, about 620 to 760 ps from the mux, over the 600 ps
+  limit.
+- The top's static drop (5.74% on VDD in ``top-final-1``): a study of its
+  cause is recorded in runs/rau_top_ir.rst where it was finished; the grid
+  was not changed in this pass.

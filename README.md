@@ -59,8 +59,10 @@ and `runs/table.csv` the table of runs. The figures come from three sources:
   slew and load, pads the bank memories' inputs from the partitions with
   delay cells and repairs hold, and ends at -72.3 ps of setup at SS and
   -0.3 ps of hold at FF in `high` on the global routes, against -739.2 and
-  -137.9 ps before. Its detailed route (`top-route-4`) was started in this
-  pass; finish, GDS and sign-off on it are not done.
+  -137.9 ps before. Its detailed route (`top-route-4`) was stopped in its
+  second iteration for this pass to land (122,438 violations after the
+  first, which took 52 minutes), so the second pass has no routed database
+  and sign-off has not judged it.
 
 The RTL freeze candidate is commit 9244fd9, unchanged in this pass.
 
@@ -136,10 +138,12 @@ project's own checks):
   stage=3_place`), since synthesis now keeps each memory word's name and the
   grid step removes row pieces too short for a ground strap; its routed
   database does not exist yet.
-- The second pass's detailed route (`top-route-4`) started from the balance
-  stage's database; its finish, GDS, whole `signoff run` and the project's
-  checks on the routed levels are not done. Detailed route alone took
-  2 h 49 min and 43 GB on the first pass.
+- The second pass's detailed route (`top-route-4`) was stopped in its second
+  iteration; its first left 122,438 violations, a third more than the first
+  pass's, most of the increase on M6, V5 and V6 where clock and long nets
+  now run. Its finish, GDS, whole `signoff run` and the project's checks on
+  the routed levels are not done. Detailed route alone took 2 h 49 min and
+  43 GB on the first pass.
 - The top's detailed route: 1,058 violations after 11 iterations
   (`top-route-3`), 798 in one east-west corridor of the south strip below
   bank 4. The second pass caps the placer's density there (36% and 34% of
@@ -164,11 +168,14 @@ project's own checks):
   insertion is still over the 600 ps limit and needs fewer stages.
 - Hold at the top: -259.9 ps at FF in every mode on the routed top
   (`top-final-1`); the second pass ends its global route stage at -0.3 ps
-  at FF in `high`, not yet routed. In `shift` the register and lane trees
-  share little path with the core tree, so cross-tree paths miss hold
-  (-571.4 ps at SS after the second pass's tree); the top has no shift
-  hold repair, which needed 8,106 buffers in an earlier pass that could not
-  all be legalized.
+  at FF in `high`, not yet routed. In `shift`, sign-off now reads
+  constraints/rau_top_shift.sdc, which cuts the functional D paths within
+  tclk (scan_en stays high through the shift and tclk clocks no capture;
+  the scan shift bench drives every functional input at random on each
+  shift edge and the chains still unload what they loaded). On the second
+  pass's global routes that leaves 5 endpoints from `scan_in`, up to
+  -691.3 ps at SS (-707.2 ps on 1,390 endpoints before); the top has no
+  shift hold repair.
 - Setup at the top on the second pass's global routes: -72.3 ps at SS in
   `high` (TNS -2,082 ps), set by the head broadcast from `hd_seq` and
   `hd_valid` to the far partitions (about 660 ps of wire and buffers over
