@@ -230,3 +230,138 @@ partition's ``port-final-5``, the top's first routed pass) ends in
 78) and ``XPROP PASS`` on the synthesized and the routed netlists. The shift
 run has no delays, so it shows the chains' order, inversions and lockup
 latches, not their hold timing, which sign-off's shift mode judges.
+
+Functional data paths in shift
+------------------------------
+
+In ``shift`` the test muxes put ``tclk`` on every tree and ``scan_en`` is
+high for the whole shift, so every scan flop loads ``SI``. The shift branch
+of ``constraints/rau_top.sdc`` leaves ``scan_en`` free and gives the
+functional ports a 4 ns budget on ``tclk``, so the timer also checked every
+flop's ``D`` input on ``tclk``. ``SDFHx1`` has no arc conditioned on ``SE``,
+so case analysis on ``scan_en`` does not remove these checks. On the top's
+global routes after the balance stage (``5_1_grt.odb`` of ``top-bal-9``)
+they made up almost all of the shift hold misses at SS::
+
+  1080  -707.2  port:fab*_data/sb/valid -> rau_port/ln_*
+   272  -424.2  port:reg_*, hp_data, hp_valid -> SDFH/D
+    32  -510.3  SDFH/QN (u_regs.core_rdata) -> SDFH/D (reg_rdata)
+     1  -539.0  SDFH/QN (u_regs.core_ack) -> DFFHQN/D (u_ack_sync first stage)
+     4  -691.3  port:scan_in -> rau_port/scan_in[1]
+     1  -392.7  port:scan_in -> SDFH/SI
+
+Only the last five are shift paths. The requirements give ``tclk`` for scan
+shift only, and the plan's DFT section has no capture on it, so the ``D``
+paths that ``tclk`` launches are false in ``shift``. They stay timed in
+``high`` and ``low``. ``constraints/rau_top_shift.sdc``, read after
+``rau_top.sdc`` in sign-off's ``shift`` mode alone, cuts them with two
+false paths from ``tclk``:
+
+- to the ``D`` pin of every edge-triggered flop on ``tclk`` (24,246 pins:
+  the scan flops and the synchronizer stages, which are on no chain);
+- to the partitions' functional inputs ``ln_*``, ``bw_ready``, ``fr_*`` and
+  ``hd_*`` (1,352 pins). In the partition's netlist each of these bits
+  enters the ``D`` pin of exactly one scan flop.
+
+``SI``, ``SE``, the clock gates' ``SE``, ``scan_in``, ``scan_out`` and the
+partitions' scan pins stay timed, and so would a lockup latch's ``D``. The
+mux's own synchronizers run on ``cclk_a`` and ``cclk_b`` in ``shift``, so
+they are left out. A first version cut every flop's ``D`` and with it the
+bound on the rate select's crossing into them, which sign-off's early run
+reported::
+
+  fail crossings/shift: tclk to cclk_a: no bound on the paths to u_clocks.u_switch.u_sync_a.sync_meta$_SDFF_PN1__sync2/D
+
+With the flops on ``tclk`` alone, the early run on the synthesized netlist
+passes its exceptions, constrained and sdc checks, and notes both new false
+paths as needing the project's proof.
+
+Testbench assertion
+^^^^^^^^^^^^^^^^^^^
+
+A false path inside one clock needs a proof or an assertion. The shift
+testbench now drives every functional input of its level with fresh random
+values before every ``tclk`` edge, while the resets stay inactive and the
+top's functional clocks stay low. The compare passes unchanged, so no
+functional value reaches a chain while ``scan_en`` is high. With
+``+scan_en_drop`` the testbench takes ``scan_en`` low for one edge halfway
+through the shift, and ``make scan-shift-bad`` requires that run of the
+partition to fail on both chains.
+
+We ran ``make scan-shift-port scan-shift-bad scan-shift-top`` on the placed
+databases (``SCAN_STAGE=3_place``), from a build folder of our own. The top's
+``3_place`` is the second pass's, so its three core chains are 8,046 flops
+long. The top's testbench was also run once with ``+scan_en_drop`` by hand.
+
+==========  ====================  ===================  ======================================
+level       random inputs         normal shift         ``scan_en`` low at one edge
+==========  ====================  ===================  ======================================
+rau_port    9 ports, 169 bits     PASS, both chains    FAIL, both chains (1,056 and 398 bits)
+rau_top     32 ports, 1,415 bits  PASS, all 20 chains  FAIL, all 20 chains
+==========  ====================  ===================  ======================================
+
+The failing partition run reads::
+
+  rau_port: scan_en was low at cycle 2102
+      0 cclk    2078  0  0     -  2126  1056  FAIL (marker never came out; 1056 bits wrong from cycle 2105)
+      1 lclk     777  1  0   777  3427   398  FAIL (398 bits wrong from cycle 2103)
+
+Timing before and after
+^^^^^^^^^^^^^^^^^^^^^^^
+
+We read ``5_1_grt.odb`` of ``top-bal-9`` in an OpenROAD session of our own,
+with ``rau_top.sdc`` in ``shift``, the flow's wire settings, global-route
+parasitics and propagated clocks, and then read ``rau_top_shift.sdc`` into
+the same session.
+
+===================  ===================  ============================
+shift                ``rau_top.sdc``      with ``rau_top_shift.sdc``
+===================  ===================  ============================
+hold WNS at SS       -707.2 ps            -691.3 ps
+hold TNS at SS       -618.1 ns            -2.26 ns
+hold misses at SS    1,390                5
+hold WNS at FF       -285.0 ps            -198.2 ps
+hold TNS at FF       -247.6 ns            -0.45 ns
+hold misses at FF    1,421                4
+setup WNS at SS      +296.9 ps            +296.9 ps
+setup WNS at FF      +518.2 ps            +518.2 ps
+===================  ===================  ============================
+
+The worst setup path in ``shift`` is on ``cclk_a`` at the mux's source gate
+and is not touched. The misses left are all shift paths:
+
+- ``scan_in[1]``, ``[3]``, ``[5]`` and ``[7]`` into the lane chains of
+  ``u_port0`` to ``u_port3``, -691.3, -543.3, -507.0 and -129.2 ps at SS
+  (three of them at FF, down to -198.2 ps);
+- ``scan_in[19]`` into the first flop of the register chain, -392.7 ps at
+  SS;
+- one flop to flop ``SI`` path in the egress staging, -0.3 ps at FF.
+
+The scan inputs are timed from the mean ``tclk`` arrival at the registers,
+about 1,110 ps at SS on the core tree. The register and lane test muxes take
+``tclk`` through the shift balance's delay chains, so in the hold check's
+late clock those trees reach their flops at about 1,800 ps::
+
+  0.0 1110.3 ^ hp_arr_seq[7]$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+ 40.9 1151.2 ^ scan_in[1] (in)
+  2.4 1828.1 ^ u_port0/lclk (rau_port)
+            -691.3   slack (VIOLATED)
+
+These misses need delay on the scan input wires or a budget counted from
+each chain's own tree, not an exception.
+
+The partition needs no such file. Its own sign-off passes ``shift`` on
+``port-final-8`` (hold +35.6 ps at SS and +10.5 ps at FF), where each clock
+pin has one tree and the functional inputs meet hold against it.
+
+Not checked
+^^^^^^^^^^^
+
+- Sign-off's own timing of the top was not run with the new file, only its
+  early run on the synthesized netlist.
+- The flat timing check (``scripts/flat_read.tcl``) and the flow's shift
+  hold pass read ``rau_top.sdc`` alone, so they still count these paths.
+- Capture on ``tclk`` is not a mode of the design. If a test program ever
+  captured on ``tclk``, these paths would need a mode of their own.
+- The simulations have zero delay, and the resets and functional clocks
+  were not driven at random.
