@@ -174,8 +174,12 @@ project's own checks):
   the scan shift bench drives every functional input at random on each
   shift edge and the chains still unload what they loaded). On the second
   pass's global routes that leaves 5 endpoints from `scan_in`, up to
-  -691.3 ps at SS (-707.2 ps on 1,390 endpoints before); the top has no
-  shift hold repair.
+  -691.3 ps at SS (-707.2 ps on 1,390 endpoints before), the scan inputs
+  of four lane chains and of the register chain, which are timed from the
+  core tree's mean arrival while their trees arrive about 700 ps later; the
+  top has no shift hold repair. The flat timing script and the flow's
+  shift hold pass still read rau_top.sdc alone, so they still count the
+  functional D paths in shift.
 - Setup at the top on the second pass's global routes: -72.3 ps at SS in
   `high` (TNS -2,082 ps), set by the head broadcast from `hd_seq` and
   `hd_valid` to the far partitions (about 660 ps of wire and buffers over
