@@ -409,6 +409,7 @@ Not done in this pass
 - The core tree's insertion: 792.6 to 930.9 ps from the clock source on
   the global routes, about 620 to 760 ps from the mux, over the 600 ps
   limit.
-- The top's static drop (5.74% on VDD in ``top-final-1``): a study of its
-  cause is recorded in runs/rau_top_ir.rst where it was finished; the grid
-  was not changed in this pass.
+- The top's static drop (5.74% on VDD in ``top-final-1``): its cause and
+  the new grid are in runs/rau_top_ir.rst. The grid changed at commit
+  054d00f, after this pass's global route, so the second pass's databases
+  have the old one and the top's next pass restarts from its floorplan.

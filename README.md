@@ -81,7 +81,7 @@ The RTL freeze candidate is commit 9244fd9, unchanged in this pass.
 | partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
 | top channels | at most 12 um | widest 10.04 um; the floorplan check passes on both routed levels | `top-place-14`, `top-final-1` |
 | SLVT share | at most 32% of cells | 3.1% (partition, final), 2.2% (top, final: 1,981 of 91,719), 2.6% over the unit | `make check-slvt` on `port-final-5` and `top-final-1` |
-| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.66% (1.06% with the FIFO straps at 1.08 um, 2.5% before them); top VDD 5.74%, VSS not in one piece | `port-final-8`, `top-final-1` |
+| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.66% (1.06% with the FIFO straps at 1.08 um, 2.5% before them); top VDD 5.74%, VSS not in one piece; the top's new grid (commit 054d00f), transplanted into a copy of `top-final-1`: VDD 1.54%, VSS 1.65% (estimate, not yet through the flow) | `port-final-8`, `top-final-1`, runs/rau_top_ir.rst |
 | rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF: shortest low phase 350.1 ps at SS and 357.5 ps at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-1` (`make switch`) |
 | glitch-free switch | both gates never open together | proven with metastable synchronizer stages (`make formal`), when software changes RATE only after CLKSTAT shows the last selection | `make formal` at 1884b19 |
 | scan shift through every chain | load and unload match | both partition chains and the top's 20 chains pass on the routed netlists | `port-final-5`, `top-final-1` (`make scan-shift-top SCAN_STAGE=6_final`) |
@@ -189,6 +189,13 @@ project's own checks):
   CLKSTAT shows the previous selection, as the integration notes' rate switch
   procedure says; a RATE reversed in the middle of a switch can open both
   gates (`make formal-anyselect` fails). Nothing in the RTL enforces it.
+- The top's static drop: 5.74% on VDD in `top-final-1`, where sign-off's
+  analysis draws each partition's current at the middle of its M6 pins,
+  which the old M7 pitch missed by up to 6 um. The grid of commit 054d00f
+  puts M7 pairs on each partition's centre line and reads 1.54% on VDD and
+  1.65% on VSS when transplanted into a copy of that database
+  (runs/rau_top_ir.rst); it has not run through the flow, and the top's
+  next pass restarts from its floorplan with it.
 - The top's own cell count is 64,478 in sign-off's size check, against 48,000.
 - The main bench alone stays under the mutant bars that bind at a release
   (76.7% and 75% at the top); the directed bench carries the difference.
