@@ -62,7 +62,8 @@ and `runs/table.csv` the table of runs. The figures come from three sources:
   -137.9 ps before. Its detailed route (`top-route-4`) was stopped in its
   second iteration for this pass to land (122,438 violations after the
   first, which took 52 minutes), so the second pass has no routed database
-  and sign-off has not judged it.
+  and sign-off has not judged it. The power grid changed after it (commit
+  054d00f), so the top's next `make` restarts from its floorplan.
 
 The RTL freeze candidate is commit 9244fd9, unchanged in this pass.
 
