@@ -64,11 +64,14 @@ signals.
 Not checked
 -----------
 
-- The grid has not run through the flow: it was built by the grid step on
-  a copy of the top's floorplan, and the shapes that it added were copied
-  into ``top-final-1``. Placement, routing, DRC and LVS on it are not done.
-  The grid step prints 24 PDN-0110 warnings where M7 VSS straps overlap M6
-  strap ends by 0.02 um or less at four partition edges, with no via.
+- The figures come from the shapes that the grid step built on a copy of
+  the top's floorplan, copied into ``top-final-1``. The flow's floorplan
+  stages then ran with the committed grid in a trial folder (commit
+  054d00f): the grid step ended without error, with 24 PDN-0110 warnings
+  where M7 VSS straps overlap M6 strap ends by 0.02 um or less at four
+  partition edges, with no via, and the floorplan check's pin, macro and
+  channel items pass there (its scan items need a placed database).
+  Placement, routing, DRC and LVS on the new grid are not done.
 - M9 straps keep 0.8 um between VDD and VSS, where the technology LEF asks
   1.0 um for metal 1 um wide or more; the first pass had the same.
 - Powers are sign-off's own at one corner (6.4 mW per 64x64 register file
