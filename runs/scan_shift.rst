@@ -365,3 +365,9 @@ Not checked
   captured on ``tclk``, these paths would need a mode of their own.
 - The simulations have zero delay, and the resets and functional clocks
   were not driven at random.
+- OpenSTA's ``check_setup`` in that shift session lists 16 unconstrained
+  endpoints, the top's ``ev_part`` registers for bits 1 and 2 of each
+  partition's event vector. The partition drives those bits constant
+  (duplicates and cells beyond the window are judged at the top), so its
+  timing view has no arcs on them. Whether the same 16 were listed before
+  the new file was read was not checked.
