@@ -137,7 +137,7 @@ TIMING_DIR := $(CHECKS_BUILD)/flat_timing/$(TOP_STAGE)-$(PORT_STAGE)
 TIMING_SESSIONS := $(foreach view,flat hier,$(foreach mode,high low shift,$(foreach corner,slow fast,$(TIMING_DIR)/rau_top_$(view)_$(mode)_$(corner).txt)))
 PORT_TIMING_SESSIONS := $(foreach mode,high low shift,$(foreach corner,slow fast,$(TIMING_DIR)/rau_port_flat_$(mode)_$(corner).txt))
 
-$(TIMING_DIR)/rau_top_%.txt: $(TOP_STEM).v $(PORT_STEM).v scripts/flat_timing.tcl scripts/flat_read.tcl | $(LIB_LISTS)
+$(TIMING_DIR)/rau_top_%.txt: $(TOP_STEM).v $(PORT_STEM).v scripts/flat_timing.tcl scripts/flat_read.tcl constraints/rau_top_shift.sdc | $(LIB_LISTS)
 	@mkdir -p $(dir $@)
 	@echo "sta flat_timing $(notdir $(basename $@))"
 	@$(call sta_session,rau_top,rau_top_$*) \

@@ -183,14 +183,24 @@ $(TOP_STAMPS)/balance.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),flow/rau_top/grt_balance.tcl flow/lib/clock_latency.tcl flow/lib/macro_clocks.tcl flow/lib/timing_summary.tcl flow/lib/connect_supplies.tcl,GLOBAL ROUTE BALANCE)
 
 # The flow's global route is kept as 5_1_grt_route.odb, and the core tree
-# is balanced again on its routes (flow/rau_top/grt_balance.tcl) into the
-# 5_1_grt.odb that detailed routing reads.
+# is balanced again on its routes (flow/rau_top/grt_balance.tcl) into
+# 5_1_grt_balance.odb.
 $(TOP_RESULTS)/5_1_grt_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
 	$(call orfs,rau_top) do-5_1_grt
 	mv $(TOP_RESULTS)/5_1_grt.odb $@
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_1_grt_route.odb $(TOP_STAMPS)/balance.sha
-	$(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rau_top/grt_balance.tcl RUN_LOG_NAME_STEM=5_1_balance
+$(TOP_RESULTS)/5_1_grt_balance.odb: $(TOP_RESULTS)/5_1_grt_route.odb $(TOP_STAMPS)/balance.sha
+	FLOW_OUT=$(FLOW_ROOT)/$@ \
+	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rau_top/grt_balance.tcl RUN_LOG_NAME_STEM=5_1_balance
+
+$(TOP_STAMPS)/shift.sha: FORCE
+	$(call stamp,$(TOP_CONFIG),flow/rau_top/grt_shift.tcl flow/rau_top/shift_balance.tcl constraints/rau_top_shift.sdc flow/lib/connect_supplies.tcl,GLOBAL ROUTE SHIFT)
+
+# The shift step sets the shift delay chains again on the global routes
+# and repairs hold in shift (flow/rau_top/grt_shift.tcl).
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_1_grt_balance.odb $(TOP_STAMPS)/shift.sha
+	FLOW_DB=$(FLOW_ROOT)/$< FLOW_OUT=$(FLOW_ROOT)/$@ \
+	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rau_top/grt_shift.tcl RUN_LOG_NAME_STEM=5_1_shift
 
 $(TOP_STAMPS)/eco.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),flow/lib/route_eco.tcl flow/lib/violators.tcl flow/lib/extract.tcl flow/lib/connect_supplies.tcl,ROUTE ECO)

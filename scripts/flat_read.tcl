@@ -89,6 +89,12 @@ if {$level eq "rau_port"} {
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built $::env(CHECK_TREE)
 read_sdc [require_file $::env(RAU_ROOT)/constraints/$level.sdc]
+# Sign-off's shift mode at the top reads a second file, which cuts the
+# functional D paths within tclk; read flat, its first false path already
+# covers the partitions' flops, and its second names the partitions' pins.
+if {$level eq "rau_top" && $mode eq "shift"} {
+    read_sdc [require_file $::env(RAU_ROOT)/constraints/rau_top_shift.sdc]
+}
 
 # PARTITION CONSTRAINTS IN THE TOP
 # Read flat, the partitions' own exceptions must come along: the lane FIFO

@@ -183,6 +183,13 @@ export RAU_GRT_HOLD_REPAIR = 1
 export RAU_GRT_HOLD_CELL = HB4xp67_ASAP7_75t_R
 export RAU_GRT_HOLD_STEP = 40
 
+# GLOBAL ROUTE SHIFT
+# A step of its own after the balance (flow/rau_top/grt_shift.tcl) sets
+# the register and lane trees' shift delay chains again against the core
+# tree on the global routes, and repairs hold in shift with the functional
+# D paths within tclk cut as sign-off's shift mode cuts them.
+export RAU_SHIFT_SDC = $(RAU_ROOT)/constraints/rau_top_shift.sdc
+
 # DETAILED ROUTE
 # The first detailed route still had 373 violations after 15 iterations
 # and 3 h 38 min, most in the south strip below bank 4 (top-route-2), and

@@ -294,4 +294,4 @@ if {[llength $unguided]} {
 
 source $::env(RAU_FLOW)/lib/timing_summary.tcl
 source $::env(RAU_FLOW)/lib/connect_supplies.tcl
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_db $::env(FLOW_OUT)

@@ -10,6 +10,9 @@
 # pin plus the partition's own latency from its fast view. The wire from
 # tclk to the test muxes is then kept from later repair, which would
 # otherwise buffer it again as a plain signal in the functional modes.
+# The shift step after the global route balance (flow/rau_top/grt_shift.tcl)
+# sources this file again, and the chains then lose or gain cells against
+# the core tree on its global routes.
 # Balanced once in the tree step's session instead, with a probe clock in
 # the functional SDC, the lane pins read 130 ps earlier than in shift, and
 # the shift hold pass then needed 8,106 buffers (top-cts-4).
@@ -52,23 +55,84 @@ proc shift_arrival {sinks} {
     return [expr {$total / [llength $sinks]}]
 }
 
+# Delay cells already in a tree's chain, nearest the mux first.
+proc chain_cells {name root} {
+    set cells {}
+    set iterm [sta::sta_to_db_pin $root]
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string match "shiftdelay_${name}_*" [$inst getName]]} {
+            break
+        }
+        lappend cells $inst
+        set iterm [$inst findITerm A]
+    }
+    return $cells
+}
+
+# Run again on a database that has the chains (the shift step after the
+# global route balance), a tree that now arrives late loses cells from the
+# mux end of its chain, and one that arrives early gains them.
 proc shift_delay {name root sinks target} {
+    set block [ord::get_db_block]
     set cell [lindex [get_lib_cells $::env(RAU_SHIFT_DELAY_CELL)] 0]
-    set count 0
     set arrival [shift_arrival $sinks]
+    set start $arrival
+    set removed 0
+    set step 40.0
+    set cells [chain_cells $name $root]
+    while {$arrival - $target > $step / 2.0 && [llength $cells]} {
+        set inst [lindex $cells 0]
+        set inst_name [$inst getName]
+        foreach term {A Y} {
+            set net [[$inst findITerm $term] getNet]
+            if {$net ne "NULL"} {
+                $net setDoNotTouch 0
+            }
+        }
+        $inst setDoNotTouch 0
+        remove_buffers [get_cells [string map {[ \\[ ] \\]} $inst_name]]
+        if {[$block findInst $inst_name] ne "NULL"} {
+            error "shift balance: $inst_name was not removed"
+        }
+        incr removed
+        set before $arrival
+        set arrival [shift_arrival $sinks]
+        set step [expr {max($before - $arrival, 5.0)}]
+        set cells [chain_cells $name $root]
+    }
+    set count 0
+    set serial 0
     set step 40.0
     while {$target - $arrival > $step / 2.0 && $count < 40} {
         set box [[sta::sta_to_db_pin $root] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / 1000.0}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / 1000.0}]
+        while {[$block findInst shiftdelay_${name}_$serial] ne "NULL"} {
+            incr serial
+        }
         insert_buffer -buffer_cell $cell -load_pins [list $root] -location [list $x $y] \
-            -buffer_name shiftdelay_${name}_$count -net_name shiftdelay_${name}_${count}_net
+            -buffer_name shiftdelay_${name}_$serial -net_name shiftdelay_${name}_${serial}_net
         incr count
         set before $arrival
         set arrival [shift_arrival $sinks]
         set step [expr {max($arrival - $before, 5.0)}]
     }
-    puts [format "shift balance: %s %d delay cells, %.1f ps against %.1f ps" $name $count $arrival $target]
+    puts [format "shift balance: %s %d delay cells added, %d removed, %.1f ps (%.1f before) against %.1f ps" \
+        $name $count $removed $arrival $start $target]
 }
 
 # Nets from the tclk pin to the test muxes' tclk inputs.
