@@ -16,6 +16,10 @@ set_false_path -from [get_clocks tclk] -to $flop_data
 
 # PARTITION INPUTS
 # Each of these pins enters the D input of one scan flop inside the
-# partition, so the same holds for them.
-set partition_data [get_pins {u_port*/ln_* u_port*/bw_ready u_port*/fr_* u_port*/hd_*}]
-set_false_path -from [get_clocks tclk] -to $partition_data
+# partition, so the same holds for them. Where the partitions are read
+# flat, as the project's flat timing check reads them, these pins are
+# hierarchical and the false path above already covers those flops.
+set partition_data [get_pins {u_port*/ln_* u_port*/bw_ready u_port*/fr_* u_port*/hd_*} -filter "is_hierarchical == false"]
+if {[llength $partition_data]} {
+    set_false_path -from [get_clocks tclk] -to $partition_data
+}
