@@ -68,3 +68,5 @@ top-grt-8,rau_top,global route with clock nets on M6-M7 (balance and slew repair
 top-grt-9,rau_top,global route with clock nets on M6-M7 and resistance-aware layers (balance in a scratch session; no repair),high,-82.0,,-34.2,0,,,,rau_top_pass2.rst
 top-bal-9,rau_top,global route balance stage on top-grt-9 (balance; slew; memory hold pads; hold repair),high,-72.3,-2082.2,-0.3,0,,17265,97624,rau_top_pass2.rst
 top-route-4,rau_top,detailed route of top-bal-9 (stopped in iteration 1; no database),high,,,,,,,,rau_top_pass2.rst
+top-place-16,rau_top,detailed placement (new grid),high,0.3,0.0,,,,,80800,rau_top_pass3.rst
+top-cts-9,rau_top,clock tree,high,0.3,0.0,-0.3,,,,94205,rau_top_pass3.rst
