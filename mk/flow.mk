@@ -129,14 +129,16 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/rau_top/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_RTL = $(shell python3 scripts/design_files.py design.json)
 
+# Yosys does not read the parasitics file (flow/rau_top/setup.tcl); the
+# floorplan stage's timing repair is the first to use it.
 $(TOP_STAMPS)/synth.sha: FORCE
-	$(call stamp,$(TOP_CONFIG),$(TOP_RTL) flow/synth.tcl flow/rau_top/setup.tcl,DESIGN LIBRARIES SYNTHESIS)
+	$(call stamp,$(TOP_CONFIG),$(TOP_RTL) flow/synth.tcl,DESIGN LIBRARIES SYNTHESIS)
 
 $(TOP_STAMPS)/constraints.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),constraints/rau_top.sdc,CONSTRAINTS)
 
 $(TOP_STAMPS)/floorplan.sha: FORCE
-	$(call stamp,$(TOP_CONFIG),flow/lib/pins.tcl flow/lib/outline.tcl flow/rau_top/pins.tcl flow/rau_top/floorplan.tcl flow/rau_top/pdn.tcl flow/scan_swap.tcl,FLOORPLAN)
+	$(call stamp,$(TOP_CONFIG),flow/lib/pins.tcl flow/lib/outline.tcl flow/rau_top/pins.tcl flow/rau_top/floorplan.tcl flow/rau_top/pdn.tcl flow/scan_swap.tcl flow/rau_top/setup.tcl,FLOORPLAN)
 
 $(TOP_STAMPS)/place.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),flow/scan_stitch.tcl flow/lib/post_global_place.tcl flow/lib/scan_enable.tcl flow/lib/connect_supplies.tcl flow/rau_top/clock_cells.tcl flow/rau_top/place_density.tcl,PLACEMENT)

@@ -145,6 +145,23 @@ proc repeated_wire {net path load prefix} {
     return $count
 }
 
+# The glitch-free mux's output gate and the core test mux stand ahead of
+# every core sink; in SLVT they take about 20 ps off the whole tree
+# (top-cts-9 read with swapped cells).
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_clocks\.(u_switch\.u_or\.u_or|u_core_test_mux\.u_[a-z0-9_]+)$} [$inst getName]]} {
+        continue
+    }
+    set name [regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {_ASAP7_75t_SL}]
+    set master [[ord::get_db] findMaster $name]
+    if {$master ne "NULL" && $name ne [[$inst getMaster] getName]} {
+        $inst swapMaster $master
+        incr swapped
+    }
+}
+puts "clock tree: $swapped gates of the core clock mux in SLVT"
+
 set driver [$block findInst $::env(RAU_TREE_DRIVER)]
 set root_net [[$driver findITerm Y] getNet]
 set ::root_name [$root_net getName]
@@ -191,16 +208,23 @@ foreach iterm [clock_sinks $root_net] {
 
     # A wide gate moves to the middle of its registers and drives taps of
     # its own, so it hangs on a column buffer beside the branches. Its
-    # registers can spread over 150 um, so a far tap gets repeaters.
+    # registers can spread over 150 um. Driving all its taps as one net
+    # gave 42 loads over 283 um, 159 ps of wire and 515 ps of slew on the
+    # placement estimate (top-cts-9), and that column set the balance
+    # target for every other: the taps are therefore gathered into
+    # branches of their own, as under the column buffers, and a far
+    # branch gets repeaters.
     $inst swapMaster [[ord::get_db] findMaster $::env(RAU_TREE_WIDE_GATE)]
     lassign [centre $loads] x y
     $inst setLocation $x $y
     set prefix ${root_name}_gate_[llength $wide_gates]
     set taps [drive_groups [split_points $loads $::env(RAU_TREE_WIDE_TAP_REGISTERS) $::env(RAU_TREE_TAP_SPAN)] $prefix $::env(RAU_TREE_BUFFER)]
+    set wide_branches [drive_groups [split_points $taps $::env(RAU_TREE_BRANCH_LOAD) $::env(RAU_TREE_WIDE_BRANCH_SPAN)] \
+        ${prefix}_branch $::env(RAU_TREE_BUFFER)]
     set index 0
-    foreach tap $taps {
-        lassign $tap tap_x tap_y tap_input
-        repeated_wire $gated [list [list $x $y] [list $tap_x $y] [list $tap_x $tap_y]] $tap_input ${prefix}_wire_$index
+    foreach branch $wide_branches {
+        lassign $branch branch_x branch_y branch_input
+        repeated_wire $gated [list [list $x $y] [list $branch_x $y] [list $branch_x $branch_y]] $branch_input ${prefix}_wire_$index
         incr index
     }
     lappend wide_gates [pin_point $iterm [input_load $::env(RAU_TREE_WIDE_GATE) CLK]]

@@ -1,8 +1,13 @@
 # COLUMN BALANCE
 # The H-tree columns differ in load and in the length of their last wire.
-# Each column whose registers arrive early is delayed at its input, one
-# delay cell at a time, towards the latest column. The latest column and
-# so the tree's insertion stay as they are.
+# Each column whose registers and memory clock pins arrive early is
+# delayed at its input, one delay cell at a time, towards the latest
+# column. The latest column and so the tree's insertion stay as they are.
+# The memory clock pins count as sinks: left out, the four columns that
+# hold only memory taps were never delayed, the memories arrived from
+# 542 ps after the mux against 692 to 728 ps for the partitions'
+# registers that write them, and the bank memories' write data from the
+# partitions took most of the tree step's 2,744 hold buffers (top-cts-9).
 proc column_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -14,7 +19,7 @@ proc column_sinks {net} {
         if {[string match BUF* $master] || [string match ICG* $master]} {
             set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
             lappend sinks {*}[column_sinks [[$inst findITerm $output] getNet]]
-        } elseif {![[$inst getMaster] isBlock]} {
+        } elseif {[[$inst getMaster] getName] ne "rau_port"} {
             lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         }
     }

@@ -120,8 +120,11 @@ export RAU_SHIFT_HOLD_REPAIR = 0
 export PRE_CTS_TCL = $(RAU_FLOW)/rau_top/clock_tree.tcl
 export RAU_TREE_DRIVER = u_clocks.u_core_test_mux.u_nand_out
 export RAU_TREE_BUFFER = BUFx16f_ASAP7_75t_SL
-export RAU_TREE_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
-export RAU_TREE_REPEATER = BUFx24_ASAP7_75t_SL
+# BUFx12f takes 26.7 ps on a 120 um hop of the trunk or the partition
+# chain, against 35.2 ps for BUFx24, and loads the wire before it less
+# (top-cts-9 read with swapped cells).
+export RAU_TREE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
+export RAU_TREE_REPEATER = BUFx12f_ASAP7_75t_SL
 export RAU_TREE_GATE = ICGx5_ASAP7_75t_SL
 export RAU_TREE_WIDE_GATE = ICGx8DC_ASAP7_75t_SL
 export RAU_TREE_GATE_REGISTERS = 32
@@ -140,6 +143,9 @@ export RAU_TREE_BRANCH_LOAD = 30
 # bank read registers over about 150 um. Taps are now split at 50 um.
 export RAU_TREE_TAP_SPAN = 50
 export RAU_TREE_BRANCH_SPAN =
+# A wide gate's taps are gathered into branches of at most this
+# half-perimeter in um (flow/rau_top/clock_tree.tcl).
+export RAU_TREE_WIDE_BRANCH_SPAN = 80
 export RAU_TREE_MEMORY_TAP_PINS = 2
 export RAU_TREE_COLUMNS = 16
 export RAU_TREE_COLUMN_LOADS = 12
