@@ -70,3 +70,4 @@ top-bal-9,rau_top,global route balance stage on top-grt-9 (balance; slew; memory
 top-route-4,rau_top,detailed route of top-bal-9 (stopped in iteration 1; no database),high,,,,,,,,rau_top_pass2.rst
 top-place-16,rau_top,detailed placement (new grid),high,0.3,0.0,,,,,80800,rau_top_pass3.rst
 top-cts-9,rau_top,clock tree,high,0.3,0.0,-0.3,,,,94205,rau_top_pass3.rst
+port-final-9,rau_port,final (rebuilt from synthesis on a new machine; whole signoff run: SIGNOFF PASS),high,117.7,0.0,1.7,0,0,2112,12207,rau_top_pass4.rst
