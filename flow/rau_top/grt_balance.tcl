@@ -223,46 +223,11 @@ puts "slew repair: [dict size $nets] nets over the slew or load limit, $repaired
 puts "slew repair: [dict size [violating_nets $report]] nets over the limit after the repair"
 
 # HOLD AT THE BANK MEMORIES
-# The partitions write the bank memories straight from their own
-# registers. Their clock pins hang on a chain of buffers, which speeds up
-# more at FF than the top's tree with its long wires, so these inputs miss
-# hold at FF by up to 150 ps on paths with several hundred ps of setup to
-# spare (top-grt-7, top-grt-8). Each such input gets a chain of delay
-# cells sized from its slacks, which is far quicker than the resizer's
-# hold repair, one buffer at a time, over two thousand pins.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-set hold_cell [lindex [get_lib_cells $::env(RAU_GRT_HOLD_CELL)] 0]
-set hold_step $::env(RAU_GRT_HOLD_STEP)
-set pads {}
-foreach memory [get_cells -filter "ref_name =~ fakeram_256x128"] {
-    foreach pin [get_pins -of_objects $memory -filter "direction == input"] {
-        set hold_slack [get_property $pin slack_min]
-        set setup_slack [get_property $pin slack_max]
-        set needed [expr {int(ceil(($::env(HOLD_SLACK_MARGIN) - $hold_slack) / $hold_step))}]
-        # A delay cell costs up to 2.5 times its FF delay at SS.
-        set allowed [expr {int(floor($setup_slack / (2.5 * $hold_step))) - 1}]
-        set count [expr {min($needed, $allowed)}]
-        if {$count > 0} {
-            lappend pads [list [sta::sta_to_db_pin $pin] $count]
-        }
-    }
-}
-
-# Slacks are read first: a query between insertions updates timing each
-# time.
-set pad_cells 0
-foreach pad $pads {
-    lassign $pad iterm count
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2000.0 - 1.0}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-    for {set index 0} {$index < $count} {incr index} {
-        set name holdpad_[incr pad_cells]
-        insert_buffer -buffer_cell $hold_cell -load_pins [list [sta_pin $iterm]] -location [list $x $y] \
-            -buffer_name $name -net_name ${name}_net
-    }
-}
-puts "memory hold: [llength $pads] bank memory inputs padded with $pad_cells delay cells"
+# The bank memories' inputs from the partitions that still miss hold on
+# these routes get delay cells sized from their slacks
+# (flow/rau_top/memory_hold.tcl), ahead of the resizer's repair.
+source $::env(RAU_FLOW)/rau_top/memory_hold.tcl
+pad_memory_inputs fakeram_256x128 $::env(RAU_GRT_HOLD_CELL) $::env(RAU_GRT_HOLD_STEP) $::env(HOLD_SLACK_MARGIN) holdpad
 
 # HOLD
 # With the tree balanced on these routes, hold is repaired to the flow's
