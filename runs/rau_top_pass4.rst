@@ -32,3 +32,99 @@ is +117.7 ps (+118.1), hold at FF +1.7 ps (+10.5), cell area 2,111.7 um2
 thread count. Hold inside the partition has less margin than before for
 the flat timing across the hierarchy, where a block's hold can read a few
 ps worse than alone.
+
+Top synthesis and placement (``top-place-17``)
+----------------------------------------------
+
+Synthesis of the top took under two minutes (69,414 cells in its netlist,
+the eight partitions and 26 memories as black boxes). The parasitics file
+(flow/rau_top/setup.tcl) left the synthesis stamp for the floorplan's,
+since Yosys does not read it; the new netlist was kept. Floorplan to
+detailed placement took about 25 minutes at 11 threads (global placement
+9 min 2 s). The repair after detailed placement found 145 setup endpoints
+and ended with none::
+
+  [INFO RSZ-0094] Found 145 endpoints with setup violations.
+      final |       7 |      84 |        1 |      4 |     3 |    +0.0% |    1.532 |        0.0 |        0.0 |      0 | u_seq.u_slot0_1.u_mem/wd_in[46]
+  Total cells:                   80674
+
+Clock tree (``top-cts-10``)
+---------------------------
+
+The tree of commit eb85955 differs from ``top-cts-9`` in five ways, from
+the insertion study of runs/rau_top_pass3.rst: each wide clock gate drives
+its taps through branches of at most 80 um instead of one star net; the
+memory clock pins count as sinks in the column balance; the trunk, feed
+and partition chain use BUFx12f_SL instead of BUFx24_SL; the core clock
+mux's output gate and test mux are swapped to SLVT (5 gates); and clock
+wires are estimated on M6, where global route puts them. The step took
+8 min 16 s::
+
+  clock tree: 5 gates of the core clock mux in SLVT
+  clock tree core_clk: 5335 registers on 535 taps, 28 memory pins on 16 taps, 232 gates, 67 branches, 59 wide gates, 16 columns, trunk at 62.192 um, 3 feed repeaters, 8 partition pins
+  column balance: core_clk_column_11_2 1 delay cells, 739.2 ps against 716.4 ps
+  clock balance: u_port7_cclk 0 delay cells, 734.4 ps against 704.0 ps
+  [INFO RSZ-0094] Found 294 endpoints with setup violations.
+      final |      12 |      90 |       27 |      0 |     5 |    +0.0% |    0.248 |        0.0 |        0.0 |      0 | u_seq.u_slot0_0.u_mem/wd_in[13]
+  [INFO RSZ-0046] Found 7052 endpoints with hold violations.
+      final |     172 |    3522 |            0 |    +1.1% |  15.001 |   0.000 | u_egress.g_lane[0].u_lane.g_stage[7].row_data[241]$_DFF_P_/SI
+  Total cells:                   91512
+
+The column balance target fell from 892.1 ps (``top-cts-9``, from the
+clock source) to 716.4 ps. Read in a scratch OpenSTA session on
+``4_cts.odb`` (placement estimate, the SDC's derates in, arrivals at the
+clock pins)::
+
+  mux output (u_clocks.u_switch.u_or.u_or/Y)   SS 141.8   FF 61.7
+  core registers, SS   p5 679.1  p50 704.9  p95 737.6  max 799.1
+  core registers, FF   p5 375.6  p50 390.2  p95 410.1  max 449.7
+  memory clock pins    SS 673.7 to 763.1   FF 381.0 to 442.5
+  partition cclk pins  SS 544.5 to 586.7   FF 288.5 to 341.2
+  partition latency    SS 147.7            FF 104.6 (slow and fast views)
+
+From the mux output, the core registers now arrive 537 ps (p5), 563 ps
+(p50) and 596 ps (p95) after it at SS, the latest 657 ps, against 733 ps
+at the p95 in ``top-cts-9``; the partitions' registers 551 to 592 ps.
+These are estimates before global route, whose balance stage adds its own
+delay cells.
+
+Hold repair at the tree step still takes 3,522 buffers (2,744 in
+``top-cts-9``). Of all buffers named ``hold*`` in ``4_cts.odb`` (8,123,
+the placement stage's and the shift pass's among them), 2,455 drive a
+scan flop's SI, 787 a flop's D and 1,971 an input of a bank memory
+(counted by their loads in a scratch session). The memories now stand with the partitions' registers
+at both corners, so their write data from the partitions misses hold by
+the memories' own 50 ps requirement and the 15 ps margin, less the
+partitions' clock-to-output. A trial of the same tree step with those
+inputs padded by HB4xp67 delay cells before the resizer (counted at 40 ps
+each) took 4,560 delay cells for 2,202 inputs and left the resizer 2,407
+hold buffers: more cells in all (92,435 against 91,512), so the tree step
+keeps the resizer for them.
+
+The shift pass of the tree step delays the register and lane test muxes'
+``tclk`` inputs to 680.0 ps, the core tree's sinks from ``tclk``, with 0 to
+11 delay cells a tree; the shift hold misses left to the global route's
+shift step read -376.6 ps at SS and -83.8 ps at FF.
+
+Global route (``top-grt-11``)
+-----------------------------
+
+Global route of ``top-cts-10`` ended with no overflow after 15 extra
+iterations, in 49 min 16 s (6.2 GB; the router itself 44 min 18 s)::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             4147604        871604           21.01%             0 /  0 /  0
+  M4             3939881        937167           23.79%             0 /  0 /  0
+  M6             3401469       1159085           34.08%             0 /  0 /  0
+  M7             3458764        188502            5.45%             0 /  0 /  0
+  Total         24140212       4306638           17.84%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 2741587 um
+
+On these routes, before the balance stage, the core tree's sinks arrive
+(from the clock source at SS; the mux output is about 142 ps after it)::
+
+  clock balance before: 24184 sinks, 630.0 to 826.6 ps, p1 697.4, p5 703.6, p50 727.2, p95 759.7, p99 785.9
+
+against 679.0 to 954.4 ps, p50 819.6 and p95 854.9 in ``top-grt-9``: the
+tree changes of this pass take about 95 ps off the p95 and 128 ps off the
+latest sink, measured on the global routes.

@@ -71,3 +71,6 @@ top-route-4,rau_top,detailed route of top-bal-9 (stopped in iteration 1; no data
 top-place-16,rau_top,detailed placement (new grid),high,0.3,0.0,,,,,80800,rau_top_pass3.rst
 top-cts-9,rau_top,clock tree,high,0.3,0.0,-0.3,,,,94205,rau_top_pass3.rst
 port-final-9,rau_port,final (rebuilt from synthesis on a new machine; whole signoff run: SIGNOFF PASS),high,117.7,0.0,1.7,0,0,2112,12207,rau_top_pass4.rst
+top-place-17,rau_top,detailed placement (rebuilt from synthesis),high,1.5,0.0,,,,,80674,rau_top_pass4.rst
+top-cts-10,rau_top,clock tree (wide-gate branches; memory pins balanced; BUFx12f trunk; SLVT mux; M6 estimate),high,0.2,0.0,15.0,,,,91512,rau_top_pass4.rst
+top-grt-11,rau_top,global route of top-cts-10,high,,,,0,,,,rau_top_pass4.rst
