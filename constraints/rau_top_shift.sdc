@@ -19,7 +19,10 @@ set_false_path -from [get_clocks tclk] -to $flop_data
 # partition, so the same holds for them. Where the partitions are read
 # flat, as the project's flat timing check reads them, these pins are
 # hierarchical and the false path above already covers those flops.
-set partition_data [get_pins {u_port*/ln_* u_port*/bw_ready u_port*/fr_* u_port*/hd_*} -filter "is_hierarchical == false"]
+# OpenSTA gives a boolean property as 0 or 1: a filter on "false"
+# matched no pin, so that the flow's shift step left these paths in and
+# ran out of hold buffers on them (RSZ-0060 on top-grt-11).
+set partition_data [get_pins {u_port*/ln_* u_port*/bw_ready u_port*/fr_* u_port*/hd_*} -filter "is_hierarchical == 0"]
 if {[llength $partition_data]} {
     set_false_path -from [get_clocks tclk] -to $partition_data
 }
