@@ -128,3 +128,63 @@ On these routes, before the balance stage, the core tree's sinks arrive
 against 679.0 to 954.4 ps, p50 819.6 and p95 854.9 in ``top-grt-9``: the
 tree changes of this pass take about 95 ps off the p95 and 128 ps off the
 latest sink, measured on the global routes.
+
+Balance stage (``top-bal-11``)
+------------------------------
+
+The balance stage on ``top-grt-11`` took about 22 minutes (70 in
+``top-bal-9``), from ``5_1_balance.log``::
+
+  clock balance: target 759.7 ps, the p95 of the sinks
+  clock balance: 526 delay cells
+  slew repair: 794 nets over the slew or load limit, 791 repaired, 3 clock nets left
+  slew repair: 14 nets over the limit after the repair
+  memory hold: 384 bank memory inputs padded with 384 delay cells
+  [INFO RSZ-0046] Found 809 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 783 hold buffers.
+  clock balance after: 24184 sinks, 717.3 to 807.9 ps, p1 720.2, p5 731.4, p50 747.4, p95 769.7, p99 781.2
+  TIMING high slow setup_wns -77.1 setup_tns -7350.7 hold_wns 30.7 hold_tns 0.0
+  TIMING high fast setup_wns 133.2 setup_tns 0.0 hold_wns 12.7 hold_tns 0.0
+  CELLS 94597 area 16944.2 um2 slvt 3.0%
+
+From the mux output (141.8 ps after the source at SS on the placement
+estimate of ``top-cts-10``; not read again on these routes), the sinks lie
+at about 576 to 666 ps, the 1st to 99th percentile within 61.0 ps
+(``top-bal-9``: about 651 to 789 ps, 64.7 ps): the latest sinks are still
+over the specification's 600 ps. Hold at FF is met on these routes.
+
+Setup at SS misses by 77.1 ps on 321 endpoints (read in a scratch session
+on ``5_1_grt_balance.odb``, 400 endpoints listed), nearly all in the
+release engine: the window memory's read (``u_seq.u_win0``, 239.8 ps from
+its clock pin with the typical view's 10% derate) through 16 levels into
+the arbiter's ``fresh_bank``, ``w_slot``, ``forward_slot_q`` and
+``e_mask_head`` registers (-41 to -77 ps), a few clock gate enables
+(-62.8 ps) and ``u_bank7.u_ram_lo`` addresses (-41.7 ps).
+
+Shift step (``top-shift-11``)
+-----------------------------
+
+The first shift step stopped at the resizer's buffer cap (RSZ-0060, 1,162
+buffers) on 1,102 hold endpoints such as ``u_port0/ln_sb[0]``: the shift
+constraints' false paths to the partitions' input pins had matched no
+pin, since OpenSTA gives ``is_hierarchical`` as 0 or 1 and the filter
+asked for ``false`` (in a scratch session on ``5_1_grt_balance.odb``:
+1,352 pins unfiltered, 0 with ``== false``, 1,352 with ``== 0``). With
+the filter on 0 (constraints/rau_top_shift.sdc), the step took 4.5
+minutes::
+
+  shift balance: 24148 core tree sinks at 718.4 ps from tclk
+  shift balance: lane6 0 delay cells added, 1 removed, 789.4 ps (858.5 before) against 718.4 ps
+  shift balance: lane7 0 delay cells added, 0 removed, 848.8 ps (848.8 before) against 718.4 ps
+  shift step after the chains: slow hold -365.7 ps, 4 endpoints below 0
+  shift step after the chains: fast hold -56.4 ps, 1 endpoints below 0
+  [INFO RSZ-0032] Inserted 30 hold buffers.
+  shift step after: slow hold 20.9 ps, 0 endpoints below 0
+  shift step after: fast hold 15.0 ps, 0 endpoints below 0
+
+so shift hold is met at both corners on the global routes, with the
+functional D paths cut as sign-off's shift mode cuts them. The balance
+stage's database was not rebuilt for this: its stamp changed only because
+make had read the balance stamp's file list before the list gained
+flow/rau_top/memory_hold.tcl, whose content the stage had already run
+with (commit 2292a24, before the stage started).

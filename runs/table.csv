@@ -74,3 +74,5 @@ port-final-9,rau_port,final (rebuilt from synthesis on a new machine; whole sign
 top-place-17,rau_top,detailed placement (rebuilt from synthesis),high,1.5,0.0,,,,,80674,rau_top_pass4.rst
 top-cts-10,rau_top,clock tree (wide-gate branches; memory pins balanced; BUFx12f trunk; SLVT mux; M6 estimate),high,0.2,0.0,15.0,,,,91512,rau_top_pass4.rst
 top-grt-11,rau_top,global route of top-cts-10,high,,,,0,,,,rau_top_pass4.rst
+top-bal-11,rau_top,global route balance stage on top-grt-11,high,-77.1,-7350.7,12.7,0,,16944,94597,rau_top_pass4.rst
+top-shift-11,rau_top,shift step on top-bal-11 (shift hold at SS +20.9 ps),shift,,,15.0,0,,,,rau_top_pass4.rst
