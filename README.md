@@ -32,38 +32,36 @@ three FIFO register files in the middle row.
 The design is **not signed off** as a whole. `runs/` holds each run's record
 and `runs/table.csv` the table of runs. The figures come from three sources:
 
-- The partition's from commit 738901a (`port-final-8`,
-  runs/rau_top_pass2.rst): its whole `signoff run` ends in **SIGNOFF PASS** on
-  the routed, extracted database and its GDS (figures in `runs/signoff.csv`).
-  The testbench figures come from 9303100.
+- The partition's from commit 9c785f9 (`port-final-9`,
+  runs/rau_top_pass4.rst), rebuilt from synthesis on a new machine: its
+  whole `signoff run` ends in **SIGNOFF PASS** on the routed, extracted
+  database and its GDS (figures in `runs/signoff.csv`). The testbench
+  figures come from 9303100.
 - The top's routed figures still come from its first routed pass
   (`top-route-3`, `top-final-1`, runs/rau_top_final.rst), which the flow at
   commit 614a796 routed and finished. Its whole `signoff run` fails: setup
   misses by 570.6 ps at SS in `high` and hold by 259.9 ps at FF; the detailed
-  route stopped after 11 iterations with 1,058 violations, 798 of them in one
-  corridor of the south strip below bank 4; no repair ran after global
-  route; a 3.9 um row piece had no ground strap; the core tree read flat
-  from the mux spans 554 to 1,102 ps at SS (skew 548 ps, against 600 ps and
-  100 ps) and its buffer chains cut the low phase to 350 ps (limit 470).
-- The top's second pass (runs/rau_top_pass2.rst) was rebuilt from synthesis
-  with the flow of e9fcab5 (`top-place-15`, `top-cts-8`): synthesis now keeps
-  each memory word's name, which sign-off's `rtl` check needs; the grid step
-  removes row pieces too short for a ground strap; density caps took the
-  router's two hot spots from 52% and 53% of their area to 36% and 34%; and
-  taps are split at 50 um. Its global route at commit faf0c05 puts the clock
-  nets on M6 and M7 and uses the router's resistance-aware layer assignment
-  (`top-grt-9`): the core tree's sinks then arrive 679.0 to 954.4 ps from
-  the clock source at SS, against 847.3 to 1,455.4 ps before (`top-grt-7`),
-  and long nets leave M2 and M3. The balance stage after it (`top-bal-9`)
-  balances the tree to 792.6 to 930.9 ps (p1 818.7, p99 883.4), repairs
-  slew and load, pads the bank memories' inputs from the partitions with
-  delay cells and repairs hold, and ends at -72.3 ps of setup at SS and
-  -0.3 ps of hold at FF in `high` on the global routes, against -739.2 and
-  -137.9 ps before. Its detailed route (`top-route-4`) was stopped in its
-  second iteration for this pass to land (122,438 violations after the
-  first, which took 52 minutes), so the second pass has no routed database
-  and sign-off has not judged it. The power grid changed after it (commit
-  054d00f), so the top's next `make` restarts from its floorplan.
+  route stopped after 11 iterations with 1,058 violations; no repair ran
+  after global route; a 3.9 um row piece had no ground strap; the core tree
+  read flat from the mux spans 554 to 1,102 ps at SS (skew 548 ps, against
+  600 ps and 100 ps) and its buffer chains cut the low phase to 350 ps
+  (limit 470).
+- The top's fourth pass (runs/rau_top_pass4.rst), rebuilt from synthesis
+  with the new power grid (commit 054d00f) and the changed clock tree of
+  commit eb85955: wide clock gates drive their taps through branches, the
+  memory clock pins count in the column balance, BUFx12f trunk buffers,
+  the core clock mux in SLVT and clock wires estimated on M6. Its global
+  route has no overflow (`top-grt-11`); after the balance stage
+  (`top-bal-11`) the core tree's sinks arrive 717.3 to 807.9 ps from the
+  clock source at SS (about 576 to 666 ps from the mux; 1st to 99th
+  percentile within 61.0 ps), setup misses by 77.1 ps at SS in `high` on
+  the global routes, hold is met at FF, and the shift step
+  (`top-shift-11`) meets shift hold at both corners. Its detailed route
+  (`top-route-5`) was started on that database; runs/rau_top_pass4.rst
+  gives how far it came before this pass landed.
+  The second and third passes (runs/rau_top_pass2.rst,
+  runs/rau_top_pass3.rst) lost their global routes and detailed routes
+  to session ends and a machine change, and have no routed database.
 
 The RTL freeze candidate is commit 9244fd9, unchanged in this pass.
 
@@ -71,18 +69,18 @@ The RTL freeze candidate is commit 9244fd9, unchanged in this pass.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-8` (runs/signoff.csv) |
-| cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-8` |
-| setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +118.1 / +263.3 / +3,093.1 ps in sign-off's timing of the extracted final database | `port-final-8` (runs/rau_top_pass2.rst) |
-| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | -0.5 / +205.2 / +559.1 ps after placement, ideal clocks (second pass: +1.0 ps in `high`); routed and extracted, no route ECO: -570.6 / -190.1 ps in `high` / `low`, shift setup met; second pass on its global routes after the balance stage: -72.3 ps in `high` (-739.2 ps before the clock layers and resistance-aware route) | `top-place-14`, `top-place-15`, `top-final-1`, `top-bal-9` |
-| hold at FF | slack at least 0 | partition +10.5 ps (sign-off, final, `port-final-8`); top -259.9 ps in `high`, `low` and `shift` at FF, routed (4,637 endpoints in `high`); second pass on its global routes after the balance stage: -0.3 ps in `high` | `port-final-5`, `top-final-1`, `top-bal-9` |
+| egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-9` (runs/signoff.csv) |
+| cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-9` |
+| setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +117.7 / +262.9 / +3,068.3 ps in sign-off's timing of the extracted final database | `port-final-9` (runs/rau_top_pass4.rst) |
+| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | -0.5 / +205.2 / +559.1 ps after placement, ideal clocks (second pass: +1.0 ps in `high`); routed and extracted, no route ECO: -570.6 / -190.1 ps in `high` / `low`, shift setup met; second pass on its global routes after the balance stage: -72.3 ps in `high` (-739.2 ps before the clock layers and resistance-aware route); fourth pass: +1.5 ps placed, -77.1 ps in `high` on its global routes after the balance stage | `top-place-14`, `top-place-15`, `top-final-1`, `top-bal-9`, `top-place-17`, `top-bal-11` |
+| hold at FF | slack at least 0 | partition +1.7 ps in every mode (sign-off, final, `port-final-9`); top -259.9 ps in `high`, `low` and `shift` at FF, routed (4,637 endpoints in `high`); fourth pass on its global routes: +12.7 ps in `high` after the balance stage, shift hold +20.9 ps at SS and +15.0 ps at FF after the shift step | `port-final-9`, `top-final-1`, `top-bal-11`, `top-shift-11` |
 | flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | routed levels read flat: `high` setup -629.3 ps at SS (hierarchical -570.6), hold -259.9 ps at FF; `shift` hold -555.4 ps at SS (hierarchical -356.7) | `top-final-1` (`make check-flat-timing`) |
-| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 105.5 to 159.4 ps at SS, skew 53.9 ps; read flat on the routed levels from the mux: 554.0 to 1,102.3 ps at SS, skew 548.4 ps, and 345.9 to 876.5 ps at FF, skew 530.5 ps, in both rates; second pass on its global routes (estimates), from the clock source, whose mux output is about 170 ps after it: 679.0 to 954.4 ps before the balance stage, 792.6 to 930.9 ps after it, 1st to 99th percentile within 64.7 ps | `port-final-8` (`make check-clock-tree-port`), `top-final-1` (`make check-clock-tree`), `top-bal-9` (balance stage's log) |
+| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 105.5 to 159.4 ps at SS, skew 53.9 ps; read flat on the routed levels from the mux: 554.0 to 1,102.3 ps at SS, skew 548.4 ps, and 345.9 to 876.5 ps at FF, skew 530.5 ps, in both rates; second pass on its global routes (estimates), from the clock source, whose mux output is about 170 ps after it: 679.0 to 954.4 ps before the balance stage, 792.6 to 930.9 ps after it, 1st to 99th percentile within 64.7 ps; fourth pass with the changed tree, from the clock source (mux output 141.8 ps after it at SS): 630.0 to 826.6 ps before the balance stage, 717.3 to 807.9 ps after it (about 576 to 666 ps from the mux), 1st to 99th percentile within 61.0 ps | `port-final-8` (`make check-clock-tree-port`), `top-final-1` (`make check-clock-tree`), `top-bal-9`, `top-bal-11` (balance stage's log) |
 | lane clock insertion and skew | 350 ps and 80 ps | read flat on the routed levels from each lane pin: 212.0 to 247.6 ps at SS, skew at most 17.5 ps; 132.0 to 152.6 ps at FF, skew at most 11.8 ps | `top-final-1` (`make check-clock-tree`) |
 | partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
 | top channels | at most 12 um | widest 10.04 um; the floorplan check passes on both routed levels | `top-place-14`, `top-final-1` |
 | SLVT share | at most 32% of cells | 3.1% (partition, final), 2.2% (top, final: 1,981 of 91,719), 2.6% over the unit | `make check-slvt` on `port-final-5` and `top-final-1` |
-| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.66% (1.06% with the FIFO straps at 1.08 um, 2.5% before them); top VDD 5.74%, VSS not in one piece; the top's new grid (commit 054d00f), transplanted into a copy of `top-final-1`: VDD 1.54%, VSS 1.65% (estimate, not yet through the flow) | `port-final-8`, `top-final-1`, runs/rau_top_ir.rst |
+| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.64% (`port-final-9`; 0.66% in `port-final-8`, 1.06% with the FIFO straps at 1.08 um, 2.5% before them); top VDD 5.74%, VSS not in one piece; the top's new grid (commit 054d00f), transplanted into a copy of `top-final-1`: VDD 1.54%, VSS 1.65% (estimate, not yet through the flow) | `port-final-8`, `top-final-1`, runs/rau_top_ir.rst |
 | rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF: shortest low phase 350.1 ps at SS and 357.5 ps at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-1` (`make switch`) |
 | glitch-free switch | both gates never open together | proven with metastable synchronizer stages (`make formal`), when software changes RATE only after CLKSTAT shows the last selection | `make formal` at 1884b19 |
 | scan shift through every chain | load and unload match | both partition chains and the top's 20 chains pass on the routed netlists | `port-final-5`, `top-final-1` (`make scan-shift-top SCAN_STAGE=6_final`) |
@@ -113,7 +111,8 @@ Closed:
   Earlier placements were judged before any setup repair, which is why they
   moved by 50 to 200 ps between runs.
 - The partition `rau_port`: SIGNOFF PASS on its routed database and GDS
-  (`port-final-8`, rebuilt from synthesis at 738901a), with hand-built clock
+  (`port-final-9`, rebuilt from synthesis on a new machine at 9c785f9, as
+  `port-final-8` was at 738901a), with hand-built clock
   trees (core 105.5 to 159.4 ps at SS, against 234 to 292 ps with the stock
   tree), its own FIFO straps at 0.54 um (static drop 0.66%) and clock taps,
   and routing clean in minutes.
@@ -134,58 +133,60 @@ project's own checks):
 - The top's whole `signoff run` fails on its only routed database
   (`top-final-1`): slack, electrical (no repair after global route), ir,
   lvs and drc from the router's 1,058 violations, grid, crossings and rtl.
-  The second pass's placed database passes `grid`, `rtl`, `crossings` and
-  `structure` (`signoff run --only rtl,crossings,grid,structure -D
-  stage=3_place`), since synthesis now keeps each memory word's name and the
-  grid step removes row pieces too short for a ground strap; its routed
-  database does not exist yet.
-- The second pass's detailed route (`top-route-4`) was stopped in its second
-  iteration; its first left 122,438 violations, a third more than the first
-  pass's, most of the increase on M6, V5 and V6 where clock and long nets
-  now run. Its finish, GDS, whole `signoff run` and the project's checks on
-  the routed levels are not done. Detailed route alone took 2 h 49 min and
-  43 GB on the first pass.
+  The third pass's placed database with the new grid (`top-place-16`)
+  passes `grid`, `rtl`, `crossings` and `structure` (`signoff run --only
+  rtl,crossings,grid,structure -D stage=3_place`), since synthesis now keeps
+  each memory word's name and the grid step removes row pieces too short
+  for a ground strap; sign-off has not judged the fourth pass's databases.
+- The top's detailed route on the new grid and tree (`top-route-5`) has
+  not ended (runs/rau_top_pass4.rst).
+  Its finish, GDS, whole `signoff run` and the project's checks on the
+  routed levels are not done. Detailed route alone took 2 h 49 min and
+  43 GB on the first pass; the second pass's first iteration left 122,438
+  violations (`top-route-4`, stopped).
 - The top's detailed route: 1,058 violations after 11 iterations
   (`top-route-3`), 798 in one east-west corridor of the south strip below
-  bank 4. The second pass caps the placer's density there (36% and 34% of
-  two hot spots, against 52% and 53%); whether the router clears them is not
-  yet known. Cutting M2 to M4 there instead closed the centre's only
-  east-west crossing and left global route with overflow (`top-grt-6`).
+  bank 4. Since the second pass the placer's density is capped there (36%
+  and 34% of two hot spots, against 52% and 53%). Cutting M2 to M4 there
+  instead closed the centre's only east-west crossing and left global
+  route with overflow (`top-grt-6`).
 - Repair after global route: the balance stage repairs only the nets over
-  the slew or load limit (766 of 784 in `top-bal-9`, 29 left over, 18 clock
+  the slew or load limit (791 of 794 in `top-bal-11`, 14 left over, 3 clock
   nets among them), pads the bank memories' inputs that miss hold with
-  delay cells (165 inputs, 182 cells) and repairs the rest of hold (1,080
+  delay cells (384 inputs, 384 cells) and repairs the rest of hold (783
   buffers); the route ECO stage (`flow/lib/route_eco.tcl`) is tried on the
   partition only.
 - The partition's own core tree is 59 ps longer and 34 ps wider than the
   plan's 100 ps and 20 ps, which the top's part must make up.
-- `make signoff` from a clean checkout has not been run or timed.
+- `make signoff` from a clean checkout has not been run or timed. This
+  session's rebuild from synthesis on an empty build folder ran the
+  partition to GDS in 21 minutes, the top to its tree step in about 40 and
+  global route, balance and shift step in about 80 (runs/rau_top_pass4.rst).
 - The top's core tree: on the first pass's routed levels, read flat, the
-  registers arrive 554 to 1,102 ps after the mux at SS (skew 548 ps); its
-  trunk's hops were routed far beyond their length round the crowded south
-  strip on M4 and M5. The second pass routes clock nets on M6 and M7 and
-  balances the tree again on the global routes: 792.6 to 930.9 ps from the
-  clock source at SS (`top-bal-9`), about 620 to 760 ps from the mux, so
-  insertion is still over the 600 ps limit and needs fewer stages.
+  registers arrive 554 to 1,102 ps after the mux at SS (skew 548 ps). The
+  fourth pass's tree (wide-gate branches, memories in the column balance,
+  BUFx12f trunk, SLVT mux, M6 estimate) balanced on its global routes puts
+  the sinks at about 576 to 666 ps from the mux at SS (`top-bal-11`,
+  estimate), against about 620 to 760 ps in the second pass: the latest
+  still over the 600 ps limit. Not yet tried: a double-width rule on the
+  M6-M7 trunk, the partition's own tree at the plan's 100 ps, and a lower
+  balance target.
 - Hold at the top: -259.9 ps at FF in every mode on the routed top
-  (`top-final-1`); the second pass ends its global route stage at -0.3 ps
-  at FF in `high`, not yet routed. In `shift`, sign-off now reads
+  (`top-final-1`). On the fourth pass's global routes hold is met at FF in
+  `high` (+12.7 ps) and, after the shift step, in `shift` (+20.9 ps at SS,
+  +15.0 ps at FF), with sign-off's shift mode reading
   constraints/rau_top_shift.sdc, which cuts the functional D paths within
   tclk (scan_en stays high through the shift and tclk clocks no capture;
   the scan shift bench drives every functional input at random on each
-  shift edge and the chains still unload what they loaded). On the second
-  pass's global routes that leaves 5 endpoints from `scan_in`, up to
-  -691.3 ps at SS (-707.2 ps on 1,390 endpoints before), the scan inputs
-  of four lane chains and of the register chain, which are timed from the
-  core tree's mean arrival while their trees arrive about 700 ps later; the
-  top has no shift hold repair. The flat timing script and the flow's
-  shift hold pass still read rau_top.sdc alone, so they still count the
-  functional D paths in shift.
-- Setup at the top on the second pass's global routes: -72.3 ps at SS in
-  `high` (TNS -2,082 ps), set by the head broadcast from `hd_seq` and
-  `hd_valid` to the far partitions (about 660 ps of wire and buffers over
-  450 um), drop counters in the register file and clock gate enables
-  behind the core reset synchronizer (`top-bal-9`).
+  shift edge and the chains still unload what they loaded). Not yet
+  routed. The tree step's hold repair takes 3,522 buffers (`top-cts-10`),
+  2,455 of them at scan flops' SI and 1,971 at bank memory inputs; a scan
+  chain order by clock tap after the tree is not tried.
+- Setup at the top on the fourth pass's global routes: -77.1 ps at SS in
+  `high` (TNS -7,351 ps, 321 endpoints), set by the window memory's read
+  through 16 levels into the release arbiter (`fresh_bank`, `w_slot`,
+  `forward_slot_q`, `e_mask_head`), a few clock gate enables and the bank 7
+  addresses (`top-bal-11`).
 - The formal proof of the switch holds only if software changes RATE after
   CLKSTAT shows the previous selection, as the integration notes' rate switch
   procedure says; a RATE reversed in the middle of a switch can open both
@@ -195,8 +196,8 @@ project's own checks):
   which the old M7 pitch missed by up to 6 um. The grid of commit 054d00f
   puts M7 pairs on each partition's centre line and reads 1.54% on VDD and
   1.65% on VSS when transplanted into a copy of that database
-  (runs/rau_top_ir.rst); it has not run through the flow, and the top's
-  next pass restarts from its floorplan with it.
+  (runs/rau_top_ir.rst); the fourth pass is built on it but not yet
+  routed, so sign-off's analysis has not read it through the flow.
 - The top's own cell count is 64,478 in sign-off's size check, against 48,000.
 - The main bench alone stays under the mutant bars that bind at a release
   (76.7% and 75% at the top); the directed bench carries the difference.
