@@ -6,6 +6,14 @@ pass's global route ended (runs/rau_top_pass3.rst), so both levels were
 rebuilt from synthesis with ``make`` from the committed files. The
 partition ran at 6 threads, the top at 11.
 
+.. image:: rau_top_grt11.png
+
+The top after the global route's shift step (``5_1_grt.odb`` of
+``top-shift-11``), the database that detailed routing starts from: the
+eight partitions along the north edge, the bank row with its control and
+hold cells in the channels, the release engine, egress and hairpin in the
+centre of the south strip.
+
 Partition (``port-final-9``)
 ----------------------------
 
