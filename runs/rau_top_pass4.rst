@@ -177,7 +177,10 @@ buffers) on 1,102 hold endpoints such as ``u_port0/ln_sb[0]``: the shift
 constraints' false paths to the partitions' input pins had matched no
 pin, since OpenSTA gives ``is_hierarchical`` as 0 or 1 and the filter
 asked for ``false`` (in a scratch session on ``5_1_grt_balance.odb``:
-1,352 pins unfiltered, 0 with ``== false``, 1,352 with ``== 0``). With
+1,352 pins unfiltered, 0 with ``== false``, 1,352 with ``== 0``). The
+hierarchical read of commit cca2caa, which found the same 179 shift
+misses on ``top-final-1`` with and without that filter, did not show
+whether it matched there. With
 the filter on 0 (constraints/rau_top_shift.sdc), the step took 4.5
 minutes::
 
@@ -196,3 +199,62 @@ stage's database was not rebuilt for this: its stamp changed only because
 make had read the balance stamp's file list before the list gained
 flow/rau_top/memory_hold.tcl, whose content the stage had already run
 with (commit 2292a24, before the stage started).
+
+Detailed route (``top-route-5``), stopped
+-----------------------------------------
+
+Detailed route of ``top-shift-11``'s database started at 21:03 on the
+run's clock at 11 threads (``make .../5_3_fillcell.odb FLOW_CORES=11``),
+with a clean-clone CI trial sharing the machine for its first 15 minutes.
+Pin access and track assignment took about 5 minutes. The violations after
+each iteration, from ``5_2_route.tmp.log``:
+
+=========  ==========  ===========  ============
+iteration  violations  elapsed      memory peak
+=========  ==========  ===========  ============
+0          122,001     39 min 58 s  42.9 GB
+1          52,582      38 min 55 s  45.6 GB
+2          46,128      24 min 42 s  45.6 GB
+3          19,718      23 min 18 s  45.6 GB
+4          14,921      16 min 29 s  45.6 GB
+=========  ==========  ===========  ============
+
+After iteration 4::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    441      0    349      0    144      0     32      0
+  EOL                  0    480      0    294      0    384      0     96      0     47      0      5
+  Metal Spacing       22    405      0    561      0    434      0     86      0     65      0      5
+  Short                0   2017    151    878     23   1239     17    171      9    622      2      7
+  eolKeepOut           0   1848      0   1038      0   2151      0    484      0    312      0     18
+
+Iteration 0 left about as many violations as the second pass's
+(122,438 in ``top-route-4``), and the count falls by 3 to 4 tenths an
+iteration from iteration 2 on, mostly on M2 to M4. DRT_ITER5 The
+stage's cap is 10 iterations (DETAILED_ROUTE_END_ITERATION), which the
+first pass reached with 1,800 violations left after 2 h 31 min; at this
+rate the stage would end about 1 h 20 min after it was stopped. The
+machine was close to its memory (2 to 3 GB left at 44 GB in use), so
+nothing else ran beside it.
+
+Not done in this pass
+---------------------
+
+- Detailed route of ``top-shift-11`` to its end, fill, extraction, the
+  route ECO (not yet run on the top), finish, GDS, the whole ``signoff
+  run`` and the project's checks on the routed levels. With the build
+  folder kept, ``make gds-top`` restarts at detailed route, since every
+  stage before it matches the committed files by content; on an empty
+  build folder the whole chain to the detailed route took about 2 h 20 min
+  in this pass (partition 21 min, top synthesis, placement and tree step
+  about 40 min, global route, balance and shift step about 80 min, with
+  the views between).
+- Core tree insertion: the latest sinks are about 666 ps from the mux at
+  SS on the global routes, over the 600 ps limit. Not tried: a
+  double-width rule on the M6-M7 trunk, the partition's own tree at the
+  plan's 100 ps, a balance target below the p95.
+- The tree step's hold repair (3,522 buffers, 2,455 at scan SI): a scan
+  chain order by clock tap after the tree is not tried.
+- Setup -77.1 ps on the global routes in the release engine's window
+  memory read (16 levels into the arbiter); the route ECO and an RTL change
+  are not tried.

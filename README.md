@@ -32,7 +32,8 @@ three FIFO register files in the middle row.
 The design is **not signed off** as a whole. `runs/` holds each run's record
 and `runs/table.csv` the table of runs. The figures come from three sources:
 
-- The partition's from commit 9c785f9 (`port-final-9`,
+- The partition's from commit eb85955, whose partition inputs are those of
+  738901a (`port-final-9`,
   runs/rau_top_pass4.rst), rebuilt from synthesis on a new machine: its
   whole `signoff run` ends in **SIGNOFF PASS** on the routed, extracted
   database and its GDS (figures in `runs/signoff.csv`). The testbench
@@ -57,8 +58,9 @@ and `runs/table.csv` the table of runs. The figures come from three sources:
   percentile within 61.0 ps), setup misses by 77.1 ps at SS in `high` on
   the global routes, hold is met at FF, and the shift step
   (`top-shift-11`) meets shift hold at both corners. Its detailed route
-  (`top-route-5`) was started on that database; runs/rau_top_pass4.rst
-  gives how far it came before this pass landed.
+  (`top-route-5`) went from 122,001 violations after its first iteration
+  to 14,921 after its fifth, in about 2 h 30 min, and was stopped there for this
+  pass to land; it wrote no database.
   The second and third passes (runs/rau_top_pass2.rst,
   runs/rau_top_pass3.rst) lost their global routes and detailed routes
   to session ends and a machine change, and have no routed database.
@@ -111,7 +113,7 @@ Closed:
   Earlier placements were judged before any setup repair, which is why they
   moved by 50 to 200 ps between runs.
 - The partition `rau_port`: SIGNOFF PASS on its routed database and GDS
-  (`port-final-9`, rebuilt from synthesis on a new machine at 9c785f9, as
+  (`port-final-9`, rebuilt from synthesis on a new machine at eb85955, as
   `port-final-8` was at 738901a), with hand-built clock
   trees (core 105.5 to 159.4 ps at SS, against 234 to 292 ps with the stock
   tree), its own FIFO straps at 0.54 um (static drop 0.66%) and clock taps,
@@ -138,8 +140,10 @@ project's own checks):
   rtl,crossings,grid,structure -D stage=3_place`), since synthesis now keeps
   each memory word's name and the grid step removes row pieces too short
   for a ground strap; sign-off has not judged the fourth pass's databases.
-- The top's detailed route on the new grid and tree (`top-route-5`) has
-  not ended (runs/rau_top_pass4.rst).
+- The top's detailed route on the new grid and tree (`top-route-5`) was
+  stopped after its fifth iteration with 14,921 violations, falling by 3
+  to 4 tenths an iteration (runs/rau_top_pass4.rst); with the build folder
+  kept, `make gds-top` starts again from the detailed route.
   Its finish, GDS, whole `signoff run` and the project's checks on the
   routed levels are not done. Detailed route alone took 2 h 49 min and
   43 GB on the first pass; the second pass's first iteration left 122,438
