@@ -217,6 +217,7 @@ iteration  violations  elapsed      memory peak
 2          46,128      24 min 42 s  45.6 GB
 3          19,718      23 min 18 s  45.6 GB
 4          14,921      16 min 29 s  45.6 GB
+5          12,904      13 min 53 s  45.6 GB
 =========  ==========  ===========  ============
 
 After iteration 4::
@@ -229,11 +230,14 @@ After iteration 4::
   eolKeepOut           0   1848      0   1038      0   2151      0    484      0    312      0     18
 
 Iteration 0 left about as many violations as the second pass's
-(122,438 in ``top-route-4``), and the count falls by 3 to 4 tenths an
-iteration from iteration 2 on, mostly on M2 to M4. DRT_ITER5 The
+(122,438 in ``top-route-4``). The count then fell by 57% in iteration 1,
+12% in 2, 57% in 3, 24% in 4 and 14% in 5, mostly on M2 to M4. The run
+was stopped early in iteration 6, at 23:49, so that this pass lands; it
+wrote no database. The
 stage's cap is 10 iterations (DETAILED_ROUTE_END_ITERATION), which the
 first pass reached with 1,800 violations left after 2 h 31 min; at this
-rate the stage would end about 1 h 20 min after it was stopped. The
+rate, iterations 6 to 9 of 12 to 14 minutes each, the stage would
+have ended about an hour after it was stopped. The
 machine was close to its memory (2 to 3 GB left at 44 GB in use), so
 nothing else ran beside it.
 

@@ -76,4 +76,4 @@ top-cts-10,rau_top,clock tree (wide-gate branches; memory pins balanced; BUFx12f
 top-grt-11,rau_top,global route of top-cts-10,high,,,,0,,,,rau_top_pass4.rst
 top-bal-11,rau_top,global route balance stage on top-grt-11,high,-77.1,-7350.7,12.7,0,,16944,94597,rau_top_pass4.rst
 top-shift-11,rau_top,shift step on top-bal-11 (shift hold at SS +20.9 ps),shift,,,15.0,0,,,,rau_top_pass4.rst
-top-route-5,rau_top,detailed route of top-shift-11 (stopped after iteration 4 or 5; no database),high,,,,,14921,,,rau_top_pass4.rst
+top-route-5,rau_top,detailed route of top-shift-11 (stopped after iteration 5; no database),high,,,,,12904,,,rau_top_pass4.rst

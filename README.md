@@ -59,8 +59,8 @@ and `runs/table.csv` the table of runs. The figures come from three sources:
   the global routes, hold is met at FF, and the shift step
   (`top-shift-11`) meets shift hold at both corners. Its detailed route
   (`top-route-5`) went from 122,001 violations after its first iteration
-  to 14,921 after its fifth, in about 2 h 30 min, and was stopped there for this
-  pass to land; it wrote no database.
+  to 12,904 after its sixth, in about 2 h 45 min, and was stopped there for
+  this pass to land; it wrote no database.
   The second and third passes (runs/rau_top_pass2.rst,
   runs/rau_top_pass3.rst) lost their global routes and detailed routes
   to session ends and a machine change, and have no routed database.
@@ -141,8 +141,8 @@ project's own checks):
   each memory word's name and the grid step removes row pieces too short
   for a ground strap; sign-off has not judged the fourth pass's databases.
 - The top's detailed route on the new grid and tree (`top-route-5`) was
-  stopped after its fifth iteration with 14,921 violations, falling by 3
-  to 4 tenths an iteration (runs/rau_top_pass4.rst); with the build folder
+  stopped after its sixth iteration with 12,904 violations, the last
+  iteration taking 14% off (runs/rau_top_pass4.rst); with the build folder
   kept, `make gds-top` starts again from the detailed route.
   Its finish, GDS, whole `signoff run` and the project's checks on the
   routed levels are not done. Detailed route alone took 2 h 49 min and
