@@ -60,7 +60,8 @@ and `runs/table.csv` the table of runs. The figures come from three sources:
   (`top-shift-11`) meets shift hold at both corners. Its detailed route
   (`top-route-5`) went from 122,001 violations after its first iteration
   to 12,904 after its sixth, in about 2 h 45 min, and was stopped there for
-  this pass to land; it wrote no database.
+  this pass to land; it wrote no database. These figures come from the
+  flow at commit 1b17652 (runs/rau_top_pass4.rst).
   The second and third passes (runs/rau_top_pass2.rst,
   runs/rau_top_pass3.rst) lost their global routes and detailed routes
   to session ends and a machine change, and have no routed database.
