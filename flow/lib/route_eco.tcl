@@ -93,8 +93,14 @@ dict for {name net} $touched {
 puts "ECO nets to route again: $rerouted"
 global_route -end_incremental
 
+# RAU_ECO_ROUTE_END_ITERATION caps the router's passes here apart from the
+# stage's own cap: on a database that the first route left with violations,
+# every pass of the ECO's route works on all of them again, not only on the
+# nets that the repair touched.
 set droute_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+if {[env_var_exists_and_non_empty RAU_ECO_ROUTE_END_ITERATION]} {
+    lappend droute_args -droute_end_iter $::env(RAU_ECO_ROUTE_END_ITERATION)
+} elseif {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend droute_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$droute_args

@@ -217,6 +217,10 @@ export RAU_ROUTE_ECO = 1
 # where a third delay cell would have cost more setup than the path had
 # (top-cts-6).
 export RAU_ECO_HOLD_MARGIN = 5
+# The ECO's route stops after three passes: the first routes the touched
+# nets, and each pass on a top with thousands of violations left by the
+# stage before takes about a quarter of an hour (top-route-5).
+export RAU_ECO_ROUTE_END_ITERATION = 3
 
 # FINISH
 # The partitions' own layout goes into the top's GDS; only the memories,
