@@ -208,19 +208,9 @@ export DETAILED_ROUTE_END_ITERATION = 10
 
 # ROUTE ECO
 # The scripted ECO on the routed database (flow/lib/route_eco.tcl) repairs
-# slew and load on the violators alone, then setup and hold, on the
-# extracted routes. It was tried on the partition's routed database
-# (runs/rau_top_route.rst, Route ECO), not yet on the top's.
+# setup on the extracted routes by threshold-voltage swaps alone, which
+# change no wire. Hold and slew are left to the stages before.
 export RAU_ROUTE_ECO = 1
-# Hold is repaired on the extracted routes to this margin in ps, below the
-# tree step's 15: the tree step's repair stopped at the hairpin's inputs,
-# where a third delay cell would have cost more setup than the path had
-# (top-cts-6).
-export RAU_ECO_HOLD_MARGIN = 5
-# The ECO's route stops after three passes: the first routes the touched
-# nets, and each pass on a top with thousands of violations left by the
-# stage before takes about a quarter of an hour (top-route-5).
-export RAU_ECO_ROUTE_END_ITERATION = 3
 
 # FINISH
 # The partitions' own layout goes into the top's GDS; only the memories,
