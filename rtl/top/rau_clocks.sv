@@ -26,16 +26,28 @@ module rau_clocks (
   logic switch_clk;
   logic enable_a;
   logic enable_b;
+  logic select_q;  // rate that the switch is steering to
 
   // CORE CLOCK
   // Only a reset of both the core and the register port counts as power-up,
   // so a core reset alone keeps the selected rate.
   assign power_rst_n = crst_n || rrst_n;
 
+  // RATE SELECT
+  // A new rate reaches the switch only once CLKSTAT shows the rate before
+  // it, because a select reversed in the middle of a switch can reopen one
+  // gate while the other source's enable is still in its synchronizer.
+  always_ff @(posedge core_clk) begin
+    if (!core_power_rst_n)
+      select_q <= 1'b0;
+    else if (clock_status == {select_q, !select_q})
+      select_q <= rate_mode;
+  end
+
   rau_clk_switch u_switch (
     .cclk_a      (cclk_a),
     .cclk_b      (cclk_b),
-    .select      (rate_mode),
+    .select      (select_q),
     .power_rst_n (power_rst_n),
     .test_mode   (test_mode),
     .scan_en     (scan_en),

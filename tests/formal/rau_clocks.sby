@@ -7,7 +7,7 @@ reach window
 [options]
 proof: mode prove
 reach: mode cover
-reach: depth 80
+reach: depth 120
 multiclock on
 
 [engines]

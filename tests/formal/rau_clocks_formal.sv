@@ -173,12 +173,18 @@ module rau_clocks_formal #(
   logic [2:0] start_a;       // cclk_a edges since enable_b was last high
   logic [2:0] start_b;
   logic [2:0] status_edges;  // core_clk edges with the selection settled
+  logic [2:0] follow_edges;  // core_clk edges with RATE held and CLKSTAT showing the select
+  logic       select_switch_last;
 
   wire rise_a      = flip_a && !cclk_a;
   wire rise_b      = flip_b && !cclk_b;
   wire rise_core   = core_clk && !core_clk_last;
-  wire select_held = powered && (rate_mode == select_last);
-  wire settled     = select_held && (enable_a == !rate_mode) && (enable_b == rate_mode);
+  // The switch steers to the rate register's value once CLKSTAT shows the
+  // previous selection, so the switch's own progress counts from its select.
+  wire select      = u_clocks.select_q;
+  wire select_held = powered && (select == select_switch_last);
+  wire settled     = select_held && (enable_a == !select) && (enable_b == select);
+  wire rate_held   = powered && (rate_mode == select_last);
 
   always_ff @(posedge tick) begin
     if (!select_held)
@@ -205,21 +211,30 @@ module rau_clocks_formal #(
       status_edges <= '0;
     else if (rise_core && status_edges != 3'd7)
       status_edges <= status_edges + 3'd1;
+
+    if (!rate_held || clock_status != {select, !select})
+      follow_edges <= '0;
+    else if (rise_core && follow_edges != 3'd7)
+      follow_edges <= follow_edges + 3'd1;
+
+    select_switch_last <= select;
   end
 
   always_comb begin
     if (powered)
       status_exclusive : assert (clock_status != 2'b11);
-    if (select_held && rate_mode && leave_a >= LEAVE_EDGES)
+    if (select_held && select && leave_a >= LEAVE_EDGES)
       leave_a_done : assert (!enable_a);
-    if (select_held && !rate_mode && leave_b >= LEAVE_EDGES)
+    if (select_held && !select && leave_b >= LEAVE_EDGES)
       leave_b_done : assert (!enable_b);
-    if (select_held && !rate_mode && start_a >= START_EDGES)
+    if (select_held && !select && start_a >= START_EDGES)
       start_a_done : assert (enable_a);
-    if (select_held && rate_mode && start_b >= START_EDGES)
+    if (select_held && select && start_b >= START_EDGES)
       start_b_done : assert (enable_b);
     if (settled && status_edges >= STATUS_EDGES)
-      status_done : assert (clock_status == {rate_mode, !rate_mode});
+      status_done : assert (clock_status == {select, !select});
+    if (rate_held && follow_edges >= 2)
+      select_follows : assert (select == rate_mode);
   end
 `endif
 
