@@ -1,10 +1,13 @@
 # FORMAL PROOF OF THE CORE CLOCK SWITCH
 # make formal proves the glitch-free mux and the CLKSTAT synchronizers with
 # metastable first stages. make formal-bad runs the safety proof without the
-# interlock, which must fail.
+# interlock, and the safety proof with a free rate select (anysafety) without
+# the rate guard; both must fail.
 FORMAL_BUILD := $(BUILD)/formal
 FORMAL_ROOT := $(CURDIR)/$(FORMAL_BUILD)
-FORMAL_TASKS := safety progress reach
+# anyselect lets the rate register change at any time, even in the middle
+# of a switch.
+FORMAL_TASKS := safety progress reach anyselect
 FORMAL_RTL := rtl/top/rau_clocks.sv rtl/top/rau_clk_switch.sv rtl/lib/rau_icg.sv \
   rtl/lib/rau_clkor2.sv rtl/lib/rau_clkmux2.sv rtl/lib/rau_rst_sync.sv
 
@@ -22,30 +25,25 @@ $(addprefix formal-,$(FORMAL_TASKS)): formal-%:
 	grep -q "DONE (PASS" $(FORMAL_ROOT)/$*.log
 	@grep "Elapsed clock time" $(FORMAL_ROOT)/$*.log
 
-# A rate select that may change at any time, even in the middle of a switch.
-# The interlock does not cover this case, so the task fails today and is
-# kept out of make formal.
-formal-anyselect:
-	$(formal_check_sby)
-	@mkdir -p $(FORMAL_BUILD)
-	cd tests/formal && sby -f -d $(FORMAL_ROOT)/anyselect rau_clocks.sby anyselect > $(FORMAL_ROOT)/anyselect.log 2>&1 \
-	  || { grep -E "summary|DONE|ERROR" $(FORMAL_ROOT)/anyselect.log; exit 1; }
-
 FORMAL_BAD := $(FORMAL_BUILD)/bad
 
-formal-bad: tests/cases/clk_switch_no_interlock.patch
-	$(formal_check_sby)
-	rm -rf $(FORMAL_BAD)
-	@mkdir -p $(FORMAL_BAD)/tests
-	cp --parents $(FORMAL_RTL) $(FORMAL_BAD)/
-	cp -r tests/formal $(FORMAL_BAD)/tests/
-	patch -p1 --fuzz=0 -d $(FORMAL_BAD) < tests/cases/clk_switch_no_interlock.patch
-	! (cd $(FORMAL_BAD)/tests/formal && sby -f -d $(FORMAL_ROOT)/bad/safety rau_clocks.sby safety) \
-	  > $(FORMAL_BAD)/safety.log 2>&1
-	grep -q "DONE (FAIL" $(FORMAL_BAD)/safety.log
-	# Any of the switch's safety properties may give the first counterexample.
-	grep -qE "failed assertion rau_clocks_formal\.(enables_exclusive|gates_exclusive|gates_apart|pulse_width)" $(FORMAL_BAD)/safety.log
-	@grep "failed assertion" $(FORMAL_BAD)/safety.log
-	@echo "formal-bad: the bad case failed as planted"
+FORMAL_BAD_CASES := clk_switch_no_interlock:safety clk_switch_no_rate_guard:anysafety
 
-.PHONY: formal formal-anyselect formal-bad $(addprefix formal-,$(FORMAL_TASKS))
+# Any of the switch's safety properties may give the first counterexample.
+formal-bad: $(foreach case,$(FORMAL_BAD_CASES),tests/cases/$(firstword $(subst :, ,$(case))).patch)
+	$(formal_check_sby)
+	@for case in $(FORMAL_BAD_CASES); do \
+	  patch=$${case%%:*}; task=$${case##*:}; bad=$(FORMAL_BAD)/$$patch; \
+	  rm -rf $$bad; mkdir -p $$bad/tests; \
+	  cp --parents $(FORMAL_RTL) $$bad/; \
+	  cp -r tests/formal $$bad/tests/; \
+	  patch -p1 --fuzz=0 -d $$bad < tests/cases/$$patch.patch > /dev/null || exit 1; \
+	  (cd $$bad/tests/formal && sby -f -d $(FORMAL_ROOT)/bad/$$patch/$$task rau_clocks.sby $$task) > $$bad/$$task.log 2>&1; \
+	  grep -q "DONE (FAIL" $$bad/$$task.log || { echo "formal-bad: $$patch did not fail"; exit 1; }; \
+	  grep -qE "failed assertion rau_clocks_formal\.(enables_exclusive|gates_exclusive|gates_apart|pulse_width)" $$bad/$$task.log \
+	    || { echo "formal-bad: $$patch failed on another property"; grep "failed assertion" $$bad/$$task.log; exit 1; }; \
+	  grep "failed assertion" $$bad/$$task.log; \
+	  echo "formal-bad: $$patch failed as planted"; \
+	done
+
+.PHONY: formal formal-bad $(addprefix formal-,$(FORMAL_TASKS))
