@@ -78,9 +78,10 @@ and leave in order afterwards.
 4. Write RATE (0 for ``cclk_a``, 1 for ``cclk_b``) and wait for its
    acknowledge. Both core clocks must be running.
 5. Read CLKSTAT until the bit of the new clock is 1 and the other is 0.
-   RATE must not be written again before then. A select reversed during a
-   switch can leave both source gates open, and the proof of the switch
-   (``make formal``) holds only under this rule.
+   A RATE written again before then is held and reaches the switch once
+   CLKSTAT shows the selection in progress, so the last value written wins
+   and both source gates are never open together (``make formal`` proves
+   this with RATE free to change at any time).
 6. Move the ingress and egress pipes to the new rate, and the lanes with their
    lane resets as above.
 7. Release ``eg_ready`` and restart the sources.

@@ -641,7 +641,9 @@ starts the new one, so no core flop sees a pulse shorter than 470 ps. Cells
 buffered in the unit stay and are released in order after the new clock starts,
 and a cell partly sent on the egress continues with its next word. Registers and
 counters keep their values. CLKSTAT shows the new selection once the new clock
-runs. The lane clocks change rate with the lanes, outside the unit.
+runs. A RATE written during a switch reaches the mux only after that, so
+the last value written is the rate that the unit ends on. The lane clocks
+change rate with the lanes, outside the unit.
 
 Where requests meet
 -------------------

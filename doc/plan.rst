@@ -150,7 +150,9 @@ Rate switch
 
 Software holds traffic, writes RATE and resumes once CLKSTAT shows the new
 clock. The mux stops the old clock in its low phase, waits for the other
-enable to fall, and starts the new clock in its low phase. Cells buffered in
+enable to fall, and starts the new clock in its low phase. The mux's select
+is a core register that takes RATE only while CLKSTAT shows its own
+selection, so a second write during a switch waits for it. Cells buffered in
 the unit stay and leave in order afterwards. The lane clocks change rate with
 the lanes, outside the unit. The procedure for software is in the integration
 notes.
