@@ -31,6 +31,16 @@ rate, not from the unit's core clock, so a unit that moved to the wrong clock
 shows as lost or doubled words. Its scoreboard was seen to fail once with
 ``+mutate_expect=1``, which flips one expected bit of the first cell.
 
+The ``ratereverse`` run also watches the unit's core clock and the two enables
+of its clock switch. Neither is a port, so ``make sim`` and ``make test`` bind
+a probe (``tb/rau_tb_clock_probe.sv``) into the clock block. It fails on a
+high or low phase shorter than 470 ps and on both enables high together. The
+sign-off bench must not reach inside the design and also runs on netlists, so
+it is built without the probe and leaves ``ratereverse`` out, and the run fails
+at once if the probe is missing. With the switch's select taken straight from
+RATE, the run was seen to fail on both enables high in the forced case, in
+reversals 2.25 to 3.75 ns after a write from high rate (seed 0).
+
 Figures
 -------
 
@@ -177,6 +187,24 @@ Runs and cases
    * - ``rateswitch``
      - ``rateswitch_low_to_high_buffered``
      - The same back to high rate
+   * - ``ratereverse``
+     - ``ratereverse_high_low_high``
+     - Cells held in the unit and traffic held, then RATE written to 1 and to
+       0 back to back. CLKSTAT ends at 1, RATE reads 0, and traffic resumes
+       at that rate with no cell lost or reordered.
+   * - ``ratereverse``
+     - ``ratereverse_low_high_low``
+     - The same from low rate, RATE written to 0 and to 1
+   * - ``ratereverse``
+     - ``ratereverse_three_writes``
+     - RATE written to 1, 0 and 1 back to back from high rate
+   * - ``ratereverse``
+     - ``ratereverse_forced_across_switch``
+     - Port writes land about 130 ns apart, after the switch has ended, so
+       the probe forces the switch's rate input back 0 to 9 ns after a write
+       lands, in 0.125 ns steps, from both rates. The same value is then
+       written through the port. CLKSTAT and RATE end at it, and traffic
+       resumes as above.
    * - ``backpressure``
      - ``dr2_backpressure_random_and_held``
      - ``eg_ready`` random at 50%, held low 3,000 cycles, random at 10%, held
@@ -355,8 +383,12 @@ Left out of the testbench
   is not visible.
 - The latency is measured with ``eg_ready`` high and one cell in the unit at a
   time.
-- The workload, latency, low, resets, rate switch and backpressure runs spread
-  the lane clocks over a lane period, and the directed runs use one phase.
+- The workload, latency, low, resets, rate switch, rate reversal and
+  backpressure runs spread the lane clocks over a lane period, and the directed
+  runs use one phase.
+- The clock probe sees the zero-delay RTL, with time in 1 ps steps, so
+  ``cclk_a``'s 470.59 ps phase reads as 471 ps. The 0.59 ps margin is judged
+  only by the rate switch simulation on the routed netlist.
 
 Other checks
 ------------

@@ -4,7 +4,7 @@
 SIM_DIR      ?= $(BUILD)/sim
 SIM_THREADS  ?= 4
 SIM_CELLS    := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
-SIM_RUNS     := workload latency low errors resets rateswitch backpressure regport ordering one_context hairpin_heavy
+SIM_RUNS     := workload latency low errors resets rateswitch ratereverse backpressure regport ordering one_context hairpin_heavy
 SIM_PERIOD   := 0.94118
 
 SIM_RTL := rtl/rau_pkg.sv \
@@ -23,6 +23,7 @@ SIM_TB := model/rau_model_pkg.sv \
           tb/rau_tb_hairpin.sv \
           tb/rau_tb_egress.sv \
           tb/rau_tb_regport.sv \
+          tb/rau_tb_clock_probe.sv \
           tb/rau_tb.sv
 
 SIM_BIN := $(SIM_DIR)/obj/Vrau_tb

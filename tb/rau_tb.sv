@@ -55,7 +55,7 @@ module rau_tb;
       string name;
       skew = 0;
       if ($value$plusargs("test=%s", name)) begin
-        skew = (name inside {"workload", "latency", "low", "resets", "rateswitch", "backpressure"});
+        skew = (name inside {"workload", "latency", "low", "resets", "rateswitch", "ratereverse", "backpressure"});
       end
       void'($value$plusargs("lane_skew=%d", skew));
       #((skew != 0) ? 0.137 * p + 0.05 : 0.05);
@@ -519,19 +519,40 @@ module rau_tb;
   // The bench holds traffic, writes the rate, waits for the mux and moves its own clocks.
   task automatic switch_rate(int low);
     logic [31:0] status;
-    int polls;
     reg_write(REG_RATE, low);
+    wait_clock_status(low, status);
+    bench_low = low;
+    lane_half = low ? 1.20482 : 0.60241;
+    reg_check(REG_RATE);
+  endtask
+
+  task automatic wait_clock_status(int low, output logic [31:0] status);
+    int polls;
     polls = 0;
     do begin
       reg_read(REG_CLKSTAT, status);
       polls++;
     end while (status != (low ? 2 : 1) && polls < 40);
     if (status != (low ? 2 : 1)) begin
-      fail($sformatf("CLKSTAT reads %0d after the rate write", status));
+      fail($sformatf("CLKSTAT reads %0d after %0d polls, RATE last written %0d", status, polls, low));
     end
-    bench_low = low;
-    lane_half = low ? 1.20482 : 0.60241;
-    reg_check(REG_RATE);
+  endtask
+
+  // Every write is queued at once, so each starts at the first rclk edge after the one before.
+  task automatic reg_write_burst(int unsigned address, int values[$]);
+    rau_reg_request request;
+    rau_reg_request requests[$];
+    foreach (values[i]) begin
+      request = new(1, address, values[i]);
+      requests.push_back(request);
+      reg_queue.push_back(request);
+    end
+    foreach (requests[i]) begin
+      while (!requests[i].done) begin
+        @(posedge rclk);
+      end
+      model.reg_write(address, values[i]);
+    end
   endtask
 
   // CORE RESET
@@ -683,6 +704,136 @@ module rau_tb;
     drain(20000);
     check_counters(9'h1FF);
     case_end();
+  endtask
+
+  // RATE REVERSAL
+  task automatic hold_traffic();
+    set_lane_gaps(30);
+    start_traffic(9'h1FF, 0, N_CTX - 1);
+    cycles(1200);
+    ready_mode = 2;
+    cycles(200);
+    stop_traffic();
+    cycles(200);
+  endtask
+
+  // The bench's hairpin source, egress sink and lanes follow the rate that CLKSTAT shows.
+  task automatic resume_traffic(logic [31:0] status);
+    bench_low = status[1];
+    lane_half = status[1] ? 1.20482 : 0.60241;
+    ready_mode = 0;
+    start_traffic(9'h1FF, 0, N_CTX - 1);
+    cycles(1500);
+    stop_traffic();
+    drain(20000);
+    check_counters(9'h1FF);
+  endtask
+
+  task automatic reverse_by_port(int values[$], output logic [31:0] status);
+    realtime ended;
+    string line;
+    rate_landed.delete();
+    enable_changed.delete();
+    reg_write_burst(REG_RATE, values);
+    wait_clock_status(values[values.size() - 1], status);
+    reg_check(REG_RATE);
+    if (rate_landed.size() != values.size()) begin
+      fail($sformatf("the switch's rate input changed %0d times for %0d alternating RATE writes", rate_landed.size(),
+                     values.size()));
+    end
+    for (int i = 1; i < rate_landed.size(); i++) begin
+      ended = -1.0;
+      foreach (enable_changed[k]) begin
+        if (enable_changed[k] > rate_landed[i - 1] && enable_changed[k] < rate_landed[i]) begin
+          ended = enable_changed[k];
+        end
+      end
+      line = (ended < 0.0) ? "before its switch started"
+                           : $sformatf("%0.1f ns after its switch had ended", rate_landed[i] - ended);
+      $display("RATE %0d landed %0.1f ns after RATE %0d, %s", values[i], rate_landed[i] - rate_landed[i - 1],
+               values[i - 1], line);
+    end
+  endtask
+
+  // Two port writes land more than 100 ns apart, long after a switch of a few ns has ended. To
+  // reach the switch window the clock probe forces the switch's rate input back at a set delay
+  // after a port write lands. The bench then writes that value through the port and the probe
+  // releases the force, which leaves the unit as if the second write had landed at the delay.
+  task automatic reverse_forced(int low, realtime delay);
+    rau_reg_request request;
+    logic [31:0] status;
+    int errors_before;
+    errors_before = errors;
+    reverse_delay = delay;
+    reverse_armed = 1;
+    request = new(1, REG_RATE, low);
+    reg_queue.push_back(request);
+    while (!request.done) begin
+      @(posedge rclk);
+    end
+    model.reg_write(REG_RATE, low);
+    if (!reverse_held) begin
+      fail($sformatf("RATE %0d did not reach the clock switch", low));
+      reverse_armed = 0;
+    end
+
+    reg_write(REG_RATE, !low);
+    reverse_held = 0;
+    wait_clock_status(!low, status);
+    reg_check(REG_RATE);
+    if (errors != errors_before) begin
+      $display("RATE %0d forced back to %0d at %0.2f ns after it landed: failed", low, !low, delay);
+    end
+  endtask
+
+  task automatic run_ratereverse();
+    logic [31:0] status;
+    if (!probe_bound) begin
+      fail("ratereverse needs the clock probe, which make sim binds into the design");
+      return;
+    end
+    clock_watch = 1;
+
+    case_begin("ratereverse_high_low_high");
+    hold_traffic();
+    reverse_by_port('{1, 0}, status);
+    resume_traffic(status);
+    case_end();
+
+    case_begin("ratereverse_low_high_low");
+    switch_rate(1);
+    hold_traffic();
+    reverse_by_port('{0, 1}, status);
+    resume_traffic(status);
+    case_end();
+
+    case_begin("ratereverse_three_writes");
+    switch_rate(0);
+    hold_traffic();
+    reverse_by_port('{1, 0, 1}, status);
+    resume_traffic(status);
+    case_end();
+
+    // Delays up to 9 ns cover the whole switch and the CLKSTAT synchronizer. Steps of 0.125 ns
+    // put a few reversals between the new enable's two synchronizer edges in both directions.
+    case_begin("ratereverse_forced_across_switch");
+    window_count = '{default: 0};
+    hold_traffic();
+    for (int step = 0; step <= 72; step++) begin
+      reverse_forced(0, 0.125 * step);
+    end
+    switch_rate(0);
+    for (int step = 0; step <= 72; step++) begin
+      reverse_forced(1, 0.125 * step);
+    end
+    wait_clock_status(0, status);
+    $display("reversals with the old gate open %0d, both closed %0d, the new gate open %0d, both open %0d",
+             window_count[0], window_count[1], window_count[2], window_count[3]);
+    resume_traffic(status);
+    case_end();
+
+    clock_watch = 0;
+    $display("shortest core clock phases: high %0d ps, low %0d ps", shortest_high_ps, shortest_low_ps);
   endtask
 
   task automatic run_one_context();
@@ -1551,7 +1702,7 @@ module rau_tb;
       void'($urandom(seed));
     end
     void'($value$plusargs("mutate_expect=%d", mutate_expect));
-    watchdog_ns = 100000.0;
+    watchdog_ns = (test_name == "ratereverse") ? 200000.0 : 100000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #0.001;
     core_period = period_a;
@@ -1586,6 +1737,7 @@ module rau_tb;
       "errors": run_errors();
       "resets": run_resets();
       "rateswitch": run_rateswitch();
+      "ratereverse": run_ratereverse();
       "backpressure": run_backpressure();
       "regport": run_regport();
       "ordering": run_ordering();

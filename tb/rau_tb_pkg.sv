@@ -24,6 +24,20 @@ package rau_tb_pkg;
   int      worst_last_cycles;
   realtime core_period;
 
+  // CLOCK PROBE
+  // Kept by the probe that make sim binds into the design's clock block. The signoff bench
+  // runs without it, on netlists too, so only the ratereverse run uses it.
+  bit      probe_bound;
+  bit      clock_watch;
+  int      shortest_high_ps;
+  int      shortest_low_ps;
+  realtime rate_landed[$];           // changes of the switch's rate input
+  realtime enable_changed[$];
+  int      window_count[4];          // gates open at a forced reversal: old, none, new, both
+  bit      reverse_armed;            // force the rate input back once it next changes
+  realtime reverse_delay;
+  bit      reverse_held;             // forced until the bench clears it
+
   // REGISTER REQUESTS
   // The register port master serves these one at a time.
   class rau_reg_request;
@@ -84,6 +98,11 @@ package rau_tb_pkg;
       lane_flush[p] = 0;
     end
     hairpin_flush = 0;
+    clock_watch = 0;
+    shortest_high_ps = 1000000;
+    shortest_low_ps = 1000000;
+    reverse_armed = 0;
+    reverse_held = 0;
     ready_mode = 0;
     ready_pct = 100;
     egress_beats = 0;
