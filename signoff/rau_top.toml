@@ -64,14 +64,14 @@ reason = "address, data and read data are held while the request or acknowledge 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clocks.enable_a*", "u_clocks.enable_b*"]
-gated_by = ["rate_mode"]
+gated_by = ["u_clocks.select_q*"]
 reason = "glitch-free mux: each source synchronizes the other source's enable, gated by the rate select, and the core domain synchronizes both enables for CLKSTAT"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rate_mode"]
+from = ["u_clocks.select_q*"]
 gated_by = ["u_clocks.enable_a*", "u_clocks.enable_b*"]
-reason = "glitch-free mux: the rate select reaches each source's enable synchronizer, gated by the other source's enable; software changes it only with traffic held"
+reason = "glitch-free mux: the switch's select, a core register that takes RATE only while CLKSTAT shows its own selection, reaches each source's enable synchronizer, gated by the other source's enable"
 
 [[crossing]]
 scheme = "static"
