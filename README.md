@@ -85,7 +85,7 @@ The RTL freeze candidate is commit 9244fd9, unchanged in this pass.
 | SLVT share | at most 32% of cells | 3.1% (partition, final), 2.2% (top, final: 1,981 of 91,719), 2.6% over the unit | `make check-slvt` on `port-final-5` and `top-final-1` |
 | static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.64% (`port-final-9`; 0.66% in `port-final-8`, 1.06% with the FIFO straps at 1.08 um, 2.5% before them); top VDD 5.74%, VSS not in one piece; the top's new grid (commit 054d00f), transplanted into a copy of `top-final-1`: VDD 1.54%, VSS 1.65% (estimate, not yet through the flow) | `port-final-8`, `top-final-1`, runs/rau_top_ir.rst |
 | rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF: shortest low phase 350.1 ps at SS and 357.5 ps at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-1` (`make switch`) |
-| glitch-free switch | both gates never open together | proven with metastable synchronizer stages (`make formal`), when software changes RATE only after CLKSTAT shows the last selection | `make formal` at 1884b19 |
+| glitch-free switch | both gates never open together | proven with metastable synchronizer stages and RATE free to change at any time (`make formal`, task anyselect), since the switch takes RATE only once CLKSTAT shows the selection before it; without that guard the proof fails (`make formal-bad`) | `make formal` at 9c545e9 |
 | scan shift through every chain | load and unload match | both partition chains and the top's 20 chains pass on the routed netlists | `port-final-5`, `top-final-1` (`make scan-shift-top SCAN_STAGE=6_final`) |
 | four-state reset, no unknown control output | none unknown | passes on the synthesized and the routed netlists (scan outputs not judged) | `top-final-1` (`make xprop SCAN_STAGE=6_final`) |
 | synthesized cells, `rau_port` | at most 60,000 (1.5 x 40,000) | 10,729 | `port-final-5` |
@@ -103,10 +103,13 @@ Closed:
   run or case.
 - Both Murphi models of the ordering protocol pass (`make model`); each of six
   broken variants fails. The glitch-free core clock switch is proven with
-  metastable synchronizer stages (`make formal`, in CI), and a variant without
-  its interlock fails.
+  metastable synchronizer stages (`make formal`, in CI), also with RATE free
+  to change in the middle of a switch, since the switch's select is a core
+  register that takes RATE only once CLKSTAT shows the selection before it;
+  a variant without its interlock and one without that guard both fail.
 - Full-size RTL at `N_CTX` = 64 with all 50 macros; the top-level testbench
-  (eleven runs) and the directed testbench (six runs) pass;
+  (twelve runs, with `ratereverse`, which reverses RATE during a switch and
+  fails with the guard removed) and the directed testbench (six runs) pass;
   `signoff run --only lock,design,bench,coverage,mutants` passes at both
   levels in CI.
 - The trial netlist's timing aim: the top placed at -0.1 ps in `high` in two
@@ -192,10 +195,6 @@ project's own checks):
   through 16 levels into the release arbiter (`fresh_bank`, `w_slot`,
   `forward_slot_q`, `e_mask_head`), a few clock gate enables and the bank 7
   addresses (`top-bal-11`).
-- The formal proof of the switch holds only if software changes RATE after
-  CLKSTAT shows the previous selection, as the integration notes' rate switch
-  procedure says; a RATE reversed in the middle of a switch can open both
-  gates (`make formal-anyselect` fails). Nothing in the RTL enforces it.
 - The top's static drop: 5.74% on VDD in `top-final-1`, where sign-off's
   analysis draws each partition's current at the middle of its M6 pins,
   which the old M7 pitch missed by up to 6 um. The grid of commit 054d00f
