@@ -864,7 +864,12 @@ Timing risks
 RTL freeze
 ----------
 
-The RTL freeze candidate is commit 9244fd9. The changes since the trial
+The RTL freeze candidate is commit 2c98592. Its one change since 9244fd9
+puts a core register between RATE and the clock switch's select, which
+takes RATE only once CLKSTAT shows the selection before it, so that a
+RATE reversed during a switch cannot open both source gates (found by the
+free-select proof, now part of ``make formal``). The fifth pass's routed
+top is built from 9244fd9's RTL. The changes up to 9244fd9 since the trial
 netlist came from the top's placements (runs ``top-place-3`` to
 ``top-place-5``): the grant drives only its register, a dropped arrival's slot
 is freed a cycle after execute, and the hairpin reads its head row through a

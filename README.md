@@ -66,7 +66,9 @@ and `runs/table.csv` the table of runs. The figures come from three sources:
   runs/rau_top_pass3.rst) lost their global routes and detailed routes
   to session ends and a machine change, and have no routed database.
 
-The RTL freeze candidate is commit 9244fd9, unchanged in this pass.
+The RTL freeze candidate is commit 2c98592, which adds the clock switch's
+rate guard to 9244fd9; the routed top of the fifth pass is built from
+9244fd9's RTL.
 
 ## Targets
 
