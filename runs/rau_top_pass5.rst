@@ -1,0 +1,142 @@
+Fifth pass: the top's detailed route to its end, route ECO and sign-off
+======================================================================
+
+The build folder of the fourth pass survived, so ``make gds-top
+FLOW_CORES=10`` started again at the detailed route of ``top-shift-11``'s
+database (every stage before it matched the committed files by content)
+and ran on through fill, extraction, the route ECO, finish and GDS. The
+flow is that of commit 8a95dc9; its RTL is 9244fd9's.
+
+Detailed route (``top-route-6``)
+--------------------------------
+
+The stage ran at 10 threads with its cap of 10 iterations. It repeated
+``top-route-5`` (11 threads) to the violation: 122,001 after iteration 0
+and 52,582 after iteration 1. From ``5_2_route.log``:
+
+=========  ==========  ===========
+iteration  violations  elapsed
+=========  ==========  ===========
+0          122,001     42 min 24 s
+1          52,582      41 min 28 s
+2          46,128      27 min 58 s
+3          19,718      26 min 9 s
+4          14,921      19 min 46 s
+5          12,904      14 min 17 s
+6          11,869      13 min 50 s
+7          10,957      13 min 14 s
+8          10,133      20 min 39 s
+9          9,038       23 min 40 s
+10         7,184       17 min 14 s
+=========  ==========  ===========
+
+The stage took 4 h 27 min (776% of a core) and 46.9 GB at its peak, so
+nothing else of size ran beside it; a clean-clone CI trial shared the
+machine during iterations 8 and 9, which ran longer than 7. It wrote the
+database with 7,184 violations left::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    187      0    137      0     96      0     20      0
+  EOL                  0    194      0    139      0    196      0     56      0     27      0      4
+  Metal Spacing       19    200      0    235      0    204      0     50      0     38      0      4
+  Short                0    910     49    369      8    525      8     91      8    460      0      4
+  eolKeepOut           0    759      0    508      0   1082      0    267      0    204      0     12
+
+Counted in 50 um squares from ``5_route_drc.rpt`` (a scratch script), the
+violations lie in the south strip between x 300 and 600 um: 2,365 in
+x 400 to 450, y 50 to 100 um, 1,391 beside it to the east, 873 and 866
+further east, and 324 and 203 at x 300 um; the bank row has 369 at
+x 300 um, y 150 to 200 um (bank 2's upper memory), and 285 at x 400 um.
+The rest of the die is clean. The first routed pass (``top-route-3``, the
+old grid and tree) left 1,058, nearly all at x 540 to 570 um; this pass's
+grid, tree and hold buffers brought the centre of the strip, where the
+release engine, read mux and egress sit, to the same state over 300 um.
+
+.. image:: rau_top_route6.png
+
+The routed top (``5_3_fillcell.odb``): wiring covers the core, so the
+picture shows little beyond the macros' outlines.
+
+Route ECO
+---------
+
+The route ECO of the fourth pass (repair of slew, load, setup and hold,
+then a detailed route of the touched nets) was tried first on the
+partition's routed database in a scratch folder, with twelve buffers
+inserted by hand. The router stopped in pin access with DRT-1231 (``Pin
+u_filter.head_seq[552]$_DFF_P_/D does not have access point``) on a net
+that the ECO had not touched, in one session or two, and also when the
+router ran again on the partition's routed database with nothing changed.
+Clearing the wires of every net within 1.5 um of that flop let it run, but
+left 1,921 violations after three iterations with the ECO's guides (15
+without the ECO). On the top, whose database carries thousands of the
+router's violations and whose router alone took 45.8 GB, that stage could
+not be trusted to end. So the ECO now repairs setup by threshold-voltage
+swaps alone (``repair_timing -sequence vt_swap``), which keep each cell's
+outline, pins and wires, and fails if any instance is new, moved or
+changed in outline (flow/lib/route_eco.tcl). On the partition with 250 ps
+of extra setup uncertainty, it swapped 78 cells and took setup from
+-104.4 to -6.5 ps at SS, while hold at FF went from +1.7 to -0.7 ps.
+
+ECO_RESULT
+
+Core clock tree, level by level
+-------------------------------
+
+Read on the global routes of ``top-shift-11`` (``5_1_grt.odb``) in a
+scratch OpenSTA session at SS, walking the tree from the core test mux's
+output to every sink (a partition's clock pin with its view's latency),
+with the mux output at 145.1 ps from the source:
+
+==========================================  =============================
+from the mux output                         arrival at SS (ps)
+==========================================  =============================
+every sink (24,184)                         572.2 to 662.8, p50 602.3,
+                                            p95 624.6, p99 636.1
+sinks over 600 ps                           14,422
+column buffer inputs                        415.2 to 574.8, p50 470.3
+column buffer input to sink                 43.8 to 230.4, p50 124.4
+partition sinks (8)                         597.2 to 629.8
+==========================================  =============================
+
+Each sink has 15 to 19 clock cells between it and the mux: the feed
+from the mux at the west end to the H-tree's root at x 449 um (four
+BUFx12f, 173 to 348 ps from the source on the latest path, about 44 ps a
+119 um hop), four or five trunk levels, the column's balance cell and
+buffer, then 3 to 8 levels below the column (clock gate, the balance
+stage's delay cell, branch and tap). 20,959 of the 24,184 sinks carry one
+of the balance stage's delay cells, which lift the early subtrees to the
+95th percentile: the level of the whole tree, not a tail, sits at the
+limit. The latest 3,225 sinks, those without a balance cell, spread over
+many columns (671 under ``core_clk_column_2_0``'s branches, 310 and 206
+under clock gates of columns 11_2 and 11_0, and so on). So the next tree
+must take stages out of every path: a feed and trunk with fewer, wider
+hops (the plan's double-width M6 trunk), and one level fewer below the
+column, rather than balance a few late subtrees.
+
+Clock switch rate guard (RTL)
+-----------------------------
+
+A RATE reversed in the middle of a switch could open both source gates,
+which the free-select proof (formal task anyselect) showed. The switch's
+select is now a core register that takes RATE only while CLKSTAT shows
+its own selection (rtl/top/rau_clocks.sv). With it, ``make formal``
+proves safety and progress with RATE free to change at any time, and
+``make formal-bad`` fails the free-select safety proof without the guard
+(``enables_exclusive``). The bench run ``ratereverse`` writes RATE twice
+and three times within a switch from both rates and, through a bench
+probe, forces the switch's input back at 146 points across the switch;
+it passes with the guard and fails without it (``both source gates of
+the core clock enabled``). ``signoff run --only
+lock,design,bench,coverage,mutants`` on the top passes with this RTL
+(mutants 76.7% and 75.0% by the design's own bench), and ``--only
+crossings`` on its synthesized netlist passes 13 of 13 once the two
+entries of the mux name ``u_clocks.select_q``. This RTL (commit 2c98592)
+is the new freeze candidate; it is not yet laid out.
+
+SIGNOFF
+
+Not done in this pass
+---------------------
+
+NOTDONE
