@@ -78,7 +78,22 @@ changed in outline (flow/lib/route_eco.tcl). On the partition with 250 ps
 of extra setup uncertainty, it swapped 78 cells and took setup from
 -104.4 to -6.5 ps at SS, while hold at FF went from +1.7 to -0.7 ps.
 
-ECO_RESULT
+On the top, extraction took about 3 minutes in a session of its own and the
+ECO 7 minutes, from ``5_4_eco.log``::
+
+  ECO before slow setup_wns -126.0 setup_tns -35295.5 hold_wns 5.3 hold_tns 0.0
+  ECO before fast setup_wns 77.7 setup_tns 0.0 hold_wns -51.6 hold_tns -13164.9
+  [INFO RSZ-0094] Found 733 endpoints with setup violations.
+      final |       0 |     388 |        0 |      0 |     0 |    +0.0% |   -7.285 |        0.0 |      -14.4 |      2 | _109342_/ENA
+  [INFO RSZ-0051] Resized 388 instances: 0 up, 0 up match, 0 down, 388 VT
+  ECO after slow setup_wns -7.3 setup_tns -14.4 hold_wns 5.3 hold_tns 0.0
+  ECO after fast setup_wns 111.9 setup_tns 0.0 hold_wns -51.6 hold_tns -13164.9
+
+On the extracted routes, setup read -126.0 ps at SS in ``high`` (-77.1 on
+the global routes after the balance stage) and hold -51.6 ps at FF (+12.7
+on the global routes). 388 swaps to faster cells took setup to -7.3 ps,
+two endpoints left at a clock gate's enable, and left hold where it was.
+Hold is not repaired on the routed database (see above).
 
 Core clock tree, level by level
 -------------------------------
