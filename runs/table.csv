@@ -77,3 +77,6 @@ top-grt-11,rau_top,global route of top-cts-10,high,,,,0,,,,rau_top_pass4.rst
 top-bal-11,rau_top,global route balance stage on top-grt-11,high,-77.1,-7350.7,12.7,0,,16944,94597,rau_top_pass4.rst
 top-shift-11,rau_top,shift step on top-bal-11 (shift hold at SS +20.9 ps),shift,,,15.0,0,,,,rau_top_pass4.rst
 top-route-5,rau_top,detailed route of top-shift-11 (stopped after iteration 5; no database),high,,,,,12904,,,rau_top_pass4.rst
+top-route-6,rau_top,detailed route of top-shift-11 to its cap (11 iterations),high,,,,,7184,,,rau_top_pass5.rst
+top-eco-1,rau_top,route ECO by threshold-voltage swaps (388) on top-route-6,high,-7.3,-14.4,-51.6,,7184,,,rau_top_pass5.rst
+top-final-2,rau_top,finish of top-eco-1 (the flow's final report),high,-0.1,-0.1,-51.5,,7184,16946,94616,rau_top_pass5.rst

@@ -38,33 +38,25 @@ and `runs/table.csv` the table of runs. The figures come from three sources:
   whole `signoff run` ends in **SIGNOFF PASS** on the routed, extracted
   database and its GDS (figures in `runs/signoff.csv`). The testbench
   figures come from 9303100.
-- The top's routed figures still come from its first routed pass
-  (`top-route-3`, `top-final-1`, runs/rau_top_final.rst), which the flow at
-  commit 614a796 routed and finished. Its whole `signoff run` fails: setup
-  misses by 570.6 ps at SS in `high` and hold by 259.9 ps at FF; the detailed
-  route stopped after 11 iterations with 1,058 violations; no repair ran
-  after global route; a 3.9 um row piece had no ground strap; the core tree
-  read flat from the mux spans 554 to 1,102 ps at SS (skew 548 ps, against
-  600 ps and 100 ps) and its buffer chains cut the low phase to 350 ps
-  (limit 470).
-- The top's fourth pass (runs/rau_top_pass4.rst), rebuilt from synthesis
-  with the new power grid (commit 054d00f) and the changed clock tree of
-  commit eb85955: wide clock gates drive their taps through branches, the
-  memory clock pins count in the column balance, BUFx12f trunk buffers,
-  the core clock mux in SLVT and clock wires estimated on M6. Its global
-  route has no overflow (`top-grt-11`); after the balance stage
-  (`top-bal-11`) the core tree's sinks arrive 717.3 to 807.9 ps from the
-  clock source at SS (about 576 to 666 ps from the mux; 1st to 99th
-  percentile within 61.0 ps), setup misses by 77.1 ps at SS in `high` on
-  the global routes, hold is met at FF, and the shift step
-  (`top-shift-11`) meets shift hold at both corners. Its detailed route
-  (`top-route-5`) went from 122,001 violations after its first iteration
-  to 12,904 after its sixth, in about 2 h 45 min, and was stopped there for
-  this pass to land; it wrote no database. These figures come from the
-  flow at commit 1b17652 (runs/rau_top_pass4.rst).
-  The second and third passes (runs/rau_top_pass2.rst,
-  runs/rau_top_pass3.rst) lost their global routes and detailed routes
-  to session ends and a machine change, and have no routed database.
+- The top's routed figures come from its fifth pass
+  (runs/rau_top_pass5.rst), the fourth pass's database routed to the end
+  by the flow at commit 8a95dc9 with 9244fd9's RTL: the detailed route
+  (`top-route-6`) stopped at its cap of 11 iterations with 7,184
+  violations, nearly all in the south strip between x 300 and 600 um, in
+  4 h 27 min and 46.9 GB; the route ECO by threshold-voltage swaps
+  (`top-eco-1`) took setup at SS in `high` from -126.0 to -7.3 ps with 388
+  swaps, and hold at FF stays at -51.6 ps, at the bank memories' write
+  inputs from the partitions. Sign-off's items on the routed database
+  (`top-final-2`) are listed under Open below; drc and lvs were not run in
+  this pass.
+- The first routed pass (`top-route-3`, `top-final-1`,
+  runs/rau_top_final.rst, flow at 614a796) is superseded; its whole
+  `signoff run` failed with setup -570.6 ps and hold -259.9 ps.
+  The second to fourth passes (runs/rau_top_pass2.rst to
+  runs/rau_top_pass4.rst) have no routed database of their own; the
+  fourth pass's global route, balance and shift step (`top-grt-11`,
+  `top-bal-11`, `top-shift-11`, flow at 1b17652) are the ones that the
+  fifth pass routed.
 
 The RTL freeze candidate is commit 2c98592, which adds the clock switch's
 rate guard to 9244fd9; the routed top of the fifth pass is built from
