@@ -149,9 +149,112 @@ crossings`` on its synthesized netlist passes 13 of 13 once the two
 entries of the mux name ``u_clocks.select_q``. This RTL (commit 2c98592)
 is the new freeze candidate; it is not yet laid out.
 
-SIGNOFF
+Finish and GDS (``top-final-2``)
+--------------------------------
+
+The finish stage took 14 min 55 s (7.9 GB) and the GDS 8 min, so the chain
+from detailed route to GDS ran 00:13 to 05:20 on the run's clock. The
+flow's final report, on its own extraction::
+
+  TIMING high slow setup_wns -0.1 setup_tns -0.1 hold_wns -0.3 hold_tns -0.3
+  TIMING high fast setup_wns 178.4 setup_tns 0.0 hold_wns -51.5 hold_tns -13221.5
+  CELLS 94616 area 16946.0 um2 slvt 3.4%
+
+Sign-off
+--------
+
+The whole ``signoff run`` did not fit in this pass (its drc deck alone took
+99 minutes on the first pass), so its checks ran in groups with
+``--only``, each with its own ``--out``, from a checkout of commit
+8a95dc9. The routed database before the route ECO (``5_3_fillcell``) has
+the same wires as the final one, so the checks that read only the wires
+and the netlist ran on it first:
+
+==============  ========  ========================================================
+check           verdict   figure
+==============  ========  ========================================================
+equiv           PASS      final database (and ``5_3_fillcell``)
+structure       PASS      final database (and ``5_3_fillcell``)
+grid            PASS      final database, 7 of 7 (``5_3_fillcell`` fails, since the
+                          fill cells get their supplies in the finish stage)
+rtl             PASS      ``5_3_fillcell``; 7 of 78,179 compare points on 20,000
+                          random cycles
+crossings       PASS      ``5_3_fillcell``, 13 of 13
+placement       PASS      ``5_3_fillcell``
+macros          PASS      ``5_3_fillcell``, 19 of 19
+power           PASS      ``5_3_fillcell``, 13 of 13
+size            OPEN      64,478 cells of the top's own against 48,000
+ir              OPEN      ``5_3_fillcell``: VSS 2.58% (limit 2%) at
+                          ``core_clk_memory_13`` (802.3, 151.2 um); VDD 1.55%
+routing         OPEN      ``5_3_fillcell``: 4 of 40 items, the router's violations
+lvs             OPEN      final GDS: 341 shorts (one VDD to VSS), 1,065 of
+                          101,454 nets open
+TIMING_ROWS
+drc             not run
+gatesim         not run
+==============  ========  ========================================================
+
+The drop on VDD (1.55%) passes for the first time at the top; the first
+pass read 5.74%. VSS misses at a clock buffer of the bank row, where the
+bank memories' ground pins meet few straps.
+
+Checks of our own
+-----------------
+
+On the final databases of both levels (``make check-clock-tree check-slvt
+TOP_STAGE=6_final PORT_STAGE=6_final``, ``make scan-shift-top
+SCAN_STAGE=6_final``):
+
+==============================  ===========================================  =======
+check                           figure                                       verdict
+==============================  ===========================================  =======
+core clock, flat, from the mux  SS 508.9 to 699.9 ps, skew 191.0;            MISS
+                                FF 309.1 to 502.0 ps, skew 192.8
+                                (both rates)
+core clock, by group at SS      top's own sinks 581.2 to 699.9; partitions
+                                508.9 (``u_port0``) to 637.1 (``u_port6``);
+                                macros 518.0 to 647.4
+lane clocks, flat               SS 212.5 to 247.6 ps, skew 20.3 to 26.2;     PASS
+                                FF skew 11.1
+SLVT share                      3.4% of the top's cells, 3.3% of the unit    PASS
+scan shift, routed netlists     all 20 top chains                            PASS
+                                (``make -j3 check-flat-timing``, 9 min 40 s)
+flat timing, ``high`` SS        setup -214.7 ps flat (32 endpoints),         MISS
+                                -0.1 ps hierarchical; hold -9.5 ps
+flat timing, ``high`` FF        hold -58.2 ps flat (1,011 endpoints),        MISS
+                                -51.5 ps hierarchical
+flat timing, ``shift``          hold -58.2 ps at FF, -24.5 ps at SS          MISS
+==============================  ===========================================  =======
+
+Against the first routed pass (554.0 to 1,102.3 ps, skew 548.4 ps at SS)
+the core tree's latest sink is 402 ps earlier and its skew a third; the
+partitions still arrive in the order of the chain that feeds their clock
+pins from the west (``u_port0`` first), and the top's own sinks are the
+latest, at the limit of the level analysis above.
 
 Not done in this pass
 ---------------------
 
-NOTDONE
+- The drc deck, gatesim and a whole ``signoff run`` with ``--record`` on
+  the final database: not run in this pass, for time; runs/signoff.csv
+  still has no top figures.
+- Hold at FF: the bank memories' write inputs from the partitions miss by
+  up to 51.6 ps (TNS -13.2 ns) on the extracted routes, where the global
+  routes' estimate had left +12.7 ps; the balance stage's memory pads
+  were sized on that estimate. No buffer is added on the routed database
+  (see the route ECO above), so the next pass must pad these inputs with
+  more margin before detailed route.
+- Routing: 7,184 violations in the south strip between x 300 and 600 um
+  and at bank 2's upper memory; they also give lvs its shorts and opens.
+  Global route had no overflow there, so the next floorplan needs either
+  a lower placement density over the release engine, read mux and egress
+  or global-route layer adjustments over that area, judged on the
+  detailed router's first iterations.
+- Core tree: 699.9 ps and 191.0 ps of skew at SS, read flat; fewer stages
+  from the mux (see the level analysis), and the partitions' clock pins
+  fed from a balanced point rather than a chain from the west.
+- The partition's hold at FF is +1.7 ps, below the few ps that flat timing
+  reads worse inside a block.
+- The rate guard's RTL (2c98592) is not laid out; the next pass starts
+  from synthesis on it.
+- ``make signoff`` from a clean checkout has not been run or timed.
