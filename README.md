@@ -69,18 +69,18 @@ rate guard to 9244fd9; the routed top of the fifth pass is built from
 | egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-9` (runs/signoff.csv) |
 | cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-9` |
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +117.7 / +262.9 / +3,068.3 ps in sign-off's timing of the extracted final database | `port-final-9` (runs/rau_top_pass4.rst) |
-| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | -0.5 / +205.2 / +559.1 ps after placement, ideal clocks (second pass: +1.0 ps in `high`); routed and extracted, no route ECO: -570.6 / -190.1 ps in `high` / `low`, shift setup met; second pass on its global routes after the balance stage: -72.3 ps in `high` (-739.2 ps before the clock layers and resistance-aware route); fourth pass: +1.5 ps placed, -77.1 ps in `high` on its global routes after the balance stage | `top-place-14`, `top-place-15`, `top-final-1`, `top-bal-9`, `top-place-17`, `top-bal-11` |
-| hold at FF | slack at least 0 | partition +1.7 ps in every mode (sign-off, final, `port-final-9`); top -259.9 ps in `high`, `low` and `shift` at FF, routed (4,637 endpoints in `high`); fourth pass on its global routes: +12.7 ps in `high` after the balance stage, shift hold +20.9 ps at SS and +15.0 ps at FF after the shift step | `port-final-9`, `top-final-1`, `top-bal-11`, `top-shift-11` |
-| flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | routed levels read flat: `high` setup -629.3 ps at SS (hierarchical -570.6), hold -259.9 ps at FF; `shift` hold -555.4 ps at SS (hierarchical -356.7) | `top-final-1` (`make check-flat-timing`) |
-| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | partition pin to register 105.5 to 159.4 ps at SS, skew 53.9 ps; read flat on the routed levels from the mux: 554.0 to 1,102.3 ps at SS, skew 548.4 ps, and 345.9 to 876.5 ps at FF, skew 530.5 ps, in both rates; second pass on its global routes (estimates), from the clock source, whose mux output is about 170 ps after it: 679.0 to 954.4 ps before the balance stage, 792.6 to 930.9 ps after it, 1st to 99th percentile within 64.7 ps; fourth pass with the changed tree, from the clock source (mux output 141.8 ps after it at SS): 630.0 to 826.6 ps before the balance stage, 717.3 to 807.9 ps after it (about 576 to 666 ps from the mux), 1st to 99th percentile within 61.0 ps | `port-final-8` (`make check-clock-tree-port`), `top-final-1` (`make check-clock-tree`), `top-bal-9`, `top-bal-11` (balance stage's log) |
-| lane clock insertion and skew | 350 ps and 80 ps | read flat on the routed levels from each lane pin: 212.0 to 247.6 ps at SS, skew at most 17.5 ps; 132.0 to 152.6 ps at FF, skew at most 11.8 ps | `top-final-1` (`make check-clock-tree`) |
+| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +1.5 ps placed in `high`; routed and extracted, `high`: -126.0 ps before the route ECO, -7.3 ps after it (388 threshold-voltage swaps), -0.1 ps in the flow's final report; sign-off's slack check on the final database is not yet reported (see Open) | `top-place-17`, `top-eco-1`, `top-final-2` (runs/rau_top_pass5.rst) |
+| hold at FF | slack at least 0 | partition +1.7 ps in every mode (sign-off, final, `port-final-9`); top -51.5 ps in `high` on the final database (flow's final report, TNS -13.2 ns), at the bank memories' write inputs from the partitions | `port-final-9`, `top-final-2` |
+| flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | routed levels read flat: `high` setup -214.7 ps at SS (hierarchical -0.1), hold -58.2 ps at FF (hierarchical -51.5); `shift` hold -58.2 ps at FF and -24.5 ps at SS | `top-final-2` (`make check-flat-timing`) |
+| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | read flat on the routed levels from the mux: 508.9 to 699.9 ps at SS, skew 191.0 ps; 309.1 to 502.0 ps at FF, skew 192.8 ps; the top's own sinks 581.2 to 699.9 ps at SS, the partitions' 508.9 to 637.1 ps; partition pin to register 105.5 to 159.4 ps at SS, skew 53.9 ps | `top-final-2` (`make check-clock-tree`), `port-final-8` |
+| lane clock insertion and skew | 350 ps and 80 ps | read flat on the routed levels from each lane pin: 212.5 to 247.6 ps at SS, skew at most 26.2 ps; skew 11.1 ps at FF | `top-final-2` (`make check-clock-tree`) |
 | partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
 | top channels | at most 12 um | widest 10.04 um; the floorplan check passes on both routed levels | `top-place-14`, `top-final-1` |
-| SLVT share | at most 32% of cells | 3.1% (partition, final), 2.2% (top, final: 1,981 of 91,719), 2.6% over the unit | `make check-slvt` on `port-final-5` and `top-final-1` |
-| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.64% (`port-final-9`; 0.66% in `port-final-8`, 1.06% with the FIFO straps at 1.08 um, 2.5% before them); top VDD 5.74%, VSS not in one piece; the top's new grid (commit 054d00f), transplanted into a copy of `top-final-1`: VDD 1.54%, VSS 1.65% (estimate, not yet through the flow) | `port-final-8`, `top-final-1`, runs/rau_top_ir.rst |
+| SLVT share | at most 32% of cells | 3.1% (partition, final), 3.4% (top, final: 3,225 of 94,616), 3.3% over the unit | `make check-slvt` on `port-final-9` and `top-final-2` |
+| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.64% (`port-final-9`); top VDD 1.55%, VSS 2.58% at a clock buffer of the bank row (sign-off's ir on the routed database `5_3_fillcell`, whose wires are the final ones); VSS over 2% alone and 3.2% with the partition's | `port-final-9`, `top-final-2` |
 | rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF: shortest low phase 350.1 ps at SS and 357.5 ps at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-1` (`make switch`) |
 | glitch-free switch | both gates never open together | proven with metastable synchronizer stages and RATE free to change at any time (`make formal`, task anyselect), since the switch takes RATE only once CLKSTAT shows the selection before it; without that guard the proof fails (`make formal-bad`) | `make formal` at 9c545e9 |
-| scan shift through every chain | load and unload match | both partition chains and the top's 20 chains pass on the routed netlists | `port-final-5`, `top-final-1` (`make scan-shift-top SCAN_STAGE=6_final`) |
+| scan shift through every chain | load and unload match | both partition chains and the top's 20 chains pass on the routed netlists | `port-final-5`, `top-final-2` (`make scan-shift-top SCAN_STAGE=6_final`) |
 | four-state reset, no unknown control output | none unknown | passes on the synthesized and the routed netlists (scan outputs not judged) | `top-final-1` (`make xprop SCAN_STAGE=6_final`) |
 | synthesized cells, `rau_port` | at most 60,000 (1.5 x 40,000) | 10,729 | `port-final-5` |
 | synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **64,478** in sign-off's size check (69,448 in synthesis's own count) | top synthesis of the second pass |
@@ -130,72 +130,47 @@ Closed:
 Open (each row in `signoff/pending` where it is a signoff item or one of the
 project's own checks):
 
-- The top's whole `signoff run` fails on its only routed database
-  (`top-final-1`): slack, electrical (no repair after global route), ir,
-  lvs and drc from the router's 1,058 violations, grid, crossings and rtl.
-  The third pass's placed database with the new grid (`top-place-16`)
-  passes `grid`, `rtl`, `crossings` and `structure` (`signoff run --only
-  rtl,crossings,grid,structure -D stage=3_place`), since synthesis now keeps
-  each memory word's name and the grid step removes row pieces too short
-  for a ground strap; sign-off has not judged the fourth pass's databases.
-- The top's detailed route on the new grid and tree (`top-route-5`) was
-  stopped after its sixth iteration with 12,904 violations, the last
-  iteration taking 14% off (runs/rau_top_pass4.rst); with the build folder
-  kept, `make gds-top` starts again from the detailed route.
-  Its finish, GDS, whole `signoff run` and the project's checks on the
-  routed levels are not done. Detailed route alone took 2 h 49 min and
-  43 GB on the first pass; the second pass's first iteration left 122,438
-  violations (`top-route-4`, stopped).
-- The top's detailed route: 1,058 violations after 11 iterations
-  (`top-route-3`), 798 in one east-west corridor of the south strip below
-  bank 4. Since the second pass the placer's density is capped there (36%
-  and 34% of two hot spots, against 52% and 53%). Cutting M2 to M4 there
-  instead closed the centre's only east-west crossing and left global
-  route with overflow (`top-grt-6`).
-- Repair after global route: the balance stage repairs only the nets over
-  the slew or load limit (791 of 794 in `top-bal-11`, 14 left over, 3 clock
-  nets among them), pads the bank memories' inputs that miss hold with
-  delay cells (384 inputs, 384 cells) and repairs the rest of hold (783
-  buffers); the route ECO stage (`flow/lib/route_eco.tcl`) is tried on the
-  partition only.
+- Sign-off on the fifth pass's routed top (`top-final-2`), run in groups
+  with `--only` (runs/rau_top_pass5.rst): equiv, structure and grid pass
+  on the final database; rtl, crossings, placement, macros and power on
+  the routed database before the ECO, whose wires are the final ones; size,
+  ir (VSS 2.58%), routing (4 of 40 items) and lvs (341 shorts, 1,065 open
+  nets) are open; slack, clocks and electrical had not reported when this
+  pass landed; drc and gatesim were not run, and no whole run with
+  `--record` was made, so runs/signoff.csv has no top figures.
+- Detailed route: 7,184 violations after the stage's 11 iterations
+  (`top-route-6`, 4 h 27 min, 46.9 GB), nearly all in the south strip
+  between x 300 and 600 um, where the release engine, read mux and egress
+  sit, though global route had no overflow there. The first pass left
+  1,058 at x 540 to 570 um.
+- Hold at the top: -51.5 ps at FF on the final database, at the bank
+  memories' write inputs from the partitions (TNS -13.2 ns), where the
+  global routes' estimate had read +12.7 ps. The route ECO adds no buffer:
+  the router's rerun on a routed database stopped with DRT-1231 on
+  untouched pins in a partition trial, so the ECO repairs setup by
+  threshold-voltage swaps alone (setup -126.0 to -7.3 ps).
+- The top's core tree, read flat on the routed levels: 508.9 to 699.9 ps
+  from the mux at SS, skew 191.0 ps (first pass 554.0 to 1,102.3 ps, skew
+  548.4 ps). The top's own sinks are the latest (581 to 700 ps), the
+  partitions arrive in the order of the chain that feeds their clock pins
+  from the west, and every sink has 15 to 19 clock cells between it and
+  the mux, so stages must come out of every path: a double-width M6 feed
+  and trunk with fewer hops, one level fewer below the columns, and the
+  partitions' pins fed from a balanced point.
+- Flat timing on the routed levels: `high` setup -214.7 ps at SS against
+  -0.1 ps hierarchical, since the partitions' registers arrive up to
+  128 ps apart while their views assume one latency; hold -58.2 ps at FF.
 - The partition's own core tree is 59 ps longer and 34 ps wider than the
-  plan's 100 ps and 20 ps, which the top's part must make up.
-- `make signoff` from a clean checkout has not been run or timed. This
-  session's rebuild from synthesis on an empty build folder ran the
-  partition to GDS in 21 minutes, the top to its tree step in about 40 and
-  global route, balance and shift step in about 80 (runs/rau_top_pass4.rst).
-- The top's core tree: on the first pass's routed levels, read flat, the
-  registers arrive 554 to 1,102 ps after the mux at SS (skew 548 ps). The
-  fourth pass's tree (wide-gate branches, memories in the column balance,
-  BUFx12f trunk, SLVT mux, M6 estimate) balanced on its global routes puts
-  the sinks at about 576 to 666 ps from the mux at SS (`top-bal-11`,
-  estimate), against about 620 to 760 ps in the second pass: the latest
-  still over the 600 ps limit. Not yet tried: a double-width rule on the
-  M6-M7 trunk, the partition's own tree at the plan's 100 ps, and a lower
-  balance target.
-- Hold at the top: -259.9 ps at FF in every mode on the routed top
-  (`top-final-1`). On the fourth pass's global routes hold is met at FF in
-  `high` (+12.7 ps) and, after the shift step, in `shift` (+20.9 ps at SS,
-  +15.0 ps at FF), with sign-off's shift mode reading
-  constraints/rau_top_shift.sdc, which cuts the functional D paths within
-  tclk (scan_en stays high through the shift and tclk clocks no capture;
-  the scan shift bench drives every functional input at random on each
-  shift edge and the chains still unload what they loaded). Not yet
-  routed. The tree step's hold repair takes 3,522 buffers (`top-cts-10`),
-  2,455 of them at scan flops' SI and 1,971 at bank memory inputs; a scan
-  chain order by clock tap after the tree is not tried.
-- Setup at the top on the fourth pass's global routes: -77.1 ps at SS in
-  `high` (TNS -7,351 ps, 321 endpoints), set by the window memory's read
-  through 16 levels into the release arbiter (`fresh_bank`, `w_slot`,
-  `forward_slot_q`, `e_mask_head`), a few clock gate enables and the bank 7
-  addresses (`top-bal-11`).
-- The top's static drop: 5.74% on VDD in `top-final-1`, where sign-off's
-  analysis draws each partition's current at the middle of its M6 pins,
-  which the old M7 pitch missed by up to 6 um. The grid of commit 054d00f
-  puts M7 pairs on each partition's centre line and reads 1.54% on VDD and
-  1.65% on VSS when transplanted into a copy of that database
-  (runs/rau_top_ir.rst); the fourth pass is built on it but not yet
-  routed, so sign-off's analysis has not read it through the flow.
+  plan's 100 ps and 20 ps, and its hold at FF (+1.7 ps) leaves less than
+  the few ps that flat timing reads worse inside a block.
+- The rate guard's RTL (freeze candidate 2c98592) is not yet laid out.
+- `make signoff` from a clean checkout has not been run or timed. On a
+  kept build folder the top's detailed route to GDS took 5 h 7 min in
+  this pass; from an empty one the chain to the detailed route took about
+  2 h 20 min in the fourth.
+- The tree step's hold repair takes 3,522 buffers (`top-cts-10`), 2,455 of
+  them at scan flops' SI; a scan chain order by clock tap after the tree
+  is not tried.
 - The top's own cell count is 64,478 in sign-off's size check, against 48,000.
 - The main bench alone stays under the mutant bars that bind at a release
   (76.7% and 75% at the top); the directed bench carries the difference.
