@@ -189,7 +189,11 @@ ir              OPEN      ``5_3_fillcell``: VSS 2.58% (limit 2%) at
 routing         OPEN      ``5_3_fillcell``: 4 of 40 items, the router's violations
 lvs             OPEN      final GDS: 341 shorts (one VDD to VSS), 1,065 of
                           101,454 nets open
-TIMING_ROWS
+slack           OPEN      final database, from the check's reports before its
+                          verdict printed: ``high`` setup -0.1 ps at SS, hold
+                          -51.5 ps at FF; ``shift`` hold -31.8 ps at SS
+clocks          pending   had not reported when this pass landed
+electrical      pending   had not reported when this pass landed
 drc             not run
 gatesim         not run
 ==============  ========  ========================================================
