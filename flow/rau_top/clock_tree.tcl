@@ -7,12 +7,12 @@ set ::macro_clock_pins {}
 
 # CORE CLOCK TREE BY HAND
 # Every register sits below a column buffer, a branch, its clock gate if
-# it has one, and a tap buffer, as in the partition. The column buffers hang on an H-tree of strong buffers
-# along the top of the south strip, fed from the clock mux by a repeated
-# wire. The partition pins take a separate chain along the channel under
-# the partitions, since the east ones are the farthest sinks. The tree
-# builder instead padded the free registers to the depth of the gated
-# branches and reached 1.33 to 1.39 ns at SS.
+# it has one, and a tap buffer, as in the partition. The column buffers
+# hang on an H-tree of strong buffers along the top of the south strip,
+# fed from the clock mux by a repeated wire, and the partition pins hang
+# on the trunk as well. The tree builder instead padded the free
+# registers to the depth of the gated branches and reached 1.33 to
+# 1.39 ns at SS.
 
 set block [ord::get_db_block]
 set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -221,10 +221,19 @@ foreach iterm [clock_sinks $root_net] {
     set taps [drive_groups [split_points $loads $::env(RAU_TREE_WIDE_TAP_REGISTERS) $::env(RAU_TREE_TAP_SPAN)] $prefix $::env(RAU_TREE_BUFFER)]
     set wide_branches [drive_groups [split_points $taps $::env(RAU_TREE_BRANCH_LOAD) $::env(RAU_TREE_WIDE_BRANCH_SPAN)] \
         ${prefix}_branch $::env(RAU_TREE_BUFFER)]
+    # A strong buffer beside the gate drives the branch wires. Loaded with
+    # them, the gate itself took 48 to 106 ps to the next cell, and the
+    # wide gates' registers were the tree's latest (top-shift-11).
+    set source $gated
+    if {$::env(RAU_TREE_WIDE_DRIVER) ne ""} {
+        set gate_driver [place_buffer ${prefix}_driver $::env(RAU_TREE_WIDE_DRIVER) $x $y]
+        [$gate_driver findITerm A] connect $gated
+        set source [[$gate_driver findITerm Y] getNet]
+    }
     set index 0
     foreach branch $wide_branches {
         lassign $branch branch_x branch_y branch_input
-        repeated_wire $gated [list [list $x $y] [list $branch_x $y] [list $branch_x $branch_y]] $branch_input ${prefix}_wire_$index
+        repeated_wire $source [list [list $x $y] [list $branch_x $y] [list $branch_x $branch_y]] $branch_input ${prefix}_wire_$index
         incr index
     }
     lappend wide_gates [pin_point $iterm [input_load $::env(RAU_TREE_WIDE_GATE) CLK]]
@@ -232,8 +241,13 @@ foreach iterm [clock_sinks $root_net] {
 
 # TAPS AND BRANCHES
 set taps [drive_groups [split_points $registers $::env(RAU_TREE_TAP_REGISTERS) $::env(RAU_TREE_TAP_SPAN)] ${root_name}_tap $::env(RAU_TREE_BUFFER)]
-set branches [drive_groups [split_points [concat $taps $gates] $::env(RAU_TREE_BRANCH_LOAD) $::env(RAU_TREE_BRANCH_SPAN)] \
-    ${root_name}_branch $::env(RAU_TREE_BUFFER)]
+# Without a branch load, the column buffers drive the taps and gates.
+if {$::env(RAU_TREE_BRANCH_LOAD) ne ""} {
+    set branches [drive_groups [split_points [concat $taps $gates] $::env(RAU_TREE_BRANCH_LOAD) $::env(RAU_TREE_BRANCH_SPAN)] \
+        ${root_name}_branch $::env(RAU_TREE_BUFFER)]
+} else {
+    set branches [concat $taps $gates]
+}
 
 # The memories have a tap to each bank pair, one cell above the registers.
 set memory_taps [drive_groups [split_points $memories $::env(RAU_TREE_MEMORY_TAP_PINS)] \
@@ -312,6 +326,9 @@ proc build_node {first last level} {
     set x [expr {round($span_low + $middle * $column_width)}]
     set buffer [place_buffer $name $::env(RAU_TREE_TRUNK_BUFFER) $x $trunk_y]
     set net [[$buffer findITerm Y] getNet]
+    if {$last == $first + 1} {
+        lappend ::pair_nodes [list $x $net]
+    }
     set index 0
     foreach child $children {
         lassign $child child_x child_y iterm
@@ -322,6 +339,7 @@ proc build_node {first last level} {
     return [list [list $x $trunk_y [$buffer findITerm A]]]
 }
 
+set ::pair_nodes {}
 set hub [lindex [build_node 0 [expr {$columns - 1}] 0] 0]
 
 # FEED FROM THE MUX
@@ -336,27 +354,27 @@ set feed_repeaters [repeated_wire $feed_net [list [list $mux_x $mux_y] [list $mu
     $hub_input ${root_name}_feed]
 
 # PARTITION CLOCK PINS
-# A chain of trunk buffers runs east along the channel under the
-# partitions, one buffer under each clock pin, and a buffer beside each pin
-# drives it. The east pins are the farthest sinks of the tree, so they get
-# the shortest path. The post-tree balance delays the others.
-set north [place_buffer ${root_name}_north $::env(RAU_TREE_TRUNK_BUFFER) $mux_x $mux_y]
-[$north findITerm A] connect $root_net
-set net [[$north findITerm Y] getNet]
-set channel_y [expr {round([tcl::mathfunc::min {*}[lmap point $partition_pins {lindex $point 1}]] - $::env(RAU_TREE_CHANNEL_DEPTH) * $dbu)}]
-set x $mux_x
-set y $mux_y
-foreach point [lsort -integer -index 0 $partition_pins] {
+# Each partition clock pin hangs on the trunk node nearest to it, one
+# level above the columns: a buffer on the trunk under the pin drives a
+# wire straight up over the bank row to a buffer beside the pin. The
+# partitions had hung on a chain along the channel from the mux, whose
+# error grew along it: read flat on the routed top, their registers came
+# 509 ps (u_port0) to 637 ps (u_port6) after the mux in the chain's order
+# (top-final-2).
+foreach point $partition_pins {
     lassign $point pin_x pin_y iterm
+    set nearest {}
+    foreach node $::pair_nodes {
+        if {$nearest eq {} || abs([lindex $node 0] - $pin_x) < abs([lindex $nearest 0] - $pin_x)} {
+            set nearest $node
+        }
+    }
     set name ${root_name}_[[$iterm getInst] getName]
-    set stop [place_buffer ${name}_stop $::env(RAU_TREE_TRUNK_BUFFER) $pin_x $channel_y]
-    repeated_wire $net [list [list $x $y] [list $x $channel_y] [list $pin_x $channel_y]] [$stop findITerm A] $name
-    set net [[$stop findITerm Y] getNet]
+    set drop [place_buffer ${name}_drop $::env(RAU_TREE_TRUNK_BUFFER) $pin_x $::trunk_y]
+    [$drop findITerm A] connect [lindex $nearest 1]
     set buffer [place_buffer $name $::env(RAU_TREE_BUFFER) $pin_x [expr {$pin_y - round(2 * $dbu)}]]
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect [[$drop findITerm Y] getNet]
     move_load $iterm [[$buffer findITerm Y] getNet]
-    set x $pin_x
-    set y $channel_y
 }
 
 puts "clock tree $root_name: [llength $registers] registers on [llength $taps] taps,\

@@ -82,13 +82,12 @@ export RAU_TEST_PORTS = scan_en test_mode
 export RAU_SCAN_ENABLE_TCL = $(RAU_FLOW)/lib/scan_enable.tcl
 export POST_GLOBAL_PLACE_TCL = $(RAU_FLOW)/lib/post_global_place.tcl
 export PLACE_DENSITY = 0.55
-# Partial blockages over the router's two hot spots of top-route-3
-# (flow/rau_top/place_density.tcl).
+# Partial blockages over the south strip's centre
+# (flow/rau_top/place_density.tcl). The placer fills a partial blockage's
+# free share to its own density of 0.55, so a cap of 80% gives about 44%
+# and one of 55% about 30%.
 export PRE_GLOBAL_PLACE_TCL = $(RAU_FLOW)/rau_top/place_density.tcl
-# The placer fills a partial blockage's free share to its own density of
-# 0.55, so caps of 35% and 40% left 19% in both areas; 65% and 70% aim at
-# about 36% and 38%, against 52% and 53% in top-place-14.
-export RAU_DENSITY_AREAS = {525 15 585 66 65} {275 15 325 62 70}
+export RAU_DENSITY_AREAS = {260 0.5 620 53 80} {260 53 620 66.2 55}
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
@@ -101,8 +100,8 @@ export POST_DETAIL_PLACE_TCL = $(RAU_FLOW)/lib/post_detail_place.tcl
 # CLOCK TREE
 # The core tree is built by hand from the mux: an H-tree of columns along
 # the foot of the bank row, then branch, clock gate and tap as in the
-# partition, memories on taps of their own, and a chain under the
-# partitions to their clock pins. The tree builder reached 1.2 to 1.4 ns
+# partition, memories on taps of their own, and each partition clock pin
+# on the trunk node nearest to it. The tree builder reached 1.2 to 1.4 ns
 # at SS and left clock gate enables 525 ps short. Each partition clock pin
 # is then delayed to the top's registers less the partition's own latency.
 # The lane, register and test clocks keep the tree builder. The stock
@@ -146,12 +145,16 @@ export RAU_TREE_BRANCH_SPAN =
 # A wide gate's taps are gathered into branches of at most this
 # half-perimeter in um (flow/rau_top/clock_tree.tcl).
 export RAU_TREE_WIDE_BRANCH_SPAN = 80
+export RAU_TREE_WIDE_DRIVER = BUFx24_ASAP7_75t_SL
 export RAU_TREE_MEMORY_TAP_PINS = 2
 export RAU_TREE_COLUMNS = 16
 export RAU_TREE_COLUMN_LOADS = 12
 export RAU_TREE_TRUNK_DEPTH = 4
-export RAU_TREE_CHANNEL_DEPTH = 5
-export RAU_TREE_REPEATER_DISTANCE = 125
+# A BUFx12f hop of 119 um on M6 took 44 ps on the global routes, 0.37 ps
+# a micron, of which about 15 ps is the cell's own; at 150 um the wire's
+# share grows less than a cell costs, and the feed from the mux to the
+# hub needs three repeaters in place of four (top-shift-11 read stage by stage).
+export RAU_TREE_REPEATER_DISTANCE = 150
 export POST_CTS_TCL = $(RAU_FLOW)/lib/post_cts.tcl
 
 # ROUTING
@@ -188,6 +191,10 @@ export RAU_GRT_HOLD_REPAIR = 1
 # is counted at (HB4xp67 gave 45 to 54 ps at FF on the global routes).
 export RAU_GRT_HOLD_CELL = HB4xp67_ASAP7_75t_R
 export RAU_GRT_HOLD_STEP = 40
+# The memory inputs are padded to this hold slack at FF. Padded to the
+# flow's 15 ps, they read +12.7 ps on the global routes (top-bal-11) and
+# -51.5 ps on the extracted routes (top-final-2).
+export RAU_GRT_HOLD_MEMORY_MARGIN = 60
 
 # GLOBAL ROUTE SHIFT
 # A step of its own after the balance (flow/rau_top/grt_shift.tcl) sets

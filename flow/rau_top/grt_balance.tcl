@@ -101,8 +101,11 @@ proc survey {root label} {
 }
 
 # From the root down: a subtree whose latest sink is early by more than
-# half a delay cell gets delay cells at its input until it is not, and its
-# children are then judged with that delay added.
+# three quarters of a delay cell gets delay cells at its input until it
+# is not, and its children are then judged with that delay added. With
+# half a cell, and a first guess of 20 ps where a cell gave 40 to 60,
+# subtrees passed the target by up to 50 ps, and the latest register
+# arrived 663 ps after the mux against a target of 603 ps (top-bal-11).
 proc balance {net offset target} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -115,9 +118,9 @@ proc balance {net offset target} {
         }
         set latest [expr {[lindex [dict get $::subtree [$inst getName]] 0] + $offset}]
         set added 0.0
-        set step 20.0
+        set step 40.0
         set count 0
-        while {$target - $latest > $step / 2.0 && $count < $::env(RAU_GRT_BALANCE_MAX_CELLS)} {
+        while {$target - $latest > 0.75 * $step && $count < $::env(RAU_GRT_BALANCE_MAX_CELLS)} {
             set pin [sta_pin $iterm]
             set before [get_property $pin arrival_max_rise]
             set box [$iterm getBBox]
@@ -227,7 +230,7 @@ puts "slew repair: [dict size [violating_nets $report]] nets over the limit afte
 # these routes get delay cells sized from their slacks
 # (flow/rau_top/memory_hold.tcl), ahead of the resizer's repair.
 source $::env(RAU_FLOW)/rau_top/memory_hold.tcl
-pad_memory_inputs fakeram_256x128 $::env(RAU_GRT_HOLD_CELL) $::env(RAU_GRT_HOLD_STEP) $::env(HOLD_SLACK_MARGIN) holdpad
+pad_memory_inputs fakeram_256x128 $::env(RAU_GRT_HOLD_CELL) $::env(RAU_GRT_HOLD_STEP) $::env(RAU_GRT_HOLD_MEMORY_MARGIN) holdpad
 
 # HOLD
 # With the tree balanced on these routes, hold is repaired to the flow's
