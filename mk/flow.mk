@@ -165,7 +165,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_STAMPS)/detail
 	$(call orfs,rau_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(TOP_STAMPS)/cts.sha: FORCE
-	$(call stamp,$(TOP_CONFIG),flow/rau_top/clock_tree.tcl flow/rau_top/column_balance.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/macro_clocks.tcl flow/lib/shift_hold.tcl flow/lib/connect_supplies.tcl flow/rau_top/clock_balance.tcl flow/lib/clock_latency.tcl flow/rau_top/shift_balance.tcl,CLOCK TREE)
+	$(call stamp,$(TOP_CONFIG),flow/rau_top/clock_tree.tcl flow/rau_top/column_balance.tcl flow/lib/tree_balance.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/macro_clocks.tcl flow/lib/shift_hold.tcl flow/lib/connect_supplies.tcl flow/rau_top/clock_balance.tcl flow/lib/clock_latency.tcl flow/rau_top/shift_balance.tcl,CLOCK TREE)
 
 $(TOP_STAMPS)/route.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),flow/rau_top/route_layers.tcl,ROUTING)
@@ -182,7 +182,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
 	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
 $(TOP_STAMPS)/balance.sha: FORCE
-	$(call stamp,$(TOP_CONFIG),flow/rau_top/grt_balance.tcl flow/rau_top/memory_hold.tcl flow/lib/clock_latency.tcl flow/lib/macro_clocks.tcl flow/lib/timing_summary.tcl flow/lib/connect_supplies.tcl,GLOBAL ROUTE BALANCE)
+	$(call stamp,$(TOP_CONFIG),flow/rau_top/grt_balance.tcl flow/lib/tree_balance.tcl flow/rau_top/memory_hold.tcl flow/lib/clock_latency.tcl flow/lib/macro_clocks.tcl flow/lib/timing_summary.tcl flow/lib/connect_supplies.tcl,GLOBAL ROUTE BALANCE)
 
 # The flow's global route is kept as 5_1_grt_route.odb, and the core tree
 # is balanced again on its routes (flow/rau_top/grt_balance.tcl) into

@@ -59,6 +59,15 @@ proc centre {points} {
     return [list $x $y]
 }
 
+# Middle of the points' bounding box, which keeps the farthest point
+# closest.
+proc box_centre {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
 proc input_load {master pin} {
     return [get_property [lindex [get_lib_pins */$master/$pin] 0] capacitance]
 }
@@ -206,16 +215,18 @@ foreach iterm [clock_sinks $root_net] {
         continue
     }
 
-    # A wide gate moves to the middle of its registers and drives taps of
-    # its own, so it hangs on a column buffer beside the branches. Its
-    # registers can spread over 150 um. Driving all its taps as one net
-    # gave 42 loads over 283 um, 159 ps of wire and 515 ps of slew on the
-    # placement estimate (top-cts-9), and that column set the balance
-    # target for every other: the taps are therefore gathered into
-    # branches of their own, as under the column buffers, and a far
+    # A wide gate moves to the middle of its registers' bounding box and
+    # drives taps of its own, so it hangs on a column buffer beside the
+    # branches. Its registers can spread over 180 um: placed at their mean,
+    # the read mux's west gate stood 175 um from its farthest branch, whose
+    # registers were the tree's latest (top-cts-11). Driving all its taps
+    # as one net gave 42 loads over 283 um, 159 ps of wire and 515 ps of
+    # slew on the placement estimate (top-cts-9), and that column set the
+    # balance target for every other: the taps are therefore gathered
+    # into branches of their own, as under the column buffers, and a far
     # branch gets repeaters.
     $inst swapMaster [[ord::get_db] findMaster $::env(RAU_TREE_WIDE_GATE)]
-    lassign [centre $loads] x y
+    lassign [box_centre $loads] x y
     $inst setLocation $x $y
     set prefix ${root_name}_gate_[llength $wide_gates]
     set taps [drive_groups [split_points $loads $::env(RAU_TREE_WIDE_TAP_REGISTERS) $::env(RAU_TREE_TAP_SPAN)] $prefix $::env(RAU_TREE_BUFFER)]
@@ -257,6 +268,10 @@ set memory_taps [drive_groups [split_points $memories $::env(RAU_TREE_MEMORY_TAP
 # Equal columns over the span of the branches and wide gates. A column
 # buffer stands at the centre of its own registers' loads, and the
 # memories beyond the span join the end column on a repeated wire.
+# Spread over the memory taps and partition pins as well, the columns
+# all took the far ends' path length: the sinks' 95th percentile came
+# 70 ps later on the placement estimate, and the latest 48 ps (trial on
+# top-cts-11's placement).
 set xs [lmap point [concat $branches $wide_gates] {lindex $point 0}]
 set ::span_low [tcl::mathfunc::min {*}$xs]
 set span_high [expr {[tcl::mathfunc::max {*}$xs] + 1}]

@@ -1,76 +1,29 @@
-# COLUMN BALANCE
-# The H-tree columns differ in load and in the length of their last wire.
-# Each column whose latest register or memory clock pin is early is
-# delayed at its input, one delay cell at a time, towards the latest
-# column, so the tree's insertion stays as it is. The memory clock pins
-# count as sinks: left out, the four columns that hold only memory taps
-# were never delayed, the memories arrived from 542 ps after the mux
-# against 692 to 728 ps for the partitions' registers that write them,
-# and the bank memories' write data from the partitions took most of the
-# tree step's 2,744 hold buffers (top-cts-9). Columns were first lined up
-# by their mean arrival, which delayed a column with a late tail past
-# the latest one: on top-bal-11's global routes the latest register
-# arrived 46 ps later through such a delay than it would have without.
-proc column_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master] || [string match ICG* $master]} {
-            set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
-            lappend sinks {*}[column_sinks [[$inst findITerm $output] getNet]]
-        } elseif {[[$inst getMaster] getName] ne "rau_port"} {
-            lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    return $sinks
-}
+# CORE TREE BALANCE AFTER THE TREE
+# The H-tree's columns, and the subtrees below them, differ in load, depth
+# and wire. The tree is balanced here on the placement estimate as the
+# balance stage does on the global routes (flow/lib/tree_balance.tcl).
+# Columns were first delayed as a whole, towards the latest column, which
+# left the subtrees inside a column apart: a slot memory on a column with
+# five delay cells was clocked 232 ps after its partner memory on a
+# column with two. The tree step's setup repair then ran 25 minutes and
+# ended at -135.7 ps, with 47 of its 273 failing endpoints at that
+# memory's write data (top-cts-11).
+source $::env(RAU_FLOW)/lib/clock_latency.tcl
+source $::env(RAU_FLOW)/lib/tree_balance.tcl
 
-proc pin_latest {pins} {
-    set latest -1e9
-    foreach pin $pins {
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-    }
-    return $latest
-}
+set ::delay_cell [lindex [get_lib_cells $::env(RAU_CLOCK_DELAY_CELL)] 0]
+set ::lib_file $::env(RAU_PORT_VIEWS)/rau_port_slow.lib
+set ::balance_prefix clkdelay_core_
+set ::balance_max_cells $::env(RAU_TREE_BALANCE_MAX_CELLS)
+set ::inserted 0
 
-set block [ord::get_db_block]
-set columns {}
-foreach inst [$block getInsts] {
-    if {[regexp {_column_\d+_\d+$} [$inst getName]]} {
-        set sinks [column_sinks [[$inst findITerm Y] getNet]]
-        if {[llength $sinks]} {
-            lappend columns [list [$inst getName] $sinks]
-        }
-    }
-}
-set target [tcl::mathfunc::max {*}[lmap column $columns {pin_latest [lindex $column 1]}]]
-set delay_cell [lindex [get_lib_cells $::env(RAU_CLOCK_DELAY_CELL)] 0]
-foreach column $columns {
-    lassign $column name sinks
-    set input [get_pins $name/A]
-    set count 0
-    set arrival [pin_latest $sinks]
-    # A cell is added only where the gap is over three quarters of the
-    # last cell's delay, so that no column passes the target by more than
-    # a quarter of a cell.
-    set step 40.0
-    while {$target - $arrival > 0.75 * $step && $count < 20} {
-        set box [[sta::sta_to_db_pin $input] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / 1000.0}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / 1000.0}]
-        insert_buffer -buffer_cell $delay_cell -load_pins [list $input] -location [list $x $y] \
-            -buffer_name clkdelay_${name}_$count -net_name clkdelay_${name}_${count}_net
-        incr count
-        set before $arrival
-        set arrival [pin_latest $sinks]
-        set step [expr {max($arrival - $before, 5.0)}]
-    }
-    puts [format "column balance: %s %d delay cells, %.1f ps against %.1f ps" $name $count $arrival $target]
-}
+set root [[[[ord::get_db_block] findInst $::env(RAU_TREE_DRIVER)] findITerm Y] getNet]
+set sorted [survey $root "tree step before"]
+set target [lindex $sorted [expr {int([llength $sorted] * $::env(RAU_TREE_BALANCE_PERCENTILE) / 100.0)}]]
+puts [format "clock balance: target %.1f ps, the p%s of the sinks" $target $::env(RAU_TREE_BALANCE_PERCENTILE)]
+balance $root 0.0 $target
+puts "clock balance: $::inserted delay cells"
+survey $root "tree step after"
 
 # PARTITION AND LANE PINS
 source $::env(RAU_FLOW)/rau_top/clock_balance.tcl

@@ -110,6 +110,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 export RAU_ROOT_REGISTERS = u_clocks.u_switch.u_sync_* u_clocks.u_switch.u_power_rst_* u_clocks.enable_*
 export RAU_CLOCK_BALANCE_TCL = $(RAU_FLOW)/rau_top/column_balance.tcl
+export RAU_TREE_BALANCE_PERCENTILE = 95
+export RAU_TREE_BALANCE_MAX_CELLS = 24
 export RAU_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 # In shift, the register and lane test muxes' tclk inputs are delayed to
 # the core tree, in the shift hold pass (shift_balance.tcl).
@@ -150,11 +152,11 @@ export RAU_TREE_MEMORY_TAP_PINS = 2
 export RAU_TREE_COLUMNS = 16
 export RAU_TREE_COLUMN_LOADS = 12
 export RAU_TREE_TRUNK_DEPTH = 4
-# A BUFx12f hop of 119 um on M6 took 44 ps on the global routes, 0.37 ps
-# a micron, of which about 15 ps is the cell's own; at 150 um the wire's
-# share grows less than a cell costs, and the feed from the mux to the
-# hub needs three repeaters in place of four (top-shift-11 read stage by stage).
-export RAU_TREE_REPEATER_DISTANCE = 150
+# At 150 um the tree step's clock net repair found 15 clock nets too long
+# and put 23 buffers into them, nine in the core tree, one of those on
+# the latest register's path in the middle of the bank row (top-cts-11);
+# at 125 um it put two into the core tree (top-cts-10).
+export RAU_TREE_REPEATER_DISTANCE = 125
 export POST_CTS_TCL = $(RAU_FLOW)/lib/post_cts.tcl
 
 # ROUTING
