@@ -80,3 +80,6 @@ top-route-5,rau_top,detailed route of top-shift-11 (stopped after iteration 5; n
 top-route-6,rau_top,detailed route of top-shift-11 to its cap (11 iterations),high,,,,,7184,,,rau_top_pass5.rst
 top-eco-1,rau_top,route ECO by threshold-voltage swaps (388) on top-route-6,high,-7.3,-14.4,-51.6,,7184,,,rau_top_pass5.rst
 top-final-2,rau_top,finish of top-eco-1 (the flow's final report),high,-0.1,-0.1,-51.5,,7184,16946,94616,rau_top_pass5.rst
+top-place-18,rau_top,detailed placement (RTL 2c98592; density caps over the south strip's centre),high,0.1,0.0,,,,14922,81105,rau_top_pass6.rst
+top-cts-11,rau_top,clock tree (partitions on the trunk; columns balanced by latest sink; not routed),high,-135.7,-230.5,13.8,,,16458,89983,rau_top_pass6.rst
+top-cts-12,rau_top,clock tree (subtree balance in the tree step; wide gates at box centre),high,-21.6,-60.8,15.0,,,16277,88278,rau_top_pass6.rst

@@ -1,0 +1,145 @@
+Sixth pass: the new RTL, a spread south strip and a subtree-balanced tree
+=========================================================================
+
+The clock switch's rate guard changed the top's RTL (commit 2c98592), so
+the top was rebuilt from synthesis. The fifth pass had shown three causes
+to remove before the next detailed route: the placement packed the south
+strip's centre, the core tree was too slow and too wide, and hold at the
+bank memories' inputs was padded on estimates that the extracted routes
+missed by 64 ps. The partition and its views are those of the fifth pass.
+
+Placement (``top-place-18``)
+----------------------------
+
+The fifth pass's router left 6,600 of its 7,184 violations in the south
+strip between x 300 and 600 um, most in the five rows under the bank row
+(y 55 to 67 um), where every wire from the strip to the bank row turns
+into the channels between the macros. Read from its global-route database
+in 20 x 5 um bins, the cells covered 50 to 70% of the area in x 260 to
+620 um and 40 to 60% in the band under the macros, while the strip's ends
+(x 0 to 240 and 640 to 940 um) were all but empty.
+
+Two partial blockages now cap the placer there (flow/rau_top/
+place_density.tcl): 80% over x 260 to 620 um of the strip and 55% over the
+band under the macros, in place of the two small areas of the second
+pass. After global placement the centre reads 40 to 48% and the band 25 to
+30%; the cells moved out to x 240 to 260 and 620 to 640 um, which read 50
+to 59%. The bank row holds 2,424 um2 of cells against 2,457 before, so the
+caps did not push cells into its channels. Setup on ideal clocks after
+the detailed placement's repair: +0.1 ps at SS (19 buffers removed, 10
+added, 175 cells resized). Global placement took 11 min 15 s.
+
+Clock tree, first version (``top-cts-11``, not routed)
+------------------------------------------------------
+
+This version hung each partition clock pin on the trunk node nearest to
+it (one level above the columns), put a BUFx24 behind each wide clock
+gate, spaced the repeaters 150 um apart, and lined the columns up by
+their latest sink. Read on the placement estimate from the mux output at
+SS, the sinks came 483 to 640 ps (p50 597, p95 626), and the tree step
+ended badly:
+
+- The column balance delays a whole column, which left subtrees inside a
+  column apart. A slot memory on a column with five delay cells was
+  clocked 232 ps after its partner memory on a column with two, and the
+  tree step's setup repair ran 25 minutes to -135.7 ps (47 of the 273
+  failing endpoints at that memory's write data) with 5,946 hold buffers.
+- At 150 um the clock net repair found 15 clock nets too long and put 23
+  buffers into them, nine in the core tree.
+- The read mux's west gate stood at the mean of its registers, 175 um
+  from its farthest branch, whose registers were the latest of the tree.
+
+Its global route was stopped in its twelfth extra iteration (156
+overflowing edges after ten, 4,650 after five), as the next version
+replaced it.
+
+Clock tree, second version (``top-cts-12``)
+-------------------------------------------
+
+The subtree balance of the global-route stage now runs in the tree step
+too, on the placement estimate (flow/lib/tree_balance.tcl), the wide
+gates stand at the middle of their registers' bounding box, and the
+repeaters are 125 um apart again. On the same placement, from the tree
+step's log (from the clock source; the mux output is 136.8 ps after it)::
+
+  clock balance tree step before: 24185 sinks, 564.1 to 777.2 ps, p1 591.7, p5 599.2, p50 668.5, p95 697.4, p99 732.2
+  clock balance: target 697.4 ps, the p95 of the sinks
+  clock balance: 476 delay cells
+  clock balance tree step after: 24185 sinks, 644.0 to 777.2 ps, p1 651.6, p5 660.2, p50 681.4, p95 697.4, p99 729.8
+
+The step took 12 minutes, ended setup at -21.6 ps and added 747 hold
+buffers. Read from the mux output on the placement estimate:
+
+================================  ============  ============
+from the mux output at SS (ps)    top-cts-11    top-cts-12
+================================  ============  ============
+top sinks, earliest               483           508
+top sinks, p50                    597           545
+top sinks, p95                    626           561
+top sinks, latest                 640           623
+partition registers (pin + view)  585 to 628    569 to 640
+column buffer inputs, p50         483           408
+================================  ============  ============
+
+The latest top sinks are bank read registers under a wide gate (623 ps),
+and the latest partition is ``u_port7`` (640 ps), whose clock pin at
+x 924 um lies 232 um east of the last trunk node. The partition's own
+tree takes 105 to 159 ps of that, against the plan's 100 ps.
+
+The tree step ran at 4 threads in a scratch folder with the committed
+scripts of c7907d3 (comments aside), and its database was taken over into
+the build folder; ``make`` at 8 threads runs the same step.
+
+Trials on the same placement that were not kept:
+
+- Columns over the memory taps and partition pins as well as the
+  branches: every column then took the far ends' path length, and the
+  sinks' p95 came 70 ps later (767.3 against 697.4 ps from the source) and
+  the latest 48 ps later.
+- No branch level, column buffers driving taps and gates directly (30 fF
+  a column buffer): the column balance's target rose from 770.0 to
+  891.9 ps from the source.
+
+The partition's own tree
+------------------------
+
+The partition's routed tree (``port-final-9``, its extracted routes read
+stage by stage at SS in a scratch session) takes the register clock pins
+116.1 to 171.1 ps after the ``cclk`` port (p50 152.7), of which the wire
+from the port to the root takes 12.3 ps, against the plan's 100 ps and
+20 ps (the project's clock check gave 105.5 to 159.4 ps for
+``port-final-8``). Registers behind a clock gate pass four cells (root,
+branch, gate, tap) and come 148 to 171 ps, the others three and come 116
+to 155 ps. The root, one BUFx16f at the middle of its loads, drives every
+branch and wide gate across the 111 um block, and its net alone takes 40
+to 56 ps; a gate's tap stands at its registers' centre, up to 38 um from
+the gate, and that hop takes about 40 ps. Since the partitions' registers
+are among the latest sinks of the whole tree, these two hops are the
+next place to take time out of it.
+
+Global route (``top-grt-12``)
+-----------------------------
+
+(pending)
+
+Hold at the bank memories
+-------------------------
+
+The balance stage pads the bank memories' inputs to 60 ps of hold at FF
+on the global routes (it was 15 ps), since they read +12.7 ps there and
+-51.5 ps on the extracted routes in the fifth pass.
+
+Ground drop above the bank row
+------------------------------
+
+Sign-off's drop analysis, run alone (``signoff run --only ir``) on the
+fifth pass's final database, read VSS at 2.33% (16.3 mV) at
+``core_clk_memory_13`` (802.3, 151.2 um) and VDD 1.55%. Mapped in 50 x
+25 um bins from its voltage tables, the VSS drop peaks in the first row
+above the bank row (14.5 mV at x 400, 14.8 and 16.3 mV at x 750 and
+800 um), where VDD reads 1.5 to 4.3 mV. That row's ground rail, at
+151.2 um, has no vias to M5: the memory grid's 1 um halo reaches it (the
+memories' top at 150.19 um plus 1 um). With a 0.9 um halo the grid step
+alone, run again on this pass's tap-cell database, places the via at
+151.18 um (commit f201525). The top has not been rebuilt with it, so the
+drop is not measured again.

@@ -60,7 +60,10 @@ and `runs/table.csv` the table of runs. The figures come from three sources:
 
 The RTL freeze candidate is commit 2c98592, which adds the clock switch's
 rate guard to 9244fd9; the routed top of the fifth pass is built from
-9244fd9's RTL.
+9244fd9's RTL. The sixth pass (runs/rau_top_pass6.rst) builds the top from
+2c98592's RTL with a spread south strip and a subtree-balanced core tree
+(flow at 12864c2); it has not reached the detailed route yet, so the
+routed figures below are still the fifth pass's.
 
 ## Targets
 
