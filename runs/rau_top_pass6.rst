@@ -120,14 +120,74 @@ next place to take time out of it.
 Global route (``top-grt-12``)
 -----------------------------
 
-(pending)
+A first try stopped in its twentieth extra iteration with 42 edges left,
+two of them with a usage of 200 against room for 24: a net of the lane
+clock latency buffers, which the tree builder stacks at the north edge
+between two partitions, carried the tree's non-default rule (commit
+12864c2 takes the rules off every net before global route). The second
+try ended with no overflow after 18 extra iterations, in 65 minutes
+(6.4 GB); its eighteenth iteration alone took about 17 minutes, after
+two edges were left at the fifteenth::
 
-Hold at the bank memories
--------------------------
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             4146436        879456           21.21%             0 /  0 /  0
+  M4             3939881        956528           24.28%             0 /  0 /  0
+  M6             3401469       1216581           35.77%             0 /  0 /  0
+  M7             3458764        198998            5.75%             0 /  0 /  0
+  Total         24139044       4402753           18.24%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 2810012 um
+
+The wire is 2.5% longer than the fourth pass's 2,741,587 um
+(``top-grt-11``), since the south strip's cells spread. On these routes,
+before the balance stage, the core tree's sinks arrive (from the clock
+source at SS)::
+
+  clock balance before: 24185 sinks, 661.5 to 800.0 ps, p1 672.6, p5 681.9, p50 705.7, p95 730.1, p99 760.7
+
+against 630.0 to 826.6 ps, p50 727.2 and p95 759.7 in ``top-grt-11``: the
+p95 is 29.6 ps earlier, the latest sink 26.6 ps, and the spread 58 ps
+narrower.
+
+Balance stage (``top-bal-12``)
+------------------------------
 
 The balance stage pads the bank memories' inputs to 60 ps of hold at FF
 on the global routes (it was 15 ps), since they read +12.7 ps there and
--51.5 ps on the extracted routes in the fifth pass.
+-51.5 ps on the extracted routes in the fifth pass. The stage took about
+54 minutes (22 in ``top-bal-11``), most of it in the memory pads' slack
+queries and the hold repair. From ``5_1_balance.log``::
+
+  clock balance: target 730.1 ps, the p95 of the sinks
+  clock balance: 349 delay cells
+  slew repair: 787 nets over the slew or load limit, 787 repaired, 0 clock nets left
+  slew repair: 9 nets over the limit after the repair
+  memory hold: 1828 bank memory inputs padded with 2446 delay cells
+  [INFO RSZ-0046] Found 683 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 90 hold buffers.
+  clock balance after: 24185 sinks, 685.8 to 802.6 ps, p1 692.4, p5 699.5, p50 717.7, p95 733.5, p99 762.0
+  TIMING high slow setup_wns -47.8 setup_tns -2376.8 hold_wns 22.5 hold_tns 0.0
+  TIMING high fast setup_wns 187.7 setup_tns 0.0 hold_wns 7.9 hold_tns 0.0
+  CELLS 92982 area 16841.6 um2 slvt 3.5%
+
+==================================  ==============  ==============
+on the global routes at SS          ``top-bal-11``  ``top-bal-12``
+==================================  ==============  ==============
+sinks from the source, p50 (ps)     747.4           717.7
+sinks from the source, p95 (ps)     769.7           733.5
+sinks from the source, latest (ps)  807.9           802.6
+sinks, p1 to p99 (ps)               61.0            69.6
+setup in ``high`` (ps)              -77.1           -47.8
+hold at FF (ps)                     +12.7           +7.9
+bank memory inputs padded           384             1,828
+cells                               94,597          92,982
+==================================  ==============  ==============
+
+From the mux output (136.8 ps after the source on the tree step's
+placement estimate), the sinks lie at about 549 to 666 ps, p95 597 ps:
+under the 600 ps of the specification up to the 95th percentile, with
+the partitions' registers and a few wide gates' registers above it. The
+2,446 memory pads sit at the macros' pin edges in the bank row; whether
+they cost the detailed route there is not yet known.
 
 Ground drop above the bank row
 ------------------------------

@@ -83,3 +83,5 @@ top-final-2,rau_top,finish of top-eco-1 (the flow's final report),high,-0.1,-0.1
 top-place-18,rau_top,detailed placement (RTL 2c98592; density caps over the south strip's centre),high,0.1,0.0,,,,14922,81105,rau_top_pass6.rst
 top-cts-11,rau_top,clock tree (partitions on the trunk; columns balanced by latest sink; not routed),high,-135.7,-230.5,13.8,,,16458,89983,rau_top_pass6.rst
 top-cts-12,rau_top,clock tree (subtree balance in the tree step; wide gates at box centre),high,-21.6,-60.8,15.0,,,16277,88278,rau_top_pass6.rst
+top-grt-12,rau_top,global route of top-cts-12 (second try; 18 extra iterations),high,,,,0,,,,rau_top_pass6.rst
+top-bal-12,rau_top,global route balance stage on top-grt-12 (memory inputs padded to 60 ps),high,-47.8,-2376.8,7.9,0,,16842,92982,rau_top_pass6.rst

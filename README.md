@@ -166,7 +166,13 @@ project's own checks):
 - The partition's own core tree is 59 ps longer and 34 ps wider than the
   plan's 100 ps and 20 ps, and its hold at FF (+1.7 ps) leaves less than
   the few ps that flat timing reads worse inside a block.
-- The rate guard's RTL (freeze candidate 2c98592) is not yet laid out.
+- The rate guard's RTL (freeze candidate 2c98592) is laid out to the
+  global route and its balance stage (sixth pass, runs/rau_top_pass6.rst),
+  not yet routed in detail.
+- The top's static drop on VSS comes from the first row above the bank
+  row, whose ground rail lost its vias to the memory grid's 1 um halo; the
+  0.9 um halo of commit f201525 puts them back in the grid step, and the
+  top built with it (seventh pass) has not reached sign-off's ir check.
 - `make signoff` from a clean checkout has not been run or timed. On a
   kept build folder the top's detailed route to GDS took 5 h 7 min in
   this pass; from an empty one the chain to the detailed route took about
