@@ -164,11 +164,8 @@ export POST_CTS_TCL = $(RAU_FLOW)/lib/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(RAU_FLOW)/rau_top/route_layers.tcl
 # The stage writes its database even if some overflow is left after the
 # extra iterations, so that the overflow is read and judged before the
-# detailed route, not lost with a failed stage. Fifteen extra iterations
-# left two overflowing edges in top-grt-12; the eighteenth, after which
-# none was left, took about 17 minutes, against 1 to 5 minutes for each
-# before it, and the stage 65 minutes in all.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+# detailed route, not lost with a failed stage.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The repair after global route is left to an ECO on the routed database:
 # its repair_design had done 64,000 of 98,562 nets after 45 minutes, and a
 # batch of 1,000 took up to ten (top-grt-3).
