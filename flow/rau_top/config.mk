@@ -162,9 +162,10 @@ export POST_CTS_TCL = $(RAU_FLOW)/lib/post_cts.tcl
 # ROUTING
 # Global route's layer adjustments (flow/rau_top/route_layers.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(RAU_FLOW)/rau_top/route_layers.tcl
-# The stage writes its database even if some overflow is left after the
-# extra iterations, so that the overflow is read and judged before the
-# detailed route, not lost with a failed stage.
+# With -allow_congestion the router's own step ends with its congestion
+# report even if overflow is left after the extra iterations. The stage
+# still fails in the flow's incremental route after power recovery,
+# which takes no such option (top-grt-13).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The repair after global route is left to an ECO on the routed database:
 # its repair_design had done 64,000 of 98,562 nets after 45 minutes, and a

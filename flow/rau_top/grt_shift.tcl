@@ -33,6 +33,14 @@ proc shift_report {label} {
 }
 shift_report before
 
+# The resizer places each new delay cell through the detailed placer,
+# whose grid a first legalization sets up. Without it the placer stopped
+# the session with a floating point exception in its macro check at the
+# first delay cell added (top-shift-12).
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 source $::env(RAU_SHIFT_BALANCE_TCL)
@@ -42,9 +50,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose
 
-set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
