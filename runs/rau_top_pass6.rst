@@ -100,6 +100,49 @@ Trials on the same placement that were not kept:
   a column buffer): the column balance's target rose from 770.0 to
   891.9 ps from the source.
 
+Shift step (``top-shift-12``)
+-----------------------------
+
+The shift step on ``top-bal-12`` stopped the session with a floating
+point exception in the detailed placer's macro check
+(``dpl::Opendp::pointOffMacro``) at the first delay cell it inserted,
+after it had removed cells from the lane 4 chain. Unlike the balance
+stage, it inserted cells without a first legalization to set up the
+placer's grid. It now legalizes first (commit 0e0e4a6), and run again on
+the same database it added the lane 5 chain's delay cell and ended in
+4 minutes. From ``5_1_shift.log``::
+
+  shift step before: slow hold -378.8 ps, 4 endpoints below 0
+  shift step before: fast hold -65.2 ps, 4 endpoints below 0
+  shift balance: lane5 1 delay cells added, 3 removed, 736.3 ps (810.4 before) against 715.5 ps
+  [INFO RSZ-0032] Inserted 32 hold buffers.
+  shift step after: slow hold 22.5 ps, 0 endpoints below 0
+  shift step after: fast hold 15.0 ps, 0 endpoints below 0
+
+This database (``5_1_grt.odb``) is the one that the detailed route
+starts from.
+
+Seventh pass: the grid halo (``top-place-19`` to ``top-grt-13``)
+----------------------------------------------------------------
+
+With the grid halo change (commit f201525) the top was rebuilt from
+synthesis in a second build folder while the sixth pass's balance stage
+ran: placement (setup +0.1 ps, 81,094 cells) and the tree step (setup
+-22.7 ps, 831 hold buffers, 88,542 cells after it) came out as in the
+sixth pass::
+
+  clock balance tree step after: 24185 sinks, 634.4 to 773.8 ps, p1 648.7, p5 653.0, p50 674.5, p95 687.9, p99 728.9
+
+Its global route ran with the extra iterations capped at 15 (commit
+9e7258c), since the sixth pass's eighteenth had taken 17 minutes. It
+left 13 overflowing edges and, after layer assignment, 5,995 units of
+overflow on M4 to M7 (2,616 on M7, 2,254 on M6), and the flow's
+incremental route after power recovery failed the stage (GRT-0116),
+since that route takes no ``-allow_congestion``. The cap was reverted
+(30 again), and so was the halo change, so that the sixth pass's
+database stays the one that ``make`` continues from; the halo comes back
+with the next rebuild from the floorplan.
+
 The partition's own tree
 ------------------------
 

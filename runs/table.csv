@@ -85,3 +85,7 @@ top-cts-11,rau_top,clock tree (partitions on the trunk; columns balanced by late
 top-cts-12,rau_top,clock tree (subtree balance in the tree step; wide gates at box centre),high,-21.6,-60.8,15.0,,,16277,88278,rau_top_pass6.rst
 top-grt-12,rau_top,global route of top-cts-12 (second try; 18 extra iterations),high,,,,0,,,,rau_top_pass6.rst
 top-bal-12,rau_top,global route balance stage on top-grt-12 (memory inputs padded to 60 ps),high,-47.8,-2376.8,7.9,0,,16842,92982,rau_top_pass6.rst
+top-place-19,rau_top,detailed placement with the 0.9 um grid halo (second build folder),high,0.1,0.0,,,,14923,81094,rau_top_pass6.rst
+top-cts-13,rau_top,clock tree of top-place-19,high,-22.7,-89.5,15.0,,,16311,88542,rau_top_pass6.rst
+top-grt-13,rau_top,global route of top-cts-13 capped at 15 extra iterations (stage failed with GRT-0116),high,,,,5995,,,,rau_top_pass6.rst
+top-shift-12,rau_top,shift step on top-bal-12 (shift hold at SS +22.5 ps),shift,,,15.0,0,,,,rau_top_pass6.rst
