@@ -60,10 +60,16 @@ and `runs/table.csv` the table of runs. The figures come from three sources:
 
 The RTL freeze candidate is commit 2c98592, which adds the clock switch's
 rate guard to 9244fd9; the routed top of the fifth pass is built from
-9244fd9's RTL. The sixth pass (runs/rau_top_pass6.rst) builds the top from
-2c98592's RTL with a spread south strip and a subtree-balanced core tree
-(flow at 12864c2); it has not reached the detailed route yet, so the
-routed figures below are still the fifth pass's.
+9244fd9's RTL. The sixth pass (runs/rau_top_pass6.rst, flow at 0e0e4a6)
+builds the top from 2c98592's RTL with the south strip's centre spread and
+the core tree balanced subtree by subtree in the tree step: its global
+route ends with no overflow (`top-grt-12`), and after the balance stage
+(`top-bal-12`) the core tree's sinks lie at about 549 to 666 ps from the
+mux at SS on the global routes, p95 597 ps, with setup at -47.8 ps in
+`high` and hold at +7.9 ps at FF. Its shift step (`top-shift-12`) wrote
+the database that the detailed route starts from; that route had not
+ended when this pass landed, so the routed figures below are still the
+fifth pass's.
 
 ## Targets
 
@@ -145,34 +151,46 @@ project's own checks):
   (`top-route-6`, 4 h 27 min, 46.9 GB), nearly all in the south strip
   between x 300 and 600 um, where the release engine, read mux and egress
   sit, though global route had no overflow there. The first pass left
-  1,058 at x 540 to 570 um.
+  1,058 at x 540 to 570 um. The sixth pass caps the placer's density over
+  that area (40 to 48% after global placement, 25 to 30% under the
+  macros, against 50 to 70% and 40 to 60%); its detailed route had not
+  ended when it landed.
 - Hold at the top: -51.5 ps at FF on the final database, at the bank
   memories' write inputs from the partitions (TNS -13.2 ns), where the
   global routes' estimate had read +12.7 ps. The route ECO adds no buffer:
   the router's rerun on a routed database stopped with DRT-1231 on
   untouched pins in a partition trial, so the ECO repairs setup by
-  threshold-voltage swaps alone (setup -126.0 to -7.3 ps).
+  threshold-voltage swaps alone (setup -126.0 to -7.3 ps). The sixth
+  pass pads the memory inputs to 60 ps on the global routes (1,828
+  inputs, 2,446 delay cells).
 - The top's core tree, read flat on the routed levels: 508.9 to 699.9 ps
   from the mux at SS, skew 191.0 ps (first pass 554.0 to 1,102.3 ps, skew
   548.4 ps). The top's own sinks are the latest (581 to 700 ps), the
   partitions arrive in the order of the chain that feeds their clock pins
   from the west, and every sink has 15 to 19 clock cells between it and
-  the mux, so stages must come out of every path: a double-width M6 feed
-  and trunk with fewer hops, one level fewer below the columns, and the
-  partitions' pins fed from a balanced point.
+  the mux. The sixth pass hangs the partitions' pins on the trunk and
+  balances the tree subtree by subtree in the tree step as well: on its
+  global routes the sinks lie at about 549 to 666 ps from the mux, p95
+  597 ps, with the partitions' registers the latest. The plan's double-width
+  trunk has no legal width on M6, whose width table allows 0.032 um and
+  then 0.16 um.
 - Flat timing on the routed levels: `high` setup -214.7 ps at SS against
   -0.1 ps hierarchical, since the partitions' registers arrive up to
   128 ps apart while their views assume one latency; hold -58.2 ps at FF.
 - The partition's own core tree is 59 ps longer and 34 ps wider than the
   plan's 100 ps and 20 ps, and its hold at FF (+1.7 ps) leaves less than
   the few ps that flat timing reads worse inside a block.
-- The rate guard's RTL (freeze candidate 2c98592) is laid out to the
-  global route and its balance stage (sixth pass, runs/rau_top_pass6.rst),
+- The rate guard's RTL (freeze candidate 2c98592) is laid out to the end
+  of the global route's shift step (sixth pass, runs/rau_top_pass6.rst),
   not yet routed in detail.
 - The top's static drop on VSS comes from the first row above the bank
-  row, whose ground rail lost its vias to the memory grid's 1 um halo; the
-  0.9 um halo of commit f201525 puts them back in the grid step, and the
-  top built with it (seventh pass) has not reached sign-off's ir check.
+  row, whose ground rail lost its vias to the memory grid's 1 um halo. A
+  0.9 um halo puts them back in the grid step (commit f201525), but it was
+  taken out again (e41c60a) so that the sixth pass's database can be
+  routed; it returns with the next rebuild from the floorplan.
+- The partitions' registers are the core tree's latest sinks: their own
+  tree takes 116 to 171 ps from the port, against the plan's 100 ps and
+  20 ps, and the root's net and the gate-to-tap hop are its slowest steps.
 - `make signoff` from a clean checkout has not been run or timed. On a
   kept build folder the top's detailed route to GDS took 5 h 7 min in
   this pass; from an empty one the chain to the detailed route took about
