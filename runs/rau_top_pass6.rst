@@ -122,6 +122,40 @@ the same database it added the lane 5 chain's delay cell and ended in
 This database (``5_1_grt.odb``) is the one that the detailed route
 starts from.
 
+Detailed route (``top-route-7``, stopped)
+-----------------------------------------
+
+``make route-top FLOW_CORES=10`` started the detailed route on it at the
+end of the session. Iteration 0 took 38 min 31 s (42.5 GB at its peak)
+and was stopped early in iteration 1, so that the pass could land. The
+counts that the router printed during iteration 0, against the fifth
+pass's at the same points (``top-route-6``):
+
+===========  ===============  ===============
+iteration 0  ``top-route-6``  ``top-route-7``
+===========  ===============  ===============
+10%          4,792            4,947
+20%          37,123           32,797
+30%          37,898           33,892
+40%          42,082           39,052
+50%          71,508           66,639
+60%          74,818           70,252
+70%          90,007           84,076
+80%          90,150           84,491
+90%          92,750           86,831
+100%         105,966          98,864
+after it     122,001          114,311
+===========  ===============  ===============
+
+The spread placement takes only about 6% off the violations that the
+first iteration meets, and the jumps still come between 40 and 50% and
+between 60 and 70% of the die's workers, so the router still finds the
+same places hard while its global route shows no overflow. Whether the
+later iterations clear them faster than the fifth pass's (52,582 after
+iteration 1, 7,184 after 10) is not known. The database
+``5_1_grt.odb`` stays in the build folder, and ``make gds-top`` starts
+the detailed route from it again.
+
 Seventh pass: the grid halo (``top-place-19`` to ``top-grt-13``)
 ----------------------------------------------------------------
 

@@ -89,3 +89,4 @@ top-place-19,rau_top,detailed placement with the 0.9 um grid halo (second build 
 top-cts-13,rau_top,clock tree of top-place-19,high,-22.7,-89.5,15.0,,,16311,88542,rau_top_pass6.rst
 top-grt-13,rau_top,global route of top-cts-13 capped at 15 extra iterations (stage failed with GRT-0116),high,,,,5995,,,,rau_top_pass6.rst
 top-shift-12,rau_top,shift step on top-bal-12 (shift hold at SS +22.5 ps),shift,,,15.0,0,,,,rau_top_pass6.rst
+top-route-7,rau_top,detailed route of top-shift-12 (stopped in iteration 1; 114311 after iteration 0; no database),high,,,,,114311,,,rau_top_pass6.rst

@@ -67,9 +67,10 @@ route ends with no overflow (`top-grt-12`), and after the balance stage
 (`top-bal-12`) the core tree's sinks lie at about 549 to 666 ps from the
 mux at SS on the global routes, p95 597 ps, with setup at -47.8 ps in
 `high` and hold at +7.9 ps at FF. Its shift step (`top-shift-12`) wrote
-the database that the detailed route starts from; that route had not
-ended when this pass landed, so the routed figures below are still the
-fifth pass's.
+the database that the detailed route starts from. That route
+(`top-route-7`) was stopped in its second iteration when this pass
+landed, with 114,311 violations after the first (122,001 in the fifth
+pass), so the routed figures below are still the fifth pass's.
 
 ## Targets
 
@@ -153,8 +154,9 @@ project's own checks):
   sit, though global route had no overflow there. The first pass left
   1,058 at x 540 to 570 um. The sixth pass caps the placer's density over
   that area (40 to 48% after global placement, 25 to 30% under the
-  macros, against 50 to 70% and 40 to 60%); its detailed route had not
-  ended when it landed.
+  macros, against 50 to 70% and 40 to 60%), which took only 6% off the
+  detailed route's first iteration (114,311 violations against 122,001);
+  that route was stopped in its second iteration.
 - Hold at the top: -51.5 ps at FF on the final database, at the bank
   memories' write inputs from the partitions (TNS -13.2 ns), where the
   global routes' estimate had read +12.7 ps. The route ECO adds no buffer:
