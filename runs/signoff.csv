@@ -16,3 +16,8 @@ rau_port,setup_slack_ns,0.117748
 rau_port,synth_cells,10729
 rau_port,timed_endpoints,21803
 rau_port,wire_length_um,87317
+rau_top,bench_cell_latency_cycles,29
+rau_top,bench_egress_words_per_kcycle,1000
+rau_top,bench_hairpin_heavy_words_per_kcycle,491
+rau_top,bench_one_context_words_per_kcycle,645
+rau_top,synth_cells,69457
