@@ -4,9 +4,10 @@ source $::env(RAU_FLOW)/lib/macro_clocks.tcl
 # CLOCK TREES BY HAND
 # The tree builder gives each clock gate a tree of its own and then pads
 # the free registers with delay buffers to match, which cost 250 ps of
-# insertion. Here every register sits below root, branch and a tap
-# buffer, and gated registers below a clock gate between branch and tap.
-# Gates wider than RAU_TREE_GATE_REGISTERS hang on the root instead.
+# insertion. Here every register sits three cells below the port: root,
+# branch and a tap buffer for free registers, root, branch and its own
+# clock gate for registers behind a small gate, and root, gate and tap
+# behind a gate wider than RAU_TREE_GATE_REGISTERS.
 
 # Weighted bisection along the longer side, to groups of at most limit.
 # A point is {x y iterm weight}.
@@ -56,8 +57,11 @@ proc pin_point {iterm weight} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm $weight]
 }
 
-proc place_buffer {name x y} {
-    set master [[ord::get_db] findMaster $::env(RAU_TREE_BUFFER)]
+proc place_buffer {name x y {master_name ""}} {
+    if {$master_name eq ""} {
+        set master_name $::env(RAU_TREE_BUFFER)
+    }
+    set master [[ord::get_db] findMaster $master_name]
     set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
@@ -69,12 +73,15 @@ proc place_buffer {name x y} {
 
 # One buffer at the centre of each group, driving the group. Returns the
 # buffers' inputs as points.
-proc drive_groups {groups prefix} {
-    set weight [input_load $::env(RAU_TREE_BUFFER) A]
+proc drive_groups {groups prefix {master ""}} {
+    if {$master eq ""} {
+        set master $::env(RAU_TREE_BUFFER)
+    }
+    set weight [input_load $master A]
     set inputs {}
     foreach group $groups {
         lassign [centre $group] x y
-        set buffer [place_buffer ${prefix}_[llength $inputs] $x $y]
+        set buffer [place_buffer ${prefix}_[llength $inputs] $x $y $master]
         set net [[$buffer findITerm Y] getNet]
         foreach point $group {
             [lindex $point 2] disconnect
@@ -94,6 +101,7 @@ proc build_tree {clock} {
     set registers {}
     set gates {}
     set wide_gates {}
+    set direct 0
     foreach iterm [clock_sinks $port_net] {
         set inst [$iterm getInst]
         if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -102,9 +110,20 @@ proc build_tree {clock} {
         }
         set gated [[$inst findITerm GCLK] getNet]
         set loads [lmap load [clock_sinks $gated] {pin_point $load 1.0}]
+        # A small gate moves to the middle of its registers and drives them
+        # itself, which saves the tap level (about 25 ps at SS).
+        if {[llength $loads] <= $::env(RAU_TREE_GATE_DIRECT)} {
+            $inst swapMaster [[ord::get_db] findMaster $::env(RAU_TREE_DIRECT_GATE)]
+            lassign [centre $loads] x y
+            $inst setLocation $x $y
+            lappend gates [pin_point $iterm [input_load $::env(RAU_TREE_DIRECT_GATE) CLK]]
+            incr direct
+            continue
+        }
         if {[llength $loads] <= $::env(RAU_TREE_GATE_REGISTERS)} {
-            # Driven straight from the gate, registers spread over 20 um
-            # saw 100 ps of clock slew at SS, so a tap drives them.
+            # Driven straight from an ICGx5 at its placed spot, registers
+            # spread over 20 um saw 100 ps of clock slew at SS, so a tap
+            # drives a larger group.
             $inst swapMaster [[ord::get_db] findMaster $::env(RAU_TREE_GATE)]
             set taps [drive_groups [split_points $loads $::env(RAU_TREE_TAP_REGISTERS)] ${clock}_gate_tap_[llength $gates]]
             foreach tap $taps {
@@ -128,14 +147,20 @@ proc build_tree {clock} {
 
     # TAPS AND BRANCHES
     set taps [drive_groups [split_points $registers $::env(RAU_TREE_TAP_REGISTERS)] ${clock}_tap]
-    set branches [drive_groups [split_points [concat $taps $gates] $::env(RAU_TREE_BRANCH_LOAD)] ${clock}_branch]
+    set branches [drive_groups [split_points [concat $taps $gates] $::env(RAU_TREE_BRANCH_LOAD)] ${clock}_branch $::env(RAU_TREE_BRANCH_BUFFER)]
 
     # ROOT
-    # The root stands at the centre of its loads, and the port drives
-    # the wire to it.
+    # The loads crowd at the east end, where the filter's gated registers
+    # sit, so the root's wire is slowest there. The root is tried at nine
+    # points from the middle of its loads' box to their mean and stays
+    # where its latest load is earliest.
     set loads [concat $branches $wide_gates]
-    lassign [centre $loads] x y
-    set root [place_buffer ${clock}_root $x $y]
+    set xs [lmap point $loads {lindex $point 0}]
+    set ys [lmap point $loads {lindex $point 1}]
+    set box_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set box_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [centre $loads] mean_x mean_y
+    set root [place_buffer ${clock}_root $box_x $box_y $::env(RAU_TREE_ROOT_BUFFER)]
     set root_net [[$root findITerm Y] getNet]
     foreach point $loads {
         [lindex $point 2] disconnect
@@ -143,8 +168,33 @@ proc build_tree {clock} {
     }
     [$root findITerm A] connect $port_net
 
+    set load_pins [lmap point $loads {
+        set iterm [lindex $point 2]
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    set_propagated_clock [all_clocks]
+    set master [$root getMaster]
+    set best {}
+    foreach step {0 1 2 3 4 5 6 7 8} {
+        set x [expr {round($box_x + ($mean_x - $box_x) * $step / 8.0)}]
+        set y [expr {round($box_y + ($mean_y - $box_y) * $step / 8.0)}]
+        $root setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        estimate_parasitics -placement
+        set latest 0.0
+        foreach pin $load_pins {
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+        if {![llength $best] || $latest < [lindex $best 0]} {
+            set best [list $latest $x $y]
+        }
+    }
+    lassign $best latest x y
+    $root setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    puts [format "clock tree %s: root at %.1f %.1f um, latest root load at %.1f ps" \
+        $clock [expr {$x / 1000.0}] [expr {$y / 1000.0}] $latest]
+
     puts "clock tree $clock: [llength $registers] registers on [llength $taps] taps,\
-        [llength $gates] gates, [llength $wide_gates] wide gates on the root, [llength $branches] branches"
+        [llength $gates] gates ($direct driving their registers), [llength $wide_gates] wide gates on the root, [llength $branches] branches"
 }
 
 foreach clock $::env(RAU_TREE_CLOCKS) {

@@ -62,8 +62,9 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE
-# Both trees are built by hand: root, branch, clock gate where there is
-# one, and a tap buffer over at most 12 registers. The tree builder gave each
+# Both trees are built by hand, three cells deep from the port: root,
+# branch and a tap buffer over at most 12 registers, or root, branch and a
+# clock gate that drives its own 16 registers. The tree builder gave each
 # clock gate a tree of its own and padded the free registers to match,
 # 208 to 266 ps at SS. Tree buffers and gates are SLVT, about 20 ps
 # faster than LVT. The tree step's own repair is skipped, and POST_CTS_TCL
@@ -74,13 +75,20 @@ export RAU_MACRO_TAP = BUFx12f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(RAU_FLOW)/rau_port/clock_tree.tcl
 export POST_CTS_TCL = $(RAU_FLOW)/lib/post_cts.tcl
 export RAU_TREE_CLOCKS = cclk lclk
+export RAU_TREE_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+export RAU_TREE_BRANCH_BUFFER = BUFx24_ASAP7_75t_SL
 export RAU_TREE_BUFFER = BUFx16f_ASAP7_75t_SL
+export RAU_TREE_DIRECT_GATE = ICGx8DC_ASAP7_75t_SL
 export RAU_TREE_GATE = ICGx5_ASAP7_75t_SL
 export RAU_TREE_WIDE_GATE = ICGx8DC_ASAP7_75t_SL
+export RAU_TREE_GATE_DIRECT = 16
 export RAU_TREE_GATE_REGISTERS = 32
 export RAU_TREE_TAP_REGISTERS = 12
 export RAU_TREE_WIDE_TAP_REGISTERS = 32
-export RAU_TREE_BRANCH_LOAD = 30
+# Input capacitance in fF that one branch drives. A gate's clock pin
+# (5.9 fF on ICGx8DC) weighs 2.5 times a buffer's, so the core tree gets
+# 17 branches and the lane tree 4.
+export RAU_TREE_BRANCH_LOAD = 40
 export RAU_CLOCK_BALANCE_TCL = $(RAU_FLOW)/rau_port/leaf_sizes.tcl
 export RAU_BALANCE_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export RAU_BALANCE_GATES = ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
