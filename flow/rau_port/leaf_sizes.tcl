@@ -1,7 +1,8 @@
 # LEAF SIZES
 # Every tap buffer and clock gate that drives registers takes, from its
 # own list of sizes, the one whose registers' mean late arrival lies
-# nearest the mean of their clock. Two rounds, since the mean moves.
+# nearest the mean of their clock. Three rounds, since the mean and the
+# branch loads move (the third still resizes about ten leaves).
 set sizes [dict create \
     BUF $::env(RAU_BALANCE_BUFFERS) \
     ICG $::env(RAU_BALANCE_GATES)]
@@ -44,7 +45,7 @@ foreach pin $sinks {
     }
 }
 
-foreach round {1 2} {
+foreach round {1 2 3} {
     set targets {}
     foreach clock $::env(RAU_TREE_CLOCKS) {
         set pins {}
