@@ -168,6 +168,18 @@ proc build_tree {clock} {
     }
     [$root findITerm A] connect $port_net
 
+    # A point within 3 um of a macro moves to the nearer side of the macro
+    # row. Beside the macro's halo the rails are fed from one side only,
+    # and the root there read 1.36% of static drop against 1%.
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set clearance [expr {3 * $dbu}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+
     set load_pins [lmap point $loads {
         set iterm [lindex $point 2]
         get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -178,6 +190,14 @@ proc build_tree {clock} {
     foreach step {0 1 2 3 4 5 6 7 8} {
         set x [expr {round($box_x + ($mean_x - $box_x) * $step / 8.0)}]
         set y [expr {round($box_y + ($mean_y - $box_y) * $step / 8.0)}]
+        foreach box $macros {
+            if {$x > [$box xMin] - $clearance && $x < [$box xMax] + $clearance
+                && $y > [$box yMin] - $clearance && $y < [$box yMax] + $clearance} {
+                set below [expr {[$box yMin] - $clearance}]
+                set above [expr {[$box yMax] + $clearance}]
+                set y [expr {$y - $below < $above - $y ? $below : $above}]
+            }
+        }
         $root setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         estimate_parasitics -placement
         set latest 0.0
