@@ -168,16 +168,30 @@ proc build_tree {clock} {
     }
     [$root findITerm A] connect $port_net
 
-    # A point within 3 um of a macro moves to the nearer side of the macro
-    # row. Beside the macro's halo the rails are fed from one side only,
-    # and the root there read 1.36% of static drop against 1%.
+    # A point in the FIFO macros' row moves sideways to 8 um past the
+    # row's nearer end. Beside a macro the rails are fed from one side and
+    # the first VDD strap stands about 10 um away: the root at the east
+    # macro's edge read 1.36% of static drop against 1%, and below the row
+    # its wire to the gated registers took 33 ps once routed.
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set clearance [expr {3 * $dbu}]
-    set macros {}
+    set row {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
-            lappend macros [$inst getBBox]
+            set box [$inst getBBox]
+            if {![llength $row]} {
+                set row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            lassign $row row_x0 row_y0 row_x1 row_y1
+            set row [list [expr {min($row_x0, [$box xMin])}] [expr {min($row_y0, [$box yMin])}] \
+                [expr {max($row_x1, [$box xMax])}] [expr {max($row_y1, [$box yMax])}]]
         }
+    }
+    if {[llength $row]} {
+        lassign $row row_x0 row_y0 row_x1 row_y1
+        set row_x0 [expr {$row_x0 - 8 * $dbu}]
+        set row_x1 [expr {$row_x1 + 8 * $dbu}]
+        set row_y0 [expr {$row_y0 - 3 * $dbu}]
+        set row_y1 [expr {$row_y1 + 3 * $dbu}]
     }
 
     set load_pins [lmap point $loads {
@@ -190,13 +204,8 @@ proc build_tree {clock} {
     foreach step {0 1 2 3 4 5 6 7 8} {
         set x [expr {round($box_x + ($mean_x - $box_x) * $step / 8.0)}]
         set y [expr {round($box_y + ($mean_y - $box_y) * $step / 8.0)}]
-        foreach box $macros {
-            if {$x > [$box xMin] - $clearance && $x < [$box xMax] + $clearance
-                && $y > [$box yMin] - $clearance && $y < [$box yMax] + $clearance} {
-                set below [expr {[$box yMin] - $clearance}]
-                set above [expr {[$box yMax] + $clearance}]
-                set y [expr {$y - $below < $above - $y ? $below : $above}]
-            }
+        if {[llength $row] && $x > $row_x0 && $x < $row_x1 && $y > $row_y0 && $y < $row_y1} {
+            set x [expr {$x - $row_x0 < $row_x1 - $x ? $row_x0 : $row_x1}]
         }
         $root setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         estimate_parasitics -placement

@@ -91,7 +91,10 @@ export RAU_TREE_WIDE_TAP_REGISTERS = 32
 export RAU_TREE_BRANCH_LOAD = 40
 export RAU_CLOCK_BALANCE_TCL = $(RAU_FLOW)/rau_port/leaf_sizes.tcl
 export RAU_BALANCE_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-export RAU_BALANCE_GATES = ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+# A gate that drives its 16 registers as an ICGx5 gave 61.6 ps of clock
+# slew at TT in shift (sign-off's limit 60), so gates keep the two
+# strongest sizes.
+export RAU_BALANCE_GATES = ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
