@@ -66,8 +66,8 @@ Fix
   its loads, against 11.0 to 28.5 ps with the root at the box centre
   (``port-cts-7``).
 - The leaf sizing runs three rounds instead of two. The third round
-  still resizes 27 to 59 leaves, and with two the latest sink was 5 ps
-  later.
+  still resized 27 to 59 leaves in the routed runs (the script's comment
+  says about ten), and with two the latest sink was 5 ps later.
 - The root keeps clear of the FIFO macros' row, and clock gates keep their
   two strongest sizes (see below).
 
@@ -172,8 +172,8 @@ clock slew at TT       pass            pass            61.6 ps         pass
   root's latest load was 83.4 ps, against 77.8 ps for ``port-final-10``.
 
 ``port-final-12`` is the database that the build holds and the one we
-hand on. It keeps the timing and drop checks, and it halves the spread at
-neither corner's cost to setup or hold, but it does not shorten the tree.
+hand on. It passes sign-off's timing and drop checks and narrows the
+spread (32.2 against 50.4 ps at SS), but it does not shorten the tree.
 ``port-final-10`` shows what the tree itself can give once the root has
 power beside the macro row.
 
@@ -194,8 +194,10 @@ What was run
 - Sign-off on ``port-final-12``: ``--only ir,timing`` passed whole
   (setup +132.3 ps, hold +9.2 ps, static drop 0.73% and 0.84%). The
   other checks were not run on it.
-- The partition views of ``port-final-12`` were started at the end of
-  this pass (``make views-port``), and the top has not read them.
+- The partition views of ``port-final-12`` were not written. The views
+  run was stopped at its start, because an edit to a comment in
+  flow/rau_port/leaf_sizes.tcl had changed the tree stage's stamp and
+  make began to rebuild from the tree step. The edit was dropped.
 - Not run: flat timing across the hierarchy and the top's clock check,
   since the top has not been built against these views; the rate switch
   simulation; a whole sign-off run with ``--record``. The record check
