@@ -194,9 +194,10 @@ What was run
 - Sign-off on ``port-final-12``: ``--only ir,timing`` passed whole
   (setup +132.3 ps, hold +9.2 ps, static drop 0.73% and 0.84%). The
   other checks were not run on it.
-- The partition views of ``port-final-12`` were not written. The views
-  run was stopped at its start, because an edit to a comment in
-  flow/rau_port/leaf_sizes.tcl had changed the tree stage's stamp and
+- The partition views of ``port-final-12`` were written (``make
+  views-port``, one corner a session), and the top has not read them. A
+  first views run was stopped at its start, because an edit to a comment
+  in flow/rau_port/leaf_sizes.tcl had changed the tree stage's stamp and
   make began to rebuild from the tree step. The edit was dropped.
 - Not run: flat timing across the hierarchy and the top's clock check,
   since the top has not been built against these views; the rate switch
