@@ -90,3 +90,22 @@ top-cts-13,rau_top,clock tree of top-place-19,high,-22.7,-89.5,15.0,,,16311,8854
 top-grt-13,rau_top,global route of top-cts-13 capped at 15 extra iterations (stage failed with GRT-0116),high,,,,5995,,,,rau_top_pass6.rst
 top-shift-12,rau_top,shift step on top-bal-12 (shift hold at SS +22.5 ps),shift,,,15.0,0,,,,rau_top_pass6.rst
 top-route-7,rau_top,detailed route of top-shift-12 (stopped in iteration 1; 114311 after iteration 0; no database),high,,,,,114311,,,rau_top_pass6.rst
+port-cts-3,rau_port,clock tree trial: small gates drive their registers; root at the mean; 26 BUFx16f branches (core 127.9-168.4 ps at SS on the placement estimate),high,,,,,,,,rau_port_tree.rst
+port-cts-4,rau_port,clock tree trial: BUFx24 root at the box centre; 26 BUFx16f branches (core 115.0-166.8 ps),high,,,,,,,,rau_port_tree.rst
+port-cts-5,rau_port,clock tree trial: as port-cts-4 with 14 branches (core 109.3-144.7 ps),high,,,,,,,,rau_port_tree.rst
+port-cts-6,rau_port,clock tree trial: 8 BUFx24 branches; small gates as ICGx5 (core 107.7-146.9 ps),high,,,,,,,,rau_port_tree.rst
+port-cts-7,rau_port,clock tree trial: 17 BUFx24 branches; small gates as ICGx8DC (core 110.1-143.5 ps),high,,,,,,,,rau_port_tree.rst
+port-cts-8,rau_port,clock tree trial: as port-cts-7 with the root at the mean (core 124.8-157.7 ps),high,,,,,,,,rau_port_tree.rst
+port-cts-9,rau_port,clock tree trial: root and two spine buffers (core 122.3-153.6 ps),high,,,,,,,,rau_port_tree.rst
+port-cts-10,rau_port,clock tree trial: two roots on the pin (core 119.9-155.7 ps),high,,,,,,,,rau_port_tree.rst
+port-cts-11,rau_port,clock tree trial: leaves sized to the latest group (core 108.9-151.1 ps),high,,,,,,,,rau_port_tree.rst
+port-cts-12,rau_port,clock tree trial: as port-cts-7 with the root searched and three leaf rounds (core 124.8-145.3 ps),high,,,,,,,,rau_port_tree.rst
+port-cts-13,rau_port,clock tree trial: as port-cts-12 with 24 branches (core 129.3-157.8 ps),high,,,,,,,,rau_port_tree.rst
+port-cts-14,rau_port,clock tree trial: leaves sized by their extreme sinks (core 124.8-150.6 ps),high,,,,,,,,rau_port_tree.rst
+port-cts-15,rau_port,clock tree at ecaf886 (core 124.8-150.5 ps); run stopped in global route,high,,,,,,,,rau_port_tree.rst
+port-cts-16,rau_port,clock tree at 4c6c979 (core 124.8-145.3 ps at SS on the placement estimate),high,,,,,,,,rau_port_tree.rst
+port-cts-17,rau_port,clock tree at bae844f (core 115.0-141.8 ps at SS on the placement estimate),high,,,,,,,,rau_port_tree.rst
+port-cts-18,rau_port,clock tree at 708cb90 (core 129.6-150.4 ps at SS on the placement estimate),high,,,,,,,,rau_port_tree.rst
+port-final-10,rau_port,final at 4c6c979 (core tree 120.3-144.4 ps at SS; sign-off ir failed at 1.36%),high,130.2,0.0,8.8,0,0,,,rau_port_tree.rst
+port-final-11,rau_port,final at bae844f (core tree 108.5-152.1 ps at SS; sign-off clock slew 61.6 ps at TT in shift),high,129.2,0.0,10.3,0,0,,,rau_port_tree.rst
+port-final-12,rau_port,final at 708cb90 (core tree 124.5-156.6 ps at SS; sign-off ir and timing pass; other checks not run),high,132.3,0.0,9.2,0,0,,,rau_port_tree.rst
