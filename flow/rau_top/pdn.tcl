@@ -84,15 +84,21 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells rau_port
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # MEMORIES
-# Their supply pins are M4 bars, reached by the M5 straps above them.
+# Their supply pins are M4 bars, reached by the M5 straps above them. The
+# halo stays under 1 um: at 1 um it reached the ground rail of the first
+# row above the bank row (at 151.2 um, the memories' top edge plus the
+# 1 um row halo), whose vias to M5 were then left out, so that the row's
+# cells drew their ground along the M1 and M2 rail.
+# Sign-off's drop analysis put the worst VSS drop there, 16.3 mV at
+# x 802 um (top-final-2), with VDD at 3.7 mV in the same place.
 define_pdn_grid -name memory -voltage_domains CORE -macro \
-    -cells {fakeram_256x128 fakeram_256x64} -halo {1.0 1.0 1.0 1.0}
+    -cells {fakeram_256x128 fakeram_256x64} -halo {0.9 0.9 0.9 0.9}
 add_pdn_connect -grid memory -layers {M4 M5}
 
 # The window register files draw the most current for their width, so a
 # wide pair over the middle of their bars replaces the core straps.
 define_pdn_grid -name register_file -voltage_domains CORE -macro \
-    -cells fakeregfile_64x64 -halo {1.0 1.0 1.0 1.0}
+    -cells fakeregfile_64x64 -halo {0.9 0.9 0.9 0.9}
 add_pdn_stripe -grid register_file -layer M5 -width 0.408 -spacing 0.072 -pitch 8.0 -offset 3.94 \
     -number_of_straps 1
 add_pdn_connect -grid register_file -layers {M4 M5}
