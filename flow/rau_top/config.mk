@@ -88,6 +88,7 @@ export PLACE_DENSITY = 0.55
 # and one of 55% about 30%.
 export PRE_GLOBAL_PLACE_TCL = $(RAU_FLOW)/rau_top/place_density.tcl
 export RAU_DENSITY_AREAS = {260 0.5 620 53 80} {260 53 620 66.2 55}
+export RAU_PAIR_CHANNEL_DENSITY = 30
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 

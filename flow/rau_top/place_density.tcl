@@ -16,3 +16,26 @@ foreach area $::env(RAU_DENSITY_AREAS) {
     create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density
     puts "placement density: at most $density% in $x1 $y1 $x2 $y2"
 }
+
+# BANK PAIR CHANNELS
+# The channels inside the bank pairs next to the centre held 300 to 360
+# um2 of cells on the sixth pass's global routes (234 to 418 flops of the
+# read path, register block and hairpin, and the hold buffers) against 23
+# to 56 um2 at the row's ends, beside the 534 memory pins that face each
+# channel; the detailed router's violations gathered there (x 430 to 455
+# um held 2,700 of the fifth pass's 7,184). Each channel is capped so that
+# other logic stays in the south strip.
+set block [ord::get_db_block]
+foreach low [$block getInsts] {
+    if {![string match u_bank*.u_ram_lo.* [$low getName]] || ![[$low getMaster] isBlock]} {
+        continue
+    }
+    regsub {u_ram_lo} [$low getName] u_ram_hi high_name
+    set high [$block findInst $high_name]
+    set x1 [expr {[[$low getBBox] xMax] / 1000.0}]
+    set x2 [expr {[[$high getBBox] xMin] / 1000.0}]
+    set y1 [expr {[[$low getBBox] yMin] / 1000.0}]
+    set y2 [expr {[[$low getBBox] yMax] / 1000.0}]
+    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $::env(RAU_PAIR_CHANNEL_DENSITY)
+    puts "placement density: at most $::env(RAU_PAIR_CHANNEL_DENSITY)% in [$low getName] channel $x1 $y1 $x2 $y2"
+}
