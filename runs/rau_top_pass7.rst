@@ -1,0 +1,79 @@
+Seventh pass: the bank pair channels kept for the macros' pins
+=============================================================
+
+The sixth pass's detailed route (``top-route-8``, runs/rau_top_pass6.rst)
+still met most of its violations at the bank pairs next to the centre
+and in the south strip under them. This pass keeps other logic out of
+those channels and carries the grid halo fix (0.9 um, commit f201525) that
+the sixth pass's drop analysis called for. It is built in a second build
+folder from the RTL freeze candidate (2c98592), with the partition of the
+sixth pass.
+
+Where the router works
+----------------------
+
+The router's report after iteration 5 of ``top-route-8`` (8,111
+violations) puts them in 10 um columns at x 500 to 590 um in the south
+strip (3,800), at x 430 to 450 and 540 to 570 um in the bank row (2,300),
+and at x 300 to 340 um (1,000). Those are the channels inside the bank
+pairs of banks 2, 3 and 4 (x 301 to 311, 427 to 437 and 562 to 572 um)
+and the strip below them. Each channel is 10 um wide and faces the pin
+edges of both macros of its pair, 534 signal pins on M4.
+
+The same channels held most of the cells that the bank row takes, read
+on the sixth pass's databases in a scratch session (cell area in the
+channel, fill and taps aside, of about 660 um2 of rows):
+
+======================  ====  =====  =====  =====  =====  =====
+channel (um2)           b0    b2     b3     b4     b5     b7
+======================  ====  =====  =====  =====  =====  =====
+global placement        0     212    272    235    112    0
+after the tree step     2     256    321    301    177    0
+after the balance       43    307    356    328    211    23
+======================  ====  =====  =====  =====  =====  =====
+
+In the three central channels the balance stage's database holds 462
+bank read registers, 155 register block flops, 136 read mux halfway
+flops, 67 hairpin and 57 release engine flops, 1,243 memory hold delay
+cells (HB4xp67) and 1,031 BUFx3. The guides of the global route give
+the same picture: M3 in those channels carries 58 to 71% of its tracks
+(4 to 20% at the row's ends) and M5 40 to 57%.
+
+Placement (``top-place-20``)
+----------------------------
+
+A partial blockage now caps each pair channel at 30% for global
+placement (flow/rau_top/place_density.tcl, RAU_PAIR_CHANNEL_DENSITY), so
+only the cells that the macros' pins need are placed there. The hold
+buffers and delay cells added later still go to the pins.
+
+======================  ====  =====  =====  =====  =====  =====
+channel (um2)           b0    b2     b3     b4     b5     b7
+======================  ====  =====  =====  =====  =====  =====
+global placement        0     57     72     82     44     1
+detailed placement      1     84     81     111    78     1
+after the tree step     15    94     107    133    93     1
+======================  ====  =====  =====  =====  =====  =====
+
+The cells left the channels for the strip's centre columns at x 240 to
+280 and 640 to 680 um (19 to 47% and 10 to 18% of the area in 40 x 11 um
+bins), while the strip's ends stayed empty. The detailed placement's
+repair started from -379 ps in the sixth pass and ended at +0.5 ps here
+(+0.1 ps in ``top-place-18``), 10 min 26 s.
+
+Tree step (``top-cts-14``)
+--------------------------
+
+On the placement estimate the sinks came slightly later than in the
+sixth pass (from the clock source at SS)::
+
+  clock balance tree step before: 24185 sinks, 576.3 to 771.6 ps, p1 596.0, p5 606.2, p50 672.5, p95 713.4, p99 739.6
+  clock balance tree step after: 24185 sinks, 639.9 to 769.8 ps, p1 662.3, p5 670.6, p50 694.0, p95 711.9, p99 733.3
+
+The step's setup repair ended at -30.6 ps (-21.6 ps in ``top-cts-12``)
+and its hold repair at +15.0 ps with 812 buffers (747). The latest sinks
+are the partitions' registers again, ``u_port7`` at 769.8 ps against the
+balance target of 692.6 ps at its pin. A first run of the step was
+killed by the kernel's out-of-memory handler while the sixth pass's
+detailed route peaked at 45 GB beside it; the second ran alone at two
+threads in 22 minutes.
