@@ -156,6 +156,88 @@ iteration 1, 7,184 after 10) is not known. The database
 ``5_1_grt.odb`` stays in the build folder, and ``make gds-top`` starts
 the detailed route from it again.
 
+Detailed route (``top-route-8``)
+--------------------------------
+
+The next session started ``make gds-top FLOW_CORES=10`` from the same
+``5_1_grt.odb``, with the build folder kept, so the flow went straight
+to the detailed route. Its iteration 0 repeated ``top-route-7`` exactly
+(114,311 violations), and the stage ran to its cap in 3 h 54 min 44 s
+(779% of a core, 46.1 GB at its peak), 32 minutes less than the fifth
+pass's:
+
+=========  ==================  ==================
+iteration  ``top-route-6``     ``top-route-8``
+=========  ==================  ==================
+0          122,001             114,311 (39 min)
+1          52,582              42,635 (39 min)
+2          46,128              38,631 (27 min)
+3          19,718              12,662 (23 min)
+4          14,921              9,446 (15 min)
+5          12,904              8,111 (13 min)
+6          11,869              7,288 (12 min)
+7          10,957              6,529 (10 min)
+8          10,133              6,071 (17 min)
+9          9,038               5,590 (13 min)
+10         7,184               4,786 (21 min)
+=========  ==================  ==================
+
+From ``5_2_route.log``, the violations left::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    107      0     49      0    248      0     51      0
+  EOL                  0     83      0     52      0     95      0     45      0     57      0      5
+  Metal Spacing        0     78      0    101      0    156      0     46      0     93      0      5
+  Short                0    380     28    155      4    260      1     48      5   1039      2      8
+  eolKeepOut           0    306      0    189      0    447      0    204      0    393      0     15
+
+In 10 um columns they lie at x 540 to 570 um in the bank row (1,320), at
+x 500 to 590 um in the strip below it (1,750), at x 430 to 450 um in the
+bank row (940), and
+at x 300 to 350 um (400). Those are bank 4's and bank 3's pairs and bank
+2's channel, and the strip under them. The 1,039 shorts on M6 lie over
+bank 4's lower macro and bank 3's upper one (y 100 to 140 um), where
+M6 is the only east-west layer. Of the named nets, the bank write data
+(``bank_bw_data``) and the read data of bank 2 to 5 and of the slot and
+window macros meet most of them. The spread south strip shifted the
+violations, but the central bank pairs' channels and the M6 over their
+macros still hold them (the seventh pass takes the channels up).
+
+Route ECO and finish (``top-eco-2``, ``top-final-3``)
+-----------------------------------------------------
+
+The route ECO swapped the threshold voltage of 425 cells on the
+extracted routes (``5_4_eco.log``)::
+
+  ECO before slow setup_wns -97.1 setup_tns -11051.0 hold_wns 19.5 hold_tns 0.0
+  ECO before fast setup_wns 104.1 setup_tns 0.0 hold_wns -24.1 hold_tns -305.3
+  ECO after slow setup_wns -10.2 setup_tns -22.0 hold_wns 19.5 hold_tns 0.0
+  ECO after fast setup_wns 132.3 setup_tns 0.0 hold_wns -24.1 hold_tns -321.0
+
+and the flow's final report on the finished database (``6_report.log``)::
+
+  TIMING high slow setup_wns 3.2 setup_tns 0.0 hold_wns -5.2 hold_tns -5.2
+  TIMING high fast setup_wns 177.2 setup_tns 0.0 hold_wns -24.0 hold_tns -460.9
+  CELLS 93005 area 16843.7 um2 slvt 3.9%
+
+From the detailed route's end to GDS took 45 minutes (extraction, ECO,
+finish, GDS merge).
+
+Sign-off on the routed top
+--------------------------
+
+Sign-off ran in groups with ``--only`` and ``--record`` on the final
+database (``top-final-3``):
+
+- lock, design, bench (25 of 25 runs), coverage (lines 99.5%, branches
+  98.8% by the design's own bench alone), mutants (76.7% and 75.0% by the
+  bench alone, survivors 21 and 22 as before) pass, run on the
+  synthesized netlist before the route ended; size is open (64,502
+  cells against 48,000).
+- structure, equiv, crossings (13 of 13), gatesim (22 of 22, on the
+  synthesized and the final netlist) and rtl pass.
+- grid and placement pass.
+
 Seventh pass: the grid halo (``top-place-19`` to ``top-grt-13``)
 ----------------------------------------------------------------
 

@@ -77,3 +77,26 @@ balance target of 692.6 ps at its pin. A first run of the step was
 killed by the kernel's out-of-memory handler while the sixth pass's
 detailed route peaked at 45 GB beside it; the second ran alone at two
 threads in 22 minutes.
+
+Global route (``top-grt-14``, ``top-grt-15``)
+---------------------------------------------
+
+The first global route ran beside the sixth pass's detailed route and was
+killed by the kernel's out-of-memory handler in its twelfth extra
+iteration, when the router's database write took the machine to its
+limit. Up to there it had met far less overflow than the sixth pass's
+second try (``top-grt-12``), counted in the congestion reports that the
+router writes every five extra iterations:
+
+============================  ==============  ==============
+congested gcells              ``top-grt-12``  ``top-grt-14``
+============================  ==============  ==============
+after 5 extra iterations      3,118           1,059
+after 10 extra iterations     92              23
+============================  ==============  ==============
+
+It was started again alone (``top-grt-15``) and repeated those counts; it
+had not ended when this pass landed, so the balance stage, the shift step
+and the detailed route of this pass are still to run. The build folder of
+this pass holds its tree step's database, from which ``make`` starts the
+global route again.

@@ -109,3 +109,10 @@ port-cts-18,rau_port,clock tree at 708cb90 (core 129.6-150.4 ps at SS on the pla
 port-final-10,rau_port,final at 4c6c979 (core tree 120.3-144.4 ps at SS; sign-off ir failed at 1.36%),high,130.2,0.0,8.8,0,0,,,rau_port_tree.rst
 port-final-11,rau_port,final at bae844f (core tree 108.5-152.1 ps at SS; sign-off clock slew 61.6 ps at TT in shift),high,129.2,0.0,10.3,0,0,,,rau_port_tree.rst
 port-final-12,rau_port,final at 708cb90 (core tree 124.5-156.6 ps at SS; sign-off ir and timing pass; other checks not run),high,132.3,0.0,9.2,0,0,,,rau_port_tree.rst
+top-route-8,rau_top,detailed route of top-shift-12 to the stage's cap of 10 iterations (3 h 55 min; 46.1 GB),high,,,,,4786,,,rau_top_pass6.rst
+top-eco-2,rau_top,route ECO by threshold-voltage swaps (425) on top-route-8,high,-10.2,-22.0,-24.1,,4786,,,rau_top_pass6.rst
+top-final-3,rau_top,finish of top-eco-2 (the flow's final report),high,3.2,0.0,-24.0,,4786,16844,93005,rau_top_pass6.rst
+top-place-20,rau_top,detailed placement with the bank pair channels capped at 30% and the 0.9 um grid halo (second build folder),high,0.5,0.0,,,,,,rau_top_pass7.rst
+top-cts-14,rau_top,clock tree of top-place-20 (a first run was killed for memory),high,-30.6,-87.2,15.0,,,,,rau_top_pass7.rst
+top-grt-14,rau_top,global route of top-cts-14 (killed for memory in its twelfth extra iteration),high,,,,,,,,rau_top_pass7.rst
+top-grt-15,rau_top,global route of top-cts-14 again (not ended when the pass landed),high,,,,,,,,rau_top_pass7.rst

@@ -38,39 +38,32 @@ and `runs/table.csv` the table of runs. The figures come from three sources:
   whole `signoff run` ends in **SIGNOFF PASS** on the routed, extracted
   database and its GDS (figures in `runs/signoff.csv`). The testbench
   figures come from 9303100.
-- The top's routed figures come from its fifth pass
-  (runs/rau_top_pass5.rst), the fourth pass's database routed to the end
-  by the flow at commit 8a95dc9 with 9244fd9's RTL: the detailed route
-  (`top-route-6`) stopped at its cap of 11 iterations with 7,184
-  violations, nearly all in the south strip between x 300 and 600 um, in
-  4 h 27 min and 46.9 GB; the route ECO by threshold-voltage swaps
-  (`top-eco-1`) took setup at SS in `high` from -126.0 to -7.3 ps with 388
-  swaps, and hold at FF stays at -51.6 ps, at the bank memories' write
-  inputs from the partitions. Sign-off's items on the routed database
-  (`top-final-2`) are listed under Open below; drc and lvs were not run in
-  this pass.
-- The first routed pass (`top-route-3`, `top-final-1`,
-  runs/rau_top_final.rst, flow at 614a796) is superseded; its whole
-  `signoff run` failed with setup -570.6 ps and hold -259.9 ps.
-  The second to fourth passes (runs/rau_top_pass2.rst to
-  runs/rau_top_pass4.rst) have no routed database of their own; the
-  fourth pass's global route, balance and shift step (`top-grt-11`,
-  `top-bal-11`, `top-shift-11`, flow at 1b17652) are the ones that the
-  fifth pass routed.
+- The top's routed figures come from its sixth pass
+  (runs/rau_top_pass6.rst), built from the RTL freeze candidate 2c98592
+  by the flow at commit 0e0e4a6 (whose stage scripts equal those of
+  0d20d09): the detailed route (`top-route-8`) ran to its cap of 10
+  iterations with 4,786 violations left, in 3 h 55 min and 46.1 GB,
+  nearly all at the bank pairs of banks 2 to 4 and in the south strip
+  under them; the route ECO by threshold-voltage swaps (`top-eco-2`, 425
+  swaps) and the finish (`top-final-3`) followed. Sign-off was run on the
+  final database in groups with `--only` and `--record` (figures in
+  `runs/signoff.csv`); what each group gave is under Targets and Open.
+- The fifth pass (runs/rau_top_pass5.rst, `top-route-6` to `top-final-2`,
+  flow at 8a95dc9 with 9244fd9's RTL) and the first routed pass
+  (`top-final-1`, runs/rau_top_final.rst) are superseded. The second to
+  fourth passes (runs/rau_top_pass2.rst to runs/rau_top_pass4.rst) have
+  no routed database of their own.
 
 The RTL freeze candidate is commit 2c98592, which adds the clock switch's
-rate guard to 9244fd9; the routed top of the fifth pass is built from
-9244fd9's RTL. The sixth pass (runs/rau_top_pass6.rst, flow at 0e0e4a6)
-builds the top from 2c98592's RTL with the south strip's centre spread and
-the core tree balanced subtree by subtree in the tree step: its global
-route ends with no overflow (`top-grt-12`), and after the balance stage
-(`top-bal-12`) the core tree's sinks lie at about 549 to 666 ps from the
-mux at SS on the global routes, p95 597 ps, with setup at -47.8 ps in
-`high` and hold at +7.9 ps at FF. Its shift step (`top-shift-12`) wrote
-the database that the detailed route starts from. That route
-(`top-route-7`) was stopped in its second iteration when this pass
-landed, with 114,311 violations after the first (122,001 in the fifth
-pass), so the routed figures below are still the fifth pass's.
+rate guard to 9244fd9. Die 983.9 x 196.3 um and core 982.9 x 195.2 um at
+the top, 111.1 x 34.1 um for the partition, whose starting utilization
+is 52.5% (its floorplan, unchanged since `port-final-5`). The seventh pass (runs/rau_top_pass7.rst) rebuilds the top
+with the flow at this commit's tip: the grid's memory halo at 0.9 um,
+which puts back the ground rail's vias above the bank row, and the
+channels inside the bank pairs kept for the macros' pins (at most 30% of
+cells in global placement). Its placement and tree step are done and its
+global route was running when this pass landed; it has no routed
+database yet.
 
 ## Targets
 
@@ -79,11 +72,11 @@ pass), so the routed figures below are still the fifth pass's.
 | egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-9` (runs/signoff.csv) |
 | cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-9` |
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +117.7 / +262.9 / +3,068.3 ps in sign-off's timing of the extracted final database | `port-final-9` (runs/rau_top_pass4.rst) |
-| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +1.5 ps placed in `high`; routed and extracted, `high`: -126.0 ps before the route ECO, -7.3 ps after it (388 threshold-voltage swaps), -0.1 ps in the flow's final report; sign-off's slack check on the final database is not yet reported (see Open) | `top-place-17`, `top-eco-1`, `top-final-2` (runs/rau_top_pass5.rst) |
-| hold at FF | slack at least 0 | partition +1.7 ps in every mode (sign-off, final, `port-final-9`); top -51.5 ps in `high` on the final database (flow's final report, TNS -13.2 ns), at the bank memories' write inputs from the partitions | `port-final-9`, `top-final-2` |
+| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +0.1 ps placed in `high`; routed and extracted: -97.1 ps before the route ECO, -10.2 ps after it (425 threshold-voltage swaps); sign-off's timing on the final database: +1.5 / +383.7 / +390.4 ps | `top-place-18`, `top-eco-2`, `top-final-3` (runs/rau_top_pass6.rst) |
+| hold at FF | slack at least 0 | partition +1.7 ps in every mode (sign-off, final, `port-final-9`); top -24.0 ps at FF in `high` and `low` (-18.0 at TT, -5.2 at SS) in sign-off's timing of the final database, on five top-level register paths (register block, read mux halfway registers, release engine); the bank memories' inputs, -51.5 ps in the fifth pass, now pass | `port-final-9`, `top-final-3` |
 | flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | routed levels read flat: `high` setup -214.7 ps at SS (hierarchical -0.1), hold -58.2 ps at FF (hierarchical -51.5); `shift` hold -58.2 ps at FF and -24.5 ps at SS | `top-final-2` (`make check-flat-timing`) |
-| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | read flat on the routed levels from the mux: 508.9 to 699.9 ps at SS, skew 191.0 ps; 309.1 to 502.0 ps at FF, skew 192.8 ps; the top's own sinks 581.2 to 699.9 ps at SS, the partitions' 508.9 to 637.1 ps; partition pin to register 105.5 to 159.4 ps at SS, skew 53.9 ps | `top-final-2` (`make check-clock-tree`), `port-final-8` |
-| lane clock insertion and skew | 350 ps and 80 ps | read flat on the routed levels from each lane pin: 212.5 to 247.6 ps at SS, skew at most 26.2 ps; skew 11.1 ps at FF | `top-final-2` (`make check-clock-tree`) |
+| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | read flat on the routed levels from the mux: 572.5 to 706.6 ps at SS, skew 134.1 ps; 401.5 to 519.6 ps at FF, skew 118.1 ps (fifth pass 191.0 and 192.8 ps); the top's own sinks 574.7 to 699.1 ps at SS, the partitions' registers 572.5 (`u_port2`) to 706.6 ps (`u_port7`); partition pin to register 105.5 to 159.4 ps at SS, skew 53.9 ps | `top-final-3` (`make check-clock-tree`), `port-final-8` |
+| lane clock insertion and skew | 350 ps and 80 ps | read flat on the routed levels from each lane pin: 212.7 to 249.0 ps at SS, skew at most 29.5 ps; 129.6 to 147.9 ps at FF, skew 11.1 ps | `top-final-3` (`make check-clock-tree`) |
 | partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
 | top channels | at most 12 um | widest 10.04 um; the floorplan check passes on both routed levels | `top-place-14`, `top-final-1` |
 | SLVT share | at most 32% of cells | 3.1% (partition, final), 3.4% (top, final: 3,225 of 94,616), 3.3% over the unit | `make check-slvt` on `port-final-9` and `top-final-2` |
@@ -93,9 +86,9 @@ pass), so the routed figures below are still the fifth pass's.
 | scan shift through every chain | load and unload match | both partition chains and the top's 20 chains pass on the routed netlists | `port-final-5`, `top-final-2` (`make scan-shift-top SCAN_STAGE=6_final`) |
 | four-state reset, no unknown control output | none unknown | passes on the synthesized and the routed netlists (scan outputs not judged) | `top-final-1` (`make xprop SCAN_STAGE=6_final`) |
 | synthesized cells, `rau_port` | at most 60,000 (1.5 x 40,000) | 10,729 | `port-final-5` |
-| synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **64,478** in sign-off's size check (69,448 in synthesis's own count) | top synthesis of the second pass |
-| coverage, lines and branches | 90% | top 100% and 99.8%, partition 100% and 100% | runs/coverage.rst at fe52add |
-| mutants, `rau_top` (all / control) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivors 21 and 22 are equivalent in use | runs/mutants.rst at 874331c |
+| synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **64,502** in sign-off's size check (69,457 in synthesis's own count) | RTL freeze candidate 2c98592 (sign-off size, this pass) |
+| coverage, lines and branches | 90% | top 99.5% and 98.8% by its own bench alone in sign-off's coverage check on 2c98592; partition 100% and 100% | `signoff run --only ...,coverage` on the top this pass; runs/coverage.rst at fe52add |
+| mutants, `rau_top` (all / control) | 26 of 30, 14 of 20 | sign-off's mutant check passes on 2c98592 (the main bench alone 76.7% and 75.0%); survivors 21 and 22, equivalent in use (runs/mutants.rst at 874331c) | `signoff run --only ...,mutants` on the top this pass |
 | mutants, `rau_port` (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (bench alone 86.7% and 75.0%); survivor 4 is equivalent in use | `port-final-8` |
 
 ## What is closed and what is open
@@ -140,67 +133,46 @@ Closed:
 Open (each row in `signoff/pending` where it is a signoff item or one of the
 project's own checks):
 
-- Sign-off on the fifth pass's routed top (`top-final-2`), run in groups
-  with `--only` (runs/rau_top_pass5.rst): equiv, structure and grid pass
-  on the final database; rtl, crossings, placement, macros and power on
-  the routed database before the ECO, whose wires are the final ones; size,
-  ir (VSS 2.58%), routing (4 of 40 items) and lvs (341 shorts, 1,065 open
-  nets) are open; slack, clocks and electrical had not reported when this
-  pass landed; drc and gatesim were not run, and no whole run with
-  `--record` was made, so runs/signoff.csv has no top figures.
-- Detailed route: 7,184 violations after the stage's 11 iterations
-  (`top-route-6`, 4 h 27 min, 46.9 GB), nearly all in the south strip
-  between x 300 and 600 um, where the release engine, read mux and egress
-  sit, though global route had no overflow there. The first pass left
-  1,058 at x 540 to 570 um. The sixth pass caps the placer's density over
-  that area (40 to 48% after global placement, 25 to 30% under the
-  macros, against 50 to 70% and 40 to 60%), which took only 6% off the
-  detailed route's first iteration (114,311 violations against 122,001);
-  that route was stopped in its second iteration.
-- Hold at the top: -51.5 ps at FF on the final database, at the bank
-  memories' write inputs from the partitions (TNS -13.2 ns), where the
-  global routes' estimate had read +12.7 ps. The route ECO adds no buffer:
-  the router's rerun on a routed database stopped with DRT-1231 on
-  untouched pins in a partition trial, so the ECO repairs setup by
-  threshold-voltage swaps alone (setup -126.0 to -7.3 ps). The sixth
-  pass pads the memory inputs to 60 ps on the global routes (1,828
-  inputs, 2,446 delay cells).
-- The top's core tree, read flat on the routed levels: 508.9 to 699.9 ps
-  from the mux at SS, skew 191.0 ps (first pass 554.0 to 1,102.3 ps, skew
-  548.4 ps). The top's own sinks are the latest (581 to 700 ps), the
-  partitions arrive in the order of the chain that feeds their clock pins
-  from the west, and every sink has 15 to 19 clock cells between it and
-  the mux. The sixth pass hangs the partitions' pins on the trunk and
-  balances the tree subtree by subtree in the tree step as well: on its
-  global routes the sinks lie at about 549 to 666 ps from the mux, p95
-  597 ps, with the partitions' registers the latest. The plan's double-width
-  trunk has no legal width on M6, whose width table allows 0.032 um and
-  then 0.16 um.
-- Flat timing on the routed levels: `high` setup -214.7 ps at SS against
-  -0.1 ps hierarchical, since the partitions' registers arrive up to
-  128 ps apart while their views assume one latency; hold -58.2 ps at FF.
-- The partition's own core tree is 59 ps longer and 34 ps wider than the
-  plan's 100 ps and 20 ps, and its hold at FF (+1.7 ps) leaves less than
-  the few ps that flat timing reads worse inside a block.
-- The rate guard's RTL (freeze candidate 2c98592) is laid out to the end
-  of the global route's shift step (sixth pass, runs/rau_top_pass6.rst),
-  not yet routed in detail.
-- The top's static drop on VSS comes from the first row above the bank
-  row, whose ground rail lost its vias to the memory grid's 1 um halo. A
-  0.9 um halo puts them back in the grid step (commit f201525), but it was
-  taken out again (e41c60a) so that the sixth pass's database can be
-  routed; it returns with the next rebuild from the floorplan.
-- The partitions' registers are the core tree's latest sinks: their own
-  tree takes 116 to 171 ps from the port, against the plan's 100 ps and
-  20 ps, and the root's net and the gate-to-tap hop are its slowest steps.
-- `make signoff` from a clean checkout has not been run or timed. On a
-  kept build folder the top's detailed route to GDS took 5 h 7 min in
-  this pass; from an empty one the chain to the detailed route took about
-  2 h 20 min in the fourth.
-- The tree step's hold repair takes 3,522 buffers (`top-cts-10`), 2,455 of
-  them at scan flops' SI; a scan chain order by clock tap after the tree
-  is not tried.
-- The top's own cell count is 64,478 in sign-off's size check, against 48,000.
+- Sign-off on the sixth pass's routed top (`top-final-3`), run in groups
+  with `--only` and `--record` (runs/rau_top_pass6.rst): lock, design,
+  bench, coverage, mutants, structure, equiv, rtl, crossings and gatesim
+  pass; size is open at 64,502 cells; the results of the timing, layout
+  and lvs groups are in the run record. drc was not run (the deck took 99
+  minutes on the first pass, and the router's 4,786 violations are known
+  to fail it); no whole run was made.
+- Detailed route: 4,786 violations after the stage's 10 iterations
+  (`top-route-8`, 3 h 55 min, 46.1 GB; 7,184 in the fifth pass), at the
+  bank pairs of banks 2 to 4 and in the south strip under them, with
+  1,039 shorts on M6 over bank 4's and bank 3's macros. The channels
+  inside those pairs held 300 to 360 um2 of other logic and hold cells
+  beside the 534 memory pins facing each; the seventh pass caps them.
+- Hold at the top: -24.0 ps at FF on five register paths of the top's
+  own logic that the route ECO, which swaps threshold voltages only,
+  cannot mend; the bank memories' inputs now pass with their 60 ps pads.
+- The top's core tree, read flat on the routed levels: 572.5 to 706.6 ps
+  from the mux at SS, skew 134.1 ps (fifth pass 508.9 to 699.9, skew
+  191.0). The latest sinks are the partitions' registers of `u_port3`,
+  `u_port4`, `u_port6` and `u_port7` (611.9 to 706.6 ps), whose pins the
+  trunk reaches last. The plan's double-width trunk has no legal width
+  on M6, whose width table allows 0.032 um and then 0.16 um.
+- The partition's own core tree takes 105.5 to 159.4 ps at SS against
+  the plan's 100 ps and 20 ps. Trials in this pass (runs/rau_port_tree.rst,
+  not adopted) took the latest sink to 144.4 ps only with a root whose
+  rails are fed from one side (static drop 1.36%, limit 1%), or narrowed
+  the spread to 32.2 ps with the latest sink unchanged; a strap at the
+  FIFO macro row's ends is the next step.
+- The top's static drop on VSS (2.58% on the fifth pass) comes from the
+  first row above the bank row, whose ground rail lost its vias to the
+  memory grid's 1 um halo; the seventh pass's 0.9 um halo puts them back,
+  not yet measured on a routed database.
+- Flat timing, the rate switch on the routed netlist and the scan shift
+  and four-state runs on the sixth pass are reported in its run record
+  where they ran; the fifth pass read flat `high` setup -214.7 ps at SS.
+- `make signoff` from a clean checkout has not been run or timed. From a
+  kept build folder the sixth pass's detailed route to GDS took 4 h 40
+  min; from an empty one the chain to the detailed route took about 2 h
+  20 min in the fourth pass.
+- The top's own cell count is 64,502 in sign-off's size check, against 48,000.
 - The main bench alone stays under the mutant bars that bind at a release
   (76.7% and 75% at the top); the directed bench carries the difference.
 - One context spread over all sources gives 632 to 655 words per 1000 cycles
