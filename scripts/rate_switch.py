@@ -299,14 +299,20 @@ def classify_cuts(design):
     if len(rate) != 1:
         raise Failure(f"extract: {len(rate)} cut nets come from the RATE register, expected 1")
     gates = []
+    scan = []
     for net, (driver, driver_pin, load, load_pin) in sorted(design["cuts"].items()):
         if net == rate[0]:
             continue
         if network.kind(load) == "gate" and load_pin == "ENA" and not load.startswith(SWITCH_PREFIX):
             gates.append(net)
             continue
+        # A clock unit register on a scan chain takes its SI from outside
+        # the unit; scan_en is held at 0 in the switch runs, so it is tied.
+        if network.kind(load) == "register" and load_pin == "SI" and load.startswith(SWITCH_PREFIX):
+            scan.append(net)
+            continue
         raise Failure(f"extract: {load}/{load_pin} depends on {driver}/{driver_pin}, outside the clock unit")
-    return rate[0], gates
+    return rate[0], gates, scan
 
 
 def read_edits(path):
@@ -341,7 +347,7 @@ def write_cone(path, design, edits, names, group):
             return net
         return nets.setdefault(net, f"n{len(nets)}")
 
-    rate_net, gate_nets = classify_cuts(design)
+    rate_net, gate_nets, scan_nets = classify_cuts(design)
     edited = {}
     for name, pin, value in edits:
         if name not in kept or pin not in instances[name][1]:
@@ -360,6 +366,7 @@ def write_cone(path, design, edits, names, group):
     inverted = design["cuts"][rate_net][1].startswith("QN")
     lines.append(f"  assign {net_name(rate_net)} = {'!' if inverted else ''}rate_select;")
     lines += [f"  assign {net_name(net)} = gate_enable;" for net in gate_nets]
+    lines += [f"  assign {net_name(net)} = 1'b0;" for net in scan_nets]
     lines.append("")
     for name in kept:
         master, pins = instances[name]
@@ -695,9 +702,9 @@ def main():
         print(f"network: {len(design['cells'])} clock cells, {len(design['control'])} control cells, "
               f"{len(design['sinks'])} clock pins ({len(design['core'])} after the switch), "
               f"inputs {' '.join(sorted(design['inputs']))}")
-        rate_net, gate_nets = classify_cuts(design)
+        rate_net, gate_nets, scan_nets = classify_cuts(design)
         print(f"cut: {design['cuts'][rate_net][0]} drives the rate select, "
-              f"{len(gate_nets)} functional clock gates held open")
+              f"{len(gate_nets)} functional clock gates held open, {len(scan_nets)} scan inputs tied low")
         for name, pin, value in edits:
             print(f"edit: {name}/{pin} tied to {value}")
 
