@@ -236,7 +236,64 @@ database (``top-final-3``):
   cells against 48,000).
 - structure, equiv, crossings (13 of 13), gatesim (22 of 22, on the
   synthesized and the final netlist) and rtl pass.
-- grid and placement pass.
+- grid, placement, power and macros pass; ir is open at VSS 2.56%
+  (17.9 mV at ``core_clk_memory_13``, 802.3 and 151.2 um, the row above
+  the bank row whose ground rail lacks its vias) with VDD at 1.56%.
+- The timing group's reports, read before its verdict printed (its
+  ``shift`` sessions were still running when this pass landed)::
+
+    mode   corner  worst setup (ns)  worst hold (ns)
+    high   SS      0.001539          -0.005161
+    high   TT      0.115041          -0.017995
+    high   FF      0.177215          -0.023966
+    low    SS      0.383665          -0.005161
+    low    FF      0.557665          -0.023966
+    shift  SS      0.390444          (not yet written)
+
+  Five endpoints miss hold at FF, all between registers of the top's own
+  logic: ``u_regs.drop_read[6]`` to ``drop_count[855]`` (-24.0 ps), two
+  bank read registers to the read mux's halfway registers (-23.9 and
+  -16.9 ps) and two of the release engine's ``cand_onehot_q`` to
+  ``r_onehot`` (-16.5 and -16.2 ps). The bank memories' inputs, which
+  missed by 51.5 ps in the fifth pass, pass with their 60 ps pads. The
+  slew report lists 652 pins over the limit at SS and 107 at FF, mostly
+  on the scan enable tree and scan inputs (worst 4.40 ns at a bank read
+  register's SI) and the bank clock gates' SE pins; the capacitance and
+  skew reports list none.
+- lvs was killed by the kernel for memory (its process held 14.8 GB)
+  while the timing and layout groups ran beside it, and was not run
+  again; drc was not run.
+
+Our own checks on the routed levels:
+
+- ``make check-clock-tree``: the core tree 572.5 to 706.6 ps from the mux
+  at SS, skew 134.1 ps, and 401.5 to 519.6 ps at FF, skew 118.1 ps, in
+  both rates (MISS; fifth pass 508.9 to 699.9 and 191.0 ps). The latest
+  sinks are the registers of ``u_port7`` (656.1 to 706.6 ps), ``u_port6``
+  and ``u_port4``, whose pins the trunk reaches last; the top's own sinks
+  lie at 574.7 to 699.1 ps. The lane trees pass (212.7 to 249.0 ps, skew
+  at most 29.5 ps at SS).
+- ``make check-flat-timing``: ``high`` setup -129.8 ps at SS on 9
+  endpoints (worst at ``u_port0/u_filter.hd_seq_q[9]``) against +3.2 ps
+  read hierarchically by the same check; hold -24.0 ps at FF on 72
+  endpoints, as hierarchical; ``shift`` hold -24.0 ps at FF and -5.2 ps
+  at SS.
+- ``make check-slvt``: 3.9% of the top's 93,005 cells, 3.5% over the
+  unit (PASS).
+- ``make scan-shift-top SCAN_STAGE=6_final``: all 20 chains load and
+  unload without error (SCAN SHIFT PASS).
+- ``make xprop SCAN_STAGE=6_final``: XPROP PASS on the synthesized and the
+  routed netlist.
+- ``make switch``: its first run stopped in extraction at
+  ``u_clocks.select_q``'s scan input, which the chain feeds from a bank
+  write data register outside the clock unit (the rate guard's select
+  register of 2c98592 is a scan flop). The script now ties such scan
+  inputs low, since the switch runs hold ``scan_en`` at 0, and its
+  planted bad case still fails (``make switch-bad``). With SDF the
+  shortest low phase is 418.1 ps at SS and 410.4 ps at FF in both
+  directions (MISS against 470 ps; 350.1 and 357.5 ps on the first
+  routed top), the same in steady state as across the switch, and the
+  switch's source-side registers see 458.9 and 468.5 ps.
 
 Seventh pass: the grid halo (``top-place-19`` to ``top-grt-13``)
 ----------------------------------------------------------------

@@ -95,8 +95,11 @@ after 5 extra iterations      3,118           1,059
 after 10 extra iterations     92              23
 ============================  ==============  ==============
 
-It was started again alone (``top-grt-15``) and repeated those counts; it
-had not ended when this pass landed, so the balance stage, the shift step
-and the detailed route of this pass are still to run. The build folder of
-this pass holds its tree step's database, from which ``make`` starts the
-global route again.
+It was started again (``top-grt-15``) once the detailed route had
+ended, and repeated those counts, but it was killed the same way in its
+twelfth extra iteration, 42 minutes in, when sign-off's checks of the
+sixth pass beside it took the machine to its limit. The global route
+needs the machine to itself for about 70 minutes. The balance stage, the
+shift step and the detailed route of this pass are still to run; the
+build folder of this pass holds its tree step's database, from which
+``make`` starts the global route again.

@@ -115,4 +115,4 @@ top-final-3,rau_top,finish of top-eco-2 (the flow's final report),high,3.2,0.0,-
 top-place-20,rau_top,detailed placement with the bank pair channels capped at 30% and the 0.9 um grid halo (second build folder),high,0.5,0.0,,,,,,rau_top_pass7.rst
 top-cts-14,rau_top,clock tree of top-place-20 (a first run was killed for memory),high,-30.6,-87.2,15.0,,,,,rau_top_pass7.rst
 top-grt-14,rau_top,global route of top-cts-14 (killed for memory in its twelfth extra iteration),high,,,,,,,,rau_top_pass7.rst
-top-grt-15,rau_top,global route of top-cts-14 again (not ended when the pass landed),high,,,,,,,,rau_top_pass7.rst
+top-grt-15,rau_top,global route of top-cts-14 again (killed for memory in its twelfth extra iteration),high,,,,,,,,rau_top_pass7.rst

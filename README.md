@@ -61,9 +61,10 @@ is 52.5% (its floorplan, unchanged since `port-final-5`). The seventh pass (runs
 with the flow at this commit's tip: the grid's memory halo at 0.9 um,
 which puts back the ground rail's vias above the bank row, and the
 channels inside the bank pairs kept for the macros' pins (at most 30% of
-cells in global placement). Its placement and tree step are done and its
-global route was running when this pass landed; it has no routed
-database yet.
+cells in global placement). Its placement and tree step are done; its
+global route met a third of the sixth pass's congestion after five
+extra iterations but was killed for memory twice beside the sixth
+pass's runs, so it has no global route or routed database yet.
 
 ## Targets
 
@@ -74,17 +75,17 @@ database yet.
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +117.7 / +262.9 / +3,068.3 ps in sign-off's timing of the extracted final database | `port-final-9` (runs/rau_top_pass4.rst) |
 | setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +0.1 ps placed in `high`; routed and extracted: -97.1 ps before the route ECO, -10.2 ps after it (425 threshold-voltage swaps); sign-off's timing on the final database: +1.5 / +383.7 / +390.4 ps | `top-place-18`, `top-eco-2`, `top-final-3` (runs/rau_top_pass6.rst) |
 | hold at FF | slack at least 0 | partition +1.7 ps in every mode (sign-off, final, `port-final-9`); top -24.0 ps at FF in `high` and `low` (-18.0 at TT, -5.2 at SS) in sign-off's timing of the final database, on five top-level register paths (register block, read mux halfway registers, release engine); the bank memories' inputs, -51.5 ps in the fifth pass, now pass | `port-final-9`, `top-final-3` |
-| flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | routed levels read flat: `high` setup -214.7 ps at SS (hierarchical -0.1), hold -58.2 ps at FF (hierarchical -51.5); `shift` hold -58.2 ps at FF and -24.5 ps at SS | `top-final-2` (`make check-flat-timing`) |
+| flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | routed levels read flat: `high` setup -129.8 ps at SS on 9 endpoints (+3.2 ps read hierarchically by the same check), hold -24.0 ps at FF (as hierarchical); `shift` hold -24.0 ps at FF and -5.2 ps at SS | `top-final-3` (`make check-flat-timing`) |
 | core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | read flat on the routed levels from the mux: 572.5 to 706.6 ps at SS, skew 134.1 ps; 401.5 to 519.6 ps at FF, skew 118.1 ps (fifth pass 191.0 and 192.8 ps); the top's own sinks 574.7 to 699.1 ps at SS, the partitions' registers 572.5 (`u_port2`) to 706.6 ps (`u_port7`); partition pin to register 105.5 to 159.4 ps at SS, skew 53.9 ps | `top-final-3` (`make check-clock-tree`), `port-final-8` |
 | lane clock insertion and skew | 350 ps and 80 ps | read flat on the routed levels from each lane pin: 212.7 to 249.0 ps at SS, skew at most 29.5 ps; 129.6 to 147.9 ps at FF, skew 11.1 ps | `top-final-3` (`make check-clock-tree`) |
 | partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
 | top channels | at most 12 um | widest 10.04 um; the floorplan check passes on both routed levels | `top-place-14`, `top-final-1` |
-| SLVT share | at most 32% of cells | 3.1% (partition, final), 3.4% (top, final: 3,225 of 94,616), 3.3% over the unit | `make check-slvt` on `port-final-9` and `top-final-2` |
-| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.64% (`port-final-9`); top VDD 1.55%, VSS 2.58% at a clock buffer of the bank row (sign-off's ir on the routed database `5_3_fillcell`, whose wires are the final ones); VSS over 2% alone and 3.2% with the partition's | `port-final-9`, `top-final-2` |
-| rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF: shortest low phase 350.1 ps at SS and 357.5 ps at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-1` (`make switch`) |
+| SLVT share | at most 32% of cells | 3.1% (partition, final), 3.9% (top, final: 3,646 of 93,005), 3.5% over the unit | `make check-slvt` on `port-final-9` and `top-final-3` |
+| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.64% (`port-final-9`); top VDD 1.56%, VSS 2.56% at a clock buffer of the bank row in sign-off's ir on the final database; VSS over 2% alone and 3.2% with the partition's | `port-final-9`, `top-final-3` |
+| rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF: shortest low phase 418.1 ps at SS and 410.4 ps at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-3` (`make switch`) |
 | glitch-free switch | both gates never open together | proven with metastable synchronizer stages and RATE free to change at any time (`make formal`, task anyselect), since the switch takes RATE only once CLKSTAT shows the selection before it; without that guard the proof fails (`make formal-bad`) | `make formal` at 9c545e9 |
-| scan shift through every chain | load and unload match | both partition chains and the top's 20 chains pass on the routed netlists | `port-final-5`, `top-final-2` (`make scan-shift-top SCAN_STAGE=6_final`) |
-| four-state reset, no unknown control output | none unknown | passes on the synthesized and the routed netlists (scan outputs not judged) | `top-final-1` (`make xprop SCAN_STAGE=6_final`) |
+| scan shift through every chain | load and unload match | both partition chains and the top's 20 chains pass on the routed netlists | `port-final-5`, `top-final-3` (`make scan-shift-top SCAN_STAGE=6_final`) |
+| four-state reset, no unknown control output | none unknown | passes on the synthesized and the routed netlists (scan outputs not judged) | `top-final-3` (`make xprop SCAN_STAGE=6_final`) |
 | synthesized cells, `rau_port` | at most 60,000 (1.5 x 40,000) | 10,729 | `port-final-5` |
 | synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **64,502** in sign-off's size check (69,457 in synthesis's own count) | RTL freeze candidate 2c98592 (sign-off size, this pass) |
 | coverage, lines and branches | 90% | top 99.5% and 98.8% by its own bench alone in sign-off's coverage check on 2c98592; partition 100% and 100% | `signoff run --only ...,coverage` on the top this pass; runs/coverage.rst at fe52add |
@@ -129,6 +130,11 @@ Closed:
   check of our own on the routed levels (`top-final-1`): scan shift through
   all chains, the four-state reset run, the lane trees, SLVT share and the
   floorplan check pass there.
+- The sixth pass's routed top (`top-final-3`, RTL freeze candidate): setup
+  met at SS in every mode in sign-off's timing reports, the bank
+  memories' hold met, and sign-off's function, logic and gatesim checks,
+  grid, placement, power and macros pass; scan shift through all 20
+  chains, the four-state run, the lane trees and SLVT share pass.
 
 Open (each row in `signoff/pending` where it is a signoff item or one of the
 project's own checks):
@@ -136,10 +142,13 @@ project's own checks):
 - Sign-off on the sixth pass's routed top (`top-final-3`), run in groups
   with `--only` and `--record` (runs/rau_top_pass6.rst): lock, design,
   bench, coverage, mutants, structure, equiv, rtl, crossings and gatesim
-  pass; size is open at 64,502 cells; the results of the timing, layout
-  and lvs groups are in the run record. drc was not run (the deck took 99
-  minutes on the first pass, and the router's 4,786 violations are known
-  to fail it); no whole run was made.
+  pass, and so do grid, placement, power and macros; size (64,502 cells)
+  and ir (VSS 2.56%) are open; the timing group's reports give setup
+  +1.5 ps at SS and hold -24.0 ps at FF, but its verdict and the routing
+  check had not printed when this pass landed. lvs was killed for memory
+  (14.8 GB) beside the other groups and drc was not run (99 minutes on
+  the first pass; the router's 4,786 violations are known to fail it); no
+  whole run was made.
 - Detailed route: 4,786 violations after the stage's 10 iterations
   (`top-route-8`, 3 h 55 min, 46.1 GB; 7,184 in the fifth pass), at the
   bank pairs of banks 2 to 4 and in the south strip under them, with
@@ -165,9 +174,15 @@ project's own checks):
   first row above the bank row, whose ground rail lost its vias to the
   memory grid's 1 um halo; the seventh pass's 0.9 um halo puts them back,
   not yet measured on a routed database.
-- Flat timing, the rate switch on the routed netlist and the scan shift
-  and four-state runs on the sixth pass are reported in its run record
-  where they ran; the fifth pass read flat `high` setup -214.7 ps at SS.
+- Flat timing on the routed levels: `high` setup -129.8 ps at SS on 9
+  endpoints inside the partitions against +3.2 ps read hierarchically,
+  since the partitions' registers arrive 572 to 707 ps flat while their
+  views assume one latency; hold -24.0 ps at FF.
+- The rate switch with SDF on the routed top: shortest low phase 418.1 ps
+  at SS and 410.4 ps at FF against 470 ps, in steady state as across the
+  switch, so the core tree's duty-cycle distortion sets it.
+- Electrical: 652 pins over the slew limit at SS (107 at FF), mostly on
+  the scan enable tree and scan inputs and the bank clock gates' SE pins.
 - `make signoff` from a clean checkout has not been run or timed. From a
   kept build folder the sixth pass's detailed route to GDS took 4 h 40
   min; from an empty one the chain to the detailed route took about 2 h
