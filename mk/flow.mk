@@ -205,7 +205,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_1_grt_balance.odb $(TOP_STAMPS)/shi
 	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/rau_top/grt_shift.tcl RUN_LOG_NAME_STEM=5_1_shift
 
 $(TOP_STAMPS)/eco.sha: FORCE
-	$(call stamp,$(TOP_CONFIG),flow/lib/route_eco.tcl flow/lib/extract.tcl,ROUTE ECO)
+	$(call stamp,$(TOP_CONFIG),flow/lib/route_eco.tcl flow/lib/unrouted_nets.tcl flow/lib/extract.tcl,ROUTE ECO)
 
 $(TOP_STAMPS)/detail_route.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),/dev/null,DETAILED ROUTE)

@@ -31,16 +31,15 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    dict set before [$inst getName] [list [$inst getLocation] [$master getWidth] [$master getHeight]]
+    dict set before [$inst getName] [list [$inst getLocation] [$master getWidth] [$master getHeight] [$master getName]]
 }
 
-# A swap marks its nets for the global router, which must be started.
+# A swap marks its nets for the global router, which must be started, or
+# the swap crashes in the router's callback.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
-
-global_route -end_incremental
 
 # SAME CELLS, SAME PLACES
 foreach inst [$block getInsts] {
@@ -58,4 +57,27 @@ if {[llength [$block getInsts]] != [dict size $before]} {
     error "route ECO: instances removed"
 }
 eco_summary after
-write_db $::env(FLOW_OUT)
+
+# SWAPS ON A FRESH COPY
+# The router's callback drops the detailed wire of every net that a swap
+# touches, which left 1,147 nets open in the sixth pass (top-final-3). The
+# swaps are made again on a fresh copy of the routed database, which has
+# no callbacks, and the copy is written.
+set swaps {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne [lindex [dict get $before [$inst getName]] 3]} {
+        lappend swaps [$inst getName] $master
+    }
+}
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(FLOW_DB)
+set routed_block [[$routed getChip] getBlock]
+foreach {name master} $swaps {
+    [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+}
+puts "route ECO: [expr {[llength $swaps] / 2}] cells swapped on the routed copy"
+
+source $::env(RAU_FLOW)/lib/unrouted_nets.tcl
+require_routed $routed_block "route ECO"
+odb::write_db $routed $::env(FLOW_OUT)
