@@ -126,6 +126,7 @@ views-port: $(PORT_VIEWS)/views.done
 TOP_CONFIG := flow/rau_top/config.mk
 TOP_WORK := $(FLOW_BUILD)/rau_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/rau_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/rau_top/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_RTL = $(shell python3 scripts/design_files.py design.json)
 
@@ -210,8 +211,21 @@ $(TOP_STAMPS)/eco.sha: FORCE
 $(TOP_STAMPS)/detail_route.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),/dev/null,DETAILED ROUTE)
 
-$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/detail_route.sha
-	$(call orfs,rau_top) do-5_2_route do-5_3_fillcell
+# The detailed route runs in two stages, so that each ends within a
+# session: the flow's own, kept as 5_2_route_first.odb, and a continuation
+# on its wires (flow/lib/route_more.tcl).
+$(TOP_RESULTS)/5_2_route_first.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/detail_route.sha
+	$(call orfs,rau_top) do-5_2_route
+	mv $(TOP_RESULTS)/5_2_route.odb $@
+	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_first.rpt
+
+$(TOP_STAMPS)/route_more.sha: FORCE
+	$(call stamp,$(TOP_CONFIG),flow/lib/route_more.tcl,ROUTE CONTINUATION)
+
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route_first.odb $(TOP_STAMPS)/route_more.sha
+	FLOW_DB=$(FLOW_ROOT)/$< FLOW_OUT=$(FLOW_ROOT)/$(TOP_RESULTS)/5_2_route.odb \
+	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_more.tcl RUN_LOG_NAME_STEM=5_2_route_more
+	$(call orfs,rau_top) do-5_3_fillcell
 
 # The top's timing is repaired on its detailed routes by a scripted ECO
 # (flow/lib/route_eco.tcl), which writes the routed database that the

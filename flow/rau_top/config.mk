@@ -218,8 +218,17 @@ export RAU_SHIFT_SDC = $(RAU_ROOT)/constraints/rau_top_shift.sdc
 # 1,800 violations; the later ones ran mostly on one thread in the hot
 # spot, 10 to 16 minutes each for 100 to 700 fewer. The cap ends the stage
 # there and writes a database, with the violations left to sign-off's DRC,
-# until the hot spot's cause is removed from the floorplan.
-export DETAILED_ROUTE_END_ITERATION = 10
+# until the hot spot's cause is removed from the floorplan. The sixth
+# pass's iterations 0 to 4 took 2 h 24 min and left 9,446 violations, its
+# iterations 5 to 10 another 85 minutes for 4,786 (top-route-8). The route
+# is split after iteration 4, so that each part ends within a working
+# session.
+export DETAILED_ROUTE_END_ITERATION = 4
+
+# ROUTE CONTINUATION
+# Iterations of the second detailed route on the first one's wires
+# (flow/lib/route_more.tcl), counted from 0; -1 skips it.
+export RAU_ROUTE_MORE_END_ITERATION = 6
 
 # ROUTE ECO
 # The scripted ECO on the routed database (flow/lib/route_eco.tcl) repairs
