@@ -45,15 +45,19 @@ set antennas_before [check_antennas]
 # ENDPOINTS UNDER THE MARGIN
 # A pin's slack_min is its worst hold slack over both corners, so an
 # endpoint short at SS is taken too.
-set endpoints {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000000 \
-                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [$path_end pin]
-    if {[llength [get_ports -quiet [get_full_name $pin]]]} {
-        error "hold ECO: endpoint [get_full_name $pin] is a port, which this ECO does not pad"
+proc short_endpoints {margin} {
+    set endpoints {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set pin [$path_end pin]
+        if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+            error "hold ECO: endpoint [get_full_name $pin] is a port, which this ECO does not pad"
+        }
+        lappend endpoints $pin
     }
-    lappend endpoints $pin
+    return $endpoints
 }
+set endpoints [short_endpoints $hold_margin]
 puts [format "HOLD ECO %d endpoints under %.1f ps of hold slack" [llength $endpoints] $hold_margin]
 if {![llength $endpoints]} {
     write_db $::env(RAU_HOLD_ECO_DB)
@@ -105,60 +109,78 @@ set max_cells [expr {[env_var_exists_and_non_empty RAU_HOLD_ECO_MAX_CELLS] ? $::
 set changed_nets [dict create]
 set new_cells {}
 set blocked {}
-foreach pin $endpoints {
-    set endpoint [get_full_name $pin]
-    set hold [get_property $pin slack_min]
-    set setup [get_property $pin slack_max]
-    set first $hold
-    set added {}
-    while {$hold < $hold_margin} {
-        if {[llength $added] >= $max_cells} {
-            lappend blocked "$endpoint: $max_cells cells"
-            break
-        }
-        set need [expr {$hold_margin - $hold}]
-        set choice ""
-        foreach name $cell_names {
-            if {2.5 * [dict get $delays $name] > $setup - $setup_margin} {
-                break
-            }
-            set choice $name
-            if {[dict get $delays $name] >= $need} {
-                break
-            }
-        }
-        if {$choice eq ""} {
-            lappend blocked [format "%s: setup slack %.1f ps" $endpoint $setup]
-            break
-        }
+set padded [dict create]
 
-        set db_pin [sta::sta_to_db_pin $pin]
-        dict set changed_nets [[$db_pin getNet] getName] 1
-        set box [$db_pin getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set name holdeco_[expr {[llength $new_cells] + 1}]
-        set instance [insert_buffer -buffer_cell [lindex [get_lib_cells $choice] 0] -load_pins [list $pin] \
-                          -location [list $x $y] -buffer_name $name -net_name ${name}_net]
-        set name [get_full_name $instance]
-        dict set changed_nets [[[sta::sta_to_db_pin $pin] getNet] getName] 1
-        lappend new_cells $name
-        lappend added $choice
-
-        set gain [expr {[get_property $pin slack_min] - $hold}]
-        if {$gain > 0} {
-            dict set delays $choice $gain
-        }
+# A delay cell loads its driver less than the register pin that it takes
+# over, so the other loads of that driver arrive earlier. One HB1xp67 took
+# 0.7 ps of hold slack from each of 40 other loads of one net (partition
+# trial). The endpoints are therefore padded 1 ps over the margin and read
+# again after each pass.
+set target [expr {$hold_margin + 1.0}]
+set passes [expr {[env_var_exists_and_non_empty RAU_HOLD_ECO_PASSES] ? $::env(RAU_HOLD_ECO_PASSES) : 8}]
+for {set pass 1} {$pass <= $passes && [llength $endpoints]} {incr pass} {
+    foreach pin $endpoints {
+        set endpoint [get_full_name $pin]
         set hold [get_property $pin slack_min]
         set setup [get_property $pin slack_max]
+        set first $hold
+        set added {}
+        while {$hold < $target} {
+            if {[llength $added] >= $max_cells} {
+                lappend blocked "$endpoint: $max_cells cells"
+                break
+            }
+            set need [expr {$target - $hold}]
+            set choice ""
+            foreach name $cell_names {
+                if {2.5 * [dict get $delays $name] > $setup - $setup_margin} {
+                    break
+                }
+                set choice $name
+                if {[dict get $delays $name] >= $need} {
+                    break
+                }
+            }
+            if {$choice eq ""} {
+                lappend blocked [format "%s: setup slack %.1f ps" $endpoint $setup]
+                break
+            }
+
+            set db_pin [sta::sta_to_db_pin $pin]
+            dict set changed_nets [[$db_pin getNet] getName] 1
+            set box [$db_pin getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set name holdeco_[expr {[llength $new_cells] + 1}]
+            set instance [insert_buffer -buffer_cell [lindex [get_lib_cells $choice] 0] -load_pins [list $pin] \
+                              -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+            set name [get_full_name $instance]
+            dict set changed_nets [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+            lappend new_cells $name
+            lappend added $choice
+
+            set gain [expr {[get_property $pin slack_min] - $hold}]
+            if {$gain > 0} {
+                dict set delays $choice $gain
+            }
+            set hold [get_property $pin slack_min]
+            set setup [get_property $pin slack_max]
+        }
+        puts [format "HOLD ECO endpoint %s hold %.1f -> %.1f setup %.1f cells %s" $endpoint $first $hold $setup \
+            [expr {[llength $added] ? [join $added ,] : "none"}]]
     }
-    puts [format "HOLD ECO endpoint %s hold %.1f -> %.1f setup %.1f cells %s" $endpoint $first $hold $setup \
-        [expr {[llength $added] ? [join $added ,] : "none"}]]
+    foreach pin $endpoints {
+        dict set padded [get_full_name $pin] 1
+    }
+    set endpoints [short_endpoints $hold_margin]
+    if {[llength $blocked]} {
+        break
+    }
 }
-puts "HOLD ECO [llength $new_cells] delay cells at [llength $endpoints] endpoints"
+puts "HOLD ECO [llength $new_cells] delay cells at [dict size $padded] endpoints in [expr {$pass - 1}] passes"
 puts "HOLD ECO cell delays at FF from the last insertion: $delays"
-if {[llength $blocked]} {
-    error "hold ECO: [llength $blocked] endpoints not padded to the margin: [join [lrange $blocked 0 9] {; }]"
+if {[llength $blocked] || [llength $endpoints]} {
+    error "hold ECO: endpoints not padded to the margin: [join [concat $blocked [lmap pin $endpoints {get_full_name $pin}]] {; }]"
 }
 
 # PLACEMENT OF THE NEW CELLS

@@ -77,10 +77,9 @@ if {$failed} {
 }
 
 # VIOLATIONS ON THE CHANGED NETS
-# The router keeps every wire that it is given and routes only the nets
-# without wires, so a conflict between a new route and an old one can
-# stay to the last iteration. The other nets in such a violation then
-# lose their wires as well, for the next session.
+# The router routes the nets without wires and moves a few old wires
+# beside them. A violation on a changed net that outlasts its iterations
+# costs the other nets in it their wires as well, for the next session.
 set total 0
 set eco 0
 set names [dict create]
