@@ -62,7 +62,7 @@ puts [format "HOLD ECO %d endpoints under %.1f ps of hold slack" [llength $endpo
 if {![llength $endpoints]} {
     write_db $::env(RAU_HOLD_ECO_DB)
     write_state {} {} $hold_margin $setup_before $antennas_before
-    return
+    exit
 }
 
 # FREE ROOM FOR THE DELAY CELLS

@@ -33,7 +33,7 @@ if {[session $here/hold_eco_edit.tcl]} {
 source $::env(RAU_HOLD_ECO_STATE)
 if {![llength $new_cells]} {
     file copy -force $::env(RAU_HOLD_ECO_DB) $::env(FLOW_OUT)
-    return
+    exit
 }
 
 set rounds [expr {[info exists ::env(RAU_HOLD_ECO_ROUTE_ROUNDS)] ? $::env(RAU_HOLD_ECO_ROUTE_ROUNDS) : 4}]
