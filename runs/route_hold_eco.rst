@@ -140,7 +140,7 @@ extracted by flow/lib/extract.tcl, on 4 threads under an 8 GB memory limit.
      - passed, 443 s
    * - ``eco-hold-9``
      - 0 ps
-     - final
+     - 6515982
      - none
      - none
      - passed, the input written out unchanged

@@ -118,7 +118,9 @@ set padded [dict create]
 # again after each pass.
 set target [expr {$hold_margin + 1.0}]
 set passes [expr {[env_var_exists_and_non_empty RAU_HOLD_ECO_PASSES] ? $::env(RAU_HOLD_ECO_PASSES) : 8}]
+set passes_run 0
 for {set pass 1} {$pass <= $passes && [llength $endpoints]} {incr pass} {
+    set passes_run $pass
     foreach pin $endpoints {
         set endpoint [get_full_name $pin]
         set hold [get_property $pin slack_min]
@@ -177,7 +179,7 @@ for {set pass 1} {$pass <= $passes && [llength $endpoints]} {incr pass} {
         break
     }
 }
-puts "HOLD ECO [llength $new_cells] delay cells at [dict size $padded] endpoints in [expr {$pass - 1}] passes"
+puts "HOLD ECO [llength $new_cells] delay cells at [dict size $padded] endpoints in $passes_run passes"
 puts "HOLD ECO cell delays at FF from the last insertion: $delays"
 if {[llength $blocked] || [llength $endpoints]} {
     error "hold ECO: endpoints not padded to the margin: [join [concat $blocked [lmap pin $endpoints {get_full_name $pin}]] {; }]"
