@@ -144,6 +144,12 @@ extracted by flow/lib/extract.tcl, on 4 threads under an 8 GB memory limit.
      - none
      - none
      - passed, the input written out unchanged
+   * - ``eco-hold-10``
+     - 15 ps
+     - e34ec2e
+     - 53 in 4 passes, 53
+     - DRT-1231 (171 s), then 0 violations (244 s)
+     - passed, 463 s, a database identical byte for byte to ``eco-hold-8``'s
 
 In ``eco-hold-4`` to ``-6``, each ``HB1xp67`` took its endpoint's driver
 from a flop's D pin (0.43 to 0.53 fF) to the cell's input (0.22 to
@@ -197,8 +203,8 @@ timing`` with ``-D stage`` set to each output, its own extraction) passed
 on both outputs and gave the same hold slacks. For ``eco-hold-8``,
 ``setup_slack_ns=0.11773 hold_slack_ns=0.015011``. For ``eco-hold-7``,
 ``setup_slack_ns=0.1178 hold_slack_ns=0.015641``, with hold at FF +17.4 ps
-in ``high`` and ``low``. Its routing and placement checks passed on both
-outputs. Its antenna check does not apply to this kit.
+in ``high`` and ``low``. Sign-off's routing and placement checks passed
+on both outputs, and its antenna check does not apply to this kit.
 
 In its own session each run had met its margin (+15.0 and +20.0 ps at
 FF). That timing uses the old SPEF, with no wire on the new nets, and it
@@ -229,9 +235,9 @@ the router moved 11 of 12,473 in ``eco-hold-8`` and 51 of 11,057 in
 ``eco-hold-7``, besides the one destroyed for DRT-1231. Two and six of
 them are leaf nets of the core clock tree (``cclk_gate_tap_*``), which the
 clock check above still passed. In ``eco-hold-3`` only the DRT-1231 net
-changed. The wiring therefore changes only in the changed region, but the router's
-time does not shrink with the change. Pin access and the first two
-iterations visit the whole die in every session. The changed-net rounds
+changed. The wiring therefore changes only in the changed region, but
+the router's time does not shrink with the change. Pin access and the
+first two iterations visit the whole die in every session. The changed-net rounds
 (``RAU_HOLD_ECO_ROUTE_ROUNDS``) were never needed once each route had its
 own session, so that path has not been exercised.
 
@@ -260,8 +266,7 @@ Failed or not checked
   over the whole die. The top's database also carries 4,786 violations
   that the router's later iterations will meet. Its memory is not known,
   but on the partition the ECO route took three quarters of the full
-  route's peak.
-  It cannot run within the 8 GB limit used here.
+  route's peak. It cannot run within the 8 GB limit used here.
 - The stage is not wired into mk/flow.mk. On the top it would follow an
   extraction of the Vt-swap ECO's ``5_route.odb``, with that database as
   ``FLOW_DB`` and its SPEF as ``FLOW_SPEF``.
