@@ -223,6 +223,42 @@ and the flow's final report on the finished database (``6_report.log``)::
 From the detailed route's end to GDS took 45 minutes (extraction, ECO,
 finish, GDS merge).
 
+The ECO lost wires (``top-eco-3``, ``top-final-4``)
+---------------------------------------------------
+
+Sign-off's lvs, run alone on ``top-final-3``'s GDS in the next session,
+found 241 shorts and 1,147 of 99,843 nets open, each open at a cell's M1
+pin that "does not reach" the rest of its net. None of the opens lay near
+a violation of the router's report. In the finished database those nets
+had no wire at all, while in the filled database before the ECO every
+signal net had one: the ECO starts the global router's incremental mode,
+since a swap without it crashes in the router's callback (signal 11 in
+``GlobalRouter::addDirtyNet``, seen on the partition and the top), and
+that callback drops the detailed wire of each net that a swap touches.
+The 1,147 nets are those of the 425 swapped cells. The fifth pass's
+1,065 opens (``top-final-2``), whose ECO ran the same script, are likely
+of the same cause; its database was not read again.
+
+The ECO now makes its swaps again on a fresh copy of the routed
+database, which has no callbacks, and stops if any signal net has no
+wire (commit 9a7a62c). The guard fails on ``top-final-3``'s ECO database
+(1,147 nets) and passes on the filled database before it. Rerun on the
+sixth pass's filled database and its extraction, with the stages before
+it untouched (``top-eco-3``; then the finish and GDS, ``top-final-4``),
+it swapped the same 425 cells::
+
+  route ECO: 425 cells swapped on the routed copy
+  route ECO: every signal net has its wire
+  TIMING high slow setup_wns -10.1 setup_tns -22.0 hold_wns 19.5 hold_tns 0.0
+  TIMING high fast setup_wns 132.3 setup_tns 0.0 hold_wns -24.1 hold_tns -321.0
+
+The flow's final report on ``top-final-3`` had read +3.2 ps and -5.2 ps
+at SS, since the open nets carried no parasitics; with every wire in
+place setup at SS is -10.1 ps, as the ECO itself computed. Sign-off's
+timing reports on ``top-final-3`` quoted above, and the own checks
+below that read its database (flat timing, tree insertion, rate switch),
+share that fault and are not figures of a routed top.
+
 Sign-off on the routed top
 --------------------------
 

@@ -99,7 +99,67 @@ It was started again (``top-grt-15``) once the detailed route had
 ended, and repeated those counts, but it was killed the same way in its
 twelfth extra iteration, 42 minutes in, when sign-off's checks of the
 sixth pass beside it took the machine to its limit. The global route
-needs the machine to itself for about 70 minutes. The balance stage, the
-shift step and the detailed route of this pass are still to run; the
-build folder of this pass holds its tree step's database, from which
-``make`` starts the global route again.
+needs the machine to itself for about 70 minutes.
+
+Global route, balance and shift step (``top-grt-16``, ``top-bal-13``, ``top-shift-13``)
+--------------------------------------------------------------------------------------
+
+With the machine light, the third global route ended without overflow
+after 12 extra iterations in 48 min 38 s (6.3 GB), where the sixth
+pass's needed 18 and 65 minutes. Its guides give the bank pair channels
+of banks 2 to 4 far less wire on the lower layers (share of each layer's
+tracks over the channel, from ``route.guide`` in a scratch script):
+
+==========================  =============  =============
+channel, M2 / M3 / M4 (%)   ``top-grt-12``  ``top-grt-16``
+==========================  =============  =============
+bank 2                      26 / 57 / 22   9 / 41 / 14
+bank 3                      34 / 68 / 26   11 / 35 / 15
+bank 4                      31 / 66 / 25   16 / 42 / 18
+==========================  =============  =============
+
+The south strip under those pairs is as full as before (M4 76 to 93%,
+M2 65 to 77% at y 40 to 66 um), and M6 over the macros carries 43 to 53%
+of its tracks in both passes. Over the whole die the cells of the guide
+grid above 90% of their tracks fell from 6,274 to 4,867 on M3, 2,418 to
+1,503 on M5 and 12,317 to 11,001 on M6. The wire is 2,748,767 um
+(2,810,012 um).
+
+The balance stage took 44 minutes, the shift step 4.5. From their logs::
+
+  clock balance: target 755.0 ps, the p95 of the sinks
+  clock balance: 245 delay cells
+  slew repair: 551 nets over the slew or load limit, 551 repaired, 0 clock nets left
+  memory hold: 1960 bank memory inputs padded with 2437 delay cells
+  [INFO RSZ-0046] Found 870 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 695 hold buffers.
+  clock balance after: 24185 sinks, 693.1 to 791.9 ps, p1 701.3, p5 715.8, p50 740.1, p95 755.2, p99 767.0
+  TIMING high slow setup_wns -60.3 setup_tns -1884.4 hold_wns 30.7 hold_tns 0.0
+  TIMING high fast setup_wns 134.8 setup_tns 0.0 hold_wns 11.5 hold_tns 0.0
+  CELLS 94145 area 16951.0 um2 slvt 3.6%
+  shift step after: slow hold 31.7 ps, 0 endpoints below 0
+  shift step after: fast hold 15.0 ps, 0 endpoints below 0
+
+==================================  ==============  ==============
+on the global routes at SS          ``top-bal-12``  ``top-bal-13``
+==================================  ==============  ==============
+sinks from the source, p50 (ps)     717.7           740.1
+sinks from the source, p95 (ps)     733.5           755.2
+sinks from the source, latest (ps)  802.6           791.9
+setup in ``high`` (ps)              -47.8           -60.3
+hold at FF (ps)                     +7.9            +11.5
+hold buffers of the stage           90              695
+cells                               92,982          94,145
+==================================  ==============  ==============
+
+The stage's hold repair found 870 endpoints under its margin and put
+695 buffers in, against 90 in the sixth pass; where they went was not
+read before the detailed route started.
+
+Detailed route (``top-route-9``)
+--------------------------------
+
+The detailed route now runs in two stages (commit f67144d): the flow's
+own to iteration 4, kept as ``5_2_route_first.odb``, and a continuation
+on its wires (flow/lib/route_more.tcl) to iteration 6. The first stage
+was started at 19:26 at 10 threads.

@@ -116,3 +116,8 @@ top-place-20,rau_top,detailed placement with the bank pair channels capped at 30
 top-cts-14,rau_top,clock tree of top-place-20 (a first run was killed for memory),high,-30.6,-87.2,15.0,,,,,rau_top_pass7.rst
 top-grt-14,rau_top,global route of top-cts-14 (killed for memory in its twelfth extra iteration),high,,,,,,,,rau_top_pass7.rst
 top-grt-15,rau_top,global route of top-cts-14 again (killed for memory in its twelfth extra iteration),high,,,,,,,,rau_top_pass7.rst
+top-grt-16,rau_top,global route of top-cts-14 (third try; 12 extra iterations; 48 min),high,,,,0,,,,rau_top_pass7.rst
+top-bal-13,rau_top,global route balance stage on top-grt-16 (695 hold buffers),high,-60.3,-1884.4,11.5,0,,16951,94145,rau_top_pass7.rst
+top-shift-13,rau_top,shift step on top-bal-13 (shift hold at SS +31.7 ps),shift,,,15.0,0,,,,rau_top_pass7.rst
+top-eco-3,rau_top,route ECO of top-route-8 again with its swaps on a fresh copy (425 swaps; every net keeps its wire),high,-10.2,-22.0,-24.1,,4786,,,rau_top_pass6.rst
+top-final-4,rau_top,finish of top-eco-3 (the flow's final report),high,-10.1,-22.0,-24.1,,4786,16844,93005,rau_top_pass6.rst
