@@ -219,12 +219,37 @@ $(TOP_RESULTS)/5_2_route_first.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/det
 	mv $(TOP_RESULTS)/5_2_route.odb $@
 	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_first.rpt
 
-$(TOP_STAMPS)/route_more.sha: FORCE
-	$(call stamp,$(TOP_CONFIG),flow/lib/route_more.tcl,ROUTE CONTINUATION)
+$(TOP_STAMPS)/hold_edit.sha: FORCE
+	$(call stamp,$(TOP_CONFIG),flow/lib/hold_eco_edit.tcl flow/lib/extract.tcl,ROUTE HOLD ECO)
 
-$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route_first.odb $(TOP_STAMPS)/route_more.sha
-	FLOW_DB=$(FLOW_ROOT)/$< FLOW_OUT=$(FLOW_ROOT)/$(TOP_RESULTS)/5_2_route.odb \
-	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_more.tcl RUN_LOG_NAME_STEM=5_2_route_more
+$(TOP_STAMPS)/route_more.sha: FORCE
+	$(call stamp,$(TOP_CONFIG),flow/lib/route_more.tcl flow/lib/unrouted_nets.tcl,ROUTE CONTINUATION)
+
+# Between the two, the hold ECO's edit (flow/lib/hold_eco_edit.tcl) pads
+# the endpoints under the hold margin on the first route's extraction, and
+# the continuation routes the changed nets with the rest. The
+# continuation runs again, up to three times, when it stops in pin access
+# (DRT-1231) and leaves its marker.
+$(TOP_RESULTS)/5_2_route_first.spef: $(TOP_RESULTS)/5_2_route_first.odb $(TOP_STAMPS)/hold_edit.sha
+	FLOW_DB=$(FLOW_ROOT)/$< FLOW_SPEF=$(FLOW_ROOT)/$@ \
+	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_2_extract
+
+$(TOP_RESULTS)/5_2_route_hold.odb: $(TOP_RESULTS)/5_2_route_first.spef
+	FLOW_DB=$(FLOW_ROOT)/$(TOP_RESULTS)/5_2_route_first.odb FLOW_SPEF=$(FLOW_ROOT)/$< \
+	  RAU_HOLD_ECO_DB=$(FLOW_ROOT)/$@ RAU_HOLD_ECO_STATE=$(FLOW_ROOT)/$(TOP_RESULTS)/5_2_route_hold.tcl \
+	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/hold_eco_edit.tcl RUN_LOG_NAME_STEM=5_2_hold
+
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route_hold.odb $(TOP_STAMPS)/route_more.sha
+	cp $< $(TOP_RESULTS)/5_2_route_work.odb
+	for round in 1 2 3; do \
+	  rm -f $(TOP_RESULTS)/5_2_route_access.txt ; \
+	  if FLOW_DB=$(FLOW_ROOT)/$(TOP_RESULTS)/5_2_route_work.odb FLOW_OUT=$(FLOW_ROOT)/$(TOP_RESULTS)/5_2_route.odb \
+	    RAU_ROUTE_ACCESS_MARKER=$(FLOW_ROOT)/$(TOP_RESULTS)/5_2_route_access.txt \
+	    $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/route_more.tcl RUN_LOG_NAME_STEM=5_2_route_more_$$round ; \
+	  then break ; fi ; \
+	  test -f $(TOP_RESULTS)/5_2_route_access.txt && test $$round -lt 3 || exit 1 ; \
+	done
+	rm $(TOP_RESULTS)/5_2_route_work.odb
 	$(call orfs,rau_top) do-5_3_fillcell
 
 # The top's timing is repaired on its detailed routes by a scripted ECO

@@ -230,6 +230,15 @@ export DETAILED_ROUTE_END_ITERATION = 4
 # (flow/lib/route_more.tcl), counted from 0; -1 skips it.
 export RAU_ROUTE_MORE_END_ITERATION = 6
 
+# ROUTE HOLD ECO
+# Hold margin in ps of the hold ECO's edit between the two routes. On the
+# first route of the seventh pass (top-route-9) 44 endpoints were under
+# 0 ps at FF, 315 under 9, 1,243 under 15 and 7,214 under 18, since the
+# global route's repair left its endpoints just above its 15 ps. On the
+# partition the padded endpoints came out up to 2.6 ps under the margin
+# once routed (runs/route_hold_eco.rst).
+export RAU_HOLD_ECO_MARGIN = 10
+
 # ROUTE ECO
 # The scripted ECO on the routed database (flow/lib/route_eco.tcl) repairs
 # setup on the extracted routes by threshold-voltage swaps alone, which
