@@ -161,5 +161,57 @@ Detailed route (``top-route-9``)
 
 The detailed route now runs in two stages (commit f67144d): the flow's
 own to iteration 4, kept as ``5_2_route_first.odb``, and a continuation
-on its wires (flow/lib/route_more.tcl) to iteration 6. The first stage
-was started at 19:26 at 10 threads.
+on its wires (flow/lib/route_more.tcl) to iteration 6. On the partition
+a continuation from the first route's iteration 1 (723 violations)
+reached 24 after four more iterations, as one run of the flow does after
+three, so a split costs about one iteration.
+
+The first stage ran at 10 threads in 2 h 25 min with a peak of 44.8 GB
+and met fewer violations than the sixth pass at every iteration:
+
+==========================  ==============  ==============
+violations after iteration  ``top-route-8``  ``top-route-9``
+==========================  ==============  ==============
+0                           114,311         104,508
+1                           42,635          38,230
+2                           38,631          33,498
+3                           12,662          10,021
+4                           9,446           6,388
+==========================  ==============  ==============
+
+They now lie elsewhere (50 um bins of the router's report; 1,614 in one
+spot):
+
+- 1,614 in the rows just above bank 2's upper macro (x 311 to 329 um,
+  y 150.2 to 153 um), shorts and end-of-line keep-outs on M2 and M4.
+  The sixth pass had none above the bank row. The cells there are the
+  register block's drop counters (``u_regs.drop_count``) and their
+  logic, and hold buffers that drive the memory pads in the channel
+  beside it, which the channel cap moved out of the channel. The area
+  holds 72 um2 of cells in 300 um2 (x 305 to 335, y 148 to 158 um), so
+  it is not full: the rows right above the macro's top edge, whose
+  obstruction covers M1 to M4 below them, take the wires of both.
+- 1,038 at the bank 4 pair (x 550 to 600 um, y 100 to 150 um) and 254
+  beside it, 638 in the south strip at x 250 to 300 um, and 3,000 more
+  spread over the strip under banks 2 to 4.
+- By kind: shorts on M2 801, M6 666 and M4 625; end-of-line keep-outs
+  on M4 776 and M2 639.
+
+Hold ECO between the two routes
+-------------------------------
+
+The hold ECO's edit (flow/lib/hold_eco_edit.tcl, from
+runs/route_hold_eco.rst) now runs on the first route's extraction and
+leaves the changed nets to the continuation, so the top needs no extra
+detailed route for it. On that extraction hold at FF was -12.2 ps, and
+the count of endpoints under a margin rose steeply above 12 ps, since
+the global route's repair left its endpoints just above its own 15 ps:
+
+==========  ===  ===  ===  ===  ===  =====  =====
+under (ps)  0    3    6    9    12   15     18
+==========  ===  ===  ===  ===  ===  =====  =====
+endpoints   44   91   188  315  542  1,243  7,214
+==========  ===  ===  ===  ===  ===  =====  =====
+
+A first run at 18 ps was stopped once it reported 7,214 endpoints; the
+margin is 10 ps.

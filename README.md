@@ -44,10 +44,16 @@ and `runs/table.csv` the table of runs. The figures come from three sources:
   0d20d09): the detailed route (`top-route-8`) ran to its cap of 10
   iterations with 4,786 violations left, in 3 h 55 min and 46.1 GB,
   nearly all at the bank pairs of banks 2 to 4 and in the south strip
-  under them; the route ECO by threshold-voltage swaps (`top-eco-2`, 425
-  swaps) and the finish (`top-final-3`) followed. Sign-off was run on the
-  final database in groups with `--only` and `--record` (figures in
-  `runs/signoff.csv`); what each group gave is under Targets and Open.
+  under them. Its route ECO (`top-eco-2`) dropped the wires of the 1,147
+  nets that its 425 threshold-voltage swaps touched, which sign-off's lvs
+  showed as opens; the ECO was mended (commit 9a7a62c) and run again on
+  the same routed database (`top-eco-3`, same swaps, every wire kept),
+  then the finish and GDS (`top-final-4`). The figures below come from
+  `top-final-4` where they name it. Sign-off's timing reports and the
+  flat timing read on `top-final-3` lacked those nets' parasitics and are
+  not figures of a routed top; its tree insertion and rate switch
+  figures read the clock nets, which may not have been among them, and
+  were not taken again.
 - The fifth pass (runs/rau_top_pass5.rst, `top-route-6` to `top-final-2`,
   flow at 8a95dc9 with 9244fd9's RTL) and the first routed pass
   (`top-final-1`, runs/rau_top_final.rst) are superseded. The second to
@@ -61,10 +67,21 @@ is 52.5% (its floorplan, unchanged since `port-final-5`). The seventh pass (runs
 with the flow at this commit's tip: the grid's memory halo at 0.9 um,
 which puts back the ground rail's vias above the bank row, and the
 channels inside the bank pairs kept for the macros' pins (at most 30% of
-cells in global placement). Its placement and tree step are done; its
-global route met a third of the sixth pass's congestion after five
-extra iterations but was killed for memory twice beside the sixth
-pass's runs, so it has no global route or routed database yet.
+cells in global placement). Its global route ended without overflow
+after 12 extra iterations (`top-grt-16`, 18 in the sixth pass), and its
+balance and shift steps ran (`top-bal-13`: setup -60.3 ps at SS, hold
++11.5 ps at FF on the global routes). The detailed route now runs in two
+stages that each end within a session. The first (`top-route-9`,
+iterations 0 to 4) left 6,388 violations (9,446 after the same
+iterations in the sixth pass), 1,614 of them in a new spot just above
+bank 2's upper macro. The hold ECO's edit between the two stages was
+started on its extraction; the continuation, the route ECO, the finish
+and sign-off of this pass have not run.
+
+![rau_top after the seventh pass's first detailed route stage](runs/rau_top_route9.png)
+
+The top after the first detailed route stage of the seventh pass
+(`top-route-9`).
 
 ## Targets
 
@@ -73,9 +90,9 @@ pass's runs, so it has no global route or routed database yet.
 | egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-9` (runs/signoff.csv) |
 | cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-9` |
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +117.7 / +262.9 / +3,068.3 ps in sign-off's timing of the extracted final database | `port-final-9` (runs/rau_top_pass4.rst) |
-| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +0.1 ps placed in `high`; routed and extracted: -97.1 ps before the route ECO, -10.2 ps after it (425 threshold-voltage swaps); sign-off's timing on the final database: +1.5 / +383.7 / +390.4 ps | `top-place-18`, `top-eco-2`, `top-final-3` (runs/rau_top_pass6.rst) |
-| hold at FF | slack at least 0 | partition +1.7 ps in every mode (sign-off, final, `port-final-9`); top -24.0 ps at FF in `high` and `low` (-18.0 at TT, -5.2 at SS) in sign-off's timing of the final database, on five top-level register paths (register block, read mux halfway registers, release engine); the bank memories' inputs, -51.5 ps in the fifth pass, now pass | `port-final-9`, `top-final-3` |
-| flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | routed levels read flat: `high` setup -129.8 ps at SS on 9 endpoints (+3.2 ps read hierarchically by the same check), hold -24.0 ps at FF (as hierarchical); `shift` hold -24.0 ps at FF and -5.2 ps at SS | `top-final-3` (`make check-flat-timing`) |
+| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +0.1 ps placed in `high`; routed and extracted: -97.1 ps before the route ECO, -10.1 ps after it (425 threshold-voltage swaps, every wire kept); sign-off's timing reports on the final database: -10.2 / +332.0 / +384.7 ps | `top-place-18`, `top-eco-3`, `top-final-4` (runs/rau_top_pass6.rst) |
+| hold at FF | slack at least 0 | partition +1.7 ps in every mode (sign-off, final, `port-final-9`); top -24.1 ps at FF in `high` and `low` (+0.6 at TT, +19.5 at SS) in sign-off's timing reports on the final database, on five bank read registers to the read mux's east halfway registers | `port-final-9`, `top-final-4` |
+| flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | not read on `top-final-4`; on `top-final-3`, whose route ECO had dropped 1,147 nets' wires, `high` setup -129.8 ps at SS inside the partitions (+3.2 ps read hierarchically) and hold -24.0 ps at FF | `top-final-3` (`make check-flat-timing`) |
 | core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | read flat on the routed levels from the mux: 572.5 to 706.6 ps at SS, skew 134.1 ps; 401.5 to 519.6 ps at FF, skew 118.1 ps (fifth pass 191.0 and 192.8 ps); the top's own sinks 574.7 to 699.1 ps at SS, the partitions' registers 572.5 (`u_port2`) to 706.6 ps (`u_port7`); partition pin to register 105.5 to 159.4 ps at SS, skew 53.9 ps | `top-final-3` (`make check-clock-tree`), `port-final-8` |
 | lane clock insertion and skew | 350 ps and 80 ps | read flat on the routed levels from each lane pin: 212.7 to 249.0 ps at SS, skew at most 29.5 ps; 129.6 to 147.9 ps at FF, skew 11.1 ps | `top-final-3` (`make check-clock-tree`) |
 | partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
@@ -130,34 +147,50 @@ Closed:
   check of our own on the routed levels (`top-final-1`): scan shift through
   all chains, the four-state reset run, the lane trees, SLVT share and the
   floorplan check pass there.
-- The sixth pass's routed top (`top-final-3`, RTL freeze candidate): setup
-  met at SS in every mode in sign-off's timing reports, the bank
-  memories' hold met, and sign-off's function, logic and gatesim checks,
-  grid, placement, power and macros pass; scan shift through all 20
-  chains, the four-state run, the lane trees and SLVT share pass.
+- The sixth pass's routed top after the mended route ECO (`top-final-4`,
+  RTL freeze candidate): the bank memories' hold met, sign-off's lvs
+  finds no open, and sign-off's function, logic and gatesim checks, grid,
+  placement, power and macros pass (run on `top-final-3`, whose cells and
+  layout equal `top-final-4`'s but for 1,147 nets' wires); scan shift
+  through all 20 chains, the four-state run, the lane trees and SLVT
+  share pass (on `top-final-3`).
+- The route ECO keeps every detailed wire and stops on any signal net
+  without one; the detailed route is split into two stages that each end
+  within a session.
 
 Open (each row in `signoff/pending` where it is a signoff item or one of the
 project's own checks):
 
-- Sign-off on the sixth pass's routed top (`top-final-3`), run in groups
-  with `--only` and `--record` (runs/rau_top_pass6.rst): lock, design,
-  bench, coverage, mutants, structure, equiv, rtl, crossings and gatesim
-  pass, and so do grid, placement, power and macros; size (64,502 cells)
-  and ir (VSS 2.56%) are open; the timing group's reports give setup
-  +1.5 ps at SS and hold -24.0 ps at FF, but its verdict and the routing
-  check had not printed when this pass landed. lvs was killed for memory
-  (14.8 GB) beside the other groups and drc was not run (99 minutes on
-  the first pass; the router's 4,786 violations are known to fail it); no
-  whole run was made.
+- Sign-off on the sixth pass's routed top, run in groups with `--only`
+  (runs/rau_top_pass6.rst): on `top-final-3` lock, design, bench,
+  coverage, mutants, structure, equiv, rtl, crossings and gatesim pass,
+  and so do grid, placement, power and macros; size (64,502 cells) and
+  ir (VSS 2.56%) are open. On `top-final-4`: lvs finds 239 shorts (one
+  of them VDD to VSS) and no open; the timing group's reports give setup
+  -10.2 ps at SS in `high` and hold -24.1 ps at FF, 717 pins over the
+  slew limit at SS; its routing check found 1,675 shorts, and its rule
+  item was killed for memory in its 14 GB group. drc was not run (99
+  minutes on the first pass; the router's violations are known to fail
+  it); no whole run was made.
+- The route ECO of the fifth and sixth passes dropped the wires of every
+  net that its swaps touched (1,147 nets open in `top-final-3`), which
+  hid 13 ps of setup and the opens from the flow's final report. It is
+  mended (commit 9a7a62c), with a guard that fails on the old database.
 - Detailed route: 4,786 violations after the stage's 10 iterations
   (`top-route-8`, 3 h 55 min, 46.1 GB; 7,184 in the fifth pass), at the
   bank pairs of banks 2 to 4 and in the south strip under them, with
   1,039 shorts on M6 over bank 4's and bank 3's macros. The channels
   inside those pairs held 300 to 360 um2 of other logic and hold cells
   beside the 534 memory pins facing each; the seventh pass caps them.
-- Hold at the top: -24.0 ps at FF on five register paths of the top's
-  own logic that the route ECO, which swaps threshold voltages only,
-  cannot mend; the bank memories' inputs now pass with their 60 ps pads.
+- Hold at the top: -24.1 ps at FF on five bank read registers to the
+  read mux's halfway registers (`top-final-4`). The hold ECO on the
+  routed database (runs/route_hold_eco.rst, tried on the partition) now
+  runs between the seventh pass's two route stages; it has not yet
+  reached a finished top.
+- Seventh pass: the first route stage left 1,614 violations in the rows
+  just above bank 2's upper macro, where the channel cap moved the
+  register block's drop counters and hold buffers; the continuation,
+  route ECO, finish and sign-off have not run.
 - The top's core tree, read flat on the routed levels: 572.5 to 706.6 ps
   from the mux at SS, skew 134.1 ps (fifth pass 508.9 to 699.9, skew
   191.0). The latest sinks are the partitions' registers of `u_port3`,
