@@ -214,4 +214,20 @@ endpoints   44   91   188  315  542  1,243  7,214
 ==========  ===  ===  ===  ===  ===  =====  =====
 
 A first run at 18 ps was stopped once it reported 7,214 endpoints; the
-margin is 10 ps.
+margin is 10 ps. The edit then stopped twice on endpoints that it could
+not pad (runs/route_hold_eco.rst), and now names and leaves them. Its
+third run (``top-hold-1``, 4 threads, about 12 minutes with the
+extraction) wrote ``5_2_route_hold.odb``::
+
+  HOLD ECO before fast setup_wns 95.4 setup_tns 0.0 hold_wns -12.2 hold_tns -143.7
+  HOLD ECO 367 endpoints under 10.0 ps of hold slack
+  HOLD ECO 431 delay cells at 414 endpoints in 8 passes
+  HOLD ECO left at eg_data[443]$_DFF_P_/D: setup slack 18.4 ps
+  HOLD ECO left at u_egress.g_lane[1].u_lane.g_stage[5].row_data[221]$_DFF_P_/D: hold 9.9 ps after the last pass
+  HOLD ECO new cells legalized, largest move 10.84 um
+  HOLD ECO 793 nets changed, 362 wires destroyed
+
+Six egress output registers (``eg_data``, 18.4 to 25.6 ps of setup at
+SS) and one egress staging register are left. The continuation stage,
+which routes the 793 changed nets with the first stage's violations,
+has not run; ``make gds-top`` starts there.

@@ -258,6 +258,25 @@ From ``eco_hold_7.log``::
   HOLD ECO antenna violations 0 before, 0 after
   HOLD ECO after fast setup_wns 234.2 setup_tns 0.0 hold_wns 20.0 hold_tns 0.0
 
+On the top
+----------
+
+The top uses the edit session alone, between its two detailed route
+stages (runs/rau_top_pass7.rst): the continuation routes the changed
+nets with the rest of the die, so no ECO route session of its own is
+needed. On the seventh pass's first route stage (``top-route-9``) a
+first edit at a 10 ps margin padded 367 endpoints with 379 cells in one
+pass and then stopped, because four egress output registers
+(``eg_data``) had 18 to 22 ps of setup slack at SS, too little for the
+shortest delay cell by the stage's rule. The edit now leaves such
+endpoints to sign-off's hold check, names them, skips them in later
+passes, and fails on them only with ``RAU_HOLD_ECO_STRICT`` set to 1.
+A second run padded 414 endpoints with 431 cells in eight passes, left
+six egress output registers for their setup slack (18.4 to 25.6 ps),
+and stopped on one egress staging register that fell under the margin
+again in the last pass (hold 9.1 ps before). Such an endpoint is now
+left and named too.
+
 Failed or not checked
 ---------------------
 

@@ -108,7 +108,7 @@ set max_cells [expr {[env_var_exists_and_non_empty RAU_HOLD_ECO_MAX_CELLS] ? $::
 
 set changed_nets [dict create]
 set new_cells {}
-set blocked {}
+set blocked [dict create]
 set padded [dict create]
 
 # A delay cell loads its driver less than the register pin that it takes
@@ -123,13 +123,16 @@ for {set pass 1} {$pass <= $passes && [llength $endpoints]} {incr pass} {
     set passes_run $pass
     foreach pin $endpoints {
         set endpoint [get_full_name $pin]
+        if {[dict exists $blocked $endpoint]} {
+            continue
+        }
         set hold [get_property $pin slack_min]
         set setup [get_property $pin slack_max]
         set first $hold
         set added {}
         while {$hold < $target} {
             if {[llength $added] >= $max_cells} {
-                lappend blocked "$endpoint: $max_cells cells"
+                dict set blocked $endpoint "$max_cells cells"
                 break
             }
             set need [expr {$target - $hold}]
@@ -144,7 +147,7 @@ for {set pass 1} {$pass <= $passes && [llength $endpoints]} {incr pass} {
                 }
             }
             if {$choice eq ""} {
-                lappend blocked [format "%s: setup slack %.1f ps" $endpoint $setup]
+                dict set blocked $endpoint [format "setup slack %.1f ps" $setup]
                 break
             }
 
@@ -174,15 +177,26 @@ for {set pass 1} {$pass <= $passes && [llength $endpoints]} {incr pass} {
     foreach pin $endpoints {
         dict set padded [get_full_name $pin] 1
     }
-    set endpoints [short_endpoints $hold_margin]
-    if {[llength $blocked]} {
-        break
-    }
+    set endpoints [lmap pin [short_endpoints $hold_margin] {
+        if {[dict exists $blocked [get_full_name $pin]]} {
+            continue
+        }
+        set pin
+    }]
 }
 puts "HOLD ECO [llength $new_cells] delay cells at [dict size $padded] endpoints in $passes_run passes"
 puts "HOLD ECO cell delays at FF from the last insertion: $delays"
-if {[llength $blocked] || [llength $endpoints]} {
-    error "hold ECO: endpoints not padded to the margin: [join [concat $blocked [lmap pin $endpoints {get_full_name $pin}]] {; }]"
+# An endpoint whose setup slack leaves no room for a delay cell, or that
+# fell under the margin again in the last pass, is left to sign-off's
+# hold check, and named here.
+foreach pin $endpoints {
+    dict set blocked [get_full_name $pin] [format "hold %.1f ps after the last pass" [get_property $pin slack_min]]
+}
+dict for {endpoint reason} $blocked {
+    puts "HOLD ECO left at $endpoint: $reason"
+}
+if {[dict size $blocked] && [env_var_equals RAU_HOLD_ECO_STRICT 1]} {
+    error "hold ECO: [dict size $blocked] endpoints not padded to the margin"
 }
 
 # PLACEMENT OF THE NEW CELLS

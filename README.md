@@ -74,8 +74,9 @@ balance and shift steps ran (`top-bal-13`: setup -60.3 ps at SS, hold
 stages that each end within a session. The first (`top-route-9`,
 iterations 0 to 4) left 6,388 violations (9,446 after the same
 iterations in the sixth pass), 1,614 of them in a new spot just above
-bank 2's upper macro. The hold ECO's edit between the two stages was
-started on its extraction; the continuation, the route ECO, the finish
+bank 2's upper macro. The hold ECO's edit between the two stages put
+431 delay cells at 414 endpoints under 10 ps of hold at FF on its
+extraction (`top-hold-1`); the continuation, the route ECO, the finish
 and sign-off of this pass have not run.
 
 ![rau_top after the seventh pass's first detailed route stage](runs/rau_top_route9.png)
