@@ -121,5 +121,5 @@ top-bal-13,rau_top,global route balance stage on top-grt-16 (695 hold buffers),h
 top-shift-13,rau_top,shift step on top-bal-13 (shift hold at SS +31.7 ps),shift,,,15.0,0,,,,rau_top_pass7.rst
 top-eco-3,rau_top,route ECO of top-route-8 again with its swaps on a fresh copy (425 swaps; every net keeps its wire),high,-10.2,-22.0,-24.1,,4786,,,rau_top_pass6.rst
 top-final-4,rau_top,finish of top-eco-3 (the flow's final report),high,-10.1,-22.0,-24.1,,4786,16844,93005,rau_top_pass6.rst
-top-route-9,rau_top,first detailed route stage of top-shift-13 (iterations 0 to 4; 2 h 25 min; 44.8 GB),high,,,,,6388,,,rau_top_pass7.rst
-top-hold-1,rau_top,hold ECO edit on top-route-9's extraction (431 delay cells at 414 endpoints; 10 ps margin; no route yet),high,-97.0,-10403.7,-12.2,,6388,,,rau_top_pass7.rst
+top-route-9,rau_top,first detailed route stage of top-shift-13 (iterations 0 to 4; 2 h 25 min; 44.8 GB; timing on its extraction),high,-97.0,-10403.7,-12.2,,6388,,,rau_top_pass7.rst
+top-hold-1,rau_top,hold ECO edit on top-route-9's extraction (431 delay cells at 414 endpoints; 10 ps margin; not yet routed),high,,,,,,,,rau_top_pass7.rst
