@@ -30,7 +30,13 @@ if {$failed} {
     set nets 0
     foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
         set split [string last / $pin_name]
-        set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$split - 1}]]]]
+        # The router prints the name as the database holds it, brackets
+        # escaped; a name without escapes is tried as well.
+        set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
         if {$inst eq "NULL"} {
             error "route continuation: DRT-1231 names $pin_name, whose instance is not found"
         }
