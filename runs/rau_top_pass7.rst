@@ -231,3 +231,97 @@ Six egress output registers (``eg_data``, 18.4 to 25.6 ps of setup at
 SS) and one egress staging register are left. The continuation stage,
 which routes the 793 changed nets with the first stage's violations,
 has not run; ``make gds-top`` starts there.
+
+Route continuation (``top-route-10``)
+-------------------------------------
+
+The continuation (``make gds-top FLOW_CORES=10``, from
+``5_2_route_hold.odb``) ran in three rounds. Its first attempt stopped
+in iteration 0 with the router's pin access error on a pin that the
+hold edit had not touched::
+
+  [ERROR DRT-1231] Pin u_egress.g_lane\[0\].u_lane.g_stage\[3\].row_data\[244\]$_DFF_P_/D does not have access point
+
+The script's handler then failed to find the instance, since it looked
+the name up with its escapes removed while the database keeps them; it
+now tries the name as printed first (commit b5a79f5). Round 1 reached
+the same pin 22 minutes in and destroyed its net's wires; round 2 ended
+iteration 1 and stopped at 10% of iteration 2 on another egress register
+(``u_egress.g_lane[1].u_lane.g_stage[10].row_data[183]``, pin SE), which
+no new cell stands next to; round 3, the last that make allows, ran to
+the end. Each round starts again from iteration 0, so the two stops cost
+about 70 minutes. Round 3 took 1 h 24 min at 10 threads with a peak of
+42.0 GB:
+
+==========================  ==============
+violations after iteration  ``top-route-10``
+==========================  ==============
+0                           7,469
+1                           6,544
+2                           6,500
+3                           5,418
+4                           4,935
+5                           4,279
+6                           4,013
+==========================  ==============
+
+Iterations 0 and 1 take about 20 minutes each, since they rip up every
+region, and iterations 2 to 6 two to twelve. The sixth pass left 4,786
+after ten iterations in one run. By kind: shorts on M6 647, M2 517 and
+M4 422; end-of-line keep-outs on M4 378, M2 315 and M6 276. By place
+(50 um bins of the router's report):
+
+- 1,435 in the rows above bank 2's upper macro (x 310 to 330 um, y 150 to
+  154 um), against 1,471 there after the first stage: the continuation
+  removed almost none of them.
+- 1,029 at the bank 4 pair (x 550 to 600 um, y 100 to 150 um), 254 and
+  276 beside it in the bank row and the strip, 344 in the south strip
+  at x 250 to 300 um.
+
+Hot spot above bank 2
+---------------------
+
+The spot was read on the continuation's database and the router's report
+in scratch sessions; its cause is not yet found. What was seen:
+
+- It spans the upper macro's width (x 311 to 329 um) and the first 14
+  rows above its top edge (150.19 um), with peaks every 4 um in x
+  (x 312, 316, 320 and 324 hold 193, 143, 173 and 177 violations against
+  31 to 90 at the other micrometres). 71 of them involve VDD or VSS and
+  22 the macro itself; the rest are spread over many nets (the most
+  frequent signal net takes part in 39).
+- A 24 x 5 um box there holds 32 um2 of cells (27%) with 427 signal
+  nets: 21 of the register block's drop counter flops and their logic,
+  30 placement buffers, the memory clock buffers ``core_clk_memory`` and
+  ``core_clk_tap``, and 64 delay cells (HB4xp67) that drive the memory
+  pads in the pair's channel (x 309 um, y 118 to 136 um).
+- The global route's guides give the same rows above banks 3 and 8 as
+  much wire (M2 12.4 and 11.5, M4 10.1 and 9.0 guides per gcell against
+  12.2 and 9.9 above bank 2), and those rows have few violations (12
+  above bank 3, none above bank 8).
+- The pair channels hold 18 to 43 um2 of memory pads and 0 to 14 um2 of
+  hold buffers each; bank 2's (38 and 5 um2) is not the fullest.
+
+The next step is to look at the via stacks of the power grid in those
+rows (the 4 um period), which the seventh pass's 0.9 um halo changed.
+
+Route ECO and finish (``top-eco-4``, ``top-final-5``)
+-----------------------------------------------------
+
+The route ECO swapped 421 cells to faster threshold voltages on a fresh
+copy of the routed database and checked that every net kept its
+wire::
+
+  ECO before slow setup_wns -97.6 setup_tns -10393.1 hold_wns 33.0 hold_tns 0.0
+  ECO before fast setup_wns 94.3 setup_tns 0.0 hold_wns 6.7 hold_tns 0.0
+  ECO after slow setup_wns -18.9 setup_tns -20.5 hold_wns 33.0 hold_tns 0.0
+  route ECO: 421 cells swapped on the routed copy
+  route ECO: every signal net has its wire
+
+The flow's final report, on the finished database's own extraction,
+reads ``TIMING high slow setup_wns -1.6 setup_tns -1.6`` and
+``TIMING high fast ... hold_wns 6.7``. Hold at FF is positive for the
+first time on a routed top: the hold edit between the two route stages
+took it from -12.2 ps to +6.7 ps. The stages after the continuation
+(fill, extraction, ECO, finish and GDS) took 38 minutes. Picture:
+runs/rau_top_route10.png.

@@ -123,3 +123,6 @@ top-eco-3,rau_top,route ECO of top-route-8 again with its swaps on a fresh copy 
 top-final-4,rau_top,finish of top-eco-3 (the flow's final report),high,-10.1,-22.0,-24.1,,4786,16844,93005,rau_top_pass6.rst
 top-route-9,rau_top,first detailed route stage of top-shift-13 (iterations 0 to 4; 2 h 25 min; 44.8 GB; timing on its extraction),high,-97.0,-10403.7,-12.2,,6388,,,rau_top_pass7.rst
 top-hold-1,rau_top,hold ECO edit on top-route-9's extraction (431 delay cells at 414 endpoints; 10 ps margin; not yet routed),high,,,,,,,,rau_top_pass7.rst
+top-route-10,rau_top,detailed route continuation on top-hold-1 (iterations 0 to 6; third round after two pin access stops; 1 h 24 min; 42.0 GB; timing on the filled database's extraction),high,-97.6,-10393.1,6.7,,4013,,,rau_top_pass7.rst
+top-eco-4,rau_top,route ECO of top-route-10 (421 threshold-voltage swaps on a fresh copy; every net keeps its wire),high,-18.9,-20.5,6.7,,4013,,,rau_top_pass7.rst
+top-final-5,rau_top,finish of top-eco-4 (the flow's final report),high,-1.6,-1.6,6.7,,4013,16979,94593,rau_top_pass7.rst

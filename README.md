@@ -30,7 +30,7 @@ three FIFO register files in the middle row.
 ## Status
 
 The design is **not signed off** as a whole. `runs/` holds each run's record
-and `runs/table.csv` the table of runs. The figures come from three sources:
+and `runs/table.csv` the table of runs. The figures come from these runs:
 
 - The partition's from commit eb85955, whose partition inputs are those of
   738901a (`port-final-9`,
@@ -38,22 +38,24 @@ and `runs/table.csv` the table of runs. The figures come from three sources:
   whole `signoff run` ends in **SIGNOFF PASS** on the routed, extracted
   database and its GDS (figures in `runs/signoff.csv`). The testbench
   figures come from 9303100.
-- The top's routed figures come from its sixth pass
-  (runs/rau_top_pass6.rst), built from the RTL freeze candidate 2c98592
-  by the flow at commit 0e0e4a6 (whose stage scripts equal those of
-  0d20d09): the detailed route (`top-route-8`) ran to its cap of 10
-  iterations with 4,786 violations left, in 3 h 55 min and 46.1 GB,
-  nearly all at the bank pairs of banks 2 to 4 and in the south strip
-  under them. Its route ECO (`top-eco-2`) dropped the wires of the 1,147
-  nets that its 425 threshold-voltage swaps touched, which sign-off's lvs
-  showed as opens; the ECO was mended (commit 9a7a62c) and run again on
-  the same routed database (`top-eco-3`, same swaps, every wire kept),
-  then the finish and GDS (`top-final-4`). The figures below come from
-  `top-final-4` where they name it. Sign-off's timing reports and the
-  flat timing read on `top-final-3` lacked those nets' parasitics and are
-  not figures of a routed top; its tree insertion and rate switch
-  figures read the clock nets, which may not have been among them, and
-  were not taken again.
+- The top's routed figures come from its seventh pass
+  (runs/rau_top_pass7.rst), built from the RTL freeze candidate 2c98592
+  by the flow at commit b5a79f5 in a build folder of its own. Its global
+  route ended without overflow (`top-grt-16`). The detailed route ran in
+  two stages with the hold ECO's edit between them (`top-route-9`,
+  `top-hold-1`, `top-route-10`) and left 4,013 violations, 1,435 of them
+  in one spot just above bank 2's upper macro whose cause is not yet
+  found. The route ECO (`top-eco-4`, 421 threshold-voltage swaps) and the
+  finish (`top-final-5`) followed. Sign-off's timing reports on
+  `top-final-5` give setup -1.6 ps at SS in `high` on one clock gating
+  check and positive hold at every corner (+6.7 ps at FF); its lvs finds
+  180 shorts and no open. Sign-off ran in groups (`--only`, each with its
+  own `--out`) and without `--record`, so `runs/signoff.csv` still holds
+  no routed figures of the top.
+- The sixth pass (runs/rau_top_pass6.rst, `top-route-8` to `top-final-4`,
+  flow at 0e0e4a6) is superseded; its first route ECO dropped the wires
+  of the 1,147 nets that its swaps touched, which the mended ECO
+  (commit 9a7a62c) no longer does.
 - The fifth pass (runs/rau_top_pass5.rst, `top-route-6` to `top-final-2`,
   flow at 8a95dc9 with 9244fd9's RTL) and the first routed pass
   (`top-final-1`, runs/rau_top_final.rst) are superseded. The second to
@@ -63,26 +65,15 @@ and `runs/table.csv` the table of runs. The figures come from three sources:
 The RTL freeze candidate is commit 2c98592, which adds the clock switch's
 rate guard to 9244fd9. Die 983.9 x 196.3 um and core 982.9 x 195.2 um at
 the top, 111.1 x 34.1 um for the partition, whose starting utilization
-is 52.5% (its floorplan, unchanged since `port-final-5`). The seventh pass (runs/rau_top_pass7.rst) rebuilds the top
-with the flow at this commit's tip: the grid's memory halo at 0.9 um,
-which puts back the ground rail's vias above the bank row, and the
-channels inside the bank pairs kept for the macros' pins (at most 30% of
-cells in global placement). Its global route ended without overflow
-after 12 extra iterations (`top-grt-16`, 18 in the sixth pass), and its
-balance and shift steps ran (`top-bal-13`: setup -60.3 ps at SS, hold
-+11.5 ps at FF on the global routes). The detailed route now runs in two
-stages that each end within a session. The first (`top-route-9`,
-iterations 0 to 4) left 6,388 violations (9,446 after the same
-iterations in the sixth pass), 1,614 of them in a new spot just above
-bank 2's upper macro. The hold ECO's edit between the two stages put
-431 delay cells at 414 endpoints under 10 ps of hold at FF on its
-extraction (`top-hold-1`); the continuation, the route ECO, the finish
-and sign-off of this pass have not run.
+is 52.5% (its floorplan, unchanged since `port-final-5`). The seventh
+pass carries the grid's memory halo at 0.9 um, which puts back the ground
+rail's vias above the bank row, and keeps the channels inside the bank
+pairs for the macros' pins (at most 30% of cells in global placement).
 
-![rau_top after the seventh pass's first detailed route stage](runs/rau_top_route9.png)
+![rau_top after the seventh pass's route and finish](runs/rau_top_route10.png)
 
-The top after the first detailed route stage of the seventh pass
-(`top-route-9`).
+The top after the seventh pass's detailed route and finish
+(`top-final-5`).
 
 ## Targets
 
