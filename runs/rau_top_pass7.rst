@@ -325,3 +325,76 @@ first time on a routed top: the hold edit between the two route stages
 took it from -12.2 ps to +6.7 ps. The stages after the continuation
 (fill, extraction, ECO, finish and GDS) took 38 minutes. Picture:
 runs/rau_top_route10.png.
+
+Sign-off on ``top-final-5``
+---------------------------
+
+Sign-off ran in groups with ``--only``, each with its own ``--out``
+and memory group, and without ``--record``:
+
+- placement, grid and macros pass (grid and macros in a second run,
+  since the first, in an 8 GB group beside the others, was killed for
+  memory in the VSS connection check).
+- lvs: 180 shorts, one of them VDD to VSS, and no open net (sixth pass
+  239 shorts). 9 minutes.
+- timing: the reports of every mode and corner but shift at FF had been
+  written when the figures below were taken, 40 minutes in; the
+  group's verdict had not printed (its shift sessions run for about an
+  hour each)::
+
+    mode   corner  worst setup (ns)  worst hold (ns)  pins over the slew limit
+    high   SS      -0.0016           0.0292           697
+    high   TT      0.0741            0.0202           227
+    high   FF      0.1075            0.0067           177
+    low    SS      0.1052            0.0287           697
+    low    FF      0.3738            0.0067           177
+    shift  SS      0.4446            0.0330           697
+
+  The one setup miss is a clock gating check, from
+  ``u_release.hairpin_data[25]`` to the enable of the egress main clock
+  gate (``_109494_``). No capacitance item fails. The slew misses are
+  bank read registers' D and SI pins (153), egress lanes (65), the
+  release engine's head slots (42), the read mux halves (23) and the
+  scan enable tree's upper levels (25 pins at 0.4 to 0.8 ns). The worst,
+  5.4 ns, is at ``bank_rd_data[2518]``'s SI, which the port
+  ``scan_in[18]`` drives directly from the west edge, 712 um away; the
+  chains of ``scan_in[16]`` and ``scan_in[17]`` start 430 um out
+  (1.0 and 1.3 ns).
+- ir: VDD passes; the VSS drop analysis was killed for memory in the
+  8 GB group, and is run again below.
+- drc ran last, alone in a 16 GB group.
+- The function and logic groups (bench, coverage, mutants, gatesim,
+  equiv, rtl, structure, crossings) and the routing check were not run
+  on this pass.
+
+Own checks on ``top-final-5``
+-----------------------------
+
+================================  ===============================  ===============================
+check                             ``top-final-5``                  sixth pass
+================================  ===============================  ===============================
+core tree from the mux, SS        536.5 to 681.0 ps, skew 144.5    572.5 to 706.6 ps, skew 134.1
+core tree from the mux, FF        380.9 to 507.3 ps, skew 126.4    401.5 to 519.6 ps, skew 118.1
+lane trees, SS                    212.4 to 246.8 ps, skew <= 21.5  212.7 to 249.0 ps, skew <= 29.5
+flat setup, ``high``, SS          -123.4 ps (30 endpoints)         -129.8 ps (``top-final-3``)
+flat hold, FF                     +1.6 ps                          -24.0 ps (``top-final-3``)
+SLVT share, top / unit            4.0% / 3.5%                      3.9% / 3.5%
+rate switch, shortest low phase   421.3 ps SS, 407.2 ps FF         418.1 ps SS, 410.4 ps FF
+================================  ===============================  ===============================
+
+Flat setup misses on top registers into the partitions' inputs
+(``fr_slot[3]`` to ``u_port0/u_alloc.fr_slot_q[3]``, ``hd_seq`` to
+``u_port7/u_filter.hd_seq_q``) and on ``bank_arr_out_desc`` registers;
+the same check read hierarchically gives -1.6 ps, as sign-off does.
+Every other mode, corner and clock passes flat. The switch's steady-state
+low phase is its shortest pulse at both corners, so the tree's
+duty-cycle distortion still sets it.
+
+The rate switch script stopped at first on this netlist::
+
+  SWITCH FAIL: extract: hold46573/A depends on bank_bw_data[2062]$_DFF_P_/QN, outside the clock unit
+
+A clock unit register's scan input now comes through a hold buffer, so
+the script's backward trace went past it into the data path. The
+script now cuts a clock unit register's SI at its own pin, as it
+already tied such inputs low; the switch then ran to its verdict above.

@@ -263,6 +263,11 @@ class Network:
             if self.kind(load) == "gate" and load_pin == "ENA" and not load.startswith(SWITCH_PREFIX):
                 cuts[net] = self.drivers.get(net, (None, None)) + (load, load_pin)
                 continue
+            # A clock unit register's scan input is cut at its own pin, since
+            # hold repair can put delay cells on the chain's link to it.
+            if self.kind(load) == "register" and load_pin == "SI" and load.startswith(SWITCH_PREFIX):
+                cuts[net] = self.drivers.get(net, (None, None)) + (load, load_pin)
+                continue
             if net not in self.drivers:
                 raise Failure(f"extract: net {net} at {load}/{load_pin} has no driver")
             driver, driver_pin = self.drivers[net]
