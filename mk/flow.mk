@@ -183,7 +183,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
 	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
 $(TOP_STAMPS)/balance.sha: FORCE
-	$(call stamp,$(TOP_CONFIG),flow/rau_top/grt_balance.tcl flow/lib/tree_balance.tcl flow/rau_top/memory_hold.tcl flow/lib/clock_latency.tcl flow/lib/macro_clocks.tcl flow/lib/timing_summary.tcl flow/lib/connect_supplies.tcl,GLOBAL ROUTE BALANCE)
+	$(call stamp,$(TOP_CONFIG),flow/rau_top/grt_balance.tcl flow/lib/violators.tcl flow/lib/tree_balance.tcl flow/rau_top/memory_hold.tcl flow/lib/clock_latency.tcl flow/lib/macro_clocks.tcl flow/lib/timing_summary.tcl flow/lib/connect_supplies.tcl,GLOBAL ROUTE BALANCE)
 
 # The flow's global route is kept as 5_1_grt_route.odb, and the core tree
 # is balanced again on its routes (flow/rau_top/grt_balance.tcl) into
@@ -220,7 +220,7 @@ $(TOP_RESULTS)/5_2_route_first.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/det
 	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_first.rpt
 
 $(TOP_STAMPS)/hold_edit.sha: FORCE
-	$(call stamp,$(TOP_CONFIG),flow/lib/hold_eco_edit.tcl flow/lib/extract.tcl,ROUTE HOLD ECO)
+	$(call stamp,$(TOP_CONFIG),flow/lib/hold_eco_edit.tcl flow/lib/violators.tcl flow/lib/extract.tcl,ROUTE HOLD ECO)
 
 $(TOP_STAMPS)/route_more.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),flow/lib/route_more.tcl flow/lib/unrouted_nets.tcl,ROUTE CONTINUATION)

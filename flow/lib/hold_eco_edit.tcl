@@ -57,13 +57,6 @@ proc short_endpoints {margin} {
     }
     return $endpoints
 }
-set endpoints [short_endpoints $hold_margin]
-puts [format "HOLD ECO %d endpoints under %.1f ps of hold slack" [llength $endpoints] $hold_margin]
-if {![llength $endpoints]} {
-    write_db $::env(RAU_HOLD_ECO_DB)
-    write_state {} {} $hold_margin $setup_before $antennas_before
-    exit
-}
 
 # FREE ROOM FOR THE DELAY CELLS
 # Fill is taken out so that the new cells find sites beside their
@@ -82,6 +75,71 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 }
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -start_incremental
+
+# SLEW AND LOAD ON THE EXTRACTED ROUTES
+# The global route's repair met the slew limit with a 20% margin on its
+# own estimates, yet sign-off's timing reports on the sixth pass's routed
+# top listed 717 pins over it at SS (top-final-4): scan inputs after long
+# chain links, the scan enable tree's upper levels, and bank read
+# registers behind the memories' outputs. Nets over the slew or load
+# limit on this extraction are repaired here, with every other signal net
+# held untouched as in the balance stage, and the continuation routes
+# them. Every net of a new or resized cell counts as changed. This runs
+# before the HB cells are freed, so that repair_design buffers with
+# buffers.
+set changed_nets [dict create]
+set new_cells {}
+if {![env_var_exists_and_non_empty RAU_HOLD_ECO_SLEW] || $::env(RAU_HOLD_ECO_SLEW)} {
+    set_dont_use $::env(DONT_USE_CELLS)
+    source $::env(RAU_FLOW)/lib/violators.tcl
+    set report $::env(OBJECTS_DIR)/5_2_hold_violators.txt
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    lassign [repair_violating_nets $report] violators keep
+    dict for {name value} $keep {
+        dict set changed_nets $name 1
+    }
+    set resized 0
+    set resized_cells [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name]} {
+            if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+                continue
+            }
+            incr resized
+            dict set resized_cells $name 1
+        } else {
+            lappend new_cells $name
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set changed_nets [$net getName] 1
+            }
+        }
+    }
+    # A resized cell can grow into its neighbour, so it is legalized with
+    # the new ones.
+    set unlocked [lmap inst $unlocked {
+        if {[dict exists $resized_cells [$inst getName]]} {
+            continue
+        }
+        set inst
+    }]
+    puts [format "HOLD ECO slew: %d nets over the slew or load limit (%d clock nets left), %d buffers, %d resized, %d nets over after" \
+        [dict size $violators] [expr {[dict size $violators] - [dict size $keep]}] [llength $new_cells] $resized \
+        [dict size [violating_nets $report]]]
+}
+
+set slew_cells [llength $new_cells]
+
+# The endpoints are read after the slew repair, whose faster edges can
+# take hold slack.
+set endpoints [short_endpoints $hold_margin]
+puts [format "HOLD ECO %d endpoints under %.1f ps of hold slack" [llength $endpoints] $hold_margin]
 
 # DELAY CELLS
 # Cells are tried from the shortest up. The FF delay of each is first
@@ -106,8 +164,6 @@ foreach name $cell_names {
 }
 set max_cells [expr {[env_var_exists_and_non_empty RAU_HOLD_ECO_MAX_CELLS] ? $::env(RAU_HOLD_ECO_MAX_CELLS) : 4}]
 
-set changed_nets [dict create]
-set new_cells {}
 set blocked [dict create]
 set padded [dict create]
 
@@ -184,7 +240,7 @@ for {set pass 1} {$pass <= $passes && [llength $endpoints]} {incr pass} {
         set pin
     }]
 }
-puts "HOLD ECO [llength $new_cells] delay cells at [dict size $padded] endpoints in $passes_run passes"
+puts "HOLD ECO [expr {[llength $new_cells] - $slew_cells}] delay cells at [dict size $padded] endpoints in $passes_run passes"
 puts "HOLD ECO cell delays at FF from the last insertion: $delays"
 # An endpoint whose setup slack leaves no room for a delay cell, or that
 # fell under the margin again in the last pass, is left to sign-off's

@@ -238,6 +238,14 @@ export RAU_ROUTE_MORE_END_ITERATION = 6
 # partition the padded endpoints came out up to 2.6 ps under the margin
 # once routed (runs/route_hold_eco.rst).
 export RAU_HOLD_ECO_MARGIN = 10
+# The same edit first repairs the nets over the slew or load limit on that
+# extraction (1) or leaves them (0). Sign-off's timing reports on the
+# seventh pass's routed top listed 697 pins over the slew limit at SS,
+# where the global route's repair had left 13 nets on its own estimates.
+# Tried on that pass's first route (slew-trial-2), the repair put 415
+# buffers on 426 nets and left 94, mostly scan inputs and the scan enable
+# tree's upper levels; the continuation has not yet routed it.
+export RAU_HOLD_ECO_SLEW = 1
 
 # ROUTE ECO
 # The scripted ECO on the routed database (flow/lib/route_eco.tcl) repairs

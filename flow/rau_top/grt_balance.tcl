@@ -55,62 +55,10 @@ puts "clock balance: $::inserted delay cells"
 # hour here (top-grt-3). Only the nets whose slew or load is over the
 # limit on the global routes are repaired, with the flow's margins. Clock
 # nets are left to the tree.
-proc violating_nets {file} {
-    report_check_types -max_slew -max_capacitance -violators -digits 3 > $file
-    set nets [dict create]
-    set channel [open $file]
-    while {[gets $channel line] >= 0} {
-        if {![string match *VIOLATED* $line]} {
-            continue
-        }
-        set name [lindex $line 0]
-        set pin [get_pins -quiet $name]
-        if {[llength $pin]} {
-            set net [get_nets -quiet -of_objects $pin]
-        } elseif {[llength [get_ports -quiet $name]]} {
-            set net_name [[[[ord::get_db_block] findBTerm $name] getNet] getName]
-            set net [get_nets -quiet [string map {[ \\[ ] \\]} $net_name]]
-        } else {
-            error "slew repair: no pin or port $name from the violator report"
-        }
-        if {[llength $net]} {
-            dict set nets [get_full_name $net] $net
-        }
-    }
-    close $channel
-    return $nets
-}
+source $::env(RAU_FLOW)/lib/violators.tcl
 set report $::env(OBJECTS_DIR)/5_1_balance_violators.txt
-set nets [violating_nets $report]
-set repaired 0
-set clock_nets 0
-set keep [dict create]
-dict for {name net} $nets {
-    set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] eq "CLOCK"} {
-        incr clock_nets
-        continue
-    }
-    dict set keep [$db_net getName] 1
-    incr repaired
-}
-
-# repair_design visits every net, and took over an hour for all of them
-# here; rsz::repair_net_cmd on the violators alone took 45 minutes. With
-# every other signal net held untouched, repair_design took 20 (trial on
-# top-grt-8).
-set held {}
-foreach db_net [$block getNets] {
-    if {[$db_net getSigType] eq "SIGNAL" && ![$db_net isDoNotTouch] && ![dict exists $keep [$db_net getName]]} {
-        $db_net setDoNotTouch 1
-        lappend held $db_net
-    }
-}
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-foreach db_net $held {
-    $db_net setDoNotTouch 0
-}
-puts "slew repair: [dict size $nets] nets over the slew or load limit, $repaired repaired, $clock_nets clock nets left"
+lassign [repair_violating_nets $report] nets keep
+puts "slew repair: [dict size $nets] nets over the slew or load limit, [dict size $keep] repaired, [expr {[dict size $nets] - [dict size $keep]}] clock nets left"
 puts "slew repair: [dict size [violating_nets $report]] nets over the limit after the repair"
 
 # HOLD AT THE BANK MEMORIES
