@@ -398,3 +398,55 @@ A clock unit register's scan input now comes through a hold buffer, so
 the script's backward trace went past it into the data path. The
 script now cuts a clock unit register's SI at its own pin, as it
 already tied such inputs low; the switch then ran to its verdict above.
+
+Slew fixes for the next pass
+----------------------------
+
+Two changes aim at the slew misses; both were tried on this pass's
+databases in scratch build folders, and neither has reached a routed
+top.
+
+The flow's modes hold the scan inputs at 0 by case analysis, so
+``buffer_ports`` passes them over, and the resizer sees a constant net.
+Where a chain starts far out, the port drives its first flop directly:
+``scan_in[16]`` to ``scan_in[18]`` run 430 to 712 um from the west edge.
+The placement stage now gives each scan input a port buffer and
+repeaters every 100 um, the way the scan enable tree repeats its
+branches (flow/lib/scan_enable.tcl). A port buffer alone (``scan-trial-1``,
+placement stages 3_1 to 3_3 on the seventh pass's floorplan) left the
+wire unrepeated, also with the case analysis lifted for the resizer;
+with repeaters (``scan-trial-2``) the placement log reads::
+
+  scan enable: 24518 loads, 5 levels, 1168 buffers, 21 repeaters
+  scan inputs: 20 port buffers, 114 repeaters in all
+
+and the chain of ``scan_in[18]`` reaches ``bank_rd_data[2518]`` through
+nine buffers. The scan enable tree is unchanged.
+
+The hold edit between the two route stages now first repairs the nets
+over the slew or load limit on the first route's extraction, with every
+other signal net held, as the balance stage does on the global routes
+(flow/lib/violators.tcl), and legalizes the new and resized cells with
+the delay cells. Its first trial (``slew-trial-1``) stopped in
+legalization, since resized cells stayed locked and overlapped their
+neighbours; with them freed (``slew-trial-2``, on ``top-route-9``'s
+database and extraction)::
+
+  HOLD ECO slew: 426 nets over the slew or load limit (1 clock nets left), 415 buffers, 15 resized, 94 nets over after
+  HOLD ECO 367 endpoints under 10.0 ps of hold slack
+  HOLD ECO new cells legalized, largest move 27.94 um
+  HOLD ECO 1655 nets changed, 807 wires destroyed
+
+The hold edit's own padding was as before (433 delay cells at 414
+endpoints; the log line that reads 848 counted the slew buffers too, and
+now counts the delay cells alone), and only one endpoint was left where
+the seventh pass left seven. The 94 nets left are the scan inputs, which
+the placement change covers, the scan enable tree's upper levels, and
+some bank read and egress nets whose new buffers still see slow inputs.
+The trial's session ended with an error after writing its database and
+state, because its script was edited while it ran; a third trial of the
+final script was not made. The continuation would route 1,655 changed
+nets where the seventh pass routed 793.
+
+The next pass (``make gds-top`` in a build folder of its own) starts at
+placement.

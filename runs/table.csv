@@ -126,3 +126,5 @@ top-hold-1,rau_top,hold ECO edit on top-route-9's extraction (431 delay cells at
 top-route-10,rau_top,detailed route continuation on top-hold-1 (iterations 0 to 6; third round after two pin access stops; 1 h 24 min; 42.0 GB; timing on the filled database's extraction),high,-97.6,-10393.1,6.7,,4013,,,rau_top_pass7.rst
 top-eco-4,rau_top,route ECO of top-route-10 (421 threshold-voltage swaps on a fresh copy; every net keeps its wire),high,-18.9,-20.5,6.7,,4013,,,rau_top_pass7.rst
 top-final-5,rau_top,finish of top-eco-4 (the flow's final report),high,-1.6,-1.6,6.7,,4013,16979,94593,rau_top_pass7.rst
+scan-trial-2,rau_top,placement stages 3_1 to 3_3 on top-place-20's floorplan with scan input port buffers and repeaters (20 buffers and 93 repeaters),,,,,,,,,rau_top_pass7.rst
+slew-trial-2,rau_top,hold edit with the slew repair on top-route-9's extraction (415 buffers on 426 nets; 94 left; 433 delay cells),high,-97.0,-10403.7,-12.2,,,,,rau_top_pass7.rst

@@ -82,16 +82,16 @@ The top after the seventh pass's detailed route and finish
 | egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-9` (runs/signoff.csv) |
 | cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-9` |
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +117.7 / +262.9 / +3,068.3 ps in sign-off's timing of the extracted final database | `port-final-9` (runs/rau_top_pass4.rst) |
-| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +0.1 ps placed in `high`; routed and extracted: -97.1 ps before the route ECO, -10.1 ps after it (425 threshold-voltage swaps, every wire kept); sign-off's timing reports on the final database: -10.2 / +332.0 / +384.7 ps | `top-place-18`, `top-eco-3`, `top-final-4` (runs/rau_top_pass6.rst) |
-| hold at FF | slack at least 0 | partition +1.7 ps in every mode (sign-off, final, `port-final-9`); top -24.1 ps at FF in `high` and `low` (+0.6 at TT, +19.5 at SS) in sign-off's timing reports on the final database, on five bank read registers to the read mux's east halfway registers | `port-final-9`, `top-final-4` |
-| flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | not read on `top-final-4`; on `top-final-3`, whose route ECO had dropped 1,147 nets' wires, `high` setup -129.8 ps at SS inside the partitions (+3.2 ps read hierarchically) and hold -24.0 ps at FF | `top-final-3` (`make check-flat-timing`) |
-| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | read flat on the routed levels from the mux: 572.5 to 706.6 ps at SS, skew 134.1 ps; 401.5 to 519.6 ps at FF, skew 118.1 ps (fifth pass 191.0 and 192.8 ps); the top's own sinks 574.7 to 699.1 ps at SS, the partitions' registers 572.5 (`u_port2`) to 706.6 ps (`u_port7`); partition pin to register 105.5 to 159.4 ps at SS, skew 53.9 ps | `top-final-3` (`make check-clock-tree`), `port-final-8` |
-| lane clock insertion and skew | 350 ps and 80 ps | read flat on the routed levels from each lane pin: 212.7 to 249.0 ps at SS, skew at most 29.5 ps; 129.6 to 147.9 ps at FF, skew 11.1 ps | `top-final-3` (`make check-clock-tree`) |
+| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +0.1 ps placed in `high`; routed and extracted: -97.6 ps before the route ECO, -18.9 ps after it on its own extraction (421 threshold-voltage swaps, every wire kept); sign-off's timing reports on the final database: **-1.6** / +105.2 / +444.6 ps | `top-place-18`, `top-eco-4`, `top-final-5` (runs/rau_top_pass7.rst) |
+| hold at FF | slack at least 0 | partition +1.7 ps in every mode (sign-off, final, `port-final-9`); top +6.7 ps at FF in `high` and `low` (+20.2 at TT, +29.2 at SS) in sign-off's timing reports on the final database | `port-final-9`, `top-final-5` |
+| flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | `high` setup **-123.4 ps** at SS on 30 endpoints, top registers into the partitions' inputs (-1.6 ps in the same check read hierarchically); hold +1.6 ps at FF; every other mode and clock passes | `top-final-5` (`make check-flat-timing`) |
+| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | read flat on the routed levels from the mux: **536.5 to 681.0 ps** at SS, skew **144.5 ps**; 380.9 to 507.3 ps at FF, skew 126.4 ps; partition pin to register 105.5 to 159.4 ps at SS, skew 53.9 ps | `top-final-5` (`make check-clock-tree`), `port-final-8` |
+| lane clock insertion and skew | 350 ps and 80 ps | read flat on the routed levels from each lane pin: 212.4 to 246.8 ps at SS, skew at most 21.5 ps; 129.6 to 146.8 ps at FF, skew at most 13.9 ps | `top-final-5` (`make check-clock-tree`) |
 | partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
 | top channels | at most 12 um | widest 10.04 um; the floorplan check passes on both routed levels | `top-place-14`, `top-final-1` |
-| SLVT share | at most 32% of cells | 3.1% (partition, final), 3.9% (top, final: 3,646 of 93,005), 3.5% over the unit | `make check-slvt` on `port-final-9` and `top-final-3` |
+| SLVT share | at most 32% of cells | 3.1% (partition, final), 4.0% (top, final: 3,785 of 94,593), 3.5% over the unit | `make check-slvt` on `port-final-9` and `top-final-5` |
 | static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.64% (`port-final-9`); top VDD 1.56%, VSS 2.56% at a clock buffer of the bank row in sign-off's ir on the final database; VSS over 2% alone and 3.2% with the partition's | `port-final-9`, `top-final-3` |
-| rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF: shortest low phase 418.1 ps at SS and 410.4 ps at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-3` (`make switch`) |
+| rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF: shortest low phase **421.3 ps** at SS and **407.2 ps** at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-5` (`make switch`) |
 | glitch-free switch | both gates never open together | proven with metastable synchronizer stages and RATE free to change at any time (`make formal`, task anyselect), since the switch takes RATE only once CLKSTAT shows the selection before it; without that guard the proof fails (`make formal-bad`) | `make formal` at 9c545e9 |
 | scan shift through every chain | load and unload match | both partition chains and the top's 20 chains pass on the routed netlists | `port-final-5`, `top-final-3` (`make scan-shift-top SCAN_STAGE=6_final`) |
 | four-state reset, no unknown control output | none unknown | passes on the synthesized and the routed netlists (scan outputs not judged) | `top-final-3` (`make xprop SCAN_STAGE=6_final`) |
@@ -139,79 +139,62 @@ Closed:
   check of our own on the routed levels (`top-final-1`): scan shift through
   all chains, the four-state reset run, the lane trees, SLVT share and the
   floorplan check pass there.
-- The sixth pass's routed top after the mended route ECO (`top-final-4`,
-  RTL freeze candidate): the bank memories' hold met, sign-off's lvs
-  finds no open, and sign-off's function, logic and gatesim checks, grid,
-  placement, power and macros pass (run on `top-final-3`, whose cells and
-  layout equal `top-final-4`'s but for 1,147 nets' wires); scan shift
-  through all 20 chains, the four-state run, the lane trees and SLVT
-  share pass (on `top-final-3`).
+- The seventh pass's routed top (`top-final-5`, RTL freeze candidate):
+  hold met at every corner in sign-off's timing reports (+6.7 ps at FF),
+  the hold ECO's edit running between the two detailed route stages;
+  sign-off's lvs finds no open; grid, placement and macros pass; the lane
+  trees and SLVT share (4.0% at the top) pass our own checks.
 - The route ECO keeps every detailed wire and stops on any signal net
   without one; the detailed route is split into two stages that each end
-  within a session.
+  within a session, and the continuation reruns after a pin access stop.
 
 Open (each row in `signoff/pending` where it is a signoff item or one of the
 project's own checks):
 
-- Sign-off on the sixth pass's routed top, run in groups with `--only`
-  (runs/rau_top_pass6.rst): on `top-final-3` lock, design, bench,
-  coverage, mutants, structure, equiv, rtl, crossings and gatesim pass,
-  and so do grid, placement, power and macros; size (64,502 cells) and
-  ir (VSS 2.56%) are open. On `top-final-4`: lvs finds 239 shorts (one
-  of them VDD to VSS) and no open; the timing group's reports give setup
-  -10.2 ps at SS in `high` and hold -24.1 ps at FF, 717 pins over the
-  slew limit at SS; its routing check found 1,675 shorts, and its rule
-  item was killed for memory in its 14 GB group. drc was not run (99
-  minutes on the first pass; the router's violations are known to fail
-  it); no whole run was made.
-- The route ECO of the fifth and sixth passes dropped the wires of every
-  net that its swaps touched (1,147 nets open in `top-final-3`), which
-  hid 13 ps of setup and the opens from the flow's final report. It is
-  mended (commit 9a7a62c), with a guard that fails on the old database.
-- Detailed route: 4,786 violations after the stage's 10 iterations
-  (`top-route-8`, 3 h 55 min, 46.1 GB; 7,184 in the fifth pass), at the
-  bank pairs of banks 2 to 4 and in the south strip under them, with
-  1,039 shorts on M6 over bank 4's and bank 3's macros. The channels
-  inside those pairs held 300 to 360 um2 of other logic and hold cells
-  beside the 534 memory pins facing each; the seventh pass caps them.
-- Hold at the top: -24.1 ps at FF on five bank read registers to the
-  read mux's halfway registers (`top-final-4`). The hold ECO on the
-  routed database (runs/route_hold_eco.rst, tried on the partition) now
-  runs between the seventh pass's two route stages; it has not yet
-  reached a finished top.
-- Seventh pass: the first route stage left 1,614 violations in the rows
-  just above bank 2's upper macro, where the channel cap moved the
-  register block's drop counters and hold buffers; the continuation,
-  route ECO, finish and sign-off have not run.
-- The top's core tree, read flat on the routed levels: 572.5 to 706.6 ps
-  from the mux at SS, skew 134.1 ps (fifth pass 508.9 to 699.9, skew
-  191.0). The latest sinks are the partitions' registers of `u_port3`,
-  `u_port4`, `u_port6` and `u_port7` (611.9 to 706.6 ps), whose pins the
+- Sign-off on the seventh pass's routed top (`top-final-5`,
+  runs/rau_top_pass7.rst), run in groups with `--only` and without
+  `--record`: setup -1.6 ps at SS in `high` on one clock gating check
+  (low +105.2 ps, shift +444.6 ps at SS), 697 pins over the slew limit at
+  SS, lvs with 180 shorts (one of them VDD to VSS). The timing group's
+  verdict, the VSS drop and drc had not reported when this was written
+  (see the pending list); the function, logic and routing checks were
+  not run on this pass, and no whole run was made.
+- Detailed route: 4,013 violations after the continuation
+  (`top-route-10`), 1,435 of them in the rows just above bank 2's upper
+  macro and 1,029 at the bank 4 pair. The spot above bank 2 was read in
+  scratch sessions (peaks every 4 um, 427 nets in a 24 x 5 um box at 27%
+  cell density, guides no fuller than above banks 3 and 8) and its
+  cause is not yet found. The continuation stopped twice on a pin
+  without access (DRT-1231) on egress registers and ran three rounds.
+- Slew: the worst misses are the scan inputs, which the port drives
+  straight to a chain's first flop up to 712 um away (5.4 ns at SS), and
+  the scan enable tree's upper levels. The flow at this commit gives each
+  scan input a port buffer and repeaters (tried at placement) and repairs
+  the nets over the limit in the hold edit between the route stages
+  (tried on the seventh pass's first route: 415 buffers, 94 of 426 nets
+  left); neither has reached a routed top.
+- The top's core tree, read flat on the routed levels: 536.5 to 681.0 ps
+  from the mux at SS, skew 144.5 ps (sixth pass 572.5 to 706.6, skew
+  134.1). The latest sinks are the partitions' registers, whose pins the
   trunk reaches last. The plan's double-width trunk has no legal width
   on M6, whose width table allows 0.032 um and then 0.16 um.
 - The partition's own core tree takes 105.5 to 159.4 ps at SS against
-  the plan's 100 ps and 20 ps. Trials in this pass (runs/rau_port_tree.rst,
-  not adopted) took the latest sink to 144.4 ps only with a root whose
-  rails are fed from one side (static drop 1.36%, limit 1%), or narrowed
-  the spread to 32.2 ps with the latest sink unchanged; a strap at the
+  the plan's 100 ps and 20 ps. Trials (runs/rau_port_tree.rst, not
+  adopted) took the latest sink to 144.4 ps only with a root whose rails
+  are fed from one side (static drop 1.36%, limit 1%); a strap at the
   FIFO macro row's ends is the next step.
-- The top's static drop on VSS (2.58% on the fifth pass) comes from the
-  first row above the bank row, whose ground rail lost its vias to the
-  memory grid's 1 um halo; the seventh pass's 0.9 um halo puts them back,
-  not yet measured on a routed database.
-- Flat timing on the routed levels: `high` setup -129.8 ps at SS on 9
-  endpoints inside the partitions against +3.2 ps read hierarchically,
-  since the partitions' registers arrive 572 to 707 ps flat while their
-  views assume one latency; hold -24.0 ps at FF.
-- The rate switch with SDF on the routed top: shortest low phase 418.1 ps
-  at SS and 410.4 ps at FF against 470 ps, in steady state as across the
+- Flat timing on the routed levels: `high` setup -123.4 ps at SS on 30
+  endpoints, top registers into the partitions' inputs, against -1.6 ps
+  read hierarchically; hold +1.6 ps at FF flat (+6.7 ps hierarchically).
+- The rate switch with SDF on the routed top: shortest low phase 421.3 ps
+  at SS and 407.2 ps at FF against 470 ps, in steady state as across the
   switch, so the core tree's duty-cycle distortion sets it.
-- Electrical: 652 pins over the slew limit at SS (107 at FF), mostly on
-  the scan enable tree and scan inputs and the bank clock gates' SE pins.
 - `make signoff` from a clean checkout has not been run or timed. From a
-  kept build folder the sixth pass's detailed route to GDS took 4 h 40
-  min; from an empty one the chain to the detailed route took about 2 h
-  20 min in the fourth pass.
+  kept build folder the seventh pass's two route stages to GDS took
+  about 5 h (2 h 25 min, the hold edit, 1 h 24 min for the continuation's
+  last round after two stopped ones, and 38 minutes to GDS); from an
+  empty one the chain to the detailed route took about 2 h 20 min in
+  the fourth pass.
 - The top's own cell count is 64,502 in sign-off's size check, against 48,000.
 - The main bench alone stays under the mutant bars that bind at a release
   (76.7% and 75% at the top); the directed bench carries the difference.
