@@ -360,8 +360,18 @@ and memory group, and without ``--record``:
   ``scan_in[18]`` drives directly from the west edge, 712 um away; the
   chains of ``scan_in[16]`` and ``scan_in[17]`` start 430 um out
   (1.0 and 1.3 ns).
-- ir: VDD passes; the VSS drop analysis was killed for memory in the
-  8 GB group, and is run again below.
+- ir: the VSS drop analysis was killed for memory in the 8 GB group;
+  run again alone in a 21 GB group, both rails pass for the first time::
+
+    pass drop/VDD: 1.2973 % (at most 2), 9.08 mV at core_clk_memory_5 (382.428, 128.79)
+    pass drop/VSS: 1.458 % (at most 2), 10.2 mV at u_seq.u_win0.u_mem (463.612, 80.112)
+
+  The sixth pass read VSS 2.56% at ``core_clk_memory_13`` in the first
+  row above the bank row, whose ground rail had no vias to M5; with the
+  memory grid's halo at 0.9 um that row has them, and the worst VSS
+  point moves to a window macro. With the partition's 0.64% the sum on
+  VSS is 2.10%, under the 3% of the specification. The pending row is
+  removed.
 - drc ran last, alone in a 16 GB group.
 - The function and logic groups (bench, coverage, mutants, gatesim,
   equiv, rtl, structure, crossings) and the routing check were not run

@@ -90,7 +90,7 @@ The top after the seventh pass's detailed route and finish
 | partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
 | top channels | at most 12 um | widest 10.04 um; the floorplan check passes on both routed levels | `top-place-14`, `top-final-1` |
 | SLVT share | at most 32% of cells | 3.1% (partition, final), 4.0% (top, final: 3,785 of 94,593), 3.5% over the unit | `make check-slvt` on `port-final-9` and `top-final-5` |
-| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.64% (`port-final-9`); top VDD 1.56%, VSS 2.56% at a clock buffer of the bank row in sign-off's ir on the final database; VSS over 2% alone and 3.2% with the partition's | `port-final-9`, `top-final-3` |
+| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.64% (`port-final-9`); top VDD 1.30% and VSS 1.46% in sign-off's ir on the final database, with the memory grid's halo at 0.9 um (sixth pass VSS 2.56%); VSS 2.10% with the partition's | `port-final-9`, `top-final-5` |
 | rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF: shortest low phase **421.3 ps** at SS and **407.2 ps** at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-5` (`make switch`) |
 | glitch-free switch | both gates never open together | proven with metastable synchronizer stages and RATE free to change at any time (`make formal`, task anyselect), since the switch takes RATE only once CLKSTAT shows the selection before it; without that guard the proof fails (`make formal-bad`) | `make formal` at 9c545e9 |
 | scan shift through every chain | load and unload match | both partition chains and the top's 20 chains pass on the routed netlists | `port-final-5`, `top-final-3` (`make scan-shift-top SCAN_STAGE=6_final`) |
@@ -143,7 +143,9 @@ Closed:
   hold met at every corner in sign-off's timing reports (+6.7 ps at FF),
   the hold ECO's edit running between the two detailed route stages;
   sign-off's lvs finds no open; grid, placement and macros pass; the lane
-  trees and SLVT share (4.0% at the top) pass our own checks.
+  trees and SLVT share (4.0% at the top) pass our own checks; the static
+  drop passes on both rails (VSS 1.46%, 2.56% in the sixth pass), now
+  that the ground rail above the bank row has its vias.
 - The route ECO keeps every detailed wire and stops on any signal net
   without one; the detailed route is split into two stages that each end
   within a session, and the continuation reruns after a pin access stop.
