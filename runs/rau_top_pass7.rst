@@ -454,9 +454,14 @@ the seventh pass left seven. The 94 nets left are the scan inputs, which
 the placement change covers, the scan enable tree's upper levels, and
 some bank read and egress nets whose new buffers still see slow inputs.
 The trial's session ended with an error after writing its database and
-state, because its script was edited while it ran; a third trial of the
-final script was not made. The continuation would route 1,655 changed
-nets where the seventh pass routed 793.
+state, because its script was edited while it ran. A third trial of the
+script as committed (``slew-trial-3``, with the repair shared with the
+balance stage) gave the same figures and ended cleanly in about 9
+minutes. The continuation would route 1,655 changed nets where the
+seventh pass routed 793.
 
-The next pass (``make gds-top`` in a build folder of its own) starts at
-placement.
+The next pass started from placement in a build folder of its own
+(``top-place-21``): the detailed placement's repair ended at +0.4 ps
+(+0.5 ps in ``top-place-20``), and its tree step was running when this
+pass landed.
+

@@ -128,3 +128,5 @@ top-eco-4,rau_top,route ECO of top-route-10 (421 threshold-voltage swaps on a fr
 top-final-5,rau_top,finish of top-eco-4 (the flow's final report),high,-1.6,-1.6,6.7,,4013,16979,94593,rau_top_pass7.rst
 scan-trial-2,rau_top,placement stages 3_1 to 3_3 on top-place-20's floorplan with scan input port buffers and repeaters (20 buffers and 93 repeaters),,,,,,,,,rau_top_pass7.rst
 slew-trial-2,rau_top,hold edit with the slew repair on top-route-9's extraction (415 buffers on 426 nets; 94 left; 433 delay cells),high,-97.0,-10403.7,-12.2,,,,,rau_top_pass7.rst
+slew-trial-3,rau_top,slew-trial-2 again with the committed script (same figures; 1655 nets changed),high,-97.0,-10403.7,-12.2,,,,,rau_top_pass7.rst
+top-place-21,rau_top,placement of the next pass with scan input repeaters (detailed placement repair),high,0.4,0.0,,,,,,rau_top_pass7.rst

@@ -158,9 +158,9 @@ project's own checks):
   `--record`: setup -1.6 ps at SS in `high` on one clock gating check
   (low +105.2 ps, shift +444.6 ps at SS), 697 pins over the slew limit at
   SS, lvs with 180 shorts (one of them VDD to VSS). The timing group's
-  verdict, the VSS drop and drc had not reported when this was written
-  (see the pending list); the function, logic and routing checks were
-  not run on this pass, and no whole run was made.
+  verdict and drc had not reported when this was written (see the
+  pending list); the function, logic and routing checks were not run on
+  this pass, and no whole run was made.
 - Detailed route: 4,013 violations after the continuation
   (`top-route-10`), 1,435 of them in the rows just above bank 2's upper
   macro and 1,029 at the bank 4 pair. The spot above bank 2 was read in
