@@ -302,8 +302,14 @@ in scratch sessions; its cause is not yet found. What was seen:
 - The pair channels hold 18 to 43 um2 of memory pads and 0 to 14 um2 of
   hold buffers each; bank 2's (38 and 5 um2) is not the fullest.
 
-The next step is to look at the via stacks of the power grid in those
-rows (the 4 um period), which the seventh pass's 0.9 um halo changed.
+- The supply wires and vias in those rows (x 310 to 330 um, y 149 to
+  155 um of the final database) are of the same kinds and counts as
+  above banks 3 and 8: rails on M1 and M2, their via stacks to the M5
+  straps (21 to 33 per net), and the straps above. The grid does not
+  explain the spot either.
+
+The 4 um period and the nets involved are the leads left for the next
+pass; a placement density cap on those rows was not tried.
 
 Route ECO and finish (``top-eco-4``, ``top-final-5``)
 -----------------------------------------------------
