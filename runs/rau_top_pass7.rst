@@ -378,7 +378,13 @@ and memory group, and without ``--record``:
   point moves to a window macro. With the partition's 0.64% the sum on
   VSS is 2.10%, under the 3% of the specification. The pending row is
   removed.
-- drc ran last, alone in a 16 GB group.
+- drc (68 minutes, alone in a 16 GB group) drew 396 of the die's 1,980
+  windows and found 350 markers in 11 rules that stock blocks do not
+  break: 86 M4 bends, 90 and 60 M4 spacing, 43 V5 and 21 V4 spacing, 22
+  and 4 M6 spacing, 18 M5 spacing, 2 each of M7 spacing, V3 width and
+  V6 spacing. Most lie at x 290 to 298 um, y 40 to 47 um in the south
+  strip under bank 2, and at x 551 to 561 um under bank 4, where the
+  router left violations; no drawn window fell on the spot above bank 2.
 - The function and logic groups (bench, coverage, mutants, gatesim,
   equiv, rtl, structure, crossings) and the routing check were not run
   on this pass.

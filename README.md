@@ -157,9 +157,10 @@ project's own checks):
   runs/rau_top_pass7.rst), run in groups with `--only` and without
   `--record`: setup -1.6 ps at SS in `high` on one clock gating check
   (low +105.2 ps, shift +444.6 ps at SS), 697 pins over the slew limit at
-  SS, lvs with 180 shorts (one of them VDD to VSS). The timing group's
-  verdict and drc had not reported when this was written (see the
-  pending list); the function, logic and routing checks were not run on
+  SS, lvs with 180 shorts (one of them VDD to VSS), drc with 350
+  markers in 11 rules on the 396 windows it drew, where the router left
+  its violations. The timing group's verdict had not printed when this
+  was written; the function, logic and routing checks were not run on
   this pass, and no whole run was made.
 - Detailed route: 4,013 violations after the continuation
   (`top-route-10`), 1,435 of them in the rows just above bank 2's upper
