@@ -474,6 +474,9 @@ seventh pass routed 793.
 
 The next pass started from placement in a build folder of its own
 (``top-place-21``): the detailed placement's repair ended at +0.4 ps
-(+0.5 ps in ``top-place-20``), and its tree step was running when this
-pass landed.
+(+0.5 ps in ``top-place-20``). Its tree step (``top-cts-15``) ended
+with setup at -58.2 ps and 1,193 hold buffers, against -30.6 ps and 812
+in the seventh pass (``top-cts-14``), with the sinks at 639.4 to
+778.1 ps from the source (639.9 to 769.8 ps); why its repair did worse
+was not read. Global route is its next stage.
 

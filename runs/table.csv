@@ -130,3 +130,4 @@ scan-trial-2,rau_top,placement stages 3_1 to 3_3 on top-place-20's floorplan wit
 slew-trial-2,rau_top,hold edit with the slew repair on top-route-9's extraction (415 buffers on 426 nets; 94 left; 433 delay cells),high,-97.0,-10403.7,-12.2,,,,,rau_top_pass7.rst
 slew-trial-3,rau_top,slew-trial-2 again with the committed script (same figures; 1655 nets changed),high,-97.0,-10403.7,-12.2,,,,,rau_top_pass7.rst
 top-place-21,rau_top,placement of the next pass with scan input repeaters (detailed placement repair),high,0.4,0.0,,,,,,rau_top_pass7.rst
+top-cts-15,rau_top,tree step of top-place-21 (1193 hold buffers; shift hold step after it),high,-58.2,-118.2,15.0,,,,,rau_top_pass7.rst
