@@ -175,7 +175,10 @@ project's own checks):
   scan input a port buffer and repeaters (tried at placement) and repairs
   the nets over the limit in the hold edit between the route stages
   (tried on the seventh pass's first route: 415 buffers, 94 of 426 nets
-  left); neither has reached a routed top.
+  left); neither has reached a routed top. The next pass with both has
+  run placement and the tree step (`top-place-21`, `top-cts-15`: setup
+  -58.2 ps and 1,193 hold buffers after the tree step, against -30.6 ps
+  and 812 in the seventh pass).
 - The top's core tree, read flat on the routed levels: 536.5 to 681.0 ps
   from the mux at SS, skew 144.5 ps (sixth pass 572.5 to 706.6, skew
   134.1). The latest sinks are the partitions' registers, whose pins the
