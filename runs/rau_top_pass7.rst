@@ -197,6 +197,8 @@ spot):
 - By kind: shorts on M2 801, M6 666 and M4 625; end-of-line keep-outs
   on M4 776 and M2 639.
 
+Picture after the first stage: runs/rau_top_route9.png.
+
 Hold ECO between the two routes
 -------------------------------
 
