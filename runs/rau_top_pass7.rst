@@ -387,9 +387,10 @@ and memory group, and without ``--record``:
   V6 spacing. Most lie at x 290 to 298 um, y 40 to 47 um in the south
   strip under bank 2, and at x 551 to 561 um under bank 4, where the
   router left violations; no drawn window fell on the spot above bank 2.
-- The function and logic groups (bench, coverage, mutants, gatesim,
-  equiv, rtl, structure, crossings) and the routing check were not run
-  on this pass.
+- The routing check, run alone in a 21 GB group (20.4 GB at its peak),
+  had not finished when this pass landed, 25 minutes in. The function
+  and logic groups (bench, coverage, mutants, gatesim, equiv, rtl,
+  structure, crossings) were not run on this pass.
 
 Own checks on ``top-final-5``
 -----------------------------

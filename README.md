@@ -159,9 +159,10 @@ project's own checks):
   (low +105.2 ps, shift +444.6 ps at SS), 697 pins over the slew limit at
   SS, lvs with 180 shorts (one of them VDD to VSS), drc with 350
   markers in 11 rules on the 396 windows it drew, where the router left
-  its violations. The timing group's verdict had not printed when this
-  was written; the function, logic and routing checks were not run on
-  this pass, and no whole run was made.
+  its violations. The timing group's verdict and the routing check
+  (alone in a 21 GB group) had not finished at landing; the function
+  and logic checks were not run on this pass, and no whole run was
+  made.
 - Detailed route: 4,013 violations after the continuation
   (`top-route-10`), 1,435 of them in the rows just above bank 2's upper
   macro and 1,029 at the bank 4 pair. The spot above bank 2 was read in
