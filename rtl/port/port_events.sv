@@ -35,7 +35,9 @@ module port_events
 
   // Each step between a crossed count and its seen count gives one pulse.
   // A cut cell waits a cycle when the core side drops a cell as CRC in the
-  // same cycle, so that both are counted.
+  // same cycle, so that both are counted. In the core reset the seen counts
+  // follow the crossed counts, which the lane side clears only while its
+  // clock runs, so that counts from before the reset give no events after it.
   logic [2:0] overflow_seen;
   logic [2:0] abort_seen;
   logic [2:0] corrected_seen;
@@ -51,9 +53,9 @@ module port_events
 
   always_ff @(posedge cclk) begin
     if (!rst_n) begin
-      overflow_seen  <= 3'd0;
-      abort_seen     <= 3'd0;
-      corrected_seen <= 3'd0;
+      overflow_seen  <= from_gray(overflow_sync);
+      abort_seen     <= from_gray(abort_sync);
+      corrected_seen <= from_gray(corrected_sync);
     end else begin
       overflow_seen  <= overflow_seen + {2'b0, overflow_due};
       abort_seen     <= abort_seen + {2'b0, abort_now};
