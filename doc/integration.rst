@@ -33,7 +33,7 @@ Clocks
        any rate switch
    * - ``lclk0`` to ``lclk7``
      - lane SerDes word clock
-     - 830 MHz or 415 MHz
+     - 830 MHz or 415 MHz in high rate, 415 MHz in low rate
      - One per lane, asynchronous to everything else. Clean edges, or the
        lane held in reset while the clock is absent or changes rate.
    * - ``rclk``

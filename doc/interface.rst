@@ -46,7 +46,8 @@ row. The module header lists the ports in the order of the table.
      - in
      - 1
      -
-     - Lane word clock of lane p, 830 MHz or 415 MHz
+     - Lane word clock of lane p, 830 MHz or 415 MHz in high rate, 415 MHz in
+       low rate
    * - ``lrst0_n`` to ``lrst7_n``
      - in
      - 1
@@ -308,8 +309,9 @@ first. A word is transferred at a rising core clock edge where ``eg_valid`` and
 ``crst_n``, which lowers ``eg_valid`` at once. ``eg_ready`` may change in any
 cycle, and ``eg_valid`` does not wait for it. The four words of a cell are sent
 in order and no word of another cell comes between them, but ``eg_valid`` may be
-low between them. ``eg_sop`` is low while ``eg_valid`` is low, and ``eg_data``
-then carries no meaning.
+low between them. ``eg_sop`` is low while ``eg_valid`` is low, except until the
+second core clock edge after ``crst_n`` falls, and ``eg_data`` then carries no
+meaning.
 
 Ordering and drops
 ------------------
@@ -569,7 +571,10 @@ have synchronous resets.
    * - ``lrstP_n``
      - 64 ns
      - Partition p's FIFO is flushed. Its cell in progress and any cells whose
-       words are still in the FIFO are dropped without a count. A cell whose
+       words are still in the FIFO are dropped without a count, though a
+       corrected header among them may already have counted as HDR_CORR. A
+       cell whose last word is sampled 24 or more lane cycles before
+       ``lrstP_n`` falls, with the unit otherwise idle, is kept. A cell whose
        words have all left the FIFO is still written and posted, and cells
        already passed to the top stay valid and are released.
    * - ``rrst_n``
@@ -615,7 +620,8 @@ be used at the first edge at which it is out of reset:
 - ``eg_valid`` is low from the assertion of ``crst_n`` and rises only for a cell
   that arrived after the reset.
 - ``reg_ack`` is low from the assertion of ``rrst_n``. A request that is high
-  when the reset ends, or rises at the first ``rclk`` edge after it, is served.
+  when the reset ends, or rises at the first ``rclk`` edge after it, is served
+  within 10 ``rclk`` cycles of the end of the reset.
 - A lane takes a cell whose start word arrives at the fourth ``lclkP`` edge after
   ``lrstP_n`` rises, or later. After ``crst_n`` rises, a lane takes a cell whose
   start word arrives 8 ``lclkP`` edges after it, or later. Earlier words may be
@@ -625,7 +631,8 @@ The core side of the register handshake is reset only at power-up, so a core
 reset alone leaves the handshake intact:
 
 - no access starts in the core while ``crst_n`` is asserted, and a request that
-  is pending when the core reset ends is served then;
+  is pending when the core reset ends is served within 10 ``rclk`` cycles of
+  the end of the reset;
 - an access that has already started in the core completes and is
   acknowledged, and a write to a register that the core reset clears is
   overridden by the reset;
@@ -665,7 +672,9 @@ resource in one cycle, or states that the order is free.
        cycle, so the order is free from the ports. With head 100 present and
        granted, cell 132 is BEYOND if it is taken before the advance and
        accepted after it, and a checker that does not control the order must
-       accept either.
+       accept either. The head lags the last released cell of its context by
+       at most one advance, so a cell within 31 of the last released one is
+       never BEYOND.
    * - Two arrivals of one context and stream whose slot entries share one word
      - Both entries are written, each once. The second arrival sees the word
        as the first wrote it, forwarded when they follow each other directly,
@@ -689,10 +698,14 @@ resource in one cycle, or states that the order is free.
        core. A HOLE_TIMEOUT write applies to the timers that start after it. A
        timer already running fires within 31 x ceil(HOLE_TIMEOUT / 16) cycles
        of the write, counted with the new value, so software changes
-       HOLE_TIMEOUT with traffic held. A write to a counter clears it,
-       and an event in the same core cycle is lost. A read returns the value of
-       the core cycle in which the request is sampled. A RATE write is only
-       defined with traffic held.
+       HOLE_TIMEOUT with traffic held. A write of 0 stops the timers already
+       running, and a nonzero write times a hole already open from the write.
+       A write to a counter clears it, and an event in the same core cycle is
+       lost. A read returns the value of the core cycle in which the request
+       is sampled. An event reaches its counter within 32 core cycles of the
+       word that decides it, later by one cycle for each operation that the
+       release engine serves first. A RATE write is only defined with traffic
+       held.
    * - A rate switch with cells buffered
      - The cells stay and leave in order after the switch. No cell is lost or
        reordered.
