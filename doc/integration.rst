@@ -35,7 +35,8 @@ Clocks
      - lane SerDes word clock
      - 830 MHz or 415 MHz in high rate, 415 MHz in low rate
      - One per lane, asynchronous to everything else. Clean edges, or the
-       lane held in reset while the clock is absent or changes rate.
+       lane held in reset while the clock is absent or changes rate, a core
+       reset included.
    * - ``rclk``
      - register bus
      - 100 MHz
