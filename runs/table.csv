@@ -131,3 +131,4 @@ slew-trial-2,rau_top,hold edit with the slew repair on top-route-9's extraction 
 slew-trial-3,rau_top,slew-trial-2 again with the committed script (same figures; 1655 nets changed),high,-97.0,-10403.7,-12.2,,,,,rau_top_pass7.rst
 top-place-21,rau_top,placement of the next pass with scan input repeaters (detailed placement repair),high,0.4,0.0,,,,,,rau_top_pass7.rst
 top-cts-15,rau_top,tree step of top-place-21 (1193 hold buffers; shift hold step after it),high,-58.2,-118.2,15.0,,,,,rau_top_pass7.rst
+port-final-13,rau_port,final at 961f302 (RTL repairs; whole signoff run: SIGNOFF PASS),high,113.3,0.0,9.9,0,0,2112,12168,rau_pass9.rst
