@@ -36,3 +36,10 @@ partition's run records come from the top's testbench on the top's RTL
 of that commit, before the hairpin repairs.
 
 .. image:: rau_port_final13.png
+
+Our own checks on ``port-final-13`` (``make check-clock-tree-port
+check-flat-timing-port scan-shift-port SCAN_STAGE=6_final``): the core
+tree reaches its 2,113 sinks in 107.5 to 159.1 ps at SS (skew 51.6 ps;
+``port-final-9`` 105.5 to 159.4), the lane tree its 794 sinks in 124.6 to
+138.2 ps; flat timing passes in every mode and corner (setup +113.3 ps
+at SS, hold +9.9 ps at FF); both scan chains shift through.
