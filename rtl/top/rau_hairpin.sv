@@ -17,6 +17,7 @@ module rau_hairpin
   output logic [7:0]                  bw_addr,
   output logic [255:0]                bw_data,
   input  logic [1:0]                  bw_ready,
+  input  logic [1:0]                  rd_busy,       // a read of the bank is granted or under way
 
   // Descriptors into the bank hold stages
   output logic [1:0]                  arr_valid,
@@ -120,6 +121,9 @@ module rau_hairpin
   logic [SEQ_W-1:0]       cell_seq;
   logic                   prefer;
   logic [1:0]             ready_bank;
+  logic [1:0]             read_bank;
+  logic [1:0]             usable;              // a free slot, and row 0 can go now
+  logic [1:0]             quiet;               // usable, and no read granted
   logic                   pick_bank;
   logic                   pick_any;
   logic                   new_keep;
@@ -364,8 +368,27 @@ module rau_hairpin
   assign head_known = |(row_known & read_onehot);
   assign head_drop  = |(row_drop & read_onehot);
 
+  // Reads take a bank first, so a new cell goes where it can start now and
+  // no read is granted, the bank in turn first. Failing that it takes a bank
+  // that can start now, and only then waits for the bank in turn.
+  assign usable = has_free & ready_bank;
+  assign quiet  = usable & ~read_bank;
+
+  always_comb begin
+    if (quiet[prefer]) begin
+      pick_bank = prefer;
+    end else if (quiet[!prefer]) begin
+      pick_bank = !prefer;
+    end else if (usable[prefer]) begin
+      pick_bank = prefer;
+    end else if (usable[!prefer]) begin
+      pick_bank = !prefer;
+    end else begin
+      pick_bank = has_free[prefer] ? prefer : !prefer;
+    end
+  end
+
   assign pick_any  = has_free[0] || has_free[1];
-  assign pick_bank = has_free[prefer] ? prefer : !prefer;
   assign new_keep  = !head_drop && pick_any;
 
   assign pop_sop  = head_sop && head_known && (!new_keep || ready_bank[pick_bank]);
@@ -388,6 +411,7 @@ module rau_hairpin
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       ready_bank <= '0;
+      read_bank  <= '0;
       cell_open  <= 1'b0;
       cell_keep  <= 1'b0;
       cell_row   <= '0;
@@ -398,6 +422,7 @@ module rau_hairpin
       prefer     <= 1'b0;
     end else begin
       ready_bank <= bw_ready;
+      read_bank  <= rd_busy;
       if (pop_sop) begin
         cell_open <= 1'b1;
         cell_keep <= new_keep;

@@ -753,6 +753,7 @@ module rau_top
     .bw_addr    (hp_bw_addr),
     .bw_data    (hp_bw_data),
     .bw_ready   (bank_bw_ready[N_BANK-1:N_PORT]),
+    .rd_busy    (bank_busy[N_BANK-1:N_PORT]),
     .arr_valid  (hp_arr_valid),
     .arr_ctx    (hp_arr_ctx),
     .arr_seq    (hp_arr_seq),
