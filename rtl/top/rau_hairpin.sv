@@ -70,6 +70,7 @@ module rau_hairpin
   logic [DEPTH-1:0]       row_sop;
   logic [DEPTH-1:0]       row_known;           // header decision written
   logic [DEPTH-1:0]       row_drop;
+  logic [DEPTH-1:0]       row_stale;
   logic [DEPTH-1:0]       row_flip;
   logic [5:0]             row_flip_bit [DEPTH];
   logic [CTX_W-1:0]       row_ctx [DEPTH];
@@ -112,8 +113,12 @@ module rau_hairpin
   logic                   head_sop;
   logic                   head_known;
   logic                   head_drop;
+  logic                   head_stale;
   logic                   cell_open;
   logic                   cell_keep;
+  logic                   cell_bad;            // counted HDR_BAD at the header check
+  logic                   cell_stale;
+  logic                   cell_full;
   logic [ROW_W-1:0]       cell_row;
   logic                   cell_bank;
   logic [SLOT_W-1:0]      cell_slot;
@@ -276,6 +281,7 @@ module rau_hairpin
   always_ff @(posedge core_clk) begin
     if (look_valid) begin
       row_drop[look_tag]     <= look_bad || stale;
+      row_stale[look_tag]    <= stale;
       row_flip[look_tag]     <= look_flip;
       row_flip_bit[look_tag] <= look_flip_bit;
       row_ctx[look_tag]      <= look_ctx;
@@ -367,6 +373,7 @@ module rau_hairpin
   assign head_sop   = not_empty && |(row_sop & read_onehot);
   assign head_known = |(row_known & read_onehot);
   assign head_drop  = |(row_drop & read_onehot);
+  assign head_stale = |(row_stale & read_onehot);
 
   // Reads take a bank first, so a new cell goes where it can start now and
   // no read is granted, the bank in turn first. Failing that it takes a bank
@@ -414,6 +421,9 @@ module rau_hairpin
       read_bank  <= '0;
       cell_open  <= 1'b0;
       cell_keep  <= 1'b0;
+      cell_bad   <= 1'b0;
+      cell_stale <= 1'b0;
+      cell_full  <= 1'b0;
       cell_row   <= '0;
       cell_bank  <= 1'b0;
       cell_slot  <= '0;
@@ -424,11 +434,14 @@ module rau_hairpin
       ready_bank <= bw_ready;
       read_bank  <= rd_busy;
       if (pop_sop) begin
-        cell_open <= 1'b1;
-        cell_keep <= new_keep;
-        cell_row  <= ROW_W'(1);
-        cell_ctx  <= row_ctx[read_ptr];
-        cell_seq  <= row_seq[read_ptr];
+        cell_open  <= 1'b1;
+        cell_keep  <= new_keep;
+        cell_bad   <= head_drop && !head_stale;
+        cell_stale <= head_stale;
+        cell_full  <= !head_drop && !pick_any;
+        cell_row   <= ROW_W'(1);
+        cell_ctx   <= row_ctx[read_ptr];
+        cell_seq   <= row_seq[read_ptr];
         if (new_keep) begin
           cell_bank <= pick_bank;
           cell_slot <= first_free[pick_bank];
@@ -597,17 +610,19 @@ module rau_hairpin
   end
 
   // EVENTS
+  // A cell cut short by the next hp_sop counts as HDR_BAD, so STALE and FULL
+  // wait for the last row.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       ev_hp  <= '0;
       ev_cut <= 1'b0;
     end else begin
       ev_hp               <= '0;
-      ev_hp[EV_STALE]     <= look_valid && stale;
+      ev_hp[EV_STALE]     <= last_row && cell_stale;
       ev_hp[EV_HDR_BAD]   <= look_valid && look_bad;
       ev_hp[EV_HDR_CORR]  <= look_valid && look_corrected && !look_bad;
-      ev_hp[EV_FULL]      <= pop_sop && !head_drop && !pick_any;
-      ev_cut              <= cut && cell_keep;
+      ev_hp[EV_FULL]      <= last_row && cell_full;
+      ev_cut              <= cut && !cell_bad;
     end
   end
 
