@@ -4,7 +4,7 @@
 SIM_DIR      ?= $(BUILD)/sim
 SIM_THREADS  ?= 4
 SIM_CELLS    := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
-SIM_RUNS     := workload latency low errors resets rateswitch ratereverse backpressure regport ordering one_context hairpin_heavy
+SIM_RUNS     := workload latency low errors resets rateswitch ratereverse backpressure regport ordering one_context hairpin_heavy hairpin_rate
 SIM_PERIOD   := 0.94118
 
 SIM_RTL := rtl/rau_pkg.sv \

@@ -55,7 +55,8 @@ module rau_tb;
       string name;
       skew = 0;
       if ($value$plusargs("test=%s", name)) begin
-        skew = (name inside {"workload", "latency", "low", "resets", "rateswitch", "ratereverse", "backpressure"});
+        skew = (name inside {"workload", "latency", "low", "resets", "rateswitch", "ratereverse", "backpressure",
+                             "hairpin_rate"});
       end
       void'($value$plusargs("lane_skew=%d", skew));
       #((skew != 0) ? 0.137 * p + 0.05 : 0.05);
@@ -219,6 +220,7 @@ module rau_tb;
   int      ctx_first = 0;
   int      ctx_last = N_CTX - 1;
   bit      map_by_source = 0;     // context c only from source c mod 9
+  int      window_span = WIN;     // new cells stay this far ahead of the oldest one not yet out
   int      source_next = 0;       // first source of the next visit
 
   function automatic rau_cell make(int src, int ctx, int seq);
@@ -265,7 +267,7 @@ module rau_tb;
       return 0;
     end
     oldest = (model.release_queue[ctx].size() != 0) ? model.release_queue[ctx][0].seq : model.head[ctx];
-    return ((next_seq[ctx] - oldest) & 16'hFFFF) < WIN;
+    return ((next_seq[ctx] - oldest) & 16'hFFFF) < window_span;
   endfunction
 
   function automatic int pick_context(int src);
@@ -862,6 +864,96 @@ module rau_tb;
     case_end();
   endtask
 
+  // HAIRPIN RATE
+  longint hairpin_taken = 0;
+  longint hairpin_ready_low = 0;
+
+  always @(posedge bclk) begin
+    if (crst_n) begin
+      hairpin_taken += (hp_valid && hp_ready);
+      hairpin_ready_low += !hp_ready;
+    end
+  end
+
+  // The hairpin is paced below half the egress rate while every lane carries cells. It must take
+  // every word offered, and the egress must carry both streams. +hairpin_pace (words per 1,000
+  // cycles, 1,000 for every cycle) and +lane_busy (% of lane cycles) measure other loads.
+  task automatic run_hairpin_rate();
+    int     lane_busy;
+    int     window;
+    longint taken;
+    longint ready_low;
+    longint forgone;
+    longint beats;
+    longint lane_cells;
+    longint lane_valid;
+    longint lane_total;
+    longint start;
+    longint offered;
+    longint expected;
+
+    case_begin("hairpin_rate_below_half");
+    hairpin_pace = 600;
+    lane_busy = 30;
+    void'($value$plusargs("hairpin_pace=%d", hairpin_pace));
+    void'($value$plusargs("lane_busy=%d", lane_busy));
+    reg_write(REG_HOLE_TIMEOUT, 256);
+    window_span = WIN - 1;
+    set_lane_gaps(100 - lane_busy);
+    start_traffic((lane_busy == 0) ? 9'h100 : 9'h1FF, 0, N_CTX - 1);
+    cycles(3000);
+
+    window = 5000;
+    taken = hairpin_taken;
+    ready_low = hairpin_ready_low;
+    forgone = hairpin_forgone;
+    beats = egress_beats;
+    lane_cells = 0;
+    lane_valid = 0;
+    lane_total = 0;
+    for (int p = 0; p < port_count; p++) begin
+      lane_cells -= cells_delivered[p];
+      lane_valid -= lane_words[p];
+      lane_total -= lane_cycles[p];
+    end
+    start = core_cycles;
+    cycles(window);
+    window = core_cycles - start;
+    taken = hairpin_taken - taken;
+    ready_low = hairpin_ready_low - ready_low;
+    forgone = hairpin_forgone - forgone;
+    beats = egress_beats - beats;
+    for (int p = 0; p < port_count; p++) begin
+      lane_cells += cells_delivered[p];
+      lane_valid += lane_words[p];
+      lane_total += lane_cycles[p];
+    end
+
+    // Offered words are those earned while a cell was waiting, in egress words the half of them.
+    offered = (hairpin_pace * window - forgone) / 1000;
+    expected = 4 * lane_cells + offered / 2;
+    $display("FIGURE hairpin_rate_offered_words_per_kcycle %0d", offered * 1000 / window);
+    $display("FIGURE hairpin_rate_taken_words_per_kcycle %0d", taken * 1000 / window);
+    $display("FIGURE hairpin_rate_ready_low_cycles %0d", ready_low);
+    $display("FIGURE hairpin_rate_lane_words_per_kcycle %0d", 4 * lane_cells * 1000 / window);
+    $display("FIGURE hairpin_rate_egress_words_per_kcycle %0d", beats * 1000 / window);
+    $display("hairpin took %0.1f%% of the egress rate in %0d cycles, lanes valid in %0.1f%% of their cycles",
+             50.0 * taken / window, window, (lane_total == 0) ? 0.0 : 100.0 * lane_valid / lane_total);
+    if (taken < offered - 8) begin
+      fail($sformatf("hairpin took %0d of %0d words offered in %0d cycles, hp_ready low in %0d", taken, offered,
+                     window, ready_low));
+    end
+    if (beats < expected - 64) begin
+      fail($sformatf("egress carried %0d words in %0d cycles, the inputs brought %0d", beats, window, expected));
+    end
+
+    stop_traffic();
+    drain(20000);
+    check_counters(9'h1FF);
+    window_span = WIN;
+    case_end();
+  endtask
+
   // ERRORS
   // Starts a context at a known head, with its first cell released.
   task automatic open_context(int ctx, int src);
@@ -1250,6 +1342,7 @@ module rau_tb;
     drain(20000);
     check_counters(9'h1FF);
     case_end();
+
     map_by_source = 0;
   endtask
 
@@ -1743,6 +1836,7 @@ module rau_tb;
       "ordering": run_ordering();
       "one_context": run_one_context();
       "hairpin_heavy": run_hairpin_heavy();
+      "hairpin_rate": run_hairpin_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

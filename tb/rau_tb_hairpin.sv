@@ -21,6 +21,13 @@ module rau_tb_hairpin (
   logic         next_sop;
   logic         next_valid;
 
+  function automatic bit word_due();
+    if (hairpin_pace != 0) begin
+      return hairpin_credit >= 1000;
+    end
+    return ($urandom() % 100) >= word_gap_pct[HAIRPIN];
+  endfunction
+
   initial begin
     hp_data = '0;
     hp_sop = 1'b0;
@@ -39,10 +46,26 @@ module rau_tb_hairpin (
     end
     reset_before = !crst_n;
 
+    // A paced source earns its rate every cycle and keeps what hp_ready holds back, but saves
+    // no more than one word while it has nothing to send.
+    if (hairpin_pace != 0) begin
+      hairpin_credit += hairpin_pace;
+      if (current == null && source_queue[HAIRPIN].size() == 0 && hairpin_credit > 1000) begin
+        hairpin_forgone += hairpin_credit - 1000;
+        hairpin_credit = 1000;
+      end
+    end
+
     if (hp_valid && hp_ready) begin
       word++;
       if (word == words) begin
+        if (words == 8) begin
+          cells_delivered[HAIRPIN]++;
+        end
         current = null;
+      end
+      if (hairpin_pace != 0) begin
+        hairpin_credit -= 1000;
       end
       next_valid = 1'b0;
     end
@@ -50,13 +73,14 @@ module rau_tb_hairpin (
     if (hairpin_flush) begin
       current = null;
       next_valid = 1'b0;
+      hairpin_credit = 0;
     end else if (!next_valid) begin
-      if (current == null && source_queue[HAIRPIN].size() != 0 && ($urandom() % 100) >= word_gap_pct[HAIRPIN]) begin
+      if (current == null && source_queue[HAIRPIN].size() != 0 && word_due()) begin
         current = source_queue[HAIRPIN].pop_front();
         word = 0;
         words = (current.truncate_bytes != 0) ? current.truncate_bytes / 32 : 8;
       end
-      if (current != null && ($urandom() % 100) >= word_gap_pct[HAIRPIN]) begin
+      if (current != null && word_due()) begin
         next_valid = 1'b1;
         next_data = current.sent[256*word +: 256];
         next_sop = (word == 0);

@@ -79,6 +79,7 @@ module rau_tb_lane #(
       if (position >= limit) begin
         if (limit == 256) begin
           sampled = current;
+          cells_delivered[LANE]++;
         end
         current = null;
         if (k < 16 && ($urandom() % 100) < back_to_back_pct[LANE] && take_cell()) begin
@@ -96,6 +97,8 @@ module rau_tb_lane #(
     end
 
     source_busy[LANE] = (current != null);
+    lane_words[LANE] += next_valid;
+    lane_cycles[LANE]++;
 
     #(DRIVE_DELAY);
     data <= next_data;

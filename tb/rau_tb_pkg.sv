@@ -13,6 +13,12 @@ package rau_tb_pkg;
   bit  hairpin_flush;
   int  outstanding[N_SRC];            // accepted cells not yet seen at the egress
   bit  source_busy[N_SRC];
+  int  hairpin_pace;                  // hairpin words per 1,000 cycles, 0 for word_gap_pct
+  int  hairpin_credit;                // thousandths of a word earned and not yet sent
+  longint hairpin_forgone;            // thousandths not earned for want of a cell
+  longint cells_delivered[N_SRC];     // whole cells whose last word has left the source
+  longint lane_words[N_PORT];         // valid words driven
+  longint lane_cycles[N_PORT];
 
   // EGRESS CONTROL AND STATISTICS
   int      ready_mode;                // 0 high, 1 random, 2 low
@@ -89,7 +95,15 @@ package rau_tb_pkg;
       word_gap_pct[s] = 0;
       outstanding[s] = 0;
       source_busy[s] = 0;
+      cells_delivered[s] = 0;
     end
+    for (int p = 0; p < port_count; p++) begin
+      lane_words[p] = 0;
+      lane_cycles[p] = 0;
+    end
+    hairpin_pace = 0;
+    hairpin_credit = 0;
+    hairpin_forgone = 0;
     reg_queue.delete();
     released_id.delete();
     for (int p = 0; p < port_count; p++) begin
