@@ -1174,6 +1174,59 @@ module rau_tb;
     check_counters(9'h066);
     case_end();
 
+    // Both hairpin banks full: a cell cut by hp_sop is HDR_BAD and the whole one after it FULL.
+    case_begin("hairpin_cut_with_banks_full");
+    reg_write(REG_HOLE_TIMEOUT, 0);
+    for (c = 1; c <= 4; c++) begin
+      open_context(c, c);
+    end
+    for (int k = 1; k < WIN; k++) begin
+      void'(send(make(HAIRPIN, 1, next_seq[1] + k)));
+      void'(send(make(HAIRPIN, 2, next_seq[2] + k)));
+    end
+    void'(send(make(HAIRPIN, 3, next_seq[3] + 1)));
+    void'(send(make(HAIRPIN, 4, next_seq[4] + 1)));
+    for (int k = 1; k < 8; k++) begin
+      item = make(HAIRPIN, 5, next_seq[5]);
+      item.truncate_bytes = 32 * k;
+      item.outcome = EV_HDR_BAD;
+      model.count(HAIRPIN, EV_HDR_BAD);
+      queue_cell(HAIRPIN, item);
+      item = make(HAIRPIN, 5, next_seq[5]);
+      item.outcome = EV_FULL;
+      model.count(HAIRPIN, EV_FULL);
+      queue_cell(HAIRPIN, item);
+      drain(4000);
+      reg_check(REG_DROP + 8 * HAIRPIN + EV_HDR_BAD);
+      reg_check(REG_DROP + 8 * HAIRPIN + EV_FULL);
+    end
+    for (c = 1; c <= 4; c++) begin
+      h = next_seq[c];
+      next_seq[c] = h + ((c <= 2) ? WIN : 2);
+      void'(send(make(c - 1, c, h)));
+    end
+    drain(4000);
+    check_counters(9'h11F);
+    case_end();
+
+    // A hairpin cell behind the head and cut by hp_sop is HDR_BAD, not STALE.
+    case_begin("hairpin_cut_behind_head");
+    c = 13;
+    open_context(c, 0);
+    for (int j = 0; j < 8; j++) begin
+      item = make(HAIRPIN, c, next_seq[c] - 1 - j);
+      item.truncate_bytes = 32 * (2 + j % 6);
+      item.outcome = EV_HDR_BAD;
+      model.count(HAIRPIN, EV_HDR_BAD);
+      queue_cell(HAIRPIN, item);
+      wait_released(send_next(HAIRPIN, c));
+      reg_check(REG_DROP + 8 * HAIRPIN + EV_STALE);
+      reg_check(REG_DROP + 8 * HAIRPIN + EV_HDR_BAD);
+    end
+    drain(4000);
+    check_counters(9'h101);
+    case_end();
+
     reg_write(REG_HOLE_TIMEOUT, 1024);
   endtask
 
