@@ -48,7 +48,9 @@ module rau_tb;
 
   // Lanes run at one rate. In the traffic, reset and rate runs their phases are spread over a
   // lane period; the directed runs give them one phase, which halves the simulator's events.
-  // +lane_skew overrides either.
+  // +lane_skew overrides either. A stopped lane clock stays low.
+  bit [7:0] lane_stopped = '0;
+
   for (genvar p = 0; p < N_PORT; p++) begin : g_lclk
     initial begin
       int skew;
@@ -62,7 +64,7 @@ module rau_tb;
       #((skew != 0) ? 0.137 * p + 0.05 : 0.05);
       forever begin
         #(lane_half);
-        lclk[p] = ~lclk[p];
+        lclk[p] = lane_stopped[p] ? 1'b0 : ~lclk[p];
       end
     end
   end
@@ -1264,6 +1266,10 @@ module rau_tb;
     logic [31:0] value;
     logic [31:0] old_value;
     rau_cell item;
+    int c;
+    int p;
+    int flipped_bit[3] = '{30, 47, 68};
+    int stopped_lane[4] = '{0, 2, 5, 7};
 
     map_by_source = 1;
     set_lane_gaps(30);
@@ -1396,6 +1402,53 @@ module rau_tb;
     check_counters(9'h1FF);
     case_end();
 
+    // A lane held in reset with its clock stopped through a core reset must come back with every
+    // count of that lane cleared, including those that it keeps on its own clock.
+    case_begin("rst_core_with_lane_clock_stopped");
+    foreach (stopped_lane[i]) begin
+      p = stopped_lane[i];
+      reg_write(REG_HOLE_TIMEOUT, 0);
+      c = 40 + p;
+      open_context(c, p);
+      for (int n = 0; n < 3; n++) begin
+        item = make(p, c, next_seq[c]);
+        item.flip_header(flipped_bit[n]);
+        next_seq[c]++;
+        void'(send(item));
+        item = make(p, c, next_seq[c]);
+        item.truncate_bytes = 96 + 48 * n;
+        void'(send(item));
+        item = make(p, c, next_seq[c]);
+        item.lane_error = 1;
+        void'(send(item));
+      end
+      void'(send_next(p, c));
+      drain(4000);
+      check_counters(1 << p);
+
+      #0.3;
+      lrst_n[p] = 1'b0;
+      #70.0;
+      lane_stopped[p] = 1'b1;
+      cycles(300 + 700 * i / 3);
+      core_reset_pulse(64.0 + 10.0 * i, 0);
+      cycles(300);
+      lane_stopped[p] = 1'b0;
+      #70.0;
+      lrst_n[p] = 1'b1;
+      for (int k = 0; k < class_count; k++) begin
+        reg_check(REG_DROP + 8 * p + k);
+      end
+
+      lane_edges(p, 10);
+      for (int n = 0; n < 4; n++) begin
+        void'(send_next(p, c));
+      end
+      drain(4000);
+      check_counters(9'h1FF);
+    end
+    reg_write(REG_HOLE_TIMEOUT, 120);
+    case_end();
     map_by_source = 0;
   endtask
 
