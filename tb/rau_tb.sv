@@ -879,7 +879,8 @@ module rau_tb;
 
   // The hairpin is paced below half the egress rate while every lane carries cells. It must take
   // every word offered, and the egress must carry both streams. +hairpin_pace (words per 1,000
-  // cycles, 1,000 for every cycle) and +lane_busy (% of lane cycles) measure other loads.
+  // cycles, 1,000 for every cycle), +lane_busy (% of lane cycles) and +window (cycles counted)
+  // measure other loads.
   task automatic run_hairpin_rate();
     int     lane_busy;
     int     window;
@@ -906,6 +907,7 @@ module rau_tb;
     cycles(3000);
 
     window = 5000;
+    void'($value$plusargs("window=%d", window));
     taken = hairpin_taken;
     ready_low = hairpin_ready_low;
     forgone = hairpin_forgone;
