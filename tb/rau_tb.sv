@@ -16,6 +16,7 @@ module rau_tb;
   logic [7:0] lclk = '0;
   bit         bench_low = 0;       // rate of the bench's own hairpin source and egress sink
   logic       bclk;
+  bit         core_stopped = 0;    // cclk_a held low
 
   assign bclk = bench_low ? cclk_b : cclk_a;
 
@@ -26,7 +27,7 @@ module rau_tb;
     end
     forever begin
       #(period_a / 2.0);
-      cclk_a = ~cclk_a;
+      cclk_a = core_stopped ? 1'b0 : ~cclk_a;
     end
   end
 
@@ -1270,8 +1271,11 @@ module rau_tb;
     rau_cell item;
     int c;
     int p;
-    int flipped_bit[3] = '{30, 47, 68};
+    int flipped_bit[7] = '{30, 47, 68, 5, 19, 60, 71};
     int stopped_lane[4] = '{0, 2, 5, 7};
+    int corrected_total[4] = '{5, 6, 7, 4};
+    int cut_total[4] = '{6, 7, 4, 5};
+    int overflow_total[4] = '{5, 0, 0, 0};
 
     map_by_source = 1;
     set_lane_gaps(30);
@@ -1405,27 +1409,65 @@ module rau_tb;
     case_end();
 
     // A lane held in reset with its clock stopped through a core reset must come back with every
-    // count of that lane cleared, including those that it keeps on its own clock.
+    // count of that lane cleared, including those that it keeps on its own clock. Those counts
+    // cross as 3-bit Gray codes, so the four lanes stop at 4 to 7 corrected headers and cut cells,
+    // which gives each count every code with bit 2 set, and lane 0 also at 5 overflows.
     case_begin("rst_core_with_lane_clock_stopped");
     foreach (stopped_lane[i]) begin
       p = stopped_lane[i];
       reg_write(REG_HOLE_TIMEOUT, 0);
       c = 40 + p;
       open_context(c, p);
-      for (int n = 0; n < 3; n++) begin
-        item = make(p, c, next_seq[c]);
-        item.flip_header(flipped_bit[n]);
-        next_seq[c]++;
-        void'(send(item));
-        item = make(p, c, next_seq[c]);
-        item.truncate_bytes = 96 + 48 * n;
-        void'(send(item));
-        item = make(p, c, next_seq[c]);
-        item.lane_error = 1;
-        void'(send(item));
+      for (int n = 0; n < 7; n++) begin
+        if (n < corrected_total[i]) begin
+          item = make(p, c, next_seq[c]);
+          item.flip_header(flipped_bit[n]);
+          next_seq[c]++;
+          void'(send(item));
+        end
+        if (n < cut_total[i]) begin
+          item = make(p, c, next_seq[c]);
+          item.truncate_bytes = 40 + 24 * n;
+          void'(send(item));
+        end
+        if (n < 3) begin
+          item = make(p, c, next_seq[c]);
+          item.lane_error = 1;
+          void'(send(item));
+        end
       end
       void'(send_next(p, c));
       drain(4000);
+
+      // Overflows with the core clock stopped. Two cells at offset 0 fill the FIFO's 32 words
+      // exactly, and every later cell loses its first word.
+      if (overflow_total[i] != 0) begin
+        fixed_offset[p] = 0;
+        word_gap_pct[p] = 0;
+        core_stopped = 1'b1;
+        #2.0;
+        void'(send_next(p, c));
+        void'(send_next(p, c));
+        for (int n = 0; n < overflow_total[i]; n++) begin
+          queue_cell(p, make(p, c, next_seq[c]));
+          model.count(p, EV_OVERFLOW);
+        end
+        while (!sources_idle()) begin
+          lane_edges(p, 1);
+        end
+        lane_edges(p, 8);
+        core_stopped = 1'b0;
+        fixed_offset[p] = -1;
+        word_gap_pct[p] = 30;
+        drain(4000);
+      end
+
+      // Counts before the reset
+      if (model.drop_count[p][EV_HDR_CORR] != corrected_total[i] || model.drop_count[p][EV_CRC] != cut_total[i] + 3 ||
+          model.drop_count[p][EV_OVERFLOW] != overflow_total[i]) begin
+        fail($sformatf("lane %0d: the model counts %0d HDR_CORR, %0d CRC and %0d OVERFLOW, not the case's own", p,
+                       model.drop_count[p][EV_HDR_CORR], model.drop_count[p][EV_CRC], model.drop_count[p][EV_OVERFLOW]));
+      end
       check_counters(1 << p);
 
       #0.3;
