@@ -196,8 +196,10 @@ Ingress pipe (hairpin):
 
 - valid/ready transfers on the unit's core clock, with cells of eight words and
   ``hp_sop`` on the first;
-- a sustained hairpin share below half the egress rate, since ``hp_ready``
-  throttles anything above it.
+- a sustained hairpin rate of at most 0.64 words a core cycle (32% of the
+  egress rate of two hairpin words a cycle) while the lanes bring up to 45%
+  of the egress rate, and at most 0.72 words a cycle (36%) with the lanes
+  idle, since ``hp_ready`` throttles anything above it.
 
 Egress pipe:
 

@@ -296,8 +296,14 @@ and starts the new one. A word with ``hp_sop`` low and no cell open is taken and
 ignored. Every other hairpin cell is counted in the first class that applies:
 HDR_BAD for an uncorrectable header or a context of ``N_CTX`` or more, STALE for
 a sequence behind the hairpin filter's copy of the head, and FULL when neither
-hairpin bank has a free slot. The cells that pass are written to banks 8 and 9
-in turn, and to the other bank when the next one in turn is full.
+hairpin bank has a free slot. A cell that passes is written whole to bank 8 or
+9. The writer takes a bank with a free slot that can take the first row at
+once, a bank with no read granted before one with a read granted, and the bank
+after the one it used last before the other. When neither can take the first
+row at once, it waits for the bank after the one it used last, or for the
+other bank when that one is full. Reads take a bank ahead of the writer, so
+outside a core reset ``hp_ready`` is low only while reads of banks 8 and 9
+hold up the writer and the eight-row buffer behind the port has filled.
 
 Egress output
 -------------

@@ -191,7 +191,8 @@ The top ``rau_top`` contains:
   same way.
 - ``rau_hairpin``: port registers with a registered ``hp_ready``, an eight-row
   buffer, header SEC-DED, the stale filter, the free lists of banks 8 and 9 and
-  the writer, which puts cells into the two hairpin banks alternately.
+  the writer, which puts each cell into a hairpin bank that can take it at
+  once, the two banks in turn where both can.
 - ``rau_bank`` (ten): two ``fakeram_256x128``, the write admission that keeps
   rows clear of reads, and the descriptor stage.
 - ``rau_seq``: the macros of the sequence state.

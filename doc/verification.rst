@@ -143,6 +143,15 @@ Runs and cases
      - ``err_hairpin_cut_by_sop``
      - Hairpin cell cut after three words by ``hp_sop``: HDR_BAD, hole skipped
    * - ``errors``
+     - ``hairpin_cut_with_banks_full``
+     - Banks 8 and 9 filled by 64 hairpin cells held behind missing heads, then
+       a cell of another context cut after 1 to 7 words by the next
+       ``hp_sop``: DROP 8,3 counts the cut cell and DROP 8,5 the whole one
+   * - ``errors``
+     - ``hairpin_cut_behind_head``
+     - A hairpin cell 0 to 7 behind the head cut after 2 to 7 words by the
+       next cell, which leaves: HDR_BAD, never STALE
+   * - ``errors``
      - ``case1_rearm_after_lost_cells``
      - Lost header at H, H+1 to H+31 stored, H+32 to H+35 BEYOND, skip, H+280
        BEYOND with empty windows, re-arm after HOLE_TIMEOUT, and H+281 sets a
@@ -179,6 +188,16 @@ Runs and cases
      - ``rst_all_together``
      - All resets together (100 ns) in mid-traffic: RATE 0, CLKSTAT 1, and
        accesses right after
+   * - ``resets``
+     - ``rst_core_with_lane_clock_stopped``
+     - On lanes 0, 2, 5 and 7, 5, 6, 7 and 4 corrected headers, 6, 7, 4 and
+       5 cut cells and three flagged cells, so that each lane count takes
+       every Gray code with bit 2 set, and on lane 0 five cells lost to a full
+       FIFO while ``cclk_a`` is held low. The lane's counters read as the
+       model expects. Then the lane reset, its clock stopped low, a core reset
+       of 64 to 94 ns 300 to 1,000 cycles later, the clock restarted and the
+       lane released. Every counter of the lane reads 0, and clean cells leave
+       after.
    * - ``rateswitch``
      - ``rateswitch_high_to_low_buffered``
      - Cells held in the unit by the egress, traffic held, RATE written to 1,
@@ -276,6 +295,12 @@ Runs and cases
    * - ``hairpin_heavy``
      - ``dr1_hairpin_heavy``
      - The hairpin at full rate and the lanes 85% idle
+   * - ``hairpin_rate``
+     - ``hairpin_rate_below_half``
+     - High rate, HOLE_TIMEOUT 256, 64 contexts within 31 of their last
+       released cells, the hairpin offered 0.6 words a cycle and each lane
+       busy in 30% of its 830 MHz cycles. Over 5,000 cycles after 3,000, the
+       hairpin is taken in full and the egress carries what the inputs bring.
 
 
 Models
@@ -374,8 +399,12 @@ Left out of the testbench
 
 - Order per context across a core reset is not checked, because the reference
   model forgets the context at the reset.
-- FULL and OVERFLOW are never provoked. The testbench keeps at most 24 cells per
-  lane and 40 for the hairpin in the unit, so both counters must read 0.
+- FULL is provoked only on the hairpin (``hairpin_cut_with_banks_full``), and
+  OVERFLOW only in ``rst_core_with_lane_clock_stopped``, where ``cclk_a`` is
+  held low for about 150 ns out of reset. The interface neither allows nor
+  forbids a stopped core clock, and with the clocks in range a lane cannot
+  overflow. Elsewhere the testbench keeps at most 24 cells per lane and 40 for
+  the hairpin in the unit, so both counters must read 0.
 - A cell is sent only when it lies within 32 of the oldest cell of its context
   not yet seen at the egress, which assumes the slowest head.
 - A hole skip is accepted no earlier than one HOLE_TIMEOUT per skip after the
@@ -487,16 +516,17 @@ context operations go only when no arrival is waiting (section Release
 engine). In a trace of the same generator the grants came 6.2 cycles apart on
 average, which allows about 645.
 
-The hairpin-heavy run gives 504. The hairpin source is valid on every cycle,
-but a trace at 614a796 showed ``hp_ready`` high on only 56% of the cycles, so
-the hairpin delivered 56% of its rate of one cell every eight cycles, and the
-light lane traffic carried the rest (about 275 and 225 words per 1,000 cycles).
-Banks 8 and 9 were idle 44% of the time, so their capacity is not the limit.
-The writer puts cells into the two hairpin banks alternately and reads come
-first (the plan, sections Units and Banks), so a new cell often waits for its
-bank while a lane reads it, even when the other hairpin bank is free. This
-follows the plan, and the plan sets no required figure for the hairpin's own
-rate. The latency depends on the lane phases, which the latency run spreads
+The hairpin-heavy run gives 575 (504 before the writer's repair). The hairpin
+source is valid on every cycle. Each hairpin word is written once and read
+once, so the two single-port hairpin banks carry at most one hairpin word a
+cycle, half the egress rate. The writer reaches less, because reads take a
+bank first and a cell's rows stay in one bank. A new cell goes to a bank that
+can take it at once, so the writer no longer waits for a bank under a read
+while the other one is free. Rate sweeps of the ``hairpin_rate`` run's load
+on that RTL took the hairpin in full up to 0.64 words a cycle with the lanes
+busy in 30% of their 830 MHz cycles, and up to 0.72 with the lanes idle, and
+a source offered on every cycle settled at 0.69 and 0.73. The gap to half the
+egress rate is listed as open in the README. The latency depends on the lane phases, which the latency run spreads
 over a lane period. The models' results are given above. Mutants, coverage and
 the checks outside the testbench have not run yet in a recorded run. Flow
 results are in ``runs/``.

@@ -132,3 +132,6 @@ slew-trial-3,rau_top,slew-trial-2 again with the committed script (same figures;
 top-place-21,rau_top,placement of the next pass with scan input repeaters (detailed placement repair),high,0.4,0.0,,,,,,rau_top_pass7.rst
 top-cts-15,rau_top,tree step of top-place-21 (1193 hold buffers; shift hold step after it),high,-58.2,-118.2,15.0,,,,,rau_top_pass7.rst
 port-final-13,rau_port,final at 961f302 (RTL repairs; whole signoff run: SIGNOFF PASS),high,113.3,0.0,9.9,0,0,2112,12168,rau_pass9.rst
+top-place-22a,rau_top,placement trial of the hairpin repairs without the power-up detector,high,1.5,0.0,,,,,,rau_pass9.rst
+top-place-22,rau_top,placement trial with an early power-up detector RTL (not landed),high,0.8,0.0,,,,,,rau_pass9.rst
+top-cts-16,rau_top,tree step of top-place-22 with the detector's registers behind a root buffer (2122 hold buffers),high,0.6,0.0,15.0,,,,,rau_pass9.rst

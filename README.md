@@ -22,9 +22,9 @@ by a scratch script); the top's global route ends with no overflow. The placer's
 density is capped over the two areas where the first routed pass left its
 detailed-route violations (x 275 to 325 um and 525 to 585 um).
 
-![rau_port after routing](runs/rau_port_final.png)
+![rau_port after routing](runs/rau_port_final13.png)
 
-The partition after routing (run `port-final-5`), 111.1 x 34.1 um, with its
+The partition after routing (run `port-final-13`), 111.1 x 34.1 um, with its
 three FIFO register files in the middle row.
 
 ## Status
@@ -32,12 +32,15 @@ three FIFO register files in the middle row.
 The design is **not signed off** as a whole. `runs/` holds each run's record
 and `runs/table.csv` the table of runs. The figures come from these runs:
 
-- The partition's from commit eb85955, whose partition inputs are those of
-  738901a (`port-final-9`,
-  runs/rau_top_pass4.rst), rebuilt from synthesis on a new machine: its
-  whole `signoff run` ends in **SIGNOFF PASS** on the routed, extracted
-  database and its GDS (figures in `runs/signoff.csv`). The testbench
-  figures come from 9303100.
+- The partition's from commit 961f302, which carries the RTL repair of
+  the partition's event counts (`port-final-13`, runs/rau_pass9.rst):
+  its whole `signoff run` ends in **SIGNOFF PASS** on the routed,
+  extracted database and its GDS (figures in `runs/signoff.csv`).
+- The top's RTL was repaired after its seventh pass: the hairpin writer's
+  bank choice and the class of a hairpin cell cut short by `hp_sop`. The
+  top has not been laid out again at this commit, so every layout figure
+  of the top below is of the RTL before the repairs (a trial of the new
+  RTL reached the tree step, runs/rau_pass9.rst).
 - The top's routed figures come from its seventh pass
   (runs/rau_top_pass7.rst), built from the RTL freeze candidate 2c98592
   by the flow at commit b5a79f5 in a build folder of its own. Its global
@@ -79,27 +82,27 @@ The top after the seventh pass's detailed route and finish
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-9` (runs/signoff.csv) |
-| cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-9` |
-| setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +117.7 / +262.9 / +3,068.3 ps in sign-off's timing of the extracted final database | `port-final-9` (runs/rau_top_pass4.rst) |
+| egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-13` (runs/signoff.csv) |
+| cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-13` |
+| setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +113.3 / +258.5 / +2,867.9 ps in sign-off's timing of the extracted final database | `port-final-13` (runs/rau_pass9.rst) |
 | setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +0.1 ps placed in `high`; routed and extracted: -97.6 ps before the route ECO, -18.9 ps after it on its own extraction (421 threshold-voltage swaps, every wire kept); sign-off's timing reports on the final database: **-1.6** / +105.2 / +444.6 ps | `top-place-18`, `top-eco-4`, `top-final-5` (runs/rau_top_pass7.rst) |
-| hold at FF | slack at least 0 | partition +1.7 ps in every mode (sign-off, final, `port-final-9`); top +6.7 ps at FF in `high` and `low` (+20.2 at TT, +29.2 at SS) in sign-off's timing reports on the final database | `port-final-9`, `top-final-5` |
+| hold at FF | slack at least 0 | partition +9.9 ps in every mode (sign-off, final, `port-final-13`); top +6.7 ps at FF in `high` and `low` (+20.2 at TT, +29.2 at SS) in sign-off's timing reports on the final database | `port-final-13`, `top-final-5` |
 | flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | `high` setup **-123.4 ps** at SS on 30 endpoints, top registers into the partitions' inputs (-1.6 ps in the same check read hierarchically); hold +1.6 ps at FF; every other mode and clock passes | `top-final-5` (`make check-flat-timing`) |
-| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | read flat on the routed levels from the mux: **536.5 to 681.0 ps** at SS, skew **144.5 ps**; 380.9 to 507.3 ps at FF, skew 126.4 ps; partition pin to register 105.5 to 159.4 ps at SS, skew 53.9 ps | `top-final-5` (`make check-clock-tree`), `port-final-8` |
+| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | read flat on the routed levels from the mux: **536.5 to 681.0 ps** at SS, skew **144.5 ps**; 380.9 to 507.3 ps at FF, skew 126.4 ps; partition pin to register 107.5 to 159.1 ps at SS, skew 51.6 ps | `top-final-5` (`make check-clock-tree`), `port-final-13` |
 | lane clock insertion and skew | 350 ps and 80 ps | read flat on the routed levels from each lane pin: 212.4 to 246.8 ps at SS, skew at most 21.5 ps; 129.6 to 146.8 ps at FF, skew at most 13.9 ps | `top-final-5` (`make check-clock-tree`) |
 | partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
 | top channels | at most 12 um | widest 10.04 um; the floorplan check passes on both routed levels | `top-place-14`, `top-final-1` |
 | SLVT share | at most 32% of cells | 3.1% (partition, final), 4.0% (top, final: 3,785 of 94,593), 3.5% over the unit | `make check-slvt` on `port-final-9` and `top-final-5` |
-| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.64% (`port-final-9`); top VDD 1.30% and VSS 1.46% in sign-off's ir on the final database, with the memory grid's halo at 0.9 um (sixth pass VSS 2.56%); VSS 2.10% with the partition's | `port-final-9`, `top-final-5` |
+| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.73% (`port-final-13`); top VDD 1.30% and VSS 1.46% in sign-off's ir on the final database, with the memory grid's halo at 0.9 um (sixth pass VSS 2.56%); VSS 2.10% with the partition's | `port-final-13`, `top-final-5` |
 | rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF: shortest low phase **421.3 ps** at SS and **407.2 ps** at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-5` (`make switch`) |
 | glitch-free switch | both gates never open together | proven with metastable synchronizer stages and RATE free to change at any time (`make formal`, task anyselect), since the switch takes RATE only once CLKSTAT shows the selection before it; without that guard the proof fails (`make formal-bad`) | `make formal` at 9c545e9 |
-| scan shift through every chain | load and unload match | both partition chains and the top's 20 chains pass on the routed netlists | `port-final-5`, `top-final-3` (`make scan-shift-top SCAN_STAGE=6_final`) |
+| scan shift through every chain | load and unload match | both partition chains and the top's 20 chains pass on the routed netlists | `port-final-13`, `top-final-5` (`make scan-shift-top SCAN_STAGE=6_final`) |
 | four-state reset, no unknown control output | none unknown | passes on the synthesized and the routed netlists (scan outputs not judged) | `top-final-3` (`make xprop SCAN_STAGE=6_final`) |
-| synthesized cells, `rau_port` | at most 60,000 (1.5 x 40,000) | 10,729 | `port-final-5` |
+| synthesized cells, `rau_port` | at most 60,000 (1.5 x 40,000) | 10,725 | `port-final-13` |
 | synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **64,502** in sign-off's size check (69,457 in synthesis's own count) | RTL freeze candidate 2c98592 (sign-off size, this pass) |
 | coverage, lines and branches | 90% | top 99.5% and 98.8% by its own bench alone in sign-off's coverage check on 2c98592; partition 100% and 100% | `signoff run --only ...,coverage` on the top this pass; runs/coverage.rst at fe52add |
 | mutants, `rau_top` (all / control) | 26 of 30, 14 of 20 | sign-off's mutant check passes on 2c98592 (the main bench alone 76.7% and 75.0%); survivors 21 and 22, equivalent in use (runs/mutants.rst at 874331c) | `signoff run --only ...,mutants` on the top this pass |
-| mutants, `rau_port` (all / control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (bench alone 86.7% and 75.0%); survivor 4 is equivalent in use | `port-final-8` |
+| mutants, `rau_port` (all / control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (bench alone 86.7% and 70.0%); survivor 4 is equivalent in use; control survivor 97 (bit 2 of the crossed corrected count loaded as 0 in the core reset) now fails the `resets` run, tried by hand, and the mutant check has not been run again since | `port-final-13` |
 
 ## What is closed and what is open
 
@@ -205,12 +208,25 @@ project's own checks):
 - The top's own cell count is 64,502 in sign-off's size check, against 48,000.
 - The main bench alone stays under the mutant bars that bind at a release
   (76.7% and 75% at the top); the directed bench carries the difference.
-- One context spread over all sources gives 632 to 655 words per 1000 cycles
-  (seeds 0 to 2) and the hairpin-heavy case 501 to 504. The hairpin runs at 56%
-  of its own rate there, since its writer alternates banks and waits on the one
-  being read; that is the plan's rule, and no figure is required of it. Two
-  grants in a row from one bank are 11 cycles apart, not the 8 that a half-rate
-  drain implies (verification plan, Figures).
+- Overlapping core and register resets: the power-up reset is formed as
+  `crst_n || rrst_n`, so any overlap, however short, returns RATE to 0 and
+  the mux to `cclk_a`, and the OR's runt at the hand-over of the two resets
+  reaches three asynchronous clears in three clock domains. A repair that
+  decides a power-up from 72 `cclk_a` cycles of overlap, its testbench
+  cases (1 to 20 ns overlaps in both orders at low rate) and an extended
+  switch proof were written but had not passed their proofs at this
+  commit, so none of them has landed; the trial layout of runs/rau_pass9.rst
+  used an early version of that RTL.
+- The hairpin's sustained rate: the repaired writer takes the hairpin in full
+  up to 0.64 words a core cycle (32% of the egress rate) while the lanes bring
+  45% of the egress rate, and up to 0.72 (36%) with the lanes idle, against
+  the half of the egress rate that the two hairpin banks could carry (run
+  `hairpin_rate` and rate sweeps of its load, runs/rau_pass9.rst). The
+  integration notes state 0.64 and 0.72 as the rates that the ingress pipe
+  must keep to. The hairpin-heavy case gives 575 words per 1000 cycles and
+  one context spread over all sources 642. Two grants in a row from one bank
+  are 11 cycles apart, not the 8 that a half-rate drain implies
+  (verification plan, Figures).
 
 ## Layout of the repository
 
