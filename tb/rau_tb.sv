@@ -629,6 +629,7 @@ module rau_tb;
   endtask
 
   task automatic run_low();
+    realtime overlaps[4] = '{1.0, 5.0, 10.0, 20.0};
     case_begin("low_rate_switch_by_register");
     switch_rate(1);
     set_lane_gaps(30);
@@ -653,6 +654,101 @@ module rau_tb;
     drain(20000);
     check_counters(9'h1FF);
     case_end();
+
+    case_begin("reset_overlap_core_first");
+    foreach (overlaps[i]) begin
+      overlapping_resets(0, overlaps[i]);
+    end
+    case_end();
+
+    case_begin("reset_overlap_register_first");
+    foreach (overlaps[i]) begin
+      overlapping_resets(1, overlaps[i]);
+    end
+    case_end();
+
+    // Every reset low together for the 100 ns of a power-up, from low rate.
+    case_begin("power_up_from_low_rate");
+    start_traffic(9'h1FF, 0, N_CTX - 1);
+    cycles(600);
+    traffic_on = 0;
+    for (int s = 0; s < source_count; s++) begin
+      clear_queue(s);
+      outstanding[s] = 0;
+    end
+    hairpin_flush = 1;
+    #0.3;
+    crst_n = 1'b0;
+    rrst_n = 1'b0;
+    lrst_n = '0;
+    model.power_up();
+    for (int c = 0; c < context_count; c++) begin
+      epoch_cell[c] = null;
+    end
+    bench_low = 0;
+    lane_half = 0.60241;
+    #100.0;
+    crst_n = 1'b1;
+    rrst_n = 1'b1;
+    lrst_n = '1;
+    hairpin_flush = 0;
+    lane_edges(0, 10);
+    reg_check(REG_RATE);
+    reg_check(REG_CLKSTAT);
+    start_traffic(9'h1FF, 0, N_CTX - 1);
+    cycles(1000);
+    stop_traffic();
+    drain(20000);
+    check_counters(9'h1FF);
+    case_end();
+  endtask
+
+  // Core and register resets that overlap for less than a power-up act as if each were alone,
+  // so the unit stays on cclk_b. A unit that took them for a power-up is put back on cclk_b
+  // with a RATE write, so that the next overlap starts at low rate.
+  task automatic overlapping_resets(bit register_first, realtime overlap);
+    logic [31:0] rate;
+    logic [31:0] status;
+    start_traffic(9'h1FF, 0, N_CTX - 1);
+    cycles(400);
+    if (register_first) begin
+      fork
+        begin
+          rrst_n = 1'b0;
+          #100.0;
+          rrst_n = 1'b1;
+        end
+        begin
+          #(100.0 - overlap - 0.3);
+          core_reset_pulse(64.0, 0);
+        end
+      join
+    end else begin
+      fork
+        core_reset_pulse(64.0, 0);
+        begin
+          #(0.3 + 64.0 - overlap);
+          rrst_n = 1'b0;
+          #100.0;
+          rrst_n = 1'b1;
+        end
+      join
+    end
+    lane_edges(0, 10);
+    reg_read(REG_RATE, rate);
+    reg_read(REG_CLKSTAT, status);
+    $display("%s reset first, %0.0f ns overlap: RATE %0d, CLKSTAT %0d", register_first ? "register" : "core", overlap,
+             rate, status);
+    if (rate !== 1 || status !== 2) begin
+      fail($sformatf("RATE %0d and CLKSTAT %0d after a %0.0f ns overlap, expected 1 and 2", rate, status, overlap));
+      switch_rate(1);
+      return;
+    end
+    start_traffic(9'h1FF, 0, N_CTX - 1);
+    cycles(600);
+    stop_traffic();
+    drain(20000);
+    check_counters(9'h1FF);
   endtask
 
   task automatic run_backpressure();
