@@ -52,6 +52,11 @@ from = ["crst_n", "rrst_n", "lrst*_n"]
 reason = "resets are asserted asynchronously and released through a two-flop synchronizer in each domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_clocks.power_rst_n*"]
+reason = "power-up reset: a cclk_a register set by a long overlap of crst_n and rrst_n, asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.request", "u_regs.core_ack"]
 reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"

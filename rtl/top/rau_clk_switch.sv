@@ -3,7 +3,7 @@ module rau_clk_switch (
   input  logic cclk_a,
   input  logic cclk_b,
   input  logic select,       // 0 picks cclk_a, 1 picks cclk_b
-  input  logic power_rst_n,  // low only when the core and register resets are both asserted
+  input  logic power_rst_n,  // power-up reset, a cclk_a register
   input  logic test_mode,
   input  logic scan_en,
   output logic clk_out,

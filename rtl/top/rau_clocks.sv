@@ -1,5 +1,7 @@
 // Clock selection, test multiplexers and reset synchronizers of the unit.
-module rau_clocks (
+module rau_clocks #(
+  parameter int OVERLAP_EDGES = 72  // cclk_a edges of overlap that make a power-up
+) (
   input  logic       cclk_a,
   input  logic       cclk_b,
   input  logic [7:0] lclk,
@@ -22,16 +24,42 @@ module rau_clocks (
   output logic [1:0] clock_status  // [0] cclk_a selected, [1] cclk_b selected
 );
 
-  logic power_rst_n;
-  logic switch_clk;
-  logic enable_a;
-  logic enable_b;
-  logic select_q;  // rate that the switch is steering to
+  logic                   crst_a_n;     // crst_n on cclk_a
+  logic                   rrst_a_n;
+  logic [OVERLAP_EDGES-1:0] overlap;     // both resets seen low, one bit per cclk_a edge
+  logic                   power_rst_n;
+  logic                   core_rst_in_n;
+  logic                   switch_clk;
+  logic                   enable_a;
+  logic                   enable_b;
+  logic                   select_q;     // rate that the switch is steering to
 
-  // CORE CLOCK
-  // Only a reset of both the core and the register port counts as power-up,
-  // so a core reset alone keeps the selected rate.
-  assign power_rst_n = crst_n || rrst_n;
+  // POWER-UP RESET
+  // Only an overlap of the core and register resets for OVERLAP_EDGES cycles
+  // of cclk_a, which runs through every power-up, counts as power-up, so a
+  // core reset that meets a register reset keeps the selected rate. The
+  // decision is a register, so the switch and the rate select never see a
+  // runt where the two resets hand over.
+  rau_sync2 u_power_core (
+    .clk   (cclk_a),
+    .rst_n (1'b1),
+    .d     (crst_n),
+    .q     (crst_a_n)
+  );
+
+  rau_sync2 u_power_reg (
+    .clk   (cclk_a),
+    .rst_n (1'b1),
+    .d     (rrst_n),
+    .q     (rrst_a_n)
+  );
+
+  // A shift register rather than a counter needs no reset of its own and
+  // settles from any start state, unknown ones included.
+  always_ff @(posedge cclk_a) begin
+    overlap     <= {overlap[OVERLAP_EDGES-2:0], !crst_a_n && !rrst_a_n};
+    power_rst_n <= !(&overlap);
+  end
 
   // RATE SELECT
   // A new rate reaches the switch only once CLKSTAT shows the rate before
@@ -44,6 +72,7 @@ module rau_clocks (
       select_q <= rate_mode;
   end
 
+  // CORE CLOCK
   rau_clk_switch u_switch (
     .cclk_a      (cclk_a),
     .cclk_b      (cclk_b),
@@ -88,9 +117,13 @@ module rau_clocks (
   );
 
   // RESET SYNCHRONIZERS
+  // A power-up decided after crst_n has risen still holds the core in reset,
+  // so the clock changeover never reaches a running flop.
+  assign core_rst_in_n = crst_n && power_rst_n;
+
   rau_rst_sync u_core_rst (
     .clk       (core_clk),
-    .rst_in_n  (crst_n),
+    .rst_in_n  (core_rst_in_n),
     .test_mode (test_mode),
     .rst_out_n (core_rst_n)
   );
@@ -101,7 +134,7 @@ module rau_clocks (
   // apart, which is safe because the gated flops are themselves in reset.
   rau_rst_sync u_port_rst (
     .clk       (core_clk),
-    .rst_in_n  (crst_n),
+    .rst_in_n  (core_rst_in_n),
     .test_mode (test_mode),
     .rst_out_n (port_rst_n)
   );

@@ -4,7 +4,7 @@ module rau_regs
 (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
-  input  logic                 power_rst_n,   // crst_n and rrst_n together, core domain
+  input  logic                 power_rst_n,   // power-up reset, core domain
   input  logic                 reg_clk,
   input  logic                 reg_rst_n,
   input  logic                 reg_req,

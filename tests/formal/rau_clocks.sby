@@ -3,6 +3,7 @@ safety proof
 progress proof window
 anyselect proof
 anysafety proof
+detect proof
 reach window
 
 [options]
@@ -19,6 +20,7 @@ reach: smtbmc yices
 safety: read_slang rau_sync2_meta.sv asap7_cell_models.sv rau_clk_switch.sv rau_clocks.sv rau_icg.sv rau_clkor2.sv rau_clkmux2.sv rau_rst_sync.sv rau_clocks_formal.sv --top rau_clocks_formal
 anyselect: read_slang -D SELECT_FREE -D SYNC_WINDOW=8 rau_sync2_meta.sv asap7_cell_models.sv rau_clk_switch.sv rau_clocks.sv rau_icg.sv rau_clkor2.sv rau_clkmux2.sv rau_rst_sync.sv rau_clocks_formal.sv --top rau_clocks_formal
 anysafety: read_slang -D SELECT_FREE rau_sync2_meta.sv asap7_cell_models.sv rau_clk_switch.sv rau_clocks.sv rau_icg.sv rau_clkor2.sv rau_clkmux2.sv rau_rst_sync.sv rau_clocks_formal.sv --top rau_clocks_formal
+detect: read_slang -D DETECT -G HALF_MIN_A=2 -G HALF_MAX_A=2 -G WINDOW=4 -G OVERLAP_EDGES=8 rau_sync2_meta.sv asap7_cell_models.sv rau_clk_switch.sv rau_clocks.sv rau_icg.sv rau_clkor2.sv rau_clkmux2.sv rau_rst_sync.sv rau_clocks_formal.sv --top rau_clocks_formal
 # Eight ticks is the longest cclk_a period, which bounds every crossing into
 # a first stage.
 window: read_slang -D SYNC_WINDOW=8 rau_sync2_meta.sv asap7_cell_models.sv rau_clk_switch.sv rau_clocks.sv rau_icg.sv rau_clkor2.sv rau_clkmux2.sv rau_rst_sync.sv rau_clocks_formal.sv --top rau_clocks_formal

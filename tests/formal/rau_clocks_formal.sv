@@ -1,10 +1,12 @@
-// Formal harness of the core clock switch and its CLKSTAT synchronizers.
+// Formal harness of the core clock switch, its CLKSTAT synchronizers and its power-up reset.
 module rau_clocks_formal #(
   parameter int HALF_MIN_A = 2,
   parameter int HALF_MAX_A = 4,
   parameter int HALF_MIN_B = 3,
   parameter int HALF_MAX_B = 6,
   parameter int POWER_EDGES = 3,
+  parameter int WINDOW = 8,            // longest cclk_a period
+  parameter int OVERLAP_EDGES = 72,    // the unit's own value, smaller in the detect task
   parameter int LEAVE_EDGES = 4,
   parameter int START_EDGES = 4,
   parameter int STATUS_EDGES = 5
@@ -17,7 +19,9 @@ module rau_clocks_formal #(
   input  logic rate_mode
 );
 
-  localparam int PULSE_MIN = (HALF_MIN_A < HALF_MIN_B) ? HALF_MIN_A : HALF_MIN_B;
+  localparam int PULSE_MIN   = (HALF_MIN_A < HALF_MIN_B) ? HALF_MIN_A : HALF_MIN_B;
+  localparam int SHORT_EDGES = OVERLAP_EDGES;
+  localparam int TAKE_EDGES  = OVERLAP_EDGES + 3;
 
   // SOURCE CLOCKS
   // Each source keeps a level for HALF_MIN to HALF_MAX ticks, chosen afresh
@@ -51,17 +55,21 @@ module rau_clocks_formal #(
   end
 
   // POWER-UP
-  // Both resets are low together only at power-up, which lasts for at least
-  // POWER_EDGES rising edges of each source. After it either reset may be
-  // asserted alone at any time.
-  logic [1:0] edges_a = '0;
+  // At power-up both resets stay low until the switch has seen its power-up
+  // reset for at least POWER_EDGES rising edges of each source. After it
+  // either reset may be asserted at any time, and the two may overlap.
+  wire        power_rst_n = u_clocks.power_rst_n;
+  wire        both_low    = !crst_n && !rrst_n;
+  wire        rise_a      = flip_a && !cclk_a;
+  wire        rise_b      = flip_b && !cclk_b;
+  logic [1:0] edges_a = '0;           // edges with the power-up reset decided
   logic [1:0] edges_b = '0;
   logic       powered = 1'b0;
 
   always_ff @(posedge tick) begin
-    if (flip_a && !cclk_a && edges_a != 2'd3)
+    if (rise_a && !power_rst_n && edges_a != 2'd3)
       edges_a <= edges_a + 2'd1;
-    if (flip_b && !cclk_b && edges_b != 2'd3)
+    if (rise_b && !power_rst_n && edges_b != 2'd3)
       edges_b <= edges_b + 2'd1;
     if (crst_n || rrst_n)
       powered <= 1'b1;
@@ -69,16 +77,44 @@ module rau_clocks_formal #(
 
   always_comb begin
     if (!powered && (edges_a < POWER_EDGES || edges_b < POWER_EDGES))
-      assume (!crst_n && !rrst_n);
-    if (powered)
-      assume (crst_n || rrst_n);
+      assume (both_low);
   end
+
+`ifdef DETECT
+  // Each reset keeps a level for more than two WINDOW, so that the detector
+  // sees every level, and the detector's synchronizers settle within WINDOW
+  // ticks of a change at the pins, which their path constraints bound.
+  logic [4:0] crst_ticks = '0;  // ticks crst_n has kept its level
+  logic [4:0] rrst_ticks = '0;
+  logic       crst_last;
+  logic       rrst_last;
+
+  always_ff @(posedge tick) begin
+    crst_last  <= crst_n;
+    rrst_last  <= rrst_n;
+    crst_ticks <= (crst_n != crst_last) ? 5'd1 : (crst_ticks == 5'h1f) ? crst_ticks : crst_ticks + 5'd1;
+    rrst_ticks <= (rrst_n != rrst_last) ? 5'd1 : (rrst_ticks == 5'h1f) ? rrst_ticks : rrst_ticks + 5'd1;
+  end
+
+  always_comb begin
+    if (!first_tick && crst_n != crst_last)
+      assume (crst_ticks > 2 * WINDOW);
+    if (!first_tick && rrst_n != rrst_last)
+      assume (rrst_ticks > 2 * WINDOW);
+    if (u_clocks.u_power_core.d_age > WINDOW)
+      assume (u_clocks.u_power_core.resolved == u_clocks.u_power_core.d);
+    if (u_clocks.u_power_reg.d_age > WINDOW)
+      assume (u_clocks.u_power_reg.resolved == u_clocks.u_power_reg.d);
+  end
+`endif
 
   // DESIGN
   logic       core_clk;
   logic [1:0] clock_status;
 
-  rau_clocks u_clocks (
+  rau_clocks #(
+    .OVERLAP_EDGES (OVERLAP_EDGES)
+  ) u_clocks (
     .cclk_a           (cclk_a),
     .cclk_b           (cclk_b),
     .lclk             (8'd0),
@@ -137,7 +173,68 @@ module rau_clocks_formal #(
   end
 `endif
 
+  // POWER-UP DETECTION
+  // After the power-up reset has ended, no overlap shorter than SHORT_EDGES
+  // brings it back. The detect task proves this, with a fixed cclk_a period
+  // and a shorter detector than the unit's, since the proof at 72 edges had
+  // not ended after 40 minutes. The switch tasks take it as given.
+  logic released = 1'b0;
+
+  always_ff @(posedge tick) begin
+    if (powered && power_rst_n)
+      released <= 1'b1;
+  end
+
+`ifdef DETECT
+  // The detector sees overlaps per cclk_a edge, so they are tracked per edge
+  // too, latest edge at bit 0. An edge counts towards an overlap while both
+  // resets are low and for WINDOW ticks after. It counts as settled once
+  // both have been low for WINDOW ticks. A power-up lasts for TAKE_EDGES
+  // settled edges, so that it leaves nothing of the detector's start state
+  // behind, and later overlaps last fewer than SHORT_EDGES edges. Both low
+  // for TAKE_EDGES settled edges always make a power-up, seen while both
+  // are still low.
+  logic [3:0]             apart_ticks = '0;  // ticks since both resets were low
+  logic [3:0]             low_ticks = '0;    // ticks with both resets low
+  logic [SHORT_EDGES-1:0] overlap_seen = '0;
+  logic [TAKE_EDGES-1:0]  low_seen = '0;
+
+  always_ff @(posedge tick) begin
+    if (both_low)
+      apart_ticks <= '0;
+    else if (apart_ticks != 4'hf)
+      apart_ticks <= apart_ticks + 4'd1;
+
+    if (!both_low)
+      low_ticks <= '0;
+    else if (low_ticks != 4'hf)
+      low_ticks <= low_ticks + 4'd1;
+
+    if (rise_a) begin
+      overlap_seen <= {overlap_seen[SHORT_EDGES-2:0], both_low || apart_ticks <= WINDOW};
+      low_seen     <= {low_seen[TAKE_EDGES-2:0], both_low && low_ticks >= WINDOW};
+    end
+  end
+
+  always_comb begin
+    if (!powered && !(&low_seen))
+      assume (both_low);
+    if (released)
+      assume (!(&overlap_seen));
+    if (released)
+      power_up_once : assert (power_rst_n);
+    if (&low_seen && both_low)
+      power_up_taken : assert (!power_rst_n);
+  end
+`else
+  always_comb begin
+    if (released)
+      assume (power_rst_n);
+  end
+`endif
+
   // SAFETY
+`ifndef DETECT
   always_comb begin
     if (powered) begin
       enables_exclusive : assert (!(enable_a && enable_b));
@@ -147,6 +244,7 @@ module rau_clocks_formal #(
     if (pulse_checked && core_clk != core_clk_last)
       pulse_width : assert (pulse_ticks >= PULSE_MIN);
   end
+`endif
 
   // REACH
   logic ran_a = 1'b0;  // cclk_a reached core_clk after power-up
@@ -176,15 +274,13 @@ module rau_clocks_formal #(
   logic [2:0] follow_edges;  // core_clk edges with RATE held and CLKSTAT showing the select
   logic       select_switch_last;
 
-  wire rise_a      = flip_a && !cclk_a;
-  wire rise_b      = flip_b && !cclk_b;
   wire rise_core   = core_clk && !core_clk_last;
   // The switch steers to the rate register's value once CLKSTAT shows the
   // previous selection, so the switch's own progress counts from its select.
   wire select      = u_clocks.select_q;
-  wire select_held = powered && (select == select_switch_last);
+  wire select_held = released && (select == select_switch_last);
   wire settled     = select_held && (enable_a == !select) && (enable_b == select);
-  wire rate_held   = powered && (rate_mode == select_last);
+  wire rate_held   = released && u_clocks.core_power_rst_n && (rate_mode == select_last);
 
   always_ff @(posedge tick) begin
     if (!select_held)
@@ -236,6 +332,7 @@ module rau_clocks_formal #(
     if (rate_held && follow_edges >= 2)
       select_follows : assert (select == rate_mode);
   end
+
 `endif
 
 endmodule
