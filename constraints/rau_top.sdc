@@ -176,6 +176,14 @@ if {$mode eq "shift"} {
     set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rrst_n]
     set_false_path -hold -from [get_ports rrst_n]
 
+    # The power-up decision is a register at cclk_a's root. It asserts the
+    # switch's and the rate select's reset synchronizers asynchronously, as
+    # the reset ports do, and they release through their own two flops, so
+    # only the assertion is bounded, with no removal check against the tree.
+    set power_up [get_cells u_clocks.power_rst_n*]
+    set_max_delay $core_period -ignore_clock_latency -from $power_up
+    set_false_path -hold -from $power_up
+
     # REGISTER PORT TO CORE
     # Request and acknowledge cross in two-flop synchronizers, and address
     # and data are held stable while the request is high.
