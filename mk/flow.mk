@@ -166,7 +166,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_STAMPS)/detail
 	$(call orfs,rau_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(TOP_STAMPS)/cts.sha: FORCE
-	$(call stamp,$(TOP_CONFIG),flow/rau_top/clock_tree.tcl flow/rau_top/column_balance.tcl flow/lib/tree_balance.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/macro_clocks.tcl flow/lib/shift_hold.tcl flow/lib/connect_supplies.tcl flow/rau_top/clock_balance.tcl flow/lib/clock_latency.tcl flow/rau_top/shift_balance.tcl,CLOCK TREE)
+	$(call stamp,$(TOP_CONFIG),flow/rau_top/clock_tree.tcl flow/rau_top/column_balance.tcl flow/rau_top/root_buffer.tcl flow/lib/tree_balance.tcl flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/macro_clocks.tcl flow/lib/shift_hold.tcl flow/lib/connect_supplies.tcl flow/rau_top/clock_balance.tcl flow/lib/clock_latency.tcl flow/rau_top/shift_balance.tcl,CLOCK TREE)
 
 $(TOP_STAMPS)/route.sha: FORCE
 	$(call stamp,$(TOP_CONFIG),flow/rau_top/route_layers.tcl,ROUTING)

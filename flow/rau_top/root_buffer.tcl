@@ -1,0 +1,44 @@
+# ROOT REGISTER BUFFER
+# The power-up detector puts 77 registers on cclk_a ahead of the switch.
+# On the net, the tree builder gave them a tree and delayed the switch's
+# gate to it, and the core tree's sinks came 70 ps later. They are root
+# registers instead, and a source clock with many of them drives them
+# through one buffer at their centre, so that their wire and pins stay off
+# the switch's gate.
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster $::env(RAU_ROOT_BUFFER)]
+set pins_of {}
+foreach entry $::root_register_pins {
+    lassign $entry name pin net_name
+    dict lappend pins_of $net_name [[$block findInst $name] findITerm $pin]
+}
+
+set buffers 0
+dict for {net_name iterms} $pins_of {
+    if {[llength $iterms] <= $::env(RAU_ROOT_BUFFER_FANOUT)} {
+        continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    set count [llength $iterms]
+    incr buffers
+    set buffer [odb::dbInst_create $block $master root_buffer_$buffers]
+    set buffer_net [odb::dbNet_create $block root_buffer_${buffers}_net]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm Y] connect $buffer_net
+    foreach iterm $iterms {
+        $iterm connect $buffer_net
+    }
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    puts "root registers: $count clock pins of $net_name behind [$buffer getName]"
+}
+if {!$buffers} {
+    error "root registers: no source clock has more than $::env(RAU_ROOT_BUFFER_FANOUT) of them"
+}
