@@ -42,3 +42,6 @@ dict for {net_name iterms} $pins_of {
 if {!$buffers} {
     error "root registers: no source clock has more than $::env(RAU_ROOT_BUFFER_FANOUT) of them"
 }
+
+# The estimate ran before the buffer existed (EST-0104 otherwise).
+estimate_parasitics -placement
