@@ -111,7 +111,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 export RAU_ROOT_REGISTERS = u_clocks.u_switch.u_sync_* u_clocks.u_switch.u_power_rst_* u_clocks.enable_* \
   u_clocks.u_power_core.* u_clocks.u_power_reg.* u_clocks.overlap* u_clocks.power_rst_n*
-export RAU_ROOT_BUFFER = BUFx8_ASAP7_75t_L
+export RAU_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export RAU_ROOT_BUFFER_FANOUT = 16
 export RAU_CLOCK_BALANCE_TCL = $(RAU_FLOW)/rau_top/column_balance.tcl
 export RAU_TREE_BALANCE_PERCENTILE = 95

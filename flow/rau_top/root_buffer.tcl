@@ -3,8 +3,9 @@
 # On the net, the tree builder gave them a tree and delayed the switch's
 # gate to it, and the core tree's sinks came 70 ps later. They are root
 # registers instead, and a source clock with many of them drives them
-# through one buffer at their centre, so that their wire and pins stay off
-# the switch's gate.
+# through one buffer beside the clock pin and the switch's gate, so that
+# their wire and pins stay off the gate. A buffer at their centre, 220 um away, left the wire
+# on the gate, and the core tree came 74 ps later again.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(RAU_ROOT_BUFFER)]
 set pins_of {}
@@ -18,13 +19,13 @@ dict for {net_name iterms} $pins_of {
     if {[llength $iterms] <= $::env(RAU_ROOT_BUFFER_FANOUT)} {
         continue
     }
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] inst_x inst_y
-        incr x $inst_x
-        incr y $inst_y
+    set port [$block findBTerm $net_name]
+    if {$port eq "NULL"} {
+        error "root registers: $net_name is not a clock pin's net"
     }
+    set box [$port getBBox]
+    set x [expr {[[$block getCoreArea] xMin] + round(2.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set count [llength $iterms]
     incr buffers
     set buffer [odb::dbInst_create $block $master root_buffer_$buffers]
@@ -35,7 +36,7 @@ dict for {net_name iterms} $pins_of {
     foreach iterm $iterms {
         $iterm connect $buffer_net
     }
-    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "root registers: $count clock pins of $net_name behind [$buffer getName]"
 }
