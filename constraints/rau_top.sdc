@@ -177,9 +177,11 @@ if {$mode eq "shift"} {
     set_false_path -hold -from [get_ports rrst_n]
 
     # The power-up decision is a register at cclk_a's root. It asserts the
-    # switch's and the rate select's reset synchronizers asynchronously, as
-    # the reset ports do, and they release through their own two flops, so
-    # only the assertion is bounded, with no removal check against the tree.
+    # switch's, the rate select's and the core's reset synchronizers
+    # asynchronously, as the reset ports do, and they release through their
+    # own two flops. The switch proof lets the first of those flops take
+    # either value on a release near its clock edge, so only the assertion
+    # is bounded, with no removal check against the tree.
     set power_up [get_cells u_clocks.power_rst_n*]
     set_max_delay $core_period -ignore_clock_latency -from $power_up
     set_false_path -hold -from $power_up

@@ -12,7 +12,7 @@ FORMAL_ROOT := $(CURDIR)/$(FORMAL_BUILD)
 # resets the switch, which the other tasks take as given.
 FORMAL_TASKS := safety progress reach anyselect detect
 FORMAL_RTL := rtl/top/rau_clocks.sv rtl/top/rau_clk_switch.sv rtl/lib/rau_icg.sv \
-  rtl/lib/rau_clkor2.sv rtl/lib/rau_clkmux2.sv rtl/lib/rau_rst_sync.sv
+  rtl/lib/rau_clkor2.sv rtl/lib/rau_clkmux2.sv
 
 formal_check_sby = @command -v sby > /dev/null || { echo "formal: sby is not installed"; exit 1; }
 
