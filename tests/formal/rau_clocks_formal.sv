@@ -198,6 +198,14 @@ module rau_clocks_formal #(
   logic [3:0]             low_ticks = '0;    // ticks with both resets low
   logic [SHORT_EDGES-1:0] overlap_seen = '0;
   logic [TAKE_EDGES-1:0]  low_seen = '0;
+  logic                   separated = 1'b0;  // an edge without overlap after power-up
+
+  // The power-up's own overlap is still in overlap_seen when the power-up
+  // reset ends, so the bound on later overlaps starts at the first edge
+  // without one; bounding it from the release would leave no trace in which
+  // a reset that ends at once, as an OR of the two resets does, meets a
+  // later overlap.
+  wire overlap_edge = both_low || apart_ticks <= WINDOW;
 
   always_ff @(posedge tick) begin
     if (both_low)
@@ -211,7 +219,9 @@ module rau_clocks_formal #(
       low_ticks <= low_ticks + 4'd1;
 
     if (rise_a) begin
-      overlap_seen <= {overlap_seen[SHORT_EDGES-2:0], both_low || apart_ticks <= WINDOW};
+      overlap_seen <= {overlap_seen[SHORT_EDGES-2:0], overlap_edge};
+      if (powered && !overlap_edge)
+        separated <= 1'b1;
       low_seen     <= {low_seen[TAKE_EDGES-2:0], both_low && low_ticks >= WINDOW};
     end
   end
@@ -219,7 +229,7 @@ module rau_clocks_formal #(
   always_comb begin
     if (!powered && !(&low_seen))
       assume (both_low);
-    if (released)
+    if (separated)
       assume (!(&overlap_seen));
     if (released)
       power_up_once : assert (power_rst_n);
@@ -270,7 +280,7 @@ module rau_clocks_formal #(
   logic [2:0] leave_b;
   logic [2:0] start_a;       // cclk_a edges since enable_b was last high
   logic [2:0] start_b;
-  logic [2:0] status_edges;  // core_clk edges with the selection settled
+  logic [2:0] status_edges;  // core_clk edges with the selection settled and the core out of reset
   logic [2:0] follow_edges;  // core_clk edges with RATE held and CLKSTAT showing the select
   logic       select_switch_last;
 
@@ -303,7 +313,7 @@ module rau_clocks_formal #(
     else if (rise_b && start_b != 3'd7)
       start_b <= start_b + 3'd1;
 
-    if (!settled || !crst_n)
+    if (!settled || !u_clocks.core_rst_n)
       status_edges <= '0;
     else if (rise_core && status_edges != 3'd7)
       status_edges <= status_edges + 3'd1;
