@@ -109,8 +109,14 @@ export POST_DETAIL_PLACE_TCL = $(RAU_FLOW)/lib/post_detail_place.tcl
 # metrics report did not end within ten minutes behind the clock mux.
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
+# Root registers sit on their source clock ahead of the switch. A
+# synchronizer's second stage takes its output net's name when the
+# hierarchy is flattened (u_clocks.enable_a, crst_a_n, rrst_a_n), so those
+# names are listed too; left off, crst_a_n's stage took a tree of its own
+# and 200 ps of hold delay from its first stage (trial p9).
 export RAU_ROOT_REGISTERS = u_clocks.u_switch.u_sync_* u_clocks.u_switch.u_power_rst_* u_clocks.enable_* \
-  u_clocks.u_power_core.* u_clocks.u_power_reg.* u_clocks.overlap* u_clocks.power_rst_n*
+  u_clocks.u_power_core.* u_clocks.u_power_reg.* u_clocks.crst_a_n* u_clocks.rrst_a_n* \
+  u_clocks.overlap* u_clocks.power_rst_n*
 export RAU_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export RAU_ROOT_BUFFER_FANOUT = 16
 export RAU_CLOCK_BALANCE_TCL = $(RAU_FLOW)/rau_top/column_balance.tcl
