@@ -102,7 +102,8 @@ of its reset (64 ns for ``crst_n`` and each ``lrstP_n``, 100 ns for
 - At power-up, hold ``crst_n``, every ``lrstP_n`` and ``rrst_n`` low together
   for at least 100 ns with ``cclk_a``, ``cclk_b``, ``rclk`` and the lane clocks running,
   then release them in any order. Only this combination returns RATE to 0 and
-  the mux to ``cclk_a``. Asserted from low rate, it can let a short core clock
+  the mux to ``cclk_a``. A core reset and a register reset that overlap for
+  less than 65 ns act as each alone, and keep the rate. Asserted from low rate, it can let a short core clock
   pulse through while every flop is being reset, which is harmless.
 - A core reset alone empties the unit and clears every head, but keeps the rate.
   Sources keep their sequence numbering through it. The egress pipe must

@@ -593,7 +593,9 @@ have synchronous resets.
    * - ``crst_n`` and ``rrst_n`` together
      - 100 ns overlap
      - Power-up. As ``crst_n`` alone, and RATE returns to 0 and the clock mux
-       selects ``cclk_a``.
+       selects ``cclk_a``. An overlap shorter than 65 ns is no power-up: the
+       two resets act as each does alone. An overlap from 65 to 100 ns may
+       act either way.
 
 The minimum lengths cover the longest chain that each reset must clear, at the
 slower clock of each domain:
@@ -617,12 +619,26 @@ slower clock of each domain:
 - At power-up the mux also stops ``cclk_b`` and starts ``cclk_a``, 3 cycles of
   each (6.8 ns). It runs before the core pipelines can clear, so the core chain
   becomes 23.3 ns, within the 100 ns that ``rrst_n`` needs anyway.
+- A power-up is decided on ``cclk_a``, which runs through every power-up: each
+  reset crosses into ``cclk_a`` through a two-flop synchronizer, and the unit
+  takes a power-up once both have been seen low on 72 consecutive ``cclk_a``
+  edges (67.8 ns), into a register from which the mux and RATE take their
+  reset. Each synchronizer may see a change one edge early or late, so an
+  overlap shorter than 69 periods (64.9 ns) is never taken and one of 74
+  periods (69.6 ns) or more always is. The gap up to 100 ns is margin, so that
+  a power-up never fails on it, and below 65 ns the two resets are free to
+  meet, as a core reset does that falls while the register port is being
+  reset. The decision ends up to 5 ``cclk_a`` cycles after the earlier reset
+  rises (two synchronizer stages, one of them possibly late, the record of
+  overlaps and the register), and until then it holds the core's reset too.
 
 No port accepts a transfer while the logic behind it is in reset, and a port may
 be used at the first edge at which it is out of reset:
 
 - ``hp_ready`` is low from the assertion of ``crst_n`` until at least two core
-  edges after its release, and rises within 8 core cycles of the release.
+  edges after its release, and rises within 8 core cycles of the release, or
+  within 13 after a power-up whose ``crst_n`` rises before ``rrst_n``, since
+  the power-up decision holds the core's reset for up to 5 more cycles.
 - ``eg_valid`` is low from the assertion of ``crst_n`` and rises only for a cell
   that arrived after the reset.
 - ``reg_ack`` is low from the assertion of ``rrst_n``. A request that is high

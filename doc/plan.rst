@@ -141,7 +141,10 @@ specification, section Resets. Three points of the design follow from them:
   head treats its window words as empty, and its first accepted arrival
   rewrites the whole word in both streams.
 - The RATE register and the mux selection are reset only by the power-up reset,
-  which ``rau_clocks`` forms when ``crst_n`` and ``rrst_n`` are low together.
+  which ``rau_clocks`` decides when ``crst_n`` and ``rrst_n`` have been low
+  together for 72 ``cclk_a`` cycles, in a register on ``cclk_a`` from which
+  every reset of the switch and of RATE is taken, so that a short overlap
+  keeps the rate and no runt of the two resets reaches those clears.
   The neighbouring pipes run on the same rate and are not reset with the unit,
   so a core reset alone must not move the unit to the other clock.
 

@@ -103,6 +103,19 @@ Runs and cases
      - ``case5_core_reset_keeps_low_rate``
      - ``crst_n`` alone (64 ns) in mid-traffic at low rate. RATE still reads 1,
        CLKSTAT reads 2 and traffic continues.
+   * - ``low``
+     - ``reset_overlap_core_first``
+     - At low rate, ``crst_n`` low for 64 ns and ``rrst_n`` low for 100 ns from
+       1, 5, 10 and 20 ns before ``crst_n`` rises. After each overlap RATE
+       reads 1, CLKSTAT 2, and traffic on ``cclk_b`` leaves in order.
+   * - ``low``
+     - ``reset_overlap_register_first``
+     - As above with ``rrst_n`` low for 100 ns first and ``crst_n`` low for
+       64 ns from 1, 5, 10 and 20 ns before ``rrst_n`` rises.
+   * - ``low``
+     - ``power_up_from_low_rate``
+     - Every reset low together for 100 ns at low rate: RATE reads 0, CLKSTAT
+       1, and traffic resumes at high rate.
    * - ``errors``
      - ``err_crc_lost_cell``
      - Payload corrupted on a lane: CRC counted, the head advances with no

@@ -95,13 +95,13 @@ The top after the seventh pass's detailed route and finish
 | SLVT share | at most 32% of cells | 3.1% (partition, final), 4.0% (top, final: 3,785 of 94,593), 3.5% over the unit | `make check-slvt` on `port-final-9` and `top-final-5` |
 | static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.73% (`port-final-13`); top VDD 1.30% and VSS 1.46% in sign-off's ir on the final database, with the memory grid's halo at 0.9 um (sixth pass VSS 2.56%); VSS 2.10% with the partition's | `port-final-13`, `top-final-5` |
 | rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF: shortest low phase **421.3 ps** at SS and **407.2 ps** at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-5` (`make switch`) |
-| glitch-free switch | both gates never open together | proven with metastable synchronizer stages and RATE free to change at any time (`make formal`, task anyselect), since the switch takes RATE only once CLKSTAT shows the selection before it; without that guard the proof fails (`make formal-bad`) | `make formal` at 9c545e9 |
+| glitch-free switch | both gates never open together | proven with metastable synchronizer stages, reset synchronizers whose release may land on either edge, and RATE free to change at any time (`make formal`, task anyselect), since the switch takes RATE only once CLKSTAT shows the selection before it; without that guard the proof fails (`make formal-bad`); core and register resets may overlap after power-up, and the detect task proves that only a long overlap brings the power-up reset back (with an 8-edge detector) | `make formal` at 9c79da2 |
 | scan shift through every chain | load and unload match | both partition chains and the top's 20 chains pass on the routed netlists | `port-final-13`, `top-final-5` (`make scan-shift-top SCAN_STAGE=6_final`) |
 | four-state reset, no unknown control output | none unknown | passes on the synthesized and the routed netlists (scan outputs not judged) | `top-final-3` (`make xprop SCAN_STAGE=6_final`) |
 | synthesized cells, `rau_port` | at most 60,000 (1.5 x 40,000) | 10,725 | `port-final-13` |
 | synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **64,502** in sign-off's size check (69,457 in synthesis's own count) | RTL freeze candidate 2c98592 (sign-off size, this pass) |
-| coverage, lines and branches | 90% | top 99.5% and 98.8% by its own bench alone in sign-off's coverage check on 2c98592; partition 100% and 100% | `signoff run --only ...,coverage` on the top this pass; runs/coverage.rst at fe52add |
-| mutants, `rau_top` (all / control) | 26 of 30, 14 of 20 | sign-off's mutant check passes on 2c98592 (the main bench alone 76.7% and 75.0%); survivors 21 and 22, equivalent in use (runs/mutants.rst at 874331c) | `signoff run --only ...,mutants` on the top this pass |
+| coverage, lines and branches | 90% | top 99.6% and 98.9% by its own bench alone in sign-off's coverage check on 7de78c2's RTL; partition 100% and 100% | `signoff run --only ...,coverage` on the top; runs/coverage.rst at fe52add |
+| mutants, `rau_top` (all / control) | 26 of 30, 14 of 20 | sign-off's mutant check passes on 7de78c2's RTL (the main bench alone 73.3% and 75.0%); survivors 21 and 22, equivalent in use (runs/mutants.rst at 874331c) | `signoff run --only ...,mutants` on the top |
 | mutants, `rau_port` (all / control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (bench alone 86.7% and 70.0%); survivor 4 is equivalent in use; control survivor 97 (bit 2 of the crossed corrected count loaded as 0 in the core reset) now fails the `resets` run, tried by hand, and the mutant check has not been run again since | `port-final-13` |
 
 ## What is closed and what is open
@@ -152,6 +152,18 @@ Closed:
 - The route ECO keeps every detailed wire and stops on any signal net
   without one; the detailed route is split into two stages that each end
   within a session, and the continuation reruns after a pin access stop.
+- Overlapping core and register resets (commit 7de78c2): a power-up is
+  taken only once both resets have been seen low on 72 consecutive
+  `cclk_a` edges, in one register on `cclk_a` from which every reset of
+  the switch and of RATE comes, so overlaps under 65 ns keep the rate and
+  no runt of the two resets reaches those clears. The `low` run's cases
+  `reset_overlap_core_first` and `reset_overlap_register_first` (1, 5, 10
+  and 20 ns in both orders) failed before the repair and pass after it,
+  and `power_up_from_low_rate` passes on both. The switch proof gains the
+  detect task (no overlap shorter than the detector brings the power-up
+  back; a long one always does), and its reset synchronizers now take
+  either value on a release near a clock edge; the OR of the two resets
+  fails the detect task (`make formal-bad`).
 
 Open (each row in `signoff/pending` where it is a signoff item or one of the
 project's own checks):
@@ -207,16 +219,14 @@ project's own checks):
   the fourth pass.
 - The top's own cell count is 64,502 in sign-off's size check, against 48,000.
 - The main bench alone stays under the mutant bars that bind at a release
-  (76.7% and 75% at the top); the directed bench carries the difference.
-- Overlapping core and register resets: the power-up reset is formed as
-  `crst_n || rrst_n`, so any overlap, however short, returns RATE to 0 and
-  the mux to `cclk_a`, and the OR's runt at the hand-over of the two resets
-  reaches three asynchronous clears in three clock domains. A repair that
-  decides a power-up from 72 `cclk_a` cycles of overlap, its testbench
-  cases (1 to 20 ns overlaps in both orders at low rate) and an extended
-  switch proof were written but had not passed their proofs at this
-  commit, so none of them has landed; the trial layout of runs/rau_pass9.rst
-  used an early version of that RTL.
+  (73.3% and 75.0% at the top on 7de78c2's RTL); the directed bench carries the difference.
+- The power-up decision's proof (`make formal`, task detect) runs with a
+  detector of 8 `cclk_a` edges and a fixed `cclk_a` period, not the unit's
+  72 edges, since the proof at 72 had not ended after 40 minutes; the
+  72-edge figure rests on the testbench's cases and on the count in the
+  interface's Resets section. The bound of 13 core cycles on `hp_ready`
+  after a power-up whose `crst_n` rises before `rrst_n` is counted from
+  the RTL, not simulated.
 - The hairpin's sustained rate: the repaired writer takes the hairpin in full
   up to 0.64 words a core cycle (32% of the egress rate) while the lanes bring
   45% of the egress rate, and up to 0.72 (36%) with the lanes idle, against
