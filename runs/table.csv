@@ -135,3 +135,7 @@ port-final-13,rau_port,final at 961f302 (RTL repairs; whole signoff run: SIGNOFF
 top-place-22a,rau_top,placement trial of the hairpin repairs without the power-up detector,high,1.5,0.0,,,,,,rau_pass9.rst
 top-place-22,rau_top,placement trial with an early power-up detector RTL (not landed),high,0.8,0.0,,,,,,rau_pass9.rst
 top-cts-16,rau_top,tree step of top-place-22 with the detector's registers behind a root buffer (2122 hold buffers),high,0.6,0.0,15.0,,,,,rau_pass9.rst
+top-place-23,rau_top,placement of the power-up decision RTL (7de78c2) with the flow at 109da64,high,0.4,0.0,,,,,81620,rau_pass10.rst
+top-cts-17,rau_top,tree step of top-place-23 (4759 hold buffers; one clock gate enable at -83.5),high,-83.5,-83.0,15.0,,,,89669,rau_pass10.rst
+top-grt-17,rau_top,global route of top-cts-17 (24 extra iterations),high,,,,0,,,,rau_pass10.rst
+top-bal-14,rau_top,balance on the global routes of top-grt-17,high,-75.1,-688.0,12.3,0,,16922,93817,rau_pass10.rst

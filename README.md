@@ -37,10 +37,14 @@ and `runs/table.csv` the table of runs. The figures come from these runs:
   its whole `signoff run` ends in **SIGNOFF PASS** on the routed,
   extracted database and its GDS (figures in `runs/signoff.csv`).
 - The top's RTL was repaired after its seventh pass: the hairpin writer's
-  bank choice and the class of a hairpin cell cut short by `hp_sop`. The
-  top has not been laid out again at this commit, so every layout figure
-  of the top below is of the RTL before the repairs (a trial of the new
-  RTL reached the tree step, runs/rau_pass9.rst).
+  bank choice, the class of a hairpin cell cut short by `hp_sop` and the
+  power-up decision (commit 7de78c2). The repaired top has been laid out
+  through global route and its balance and shift steps only (flow at
+  109da64, runs/rau_pass10.rst): placement +0.4 ps (`top-place-23`),
+  global route without overflow after 24 extra iterations (`top-grt-17`),
+  setup -75.1 ps at SS and hold +12.3 ps at FF after the balance
+  (`top-bal-14`). Its detailed route has not started, so every routed
+  figure of the top below is of the seventh pass's RTL.
 - The top's routed figures come from its seventh pass
   (runs/rau_top_pass7.rst), built from the RTL freeze candidate 2c98592
   by the flow at commit b5a79f5 in a build folder of its own. Its global
