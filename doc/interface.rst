@@ -646,8 +646,12 @@ be used at the first edge at which it is out of reset:
   within 10 ``rclk`` cycles of the end of the reset.
 - A lane takes a cell whose start word arrives at the fourth ``lclkP`` edge after
   ``lrstP_n`` rises, or later. After ``crst_n`` rises, a lane takes a cell whose
-  start word arrives 8 ``lclkP`` edges after it, or later. Earlier words may be
-  ignored without a count.
+  start word arrives 8 ``lclkP`` edges after it, or 12 after a power-up whose
+  ``crst_n`` rises before ``rrst_n``, or later. Earlier words may be ignored
+  without a count. In that power-up the decision holds the core's reset for up
+  to 5 more ``cclk_a`` cycles (4.7 ns, a late synchronizer stage included),
+  which is under 4 cycles of the fastest lane clock (830 MHz), so the lane's
+  own chain starts at most 4 ``lclkP`` edges later.
 
 The core side of the register handshake is reset only at power-up, so a core
 reset alone leaves the handshake intact:
