@@ -77,13 +77,13 @@ proc pin_point {iterm weight} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm $weight]
 }
 
-proc place_buffer {name master_name x y} {
+proc place_buffer {name master_name x y {type CLOCK}} {
     set master [[ord::get_db] findMaster $master_name]
     set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
-    $net setSigType CLOCK
+    $net setSigType $type
     [$buffer findITerm Y] connect $net
     return $buffer
 }
@@ -111,8 +111,14 @@ proc drive_groups {groups prefix master} {
 }
 
 # Drive one load from a net along a path of corners, with repeaters evenly
-# spaced at no more than the repeater distance.
-proc repeated_wire {net path load prefix} {
+# spaced at no more than the repeater distance (in um).
+proc repeated_wire {net path load prefix {master {}} {distance {}} {type CLOCK}} {
+    if {$master eq {}} {
+        set master $::env(RAU_TREE_REPEATER)
+    }
+    if {$distance eq {}} {
+        set distance $::env(RAU_TREE_REPEATER_DISTANCE)
+    }
     set total 0
     lassign [lindex $path 0] x0 y0
     foreach corner [lrange $path 1 end] {
@@ -121,11 +127,11 @@ proc repeated_wire {net path load prefix} {
         set x0 $x1
         set y0 $y1
     }
-    set count [expr {int(ceil($total / ($::env(RAU_TREE_REPEATER_DISTANCE) * double($::dbu)))) - 1}]
+    set count [expr {int(ceil($total / ($distance * double($::dbu)))) - 1}]
     set count [expr {max($count, 0)}]
 
     # Inverting repeaters go in pairs.
-    if {[string match *INV* $::env(RAU_TREE_REPEATER)]} {
+    if {[string match *INV* $master]} {
         set count [expr {$count + $count % 2}]
     }
     set spacing [expr {$total / double($count + 1)}]
@@ -140,7 +146,7 @@ proc repeated_wire {net path load prefix} {
             set fraction [expr {($next - $travelled) / double($length)}]
             set x [expr {round($x0 + $fraction * ($x1 - $x0))}]
             set y [expr {round($y0 + $fraction * ($y1 - $y0))}]
-            set repeater [place_buffer ${prefix}_repeater_$placed $::env(RAU_TREE_REPEATER) $x $y]
+            set repeater [place_buffer ${prefix}_repeater_$placed $master $x $y $type]
             [$repeater findITerm A] connect $net
             set net [[$repeater findITerm Y] getNet]
             incr placed
@@ -177,6 +183,41 @@ set ::root_name [$root_net getName]
 set root_name $::root_name
 set gate_load [input_load $::env(RAU_TREE_GATE) CLK]
 
+# A gate moved to its registers can stand far from its enable's driver,
+# which placement put beside the gate's old place. Left alone, one such
+# enable carried 60 fF, 271 ps of wire and 834 ps of slew to its gate,
+# which the repair after the tree did not buffer, and setup read
+# -83.5 ps there (top-cts-17). A gate whose enable's driver is farther
+# than the enable distance takes the enable on a repeated wire of its
+# own, as a signal net. Returns the repeaters placed.
+set enable_repeaters 0
+set enable_wires 0
+proc repeat_enable {gate} {
+    set enable [$gate findITerm ENA]
+    set net [$enable getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set source {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set source $iterm
+        }
+    }
+    if {$source eq {}} {
+        return 0
+    }
+    lassign [pin_point $source 0] source_x source_y
+    lassign [pin_point $enable 0] x y
+    set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
+    if {$distance <= $::env(RAU_TREE_ENABLE_SPAN) * $::dbu} {
+        return 0
+    }
+    incr ::enable_wires
+    return [repeated_wire $net [list [list $source_x $source_y] [list $x $source_y] [list $x $y]] $enable \
+        ${::root_name}_enable_$::enable_wires $::env(RAU_TREE_ENABLE_REPEATER) $::env(RAU_TREE_ENABLE_SPAN) SIGNAL]
+}
+
 # REGISTERS, MEMORIES AND GATES
 set registers {}
 set memories {}
@@ -206,6 +247,7 @@ foreach iterm [clock_sinks $root_net] {
         $inst swapMaster [[ord::get_db] findMaster $::env(RAU_TREE_GATE)]
         lassign [centre $loads] x y
         $inst setLocation $x $y
+        incr enable_repeaters [repeat_enable $inst]
         set taps [drive_groups [split_points $loads $::env(RAU_TREE_TAP_REGISTERS) $::env(RAU_TREE_TAP_SPAN)] \
             ${root_name}_gate_tap_[llength $gates] $::env(RAU_TREE_BUFFER)]
         foreach tap $taps {
@@ -228,6 +270,7 @@ foreach iterm [clock_sinks $root_net] {
     $inst swapMaster [[ord::get_db] findMaster $::env(RAU_TREE_WIDE_GATE)]
     lassign [box_centre $loads] x y
     $inst setLocation $x $y
+    incr enable_repeaters [repeat_enable $inst]
     set prefix ${root_name}_gate_[llength $wide_gates]
     set taps [drive_groups [split_points $loads $::env(RAU_TREE_WIDE_TAP_REGISTERS) $::env(RAU_TREE_TAP_SPAN)] $prefix $::env(RAU_TREE_BUFFER)]
     set wide_branches [drive_groups [split_points $taps $::env(RAU_TREE_BRANCH_LOAD) $::env(RAU_TREE_WIDE_BRANCH_SPAN)] \
@@ -396,7 +439,7 @@ puts "clock tree $root_name: [llength $registers] registers on [llength $taps] t
     [llength $memories] memory pins on [llength $memory_taps] taps, [llength $gates] gates,\
     [llength $branches] branches, [llength $wide_gates] wide gates, $columns columns,\
     trunk at [expr {$::trunk_y / double($dbu)}] um, $feed_repeaters feed repeaters,\
-    [llength $partition_pins] partition pins"
+    [llength $partition_pins] partition pins, $enable_wires gate enables on $enable_repeaters repeaters"
 
 # KEEP THE TREE BUILDER OFF
 set skipped {}

@@ -167,6 +167,10 @@ export RAU_TREE_TRUNK_DEPTH = 4
 # the latest register's path in the middle of the bank row (top-cts-11);
 # at 125 um it put two into the core tree (top-cts-10).
 export RAU_TREE_REPEATER_DISTANCE = 125
+# A moved gate whose enable's driver is farther than this (um) takes its
+# enable on a repeated signal wire, a repeater at most this far apart.
+export RAU_TREE_ENABLE_SPAN = 60
+export RAU_TREE_ENABLE_REPEATER = BUFx4f_ASAP7_75t_L
 export POST_CTS_TCL = $(RAU_FLOW)/lib/post_cts.tcl
 
 # ROUTING
