@@ -9,18 +9,18 @@ core clock (750 MHz in the low-rate variant). It is built as eight hardened
 port partitions (`rau_port`, `u_port0` to `u_port7`) under a top level
 (`rau_top`) with 50 SRAM macros, in three modes (`high`, `low`, `shift`).
 
-![rau_top after detailed placement](runs/rau_top_place15.png)
+![rau_top after global route](runs/rau_top_grt18.png)
 
-The top after detailed placement (run `top-place-15`, 983.9 x 196.3 um): the
-eight partitions along the north edge, each bank pair under its partition,
-the hairpin pairs beside B1 and B6, the slot stacks and window macros in the
-centre columns, and the release engine, egress and hairpin in the centre of
-the 64 um south strip. The gaps between the bank row's macros hold the
-bank control, write holding registers and hold buffers of their column
-(14,311 cells and 2,340 um2 between y 70 and 150 um in this placement, read
-by a scratch script); the top's global route ends with no overflow. The placer's
-density is capped over the two areas where the first routed pass left its
-detailed-route violations (x 275 to 325 um and 525 to 585 um).
+The top after global route and its balance and shift steps (run
+`top-bal-15`, commit 3bf59e0, 983.9 x 196.3 um): the eight partitions
+along the north edge, each bank pair under its partition, the hairpin
+pairs beside B1 and B6, the slot stacks and window macros in the centre
+columns, and the release engine, egress and hairpin in the centre of the
+64 um south strip. The gaps between the bank row's macros hold the bank
+control, write holding registers and hold buffers of their column. The
+placer's density is capped over the two areas where the first routed
+pass left its detailed-route violations (x 275 to 325 um and 525 to
+585 um).
 
 ![rau_port after routing](runs/rau_port_final13.png)
 
@@ -39,12 +39,15 @@ and `runs/table.csv` the table of runs. The figures come from these runs:
 - The top's RTL was repaired after its seventh pass: the hairpin writer's
   bank choice, the class of a hairpin cell cut short by `hp_sop` and the
   power-up decision (commit 7de78c2). The repaired top has been laid out
-  through global route and its balance and shift steps only (flow at
-  109da64, runs/rau_pass10.rst): placement +0.4 ps (`top-place-23`),
-  global route without overflow after 24 extra iterations (`top-grt-17`),
-  setup -75.1 ps at SS and hold +12.3 ps at FF after the balance
-  (`top-bal-14`). Its detailed route has not started, so every routed
-  figure of the top below is of the seventh pass's RTL.
+  through global route and its balance and shift steps only, on a new
+  machine from an empty build folder (flow at 3bf59e0,
+  runs/rau_pass11.rst): placement +0.4 ps (`top-place-24`), the tree
+  step +0.4 ps after its repair (`top-cts-18`), global route without
+  overflow after 14 extra iterations (`top-grt-18`), setup -65.7 ps at
+  SS and hold +5.6 ps at FF after the balance (`top-bal-15`). Its
+  detailed route has not ended, so every routed figure of the top below
+  is of the seventh pass's RTL. The tenth pass (runs/rau_pass10.rst,
+  flow at 109da64) reached the same stage at -75.1 ps and is superseded.
 - The top's routed figures come from its seventh pass
   (runs/rau_top_pass7.rst), built from the RTL freeze candidate 2c98592
   by the flow at commit b5a79f5 in a build folder of its own. Its global
@@ -89,7 +92,7 @@ The top after the seventh pass's detailed route and finish
 | egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-13` (runs/signoff.csv) |
 | cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-13` |
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +113.3 / +258.5 / +2,867.9 ps in sign-off's timing of the extracted final database | `port-final-13` (runs/rau_pass9.rst) |
-| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +0.1 ps placed in `high`; routed and extracted: -97.6 ps before the route ECO, -18.9 ps after it on its own extraction (421 threshold-voltage swaps, every wire kept); sign-off's timing reports on the final database: **-1.6** / +105.2 / +444.6 ps | `top-place-18`, `top-eco-4`, `top-final-5` (runs/rau_top_pass7.rst) |
+| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +0.4 ps placed in `high` on the repaired RTL (`top-place-24`, -65.7 ps after the global route's balance, `top-bal-15`); seventh pass routed and extracted: -97.6 ps before the route ECO, -18.9 ps after it on its own extraction (421 threshold-voltage swaps, every wire kept); sign-off's timing reports on the final database: **-1.6** / +105.2 / +444.6 ps | `top-place-24`, `top-bal-15` (runs/rau_pass11.rst); `top-eco-4`, `top-final-5` (runs/rau_top_pass7.rst) |
 | hold at FF | slack at least 0 | partition +9.9 ps in every mode (sign-off, final, `port-final-13`); top +6.7 ps at FF in `high` and `low` (+20.2 at TT, +29.2 at SS) in sign-off's timing reports on the final database | `port-final-13`, `top-final-5` |
 | flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | `high` setup **-123.4 ps** at SS on 30 endpoints, top registers into the partitions' inputs (-1.6 ps in the same check read hierarchically); hold +1.6 ps at FF; every other mode and clock passes | `top-final-5` (`make check-flat-timing`) |
 | core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | read flat on the routed levels from the mux: **536.5 to 681.0 ps** at SS, skew **144.5 ps**; 380.9 to 507.3 ps at FF, skew 126.4 ps; partition pin to register 107.5 to 159.1 ps at SS, skew 51.6 ps | `top-final-5` (`make check-clock-tree`), `port-final-13` |
@@ -189,16 +192,15 @@ project's own checks):
   cell density, guides no fuller than above banks 3 and 8) and its
   cause is not yet found. The continuation stopped twice on a pin
   without access (DRT-1231) on egress registers and ran three rounds.
-- Slew: the worst misses are the scan inputs, which the port drives
-  straight to a chain's first flop up to 712 um away (5.4 ns at SS), and
-  the scan enable tree's upper levels. The flow at this commit gives each
-  scan input a port buffer and repeaters (tried at placement) and repairs
-  the nets over the limit in the hold edit between the route stages
-  (tried on the seventh pass's first route: 415 buffers, 94 of 426 nets
-  left); neither has reached a routed top. The next pass with both has
-  run placement and the tree step (`top-place-21`, `top-cts-15`: setup
-  -58.2 ps and 1,193 hold buffers after the tree step, against -30.6 ps
-  and 812 in the seventh pass).
+- Slew: on the seventh pass's routed top the worst misses were the scan
+  inputs, which the port drove straight to a chain's first flop up to
+  712 um away (5.4 ns at SS), and the scan enable tree's upper levels.
+  The repaired top's layout (runs/rau_pass11.rst) gives each scan input
+  a port buffer and repeaters (20 port buffers, 115 repeaters), its
+  balance stage leaves 12 nets over the limit on the global routes, and
+  the hold edit between the route stages repairs the nets over the
+  limit on the first route's extraction; its routed slew is not yet
+  measured.
 - The top's core tree, read flat on the routed levels: 536.5 to 681.0 ps
   from the mux at SS, skew 144.5 ps (sixth pass 572.5 to 706.6, skew
   134.1). The latest sinks are the partitions' registers, whose pins the
