@@ -127,3 +127,19 @@ on paths of these kinds.
 
 The top after the global route's balance and shift steps
 (``5_1_grt.odb`` of this pass, ``make picture``).
+
+First detailed route stage (stopped)
+------------------------------------
+
+The first route stage (``make .../5_2_route_first.odb FLOW_CORES=10``)
+started at 18:12 on the run's clock and was stopped by hand 1 h 29 min
+in, at 80% of its iteration 1, because at its pace it would not have
+ended before this session's landing; its database was not written.
+Violations, against the seventh pass's first stage (``top-route-9``)::
+
+  after iteration 0:       91,049   (104,508)
+  80% of iteration 1:      52,677   (38,230 after iteration 1)
+
+Iteration 0 took about 44 minutes and iteration 1 was 80% done after 41
+more, with a peak of 45.6 GB at 10 threads. The route has to be run
+again from ``5_1_grt.odb`` of this pass; no setting was changed for it.

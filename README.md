@@ -44,9 +44,9 @@ and `runs/table.csv` the table of runs. The figures come from these runs:
   runs/rau_pass11.rst): placement +0.4 ps (`top-place-24`), the tree
   step +0.4 ps after its repair (`top-cts-18`), global route without
   overflow after 14 extra iterations (`top-grt-18`), setup -65.7 ps at
-  SS and hold +5.6 ps at FF after the balance (`top-bal-15`). Its
-  detailed route has not ended, so every routed figure of the top below
-  is of the seventh pass's RTL. The tenth pass (runs/rau_pass10.rst,
+  SS and hold +5.6 ps at FF after the balance (`top-bal-15`). Its first
+  detailed route stage was stopped in its second iteration, so every
+  routed figure of the top below is of the seventh pass's RTL. The tenth pass (runs/rau_pass10.rst,
   flow at 109da64) reached the same stage at -75.1 ps and is superseded.
 - The top's routed figures come from its seventh pass
   (runs/rau_top_pass7.rst), built from the RTL freeze candidate 2c98592
