@@ -143,3 +143,21 @@ Violations, against the seventh pass's first stage (``top-route-9``)::
 Iteration 0 took about 44 minutes and iteration 1 was 80% done after 41
 more, with a peak of 45.6 GB at 10 threads. The route has to be run
 again from ``5_1_grt.odb`` of this pass; no setting was changed for it.
+
+Partition sign-off on the rebuild (``port-final-14``)
+-----------------------------------------------------
+
+``signoff run signoff/rau_port.toml -j 6`` on the rebuilt partition
+passed every check but ``record``, which failed on one figure:
+``bench_hairpin_heavy_words_per_kcycle`` read 569 against the 491 of
+``runs/signoff.csv``, which came from the top's bench before the hairpin
+repairs (runs/rau_pass9.rst). The run was made again with ``--record``
+(about 16 minutes) and ends in **SIGNOFF PASS** (27 checks passed;
+frozen, antenna, rebuilt, levels, goals, faults and record not
+applicable); it updates two of the partition's figures in
+``runs/signoff.csv``: the hairpin-heavy case 569 words per 1000 cycles
+and power 24.647 mW (24.879). The mutant check passes with 86.7% of all
+mutants and 75.0% of the control ones killed by the main bench alone
+(survivor 4, equivalent in use)::
+
+  SIGNOFF PASS rau_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -139,7 +139,7 @@ top-place-23,rau_top,placement of the power-up decision RTL (7de78c2) with the f
 top-cts-17,rau_top,tree step of top-place-23 (4759 hold buffers; one clock gate enable at -83.5),high,-83.5,-83.0,15.0,,,,89669,rau_pass10.rst
 top-grt-17,rau_top,global route of top-cts-17 (24 extra iterations),high,,,,0,,,,rau_pass10.rst
 top-bal-14,rau_top,balance on the global routes of top-grt-17,high,-75.1,-688.0,12.3,0,,16922,93817,rau_pass10.rst
-port-final-14,rau_port,final at 3bf59e0 on a new machine (port-final-13's RTL and flow; the same final report; sign-off not run on it),high,113.8,0.0,9.9,,,2112,12168,rau_pass11.rst
+port-final-14,rau_port,final at 3bf59e0 on a new machine (port-final-13's RTL and flow; the same final report; whole signoff run --record: SIGNOFF PASS),high,113.8,0.0,9.9,,,2112,12168,rau_pass11.rst
 top-place-24,rau_top,placement at 3bf59e0 on a new machine (as top-place-23),high,0.4,0.0,,,,,81620,rau_pass11.rst
 top-cts-18,rau_top,tree step of top-place-24 with gate enables on repeated wires (4757 hold buffers),high,0.4,0.0,15.0,,,,89726,rau_pass11.rst
 top-grt-18,rau_top,global route of top-cts-18 (14 extra iterations; 44 min),high,,,,0,,,,rau_pass11.rst

@@ -32,10 +32,12 @@ three FIFO register files in the middle row.
 The design is **not signed off** as a whole. `runs/` holds each run's record
 and `runs/table.csv` the table of runs. The figures come from these runs:
 
-- The partition's from commit 961f302, which carries the RTL repair of
-  the partition's event counts (`port-final-13`, runs/rau_pass9.rst):
-  its whole `signoff run` ends in **SIGNOFF PASS** on the routed,
-  extracted database and its GDS (figures in `runs/signoff.csv`).
+- The partition's from commit 961f302's RTL, which carries the repair of
+  the partition's event counts, rebuilt on a new machine at 3bf59e0
+  (`port-final-14`, runs/rau_pass11.rst, the same final report as
+  `port-final-13`): its whole `signoff run --record` ends in **SIGNOFF
+  PASS** on the routed, extracted database and its GDS (figures in
+  `runs/signoff.csv`).
 - The top's RTL was repaired after its seventh pass: the hairpin writer's
   bank choice, the class of a hairpin cell cut short by `hp_sop` and the
   power-up decision (commit 7de78c2). The repaired top has been laid out
@@ -89,8 +91,8 @@ The top after the seventh pass's detailed route and finish
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-13` (runs/signoff.csv) |
-| cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-13` |
+| egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-14` (runs/signoff.csv) |
+| cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-14` |
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +113.3 / +258.5 / +2,867.9 ps in sign-off's timing of the extracted final database | `port-final-13` (runs/rau_pass9.rst) |
 | setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +0.4 ps placed in `high` on the repaired RTL (`top-place-24`, -65.7 ps after the global route's balance, `top-bal-15`); seventh pass routed and extracted: -97.6 ps before the route ECO, -18.9 ps after it on its own extraction (421 threshold-voltage swaps, every wire kept); sign-off's timing reports on the final database: **-1.6** / +105.2 / +444.6 ps | `top-place-24`, `top-bal-15` (runs/rau_pass11.rst); `top-eco-4`, `top-final-5` (runs/rau_top_pass7.rst) |
 | hold at FF | slack at least 0 | partition +9.9 ps in every mode (sign-off, final, `port-final-13`); top +6.7 ps at FF in `high` and `low` (+20.2 at TT, +29.2 at SS) in sign-off's timing reports on the final database | `port-final-13`, `top-final-5` |
@@ -109,7 +111,7 @@ The top after the seventh pass's detailed route and finish
 | synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **64,502** in sign-off's size check (69,457 in synthesis's own count) | RTL freeze candidate 2c98592 (sign-off size, this pass) |
 | coverage, lines and branches | 90% | top 99.6% and 98.9% by its own bench alone in sign-off's coverage check on 7de78c2's RTL; partition 100% and 100% | `signoff run --only ...,coverage` on the top; runs/coverage.rst at fe52add |
 | mutants, `rau_top` (all / control) | 26 of 30, 14 of 20 | sign-off's mutant check passes on 7de78c2's RTL (the main bench alone 73.3% and 75.0%); survivors 21 and 22, equivalent in use (runs/mutants.rst at 874331c) | `signoff run --only ...,mutants` on the top |
-| mutants, `rau_port` (all / control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (bench alone 86.7% and 70.0%); survivor 4 is equivalent in use; control survivor 97 (bit 2 of the crossed corrected count loaded as 0 in the core reset) now fails the `resets` run, tried by hand, and the mutant check has not been run again since | `port-final-13` |
+| mutants, `rau_port` (all / control) | 26 of 30, 14 of 20 | sign-off's mutant check passes (the main bench alone 86.7% and 75.0%); survivor 4 is equivalent in use | `port-final-14` (`signoff run --record`) |
 
 ## What is closed and what is open
 
