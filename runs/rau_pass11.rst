@@ -14,8 +14,7 @@ Partition (rebuilt ``port-final-13``)
 
 ``make gds-port views-port FLOW_CORES=8`` took 19 minutes to GDS and the
 three timing views. Its final report is that of ``port-final-13`` to the
-figure, which stays the partition's signed-off run (its sign-off was not
-run again)::
+figure (sign-off on this rebuild below)::
 
   TIMING high slow setup_wns 113.8 setup_tns 0.0 hold_wns 35.2 hold_tns 0.0
   TIMING high fast setup_wns 232.1 setup_tns 0.0 hold_wns 9.9 hold_tns 0.0
