@@ -239,7 +239,9 @@ $(TOP_RESULTS)/5_2_route_hold.odb: $(TOP_RESULTS)/5_2_route_first.spef
 	  RAU_HOLD_ECO_DB=$(FLOW_ROOT)/$@ RAU_HOLD_ECO_STATE=$(FLOW_ROOT)/$(TOP_RESULTS)/5_2_route_hold.tcl \
 	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/hold_eco_edit.tcl RUN_LOG_NAME_STEM=5_2_hold
 
-$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route_hold.odb $(TOP_STAMPS)/route_more.sha
+# The continuation's database is a target of its own, so that a session
+# that stops after it starts again at the fill.
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_route_hold.odb $(TOP_STAMPS)/route_more.sha
 	cp $< $(TOP_RESULTS)/5_2_route_work.odb
 	for round in 1 2 3; do \
 	  rm -f $(TOP_RESULTS)/5_2_route_access.txt ; \
@@ -250,6 +252,8 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route_hold.odb $(TOP_STAMPS)
 	  test -f $(TOP_RESULTS)/5_2_route_access.txt && test $$round -lt 3 || exit 1 ; \
 	done
 	rm $(TOP_RESULTS)/5_2_route_work.odb
+
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route.odb
 	$(call orfs,rau_top) do-5_3_fillcell
 
 # The top's timing is repaired on its detailed routes by a scripted ECO
