@@ -240,9 +240,11 @@ $(TOP_RESULTS)/5_2_route_hold.odb: $(TOP_RESULTS)/5_2_route_first.spef
 	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/hold_eco_edit.tcl RUN_LOG_NAME_STEM=5_2_hold
 
 # The continuation's database is a target of its own, so that a session
-# that stops after it starts again at the fill.
+# that stops after it starts again at the fill. A working copy newer than
+# the hold edit's database is that of a round stopped in pin access, whose
+# nets without access have lost their wires; a new session goes on from it.
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_route_hold.odb $(TOP_STAMPS)/route_more.sha
-	cp $< $(TOP_RESULTS)/5_2_route_work.odb
+	test $(TOP_RESULTS)/5_2_route_work.odb -nt $< || { cp $< $(TOP_RESULTS)/5_2_route_work.new && mv $(TOP_RESULTS)/5_2_route_work.new $(TOP_RESULTS)/5_2_route_work.odb ; }
 	for round in 1 2 3; do \
 	  rm -f $(TOP_RESULTS)/5_2_route_access.txt ; \
 	  if FLOW_DB=$(FLOW_ROOT)/$(TOP_RESULTS)/5_2_route_work.odb FLOW_OUT=$(FLOW_ROOT)/$(TOP_RESULTS)/5_2_route.odb \
