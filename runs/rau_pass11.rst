@@ -127,21 +127,132 @@ on paths of these kinds.
 The top after the global route's balance and shift steps
 (``5_1_grt.odb`` of this pass, ``make picture``).
 
-First detailed route stage (stopped)
-------------------------------------
+First detailed route stage (``top-route-11``)
+---------------------------------------------
 
-The first route stage (``make .../5_2_route_first.odb FLOW_CORES=10``)
-started at 18:12 on the run's clock and was stopped by hand 1 h 29 min
-in, at 80% of its iteration 1, because at its pace it would not have
-ended before this session's landing; its database was not written.
-Violations, against the seventh pass's first stage (``top-route-9``)::
+An earlier attempt of this stage was stopped by hand 1 h 29 min in, at
+80% of its iteration 1, because it would not have ended before that
+session's landing; it wrote no database. The stage was then run again
+from the same ``5_1_grt.odb`` with no setting changed (``make gds-top
+FLOW_CORES=10``, flow at b44ed24, identical to 3bf59e0 for the flow). It
+ran in 2 h 49 min with a peak of 45.8 GB. Violations after each
+iteration, against the seventh pass's first stage (``top-route-9``)::
 
-  after iteration 0:       91,049   (104,508)
-  80% of iteration 1:      52,677   (38,230 after iteration 1)
+  iteration   top-route-11   top-route-9
+  0           107,015        104,508
+  1            38,730         38,230
+  2            35,433         33,498
+  3            12,597         10,021
+  4             9,057          6,388
 
-Iteration 0 took about 44 minutes and iteration 1 was 80% done after 41
-more, with a peak of 45.6 GB at 10 threads. The route has to be run
-again from ``5_1_grt.odb`` of this pass; no setting was changed for it.
+(The stopped attempt had printed 91,049 after its iteration 0; the two
+runs differ in this count, which was not looked into.)
+
+Where they lie (50 um bins of the router's report, binned by a scratch
+script): 1,659 and 1,627 in the south strip under banks 3 and 4
+(x 500 to 600 um, y 50 to 100 um), 1,039 and 610 under bank 2 (x 200 to
+250 um), 1,021 at the bank 4 pair (x 550 to 600 um, y 100 to 150 um).
+The rows above bank 2's upper macro, which held 1,614 after the seventh
+pass's first stage, hold 229 (x 300 to 350 um, y 150 to 200 um): the
+density cap over x 275 to 325 um moved that spot's load away. By kind:
+end-of-line keep-outs on M4 1,116 and M2 1,005, shorts on M2 1,024, M6
+797 and M4 676.
+
+Hold edit between the two stages (``top-hold-2``)
+-------------------------------------------------
+
+Extraction of the first stage took 5 minutes and the hold edit 26 (4
+threads of the 10 the flow was given are used by its timing). On the
+first stage's extraction::
+
+  HOLD ECO before slow setup_wns -102.3 setup_tns -4781.9 hold_wns 16.4 hold_tns 0.0
+  HOLD ECO before fast setup_wns 112.9 setup_tns 0.0 hold_wns -27.2 hold_tns -2319.8
+  HOLD ECO slew: 460 nets over the slew or load limit (3 clock nets left), 430 buffers, 8 resized, 101 nets over after
+  HOLD ECO 1151 endpoints under 10.0 ps of hold slack
+  HOLD ECO 1855 delay cells at 1713 endpoints in 8 passes
+  HOLD ECO left at u_release.r_onehot[30]$_DFF_P_/D: setup slack -1.4 ps
+  HOLD ECO left at u_release.r_onehot[28]$_DFF_P_/D: setup slack 2.8 ps
+  HOLD ECO left at u_release.r_onehot[45]$_DFF_P_/D: setup slack 13.3 ps
+  HOLD ECO left at u_egress.g_lane[1].u_lane.g_stage[3].row_data[47]$_DFF_P_/D: hold 9.8 ps after the last pass
+  HOLD ECO new cells legalized, largest move 33.68 um
+  HOLD ECO 3309 nets changed, 1024 wires destroyed
+
+The seventh pass's edit met hold at -12.2 ps with 367 endpoints under
+the margin and placed 431 delay cells. Here 1,570 of the padded
+endpoints are in the egress (1,361 of them lane staging registers
+``row_data``, 207 in the output stage), 108 in the read mux and 20 in
+the release engine. The worst, -27.2 ps, are lane 1's staging
+registers. Why the egress lanes lost more hold on this pass's first
+route than on the seventh's was not read.
+
+A reading of the worst of them on the first stage's extraction (a
+scratch timing session, ``report_checks -format full_clock_expanded``
+at FF): the launch is a bank read register clocked at 434.3 ps through
+bank 9's data gate; the capture, lane 1's stage 8 register
+``row_data[245]``, is clocked at 590.3 ps. 138.6 ps of that lies on one
+step of the core tree, from the trunk buffer ``core_clk_trunk_3_10`` (at
+x 528.7, y 62.1 um, 25 loads, 127 fF) through the column buffer
+``core_clk_column_11_3`` (x 551.1, y 27.5 um), which drives only the
+stage's clock gate 3 um away; the report gives that step as one delay
+(the trunk net's wire and the buffer), which was not split further.
+The trunk buffer's net in ``5_2_route_first.spef`` (58 fF), read by a
+scratch script, has 2.5 kOhm in 61 resistors on the path to that column
+buffer, for 57 um of Manhattan distance, and an Elmore delay of 42 ps
+there. Over the 2,651 core tree nets of that extraction the largest
+driver-to-load resistances are 2.3 to 3.5 kOhm (``core_clk_u_port7_drop``,
+this trunk net, gate drivers and the enables' repeated wires), so the
+detailed route took such nets a long way round or on thin layers, where
+the balance step, on the global routes with the clock wires at the M5
+estimate, saw them otherwise. With 156 ps of clock skew against a 106 ps
+data path the hold margin is lost, and the edit's 1,713 padded
+endpoints, most of them behind the egress lanes' gates, follow from such
+skew. Keeping the core tree's nets on the upper layers in the detailed
+route is the change that this reading points to; how much of the
+138.6 ps it would recover was not computed, and it was not tried.
+
+Route continuation (stopped)
+----------------------------
+
+The continuation (flow/lib/route_more.tcl, iterations 0 to 6 on the
+first stage's wires) stopped twice in pin access, each time on a scan
+flop's SE pin:
+
+- round 1, 12 minutes into iteration 0 (40%)::
+
+    [ERROR DRT-1231] Pin u_egress.g_lane\[1\].u_lane.g_stage\[12\].row_data\[1\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin bank_rd_data\[2179\]$_DFF_P_/SE does not have access point
+
+- round 2, after its iteration 1, at the start of iteration 2::
+
+    [ERROR DRT-1231] Pin u_egress.g_lane\[0\].u_lane.g_stage\[9\].row_data\[211\]$_DFF_P_/SE does not have access point
+
+A scratch session on the hold edit's database read the three pins' nets
+and neighbours: each SE net is a scan enable leaf (``scan_en_tree_0_351``,
+``_708`` and ``_991``, a BUFx6f with 25 loads) that the edit did not
+change and that kept its first-stage wire, and no cell that the edit
+placed stands within 1 um beside or 0.3 um above or below the three
+registers. So the stops are not caused by the edit's cells or nets; their
+cause in the router is not known.
+
+Round 2's iteration 0 took 31 minutes and left 39,338 violations, its
+iteration 1 28 minutes and 11,229. The seventh pass's continuation,
+which routed 793 changed nets where this one routes 3,309, left 7,469
+and 6,544 after the same iterations. Round 3 had just started when it
+was stopped by hand at 02:09 on the run's clock, since with about an
+hour and a half to go it would not have ended before this session's
+landing, and neither would the fill, route ECO, finish and sign-off
+after it. Each round's handler destroyed the wires of the nets named
+(three scan enable leaf nets) and wrote the working copy
+``5_2_route_work.odb``, which the flow now keeps: the next ``make
+gds-top`` goes on from it (commit 88f7419) and does not meet these three
+pins again, and a continuation that has ended is a target of its own,
+so that a stopped session starts again at the fill (commit 11d6fc7).
+Peak memory of the continuation was 42.1 GB at 10 threads.
+
+.. image:: rau_top_route11.png
+
+The top after the first detailed route stage (``5_2_route_first.odb``,
+``make picture``).
 
 Partition sign-off on the rebuild (``port-final-14``)
 -----------------------------------------------------

@@ -145,3 +145,5 @@ top-cts-18,rau_top,tree step of top-place-24 with gate enables on repeated wires
 top-grt-18,rau_top,global route of top-cts-18 (14 extra iterations; 44 min),high,,,,0,,,,rau_pass11.rst
 top-bal-15,rau_top,balance on the global routes of top-grt-18,high,-65.7,-900.4,5.6,0,,16897,93586,rau_pass11.rst
 top-shift-15,rau_top,shift step on top-bal-15 (shift hold at SS +23.8 ps),shift,,,15.0,0,,,,rau_pass11.rst
+top-route-11,rau_top,first detailed route stage of top-shift-15 (iterations 0 to 4; 2 h 49 min; 45.8 GB; timing on its extraction),high,-102.3,-4781.9,-27.2,,9057,,,rau_pass11.rst
+top-hold-2,rau_top,hold edit on top-route-11's extraction (1855 delay cells at 1713 endpoints; 430 slew buffers; 3309 nets changed; not yet routed),high,,,,,,,,rau_pass11.rst

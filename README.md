@@ -47,9 +47,16 @@ and `runs/table.csv` the table of runs. The figures come from these runs:
   step +0.4 ps after its repair (`top-cts-18`), global route without
   overflow after 14 extra iterations (`top-grt-18`), setup -65.7 ps at
   SS and hold +5.6 ps at FF after the balance (`top-bal-15`). Its first
-  detailed route stage was stopped in its second iteration, so every
-  routed figure of the top below is of the seventh pass's RTL. The tenth pass (runs/rau_pass10.rst,
-  flow at 109da64) reached the same stage at -75.1 ps and is superseded.
+  detailed route stage ended with 9,057 violations (`top-route-11`, flow
+  at b44ed24, the same as 3bf59e0's), setup -102.3 ps at SS and hold
+  -27.2 ps at FF on its extraction; the hold edit padded 1,713 endpoints,
+  most of them egress lane registers whose clock comes 156 ps after the
+  launching bank registers' (`top-hold-2`). The route continuation was
+  stopped twice by pin access errors on scan enable pins and was stopped
+  by hand in its third round, so the repaired top has no routed database
+  yet, and every routed figure of the top below is of the seventh pass's
+  RTL. The tenth pass (runs/rau_pass10.rst, flow at 109da64) reached the
+  balance stage at -75.1 ps and is superseded.
 - The top's routed figures come from its seventh pass
   (runs/rau_top_pass7.rst), built from the RTL freeze candidate 2c98592
   by the flow at commit b5a79f5 in a build folder of its own. Its global
@@ -194,6 +201,17 @@ project's own checks):
   cell density, guides no fuller than above banks 3 and 8) and its
   cause is not yet found. The continuation stopped twice on a pin
   without access (DRT-1231) on egress registers and ran three rounds.
+  On the repaired top the first stage left 9,057 (`top-route-11`), 229 of
+  them above bank 2, since the placement cap moved that spot's load away,
+  and most in the south strip under banks 2 to 4; its continuation
+  stopped twice on scan enable pins without access (three pins) and
+  left 11,229 after its iteration 1, where the seventh pass's left 6,544,
+  since the hold edit changed 3,309 nets against 793. The egress lane
+  registers' clock arrives up to 156 ps after the bank read registers'
+  on the first route, 138.6 ps of it on one step of the core tree whose
+  net (from `core_clk_trunk_3_10`) carries 2.5 kOhm to that column buffer
+  in its extraction, where the balance step assumed upper-layer wires
+  (runs/rau_pass11.rst).
 - Slew: on the seventh pass's routed top the worst misses were the scan
   inputs, which the port drove straight to a chain's first flop up to
   712 um away (5.4 ns at SS), and the scan enable tree's upper levels.
@@ -223,8 +241,10 @@ project's own checks):
   kept build folder the seventh pass's two route stages to GDS took
   about 5 h (2 h 25 min, the hold edit, 1 h 24 min for the continuation's
   last round after two stopped ones, and 38 minutes to GDS); from an
-  empty one the chain to the detailed route took about 2 h 20 min in
-  the fourth pass.
+  empty one the chain to the detailed route took 2 h 50 min on the
+  repaired top (runs/rau_pass11.rst), whose first route stage then took
+  2 h 49 min, its extraction and hold edit 31 minutes, and each
+  continuation round that ends about 1.5 h or more.
 - The top's own cell count is 64,502 in sign-off's size check, against 48,000.
 - The main bench alone stays under the mutant bars that bind at a release
   (73.3% and 75.0% at the top on 7de78c2's RTL); the directed bench carries the difference.
