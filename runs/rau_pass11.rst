@@ -1,5 +1,5 @@
 Top laid out again on a new machine, with gate enables on repeated wires
-=======================================================================
+========================================================================
 
 The machine that held the tenth pass's build folder was replaced, so
 both levels are built again from the committed files with ``make``, in a
