@@ -200,15 +200,16 @@ scratch script, has 2.5 kOhm in 61 resistors on the path to that column
 buffer, for 57 um of Manhattan distance, and an Elmore delay of 42 ps
 there. Over the 2,651 core tree nets of that extraction the largest
 driver-to-load resistances are 2.3 to 3.5 kOhm (``core_clk_u_port7_drop``,
-this trunk net, gate drivers and the enables' repeated wires), so the
-detailed route took such nets a long way round or on thin layers, where
-the balance step, on the global routes with the clock wires at the M5
-estimate, saw them otherwise. With 156 ps of clock skew against a 106 ps
-data path the hold margin is lost, and the edit's 1,713 padded
-endpoints, most of them behind the egress lanes' gates, follow from such
-skew. Keeping the core tree's nets on the upper layers in the detailed
-route is the change that this reading points to; how much of the
-138.6 ps it would recover was not computed, and it was not tried.
+this trunk net, gate drivers and the enables' repeated wires). Clock
+nets are routed on M6 and M7 (``set_routing_layers -clock``, GLOBAL
+ROUTE CAPACITY in the top's configuration), but the trunk net's guides
+in the same database count 30 on M4 and 36 on M5 besides 44 on M6 and
+15 on M7, against 26 on each of M1 to M3 for its 26 pins; which layers
+its detailed wire took was not read. With 156 ps of clock skew against
+a 106 ps data path the hold margin is lost, and the edit's 1,713 padded
+endpoints, most of them behind the egress lanes' gates, may follow from
+such skew. Why the balance step, on the global routes, did not see this
+step's delay is the next thing to read; no change was made for it.
 
 Route continuation (stopped)
 ----------------------------

@@ -210,8 +210,8 @@ project's own checks):
   registers' clock arrives up to 156 ps after the bank read registers'
   on the first route, 138.6 ps of it on one step of the core tree whose
   net (from `core_clk_trunk_3_10`) carries 2.5 kOhm to that column buffer
-  in its extraction, where the balance step assumed upper-layer wires
-  (runs/rau_pass11.rst).
+  in its extraction; why the balance step on the global routes did not
+  see it is not yet read (runs/rau_pass11.rst).
 - Slew: on the seventh pass's routed top the worst misses were the scan
   inputs, which the port drove straight to a chain's first flop up to
   712 um away (5.4 ns at SS), and the scan enable tree's upper levels.
