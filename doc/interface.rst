@@ -637,8 +637,8 @@ be used at the first edge at which it is out of reset:
 
 - ``hp_ready`` is low from the assertion of ``crst_n`` until at least two core
   edges after its release, and rises within 8 core cycles of the release, or
-  within 13 after a power-up whose ``crst_n`` rises before ``rrst_n``, since
-  the power-up decision holds the core's reset for up to 5 more cycles.
+  within 13 after a power-up, since the power-up decision can hold the core's
+  reset for up to 5 cycles after ``crst_n`` rises.
 - ``eg_valid`` is low from the assertion of ``crst_n`` and rises only for a cell
   that arrived after the reset.
 - ``reg_ack`` is low from the assertion of ``rrst_n``. A request that is high
@@ -646,12 +646,13 @@ be used at the first edge at which it is out of reset:
   within 10 ``rclk`` cycles of the end of the reset.
 - A lane takes a cell whose start word arrives at the fourth ``lclkP`` edge after
   ``lrstP_n`` rises, or later. After ``crst_n`` rises, a lane takes a cell whose
-  start word arrives 8 ``lclkP`` edges after it, or 12 after a power-up whose
-  ``crst_n`` rises before ``rrst_n``, or later. Earlier words may be ignored
-  without a count. In that power-up the decision holds the core's reset for up
-  to 5 more ``cclk_a`` cycles (4.7 ns, a late synchronizer stage included),
-  which is under 4 cycles of the fastest lane clock (830 MHz), so the lane's
-  own chain starts at most 4 ``lclkP`` edges later.
+  start word arrives 8 ``lclkP`` edges after it, or 12 after a power-up, or
+  later. Earlier words may be ignored without a count. In a power-up the
+  decision can hold the core's reset for up to 5 ``cclk_a`` cycles after
+  ``crst_n`` rises (4.7 ns, a late synchronizer stage included), whichever
+  reset rises first, since it ends at most that long after the earlier one.
+  That is under 4 cycles of the fastest lane clock (830 MHz), so the lane's own
+  chain starts at most 4 ``lclkP`` edges later.
 
 The core side of the register handshake is reset only at power-up, so a core
 reset alone leaves the handshake intact:

@@ -253,9 +253,8 @@ project's own checks):
   72 edges, since the proof at 72 had not ended after 40 minutes; the
   72-edge figure rests on the testbench's cases and on the count in the
   interface's Resets section. The bound of 13 core cycles on `hp_ready`
-  after a power-up whose `crst_n` rises before `rrst_n`, and the lanes'
-  bound of 12 `lclkP` edges in that case, are counted from the RTL, not
-  simulated.
+  after a power-up, and the lanes' bound of 12 `lclkP` edges after a
+  power-up, are counted from the RTL, not simulated.
 - The hairpin's sustained rate: the repaired writer takes the hairpin in full
   up to 0.64 words a core cycle (32% of the egress rate) while the lanes bring
   45% of the egress rate, and up to 0.72 (36%) with the lanes idle, against
