@@ -240,8 +240,14 @@ export DETAILED_ROUTE_END_ITERATION = 4
 
 # ROUTE CONTINUATION
 # Iterations of the second detailed route on the first one's wires
-# (flow/lib/route_more.tcl), counted from 0; -1 skips it.
-export RAU_ROUTE_MORE_END_ITERATION = 6
+# (flow/lib/route_more.tcl), counted from 0; -1 skips it. A round that
+# stops in pin access keeps none of its iterations, since the router
+# writes its wires only at the end, and each round starts again at
+# iteration 0. On the repaired top a round stopped at the start of
+# iteration 4 after 1 h 20 min with 5,570 violations left, so the
+# continuation ends after iteration 3. On the seventh pass iterations 4
+# to 6 took the count from 5,418 to 4,013.
+export RAU_ROUTE_MORE_END_ITERATION = 3
 
 # ROUTE HOLD ECO
 # Hold margin in ps of the hold ECO's edit between the two routes. On the
