@@ -272,3 +272,171 @@ mutants and 75.0% of the control ones killed by the main bench alone
 (survivor 4, equivalent in use)::
 
   SIGNOFF PASS rau_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Route continuation, ended (``top-route-12``)
+---------------------------------------------
+
+The next session went on from the working copy ``5_2_route_work.odb``
+(``make gds-top FLOW_CORES=10``, flow at d3968eb). Its first round ran
+iterations 0 to 3 (39,348, 11,243, 10,419 and 5,570 violations, 1 h 20
+min) and stopped in pin access at the start of iteration 4, this time
+on a D pin::
+
+  [ERROR DRT-1231] Pin u_hairpin.head_copy\[35\]\[5\]$_DFF_P_/D does not have access point
+
+The router writes its wires to the database only when it ends, so a
+stopped round keeps nothing: the working copy that the handler wrote
+holds the hold edit's wires again, less one more net's. Since every
+round starts again at iteration 0, the continuation now ends after
+iteration 3 (commit 0be7d00, ROUTE CONTINUATION in the top's
+configuration). The round that followed ran the same four iterations
+without a stop: 39,375, 11,234, 10,360 and **5,535** violations, 1 h 18
+min, 42.6 GB at its peak, every signal net with its wire and no antenna
+violation in the flow's check. The seventh pass's continuation left
+5,418 after the same four iterations and 4,013 after seven.
+
+The router's report, binned by a scratch script (50 um squares)::
+
+  Short on M6: 762           Lef58EolKeepOut on M4: 592
+  Short on M2: 585           Lef58EolKeepOut on M2: 462
+  Lef58EolKeepOut on M6: 354 Short on M4: 351
+  Lef58EolKeepOut on M3: 289 Short on M3: 214
+  x 550-600 y 100-150: 1048  x 200-250 y 50-100: 825
+  x 550-600 y 50-100: 717    x 500-550 y 50-100: 502
+  x 200-250 y 0-50: 493      x 450-500 y 50-100: 427
+
+The square above bank 2's upper macro (x 300 to 350, y 150 to 200 um)
+holds 216. The largest group now lies at x 550 to 600 um, y 100 to
+150 um, in the bank row, and the rest in the south strip as after the
+first stage; what crowds that square was not read.
+
+Route ECO and finish (``top-eco-5``, ``top-final-6``)
+-----------------------------------------------------
+
+Fill, extraction (5 minutes), the route ECO and the finish followed in
+the same ``make``, 40 minutes in all. On the filled database's
+extraction::
+
+  ECO before slow setup_wns -487.1 setup_tns -189202.1 hold_wns 26.2 hold_tns 0.0
+  ECO before fast setup_wns -127.8 setup_tns -12766.4 hold_wns -8.4 hold_tns -11.3
+  [INFO RSZ-0051] Resized 659 instances: 0 up, 0 up match, 0 down, 659 VT
+  ECO after slow setup_wns -331.3 setup_tns -79582.7 hold_wns 26.2 hold_tns 0.0
+  ECO after fast setup_wns -111.2 setup_tns -7590.0 hold_wns -8.4 hold_tns -34.6
+
+and the flow's final report on ``6_final.odb``::
+
+  TIMING high slow setup_wns -331.3 setup_tns -79582.7 hold_wns 19.9 hold_tns 0.0
+  TIMING high fast setup_wns -111.2 setup_tns -7590.0 hold_wns -8.4 hold_tns -34.6
+
+Setup at SS fell from -102.3 ps on the first stage's extraction to
+-487.1 ps after the continuation, and setup misses at FF too (-127.8
+ps), where the first stage had +112.9 ps.
+
+Why setup fell
+--------------
+
+A scratch timing session on the filled database and its extraction
+(``report_checks -format full_clock_expanded``, SS, ``high``) gives the
+worst path, -487.1 ps, from the read mux register
+``u_readmux.g_bank[3].lane_delay2[0]`` to lane 0's staging register
+``g_stage[15].row_data[36]``. Its data path spends 745.2 ps on one
+step: from ``wire52498`` (BUFx12f, 28 loads, 121 fF in the timer) to
+the OA222 ``_076909_``, almost all of it the net's wire. The twenty
+worst endpoints are all lane 0 staging registers on that net.
+
+``wire52498`` is one of the 414 ``wire`` buffers that the hold edit's
+slew repair placed. In ``5_2_route_first.spef`` its driver
+``place36205`` drove 32 loads with 34 fF and 9.1 kOhm in all its
+resistors; after the edit and the continuation ``wire52498`` drives 28
+of them with 107.8 fF and 16.1 kOhm (``place36205`` keeps 5 loads and
+7 fF). A scratch script over both extractions counts the nets with more
+than 8 kOhm in all: 59 after the first stage, 145 after the
+continuation, 84 of them driven by the edit's ``wire`` buffers, many
+with a single load and 50 to 80 fF. So the slew repair, which places
+its buffers before their nets are routed, split long nets into pieces
+whose routes came out longer and more resistive than the nets they
+replaced, and the edit prints no setup figure after that repair (it
+reads setup only at the endpoints that it pads). This was found after the
+finish; the route ECO's threshold-voltage swaps cannot reach it, and
+mending it means running the hold edit again without those buffers, or
+with a setup check on them, and the continuation after it (about 2.5 h).
+
+Sign-off on ``top-final-6``
+---------------------------
+
+Sign-off ran in groups with ``--only``, each with its own ``--out`` and
+memory group, side by side, without ``--record`` (signoff 1.6d). The
+function group (lock, design, bench, coverage, mutants) reads the RTL
+alone and runs in CI; it was not run again here. No whole run was made.
+
+- placement, grid, macros, power and ir pass; ir 2 of 2 (21 minutes);
+  cell area 17,098 um2, power 157.96 mW.
+- structure, equiv, crossings (14 of 14), rtl (7 of 7; 5 of 78,455
+  compare points rest on 20,000 random cycles) and gatesim (22 of 22)
+  pass; size is open (synthesis 69,744 cells).
+- lvs (8 minutes): 345 shorts (seventh pass 180) and no open; 6 of 7
+  items pass.
+- routing (17 minutes, in a 21 GB group beside the others): open, 1,781
+  shorts in its shorts item, and its rules item failed since one tile's
+  OpenROAD was killed (exit -9); 4 of 6 items pass. antenna is not
+  applicable (the kit has no antenna rules).
+- drc (73 minutes): 3 of 17 items pass; the failing rules are M4 bends
+  (118), M4 spacing (84 and 151), M5 spacing (18 and 48), M6 spacing (2
+  and 30), V4 spacing (28), M3 width (2), M6 bends (2), M7 spacing (4),
+  V3 corner spacing (6) and two more, most at x 238 to 244 um, y 49 to
+  59 um in the south strip under bank 2 and at x 562 um under bank 4.
+- timing: its verdict had not printed when this record was written
+  (09:05 on the run's clock, 1 h 49 min in; the shift sessions at FF
+  were still running). The worst slack over each report written by
+  then::
+
+    mode   corner  worst setup (ns)  worst hold (ns)
+    high   SS      -0.3313           0.0090
+    high   TT      -0.1773           0.0150
+    high   FF      -0.1112           -0.0084
+    low    SS      0.0491            0.0048
+    low    TT      0.2031            0.0137
+    low    FF      0.2692            -0.0084
+    shift  SS      0.2779            0.0262
+    shift  TT      0.4011            0.0150
+
+  The slew reports mark 704 lines as violated at SS, 533 at TT and 493
+  at FF in ``high`` (seventh pass 697, 227 and 177 pins).
+
+Own checks on ``top-final-6``
+-----------------------------
+
+================================  ===============================  ===============================
+check                             ``top-final-6``                  seventh pass (``top-final-5``)
+================================  ===============================  ===============================
+core tree from the mux, SS        559.7 to 702.7 ps, skew 143.0    536.5 to 681.0 ps, skew 144.5
+core tree from the mux, FF        394.8 to 515.9 ps, skew 121.1    380.9 to 507.3 ps, skew 126.4
+lane trees, SS                    219.2 to 250.3 ps, skew <= 24.4  212.4 to 246.8 ps, skew <= 21.5
+flat setup, ``high``, SS          -331.3 ps (466 endpoints)        -123.4 ps (30 endpoints)
+flat hold, FF                     -8.4 ps (16 endpoints)           +1.6 ps
+flat hold, ``shift``, FF          -4.6 ps on tclk (6 endpoints)    passes
+SLVT share, top / unit            4.0% / 3.6%                      4.0% / 3.5%
+rate switch, shortest low phase   410.4 ps SS, 406.2 ps FF         421.3 ps SS, 407.2 ps FF
+scan shift, 20 top chains         20 pass; check fails (below)     20 pass
+four-state run                    passes, both netlists            passes
+floorplan check                   passes, widest channel 10.02 um  passes
+================================  ===============================  ===============================
+
+Flat timing reads the hierarchical figures for setup (-331.3 ps) and
+hold (-8.4 ps) at the same endpoints; ``low`` passes flat (setup +49.1
+ps on cclk_b at SS). The shift mode's hold on tclk at FF is -4.6 ps flat
+and +3.4 ps hierarchically. The rate switch's source-side registers see
+466.8 ps at SS and 469.9 ps at FF, and the shortest pulse is the steady
+state's, so the tree's duty-cycle distortion still sets it; this is the
+first such run on the RTL with the power-up decision.
+
+The scan shift run loads and unloads all 20 top chains without an error,
+and its check then fails on 73 faults: the power-up detector's 72
+``overlap`` flops and ``power_rst_n``, which synthesis leaves outside
+scan (clocked straight from ``cclk_a``, outside the test mux), are
+neither scan flops nor synchronizer stages. The seventh pass had no
+such flops. The check was left as it is.
+
+The first run of the own checks, at three jobs in an 8 GB group, was
+killed for memory in a flat session; they were run again at two jobs in
+a larger group.

@@ -147,3 +147,6 @@ top-bal-15,rau_top,balance on the global routes of top-grt-18,high,-65.7,-900.4,
 top-shift-15,rau_top,shift step on top-bal-15 (shift hold at SS +23.8 ps),shift,,,15.0,0,,,,rau_pass11.rst
 top-route-11,rau_top,first detailed route stage of top-shift-15 (iterations 0 to 4; 2 h 49 min; 45.8 GB; timing on its extraction),high,-102.3,-4781.9,-27.2,,9057,,,rau_pass11.rst
 top-hold-2,rau_top,hold edit on top-route-11's extraction (1855 delay cells at 1713 endpoints; 430 slew buffers; 3309 nets changed; not yet routed),high,,,,,,,,rau_pass11.rst
+top-route-12,rau_top,route continuation of top-hold-2 (iterations 0 to 3 after a round stopped in pin access at the start of iteration 4; 1 h 18 min; 42.6 GB; timing on the filled database's extraction),high,-487.1,-189202.1,-8.4,,5535,,,rau_pass11.rst
+top-eco-5,rau_top,route ECO of top-route-12 (659 threshold-voltage swaps; every net keeps its wire),high,-331.3,-79582.7,-8.4,,5535,,,rau_pass11.rst
+top-final-6,rau_top,finish of top-eco-5 (the flow's final report),high,-331.3,-79582.7,-8.4,,5535,17098,95878,rau_pass11.rst

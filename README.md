@@ -38,39 +38,27 @@ and `runs/table.csv` the table of runs. The figures come from these runs:
   `port-final-13`): its whole `signoff run --record` ends in **SIGNOFF
   PASS** on the routed, extracted database and its GDS (figures in
   `runs/signoff.csv`).
-- The top's RTL was repaired after its seventh pass: the hairpin writer's
+- The top's figures come from the repaired RTL (the hairpin writer's
   bank choice, the class of a hairpin cell cut short by `hp_sop` and the
-  power-up decision (commit 7de78c2). The repaired top has been laid out
-  through global route and its balance and shift steps only, on a new
-  machine from an empty build folder (flow at 3bf59e0,
-  runs/rau_pass11.rst): placement +0.4 ps (`top-place-24`), the tree
-  step +0.4 ps after its repair (`top-cts-18`), global route without
-  overflow after 14 extra iterations (`top-grt-18`), setup -65.7 ps at
-  SS and hold +5.6 ps at FF after the balance (`top-bal-15`). Its first
-  detailed route stage ended with 9,057 violations (`top-route-11`, flow
-  at b44ed24, the same as 3bf59e0's), setup -102.3 ps at SS and hold
-  -27.2 ps at FF on its extraction; the hold edit padded 1,713 endpoints,
-  most of them egress lane registers whose clock comes 156 ps after the
-  launching bank registers' (`top-hold-2`). The route continuation was
-  stopped twice by pin access errors on scan enable pins and was stopped
-  by hand in its third round, so the repaired top has no routed database
-  yet, and every routed figure of the top below is of the seventh pass's
-  RTL. The tenth pass (runs/rau_pass10.rst, flow at 109da64) reached the
-  balance stage at -75.1 ps and is superseded.
-- The top's routed figures come from its seventh pass
-  (runs/rau_top_pass7.rst), built from the RTL freeze candidate 2c98592
-  by the flow at commit b5a79f5 in a build folder of its own. Its global
-  route ended without overflow (`top-grt-16`). The detailed route ran in
-  two stages with the hold ECO's edit between them (`top-route-9`,
-  `top-hold-1`, `top-route-10`) and left 4,013 violations, 1,435 of them
-  in one spot just above bank 2's upper macro whose cause is not yet
-  found. The route ECO (`top-eco-4`, 421 threshold-voltage swaps) and the
-  finish (`top-final-5`) followed. Sign-off's timing reports on
-  `top-final-5` give setup -1.6 ps at SS in `high` on one clock gating
-  check and positive hold at every corner (+6.7 ps at FF); its lvs finds
-  180 shorts and no open. Sign-off ran in groups (`--only`, each with its
-  own `--out`) and without `--record`, so `runs/signoff.csv` still holds
-  no routed figures of the top.
+  power-up decision, commit 7de78c2), laid out on a new machine from an
+  empty build folder (runs/rau_pass11.rst): placement `top-place-24`,
+  tree `top-cts-18`, global route `top-grt-18` without overflow, the
+  balance step `top-bal-15` (setup -65.7 ps at SS), the first detailed
+  route stage `top-route-11` (flow at b44ed24), the hold edit
+  `top-hold-2`, the route continuation `top-route-12` (flow at 0be7d00,
+  5,535 violations left), the route ECO `top-eco-5` (659
+  threshold-voltage swaps) and the finish and GDS `top-final-6`.
+  Sign-off ran on `top-final-6` in groups (`--only`, each with its own
+  `--out`) and without `--record`, so `runs/signoff.csv` holds no routed
+  figures of the top; its timing group had not printed its verdict at
+  landing, and its figures below are read from the reports it had
+  written. Setup misses by 331.3 ps at SS in `high`: the hold edit's
+  slew repair split long nets into pieces that the continuation routed
+  with up to 16 kOhm, on the egress lanes' paths above all, and it was
+  found only after the finish.
+- The seventh pass (runs/rau_top_pass7.rst, `top-route-9` to
+  `top-final-5`, RTL freeze candidate 2c98592) is superseded by the
+  repaired top; the tenth pass (runs/rau_pass10.rst) is superseded too.
 - The sixth pass (runs/rau_top_pass6.rst, `top-route-8` to `top-final-4`,
   flow at 0e0e4a6) is superseded; its first route ECO dropped the wires
   of the 1,147 nets that its swaps touched, which the mended ECO
@@ -84,15 +72,15 @@ and `runs/table.csv` the table of runs. The figures come from these runs:
 The RTL freeze candidate is commit 2c98592, which adds the clock switch's
 rate guard to 9244fd9. Die 983.9 x 196.3 um and core 982.9 x 195.2 um at
 the top, 111.1 x 34.1 um for the partition, whose starting utilization
-is 52.5% (its floorplan, unchanged since `port-final-5`). The seventh
-pass carries the grid's memory halo at 0.9 um, which puts back the ground
+is 52.5% (its floorplan, unchanged since `port-final-5`). The top
+carries the grid's memory halo at 0.9 um, which puts back the ground
 rail's vias above the bank row, and keeps the channels inside the bank
 pairs for the macros' pins (at most 30% of cells in global placement).
 
-![rau_top after the seventh pass's route and finish](runs/rau_top_route10.png)
+![rau_top after the route and finish of the repaired top](runs/rau_top_final6.png)
 
-The top after the seventh pass's detailed route and finish
-(`top-final-5`).
+The repaired top after its detailed route, route ECO and finish
+(`top-final-6`, `make picture`).
 
 ## Targets
 
@@ -101,19 +89,19 @@ The top after the seventh pass's detailed route and finish
 | egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-14` (runs/signoff.csv) |
 | cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-14` |
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +113.3 / +258.5 / +2,867.9 ps in sign-off's timing of the extracted final database | `port-final-13` (runs/rau_pass9.rst) |
-| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +0.4 ps placed in `high` on the repaired RTL (`top-place-24`, -65.7 ps after the global route's balance, `top-bal-15`); seventh pass routed and extracted: -97.6 ps before the route ECO, -18.9 ps after it on its own extraction (421 threshold-voltage swaps, every wire kept); sign-off's timing reports on the final database: **-1.6** / +105.2 / +444.6 ps | `top-place-24`, `top-bal-15` (runs/rau_pass11.rst); `top-eco-4`, `top-final-5` (runs/rau_top_pass7.rst) |
-| hold at FF | slack at least 0 | partition +9.9 ps in every mode (sign-off, final, `port-final-13`); top +6.7 ps at FF in `high` and `low` (+20.2 at TT, +29.2 at SS) in sign-off's timing reports on the final database | `port-final-13`, `top-final-5` |
-| flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | `high` setup **-123.4 ps** at SS on 30 endpoints, top registers into the partitions' inputs (-1.6 ps in the same check read hierarchically); hold +1.6 ps at FF; every other mode and clock passes | `top-final-5` (`make check-flat-timing`) |
-| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | read flat on the routed levels from the mux: **536.5 to 681.0 ps** at SS, skew **144.5 ps**; 380.9 to 507.3 ps at FF, skew 126.4 ps; partition pin to register 107.5 to 159.1 ps at SS, skew 51.6 ps | `top-final-5` (`make check-clock-tree`), `port-final-13` |
-| lane clock insertion and skew | 350 ps and 80 ps | read flat on the routed levels from each lane pin: 212.4 to 246.8 ps at SS, skew at most 21.5 ps; 129.6 to 146.8 ps at FF, skew at most 13.9 ps | `top-final-5` (`make check-clock-tree`) |
+| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +0.4 ps placed in `high` (`top-place-24`), -65.7 ps after the global route's balance (`top-bal-15`); routed and extracted: -487.1 ps before the route ECO, -331.3 ps after it (659 threshold-voltage swaps, every wire kept); sign-off's timing reports on the final database: **-331.3** / +49.1 / +277.9 ps (verdict not yet printed) | `top-place-24`, `top-bal-15`, `top-eco-5`, `top-final-6` (runs/rau_pass11.rst) |
+| hold at FF | slack at least 0 | partition +9.9 ps in every mode (sign-off, final, `port-final-13`); top **-8.4 ps** at FF in `high` and `low` (+15.0 at TT, +9.0 at SS in `high`) in sign-off's timing reports on the final database | `port-final-13`, `top-final-6` |
+| flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | `high` setup **-331.3 ps** at SS on 466 endpoints and -111.2 ps at FF, the same as read hierarchically; hold **-8.4 ps** at FF in `high` and `low`; `shift` hold on tclk **-4.6 ps** at FF (+3.4 hierarchically); `low` setup passes | `top-final-6` (`make check-flat-timing`) |
+| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | read flat on the routed levels from the mux: **559.7 to 702.7 ps** at SS, skew **143.0 ps**; 394.8 to 515.9 ps at FF, skew 121.1 ps; partition pin to register 107.5 to 159.1 ps at SS, skew 51.6 ps | `top-final-6` (`make check-clock-tree`), `port-final-13` |
+| lane clock insertion and skew | 350 ps and 80 ps | read flat on the routed levels from each lane pin: 219.2 to 250.3 ps at SS, skew at most 24.4 ps; 133.0 to 148.6 ps at FF, skew at most 10.4 ps | `top-final-6` (`make check-clock-tree`) |
 | partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
-| top channels | at most 12 um | widest 10.04 um; the floorplan check passes on both routed levels | `top-place-14`, `top-final-1` |
-| SLVT share | at most 32% of cells | 3.1% (partition, final), 4.0% (top, final: 3,785 of 94,593), 3.5% over the unit | `make check-slvt` on `port-final-9` and `top-final-5` |
-| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.73% (`port-final-13`); top VDD 1.30% and VSS 1.46% in sign-off's ir on the final database, with the memory grid's halo at 0.9 um (sixth pass VSS 2.56%); VSS 2.10% with the partition's | `port-final-13`, `top-final-5` |
-| rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF: shortest low phase **421.3 ps** at SS and **407.2 ps** at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-5` (`make switch`) |
+| top channels | at most 12 um | widest 10.02 um; the floorplan check passes on both routed levels | `top-final-6` (`make check-floorplan-stage`) |
+| SLVT share | at most 32% of cells | 3.1% (partition, final: 380 of 12,168), 4.0% (top, final: 3,873 of 95,878), 3.6% over the unit | `make check-slvt` on `port-final-14` and `top-final-6` |
+| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.73% (`port-final-13`); top VDD 1.21% and VSS 1.51% in sign-off's ir on the final database | `port-final-13`, `top-final-6` |
+| rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF and its power-up detector: shortest low phase **410.4 ps** at SS and **406.2 ps** at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-6` (`make switch`) |
 | glitch-free switch | both gates never open together | proven with metastable synchronizer stages, reset synchronizers whose release may land on either edge, and RATE free to change at any time (`make formal`, task anyselect), since the switch takes RATE only once CLKSTAT shows the selection before it; without that guard the proof fails (`make formal-bad`); core and register resets may overlap after power-up, and the detect task proves that only a long overlap brings the power-up reset back (with an 8-edge detector) | `make formal` at 9c79da2 |
-| scan shift through every chain | load and unload match | both partition chains and the top's 20 chains pass on the routed netlists | `port-final-13`, `top-final-5` (`make scan-shift-top SCAN_STAGE=6_final`) |
-| four-state reset, no unknown control output | none unknown | passes on the synthesized and the routed netlists (scan outputs not judged) | `top-final-3` (`make xprop SCAN_STAGE=6_final`) |
+| scan shift through every chain | load and unload match | both partition chains and the top's 20 chains load and unload without an error on the routed netlists; the top's check **fails** on 73 flops outside scan (the power-up detector's) | `port-final-13`, `top-final-6` (`make scan-shift-top SCAN_STAGE=6_final`) |
+| four-state reset, no unknown control output | none unknown | passes on the synthesized and the routed netlists (scan outputs not judged) | `top-final-6` (`make xprop SCAN_STAGE=6_final`) |
 | synthesized cells, `rau_port` | at most 60,000 (1.5 x 40,000) | 10,725 | `port-final-13` |
 | synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **64,502** in sign-off's size check (69,457 in synthesis's own count) | RTL freeze candidate 2c98592 (sign-off size, this pass) |
 | coverage, lines and branches | 90% | top 99.6% and 98.9% by its own bench alone in sign-off's coverage check on 7de78c2's RTL; partition 100% and 100% | `signoff run --only ...,coverage` on the top; runs/coverage.rst at fe52add |
@@ -158,13 +146,12 @@ Closed:
   check of our own on the routed levels (`top-final-1`): scan shift through
   all chains, the four-state reset run, the lane trees, SLVT share and the
   floorplan check pass there.
-- The seventh pass's routed top (`top-final-5`, RTL freeze candidate):
-  hold met at every corner in sign-off's timing reports (+6.7 ps at FF),
-  the hold ECO's edit running between the two detailed route stages;
-  sign-off's lvs finds no open; grid, placement and macros pass; the lane
-  trees and SLVT share (4.0% at the top) pass our own checks; the static
-  drop passes on both rails (VSS 1.46%, 2.56% in the sixth pass), now
-  that the ground rail above the bank row has its vias.
+- The repaired top's routed database (`top-final-6`): sign-off's lvs
+  finds no open; placement, grid, macros, power and ir pass (VDD 1.21%,
+  VSS 1.51%); structure, equiv, crossings, rtl and gatesim (22 of 22)
+  pass on its final netlist; the lane trees, SLVT share (4.0% at the
+  top), the floorplan check and the four-state run pass our own checks;
+  `low` meets setup at every corner.
 - The route ECO keeps every detailed wire and stops on any signal net
   without one; the detailed route is split into two stages that each end
   within a session, and the continuation reruns after a pin access stop.
@@ -184,67 +171,65 @@ Closed:
 Open (each row in `signoff/pending` where it is a signoff item or one of the
 project's own checks):
 
-- Sign-off on the seventh pass's routed top (`top-final-5`,
-  runs/rau_top_pass7.rst), run in groups with `--only` and without
-  `--record`: setup -1.6 ps at SS in `high` on one clock gating check
-  (low +105.2 ps, shift +444.6 ps at SS), 697 pins over the slew limit at
-  SS, lvs with 180 shorts (one of them VDD to VSS), drc with 350
-  markers in 11 rules on the 396 windows it drew, where the router left
-  its violations. The timing group's verdict and the routing check
-  (alone in a 21 GB group) had not finished at landing; the function
-  and logic checks were not run on this pass, and no whole run was
+- Sign-off on the repaired top (`top-final-6`, runs/rau_pass11.rst), run
+  in groups with `--only` and without `--record`: setup -331.3 ps at SS
+  in `high` (-111.2 ps at FF; `low` +49.1 ps, `shift` +277.9 ps at SS),
+  hold -8.4 ps at FF; 704 lines over the slew limit at SS in the slew
+  report; lvs with 345 shorts; drc with 14 of 17 items failing where
+  the router left its violations; the routing check's rules item was
+  killed for memory. The timing group's verdict had not printed at
+  landing. The function group was left to CI, and no whole run was
   made.
-- Detailed route: 4,013 violations after the continuation
-  (`top-route-10`), 1,435 of them in the rows just above bank 2's upper
-  macro and 1,029 at the bank 4 pair. The spot above bank 2 was read in
-  scratch sessions (peaks every 4 um, 427 nets in a 24 x 5 um box at 27%
-  cell density, guides no fuller than above banks 3 and 8) and its
-  cause is not yet found. The continuation stopped twice on a pin
-  without access (DRT-1231) on egress registers and ran three rounds.
-  On the repaired top the first stage left 9,057 (`top-route-11`), 229 of
-  them above bank 2, since the placement cap moved that spot's load away,
-  and most in the south strip under banks 2 to 4; its continuation
-  stopped twice on scan enable pins without access (three pins) and
-  left 11,229 after its iteration 1, where the seventh pass's left 6,544,
-  since the hold edit changed 3,309 nets against 793. The egress lane
-  registers' clock arrives up to 156 ps after the bank read registers'
-  on the first route, 138.6 ps of it on one step of the core tree whose
-  net (from `core_clk_trunk_3_10`) carries 2.5 kOhm to that column buffer
-  in its extraction; why the balance step on the global routes did not
-  see it is not yet read (runs/rau_pass11.rst).
-- Slew: on the seventh pass's routed top the worst misses were the scan
-  inputs, which the port drove straight to a chain's first flop up to
-  712 um away (5.4 ns at SS), and the scan enable tree's upper levels.
-  The repaired top's layout (runs/rau_pass11.rst) gives each scan input
-  a port buffer and repeaters (20 port buffers, 115 repeaters), its
-  balance stage leaves 12 nets over the limit on the global routes, and
-  the hold edit between the route stages repairs the nets over the
-  limit on the first route's extraction; its routed slew is not yet
-  measured.
-- The top's core tree, read flat on the routed levels: 536.5 to 681.0 ps
-  from the mux at SS, skew 144.5 ps (sixth pass 572.5 to 706.6, skew
-  134.1). The latest sinks are the partitions' registers, whose pins the
-  trunk reaches last. The plan's double-width trunk has no legal width
-  on M6, whose width table allows 0.032 um and then 0.16 um.
+- Setup: the hold edit between the route stages repaired 460 nets over
+  the slew or load limit with 430 buffers, and the continuation routed
+  some of the new pieces longer than the nets they replaced (`wire52498`:
+  108 fF and 16.1 kOhm where its driver had 34 fF and 9.1 kOhm). The
+  worst paths, into egress lane 0's staging registers, spend 745 ps on
+  that one net. Setup at SS was -102.3 ps on the first route stage. The
+  edit prints no setup figure after its slew repair; mending this means
+  the hold edit and the continuation again (about 2.5 h), and was not
+  done.
+- Detailed route: 5,535 violations after the continuation
+  (`top-route-12`, iterations 0 to 3), 1,048 of them at x 550 to 600 um,
+  y 100 to 150 um in the bank row and most of the rest in the south
+  strip under banks 2 to 4; the spot above bank 2 holds 216. Each round
+  of the continuation that stopped in pin access (DRT-1231, on three
+  scan enable pins and one D pin, on nets that the edit did not touch)
+  kept none of its iterations, so the continuation now ends after
+  iteration 3. The egress lane registers' clock arrives up to 156 ps
+  after the bank read registers' on the first route, 138.6 ps of it on
+  one step of the core tree whose net (from `core_clk_trunk_3_10`)
+  carries 2.5 kOhm to that column buffer; why the balance step on the
+  global routes did not see it is not yet read.
+- Scan: the top's 20 chains load and unload without an error, and the
+  scan shift check fails on the 73 flops of the power-up detector, which
+  synthesis leaves outside scan since `cclk_a` clocks them outside the
+  test mux.
+- The top's core tree, read flat on the routed levels: 559.7 to 702.7 ps
+  from the mux at SS, skew 143.0 ps. The latest sinks are the
+  partitions' registers, whose pins the trunk reaches last. The plan's
+  double-width trunk has no legal width on M6, whose width table allows
+  0.032 um and then 0.16 um.
 - The partition's own core tree takes 105.5 to 159.4 ps at SS against
   the plan's 100 ps and 20 ps. Trials (runs/rau_port_tree.rst, not
   adopted) took the latest sink to 144.4 ps only with a root whose rails
   are fed from one side (static drop 1.36%, limit 1%); a strap at the
   FIFO macro row's ends is the next step.
-- Flat timing on the routed levels: `high` setup -123.4 ps at SS on 30
-  endpoints, top registers into the partitions' inputs, against -1.6 ps
-  read hierarchically; hold +1.6 ps at FF flat (+6.7 ps hierarchically).
-- The rate switch with SDF on the routed top: shortest low phase 421.3 ps
-  at SS and 407.2 ps at FF against 470 ps, in steady state as across the
-  switch, so the core tree's duty-cycle distortion sets it.
-- `make signoff` from a clean checkout has not been run or timed. From a
-  kept build folder the seventh pass's two route stages to GDS took
-  about 5 h (2 h 25 min, the hold edit, 1 h 24 min for the continuation's
-  last round after two stopped ones, and 38 minutes to GDS); from an
-  empty one the chain to the detailed route took 2 h 50 min on the
-  repaired top (runs/rau_pass11.rst), whose first route stage then took
-  2 h 49 min, its extraction and hold edit 31 minutes, and each
-  continuation round that ends about 1.5 h or more.
+- Flat timing on the routed levels: `high` setup -331.3 ps at SS, the
+  same as read hierarchically; hold -8.4 ps at FF; `shift` hold on tclk
+  -4.6 ps at FF flat, +3.4 ps hierarchically.
+- The rate switch with SDF on the routed top with its power-up detector:
+  shortest low phase 410.4 ps at SS and 406.2 ps at FF against 470 ps,
+  in steady state as across the switch, so the core tree's duty-cycle
+  distortion sets it.
+- `make signoff` from a clean checkout has not been run or timed. On
+  the repaired top (runs/rau_pass11.rst), from an empty build folder, the
+  chain to the detailed route took 2 h 50 min, the first route stage
+  2 h 49 min, its extraction and hold edit 31 minutes, the
+  continuation's last round 1 h 18 min (after three rounds stopped in
+  pin access over two sessions), and fill, route ECO, finish and GDS
+  about 40 minutes; sign-off's groups and the own checks then took
+  about 2 h side by side.
 - The top's own cell count is 64,502 in sign-off's size check, against 48,000.
 - The main bench alone stays under the mutant bars that bind at a release
   (73.3% and 75.0% at the top on 7de78c2's RTL); the directed bench carries the difference.
