@@ -257,14 +257,15 @@ export RAU_ROUTE_MORE_END_ITERATION = 3
 # partition the padded endpoints came out up to 2.6 ps under the margin
 # once routed (runs/route_hold_eco.rst).
 export RAU_HOLD_ECO_MARGIN = 10
-# The same edit first repairs the nets over the slew or load limit on that
-# extraction (1) or leaves them (0). Sign-off's timing reports on the
-# seventh pass's routed top listed 697 pins over the slew limit at SS,
-# where the global route's repair had left 13 nets on its own estimates.
-# Tried on that pass's first route (slew-trial-2), the repair put 415
-# buffers on 426 nets and left 94, mostly scan inputs and the scan enable
-# tree's upper levels; the continuation has not yet routed it.
-export RAU_HOLD_ECO_SLEW = 1
+# The same edit can first repair the nets over the slew or load limit on
+# that extraction (1), or leave them (0). It leaves them: on the repaired
+# top (top-hold-2) that repair put 430 buffers on 460 nets, the
+# continuation routed the split nets with up to 16 kOhm where their
+# drivers' nets had 9, and setup at SS fell from -102.3 ps on the first
+# route to -487.1 ps before the route ECO (top-route-12), while the
+# final slew reports still marked 704 lines at SS against the seventh
+# pass's 697 without the repair (runs/rau_pass11.rst).
+export RAU_HOLD_ECO_SLEW = 0
 
 # ROUTE ECO
 # The scripted ECO on the routed database (flow/lib/route_eco.tcl) repairs
