@@ -440,3 +440,147 @@ such flops. The check was left as it is.
 The first run of the own checks, at three jobs in an 8 GB group, was
 killed for memory in a flat session; they were run again at two jobs in
 a larger group.
+
+Hold edit without the slew repair (``top-hold-3``)
+--------------------------------------------------
+
+The top's configuration now sets ``RAU_HOLD_ECO_SLEW = 0`` (commit
+8f85e04), so the edit between the route stages pads hold only. ``make
+gds-top FLOW_CORES=10`` in a worktree at that commit went on from the kept
+first stage (``top-route-11``): its extraction again (5 minutes), then
+the edit (5 minutes)::
+
+  HOLD ECO before slow setup_wns -102.3 setup_tns -4781.9 hold_wns 16.4 hold_tns 0.0
+  HOLD ECO before fast setup_wns 112.9 setup_tns 0.0 hold_wns -27.2 hold_tns -2319.8
+  HOLD ECO 1151 endpoints under 10.0 ps of hold slack
+  HOLD ECO 1855 delay cells at 1713 endpoints in 8 passes
+  HOLD ECO 2414 nets changed, 559 wires destroyed
+
+The delay cells are the same in number as in ``top-hold-2``, which read
+its endpoints after the slew repair: 930 ``HB4xp67``, 553 ``HB3xp67``,
+241 ``HB2xp67`` and 131 ``HB1xp67``. Four endpoints were left: three
+``u_release.r_onehot`` registers with no room in setup (-1.4, 2.8 and
+13.3 ps) and one egress lane register at 9.8 ps after the last pass.
+3,309 nets had changed in ``top-hold-2``.
+
+Route continuation (``top-route-13``)
+-------------------------------------
+
+Round 1 stopped in pin access 8 minutes into iteration 0 on the SE pins
+of ``u_egress.g_lane[1].u_lane.g_stage[12].row_data[1]`` and
+``bank_rd_data[2179]``; round 2 ran iterations 0 and 1 (13,734 and
+10,552 violations) and stopped at the start of iteration 2 on the SE pin
+of ``g_lane[0]``'s ``g_stage[9].row_data[211]``. Each stop cost the
+round's routing, and the handler took the named pins' nets off for the
+next round. Round 3 ran to its end in 1 h 6 min, 42.4 GB at its peak:
+13,737, 10,549, 10,306 and **8,068** violations after iterations 0 to 3
+(``top-route-12``: 39,375, 11,234, 10,360 and 5,535). Binned by the
+scratch script of ``top-route-12``::
+
+  Short on M2: 1049          Lef58EolKeepOut on M4: 917
+  Lef58EolKeepOut on M2: 816 Short on M6: 780
+  Short on M4: 603           Lef58EolKeepOut on M3: 482
+  x 500-550 y 50-100: 1501   x 550-600 y 50-100: 1343
+  x 550-600 y 100-150: 1017  x 200-250 y 50-100: 890
+  x 550-600 y 0-50: 650      x 450-500 y 50-100: 582
+
+The continuation started from 13,734 violations after its first
+iteration where ``top-route-12`` had 39,375, but its fourth iteration
+took them down to 8,068 only, against 5,535. The stops in pin access
+fell on scan enable pins of flops that the edit did not touch, as in
+the sessions before; their cause in the router is still not known.
+
+Route ECO and finish (``top-eco-6``, ``top-final-7``)
+-----------------------------------------------------
+
+On the filled database's extraction::
+
+  ECO before slow setup_wns -101.5 setup_tns -5120.9 hold_wns 26.9 hold_tns 0.0
+  ECO before fast setup_wns 113.5 setup_tns 0.0 hold_wns 1.5 hold_tns 0.0
+  [INFO RSZ-0051] Resized 285 instances: 0 up, 0 up match, 0 down, 285 VT
+  ECO after slow setup_wns -35.7 setup_tns -35.7 hold_wns 26.9 hold_tns 0.0
+  ECO after fast setup_wns 138.7 setup_tns 0.0 hold_wns 1.5 hold_tns 0.0
+
+and the flow's final report on ``6_final.odb``::
+
+  TIMING high slow setup_wns -35.7 setup_tns -35.7 hold_wns 18.1 hold_tns 0.0
+  TIMING high fast setup_wns 138.7 setup_tns 0.0 hold_wns 1.5 hold_tns 0.0
+
+Without the slew repair, setup before the ECO stays where the first
+stage had it (-101.5 ps against -102.3) instead of falling to -487.1
+ps, and hold at FF ends at +1.5 ps instead of -8.4. Cells 95,448 and
+area 17,066 um2, macros, fill and taps aside (``top-final-6``: 95,878
+and 17,098). Fill to GDS took 40 minutes. Picture:
+runs/rau_top_final7.png.
+
+The one endpoint left is a clock gating check, from the final report::
+
+  u_release.e_op[0]$_DFF_P_/CLK   760.2 ps (clock network delay)
+  ...
+  _108283_/Y (OA21x2, 38.5 fF, 221.8 ps slew)       1322.9
+  core_clk_enable_55_repeater_1/Y (BUFx12f)         1436.6
+  core_clk_enable_55_repeater_4/Y (BUFx6f)          1497.8
+  _109902_/ENA (ICGx5)                              1508.3
+  _109902_/CLK                     558.9 ps (clock network delay)
+  slack                                              -35.7
+
+The gate's clock arrives 201 ps before the launch register's. The
+OR-AND gate that drives the enable's repeater chain has 38.5 fF on its
+output and a 221.8 ps slew there. The route ECO swaps threshold
+voltages only, and every gate on the path after the launch register is
+already SLVT. A buffer beside that gate, or a larger cell in its place,
+on the routed database was not tried.
+
+Shift constraints for sign-off's timing (commit b82af71)
+--------------------------------------------------------
+
+Sign-off's timing group on ``top-final-6`` had not ended after four
+hours: each ``shift`` session had written the clock facts of 15,017 of
+24,388 registers (at SS) when the session ended. A scratch session on
+``top-final-6`` timed the reading of the paths at a register's clock
+pin: with the file's ``set_false_path -from [get_clocks tclk] -to
+$flop_data``, each path's description carries that exception with its
+list of end points, and one reading took 38 ms, against 9 us with the
+paths named from tclk's registers and the ports timed against tclk.
+``constraints/rau_top_shift.sdc`` now names them so. Two scratch
+sessions (SS, no extraction, ``shift``) with the old and the new file
+listed every endpoint's worst slack and start point: the two lists,
+53,091 setup and 53,059 hold endpoints, are identical line for line.
+
+The file is also an input of the flow's shift step after global route,
+so ``make`` on a checkout at b82af71 or later redoes the top from that
+step. ``top-final-7`` was laid out at 8f85e04, with the file as it was
+there; the same path lists suggest the shift step would come out the
+same, but it was not run again.
+
+Own checks on ``top-final-7``
+-----------------------------
+
+Run in the worktree at 8f85e04 (``make own-checks``, ``make switch``,
+``make scan-shift-top xprop SCAN_STAGE=6_final``). The first ``make
+own-checks`` stopped at the clock tree's miss and the others were run
+with ``make -k``.
+
+================================  ===============================  ===============================
+check                             ``top-final-7``                  ``top-final-6``
+================================  ===============================  ===============================
+core tree from the mux, SS        565.9 to 709.2 ps, skew 143.3    559.7 to 702.7 ps, skew 143.0
+core tree from the mux, FF        400.2 to 521.3 ps, skew 121.1    394.8 to 515.9 ps, skew 121.1
+lane trees, SS                    219.2 to 249.4 ps, skew <= 24.4  219.2 to 250.3 ps, skew <= 24.4
+flat setup, ``high``, SS          -90.3 ps (25 endpoints)          -331.3 ps (466 endpoints)
+hierarchical setup, ``high``, SS  -35.7 ps (1 endpoint)            -331.3 ps
+flat hold, FF                     -4.8 ps (5 endpoints)            -8.4 ps (16 endpoints)
+flat setup, ``low``, SS           +277.0 ps                        +49.1 ps
+SLVT share, top / unit            3.6% / 3.4%                      4.0% / 3.6%
+rate switch, shortest low phase   409.4 ps SS, 405.2 ps FF         410.4 ps SS, 406.2 ps FF
+scan shift, 20 top chains         20 pass; check fails (73 flops)  20 pass; check fails (73 flops)
+four-state run                    passes, both netlists            passes
+floorplan check                   passes                           passes
+================================  ===============================  ===============================
+
+Read flat, setup in ``high`` misses on 25 endpoints by up to 90.3 ps
+where the hierarchical read has one; which endpoints these are was not
+read. The flat hold misses read the same figures (-4.8 ps at FF, TNS -11.9
+ps, 5 endpoints) in ``high``, ``low`` and ``shift``, where the
+hierarchical read gives +1.5 ps (+3.1 ps on tclk); which endpoints
+these are was not read either.

@@ -150,3 +150,7 @@ top-hold-2,rau_top,hold edit on top-route-11's extraction (1855 delay cells at 1
 top-route-12,rau_top,route continuation of top-hold-2 (iterations 0 to 3 after a round stopped in pin access at the start of iteration 4; 1 h 18 min; 42.6 GB; timing on the filled database's extraction),high,-487.1,-189202.1,-8.4,,5535,,,rau_pass11.rst
 top-eco-5,rau_top,route ECO of top-route-12 (659 threshold-voltage swaps; every net keeps its wire),high,-331.3,-79582.7,-8.4,,5535,,,rau_pass11.rst
 top-final-6,rau_top,finish of top-eco-5 (the flow's final report),high,-331.3,-79582.7,-8.4,,5535,17098,95878,rau_pass11.rst
+top-hold-3,rau_top,hold edit on top-route-11's extraction without the slew repair (1855 delay cells at 1713 endpoints; 2414 nets changed; not yet routed),high,,,,,,,,rau_pass11.rst
+top-route-13,rau_top,route continuation of top-hold-3 (two rounds stopped in pin access; the third ran iterations 0 to 3 in 1 h 6 min; 42.4 GB; timing on the filled database's extraction),high,-101.5,-5120.9,1.5,,8068,,,rau_pass11.rst
+top-eco-6,rau_top,route ECO of top-route-13 (285 threshold-voltage swaps; every net keeps its wire),high,-35.7,-35.7,1.5,,8068,,,rau_pass11.rst
+top-final-7,rau_top,finish of top-eco-6 (the flow's final report),high,-35.7,-35.7,1.5,,8068,17066,95448,rau_pass11.rst
