@@ -86,6 +86,12 @@ reason = "scan_en opens the mux's source clock gates; it settles before the firs
 
 [[crossing]]
 scheme = "other"
+from = ["fab*_data*", "fab*_sb*", "fab*_valid", "hp_data*", "hp_sop", "hp_valid", "eg_ready", "reg_req", "reg_we", "reg_addr*", "reg_wdata*"]
+modes = ["shift"]
+reason = "functional and register port inputs while shifting: they reach only flops' D pins and the partitions' lane inputs, which scan_en high keeps from capturing, so the shift constraints cut these paths from the ports (constraints/rau_top_shift.sdc); the register request's own synchronizer is listed above for the functional modes"
+
+[[crossing]]
+scheme = "other"
 from = ["u_port*.*"]
 reason = "partition outputs leave a flop on the partition's core clock pin, as its Liberty relates them"
 
