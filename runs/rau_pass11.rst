@@ -579,8 +579,56 @@ floorplan check                   passes                           passes
 ================================  ===============================  ===============================
 
 Read flat, setup in ``high`` misses on 25 endpoints by up to 90.3 ps
-where the hierarchical read has one; which endpoints these are was not
+where the hierarchical read has one. The three paths that the flat
+report prints run from top registers into the partitions' input
+registers: ``u_bank0.bw_ready`` to ``u_port0/u_alloc.bw_ready_q``
+(-90.3 ps) and ``hd_seq[2]`` and ``hd_seq[3]`` to ``u_port7``'s
+``u_filter.hd_seq_q`` (-77.7 and -67.2 ps); the other 22 were not
 read. The flat hold misses read the same figures (-4.8 ps at FF, TNS -11.9
 ps, 5 endpoints) in ``high``, ``low`` and ``shift``, where the
 hierarchical read gives +1.5 ps (+3.1 ps on tclk); which endpoints
 these are was not read either.
+
+Sign-off on ``top-final-7``
+---------------------------
+
+A whole ``signoff run signoff/rau_top.toml -j 6 --record`` (signoff
+1.6d) ran from a worktree at b82af71 on the build folder of
+``top-final-7``, in a 46 GB memory group, beside the own checks. Its
+timing group ended 34 minutes in, every ``shift`` session included.
+The items printed by the time this record was written:
+
+- pass: lock, design, structure, equiv, bench (25 of 25), coverage,
+  placement, gatesim (22 of 22), power, grid, rtl, parasitics, corners.
+- open: size (64,790 cells), electrical (840 pins over the slew limit
+  at SS, 374 at TT, 326 at FF in every mode, worst at the scan enable
+  tree's upper levels, 0.788 ns at ``scan_en_tree_4_0/A``; port buffers:
+  ``cclk_b`` meets logic with no buffer), slack (below).
+- fail: crossings, 13 of 14 items: 1,385 shift-mode crossings from the
+  functional and register port inputs into tclk's registers, which the
+  check reads as asynchronous since the new shift constraints cut their
+  paths from the ports. The top's sign-off configuration lists them now
+  as shift-mode crossings with their reason (commit 50151c2), and
+  ``signoff run --only crossings`` with that configuration on the same
+  database then passes 15 of 15 items (194 s).
+
+The worst slack of each session, in ns::
+
+    mode   corner  setup      hold
+    high   SS      -0.0357    0.0082
+    high   TT       0.0936    0.0145
+    high   FF       0.1387    0.0015
+    low    SS       0.2770    0.0033
+    low    TT       0.4451    0.0137
+    low    FF       0.5192    0.0015
+    shift  SS       0.2777    0.0269
+    shift  TT       0.4010    0.0169
+    shift  FF       0.4699    0.0031
+
+The slack item also fails pulse width at every mode and corner on 81
+clock pins, worst -113.4 ps at SS on ``u_clocks.overlap[34]``: the
+power-up detector's registers and the switch's synchronizers that hang
+on the cclk_a root buffer's net (``root_buffer_1_net``, 81 loads, 57 fF)
+see 587 ps of clock slew. ``top-final-6``'s timing reports, read now,
+give the same widths on the same pins (-113.1 ps), and that net's
+extraction is the same in both; where the slew comes from was not read.

@@ -44,21 +44,26 @@ and `runs/table.csv` the table of runs. The figures come from these runs:
   empty build folder (runs/rau_pass11.rst): placement `top-place-24`,
   tree `top-cts-18`, global route `top-grt-18` without overflow, the
   balance step `top-bal-15` (setup -65.7 ps at SS), the first detailed
-  route stage `top-route-11` (flow at b44ed24), the hold edit
-  `top-hold-2`, the route continuation `top-route-12` (flow at 0be7d00,
-  5,535 violations left), the route ECO `top-eco-5` (659
-  threshold-voltage swaps) and the finish and GDS `top-final-6`.
-  Sign-off ran on `top-final-6` in groups (`--only`, each with its own
-  `--out`) and without `--record`, so `runs/signoff.csv` holds no routed
-  figures of the top; its timing group had not printed its verdict at
-  landing, and its figures below are read from the reports it had
-  written. Setup misses by 331.3 ps at SS in `high`: the hold edit's
-  slew repair split long nets into pieces that the continuation routed
-  with up to 16 kOhm, on the egress lanes' paths above all, and it was
-  found only after the finish.
-- The seventh pass (runs/rau_top_pass7.rst, `top-route-9` to
-  `top-final-5`, RTL freeze candidate 2c98592) is superseded by the
-  repaired top; the tenth pass (runs/rau_pass10.rst) is superseded too.
+  route stage `top-route-11` (flow at b44ed24), then, with the flow at
+  8f85e04, the hold edit without its slew repair `top-hold-3`, the route
+  continuation `top-route-13` (8,068 violations left), the route ECO
+  `top-eco-6` (285 threshold-voltage swaps) and the finish and GDS
+  `top-final-7`. Setup misses by 35.7 ps at SS on one clock gating
+  check; hold at FF is +1.5 ps. The shift constraints were rewritten
+  after that layout (commit b82af71) with the same paths cut, so that
+  sign-off's shift sessions end; `make` at b82af71 or later redoes the
+  top from its shift step after global route, which was not run again.
+  A whole `signoff run --record` on `top-final-7` (from b82af71) was
+  still in its layout checks (drc, lvs, routing, ir, and the mutants)
+  at landing, so it printed no verdict and `runs/signoff.csv` holds no
+  routed figures of the top; the figures below from sign-off are the
+  items that it had printed (runs/rau_pass11.rst).
+- The first layout of the repaired RTL to GDS (`top-route-12` to
+  `top-final-6`, runs/rau_pass11.rst) is superseded: the hold edit's
+  slew repair there cost setup (-331.3 ps at SS after the route ECO).
+  The seventh pass (runs/rau_top_pass7.rst, `top-route-9` to
+  `top-final-5`, RTL freeze candidate 2c98592) and the tenth pass
+  (runs/rau_pass10.rst) are superseded too.
 - The sixth pass (runs/rau_top_pass6.rst, `top-route-8` to `top-final-4`,
   flow at 0e0e4a6) is superseded; its first route ECO dropped the wires
   of the 1,147 nets that its swaps touched, which the mended ECO
@@ -77,10 +82,10 @@ carries the grid's memory halo at 0.9 um, which puts back the ground
 rail's vias above the bank row, and keeps the channels inside the bank
 pairs for the macros' pins (at most 30% of cells in global placement).
 
-![rau_top after the route and finish of the repaired top](runs/rau_top_final6.png)
+![rau_top after the route and finish of the repaired top](runs/rau_top_final7.png)
 
 The repaired top after its detailed route, route ECO and finish
-(`top-final-6`, `make picture`).
+(`top-final-7`, `make picture`).
 
 ## Targets
 
@@ -89,21 +94,21 @@ The repaired top after its detailed route, route ECO and finish
 | egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-14` (runs/signoff.csv) |
 | cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-14` |
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +113.3 / +258.5 / +2,867.9 ps in sign-off's timing of the extracted final database | `port-final-13` (runs/rau_pass9.rst) |
-| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +0.4 ps placed in `high` (`top-place-24`), -65.7 ps after the global route's balance (`top-bal-15`); routed and extracted: -487.1 ps before the route ECO, -331.3 ps after it (659 threshold-voltage swaps, every wire kept); sign-off's timing reports on the final database: **-331.3** / +49.1 / +277.9 ps (verdict not yet printed) | `top-place-24`, `top-bal-15`, `top-eco-5`, `top-final-6` (runs/rau_pass11.rst) |
-| hold at FF | slack at least 0 | partition +9.9 ps in every mode (sign-off, final, `port-final-13`); top **-8.4 ps** at FF in `high` and `low` (+15.0 at TT, +9.0 at SS in `high`) in sign-off's timing reports on the final database | `port-final-13`, `top-final-6` |
-| flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | `high` setup **-331.3 ps** at SS on 466 endpoints and -111.2 ps at FF, the same as read hierarchically; hold **-8.4 ps** at FF in `high` and `low`; `shift` hold on tclk **-4.6 ps** at FF (+3.4 hierarchically); `low` setup passes | `top-final-6` (`make check-flat-timing`) |
-| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | read flat on the routed levels from the mux: **559.7 to 702.7 ps** at SS, skew **143.0 ps**; 394.8 to 515.9 ps at FF, skew 121.1 ps; partition pin to register 107.5 to 159.1 ps at SS, skew 51.6 ps | `top-final-6` (`make check-clock-tree`), `port-final-13` |
-| lane clock insertion and skew | 350 ps and 80 ps | read flat on the routed levels from each lane pin: 219.2 to 250.3 ps at SS, skew at most 24.4 ps; 133.0 to 148.6 ps at FF, skew at most 10.4 ps | `top-final-6` (`make check-clock-tree`) |
+| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +0.4 ps placed in `high` (`top-place-24`), -65.7 ps after the global route's balance (`top-bal-15`); routed and extracted: -101.5 ps before the route ECO, **-35.7 ps** after it (285 threshold-voltage swaps, every wire kept) on one clock gating check, the same in the flow's final report; `low` +277.0 ps and `shift` +277.7 ps at SS in the flat read | `top-place-24`, `top-bal-15`, `top-eco-6`, `top-final-7` (runs/rau_pass11.rst) |
+| hold at FF | slack at least 0 | partition +9.9 ps in every mode (sign-off, final, `port-final-13`); top +1.5 ps at FF in `high` (+18.1 ps at SS) in the flow's final report | `port-final-13`, `top-final-7` |
+| flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | `high` setup **-90.3 ps** at SS on 25 endpoints (-35.7 ps hierarchically); hold **-4.8 ps** at FF on 5 endpoints in `high`, `low` and `shift` (+1.5 ps, on tclk +3.1 ps, hierarchically); `low` and `shift` setup pass | `top-final-7` (`make check-flat-timing`) |
+| core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | read flat on the routed levels from the mux: **565.9 to 709.2 ps** at SS, skew **143.3 ps**; 400.2 to 521.3 ps at FF, skew 121.1 ps; partition pin to register 107.5 to 159.1 ps at SS, skew 51.6 ps | `top-final-7` (`make check-clock-tree`), `port-final-13` |
+| lane clock insertion and skew | 350 ps and 80 ps | read flat on the routed levels from each lane pin: 219.2 to 249.4 ps at SS, skew at most 24.4 ps; 133.1 to 148.4 ps at FF, skew at most 10.4 ps | `top-final-7` (`make check-clock-tree`) |
 | partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
-| top channels | at most 12 um | widest 10.02 um; the floorplan check passes on both routed levels | `top-final-6` (`make check-floorplan-stage`) |
-| SLVT share | at most 32% of cells | 3.1% (partition, final: 380 of 12,168), 4.0% (top, final: 3,873 of 95,878), 3.6% over the unit | `make check-slvt` on `port-final-14` and `top-final-6` |
-| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.73% (`port-final-13`); top VDD 1.21% and VSS 1.51% in sign-off's ir on the final database | `port-final-13`, `top-final-6` |
-| rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF and its power-up detector: shortest low phase **410.4 ps** at SS and **406.2 ps** at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-6` (`make switch`) |
+| top channels | at most 12 um | widest 10.02 um; the floorplan check passes on both routed levels | `top-final-7` (`make check-floorplan-stage`) |
+| SLVT share | at most 32% of cells | 3.1% (partition, final: 380 of 12,168), 3.6% (top, final: 3,449 of 95,448), 3.4% over the unit | `make check-slvt` on `port-final-14` and `top-final-7` |
+| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.73% (`port-final-13`); top VDD 1.21% and VSS 1.51% on `top-final-6`; not yet printed on `top-final-7` | `port-final-13`, `top-final-6` |
+| rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF and its power-up detector: shortest low phase **409.4 ps** at SS and **405.2 ps** at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-7` (`make switch`) |
 | glitch-free switch | both gates never open together | proven with metastable synchronizer stages, reset synchronizers whose release may land on either edge, and RATE free to change at any time (`make formal`, task anyselect), since the switch takes RATE only once CLKSTAT shows the selection before it; without that guard the proof fails (`make formal-bad`); core and register resets may overlap after power-up, and the detect task proves that only a long overlap brings the power-up reset back (with an 8-edge detector) | `make formal` at 9c79da2 |
-| scan shift through every chain | load and unload match | both partition chains and the top's 20 chains load and unload without an error on the routed netlists; the top's check **fails** on 73 flops outside scan (the power-up detector's) | `port-final-13`, `top-final-6` (`make scan-shift-top SCAN_STAGE=6_final`) |
-| four-state reset, no unknown control output | none unknown | passes on the synthesized and the routed netlists (scan outputs not judged) | `top-final-6` (`make xprop SCAN_STAGE=6_final`) |
+| scan shift through every chain | load and unload match | both partition chains and the top's 20 chains load and unload without an error on the routed netlists; the top's check **fails** on 73 flops outside scan (the power-up detector's) | `port-final-13`, `top-final-7` (`make scan-shift-top SCAN_STAGE=6_final`) |
+| four-state reset, no unknown control output | none unknown | passes on the synthesized and the routed netlists (scan outputs not judged) | `top-final-7` (`make xprop SCAN_STAGE=6_final`) |
 | synthesized cells, `rau_port` | at most 60,000 (1.5 x 40,000) | 10,725 | `port-final-13` |
-| synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **64,502** in sign-off's size check (69,457 in synthesis's own count) | RTL freeze candidate 2c98592 (sign-off size, this pass) |
+| synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **64,790** in sign-off's size check | repaired RTL 7de78c2 (sign-off size in the whole run on `top-final-7`) |
 | coverage, lines and branches | 90% | top 99.6% and 98.9% by its own bench alone in sign-off's coverage check on 7de78c2's RTL; partition 100% and 100% | `signoff run --only ...,coverage` on the top; runs/coverage.rst at fe52add |
 | mutants, `rau_top` (all / control) | 26 of 30, 14 of 20 | sign-off's mutant check passes on 7de78c2's RTL (the main bench alone 73.3% and 75.0%); survivors 21 and 22, equivalent in use (runs/mutants.rst at 874331c) | `signoff run --only ...,mutants` on the top |
 | mutants, `rau_port` (all / control) | 26 of 30, 14 of 20 | sign-off's mutant check passes (the main bench alone 86.7% and 75.0%); survivor 4 is equivalent in use | `port-final-14` (`signoff run --record`) |
@@ -146,12 +151,18 @@ Closed:
   check of our own on the routed levels (`top-final-1`): scan shift through
   all chains, the four-state reset run, the lane trees, SLVT share and the
   floorplan check pass there.
-- The repaired top's routed database (`top-final-6`): sign-off's lvs
-  finds no open; placement, grid, macros, power and ir pass (VDD 1.21%,
-  VSS 1.51%); structure, equiv, crossings, rtl and gatesim (22 of 22)
-  pass on its final netlist; the lane trees, SLVT share (4.0% at the
-  top), the floorplan check and the four-state run pass our own checks;
-  `low` meets setup at every corner.
+- The repaired top's routed database (`top-final-7`): setup at SS
+  misses on one endpoint only and hold at FF passes (+1.5 ps) in the
+  flow's final report; the lane trees, SLVT share (3.6% at the top), the
+  floorplan check and the four-state run pass our own checks; `low` and
+  `shift` meet setup in the flat read.
+  In its whole sign-off run, lock, design, structure, equiv, bench,
+  coverage, placement, gatesim, power, grid, rtl, parasitics and
+  corners pass, and every timing session ends within 34 minutes.
+- Sign-off's `shift` sessions on the top: the shift constraints name
+  their cut paths from tclk's registers and ports instead of from the
+  clock (commit b82af71), and leave the same endpoints timed with the
+  same slacks on `top-final-6`.
 - The route ECO keeps every detailed wire and stops on any signal net
   without one; the detailed route is split into two stages that each end
   within a session, and the continuation reruns after a pin access stop.
@@ -171,33 +182,32 @@ Closed:
 Open (each row in `signoff/pending` where it is a signoff item or one of the
 project's own checks):
 
-- Sign-off on the repaired top (`top-final-6`, runs/rau_pass11.rst), run
-  in groups with `--only` and without `--record`: setup -331.3 ps at SS
-  in `high` (-111.2 ps at FF; `low` +49.1 ps, `shift` +277.9 ps at SS),
-  hold -8.4 ps at FF; 704 lines over the slew limit at SS in the slew
-  report; lvs with 345 shorts; drc with 14 of 17 items failing where
-  the router left its violations; the routing check's rules item was
-  killed for memory. The timing group's verdict had not printed at
-  landing. The function group was left to CI, and no whole run was
-  made.
-- Setup: the hold edit between the route stages repaired 460 nets over
-  the slew or load limit with 430 buffers, and the continuation routed
-  some of the new pieces longer than the nets they replaced (`wire52498`:
-  108 fF and 16.1 kOhm where its driver had 34 fF and 9.1 kOhm). The
-  worst paths, into egress lane 0's staging registers, spend 745 ps on
-  that one net. Setup at SS was -102.3 ps on the first route stage. The
-  edit prints no setup figure after its slew repair; mending this means
-  the hold edit and the continuation again (about 2.5 h), and was not
-  done.
-- Detailed route: 5,535 violations after the continuation
-  (`top-route-12`, iterations 0 to 3), 1,048 of them at x 550 to 600 um,
-  y 100 to 150 um in the bank row and most of the rest in the south
-  strip under banks 2 to 4; the spot above bank 2 holds 216. Each round
-  of the continuation that stopped in pin access (DRT-1231, on three
-  scan enable pins and one D pin, on nets that the edit did not touch)
-  kept none of its iterations, so the continuation now ends after
-  iteration 3. The egress lane registers' clock arrives up to 156 ps
-  after the bank read registers' on the first route, 138.6 ps of it on
+- Sign-off on the repaired top (`top-final-7`, runs/rau_pass11.rst):
+  the whole run had not ended at landing (drc, lvs, routing, ir and the
+  mutants not printed). Open: size; slack (setup -35.7 ps at SS in
+  `high` on one endpoint; pulse width -113.4 ps at SS on 81 clock pins
+  of the power-up detector and the switch's synchronizers, which see
+  587 ps of clock slew on the cclk_a root buffer's net, the same as on
+  `top-final-6`); electrical (840 pins over the slew limit at SS, the
+  scan enable tree's upper levels worst at 0.788 ns; `cclk_b` meets
+  logic with no port buffer). Crossings failed in the whole run on
+  1,385 shift-mode port crossings that the new shift constraints made
+  visible; with them listed (commit 50151c2) `--only crossings` passes.
+- Setup: one clock gating check misses by 35.7 ps at SS (the enable of
+  `core_clk_enable_55`'s gate, from the release engine's `e_op`), where
+  the gate's clock arrives 201 ps before its launch register's and every
+  gate on the path after that register is SLVT; read flat, 25 endpoints
+  miss by up to 90.3 ps, and 5 miss hold by 4.8 ps at FF. A scripted
+  ECO on the routed database for them was not written.
+- Detailed route: 8,068 violations after the continuation
+  (`top-route-13`, iterations 0 to 3), most of them in the south strip
+  under banks 4 and 5 (x 500 to 600 um, y 0 to 100 um) and in the bank
+  row at x 550 to 600 um. Two of the continuation's three rounds stopped
+  in pin access (DRT-1231) on scan enable pins of flops that the edit
+  did not touch, and each kept none of its iterations; the cause in the
+  router is not known.
+- The egress lane registers' clock arrives up to 156 ps after the bank
+  read registers' on the first route, 138.6 ps of it on
   one step of the core tree whose net (from `core_clk_trunk_3_10`)
   carries 2.5 kOhm to that column buffer; why the balance step on the
   global routes did not see it is not yet read.
@@ -205,8 +215,8 @@ project's own checks):
   scan shift check fails on the 73 flops of the power-up detector, which
   synthesis leaves outside scan since `cclk_a` clocks them outside the
   test mux.
-- The top's core tree, read flat on the routed levels: 559.7 to 702.7 ps
-  from the mux at SS, skew 143.0 ps. The latest sinks are the
+- The top's core tree, read flat on the routed levels: 565.9 to 709.2 ps
+  from the mux at SS, skew 143.3 ps. The latest sinks are the
   partitions' registers, whose pins the trunk reaches last. The plan's
   double-width trunk has no legal width on M6, whose width table allows
   0.032 um and then 0.16 um.
@@ -215,22 +225,22 @@ project's own checks):
   adopted) took the latest sink to 144.4 ps only with a root whose rails
   are fed from one side (static drop 1.36%, limit 1%); a strap at the
   FIFO macro row's ends is the next step.
-- Flat timing on the routed levels: `high` setup -331.3 ps at SS, the
-  same as read hierarchically; hold -8.4 ps at FF; `shift` hold on tclk
-  -4.6 ps at FF flat, +3.4 ps hierarchically.
+- Flat timing on the routed levels: `high` setup -90.3 ps at SS on 25
+  endpoints (-35.7 ps hierarchically); hold -4.8 ps at FF on 5 endpoints
+  in every mode (+1.5 ps hierarchically).
 - The rate switch with SDF on the routed top with its power-up detector:
-  shortest low phase 410.4 ps at SS and 406.2 ps at FF against 470 ps,
+  shortest low phase 409.4 ps at SS and 405.2 ps at FF against 470 ps,
   in steady state as across the switch, so the core tree's duty-cycle
   distortion sets it.
 - `make signoff` from a clean checkout has not been run or timed. On
   the repaired top (runs/rau_pass11.rst), from an empty build folder, the
   chain to the detailed route took 2 h 50 min, the first route stage
-  2 h 49 min, its extraction and hold edit 31 minutes, the
-  continuation's last round 1 h 18 min (after three rounds stopped in
-  pin access over two sessions), and fill, route ECO, finish and GDS
-  about 40 minutes; sign-off's groups and the own checks then took
-  about 2 h side by side.
-- The top's own cell count is 64,502 in sign-off's size check, against 48,000.
+  2 h 49 min, its extraction and hold edit 10 minutes without the slew
+  repair, the continuation's last round 1 h 6 min (after two rounds
+  stopped in pin access), and fill, route ECO, finish and GDS about 40
+  minutes.The own checks took about
+  45 minutes; the whole sign-off run had not ended after 1 h 30 min.
+- The top's own cell count is 64,790 in sign-off's size check, against 48,000.
 - The main bench alone stays under the mutant bars that bind at a release
   (73.3% and 75.0% at the top on 7de78c2's RTL); the directed bench carries the difference.
 - The power-up decision's proof (`make formal`, task detect) runs with a
@@ -250,6 +260,23 @@ project's own checks):
   one context spread over all sources 642. Two grants in a row from one bank
   are 11 cycles apart, not the 8 that a half-rate drain implies
   (verification plan, Figures).
+
+## Scripts outside the build
+
+No make target and no CI step runs these; they stay in the tree with the
+commit at which they last ran:
+
+- `flow/lib/route_hold_eco.tcl`, with `flow/lib/hold_eco_route.tcl` and
+  `flow/lib/hold_eco_finish.tcl`: a hold ECO as a stage of its own on a
+  routed database (delay cells at the endpoints under a margin, then
+  detailed route rounds each in a session of its own). It ran on the
+  partition's routed database at commit e34ec2e (`eco-hold-10`,
+  runs/route_hold_eco.rst). The top pads hold between its two detailed
+  route stages instead, with the same edit (`flow/lib/hold_eco_edit.tcl`).
+- The slew repair inside that edit (`RAU_HOLD_ECO_SLEW = 1` in the top's
+  configuration): it ran in `top-hold-2` (flow at b44ed24; the same
+  scripts and setting as commit 0be7d00). The build sets it to 0, since
+  its buffers cost setup once routed (runs/rau_pass11.rst).
 
 ## Layout of the repository
 
