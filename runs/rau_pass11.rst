@@ -599,11 +599,16 @@ timing group ended 34 minutes in, every ``shift`` session included.
 The items printed by the time this record was written:
 
 - pass: lock, design, structure, equiv, bench (25 of 25), coverage,
-  placement, gatesim (22 of 22), power, grid, rtl, parasitics, corners.
+  placement, gatesim (22 of 22), power, grid, rtl, parasitics, corners,
+  mutants, ir (2 of 2), macros.
 - open: size (64,790 cells), electrical (840 pins over the slew limit
   at SS, 374 at TT, 326 at FF in every mode, worst at the scan enable
   tree's upper levels, 0.788 ns at ``scan_en_tree_4_0/A``; port buffers:
-  ``cclk_b`` meets logic with no buffer), slack (below).
+  ``cclk_b`` meets logic with no buffer), slack (below), drc (3 of 17
+  items pass; 238 M4 bends the most, at x 243 um, y 51 um under bank
+  2, where the router left its violations).
+- not printed when the pass landed, 2 h in: lvs, routing, and the
+  verdict.
 - fail: crossings, 13 of 14 items: 1,385 shift-mode crossings from the
   functional and register port inputs into tclk's registers, which the
   check reads as asynchronous since the new shift constraints cut their

@@ -54,8 +54,7 @@ and `runs/table.csv` the table of runs. The figures come from these runs:
   sign-off's shift sessions end; `make` at b82af71 or later redoes the
   top from its shift step after global route, which was not run again.
   A whole `signoff run --record` on `top-final-7` (from b82af71) was
-  still in its layout checks (drc, lvs, routing, ir, and the mutants)
-  at landing, so it printed no verdict and `runs/signoff.csv` holds no
+  still in its lvs and routing checks at landing, so it printed no verdict and `runs/signoff.csv` holds no
   routed figures of the top; the figures below from sign-off are the
   items that it had printed (runs/rau_pass11.rst).
 - The first layout of the repaired RTL to GDS (`top-route-12` to
@@ -102,7 +101,7 @@ The repaired top after its detailed route, route ECO and finish
 | partition starting utilization | 54% | 52.5% at the floorplan, 67% after routing | `port-final-5` |
 | top channels | at most 12 um | widest 10.02 um; the floorplan check passes on both routed levels | `top-final-7` (`make check-floorplan-stage`) |
 | SLVT share | at most 32% of cells | 3.1% (partition, final: 380 of 12,168), 3.6% (top, final: 3,449 of 95,448), 3.4% over the unit | `make check-slvt` on `port-final-14` and `top-final-7` |
-| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.73% (`port-final-13`); top VDD 1.21% and VSS 1.51% on `top-final-6`; not yet printed on `top-final-7` | `port-final-13`, `top-final-6` |
+| static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.73% (`port-final-13`); top: sign-off's ir passes on both rails on `top-final-7` (figures in its report, not copied here) | `port-final-13`, `top-final-7` |
 | rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF and its power-up detector: shortest low phase **409.4 ps** at SS and **405.2 ps** at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-7` (`make switch`) |
 | glitch-free switch | both gates never open together | proven with metastable synchronizer stages, reset synchronizers whose release may land on either edge, and RATE free to change at any time (`make formal`, task anyselect), since the switch takes RATE only once CLKSTAT shows the selection before it; without that guard the proof fails (`make formal-bad`); core and register resets may overlap after power-up, and the detect task proves that only a long overlap brings the power-up reset back (with an 8-edge detector) | `make formal` at 9c79da2 |
 | scan shift through every chain | load and unload match | both partition chains and the top's 20 chains load and unload without an error on the routed netlists; the top's check **fails** on 73 flops outside scan (the power-up detector's) | `port-final-13`, `top-final-7` (`make scan-shift-top SCAN_STAGE=6_final`) |
@@ -157,8 +156,8 @@ Closed:
   floorplan check and the four-state run pass our own checks; `low` and
   `shift` meet setup in the flat read.
   In its whole sign-off run, lock, design, structure, equiv, bench,
-  coverage, placement, gatesim, power, grid, rtl, parasitics and
-  corners pass, and every timing session ends within 34 minutes.
+  coverage, placement, gatesim, power, grid, rtl, parasitics,
+  corners, mutants, ir and macros pass, and every timing session ends within 34 minutes.
 - Sign-off's `shift` sessions on the top: the shift constraints name
   their cut paths from tclk's registers and ports instead of from the
   clock (commit b82af71), and leave the same endpoints timed with the
@@ -183,8 +182,9 @@ Open (each row in `signoff/pending` where it is a signoff item or one of the
 project's own checks):
 
 - Sign-off on the repaired top (`top-final-7`, runs/rau_pass11.rst):
-  the whole run had not ended at landing (drc, lvs, routing, ir and the
-  mutants not printed). Open: size; slack (setup -35.7 ps at SS in
+  the whole run had not ended at landing (lvs and routing not printed).
+  Open: size; drc (14 of 17 items fail, 238 M4 bends the most, where
+  the router left its violations); slack (setup -35.7 ps at SS in
   `high` on one endpoint; pulse width -113.4 ps at SS on 81 clock pins
   of the power-up detector and the switch's synchronizers, which see
   587 ps of clock slew on the cclk_a root buffer's net, the same as on
