@@ -239,7 +239,7 @@ project's own checks):
   repair, the continuation's last round 1 h 6 min (after two rounds
   stopped in pin access), and fill, route ECO, finish and GDS about 40
   minutes.The own checks took about
-  45 minutes; the whole sign-off run had not ended after 1 h 30 min.
+  45 minutes; the whole sign-off run had not ended after 2 h.
 - The top's own cell count is 64,790 in sign-off's size check, against 48,000.
 - The main bench alone stays under the mutant bars that bind at a release
   (73.3% and 75.0% at the top on 7de78c2's RTL); the directed bench carries the difference.
