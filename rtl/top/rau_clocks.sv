@@ -28,6 +28,7 @@ module rau_clocks #(
   logic                   rrst_a_n;
   logic [OVERLAP_EDGES-1:0] overlap;     // both resets seen low, one bit per cclk_a edge
   logic                   power_rst_n;
+  logic                   power_clk;    // cclk_a, or tclk in test mode
   logic                   core_rst_in_n;
   logic                   switch_clk;
   logic                   enable_a;
@@ -39,16 +40,26 @@ module rau_clocks #(
   // of cclk_a, which runs through every power-up, counts as power-up, so a
   // core reset that meets a register reset keeps the selected rate. The
   // decision is a register, so the switch and the rate select never see a
-  // runt where the two resets hand over.
+  // runt where the two resets hand over. The detector's clock passes a test
+  // mux as every other tree's does, so that its flops take tclk and join a
+  // scan chain in test mode; test mode holds every reset that the decision
+  // drives inactive, so shifting through it resets nothing.
+  rau_clkmux2 u_power_test_mux (
+    .clk0    (cclk_a),
+    .clk1    (tclk),
+    .sel     (test_mode),
+    .clk_out (power_clk)
+  );
+
   rau_sync2 u_power_core (
-    .clk   (cclk_a),
+    .clk   (power_clk),
     .rst_n (1'b1),
     .d     (crst_n),
     .q     (crst_a_n)
   );
 
   rau_sync2 u_power_reg (
-    .clk   (cclk_a),
+    .clk   (power_clk),
     .rst_n (1'b1),
     .d     (rrst_n),
     .q     (rrst_a_n)
@@ -56,7 +67,7 @@ module rau_clocks #(
 
   // A shift register rather than a counter needs no reset of its own and
   // settles from any start state, unknown ones included.
-  always_ff @(posedge cclk_a) begin
+  always_ff @(posedge power_clk) begin
     overlap     <= {overlap[OVERLAP_EDGES-2:0], !crst_a_n && !rrst_a_n};
     power_rst_n <= !(&overlap);
   end
