@@ -176,7 +176,7 @@ if {$mode eq "shift"} {
     set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rrst_n]
     set_false_path -hold -from [get_ports rrst_n]
 
-    # The power-up decision is a register at cclk_a's root. It asserts the
+    # The power-up decision is a register on cclk_a. It asserts the
     # switch's, the rate select's and the core's reset synchronizers
     # asynchronously, as the reset ports do, and they release through their
     # own two flops. The switch proof lets the first of those flops take

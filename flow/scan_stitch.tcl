@@ -52,6 +52,7 @@ proc clock_root {iterm roots} {
 }
 
 set roots [dict keys $::env(RAU_SCAN_CHAINS)]
+set joins [expr {[info exists ::env(RAU_SCAN_JOIN)] ? $::env(RAU_SCAN_JOIN) : {}}]
 set flops [dict create]
 foreach root $roots {
     dict set flops $root {}
@@ -61,7 +62,10 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    set root [clock_root [$inst findITerm CLK] $roots]
+    set root [clock_root [$inst findITerm CLK] [concat $roots [dict keys $joins]]]
+    if {[dict exists $joins $root]} {
+        set root [dict get $joins $root]
+    }
     if {$root ni $roots} {
         incr orphans
         continue

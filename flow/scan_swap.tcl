@@ -9,8 +9,7 @@ if {$scan_enable eq "NULL"} {
 # FLOPS
 # The kit has no scan flop with an asynchronous reset, so those stay, and
 # so do the stages of rau_sync2, which synthesis marked, so that no chain
-# passes through a synchronizer, and the flops that synthesis marked as
-# clocked outside the test mux.
+# passes through a synchronizer.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
@@ -19,7 +18,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
-    if {[string match *_sync2 $name] || [string match *_noscan $name]} {
+    if {[string match *_sync2 $name]} {
         incr kept
         continue
     }

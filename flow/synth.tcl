@@ -51,19 +51,6 @@ foreach entry [tee -q -s result.string select -list t:DFFHQN* a:src=*rau_sync2.s
   yosys cd ..
 }
 
-# POWER-UP DETECTOR
-# The flops clocked straight from cclk_a, outside the test mux, can join no
-# scan chain, so they are marked for the scan swap to leave plain.
-foreach entry [tee -q -s result.string select -list w:cclk_a %co1 t:DFFHQN* %i] {
-  lassign [split $entry /] module cell
-  if {[string match *_sync2 $cell]} {
-    continue
-  }
-  yosys cd $module
-  yosys rename $cell ${cell}_noscan
-  yosys cd ..
-}
-
 # GATES
 foreach pattern [env_var_or_empty RAU_ABC_DONT_USE] {
   lappend abc_args -dont_use $pattern

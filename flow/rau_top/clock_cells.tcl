@@ -1,6 +1,7 @@
 # CORE CLOCK MUX
 # The glitch-free mux and the core test mux are a few gates between the
-# clock pins and the root of the core tree. Global placement spread them,
+# clock pins and the root of the core tree, and the detector's test mux
+# shares cclk_a with them. Global placement spread them,
 # so that three wire buffers came to sit between two NAND gates of the test
 # mux (130 ps at SS). They are pulled together beside the clock pins here
 # and left for detailed placement to legalize.
@@ -18,14 +19,14 @@ set x [expr {[[$block getCoreArea] xMin] + round(4.0 * $dbu)}]
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^u_clocks\.(u_switch\.u_gate_[ab]\.u_icg|u_switch\.u_or\.u_or|u_core_test_mux\.u_[a-z0-9_]+)$} $name]} {
+    if {![regexp {^u_clocks\.(u_switch\.u_gate_[ab]\.u_icg|u_switch\.u_or\.u_or|u_(core|power)_test_mux\.u_[a-z0-9_]+)$} $name]} {
         continue
     }
     $inst setLocation $x $y
     set x [expr {$x + [[$inst getMaster] getWidth] + round(0.5 * $dbu)}]
     incr moved
 }
-if {$moved != 7} {
-    error "clock cells: expected 7 gates of the core clock mux, found $moved"
+if {$moved != 11} {
+    error "clock cells: expected 11 gates of the clock muxes, found $moved"
 }
-puts "clock cells: $moved gates of the core clock mux beside the clock pins"
+puts "clock cells: $moved gates of the clock muxes beside the clock pins"

@@ -441,13 +441,47 @@ puts "clock tree $root_name: [llength $registers] registers on [llength $taps] t
     trunk at [expr {$::trunk_y / double($dbu)}] um, $feed_repeaters feed repeaters,\
     [llength $partition_pins] partition pins, $enable_wires gate enables on $enable_repeaters repeaters"
 
+# POWER-UP DETECTOR TREE
+# The detector's flops hung on one buffer on cclk_a beside the clock pin,
+# and their wire to the flops gave 587 ps of slew on the extracted routes,
+# so that they missed minimum pulse width (top-final-7). They now sit
+# behind a test mux of their own, which placement put beside the switch's
+# cclk_a gate (flow/rau_top/clock_cells.tcl) to keep their wire off
+# cclk_a. A buffer beside the mux drives a repeated wire to a branch over
+# taps at the flops. In a trial the tree builder cloned the mux's output
+# gate for every flop and put delay cells on cclk_a to balance the clones
+# against the gate, so it stays off these nets and off cclk_a.
+set detector_mux [$block findInst $::env(RAU_DETECTOR_MUX).u_nand_out]
+lassign [$detector_mux getLocation] detector_x detector_y
+set detector_net [[$detector_mux findITerm Y] getNet]
+set detector_name [$detector_net getName]
+set detector_sinks [lmap iterm [clock_sinks $detector_net] {pin_point $iterm 1.0}]
+set detector_taps [drive_groups [split_points $detector_sinks $::env(RAU_TREE_TAP_REGISTERS) $::env(RAU_TREE_TAP_SPAN)] \
+    ${detector_name}_tap $::env(RAU_TREE_BUFFER)]
+lassign [centre $detector_taps] branch_x branch_y
+set detector_branch [place_buffer ${detector_name}_branch $::env(RAU_TREE_BUFFER) $branch_x $branch_y]
+foreach tap $detector_taps {
+    [lindex $tap 2] connect [[$detector_branch findITerm Y] getNet]
+}
+set detector_feed [place_buffer ${detector_name}_feed $::env(RAU_TREE_TRUNK_BUFFER) $detector_x $detector_y]
+[$detector_feed findITerm A] connect $detector_net
+set detector_repeaters [repeated_wire [[$detector_feed findITerm Y] getNet] \
+    [list [list $detector_x $detector_y] [list $branch_x $detector_y] [list $branch_x $branch_y]] \
+    [$detector_branch findITerm A] ${detector_name}_feed]
+puts "clock tree $detector_name: [llength $detector_sinks] registers on [llength $detector_taps] taps,\
+    $detector_repeaters feed repeaters"
+
 # KEEP THE TREE BUILDER OFF
 set skipped {}
 foreach net [$block getNets] {
     if {[$net getName] eq $root_name || [string match ${root_name}_* [$net getName]]} {
         lappend skipped [$net getName]
     }
+    if {[$net getName] eq $detector_name || [string match ${detector_name}_* [$net getName]]} {
+        lappend skipped [$net getName]
+    }
 }
+lappend skipped [[[$block findBTerm cclk_a] getNet] getName]
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {

@@ -8,7 +8,9 @@
 # column with two. The tree step's setup repair then ran 25 minutes and
 # ended at -135.7 ps, with 47 of its 273 failing endpoints at that
 # memory's write data (top-cts-11).
-source $::env(RAU_FLOW)/rau_top/root_buffer.tcl
+if {$::env(RAU_ROOT_BUFFER) ne ""} {
+    source $::env(RAU_FLOW)/rau_top/root_buffer.tcl
+}
 source $::env(RAU_FLOW)/lib/clock_latency.tcl
 source $::env(RAU_FLOW)/lib/tree_balance.tcl
 

@@ -3,8 +3,8 @@
 # shift. In shift every tree takes tclk through its test mux. The core tree
 # is long and the register and lane trees short, so the register port's
 # data into the core tree missed hold by up to 613 ps at 704 endpoints
-# (top-cts-2). Here the tclk input of the register test mux and of each
-# lane test mux is delayed until its tree's sinks meet the core tree's
+# (top-cts-2). Here the tclk input of the register and detector test
+# muxes and of each lane test mux is delayed until its tree's sinks meet the core tree's
 # registers at their early arrival, where hold binds. The functional
 # clocks do not pass these cells. The lanes count each partition's lane
 # pin plus the partition's own latency from its fast view. The wire from
@@ -174,7 +174,7 @@ if {$start < 0 || $arc < 0 || ![regexp -start $arc {values\("\s*([-0-9.eE]+)} $t
 set core_sinks [shift_sinks [mux_output u_clocks.u_core_test_mux] $lane_latency]
 set target [shift_arrival $core_sinks]
 puts [format "shift balance: %d core tree sinks at %.1f ps from tclk" [llength $core_sinks] $target]
-set trees [list [list register u_clocks.u_reg_test_mux]]
+set trees [list [list register u_clocks.u_reg_test_mux] [list detector $::env(RAU_DETECTOR_MUX)]]
 for {set port 0} {$port < 8} {incr port} {
     lappend trees [list lane$port "u_clocks.g_lane\\\[$port\\\].u_lane_test_mux"]
 }
