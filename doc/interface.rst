@@ -619,7 +619,9 @@ slower clock of each domain:
 - At power-up the mux also stops ``cclk_b`` and starts ``cclk_a``, 3 cycles of
   each (6.8 ns). It runs before the core pipelines can clear, so the core chain
   becomes 23.3 ns, within the 100 ns that ``rrst_n`` needs anyway.
-- A power-up is decided on ``cclk_a``, which runs through every power-up: each
+- A power-up is decided on ``cclk_a``, which runs through every power-up (on
+  ``tclk`` while ``test_mode`` is high, through a test mux of the detector's
+  own, so that scan reaches its flops): each
   reset crosses into ``cclk_a`` through a two-flop synchronizer, and the unit
   takes a power-up once both have been seen low on 72 consecutive ``cclk_a``
   edges (67.8 ns), into a register from which the mux and RATE take their

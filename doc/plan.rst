@@ -142,7 +142,8 @@ specification, section Resets. Three points of the design follow from them:
   rewrites the whole word in both streams.
 - The RATE register and the mux selection are reset only by the power-up reset,
   which ``rau_clocks`` decides when ``crst_n`` and ``rrst_n`` have been low
-  together for 72 ``cclk_a`` cycles, in a register on ``cclk_a`` from which
+  together for 72 ``cclk_a`` cycles, in a register on ``cclk_a`` (``tclk`` in
+  test mode, through its own test mux) from which
   every reset of the switch and of RATE is taken, so that a short overlap
   keeps the rate and no runt of the two resets reaches those clears.
   The neighbouring pipes run on the same rate and are not reset with the unit,

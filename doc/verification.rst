@@ -41,6 +41,15 @@ at once if the probe is missing. With the switch's select taken straight from
 RATE, the run was seen to fail on both enables high in the forced case, in
 reversals 2.25 to 3.75 ns after a write from high rate (seed 0).
 
+The probe also carries the clock block's power-up decision, which no port
+shows outside scan. The ``resets`` run's ``power_up_detector_on_test_clock``
+case reads it in test mode with ``cclk_a`` held low and ``tclk`` running, and
+prints ``CASE power_up_detector_on_test_clock SKIPPED`` where the probe is
+absent (the sign-off bench and its netlist runs). With the detector clocked
+from ``cclk_a`` alone, as in commit e598fab, the case was seen to fail:
+"power-up decision 1 after 80 tclk edges with crst_n and rrst_n low in test
+mode, expected 0".
+
 Figures
 -------
 
@@ -201,6 +210,12 @@ Runs and cases
      - ``rst_all_together``
      - All resets together (100 ns) in mid-traffic: RATE 0, CLKSTAT 1, and
        accesses right after
+   * - ``resets``
+     - ``power_up_detector_on_test_clock``
+     - With ``cclk_a`` held low in test mode, the power-up decision (read
+       through the clock probe) falls after 80 ``tclk`` edges of both resets
+       low and rises after 80 with both high; then a power-up and traffic on
+       all lanes. Skipped without the probe
    * - ``resets``
      - ``rst_core_with_lane_clock_stopped``
      - On lanes 0, 2, 5 and 7, 5, 6, 7 and 4 corrected headers, 6, 7, 4 and

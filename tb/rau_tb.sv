@@ -100,6 +100,7 @@ module rau_tb;
   logic [31:0]  reg_wdata;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
+  logic         test_mode = 1'b0;
   logic [19:0]  scan_out;
 
   // DESIGN
@@ -164,7 +165,7 @@ module rau_tb;
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
     .tclk       (tclk),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (20'h0),
     .scan_out   (scan_out)
@@ -322,6 +323,16 @@ module rau_tb;
 
   task automatic lane_edges(int lane, int count);
     repeat (count) @(posedge lclk[lane]);
+  endtask
+
+  // tclk at 100 MHz
+  task automatic test_clock_edges(int count);
+    repeat (count) begin
+      #5.0;
+      tclk = 1'b1;
+      #5.0;
+      tclk = 1'b0;
+    end
   endtask
 
   function automatic int clock_status();
@@ -1372,6 +1383,7 @@ module rau_tb;
     int corrected_total[4] = '{5, 6, 7, 4};
     int cut_total[4] = '{6, 7, 4, 5};
     int overflow_total[4] = '{5, 0, 0, 0};
+    int detector_edges = 80;   // 72 overlap edges, two synchronizer stages, the decision and margin
 
     map_by_source = 1;
     set_lane_gaps(30);
@@ -1502,6 +1514,50 @@ module rau_tb;
     stop_traffic();
     drain(20000);
     check_counters(9'h1FF);
+    case_end();
+
+    // In test mode the power-up detector runs on tclk, so it must decide a power-up with cclk_a
+    // stopped. The decision reaches no port outside scan, so the case reads it through the clock
+    // probe that make sim binds into the design, and is skipped where the probe is absent (the
+    // sign-off bench, and the netlist runs).
+    case_begin("power_up_detector_on_test_clock");
+    if (!probe_bound) begin
+      $display("CASE %s SKIPPED: needs the clock probe, which make sim binds into the design", case_name);
+    end else begin
+      stop_traffic();
+      core_stopped = 1'b1;
+      #2.0;
+      test_mode = 1'b1;
+      crst_n = 1'b0;
+      rrst_n = 1'b0;
+      test_clock_edges(detector_edges);
+      if (power_decision !== 1'b0) begin
+        fail($sformatf("power-up decision %b after %0d tclk edges with crst_n and rrst_n low in test mode, expected 0",
+                       power_decision, detector_edges));
+      end
+      crst_n = 1'b1;
+      rrst_n = 1'b1;
+      test_clock_edges(detector_edges);
+      if (power_decision !== 1'b1) begin
+        fail($sformatf("power-up decision %b after %0d tclk edges with crst_n and rrst_n high in test mode, expected 1",
+                       power_decision, detector_edges));
+      end
+
+      // Back to functional use
+      #5.0;
+      test_mode = 1'b0;
+      core_stopped = 1'b0;
+      power_up();
+      reg_write(REG_HOLE_TIMEOUT, 120);
+      reg_check(REG_RATE);
+      reg_check(REG_CLKSTAT);
+      lane_edges(0, 10);
+      start_traffic(9'h1FF, 0, N_CTX - 1);
+      cycles(600);
+      stop_traffic();
+      drain(20000);
+      check_counters(9'h1FF);
+    end
     case_end();
 
     // A lane held in reset with its clock stopped through a core reset must come back with every

@@ -2,7 +2,8 @@ module rau_tb_clock_probe (
   input logic core_clk,
   input logic enable_a,
   input logic enable_b,
-  input logic rate_mode
+  input logic rate_mode,
+  input logic power_rst_n
 );
 
   import rau_tb_pkg::*;
@@ -15,6 +16,11 @@ module rau_tb_clock_probe (
 
   initial begin
     probe_bound = 1;
+  end
+
+  // POWER-UP DECISION
+  always @(power_rst_n) begin
+    power_decision = power_rst_n;
   end
 
   // PULSE WIDTH
@@ -82,8 +88,9 @@ endmodule
 // The unit's core clock and the switch's enables are not ports, so the RTL runs bind the probe
 // into the clock block. The bench itself stays black-box, as the netlist runs need it.
 bind rau_clocks rau_tb_clock_probe u_probe (
-  .core_clk  (core_clk),
-  .enable_a  (enable_a),
-  .enable_b  (enable_b),
-  .rate_mode (rate_mode)
+  .core_clk    (core_clk),
+  .enable_a    (enable_a),
+  .enable_b    (enable_b),
+  .rate_mode   (rate_mode),
+  .power_rst_n (power_rst_n)
 );

@@ -32,7 +32,8 @@ package rau_tb_pkg;
 
   // CLOCK PROBE
   // Kept by the probe that make sim binds into the design's clock block. The signoff bench
-  // runs without it, on netlists too, so only the ratereverse run uses it.
+  // runs without it, on netlists too, so only the ratereverse run and the resets run's
+  // power_up_detector_on_test_clock case use it.
   bit      probe_bound;
   bit      clock_watch;
   int      shortest_high_ps;
@@ -43,6 +44,7 @@ package rau_tb_pkg;
   bit      reverse_armed;            // force the rate input back once it next changes
   realtime reverse_delay;
   bit      reverse_held;             // forced until the bench clears it
+  logic    power_decision;           // the clock block's power-up decision, low during a power-up
 
   // REGISTER REQUESTS
   // The register port master serves these one at a time.
