@@ -44,7 +44,8 @@ formal-bad: $(foreach case,$(FORMAL_BAD_CASES),tests/cases/$(firstword $(subst :
 	  rm -rf $$bad; mkdir -p $$bad/tests; \
 	  cp --parents $(FORMAL_RTL) $$bad/; \
 	  cp -r tests/formal $$bad/tests/; \
-	  patch -p1 --fuzz=0 -d $$bad < tests/cases/$$patch.patch > /dev/null || exit 1; \
+	  patch -p1 --fuzz=0 -d $$bad < tests/cases/$$patch.patch > /dev/null \
+	    || { echo "formal-bad: $$patch does not apply to the RTL"; exit 1; }; \
 	  (cd $$bad/tests/formal && sby -f -d $(FORMAL_ROOT)/bad/$$patch/$$task rau_clocks.sby $$task) > $$bad/$$task.log 2>&1; \
 	  grep -q "DONE (FAIL" $$bad/$$task.log || { echo "formal-bad: $$patch did not fail"; exit 1; }; \
 	  grep -qE "failed assertion rau_clocks_formal\.($$expect) " $$bad/$$task.log \
