@@ -353,3 +353,18 @@ clock-wires-top:
 	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/clock_wires.tcl RUN_LOG_NAME_STEM=clock_wires_$(STAGE)
 
 .PHONY: clock-wires-top
+
+# PULSE WIDTH
+# make pulse-width-top STAGE=4_cts: minimum pulse width over every clock
+# pin at SS and FF, and the worst clock slew at SS on the clock pins of the
+# switch's synchronizers and the power-up detector (flow/lib/pulse_width.tcl).
+PULSE_REGISTERS := u_clocks.u_switch.u_sync_*/CLK u_clocks.u_switch.u_power_rst_*/CLK \
+  u_clocks.enable_*/CLK u_clocks.u_power_core.*/CLK u_clocks.u_power_reg.*/CLK \
+  u_clocks.overlap*/CLK u_clocks.power_rst_n*/CLK
+pulse-width-top:
+	FLOW_DB=$(FLOW_ROOT)/$(TOP_RESULTS)/$(STAGE).odb SIGNOFF_MODE=$(MODE) \
+	  FLOW_SPEF=$(if $(filter 6_final,$(STAGE)),$(FLOW_ROOT)/$(TOP_RESULTS)/6_final.spef) \
+	  RAU_PULSE_REGISTERS="$(PULSE_REGISTERS)" \
+	  $(call orfs,rau_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/lib/pulse_width.tcl RUN_LOG_NAME_STEM=pulse_width_$(STAGE)_$(MODE)
+
+.PHONY: pulse-width-top
