@@ -165,6 +165,15 @@ if {$mode eq "shift"} {
     if {[llength $chain_outputs]} {
         set_max_delay 10000.0 -to $chain_outputs
     }
+    # Chain 19 passes from the register tree to the power-up detector's
+    # flops through a lockup latch that the flow adds with the chains. Here
+    # the latch runs on rclk and those flops on cclk_a, and one scan period
+    # bounds the link as well.
+    set lockups [get_cells -quiet scan_lockup_*]
+    if {[llength $lockups]} {
+        set_max_delay 10000.0 -from $lockups
+        set_false_path -hold -from $lockups
+    }
 
     # RESETS
     # Each reset is asserted asynchronously and released through a

@@ -62,10 +62,8 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    set root [clock_root [$inst findITerm CLK] [concat $roots [dict keys $joins]]]
-    if {[dict exists $joins $root]} {
-        set root [dict get $joins $root]
-    }
+    set tree [clock_root [$inst findITerm CLK] [concat $roots [dict keys $joins]]]
+    set root [expr {[dict exists $joins $tree] ? [dict get $joins $tree] : $tree}]
     if {$root ni $roots} {
         incr orphans
         continue
@@ -74,7 +72,7 @@ foreach inst [$block getInsts] {
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
     set gate [[[$inst findITerm CLK] getNet] getName]
-    dict lappend flops $root [list $row $key $inst $gate $x $y]
+    dict lappend flops $root [list $row $key $inst $gate $x $y $tree]
 }
 if {$orphans} {
     error "scan stitch: $orphans scan flops reach none of the roots $roots"
@@ -145,10 +143,40 @@ proc group_order {entries band} {
     return $ordered
 }
 
+# LOCKUP LATCHES
+# A chain that passes from one tree to another (a joined tree's flops
+# after the chain root's own) does so through a latch that is open while
+# the earlier tree's clock is low, so the later tree's flops take the
+# shifted bit half a period after it is launched, whatever the skew
+# between the two trees. The latch hangs on the earlier tree's root net
+# and stands at the later tree's first flop.
+set ::scan_lockups 0
+proc lockup_latch {source tree entry} {
+    set block [ord::get_db_block]
+    set name scan_lockup_$::scan_lockups
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RAU_SCAN_LOCKUP)] $name]
+    set output [odb::dbNet_create $block ${name}_q]
+    incr ::scan_lockups
+    [$latch findITerm D] connect $source
+    [$latch findITerm CLK] connect [[[$block findInst $tree] findITerm Y] getNet]
+    [$latch findITerm Q] connect $output
+    $latch setLocation [lindex $entry 4] [lindex $entry 5]
+    $latch setPlacementStatus PLACED
+    return $output
+}
+
 # CHAINS
-# Groups in serpentine order of their centres, cut into equal runs.
+# Groups in serpentine order of their centres, cut into equal runs. The
+# chain root's own flops come first, then each joined tree's in turn.
 foreach root $roots {
-    set ordered [group_order [dict get $flops $root] $band]
+    set by_tree [dict create $root {}]
+    foreach entry [dict get $flops $root] {
+        dict lappend by_tree [lindex $entry 6] $entry
+    }
+    set ordered {}
+    dict for {tree entries} $by_tree {
+        lappend ordered {*}[group_order $entries $band]
+    }
     set indices [dict get $::env(RAU_SCAN_CHAINS) $root]
     set count [llength $ordered]
     set runs [llength $indices]
@@ -161,7 +189,12 @@ foreach root $roots {
             set source [odb::dbNet_create $block "scan_in_$index"]
             [$block findBTerm "scan_in\[$index\]"] connect $source
         }
+        set tree ""
         foreach entry [lrange $ordered $first $last] {
+            if {$tree ne "" && [lindex $entry 6] ne $tree} {
+                set source [lockup_latch $source $tree $entry]
+            }
+            set tree [lindex $entry 6]
             set inst [lindex $entry 2]
             set shift_in [$inst findITerm SI]
             if {[$shift_in getNet] ne "NULL"} {
@@ -171,7 +204,7 @@ foreach root $roots {
             set source [[$inst findITerm QN] getNet]
         }
         drive_scan_output $index $source
-        puts "scan stitch: chain $index on $root, [expr {$last - $first + 1}] flops"
+        puts "scan stitch: chain $index on $root, [expr {$last - $first + 1}] flops, $::scan_lockups lockup latches so far"
     }
 }
 

@@ -92,6 +92,12 @@ reason = "functional and register port inputs while shifting: they reach only fl
 
 [[crossing]]
 scheme = "other"
+from = ["scan_lockup_*"]
+modes = ["high", "low"]
+reason = "the lockup latch where scan chain 19 passes from the register tree to the power-up detector's flops: on rclk in the functional modes, it reaches only those flops' scan inputs, which scan_en low keeps from capturing; in shift both trees take tclk"
+
+[[crossing]]
+scheme = "other"
 from = ["u_port*.*"]
 reason = "partition outputs leave a flop on the partition's core clock pin, as its Liberty relates them"
 

@@ -30,3 +30,32 @@ if {$moved != 11} {
     error "clock cells: expected 11 gates of the clock muxes, found $moved"
 }
 puts "clock cells: $moved gates of the clock muxes beside the clock pins"
+
+# ROOT REGISTERS
+# The switch's synchronizers hang on the source clocks' pins ahead of the
+# gates (RAU_ROOT_REGISTERS). Placed by their logic, those on cclk_a stood
+# 255 um from the pin, and the pin's wire gave their clock pins 620 ps of
+# slew at SS after the tree step (top-cts-19). They join the gates here.
+set registers 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set root 0
+    foreach pattern $::env(RAU_ROOT_REGISTERS) {
+        if {[string match $pattern $name]} {
+            set root 1
+        }
+    }
+    if {!$root} {
+        continue
+    }
+    $inst setLocation $x $y
+    set x [expr {$x + [[$inst getMaster] getWidth] + round(0.5 * $dbu)}]
+    incr registers
+}
+if {!$registers} {
+    error "clock cells: no register matches $::env(RAU_ROOT_REGISTERS)"
+}
+puts "clock cells: $registers root registers beside the clock pins"

@@ -73,11 +73,20 @@ export MACRO_ROWS_HALO_Y = 1
 # Three chains on the core tree and one on the register tree; the sixteen
 # partition chains pass straight through the top.
 export RAU_SCAN_CHAINS = u_clocks.u_core_test_mux.u_nand_out {16 17 18} u_clocks.u_reg_test_mux.u_nand_out 19
-# The power-up detector's 73 flops join the register tree's chain.
+# The power-up detector's 73 flops join the register tree's chain, after
+# its own flops and behind a lockup latch on the register tree (the scan
+# shift check fails a crossing between trees without one).
 export RAU_SCAN_JOIN = u_clocks.u_power_test_mux.u_nand_out u_clocks.u_reg_test_mux.u_nand_out
+export RAU_SCAN_LOCKUP = DLLx1_ASAP7_75t_L
 export RAU_SCAN_BLOCKS = u_port0 0 u_port1 2 u_port2 4 u_port3 6 u_port4 8 u_port5 10 u_port6 12 u_port7 14
 export RAU_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export RAU_CLOCK_CELLS_TCL = $(RAU_FLOW)/rau_top/clock_cells.tcl
+# Root registers sit on their source clock ahead of the switch; placement
+# moves them beside the clock pins with the switch's gates, and the tree
+# step keeps them off the trees. A synchronizer's second stage takes its
+# output net's name when the hierarchy is flattened (u_clocks.enable_a),
+# so those names are listed too.
+export RAU_ROOT_REGISTERS = u_clocks.u_switch.u_sync_* u_clocks.u_switch.u_power_rst_* u_clocks.enable_*
 # scan_en is built as a tree by location: repair_design alone chained
 # about 80 buffers and missed setup in shift.
 export RAU_TEST_PORTS = scan_en test_mode
@@ -111,15 +120,10 @@ export POST_DETAIL_PLACE_TCL = $(RAU_FLOW)/lib/post_detail_place.tcl
 # metrics report did not end within ten minutes behind the clock mux.
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
-# Root registers sit on their source clock ahead of the switch. A
-# synchronizer's second stage takes its output net's name when the
-# hierarchy is flattened (u_clocks.enable_a, crst_a_n, rrst_a_n), so those
-# names are listed too; left off, crst_a_n's stage took a tree of its own
-# and 200 ps of hold delay from its first stage (trial p9).
-export RAU_ROOT_REGISTERS = u_clocks.u_switch.u_sync_* u_clocks.u_switch.u_power_rst_* u_clocks.enable_*
 # The power-up detector's flops sit behind a test mux of their own and get
 # a tree built by hand (flow/rau_top/clock_tree.tcl), so the few root
-# registers left hang on their clock pins' nets without a root buffer.
+# registers (RAU_ROOT_REGISTERS, set with the placement, which moves them
+# beside the clock pins) hang on those pins' nets without a root buffer.
 export RAU_ROOT_BUFFER =
 export RAU_ROOT_BUFFER_FANOUT = 16
 export RAU_DETECTOR_MUX = u_clocks.u_power_test_mux
