@@ -154,3 +154,8 @@ top-hold-3,rau_top,hold edit on top-route-11's extraction without the slew repai
 top-route-13,rau_top,route continuation of top-hold-3 (two rounds stopped in pin access; the third ran iterations 0 to 3 in 1 h 6 min; 42.4 GB; timing on the filled database's extraction),high,-101.5,-5120.9,1.5,,8068,,,rau_pass11.rst
 top-eco-6,rau_top,route ECO of top-route-13 (285 threshold-voltage swaps; every net keeps its wire),high,-35.7,-35.7,1.5,,8068,,,rau_pass11.rst
 top-final-7,rau_top,finish of top-eco-6 (the flow's final report),high,-35.7,-35.7,1.5,,8068,17066,95448,rau_pass11.rst
+port-final-15,rau_port,rebuild of port-final-13 at 34a6ecf (the scan stitch changed; the same final report; GDS not rewritten),high,113.8,0.0,9.9,,,2112,12168,rau_pass12.rst
+top-place-25,rau_top,placement at 45b21ad with the power-up detector's test mux and chain 19 joined (scan shift check fails: chain crosses trees without a lockup latch),high,1.9,0.0,,,,,82126,rau_pass12.rst
+top-cts-19,rau_top,tree step of top-place-25 with the detector's own tree (77 registers on 8 taps; root registers on cclk_a 621.6 ps of clock slew; stopped after the step),high,0.4,0.0,,,,,,rau_pass12.rst
+top-place-26,rau_top,placement at 34a6ecf (chain 19 with one lockup latch; root registers beside the clock pins),high,1.1,0.0,,,,,82182,rau_pass12.rst
+top-cts-20,rau_top,tree step of top-place-26 (detector tree 77 registers on 8 taps; root register clock slew 55.1 ps at SS; 2651 hold buffers),high,0.4,0.0,,,,,89675,rau_pass12.rst

@@ -8,7 +8,13 @@ read_db $::env(FLOW_DB)
 # power-up detector's clock (the switch's synchronizers, the detector's
 # flops), on the stage's own parasitics: placement estimate before global
 # route, global routes after it, extraction on the final stage. A report,
-# not a check: sign-off's slack item judges pulse width.
+# not a check: sign-off's slack item judges pulse width. OpenROAD's check
+# here leaves out the kit's conditional pulse width arcs (those with a
+# "when"), which are the only ones on the scan flops and most plain flops,
+# so on a stage of the top it covers the lane reset synchronizers alone
+# (32 pins on top-cts-20). For the other flops the kit's tables require
+# about the clock slew itself above 40 ps (40.0 ps at 5 to 20 ps of slew,
+# 80.6 ps at 80 ps, 321.0 ps at 320 ps, SDFHx1 at SS), hence the slews.
 set stage [file rootname [file tail $::env(FLOW_DB)]]
 set ::clock_tree_built 1
 read_sdc $::env(RAU_SDC)

@@ -32,6 +32,18 @@ three FIFO register files in the middle row.
 The design is **not signed off** as a whole. `runs/` holds each run's record
 and `runs/table.csv` the table of runs. The figures come from these runs:
 
+- The power-up detector's mend (runs/rau_pass12.rst): since commit
+  2281aa7 the detector's flops take their clock through a test mux of
+  their own (`tclk` in test mode); since 45b21ad and 34a6ecf they sit on
+  a hand-built tree of their own and on scan chain 19 behind a lockup
+  latch, and the switch's root registers stand beside the clock pins.
+  The top was laid out with this RTL and flow (34a6ecf) through
+  placement (`top-place-26`), the tree step (`top-cts-20`) and global
+  route (GRT_STATUS). **No detailed route or finished layout of it
+  exists yet**: the last finished layout of the top is still
+  `top-final-7` (RTL 7de78c2, flow 8f85e04), and every routed figure
+  below is of that layout unless a row names a run of this pass.
+
 - The partition's from commit 961f302's RTL, which carries the repair of
   the partition's event counts, rebuilt on a new machine at 3bf59e0
   (`port-final-14`, runs/rau_pass11.rst, the same final report as
@@ -167,7 +179,10 @@ Closed:
   within a session, and the continuation reruns after a pin access stop.
 - Overlapping core and register resets (commit 7de78c2): a power-up is
   taken only once both resets have been seen low on 72 consecutive
-  `cclk_a` edges, in one register on `cclk_a` from which every reset of
+  `cclk_a` edges (`tclk` edges in test mode, through the detector's own
+  test mux since 2281aa7; the `resets` run's
+  `power_up_detector_on_test_clock` case fails without it), in one
+  register on that clock from which every reset of
   the switch and of RATE comes, so overlaps under 65 ns keep the rate and
   no runt of the two resets reaches those clears. The `low` run's cases
   `reset_overlap_core_first` and `reset_overlap_register_first` (1, 5, 10
@@ -188,7 +203,11 @@ project's own checks):
   `high` on one endpoint; pulse width -113.4 ps at SS on 81 clock pins
   of the power-up detector and the switch's synchronizers, which see
   587 ps of clock slew on the cclk_a root buffer's net, the same as on
-  `top-final-6`); electrical (840 pins over the slew limit at SS, the
+  `top-final-6`; on this pass's tree step and global route the
+  detector's flops sit on their own tree and the switch's root
+  registers beside the clock pins, and `make pulse-width-top` reads no
+  pulse width violation there (PW_STATUS), but sign-off has not
+  judged a routed database of it); electrical (840 pins over the slew limit at SS, the
   scan enable tree's upper levels worst at 0.788 ns; `cclk_b` meets
   logic with no port buffer). Crossings failed in the whole run on
   1,385 shift-mode port crossings that the new shift constraints made
@@ -211,10 +230,13 @@ project's own checks):
   one step of the core tree whose net (from `core_clk_trunk_3_10`)
   carries 2.5 kOhm to that column buffer; why the balance step on the
   global routes did not see it is not yet read.
-- Scan: the top's 20 chains load and unload without an error, and the
-  scan shift check fails on the 73 flops of the power-up detector, which
-  synthesis leaves outside scan since `cclk_a` clocks them outside the
-  test mux.
+- Scan on a routed top: on `top-final-7` the top's 20 chains load and
+  unload without an error, and the scan shift check fails on the 73
+  flops of the power-up detector, which `cclk_a` clocked around the test
+  muxes there. With the mend, the check passes on the placed netlist of
+  `top-place-26` (24,304 scan flops of the top's own; chain 19 holds
+  the register tree's 78 and the detector's 73 behind one lockup latch),
+  not yet on a routed one.
 - The top's core tree, read flat on the routed levels: 565.9 to 709.2 ps
   from the mux at SS, skew 143.3 ps. The latest sinks are the
   partitions' registers, whose pins the trunk reaches last. The plan's
@@ -277,6 +299,13 @@ commit at which they last ran:
   configuration): it ran in `top-hold-2` (flow at b44ed24; the same
   scripts and setting as commit 0be7d00). The build sets it to 0, since
   its buffers cost setup once routed (runs/rau_pass11.rst).
+- `flow/rau_top/root_buffer.tcl`: one buffer beside the `cclk_a` pin
+  for the registers that hung on that clock ahead of the switch,
+  among them the power-up detector's. It last ran at commit 8f85e04
+  (`top-final-7`), whose extracted routes gave that buffer's net 587 ps
+  of slew. Since commit 45b21ad the detector has a test mux and a tree
+  of its own, the configuration leaves `RAU_ROOT_BUFFER` empty, and the
+  tree step's balance no longer sources the script (runs/rau_pass12.rst).
 
 ## Layout of the repository
 
@@ -312,6 +341,7 @@ package) and a C compiler.
 | `make place-port`, `make place-top` | the flow to detailed placement; each stage restarts only when its inputs' content changed |
 | `make gds-port`, `make views-port`, `make gds-top` | the flow to GDS, and the partition's abstract and timing views for the top |
 | `make own-checks`, `make scan-shift-port`, `make scan-shift-top`, `make xprop`, `make switch` | the project's own checks on the final databases |
+| `make pulse-width-top STAGE=4_cts` | a report of minimum pulse width over every clock pin and of the clock slew at the switch's synchronizers and the power-up detector, on any stage of the top |
 | `make signoff` | both levels to GDS, `signoff run` at both levels and the project's own checks |
 
 `build/` holds every result. It can be a link to a folder elsewhere; `make`
