@@ -839,7 +839,8 @@ has no scan twin of its default flop and no scan flop with an asynchronous
 reset. Each partition has two chains, one on each tree (``scan_in`` and
 ``scan_out`` bit 0 on the core tree, bit 1 on the lane tree), and partition p
 uses bits 2p and 2p + 1 of the top's pins. The top has four chains of its own,
-bits 16 to 18 on the core tree and bit 19 on the register tree. Chains never cross trees without a lockup latch, never end
+bits 16 to 18 on the core tree and bit 19 on the register tree, which then
+passes through one lockup latch to the power-up detector's tree. Chains never cross trees without a lockup latch, never end
 on a synchronizer's first stage, and are stitched by placement. Clock gates are
 ICG cells with ``SE`` on ``scan_en``. The 20 scan pins are on the west edge.
 

@@ -179,3 +179,44 @@ to 20 ps of slew, 80.6 ps at 80 ps, 321.0 ps at 320 ps), so at 55 ps of
 slew the required width is about 55 ps against ``cclk_a``'s half
 period of 470.6 ps. Sign-off's slack item, which failed these pins on
 ``top-final-7``, needs a routed database and was not run in this pass.
+
+.. image:: rau_top_cts20.png
+
+The top after the tree step of this pass (``4_cts.odb`` of
+``top-cts-20``, ``make picture``).
+
+Global route (``top-grt-19``)
+-----------------------------
+
+No overflow after **14 extra iterations in 1 h 24 min 25 s** (6.3 GB,
+mostly on one thread), where ``top-grt-18`` needed 14 and 44 min 28 s.
+Total wire 2,767,465 um (``top-grt-18``: 2,721,471 um). The congestion
+reports after 5 and 10 extra iterations were not read in this pass.
+
+Balance step (``top-bal-16``)
+-----------------------------
+
+The core tree's sinks on the global routes before the balance: 610.1
+to 743.7 ps (p50 652.8, p95 675.3; ``top-bal-15``: 604.6 to 741.5 ps),
+353 delay cells; the slew repair met 473 nets over the slew or load
+limit and left 15.
+
+The balance step was still in its memory hold padding when this record
+was committed, so it had written no database; it was stopped there,
+with the shift step after it not run. No timing of the global routes is
+recorded for this pass.
+
+Left open
+---------
+
+- Detailed route, route ECO and finish of this pass; sign-off's whole
+  run (pulse width in its slack item among it) and the project's own
+  checks on a routed database of it (scan shift, clock trees, flat
+  timing, rate switch, four-state run).
+- Every open item of ``top-final-7`` (runs/rau_pass11.rst) stands:
+  setup -35.7 ps at SS on one clock gating check, flat setup -90.3 ps
+  and hold -4.8 ps, 8,068 route violations with drc and lvs, 840 slew
+  pins at SS, the core tree 565.9 to 709.2 ps with 143.3 ps of skew,
+  and the rate switch's 409.4 ps low phase.
+- Sign-off's crossings item has not run on a netlist with the lockup
+  latch, so its listing of ``scan_lockup_*`` is untried.

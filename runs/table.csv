@@ -159,3 +159,4 @@ top-place-25,rau_top,placement at 45b21ad with the power-up detector's test mux 
 top-cts-19,rau_top,tree step of top-place-25 with the detector's own tree (77 registers on 8 taps; root registers on cclk_a 621.6 ps of clock slew; stopped after the step),high,0.4,0.0,,,,,,rau_pass12.rst
 top-place-26,rau_top,placement at 34a6ecf (chain 19 with one lockup latch; root registers beside the clock pins),high,1.1,0.0,,,,,82182,rau_pass12.rst
 top-cts-20,rau_top,tree step of top-place-26 (detector tree 77 registers on 8 taps; root register clock slew 55.1 ps at SS; 2651 hold buffers),high,0.4,0.0,,,,,89675,rau_pass12.rst
+top-grt-19,rau_top,global route of top-cts-20 (14 extra iterations; 1 h 24 min),high,,,,0,,,,rau_pass12.rst

@@ -22,6 +22,11 @@ placer's density is capped over the two areas where the first routed
 pass left its detailed-route violations (x 275 to 325 um and 525 to
 585 um).
 
+![rau_top after the tree step with the detector's mend](runs/rau_top_cts20.png)
+
+The top after the tree step of the detector's mend (`top-cts-20`,
+commit 34a6ecf), not yet routed.
+
 ![rau_port after routing](runs/rau_port_final13.png)
 
 The partition after routing (run `port-final-13`), 111.1 x 34.1 um, with its
@@ -38,8 +43,7 @@ and `runs/table.csv` the table of runs. The figures come from these runs:
   a hand-built tree of their own and on scan chain 19 behind a lockup
   latch, and the switch's root registers stand beside the clock pins.
   The top was laid out with this RTL and flow (34a6ecf) through
-  placement (`top-place-26`), the tree step (`top-cts-20`) and global
-  route (GRT_STATUS). **No detailed route or finished layout of it
+  placement (`top-place-26`), the tree step (`top-cts-20`) and global route (`top-grt-19`, no overflow; its balance step `top-bal-16` was still running when this state was committed and wrote no database). **No detailed route or finished layout of it
   exists yet**: the last finished layout of the top is still
   `top-final-7` (RTL 7de78c2, flow 8f85e04), and every routed figure
   below is of that layout unless a row names a run of this pass.
@@ -105,7 +109,7 @@ The repaired top after its detailed route, route ECO and finish
 | egress throughput, sustained workload | at least 1000 words per 1000 cycles | 1000 | signoff bench, `port-final-14` (runs/signoff.csv) |
 | cell latency, no contention, `high` | at most 32 core cycles | 29 | signoff bench, `port-final-14` |
 | setup at SS with OCV, `rau_port`, `high` / `low` / `shift` | slack at least 0 | +113.3 / +258.5 / +2,867.9 ps in sign-off's timing of the extracted final database | `port-final-13` (runs/rau_pass9.rst) |
-| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +0.4 ps placed in `high` (`top-place-24`), -65.7 ps after the global route's balance (`top-bal-15`); routed and extracted: -101.5 ps before the route ECO, **-35.7 ps** after it (285 threshold-voltage swaps, every wire kept) on one clock gating check, the same in the flow's final report; `low` +277.0 ps and `shift` +277.7 ps at SS in the flat read | `top-place-24`, `top-bal-15`, `top-eco-6`, `top-final-7` (runs/rau_pass11.rst) |
+| setup at SS with OCV, `rau_top`, `high` / `low` / `shift` | slack at least 0, 5% aim after placement | +0.4 ps placed in `high` (`top-place-24`), -65.7 ps after the global route's balance (`top-bal-15`); routed and extracted: -101.5 ps before the route ECO, **-35.7 ps** after it (285 threshold-voltage swaps, every wire kept) on one clock gating check, the same in the flow's final report; `low` +277.0 ps and `shift` +277.7 ps at SS in the flat read; with the detector's mend (not routed): +1.1 ps placed (`top-place-26`), +0.4 ps after the tree step (`top-cts-20`), no overflow after global route (`top-grt-19`); the balance step after it had not ended at landing | `top-place-24`, `top-bal-15`, `top-eco-6`, `top-final-7` (runs/rau_pass11.rst); `top-place-26`, `top-cts-20`, `top-grt-19` (runs/rau_pass12.rst) |
 | hold at FF | slack at least 0 | partition +9.9 ps in every mode (sign-off, final, `port-final-13`); top +1.5 ps at FF in `high` (+18.1 ps at SS) in the flow's final report | `port-final-13`, `top-final-7` |
 | flat timing across the hierarchy, SS and FF, all modes | slack at least 0 | `high` setup **-90.3 ps** at SS on 25 endpoints (-35.7 ps hierarchically); hold **-4.8 ps** at FF on 5 endpoints in `high`, `low` and `shift` (+1.5 ps, on tclk +3.1 ps, hierarchically); `low` and `shift` setup pass | `top-final-7` (`make check-flat-timing`) |
 | core clock insertion and skew, both rates | 600 ps and 100 ps from the mux | read flat on the routed levels from the mux: **565.9 to 709.2 ps** at SS, skew **143.3 ps**; 400.2 to 521.3 ps at FF, skew 121.1 ps; partition pin to register 107.5 to 159.1 ps at SS, skew 51.6 ps | `top-final-7` (`make check-clock-tree`), `port-final-13` |
@@ -116,7 +120,7 @@ The repaired top after its detailed route, route ECO and finish
 | static IR drop per rail (2.0% top, 1.0% partition) | 3% | partition 0.73% (`port-final-13`); top: sign-off's ir passes on both rails on `top-final-7` (figures in its report, not copied here) | `port-final-13`, `top-final-7` |
 | rate switch, both ways, traffic held | no pulse under 470 ps, no cell lost or reordered | routed top with SDF and its power-up detector: shortest low phase **409.4 ps** at SS and **405.2 ps** at FF, steady state and switch alike; traffic on RTL only (bench `rateswitch`) | `top-final-7` (`make switch`) |
 | glitch-free switch | both gates never open together | proven with metastable synchronizer stages, reset synchronizers whose release may land on either edge, and RATE free to change at any time (`make formal`, task anyselect), since the switch takes RATE only once CLKSTAT shows the selection before it; without that guard the proof fails (`make formal-bad`); core and register resets may overlap after power-up, and the detect task proves that only a long overlap brings the power-up reset back (with an 8-edge detector) | `make formal` at 9c79da2 |
-| scan shift through every chain | load and unload match | both partition chains and the top's 20 chains load and unload without an error on the routed netlists; the top's check **fails** on 73 flops outside scan (the power-up detector's) | `port-final-13`, `top-final-7` (`make scan-shift-top SCAN_STAGE=6_final`) |
+| scan shift through every chain | load and unload match | both partition chains and the top's 20 chains load and unload without an error on the routed netlists; the top's check **fails** on 73 flops outside scan (the power-up detector's); with the mend it passes on the placed netlist (all 20 chains, 24,304 scan flops, chain 19 through one lockup latch), not yet on a routed one | `port-final-13`, `top-final-7` (`make scan-shift-top SCAN_STAGE=6_final`); `top-place-26` (`SCAN_STAGE=3_place`) |
 | four-state reset, no unknown control output | none unknown | passes on the synthesized and the routed netlists (scan outputs not judged) | `top-final-7` (`make xprop SCAN_STAGE=6_final`) |
 | synthesized cells, `rau_port` | at most 60,000 (1.5 x 40,000) | 10,725 | `port-final-13` |
 | synthesized cells, `rau_top` own | at most 48,000 (1.5 x 32,000) | **64,790** in sign-off's size check | repaired RTL 7de78c2 (sign-off size in the whole run on `top-final-7`) |
@@ -205,8 +209,7 @@ project's own checks):
   587 ps of clock slew on the cclk_a root buffer's net, the same as on
   `top-final-6`; on this pass's tree step and global route the
   detector's flops sit on their own tree and the switch's root
-  registers beside the clock pins, and `make pulse-width-top` reads no
-  pulse width violation there (PW_STATUS), but sign-off has not
+  registers beside the clock pins, and `make pulse-width-top` reads at most 55.1 ps of clock slew at SS on those pins after the tree step, on the placement estimate, where the kit asks for about the slew itself as pulse width (OpenROAD's own pulse width check leaves out the kit's conditional arcs, which these flops carry), but sign-off has not
   judged a routed database of it); electrical (840 pins over the slew limit at SS, the
   scan enable tree's upper levels worst at 0.788 ns; `cclk_b` meets
   logic with no port buffer). Crossings failed in the whole run on
